@@ -1,0 +1,33 @@
+include = "signoff/ure_top.limits.toml"
+design = "designs/ure_top.json"
+
+[files]
+synth = "build/ure_top/synth/synth.v"
+def = "build/ure_top/final/final.def"
+gds = "build/ure_top/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ure_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ure_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "ure_partition"
+lef = "build/ure_partition/abstract/ure_partition.lef"
+gds = "build/ure_partition/final/final.gds"
+lib = { slow = "build/ure_partition/abstract/ure_partition_slow.lib", typical = "build/ure_partition/abstract/ure_partition_typ.lib", fast = "build/ure_partition/abstract/ure_partition_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fabric_n", "rst_line_n"]
+reason = "outside reset pins, released through two-stage synchronizers in their own domains"
+modes = ["func"]
