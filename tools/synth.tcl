@@ -1,0 +1,36 @@
+# run from the project root: gatesyn tools/synth.tcl, with the SYNTH_* variables below in the environment
+
+set top $::env(SYNTH_TOP)
+set output $::env(SYNTH_OUTPUT)
+set report_dir [file dirname $output]
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries: standard cells first, since they set the units, macros after
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(SYNTH_TECH_LEF)
+
+# antenna, fill, decap and pad cells never come from synthesis, nor scan
+# flops, which the floorplan stage puts in
+set_dont_use -quiet {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_IOPad* sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2}
+
+# keep every register of the text, so that the register names hold from the
+# text to the layout
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_cells
+
+foreach module $::env(SYNTH_BLACKBOXES) {
+  read_rtl -blackbox $module
+}
+read_rtl -top $top {*}$::env(SYNTH_RTL)
+link_design $top
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize
+write_netlist $output
+
+report_cell_usage > [file join $report_dir synth_cells.rpt]
+report_checks -path_count 20 > [file join $report_dir synth_timing.rpt]

@@ -1,0 +1,16 @@
+# commands of the four tools, for flow/level.mk and the top Makefile
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# synthesis of one level; tools/synth.tcl reads the SYNTH_* variables
+SYNTH_CMD = $(SYNTH) tools/synth.tcl
+
+# one layout stage: $(PNR_CMD) SCRIPT
+PNR_CMD = $(PNR) -exit
+
+# tool versions, as tools/README.rst lists them
+.PHONY: tool-versions
+tool-versions:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool --version | head -1; done
