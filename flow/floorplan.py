@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+"""Plan the outline, macro slots and pin groups of one level and write them as Tcl."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+GRID = 0.005
+
+
+def setting(name, kind=float):
+    if name not in os.environ:
+        sys.exit(f"floorplan: setting {name} is missing")
+    return kind(os.environ[name])
+
+
+def snap(value, step, origin=0.0):
+    return round(origin + math.floor((value - origin) / step + 1e-6) * step, 3)
+
+
+def macro_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        with open(path) as handle:
+            text = handle.read()
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
+
+
+def netlist_ports(netlist, top):
+    with open(netlist) as handle:
+        text = handle.read()
+    module = re.search(rf"module\s+{top}\s*\((.*?)\);(.*?)endmodule", text, re.S)
+    if not module:
+        sys.exit(f"floorplan: module {top} not found in {netlist}")
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+        r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", module.group(2), re.M
+    ):
+        for name in names.split(","):
+            name = name.strip()
+            width = int(msb) - int(lsb) + 1 if msb else 1
+            ports[name] = (direction, width)
+    return ports
+
+
+def scalar_or_bits(ports, name):
+    if name not in ports:
+        sys.exit(f"floorplan: port {name} is not in the netlist")
+    width = ports[name][1]
+    return [name] if width == 1 else [f"{name}[{bit}]" for bit in range(width)]
+
+
+def framer_group(port):
+    names = [f"framer_data[{8 * port + bit}]" for bit in range(8)]
+    for signal in ("framer_valid", "framer_burst_start", "framer_burst_end", "framer_los", "framer_lof"):
+        names.append(f"{signal}[{port}]")
+    return names
+
+
+def core_box(width, height):
+    # rows and sites count from the die's origin
+    margin_x = setting("CORE_MARGIN_X")
+    margin_y = setting("CORE_MARGIN_Y")
+    left = round(math.ceil(margin_x / SITE_WIDTH - 1e-6) * SITE_WIDTH, 3)
+    bottom = round(math.ceil(margin_y / ROW_HEIGHT - 1e-6) * ROW_HEIGHT, 3)
+    right = snap(width - margin_x, SITE_WIDTH)
+    top = snap(height - margin_y, ROW_HEIGHT)
+    return (left, bottom, right, top)
+
+
+def partition_plan(ports, sizes):
+    width = setting("DIE_WIDTH")
+    height = setting("DIE_HEIGHT")
+    core = core_box(width, height)
+    halo_pin = setting("MACRO_HALO_PIN")
+    halo_other = setting("MACRO_HALO_OTHER")
+    master = os.environ["MACRO_MASTERS"].split()[0]
+    sram_width, sram_height = sizes[master]
+
+    # The datapath runs west to east along the middle of the partition. The
+    # four context SRAMs form a 2 x 2 block with their pin edges facing that
+    # middle band: the north pair unflipped (pins on the south edge) and the
+    # south pair mirrored.
+    west_x = snap(core[0] + setting("SRAM_BLOCK_WEST"), SITE_WIDTH, core[0])
+    east_x = snap(west_x + sram_width + 2 * halo_other + SITE_WIDTH, SITE_WIDTH, core[0])
+    north_y = snap(core[3] - sram_height, ROW_HEIGHT, core[1])
+    south_y = core[1]
+    slots = [
+        {"master": master, "role": "context port 0", "x": west_x, "y": north_y, "orient": "R0", "pin_edge": "south"},
+        {"master": master, "role": "context port 1", "x": east_x, "y": north_y, "orient": "R0", "pin_edge": "south"},
+        {"master": master, "role": "context port 2", "x": west_x, "y": south_y, "orient": "MX", "pin_edge": "north"},
+        {"master": master, "role": "context port 3", "x": east_x, "y": south_y, "orient": "MX", "pin_edge": "north"},
+    ]
+
+    # framer ports on the west edge, port 0 at the north; everything else on
+    # the east edge, with the clock in the middle of it
+    span = core[3] - core[1]
+    west = []
+    for port in range(4):
+        top = core[3] - port * span / 4
+        west.append({"side": "left", "begin": round(top - span / 4 + 2, 2), "end": round(top - 2, 2),
+                     "pins": framer_group(port)})
+    placed = {pin for group in west for pin in group["pins"]}
+    clock = os.environ["PIN_CLOCK"]
+    east_pins = []
+    for name in ports:
+        if name == clock:
+            continue
+        east_pins.extend(pin for pin in scalar_or_bits(ports, name) if pin not in placed)
+    middle = (core[1] + core[3]) / 2
+    half = len(east_pins) // 2
+    east = [
+        {"side": "right", "begin": round(middle + 5, 2), "end": round(core[3] - 2, 2), "pins": east_pins[:half]},
+        {"side": "right", "begin": round(core[1] + 2, 2), "end": round(middle - 5, 2), "pins": east_pins[half:]},
+    ]
+    clock_pin = {"name": clock, "side": "right", "x": width, "y": snap(middle, 0.42)}
+    return {"die": [0.0, 0.0, width, height], "core": list(core), "slots": slots,
+            "halo": {"pin": halo_pin, "other": halo_other}, "pin_groups": west + east, "clock_pin": clock_pin}
+
+
+def top_plan(ports, sizes):
+    width = setting("DIE_WIDTH")
+    height = setting("DIE_HEIGHT")
+    core = core_box(width, height)
+    halo_pin = setting("MACRO_HALO_PIN")
+    halo_other = setting("MACRO_HALO_OTHER")
+    channel = setting("PARTITION_CHANNEL")
+    history, fifo, partition = os.environ["MACRO_MASTERS"].split()
+    part_width, part_height = sizes[partition]
+
+    # partitions: a column on the west edge, partition 0 at the north
+    slots = []
+    spans = []
+    for index in range(4):
+        y = round(core[3] - (index + 1) * part_height - index * channel, 3)
+        y = math.floor(y / GRID) * GRID
+        slots.append({"master": partition, "role": f"partition {index}", "x": core[0], "y": round(y, 3),
+                      "orient": "R0", "pin_edge": "east"})
+        spans.append((y, y + part_height))
+    if spans[-1][0] < core[1] - 1e-6:
+        sys.exit("floorplan: the partition column is taller than the core")
+
+    # SRAM column west of the top logic. Each history pair and each pair of
+    # FIFO SRAMs faces its pins across a logic channel (north one unflipped,
+    # south one mirrored); pairs meet back to back at their plain edges.
+    column_x = snap(core[0] + part_width + 40.0, SITE_WIDTH, core[0])
+    order = [(history, f"history pair {pair}") for pair in range(4)]
+    order += [(fifo, f"output FIFO {index}") for index in range(4)]
+    order += [(history, f"history pair {pair}") for pair in range(4, 8)]
+    heights = sum(sizes[master][1] for master, _ in order)
+    pairs = len(order) // 2
+    gap = 2 * halo_other
+    logic_channel = (core[3] - core[1] - heights - (pairs - 1) * gap) / pairs
+    if logic_channel < 2 * halo_pin + 20:
+        sys.exit(f"floorplan: SRAM channels of {logic_channel:.1f} um are too narrow")
+    y_top = core[3]
+    for index in range(0, len(order), 2):
+        (upper_master, upper_role), (lower_master, lower_role) = order[index], order[index + 1]
+        upper_height = sizes[upper_master][1]
+        lower_height = sizes[lower_master][1]
+        upper_y = snap(y_top - upper_height, ROW_HEIGHT, core[1])
+        lower_y = snap(upper_y - logic_channel - lower_height, ROW_HEIGHT, core[1])
+        slots.append({"master": upper_master, "role": upper_role, "x": column_x, "y": upper_y,
+                      "orient": "R0", "pin_edge": "south"})
+        slots.append({"master": lower_master, "role": lower_role, "x": column_x, "y": lower_y,
+                      "orient": "MX", "pin_edge": "north"})
+        y_top = lower_y - gap
+    for slot in slots:
+        if slot["y"] < core[1] - 1e-6:
+            sys.exit(f"floorplan: {slot['role']} falls below the core")
+
+    # framers on the west edge level with their partition's own framer pins
+    groups = []
+    for port in range(16):
+        low, high = spans[port // 4]
+        quarter = (high - low) / 4
+        top = high - (port % 4) * quarter
+        groups.append({"side": "left", "begin": round(top - quarter + 2, 2), "end": round(top - 2, 2),
+                       "pins": framer_group(port)})
+
+    # packet buffer manager on the east edge at mid-height, by the output FIFO
+    middle = (core[1] + core[3]) / 2
+    east = []
+    for name in ports:
+        if name.startswith("pbm_"):
+            east.extend(scalar_or_bits(ports, name))
+    groups.append({"side": "right", "begin": round(middle - 400, 2), "end": round(middle + 400, 2), "pins": east})
+
+    # registers, clocks and resets on the north edge over the top region, scan on the south edge
+    region_west = column_x
+    north = []
+    for name in ports:
+        if name.startswith("ahb_") or name in ("irq", "clk_fabric", "rst_fabric_n", "rst_line_n"):
+            north.extend(scalar_or_bits(ports, name))
+    groups.append({"side": "top", "begin": round(region_west + 400, 2), "end": round(core[2] - 20, 2), "pins": north})
+    south = []
+    for name in ports:
+        if name.startswith("scan_") or name == "test_mode":
+            south.extend(scalar_or_bits(ports, name))
+    groups.append({"side": "bottom", "begin": round(region_west + 200, 2), "end": round(core[2] - 20, 2), "pins": south})
+
+    clock = os.environ["PIN_CLOCK"]
+    clock_pin = {"name": clock, "side": "top", "x": snap(region_west + 300, 0.48), "y": height}
+    listed = {pin for group in groups for pin in group["pins"]} | {clock}
+    missing = [pin for name in ports for pin in scalar_or_bits(ports, name) if pin not in listed]
+    if missing:
+        sys.exit(f"floorplan: no side for ports {' '.join(missing[:8])}")
+    return {"die": [0.0, 0.0, width, height], "core": list(core), "slots": slots,
+            "halo": {"pin": halo_pin, "other": halo_other}, "pin_groups": groups, "clock_pin": clock_pin}
+
+
+def tcl_list(items):
+    return "{" + " ".join(items) + "}"
+
+
+def write_tcl(plan, path):
+    lines = [f"set die_area {tcl_list(str(v) for v in plan['die'])}",
+             f"set core_area {tcl_list(str(v) for v in plan['core'])}",
+             f"set halo_pin {plan['halo']['pin']}",
+             f"set halo_other {plan['halo']['other']}",
+             "set macro_slots {}"]
+    for slot in plan["slots"]:
+        lines.append(f"lappend macro_slots [list {slot['master']} {slot['x']} {slot['y']} {slot['orient']} {slot['pin_edge']}]")
+    lines.append("set pin_groups {}")
+    for group in plan["pin_groups"]:
+        pins = " ".join("{" + pin + "}" for pin in group["pins"])
+        lines.append(f"lappend pin_groups [list {group['side']} {group['begin']} {group['end']} [list {pins}]]")
+    clock = plan["clock_pin"]
+    lines.append(f"set clock_pin [list {clock['name']} {clock['side']} {clock['x']} {clock['y']}]")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["ure_partition", "ure_top"])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True, help="folder for plan.tcl and plan.json")
+    args = parser.parse_args()
+
+    ports = netlist_ports(args.netlist, args.level)
+    sizes = macro_sizes(args.lef)
+    for master in os.environ["MACRO_MASTERS"].split():
+        if master not in sizes:
+            sys.exit(f"floorplan: no LEF gives the size of {master}")
+    plan = partition_plan(ports, sizes) if args.level == "ure_partition" else top_plan(ports, sizes)
+
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "plan.json"), "w") as handle:
+        json.dump(plan, handle, indent=1)
+    write_tcl(plan, os.path.join(args.out, "plan.tcl"))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,75 @@
+# the stages of one level: make -f flow/level.mk LEVEL=ure_partition synth
+include tools/tools.mk
+include flow/$(LEVEL).mk
+
+THREADS ?= 8
+BUILD := build/$(LEVEL)
+STAGE := python3 flow/stage.py
+
+# kit views
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+STDCELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+SRAM_LIB = $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib
+SRAMS := $(filter RM_%,$(MACRO_MASTERS))
+
+# the partition's own abstract, which the top places as a macro
+PARTITION_ABSTRACT := build/ure_partition/abstract
+PARTITION_VIEWS := $(if $(filter ure_partition,$(MACRO_MASTERS)),yes)
+
+export MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
+  $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition.lef)
+export SLOW_LIBS := $(call STDCELL_LIB,slow_1p08V_125C) \
+  $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),slow_1p08V_125C)) \
+  $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_slow.lib)
+export TYP_LIBS := $(call STDCELL_LIB,typ_1p20V_25C) \
+  $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),typ_1p20V_25C)) \
+  $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_typ.lib)
+export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
+  $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),fast_1p32V_m55C)) \
+  $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
+export THREADS
+
+RTL_FILES ?= $(shell python3 flow/design_files.py designs/$(LEVEL).json)
+SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
+
+NETLIST := $(BUILD)/synth/synth.v
+FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
+PLACED := $(BUILD)/place/placed.odb
+
+.PHONY: synth floorplan place abstract
+synth:
+	$(STAGE) --name synth --dir $(BUILD)/synth \
+	  --inputs $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/$(LEVEL).mk $(SLOW_LIBS) \
+	  --outputs $(NETLIST) -- \
+	  env SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(NETLIST) SYNTH_THREADS=$(THREADS) \
+	  SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_SDC=$(SYNTH_SDC) \
+	  $(SYNTH_CMD)
+
+floorplan: synth
+	$(STAGE) --name floorplan --dir $(BUILD)/floorplan \
+	  --inputs $(NETLIST) $(SDC_FILES) flow/$(LEVEL).mk flow/floorplan.py flow/common.tcl flow/tracks.tcl \
+	    flow/floorplan.tcl flow/place_macros.tcl flow/scan_replace.tcl flow/place_pins.tcl $(PDN_SCRIPT) $(MACRO_LEFS) \
+	  --outputs $(FLOORPLAN) $(BUILD)/floorplan/floorplan.def -- \
+	  sh -c 'python3 flow/floorplan.py $(LEVEL) --netlist $(NETLIST) --lef $(MACRO_LEFS) --out $(BUILD)/floorplan && \
+	    env NETLIST=$(NETLIST) PLAN_TCL=$(BUILD)/floorplan/plan.tcl STAGE_DIR=$(BUILD)/floorplan \
+	    $(PNR_CMD) flow/floorplan.tcl'
+
+place: floorplan
+	$(STAGE) --name place --dir $(BUILD)/place \
+	  --inputs $(FLOORPLAN) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/place.tcl $(POST_GLOBAL_PLACE_TCL) \
+	  --outputs $(PLACED) $(BUILD)/place/placed.def -- \
+	  env FLOORPLAN=$(FLOORPLAN) STAGE_DIR=$(BUILD)/place $(PNR_CMD) flow/place.tcl
+
+abstract: place
+	$(STAGE) --name abstract --dir $(BUILD)/abstract \
+	  --inputs $(PLACED) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/abstract.tcl $(TYP_LIBS) $(FAST_LIBS) \
+	  --outputs $(BUILD)/abstract/$(DESIGN).lef $(foreach corner,slow typ fast,$(BUILD)/abstract/$(DESIGN)_$(corner).lib) -- \
+	  sh -c 'for corner in slow typ fast; do \
+	    env PLACED=$(PLACED) STAGE_DIR=$(BUILD)/abstract CORNER=$$corner \
+	      $(PNR_CMD) flow/abstract.tcl || exit 1; done'
