@@ -122,7 +122,8 @@ def partition_plan(ports, sizes):
     ]
     clock_pin = {"name": clock, "side": "right", "x": width, "y": snap(middle, 0.42)}
     return {"die": [0.0, 0.0, width, height], "core": list(core), "slots": slots,
-            "halo": {"pin": halo_pin, "other": halo_other}, "pin_groups": west + east, "clock_pin": clock_pin}
+            "halo": {"pin": halo_pin, "other": halo_other}, "pin_groups": west + east, "clock_pin": clock_pin,
+            "row_keepouts": []}
 
 
 def top_plan(ports, sizes):
@@ -157,7 +158,8 @@ def top_plan(ports, sizes):
     heights = sum(sizes[master][1] for master, _ in order)
     pairs = len(order) // 2
     gap = 2 * halo_other
-    logic_channel = (core[3] - core[1] - heights - (pairs - 1) * gap) / pairs
+    # each SRAM snaps down to a row, which may cost a row height apiece
+    logic_channel = (core[3] - core[1] - heights - (pairs - 1) * gap - len(order) * ROW_HEIGHT) / pairs
     if logic_channel < 2 * halo_pin + 20:
         sys.exit(f"floorplan: SRAM channels of {logic_channel:.1f} um are too narrow")
     y_top = core[3]
@@ -212,8 +214,11 @@ def top_plan(ports, sizes):
     missing = [pin for name in ports for pin in scalar_or_bits(ports, name) if pin not in listed]
     if missing:
         sys.exit(f"floorplan: no side for ports {' '.join(missing[:8])}")
+    # no rows over the partition column, its channels included
+    keepouts = [[core[0], core[1], round(core[0] + part_width + halo_pin, 3), core[3]]]
     return {"die": [0.0, 0.0, width, height], "core": list(core), "slots": slots,
-            "halo": {"pin": halo_pin, "other": halo_other}, "pin_groups": groups, "clock_pin": clock_pin}
+            "halo": {"pin": halo_pin, "other": halo_other}, "pin_groups": groups, "clock_pin": clock_pin,
+            "row_keepouts": keepouts}
 
 
 def tcl_list(items):
@@ -232,6 +237,9 @@ def write_tcl(plan, path):
     for group in plan["pin_groups"]:
         pins = " ".join("{" + pin + "}" for pin in group["pins"])
         lines.append(f"lappend pin_groups [list {group['side']} {group['begin']} {group['end']} [list {pins}]]")
+    lines.append("set row_keepouts {}")
+    for box in plan["row_keepouts"]:
+        lines.append(f"lappend row_keepouts {tcl_list(str(v) for v in box)}")
     clock = plan["clock_pin"]
     lines.append(f"set clock_pin [list {clock['name']} {clock['side']} {clock['x']} {clock['y']}]")
     with open(path, "w") as handle:

@@ -17,6 +17,7 @@ source flow/scan_replace.tcl
 
 # power grid, with no rows in the halos' narrow sides or between abutting macros
 cut_rows -halo_width_x $halo_other -halo_width_y $halo_other
+source flow/row_keepouts.tcl
 source $::env(PDN_SCRIPT)
 pdngen
 

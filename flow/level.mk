@@ -54,7 +54,7 @@ synth:
 floorplan: synth
 	$(STAGE) --name floorplan --dir $(BUILD)/floorplan \
 	  --inputs $(NETLIST) $(SDC_FILES) flow/$(LEVEL).mk flow/floorplan.py flow/common.tcl flow/tracks.tcl \
-	    flow/floorplan.tcl flow/place_macros.tcl flow/scan_replace.tcl flow/place_pins.tcl $(PDN_SCRIPT) $(MACRO_LEFS) \
+	    flow/floorplan.tcl flow/row_keepouts.tcl flow/place_macros.tcl flow/scan_replace.tcl flow/place_pins.tcl $(PDN_SCRIPT) $(MACRO_LEFS) \
 	  --outputs $(FLOORPLAN) $(BUILD)/floorplan/floorplan.def -- \
 	  sh -c 'python3 flow/floorplan.py $(LEVEL) --netlist $(NETLIST) --lef $(MACRO_LEFS) --out $(BUILD)/floorplan && \
 	    env NETLIST=$(NETLIST) PLAN_TCL=$(BUILD)/floorplan/plan.tcl STAGE_DIR=$(BUILD)/floorplan \

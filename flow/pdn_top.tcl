@@ -23,6 +23,10 @@ add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# partitions: their TopMetal1 supply pins joined to the TopMetal2 straps only
-define_pdn_grid -name partitions -macro -cells ure_partition
+# Partitions: their TopMetal1 supply pins are joined to the TopMetal2 straps
+# only. The grid's halo spans half a channel, so that no core strap is left
+# in the channels between partitions, which have no rows.
+set channel_half [expr {$::env(PARTITION_CHANNEL) / 2}]
+define_pdn_grid -name partitions -macro -cells ure_partition \
+  -halo [list $channel_half $channel_half $::env(MACRO_HALO_PIN) $channel_half]
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
