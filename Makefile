@@ -10,3 +10,12 @@ synth-partition floorplan-partition place-partition abstract-partition:
 .PHONY: synth-top floorplan-top place-top
 synth-top floorplan-top place-top: abstract-partition
 	$(LEVEL_MAKE) LEVEL=ure_top $(@:-top=)
+
+# floorplan and scan targets of the placed levels
+.PHONY: check-floorplan-partition check-floorplan-top check-floorplan-cases
+check-floorplan-partition:
+	$(LEVEL_MAKE) LEVEL=ure_partition check-floorplan
+check-floorplan-top:
+	$(LEVEL_MAKE) LEVEL=ure_top check-floorplan
+check-floorplan-cases:
+	$(LEVEL_MAKE) LEVEL=ure_partition check-floorplan-cases

@@ -143,7 +143,7 @@ def top_plan(ports, sizes):
         y = round(core[3] - (index + 1) * part_height - index * channel, 3)
         y = math.floor(y / GRID) * GRID
         slots.append({"master": partition, "role": f"partition {index}", "x": core[0], "y": round(y, 3),
-                      "orient": "R0", "pin_edge": "east"})
+                      "orient": "R0", "pin_edge": "west east"})
         spans.append((y, y + part_height))
     if spans[-1][0] < core[1] - 1e-6:
         sys.exit("floorplan: the partition column is taller than the core")
@@ -232,7 +232,7 @@ def write_tcl(plan, path):
              f"set halo_other {plan['halo']['other']}",
              "set macro_slots {}"]
     for slot in plan["slots"]:
-        lines.append(f"lappend macro_slots [list {slot['master']} {slot['x']} {slot['y']} {slot['orient']} {slot['pin_edge']}]")
+        lines.append(f"lappend macro_slots [list {slot['master']} {slot['x']} {slot['y']} {slot['orient']} {{{slot['pin_edge']}}}]")
     lines.append("set pin_groups {}")
     for group in plan["pin_groups"]:
         pins = " ".join("{" + pin + "}" for pin in group["pins"])

@@ -73,3 +73,20 @@ abstract: place
 	  sh -c 'for corner in slow typ fast; do \
 	    env PLACED=$(PLACED) STAGE_DIR=$(BUILD)/abstract CORNER=$$corner \
 	      $(PNR_CMD) flow/abstract.tcl || exit 1; done'
+
+.PHONY: check-floorplan
+check-floorplan:
+	python3 flow/check_floorplan.py $(LEVEL) --def $(BUILD)/place/placed.def --lef $(SC_LEF) $(MACRO_LEFS)
+
+# the checker must refuse a layout that breaks the targets, and one that it can't read
+.PHONY: check-floorplan-cases
+check-floorplan-cases:
+	mkdir -p $(BUILD)
+	python3 flow/check_floorplan.py ure_partition --def tests/cases/floorplan/bad_partition.def \
+	  --settings tests/cases/floorplan/bad_partition.mk --lef $(SC_LEF) $(MACRO_LEFS) > $(BUILD)/bad_partition.txt; \
+	  test $$? -eq 1
+	grep -q "FAIL macro ram_1 orientation: R90" $(BUILD)/bad_partition.txt
+	grep -q "FAIL pin sides" $(BUILD)/bad_partition.txt
+	grep -q "FAIL scan flops" $(BUILD)/bad_partition.txt
+	python3 flow/check_floorplan.py ure_partition --def tests/cases/floorplan/truncated_partition.def \
+	  --lef $(SC_LEF) $(MACRO_LEFS) > $(BUILD)/truncated_partition.txt; test $$? -eq 2

@@ -4,12 +4,12 @@ export SYNTH_SDC = constraints/ure_top.func.sdc
 export MACRO_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist ure_partition
 export BLACKBOXES = ure_partition
 
-# floorplan: a 3160 x 2236 um die with the partitions in a column on its
-# west edge and the top region east of them
-export DIE_WIDTH = 3160.0
-export DIE_HEIGHT = 2236.0
+# floorplan: a 3135 x 2230 um die (6.99 mm2) with the partitions in a column
+# on its west edge and the top region east of them
+export DIE_WIDTH = 3135.0
+export DIE_HEIGHT = 2230.0
 export CORE_MARGIN_X = 10.08
-export CORE_MARGIN_Y = 7.56
+export CORE_MARGIN_Y = 3.78
 export MACRO_HALO_PIN = 10.0
 export MACRO_HALO_OTHER = 5.0
 export UTILIZATION_TARGET = 62
