@@ -1,0 +1,875 @@
+Specification
+=============
+
+Mangrove-URE receives the upstream GEM fragments of 16 GPON ports, reassembles
+and checks their Ethernet frames, removes the second copy of every frame that a
+protected pair carries, and hands the surviving frames to the packet buffer
+manager in 128-bit words. The datapath runs on ``clk_line`` at 155.52 MHz, the
+upstream byte rate of one port. The registers are reached over AHB-Lite on
+``clk_fabric`` at 100 MHz, which is asynchronous to it.
+
+The subsystem is built in IHP SG13G2 as four identical hardened partitions and a
+top level. What is seen at the ports and registers is given in :doc:`interface`,
+and the recovery protocol with its models in :doc:`recovery`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Level
+     - Module
+     - Contents
+   * - Partition
+     - ``ure_partition``, instances ``u_partition_0`` to ``u_partition_3``
+     - Four ports on one 32-bit datapath: ingress packers and skid FIFOs, GEM
+       delineation, context read-modify-write, CRC and R-TAG check, fragment
+       output. Four context SRAMs.
+   * - Top
+     - ``ure_top``
+     - Four recovery engines, 16 port packers, the output arbiter and FIFO, the
+       east register, the AHB-Lite slave, the register file and counters. Eight
+       history SRAMs and four output FIFO SRAMs.
+
+Port p (0 to 15) belongs to partition p/4. Pair k (0 to 7) is port 2k (leg 0,
+working) and port 2k+1 (leg 1, protect). Both legs of a pair therefore enter the
+same partition, and partition p carries pairs 2p and 2p+1 to engine p of the top.
+
+Normal operation
+----------------
+
+Each framer presents at most one byte per cycle and cannot be stalled. The
+partition registers the bytes of its four ports, packs them into 32-bit words per
+port and serves the ports in turn on its shared datapath. It finds the GEM
+headers, corrects them, looks up the fragment's context by Port-ID, runs the
+Ethernet CRC and finds the R-TAG. Each word leaves on ``frag_data`` with a
+descriptor (``frag_desc``) that gives its port, Port-ID index, frame offset,
+fragment and frame marks, the R-TAG sequence when it completes, and the FCS
+verdict at the frame end.
+
+In the top, engine p takes the words of partition p. A stream is a pair and a
+Port-ID index. When a tagged frame's sequence is complete the engine decides it
+against the stream's history: a new sequence opens the stream's frame, and a
+duplicate or rogue copy is discarded. The frame's words go to the packer of the
+port that brought them, which builds 128-bit words in frame order. The output
+arbiter writes one packer word per cycle into the output FIFO, and the east
+register takes its word from the FIFO, or from the arbiter when the FIFO is
+empty.
+
+Each partition takes 4 bytes per cycle, one per port, so all 16 ports run at line
+rate (19.9 Gb/s). Four ports at line rate fill a partition's datapath completely,
+so no stage may add a word or a stall while traffic runs. The top takes up to 16
+bytes per cycle. After duplicate removal a pair sends one port's rate east on
+average, which is 8 ports' rate for the subsystem against an east capacity of 16
+bytes per word.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Function
+   * - Ingress
+     - Input registers, a byte packer per port, and a skid FIFO per port of
+       ``INGRESS_DEPTH`` words in clock-gated flops.
+   * - Select
+     - Round robin over the non-empty FIFOs, one word per cycle.
+   * - Header
+     - Delineation per port from the burst marks, GEM header extraction across
+       word boundaries, HEC syndrome and correction of up to two bit errors, PLI
+       and Port-ID decode.
+   * - Context
+     - Port-ID window check, read of the port's context SRAM at the header, write
+       back at the fragment end, and a bypass when the port's next fragment uses
+       the same entry. The partner leg's entry for the same index is read at the
+       fragment start for the ``partner_*`` fields.
+   * - Check
+     - CRC-32 over 1 to 4 bytes per word, FCS residue check at the frame end,
+       R-TAG parse at frame offset 12 or 16, frame byte count.
+   * - Output
+     - Descriptor assembly and a two-entry skid register to ``frag_*``.
+
+The ingress packer fills a port's words across burst boundaries and marks burst
+start and end on each lane, so that a burst end does not make a short word. A
+word that is short only because its port has gone idle is closed once the port
+has been idle for as many cycles as the word lacks bytes. It then takes a slot
+that its own port left free. Payload bytes stay in the lanes in which they
+arrived and are not realigned, because the frame offset of a continuation is
+known only after the context read.
+
+The 64-bit context of a port and index holds the frame state, the byte count, the
+running CRC, the R-TAG parse state and a generation number. A fault on a port
+advances the port's generation, so that all of its open contexts read as idle at
+once. A background scrub rewrites stale entries in idle SRAM cycles before the
+generation can wrap. The SRAMs are cleared by a sweep only after the line reset,
+while no port takes bytes. The top lowers ``frag_ready`` only in reset and during
+that sweep, so the skid FIFOs absorb only the jitter of the round robin, and the
+throughput does not depend on their depth.
+
+Top
+---
+
+One recovery engine serves each partition and sees at most one word per cycle for
+its two pairs. Its history SRAM holds, for each of a pair's 256 streams, the
+recovery sequence, 16 history bits, a valid bit and the stream's open frame. The
+open-frame table in flops holds the frames in flight: the fragment now passing on
+each leg and the entries waiting to be written back. At each fragment start and
+each decided sequence, the stream and sequence are compared with every entry of
+the pair and the table is updated in the same cycle, so that the other leg's copy
+in the next cycle already sees the result.
+
+The copy that opens a frame is its source. A copy of the same sequence on the
+other leg joins the frame, and each byte is taken from the copy that brings it
+first. A frame ends when either copy brings its last byte. The rules for faults,
+undecided heads, aborts and releases are given in :doc:`recovery`.
+
+Sixteen packers, one per port, build the east words. A packer holds two 128-bit
+words, the one being filled and one complete word waiting for the arbiter. It
+holds a frame's head until the sequence is decided. At most 21 bytes arrive
+before the partition word that completes a VLAN-tagged frame's sequence (bytes 20
+and 21), and that word brings up to 4 more, so the head is at most 25 bytes. When
+a frame's source moves to the other leg, the old source's packer flushes its
+partial word first, and the arbiter writes that word before any word of the new
+source's packer, so that the frame's bytes stay in order.
+
+The output FIFO is 256 words deep and built from four two-port 256x32 SRAMs, one
+128-bit word per row. The stream, byte count and flags of each word sit in a side
+FIFO of clock-gated flops of the same depth. The FIFO keeps one word free for
+each port, so that a frame cut by a full FIFO always gets its abort word in
+stream order.
+
+The AHB-Lite slave and one side of a request and acknowledge handshake are the
+only logic on ``clk_fabric``. The registers and counters are in the line domain.
+The fabric side's address and data holding registers are not reset, so that a
+transfer in flight at a fabric reset takes effect whole or not at all.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 10 32
+
+   * - Use
+     - Macro
+     - Count
+     - Placement
+   * - Port contexts
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4 per partition
+     - Inside the partition, pins facing the datapath.
+   * - Stream history
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8, one per pair
+     - Top SRAM column, near the engine of their partition.
+   * - Output FIFO
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4
+     - Top SRAM column at mid-height, near the east register.
+
+Every SRAM sits behind a wrapper (``ure_sram_sp_256x64`` or
+``ure_sram_tp_256x32``) with ``A_DLY`` tied high, the bit mask tied high so that
+every write is a whole word, and the BIST pins tied inactive. The wrapper
+disables the macro while ``scan_en`` is high. Read data comes 5.15 ns
+(single-port) or 5.25 ns (two-port) after the clock at the slow corner, so it
+goes straight into a register placed beside the macro.
+
+Latency
+-------
+
+A payload byte reaches ``pbm_data`` within 44 cycles of the cycle in which its
+framer presented it, when no other port contends for the partition datapath or
+the output arbiter. The packet buffer manager sizes its cut-through holding to
+this figure. The worst byte is the first byte of a frame with one VLAN tag,
+because the packer holds it until the sequence in bytes 20 and 21 is decided.
+Byte 0 is presented in cycle 0 and byte 21 in cycle 21. In the worst lane, byte
+21 is lane 0 of its word, which is completed by byte 24 and is closed in the
+packer in cycle 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Byte 21 arrives, is registered, and completes its ingress word in the worst lane
+     - 25
+   * - Partition, complete ingress word to ``frag_*``
+     - 9 at most
+   * - Top, ``frag_*`` to ``pbm_*``, with the decision and the FIFO bypass
+     - 8 at most
+   * - Margin
+     - 2
+   * - Total
+     - 44
+
+The stage budgets within the two levels are as follows. Every word passes through
+the same number of stages, so that no stage stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Level
+     - Stage
+     - Cycles
+   * - Partition
+     - Skid FIFO, written and read again when empty
+     - 1
+   * -
+     - Select
+     - 1
+   * -
+     - Header extraction and HEC correction
+     - 2
+   * -
+     - Context SRAM read, address then data register
+     - 2
+   * -
+     - CRC, FCS and R-TAG check
+     - 2
+   * -
+     - Output skid register
+     - 1
+   * - Top
+     - Boundary register
+     - 1
+   * -
+     - History SRAM read, address then data register
+     - 2
+   * -
+     - Decision and open-frame update
+     - 1
+   * -
+     - Packer
+     - 1
+   * -
+     - Output arbiter
+     - 1
+   * -
+     - East register, through the FIFO bypass
+     - 1
+   * -
+     - Unallocated
+     - 1
+
+The history read takes 2 cycles for every word, even though the entry is read at
+the fragment start. A continuation that starts at frame offset 20 completes the
+sequence in its first word, and the decision must then wait for the read. Under
+contention the round robin can add 3 cycles, which the latency figure does not
+count. The latency run of the testbench prints ``FIGURE max_latency_cycles``,
+which must be at most 44.
+
+Type-C schedule offset
+----------------------
+
+A Type-C pair sends one port's rate east on average. When the legs serve the
+pair's ONUs in a different order within the GTC frame, both legs bring new frames
+for a while. The schedule offset D is the time between the arrivals of a frame's
+two copies. In the worst pattern one leg serves ONU X for D cycles and then ONU
+Y, and the other leg serves Y and then X, so that both legs bring new frames for D
+cycles and only duplicates for the next D cycles. If every pair does this at once,
+all 16 ports bring new frames.
+
+An L-byte frame takes L + 5 cycles on its port, with its GEM header, and
+ceil(L/16) east words. The ratio of words to cycles is largest at L = 65, with 5
+words per 70 cycles. With 16 ports that is 80 words per 70 cycles, or 1.143 words
+per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame length (bytes)
+     - East words per frame
+     - Cycles per frame on a port
+     - East words per cycle, 16 ports
+     - Excess over one word per cycle
+   * - 64
+     - 4
+     - 69
+     - 0.928
+     - none
+   * - 65
+     - 5
+     - 70
+     - 1.143
+     - 0.143
+   * - 81
+     - 6
+     - 86
+     - 1.116
+     - 0.116
+   * - 129
+     - 9
+     - 134
+     - 1.075
+     - 0.075
+   * - 1518
+     - 95
+     - 1523
+     - 0.998
+     - none
+
+A frame whose length modulo 16 is 1 to 10 makes an excess. A fragment end adds at
+most one short word, which raises the excess of fragmented traffic.
+
+The bottleneck is the output arbiter, not the FIFO. The arbiter writes one word
+per cycle into the FIFO and the east register reads one word per cycle while
+``pbm_ready`` is high, so the FIFO does not fill. It absorbs only backpressure
+from the packet buffer manager. The partitions and engines cannot stall, so the
+only storage ahead of the arbiter is in the packers. Each packer has one spare
+word beyond the one being filled, and the round robin of the arbiter spreads the
+backlog over the 16 packers. The permitted offset is therefore
+
+   D = 16 words / 0.143 words per cycle = 112 cycles
+
+with 65-byte frames on all ports and every pair swapping its schedule. With seven
+pairs swapping, the excess is 0.071 words per cycle and D is 224 cycles. With six
+or fewer, 65-byte frames make no excess. Beyond D a packer overflows, and its
+frame ends with ``pbm_abort`` and is counted.
+
+A GTC frame lasts 125 us, which is 19,440 cycles, and a swap of half a frame is an
+offset of 9,720 cycles. Even if the whole FIFO, less the 16 words kept for aborts,
+stood ahead of the bottleneck, D would be 240 / 0.143 = 1,680 cycles. The planned
+design does not absorb the offset of a GTC frame, and this is an open point (see
+`Open points`_). The sustained workload runs at D = 112 cycles with 65-byte
+frames and all pairs swapping.
+
+Special cases
+-------------
+
+A fault (LOS or LOF) closes every copy on its leg. A frame whose copy on the other
+leg is open goes on from that copy and loses nothing. A frame with no open copy
+on the other leg ends with ``pbm_abort`` and its sequence is released, so that
+the other leg's copy is delivered whole when it arrives.
+
+In a Type-B pair only the active leg's frames are taken. With automatic switching
+on, the pair moves to the other leg whenever the active leg has a fault and the
+other has none. Frames open on the old leg then end with ``pbm_abort`` and are
+released, and the new leg is taken from its next first fragment.
+
+A first fragment that ends before its sequence is known is sent east at its
+fragment end under its own leg's stream, and the stream records an undecided open
+frame. The continuation that completes the sequence continues the frame if the
+sequence is new and ends it with ``pbm_abort`` otherwise.
+
+A frame that reaches 16,384 bytes ends with ``pbm_abort``, its sequence is
+released and the rest of that copy is dropped. A background scrub of the history
+SRAM ends any frame open for longer than ``AGE_LIMIT[3:0]`` ticks with
+``pbm_abort``, and makes a stream's history not valid when it has taken no new
+sequence for ``AGE_LIMIT[11:8]`` ticks. Untagged frames are passed from one
+selected leg of a pair, or discarded, as ``UNTAGGED`` selects.
+
+Clocks
+------
+
+``clk_line`` enters at the north edge of the top region. The top builds one tree
+to its own flops and SRAMs and to the clock pin of each partition, which is at the
+middle of the partition's east edge. Each partition has its own tree from that
+pin. ``clk_fabric`` drives only the AHB slave and the fabric side of the
+handshake, near the north edge.
+
+The framers and the packet buffer manager are built to an insertion delay of at
+most 5.1 ns from the ``clk_line`` port to every flop and SRAM clock pin, and the
+skew over all of them, across both levels, must be at most 0.7 ns. The SRAMs
+sample their inputs late, with a hold time of up to 1.05 ns and a negative setup
+time at the slow corner. Their clock pins are therefore placed ahead of the flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Target at the slow corner
+   * - Mean flop arrival M, both levels
+     - 4.4 ns or less
+   * - Flop arrival
+     - M ± 0.15 ns
+   * - SRAM clock pin arrival
+     - M − 0.4 ns to M − 0.3 ns
+   * - Delay cells per SRAM address or data pin
+     - 1 at most
+   * - Hold buffer area
+     - under 2% of cell area, per level
+
+The latest flop arrives at M + 0.15 ns, plus 5% of late derate (0.22 ns at 4.4
+ns), which is 4.77 ns and stays under the 5.1 ns limit. The earliest SRAM pin is
+0.4 ns ahead of the mean and the latest flop 0.15 ns behind it, which makes a
+skew of 0.55 ns and leaves 0.15 ns of the 0.7 ns limit for variation.
+
+A flop that writes an SRAM input has a clock-to-output of 0.33 ns at the slow
+corner. With the SRAM clock 0.3 ns ahead and the flop 0.15 ns early, the data
+changes 0.48 ns after the SRAM clock, against a hold time of 1.05 ns plus 0.05 ns
+of uncertainty. One delay cell (``sg13g2_dlygate4sd3_1``, 0.6 to 0.7 ns at the
+slow corner with an SRAM pin as its load) and the wire cover the remaining 0.62
+ns. At the fast corner the SRAM hold time is at most 0.48 ns and the delay cell
+gives about 0.25 ns, so that corner is nearly as tight. The early clock also
+helps the read. Data that leaves the single-port SRAM 5.15 ns after its early
+clock leaves 0.9 to 1.0 ns for the wire to a register beside the macro, after
+the register's setup time and the setup uncertainty.
+
+Partition timing views are written for one corner in each session, because a
+session with several corners loaded gives every view the slow clock-to-output.
+The top's tree takes the partition's clock latency from those views and delivers
+each partition's clock pin at M less that latency. The four partitions are
+identical, so the top pads the branch to partition 0, whose pin is nearest the
+clock entry, to match partition 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+     - Use
+   * - Slow
+     - 1.08 V, 125 °C
+     - 1.08 V, 125 °C
+     - Setup and hold
+   * - Typical
+     - 1.20 V, 25 °C
+     - 1.20 V, 25 °C
+     - Power and clock slew
+   * - Fast
+     - 1.32 V, −40 °C
+     - 1.32 V, −55 °C
+     - Hold
+
+The fast corner pairs the cells at −40 °C with the SRAMs' −55 °C views, which are
+the only fast SRAM views in the kit. Hold figures at that corner that involve an
+SRAM are estimates for that reason.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both sides of every signal between a partition and the top are registered, so a
+boundary path is one register's clock-to-output, the wire inside each level, the
+wire between them, and the other register's setup time. The wire between them
+runs from the partition's east edge past the top's SRAM column to the engine
+logic, about 1 mm. No repeater can stand over an SRAM, so 1.0 ns is allowed for
+that wire. Budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - ns
+   * - Period
+     - 6.43
+   * - Setup uncertainty
+     - −0.19
+   * - Clock-to-output of the launching flop, slow corner
+     - −0.33
+   * - Wire between the levels
+     - −1.00
+   * - Left for the two sides
+     - 4.91
+   * - Each side, split evenly
+     - 2.455
+
+The launching side has 2.455 ns after its clock-to-output to reach its edge, and
+the capturing side has 2.455 ns from its edge to its register, setup included.
+In the partition's constraints this gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Partition ports
+     - Delay, max
+     - Delay, min
+     - Partition's part
+   * - ``frag_valid``, ``frag_data``, ``frag_desc``, ``sweep_busy``, ``event_*`` (output)
+     - 3.45 ns
+     - 0.0 ns
+     - 2.79 ns from clock to pin
+   * - ``frag_ready``, ``cfg_port_enable``, ``cfg_window_base``, ``rst_line_n`` (input)
+     - 3.79 ns
+     - 0.1 ns
+     - 2.45 ns from pin to register
+   * - ``framer_*`` (input)
+     - 3.0 ns
+     - 0.1 ns
+     - The specification's 2.9 ns at the top port and 0.1 ns of top buffer and wire
+
+The minimum input delay of 0.1 ns is the clock-to-output of a flop at the fast
+corner (0.12 ns) with no wire. Hold is repaired on the capturing side, so that
+each level holds the repair that its own timing run sees. Port registers are held
+within 0.15 ns of the mean like every other flop, and two port registers can
+still be up to 0.3 ns apart. The flat hold check across both levels covers that
+difference.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage reset synchronizer (``ure_reset_sync``) in their own domain. Assertion
+clears every flop of the domain at once, including the pipelines and the
+synchronizers, and needs no clock. The partitions take the line reset already
+synchronized by the top. In test mode the synchronizers are bypassed and the
+reset ports drive the flops directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``rst_line_n``
+     - Clears the datapath, the registers, the counters and all open frames.
+       After it ends, the partitions sweep their context SRAMs and the engines
+       their history SRAMs, 256 cycles in parallel. Until the sweep ends no
+       framer byte is taken, ``frag_ready`` is low, no east word is sent and
+       every AHB access completes with ERROR. Frames that were open at the
+       packet buffer manager get no end word.
+   * - ``rst_fabric_n``
+     - Clears the AHB slave's control state and the fabric side of the
+       handshake. The configuration and counters stay. A write in flight takes
+       effect whole or not at all. ``irq`` is low during the reset and follows
+       ``IRQ_STATUS`` again two ``clk_fabric`` cycles after it.
+
+The minimum lengths in :doc:`interface` (16 ``clk_line`` cycles and 4
+``clk_fabric`` cycles, with the clocks running) cover the handshake between the
+domains. A domain's request or acknowledge synchronizer leaves reset cleared, so
+the other side must have returned to idle by then. Otherwise the domain would see
+a stale request or acknowledge as a new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Line reset alone
+     - ``clk_line`` cycles
+   * - Pipelines, synchronizers and SRAM enables clear at assertion
+     - 0
+   * - Fabric side sees ``line_ready`` low through two stages, up to 3 ``clk_fabric`` cycles (30 ns)
+     - 5
+   * - Fabric side answers the pending access with ERROR and drops its request, 1 ``clk_fabric`` cycle (10 ns)
+     - 2
+   * - Clock gate latches take the reset enables, clock running
+     - 1
+   * - Needed
+     - 8
+   * - Specified
+     - 16
+
+The specified 16 cycles also cover a fabric clock down to 50 MHz, for which the
+chain takes 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Fabric reset alone
+     - ``clk_fabric`` cycles
+   * - Request clears at assertion
+     - 0
+   * - Line side sees the request low through two stages, up to 3 ``clk_line`` cycles, and drops its acknowledge in the next (25.7 ns in all)
+     - 3
+   * - Clock gate latches take the reset enables, clock running
+     - 1
+   * - Specified
+     - 4
+
+When both resets are asserted together the longer one applies, which is 16
+``clk_line`` cycles (103 ns). The reset synchronizers hold their domain for two
+more cycles after the port is released, which is margin. The 256-cycle sweep is
+not part of the minimum length, because it runs after the release and keeps
+``STATUS.line_ready`` low by itself.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. The flops are replaced by scan flops after the
+floorplan and stitched by location after the first global placement, so that the
+chains follow the placement. No chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Level
+     - Domain
+     - Chains
+   * - 4p to 4p+3
+     - Partition p
+     - line
+     - 4 per partition
+   * - 16 to 22
+     - Top
+     - line
+     - 7
+   * - 23
+     - Top
+     - fabric
+     - 1
+
+Chains of one level and domain are balanced to within one flop. The fabric chain
+holds only the AHB slave and its side of the handshake, and is shorter. In shift
+mode both clock ports run at 25 MHz (40 ns). ``test_mode`` opens every clock gate
+through the gate's scan enable and bypasses the reset synchronizers. The SRAMs
+are disabled while ``scan_en`` is high, so that shifting does not write them. In
+capture the SRAM outputs are not controlled by the scan data. ``scan_en`` is
+distributed by a buffer tree of its own in each level.
+
+Floorplan
+---------
+
+The die is a landscape rectangle near 1.4:1. The first outline is about 3160 x
+2236 um. The four partitions, about 2040 x 535 um each, form a column on the west
+edge, partition 0 at the north, with channels of at most 25 um between them. The
+top region, about 1100 um wide, runs down the east side.
+
+Each partition takes its four framer streams on its west edge, port 0 at the
+north, and has all its other pins on its east edge, with the clock pin in the
+middle. Its four context SRAMs form a 2 x 2 block whose pin edges face a middle
+band in which the datapath runs west to east. The north pair is placed in R0
+with its pins on the south edge, and the south pair in MX.
+
+The twelve top SRAMs are 700 to 785 um wide, so they stack in one column on the
+west side of the top region, in R0 or MX. They stand in six pairs whose pin edges
+face each other across a logic channel. From north to south the column holds the
+history SRAMs of pairs 0 to 3, the four output FIFO SRAMs, and the history SRAMs
+of pairs 4 to 7, so that each engine is near its partition and the FIFO is near
+the east pins at mid-height. The AHB slave and the register file sit at the
+north of the top region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins of ``ure_top``
+     - Edge
+   * - ``framer_*``
+     - West, level with each partition's own framer pins
+   * - ``pbm_*``
+     - East, at mid-height
+   * - ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``, ``rst_line_n``, ``clk_line``
+     - North, over the top region
+   * - ``scan_*``, ``scan_en``, ``test_mode``
+     - South
+
+Utilization and area
+~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area over the core area less the SRAM footprints
+with their halos. It must be 62% in each partition and in the top. A scan flop
+(``sg13g2_sdfrbpq_1``) is 64 um², so the flops decide the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - mm²
+   * - Die limit
+     - 7.00
+   * - 28 SRAMs with halos of 10 um on the pin edge and 5 um elsewhere
+     - −2.98
+   * - Channels between the partitions (three of 25 x 2040 um, rounded up)
+     - −0.16
+   * - Rows
+     - 3.86
+   * - At 62%
+     - 2.39
+   * - Less 15% for the clock tree and repair, synthesized cells
+     - 2.08
+
+A single-port SRAM with its halos takes 794.5 x 133.8 um (0.106 mm²) and a
+two-port one 712.8 x 152.0 um (0.108 mm²). The same count for each level gives
+its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Synthesized cell area
+     - First estimate
+   * - Partition, each
+     - 0.36 mm²
+     - 0.32 mm² at depth 12 (FIFO 0.12 mm²), 0.52 mm² at depth 32 (FIFO 0.32 mm²)
+   * - Top
+     - 0.64 mm²
+     - 0.88 mm² (side FIFO 0.37, packers with their head bytes 0.26, the rest 0.25)
+
+A partition of 2040 x 535 um less its four SRAMs leaves 0.666 mm² of rows, which
+holds 0.36 mm² of synthesized cells. A top region of 1100 x 2236 um less its
+twelve SRAMs leaves 1.176 mm² of rows, which holds 0.63 mm². The top's budget of
+0.64 mm² is the die total less the four partitions. The rows are counted
+to the outline, and the core margins of each level take about 3% more. The first
+synthesis must report area as well as cells. The top must find about 0.24 mm²,
+first in the side FIFO's storage and in the packers' head holding. The outline is
+derived from the first full pass and a trial macro placement, and is fixed at RTL
+freeze. The first outline is over the die limit (see `Open points`_).
+
+INGRESS_DEPTH
+~~~~~~~~~~~~~
+
+``INGRESS_DEPTH`` of ``ure_partition`` is planned at 32 and may lie from 12 to
+48. It is set to the depth whose partition cell count is nearest the estimate of
+24,000 cells among the depths at which the die still fits 7 mm². By the first
+estimates each word of depth costs about 0.01 mm² on top of 0.20 mm² of other
+logic, so only depths up to 16 fit the partition budget. The table is filled
+from the first synthesis run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Estimated area (mm²)
+     - Synthesized cells
+     - Synthesized area (mm²)
+     - Die within 7 mm²
+   * - 12
+     - 0.32
+     - pending
+     - pending
+     - pending
+   * - 16
+     - 0.36
+     - pending
+     - pending
+     - pending
+   * - 24
+     - 0.44
+     - pending
+     - pending
+     - pending
+   * - 32
+     - 0.52
+     - pending
+     - pending
+     - pending
+   * - 48
+     - 0.68
+     - pending
+     - pending
+     - pending
+
+Power
+-----
+
+The supply is a single VDD and VSS at 1.2 V. Each partition routes its signals on
+Metal1 to Metal5. Its cell rails on Metal1 join vertical TopMetal1 straps, which
+are the partition's supply pins, and horizontal Metal5 straps cross its SRAMs'
+Metal4 supply pins and join TopMetal1. The top routes its signals up to
+TopMetal1. TopMetal2 carries power only, in horizontal straps over the whole die
+that join the top's TopMetal1 straps and the partitions' TopMetal1 pins where they
+cross.
+
+The static IR drop of the two levels adds up. It is shared as 1.0% of the supply
+inside a partition and 1.9% in the top, so that the sum of 2.9% stays under the
+limit of 3%. TopMetal2 lines wider than 5 um must keep 5 um apart wherever they
+run side by side for more than 50 um (the kit's rule TM2.bR), in straps and rings
+alike. The project checks this on the final layout.
+
+Verification
+------------
+
+The top-level testbench is self-checking and written from this specification and
+:doc:`interface`. It tests each partition where it stands. Each run is selected
+by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Traffic and checks
+   * - workload
+     - All 16 ports at one byte per cycle for a sustained window, Type-C pairs at
+       the offset D of this specification, back-to-back bursts of every length
+       modulo 4, at least 32 ONUs per pair fragmenting at every allocation end.
+       Prints ``FIGURE line_bytes_per_cycle`` and ``FIGURE
+       partition_bytes_per_cycle``, which count the bytes that the scoreboard
+       accounts for, delivered or removed as duplicates. It also gives the
+       activity for power.
+   * - latency
+     - Single frames without contention, all four lane alignments, with and
+       without a VLAN tag. Prints ``FIGURE max_latency_cycles``.
+   * - faults
+     - LOS and LOF of 1 to 20 cycles on either leg, followed at once by bursts
+       at line rate, with corrupted bytes before the fault.
+   * - typeb
+     - Type-B pairs with manual and automatic switching.
+   * - heads
+     - First fragments cut at every offset up to 21, on one leg and both, new
+       and duplicate, and their continuations.
+   * - errors
+     - HEC errors, bad FCS on one leg, corrupted fragments, window misses, a
+       16,400-byte frame.
+   * - backpressure
+     - ``pbm_ready`` low for 300 and 3,000 cycles under load.
+   * - age
+     - Streams that go silent after a first fragment, and sequence restarts.
+   * - registers
+     - Every register and counter, ``HISTORY_CLEAR``, accesses meeting counter
+       events.
+   * - resets
+     - Each reset alone and both together at their minimum length, in
+       mid-traffic, from a random start state, in each cycle of a register
+       transfer, with an access in the first cycle after each reset ends.
+
+Limits
+------
+
+The design does not do the following.
+
+* It recognizes the R-TAG only at frame offset 12, or 16 after one VLAN tag. A
+  frame with the R-TAG deeper is handled as untagged.
+* It keeps a history of 16 sequences per stream. A copy 16 or more sequences
+  behind the recovery sequence is discarded as rogue.
+* It keeps one open frame per stream. A copy of a newer sequence that arrives
+  while its stream has an open frame is discarded unmarked and relies on the
+  other leg.
+* It does not absorb a Type-C schedule offset larger than the D derived above.
+  Frames beyond it end with ``pbm_abort``.
+* A frame whose good copy on the other leg is already joined and in flight when
+  the bad copy ends it is lost, because that copy cannot be delivered whole.
+* A frame that changes source after a time with no copy in flight is checked
+  against the CRC that the partner leg's context saved. If the partner's count
+  differs from the delivered count, or the frame had changed source before, only
+  the ending copy's FCS check remains.
+* It takes untagged frames from one leg of a pair only.
+* It carries frames of up to 16,383 bytes.
+* It keeps a window of 256 Port-IDs per port. ``PORT_ENABLE`` and
+  ``WINDOW_BASE`` must not change while the port carries traffic.
+* It has no backpressure to the framers. Bytes presented during a line reset and
+  its sweep are lost.
+* It has no memory BIST and no error detection in the SRAMs. The BIST pins are
+  tied inactive, so the arrays are tested only by traffic.
+* The AHB slave takes 32-bit transfers only.
+
+Open points
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Point
+     - Case and consequence
+   * - Type-C offset
+     - The arbiter writes one word per cycle, so the output FIFO does not absorb
+       offset legs. The design as planned permits D = 112 cycles with all pairs
+       swapping and 65-byte frames, against up to 9,720 cycles for a swap of
+       half a GTC frame. Larger offsets need a wider east interface or more
+       storage ahead of the arbiter. The interface has no counter for a frame
+       cut at a full packer. Counting it in ``FIFO_FULL_ABORTS`` is proposed.
+   * - Die area
+     - The first outline of 3160 x 2236 um is 7.07 mm², which is 0.07 mm² over
+       the die limit. An outline of 3160 x 2215 um (7.00 mm²) leaves no core
+       margin around the partition column, and the top's budget then falls to
+       about 0.62 mm².
+   * - Top hold buffers
+     - One delay cell on each address, data and enable pin of the twelve top
+       SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
+       cell area at its budget. That leaves about 0.2% for the hold repair of
+       the partition boundaries and the scan paths.
+   * - Packer head
+     - The packer holds up to 25 head bytes (bytes 0 to 24) at the decision,
+       one more than the 24 of the first area estimate. The two-word packer
+       covers it.
