@@ -618,10 +618,11 @@ distributed by a buffer tree of its own in each level.
 Floorplan
 ---------
 
-The die is a landscape rectangle near 1.4:1. The first outline is about 3160 x
-2236 um. The four partitions, about 2040 x 535 um each, form a column on the west
-edge, partition 0 at the north, with channels of at most 25 um between them. The
-top region, about 1100 um wide, runs down the east side.
+The die is a landscape rectangle near 1.4:1 within 7 mm². The first outline of
+about 3160 x 2236 um came to 7.07 mm², so the outline is now 3135 x 2230 um
+(6.99 mm², 1.41:1). The four partitions, 2040 x 535 um each, form a column on the
+west edge, partition 0 at the north, with channels of 25 um between them. The top
+region, about 1065 um wide inside its core, runs down the east side.
 
 Each partition takes its four framer streams on its west edge, port 0 at the
 north, and has all its other pins on its east edge, with the clock pin in the
@@ -695,15 +696,33 @@ its budget.
      - 0.64 mm²
      - 0.88 mm² (side FIFO 0.37, packers with their head bytes 0.26, the rest 0.25)
 
-A partition of 2040 x 535 um less its four SRAMs leaves 0.666 mm² of rows, which
-holds 0.36 mm² of synthesized cells. A top region of 1100 x 2236 um less its
-twelve SRAMs leaves 1.176 mm² of rows, which holds 0.63 mm². The top's budget of
-0.64 mm² is the die total less the four partitions. The rows are counted
-to the outline, and the core margins of each level take about 3% more. The first
-synthesis must report area as well as cells. The top must find about 0.24 mm²,
-first in the side FIFO's storage and in the packers' head holding. The outline is
-derived from the first full pass and a trial macro placement, and is fixed at RTL
-freeze. The first outline is over the die limit (see `Open points`_).
+The budgets come from the first outline counted to its edges. A partition of
+2040 x 535 um less its four SRAMs leaves 0.666 mm² of rows, which holds 0.36 mm²
+of synthesized cells. A top region of 1100 x 2236 um less its twelve SRAMs leaves
+1.176 mm² of rows, which holds 0.63 mm², and the top's 0.64 mm² is the die total
+less the four partitions. The outline of 3135 x 2230 um with its core margins
+holds less, as the next table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core (um)
+     - Rows less SRAMs (mm²)
+     - Synthesized cells at 62% less 15% (mm²)
+   * - Partition, each
+     - 2030.4 x 527.4
+     - 0.646
+     - 0.348
+   * - Top
+     - 1064.8 x 2222.4
+     - 1.083
+     - 0.584
+
+The first synthesis must report area as well as cells. Against its first
+estimate the top must find about 0.30 mm², first in the side FIFO's storage and
+in the packers' head holding. The outline is derived from the first full pass and
+a trial macro placement, and is fixed at RTL freeze.
 
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
@@ -712,8 +731,10 @@ INGRESS_DEPTH
 48. It is set to the depth whose partition cell count is nearest the estimate of
 24,000 cells among the depths at which the die still fits 7 mm². By the first
 estimates each word of depth costs about 0.01 mm² on top of 0.20 mm² of other
-logic, so only depths up to 16 fit the partition budget. The table is filled
-from the first synthesis run.
+logic. Only depths up to 16 then fit the budget of 0.36 mm², and up to 14 the
+0.348 mm² that the current partition outline holds. The estimated areas below
+come from that rule, and the other columns are filled from the first synthesis
+run.
 
 .. list-table::
    :header-rows: 1
@@ -859,11 +880,12 @@ Open points
        half a GTC frame. Larger offsets need a wider east interface or more
        storage ahead of the arbiter. The interface has no counter for a frame
        cut at a full packer. Counting it in ``FIFO_FULL_ABORTS`` is proposed.
-   * - Die area
-     - The first outline of 3160 x 2236 um is 7.07 mm², which is 0.07 mm² over
-       the die limit. An outline of 3160 x 2215 um (7.00 mm²) leaves no core
-       margin around the partition column, and the top's budget then falls to
-       about 0.62 mm².
+   * - Top area
+     - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
+       outline of 3135 x 2230 um fits, but with the core margins the top holds
+       0.584 mm² of synthesized cells, against a budget of 0.64 mm² and a first
+       estimate of 0.88 mm². The partitions hold 0.348 mm² each, against 0.36
+       mm².
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
