@@ -19,3 +19,10 @@ check-floorplan-top:
 	$(LEVEL_MAKE) LEVEL=ure_top check-floorplan
 check-floorplan-cases:
 	$(LEVEL_MAKE) LEVEL=ure_partition check-floorplan-cases
+
+# sign-off's early checks of constraints on each placed level
+.PHONY: early-partition early-top
+early-partition:
+	signoff run signoff/ure_partition.toml --early build/ure_partition/place/placed.def --out build/ure_partition/early -j 8
+early-top:
+	signoff run signoff/ure_top.toml --early build/ure_top/place/placed.def --out build/ure_top/early -j 8

@@ -6,22 +6,24 @@ THREADS ?= 8
 BUILD := build/$(LEVEL)
 STAGE := python3 flow/stage.py
 
-# kit views
+# kit views: the platform's technology, cell and SRAM views, which sign-off
+# reads too, and the kit's own for an SRAM that the platform lacks
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
-STDCELL_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
-SRAM_LIB = $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib
+STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
+SRAM_LIB = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib) $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib)
+SRAM_LEF = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(KIT)/sg13g2_sram/lef/$(1).lef)
 SRAMS := $(filter RM_%,$(MACRO_MASTERS))
 
 # the partition's own abstract, which the top places as a macro
 PARTITION_ABSTRACT := build/ure_partition/abstract
 PARTITION_VIEWS := $(if $(filter ure_partition,$(MACRO_MASTERS)),yes)
 
-export MACRO_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
+export MACRO_LEFS := $(foreach sram,$(SRAMS),$(call SRAM_LEF,$(sram))) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition.lef)
 export SLOW_LIBS := $(call STDCELL_LIB,slow_1p08V_125C) \
   $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),slow_1p08V_125C)) \
@@ -34,7 +36,8 @@ export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 export THREADS
 
-RTL_FILES ?= $(shell python3 flow/design_files.py designs/$(LEVEL).json)
+# the design description's files, unless RTL_FILES_<level> names others
+RTL_FILES := $(or $(RTL_FILES_$(LEVEL)),$(shell python3 flow/design_files.py designs/$(LEVEL).json))
 SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 
 NETLIST := $(BUILD)/synth/synth.v
