@@ -16,3 +16,23 @@ sdc = ["constraints/ure_partition.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The partition's own port budgets, as its constraints derive them: the top's
+# framer budget plus its wire to the partition, and an even split of the
+# period less the channel wire where both ends are registered.
+[[timing.port]]
+name = ["framer_*"]
+input_ns = [0.1, 3.0]
+
+[[timing.port]]
+name = ["rst_line_n", "frag_ready", "cfg_*", "scan_in*"]
+input_ns = [0.1, 3.7]
+
+[[timing.port]]
+name = ["frag_valid", "frag_data*", "frag_desc*", "sweep_busy", "event_*", "scan_out*"]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 20.0

@@ -31,3 +31,30 @@ scheme = "synchroniser"
 from = ["rst_fabric_n", "rst_line_n"]
 reason = "outside reset pins, released through two-stage synchronizers in their own domains"
 modes = ["func"]
+
+# Scan ports in both modes, timed like the framer and packet buffer ports, and
+# the functional ports in shift mode with their functional budgets.
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.1, 2.9]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["framer_*"]
+modes = ["shift"]
+input_ns = [0.1, 2.9]
+
+[[timing.port]]
+name = ["pbm_*"]
+modes = ["shift"]
+input_ns = [0.1, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["ahb_*", "irq"]
+modes = ["shift"]
+input_ns = [0.1, 5.0]
+output_ns = [0.0, 5.0]
