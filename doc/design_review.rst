@@ -1,0 +1,312 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Each finding
+below gives its failing case, its severity, the fix now in
+:doc:`specification` or the reason for none, and the test or run that covers
+it. A second review of the fixed plan found the cases R1 to R6.
+
+Bench runs are named by their ``+test=`` argument and described in the
+specification's Verification section. The status column tells whether the
+covering test or run exists in the repository. It is updated when the bench and
+the runs land.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - O1
+     - Four ports send back-to-back 101-byte bursts. Closing a one-byte word at
+       each burst end needs 104 datapath slots per 101 cycles, and a 32-word
+       ingress FIFO overflows after about 4,300 cycles.
+     - serious
+     - The ingress packer fills words across burst ends with burst marks on
+       each lane, and closes a short word only after its port has been idle for
+       as many cycles as the word lacks bytes.
+     - workload, back-to-back bursts of every length modulo 4 on all 16 ports,
+       no loss
+     - planned
+   * - O2
+     - A burst ends 10 bytes into a frame, before its R-TAG, and another ONU's
+       frames follow on the port. The head can neither wait in the packer for a
+       GTC frame nor be dropped.
+     - serious
+     - The head is sent east at its fragment end under its own leg's stream as
+       an undecided frame. The continuation that completes the sequence goes on
+       with it, or ends it with ``pbm_abort`` if the sequence is not new.
+     - heads, heads cut at every offset up to 21 on one leg and on both, new
+       and duplicate
+     - planned
+   * - O3
+     - Nine ONUs of one pair each end their allocation in mid-frame. Eight
+       open-frame entries per pair cannot hold nine frames for a GTC frame, and
+       the ninth ONU loses every frame.
+     - serious
+     - Each stream's open frame is kept in its history SRAM entry. The flop
+       table holds only the frames in flight.
+     - workload, at least 32 ONUs per pair fragmenting at every allocation end
+     - planned
+   * - O4
+     - The first frame of a burst with one VLAN tag. With realignment, the word
+       that carries the sequence waited for byte 23 and completed with byte 26,
+       which left no latency margin.
+     - serious
+     - Payload words keep their arrival lanes, and the latency budget counts
+       the input and packer registers (25 + 9 + 8 + 2 cycles).
+     - latency, all four lane alignments with and without a VLAN tag,
+       ``FIGURE max_latency_cycles`` at most 44
+     - planned
+   * - O5
+     - One leg of a Type-C pair serves ONU X then Y and the other Y then X. With
+       71-byte frames on every pair the east needs 1.05 words per cycle, and a
+       256-word FIFO fills after about 4,900 cycles.
+     - serious
+     - None within the fixed memories and east width. The specification derives
+       the offset that the design absorbs (see R5), and beyond it frames end
+       with ``pbm_abort`` and are counted.
+     - workload at the derived offset, no loss. Workload beyond it, aborts
+       counted and no corrupted frame.
+     - planned
+   * - O6
+     - A continuation after a 10-byte first fragment starts at frame offset 10,
+       which only the context read gives, but the realignment came before that
+       read.
+     - minor
+     - No realignment in the partition (O4).
+     - heads, continuations after first fragments of every length modulo 4
+     - planned
+   * - E1
+     - LOS for 20 cycles, then a burst at line rate from cycle 40. A 256-cycle
+       context sweep brings 54 words into a 32-word FIFO, and a ``frag_ready``
+       stall for a history sweep leaves 64 words in each FIFO that never drain.
+     - serious
+     - A generation number per port with a background scrub clears the
+       contexts, history entries are cleared the same way, and only the line
+       reset sweeps, while no port takes bytes.
+     - faults, LOS and LOF of 1 to 20 cycles followed at once by line-rate
+       bursts, no loss on the other ports
+     - planned
+   * - E2
+     - Leg 0 is the source of a 1,000-byte frame, its bytes 300 to 320 arrive
+       corrupted, LOS rises at byte 400, and leg 1 ends the frame with its own
+       good FCS. The corrupted frame is delivered as good.
+     - serious
+     - The top keeps a CRC of the delivered bytes while a copy of the frame is
+       in flight, and a frame that changed source takes its verdict from that
+       CRC.
+     - faults, corrupted bytes before LOS, frame ends with ``pbm_abort``
+     - planned
+   * - E3
+     - An ONU powers off after a first fragment and its port raises no fault.
+       The frame stays open without end.
+     - serious
+     - Open frames are kept per stream (O3), and a background scrub ends frames
+       older than the programmed age with ``pbm_abort``.
+     - age, a stream silent after a first fragment is aborted at the age limit
+     - planned
+   * - E4
+     - ``pbm_ready`` is low for 300 cycles under load. Stream X's next word
+       cannot enter the full FIFO, and its frame is left with neither end nor
+       abort.
+     - serious
+     - The FIFO keeps one word free for each port, so the abort word always
+       has room.
+     - backpressure, ``pbm_ready`` low for 300 and 3,000 cycles, every cut
+       frame closed by an abort word in stream order
+     - planned
+   * - E5
+     - A frame longer than 16,384 bytes wraps the byte count, and the
+       16,384th byte is seen only after earlier bytes have left.
+     - minor
+     - The frame ends with ``pbm_abort`` at that byte, its sequence is released
+       and the rest of that copy is dropped.
+     - errors, a 16,400-byte frame
+     - planned
+   * - E6
+     - Both legs of a Type-B pair lose signal and leg 1 recovers first.
+       Switching only at a fault's edge leaves the pair on leg 0.
+     - minor
+     - With automatic switching on, the pair moves whenever the active leg has
+       a fault and the other has none.
+     - typeb, that sequence
+     - planned
+   * - E7
+     - A fabric reset during a register write can change the address or data
+       that the line side is about to use. Not traced in full.
+     - minor
+     - The fabric side's address and data holding registers are not reset, so
+       the write takes effect whole or not at all.
+     - resets, a fabric reset in each cycle of a write's handshake
+     - planned
+   * - B1
+     - At ``INGRESS_DEPTH`` 32 the FIFOs alone take 0.32 mm² of the 0.45 mm²
+       that the first partition outline held at 62%.
+     - serious
+     - An area budget per level (0.36 mm² per partition), with
+       ``INGRESS_DEPTH`` chosen at the first synthesis among the depths at
+       which the die fits 7 mm².
+     - first synthesis report, cells and area of each level
+     - planned
+   * - B2
+     - The side FIFO (4,864 flops), a 64-entry open-frame table and the packers
+       took 86% of the top's capacity, and bytes 16 to 25 of a tagged frame had
+       no storage.
+     - serious
+     - The flop table holds only frames in flight (O3), the packers hold the
+       head, and the top's budget of 0.64 mm² names the side FIFO's storage as
+       the first lever.
+     - first synthesis report, area
+     - planned
+   * - B3
+     - No two top SRAMs fit side by side in 1,070 um, and four 540 um
+       partitions with 30 um channels exceed a 2,236 um die.
+     - serious
+     - The top SRAMs stack in one column, partitions are about 535 um tall with
+       channels of at most 25 um, and the outline comes from a trial macro
+       placement.
+     - trial macro placement, held by the floorplan check
+     - planned
+   * - B4
+     - SRAM data inputs need up to 1.05 ns of hold at the slow corner. With a
+       flop clock-to-output of 0.33 ns each data pin needed two delay cells,
+       2.6% of cell area.
+     - serious
+     - SRAM clock pins 0.3 to 0.4 ns ahead of the mean flop arrival, flops
+       within about 0.15 ns of it, at most one delay cell per address and data
+       pin, and the bit mask tied high.
+     - flat clock figures and hold-buffer area after the first clock tree
+     - planned
+   * - B5
+     - The partition datapath had no spare throughput, so the short words of O1
+       and the sweep stalls of E1 overflowed it.
+     - serious
+     - As O1 and E1.
+     - workload, faults
+     - planned
+   * - B6
+     - The IR-drop split between the levels summed to 3.0%, and the limit is
+       under 3%.
+     - minor
+     - 1.0% in a partition and 1.9% in the top.
+     - signoff ir at both levels
+     - planned
+   * - B7
+     - The fast corners of the cells (−40 °C) and the SRAMs (−55 °C) differ.
+     - minor
+     - The fast hold corner pairs the cells at −40 °C with the SRAMs' −55 °C
+       views, and hold figures involving an SRAM are marked as estimates.
+     - corners check
+     - planned
+   * - B8
+     - Untagged 65-byte frames passed from both legs of all 16 ports need 1.14
+       east words per cycle.
+     - minor
+     - Untagged frames are passed from one selected leg of a pair only.
+     - workload, untagged frames on both legs
+     - planned
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Both legs carry the same bursts, leg 1 one cycle behind leg 0. The round
+       robin sometimes serves leg 1's word for the same bytes first, so the
+       source moves on almost every word and each move flushes a short word.
+       A frame then takes up to four times its east words, and the packers
+       overflow without any schedule offset.
+     - serious
+     - The source moves to the joined copy only when the source is between
+       fragments, its leg has a fault, or the joined copy leads the delivered
+       count by 16 bytes or more. The arbiter writes the old source's flush
+       word before any word of the new source.
+     - workload, legs 0 to 8 cycles apart, east words per frame as without
+       protection
+     - planned
+   * - R2
+     - Leg 0 delivers the first fragment of a frame with corrupted bytes, both
+       first fragments end, and leg 1's second fragment arrives first and
+       becomes the source. No copy was in flight, so the delivered CRC was
+       dropped, and leg 1's good FCS passes the corrupted frame.
+     - serious
+     - At each fragment start the partition reads the partner leg's context for
+       the same index and sends its saved CRC and byte count with the word
+       (``partner_crc``, ``partner_count``, ``partner_valid``). When the counts
+       match and the frame has not changed source before, the top restarts the
+       delivered CRC from it. The remaining case is listed as a limit.
+     - errors, corrupted bytes in a first fragment and a change of source at
+       the next fragment
+     - planned
+   * - R3
+     - Leg 0 leads leg 1 by two frames. A 10-cycle LOS on leg 0 aborts frame n,
+       which has no open copy on leg 1, and releases its sequence. Leg 0
+       recovers and its frame n+1 is delivered, then leg 1's copy of n arrives
+       unmarked and is delivered after n+1.
+     - serious
+     - A released frame stays open on its stream, waiting for the other leg's
+       copy. Newer copies on the recovered leg are discarded unmarked, to be
+       delivered by the other leg, until that copy arrives, the other leg has a
+       fault, or the age limit ends the wait.
+     - faults, short LOS on the leading leg with the other leg one and two
+       frames behind
+     - planned
+   * - R4
+     - Leg 0's copy of frame n has a bad FCS and leg 1's good copy arrives 100
+       cycles later. Leg 0's copy was decided new and marked, and ends with
+       ``pbm_abort``. Leg 1's copy is then a duplicate and discarded, so the
+       frame is lost while a good copy reached the block.
+     - serious
+     - A frame that ends with ``pbm_abort`` on a bad verdict releases its
+       sequence, so that the other leg's copy is delivered whole. A good copy
+       already joined and in flight cannot be, and that case is listed as a
+       limit.
+     - errors, a bad FCS on one leg with the other leg 0 to 2 frames behind
+     - planned
+   * - R5
+     - Every Type-C pair swaps its legs' schedules with 65-byte frames. All 16
+       ports bring new frames, 1.14 words per cycle, while the arbiter and the
+       east take one. The FIFO is written no faster than it is read and stays
+       nearly empty, the excess fills the packers, and frames are cut after
+       about 112 cycles instead of the thousands of cycles that O5 expected
+       the FIFO to absorb.
+     - serious
+     - None within the fixed east width and memories. The whole FIFO ahead of
+       the arbiter would still give only 1,680 cycles. The specification states
+       the permitted offset, 112 cycles, as an open point, and beyond it frames
+       end with ``pbm_abort`` and are counted.
+     - workload at 112 cycles with no loss, and at 224 cycles with counted
+       aborts. The backpressure run covers the FIFO's own role.
+     - planned
+   * - R6
+     - An ONU is registered again and restarts its R-TAG sequence at 0 while
+       its stream's recovery sequence is 20,000. Sequences up to 19,984 fall
+       16 or more behind it and are rogue, so about 20,000 frames are discarded
+       before the stream delivers again.
+     - serious
+     - The history scrub makes a stream's history not valid when it has taken
+       no new sequence for the recovery timeout (``AGE_LIMIT[11:8]`` ticks), so
+       the next copy is taken as new. Software can clear a stream at once with
+       ``HISTORY_CLEAR``.
+     - age, a sequence restart delivered again after the timeout. The
+       registers run covers ``HISTORY_CLEAR``.
+     - planned
