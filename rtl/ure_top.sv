@@ -42,4 +42,422 @@ module ure_top (
   output logic [23:0]  scan_out
 );
 
+  import ure_pkg::*;
+
+  // reset synchronizers
+  logic line_rst_n;
+  logic fabric_rst_n;
+
+  ure_reset_sync u_line_reset (
+    .clk       (clk_line),
+    .rst_in_n  (rst_line_n),
+    .test_mode (test_mode),
+    .rst_out_n (line_rst_n)
+  );
+
+  ure_reset_sync u_fabric_reset (
+    .clk       (clk_fabric),
+    .rst_in_n  (rst_fabric_n),
+    .test_mode (test_mode),
+    .rst_out_n (fabric_rst_n)
+  );
+
+  // configuration and status
+  logic [15:0]  cfg_port_enable;
+  logic [7:0]   cfg_type_c;
+  logic [7:0]   cfg_auto_switch;
+  logic [7:0]   cfg_active_leg;
+  logic [7:0]   cfg_untagged_pass;
+  logic [7:0]   cfg_untagged_leg;
+  logic [3:0]   cfg_age_limit;
+  logic [3:0]   cfg_recovery_timeout;
+  logic [191:0] cfg_window_base;
+  logic         age_tick;
+
+  // port faults
+  logic [15:0] port_fault;
+  logic [15:0] fault_rise;
+
+  always_ff @(posedge clk_line or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      port_fault <= 16'd0;
+      fault_rise <= 16'd0;
+    end else begin
+      port_fault <= framer_los | framer_lof;
+      fault_rise <= (framer_los | framer_lof) & ~port_fault;
+    end
+  end
+
+  // partitions, with a register on the top side of every signal
+  logic [3:0]   part_frag_valid;
+  logic [3:0]   part_frag_ready;
+  logic [31:0]  part_frag_data [4];
+  logic [DESC_WIDTH-1:0] part_frag_desc [4];
+  logic [3:0]   part_sweep_busy;
+  logic [15:0]  part_hec_corrected;
+  logic [15:0]  part_hec_uncorrectable;
+  logic [15:0]  part_window_miss;
+  logic [15:0]  part_fcs_error;
+  logic [15:0]  part_truncated;
+  logic [15:0]  part_overflow;
+
+  logic [3:0]   frag_valid;
+  logic [31:0]  frag_data [4];
+  logic [DESC_WIDTH-1:0] frag_desc [4];
+  logic [3:0]   engine_ready;
+  logic [3:0]   sweep_busy;
+  logic [15:0]  event_hec_corrected;
+  logic [15:0]  event_hec_uncorrectable;
+  logic [15:0]  event_window_miss;
+  logic [15:0]  event_fcs_error;
+  logic [15:0]  event_truncated;
+  logic [15:0]  event_overflow;
+
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    ure_partition u_partition (
+      .clk_line                (clk_line),
+      .rst_line_n              (line_rst_n),
+      .framer_data             (framer_data[32*p +: 32]),
+      .framer_valid            (framer_valid[4*p +: 4]),
+      .framer_burst_start      (framer_burst_start[4*p +: 4]),
+      .framer_burst_end        (framer_burst_end[4*p +: 4]),
+      .framer_los              (framer_los[4*p +: 4]),
+      .framer_lof              (framer_lof[4*p +: 4]),
+      .frag_valid              (part_frag_valid[p]),
+      .frag_ready              (part_frag_ready[p]),
+      .frag_data               (part_frag_data[p]),
+      .frag_desc               (part_frag_desc[p]),
+      .cfg_port_enable         (cfg_port_enable[4*p +: 4]),
+      .cfg_window_base         (cfg_window_base[48*p +: 48]),
+      .sweep_busy              (part_sweep_busy[p]),
+      .event_hec_corrected     (part_hec_corrected[4*p +: 4]),
+      .event_hec_uncorrectable (part_hec_uncorrectable[4*p +: 4]),
+      .event_window_miss       (part_window_miss[4*p +: 4]),
+      .event_fcs_error         (part_fcs_error[4*p +: 4]),
+      .event_truncated         (part_truncated[4*p +: 4]),
+      .event_overflow          (part_overflow[4*p +: 4]),
+      .scan_en                 (scan_en),
+      .test_mode               (test_mode),
+      .scan_in                 (scan_in[4*p +: 4]),
+      .scan_out                (scan_out[4*p +: 4])
+    );
+
+    // a word counts as taken when the partition saw ready
+    always_ff @(posedge clk_line or negedge line_rst_n) begin
+      if (!line_rst_n) begin
+        frag_valid[p] <= 1'b0;
+        part_frag_ready[p] <= 1'b0;
+        sweep_busy[p] <= 1'b1;
+      end else begin
+        frag_valid[p] <= part_frag_valid[p] && part_frag_ready[p];
+        part_frag_ready[p] <= engine_ready[p];
+        sweep_busy[p] <= part_sweep_busy[p];
+      end
+    end
+
+    always_ff @(posedge clk_line) begin
+      frag_data[p] <= part_frag_data[p];
+      frag_desc[p] <= part_frag_desc[p];
+    end
+  end
+
+  assign scan_out[23:16] = 8'd0;
+
+  always_ff @(posedge clk_line or negedge line_rst_n) begin
+    if (!line_rst_n) begin
+      event_hec_corrected <= 16'd0;
+      event_hec_uncorrectable <= 16'd0;
+      event_window_miss <= 16'd0;
+      event_fcs_error <= 16'd0;
+      event_truncated <= 16'd0;
+      event_overflow <= 16'd0;
+    end else begin
+      event_hec_corrected <= part_hec_corrected;
+      event_hec_uncorrectable <= part_hec_uncorrectable;
+      event_window_miss <= part_window_miss;
+      event_fcs_error <= part_fcs_error;
+      event_truncated <= part_truncated;
+      event_overflow <= part_overflow;
+    end
+  end
+
+  // recovery engines
+  logic [3:0]   engine_sweep_busy;
+  logic [7:0]   active_leg_value;
+  logic [7:0]   active_leg_write;
+  logic [3:0]   clear_valid;
+  logic [3:0]   clear_pair;
+  logic [31:0]  clear_index;
+  logic [3:0]   clear_done;
+  logic [3:0]   cut_valid;
+  logic [11:0]  cut_stream [4];
+
+  logic [3:0]   pack_valid;
+  logic [1:0]   pack_port [4];
+  logic [31:0]  pack_data [4];
+  logic [3:0]   pack_lanes [4];
+  logic [11:0]  pack_stream [4];
+  logic [3:0]   pack_start;
+  logic [3:0]   pack_end;
+  logic [3:0]   pack_abort;
+  logic [3:0]   pack_flush;
+  logic [3:0]   pack_head;
+  logic [3:0]   pack_commit;
+  logic [3:0]   pack_drop;
+
+  logic [3:0]   event_duplicate;
+  logic [3:0]   event_rogue;
+  logic [3:0]   event_oversize;
+  logic [3:0]   event_age_expired;
+  logic [3:0]   event_untagged_discarded;
+  logic [3:0]   event_switch;
+  logic [3:0]   event_engine_leg_fault;
+
+  for (genvar e = 0; e < 4; e++) begin : g_engine
+    ure_engine_recovery #(
+      .PARTITION (e)
+    ) u_engine (
+      .clk                      (clk_line),
+      .rst_n                    (line_rst_n),
+      .scan_en                  (scan_en),
+      .test_mode                (test_mode),
+      .frag_valid               (frag_valid[e]),
+      .frag_ready               (engine_ready[e]),
+      .frag_data                (frag_data[e]),
+      .frag_desc                (frag_desc[e]),
+      .cfg_type_c               (cfg_type_c[2*e +: 2]),
+      .cfg_auto_switch          (cfg_auto_switch[2*e +: 2]),
+      .cfg_active_leg           (cfg_active_leg[2*e +: 2]),
+      .cfg_untagged_pass        (cfg_untagged_pass[2*e +: 2]),
+      .cfg_untagged_leg         (cfg_untagged_leg[2*e +: 2]),
+      .age_tick                 (age_tick),
+      .cfg_age_limit            (cfg_age_limit),
+      .cfg_recovery_timeout     (cfg_recovery_timeout),
+      .active_leg               (active_leg_value[2*e +: 2]),
+      .active_leg_write         (active_leg_write[2*e +: 2]),
+      .port_fault               (port_fault[4*e +: 4]),
+      .clear_valid              (clear_valid[e]),
+      .clear_pair               (clear_pair[e]),
+      .clear_index              (clear_index[8*e +: 8]),
+      .clear_done               (clear_done[e]),
+      .sweep_busy               (engine_sweep_busy[e]),
+      .pack_valid               (pack_valid[e]),
+      .pack_port                (pack_port[e]),
+      .pack_data                (pack_data[e]),
+      .pack_lanes               (pack_lanes[e]),
+      .pack_stream              (pack_stream[e]),
+      .pack_start               (pack_start[e]),
+      .pack_end                 (pack_end[e]),
+      .pack_abort               (pack_abort[e]),
+      .pack_flush               (pack_flush[e]),
+      .pack_head                (pack_head[e]),
+      .pack_commit              (pack_commit[e]),
+      .pack_drop                (pack_drop[e]),
+      .cut_valid                (cut_valid[e]),
+      .cut_stream               (cut_stream[e]),
+      .event_duplicate          (event_duplicate[e]),
+      .event_rogue              (event_rogue[e]),
+      .event_oversize           (event_oversize[e]),
+      .event_age_expired        (event_age_expired[e]),
+      .event_untagged_discarded (event_untagged_discarded[e]),
+      .event_switch             (event_switch[e]),
+      .event_leg_fault          (event_engine_leg_fault[e])
+    );
+  end
+
+  // port packers, two per pair
+  logic [15:0]       request;
+  logic [15:0]       take;
+  logic [16*128-1:0] word_data;
+  logic [16*5-1:0]   word_count;
+  logic [16*9-1:0]   word_stream;
+  logic [15:0]       word_start;
+  logic [15:0]       word_end;
+  logic [15:0]       word_abort;
+
+  logic              fifo_cut_valid;
+  logic [3:0]        fifo_cut_port;
+  logic [8:0]        fifo_cut_stream;
+
+  logic [7:0]        notify_fifo_valid;
+  logic [8:0]        notify_fifo_stream [8];
+  logic [7:0]        notify_queue_valid;
+  logic [8:0]        notify_queue_stream [8];
+  logic [7:0]        event_queue_cut;
+
+  for (genvar k = 0; k < 8; k++) begin : g_pair
+    localparam int ENGINE = k / 2;
+
+    ure_top_pair u_pair (
+      .clk                 (clk_line),
+      .rst_n               (line_rst_n),
+      .test_mode           (test_mode),
+      .word_valid          (pack_valid[ENGINE] && (pack_port[ENGINE][1] == 1'(k % 2))),
+      .word_leg            (pack_port[ENGINE][0]),
+      .word_data           (pack_data[ENGINE]),
+      .word_lanes          (pack_lanes[ENGINE]),
+      .word_stream         (pack_stream[ENGINE][8:0]),
+      .word_start          (pack_start[ENGINE]),
+      .word_end            (pack_end[ENGINE]),
+      .word_abort          (pack_abort[ENGINE]),
+      .word_flush          (pack_flush[ENGINE]),
+      .word_head           (pack_head[ENGINE]),
+      .word_commit         (pack_commit[ENGINE]),
+      .word_drop           (pack_drop[ENGINE]),
+      .request             (request[2*k +: 2]),
+      .take                (take[2*k +: 2]),
+      .out_data            (word_data[256*k +: 256]),
+      .out_count           (word_count[10*k +: 10]),
+      .out_stream          (word_stream[18*k +: 18]),
+      .out_start           (word_start[2*k +: 2]),
+      .out_end             (word_end[2*k +: 2]),
+      .out_abort           (word_abort[2*k +: 2]),
+      .fifo_cut_valid      (fifo_cut_valid && (fifo_cut_port[3:1] == 3'(k))),
+      .fifo_cut_stream     (fifo_cut_stream),
+      .notify_fifo_valid   (notify_fifo_valid[k]),
+      .notify_fifo_stream  (notify_fifo_stream[k]),
+      .notify_queue_valid  (notify_queue_valid[k]),
+      .notify_queue_stream (notify_queue_stream[k]),
+      .event_queue_cut     (event_queue_cut[k])
+    );
+  end
+
+  // cut frames back to their engine
+  for (genvar e = 0; e < 4; e++) begin : g_cut
+    ure_top_cut_queue u_cut_queue (
+      .clk           (clk_line),
+      .rst_n         (line_rst_n),
+      .cut_in_valid  ({notify_queue_valid[2*e+1], notify_queue_valid[2*e],
+                       notify_fifo_valid[2*e+1], notify_fifo_valid[2*e]}),
+      .cut_in_stream ({3'(2*e+1), notify_queue_stream[2*e+1],
+                       3'(2*e), notify_queue_stream[2*e],
+                       3'(2*e+1), notify_fifo_stream[2*e+1],
+                       3'(2*e), notify_fifo_stream[2*e]}),
+      .cut_valid     (cut_valid[e]),
+      .cut_stream    (cut_stream[e])
+    );
+  end
+
+  // output arbiter, FIFO and east register
+  logic event_delivered;
+  logic event_aborted;
+  logic event_fifo_full_abort;
+
+  ure_top_output u_output (
+    .clk                   (clk_line),
+    .rst_n                 (line_rst_n),
+    .scan_en               (scan_en),
+    .test_mode             (test_mode),
+    .request               (request),
+    .word_data             (word_data),
+    .word_count            (word_count),
+    .word_stream           (word_stream),
+    .word_start            (word_start),
+    .word_end              (word_end),
+    .word_abort            (word_abort),
+    .take                  (take),
+    .cut_valid             (fifo_cut_valid),
+    .cut_port              (fifo_cut_port),
+    .cut_stream            (fifo_cut_stream),
+    .pbm_valid             (pbm_valid),
+    .pbm_ready             (pbm_ready),
+    .pbm_data              (pbm_data),
+    .pbm_byte_enable       (pbm_byte_enable),
+    .pbm_stream            (pbm_stream),
+    .pbm_start             (pbm_start),
+    .pbm_end               (pbm_end),
+    .pbm_abort             (pbm_abort),
+    .event_delivered       (event_delivered),
+    .event_aborted         (event_aborted),
+    .event_fifo_full_abort (event_fifo_full_abort)
+  );
+
+  // registers on the fabric side and in the line domain
+  logic        request_level;
+  logic [9:0]  request_address;
+  logic        request_write;
+  logic [31:0] request_data;
+  logic        acknowledge;
+  logic [31:0] response_data;
+  logic        response_error;
+  logic        line_ready;
+  logic        irq_line;
+
+  ure_top_ahb u_ahb (
+    .clk             (clk_fabric),
+    .rst_n           (fabric_rst_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .request         (request_level),
+    .request_address (request_address),
+    .request_write   (request_write),
+    .request_data    (request_data),
+    .acknowledge     (acknowledge),
+    .response_data   (response_data),
+    .response_error  (response_error),
+    .line_ready      (line_ready)
+  );
+
+  ure_sync u_irq_sync (
+    .clk      (clk_fabric),
+    .rst_n    (fabric_rst_n),
+    .async_in (irq_line),
+    .sync_out (irq)
+  );
+
+  ure_top_regs u_regs (
+    .clk                      (clk_line),
+    .rst_n                    (line_rst_n),
+    .request                  (request_level),
+    .request_address          (request_address),
+    .request_write            (request_write),
+    .request_data             (request_data),
+    .acknowledge              (acknowledge),
+    .response_data            (response_data),
+    .response_error           (response_error),
+    .line_ready               (line_ready),
+    .irq_line                 (irq_line),
+    .sweep_busy               ((|sweep_busy) || (|engine_sweep_busy)),
+    .port_enable              (cfg_port_enable),
+    .pair_type_c              (cfg_type_c),
+    .pair_auto_switch         (cfg_auto_switch),
+    .active_leg               (cfg_active_leg),
+    .untagged_pass            (cfg_untagged_pass),
+    .untagged_leg             (cfg_untagged_leg),
+    .age_limit                (cfg_age_limit),
+    .recovery_timeout         (cfg_recovery_timeout),
+    .window_base              (cfg_window_base),
+    .age_tick                 (age_tick),
+    .active_leg_write         (active_leg_write),
+    .active_leg_value         (active_leg_value),
+    .clear_valid              (clear_valid),
+    .clear_pair               (clear_pair),
+    .clear_index              (clear_index),
+    .clear_done               (clear_done),
+    .event_delivered          (event_delivered),
+    .event_aborted            (event_aborted),
+    .event_duplicate          (event_duplicate),
+    .event_rogue              (event_rogue),
+    .event_fcs_error          (event_fcs_error),
+    .event_hec_corrected      (event_hec_corrected),
+    .event_hec_uncorrectable  (event_hec_uncorrectable),
+    .event_window_miss        (event_window_miss),
+    .event_truncated          (event_truncated),
+    .event_oversize           (event_oversize),
+    .event_age_expired        (event_age_expired),
+    .event_untagged_discarded (event_untagged_discarded),
+    .event_fifo_full_abort    ({event_queue_cut, event_fifo_full_abort}),
+    .event_leg_fault          (fault_rise),
+    .event_switch             (event_switch),
+    .event_overflow           (event_overflow)
+  );
+
 endmodule

@@ -1,0 +1,305 @@
+module ure_top_output (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                test_mode,
+
+  // packer output words, port p in slice p
+  input  logic [15:0]         request,
+  input  logic [16*128-1:0]   word_data,
+  input  logic [16*5-1:0]     word_count,
+  input  logic [16*9-1:0]     word_stream,
+  input  logic [15:0]         word_start,
+  input  logic [15:0]         word_end,
+  input  logic [15:0]         word_abort,
+  output logic [15:0]         take,
+
+  // frame cut at a full FIFO
+  output logic                cut_valid,
+  output logic [3:0]          cut_port,
+  output logic [8:0]          cut_stream,
+
+  // east
+  output logic                pbm_valid,
+  input  logic                pbm_ready,
+  output logic [127:0]        pbm_data,
+  output logic [15:0]         pbm_byte_enable,
+  output logic [11:0]         pbm_stream,
+  output logic                pbm_start,
+  output logic                pbm_end,
+  output logic                pbm_abort,
+
+  // counter events
+  output logic                event_delivered,
+  output logic                event_aborted,
+  output logic                event_fifo_full_abort
+);
+
+  localparam int DEPTH = 256;
+  localparam int RESERVE = 16;
+
+  // side entry: {stream[11:0], start, end, abort, full}
+  localparam int SIDE_WIDTH = 16;
+
+  logic [8:0] fifo_count;
+  logic [7:0] write_pointer;
+  logic [7:0] read_pointer;
+  logic       fifo_empty;
+  logic       normal_room;
+  logic       any_room;
+
+  assign fifo_empty = (fifo_count == 9'd0);
+  assign normal_room = (fifo_count < 9'(DEPTH - RESERVE));
+  assign any_room = (fifo_count != 9'(DEPTH));
+
+  // read pipeline: macro output, read register, east register
+  logic         macro_valid;
+  logic         read_valid;
+  logic         east_free;
+  logic         read_to_east;
+  logic         read_free;
+  logic         macro_to_read;
+  logic         macro_free;
+  logic         read_issue;
+  logic         bypass_open;
+
+  assign east_free = !pbm_valid || pbm_ready;
+  assign read_to_east = read_valid && east_free;
+  assign read_free = !read_valid || read_to_east;
+  assign macro_to_read = macro_valid && read_free;
+  assign macro_free = !macro_valid || macro_to_read;
+  assign read_issue = !fifo_empty && macro_free;
+  assign bypass_open = fifo_empty && !macro_valid && !read_valid && east_free;
+
+  // eligibility: with only the reserve left, a first word is dropped and
+  // any other word needs one free row
+  logic [15:0] eligible;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      eligible[p] = request[p] && (normal_room || word_start[p] || any_room);
+    end
+  end
+
+  // round robin
+  logic [3:0] last_grant;
+  logic       grant_valid;
+  logic [3:0] grant_port;
+
+  always_comb begin
+    grant_valid = 1'b0;
+    grant_port = 4'd0;
+    for (int k = 16; k >= 1; k--) begin
+      logic [3:0] candidate;
+      candidate = last_grant + 4'(k);
+      if (eligible[candidate]) begin
+        grant_valid = 1'b1;
+        grant_port = candidate;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      take[p] = grant_valid && (grant_port == 4'(p));
+    end
+  end
+
+  // granted word
+  logic [127:0] grant_data;
+  logic [4:0]   grant_count;
+  logic [8:0]   grant_stream;
+  logic         grant_start;
+  logic         grant_end;
+  logic         grant_abort;
+
+  assign grant_data = word_data[128*grant_port +: 128];
+  assign grant_count = word_count[5*grant_port +: 5];
+  assign grant_stream = word_stream[9*grant_port +: 9];
+  assign grant_start = word_start[grant_port];
+  assign grant_end = word_end[grant_port];
+  assign grant_abort = word_abort[grant_port];
+
+  // what becomes of it
+  logic        reserve_mode;
+  logic        write_word;
+  logic        bypass_word;
+  logic        sent_end;
+  logic        sent_abort;
+  logic [4:0]  sent_count;
+
+  assign reserve_mode = !normal_room;
+  assign bypass_word = grant_valid && bypass_open;
+  assign write_word = grant_valid && !bypass_open && (!reserve_mode || !grant_start);
+  assign sent_end = grant_end || reserve_mode;
+  assign sent_abort = grant_abort || (reserve_mode && !grant_end);
+  assign sent_count = (reserve_mode && !grant_end) ? 5'd0 : grant_count;
+
+  // a frame cut here has its later words purged and the engine told
+  assign cut_valid = grant_valid && reserve_mode && !grant_end;
+  assign cut_port = grant_port;
+  assign cut_stream = grant_stream;
+
+  assign event_delivered = (write_word || bypass_word) && sent_end && !sent_abort;
+  assign event_aborted = (write_word || bypass_word) && sent_end && sent_abort;
+  assign event_fifo_full_abort = grant_valid && reserve_mode && !(grant_end && !grant_start);
+
+  logic [11:0] grant_full_stream;
+  assign grant_full_stream = {grant_port[3:1], grant_stream};
+
+  // FIFO rows: a short word keeps its byte count in lane 15
+  logic                  full_word;
+  logic [127:0]          row_data;
+  logic [SIDE_WIDTH-1:0] row_side;
+
+  assign full_word = sent_count[4];
+  assign row_data = {full_word ? grant_data[127:120] : {4'd0, sent_count[3:0]}, grant_data[119:0]};
+  assign row_side = {grant_full_stream, grant_start, sent_end, sent_abort, full_word};
+
+  logic [127:0] macro_data;
+
+  for (genvar i = 0; i < 4; i++) begin : g_macro
+    ure_sram_tp_256x32 u_sram (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .write_enable  (write_word),
+      .write_address (write_pointer),
+      .write_data    (row_data[32*i +: 32]),
+      .read_enable   (read_issue),
+      .read_address  (read_pointer),
+      .read_data     (macro_data[32*i +: 32])
+    );
+  end
+
+  logic [SIDE_WIDTH-1:0] side_read;
+
+  ure_top_side_fifo #(
+    .WIDTH (SIDE_WIDTH),
+    .DEPTH (DEPTH)
+  ) u_side (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .write_enable  (write_word),
+    .write_address (write_pointer),
+    .write_data    (row_side),
+    .read_address  (read_pointer),
+    .read_data     (side_read)
+  );
+
+  // pointers and fill
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_count <= 9'd0;
+      write_pointer <= 8'd0;
+      read_pointer <= 8'd0;
+      last_grant <= 4'd15;
+      macro_valid <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count + 9'(write_word) - 9'(read_issue);
+      if (write_word) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (read_issue) begin
+        read_pointer <= read_pointer + 8'd1;
+      end
+      if (grant_valid) begin
+        last_grant <= grant_port;
+      end
+      macro_valid <= read_issue || (macro_valid && !macro_to_read);
+      read_valid <= macro_to_read || (read_valid && !read_to_east);
+    end
+  end
+
+  // side bits follow the read into the macro output stage
+  logic [SIDE_WIDTH-1:0] macro_side;
+  logic [SIDE_WIDTH-1:0] read_side;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_side <= '0;
+      read_side <= '0;
+    end else begin
+      if (read_issue) begin
+        macro_side <= side_read;
+      end
+      if (macro_to_read) begin
+        read_side <= macro_side;
+      end
+    end
+  end
+
+  // the macro's read data arrives late, so it goes straight into a register
+  logic         read_clk;
+  logic [127:0] read_data;
+
+  ure_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (macro_to_read),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_data;
+  end
+
+  // east register
+  logic        east_load;
+  logic [4:0]  read_count;
+  logic [4:0]  east_count;
+  logic [15:0] east_enable_next;
+
+  assign east_load = read_to_east || bypass_word;
+  assign read_count = read_side[0] ? 5'd16 : {1'b0, read_data[123:120]};
+  assign east_count = bypass_word ? sent_count : read_count;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      east_enable_next[i] = (5'(i) < east_count);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pbm_valid <= 1'b0;
+      pbm_byte_enable <= 16'd0;
+      pbm_stream <= 12'd0;
+      pbm_start <= 1'b0;
+      pbm_end <= 1'b0;
+      pbm_abort <= 1'b0;
+    end else begin
+      if (east_load) begin
+        pbm_valid <= 1'b1;
+        pbm_byte_enable <= east_enable_next;
+        if (bypass_word) begin
+          pbm_stream <= grant_full_stream;
+          pbm_start <= grant_start;
+          pbm_end <= sent_end;
+          pbm_abort <= sent_abort;
+        end else begin
+          pbm_stream <= read_side[15:4];
+          pbm_start <= read_side[3];
+          pbm_end <= read_side[2];
+          pbm_abort <= read_side[1];
+        end
+      end else if (pbm_ready) begin
+        pbm_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic east_clk;
+
+  ure_clock_gate u_east_gate (
+    .clk       (clk),
+    .enable    (east_load),
+    .test_mode (test_mode),
+    .gated_clk (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    pbm_data <= bypass_word ? grant_data : read_data;
+  end
+
+endmodule

@@ -1,0 +1,191 @@
+module ure_top_pair (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // engine word for one of the two ports of this pair
+  input  logic         word_valid,
+  input  logic         word_leg,
+  input  logic [31:0]  word_data,
+  input  logic [3:0]   word_lanes,
+  input  logic [8:0]   word_stream,
+  input  logic         word_start,
+  input  logic         word_end,
+  input  logic         word_abort,
+  input  logic         word_flush,
+  input  logic         word_head,
+  input  logic         word_commit,
+  input  logic         word_drop,
+
+  // output words of leg 0 and leg 1
+  output logic [1:0]   request,
+  input  logic [1:0]   take,
+  output logic [255:0] out_data,
+  output logic [9:0]   out_count,
+  output logic [17:0]  out_stream,
+  output logic [1:0]   out_start,
+  output logic [1:0]   out_end,
+  output logic [1:0]   out_abort,
+
+  // a frame of this pair cut by the output FIFO in this cycle
+  input  logic         fifo_cut_valid,
+  input  logic [8:0]   fifo_cut_stream,
+
+  // frames to report to the engine as cut
+  output logic         notify_fifo_valid,
+  output logic [8:0]   notify_fifo_stream,
+  output logic         notify_queue_valid,
+  output logic [8:0]   notify_queue_stream,
+  output logic         event_queue_cut
+);
+
+  // purge one cycle after the cut, off the arbiter's timing path
+  logic       purge_valid;
+  logic [8:0] purge_stream;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      purge_valid <= 1'b0;
+      purge_stream <= 9'd0;
+    end else begin
+      purge_valid <= fifo_cut_valid;
+      purge_stream <= fifo_cut_stream;
+    end
+  end
+
+  logic [1:0] found_start;
+  logic [1:0] found_end;
+  logic       purge_open;
+
+  // the engine is told only while the cut frame is still its open frame
+  assign purge_open = purge_valid && (found_start == 2'b00) && (found_end == 2'b00);
+
+  // words of a cut frame still in the engine's pipeline are dropped here
+  logic [1:0] filter_valid;
+  logic [8:0] filter_stream [2];
+  logic       filter_next;
+  logic       word_filtered;
+  logic       word_clears;
+
+  always_comb begin
+    word_filtered = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      if (filter_valid[i] && (filter_stream[i] == word_stream)) begin
+        word_filtered = 1'b1;
+      end
+    end
+    if (purge_valid && (purge_stream == word_stream) && (found_start == 2'b00)) begin
+      word_filtered = 1'b1;
+    end
+    word_clears = word_valid && word_start;
+  end
+
+  logic pass;
+  assign pass = word_valid && (!word_filtered || word_start);
+
+  // packers
+  logic [1:0]  acc_closed;
+  logic [17:0] acc_stream;
+  logic [1:0]  out_leave;
+  logic [1:0]  out_valid;
+  logic [1:0]  out_held;
+  logic [1:0]  cut_valid;
+  logic [1:0]  cut_notify;
+
+  for (genvar leg = 0; leg < 2; leg++) begin : g_leg
+    ure_top_packer u_packer (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .test_mode          (test_mode),
+      .word_valid         (pass && (word_leg == 1'(leg))),
+      .word_data          (word_data),
+      .word_lanes         (word_lanes),
+      .word_stream        (word_stream),
+      .word_start         (word_start),
+      .word_end           (word_end),
+      .word_abort         (word_abort),
+      .word_flush         (word_flush),
+      .word_head          (word_head),
+      .word_commit        (word_commit),
+      .word_drop          (word_drop),
+      .purge_valid        (purge_valid),
+      .purge_stream       (purge_stream),
+      .purge_found_start  (found_start[leg]),
+      .purge_found_end    (found_end[leg]),
+      .partner_out_valid  (out_valid[1-leg]),
+      .partner_out_held   (out_held[1-leg]),
+      .partner_out_stream (out_stream[9*(1-leg) +: 9]),
+      .partner_acc_closed (acc_closed[1-leg]),
+      .partner_acc_stream (acc_stream[9*(1-leg) +: 9]),
+      .partner_out_leave  (out_leave[1-leg]),
+      .acc_closed         (acc_closed[leg]),
+      .acc_stream         (acc_stream[9*leg +: 9]),
+      .out_leave          (out_leave[leg]),
+      .request            (request[leg]),
+      .take               (take[leg]),
+      .out_valid          (out_valid[leg]),
+      .out_held           (out_held[leg]),
+      .out_data           (out_data[128*leg +: 128]),
+      .out_count          (out_count[5*leg +: 5]),
+      .out_stream         (out_stream[9*leg +: 9]),
+      .out_start          (out_start[leg]),
+      .out_end            (out_end[leg]),
+      .out_abort          (out_abort[leg]),
+      .cut_valid          (cut_valid[leg]),
+      .cut_notify         (cut_notify[leg])
+    );
+  end
+
+  // only the packer that took the engine's word can cut it
+  logic       queue_cut;
+  logic       queue_notify;
+
+  assign queue_cut = |cut_valid;
+  assign queue_notify = |(cut_valid & cut_notify);
+
+  // filter entries, replaced oldest first
+  logic [1:0] filter_valid_next;
+  logic [8:0] filter_stream_next [2];
+  logic       filter_slot;
+
+  always_comb begin
+    filter_valid_next = filter_valid;
+    filter_stream_next = filter_stream;
+    filter_slot = filter_next;
+    for (int i = 0; i < 2; i++) begin
+      if (word_clears && (filter_stream[i] == word_stream)) begin
+        filter_valid_next[i] = 1'b0;
+      end
+    end
+    if (purge_open) begin
+      filter_valid_next[filter_slot] = 1'b1;
+      filter_stream_next[filter_slot] = purge_stream;
+      filter_slot = !filter_slot;
+    end
+    if (queue_notify) begin
+      filter_valid_next[filter_slot] = 1'b1;
+      filter_stream_next[filter_slot] = word_stream;
+      filter_slot = !filter_slot;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_valid <= 2'b00;
+      filter_stream[0] <= 9'd0;
+      filter_stream[1] <= 9'd0;
+      filter_next <= 1'b0;
+    end else begin
+      filter_valid <= filter_valid_next;
+      filter_stream <= filter_stream_next;
+      filter_next <= filter_slot;
+    end
+  end
+
+  assign notify_fifo_valid = purge_open;
+  assign notify_fifo_stream = purge_stream;
+  assign notify_queue_valid = queue_notify;
+  assign notify_queue_stream = word_stream;
+  assign event_queue_cut = queue_cut;
+
+endmodule

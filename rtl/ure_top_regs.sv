@@ -1,0 +1,326 @@
+module ure_top_regs (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // request from the fabric domain
+  input  logic         request,
+  input  logic [9:0]   request_address,
+  input  logic         request_write,
+  input  logic [31:0]  request_data,
+  output logic         acknowledge,
+  output logic [31:0]  response_data,
+  output logic         response_error,
+  output logic         line_ready,
+  output logic         irq_line,
+
+  // sweeps after reset
+  input  logic         sweep_busy,
+
+  // configuration
+  output logic [15:0]  port_enable,
+  output logic [7:0]   pair_type_c,
+  output logic [7:0]   pair_auto_switch,
+  output logic [7:0]   active_leg,
+  output logic [7:0]   untagged_pass,
+  output logic [7:0]   untagged_leg,
+  output logic [3:0]   age_limit,
+  output logic [3:0]   recovery_timeout,
+  output logic [191:0] window_base,
+  output logic         age_tick,
+
+  // automatic Type-B switches, per pair
+  input  logic [7:0]   active_leg_write,
+  input  logic [7:0]   active_leg_value,
+
+  // history clear, per engine
+  output logic [3:0]   clear_valid,
+  output logic [3:0]   clear_pair,
+  output logic [31:0]  clear_index,
+  input  logic [3:0]   clear_done,
+
+  // counter events, registered
+  input  logic         event_delivered,
+  input  logic         event_aborted,
+  input  logic [3:0]   event_duplicate,
+  input  logic [3:0]   event_rogue,
+  input  logic [15:0]  event_fcs_error,
+  input  logic [15:0]  event_hec_corrected,
+  input  logic [15:0]  event_hec_uncorrectable,
+  input  logic [15:0]  event_window_miss,
+  input  logic [15:0]  event_truncated,
+  input  logic [3:0]   event_oversize,
+  input  logic [3:0]   event_age_expired,
+  input  logic [3:0]   event_untagged_discarded,
+  input  logic [8:0]   event_fifo_full_abort,
+  input  logic [15:0]  event_leg_fault,
+  input  logic [3:0]   event_switch,
+  input  logic [15:0]  event_overflow
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h55524501;
+  localparam logic [23:0] AGE_TICK_RESET = 24'd155520;
+
+  localparam int COUNTERS = 16;
+
+  // register word addresses
+  localparam logic [9:0] ADDRESS_ID            = 10'h000;
+  localparam logic [9:0] ADDRESS_STATUS        = 10'h001;
+  localparam logic [9:0] ADDRESS_PORT_ENABLE   = 10'h002;
+  localparam logic [9:0] ADDRESS_PAIR_MODE     = 10'h003;
+  localparam logic [9:0] ADDRESS_ACTIVE_LEG    = 10'h004;
+  localparam logic [9:0] ADDRESS_UNTAGGED      = 10'h005;
+  localparam logic [9:0] ADDRESS_AGE_TICK      = 10'h006;
+  localparam logic [9:0] ADDRESS_AGE_LIMIT     = 10'h007;
+  localparam logic [9:0] ADDRESS_HISTORY_CLEAR = 10'h008;
+  localparam logic [9:0] ADDRESS_IRQ_STATUS    = 10'h020;
+  localparam logic [9:0] ADDRESS_IRQ_ENABLE    = 10'h021;
+
+  logic [23:0] age_tick_cycles;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
+
+  // request from the fabric
+  logic request_sync;
+
+  ure_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (request),
+    .sync_out (request_sync)
+  );
+
+  logic       access;
+  logic       clear_target_busy;
+  logic       write_strobe;
+  logic [9:0] address;
+
+  assign address = request_address;
+  assign clear_target_busy = clear_valid[request_data[10:9]];
+  assign access = request_sync && !acknowledge
+                  && !(line_ready && request_write && (address == ADDRESS_HISTORY_CLEAR) && clear_target_busy);
+  assign write_strobe = access && request_write && line_ready;
+
+  // read multiplexer
+  logic [31:0] counter [COUNTERS];
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = 32'd0;
+    case (address)
+      ADDRESS_ID:          read_value = ID_VALUE;
+      ADDRESS_STATUS:      read_value = {31'd0, line_ready};
+      ADDRESS_PORT_ENABLE: read_value = {16'd0, port_enable};
+      ADDRESS_PAIR_MODE:   read_value = {16'd0, pair_auto_switch, pair_type_c};
+      ADDRESS_ACTIVE_LEG:  read_value = {24'd0, active_leg};
+      ADDRESS_UNTAGGED:    read_value = {16'd0, untagged_leg, untagged_pass};
+      ADDRESS_AGE_TICK:    read_value = {8'd0, age_tick_cycles};
+      ADDRESS_AGE_LIMIT:   read_value = {20'd0, recovery_timeout, 4'd0, age_limit};
+      ADDRESS_IRQ_STATUS:  read_value = {27'd0, irq_status};
+      ADDRESS_IRQ_ENABLE:  read_value = {27'd0, irq_enable};
+      default: begin
+        if (address[9:4] == 6'h01) begin
+          read_value = {20'd0, window_base[12*address[3:0] +: 12]};
+        end else if (address[9:4] == 6'h04) begin
+          read_value = counter[address[3:0]];
+        end
+      end
+    endcase
+  end
+
+  // handshake: answer once per request, ERROR while not ready
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+      response_data <= 32'd0;
+      response_error <= 1'b0;
+    end else begin
+      if (access) begin
+        acknowledge <= 1'b1;
+        response_data <= (request_write || !line_ready) ? 32'd0 : read_value;
+        response_error <= !line_ready;
+      end else if (!request_sync) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_ready <= 1'b0;
+    end else begin
+      line_ready <= !sweep_busy;
+    end
+  end
+
+  // an automatic switch in the same cycle as a write wins
+  logic [7:0] leg_next;
+
+  always_comb begin
+    leg_next = active_leg;
+    if (write_strobe && (address == ADDRESS_ACTIVE_LEG)) begin
+      leg_next = request_data[7:0];
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (active_leg_write[k]) begin
+        leg_next[k] = active_leg_value[k];
+      end
+    end
+  end
+
+  // configuration registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable <= 16'd0;
+      pair_type_c <= 8'd0;
+      pair_auto_switch <= 8'd0;
+      active_leg <= 8'd0;
+      untagged_pass <= 8'd0;
+      untagged_leg <= 8'd0;
+      age_tick_cycles <= AGE_TICK_RESET;
+      age_limit <= 4'hF;
+      recovery_timeout <= 4'hF;
+      window_base <= '0;
+      irq_enable <= 5'd0;
+    end else begin
+      if (write_strobe) begin
+        case (address)
+          ADDRESS_PORT_ENABLE: port_enable <= request_data[15:0];
+          ADDRESS_PAIR_MODE: begin
+            pair_type_c <= request_data[7:0];
+            pair_auto_switch <= request_data[15:8];
+          end
+          ADDRESS_UNTAGGED: begin
+            untagged_pass <= request_data[7:0];
+            untagged_leg <= request_data[15:8];
+          end
+          ADDRESS_AGE_TICK: age_tick_cycles <= request_data[23:0];
+          ADDRESS_AGE_LIMIT: begin
+            age_limit <= request_data[3:0];
+            recovery_timeout <= request_data[11:8];
+          end
+          ADDRESS_IRQ_ENABLE: irq_enable <= request_data[4:0];
+          default: begin
+            if (address[9:4] == 6'h01) begin
+              window_base[12*address[3:0] +: 12] <= request_data[11:0];
+            end
+          end
+        endcase
+      end
+
+      active_leg <= leg_next;
+    end
+  end
+
+  // history clear requests, held until the engine applies them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_valid <= 4'd0;
+      clear_pair <= 4'd0;
+      clear_index <= 32'd0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (clear_done[e]) begin
+          clear_valid[e] <= 1'b0;
+        end
+        if (write_strobe && (address == ADDRESS_HISTORY_CLEAR) && (request_data[10:9] == 2'(e))) begin
+          clear_valid[e] <= 1'b1;
+          clear_pair[e] <= request_data[8];
+          clear_index[8*e +: 8] <= request_data[7:0];
+        end
+      end
+    end
+  end
+
+  // age tick prescaler
+  logic [23:0] tick_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count <= 24'd0;
+      age_tick <= 1'b0;
+    end else begin
+      if (tick_count + 24'd1 >= age_tick_cycles) begin
+        tick_count <= 24'd0;
+        age_tick <= 1'b1;
+      end else begin
+        tick_count <= tick_count + 24'd1;
+        age_tick <= 1'b0;
+      end
+    end
+  end
+
+  // counter increments, one pipeline stage ahead of the counters
+  logic [4:0] increment [COUNTERS];
+
+  function automatic logic [4:0] ones(input logic [15:0] bits);
+    logic [4:0] sum;
+    sum = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      sum = sum + 5'(bits[i]);
+    end
+    return sum;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        increment[k] <= 5'd0;
+      end
+    end else begin
+      increment[0] <= 5'(event_delivered);
+      increment[1] <= 5'(event_aborted);
+      increment[2] <= ones({12'd0, event_duplicate});
+      increment[3] <= ones({12'd0, event_rogue});
+      increment[4] <= ones(event_fcs_error);
+      increment[5] <= ones(event_hec_corrected);
+      increment[6] <= ones(event_hec_uncorrectable);
+      increment[7] <= ones(event_window_miss);
+      increment[8] <= ones(event_truncated);
+      increment[9] <= ones({12'd0, event_oversize});
+      increment[10] <= ones({12'd0, event_age_expired});
+      increment[11] <= ones({12'd0, event_untagged_discarded});
+      increment[12] <= ones({7'd0, event_fifo_full_abort});
+      increment[13] <= ones(event_leg_fault);
+      increment[14] <= ones({12'd0, event_switch});
+      increment[15] <= ones(event_overflow);
+    end
+  end
+
+  // counters: a write clears, and the same cycle's events still count
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic clear;
+    assign clear = write_strobe && (address == 10'h040 + 10'(k));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter[k] <= 32'd0;
+      end else begin
+        counter[k] <= (clear ? 32'd0 : counter[k]) + 32'(increment[k]);
+      end
+    end
+  end
+
+  // interrupts: an event in the same cycle as its clear stays set
+  logic [4:0] irq_set;
+  logic [4:0] irq_clear;
+
+  assign irq_clear = (write_strobe && (address == ADDRESS_IRQ_STATUS)) ? request_data[4:0] : 5'd0;
+
+  assign irq_set = {increment[10] != 5'd0,
+                    increment[14] != 5'd0,
+                    increment[13] != 5'd0,
+                    increment[15] != 5'd0,
+                    increment[12] != 5'd0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= 5'd0;
+      irq_line <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      irq_line <= |(irq_status & irq_enable);
+    end
+  end
+
+endmodule
