@@ -41,7 +41,7 @@ Resets
 
 ``rst_line_n`` and ``rst_fabric_n`` are active low and may be asserted and
 released at any time, in any order, without relation to either clock. The block
-releases them through synchronizers of its own. They must be held for the
+releases them through its reset synchronizers. They must be held for the
 minimum lengths in :doc:`interface` (16 ``clk_line`` and 4 ``clk_fabric``
 cycles), with the clocks running.
 
@@ -80,7 +80,7 @@ enables, start, end and abort. The outputs leave 3.2 ns of the period for the
 packet buffer manager, and ``pbm_ready`` arrives with 3.2 ns outside the block.
 The pins lie on the east edge at mid-height.
 
-The packet buffer manager must accept interleaved streams and must drop every
+The packet buffer manager must accept interleaved streams and must drop each
 frame that ends with ``pbm_abort``, whatever bytes it holds. Without contention a
 payload byte reaches ``pbm_data`` at most 44 ``clk_line`` cycles after its
 framer presented it, and cut-through holding can be sized to that. While
@@ -93,7 +93,7 @@ Register interface
 ------------------
 
 The AHB-Lite slave decodes 12 address bits and takes 32-bit transfers only. Each
-access crosses to the line domain through a handshake, so every data phase has
+access crosses to the line domain through a handshake, so each data phase has
 wait states. The inputs and outputs have 5.0 ns of the 10 ns period outside the
 block. ``irq`` is a level on ``clk_fabric``.
 
@@ -115,7 +115,7 @@ Test
 The block has 24 scan chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. Chains
 0 to 22 are clocked by ``clk_line`` and chain 23 by ``clk_fabric``. In shift mode
 both clocks run at 25 MHz. ``scan_en`` selects shift, and ``test_mode`` opens
-every clock gate and bypasses the reset synchronizers. Both must be held low in
+all clock gates and bypasses the reset synchronizers. Both must be held low in
 functional operation. The SRAMs are disabled while ``scan_en`` is high. Their
 BIST ports are tied inactive, so the chip cannot test the arrays through them.
 The chain lengths are given by the scan report of the build. The scan pins lie on
@@ -134,7 +134,7 @@ chip's own drop at the straps adds to it.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Figures that rest on an
+The Makefile builds all views from a clean checkout. Figures that rest on an
 abstract or on typical-only SRAM views are marked as estimates in the run
 records.
 

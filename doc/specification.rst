@@ -2,7 +2,7 @@ Specification
 =============
 
 Mangrove-URE receives the upstream GEM fragments of 16 GPON ports, reassembles
-and checks their Ethernet frames, removes the second copy of every frame that a
+and checks their Ethernet frames, removes the second copy of each frame that a
 protected pair carries, and hands the surviving frames to the packet buffer
 manager in 128-bit words. The datapath runs on ``clk_line`` at 155.52 MHz, the
 upstream byte rate of one port. The registers are reached over AHB-Lite on
@@ -47,8 +47,8 @@ fragment and frame marks, the R-TAG sequence when it completes, and the FCS
 verdict at the frame end.
 
 In the top, engine p takes the words of partition p. A stream is a pair and a
-Port-ID index. When a tagged frame's sequence is complete the engine decides it
-against the stream's history: a new sequence opens the stream's frame, and a
+Port-ID index. When a tagged frame's sequence is complete, the engine decides it
+against the stream's history. A new sequence opens the stream's frame, and a
 duplicate or rogue copy is discarded. The frame's words go to the packer of the
 port that brought them, which builds 128-bit words in frame order. The output
 arbiter writes one packer word per cycle into the output FIFO, and the east
@@ -95,7 +95,7 @@ The ingress packer fills a port's words across burst boundaries and marks burst
 start and end on each lane, so that a burst end does not make a short word. A
 word that is short only because its port has gone idle is closed once the port
 has been idle for as many cycles as the word lacks bytes. It then takes a slot
-that its own port left free. Payload bytes stay in the lanes in which they
+that the same port left free. Payload bytes stay in the lanes in which they
 arrived and are not realigned, because the frame offset of a continuation is
 known only after the context read.
 
@@ -122,8 +122,19 @@ in the next cycle already sees the result.
 
 The copy that opens a frame is its source. A copy of the same sequence on the
 other leg joins the frame, and each byte is taken from the copy that brings it
-first. A frame ends when either copy brings its last byte. The rules for faults,
-undecided heads, aborts and releases are given in :doc:`recovery`.
+first. The source moves to the joined copy only when the source is between
+fragments, its leg has a fault, or the joined copy leads the delivered count by
+16 bytes or more. Legs that run nearly in step therefore do not move the source
+on each word. A frame ends when either copy brings its last byte.
+
+The top keeps a CRC-32 of the delivered bytes while a copy of the frame is in
+flight, and a frame that changed source takes its verdict from that CRC.
+Otherwise the verdict is the ending copy's FCS check. When the source moves at a
+fragment start while no copy is in flight, the top restarts the delivered CRC
+from the ``partner_crc`` of the new source's first word, provided that
+``partner_valid`` is set, ``partner_count`` equals the delivered count and the
+frame has not changed source before. The rules for faults, undecided heads,
+aborts and releases are given in :doc:`recovery`.
 
 Sixteen packers, one per port, build the east words. A packer holds two 128-bit
 words, the one being filled and one complete word waiting for the arbiter. It
@@ -171,7 +182,7 @@ Memories
 
 Every SRAM sits behind a wrapper (``ure_sram_sp_256x64`` or
 ``ure_sram_tp_256x32``) with ``A_DLY`` tied high, the bit mask tied high so that
-every write is a whole word, and the BIST pins tied inactive. The wrapper
+each write is a whole word, and the BIST pins tied inactive. The wrapper
 disables the macro while ``scan_en`` is high. Read data comes 5.15 ns
 (single-port) or 5.25 ns (two-port) after the clock at the slow corner, so it
 goes straight into a register placed beside the macro.
@@ -205,8 +216,8 @@ packer in cycle 25.
    * - Total
      - 44
 
-The stage budgets within the two levels are as follows. Every word passes through
-the same number of stages, so that no stage stalls.
+The stage budgets within the two levels are as follows. All words pass through the
+same number of stages, so that no stage stalls.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +227,7 @@ the same number of stages, so that no stage stalls.
      - Stage
      - Cycles
    * - Partition
-     - Skid FIFO, written and read again when empty
+     - Skid FIFO, from write to read when empty
      - 1
    * -
      - Select
@@ -255,7 +266,7 @@ the same number of stages, so that no stage stalls.
      - Unallocated
      - 1
 
-The history read takes 2 cycles for every word, even though the entry is read at
+The history read takes 2 cycles for all words, even though the entry is read at
 the fragment start. A continuation that starts at frame offset 20 completes the
 sequence in its first word, and the decision must then wait for the read. Under
 contention the round robin can add 3 cycles, which the latency figure does not
@@ -270,7 +281,7 @@ pair's ONUs in a different order within the GTC frame, both legs bring new frame
 for a while. The schedule offset D is the time between the arrivals of a frame's
 two copies. In the worst pattern one leg serves ONU X for D cycles and then ONU
 Y, and the other leg serves Y and then X, so that both legs bring new frames for D
-cycles and only duplicates for the next D cycles. If every pair does this at once,
+cycles and only duplicates for the next D cycles. If all pairs do this at once,
 all 16 ports bring new frames.
 
 An L-byte frame takes L + 5 cycles on its port, with its GEM header, and
@@ -325,7 +336,7 @@ backlog over the 16 packers. The permitted offset is therefore
 
    D = 16 words / 0.143 words per cycle = 112 cycles
 
-with 65-byte frames on all ports and every pair swapping its schedule. With seven
+with 65-byte frames on all ports and all pairs swapping their schedules. With seven
 pairs swapping, the excess is 0.071 words per cycle and D is 224 cycles. With six
 or fewer, 65-byte frames make no excess. Beyond D a packer overflows, and its
 frame ends with ``pbm_abort`` and is counted.
@@ -340,10 +351,17 @@ frames and all pairs swapping.
 Special cases
 -------------
 
-A fault (LOS or LOF) closes every copy on its leg. A frame whose copy on the other
-leg is open goes on from that copy and loses nothing. A frame with no open copy
-on the other leg ends with ``pbm_abort`` and its sequence is released, so that
-the other leg's copy is delivered whole when it arrives.
+A fault (LOS or LOF) closes all copies on its leg. A frame whose copy on the
+other leg is open goes on from that copy and loses nothing. A frame with no open
+copy on the other leg ends with ``pbm_abort`` and its sequence is released, so
+that the other leg's copy is delivered whole when it arrives. The released frame
+stays open on its stream until that copy arrives, the other leg has a fault, or
+the age limit passes. Newer copies on the recovered leg are discarded unmarked
+meanwhile, so that the stream's frames stay in sequence order.
+
+A frame that ends with ``pbm_abort`` on a bad verdict also releases its sequence,
+so that a good copy on the other leg that has not yet started is delivered
+whole.
 
 In a Type-B pair only the active leg's frames are taken. With automatic switching
 on, the pair moves to the other leg whenever the active leg has a fault and the
@@ -374,8 +392,11 @@ handshake, near the north edge.
 The framers and the packet buffer manager are built to an insertion delay of at
 most 5.1 ns from the ``clk_line`` port to every flop and SRAM clock pin, and the
 skew over all of them, across both levels, must be at most 0.7 ns. The SRAMs
-sample their inputs late, with a hold time of up to 1.05 ns and a negative setup
+sample their inputs late, with a hold time of about 1.05 ns and a negative setup
 time at the slow corner. Their clock pins are therefore placed ahead of the flops.
+The kit's tables reach 1.2 ns of hold on the data pins and 1.4 ns on the address
+pins at the slowest input and clock slews, so the slews at the SRAM pins must be
+kept short for the plan below to hold.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +432,7 @@ clock leaves 0.9 to 1.0 ns for the wire to a register beside the macro, after
 the register's setup time and the setup uncertainty.
 
 Partition timing views are written for one corner in each session, because a
-session with several corners loaded gives every view the slow clock-to-output.
+session with several corners loaded gives all views the slow clock-to-output.
 The top's tree takes the partition's clock latency from those views and delivers
 each partition's clock pin at M less that latency. The four partitions are
 identical, so the top pads the branch to partition 0, whose pin is nearest the
@@ -444,7 +465,7 @@ SRAM are estimates for that reason.
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Both sides of every signal between a partition and the top are registered, so a
+Both sides of each signal between a partition and the top are registered, so a
 boundary path is one register's clock-to-output, the wire inside each level, the
 wire between them, and the other register's setup time. The wire between them
 runs from the partition's east edge past the top's SRAM column to the engine
@@ -472,7 +493,7 @@ that wire. Budgets count from the mean clock arrival at the registers.
 
 The launching side has 2.455 ns after its clock-to-output to reach its edge, and
 the capturing side has 2.455 ns from its edge to its register, setup included.
-In the partition's constraints this gives:
+The partition's constraints follow from this split.
 
 .. list-table::
    :header-rows: 1
@@ -497,8 +518,8 @@ In the partition's constraints this gives:
 
 The minimum input delay of 0.1 ns is the clock-to-output of a flop at the fast
 corner (0.12 ns) with no wire. Hold is repaired on the capturing side, so that
-each level holds the repair that its own timing run sees. Port registers are held
-within 0.15 ns of the mean like every other flop, and two port registers can
+each level holds the repair that its timing run sees. Port registers are held
+within 0.15 ns of the mean like the other flops, and two port registers can
 still be up to 0.3 ns apart. The flat hold check across both levels covers that
 difference.
 
@@ -507,7 +528,7 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage reset synchronizer (``ure_reset_sync``) in their own domain. Assertion
-clears every flop of the domain at once, including the pipelines and the
+clears all flops of the domain at once, including the pipelines and the
 synchronizers, and needs no clock. The partitions take the line reset already
 synchronized by the top. In test mode the synchronizers are bypassed and the
 reset ports drive the flops directly.
@@ -523,7 +544,7 @@ reset ports drive the flops directly.
        After it ends, the partitions sweep their context SRAMs and the engines
        their history SRAMs, 256 cycles in parallel. Until the sweep ends no
        framer byte is taken, ``frag_ready`` is low, no east word is sent and
-       every AHB access completes with ERROR. Frames that were open at the
+       AHB accesses complete with ERROR. Frames that were open at the
        packet buffer manager get no end word.
    * - ``rst_fabric_n``
      - Clears the AHB slave's control state and the fabric side of the
@@ -609,11 +630,11 @@ chains follow the placement. No chain mixes clocks.
 
 Chains of one level and domain are balanced to within one flop. The fabric chain
 holds only the AHB slave and its side of the handshake, and is shorter. In shift
-mode both clock ports run at 25 MHz (40 ns). ``test_mode`` opens every clock gate
+mode both clock ports run at 25 MHz (40 ns). ``test_mode`` opens all clock gates
 through the gate's scan enable and bypasses the reset synchronizers. The SRAMs
 are disabled while ``scan_en`` is high, so that shifting does not write them. In
 capture the SRAM outputs are not controlled by the scan data. ``scan_en`` is
-distributed by a buffer tree of its own in each level.
+distributed by a separate buffer tree in each level.
 
 Floorplan
 ---------
@@ -644,12 +665,12 @@ north of the top region.
    * - Pins of ``ure_top``
      - Edge
    * - ``framer_*``
-     - West, level with each partition's own framer pins
+     - West, level with the framer pins of each partition
    * - ``pbm_*``
      - East, at mid-height
    * - ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``, ``rst_line_n``, ``clk_line``
      - North, over the top region
-   * - ``scan_*``, ``scan_en``, ``test_mode``
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - South
 
 Utilization and area
@@ -801,9 +822,12 @@ by ``+test=NAME``.
    * - Run
      - Traffic and checks
    * - workload
-     - All 16 ports at one byte per cycle for a sustained window, Type-C pairs at
-       the offset D of this specification, back-to-back bursts of every length
-       modulo 4, at least 32 ONUs per pair fragmenting at every allocation end.
+     - All 16 ports at one byte per cycle for a sustained window, Type-C pairs
+       swapping their schedules at the offset D of this specification,
+       back-to-back bursts of all lengths modulo 4, at least 32 ONUs per pair
+       fragmenting at each allocation end. Variants run legs 0 to 8 cycles
+       apart, untagged frames on both legs, and an offset of 2D, at which
+       aborts are counted and no corrupted frame is delivered.
        Prints ``FIGURE line_bytes_per_cycle`` and ``FIGURE
        partition_bytes_per_cycle``, which count the bytes that the scoreboard
        accounts for, delivered or removed as duplicates. It also gives the
@@ -813,21 +837,23 @@ by ``+test=NAME``.
        without a VLAN tag. Prints ``FIGURE max_latency_cycles``.
    * - faults
      - LOS and LOF of 1 to 20 cycles on either leg, followed at once by bursts
-       at line rate, with corrupted bytes before the fault.
+       at line rate, with corrupted bytes before the fault, and with the other
+       leg one and two frames behind.
    * - typeb
      - Type-B pairs with manual and automatic switching.
    * - heads
-     - First fragments cut at every offset up to 21, on one leg and both, new
+     - First fragments cut at each offset up to 21, on one leg and both, new
        and duplicate, and their continuations.
    * - errors
-     - HEC errors, bad FCS on one leg, corrupted fragments, window misses, a
-       16,400-byte frame.
+     - HEC errors, a bad FCS on one leg with the other leg 0 to 2 frames
+       behind, a corrupted first fragment followed by a change of source at the
+       next fragment, window misses, a 16,400-byte frame.
    * - backpressure
      - ``pbm_ready`` low for 300 and 3,000 cycles under load.
    * - age
      - Streams that go silent after a first fragment, and sequence restarts.
    * - registers
-     - Every register and counter, ``HISTORY_CLEAR``, accesses meeting counter
+     - All registers and counters, ``HISTORY_CLEAR``, accesses meeting counter
        events.
    * - resets
      - Each reset alone and both together at their minimum length, in
