@@ -128,8 +128,9 @@ The block's supplies are VDD and VSS at 1.2 V on horizontal TopMetal2 straps,
 which are its supply pins. Signals inside the block use Metal1 to TopMetal1, so
 the chip can route over the block only on TopMetal2, between the straps and
 keeping 5 um from any TopMetal2 line wider than 5 um that it runs beside for more
-than 50 um. The block's static IR drop is at most 2.9% of the supply, and the
-chip's own drop at the straps adds to it.
+than 50 um. The block's static IR drop is budgeted at 2.9% of the supply, 1.0%
+in a partition and 1.9% in the top, and the chip's drop at the straps adds to
+it.
 
 Hand-off views
 --------------

@@ -420,8 +420,9 @@ ns), which is 4.77 ns and stays under the 5.1 ns limit. The earliest SRAM pin is
 0.4 ns ahead of the mean and the latest flop 0.15 ns behind it, which makes a
 skew of 0.55 ns and leaves 0.15 ns of the 0.7 ns limit for variation.
 
-A flop that writes an SRAM input has a clock-to-output of 0.33 ns at the slow
-corner. With the SRAM clock 0.3 ns ahead and the flop 0.15 ns early, the data
+The cell and SRAM figures below are read from the kit's Liberty tables at a
+clock slew of about 0.1 ns and a light load. A flop that writes an SRAM input has
+a clock-to-output of 0.33 ns at the slow corner. With the SRAM clock 0.3 ns ahead and the flop 0.15 ns early, the data
 changes 0.48 ns after the SRAM clock, against a hold time of 1.05 ns plus 0.05 ns
 of uncertainty. One delay cell (``sg13g2_dlygate4sd3_1``, 0.6 to 0.7 ns at the
 slow corner with an SRAM pin as its load) and the wire cover the remaining 0.62
@@ -643,7 +644,8 @@ The die is a landscape rectangle near 1.4:1 within 7 mm². The first outline of
 about 3160 x 2236 um came to 7.07 mm², so the outline is now 3135 x 2230 um
 (6.99 mm², 1.41:1). The four partitions, 2040 x 535 um each, form a column on the
 west edge, partition 0 at the north, with channels of 25 um between them. The top
-region, about 1065 um wide inside its core, runs down the east side.
+region runs down the east side. It was about 1100 um wide in the first outline
+and is 1065 um wide inside the present core.
 
 Each partition takes its four framer streams on its west edge, port 0 at the
 north, and has all its other pins on its east edge, with the clock pin in the
