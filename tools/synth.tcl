@@ -24,6 +24,12 @@ set_design_rules -same_polarity -keep_cells
 foreach module $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $module
 }
+# parameter overrides of the top, for sizing trials only
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    read_rtl -parameter $parameter
+  }
+}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 link_design $top
 
