@@ -36,6 +36,10 @@ export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 export THREADS
 
+# parameter overrides (NAME=VALUE), for sizing trials only: sign-off builds
+# the RTL as written
+PARAMETERS ?=
+
 # the design description's files, unless RTL_FILES_<level> names others
 RTL_FILES := $(or $(RTL_FILES_$(LEVEL)),$(shell python3 flow/design_files.py designs/$(LEVEL).json))
 SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
@@ -51,7 +55,7 @@ synth:
 	  --outputs $(NETLIST) -- \
 	  env SYNTH_TOP=$(DESIGN) SYNTH_OUTPUT=$(NETLIST) SYNTH_THREADS=$(THREADS) \
 	  SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
-	  SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_SDC=$(SYNTH_SDC) \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_PARAMETERS="$(PARAMETERS)" \
 	  $(SYNTH_CMD)
 
 floorplan: synth
