@@ -22,7 +22,7 @@ Clocks
    * - ``clk_line``
      - 155.52 MHz, 25 MHz in shift mode
      - The upstream byte clock of the framers, shared with the packet buffer
-       manager. Jitter and the chip's own skew to the neighbours must stay
+       manager. Jitter and the chip's own skew to the neighbors must stay
        within the 0.19 ns setup and 0.05 ns hold uncertainty.
    * - ``clk_fabric``
      - 100 MHz, 25 MHz in shift mode
