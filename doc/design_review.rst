@@ -237,11 +237,11 @@ Second review
        overflow without any schedule offset.
      - serious
      - The source moves to the joined copy only when the source is between
-       fragments, its leg has a fault, or the joined copy leads the delivered
-       count by 16 bytes or more. The arbiter writes the old source's flush
-       word before any word of the new source.
-     - workload, legs 0 to 8 cycles apart, east words per frame as without
-       protection
+       fragments or its copy was closed by a fault, so a copy that merely runs
+       ahead passes nothing. The arbiter writes the old source's flush word
+       before any word of the new source.
+     - workload, legs 0 to 8 cycles apart, east words per frame as for one
+       unprotected copy
      - planned
    * - R2
      - Leg 0 delivers the first fragment of a frame with corrupted bytes, both
@@ -251,9 +251,10 @@ Second review
      - serious
      - At each fragment start the partition reads the partner leg's context for
        the same index and sends its saved CRC and byte count with the word
-       (``partner_crc``, ``partner_count``, ``partner_valid``). When the counts
-       match and the frame has not changed source before, the top restarts the
-       delivered CRC from it. The remaining case is listed as a limit.
+       (``partner_crc``, ``partner_count``, ``partner_valid``). When the saved
+       count equals the delivered count the top restarts the delivered CRC from
+       it. Otherwise the source does not move and the frame waits for its
+       source's next fragment, which is listed as a limit.
      - errors, corrupted bytes in a first fragment and a change of source at
        the next fragment
      - planned
@@ -263,10 +264,11 @@ Second review
        recovers and its frame n+1 is delivered, then leg 1's copy of n arrives
        unmarked and is delivered after n+1.
      - serious
-     - A released frame stays open on its stream, waiting for the other leg's
-       copy. Newer copies on the recovered leg are discarded unmarked, to be
-       delivered by the other leg, until that copy arrives, the other leg has a
-       fault, or the age limit ends the wait.
+     - The leg whose copy was released or closed by a fault is held. A new
+       copy on a held leg is taken only if it carries the sequence after the
+       recovery sequence, and other new copies are discarded unmarked for the
+       other leg to deliver. The hold ends when the held leg opens a frame or
+       the other leg has a fault.
      - faults, short LOS on the leading leg with the other leg one and two
        frames behind
      - planned

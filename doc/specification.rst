@@ -123,17 +123,20 @@ in the next cycle already sees the result.
 The copy that opens a frame is its source. A copy of the same sequence on the
 other leg joins the frame, and each byte is taken from the copy that brings it
 first. The source moves to the joined copy only when the source is between
-fragments, its leg has a fault, or the joined copy leads the delivered count by
-16 bytes or more. Legs that run nearly in step therefore do not move the source
-on each word. A frame ends when either copy brings its last byte.
+fragments or its copy has been closed by a fault. A copy that merely runs ahead
+of the source passes nothing, which keeps legs that run nearly in step from
+moving the source on each word. A frame ends when either copy brings its last
+byte.
 
 The top keeps a CRC-32 of the delivered bytes while a copy of the frame is in
 flight, and a frame that changed source takes its verdict from that CRC.
-Otherwise the verdict is the ending copy's FCS check. When the source moves at a
-fragment start while no copy is in flight, the top restarts the delivered CRC
-from the ``partner_crc`` of the new source's first word, provided that
-``partner_valid`` is set, ``partner_count`` equals the delivered count and the
-frame has not changed source before. The rules for faults, undecided heads,
+Otherwise the verdict is the ending copy's FCS check. When both copies are
+between fragments the top drops that CRC. The joined copy's next fragment may
+then take over only if the top can restart the CRC from the ``partner_crc`` of
+that fragment's first word, which the partition reads from the idle source's
+context and which must cover exactly the delivered bytes (``partner_count``
+equal to the delivered count). Otherwise the source does not move and the frame
+waits for the source's next fragment. The rules for faults, undecided heads,
 aborts and releases are given in :doc:`recovery`.
 
 Sixteen packers, one per port, build the east words. A packer holds two 128-bit
@@ -354,10 +357,12 @@ Special cases
 A fault (LOS or LOF) closes all copies on its leg. A frame whose copy on the
 other leg is open goes on from that copy and loses nothing. A frame with no open
 copy on the other leg ends with ``pbm_abort`` and its sequence is released, so
-that the other leg's copy is delivered whole when it arrives. The released frame
-stays open on its stream until that copy arrives, the other leg has a fault, or
-the age limit passes. Newer copies on the recovered leg are discarded unmarked
-meanwhile, so that the stream's frames stay in sequence order.
+that the other leg's copy is delivered whole when it arrives. The leg whose copy
+was released, or whose fault closed it, is then held. A new copy on a held leg
+is taken only if it carries the sequence that follows the recovery sequence, and
+other new copies are discarded unmarked for the other leg to deliver, so that the
+stream's frames stay in sequence order. The hold ends when the held leg opens a
+frame or the other leg has a fault.
 
 A frame that ends with ``pbm_abort`` on a bad verdict also releases its sequence,
 so that a good copy on the other leg that has not yet started is delivered
@@ -878,10 +883,10 @@ The design does not do the following.
   Frames beyond it end with ``pbm_abort``.
 * A frame whose good copy on the other leg is already joined and in flight when
   the bad copy ends it is lost, because that copy cannot be delivered whole.
-* A frame that changes source after a time with no copy in flight is checked
-  against the CRC that the partner leg's context saved. If the partner's count
-  differs from the delivered count, or the frame had changed source before, only
-  the ending copy's FCS check remains.
+* A frame whose source is between fragments does not move to the other leg
+  unless the delivered-byte CRC can be restarted from the partner context. It
+  waits for the source's next fragment, or for the age limit, even when the
+  other leg brings the rest of the frame first.
 * It takes untagged frames from one leg of a pair only.
 * It carries frames of up to 16,383 bytes.
 * It keeps a window of 256 Port-IDs per port. ``PORT_ENABLE`` and
