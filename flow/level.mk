@@ -36,9 +36,9 @@ export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 export THREADS
 
-# parameter overrides (NAME=VALUE), for sizing trials only: sign-off builds
-# the RTL as written
-PARAMETERS ?=
+# parameter overrides (PARAMETERS_<level> = NAME=VALUE ...), for sizing
+# trials only: sign-off builds the RTL as written
+PARAMETERS := $(PARAMETERS_$(LEVEL))
 
 # the design description's files, unless RTL_FILES_<level> names others
 RTL_FILES := $(or $(RTL_FILES_$(LEVEL)),$(shell python3 flow/design_files.py designs/$(LEVEL).json))
