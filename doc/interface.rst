@@ -134,9 +134,11 @@ and any VLAN tag left in place.
 
 A frame that cannot be completed ends with a word that has ``pbm_end`` and
 ``pbm_abort``, which may carry bytes or none. A frame with ``pbm_abort`` must be
-dropped by the receiver, whatever bytes it has. No frame is left open: every
-``pbm_start`` is followed, on the same stream, by exactly one word with
-``pbm_end``.
+dropped by the receiver, whatever bytes it has. Outside a line reset no frame
+is left open: every ``pbm_start`` is followed, on the same stream, by exactly
+one word with ``pbm_end``. A line reset ends the block's frames without an end
+word, so the packet buffer manager must drop every frame that is open when
+``rst_line_n`` is asserted.
 
 Frame format
 ------------
@@ -196,10 +198,11 @@ or ended with ``pbm_abort`` if not.
 
 The history, open frames and their release rules after faults, aborts and
 timeouts are given in the specification. The outcomes that the testbench must
-check are: no frame delivered twice, no good frame lost while one good copy
-reaches the block within the specification's leg offset, frames of one stream in
-sequence order, and every frame delivered without ``pbm_abort`` equal to a copy
-that the framers sent with a good FCS.
+check are: no frame delivered twice, frames of one stream in sequence order,
+every frame delivered without ``pbm_abort`` equal to a copy that the framers
+sent with a good FCS, and no good frame lost while one good copy reaches the
+block within the specification's leg offset, except in the cases that the
+specification lists as limits.
 
 Partition ports
 ---------------
@@ -446,7 +449,7 @@ Counters
      - Untagged frames discarded.
    * - 0x130
      - FIFO_FULL_ABORTS
-     - Frames cut because the output FIFO was full.
+     - Frames cut because the output FIFO was at its reserve or a packer's output queue was full.
    * - 0x134
      - LEG_FAULTS
      - Rising edges of a port's fault.
