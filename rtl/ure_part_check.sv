@@ -151,6 +151,11 @@ module ure_part_check (
   logic [31:0] aligned;
   logic [3:0]  lane_mask;
   logic [31:0] crc_middle;
+  logic [13:0] base_count;
+  logic [14:0] base_sum;
+  logic [3:0]  at_13;
+  logic [3:0]  at_17;
+  logic [3:0]  at_21;
 
   always_comb begin
     if (check_frag_first) begin
@@ -172,6 +177,15 @@ module ure_part_check (
     lane_mask = '0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_mask[lane] = check_payload && 2'(lane) >= check_first_lane && 2'(lane) <= check_last_lane;
+    end
+
+    // frame offsets of the R-TAG's decision bytes in this word
+    base_count = base_state[COUNT_LSB +: 14];
+    base_sum = {1'b0, base_count} + 15'(byte_count);
+    for (int position = 0; position < 4; position++) begin
+      at_13[position] = 3'(position) < byte_count && base_count == 14'(13 - position);
+      at_17[position] = 3'(position) < byte_count && base_count == 14'(17 - position);
+      at_21[position] = 3'(position) < byte_count && base_count == 14'(21 - position);
     end
   end
 
@@ -203,6 +217,10 @@ module ure_part_check (
   logic [31:0] second_partner_crc;
   logic [13:0] second_partner_count;
   logic        second_partner_valid;
+  logic [14:0] second_sum;
+  logic [3:0]  second_at_13;
+  logic [3:0]  second_at_17;
+  logic [3:0]  second_at_21;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,6 +245,10 @@ module ure_part_check (
       second_partner_crc <= '0;
       second_partner_count <= '0;
       second_partner_valid <= 1'b0;
+      second_sum <= '0;
+      second_at_13 <= '0;
+      second_at_17 <= '0;
+      second_at_21 <= '0;
     end else begin
       second_valid <= check_valid;
       second_port <= check_port;
@@ -249,6 +271,10 @@ module ure_part_check (
       second_partner_crc <= check_frag_first ? context_partner_crc : '0;
       second_partner_count <= check_frag_first ? context_partner_count : '0;
       second_partner_valid <= check_frag_first & context_partner_valid;
+      second_sum <= base_sum;
+      second_at_13 <= at_13;
+      second_at_17 <= at_17;
+      second_at_21 <= at_21;
     end
   end
 
@@ -271,7 +297,7 @@ module ure_part_check (
   logic        fcs_good;
 
   assign offset = second_state[COUNT_LSB +: 14];
-  assign count_sum = {1'b0, offset} + 15'(second_bytes);
+  assign count_sum = second_sum;
   assign suppress = second_discard | second_bad;
   // the frame's 16,384th byte cuts it
   assign oversize = second_valid & ~second_fault & ~suppress & count_sum[14];
@@ -299,39 +325,37 @@ module ure_part_check (
       if (position == 0) begin
         pair = {second_state[LAST_BYTE_LSB +: 8], second_aligned[7:0]};
       end else begin
-        pair = second_aligned[8 * position - 8 +: 16];
+        pair = {second_aligned[8 * position - 8 +: 8], second_aligned[8 * position +: 8]};
       end
 
-      if (3'(position) < second_bytes) begin
-        if (offset == 14'(13 - position) && tag_mode == TAG_SEARCH) begin
-          if (pair == VLAN_ETHERTYPE) begin
-            vlan = 1'b1;
-          end else if (pair == RTAG_ETHERTYPE) begin
+      if (second_at_13[position] && tag_mode == TAG_SEARCH) begin
+        if (pair == VLAN_ETHERTYPE) begin
+          vlan = 1'b1;
+        end else if (pair == RTAG_ETHERTYPE) begin
+          tag_mode = TAG_FOUND;
+        end else begin
+          tag_mode = TAG_ABSENT;
+          untagged = 1'b1;
+        end
+      end
+      if (second_at_17[position]) begin
+        if (tag_mode == TAG_SEARCH && vlan) begin
+          if (pair == RTAG_ETHERTYPE) begin
             tag_mode = TAG_FOUND;
           end else begin
             tag_mode = TAG_ABSENT;
             untagged = 1'b1;
           end
-        end
-        if (offset == 14'(17 - position)) begin
-          if (tag_mode == TAG_SEARCH && vlan) begin
-            if (pair == RTAG_ETHERTYPE) begin
-              tag_mode = TAG_FOUND;
-            end else begin
-              tag_mode = TAG_ABSENT;
-              untagged = 1'b1;
-            end
-          end else if (tag_mode == TAG_FOUND && !vlan) begin
-            sequence_number = pair;
-            sequence_valid = 1'b1;
-            tag_mode = TAG_DONE;
-          end
-        end
-        if (offset == 14'(21 - position) && tag_mode == TAG_FOUND && vlan) begin
+        end else if (tag_mode == TAG_FOUND && !vlan) begin
           sequence_number = pair;
           sequence_valid = 1'b1;
           tag_mode = TAG_DONE;
         end
+      end
+      if (second_at_21[position] && tag_mode == TAG_FOUND && vlan) begin
+        sequence_number = pair;
+        sequence_valid = 1'b1;
+        tag_mode = TAG_DONE;
       end
     end
 

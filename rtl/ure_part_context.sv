@@ -86,13 +86,14 @@ module ure_part_context (
 
   // scrub
   localparam logic [1:0] SCRUB_READ = 2'd0;
-  localparam logic [1:0] SCRUB_WAIT = 2'd1;
-  localparam logic [1:0] SCRUB_CHECK = 2'd2;
-  localparam logic [1:0] SCRUB_WRITE = 2'd3;
+  localparam logic [1:0] SCRUB_CHECK = 2'd1;
+  localparam logic [1:0] SCRUB_WRITE = 2'd2;
 
   logic [1:0] scrub_phase [4];
   logic [7:0] scrub_address [4];
   logic [3:0] scrub_cancel;
+  logic [3:0] scrub_read_issued;
+  logic [3:0] scrub_write_issued;
 
   // memory requests
   logic [3:0]  memory_enable;
@@ -183,6 +184,7 @@ module ure_part_context (
   logic       access_bypass;
   logic       access_displaced;
   logic [1:0] check_port;
+  logic       check_own_bypass;
   logic       check_bypass;
   logic       check_displaced;
 
@@ -196,6 +198,7 @@ module ure_part_context (
       check_port <= '0;
       check_index <= '0;
       check_window_hit <= 1'b0;
+      check_own_bypass <= 1'b0;
       check_bypass <= 1'b0;
       check_displaced <= 1'b0;
     end else begin
@@ -207,6 +210,7 @@ module ure_part_context (
       check_port <= access_port;
       check_index <= access_index;
       check_window_hit <= access_hit;
+      check_own_bypass <= last_valid[access_port] && last_index[access_port] == access_index;
       check_bypass <= access_bypass;
       check_displaced <= access_displaced;
     end
@@ -220,9 +224,11 @@ module ure_part_context (
   assign partner_port = check_port ^ 2'd1;
 
   // A write-back not yet in the memory, or written in the read's own cycle,
-  // is taken from the running state that it was made from.
+  // is taken from the running state that it was made from. The port's last
+  // write-back is final by the access cycle, because a port's words reach
+  // the check stage at least three cycles apart.
   always_comb begin
-    if (last_valid[check_port] && last_index[check_port] == check_index) begin
+    if (check_own_bypass) begin
       own_word = context_word(running_state[check_port], generation[check_port]);
     end else begin
       own_word = read_data[check_port];
@@ -283,7 +289,7 @@ module ure_part_context (
       stale = read_data[port][OPEN] & (read_data[port][62:57] != generation[port]);
       case (scrub_phase[port])
         SCRUB_CHECK: scrub_advance[port] = ~stale | scrub_cancel[port];
-        SCRUB_WRITE: scrub_advance[port] = scrub_write_done[port] | scrub_cancel[port];
+        SCRUB_WRITE: scrub_advance[port] = scrub_write_issued[port] | scrub_cancel[port];
         default:     scrub_advance[port] = 1'b0;
       endcase
       pass_end[port] = scrub_advance[port] & (scrub_address[port] == 8'd255);
@@ -295,6 +301,8 @@ module ure_part_context (
     if (!rst_n) begin
       hold <= '0;
       scrub_cancel <= '0;
+      scrub_read_issued <= '0;
+      scrub_write_issued <= '0;
       for (int port = 0; port < 4; port++) begin
         generation[port] <= '0;
         floor_generation[port] <= '0;
@@ -303,13 +311,17 @@ module ure_part_context (
         scrub_address[port] <= '0;
       end
     end else begin
+      // The scrub learns of its grants a cycle late, to keep the memory
+      // arbitration out of its own paths. It may then read or write the same
+      // entry twice, which is harmless.
+      scrub_read_issued <= scrub_read_done;
+      scrub_write_issued <= scrub_write_done;
+
       for (int port = 0; port < 4; port++) begin
         if (scrub_advance[port]) begin
           scrub_phase[port] <= SCRUB_READ;
           scrub_address[port] <= scrub_address[port] + 8'd1;
-        end else if (scrub_phase[port] == SCRUB_READ && scrub_read_done[port]) begin
-          scrub_phase[port] <= SCRUB_WAIT;
-        end else if (scrub_phase[port] == SCRUB_WAIT) begin
+        end else if (scrub_phase[port] == SCRUB_READ && scrub_read_issued[port]) begin
           scrub_phase[port] <= SCRUB_CHECK;
         end else if (scrub_phase[port] == SCRUB_CHECK) begin
           scrub_phase[port] <= SCRUB_WRITE;
@@ -319,9 +331,10 @@ module ure_part_context (
         if (scrub_advance[port]) begin
           scrub_cancel[port] <= 1'b0;
         end else if (post_valid && post_port == 2'(port) && post_index == scrub_address[port]
-                     && (scrub_phase[port] != SCRUB_READ || scrub_read_done[port])) begin
+                     && (scrub_phase[port] != SCRUB_READ || scrub_read_done[port]
+                         || scrub_read_issued[port])) begin
           scrub_cancel[port] <= 1'b1;
-        end else if (scrub_phase[port] == SCRUB_READ) begin
+        end else if (scrub_phase[port] == SCRUB_READ && !scrub_read_issued[port]) begin
           scrub_cancel[port] <= 1'b0;
         end
 

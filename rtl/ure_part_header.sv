@@ -174,8 +174,13 @@ module ure_part_header (
   logic        next_started;
   logic [11:0] next_port_id;
   logic        next_frame_last;
-  logic [11:0] length_base;
+  logic        from_length;
   logic [2:0]  used;
+  logic [11:0] state_remaining;
+  logic [4:0]  remaining_is;
+  logic [3:0]  length_is;
+  logic [11:0] remaining_less [5];
+  logic [11:0] length_less [4];
   logic        payload_seen;
   logic [1:0]  payload_first;
   logic [1:0]  payload_last;
@@ -186,6 +191,20 @@ module ure_part_header (
   logic        hec_corrected;
   logic        hec_uncorrectable;
 
+  // remaining payload counts for every lane position, ahead of the walk
+  assign state_remaining = remaining[second_port];
+
+  always_comb begin
+    for (int lanes = 0; lanes < 5; lanes++) begin
+      remaining_is[lanes] = state_remaining == 12'(lanes);
+      remaining_less[lanes] = state_remaining - 12'(lanes);
+    end
+    for (int lanes = 0; lanes < 4; lanes++) begin
+      length_is[lanes] = length == 12'(lanes);
+      length_less[lanes] = length - 12'(lanes);
+    end
+  end
+
   always_comb begin
     next_mode = mode[second_port];
     next_count = header_count[second_port];
@@ -193,7 +212,7 @@ module ure_part_header (
     next_started = started[second_port];
     next_port_id = frag_port_id[second_port];
     next_frame_last = frag_frame_last[second_port];
-    length_base = remaining[second_port];
+    from_length = 1'b0;
     used = 3'd0;
     payload_seen = 1'b0;
     payload_first = 2'd0;
@@ -238,7 +257,7 @@ module ure_part_header (
                 hec_corrected = second_corrected;
                 if (length != '0) begin
                   next_mode = PAYLOAD;
-                  length_base = length;
+                  from_length = 1'b1;
                   used = 3'd0;
                   next_port_id = port_id;
                   next_frame_last = frame_last;
@@ -258,7 +277,7 @@ module ure_part_header (
             frag_first = frag_first | ~next_started;
             next_started = 1'b1;
             used = used + 3'd1;
-            if (length_base == 12'(used)) begin
+            if (from_length ? length_is[used[1:0]] : remaining_is[used]) begin
               frag_last = 1'b1;
               next_mode = HEADER;
               next_count = 3'd0;
@@ -282,7 +301,7 @@ module ure_part_header (
       end
     end
 
-    next_remaining = length_base - 12'(used);
+    next_remaining = from_length ? length_less[used[1:0]] : remaining_less[used];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

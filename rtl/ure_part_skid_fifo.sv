@@ -41,8 +41,19 @@ module ure_part_skid_fifo #(
   end
 
   assign pop_data = storage[read_pointer];
-  assign nonempty = count != '0;
   assign full = count == COUNT_WIDTH'(DEPTH);
+
+  // count after this cycle's push and pop
+  logic [COUNT_WIDTH-1:0] count_next;
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 1'b1;
+    end else if (pop && !push) begin
+      count_next = count - 1'b1;
+    end
+  end
 
   // pointers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -50,17 +61,15 @@ module ure_part_skid_fifo #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      nonempty <= 1'b0;
     end else begin
+      count <= count_next;
+      nonempty <= count_next != '0;
       if (push) begin
         write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
       end
     end
   end
