@@ -196,6 +196,8 @@ module ure_part_check (
     .crc_out (crc_middle)
   );
 
+  logic        post;
+
   logic        second_valid;
   logic [1:0]  second_port;
   logic [31:0] second_data;
@@ -270,7 +272,8 @@ module ure_part_check (
       second_window_miss <= check_valid & check_frag_first & ~context_window_hit;
       second_partner_crc <= check_frag_first ? context_partner_crc : '0;
       second_partner_count <= check_frag_first ? context_partner_count : '0;
-      second_partner_valid <= check_frag_first & context_partner_valid;
+      second_partner_valid <= check_frag_first & context_partner_valid
+                            & ~(post && post_port == (check_port ^ 2'd1) && post_index == context_index);
       second_sum <= base_sum;
       second_at_13 <= at_13;
       second_at_17 <= at_17;
@@ -377,7 +380,6 @@ module ure_part_check (
   // next running state
   logic [57:0] next_state;
   logic        update;
-  logic        post;
 
   always_comb begin
     if (frag_end && second_frame_last) begin

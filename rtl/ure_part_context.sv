@@ -77,6 +77,8 @@ module ure_part_context (
   logic [3:0] pending;
   logic [3:0] last_valid;
   logic [7:0] last_index [4];
+  logic [3:0] posted_1;
+  logic [3:0] posted_2;
 
   // generations
   logic [5:0] generation [4];
@@ -234,7 +236,11 @@ module ure_part_context (
       own_word = read_data[check_port];
     end
 
-    if (check_bypass) begin
+    // the partner's write-backs after the read are taken too, so that the
+    // word agrees with the partner's words that leave before it
+    if (check_bypass
+        || ((posted_1[partner_port] || posted_2[partner_port])
+            && last_valid[partner_port] && last_index[partner_port] == check_index)) begin
       partner_word = context_word(running_state[partner_port], generation[partner_port]);
     end else begin
       partner_word = read_data[partner_port];
@@ -255,10 +261,14 @@ module ure_part_context (
     if (!rst_n) begin
       pending <= '0;
       last_valid <= '0;
+      posted_1 <= '0;
+      posted_2 <= '0;
       for (int port = 0; port < 4; port++) begin
         last_index[port] <= '0;
       end
     end else begin
+      posted_1 <= {3'd0, post_valid} << post_port;
+      posted_2 <= posted_1;
       for (int port = 0; port < 4; port++) begin
         if (fault_valid && fault_port == 2'(port)) begin
           pending[port] <= 1'b0;

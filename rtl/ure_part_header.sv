@@ -128,7 +128,9 @@ module ure_part_header (
   logic [3:0]  second_start;
   logic [3:0]  second_end;
   logic        second_fault;
-  logic [26:0] second_fields;
+  logic [11:0] second_length;
+  logic [11:0] second_port_id;
+  logic        second_frame_last;
   logic        second_corrected;
   logic        second_uncorrectable;
 
@@ -141,7 +143,9 @@ module ure_part_header (
       second_start <= '0;
       second_end <= '0;
       second_fault <= 1'b0;
-      second_fields <= '0;
+      second_length <= '0;
+      second_port_id <= '0;
+      second_frame_last <= 1'b0;
       second_corrected <= 1'b0;
       second_uncorrectable <= 1'b0;
     end else begin
@@ -152,7 +156,9 @@ module ure_part_header (
       second_start <= first_start;
       second_end <= first_end;
       second_fault <= first_fault;
-      second_fields <= corrected_fields;
+      second_length <= corrected_fields[26:15];
+      second_port_id <= corrected_fields[14:3];
+      second_frame_last <= corrected_fields[0];
       second_corrected <= corrected;
       second_uncorrectable <= uncorrectable;
     end
@@ -163,9 +169,9 @@ module ure_part_header (
   logic [11:0] port_id;
   logic        frame_last;
 
-  assign length = second_fields[26:15];
-  assign port_id = second_fields[14:3];
-  assign frame_last = second_fields[0];
+  assign length = second_length;
+  assign port_id = second_port_id;
+  assign frame_last = second_frame_last;
 
   logic [1:0]  next_mode;
   logic [2:0]  next_count;

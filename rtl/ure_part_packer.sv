@@ -31,8 +31,11 @@ module ure_part_packer (
 
   // held lanes, loaded through clock gates
   for (genvar lane = 0; lane < 3; lane++) begin : held
-    logic load;
-    logic lane_clk;
+    logic       load;
+    logic       lane_clk;
+    logic [7:0] lane_data;
+    logic       lane_start;
+    logic       lane_end;
 
     assign load = byte_valid & (fill == lane);
 
@@ -45,15 +48,19 @@ module ure_part_packer (
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
-        held_data[lane] <= '0;
-        held_start[lane] <= 1'b0;
-        held_end[lane] <= 1'b0;
+        lane_data <= '0;
+        lane_start <= 1'b0;
+        lane_end <= 1'b0;
       end else begin
-        held_data[lane] <= byte_data;
-        held_start[lane] <= byte_start;
-        held_end[lane] <= byte_end;
+        lane_data <= byte_data;
+        lane_start <= byte_start;
+        lane_end <= byte_end;
       end
     end
+
+    assign held_data[lane] = lane_data;
+    assign held_start[lane] = lane_start;
+    assign held_end[lane] = lane_end;
   end
 
   // word closing

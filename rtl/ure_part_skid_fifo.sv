@@ -26,7 +26,8 @@ module ure_part_skid_fifo #(
 
   // storage, one clock gate per entry and no reset
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     ure_clock_gate u_gate (
       .clk       (clk),
@@ -36,8 +37,10 @@ module ure_part_skid_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[entry] <= push_data;
+      value <= push_data;
     end
+
+    assign storage[entry] = value;
   end
 
   assign pop_data = storage[read_pointer];

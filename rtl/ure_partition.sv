@@ -317,7 +317,12 @@ module ure_partition #(
   assign event_hec_uncorrectable = hec_uncorrectable;
   assign event_truncated = truncated;
 
-  // scan chains are stitched by the flow
+  // scan chains are stitched by the flow, which takes scan_in then
   assign scan_out = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] scan_unused;
+  assign scan_unused = scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
