@@ -26,3 +26,8 @@ early-partition:
 	signoff run signoff/ure_partition.toml --early build/ure_partition/place/placed.def --out build/ure_partition/early -j 8
 early-top:
 	signoff run signoff/ure_top.toml --early build/ure_top/place/placed.def --out build/ure_top/early -j 8
+
+# the top's constraints on its netlist, while its floorplan cannot yet be built
+.PHONY: early-top-netlist
+early-top-netlist:
+	signoff run signoff/ure_top.toml --early build/ure_top/synth/synth.v --out build/ure_top/early_synth -j 8

@@ -69,3 +69,9 @@ Its cells already take 0.683 mm2, 63 % of the top's free core of 1.081 mm2,
 and scan replacement of its 10,388 flops would add about 0.15 mm2, before
 the engines and their history SRAMs are in. The top needs to shed at least
 0.25 mm2 to reach 62 %.
+
+The top's constraints were held to its limits on this netlist instead
+(``make early-top-netlist``), with the partition's depth-12 abstract: lock,
+constrained, exceptions and sdc pass (SIGNOFF PARTIAL, 22,382 timed
+endpoints). Sixteen scan outputs have no driver yet, which only an early run
+allows.

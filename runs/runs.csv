@@ -3,4 +3,4 @@ floorplan_trial_partition,ure_partition,stand-in body with the four context SRAM
 floorplan_trial_top,ure_top,stand-in body with partitions and twelve SRAMs (build only),place,-3.33,-635.25,-0.74,not run,not run,119000,11.0,first_floorplan.rst
 partition_depth32,ure_partition,73611de INGRESS_DEPTH=32,floorplan (place failed DPL-0038),not run,not run,not run,not run,not run,517085,95.6,partition_sizing.rst
 partition_depth12,ure_partition,73611de with INGRESS_DEPTH=12 by override,place,0.21,0.00,-0.51,not run,not run,400317,61.2,partition_sizing.rst
-top_first_rtl,ure_top,26a7e07 (recovery engine empty),synth (floorplan stopped: 0 of 8 history SRAMs),not run,not run,not run,not run,not run,682993,63.2,partition_sizing.rst
+top_first_rtl,ure_top,26a7e07 (recovery engine empty),synth (floorplan stopped: 0 of 8 history SRAMs; early PARTIAL on the netlist),not run,not run,not run,not run,not run,682993,63.2,partition_sizing.rst
