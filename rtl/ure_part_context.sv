@@ -291,7 +291,7 @@ module ure_part_context (
   // pass has ended.
   logic [3:0] scrub_advance;
   logic [3:0] pass_end;
-  logic [5:0] floor_next [4];
+  logic [3:0] pass_ended;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
@@ -303,7 +303,6 @@ module ure_part_context (
         default:     scrub_advance[port] = 1'b0;
       endcase
       pass_end[port] = scrub_advance[port] & (scrub_address[port] == 8'd255);
-      floor_next[port] = pass_end[port] ? pass_generation[port] : floor_generation[port];
     end
   end
 
@@ -313,6 +312,7 @@ module ure_part_context (
       scrub_cancel <= '0;
       scrub_read_issued <= '0;
       scrub_write_issued <= '0;
+      pass_ended <= '0;
       for (int port = 0; port < 4; port++) begin
         generation[port] <= '0;
         floor_generation[port] <= '0;
@@ -326,6 +326,7 @@ module ure_part_context (
       // entry twice, which is harmless.
       scrub_read_issued <= scrub_read_done;
       scrub_write_issued <= scrub_write_done;
+      pass_ended <= pass_end;
 
       for (int port = 0; port < 4; port++) begin
         if (scrub_advance[port]) begin
@@ -353,14 +354,17 @@ module ure_part_context (
           pass_generation[port] <= generation[port];
         end
 
+        // a fault in the cycle a pass ends is compared with the older
+        // floor, which is the safe side, and a held port is released a
+        // cycle after the pass
         if (fault_valid && fault_port == 2'(port)) begin
-          if (generation[port] + 6'd1 == floor_next[port]) begin
+          if (generation[port] + 6'd1 == floor_generation[port]) begin
             hold[port] <= 1'b1;
           end else begin
             generation[port] <= generation[port] + 6'd1;
             hold[port] <= 1'b0;
           end
-        end else if (pass_end[port] && hold[port] && generation[port] + 6'd1 != floor_next[port]) begin
+        end else if (pass_ended[port] && hold[port] && generation[port] + 6'd1 != floor_generation[port]) begin
           generation[port] <= generation[port] + 6'd1;
           hold[port] <= 1'b0;
         end

@@ -134,6 +134,41 @@ module ure_part_header (
   logic        second_corrected;
   logic        second_uncorrectable;
 
+  // The third cycle takes its port's state from a copy made here, a cycle
+  // early. No other word of the port writes the state in between.
+  logic [1:0]  snapshot_mode;
+  logic [2:0]  snapshot_count;
+  logic [7:0]  snapshot_bytes [4];
+  logic        snapshot_started;
+  logic [11:0] snapshot_port_id;
+  logic        snapshot_frame_last;
+  logic [4:0]  remaining_is;
+  logic [11:0] remaining_less [5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_mode <= HUNT;
+      snapshot_count <= '0;
+      snapshot_bytes <= '{default: '0};
+      snapshot_started <= 1'b0;
+      snapshot_port_id <= '0;
+      snapshot_frame_last <= 1'b0;
+      remaining_is <= '0;
+      remaining_less <= '{default: '0};
+    end else begin
+      snapshot_mode <= mode[first_port];
+      snapshot_count <= header_count[first_port];
+      snapshot_bytes <= header_bytes[first_port];
+      snapshot_started <= started[first_port];
+      snapshot_port_id <= frag_port_id[first_port];
+      snapshot_frame_last <= frag_frame_last[first_port];
+      for (int lanes = 0; lanes < 5; lanes++) begin
+        remaining_is[lanes] <= remaining[first_port] == 12'(lanes);
+        remaining_less[lanes] <= remaining[first_port] - 12'(lanes);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_valid <= 1'b0;
@@ -182,10 +217,7 @@ module ure_part_header (
   logic        next_frame_last;
   logic        from_length;
   logic [2:0]  used;
-  logic [11:0] state_remaining;
-  logic [4:0]  remaining_is;
   logic [3:0]  length_is;
-  logic [11:0] remaining_less [5];
   logic [11:0] length_less [4];
   logic        payload_seen;
   logic [1:0]  payload_first;
@@ -197,14 +229,8 @@ module ure_part_header (
   logic        hec_corrected;
   logic        hec_uncorrectable;
 
-  // remaining payload counts for every lane position, ahead of the walk
-  assign state_remaining = remaining[second_port];
-
+  // payload counts for every lane position, ahead of the walk
   always_comb begin
-    for (int lanes = 0; lanes < 5; lanes++) begin
-      remaining_is[lanes] = state_remaining == 12'(lanes);
-      remaining_less[lanes] = state_remaining - 12'(lanes);
-    end
     for (int lanes = 0; lanes < 4; lanes++) begin
       length_is[lanes] = length == 12'(lanes);
       length_less[lanes] = length - 12'(lanes);
@@ -212,12 +238,12 @@ module ure_part_header (
   end
 
   always_comb begin
-    next_mode = mode[second_port];
-    next_count = header_count[second_port];
-    next_bytes = header_bytes[second_port];
-    next_started = started[second_port];
-    next_port_id = frag_port_id[second_port];
-    next_frame_last = frag_frame_last[second_port];
+    next_mode = snapshot_mode;
+    next_count = snapshot_count;
+    next_bytes = snapshot_bytes;
+    next_started = snapshot_started;
+    next_port_id = snapshot_port_id;
+    next_frame_last = snapshot_frame_last;
     from_length = 1'b0;
     used = 3'd0;
     payload_seen = 1'b0;
