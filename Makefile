@@ -31,3 +31,19 @@ early-top:
 .PHONY: early-top-netlist
 early-top-netlist:
 	signoff run signoff/ure_top.toml --early build/ure_top/synth/synth.v --out build/ure_top/early_synth -j 8
+
+# continuous integration, the README's test command: the bench on the RTL,
+# both levels through placement at full size, the early constraint checks
+# and the floorplan and scan targets
+.PHONY: ci ci-function ci-place ci-early ci-floorplan
+ci: ci-function ci-place ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/ure_top.toml --only lock,design,bench --out build/ci/top_function -j 8
+	signoff run signoff/ure_partition.toml --only lock,design,bench --out build/ci/partition_function -j 8
+
+ci-place: place-partition place-top
+
+ci-early: early-partition early-top
+
+ci-floorplan: check-floorplan-cases check-floorplan-partition check-floorplan-top
