@@ -280,7 +280,7 @@ The field positions are in ``rtl/ure_pkg.sv``.
      - Port-ID index within the port's window.
    * - lanes
      - 13:10
-     - Valid lanes of ``frag_data``, contiguous. Zero on a fault word.
+     - Valid lanes of ``frag_data``, contiguous. Zero on a fault word, and on a word that only closes a cut fragment (frag_end and error with no bytes).
    * - offset
      - 27:14
      - Frame offset of the word's first valid byte.
@@ -304,16 +304,16 @@ The field positions are in ``rtl/ure_pkg.sv``.
      - Set on the word that completes the sequence.
    * - untagged
      - 49
-     - Set on the word at which the frame is known to have no R-TAG.
+     - Set on the word at which the frame is known to have no R-TAG, or on the frame_end word of a frame that ends before its R-TAG is complete.
    * - fcs_good
      - 50
      - With frame_end, the FCS check passed.
    * - fault
      - 51
-     - The port had LOS or LOF. Every open copy on the port is closed. No lanes.
+     - The port had LOS or LOF, or its skid FIFO overflowed. Every open copy on the port is closed. No lanes. A fragment cut by the fault is closed on this word (frag_end and error, with its index).
    * - error
      - 52
-     - With frag_end, the fragment was cut (burst end or fault inside a GEM frame, or 16,384 bytes reached). The frame is bad.
+     - With frag_end, the fragment was cut (burst end or fault inside a GEM frame, or 16,384 bytes reached, on the word holding byte 16,383). The frame is bad, and the rest of its fragments are dropped in the partition up to the one that ends the user frame.
    * - partner_crc
      - 84:53
      - With frag_start, the running CRC register saved in the partner port's context for the same index.

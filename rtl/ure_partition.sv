@@ -1,5 +1,5 @@
 module ure_partition #(
-  parameter int INGRESS_DEPTH = 32
+  parameter int INGRESS_DEPTH = 12
 ) (
   input  logic        clk_line,
   input  logic        rst_line_n,
