@@ -267,6 +267,8 @@ module ure_top (
 
   // port packers, two per pair
   logic [15:0]       request;
+  logic [15:0]       urgent;
+  logic [15:0]       critical;
   logic [15:0]       take;
   logic [16*128-1:0] word_data;
   logic [16*5-1:0]   word_count;
@@ -305,6 +307,8 @@ module ure_top (
       .word_commit         (pack_commit[ENGINE]),
       .word_drop           (pack_drop[ENGINE]),
       .request             (request[2*k +: 2]),
+      .urgent              (urgent[2*k +: 2]),
+      .critical            (critical[2*k +: 2]),
       .take                (take[2*k +: 2]),
       .out_data            (word_data[256*k +: 256]),
       .out_count           (word_count[10*k +: 10]),
@@ -349,6 +353,8 @@ module ure_top (
     .scan_en               (scan_en),
     .test_mode             (test_mode),
     .request               (request),
+    .urgent                (urgent),
+    .critical              (critical),
     .word_data             (word_data),
     .word_count            (word_count),
     .word_stream           (word_stream),
@@ -386,6 +392,7 @@ module ure_top (
   ure_top_ahb u_ahb (
     .clk             (clk_fabric),
     .rst_n           (fabric_rst_n),
+    .port_rst_n      (rst_fabric_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),

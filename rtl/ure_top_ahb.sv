@@ -1,6 +1,7 @@
 module ure_top_ahb (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -109,7 +110,10 @@ module ure_top_ahb (
     end
   end
 
-  assign ahb_hreadyout = (state == IDLE) || (state == OKAY) || (state == ERROR_LAST);
+  // ready while the reset port is low, as the bus expects, but not in the two
+  // cycles of its synchronized release, so that a first address phase waits
+  assign ahb_hreadyout = ((state == IDLE) || (state == OKAY) || (state == ERROR_LAST))
+                         && !(port_rst_n && !rst_n);
   assign ahb_hresp = (state == ERROR_FIRST) || (state == ERROR_LAST);
 
 endmodule

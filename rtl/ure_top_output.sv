@@ -6,6 +6,8 @@ module ure_top_output (
 
   // packer output words, port p in slice p
   input  logic [15:0]         request,
+  input  logic [15:0]         urgent,
+  input  logic [15:0]         critical,
   input  logic [16*128-1:0]   word_data,
   input  logic [16*5-1:0]     word_count,
   input  logic [16*9-1:0]     word_stream,
@@ -81,10 +83,21 @@ module ure_top_output (
     end
   end
 
-  // round robin
-  logic [3:0] last_grant;
-  logic       grant_valid;
-  logic [3:0] grant_port;
+  // round robin, first among packers whose accumulator needs the output
+  // word now, then among those close to it, so that a port does not cut its
+  // own frame while it waits
+  logic [15:0] eligible_critical;
+  logic [15:0] eligible_urgent;
+  logic [15:0] competing;
+  logic [3:0]  last_grant;
+  logic        grant_valid;
+  logic [3:0]  grant_port;
+
+  assign eligible_critical = eligible & critical;
+  assign eligible_urgent = eligible & urgent;
+  assign competing = (eligible_critical != 16'd0) ? eligible_critical
+                   : (eligible_urgent != 16'd0) ? eligible_urgent
+                   : eligible;
 
   always_comb begin
     grant_valid = 1'b0;
@@ -92,7 +105,7 @@ module ure_top_output (
     for (int k = 16; k >= 1; k--) begin
       logic [3:0] candidate;
       candidate = last_grant + 4'(k);
-      if (eligible[candidate]) begin
+      if (competing[candidate]) begin
         grant_valid = 1'b1;
         grant_port = candidate;
       end

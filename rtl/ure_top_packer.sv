@@ -35,6 +35,9 @@ module ure_top_packer (
 
   // output word to the arbiter
   output logic         request,
+  output logic         urgent,
+  output logic         critical,
+  output logic         waiting,
   input  logic         take,
   output logic         out_valid,
   output logic         out_held,
@@ -93,6 +96,11 @@ module ure_top_packer (
 
   assign request = out_valid && !out_held && (out_wait == 2'd0) && !purge_out;
 
+  // the accumulator is close to needing the output word
+  assign urgent = acc_closed || (acc_count >= 5'd12);
+  assign critical = acc_closed || (acc_count == 5'd16);
+  assign waiting = out_valid && (out_wait != 2'd0);
+
   // room in the queue this cycle
   logic       out_free;
   logic       acc_live_closed;
@@ -104,7 +112,13 @@ module ure_top_packer (
 
   assign out_leave = take || purge_out;
   assign out_free = !out_valid || out_leave;
-  assign acc_live_closed = acc_closed && !purge_acc;
+
+  // more bytes of the same frame reopen a flushed word that is still waiting
+  logic acc_reopen;
+  assign acc_reopen = acc_closed && !purge_acc && !out_free && word_valid && !word_drop
+                      && (acc_stream == word_stream) && !acc_end;
+
+  assign acc_live_closed = acc_closed && !purge_acc && !acc_reopen;
   assign acc_live_count = purge_acc ? 5'd0 : acc_count;
   assign acc_live_start = acc_start && !purge_acc;
   assign acc_live_head = acc_head && !purge_acc;
@@ -134,7 +148,7 @@ module ure_top_packer (
       lane = first_lane + offset[1:0];
       in_range[j] = ({1'b0, offset} < {2'b0, lane_count});
       rotated[8*j +: 8] = word_data[8*lane +: 8];
-      merged[8*j +: 8] = (in_range[j] && (5'(j) >= base)) ? rotated[8*j +: 8] : acc_data[8*j +: 8];
+      merged[8*j +: 8] = (in_range[j] && (5'(j) >= base) && !acc_to_out) ? rotated[8*j +: 8] : acc_data[8*j +: 8];
     end
   end
 
@@ -194,7 +208,7 @@ module ure_top_packer (
     cut = 1'b0;
     notify = 1'b0;
 
-    is_head = word_head && !word_commit;
+    is_head = word_head && !word_commit && !word_flush;
     closing = word_end || word_abort || word_flush;
     releasing = word_commit || (word_head && word_flush);
     full_word = (total >= 5'd16);
@@ -281,10 +295,13 @@ module ure_top_packer (
                      || (out_valid && out_held && (out_stream == word_stream))) begin
           // nothing of this frame went east, so its held head goes too
           notify = 1'b1;
-          if (acc_live_head && (acc_stream == word_stream)) begin
+          if (acc_has_bytes && !purge_acc && (acc_stream == word_stream)) begin
             acc_count_next = 5'd0;
             acc_start_next = 1'b0;
             acc_head_next = 1'b0;
+            acc_closed_next = 1'b0;
+            acc_end_next = 1'b0;
+            acc_abort_next = 1'b0;
           end
           if (out_valid && out_held && (out_stream == word_stream)) begin
             out_valid_next = 1'b0;
@@ -302,10 +319,11 @@ module ure_top_packer (
           end
         end
       end else if (full_word) begin
-        // a whole word: to the output, the rest stays
+        // a whole word goes out once a later byte or the frame's end shows
+        // up, so that an end never has to travel in a word of its own
         acc_write = 1'b1;
         acc_byte_write = in_range;
-        if (out_free) begin
+        if (out_free && (rest != 5'd0 || closing)) begin
           out_load = 1'b1;
           out_valid_next = 1'b1;
           out_held_next = is_head;
@@ -326,7 +344,7 @@ module ure_top_packer (
           acc_stream_next = word_stream;
           acc_start_next = acc_live_start || word_start;
           acc_head_next = is_head;
-          acc_closed_next = !is_head;
+          acc_closed_next = closing;
           acc_end_next = word_end || word_abort;
           acc_abort_next = word_abort;
         end
@@ -451,7 +469,7 @@ module ure_top_packer (
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= out_from_acc ? acc_data : merged;
+    out_data <= merged;
   end
 
 endmodule

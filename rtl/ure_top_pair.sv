@@ -19,6 +19,8 @@ module ure_top_pair (
 
   // output words of leg 0 and leg 1
   output logic [1:0]   request,
+  output logic [1:0]   urgent,
+  output logic [1:0]   critical,
   input  logic [1:0]   take,
   output logic [255:0] out_data,
   output logic [9:0]   out_count,
@@ -90,6 +92,9 @@ module ure_top_pair (
   logic [1:0]  out_valid;
   logic [1:0]  out_held;
   logic [1:0]  cut_valid;
+  logic [1:0]  own_urgent;
+  logic [1:0]  own_critical;
+  logic [1:0]  waiting;
   logic [1:0]  cut_notify;
 
   for (genvar leg = 0; leg < 2; leg++) begin : g_leg
@@ -122,6 +127,9 @@ module ure_top_pair (
       .acc_stream         (acc_stream[9*leg +: 9]),
       .out_leave          (out_leave[leg]),
       .request            (request[leg]),
+      .urgent             (own_urgent[leg]),
+      .critical           (own_critical[leg]),
+      .waiting            (waiting[leg]),
       .take               (take[leg]),
       .out_valid          (out_valid[leg]),
       .out_held           (out_held[leg]),
@@ -135,6 +143,10 @@ module ure_top_pair (
       .cut_notify         (cut_notify[leg])
     );
   end
+
+  // a packer that holds back an urgent partner is urgent itself
+  assign urgent = own_urgent | ({own_urgent[0], own_urgent[1]} & {waiting[0], waiting[1]});
+  assign critical = own_critical | ({own_critical[0], own_critical[1]} & {waiting[0], waiting[1]});
 
   // only the packer that took the engine's word can cut it
   logic       queue_cut;
