@@ -898,7 +898,7 @@ module ure_engine_recovery #(
           updated = release_entry(updated, cfg_type_c[work_pair]);
         end
         updated.copy[pass_close_leg[work_pair]] = COPY_NONE;
-        if (resolved.valid && cfg_type_c[work_pair]) begin
+        if (cfg_type_c[work_pair]) begin
           updated.held[pass_close_leg[work_pair]] = 1'b1;
           updated.held[!pass_close_leg[work_pair]] = 1'b0;
         end
@@ -943,7 +943,7 @@ module ure_engine_recovery #(
               updated.age = '0;
             end
           end
-        end else if (updated.valid) begin
+        end else if (updated.valid || (updated.held != '0)) begin
           if (updated.age != 4'hF) begin
             updated.age = updated.age + 4'd1;
           end
