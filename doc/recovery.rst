@@ -354,7 +354,7 @@ These are known weaknesses of the protocol as built.
 - A fault closing pass must reach an entry before the faulted leg returns with a copy of that stream. The pass runs in idle SRAM cycles.
 - One cut waits at a time. A second cut before the first is applied is lost, and the simulation flags it.
 - A scrub or cut of an entry in flight is retried until the entry is idle, so a cut frame's later words may still reach the packer, which drops them.
-- The engine misses the line clock and the area budget as synthesized (`Pipeline`_). Only a directed smoke test of three frames on two legs has been simulated; the cases below have not been run.
+- The engine misses the line clock and the area budget as synthesized (`Pipeline`_). Only a directed smoke test has been simulated (five frames on two legs, one after the other and word by word in step, all delivered once); the cases below have not been run.
 
 Test plan
 ---------
