@@ -198,7 +198,9 @@ or ended with ``pbm_abort`` if not.
 
 The history, open frames and their release rules after faults, aborts and
 timeouts are given in the specification. The outcomes that the testbench must
-check are: no frame delivered twice, frames of one stream in sequence order,
+check are: no frame delivered twice, frames of one stream in sequence order
+(except after a leg's hold is lifted by the other leg's fault or the recovery
+timeout, as the recovery chapter gives),
 every frame delivered without ``pbm_abort`` equal to a copy that the framers
 sent with a good FCS, and no good frame lost while one good copy reaches the
 block within the specification's leg offset, except in the cases that the
