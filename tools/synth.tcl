@@ -35,7 +35,8 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# the inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages [file join $report_dir stages]
 write_netlist $output
 
 report_cell_usage > [file join $report_dir synth_cells.rpt]
