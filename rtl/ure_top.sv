@@ -268,6 +268,7 @@ module ure_top (
   // port packers, two per pair
   logic [15:0]       request;
   logic [15:0]       urgent;
+  logic [15:0]       purging;
   logic [15:0]       critical;
   logic [15:0]       take;
   logic [16*128-1:0] word_data;
@@ -307,6 +308,7 @@ module ure_top (
       .word_commit         (pack_commit[ENGINE]),
       .word_drop           (pack_drop[ENGINE]),
       .request             (request[2*k +: 2]),
+      .purging             (purging[2*k +: 2]),
       .urgent              (urgent[2*k +: 2]),
       .critical            (critical[2*k +: 2]),
       .take                (take[2*k +: 2]),
@@ -328,15 +330,15 @@ module ure_top (
 
   // cut frames back to their engine
   for (genvar e = 0; e < 4; e++) begin : g_cut
-    ure_top_cut_queue u_cut_queue (
+    ure_top_cut_queue #(
+      .ENGINE (e)
+    ) u_cut_queue (
       .clk           (clk_line),
       .rst_n         (line_rst_n),
       .cut_in_valid  ({notify_queue_valid[2*e+1], notify_queue_valid[2*e],
                        notify_fifo_valid[2*e+1], notify_fifo_valid[2*e]}),
-      .cut_in_stream ({3'(2*e+1), notify_queue_stream[2*e+1],
-                       3'(2*e), notify_queue_stream[2*e],
-                       3'(2*e+1), notify_fifo_stream[2*e+1],
-                       3'(2*e), notify_fifo_stream[2*e]}),
+      .cut_in_stream ({notify_queue_stream[2*e+1], notify_queue_stream[2*e],
+                       notify_fifo_stream[2*e+1], notify_fifo_stream[2*e]}),
       .cut_valid     (cut_valid[e]),
       .cut_stream    (cut_stream[e])
     );
@@ -361,6 +363,7 @@ module ure_top (
     .word_start            (word_start),
     .word_end              (word_end),
     .word_abort            (word_abort),
+    .purging               (purging),
     .take                  (take),
     .cut_valid             (fifo_cut_valid),
     .cut_port              (fifo_cut_port),

@@ -1,8 +1,10 @@
-module ure_top_cut_queue (
+module ure_top_cut_queue #(
+  parameter int ENGINE = 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [3:0]  cut_in_valid,
-  input  logic [47:0] cut_in_stream,
+  input  logic [35:0] cut_in_stream,
   output logic        cut_valid,
   output logic [11:0] cut_stream
 );
@@ -11,6 +13,20 @@ module ure_top_cut_queue (
   // output FIFO and one from a packer; a third in the same cycle is lost
   logic        pending_valid;
   logic [11:0] pending_stream;
+
+  // inputs registered first: the cuts come late in the cycle
+  logic [3:0]  in_valid;
+  logic [35:0] in_stream;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 4'd0;
+      in_stream <= 36'd0;
+    end else begin
+      in_valid <= cut_in_valid;
+      in_stream <= cut_in_stream;
+    end
+  end
 
   logic        first_found;
   logic        second_found;
@@ -23,13 +39,13 @@ module ure_top_cut_queue (
     second_found = 1'b0;
     second_stream = 12'd0;
     for (int i = 0; i < 4; i++) begin
-      if (cut_in_valid[i]) begin
+      if (in_valid[i]) begin
         if (!first_found) begin
           first_found = 1'b1;
-          first_stream = cut_in_stream[12*i +: 12];
+          first_stream = {3'(2 * ENGINE + i % 2), in_stream[9*i +: 9]};
         end else if (!second_found) begin
           second_found = 1'b1;
-          second_stream = cut_in_stream[12*i +: 12];
+          second_stream = {3'(2 * ENGINE + i % 2), in_stream[9*i +: 9]};
         end
       end
     end

@@ -14,6 +14,7 @@ module ure_top_output (
   input  logic [15:0]         word_start,
   input  logic [15:0]         word_end,
   input  logic [15:0]         word_abort,
+  input  logic [15:0]         purging,
   output logic [15:0]         take,
 
   // frame cut at a full FIFO
@@ -48,11 +49,9 @@ module ure_top_output (
   logic [7:0] read_pointer;
   logic       fifo_empty;
   logic       normal_room;
-  logic       any_room;
 
   assign fifo_empty = (fifo_count == 9'd0);
   assign normal_room = (fifo_count < 9'(DEPTH - RESERVE));
-  assign any_room = (fifo_count != 9'(DEPTH));
 
   // read pipeline: macro output, read register, east register
   logic         macro_valid;
@@ -73,13 +72,23 @@ module ure_top_output (
   assign read_issue = !fifo_empty && macro_free;
   assign bypass_open = fifo_empty && !macro_valid && !read_valid && east_free;
 
-  // eligibility: with only the reserve left, a first word is dropped and
-  // any other word needs one free row
+  // the arbiter grants one cycle ahead, so that the take that packers see
+  // comes from a register; a granted word is written in the next cycle, when
+  // at most one more row has been filled
   logic [15:0] eligible;
+  logic        grant_valid;
+  logic [3:0]  grant_port;
+  logic [15:0] grant_onehot;
+  logic        granted;
+
+  // a packer purging the granted word drops it on its own
+  assign take = grant_onehot;
+  assign granted = grant_valid && !purging[grant_port];
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      eligible[p] = request[p] && (normal_room || word_start[p] || any_room);
+      eligible[p] = request[p] && !purging[p] && !grant_onehot[p]
+                    && (word_start[p] || (fifo_count < 9'(DEPTH - 1)));
     end
   end
 
@@ -90,8 +99,8 @@ module ure_top_output (
   logic [15:0] eligible_urgent;
   logic [15:0] competing;
   logic [3:0]  last_grant;
-  logic        grant_valid;
-  logic [3:0]  grant_port;
+  logic        select_valid;
+  logic [3:0]  select_port;
 
   assign eligible_critical = eligible & critical;
   assign eligible_urgent = eligible & urgent;
@@ -100,21 +109,31 @@ module ure_top_output (
                    : eligible;
 
   always_comb begin
-    grant_valid = 1'b0;
-    grant_port = 4'd0;
+    select_valid = 1'b0;
+    select_port = 4'd0;
     for (int k = 16; k >= 1; k--) begin
       logic [3:0] candidate;
       candidate = last_grant + 4'(k);
       if (competing[candidate]) begin
-        grant_valid = 1'b1;
-        grant_port = candidate;
+        select_valid = 1'b1;
+        select_port = candidate;
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < 16; p++) begin
-      take[p] = grant_valid && (grant_port == 4'(p));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_port <= 4'd0;
+      grant_onehot <= 16'd0;
+      last_grant <= 4'd15;
+    end else begin
+      grant_valid <= select_valid;
+      grant_port <= select_port;
+      grant_onehot <= select_valid ? (16'd1 << select_port) : 16'd0;
+      if (select_valid) begin
+        last_grant <= select_port;
+      end
     end
   end
 
@@ -126,12 +145,22 @@ module ure_top_output (
   logic         grant_end;
   logic         grant_abort;
 
-  assign grant_data = word_data[128*grant_port +: 128];
-  assign grant_count = word_count[5*grant_port +: 5];
-  assign grant_stream = word_stream[9*grant_port +: 9];
-  assign grant_start = word_start[grant_port];
-  assign grant_end = word_end[grant_port];
-  assign grant_abort = word_abort[grant_port];
+  always_comb begin
+    grant_data = '0;
+    grant_count = '0;
+    grant_stream = '0;
+    grant_start = 1'b0;
+    grant_end = 1'b0;
+    grant_abort = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      grant_data = grant_data | ({128{grant_onehot[p]}} & word_data[128*p +: 128]);
+      grant_count = grant_count | ({5{grant_onehot[p]}} & word_count[5*p +: 5]);
+      grant_stream = grant_stream | ({9{grant_onehot[p]}} & word_stream[9*p +: 9]);
+      grant_start = grant_start | (grant_onehot[p] & word_start[p]);
+      grant_end = grant_end | (grant_onehot[p] & word_end[p]);
+      grant_abort = grant_abort | (grant_onehot[p] & word_abort[p]);
+    end
+  end
 
   // what becomes of it
   logic        reserve_mode;
@@ -142,20 +171,20 @@ module ure_top_output (
   logic [4:0]  sent_count;
 
   assign reserve_mode = !normal_room;
-  assign bypass_word = grant_valid && bypass_open;
-  assign write_word = grant_valid && !bypass_open && (!reserve_mode || !grant_start);
+  assign bypass_word = granted && bypass_open;
+  assign write_word = granted && !bypass_open && (!reserve_mode || !grant_start);
   assign sent_end = grant_end || reserve_mode;
   assign sent_abort = grant_abort || (reserve_mode && !grant_end);
   assign sent_count = (reserve_mode && !grant_end) ? 5'd0 : grant_count;
 
   // a frame cut here has its later words purged and the engine told
-  assign cut_valid = grant_valid && reserve_mode && !grant_end;
+  assign cut_valid = granted && reserve_mode && !grant_end;
   assign cut_port = grant_port;
   assign cut_stream = grant_stream;
 
   assign event_delivered = (write_word || bypass_word) && sent_end && !sent_abort;
   assign event_aborted = (write_word || bypass_word) && sent_end && sent_abort;
-  assign event_fifo_full_abort = grant_valid && reserve_mode && !(grant_end && !grant_start);
+  assign event_fifo_full_abort = granted && reserve_mode && !(grant_end && !grant_start);
 
   logic [11:0] grant_full_stream;
   assign grant_full_stream = {grant_port[3:1], grant_stream};
@@ -199,25 +228,37 @@ module ure_top_output (
     .read_data     (side_read)
   );
 
-  // pointers and fill
+  // pointers and fill; the sums are ready before the late read and write
+  // decisions, which only select among them
+  logic [8:0] count_up;
+  logic [8:0] count_down;
+  logic [8:0] count_next;
+
+  assign count_up = fifo_count + 9'd1;
+  assign count_down = fifo_count - 9'd1;
+
+  always_comb begin
+    case ({write_word, read_issue})
+      2'b10:   count_next = count_up;
+      2'b01:   count_next = count_down;
+      default: count_next = fifo_count;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= 9'd0;
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
-      last_grant <= 4'd15;
       macro_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      fifo_count <= fifo_count + 9'(write_word) - 9'(read_issue);
+      fifo_count <= count_next;
       if (write_word) begin
         write_pointer <= write_pointer + 8'd1;
       end
       if (read_issue) begin
         read_pointer <= read_pointer + 8'd1;
-      end
-      if (grant_valid) begin
-        last_grant <= grant_port;
       end
       macro_valid <= read_issue || (macro_valid && !macro_to_read);
       read_valid <= macro_to_read || (read_valid && !read_to_east);
@@ -263,9 +304,10 @@ module ure_top_output (
   logic [4:0]  east_count;
   logic [15:0] east_enable_next;
 
+  // the source is known from registers, and the east handshake only loads
   assign east_load = read_to_east || bypass_word;
   assign read_count = read_side[0] ? 5'd16 : {1'b0, read_data[123:120]};
-  assign east_count = bypass_word ? sent_count : read_count;
+  assign east_count = read_valid ? read_count : sent_count;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -285,16 +327,16 @@ module ure_top_output (
       if (east_load) begin
         pbm_valid <= 1'b1;
         pbm_byte_enable <= east_enable_next;
-        if (bypass_word) begin
-          pbm_stream <= grant_full_stream;
-          pbm_start <= grant_start;
-          pbm_end <= sent_end;
-          pbm_abort <= sent_abort;
-        end else begin
+        if (read_valid) begin
           pbm_stream <= read_side[15:4];
           pbm_start <= read_side[3];
           pbm_end <= read_side[2];
           pbm_abort <= read_side[1];
+        end else begin
+          pbm_stream <= grant_full_stream;
+          pbm_start <= grant_start;
+          pbm_end <= sent_end;
+          pbm_abort <= sent_abort;
         end
       end else if (pbm_ready) begin
         pbm_valid <= 1'b0;
@@ -312,7 +354,7 @@ module ure_top_output (
   );
 
   always_ff @(posedge east_clk) begin
-    pbm_data <= bypass_word ? grant_data : read_data;
+    pbm_data <= read_valid ? read_data : grant_data;
   end
 
 endmodule

@@ -35,6 +35,7 @@ module ure_top_packer (
 
   // output word to the arbiter
   output logic         request,
+  output logic         purging,
   output logic         urgent,
   output logic         critical,
   output logic         waiting,
@@ -60,6 +61,7 @@ module ure_top_packer (
   logic         acc_end;
   logic         acc_abort;
   logic [1:0]   out_wait;
+  logic [1:0]   acc_wait;
 
   // lane decode
   logic [1:0] first_lane;
@@ -94,7 +96,7 @@ module ure_top_packer (
   assign purge_found_start = (out_is_purge_stream && out_start) || (acc_is_purge_stream && acc_start);
   assign purge_found_end = (purge_out && out_end) || (purge_acc && acc_end);
 
-  assign request = out_valid && !out_held && (out_wait == 2'd0) && !purge_out;
+  assign request = out_valid && !out_held && (out_wait == 2'd0);
 
   // the accumulator is close to needing the output word
   assign urgent = acc_closed || (acc_count >= 5'd12);
@@ -112,6 +114,7 @@ module ure_top_packer (
 
   assign out_leave = take || purge_out;
   assign out_free = !out_valid || out_leave;
+  assign purging = purge_out;
 
   // more bytes of the same frame reopen a flushed word that is still waiting
   logic acc_reopen;
@@ -152,6 +155,19 @@ module ure_top_packer (
     end
   end
 
+  // partner words of the incoming frame, in the order they leave
+  logic [1:0] partner_older;
+
+  always_comb begin
+    if (partner_acc_closed && (partner_acc_stream == word_stream)) begin
+      partner_older = partner_out_valid ? 2'd2 : 2'd1;
+    end else if (partner_out_valid && !partner_out_held && (partner_out_stream == word_stream)) begin
+      partner_older = 2'd1;
+    end else begin
+      partner_older = 2'd0;
+    end
+  end
+
   // next state
   logic         acc_write;
   logic [15:0]  acc_byte_write;
@@ -173,6 +189,11 @@ module ure_top_packer (
   logic         out_end_next;
   logic         out_abort_next;
   logic [1:0]   out_wait_next;
+  logic [1:0]   acc_wait_next;
+  logic [1:0]   acc_wait_live;
+  logic [1:0]   fresh_live;
+  logic         out_inherit;
+  logic         acc_fresh;
 
   logic         cut;
   logic         notify;
@@ -183,7 +204,6 @@ module ure_top_packer (
     logic releasing;
     logic full_word;
     logic [4:0] rest;
-    logic [1:0] older;
 
     acc_write = 1'b0;
     acc_byte_write = '0;
@@ -197,6 +217,8 @@ module ure_top_packer (
 
     out_load = 1'b0;
     out_from_acc = 1'b0;
+    out_inherit = 1'b0;
+    acc_fresh = 1'b0;
     out_valid_next = out_valid && !out_leave;
     out_held_next = out_held;
     out_count_next = out_count;
@@ -218,6 +240,7 @@ module ure_top_packer (
     if (acc_to_out) begin
       out_load = 1'b1;
       out_from_acc = 1'b1;
+      out_inherit = 1'b1;
       out_valid_next = 1'b1;
       out_held_next = 1'b0;
       out_count_next = acc_live_count;
@@ -276,6 +299,7 @@ module ure_top_packer (
             out_abort_next = word_abort;
           end else if (!acc_stuck) begin
             acc_write = 1'b1;
+            acc_fresh = 1'b1;
             acc_count_next = 5'd0;
             acc_stream_next = word_stream;
             acc_start_next = word_start;
@@ -325,6 +349,8 @@ module ure_top_packer (
         acc_byte_write = in_range;
         if (out_free && (rest != 5'd0 || closing)) begin
           out_load = 1'b1;
+          out_inherit = (base != 5'd0);
+          acc_fresh = 1'b1;
           out_valid_next = 1'b1;
           out_held_next = is_head;
           out_count_next = 5'd16;
@@ -354,6 +380,7 @@ module ure_top_packer (
         acc_byte_write = in_range;
         if (closing && out_free && !acc_to_out) begin
           out_load = 1'b1;
+          out_inherit = (base != 5'd0);
           out_valid_next = 1'b1;
           out_held_next = 1'b0;
           out_count_next = total;
@@ -368,6 +395,7 @@ module ure_top_packer (
           acc_end_next = 1'b0;
           acc_abort_next = 1'b0;
         end else begin
+          acc_fresh = (base == 5'd0);
           acc_count_next = total;
           acc_stream_next = word_stream;
           acc_start_next = (acc_to_out ? 1'b0 : acc_live_start) || word_start;
@@ -379,19 +407,16 @@ module ure_top_packer (
       end
     end
 
-    // a word that follows an older word of its frame in the partner waits for it
-    out_wait_next = out_wait;
-    older = 2'd0;
+    // ages against the partner: a word waits for the partner's words of its
+    // frame that existed when its first byte arrived
+    acc_wait_live = acc_wait - 2'((acc_wait != 2'd0) && partner_out_leave);
+    fresh_live = partner_older - 2'((partner_older != 2'd0) && partner_out_leave);
     if (out_load) begin
-      if (partner_acc_closed && (partner_acc_stream == out_stream_next)) begin
-        older = partner_out_valid ? 2'd2 : 2'd1;
-      end else if (partner_out_valid && !partner_out_held && (partner_out_stream == out_stream_next)) begin
-        older = 2'd1;
-      end
-      out_wait_next = (older != 2'd0 && partner_out_leave) ? older - 2'd1 : older;
-    end else if (out_wait != 2'd0 && partner_out_leave) begin
-      out_wait_next = out_wait - 2'd1;
+      out_wait_next = out_inherit ? acc_wait_live : fresh_live;
+    end else begin
+      out_wait_next = out_wait - 2'((out_wait != 2'd0) && partner_out_leave);
     end
+    acc_wait_next = acc_fresh ? fresh_live : acc_wait_live;
   end
 
   assign cut_valid = cut;
@@ -415,6 +440,7 @@ module ure_top_packer (
       out_end <= 1'b0;
       out_abort <= 1'b0;
       out_wait <= 2'd0;
+      acc_wait <= 2'd0;
     end else begin
       acc_count <= acc_count_next;
       acc_stream <= acc_stream_next;
@@ -431,6 +457,7 @@ module ure_top_packer (
       out_end <= out_end_next;
       out_abort <= out_abort_next;
       out_wait <= out_wait_next;
+      acc_wait <= acc_wait_next;
     end
   end
 

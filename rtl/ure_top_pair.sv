@@ -19,6 +19,7 @@ module ure_top_pair (
 
   // output words of leg 0 and leg 1
   output logic [1:0]   request,
+  output logic [1:0]   purging,
   output logic [1:0]   urgent,
   output logic [1:0]   critical,
   input  logic [1:0]   take,
@@ -127,6 +128,7 @@ module ure_top_pair (
       .acc_stream         (acc_stream[9*leg +: 9]),
       .out_leave          (out_leave[leg]),
       .request            (request[leg]),
+      .purging            (purging[leg]),
       .urgent             (own_urgent[leg]),
       .critical           (own_critical[leg]),
       .waiting            (waiting[leg]),

@@ -91,14 +91,29 @@ module ure_top_regs (
 
   logic       access;
   logic       clear_target_busy;
-  logic       write_strobe;
   logic [9:0] address;
 
-  assign address = request_address;
   assign clear_target_busy = clear_valid[request_data[10:9]];
   assign access = request_sync && !acknowledge
-                  && !(line_ready && request_write && (address == ADDRESS_HISTORY_CLEAR) && clear_target_busy);
-  assign write_strobe = access && request_write && line_ready;
+                  && !(line_ready && request_write && (request_address == ADDRESS_HISTORY_CLEAR) && clear_target_busy);
+
+  // a write takes effect in the cycle after it is accepted, from registered
+  // copies, which keeps the handshake logic off the counters' adders; the
+  // fabric sees the acknowledge two cycles later at the earliest
+  logic        write_strobe;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_strobe <= 1'b0;
+      address <= 10'd0;
+      write_data <= 32'd0;
+    end else begin
+      write_strobe <= access && request_write && line_ready;
+      address <= request_address;
+      write_data <= request_data;
+    end
+  end
 
   // read multiplexer
   logic [31:0] counter [COUNTERS];
@@ -106,7 +121,7 @@ module ure_top_regs (
 
   always_comb begin
     read_value = 32'd0;
-    case (address)
+    case (request_address)
       ADDRESS_ID:          read_value = ID_VALUE;
       ADDRESS_STATUS:      read_value = {31'd0, line_ready};
       ADDRESS_PORT_ENABLE: read_value = {16'd0, port_enable};
@@ -118,10 +133,10 @@ module ure_top_regs (
       ADDRESS_IRQ_STATUS:  read_value = {27'd0, irq_status};
       ADDRESS_IRQ_ENABLE:  read_value = {27'd0, irq_enable};
       default: begin
-        if (address[9:4] == 6'h01) begin
-          read_value = {20'd0, window_base[12*address[3:0] +: 12]};
-        end else if (address[9:4] == 6'h04) begin
-          read_value = counter[address[3:0]];
+        if (request_address[9:4] == 6'h01) begin
+          read_value = {20'd0, window_base[12*request_address[3:0] +: 12]};
+        end else if (request_address[9:4] == 6'h04) begin
+          read_value = counter[request_address[3:0]];
         end
       end
     endcase
@@ -159,7 +174,7 @@ module ure_top_regs (
   always_comb begin
     leg_next = active_leg;
     if (write_strobe && (address == ADDRESS_ACTIVE_LEG)) begin
-      leg_next = request_data[7:0];
+      leg_next = write_data[7:0];
     end
     for (int k = 0; k < 8; k++) begin
       if (active_leg_write[k]) begin
@@ -185,24 +200,24 @@ module ure_top_regs (
     end else begin
       if (write_strobe) begin
         case (address)
-          ADDRESS_PORT_ENABLE: port_enable <= request_data[15:0];
+          ADDRESS_PORT_ENABLE: port_enable <= write_data[15:0];
           ADDRESS_PAIR_MODE: begin
-            pair_type_c <= request_data[7:0];
-            pair_auto_switch <= request_data[15:8];
+            pair_type_c <= write_data[7:0];
+            pair_auto_switch <= write_data[15:8];
           end
           ADDRESS_UNTAGGED: begin
-            untagged_pass <= request_data[7:0];
-            untagged_leg <= request_data[15:8];
+            untagged_pass <= write_data[7:0];
+            untagged_leg <= write_data[15:8];
           end
-          ADDRESS_AGE_TICK: age_tick_cycles <= request_data[23:0];
+          ADDRESS_AGE_TICK: age_tick_cycles <= write_data[23:0];
           ADDRESS_AGE_LIMIT: begin
-            age_limit <= request_data[3:0];
-            recovery_timeout <= request_data[11:8];
+            age_limit <= write_data[3:0];
+            recovery_timeout <= write_data[11:8];
           end
-          ADDRESS_IRQ_ENABLE: irq_enable <= request_data[4:0];
+          ADDRESS_IRQ_ENABLE: irq_enable <= write_data[4:0];
           default: begin
             if (address[9:4] == 6'h01) begin
-              window_base[12*address[3:0] +: 12] <= request_data[11:0];
+              window_base[12*address[3:0] +: 12] <= write_data[11:0];
             end
           end
         endcase
@@ -223,28 +238,28 @@ module ure_top_regs (
         if (clear_done[e]) begin
           clear_valid[e] <= 1'b0;
         end
-        if (write_strobe && (address == ADDRESS_HISTORY_CLEAR) && (request_data[10:9] == 2'(e))) begin
+        if (write_strobe && (address == ADDRESS_HISTORY_CLEAR) && (write_data[10:9] == 2'(e))) begin
           clear_valid[e] <= 1'b1;
-          clear_pair[e] <= request_data[8];
-          clear_index[8*e +: 8] <= request_data[7:0];
+          clear_pair[e] <= write_data[8];
+          clear_index[8*e +: 8] <= write_data[7:0];
         end
       end
     end
   end
 
-  // age tick prescaler
+  // age tick prescaler, counting down so that the reload test is a zero test
   logic [23:0] tick_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tick_count <= 24'd0;
+      tick_count <= AGE_TICK_RESET;
       age_tick <= 1'b0;
     end else begin
-      if (tick_count + 24'd1 >= age_tick_cycles) begin
-        tick_count <= 24'd0;
+      if (tick_count[23:1] == 23'd0) begin
+        tick_count <= age_tick_cycles;
         age_tick <= 1'b1;
       end else begin
-        tick_count <= tick_count + 24'd1;
+        tick_count <= tick_count - 24'd1;
         age_tick <= 1'b0;
       end
     end
@@ -305,7 +320,7 @@ module ure_top_regs (
   logic [4:0] irq_set;
   logic [4:0] irq_clear;
 
-  assign irq_clear = (write_strobe && (address == ADDRESS_IRQ_STATUS)) ? request_data[4:0] : 5'd0;
+  assign irq_clear = (write_strobe && (address == ADDRESS_IRQ_STATUS)) ? write_data[4:0] : 5'd0;
 
   assign irq_set = {increment[10] != 5'd0,
                     increment[14] != 5'd0,
