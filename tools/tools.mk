@@ -7,8 +7,10 @@ EQUIV := eqcheck
 # synthesis of one level; tools/synth.tcl reads the SYNTH_* variables
 SYNTH_CMD = $(SYNTH) tools/synth.tcl
 
-# one layout stage: $(PNR_CMD) SCRIPT
+# one layout stage: $(PNR_CMD) SCRIPT; the stages' scripts call the procs
+# of PNR_HOOKS for the router's own commands
 PNR_CMD = $(PNR) -exit
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # tool versions, as tools/README.rst lists them
 .PHONY: tool-versions
