@@ -3,13 +3,24 @@ include tools/tools.mk
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
-.PHONY: synth-partition floorplan-partition place-partition abstract-partition
-synth-partition floorplan-partition place-partition abstract-partition:
+# stages of each level, each restarting from the first one whose inputs
+# changed; the top places the partition by its abstract and merges its GDS
+STAGES := synth floorplan place cts grt route eco final
+PARTITION_TARGETS := $(addsuffix -partition,$(STAGES) abstract)
+TOP_TARGETS := $(addsuffix -top,$(STAGES))
+
+.PHONY: $(PARTITION_TARGETS) $(TOP_TARGETS)
+$(PARTITION_TARGETS):
 	$(LEVEL_MAKE) LEVEL=ure_partition $(@:-partition=)
 
-.PHONY: synth-top floorplan-top place-top
-synth-top floorplan-top place-top: abstract-partition
+$(TOP_TARGETS): abstract-partition
 	$(LEVEL_MAKE) LEVEL=ure_top $(@:-top=)
+
+# hand-off views: the partition's GDS, LEF and a Liberty view per corner,
+# and each level's netlist, SPEF and SDC (build/LEVEL/final, build/ure_partition/abstract)
+.PHONY: views-partition views-top
+views-partition: abstract-partition
+views-top: final-top
 
 # floorplan and scan targets of the placed levels
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-cases

@@ -9,14 +9,16 @@ set corner $::env(CORNER)
 foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
-read_db $::env(PLACED)
+read_db $::env(FINAL_DB)
+read_spef $::env(FINAL_SPEF)
 
-# the views come from the functional constraints without the port drivers,
-# which the top gives itself
+# The views come from the functional constraints behind the tree, without
+# the port drivers, which the top gives itself and which would otherwise be
+# counted into every arc.
+set ::clock_tree_built 1
 set port_drivers 0
 read_sdc $::env(SYNTH_SDC)
-source $::env(RC_SCRIPT)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN)_$corner $::env(STAGE_DIR)/$::env(DESIGN)_$corner.lib
 if {$corner eq "slow"} {

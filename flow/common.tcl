@@ -9,9 +9,84 @@ proc read_views {} {
   }
 }
 
+# slow and fast corners in one session, for the repairs behind the clock tree
+proc read_corner_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+# The flow leaves scan_en free, so that the shift paths from Q to the next
+# SCD get hold repair too. Sign-off's modes hold it by case analysis.
+proc read_constraints {} {
+  read_sdc $::env(SYNTH_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
+# the platform's layer values first, then the extraction rules, which
+# estimates then follow
+proc read_parasitic_rules {} {
+  source $::env(RC_SCRIPT)
+  flow_extraction_rules $::env(RCX_RULES)
+}
+
+# extracted wires for the timer, through a SPEF file that stays beside the stage
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+# routing capacity held back per layer (ROUTING_LAYER_ADJUSTMENTS: LAYER SHARE ...)
+proc set_layer_adjustments {} {
+  foreach {layer share} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
+
 proc write_stage {name} {
   write_db $::env(STAGE_DIR)/$name.odb
   write_def $::env(STAGE_DIR)/$name.def
 }
 
+# figures of a stage, for the run table: setup and hold over both corners
+proc write_metrics {{extra {}}} {
+  set metrics [open $::env(STAGE_DIR)/metrics.tcl w]
+  dict for {name value} $extra {
+    puts $metrics [list set $name $value]
+  }
+  puts $metrics "set setup_wns [sta::format_time [sta::worst_slack_cmd max] 4]"
+  puts $metrics "set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 4]"
+  puts $metrics "set hold_wns [sta::format_time [sta::worst_slack_cmd min] 4]"
+  puts $metrics "set hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 4]"
+  set area 0.0
+  set hold_area 0.0
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+      continue
+    }
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    set area [expr {$area + $cell_area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $cell_area}]
+    }
+  }
+  puts $metrics "set cell_area [format %.0f $area]"
+  puts $metrics "set hold_buffer_area [format %.0f $hold_area]"
+  close $metrics
+}
+
+source $::env(PNR_HOOKS)
 set_thread_count $::env(THREADS)

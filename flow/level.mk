@@ -14,6 +14,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
 SRAM_LIB = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib) $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib)
 SRAM_LEF = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(KIT)/sg13g2_sram/lef/$(1).lef)
@@ -31,10 +32,21 @@ export SLOW_LIBS := $(call STDCELL_LIB,slow_1p08V_125C) \
 export TYP_LIBS := $(call STDCELL_LIB,typ_1p20V_25C) \
   $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),typ_1p20V_25C)) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_typ.lib)
+# layouts of the cells, SRAMs and partitions for the GDS merge, and the
+# kit's layer map for the DEF's shapes
+SRAM_GDS = $(firstword $(wildcard $(PLATFORM_DIR)/gds/$(1).gds) $(KIT)/sg13g2_sram/gds/$(1).gds)
+GDS_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(call SRAM_GDS,$(sram))) \
+  $(if $(PARTITION_VIEWS),build/ure_partition/final/final.gds)
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
 export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
   $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),fast_1p32V_m55C)) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 export THREADS
+
+# cells that no layout step adds
+export DONT_USE_CELLS := sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1
 
 # parameter overrides (PARAMETERS_<level> = NAME=VALUE ...), for sizing
 # trials only: sign-off builds the RTL as written
@@ -47,8 +59,14 @@ SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 NETLIST := $(BUILD)/synth/synth.v
 FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
 PLACED := $(BUILD)/place/placed.odb
+CTS := $(BUILD)/cts/cts.odb
+GRT := $(BUILD)/grt/grt.odb
+ROUTED := $(BUILD)/route/routed.odb
+ECO := $(BUILD)/eco/eco.odb
+FINAL := $(BUILD)/final/final.odb
+LAYOUT_INPUTS = $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl $(PNR_HOOKS) $(FAST_LIBS) $(RCX_RULES)
 
-.PHONY: synth floorplan place abstract
+.PHONY: synth floorplan place cts grt route eco final abstract
 synth:
 	$(STAGE) --name synth --dir $(BUILD)/synth \
 	  --inputs $(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/$(LEVEL).mk $(SLOW_LIBS) \
@@ -69,16 +87,51 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) --name place --dir $(BUILD)/place \
-	  --inputs $(FLOORPLAN) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/place.tcl $(POST_GLOBAL_PLACE_TCL) \
+	  --inputs $(FLOORPLAN) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(RCX_RULES) \
 	  --outputs $(PLACED) $(BUILD)/place/placed.def -- \
 	  env FLOORPLAN=$(FLOORPLAN) STAGE_DIR=$(BUILD)/place $(PNR_CMD) flow/place.tcl
 
-abstract: place
+cts: place
+	$(STAGE) --name cts --dir $(BUILD)/cts \
+	  --inputs $(PLACED) $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/cts.tcl \
+	  --outputs $(CTS) $(BUILD)/cts/cts.def -- \
+	  env PLACED=$(PLACED) STAGE_DIR=$(BUILD)/cts $(PNR_CMD) flow/cts.tcl
+
+grt: cts
+	$(STAGE) --name grt --dir $(BUILD)/grt \
+	  --inputs $(CTS) $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/global_route.tcl $(BLOCK_ANTENNAS) \
+	  --outputs $(GRT) $(BUILD)/grt/grt.def -- \
+	  env CTS_DB=$(CTS) STAGE_DIR=$(BUILD)/grt $(PNR_CMD) flow/global_route.tcl
+
+route: grt
+	$(STAGE) --name route --dir $(BUILD)/route \
+	  --inputs $(GRT) $(BUILD)/grt/metrics.tcl $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/detail_route.tcl \
+	  --outputs $(ROUTED) $(BUILD)/route/routed.def -- \
+	  env GRT_DB=$(GRT) STAGE_DIR=$(BUILD)/route $(PNR_CMD) flow/detail_route.tcl
+
+eco: route
+	$(STAGE) --name eco --dir $(BUILD)/eco \
+	  --inputs $(ROUTED) $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/eco.tcl \
+	  --outputs $(ECO) $(BUILD)/eco/eco.def -- \
+	  env ROUTED_DB=$(ROUTED) STAGE_DIR=$(BUILD)/eco $(PNR_CMD) flow/eco.tcl
+
+# fill, the final database and its hand-off files, and the merged GDS
+final: eco
+	$(STAGE) --name final --dir $(BUILD)/final \
+	  --inputs $(ECO) $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/final.tcl flow/gds_merge.py \
+	    $(GDS_LAYOUTS) $(LAYER_MAP) \
+	  --outputs $(FINAL) $(BUILD)/final/final.def $(BUILD)/final/final.gds $(BUILD)/final/final.v $(BUILD)/final/final.spef $(BUILD)/final/final.sdc -- \
+	  sh -c 'env ECO_DB=$(ECO) STAGE_DIR=$(BUILD)/final $(PNR_CMD) flow/final.tcl && \
+	    klayout -zz -r flow/gds_merge.py -rd def=$(BUILD)/final/final.def -rd out=$(BUILD)/final/final.gds \
+	      -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd layouts="$(GDS_LAYOUTS)"'
+
+# the partition's LEF and a timing view for each corner, from its final layout
+abstract: final
 	$(STAGE) --name abstract --dir $(BUILD)/abstract \
-	  --inputs $(PLACED) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/abstract.tcl $(TYP_LIBS) $(FAST_LIBS) \
+	  --inputs $(FINAL) $(BUILD)/final/final.spef $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/abstract.tcl $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
 	  --outputs $(BUILD)/abstract/$(DESIGN).lef $(foreach corner,slow typ fast,$(BUILD)/abstract/$(DESIGN)_$(corner).lib) -- \
 	  sh -c 'for corner in slow typ fast; do \
-	    env PLACED=$(PLACED) STAGE_DIR=$(BUILD)/abstract CORNER=$$corner \
+	    env FINAL_DB=$(FINAL) FINAL_SPEF=$(BUILD)/final/final.spef STAGE_DIR=$(BUILD)/abstract CORNER=$$corner \
 	      $(PNR_CMD) flow/abstract.tcl || exit 1; done'
 
 .PHONY: check-floorplan

@@ -28,8 +28,23 @@ export PIN_LAYER_VERTICAL = Metal2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PDN_SCRIPT = flow/pdn_partition.tcl
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4-Metal5 0.1
 
-# placement; a stitch script for the scan chains goes in after global placement
-export POST_GLOBAL_PLACE_TCL =
+# placement, with four scan chains stitched after global placement
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_CHAINS = clk_line:0 clk_line:1 clk_line:2 clk_line:3
+export SCAN_SYNC_FIRST = *first_stage*
 export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree: SRAM clock pins lead the mean flop arrival by about 0.35 ns
+export SRAM_CLOCK_LEAD = 0.33
+export CTS_MAX_SKEW = 0.15
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing: detailed routing waits for global routes without overflow and a
+# setup miss under 0.1 ns; the ECO stage takes the last violations
+export BLOCK_ANTENNAS =
+export ANTENNA_RATIO_MARGIN = 10
+export ROUTE_SETUP_MISS = 0.1
+export ECO_ROUNDS = 3

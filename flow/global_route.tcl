@@ -1,0 +1,60 @@
+source flow/common.tcl
+read_corner_views
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_parasitic_rules
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# diodes beside the pins of hardened blocks, whose abstracts carry no antenna values
+if {$::env(BLOCK_ANTENNAS) ne ""} {
+  source $::env(BLOCK_ANTENNAS)
+}
+
+# first routes, then repairs on them
+set_layer_adjustments
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# The repaired design is routed afresh, so that the overflow is read from a
+# full report. An overflow stops the next stage, not this one.
+with_output_to_variable report {
+  global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+}
+puts $report
+set overflow [flow_route_overflow $report]
+
+# antennas, with diodes, on the global routes
+with_output_to_variable report {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+}
+puts $report
+if {[regexp {GRT-9010} $report]} {
+  set overflow [expr {$overflow + [flow_route_overflow $report]}]
+}
+check_placement -verbose
+set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
+
+# figures of the stage
+estimate_parasitics -global_routing
+source flow/clock_arrivals.tcl
+report_clock_arrivals $::env(STAGE_DIR)/clock_arrivals.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(STAGE_DIR)/setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(STAGE_DIR)/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/electrical.rpt
+write_metrics [dict create overflow $overflow antenna_violations $antennas]
+puts "global route: overflow $overflow, antenna violations $antennas"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_stage grt
