@@ -62,6 +62,8 @@ module ure_top_packer (
   logic         acc_abort;
   logic [1:0]   out_wait;
   logic [1:0]   acc_wait;
+  logic         pending_valid;
+  logic [8:0]   pending_stream;
 
   // lane decode
   logic [1:0] first_lane;
@@ -157,11 +159,14 @@ module ure_top_packer (
 
   // partner words of the incoming frame, in the order they leave
   logic [1:0] partner_older;
+  logic [8:0] subject_stream;
+
+  assign subject_stream = word_valid ? word_stream : pending_stream;
 
   always_comb begin
-    if (partner_acc_closed && (partner_acc_stream == word_stream)) begin
+    if (partner_acc_closed && (partner_acc_stream == subject_stream)) begin
       partner_older = partner_out_valid ? 2'd2 : 2'd1;
-    end else if (partner_out_valid && !partner_out_held && (partner_out_stream == word_stream)) begin
+    end else if (partner_out_valid && !partner_out_held && (partner_out_stream == subject_stream)) begin
       partner_older = 2'd1;
     end else begin
       partner_older = 2'd0;
@@ -197,6 +202,12 @@ module ure_top_packer (
 
   logic         cut;
   logic         notify;
+  logic         pending_set;
+  logic         pending_clear;
+  logic         pending_live;
+
+  // a purge of the frame also drops its waiting abort
+  assign pending_live = pending_valid && !(purge_valid && (pending_stream == purge_stream));
 
   always_comb begin
     logic is_head;
@@ -229,6 +240,7 @@ module ure_top_packer (
 
     cut = 1'b0;
     notify = 1'b0;
+    pending_set = 1'b0;
 
     is_head = word_head && !word_commit && !word_flush;
     closing = word_end || word_abort || word_flush;
@@ -340,6 +352,9 @@ module ure_top_packer (
           end else if (out_valid && !out_leave && !out_held && (out_stream == word_stream) && !out_end) begin
             out_end_next = 1'b1;
             out_abort_next = 1'b1;
+          end else if (!pending_live) begin
+            // no word of the frame is left here: its abort waits for room
+            pending_set = 1'b1;
           end
         end
       end else if (full_word) begin
@@ -407,6 +422,21 @@ module ure_top_packer (
       end
     end
 
+    // a waiting abort goes into an empty accumulator when no word arrives
+    pending_clear = 1'b0;
+    if (pending_live && !word_valid && !acc_live_closed && (acc_live_count == 5'd0) && !acc_live_head) begin
+      pending_clear = 1'b1;
+      acc_write = 1'b1;
+      acc_fresh = 1'b1;
+      acc_count_next = 5'd0;
+      acc_stream_next = pending_stream;
+      acc_start_next = 1'b0;
+      acc_head_next = 1'b0;
+      acc_closed_next = 1'b1;
+      acc_end_next = 1'b1;
+      acc_abort_next = 1'b1;
+    end
+
     // ages against the partner: a word waits for the partner's words of its
     // frame that existed when its first byte arrived
     acc_wait_live = acc_wait - 2'((acc_wait != 2'd0) && partner_out_leave);
@@ -441,6 +471,8 @@ module ure_top_packer (
       out_abort <= 1'b0;
       out_wait <= 2'd0;
       acc_wait <= 2'd0;
+      pending_valid <= 1'b0;
+      pending_stream <= 9'd0;
     end else begin
       acc_count <= acc_count_next;
       acc_stream <= acc_stream_next;
@@ -458,6 +490,10 @@ module ure_top_packer (
       out_abort <= out_abort_next;
       out_wait <= out_wait_next;
       acc_wait <= acc_wait_next;
+      pending_valid <= (pending_live && !pending_clear) || pending_set;
+      if (pending_set) begin
+        pending_stream <= word_stream;
+      end
     end
   end
 
