@@ -1,0 +1,1470 @@
+module ure_tb;
+
+  import ure_tb_pkg::*;
+
+  // dut signals
+  logic         clk_line;
+  logic         clk_fabric;
+  logic         rst_line_n;
+  logic         rst_fabric_n;
+  logic [127:0] framer_data;
+  logic [15:0]  framer_valid;
+  logic [15:0]  framer_burst_start;
+  logic [15:0]  framer_burst_end;
+  logic [15:0]  framer_los;
+  logic [15:0]  framer_lof;
+  logic         pbm_valid;
+  logic         pbm_ready;
+  logic [127:0] pbm_data;
+  logic [15:0]  pbm_byte_enable;
+  logic [11:0]  pbm_stream;
+  logic         pbm_start;
+  logic         pbm_end;
+  logic         pbm_abort;
+  logic         ahb_hsel;
+  logic [11:0]  ahb_haddr;
+  logic [1:0]   ahb_htrans;
+  logic         ahb_hwrite;
+  logic [2:0]   ahb_hsize;
+  logic [31:0]  ahb_hwdata;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         irq;
+  logic         scan_en;
+  logic         test_mode;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+
+  ure_top dut (
+    .clk_line           (clk_line),
+    .clk_fabric         (clk_fabric),
+    .rst_line_n         (rst_line_n),
+    .rst_fabric_n       (rst_fabric_n),
+    .framer_data        (framer_data),
+    .framer_valid       (framer_valid),
+    .framer_burst_start (framer_burst_start),
+    .framer_burst_end   (framer_burst_end),
+    .framer_los         (framer_los),
+    .framer_lof         (framer_lof),
+    .pbm_valid          (pbm_valid),
+    .pbm_ready          (pbm_ready),
+    .pbm_data           (pbm_data),
+    .pbm_byte_enable    (pbm_byte_enable),
+    .pbm_stream         (pbm_stream),
+    .pbm_start          (pbm_start),
+    .pbm_end            (pbm_end),
+    .pbm_abort          (pbm_abort),
+    .ahb_hsel           (ahb_hsel),
+    .ahb_haddr          (ahb_haddr),
+    .ahb_htrans         (ahb_htrans),
+    .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hwdata         (ahb_hwdata),
+    .ahb_hready         (ahb_hready),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hresp          (ahb_hresp),
+    .irq                (irq),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  // bench state and every untimed helper, kept out of line
+  bench_env env = new();
+
+  // run settings
+  string test_name;
+  real line_period_ns;
+  real fabric_period_ns;
+  int leg_offset_cycles;
+
+  // clocks
+  initial begin
+    line_period_ns = 6.43;
+    if ($value$plusargs("period_ns=%f", line_period_ns)) begin
+    end
+    clk_line = 1'b0;
+    forever #(line_period_ns / 2.0) clk_line = ~clk_line;
+  end
+
+  initial begin
+    fabric_period_ns = 10.0;
+    clk_fabric = 1'b0;
+    #1.7;
+    forever #(fabric_period_ns / 2.0) clk_fabric = ~clk_fabric;
+  end
+
+
+
+  // errors
+
+
+
+  // configuration as the bench believes it to be
+
+
+  // frames and port programs
+
+  // east side state
+
+  bit ready_random;
+  int ready_percent;
+  bit ready_hold_low;
+
+  // ------------------------------------------------------------------
+  // framer side
+
+
+  always @(negedge clk_line) begin
+    line_item_t item;
+    longint sample_cycle;
+    bit fault;
+    bit lost;
+    int leg;
+    tb_frame f;
+    sample_cycle = env.line_cycle + 1;
+    for (int port = 0; port < 16; port++) begin
+      if (env.port_queue[port].size() > 0) begin
+        item = env.port_queue[port].pop_front();
+      end else begin
+        item.valid = 1'b0;
+        item.burst_start = 1'b0;
+        item.burst_end = 1'b0;
+        item.los = 1'b0;
+        item.lof = 1'b0;
+        item.data = 8'h00;
+        item.frame = -1;
+        item.offset = -1;
+      end
+      framer_valid[port] <= item.valid;
+      framer_burst_start[port] <= item.burst_start;
+      framer_burst_end[port] <= item.burst_end;
+      framer_los[port] <= item.los;
+      framer_lof[port] <= item.lof;
+      framer_data[8*port +: 8] <= item.data;
+
+      // bookkeeping of what each leg's copy received
+      fault = item.los || item.lof;
+      if (fault && !env.port_fault[port]) begin
+        env.leg_fault_edges++;
+        env.break_in_progress(port);
+      end
+      env.port_fault[port] = fault;
+      lost = fault || !env.cfg_port_enable[port] || env.line_blocked;
+      leg = port % 2;
+      if (item.valid && item.frame >= 0) begin
+        f = env.frames[item.frame];
+        if (sample_cycle >= env.window_start && sample_cycle < env.window_end) f.window_bytes++;
+        if (item.offset >= 0) begin
+          if (lost) begin
+            f.broken[leg] = 1'b1;
+          end else begin
+            if (item.data !== f.data[item.offset]) f.corrupt[leg] = 1'b1;
+            f.leg_bytes[leg]++;
+            f.sent[leg] = 1'b1;
+            if (f.first_cycle[leg] < 0) f.first_cycle[leg] = sample_cycle;
+            f.last_cycle[leg] = sample_cycle;
+            if (f.arrival[item.offset] < 0) f.arrival[item.offset] = sample_cycle;
+            if (f.leg_bytes[leg] >= f.length()) env.in_progress[port].delete(item.frame);
+            else env.in_progress[port][item.frame] = 1;
+          end
+        end
+      end
+    end
+  end
+
+
+
+
+
+
+  // ------------------------------------------------------------------
+  // east side
+
+
+
+  always @(posedge clk_line) begin
+    env.line_cycle++;
+    if (env.monitor_on) begin
+      if (!rst_line_n || env.line_cycle < env.quiet_until) begin
+        env.check(pbm_valid === 1'b0, "east word during line reset or sweep");
+      end else begin
+        env.check(!$isunknown(pbm_valid), "pbm_valid unknown");
+        if (env.held_valid) begin
+          env.check(pbm_valid === 1'b1 && pbm_data === env.held_data && pbm_byte_enable === env.held_enable &&
+                pbm_stream === env.held_stream && {pbm_start, pbm_end, pbm_abort} === env.held_flags,
+                "east word changed while pbm_ready was low");
+        end
+        if (pbm_valid === 1'b1) begin
+          if (!env.held_valid) env.word_present_cycle = env.line_cycle;
+          env.check(!$isunknown({pbm_data & {{8{pbm_byte_enable[15]}}, {8{pbm_byte_enable[14]}}, {8{pbm_byte_enable[13]}},
+                             {8{pbm_byte_enable[12]}}, {8{pbm_byte_enable[11]}}, {8{pbm_byte_enable[10]}},
+                             {8{pbm_byte_enable[9]}}, {8{pbm_byte_enable[8]}}, {8{pbm_byte_enable[7]}},
+                             {8{pbm_byte_enable[6]}}, {8{pbm_byte_enable[5]}}, {8{pbm_byte_enable[4]}},
+                             {8{pbm_byte_enable[3]}}, {8{pbm_byte_enable[2]}}, {8{pbm_byte_enable[1]}},
+                             {8{pbm_byte_enable[0]}}},
+                             pbm_byte_enable, pbm_stream, pbm_start, pbm_end, pbm_abort}),
+                "east word with unknown bits");
+          if (pbm_ready === 1'b1) env.east_word(pbm_data, pbm_byte_enable, pbm_stream, pbm_start, pbm_end, pbm_abort);
+        end
+        env.held_valid = pbm_valid === 1'b1 && pbm_ready !== 1'b1;
+        env.held_data = pbm_data;
+        env.held_enable = pbm_byte_enable;
+        env.held_stream = pbm_stream;
+        env.held_flags = {pbm_start, pbm_end, pbm_abort};
+      end
+    end
+  end
+
+  // east ready, random or held low by a test
+  always @(negedge clk_line) begin
+    if (ready_hold_low) pbm_ready <= 1'b0;
+    else if (ready_random) pbm_ready <= (env.rand32() % 100) < ready_percent;
+    else pbm_ready <= 1'b1;
+  end
+
+  // ------------------------------------------------------------------
+  // ahb master
+
+  localparam int AHB_TIMEOUT = 2000;
+
+  task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            input logic [2:0] size, output logic [31:0] read_data, output bit error);
+    int waits;
+    bit first_error_cycle;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waits = 0;
+    do begin
+      @(posedge clk_fabric);
+      waits++;
+    end while (ahb_hreadyout !== 1'b1 && waits < AHB_TIMEOUT);
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write_data;
+    waits = 0;
+    first_error_cycle = 1'b0;
+    forever begin
+      @(posedge clk_fabric);
+      if (ahb_hreadyout === 1'b1) break;
+      first_error_cycle = ahb_hresp === 1'b1;
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        env.fail($sformatf("AHB access to %03h never completed", address));
+        break;
+      end
+    end
+    read_data = ahb_hrdata;
+    error = ahb_hresp === 1'b1;
+    if (error) env.check(first_error_cycle, $sformatf("ERROR response to %03h not preceded by its first cycle", address));
+    else env.check(ahb_hresp === 1'b0, $sformatf("unknown response to %03h", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    ahb_access(1'b1, address, value, 3'b010, unused, error);
+    env.check(!error, $sformatf("write of %08h to %03h got ERROR", value, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    ahb_access(1'b0, address, 32'd0, 3'b010, value, error);
+    env.check(!error, $sformatf("read of %03h got ERROR", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    env.check((value & mask) === (expected & mask),
+          $sformatf("register %03h reads %08h, expected %08h under mask %08h", address, value, expected, mask));
+  endtask
+
+  task automatic read_counter(input int number, output int value);
+    logic [31:0] raw;
+    reg_read(REG_COUNTERS + 12'(4 * number), raw);
+    value = int'(raw);
+  endtask
+
+  int counter_base[COUNTERS];
+
+  task automatic counter_snapshot();
+    for (int n = 0; n < COUNTERS; n++) read_counter(n, counter_base[n]);
+  endtask
+
+  task automatic counter_delta(input int number, output int delta);
+    int value;
+    read_counter(number, value);
+    delta = value - counter_base[number];
+  endtask
+
+  task automatic expect_delta(input int number, input int expected);
+    int delta;
+    counter_delta(number, delta);
+    env.check(delta == expected, $sformatf("%s went up by %0d, expected %0d", counter_name(number), delta, expected));
+  endtask
+
+  task automatic expect_delta_at_least(input int number, input int expected);
+    int delta;
+    counter_delta(number, delta);
+    env.check(delta >= expected, $sformatf("%s went up by %0d, expected at least %0d", counter_name(number), delta, expected));
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets and configuration
+
+  task automatic wait_line_ready();
+    logic [31:0] value;
+    bit error;
+    int polls;
+    polls = 0;
+    forever begin
+      ahb_access(1'b0, REG_STATUS, 32'd0, 3'b010, value, error);
+      if (!error && value[0] === 1'b1) break;
+      polls++;
+      if (polls > 400) begin
+        env.fail("STATUS.line_ready never came up");
+        break;
+      end
+    end
+  endtask
+
+
+  task automatic reset_both(input int line_cycles);
+    @(negedge clk_line);
+    rst_line_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    env.line_reset_begin();
+    repeat (line_cycles) @(negedge clk_line);
+    rst_line_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    env.quiet_until = env.line_cycle + 257;
+  endtask
+
+  task automatic reset_line(input int line_cycles);
+    @(negedge clk_line);
+    rst_line_n = 1'b0;
+    env.line_reset_begin();
+    repeat (line_cycles) @(negedge clk_line);
+    rst_line_n = 1'b1;
+    env.quiet_until = env.line_cycle + 257;
+  endtask
+
+  task automatic reset_fabric(input int fabric_cycles);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    repeat (fabric_cycles) @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+  endtask
+
+  task automatic program_config();
+    reg_write(REG_PAIR_MODE, {16'd0, env.cfg_pair_mode});
+    reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
+    reg_write(REG_UNTAGGED, {16'd0, env.cfg_untagged});
+    reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
+    reg_write(REG_AGE_LIMIT, {20'd0, env.cfg_age_limit});
+    for (int port = 0; port < 16; port++) reg_write(REG_WINDOW_BASE + 12'(4 * port), {20'd0, env.cfg_window_base[port]});
+    reg_write(REG_PORT_ENABLE, {16'd0, env.cfg_port_enable});
+    env.line_blocked = 1'b0;
+  endtask
+
+  task automatic standard_config(input logic [7:0] type_c_pairs);
+    env.cfg_port_enable = 16'hFFFF;
+    env.cfg_pair_mode = {8'd0, type_c_pairs};
+    for (int port = 0; port < 16; port++) env.cfg_window_base[port] = 12'(12'h100 + 16 * port);
+    program_config();
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_line);
+  endtask
+
+
+  // wait until every port has sent its program and the east side has gone quiet
+  task automatic drain(input int quiet_cycles = 400, input int limit = 400000);
+    longint deadline;
+    deadline = env.line_cycle + limit;
+    while (!env.queues_empty() && env.line_cycle < deadline) @(posedge clk_line);
+    while (env.line_cycle < deadline &&
+           (env.line_cycle - env.last_east_cycle < quiet_cycles || pbm_valid === 1'b1)) @(posedge clk_line);
+    if (env.line_cycle >= deadline) env.fail("traffic did not drain");
+  endtask
+
+  // ------------------------------------------------------------------
+  // onu traffic: each pair serves its onus in allocations, fragmenting at their ends
+
+
+
+
+
+
+
+
+  // ------------------------------------------------------------------
+  // end-of-run checks
+
+
+
+  task automatic check_counters_match();
+    int value;
+    read_counter(CNT_FRAMES_DELIVERED, value);
+    env.check(value - counter_base[CNT_FRAMES_DELIVERED] == env.delivered_count,
+          $sformatf("FRAMES_DELIVERED counted %0d, the east side took %0d", value - counter_base[CNT_FRAMES_DELIVERED], env.delivered_count));
+    read_counter(CNT_FRAMES_ABORTED, value);
+    env.check(value - counter_base[CNT_FRAMES_ABORTED] == env.aborted_count,
+          $sformatf("FRAMES_ABORTED counted %0d, the east side took %0d", value - counter_base[CNT_FRAMES_ABORTED], env.aborted_count));
+  endtask
+
+
+
+  // ------------------------------------------------------------------
+  // tests
+
+
+  task automatic finish_traffic();
+    drain();
+    env.check_all_delivered();
+    env.check_closed();
+    check_counters_match();
+  endtask
+
+  task automatic expect_quiet_counters(input int numbers[$]);
+    foreach (numbers[i]) expect_delta(numbers[i], 0);
+  endtask
+
+  // all 16 ports at one byte per cycle
+  task automatic test_workload();
+    int window;
+    int warm;
+    real line_figure;
+    real partition_figure;
+    real figure;
+    window = 16000;
+    if ($value$plusargs("window=%d", window)) begin
+    end
+    warm = 1500;
+    standard_config(8'h3F);
+    env.cfg_active_leg = 8'h80;
+    reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
+    counter_snapshot();
+    env.window_start = env.line_cycle + warm;
+    env.window_end = env.window_start + window;
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32 + pair, 3 * pair);
+    for (int pair = 0; pair < 4; pair++) env.schedule_pair(pair, warm + window + 600, 1, leg_offset_cycles);
+    env.schedule_pair(4, warm + window + 600, 0, 37);
+    env.schedule_pair(5, warm + window + 600, 0, 2);
+    env.schedule_pair(6, warm + window + 600, 0, 11);
+    env.schedule_pair(7, warm + window + 600, 0, 5);
+    finish_traffic();
+
+    line_figure = real'(env.frames_in_window(0, 7)) / real'(window);
+    partition_figure = 1.0e9;
+    for (int partition = 0; partition < 4; partition++) begin
+      figure = real'(env.frames_in_window(2 * partition, 2 * partition + 1)) / real'(window);
+      $display("ure_tb: partition %0d accounted for %0.3f bytes per cycle", partition, figure);
+      if (figure < partition_figure) partition_figure = figure;
+    end
+    $display("FIGURE line_bytes_per_cycle %0.3f", line_figure);
+    $display("FIGURE partition_bytes_per_cycle %0.3f", partition_figure);
+    $display("FIGURE cycles %0d", window);
+    env.check(line_figure >= 15.999, $sformatf("line throughput %0.3f bytes per cycle, below 16", line_figure));
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_TRUNCATED,
+                            CNT_OVERSIZE, CNT_AGE_EXPIRED, CNT_FIFO_FULL_ABORTS, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW,
+                            CNT_ROGUE, CNT_TYPEB_SWITCHES});
+  endtask
+
+  // one frame in flight at a time, every lane alignment, with and without a vlan tag
+  task automatic test_latency();
+    int pair;
+    int leg;
+    int port;
+    int id;
+    int second;
+    int length;
+    int steps;
+    gem_piece_t pieces[$];
+    standard_config(8'h55);
+    counter_snapshot();
+    steps = 0;
+    for (int vlan = 0; vlan < 2; vlan++) begin
+      for (int step = 0; step < 32; step++) begin
+        pair = (step % 8);
+        leg = env.cfg_pair_mode[pair] ? (step / 8) % 2 : 0;
+        port = 2 * pair + leg;
+        length = 64 + env.rand_range(0, 63);
+        pieces.delete();
+        for (int idle = 0; idle < step % 4; idle++) pieces.push_back(idle_piece());
+        id = env.new_frame(pair, 16 + step, length, 1'b1, vlan[0], env.rand_range(0, 65535));
+        pieces.push_back(env.whole(id));
+        if (step >= 16) begin
+          second = env.new_frame(pair, 80 + step, 64 + env.rand_range(0, 7), 1'b1, vlan[0], env.rand_range(0, 65535));
+          pieces.push_back(env.whole(second));
+        end
+        void'(env.push_burst(port, pieces));
+        env.push_idle(port, 160);
+        drain(60);
+        steps++;
+      end
+    end
+    finish_traffic();
+    $display("FIGURE max_latency_cycles %0d", env.max_latency);
+    env.check(env.max_latency <= 44, $sformatf("a payload byte took %0d cycles, the specification allows 44", env.max_latency));
+    env.check(env.max_latency > 0, "no latency measured");
+  endtask
+
+
+
+
+
+
+  task automatic test_faults();
+    int ids[$];
+    int truncated;
+    int fault_edges;
+    int port;
+    int id;
+    longint los_start;
+    gem_piece_t pieces[$];
+    logic [31:0] value;
+    standard_config(8'hFF);
+    for (int pair = 4; pair < 8; pair++) env.onus_init(pair, 32, 40 + pair);
+    counter_snapshot();
+    fault_edges = env.leg_fault_edges;
+    truncated = 0;
+
+    // mid-frame faults on each leg and both, with the other copy in flight or still to come
+    truncated += env.fault_case(0, 10, 0, 30, 1'b0, 1'b0);
+    truncated += env.fault_case(0, 11, 1, 30, 1'b1, 1'b0);
+    truncated += env.fault_case(0, 12, 0, 200, 1'b0, 1'b0);
+    truncated += env.fault_case(0, 13, 1, 200, 1'b0, 1'b0);
+    truncated += env.fault_case(0, 14, 0, 30, 1'b0, 1'b1);
+    truncated += env.fault_case(0, 15, 1, 60, 1'b1, 1'b1);
+
+    // los and lof of 1 to 20 cycles, then a burst at once, while pairs 4 to 7 run at line rate
+    for (int pair = 4; pair < 8; pair++) env.schedule_pair(pair, 5000, 0, 20);
+    for (int length = 1; length <= 20; length++) begin
+      port = 2 + (length % 2);
+      env.make_frames(1, 20 + (length % 2), 4, 80, 1'b0, 1000 + 4 * length, ids);
+      env.pieces_of(ids, 0, 1, pieces);
+      void'(env.push_burst(port, pieces));
+      env.push_fault(port, length, length % 3 == 0);
+      env.pieces_of(ids, 2, 3, pieces);
+      void'(env.push_burst(port, pieces));
+    end
+
+    // short los on the leading leg, legs 30 cycles apart
+    env.make_frames(2, 30, 12, 200, 1'b0, env.rand_range(0, 65535), ids);
+    env.push_idle(5, 30);
+    env.pieces_of(ids, 0, 5, pieces);
+    env.push_faulted_burst(4, pieces, 3 * 205 + 120, 5, 1'b0, 1'b1);
+    void'(env.push_burst(5, pieces));
+    env.pieces_of(ids, 6, 11, pieces);
+    void'(env.push_burst(4, pieces));
+    void'(env.push_burst(5, pieces));
+    truncated++;
+
+    // leg 0 delivers a first part with a corrupted byte, its copy is closed between fragments,
+    // then leg 1 brings the frame: it must not come out whole with the bad byte
+    id = env.new_frame(3, 40, 1000, 1'b1, 1'b0, env.rand_range(0, 65535));
+    env.frames[id].relaxed = 1'b1;
+    pieces.delete();
+    pieces.push_back(piece(id, 0, 500, 1'b0));
+    pieces[0].corrupt_at = 310;
+    void'(env.push_burst(6, pieces));
+    env.push_idle(6, 100);
+    env.push_fault(6, 20, 1'b0);
+    env.push_idle(7, 505 + 150);
+    void'(env.push_burst(7, '{env.whole(id)}));
+
+    // the same with the fault inside the corrupted copy while leg 1 is 50 cycles behind
+    id = env.new_frame(3, 41, 1000, 1'b1, 1'b0, env.rand_range(0, 65535));
+    env.frames[id].relaxed = 1'b1;
+    env.align_ports(6, 7, 200);
+    pieces.delete();
+    pieces.push_back(env.whole(id));
+    pieces[0].corrupt_at = 305;
+    env.push_idle(7, 50);
+    env.push_faulted_burst(6, pieces, 405, 12, 1'b0, 1'b1);
+    void'(env.push_burst(7, '{env.whole(id)}));
+    truncated++;
+    finish_traffic();
+
+    expect_delta(CNT_LEG_FAULTS, env.leg_fault_edges - fault_edges);
+    expect_delta(CNT_TRUNCATED, truncated);
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_OVERSIZE,
+                            CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
+    reg_read(REG_IRQ_STATUS, value);
+    env.check(value[IRQ_LEG_FAULT] === 1'b1, "IRQ_STATUS.leg_fault not set after faults");
+  endtask
+
+
+  task automatic test_typeb();
+    logic [31:0] value;
+    longint fault_start;
+    longint fault_end;
+    int switches;
+    env.cfg_active_leg = 8'h00;
+    standard_config(8'h00);
+    counter_snapshot();
+
+    // active leg 0, then leg 1 by hand
+    env.typeb_traffic(0, 3000, 40);
+    env.typeb_traffic(1, 3000, 40);
+    drain();
+    env.cfg_active_leg = 8'h03;
+    reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
+    env.typeb_traffic(0, 3000, 40);
+    env.typeb_traffic(1, 3000, 40);
+    drain();
+    foreach (env.frames[id]) begin
+      if (env.frames[id].delivered > 0) begin
+        env.check(env.frames[id].delivered_leg == ((env.frames[id].eligible == 2) ? 1 : 0),
+              $sformatf("type-b frame %0d delivered from leg %0d", id, env.frames[id].delivered_leg));
+      end
+    end
+
+    // automatic switching: the active leg 1 of pair 2 loses signal mid-traffic
+    env.cfg_pair_mode = 16'h0400;
+    env.cfg_active_leg = 8'h04;
+    reg_write(REG_PAIR_MODE, {16'd0, env.cfg_pair_mode});
+    reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
+    env.onus_init(2, 32, 9);
+    env.schedule_pair(2, 2500, 0, 30);
+    foreach (env.frames[id]) if (env.frames[id].pair == 2) env.frames[id].eligible = 3;
+    wait_cycles(1200);
+    fault_start = env.line_cycle;
+    env.port_queue[5].delete();
+    env.in_progress[5].delete();
+    env.push_fault(5, 2500, 1'b0);
+    drain();
+    fault_end = env.line_cycle;
+    env.relax_between(2, fault_start - 600, fault_start + 600);
+    reg_read(REG_ACTIVE_LEG, value);
+    env.check(value[2] === 1'b0, "pair 2 did not switch to leg 0 when leg 1 lost signal");
+    foreach (env.frames[id]) begin
+      tb_frame f;
+      f = env.frames[id];
+      if (f.pair == 2 && f.delivered > 0 && f.first_cycle[0] > fault_start + 600) begin
+        env.check(f.delivered_leg == 0, $sformatf("frame %0d delivered from the failed leg", id));
+      end
+      if (f.pair == 2 && f.delivered > 0 && f.last_cycle[1] >= 0 && f.last_cycle[1] < fault_start - 600) begin
+        env.check(f.delivered_leg == 1, $sformatf("frame %0d delivered from the standby leg", id));
+      end
+    end
+
+    // both legs of pair 3 down, leg 1 recovers while leg 0 stays down
+    env.cfg_pair_mode = 16'h0800;
+    env.cfg_active_leg = 8'h00;
+    reg_write(REG_PAIR_MODE, {16'd0, env.cfg_pair_mode});
+    reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
+    env.push_fault(7, 600, 1'b1);
+    env.push_idle(6, 100);
+    env.push_fault(6, 1100, 1'b0);
+    wait_cycles(900);
+    reg_read(REG_ACTIVE_LEG, value);
+    env.check(value[3] === 1'b1, "pair 3 stayed on leg 0 after leg 1 recovered with leg 0 still down");
+    env.cfg_active_leg = {4'd0, value[3], 3'd0};
+    env.onus_init(3, 32, 11);
+    env.schedule_pair(3, 1500, 0, 0);
+    drain();
+    env.cfg_pair_mode = 16'h0000;
+    foreach (env.frames[id]) begin
+      if (env.frames[id].pair == 3 && env.frames[id].delivered > 0) begin
+        env.check(env.frames[id].delivered_leg == 1, $sformatf("frame %0d of pair 3 delivered from leg 0 after the switch", id));
+      end
+    end
+    finish_traffic();
+    counter_delta(CNT_TYPEB_SWITCHES, switches);
+    env.check(switches == 2, $sformatf("TYPEB_SWITCHES went up by %0d, expected 2", switches));
+    reg_read(REG_IRQ_STATUS, value);
+    env.check(value[IRQ_TYPEB] === 1'b1, "IRQ_STATUS.typeb_switch not set");
+  endtask
+
+  // first fragment of split bytes, another onu's frame, then the rest in the next allocation
+
+
+
+
+  task automatic test_heads();
+    int scenario;
+    int aborts;
+    int stream;
+    standard_config(8'hFF);
+    counter_snapshot();
+    foreach (env.filler_seq[port]) env.filler_seq[port] = env.rand_range(0, 65535);
+    scenario = 0;
+    for (int split = 1; split <= 21; split++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int vlan = 0; vlan < 2; vlan++) begin
+          env.heads_case(scenario % 8, split, kind, vlan[0]);
+          scenario++;
+        end
+      end
+    end
+    finish_traffic();
+    foreach (env.heads_expected_aborts[key]) begin
+      stream = ((key / 256) << 9) | (key % 256);
+      aborts = 0;
+      if (env.aborts_by_stream.exists(stream)) aborts += env.aborts_by_stream[stream];
+      if (env.aborts_by_stream.exists(stream | 256)) aborts += env.aborts_by_stream[stream | 256];
+      env.check(aborts == env.heads_expected_aborts[key],
+            $sformatf("pair %0d index %0d (split %0d, case %0d) ended %0d frames with abort, expected %0d",
+                      key / 256, key % 256, (key % 256) / 8, ((key % 256) / 2) % 4, aborts, env.heads_expected_aborts[key]));
+    end
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_TRUNCATED,
+                            CNT_ROGUE, CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
+  endtask
+
+
+  task automatic test_errors();
+    int ids[$];
+    int id;
+    int value;
+    gem_piece_t pieces[$];
+    gem_piece_t other[$];
+    int seqs[$];
+    env.cfg_untagged = 16'h0808;
+    env.cfg_active_leg = 8'h00;
+    standard_config(8'h7F);
+    counter_snapshot();
+
+    // header errors on leg 0: one bit, two bits, the parity bit, three bits
+    env.make_frames(0, 1, 5, 100, 1'b0, env.rand_range(0, 65535), ids);
+    pieces = '{env.whole(ids[0])};
+    pieces[0].header_flip = 40'h00_0010_0000;
+    env.late_copy(0, pieces, '{env.whole(ids[0])});
+    pieces = '{env.whole(ids[1])};
+    pieces[0].header_flip = 40'h02_0000_0400;
+    env.late_copy(0, pieces, '{env.whole(ids[1])});
+    pieces = '{env.whole(ids[2])};
+    pieces[0].header_flip = 40'h00_0000_0001;
+    env.late_copy(0, pieces, '{env.whole(ids[2])});
+    pieces = '{env.whole(ids[3]), env.whole(ids[4])};
+    pieces[0].header_flip = 40'h40_0800_0100;
+    env.late_copy(0, pieces, '{env.whole(ids[3]), env.whole(ids[4])});
+
+    // fcs: bad copy on leg 0, good copy later on leg 1; then bad on both
+    env.make_frames(1, 2, 2, 150, 1'b1, env.rand_range(0, 65535), ids);
+    pieces = '{env.whole(ids[0])};
+    pieces[0].corrupt_at = 50;
+    env.late_copy(1, pieces, '{env.whole(ids[0])});
+    pieces = '{env.whole(ids[1])};
+    pieces[0].corrupt_at = 90;
+    other = '{env.whole(ids[1])};
+    other[0].corrupt_at = 140;
+    env.late_copy(1, pieces, other);
+
+    // port-id windows: below and above on leg 0, then outside on both legs
+    env.make_frames(2, 3, 3, 100, 1'b0, env.rand_range(0, 65535), ids);
+    pieces = '{env.whole(ids[0])};
+    pieces[0].port_id_shift = -4;
+    env.late_copy(2, pieces, '{env.whole(ids[0])});
+    pieces = '{env.whole(ids[1])};
+    pieces[0].port_id_shift = 256 - 3;
+    env.late_copy(2, pieces, '{env.whole(ids[1])});
+    pieces = '{env.whole(ids[2])};
+    pieces[0].port_id_shift = 300;
+    other = '{env.whole(ids[2])};
+    other[0].port_id_shift = -10;
+    env.late_copy(2, pieces, other);
+
+    // untagged frames: pair 3 passes them from leg 1, pair 4 discards them
+    for (int n = 0; n < 2; n++) begin
+      id = env.new_frame(3, 5, 90 + n, 1'b0, n[0], 0);
+      env.late_copy(3, '{env.whole(id)}, '{env.whole(id)});
+      id = env.new_frame(4, 5, 90 + n, 1'b0, n[0], 0);
+      env.late_copy(4, '{env.whole(id)}, '{env.whole(id)});
+    end
+
+    // a 16,400-byte frame on leg 0, then a normal one on the same stream
+    id = env.new_frame(5, 6, 16400, 1'b1, 1'b0, 500);
+    env.frames[id].never = 1'b1;
+    pieces.delete();
+    for (int offset = 0; offset < 16400; offset += 4095) begin
+      pieces.push_back(piece(id, offset, (16400 - offset > 4095) ? 4095 : 16400 - offset, 16400 - offset <= 4095));
+    end
+    void'(env.push_burst(10, pieces));
+    id = env.new_frame(5, 6, 100, 1'b1, 1'b0, 501);
+    void'(env.push_burst(10, '{env.whole(id)}));
+
+    // wrapping sequences, then duplicates and rogues on one leg
+    seqs = '{65533, 65534, 65535, 0, 1, 2};
+    pieces.delete();
+    foreach (seqs[n]) pieces.push_back(env.whole(env.new_frame(6, 60, 70, 1'b1, 1'b0, seqs[n])));
+    void'(env.push_burst(12, pieces));
+    seqs = '{100, 101, 102, 103, 104, 102, 80, 90, 88, 105};
+    pieces.delete();
+    foreach (seqs[n]) begin
+      id = env.new_frame(6, 61, 70, 1'b1, 1'b0, seqs[n]);
+      if (n == 5 || n == 6 || n == 8) env.frames[id].never = 1'b1;
+      pieces.push_back(env.whole(id));
+    end
+    void'(env.push_burst(12, pieces));
+
+    // a burst that ends inside a gem frame on the active leg of type-b pair 7
+    env.make_frames(7, 8, 2, 100, 1'b0, env.rand_range(0, 65535), ids);
+    pieces = '{env.whole(ids[0]), env.whole(ids[1])};
+    void'(env.push_burst(14, pieces, 105 + 5 + 80, 1'b1));
+    finish_traffic();
+
+    expect_delta(CNT_HEC_CORRECTED, 3);
+    expect_delta(CNT_HEC_UNCORRECTABLE, 1);
+    expect_delta(CNT_FCS_ERRORS, 3);
+    expect_delta(CNT_WINDOW_MISS, 4);
+    expect_delta(CNT_OVERSIZE, 1);
+    expect_delta(CNT_TRUNCATED, 1);
+    expect_delta(CNT_ROGUE, 2);
+    expect_delta(CNT_DUPLICATES, 4);
+    counter_delta(CNT_UNTAGGED_DISCARDED, value);
+    env.check(value >= 4 && value <= 6, $sformatf("UNTAGGED_DISCARDED went up by %0d, expected 4 to 6", value));
+    expect_quiet_counters('{CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS, CNT_LEG_FAULTS});
+  endtask
+
+  // east stalls under full load
+  task automatic test_backpressure();
+    longint stall_start;
+    int value;
+    logic [31:0] status;
+    standard_config(8'h3F);
+    counter_snapshot();
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 2 * pair);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 16000, 0, pair < 6 ? 24 : 4);
+
+    wait_cycles(2500);
+    stall_start = env.line_cycle;
+    ready_hold_low = 1'b1;
+    wait_cycles(300);
+    ready_hold_low = 1'b0;
+    env.relax_all_between(stall_start - 200, env.line_cycle + 2500);
+
+    wait_cycles(3500);
+    stall_start = env.line_cycle;
+    ready_hold_low = 1'b1;
+    wait_cycles(3000);
+    ready_hold_low = 1'b0;
+    env.relax_all_between(stall_start - 200, env.line_cycle + 3000);
+
+    wait_cycles(3500);
+    stall_start = env.line_cycle;
+    ready_random = 1'b1;
+    ready_percent = 60;
+    wait_cycles(2000);
+    ready_random = 1'b0;
+    env.relax_all_between(stall_start - 200, env.line_cycle + 3000);
+    finish_traffic();
+
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    env.check(value >= 1, "a 3000-cycle stall under full load cut no frame");
+    env.check(value <= env.aborted_count, $sformatf("FIFO_FULL_ABORTS went up by %0d but only %0d frames ended with abort",
+                                            value, env.aborted_count));
+    expect_quiet_counters('{CNT_INGRESS_OVERFLOW, CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_LEG_FAULTS});
+    reg_read(REG_IRQ_STATUS, status);
+    env.check(status[IRQ_FIFO_FULL] === 1'b1, "IRQ_STATUS.fifo_full not set");
+    env.check(status[IRQ_OVERFLOW] === 1'b0, "IRQ_STATUS.ingress_overflow set");
+  endtask
+
+  // the age limit and the recovery timeout, with a 512-cycle tick
+  task automatic test_age();
+    int id;
+    int stream;
+    int ids[$];
+    gem_piece_t pieces[$];
+    longint limit_low;
+    longint limit_high;
+    logic [31:0] status;
+    env.cfg_age_tick = 24'd512;
+    env.cfg_age_limit = 12'h302;
+    standard_config(8'hFF);
+    counter_snapshot();
+
+    // a decided first fragment and an undecided one, then the onus fall silent
+    id = env.new_frame(0, 5, 300, 1'b1, 1'b1, 7);
+    env.frames[id].relaxed = 1'b1;
+    void'(env.push_burst(0, '{piece(id, 0, 60, 1'b0)}));
+    id = env.new_frame(0, 6, 300, 1'b1, 1'b1, 9);
+    env.frames[id].relaxed = 1'b1;
+    void'(env.push_burst(2, '{piece(id, 0, 10, 1'b0)}));
+    void'(env.push_burst(1, '{piece(id, 0, 10, 1'b0)}));
+
+    // stream 7 stops after 30004; stream 8 restarts at 0 at once and meets its history
+    env.make_frames(1, 7, 5, 80, 1'b0, 30000, ids);
+    env.pieces_of(ids, 0, 4, pieces);
+    void'(env.push_burst(2, pieces));
+    env.make_frames(1, 8, 5, 80, 1'b0, 30000, ids);
+    env.pieces_of(ids, 0, 4, pieces);
+    void'(env.push_burst(4, pieces));
+    id = env.new_frame(1, 8, 80, 1'b1, 1'b0, 0);
+    env.frames[id].never = 1'b1;
+    void'(env.push_burst(4, '{env.whole(id)}));
+    drain(3 * 512);
+
+    limit_low = 1 * 512;
+    limit_high = 4 * 512 + 1024;
+    foreach (env.frames[n]) begin
+      if (env.frames[n].pair == 0 && (env.frames[n].index == 5 || env.frames[n].index == 6)) begin
+        stream = env.frames[n].index;
+        env.check(env.last_abort_cycle.exists(stream) || env.last_abort_cycle.exists(stream | 256),
+              $sformatf("open frame of stream index %0d never aged out", stream));
+        if (env.last_abort_cycle.exists(stream)) begin
+          env.check(env.last_abort_cycle[stream] - env.frames[n].last_cycle[0] >= limit_low &&
+                env.last_abort_cycle[stream] - env.frames[n].last_cycle[0] <= limit_high,
+                $sformatf("stream index %0d aged out %0d cycles after its last byte", stream,
+                          env.last_abort_cycle[stream] - env.frames[n].last_cycle[0]));
+        end
+      end
+    end
+
+    // after the recovery timeout, stream 7 restarts from 0
+    wait_cycles(5 * 512);
+    env.make_frames(1, 7, 3, 80, 1'b0, 0, ids);
+    env.pieces_of(ids, 0, 2, pieces);
+    void'(env.push_burst(2, pieces));
+    finish_traffic();
+
+    expect_delta_at_least(CNT_AGE_EXPIRED, 2);
+    expect_delta(CNT_ROGUE, 1);
+    reg_read(REG_IRQ_STATUS, status);
+    env.check(status[IRQ_AGE] === 1'b1, "IRQ_STATUS.age_expiry not set");
+  endtask
+
+  // every register, reset values, counters while counting
+  task automatic test_registers();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] unused;
+    bit error;
+    int count_before;
+    int count_after;
+    int cleared;
+    int final_value;
+    int previous;
+    int ids[$];
+    gem_piece_t pieces[$];
+    logic [11:0] rw_address[$];
+    logic [31:0] rw_mask[$];
+    logic [31:0] rw_reset[$];
+    logic [11:0] unmapped[$];
+
+    // reset values
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    rw_address = '{REG_PORT_ENABLE, REG_PAIR_MODE, REG_ACTIVE_LEG, REG_UNTAGGED, REG_AGE_TICK, REG_AGE_LIMIT, REG_IRQ_ENABLE};
+    rw_mask = '{32'hFFFF, 32'hFFFF, 32'hFF, 32'hFFFF, 32'hFF_FFFF, 32'h0F0F, 32'h1F};
+    rw_reset = '{32'h0, 32'h0, 32'h0, 32'h0, AGE_TICK_RESET, AGE_LIMIT_RESET, 32'h0};
+    for (int port = 0; port < 16; port++) begin
+      rw_address.push_back(REG_WINDOW_BASE + 12'(4 * port));
+      rw_mask.push_back(32'hFFF);
+      rw_reset.push_back(32'h0);
+    end
+    foreach (rw_address[i]) reg_expect(rw_address[i], rw_mask[i], rw_reset[i]);
+    reg_expect(REG_IRQ_STATUS, 32'h1F, 32'h0);
+    for (int n = 0; n < COUNTERS; n++) reg_expect(REG_COUNTERS + 12'(4 * n), 32'hFFFF_FFFF, 32'h0);
+    env.check(irq === 1'b0, "irq high after reset");
+
+    // each field takes both patterns and all ones, then its reset value
+    foreach (rw_address[i]) begin
+      for (int k = 0; k < 3; k++) begin
+        logic [31:0] pattern;
+        pattern = (k == 0) ? 32'hA5A5_A5A5 : (k == 1) ? 32'h5A5A_5A5A : 32'hFFFF_FFFF;
+        if (rw_address[i] == REG_AGE_TICK) pattern = pattern | 32'h200;
+        reg_write(rw_address[i], pattern);
+        reg_expect(rw_address[i], rw_mask[i], pattern);
+      end
+      reg_write(rw_address[i], rw_reset[i]);
+    end
+
+    // neighbours keep their values: give each a distinct one, then read all back
+    foreach (rw_address[i]) reg_write(rw_address[i], (32'h0000_0203 + 32'(i) * 32'h0001_0101) & rw_mask[i]);
+    foreach (rw_address[i]) reg_expect(rw_address[i], rw_mask[i], (32'h0000_0203 + 32'(i) * 32'h0001_0101) & rw_mask[i]);
+
+    // read-only, unmapped and wrong-size accesses
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_write(REG_COUNTERS + 12'h40, 32'hFFFF_FFFF);
+    unmapped = '{12'h024, 12'h03C, 12'h088, 12'h0FC, 12'h140, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0);
+    end
+    ahb_access(1'b1, REG_PORT_ENABLE, 32'hFFFF_FFFF, 3'b000, unused, error);
+    env.check(error, "byte write completed without ERROR");
+    ahb_access(1'b1, REG_PORT_ENABLE, 32'hFFFF_FFFF, 3'b001, unused, error);
+    env.check(error, "halfword write completed without ERROR");
+    ahb_access(1'b0, REG_PORT_ENABLE, 32'h0, 3'b001, unused, error);
+    env.check(error, "halfword read completed without ERROR");
+    foreach (rw_address[i]) reg_expect(rw_address[i], rw_mask[i], (32'h0000_0203 + 32'(i) * 32'h0001_0101) & rw_mask[i]);
+    foreach (rw_address[i]) reg_write(rw_address[i], rw_reset[i]);
+
+    // counters read and cleared while frames are delivered
+    standard_config(8'hFF);
+    counter_snapshot();
+    for (int pair = 0; pair < 4; pair++) begin
+      env.make_frames(pair, 9, 60, 64, 1'b0, env.rand_range(0, 65535), ids);
+      env.pieces_of(ids, 0, 59, pieces);
+      void'(env.push_burst(2 * pair, pieces));
+    end
+    previous = 0;
+    for (int n = 0; n < 12; n++) begin
+      count_before = env.delivered_count;
+      read_counter(CNT_FRAMES_DELIVERED, value);
+      count_after = env.delivered_count;
+      env.check(int'(value) >= previous, "FRAMES_DELIVERED went down while counting");
+      env.check(int'(value) >= count_before && int'(value) <= count_after + 8,
+            $sformatf("FRAMES_DELIVERED read %0d while the east side went from %0d to %0d", value, count_before, count_after));
+      previous = int'(value);
+      wait_cycles(97);
+    end
+    count_before = env.delivered_count;
+    reg_write(REG_COUNTERS + 12'(4 * CNT_FRAMES_DELIVERED), 32'h0);
+    count_after = env.delivered_count;
+    drain();
+    read_counter(CNT_FRAMES_DELIVERED, final_value);
+    cleared = env.delivered_count - final_value;
+    env.check(cleared >= count_before && cleared <= count_after + 8,
+          $sformatf("FRAMES_DELIVERED was cleared at %0d, between %0d and %0d frames", cleared, count_before, count_after));
+    counter_base[CNT_FRAMES_DELIVERED] = -cleared;
+
+    // history clear: stream 7 of pair 1 forgets its sequence, stream 8 does not
+    env.make_frames(1, 7, 1, 80, 1'b0, 1000, ids);
+    void'(env.push_burst(2, '{env.whole(ids[0])}));
+    env.make_frames(1, 8, 1, 80, 1'b0, 1000, ids);
+    void'(env.push_burst(2, '{env.whole(ids[0])}));
+    drain();
+    reg_write(REG_HISTORY_CLEAR, {21'd0, 3'd1, 8'd7});
+    env.make_frames(1, 7, 1, 80, 1'b0, 10, ids);
+    void'(env.push_burst(2, '{env.whole(ids[0])}));
+    env.make_frames(1, 8, 1, 80, 1'b0, 10, ids);
+    env.frames[ids[0]].never = 1'b1;
+    void'(env.push_burst(2, '{env.whole(ids[0])}));
+    drain();
+    expect_delta(CNT_ROGUE, 1);
+
+    // interrupt: status without enable, then enable, then clear
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    env.push_fault(15, 10, 1'b0);
+    drain(200);
+    reg_expect(REG_IRQ_STATUS, 32'h1F, 32'h04);
+    env.check(irq === 1'b0, "irq high with IRQ_ENABLE clear");
+    reg_write(REG_IRQ_ENABLE, 32'h04);
+    repeat (8) @(posedge clk_fabric);
+    env.check(irq === 1'b1, "irq low with a leg fault pending and enabled");
+    reg_write(REG_IRQ_STATUS, 32'h04);
+    repeat (8) @(posedge clk_fabric);
+    reg_expect(REG_IRQ_STATUS, 32'h1F, 32'h00);
+    env.check(irq === 1'b0, "irq still high after IRQ_STATUS was cleared");
+    expect_delta(CNT_LEG_FAULTS, 1);
+    finish_traffic();
+
+    // every counter clears on write
+    for (int n = 0; n < COUNTERS; n++) reg_write(REG_COUNTERS + 12'(4 * n), 32'h0);
+    for (int n = 0; n < COUNTERS; n++) reg_expect(REG_COUNTERS + 12'(4 * n), 32'hFFFF_FFFF, 32'h0);
+    counter_snapshot();
+    env.delivered_count = 0;
+    env.aborted_count = 0;
+  endtask
+
+  task automatic start_load(input int cycles);
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 5 * pair + 1);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, cycles, 0, pair < 6 ? 16 : 3);
+  endtask
+
+  // first access after a reset, started in the first fabric cycle
+  task automatic first_access(input bit expect_error);
+    logic [31:0] value;
+    bit error;
+    ahb_access(1'b0, REG_ID, 32'd0, 3'b010, value, error);
+    if (expect_error) env.check(error, "access in the first cycle after a line reset completed without ERROR");
+    else env.check(!error && value === ID_VALUE, $sformatf("access in the first cycle after a fabric reset read %08h (error %0d)",
+                                                     value, error));
+  endtask
+
+  task automatic expect_reset_values();
+    reg_expect(REG_PORT_ENABLE, 32'hFFFF, 32'h0);
+    reg_expect(REG_PAIR_MODE, 32'hFFFF, 32'h0);
+    reg_expect(REG_AGE_TICK, 32'hFF_FFFF, AGE_TICK_RESET);
+    reg_expect(REG_WINDOW_BASE + 12'h3C, 32'hFFF, 32'h0);
+    reg_expect(REG_COUNTERS + 12'(4 * CNT_FRAMES_DELIVERED), 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_COUNTERS + 12'(4 * CNT_LEG_FAULTS), 32'hFFFF_FFFF, 32'h0);
+  endtask
+
+  // age tick write with a fabric reset k cycles into its handshake; the register ends old or new, never mixed
+  task automatic write_with_fabric_reset(input int k, input logic [23:0] old_value, input logic [23:0] new_value,
+                                         output logic [23:0] result);
+    logic [31:0] first;
+    logic [31:0] second;
+    bit error;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_AGE_TICK;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+    @(negedge clk_fabric);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = {8'd0, new_value};
+    repeat (k) @(negedge clk_fabric);
+    rst_fabric_n = 1'b0;
+    ahb_hwdata = 32'hDEAD_BEEF;
+    repeat (4) @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    ahb_access(1'b0, REG_AGE_TICK, 32'd0, 3'b010, first, error);
+    env.check(!error, $sformatf("read in the first cycle after a fabric reset at handshake cycle %0d got ERROR", k));
+    repeat (20) @(negedge clk_fabric);
+    reg_read(REG_AGE_TICK, second);
+    env.check(first[23:0] === old_value || first[23:0] === new_value,
+          $sformatf("fabric reset at handshake cycle %0d left AGE_TICK %06h, neither %06h nor %06h", k, first[23:0],
+                    old_value, new_value));
+    env.check(second[23:0] === first[23:0] || second[23:0] === new_value,
+          $sformatf("AGE_TICK changed from %06h to %06h after the fabric reset", first[23:0], second[23:0]));
+    result = second[23:0];
+  endtask
+
+  task automatic test_resets();
+    logic [23:0] current;
+    logic [23:0] next_value;
+    logic [31:0] value;
+    bit error;
+
+    // line reset alone in mid-traffic, at its minimum length
+    standard_config(8'h3F);
+    start_load(3000);
+    wait_cycles(1500);
+    reset_line(16);
+    first_access(1'b1);
+    wait_line_ready();
+    expect_reset_values();
+    env.delivered_count = 0;
+    env.aborted_count = 0;
+    counter_snapshot();
+    standard_config(8'h3F);
+    start_load(2000);
+    finish_traffic();
+
+    // fabric reset alone in mid-traffic: traffic and configuration carry on
+    counter_snapshot();
+    env.delivered_count = 0;
+    env.aborted_count = 0;
+    start_load(3000);
+    wait_cycles(1200);
+    reset_fabric(4);
+    first_access(1'b0);
+    reg_expect(REG_PORT_ENABLE, 32'hFFFF, 32'hFFFF);
+    reg_expect(REG_PAIR_MODE, 32'hFFFF, 32'h3F);
+    finish_traffic();
+
+    // both together at the longer minimum
+    start_load(3000);
+    wait_cycles(1000);
+    reset_both(16);
+    first_access(1'b1);
+    wait_line_ready();
+    expect_reset_values();
+    env.delivered_count = 0;
+    env.aborted_count = 0;
+    standard_config(8'h3F);
+    counter_snapshot();
+
+    // fabric reset in each cycle of a register write's handshake
+    current = AGE_TICK_RESET[23:0];
+    for (int k = 0; k < 16; k++) begin
+      next_value = (k % 2 == 0) ? 24'hA5_5A00 + 24'(k) : 24'h5A_A5FF - 24'(k);
+      write_with_fabric_reset(k, current, next_value, current);
+    end
+
+    // line reset in each line cycle of a register write's handshake
+    for (int k = 0; k < 30; k += 2) begin
+      logic [31:0] unused;
+      fork
+        ahb_access(1'b1, REG_AGE_TICK, 32'h00C0_FFEE, 3'b010, unused, error);
+        begin
+          @(posedge clk_fabric);
+          repeat (k) @(posedge clk_line);
+          reset_line(16);
+        end
+      join
+      wait_line_ready();
+      reg_expect(REG_AGE_TICK, 32'hFF_FFFF, AGE_TICK_RESET);
+      reg_write(REG_AGE_TICK, 32'h0000_0400);
+      reg_expect(REG_AGE_TICK, 32'hFF_FFFF, 32'h400);
+    end
+
+    // traffic once more after all of it
+    env.delivered_count = 0;
+    env.aborted_count = 0;
+    standard_config(8'h3F);
+    counter_snapshot();
+    start_load(2500);
+    finish_traffic();
+  endtask
+
+  // type-c legs at the schedule offset with 65-byte frames, legs two cycles apart, and beyond the offset
+  task automatic test_offset();
+    int window;
+    real figure;
+    int value;
+    standard_config(8'hFF);
+    counter_snapshot();
+    window = 8000;
+    env.frame_length_min = 65;
+    env.frame_length_max = 65;
+    env.vlan_percent = 0;
+    env.window_start = env.line_cycle + 1000;
+    env.window_end = env.window_start + window;
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, window + 1600, 1, leg_offset_cycles);
+    finish_traffic();
+    figure = real'(env.frames_in_window(0, 7)) / real'(window);
+    $display("FIGURE offset_line_bytes_per_cycle %0.3f", figure);
+    env.check(figure >= 15.999, $sformatf("65-byte frames at the schedule offset gave %0.3f bytes per cycle", figure));
+    expect_quiet_counters('{CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+
+    // nearly in step
+    env.traffic_defaults();
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 3);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 4000, 0, 2);
+    finish_traffic();
+
+    // four times the offset: frames may be cut, never corrupted
+    counter_snapshot();
+    env.delivered_count = 0;
+    env.aborted_count = 0;
+    env.frame_length_min = 65;
+    env.frame_length_max = 65;
+    env.vlan_percent = 0;
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 5);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 8000, 1, 4 * leg_offset_cycles);
+    foreach (env.frames[id]) if (env.frames[id].delivered == 0) env.frames[id].relaxed = 1'b1;
+    finish_traffic();
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    $display("ure_tb: beyond the offset, %0d frames cut by a full FIFO", value);
+    env.check(value <= env.aborted_count, "FIFO_FULL_ABORTS above the frames that ended with abort");
+    env.traffic_defaults();
+  endtask
+
+  // stimulus and expected east frames made by the reference model
+  localparam int REPLAY_CYCLES = 16384;
+  localparam int REPLAY_WORDS = 65536;
+
+  logic [43:0]  replay_config [0:63];
+  logic [127:0] replay_stimulus [0:REPLAY_CYCLES - 1];
+  logic [31:0]  replay_expect [0:REPLAY_WORDS - 1];
+  logic [31:0]  replay_counters [0:16];
+
+  task automatic test_replay();
+    string case_name;
+    int word;
+    int stream;
+    int count;
+    int expected_frames;
+    east_frame record;
+    bit abort;
+    bit same;
+    int value;
+    line_item_t item;
+    if (!$value$plusargs("case=%s", case_name)) case_name = "replay";
+    foreach (replay_config[i]) replay_config[i] = {12'hFFF, 32'd0};
+    foreach (replay_expect[i]) replay_expect[i] = 32'hFFFF_FFFF;
+    $readmemh({"tests/cases/", case_name, ".config.hex"}, replay_config);
+    $readmemh({"tests/cases/", case_name, ".stimulus.hex"}, replay_stimulus);
+    $readmemh({"tests/cases/", case_name, ".expect.hex"}, replay_expect);
+    $readmemh({"tests/cases/", case_name, ".counters.hex"}, replay_counters);
+    env.replay_mode = 1'b1;
+    if (replay_config[0][43:32] === 12'hFFF) env.fail("replay case has no configuration");
+
+    foreach (replay_config[i]) begin
+      if (replay_config[i][43:32] === 12'hFFF) break;
+      reg_write(replay_config[i][43:32], replay_config[i][31:0]);
+      if (replay_config[i][43:32] == REG_PORT_ENABLE) env.cfg_port_enable = replay_config[i][15:0];
+    end
+    env.line_blocked = 1'b0;
+    counter_snapshot();
+
+    count = 0;
+    for (int cycle = 0; cycle < REPLAY_CYCLES; cycle++) begin
+      if (replay_stimulus[cycle] === {128{1'b1}} || $isunknown(replay_stimulus[cycle])) break;
+      for (int port = 0; port < 8; port++) begin
+        logic [15:0] lane;
+        lane = replay_stimulus[cycle][16*port +: 16];
+        item.valid = lane[8];
+        item.burst_start = lane[9];
+        item.burst_end = lane[10];
+        item.los = lane[11];
+        item.lof = lane[12];
+        item.data = lane[7:0];
+        item.frame = -1;
+        item.offset = -1;
+        env.port_queue[port].push_back(item);
+      end
+      count++;
+    end
+    env.check(count > 0, "replay stimulus is empty");
+    drain();
+
+    // compare each stream's frames in order
+    word = 0;
+    expected_frames = 0;
+    while (word < REPLAY_WORDS && replay_expect[word] !== 32'hFFFF_FFFF) begin
+      if (replay_expect[word][31:28] !== 4'hA) begin
+        env.fail($sformatf("replay expectation malformed at word %0d", word));
+        break;
+      end
+      stream = replay_expect[word][11:0];
+      abort = replay_expect[word][24];
+      count = replay_expect[word + 1];
+      word += 2;
+      expected_frames++;
+      if (!env.replay_seen.exists(stream) || env.replay_seen[stream].size() == 0) begin
+        env.fail($sformatf("stream %03h: expected a %s frame of %0d bytes, none came", stream, abort ? "aborted" : "delivered", count));
+      end else begin
+        record = env.replay_seen[stream].pop_front();
+        env.check(record.abort == abort, $sformatf("stream %03h: frame ended with abort %0d, the model says %0d", stream,
+                                               record.abort, abort));
+        if (!abort && !record.abort) begin
+          same = record.bytes.size() == count;
+          for (int i = 0; same && i < count; i++) begin
+            if (record.bytes[i] !== replay_expect[word + i / 4][8 * (i % 4) +: 8]) same = 1'b0;
+          end
+          env.check(same, $sformatf("stream %03h: delivered %0d bytes that differ from the model's %0d", stream,
+                                record.bytes.size(), count));
+        end
+      end
+      if (!abort) word += (count + 3) / 4;
+    end
+    foreach (env.replay_seen[s]) begin
+      if (env.replay_seen[s].size() > 0) env.fail($sformatf("stream %03h: %0d frames beyond the model's", s, env.replay_seen[s].size()));
+    end
+    env.check_closed();
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (replay_counters[16][n]) begin
+        counter_delta(n, value);
+        env.check(value == int'(replay_counters[n]), $sformatf("%s went up by %0d, the model says %0d", counter_name(n), value,
+                                                           replay_counters[n]));
+      end
+    end
+    $display("ure_tb: replay of %s compared %0d expected frames", case_name, expected_frames);
+  endtask
+
+  // ------------------------------------------------------------------
+  // run
+
+  longint watchdog_cycles;
+
+  initial begin
+    int errors_before;
+    env.error_count = 0;
+    env.check_count = 0;
+    env.prng_state = 64'h1234_5678_9ABC_DEF1;
+    env.seed = 1;
+    if ($value$plusargs("seed=%d", env.seed)) begin
+    end
+    env.prng_state ^= {32'd0, env.seed} * 64'h9E37_79B9_7F4A_7C15;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    leg_offset_cycles = 112;
+    if ($value$plusargs("offset=%d", leg_offset_cycles)) begin
+    end
+    env.line_cycle = 0;
+    env.window_start = -1;
+    env.window_end = -1;
+    env.line_blocked = 1'b1;
+    env.leg_fault_edges = 0;
+    env.monitor_on = 1'b0;
+    env.replay_mode = 1'b0;
+    env.held_valid = 1'b0;
+    env.word_present_cycle = 0;
+    env.quiet_until = 0;
+    env.delivered_count = 0;
+    env.aborted_count = 0;
+    env.east_words = 0;
+    env.last_east_cycle = 0;
+    env.max_latency = 0;
+    ready_random = 1'b0;
+    ready_percent = 100;
+    ready_hold_low = 1'b0;
+    foreach (env.port_fault[p]) env.port_fault[p] = 1'b0;
+    foreach (counter_base[n]) counter_base[n] = 0;
+    env.config_defaults();
+    env.traffic_defaults();
+
+    // inputs at rest, both resets from time zero
+    rst_line_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    framer_data = '0;
+    framer_valid = '0;
+    framer_burst_start = '0;
+    framer_burst_end = '0;
+    framer_los = '0;
+    framer_lof = '0;
+    pbm_ready = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    $display("ure_tb: test %s, seed %0d, line period %0.3f ns", test_name, env.seed, line_period_ns);
+    repeat (24) @(negedge clk_line);
+    rst_line_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    env.quiet_until = env.line_cycle + 257;
+    env.monitor_on = 1'b1;
+    wait_line_ready();
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "faults":       test_faults();
+      "typeb":        test_typeb();
+      "heads":        test_heads();
+      "errors":       test_errors();
+      "backpressure": test_backpressure();
+      "age":          test_age();
+      "registers":    test_registers();
+      "resets":       test_resets();
+      "offset":       test_offset();
+      "replay":       test_replay();
+      default:        env.fail($sformatf("no test named %s", test_name));
+    endcase
+
+    $display("ure_tb: %0d line cycles, %0d frames sent, %0d delivered, %0d aborted, %0d east words, %0d checks",
+             env.line_cycle, env.frames.size(), env.delivered_count, env.aborted_count, env.east_words, env.check_count);
+    if (env.error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", env.error_count);
+    $finish;
+  end
+
+  // watchdog, in line cycles
+  initial begin
+    watchdog_cycles = 600000;
+    if ($value$plusargs("watchdog=%d", watchdog_cycles)) begin
+    end
+    forever begin
+      @(posedge clk_line);
+      if (env.line_cycle > watchdog_cycles || env.error_count > 200) begin
+        $display("ERROR watchdog: stopped at line cycle %0d with %0d errors", env.line_cycle, env.error_count);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+endmodule
