@@ -12,6 +12,9 @@ SYNTH_CMD = $(SYNTH) tools/synth.tcl
 PNR_CMD = $(PNR) -exit
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
+# one simulation: $(SIM_RUN) FILES.f TOP, exit 1 on an error
+export SIM_RUN := tools/simulate.sh
+
 # tool versions, as tools/README.rst lists them
 .PHONY: tool-versions
 tool-versions:
