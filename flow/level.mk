@@ -134,6 +134,24 @@ abstract: final
 	    env FINAL_DB=$(FINAL) FINAL_SPEF=$(BUILD)/final/final.spef STAGE_DIR=$(BUILD)/abstract CORNER=$$corner \
 	      $(PNR_CMD) flow/abstract.tcl || exit 1; done'
 
+# a pattern shifted through every scan chain of the final netlist, with
+# cells modelled from Liberty and the SRAMs as empty boxes
+.PHONY: scan-shift scan-shift-cases
+scan-shift: final
+	python3 flow/scan_shift.py --netlist $(BUILD)/final/final.v $(SCAN_NETLISTS) --top $(DESIGN) \
+	  --chains $(BUILD)/place/scan_chains.txt $(SCAN_CHAIN_FILES) \
+	  --cells $(call STDCELL_LIB,typ_1p20V_25C) --boxes $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),typ_1p20V_25C)) \
+	  --models flow/scan_models.v --clocks $(SCAN_CLOCKS) --work $(BUILD)/scan_shift
+
+# the shift test must fail on a chain that is broken at one flop
+scan-shift-cases:
+	python3 flow/scan_shift.py --netlist tests/cases/scan/broken_chain.v --top scan_case \
+	  --chains tests/cases/scan/broken_chain.chains --cells $(call STDCELL_LIB,typ_1p20V_25C) \
+	  --models flow/scan_models.v --clocks clk_line --work build/scan_case > build/scan_case.txt; test $$? -eq 1
+	grep -q "scan shift: chain 1 cycle" build/scan_case.txt
+	! grep -q "scan shift: chain 0 cycle" build/scan_case.txt
+	grep -q "scan shift: FAIL" build/scan_case.txt
+
 .PHONY: check-floorplan
 check-floorplan:
 	python3 flow/check_floorplan.py $(LEVEL) --def $(BUILD)/place/placed.def --lef $(SC_LEF) $(MACRO_LEFS)

@@ -236,13 +236,18 @@ dict for {port indices} $chains_by_clock {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 
-    lappend chain_lengths $index [llength $order]
+    lappend chain_lengths $index [list [llength $order] $port]
   }
 }
 if {[dict size $domains]} {
   error "scan stitch: no chain for the flops of [dict keys $domains]"
 }
 
-foreach {index length} $chain_lengths {
-  puts "scan stitch: chain $index holds $length flops"
+# the chains' lengths, for the shift test of the final netlist
+set handle [open $::env(STAGE_DIR)/scan_chains.txt w]
+foreach {index chain} [lsort -stride 2 -integer -index 0 $chain_lengths] {
+  lassign $chain length port
+  puts "scan stitch: chain $index holds $length flops on $port"
+  puts $handle "chain $index $length $port"
 }
+close $handle

@@ -34,6 +34,7 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4-Metal5 0.1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = clk_line:0 clk_line:1 clk_line:2 clk_line:3
 export SCAN_SYNC_FIRST = *first_stage*
+SCAN_CLOCKS = clk_line
 export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.0
 
