@@ -47,7 +47,7 @@ early-top-netlist:
 # both levels through placement at full size, the early constraint checks
 # and the floorplan and scan targets
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
-ci: ci-function ci-place ci-early ci-floorplan
+ci: ci-function ci-place ci-early ci-floorplan check-cases
 
 ci-function:
 	signoff run signoff/ure_top.toml --only lock,design,bench --out build/ci/top_function -j 8
@@ -58,3 +58,6 @@ ci-place: place-partition place-top
 ci-early: early-partition early-top
 
 ci-floorplan: check-floorplan-cases check-floorplan-partition check-floorplan-top
+
+# the project's own sign-off checks, their bad inputs, and make signoff
+include checks/checks.mk

@@ -1,0 +1,140 @@
+# the project's own sign-off checks, run on the final layouts after sign-off
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_1P := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_2P := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/$(SRAM_1P).lef $(SRAM_KIT)/lef/$(SRAM_2P).lef
+CHECK_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(SRAM_KIT)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+
+# the final layouts, as sign-off reads them
+FINAL_DEF = build/$(1)/final/final.def
+TOP_GDS := build/ure_top/final/final.gds
+PARTITION_LEF := build/ure_partition/abstract/ure_partition.lef
+
+# every level to GDS, both sign-off runs, then the checks below; a failing
+# step does not stop the later ones, and any failure fails the target
+.PHONY: signoff
+signoff: final-partition abstract-partition final-top
+	status=0; \
+	signoff run signoff/ure_partition.toml -j $(CHECK_THREADS) || status=1; \
+	signoff run signoff/ure_top.toml -j $(CHECK_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	exit $$status
+
+.PHONY: project-checks
+project-checks: check-flat-timing check-layout check-topmetal2 check-reset-x check-reset-x-netlist \
+  check-equiv-partition check-equiv-top
+
+# flat timing of both levels from sign-off's netlists and parasitics
+.PHONY: check-flat-timing
+check-flat-timing:
+	python3 checks/flat_timing.py --router "$(PNR_CMD)" --out $(CHECKS)/flat
+
+# utilization, hold buffers, die, aspect and channels
+.PHONY: check-layout
+check-layout:
+	python3 checks/layout_targets.py --lef $(CHECK_LEFS) $(PARTITION_LEF) \
+	  --level ure_partition $(call FINAL_DEF,ure_partition) flow/ure_partition.mk \
+	  --level ure_top $(call FINAL_DEF,ure_top) flow/ure_top.mk
+
+.PHONY: check-topmetal2
+check-topmetal2:
+	mkdir -p $(CHECKS)/topmetal2
+	$(KLAYOUT_PYTHON) checks/topmetal2_spacing.py $(TOP_GDS) --markers $(CHECKS)/topmetal2/markers.gds
+
+# no control output unknown after reset: the RTL, then the synthesized netlists
+.PHONY: check-reset-x check-reset-x-netlist
+check-reset-x:
+	python3 checks/sim_files.py rtl --out $(CHECKS)/reset_x --testbench checks/reset_x_tb.sv
+	$(call SIM_RUN,reset_x_tb,$(CHECKS)/reset_x/rtl.f) > $(CHECKS)/reset_x/rtl.log 2>&1; status=$$?; \
+	  tail -3 $(CHECKS)/reset_x/rtl.log; exit $$status
+check-reset-x-netlist:
+	python3 checks/sim_files.py netlist --out $(CHECKS)/reset_x --testbench checks/reset_x_tb.sv \
+	  --netlists build/ure_top/synth/synth.v build/ure_partition/synth/synth.v
+	$(call SIM_NETLIST_RUN,reset_x_tb,$(CHECKS)/reset_x/netlist.f) > $(CHECKS)/reset_x/netlist.log 2>&1; status=$$?; \
+	  tail -3 $(CHECKS)/reset_x/netlist.log; exit $$status
+
+# Equivalence of each level's last netlist with its RTL: the final stage's
+# netlist, or else one written from the last stage that has a database.
+EQUIV_STAGES := final eco route grt cts place
+last_database = $(firstword $(foreach stage,$(EQUIV_STAGES),$(wildcard build/$(1)/$(stage)/*.odb)))
+last_netlist = $(or $(wildcard build/$(1)/final/final.v),$(CHECKS)/equiv/$(1).v)
+
+.PHONY: check-equiv-partition check-equiv-top
+check-equiv-partition: level = ure_partition
+check-equiv-partition: level_lefs = $(PLATFORM_DIR)/lef/$(SRAM_1P).lef
+check-equiv-partition: level_options = --libs $(wordlist 1,2,$(CHECK_SLOW_LIBS)) --clocks clk_line --resets rst_line_n=0
+check-equiv-top: level = ure_top
+check-equiv-top: level_lefs = $(PLATFORM_DIR)/lef/$(SRAM_1P).lef $(SRAM_KIT)/lef/$(SRAM_2P).lef $(PARTITION_LEF)
+check-equiv-top: level_options = --libs $(CHECK_SLOW_LIBS) --blackboxes ure_partition \
+  --clocks clk_line clk_fabric --resets rst_line_n=0 rst_fabric_n=0
+check-equiv-partition check-equiv-top:
+	mkdir -p $(CHECKS)/equiv
+	test -f build/$(level)/final/final.v || test -n "$(call last_database,$(level))" || \
+	  { echo "FAIL equivalence $(level): no netlist or layout database"; exit 2; }
+	test -f build/$(level)/final/final.v || env TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef MACRO_LEFS="$(level_lefs)" \
+	  DATABASE=$(call last_database,$(level)) NETLIST=$(CHECKS)/equiv/$(level).v \
+	  $(PNR_CMD) checks/write_netlist.tcl > $(CHECKS)/equiv/$(level).write.log
+	$(EQUIV_CMD) --top $(level) --netlist $(call last_netlist,$(level)) \
+	  --rtl $$(python3 flow/design_files.py designs/$(level).json) $(level_options) \
+	  --constants scan_en=0 --remove-ports scan_out \
+	  $(addprefix --stages ,$(wildcard build/$(level)/synth/stages)) \
+	  --work $(CHECKS)/equiv/$(level) --threads $(CHECK_THREADS) --wall 3600
+
+# each check must refuse a bad input, and one that it can't read
+.PHONY: check-cases
+check-cases:
+	mkdir -p $(CHECKS)/cases
+	@echo "flat timing: a top flop clocked through a heavy wire"
+	python3 tests/cases/flat_timing/make_spef.py $(CHECKS)/cases/top.spef
+	python3 checks/flat_timing.py --router "$(PNR_CMD)" --modes func --corners slow \
+	  --top-netlist tests/cases/flat_timing/top.v --partition-netlist tests/cases/flat_timing/partition.v \
+	  --top-spef $(CHECKS)/cases/top.spef --partition-spef tests/cases/flat_timing/partition.spef \
+	  --sdc-dir tests/cases/flat_timing --out $(CHECKS)/cases/flat > $(CHECKS)/cases/flat.txt; \
+	  status=$$?; cat $(CHECKS)/cases/flat.txt; test $$status -eq 1
+	grep -q "FAIL func/slow insertion delay clk_line" $(CHECKS)/cases/flat.txt
+	grep -q "FAIL func/slow skew clk_line" $(CHECKS)/cases/flat.txt
+	grep -q "FAIL func/slow hold, partition to top" $(CHECKS)/cases/flat.txt
+	grep -q "FAIL func/slow clock slew" $(CHECKS)/cases/flat.txt
+	python3 checks/flat_timing.py --router "$(PNR_CMD)" --modes func --corners slow \
+	  --top build/checks/cases/absent --partition build/checks/cases/absent --out $(CHECKS)/cases/flat_absent; \
+	  test $$? -eq 2
+	@echo "layout targets: a die too large, wide channels, hold buffers over the limit"
+	python3 checks/layout_targets.py --lef $(CHECK_LEFS) tests/cases/layout/ure_partition.lef \
+	  --level ure_top tests/cases/layout/bad_top.def flow/ure_top.mk > $(CHECKS)/cases/layout.txt; \
+	  status=$$?; cat $(CHECKS)/cases/layout.txt; test $$status -eq 1
+	grep -q "FAIL ure_top die area" $(CHECKS)/cases/layout.txt
+	grep -q "FAIL ure_top aspect" $(CHECKS)/cases/layout.txt
+	grep -q "FAIL ure_top channel" $(CHECKS)/cases/layout.txt
+	grep -q "FAIL ure_top hold buffer area" $(CHECKS)/cases/layout.txt
+	grep -q "FAIL ure_top utilization" $(CHECKS)/cases/layout.txt
+	python3 checks/layout_targets.py --lef $(CHECK_LEFS) tests/cases/layout/ure_partition.lef \
+	  --level ure_top tests/cases/layout/truncated_top.def flow/ure_top.mk; test $$? -eq 2
+	@echo "TopMetal2: wide lines 3 um apart"
+	$(KLAYOUT_PYTHON) tests/cases/topmetal2/make_cases.py $(CHECKS)/cases/topmetal2
+	$(KLAYOUT_PYTHON) checks/topmetal2_spacing.py $(CHECKS)/cases/topmetal2/clear.gds
+	$(KLAYOUT_PYTHON) checks/topmetal2_spacing.py $(CHECKS)/cases/topmetal2/close.gds > $(CHECKS)/cases/topmetal2.txt; \
+	  status=$$?; cat $(CHECKS)/cases/topmetal2.txt; test $$status -eq 1
+	grep -q "FAIL topmetal2 spacing: 2 places" $(CHECKS)/cases/topmetal2.txt
+	$(KLAYOUT_PYTHON) checks/topmetal2_spacing.py $(CHECKS)/cases/topmetal2/truncated.gds; test $$? -eq 2
+	@echo "reset: a valid flag that no reset clears"
+	python3 checks/sim_files.py rtl --out $(CHECKS)/cases/reset_x --testbench checks/reset_x_tb.sv \
+	  --top-rtl tests/cases/reset_x/ure_top_unreset.sv
+	$(call SIM_RUN,reset_x_tb,$(CHECKS)/cases/reset_x/rtl.f) > $(CHECKS)/cases/reset_x.txt 2>&1; \
+	  status=$$?; tail -3 $(CHECKS)/cases/reset_x.txt; test $$status -ne 0
+	grep -q "unknown line control output: pbm_valid=x" $(CHECKS)/cases/reset_x.txt
+	@echo "equivalence: a counter whose top bit takes an xor for an xnor"
+	$(EQUIV_CMD) --top equiv_counter --netlist tests/cases/equiv/equiv_counter_bad.v \
+	  --rtl tests/cases/equiv/equiv_counter.sv --libs $(firstword $(CHECK_SLOW_LIBS)) \
+	  --clocks clk_line --resets rst_line_n=0 --constants scan_en=0 --remove-ports scan_out \
+	  --work $(CHECKS)/cases/equiv --threads 2 --wall 300; test $$? -eq 1
+	@echo "check-cases: every check refused its bad inputs"

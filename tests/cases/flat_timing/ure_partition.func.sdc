@@ -1,0 +1,1 @@
+create_clock -name clk_line -period 6.43 [get_ports clk_line]
