@@ -144,8 +144,12 @@ def main():
 
     print(f"equivalence {args.top}: eqcheck in {work}, up to {args.wall} s")
     with open(os.path.join(work, "run.log"), "w") as log:
+        # eqcheck's own threads setting leaves its helpers free, so the run
+        # is held to as many cores as it is given
+        cores = sorted(os.sched_getaffinity(0))[-args.threads:]
         status = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
-                                stdout=log, stderr=subprocess.STDOUT).returncode
+                                stdout=log, stderr=subprocess.STDOUT,
+                                preexec_fn=lambda: os.sched_setaffinity(0, cores)).returncode
     with open(os.path.join(work, "run.log")) as log:
         verdict = [line.strip() for line in log if "Verdict" in line or "not equivalent" in line.lower()]
     for line in verdict[-3:]:
