@@ -107,12 +107,36 @@ foreach instance $partitions {
     give_up "the parasitics of $instance: $message"
   }
 }
-# a net left without parasitics would be timed as an ideal wire
-with_output_to_variable annotation {report_parasitic_annotation}
+# A net left without parasitics would be timed as an ideal wire. A driver
+# with nothing to drive (a cell that the repair left dangling) times nothing,
+# so it is only counted.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   give_up "no parasitic annotation summary"
 }
-result [expr {$unannotated == 0}] "parasitics" "$unannotated drivers unannotated"
+set loaded {}
+set dangling 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    give_up "unannotated driver $name is no pin or port"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    lappend loaded $name
+  } else {
+    incr dangling
+  }
+}
+result [expr {![llength $loaded]}] "parasitics" \
+  "[llength $loaded] loaded drivers unannotated[expr {[llength $loaded] ? ", such as [lindex $loaded 0]" : ""}], $dangling with no load"
 
 # setup and hold over every path of both levels
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $report_dir/setup.rpt
