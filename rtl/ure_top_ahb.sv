@@ -30,18 +30,27 @@ module ure_top_ahb (
     IDLE,
     DATA,
     WAIT_ACK,
+    RESPOND,
     OKAY,
     ERROR_FIRST,
     ERROR_LAST
   } state_t;
 
   state_t state;
+  logic   error;
+
+  // the line domain's response is stable while its acknowledge is high, so
+  // it is taken only in the cycle that the synchronized acknowledge shows
 
   logic acknowledge_sync;
   logic line_ready_sync;
 
+  // line_ready starts high so that an access right after a fabric reset alone
+  // is not refused; a line domain that is really in reset refuses it a few
+  // cycles later, when the synchronized value arrives
   ure_sync #(
-    .WIDTH (2)
+    .WIDTH       (2),
+    .RESET_VALUE (2'b01)
   ) u_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -60,6 +69,7 @@ module ure_top_ahb (
       state <= IDLE;
       request <= 1'b0;
       ahb_hrdata <= 32'd0;
+      error <= 1'b0;
     end else begin
       case (state)
         DATA: begin
@@ -74,11 +84,15 @@ module ure_top_ahb (
           if (acknowledge_sync) begin
             request <= 1'b0;
             ahb_hrdata <= response_data;
-            state <= response_error ? ERROR_FIRST : OKAY;
+            error <= response_error;
+            state <= RESPOND;
           end else if (!line_ready_sync) begin
             request <= 1'b0;
             state <= ERROR_FIRST;
           end
+        end
+        RESPOND: begin
+          state <= error ? ERROR_FIRST : OKAY;
         end
         ERROR_FIRST: begin
           state <= ERROR_LAST;

@@ -89,31 +89,37 @@ module ure_top_regs (
     .sync_out (request_sync)
   );
 
-  logic       access;
-  logic       clear_target_busy;
-  logic [9:0] address;
-
-  assign clear_target_busy = clear_valid[request_data[10:9]];
-  assign access = request_sync && !acknowledge
-                  && !(line_ready && request_write && (request_address == ADDRESS_HISTORY_CLEAR) && clear_target_busy);
-
-  // a write takes effect in the cycle after it is accepted, from registered
-  // copies, which keeps the handshake logic off the counters' adders; the
-  // fabric sees the acknowledge two cycles later at the earliest
-  logic        write_strobe;
+  // the request is copied into line-domain registers once its synchronized
+  // level is seen, and every decision after that uses the copies; a write
+  // takes effect from the copies in the cycle that completes it
+  logic        holding;
+  logic        capture;
+  logic [9:0]  address;
+  logic        access_write;
   logic [31:0] write_data;
+
+  assign capture = request_sync && !acknowledge && !holding;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_strobe <= 1'b0;
       address <= 10'd0;
+      access_write <= 1'b0;
       write_data <= 32'd0;
-    end else begin
-      write_strobe <= access && request_write && line_ready;
+    end else if (capture) begin
       address <= request_address;
+      access_write <= request_write;
       write_data <= request_data;
     end
   end
+
+  // a history clear waits while its engine still holds the previous one
+  logic clear_wait;
+  logic complete;
+  logic write_strobe;
+
+  assign clear_wait = access_write && (address == ADDRESS_HISTORY_CLEAR) && clear_valid[write_data[10:9]];
+  assign complete = holding && request_sync && !(line_ready && clear_wait);
+  assign write_strobe = complete && access_write && line_ready;
 
   // read multiplexer
   logic [31:0] counter [COUNTERS];
@@ -121,7 +127,7 @@ module ure_top_regs (
 
   always_comb begin
     read_value = 32'd0;
-    case (request_address)
+    case (address)
       ADDRESS_ID:          read_value = ID_VALUE;
       ADDRESS_STATUS:      read_value = {31'd0, line_ready};
       ADDRESS_PORT_ENABLE: read_value = {16'd0, port_enable};
@@ -133,10 +139,10 @@ module ure_top_regs (
       ADDRESS_IRQ_STATUS:  read_value = {27'd0, irq_status};
       ADDRESS_IRQ_ENABLE:  read_value = {27'd0, irq_enable};
       default: begin
-        if (request_address[9:4] == 6'h01) begin
-          read_value = {20'd0, window_base[12*request_address[3:0] +: 12]};
-        end else if (request_address[9:4] == 6'h04) begin
-          read_value = counter[request_address[3:0]];
+        if (address[9:4] == 6'h01) begin
+          read_value = {20'd0, window_base[12*address[3:0] +: 12]};
+        end else if (address[9:4] == 6'h04) begin
+          read_value = counter[address[3:0]];
         end
       end
     endcase
@@ -145,13 +151,20 @@ module ure_top_regs (
   // handshake: answer once per request, ERROR while not ready
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      holding <= 1'b0;
       acknowledge <= 1'b0;
       response_data <= 32'd0;
       response_error <= 1'b0;
     end else begin
-      if (access) begin
+      if (capture) begin
+        holding <= 1'b1;
+      end else if (holding && !request_sync) begin
+        // request withdrawn by a fabric reset before it took effect
+        holding <= 1'b0;
+      end else if (complete) begin
+        holding <= 1'b0;
         acknowledge <= 1'b1;
-        response_data <= (request_write || !line_ready) ? 32'd0 : read_value;
+        response_data <= (access_write || !line_ready) ? 32'd0 : read_value;
         response_error <= !line_ready;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
