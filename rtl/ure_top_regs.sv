@@ -119,7 +119,16 @@ module ure_top_regs (
 
   assign clear_wait = access_write && (address == ADDRESS_HISTORY_CLEAR) && clear_valid[write_data[10:9]];
   assign complete = holding && request_sync && !(line_ready && clear_wait);
-  assign write_strobe = complete && access_write && line_ready;
+
+  // the write itself follows one cycle later, from the same copies, which
+  // keeps the handshake decision off the counters' adders
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_strobe <= 1'b0;
+    end else begin
+      write_strobe <= complete && access_write && line_ready;
+    end
+  end
 
   // read multiplexer
   logic [31:0] counter [COUNTERS];
@@ -324,7 +333,7 @@ module ure_top_regs (
       if (!rst_n) begin
         counter[k] <= 32'd0;
       end else begin
-        counter[k] <= (clear ? 32'd0 : counter[k]) + 32'(increment[k]);
+        counter[k] <= clear ? 32'(increment[k]) : counter[k] + 32'(increment[k]);
       end
     end
   end
