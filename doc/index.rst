@@ -15,11 +15,13 @@ partitions and a top level.
    interface
    recovery
    integration
+   signoff
    design_review
 
 The specification gives the function, pipeline, floorplan, clocks, power, scan
 and resets, with the sizes and margins derived. The interface gives what is seen
 at the ports and registers, fully enough to verify from. The recovery chapter
 gives the recovery protocol and its models. The integration chapter lists what
-the block needs from the chip, and the design review keeps the faults found in
-the plan with their fixes and covering tests.
+the block needs from the chip, the sign-off chapter gives the checks that sign
+it off, and the design review keeps the faults found in the plan with their
+fixes and covering tests.

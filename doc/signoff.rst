@@ -1,0 +1,154 @@
+Sign-off
+========
+
+The design is signed off when one run of ``make signoff`` from a clean checkout
+gives SIGNOFF PASS at both levels and every check below passes. The target
+rebuilds the partition to GDS with its abstract, then the top to GDS, runs the
+sign-off command on ``signoff/ure_partition.toml`` and then on
+``signoff/ure_top.toml``, and then the project's own checks in ``checks/``. A
+failing step does not stop the later ones, and the target fails if any step
+fails. The tools behind each step are listed in ``tools/README.rst``.
+
+Project checks
+--------------
+
+The own checks cover the specification's targets that the sign-off command
+does not measure. Their limits stand once, in ``checks/targets.toml``. Each
+check exits 1 when a target is missed and 2 when an input is missing or can't
+be read, so a check that can't run never passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Target
+     - Script
+     - Held
+   * - ``check-flat-timing``
+     - ``checks/flat_timing.py``, ``checks/flat_timing.tcl``
+     - Setup and hold of both levels, hold on every partition-to-top path,
+       insertion delay at most 5.1 ns and skew at most 0.7 ns over every flop
+       and SRAM clock pin, clock-path slew where the constraints limit it
+   * - ``check-layout``
+     - ``checks/layout_targets.py``
+     - Utilization of each level, hold-buffer area under 2% of cell area, die
+       area at most 7 mm², aspect near 1.4:1, channels between partitions at
+       most 30 um
+   * - ``check-topmetal2``
+     - ``checks/topmetal2_spacing.py``
+     - 5 um between TopMetal2 lines where one is wider than 5 um and they run
+       side by side for over 50 um
+   * - ``check-reset-x``, ``check-reset-x-netlist``
+     - ``checks/reset_x_tb.sv``, ``checks/sim_files.py``
+     - No control output unknown after reset, in the RTL and in the
+       synthesized netlists
+   * - ``check-equiv-partition``, ``check-equiv-top``
+     - ``tools/equiv.py``
+     - The last netlist of the flow equal to the RTL
+
+Flat timing
+-----------
+
+Flat timing reads the netlists and parasitics that the sign-off command wrote
+for each level (``build/signoff/LEVEL/layout/final.v`` and
+``parasitics/CORNER.spef``). The top's netlist is linked through the
+partition's, and the partition's parasitics are read once under each of the
+four instances. Each mode (func, shift) is timed at the slow and the fast
+corner, one corner in each session, with the top's constraints of that mode and
+propagated clocks. Note that the timer reads parasitics under an instance only
+where the instance name holds no brackets or dots, so the script renames such
+instances to ``u_partition_0`` to ``u_partition_3`` in its copies of the
+netlist and parasitics.
+
+Every loaded driver must have parasitics. Insertion delay is the late rising
+arrival at each register and SRAM clock pin, counted from the clock port, so
+the port's driving cell is included. Skew is the spread of that arrival over
+all sinks of one clock across both levels. Clock gates are not sinks. Hold on
+the partition-to-top paths is reported apart from hold over the whole design,
+from every partition register to every top register. Where a constraint file
+of either level sets ``set_max_transition -clock_path``, the tightest such limit
+is held at every pin that carries a clock. The present constraints set none, so
+the worst clock-path slew is printed and not judged.
+
+Layout targets
+--------------
+
+Utilization is standard-cell area over the core less the SRAM footprints with
+their halos (10 um on the pin edge and 5 um elsewhere, from the level's flow
+settings). The core is the extent of the rows, which in the top is the region
+east of the partition column. Fill and decap cells are not counted. The target
+is 62% within 3 points. The area budget lets the clock tree and repair add 15%
+to the synthesized cells, and the kit adds 15 to 20%, which moves the final
+figure by up to 3 points either way. Hold buffers are the cells that the repair
+names ``holdN`` and every delay cell (``sg13g2_dlygate*``), over all standard
+cells. Channels are the gaps between neighbouring partitions in the column.
+
+TopMetal2 spacing is measured on the top's merged GDS, drawn shapes and fill
+together. Parts wider than 5 um are found by shrinking and growing by 2.5 um,
+which drops a line of exactly 5 um. A projection check then finds edges under
+5 um apart that face each other for more than 50 um, and keeps those where
+either edge belongs to a wide part. Power straps and rings are checked like any
+other line. The places found are written to ``build/checks/topmetal2/markers.gds``.
+
+Reset simulation
+----------------
+
+The testbench holds both resets for 16 ``clk_line`` cycles, the longer of the
+two minimum lengths, with every input at an idle value (AHB idle,
+``pbm_ready`` high, ``scan_en`` and ``test_mode`` low). It then releases them
+and samples the control outputs on every falling clock edge for 400 line
+cycles, which covers the 256-cycle SRAM sweep. The outputs are ``pbm_valid``,
+``pbm_start``, ``pbm_end``, ``pbm_abort`` and ``pbm_byte_enable`` on the line
+clock, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` on the fabric clock, and
+``frag_valid`` at the pins of each partition instance. Any unknown bit is an
+error. The RTL runs with the kit's SRAM models and a clock gate model written
+into the build folder. The netlist run takes both levels' synthesized netlists
+with the kit's cell and SRAM models, timing blocks left out.
+
+Equivalence
+-----------
+
+Each level's last netlist is the final stage's netlist, or else one written from
+the last stage that has a database. The proof starts from the level's resets,
+holds ``scan_en`` at 0 and takes the scan outputs off both designs. The top's
+partitions are black boxes, compared at their pins. With two clocks at the top,
+glitches and crossings between them are not judged by the proof. Only a proof
+passes. No answer within the time budget fails.
+
+Bad inputs
+----------
+
+``make check-cases`` runs every check on inputs in ``tests/cases/`` that it
+must refuse, and fails if a check passes any of them. CI runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - Input
+     - Seen
+   * - Flat timing
+     - A top flop clocked through 20 kOhm and 3 pF, fed by the four partitions
+     - Insertion delay, skew, partition-to-top hold and clock slew fail
+   * - Flat timing
+     - No sign-off folders
+     - Exit 2
+   * - Layout targets
+     - A die of 4000 x 2000 um with 40 um channels and three of five cells hold buffers
+     - Die area, aspect, channels, hold-buffer area and utilization fail
+   * - Layout targets
+     - A DEF cut inside its components
+     - Exit 2
+   * - TopMetal2 spacing
+     - Wide lines 3 um apart over 100 um and 80 um, beside pairs that keep the rule
+     - Exactly two places fail
+   * - TopMetal2 spacing
+     - A GDS cut in half
+     - Exit 2
+   * - Reset simulation
+     - A top whose ``pbm_valid`` register has no reset
+     - ``pbm_valid`` unknown at every sample
+   * - Equivalence
+     - A counter netlist with an xor for the xnor of its top bit
+     - Not equivalent, exit 1
