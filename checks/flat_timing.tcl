@@ -149,12 +149,10 @@ result [expr {$setup >= 0}] "setup" [format "worst slack %.3f ns, total negative
 result [expr {$hold >= 0}] "hold" [format "worst slack %.3f ns, total negative %.3f ns" $hold $hold_tns]
 
 # registers and macros of each level
-set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"]
 set partition_sinks {}
 set top_sinks {}
 foreach pin [all_registers -clock_pins] {
-  set instance [$pin instance]
-  if {[lsearch -exact $clock_gates $instance] >= 0} {
+  if {[string match "sg13g2_*lgcp*" [get_property [$pin instance] ref_name]]} {
     continue
   }
   set name [get_full_name $pin]
