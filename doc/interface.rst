@@ -76,7 +76,7 @@ Top-level ports
    * - ``pbm_byte_enable[15:0]``
      - out
      - line
-     - Valid lanes, contiguous from lane 0. May be zero only on an abort word.
+     - Valid lanes, contiguous from lane 0. May be zero only on a word with ``pbm_end``.
    * - ``pbm_stream[11:0]``
      - out
      - line
@@ -484,7 +484,13 @@ Requests that meet
    * - A write-back and a read of one context or history entry in the same cycle
      - The read returns the data written in that cycle.
    * - ``pbm_ready`` low while the output FIFO fills
-     - Each port keeps one word of the FIFO in reserve, so a frame cut by a full FIFO always gets its abort word in stream order.
+     - The FIFO keeps 16 rows in reserve, at least one for each port, so a frame cut by a full FIFO always gets its abort word in stream order. A frame whose first word finds only the reserve is dropped whole and counted in ``FIFO_FULL_ABORTS``.
+   * - An automatic Type-B switch and an AHB write to ``ACTIVE_LEG`` in the same cycle
+     - The switch wins.
+   * - An ``IRQ_STATUS`` event and a write-one-to-clear of the same bit in the same cycle
+     - The bit stays set.
+   * - A ``HISTORY_CLEAR`` write while the previous clear is still in progress
+     - The transfer is held in wait states until the previous clear is done.
 
 Resets
 ------
