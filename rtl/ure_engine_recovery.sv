@@ -64,6 +64,7 @@ module ure_engine_recovery #(
   output logic        event_leg_fault
 );
 
+
   import ure_pkg::*;
 
   // copy states of a leg in the history entry
@@ -81,27 +82,15 @@ module ure_engine_recovery #(
     logic [1:0][1:0]  copy;
     logic [13:0]      count;
     logic [4:0]       delta;
-    logic             spare;
+    logic             pass;
     logic [14:0]      history;
     logic [15:0]      recovery;
     logic             valid;
   } entry_t;
 
-  typedef struct packed {
-    logic        active;
-    logic [7:0]  index;
-    entry_t      entry;
-    logic        deciding;
-    logic        crc_valid;
-    logic [31:0] crc;
-    logic        partner_valid;
-  } slot_t;
-
-  typedef struct packed {
-    logic        valid;
-    logic [7:0]  index;
-    entry_t      entry;
-  } write_t;
+  // entry lines per pair: the streams in flight on both legs and those waiting to be written back
+  localparam int LINES = 3;
+  localparam int CUTS = 4;
 
   localparam logic [1:0] TOKEN_NONE  = 2'd0;
   localparam logic [1:0] TOKEN_WORD  = 2'd1;
@@ -130,6 +119,50 @@ module ure_engine_recovery #(
 
   localparam logic [31:0] CRC_SEED = 32'hFFFFFFFF;
 
+  function automatic logic [15:0] open_of(input logic [15:0] recovery, input logic [4:0] delta);
+    return delta[4] ? (recovery - {12'd0, delta[3:0]}) : (recovery + {12'd0, delta[3:0]});
+  endfunction
+
+  // commit of the open sequence into the history
+  function automatic entry_t commit_entry(input entry_t entry);
+    entry_t result;
+    logic [14:0] widened;
+    result = entry;
+    if (!entry.valid) begin
+      result.valid = 1'b1;
+      result.recovery = open_of(entry.recovery, entry.delta);
+      result.history = '0;
+    end else if (entry.delta[4]) begin
+      result.history[entry.delta[3:0] - 4'd1] = 1'b1;
+    end else begin
+      // the old R becomes R-delta, and each mark moves by delta
+      widened = 15'({entry.history, 1'b1} << (entry.delta[3:0] - 4'd1));
+      result.history = widened;
+      result.recovery = open_of(entry.recovery, entry.delta);
+    end
+    result.delta = 5'd0;
+    result.count = '0;
+    result.age = '0;
+    return result;
+  endfunction
+
+  // frame ends with abort: the sequence is released and the source held
+  function automatic entry_t release_entry(input entry_t entry, input logic type_c);
+    entry_t result;
+    result = entry;
+    if (type_c) begin
+      result.held[entry.source] = 1'b1;
+    end
+    for (int leg = 0; leg < 2; leg++) begin
+      if (entry.copy[leg] == COPY_MEMBER) begin
+        result.copy[leg] = COPY_DROP;
+      end
+    end
+    result.delta = 5'd0;
+    result.count = '0;
+    return result;
+  endfunction
+
   // reset sweep of both history SRAMs
   logic [8:0] sweep_count;
   logic       sweeping;
@@ -146,49 +179,84 @@ module ure_engine_recovery #(
   assign sweep_busy = sweeping;
   assign frag_ready = !sweeping;
 
-  // stage 0: input register
-  token_t stage0;
-  token_t stage1;
-  token_t stage2;
-  logic [31:0] stage1_partner_crc;
-  logic [13:0] stage1_partner_count;
-  logic        stage1_partner_valid;
+  // storage: entry lines, one slot per port, one partner context per pair
+  logic   [1:0][LINES-1:0]       line_valid;
+  logic   [1:0][LINES-1:0]       line_dirty;
+  logic   [1:0][LINES-1:0][7:0]  line_index;
+  entry_t [1:0][LINES-1:0]       line_entry;
+  logic   [1:0][LINES-1:0]       line_referenced;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage0 <= '0;
-    end else begin
-      stage0 <= '0;
-      if (frag_valid && frag_ready) begin
-        stage0.kind <= TOKEN_WORD;
-        stage0.port <= frag_desc[DESC_PORT_LSB +: 2];
-        stage0.index <= frag_desc[DESC_INDEX_LSB +: 8];
-        stage0.lanes <= frag_desc[DESC_LANES_LSB +: 4];
-        stage0.offset <= frag_desc[DESC_OFFSET_LSB +: 14];
-        stage0.frame_start <= frag_desc[DESC_FRAME_START];
-        stage0.frame_end <= frag_desc[DESC_FRAME_END];
-        stage0.frag_start <= frag_desc[DESC_FRAG_START];
-        stage0.frag_end <= frag_desc[DESC_FRAG_END];
-        stage0.sequence_number <= frag_desc[DESC_SEQ_LSB +: 16];
-        stage0.seq_valid <= frag_desc[DESC_SEQ_VALID];
-        stage0.untagged <= frag_desc[DESC_UNTAGGED];
-        stage0.fcs_good <= frag_desc[DESC_FCS_GOOD];
-        stage0.fault <= frag_desc[DESC_FAULT];
-        stage0.error <= frag_desc[DESC_ERROR];
-        stage0.data <= frag_data;
+  logic [3:0]       slot_active;
+  logic [3:0][1:0]  slot_line;
+  logic [3:0]       slot_deciding;
+  logic [3:0]       slot_crc_valid;
+  logic [3:0][31:0] slot_crc;
+
+  logic [1:0]       partner_valid;
+  logic [1:0]       partner_leg;
+  logic [1:0][31:0] partner_crc;
+  logic [1:0][13:0] partner_count;
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int line = 0; line < LINES; line++) begin
+        line_referenced[pair][line] = 1'b0;
+        for (int leg = 0; leg < 2; leg++) begin
+          if (slot_active[2*pair+leg] && (slot_line[2*pair+leg] == 2'(line))) begin
+            line_referenced[pair][line] = 1'b1;
+          end
+        end
       end
     end
   end
 
-  // partner context rides beside stage 0 and is latched into the slot at stage 1
-  logic [31:0] stage0_partner_crc;
-  logic [13:0] stage0_partner_count;
-  logic        stage0_partner_valid;
+  // pipeline registers
+  token_t      stage1;
+  token_t      stage2;
+  token_t      stage3;
+  logic [46:0] stage1_partner;
+  logic [46:0] stage2_partner;
 
-  always_ff @(posedge clk) begin
-    stage0_partner_crc <= frag_desc[DESC_PARTNER_CRC_LSB +: 32];
-    stage0_partner_count <= frag_desc[DESC_PARTNER_COUNT_LSB +: 14];
-    stage0_partner_valid <= frag_desc[DESC_PARTNER_VALID];
+  // scrub, clear and cut requests
+  logic [7:0]  scrub_index;
+  logic        scrub_pair;
+  logic        pass_active;
+  logic        pass_age;
+  logic        pass_parity;
+  logic [1:0]  pass_close_leg;
+  logic [1:0]  pass_close;
+  logic        age_request;
+  logic [1:0][1:0] close_request;
+  logic        clear_pending;
+  logic        clear_pending_pair;
+  logic [7:0]  clear_pending_index;
+  logic [CUTS-1:0]       cut_waiting;
+  logic [CUTS-1:0][9:0]  cut_waiting_stream;
+
+  // stage 1: the word from the partition, or a scrub, clear or cut token in a free cycle
+  logic   word_in;
+  token_t word_token;
+
+  assign word_in = frag_valid && frag_ready;
+
+  always_comb begin
+    word_token = '0;
+    word_token.kind = TOKEN_WORD;
+    word_token.port = frag_desc[DESC_PORT_LSB +: 2];
+    word_token.index = frag_desc[DESC_INDEX_LSB +: 8];
+    word_token.lanes = frag_desc[DESC_LANES_LSB +: 4];
+    word_token.offset = frag_desc[DESC_OFFSET_LSB +: 14];
+    word_token.frame_start = frag_desc[DESC_FRAME_START];
+    word_token.frame_end = frag_desc[DESC_FRAME_END];
+    word_token.frag_start = frag_desc[DESC_FRAG_START];
+    word_token.frag_end = frag_desc[DESC_FRAG_END];
+    word_token.sequence_number = frag_desc[DESC_SEQ_LSB +: 16];
+    word_token.seq_valid = frag_desc[DESC_SEQ_VALID];
+    word_token.untagged = frag_desc[DESC_UNTAGGED];
+    word_token.fcs_good = frag_desc[DESC_FCS_GOOD];
+    word_token.fault = frag_desc[DESC_FAULT];
+    word_token.error = frag_desc[DESC_ERROR];
+    word_token.data = frag_data;
   end
 
   // history SRAMs, one per pair
@@ -219,65 +287,54 @@ module ure_engine_recovery #(
     .read_data  (sram_read_data[1])
   );
 
-  // read data is registered beside the macro, since it arrives late in the cycle
+  // read data arrives late in the cycle and is registered beside the macro
   always_ff @(posedge clk) begin
     read_data <= sram_read_data;
   end
 
-  // write-back buffers, two entries per pair, and the write of the previous cycle
-  write_t [1:0][1:0] buffer;
-  write_t [1:0]      last_write;
-  slot_t  [3:0]      slots;
-  logic [3:0][31:0]  slot_partner_crc;
-  logic [3:0][13:0]  slot_partner_count;
-  logic [3:0]        stage1_partner_valid_latched;
-
-  // scrub, clear and cut requests
-  logic [7:0]  scrub_index;
-  logic        scrub_pair;
-  logic        pass_active;
-  logic        pass_age;
-  logic [1:0]  pass_close_leg;
-  logic [1:0]  pass_close;
-  logic        age_request;
-  logic [1:0][1:0] close_request;
-  logic        clear_pending;
-  logic        clear_pending_pair;
-  logic [7:0]  clear_pending_index;
-  logic        cut_pending;
-  logic [11:0] cut_pending_stream;
-
-  // memory port per pair: a word's read first, then the oldest write, then a scrub, clear or cut read
-  logic [1:0] word_read;
-  logic [1:0] buffer_drain;
-  logic       token_issue;
-  token_t     token_new;
-  logic       token_pair;
+  // memory port per pair: a word's read first, then a write-back, then a token read
+  logic [1:0]            word_read;
+  logic [1:0]            drain;
+  logic [1:0][1:0]       drain_line;
+  logic                  token_busy;
+  logic                  token_issue;
+  token_t                token_new;
+  logic                  token_pair;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      word_read[pair] = (stage0.kind == TOKEN_WORD) && stage0.frag_start && (stage0.port[1] == pair[0]);
-      buffer_drain[pair] = !word_read[pair] && buffer[pair][0].valid && !sweeping;
+      word_read[pair] = word_in && word_token.frag_start && (word_token.port[1] == pair[0]);
+      drain[pair] = 1'b0;
+      drain_line[pair] = '0;
+      for (int line = LINES - 1; line >= 0; line--) begin
+        if (line_valid[pair][line] && line_dirty[pair][line] && !line_referenced[pair][line]) begin
+          drain[pair] = 1'b1;
+          drain_line[pair] = 2'(line);
+        end
+      end
+      drain[pair] = drain[pair] && !word_read[pair] && !sweeping;
     end
 
+    // one token in flight at a time
+    token_busy = stage1.kind[1] || stage2.kind[1] || stage3.kind[1];
     token_new = '0;
     token_issue = 1'b0;
     token_pair = 1'b0;
-    if (!sweeping && (stage0.kind == TOKEN_NONE) && (stage1.kind[1] == 1'b0) && (stage2.kind[1] == 1'b0)) begin
-      if (cut_pending && !buffer[cut_pending_stream[9]][0].valid) begin
+    if (!sweeping && !word_in && !token_busy) begin
+      if (cut_waiting[0] && !drain[cut_waiting_stream[0][9]]) begin
         token_new.kind = TOKEN_CLEAR;
         token_new.cut = 1'b1;
-        token_new.port = {cut_pending_stream[9], cut_pending_stream[8]};
-        token_new.index = cut_pending_stream[7:0];
+        token_new.port = cut_waiting_stream[0][9:8];
+        token_new.index = cut_waiting_stream[0][7:0];
         token_issue = 1'b1;
-        token_pair = cut_pending_stream[9];
-      end else if (clear_pending && !buffer[clear_pending_pair][0].valid) begin
+        token_pair = cut_waiting_stream[0][9];
+      end else if (clear_pending && !drain[clear_pending_pair]) begin
         token_new.kind = TOKEN_CLEAR;
         token_new.port = {clear_pending_pair, 1'b0};
         token_new.index = clear_pending_index;
         token_issue = 1'b1;
         token_pair = clear_pending_pair;
-      end else if (pass_active && !buffer[scrub_pair][0].valid) begin
+      end else if (pass_active && !drain[scrub_pair]) begin
         token_new.kind = TOKEN_SCRUB;
         token_new.port = {scrub_pair, 1'b0};
         token_new.index = scrub_index;
@@ -289,19 +346,19 @@ module ure_engine_recovery #(
     for (int pair = 0; pair < 2; pair++) begin
       sram_enable[pair] = 1'b0;
       sram_write[pair] = 1'b0;
-      sram_address[pair] = stage0.index;
-      sram_write_data[pair] = '0;
+      sram_address[pair] = word_token.index;
+      sram_write_data[pair] = line_entry[pair][drain_line[pair]];
       if (sweeping) begin
         sram_enable[pair] = 1'b1;
         sram_write[pair] = 1'b1;
         sram_address[pair] = sweep_count[7:0];
+        sram_write_data[pair] = '0;
       end else if (word_read[pair]) begin
         sram_enable[pair] = 1'b1;
-      end else if (buffer_drain[pair]) begin
+      end else if (drain[pair]) begin
         sram_enable[pair] = 1'b1;
         sram_write[pair] = 1'b1;
-        sram_address[pair] = buffer[pair][0].index;
-        sram_write_data[pair] = buffer[pair][0].entry;
+        sram_address[pair] = line_index[pair][drain_line[pair]];
       end else if (token_issue && (token_pair == pair[0])) begin
         sram_enable[pair] = 1'b1;
         sram_address[pair] = token_new.index;
@@ -314,230 +371,605 @@ module ure_engine_recovery #(
       stage1 <= '0;
       stage2 <= '0;
     end else begin
-      stage1 <= token_issue ? token_new : stage0;
+      stage1 <= word_in ? word_token : (token_issue ? token_new : '0);
       stage2 <= stage1;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_partner_crc <= stage0_partner_crc;
-    stage1_partner_count <= stage0_partner_count;
-    stage1_partner_valid <= stage0_partner_valid;
+    stage1_partner <= frag_desc[DESC_PARTNER_CRC_LSB +: 47];
+    stage2_partner <= stage1_partner;
   end
 
-  // stage 2: resolve the entry, newest copy first
+  // stage 2: line lookup, allocation and the classification ahead of the update
+  logic        lookup_pair;
+  logic        lookup_leg;
+  logic        lookup_word;
+  logic        lookup_continuation;
+  logic        lookup_search;
+  logic [LINES-1:0] lookup_hits;
+  logic [LINES-1:0] lookup_free;
+  logic        lookup_hit;
+  logic        lookup_free_found;
+  logic [1:0]  lookup_hit_line;
+  logic [1:0]  lookup_free_line;
+  logic        lookup_has_line;
+  logic [1:0]  lookup_line;
+  logic        lookup_allocate;
+  logic        lookup_follows;
+  entry_t      lookup_entry;
+  logic [LINES-1:0] lookup_select;
+
+  logic        stage3_has_line;
+  logic [1:0]  stage3_line;
+  logic [LINES-1:0] stage3_select;
+  logic        stage3_allocated;
+
+  // lines are compared a cycle ahead of the lookup; only the lookup's own allocation
+  // changes a line's index in between
+  logic [LINES-1:0] stage2_hits;
+  logic             stage2_same;
+  logic             stage2_slot_active;
+  logic [1:0]       stage2_slot_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_hits <= '0;
+      stage2_same <= 1'b0;
+      stage2_slot_active <= 1'b0;
+      stage2_slot_line <= '0;
+    end else begin
+      // the lookup stage may be taking this port's slot in the same cycle
+      if ((stage2.kind == TOKEN_WORD) && stage2.frag_start && (stage2.port == stage1.port)) begin
+        stage2_slot_active <= lookup_has_line;
+        stage2_slot_line <= lookup_line;
+      end else begin
+        stage2_slot_active <= slot_active[stage1.port];
+        stage2_slot_line <= slot_line[stage1.port];
+      end
+      stage2_same <= (stage1.port[1] == stage2.port[1]) && (stage1.index == stage2.index);
+      for (int line = 0; line < LINES; line++) begin
+        stage2_hits[line] <= line_valid[stage1.port[1]][line] && (line_index[stage1.port[1]][line] == stage1.index);
+      end
+    end
+  end
+
+  assign lookup_pair = stage2.port[1];
+  assign lookup_leg = stage2.port[0];
+  assign lookup_word = stage2.kind == TOKEN_WORD;
+  assign lookup_continuation = lookup_word && !stage2.frag_start;
+
+  always_comb begin
+    lookup_search = stage2.kind[1] || (lookup_word && stage2.frag_start && !stage2.fault
+                    && (cfg_type_c[lookup_pair] || (lookup_leg == cfg_active_leg[lookup_pair])));
+    lookup_hit = 1'b0;
+    lookup_hit_line = '0;
+    lookup_free_found = 1'b0;
+    lookup_free_line = '0;
+    for (int line = LINES - 1; line >= 0; line--) begin
+      lookup_hits[line] = stage2_hits[line];
+      if (stage3_allocated && (stage3.port[1] == lookup_pair) && stage3_select[line]) begin
+        lookup_hits[line] = stage2_same;
+      end
+      // a line is free when nothing refers to it, its write-back is done and the update stage is not on it
+      lookup_free[line] = !line_valid[lookup_pair][line]
+                          || (!line_dirty[lookup_pair][line] && !line_referenced[lookup_pair][line]
+                              && !(stage3_has_line && (stage3.port[1] == lookup_pair) && (stage3_line == 2'(line))));
+      if (lookup_hits[line]) begin
+        lookup_hit = 1'b1;
+        lookup_hit_line = 2'(line);
+      end
+      if (lookup_free[line]) begin
+        lookup_free_found = 1'b1;
+        lookup_free_line = 2'(line);
+      end
+    end
+
+    if (lookup_continuation) begin
+      lookup_has_line = stage2_slot_active;
+      lookup_line = stage2_slot_line;
+    end else begin
+      lookup_has_line = lookup_search && (lookup_hit || lookup_free_found);
+      lookup_line = lookup_hit ? lookup_hit_line : lookup_free_line;
+    end
+    lookup_allocate = lookup_search && !lookup_hit && lookup_free_found;
+    for (int line = 0; line < LINES; line++) begin
+      lookup_select[line] = lookup_line == 2'(line);
+    end
+    lookup_entry = entry_t'(read_data[lookup_pair]);
+    if (lookup_has_line && !lookup_allocate) begin
+      lookup_entry = '0;
+      for (int line = 0; line < LINES; line++) begin
+        if (lookup_select[line]) begin
+          lookup_entry = lookup_entry | line_entry[lookup_pair][line];
+        end
+      end
+    end
+    lookup_follows = lookup_has_line && stage3_has_line && (stage3.port[1] == lookup_pair)
+                     && (stage3_line == lookup_line);
+  end
+
+  // classification against the entry as seen here, against the entry after a commit of its
+  // open frame, and against a jump to the previous word's sequence; the update stage picks
+  // the one that its previous update produced
+  logic        view_fresh;
+  logic        view_next;
+  logic        view_duplicate;
+  logic        view_rogue;
+  logic        view_recovery;
+  logic        view_marked;
+  logic        view_in_history;
+  logic [4:0]  view_delta;
+  logic        view_jump;
+  logic [15:0] view_ahead;
+  logic        lookup_forward_commit;
+  logic        forward_fresh;
+  logic        forward_next;
+  logic        forward_duplicate;
+  logic        forward_rogue;
+  logic        forward_in_history;
+  logic [4:0]  forward_delta;
+  logic        forward_jump;
+  logic        forward_recovery;
+  logic        forward_marked;
+  logic [15:0] forward_ahead;
+  logic        jumped_fresh;
+  logic        jumped_next;
+  logic        jumped_duplicate;
+  logic        jumped_rogue;
+  logic        jumped_recovery;
+  logic        jumped_marked;
+  logic        jumped_in_history;
+  logic [15:0] jumped_ahead;
+  logic [4:0]  jumped_delta;
+  logic        jumped_jump;
+  logic        equal_open;
+  logic        equal_previous;
+
+  assign lookup_forward_commit = !lookup_entry.valid || !lookup_entry.delta[4];
+  assign equal_previous = stage2.sequence_number == stage3.sequence_number;
+  assign equal_open = view_ahead == (lookup_entry.delta[4] ? (16'd0 - {12'd0, lookup_entry.delta[3:0]})
+                                                          : {12'd0, lookup_entry.delta[3:0]});
+
+  ure_engine_sequence u_view (
+    .valid           (lookup_entry.valid),
+    .recovery        (lookup_entry.recovery),
+    .step            (5'd0),
+    .history         (lookup_entry.history),
+    .sequence_number (stage2.sequence_number),
+    .is_fresh        (view_fresh),
+    .is_next         (view_next),
+    .is_duplicate    (view_duplicate),
+    .is_rogue        (view_rogue),
+    .is_recovery     (view_recovery),
+    .is_marked       (view_marked),
+    .in_history      (view_in_history),
+    .difference      (view_ahead),
+    .delta           (view_delta),
+    .jump            (view_jump)
+  );
+
+  // a forward commit moves R to the open sequence; the sequences it keeps marked are the
+  // old R and the old marks, which the seen view already knows
+  ure_engine_sequence u_view_forward (
+    .valid           (1'b1),
+    .recovery        (lookup_entry.recovery),
+    .step            ({1'b0, lookup_entry.delta[3:0]}),
+    .history         (15'd0),
+    .sequence_number (stage2.sequence_number),
+    .is_fresh        (forward_fresh),
+    .is_next         (forward_next),
+    .is_duplicate    (forward_duplicate),
+    .is_rogue        (forward_rogue),
+    .is_recovery     (forward_recovery),
+    .is_marked       (forward_marked),
+    .in_history      (forward_in_history),
+    .difference      (forward_ahead),
+    .delta           (forward_delta),
+    .jump            (forward_jump)
+  );
+
+  ure_engine_sequence u_view_jumped (
+    .valid           (1'b1),
+    .recovery        (stage3.sequence_number),
+    .step            (5'b10001),
+    .history         (15'd0),
+    .sequence_number (stage2.sequence_number),
+    .is_fresh        (jumped_fresh),
+    .is_next         (jumped_next),
+    .is_duplicate    (jumped_duplicate),
+    .is_rogue        (jumped_rogue),
+    .is_recovery     (jumped_recovery),
+    .is_marked       (jumped_marked),
+    .in_history      (jumped_in_history),
+    .difference      (jumped_ahead),
+    .delta           (jumped_delta),
+    .jump            (jumped_jump)
+  );
+
+  logic       committed_fresh;
+  logic       committed_next;
+  logic       committed_duplicate;
+  logic       committed_rogue;
+  logic [4:0] committed_delta;
+  logic       committed_jump;
+
+  logic kept_mark;
+
+  assign kept_mark = forward_in_history && lookup_entry.valid && (view_recovery || view_marked);
+
+  always_comb begin
+    if (lookup_forward_commit) begin
+      committed_fresh = forward_fresh && !kept_mark;
+      committed_next = forward_next;
+      committed_duplicate = forward_duplicate || kept_mark;
+      committed_rogue = forward_rogue;
+      committed_delta = forward_delta;
+      committed_jump = forward_jump;
+    end else begin
+      // a backward commit only marks the open sequence
+      committed_fresh = view_fresh && !equal_open;
+      committed_next = view_next;
+      committed_duplicate = view_duplicate || equal_open;
+      committed_rogue = view_rogue;
+      committed_delta = view_delta;
+      committed_jump = view_jump;
+    end
+  end
+
+  // lanes beyond the delivered count, against the count seen here and against the count
+  // that the previous word leaves if it passes on the same line
+  logic [2:0]  lookup_bytes;
+  logic [2:0]  previous_bytes;
+  logic [13:0] previous_end;
+  logic [14:0] gap_seen;
+  logic [14:0] gap_after;
+  logic [3:0]  lanes_seen;
+  logic [3:0]  lanes_after;
+  logic        covers_seen;
+  logic        covers_after;
+
+  function automatic logic [3:0] lanes_from(input logic [3:0] lanes, input logic [1:0] skip);
+    logic [2:0] rank;
+    rank = 3'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lanes_from[lane] = lanes[lane] && (rank >= {1'b0, skip});
+      rank = rank + 3'(lanes[lane]);
+    end
+  endfunction
+
+  always_comb begin
+    lookup_bytes = 3'(stage2.lanes[0]) + 3'(stage2.lanes[1]) + 3'(stage2.lanes[2]) + 3'(stage2.lanes[3]);
+    previous_bytes = 3'(stage3.lanes[0]) + 3'(stage3.lanes[1]) + 3'(stage3.lanes[2]) + 3'(stage3.lanes[3]);
+    previous_end = stage3.offset + {11'd0, previous_bytes};
+    // the word covers the count when the count lies within its bytes
+    gap_seen = {1'b0, lookup_entry.count} - {1'b0, stage2.offset};
+    gap_after = {1'b0, previous_end} - {1'b0, stage2.offset};
+    covers_seen = (gap_seen[14:2] == 13'd0) && ({1'b0, gap_seen[1:0]} < lookup_bytes);
+    covers_after = (gap_after[14:2] == 13'd0) && ({1'b0, gap_after[1:0]} < lookup_bytes);
+    lanes_seen = lanes_from(stage2.lanes, gap_seen[1:0]);
+    lanes_after = lanes_from(stage2.lanes, gap_after[1:0]);
+  end
+
+  // the CRC that a frame-end word needs on entry for a good verdict, run back from the
+  // residue over its lanes; the update stage then compares instead of waiting for its CRC
+  function automatic logic [31:0] crc_back(input logic [31:0] crc, input logic [7:0] value);
+    logic [31:0] previous;
+    previous = crc;
+    for (int step = 0; step < 8; step++) begin
+      previous = {previous[30:0] ^ (previous[31] ? 31'h6DB88320 : 31'd0), previous[31]};
+    end
+    return previous ^ {24'd0, value};
+  endfunction
+
+  logic [31:0]      residue_after_3;
+  logic [31:0]      residue_before_3;
+  logic [31:0]      residue_before_2;
+  logic [31:0]      residue_before_1;
+  logic [31:0]      residue_before_0;
+  logic [31:0]      target_seen;
+  logic [31:0]      target_after;
+
+  assign residue_after_3 = CRC32_RESIDUE;
+  assign residue_before_3 = stage2.lanes[3] ? crc_back(residue_after_3, stage2.data[31:24]) : residue_after_3;
+  assign residue_before_2 = stage2.lanes[2] ? crc_back(residue_before_3, stage2.data[23:16]) : residue_before_3;
+  assign residue_before_1 = stage2.lanes[1] ? crc_back(residue_before_2, stage2.data[15:8]) : residue_before_2;
+  assign residue_before_0 = stage2.lanes[0] ? crc_back(residue_before_1, stage2.data[7:0]) : residue_before_1;
+
+  always_comb begin
+    target_seen = '0;
+    target_after = '0;
+    // the first passing lane picks the value
+    if (lanes_seen[3]) target_seen = residue_before_3;
+    if (lanes_seen[2]) target_seen = residue_before_2;
+    if (lanes_seen[1]) target_seen = residue_before_1;
+    if (lanes_seen[0]) target_seen = residue_before_0;
+    if (lanes_after[3]) target_after = residue_before_3;
+    if (lanes_after[2]) target_after = residue_before_2;
+    if (lanes_after[1]) target_after = residue_before_1;
+    if (lanes_after[0]) target_after = residue_before_0;
+  end
+
+  // partner context: latched here at a fragment start, qualified or dropped by the update stage
+  logic partner_latch;
+  logic partner_match;
+
+  assign partner_latch = lookup_word && stage2.frag_start && lookup_has_line
+                         && (stage2_partner[46] || (partner_leg[lookup_pair] == lookup_leg));
+  assign partner_match = stage2.frag_start ? (stage2_partner[45:32] == lookup_entry.count)
+                                           : (partner_count[lookup_pair] == lookup_entry.count);
+
+  // a fragment start's own seed is decided here, so that the CRC does not wait for the line;
+  // the update stage drops it when the previous update touched the same line
+  logic partner_ready;
+  logic lookup_other_in_flight;
+
+  assign lookup_other_in_flight = slot_active[{lookup_pair, !lookup_leg}]
+                                  && (slot_line[{lookup_pair, !lookup_leg}] == lookup_line);
+  assign partner_ready = stage2_partner[46] && (lookup_entry.delta != 5'd0) && (lookup_entry.source != lookup_leg)
+                         && (lookup_entry.copy[!lookup_leg] == COPY_MEMBER) && !lookup_other_in_flight;
+
+  // a leg under a closing pass closes an entry that the pass has not reached before its own
+  // new copy uses it
+  logic close_here;
+
+  assign close_here = lookup_word && stage2.frag_start && lookup_has_line && pass_active
+                      && pass_close[lookup_pair] && (pass_close_leg[lookup_pair] == lookup_leg)
+                      && (lookup_entry.pass != pass_parity);
+
+  // stage 3 registers beside the token
+  logic       stage3_follows;
+  logic       stage3_view_fresh;
+  logic       stage3_view_next;
+  logic       stage3_view_duplicate;
+  logic       stage3_view_rogue;
+  logic [4:0] stage3_view_delta;
+  logic       stage3_view_jump;
+  logic       stage3_committed_fresh;
+  logic       stage3_committed_next;
+  logic       stage3_committed_duplicate;
+  logic       stage3_committed_rogue;
+  logic [4:0] stage3_committed_delta;
+  logic       stage3_committed_jump;
+  logic       stage3_jumped_fresh;
+  logic       stage3_jumped_duplicate;
+  logic       stage3_jumped_rogue;
+  logic       stage3_equal_open;
+  logic       stage3_equal_previous;
+  logic [3:0] stage3_lanes_seen;
+  logic [3:0] stage3_lanes_after;
+  logic       stage3_covers_seen;
+  logic       stage3_covers_after;
+  logic       stage3_partner_latched;
+  logic       stage3_partner_match;
+  logic       stage3_partner_ready;
+  logic       stage3_close;
+  logic [31:0] stage3_target_seen;
+  logic [31:0] stage3_target_after;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3 <= '0;
+      stage3_has_line <= 1'b0;
+      stage3_line <= '0;
+      stage3_select <= '0;
+      stage3_allocated <= 1'b0;
+      stage3_follows <= 1'b0;
+      stage3_partner_latched <= 1'b0;
+      stage3_close <= 1'b0;
+    end else begin
+      stage3 <= stage2;
+      // a token that finds no free line is dropped and issued again later
+      if (stage2.kind[1] && !lookup_has_line) begin
+        stage3.kind <= TOKEN_NONE;
+      end
+      stage3_has_line <= lookup_has_line;
+      stage3_line <= lookup_line;
+      stage3_select <= lookup_select;
+      stage3_allocated <= lookup_allocate;
+      stage3_follows <= lookup_follows;
+      stage3_partner_latched <= partner_latch && stage2_partner[46];
+      stage3_close <= close_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_view_fresh <= view_fresh;
+    stage3_view_next <= view_next;
+    stage3_view_duplicate <= view_duplicate;
+    stage3_view_rogue <= view_rogue;
+    stage3_view_delta <= view_delta;
+    stage3_view_jump <= view_jump;
+    stage3_committed_fresh <= committed_fresh;
+    stage3_committed_next <= committed_next;
+    stage3_committed_duplicate <= committed_duplicate;
+    stage3_committed_rogue <= committed_rogue;
+    stage3_committed_delta <= committed_delta;
+    stage3_committed_jump <= committed_jump;
+    stage3_jumped_fresh <= jumped_fresh;
+    stage3_jumped_duplicate <= jumped_duplicate;
+    stage3_jumped_rogue <= jumped_rogue;
+    stage3_equal_open <= equal_open;
+    stage3_equal_previous <= equal_previous;
+    stage3_lanes_seen <= lanes_seen;
+    stage3_lanes_after <= lanes_after;
+    stage3_covers_seen <= covers_seen;
+    stage3_covers_after <= covers_after;
+    stage3_partner_match <= partner_match;
+    stage3_partner_ready <= partner_ready && partner_match;
+    stage3_target_seen <= target_seen;
+    stage3_target_after <= target_after;
+  end
+
+  // stage 3: the update, on the line itself, so the next word of the stream sees it
   logic        work_pair;
   logic        work_leg;
   logic [1:0]  work_port;
   logic [1:0]  other_port;
+  entry_t      current;
   entry_t      resolved;
-  logic        busy;
 
-  assign work_port = stage2.port;
-  assign work_pair = stage2.port[1];
-  assign work_leg = stage2.port[0];
-  assign other_port = {stage2.port[1], !stage2.port[0]};
-
+  assign work_port = stage3.port;
+  assign work_pair = stage3.port[1];
+  assign work_leg = stage3.port[0];
+  assign other_port = {stage3.port[1], !stage3.port[0]};
   always_comb begin
-    resolved = entry_t'(read_data[work_pair]);
-    if (last_write[work_pair].valid && (last_write[work_pair].index == stage2.index)) begin
-      resolved = last_write[work_pair].entry;
-    end
-    for (int position = 0; position < 2; position++) begin
-      if (buffer[work_pair][position].valid && (buffer[work_pair][position].index == stage2.index)) begin
-        resolved = buffer[work_pair][position].entry;
+    current = '0;
+    for (int line = 0; line < LINES; line++) begin
+      if (stage3_select[line]) begin
+        current = current | line_entry[work_pair][line];
       end
-    end
-    for (int leg = 0; leg < 2; leg++) begin
-      if (slots[{work_pair, leg[0]}].active && (slots[{work_pair, leg[0]}].index == stage2.index)) begin
-        resolved = slots[{work_pair, leg[0]}].entry;
-      end
-    end
-    if ((stage2.kind == TOKEN_WORD) && !stage2.frag_start) begin
-      resolved = slots[work_port].entry;
-    end
-
-    // a scrub, clear or cut of an entry in flight is tried again later
-    busy = 1'b0;
-    for (int leg = 0; leg < 2; leg++) begin
-      if (slots[{work_pair, leg[0]}].active && (slots[{work_pair, leg[0]}].index == stage2.index)) begin
-        busy = 1'b1;
-      end
-    end
-    if ((stage1.kind == TOKEN_WORD) && (stage1.port[1] == work_pair) && (stage1.index == stage2.index)) begin
-      busy = 1'b1;
-    end
-    if ((stage0.kind == TOKEN_WORD) && (stage0.port[1] == work_pair) && (stage0.index == stage2.index)) begin
-      busy = 1'b1;
     end
   end
 
-  // sequence classification of the word's sequence
-  logic       seq_new;
+  // what the previous update did to the same line
+  logic last_commit;
+  logic last_invalidate;
+  logic last_open;
+  logic last_jump;
+  logic last_count;
+  logic last_pass;
+
+  logic       seq_fresh;
+  logic       seq_next;
   logic       seq_duplicate;
   logic       seq_rogue;
-  logic       seq_unmarked;
   logic [4:0] seq_delta;
-  logic [15:0] seq_base;
-
-  ure_engine_sequence u_sequence (
-    .valid           (resolved.valid),
-    .recovery        (resolved.recovery),
-    .history         (resolved.history),
-    .held            (resolved.held[work_leg] && cfg_type_c[work_pair]),
-    .sequence_number (stage2.sequence_number),
-    .is_new          (seq_new),
-    .is_duplicate    (seq_duplicate),
-    .is_rogue        (seq_rogue),
-    .is_unmarked     (seq_unmarked),
-    .delta           (seq_delta),
-    .recovery_base   (seq_base)
-  );
-
-  // open sequence of the entry
-  logic [15:0] open_sequence;
-  logic        is_open;
-
-  assign is_open = resolved.delta != 5'd0;
-  assign open_sequence = resolved.delta[4] ? (resolved.recovery - {12'd0, resolved.delta[3:0]})
-                                           : (resolved.recovery + {12'd0, resolved.delta[3:0]});
-
-  // lanes beyond the delivered count
-  logic [2:0]  word_bytes;
-  logic [14:0] word_end;
-  logic        covers_count;
-  logic [3:0]  new_lanes;
-  logic [3:0]  first_lane_mask;
+  logic       seq_jump;
+  logic       seq_open_match;
+  logic [3:0] new_lanes;
+  logic       covers_count;
 
   always_comb begin
-    word_bytes = 3'(stage2.lanes[0]) + 3'(stage2.lanes[1]) + 3'(stage2.lanes[2]) + 3'(stage2.lanes[3]);
-    word_end = {1'b0, stage2.offset} + {12'd0, word_bytes};
-    covers_count = (stage2.offset <= resolved.count) && ({1'b0, resolved.count} < word_end);
-    new_lanes = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      first_lane_mask[lane] = 1'b0;
-      for (int below = 0; below < lane; below++) begin
-        if (stage2.lanes[below]) begin
-          first_lane_mask[lane] = 1'b1;
-        end
-      end
+    seq_fresh = stage3_view_fresh;
+    seq_next = stage3_view_next;
+    seq_duplicate = stage3_view_duplicate;
+    seq_rogue = stage3_view_rogue;
+    seq_delta = stage3_view_delta;
+    seq_jump = stage3_view_jump;
+    if (stage3_follows && last_commit) begin
+      seq_fresh = stage3_committed_fresh;
+      seq_next = stage3_committed_next;
+      seq_duplicate = stage3_committed_duplicate;
+      seq_rogue = stage3_committed_rogue;
+      seq_delta = stage3_committed_delta;
+      seq_jump = stage3_committed_jump;
+    end else if (stage3_follows && last_invalidate) begin
+      seq_fresh = 1'b1;
+      seq_next = 1'b0;
+      seq_duplicate = 1'b0;
+      seq_rogue = 1'b0;
+      seq_delta = 5'd1;
+      seq_jump = 1'b1;
+    end else if (stage3_follows && last_jump) begin
+      // the frame is open, so only the outcome of a refused copy matters
+      seq_fresh = stage3_jumped_fresh;
+      seq_duplicate = stage3_jumped_duplicate;
+      seq_rogue = stage3_jumped_rogue;
     end
-    // byte k of the word sits at offset + k; lane i holds byte (number of valid lanes below i)
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [2:0] rank;
-      rank = 3'd0;
-      for (int below = 0; below < lane; below++) begin
-        rank = rank + 3'(stage2.lanes[below]);
-      end
-      if (stage2.lanes[lane] && (({1'b0, stage2.offset} + {12'd0, rank}) >= {1'b0, resolved.count})) begin
-        new_lanes[lane] = 1'b1;
-      end
-    end
+    seq_open_match = (stage3_follows && last_open) ? stage3_equal_previous : stage3_equal_open;
+    new_lanes = (stage3_follows && last_count) ? stage3_lanes_after : stage3_lanes_seen;
+    covers_count = (stage3_follows && last_count) ? stage3_covers_after : stage3_covers_seen;
   end
 
-  // delivered-byte CRC over the lanes that pass, seeded from the partner context at a change of source
+  // inline close, unless the previous update on the line has done it
+  logic   close_inline;
+  entry_t closed;
+  logic   close_output;
+
+  always_comb begin
+    close_inline = stage3_close && !(stage3_follows && last_pass);
+    closed = current;
+    close_output = 1'b0;
+    if (close_inline) begin
+      if (current.copy[work_leg] == COPY_UNDECIDED) begin
+        close_output = 1'b1;
+      end else if ((current.delta != 5'd0) && (current.source == work_leg)) begin
+        close_output = 1'b1;
+        closed = release_entry(closed, cfg_type_c[work_pair]);
+      end
+      closed.copy[work_leg] = COPY_NONE;
+      if (cfg_type_c[work_pair]) begin
+        closed.held[work_leg] = 1'b1;
+        closed.held[!work_leg] = 1'b0;
+      end
+      closed.pass = pass_parity;
+    end
+    resolved = closed;
+  end
+
+  logic held_here;
+  logic seq_new;
+  logic seq_unmarked;
+  logic is_open;
+
+  assign held_here = resolved.held[work_leg] && cfg_type_c[work_pair];
+  assign seq_new = seq_fresh && (!held_here || seq_next);
+  assign seq_unmarked = seq_fresh && held_here && !seq_next;
+  assign is_open = resolved.delta != 5'd0;
+
+  logic [2:0]  word_bytes;
+  logic [14:0] word_end;
+  logic [15:0] seq_base;
+
+  assign word_bytes = 3'(stage3.lanes[0]) + 3'(stage3.lanes[1]) + 3'(stage3.lanes[2]) + 3'(stage3.lanes[3]);
+  assign word_end = {1'b0, stage3.offset} + {12'd0, word_bytes};
+  assign seq_base = stage3.sequence_number - (resolved.valid ? 16'd15 : 16'd1);
+
+  // delivered-byte CRC; a head uses the same unit over all its lanes. The partner context
+  // seeds the slot's CRC when the copy starts a fragment or joins, while the source is idle
+  // and the count matches, so that only a fragment start's own seed reaches the unit
   logic        other_in_flight;
   logic        crc_base_valid;
   logic [31:0] crc_base;
   logic        partner_now;
-  logic        seed_now;
-  logic [31:0] slot_crc;
-  logic        slot_crc_valid;
-  logic [31:0] crc_passed;
-  logic [31:0] crc_all;
-  logic [31:0] crc_seeded;
-  logic [31:0] crc_head;
+  logic        start_seed;
+  logic        join_seed;
+  logic        use_head;
+  logic [31:0] crc_in;
+  logic [3:0]  crc_lanes;
+  logic [31:0] crc_out;
 
-  assign slot_crc = slots[work_port].crc;
-  assign slot_crc_valid = slots[work_port].crc_valid;
-
-  ure_engine_crc32 u_crc_passed (
-    .crc_in  (crc_seeded),
-    .data    (stage2.data),
-    .lanes   (new_lanes),
-    .crc_out (crc_passed)
-  );
-
-  ure_engine_crc32 u_crc_head (
-    .crc_in  (stage2.frame_start ? CRC_SEED : slot_crc),
-    .data    (stage2.data),
-    .lanes   (stage2.lanes),
-    .crc_out (crc_head)
-  );
-
-  assign crc_all = crc_head;
-
-  assign other_in_flight = slots[other_port].active && (slots[other_port].index == stage2.index);
+  assign other_in_flight = slot_active[other_port] && (slot_line[other_port] == stage3_line);
+  assign use_head = stage3.frame_start || (!stage3.frag_start && slot_deciding[work_port]);
 
   always_comb begin
-    crc_base_valid = slot_crc_valid;
-    crc_base = slot_crc;
-    partner_now = slots[work_port].partner_valid;
-    if (stage2.frag_start) begin
-      crc_base_valid = other_in_flight && slots[other_port].crc_valid;
-      crc_base = slots[other_port].crc;
-      partner_now = stage1_partner_valid_latched[work_port] && is_open
-                    && (resolved.source != work_leg) && (resolved.copy[!work_leg] == COPY_MEMBER)
-                    && !other_in_flight;
+    crc_base_valid = slot_crc_valid[work_port];
+    crc_base = slot_crc[work_port];
+    partner_now = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg);
+    if (stage3.frag_start) begin
+      crc_base_valid = other_in_flight && slot_crc_valid[other_port];
+      crc_base = slot_crc[other_port];
+      partner_now = stage3_partner_latched && is_open && (resolved.source != work_leg)
+                    && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
     end
-    seed_now = !crc_base_valid && partner_now && (slot_partner_count[work_port] == resolved.count);
-    crc_seeded = seed_now ? slot_partner_crc[work_port] : crc_base;
+    start_seed = stage3.frag_start && stage3_partner_ready && !stage3_follows;
+    join_seed = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && stage3_partner_match
+                && !(stage3_follows && last_count) && (resolved.source != work_leg)
+                && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
+    crc_in = use_head ? (stage3.frame_start ? CRC_SEED : slot_crc[work_port])
+                      : (start_seed ? partner_crc[work_pair] : crc_base);
+    crc_lanes = use_head ? stage3.lanes : new_lanes;
   end
 
-  // commit of a delivered sequence into the history
-  function automatic entry_t commit_entry(input entry_t entry);
-    entry_t result;
-    logic [15:0] sequence_number;
-    logic [15:0] shift;
-    logic [30:0] widened;
-    result = entry;
-    sequence_number = entry.delta[4] ? (entry.recovery - {12'd0, entry.delta[3:0]})
-                                     : (entry.recovery + {12'd0, entry.delta[3:0]});
-    if (!entry.valid) begin
-      result.valid = 1'b1;
-      result.recovery = sequence_number;
-      result.history = '0;
-    end else if (entry.delta[4]) begin
-      result.history[entry.delta[3:0] - 4'd1] = 1'b1;
-    end else begin
-      shift = {12'd0, entry.delta[3:0]};
-      widened = {entry.history, 1'b1, 15'd0} >> shift;
-      result.history = widened[29:15];
-      result.recovery = sequence_number;
-    end
-    result.delta = 5'd0;
-    result.count = '0;
-    result.age = '0;
-    return result;
-  endfunction
+  ure_engine_crc32 u_crc (
+    .crc_in  (crc_in),
+    .data    (stage3.data),
+    .lanes   (crc_lanes),
+    .crc_out (crc_out)
+  );
 
-  // frame ends with abort: the sequence is released and the leg held
-  function automatic entry_t release_entry(input entry_t entry, input logic type_c);
-    entry_t result;
-    result = entry;
-    if (type_c) begin
-      result.held[entry.source] = 1'b1;
-    end
-    for (int leg = 0; leg < 2; leg++) begin
-      if (entry.copy[leg] == COPY_MEMBER) begin
-        result.copy[leg] = COPY_DROP;
-      end
-    end
-    result.delta = 5'd0;
-    result.count = '0;
-    return result;
-  endfunction
-
-  // stage 2 decision
+  // stage 3 decision
   entry_t     updated;
   logic       write_entry;
-  logic       slot_take;
   logic       slot_release;
-  logic       slot_deciding;
+  logic       slot_deciding_next;
   logic       crc_valid_next;
   logic [31:0] crc_next;
-  logic       partner_qualified;
+  logic       partner_keep;
   logic       frame_closed;
+  logic       invalidated;
+  logic       opened;
   logic       out_valid;
   logic [1:0] out_port;
   logic [3:0] out_lanes;
@@ -562,23 +994,29 @@ module ure_engine_recovery #(
   logic       may_take_over;
   logic       passing;
   logic       verdict_good;
+  logic       verdict_crc;
+  logic       verdict_bad;
+  logic       ending;
+  entry_t     ended_bad;
+  entry_t     updated_line;
   logic       oversize;
   logic       close_copy;
   logic       stream_word;
 
-  assign stream_word = (stage2.kind == TOKEN_WORD) && (stage2.frag_start || slots[work_port].active)
-                       && (!stage2.fault || (stage2.frag_end && stage2.error));
+  assign stream_word = (stage3.kind == TOKEN_WORD) && stage3_has_line
+                       && (!stage3.fault || (stage3.frag_end && stage3.error));
 
   always_comb begin
     updated = resolved;
     write_entry = 1'b0;
-    slot_take = 1'b0;
     slot_release = 1'b0;
-    slot_deciding = slots[work_port].deciding;
-    crc_valid_next = slot_crc_valid;
-    crc_next = slot_crc;
-    partner_qualified = slots[work_port].partner_valid;
+    slot_deciding_next = slot_deciding[work_port];
+    crc_valid_next = crc_base_valid || start_seed;
+    crc_next = start_seed ? partner_crc[work_pair] : crc_base;
+    partner_keep = 1'b1;
     frame_closed = 1'b0;
+    invalidated = 1'b0;
+    opened = 1'b0;
     out_valid = 1'b0;
     out_port = work_port;
     out_lanes = '0;
@@ -599,7 +1037,9 @@ module ure_engine_recovery #(
     clear_finished = 1'b0;
     cut_finished = 1'b0;
     passing = 1'b0;
-    verdict_good = 1'b0;
+    verdict_crc = 1'b0;
+    ending = 1'b0;
+    ended_bad = resolved;
     oversize = 1'b0;
     close_copy = 1'b0;
     word_filtered = !cfg_type_c[work_pair] && (work_leg != cfg_active_leg[work_pair]);
@@ -608,27 +1048,32 @@ module ure_engine_recovery #(
     may_take_over = !(other_in_flight && (resolved.source != work_leg))
                     || (resolved.copy[resolved.source] != COPY_MEMBER);
 
-    if (stage2.kind == TOKEN_WORD) begin
-      if (stage2.frag_start) begin
-        slot_take = 1'b1;
-        crc_valid_next = 1'b0;
-        slot_deciding = 1'b0;
+    if (stage3.kind == TOKEN_WORD) begin
+      if (stage3.frag_start) begin
+        slot_deciding_next = 1'b0;
         // the partner context seeds the CRC only if it is the idle source's copy of the open frame
-        partner_qualified = partner_now;
-        crc_valid_next = crc_base_valid;
-        crc_next = crc_base;
+        partner_keep = partner_now;
       end
 
-      if (stage2.fault) begin
+      if (stage3.fault) begin
         // port fault: the cut fragment is closed here, the other entries by the closing pass
-        if (stage2.frag_end && stage2.error && slots[work_port].active) begin
+        if (stage3.frag_end && stage3.error && stage3_has_line) begin
           close_copy = 1'b1;
         end
-      end else if (word_filtered) begin
-        out_valid = stage2.frag_end;
-        out_flush = stage2.frag_end;
+      end else if (word_filtered || !stream_word) begin
+        out_valid = stage3.frag_end;
+        out_flush = stage3.frag_end;
+      end else if (close_output) begin
+        // the closing pass's abort goes out in place of this copy, which is dropped
+        out_valid = 1'b1;
+        out_end = 1'b1;
+        out_abort = 1'b1;
+        out_flush = 1'b1;
+        out_leg = (current.copy[work_leg] == COPY_UNDECIDED) ? work_leg : current.opener;
+        frame_closed = current.copy[work_leg] != COPY_UNDECIDED;
+        updated.copy[work_leg] = stage3.frame_end ? COPY_NONE : COPY_DROP;
       end else begin
-        if (stage2.frame_start) begin
+        if (stage3.frame_start) begin
           if (resolved.copy[work_leg] == COPY_UNDECIDED) begin
             // the old undecided copy never ended: close it and drop the new one
             out_valid = 1'b1;
@@ -638,30 +1083,31 @@ module ure_engine_recovery #(
             updated.held[work_leg] = cfg_type_c[work_pair];
           end else begin
             updated.copy[work_leg] = COPY_NONE;
-            slot_deciding = 1'b1;
-            crc_next = crc_head;
-            crc_valid_next = 1'b1;
+            slot_deciding_next = 1'b1;
           end
         end
 
-        if (slot_deciding) begin
-          crc_next = crc_head;
-          if (stage2.seq_valid) begin
-            slot_deciding = 1'b0;
+        if (slot_deciding_next) begin
+          crc_next = crc_out;
+          crc_valid_next = 1'b1;
+          if (stage3.seq_valid) begin
+            slot_deciding_next = 1'b0;
             out_valid = 1'b1;
-            out_flush = stage2.frag_end;
-            if (is_open && (stage2.sequence_number == open_sequence)) begin
+            out_flush = stage3.frag_end;
+            if (is_open && seq_open_match) begin
               updated.copy[work_leg] = COPY_MEMBER;
               out_drop = 1'b1;
               if (other_in_flight) begin
-                crc_valid_next = slots[other_port].crc_valid;
-                crc_next = slots[other_port].crc;
+                crc_valid_next = slot_crc_valid[other_port];
+                crc_next = slot_crc[other_port];
               end else begin
-                crc_valid_next = 1'b0;
+                crc_valid_next = join_seed;
+                crc_next = partner_crc[work_pair];
               end
             end else if (!is_open && seq_new) begin
+              opened = 1'b1;
               updated.delta = seq_delta;
-              if (seq_base != resolved.recovery) begin
+              if (seq_jump) begin
                 updated.recovery = seq_base;
                 updated.history = '0;
               end
@@ -672,9 +1118,7 @@ module ure_engine_recovery #(
               updated.held[work_leg] = 1'b0;
               updated.age = '0;
               out_commit = 1'b1;
-              out_lanes = stage2.lanes;
-              crc_valid_next = 1'b1;
-              crc_next = crc_head;
+              out_lanes = stage3.lanes;
             end else begin
               out_drop = 1'b1;
               count_duplicate = seq_duplicate;
@@ -684,33 +1128,32 @@ module ure_engine_recovery #(
               end
               updated.copy[work_leg] = COPY_DROP;
             end
-          end else if (stage2.untagged) begin
-            slot_deciding = 1'b0;
+          end else if (stage3.untagged) begin
+            slot_deciding_next = 1'b0;
             out_valid = 1'b1;
-            out_flush = stage2.frag_end;
+            out_flush = stage3.frag_end;
             if (untagged_allowed) begin
               out_commit = 1'b1;
-              out_lanes = stage2.lanes;
+              out_lanes = stage3.lanes;
               updated.copy[work_leg] = COPY_UNDECIDED;
-              if (stage2.frame_end) begin
+              if (stage3.frame_end) begin
                 out_end = 1'b1;
-                out_abort = !stage2.fcs_good;
+                out_abort = !stage3.fcs_good;
                 updated.copy[work_leg] = COPY_NONE;
               end
             end else begin
               out_drop = 1'b1;
               count_untagged = 1'b1;
-              updated.copy[work_leg] = stage2.frame_end ? COPY_NONE : COPY_DROP;
+              updated.copy[work_leg] = stage3.frame_end ? COPY_NONE : COPY_DROP;
             end
-          end else if (stage2.frag_end) begin
+          end else if (stage3.frag_end) begin
             // head ends before its sequence: sent east undecided under its own leg
-            slot_deciding = 1'b0;
+            slot_deciding_next = 1'b0;
             out_valid = 1'b1;
             out_flush = 1'b1;
-            out_lanes = stage2.lanes;
-            out_start = stage2.frame_start;
-            if (!(resolved.held[work_leg] && cfg_type_c[work_pair]) && !(is_open && (resolved.opener == work_leg))
-                && !stage2.error) begin
+            out_lanes = stage3.lanes;
+            out_start = stage3.frame_start;
+            if (!held_here && !(is_open && (resolved.opener == work_leg)) && !stage3.error) begin
               out_head = 1'b1;
               updated.copy[work_leg] = COPY_UNDECIDED;
               updated.age = '0;
@@ -722,23 +1165,24 @@ module ure_engine_recovery #(
           end else begin
             out_valid = 1'b1;
             out_head = 1'b1;
-            out_lanes = stage2.lanes;
-            out_start = stage2.frame_start;
+            out_lanes = stage3.lanes;
+            out_start = stage3.frame_start;
           end
 
         end else if (resolved.copy[work_leg] == COPY_UNDECIDED) begin
           // continuation of an undecided head or an untagged frame: its own leg is its only supplier
           out_valid = 1'b1;
-          out_lanes = stage2.lanes;
-          out_flush = stage2.frag_end;
-          if (stage2.seq_valid) begin
-            if (is_open && (stage2.sequence_number == open_sequence)) begin
+          out_lanes = stage3.lanes;
+          out_flush = stage3.frag_end;
+          if (stage3.seq_valid) begin
+            if (is_open && seq_open_match) begin
               out_end = 1'b1;
               out_abort = 1'b1;
               updated.copy[work_leg] = COPY_MEMBER;
             end else if (!is_open && seq_new) begin
+              opened = 1'b1;
               updated.delta = seq_delta;
-              if (seq_base != resolved.recovery) begin
+              if (seq_jump) begin
                 updated.recovery = seq_base;
                 updated.history = '0;
               end
@@ -759,26 +1203,23 @@ module ure_engine_recovery #(
               end
               updated.copy[work_leg] = COPY_DROP;
             end
-            if (stage2.frame_end && (updated.copy[work_leg] == COPY_DROP)) begin
+            if (stage3.frame_end && (updated.copy[work_leg] == COPY_DROP)) begin
               updated.copy[work_leg] = COPY_NONE;
             end
-          end else if (stage2.frame_end || stage2.error) begin
+          end else if (stage3.frame_end || stage3.error) begin
             out_end = 1'b1;
-            out_abort = !(stage2.untagged && untagged_allowed && stage2.fcs_good && !stage2.error);
-            count_untagged = stage2.untagged && !untagged_allowed;
+            out_abort = !(stage3.untagged && untagged_allowed && stage3.fcs_good && !stage3.error);
+            count_untagged = stage3.untagged && !untagged_allowed;
             updated.copy[work_leg] = COPY_NONE;
           end
 
         end else if ((resolved.copy[work_leg] == COPY_MEMBER) && is_open) begin
-          out_valid = stage2.frag_end;
-          out_flush = stage2.frag_end;
-          if (covers_count && !stage2.error) begin
+          out_valid = stage3.frag_end;
+          out_flush = stage3.frag_end;
+          if (covers_count && !stage3.error) begin
             if (resolved.source == work_leg) begin
               passing = 1'b1;
             end else if (may_take_over) begin
-              if (seed_now) begin
-                crc_valid_next = 1'b1;
-              end
               // without a delivered-byte CRC the source does not change, and the frame waits for it
               passing = crc_valid_next;
             end
@@ -787,26 +1228,24 @@ module ure_engine_recovery #(
             out_valid = 1'b1;
             out_lanes = new_lanes;
             out_leg = resolved.opener;
-            out_start = stage2.frame_start && (resolved.count == 14'd0);
+            out_start = stage3.frame_start && (resolved.count == 14'd0);
             updated.source = work_leg;
             updated.count = word_end[13:0];
-            crc_next = crc_passed;
-            verdict_good = crc_valid_next ? (crc_passed == CRC32_RESIDUE) : stage2.fcs_good;
-            oversize = word_end[14] && !stage2.frame_end;
-            if (stage2.frame_end) begin
+            crc_next = crc_out;
+            verdict_crc = crc_valid_next;
+            oversize = word_end[14] && !stage3.frame_end;
+            if (stage3.frame_end) begin
+              // both outcomes are built here and the verdict picks one at the end of the cycle
+              ending = 1'b1;
               out_end = 1'b1;
               frame_closed = 1'b1;
               updated.copy[work_leg] = COPY_NONE;
-              if (verdict_good) begin
-                updated = commit_entry(updated);
-                for (int leg = 0; leg < 2; leg++) begin
-                  if (updated.copy[leg] == COPY_MEMBER) begin
-                    updated.copy[leg] = COPY_DROP;
-                  end
+              ended_bad = release_entry(updated, cfg_type_c[work_pair]);
+              updated = commit_entry(updated);
+              for (int leg = 0; leg < 2; leg++) begin
+                if (updated.copy[leg] == COPY_MEMBER) begin
+                  updated.copy[leg] = COPY_DROP;
                 end
-              end else begin
-                out_abort = 1'b1;
-                updated = release_entry(updated, cfg_type_c[work_pair]);
               end
             end else if (oversize) begin
               out_end = 1'b1;
@@ -816,17 +1255,17 @@ module ure_engine_recovery #(
               updated = release_entry(updated, cfg_type_c[work_pair]);
               updated.copy[work_leg] = COPY_DROP;
             end
-          end else if (stage2.error) begin
+          end else if (stage3.error) begin
             close_copy = 1'b1;
-          end else if (stage2.frame_end) begin
+          end else if (stage3.frame_end) begin
             updated.copy[work_leg] = COPY_NONE;
           end
 
         end else begin
           // dropped or orphan words
-          out_valid = stage2.frag_end;
-          out_flush = stage2.frag_end;
-          if (stage2.frame_end || stage2.error) begin
+          out_valid = stage3.frag_end;
+          out_flush = stage3.frag_end;
+          if (stage3.frame_end || stage3.error) begin
             updated.copy[work_leg] = COPY_NONE;
           end
         end
@@ -837,7 +1276,7 @@ module ure_engine_recovery #(
         out_valid = 1'b1;
         out_flush = 1'b1;
         if (is_open && (resolved.copy[work_leg] == COPY_MEMBER) && (resolved.source == work_leg)) begin
-          if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid) begin
+          if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid[work_port]) begin
             updated.source = !work_leg;
           end else begin
             out_end = 1'b1;
@@ -850,39 +1289,42 @@ module ure_engine_recovery #(
           out_end = 1'b1;
           out_abort = 1'b1;
         end
-        if (stage2.fault) begin
+        if (stage3.fault) begin
           updated.held[work_leg] = cfg_type_c[work_pair];
         end
         updated.copy[work_leg] = COPY_NONE;
       end
 
-      if (stage2.frag_end) begin
+      if (stage3.frag_end) begin
         slot_release = 1'b1;
-        write_entry = stream_word;
       end
+      write_entry = stream_word;
 
-    end else if ((stage2.kind == TOKEN_CLEAR) && !busy) begin
+    end else if (stage3.kind == TOKEN_CLEAR) begin
       write_entry = 1'b1;
-      if (stage2.cut) begin
+      if (stage3.cut) begin
         cut_finished = 1'b1;
-        if (is_open && (resolved.opener == stage2.port[0])) begin
+        if (is_open && (resolved.opener == stage3.port[0])) begin
+          frame_closed = 1'b1;
           updated = release_entry(updated, cfg_type_c[work_pair]);
-        end else if (resolved.copy[stage2.port[0]] == COPY_UNDECIDED) begin
-          updated.copy[stage2.port[0]] = COPY_DROP;
+        end else if (resolved.copy[stage3.port[0]] == COPY_UNDECIDED) begin
+          updated.copy[stage3.port[0]] = COPY_DROP;
         end
       end else begin
         clear_finished = 1'b1;
+        invalidated = 1'b1;
         updated.valid = 1'b0;
         updated.held = '0;
       end
 
-    end else if ((stage2.kind == TOKEN_SCRUB) && !busy) begin
+    end else if (stage3.kind == TOKEN_SCRUB) begin
       write_entry = 1'b1;
       scrub_advance = 1'b1;
       out_port = {work_pair, resolved.source};
       out_leg = resolved.opener;
-      // closing pass after a fault: one leg per pass
-      if (pass_close[work_pair]) begin
+      updated.pass = pass_parity;
+      // closing pass after a fault, unless a copy of the leg has closed the entry already
+      if (pass_close[work_pair] && (resolved.pass != pass_parity)) begin
         if (resolved.copy[pass_close_leg[work_pair]] == COPY_UNDECIDED) begin
           out_valid = 1'b1;
           out_port = {work_pair, pass_close_leg[work_pair]};
@@ -895,6 +1337,7 @@ module ure_engine_recovery #(
           out_end = 1'b1;
           out_abort = 1'b1;
           out_flush = 1'b1;
+          frame_closed = 1'b1;
           updated = release_entry(updated, cfg_type_c[work_pair]);
         end
         updated.copy[pass_close_leg[work_pair]] = COPY_NONE;
@@ -918,6 +1361,7 @@ module ure_engine_recovery #(
               out_port = {work_pair, updated.source};
               out_leg = updated.opener;
               count_age = 1'b1;
+              frame_closed = 1'b1;
               updated = release_entry(updated, cfg_type_c[work_pair]);
               updated.age = '0;
             end else if (updated.copy[0] == COPY_UNDECIDED) begin
@@ -948,6 +1392,7 @@ module ure_engine_recovery #(
             updated.age = updated.age + 4'd1;
           end
           if (updated.age >= cfg_recovery_timeout) begin
+            invalidated = updated.valid;
             updated.valid = 1'b0;
             updated.held = '0;
             updated.age = '0;
@@ -957,109 +1402,112 @@ module ure_engine_recovery #(
     end
   end
 
-  // partner context latched into the slot with its first word
+  // the frame-end verdict, last before the registers
+  assign verdict_good = verdict_crc ? (crc_in == ((stage3_follows && last_count) ? stage3_target_after : stage3_target_seen))
+                                    : stage3.fcs_good;
+  assign verdict_bad = ending && !verdict_good;
+  assign updated_line = verdict_bad ? ended_bad : updated;
+
+  // line, slot and partner updates; a fragment start in the lookup stage takes its slot
+  // and line ahead of the update stage's release
+  logic lookup_takes_slot;
+
+  assign lookup_takes_slot = lookup_word && stage2.frag_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_partner_valid_latched <= '0;
-    end else if ((stage1.kind == TOKEN_WORD) && stage1.frag_start) begin
-      stage1_partner_valid_latched[stage1.port] <= stage1_partner_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if ((stage1.kind == TOKEN_WORD) && stage1.frag_start) begin
-      slot_partner_crc[stage1.port] <= stage1_partner_crc;
-      slot_partner_count[stage1.port] <= stage1_partner_count;
-    end
-  end
-
-  // slot and write-back updates
-  logic [1:0] drained_pair;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int port = 0; port < 4; port++) begin
-        slots[port].active <= 1'b0;
-        slots[port].index <= '0;
-        slots[port].entry <= '0;
-        slots[port].deciding <= 1'b0;
-        slots[port].crc_valid <= 1'b0;
-        slots[port].crc <= '0;
-        slots[port].partner_valid <= 1'b0;
-      end
-      buffer <= '0;
-      last_write <= '0;
+      line_valid <= '0;
+      line_dirty <= '0;
+      line_index <= '0;
+      line_entry <= '0;
+      slot_active <= '0;
+      slot_line <= '0;
+      slot_deciding <= '0;
+      slot_crc_valid <= '0;
+      slot_crc <= '0;
+      partner_valid <= '0;
+      partner_leg <= '0;
+      partner_crc <= '0;
+      partner_count <= '0;
+      last_commit <= 1'b0;
+      last_invalidate <= 1'b0;
+      last_open <= 1'b0;
+      last_jump <= 1'b0;
+      last_count <= 1'b0;
+      last_pass <= 1'b0;
     end else begin
       for (int pair = 0; pair < 2; pair++) begin
-        last_write[pair] <= '0;
-        if (buffer_drain[pair]) begin
-          last_write[pair] <= buffer[pair][0];
-          buffer[pair][0] <= buffer[pair][1];
-          buffer[pair][1] <= '0;
+        if (drain[pair]) begin
+          line_dirty[pair][drain_line[pair]] <= 1'b0;
         end
       end
 
-      if (stream_word || write_entry) begin
-        // every slot of the pair that holds this stream sees the update in the next cycle;
-        // a slot whose head is still undecided keeps its own CRC
-        for (int leg = 0; leg < 2; leg++) begin
-          if (slots[{work_pair, leg[0]}].active && (slots[{work_pair, leg[0]}].index == stage2.index)) begin
-            slots[{work_pair, leg[0]}].entry <= updated;
-            if (stream_word && !slot_deciding && !slots[{work_pair, leg[0]}].deciding) begin
-              slots[{work_pair, leg[0]}].crc_valid <= crc_valid_next && !frame_closed;
-              slots[{work_pair, leg[0]}].crc <= crc_next;
-            end
-            if (frame_closed) begin
-              slots[{work_pair, leg[0]}].partner_valid <= 1'b0;
-            end
-          end
+      if (lookup_allocate) begin
+        line_valid[lookup_pair][lookup_line] <= 1'b1;
+        line_index[lookup_pair][lookup_line] <= stage2.index;
+        line_entry[lookup_pair][lookup_line] <= entry_t'(read_data[lookup_pair]);
+      end
+
+      for (int line = 0; line < LINES; line++) begin
+        if (write_entry && stage3_select[line]) begin
+          line_entry[work_pair][line] <= updated_line;
+          line_dirty[work_pair][line] <= 1'b1;
         end
       end
+
+      last_commit <= ending && verdict_good;
+      last_invalidate <= invalidated;
+      last_open <= opened;
+      last_jump <= opened && seq_jump && resolved.valid;
+      last_count <= opened || passing;
+      last_pass <= close_inline || (stage3.kind == TOKEN_SCRUB);
 
       if (stream_word) begin
-        if (slot_take) begin
-          slots[work_port].active <= 1'b1;
-          slots[work_port].index <= stage2.index;
-          slots[work_port].entry <= updated;
-          slots[work_port].partner_valid <= partner_qualified;
+        // the other leg's copy of the same stream carries the same delivered-byte CRC
+        if (other_in_flight && !slot_deciding_next && !slot_deciding[other_port]) begin
+          slot_crc_valid[other_port] <= crc_valid_next && !frame_closed;
+          slot_crc[other_port] <= crc_next;
         end
-        slots[work_port].deciding <= slot_deciding;
-        slots[work_port].crc_valid <= crc_valid_next && !frame_closed;
-        slots[work_port].crc <= crc_next;
+        slot_deciding[work_port] <= slot_deciding_next;
+        slot_crc_valid[work_port] <= crc_valid_next && !frame_closed;
+        slot_crc[work_port] <= crc_next;
         if (slot_release) begin
-          slots[work_port].active <= 1'b0;
-          slots[work_port].deciding <= 1'b0;
-          slots[work_port].partner_valid <= 1'b0;
+          slot_deciding[work_port] <= 1'b0;
         end
       end
+      if ((stage3.kind == TOKEN_WORD) && slot_release) begin
+        slot_active[work_port] <= 1'b0;
+      end
 
-      if (write_entry) begin
-        // coalesce with a waiting write of the same entry, else append
-        if (buffer[work_pair][1].valid && (buffer[work_pair][1].index == stage2.index)) begin
-          buffer[work_pair][1].entry <= updated;
-        end else if (buffer[work_pair][0].valid && (buffer[work_pair][0].index == stage2.index) && !buffer_drain[work_pair]) begin
-          buffer[work_pair][0].entry <= updated;
-        end else if (buffer_drain[work_pair] || !buffer[work_pair][0].valid) begin
-          if (buffer_drain[work_pair] && buffer[work_pair][1].valid) begin
-            buffer[work_pair][1] <= '{valid: 1'b1, index: stage2.index, entry: updated};
-          end else begin
-            buffer[work_pair][0] <= '{valid: 1'b1, index: stage2.index, entry: updated};
-          end
-        end else begin
-          buffer[work_pair][1] <= '{valid: 1'b1, index: stage2.index, entry: updated};
-        end
+      // a partner context lives until its copy's fragment ends, it fails its qualification,
+      // or its frame closes
+      if (partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && (stage3.kind == TOKEN_WORD)
+          && (slot_release || !partner_keep)) begin
+        partner_valid[work_pair] <= 1'b0;
+      end
+      if (frame_closed && partner_valid[work_pair]
+          && slot_active[{work_pair, partner_leg[work_pair]}]
+          && (slot_line[{work_pair, partner_leg[work_pair]}] == stage3_line)) begin
+        partner_valid[work_pair] <= 1'b0;
+      end
+
+      if (lookup_takes_slot) begin
+        slot_active[stage2.port] <= lookup_has_line;
+        slot_line[stage2.port] <= lookup_line;
+      end
+      if (partner_latch) begin
+        partner_valid[lookup_pair] <= stage2_partner[46];
+        partner_leg[lookup_pair] <= lookup_leg;
+        partner_crc[lookup_pair] <= stage2_partner[31:0];
+        partner_count[lookup_pair] <= stage2_partner[45:32];
       end
     end
   end
 
-  // the model of this pipeline shows that two entries never overflow
-  // while a port's fragment starts are at least two cycles apart
   // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (rst_n && write_entry && buffer[work_pair][1].valid && !buffer_drain[work_pair]
-        && (buffer[work_pair][1].index != stage2.index) && (buffer[work_pair][0].index != stage2.index)) begin
-      $error("history write-back buffer overflow");
+    if (rst_n && lookup_word && stage2.frag_start && lookup_search && !lookup_has_line) begin
+      $error("no free history line for a fragment start");
     end
   end
   // synthesis translate_on
@@ -1079,6 +1527,7 @@ module ure_engine_recovery #(
       close_request <= '0;
       pass_active <= 1'b0;
       pass_age <= 1'b0;
+      pass_parity <= 1'b0;
       pass_close <= '0;
       pass_close_leg <= '0;
       scrub_index <= '0;
@@ -1086,8 +1535,6 @@ module ure_engine_recovery #(
       clear_pending <= 1'b0;
       clear_pending_pair <= 1'b0;
       clear_pending_index <= '0;
-      cut_pending <= 1'b0;
-      cut_pending_stream <= '0;
     end else begin
       fault_previous <= port_fault;
       fault_events_pending <= (fault_events_pending | fault_rising) & ~(fault_events_pending & -fault_events_pending);
@@ -1096,7 +1543,7 @@ module ure_engine_recovery #(
         age_request <= 1'b1;
       end
       for (int port = 0; port < 4; port++) begin
-        if (fault_rising[port] || ((stage2.kind == TOKEN_WORD) && stage2.fault && (stage2.port == port[1:0]))) begin
+        if (fault_rising[port] || ((stage3.kind == TOKEN_WORD) && stage3.fault && (stage3.port == port[1:0]))) begin
           close_request[port / 2][port % 2] <= 1'b1;
         end
       end
@@ -1105,6 +1552,7 @@ module ure_engine_recovery #(
         if (age_request || (close_request != '0)) begin
           pass_active <= 1'b1;
           pass_age <= age_request;
+          pass_parity <= !pass_parity;
           age_request <= 1'b0;
           scrub_index <= '0;
           scrub_pair <= 1'b0;
@@ -1136,26 +1584,52 @@ module ure_engine_recovery #(
       end else if (clear_finished) begin
         clear_pending <= 1'b0;
       end
-
-      if (cut_valid && (cut_stream[11:10] == PARTITION[1:0]) && !cut_pending) begin
-        cut_pending <= 1'b1;
-        cut_pending_stream <= cut_stream;
-      end else if (cut_finished) begin
-        cut_pending <= 1'b0;
-      end
     end
   end
 
-  // a cut that arrives while another waits is lost; the output path cuts rarely
+  assign clear_done = clear_finished;
+
+  // cuts wait in a short queue and are applied in order
+  logic cut_arrives;
+
+  assign cut_arrives = cut_valid && (cut_stream[11:10] == PARTITION[1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_waiting <= '0;
+      cut_waiting_stream <= '0;
+    end else begin
+      logic [CUTS-1:0]      waiting;
+      logic [CUTS-1:0][9:0] streams;
+      waiting = cut_waiting;
+      streams = cut_waiting_stream;
+      if (cut_finished) begin
+        for (int position = 0; position < CUTS - 1; position++) begin
+          waiting[position] = waiting[position + 1];
+          streams[position] = streams[position + 1];
+        end
+        waiting[CUTS-1] = 1'b0;
+      end
+      if (cut_arrives) begin
+        for (int position = CUTS - 1; position >= 0; position--) begin
+          if (!waiting[position] && ((position == 0) || waiting[position - 1])) begin
+            waiting[position] = 1'b1;
+            streams[position] = cut_stream[9:0];
+          end
+        end
+      end
+      cut_waiting <= waiting;
+      cut_waiting_stream <= streams;
+    end
+  end
+
   // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (rst_n && cut_valid && (cut_stream[11:10] == PARTITION[1:0]) && cut_pending && !cut_finished) begin
-      $error("cut request lost while another waits");
+    if (rst_n && cut_arrives && (&cut_waiting) && !cut_finished) begin
+      $error("cut lost: the cut queue is full");
     end
   end
   // synthesis translate_on
-
-  assign clear_done = clear_finished;
 
   // automatic Type-B switch when the active leg has a fault and the other none
   logic [1:0] pair_fault_active;
@@ -1206,12 +1680,12 @@ module ure_engine_recovery #(
     end else begin
       pack_valid <= out_valid;
       pack_port <= out_port;
-      pack_data <= stage2.data;
+      pack_data <= stage3.data;
       pack_lanes <= out_valid ? out_lanes : 4'd0;
-      pack_stream <= {PARTITION[1:0], work_pair, out_leg, stage2.index};
+      pack_stream <= {PARTITION[1:0], work_pair, out_leg, stage3.index};
       pack_start <= out_valid && out_start;
       pack_end <= out_valid && out_end;
-      pack_abort <= out_valid && out_abort;
+      pack_abort <= out_valid && (out_abort || verdict_bad);
       pack_flush <= out_valid && out_flush;
       pack_head <= out_valid && out_head;
       pack_commit <= out_valid && out_commit;
@@ -1227,6 +1701,8 @@ module ure_engine_recovery #(
   end
 
   logic unused_inputs;
-  assign unused_inputs = test_mode ^ resolved.spare ^ crc_all[0] ^ stage1_partner_valid_latched[0];
+  assign unused_inputs = test_mode ^ view_in_history ^ forward_recovery ^ forward_marked ^ (^forward_ahead) ^ jumped_next
+                         ^ jumped_recovery ^ jumped_marked ^ jumped_in_history ^ (^jumped_ahead)
+                         ^ (^jumped_delta) ^ jumped_jump;
 
 endmodule

@@ -1,57 +1,64 @@
 module ure_engine_sequence (
   input  logic        valid,
   input  logic [15:0] recovery,
+  input  logic [4:0]  step,
   input  logic [14:0] history,
-  input  logic        held,
   input  logic [15:0] sequence_number,
-  output logic        is_new,
+  output logic        is_fresh,
+  output logic        is_next,
   output logic        is_duplicate,
   output logic        is_rogue,
-  output logic        is_unmarked,
+  output logic        is_recovery,
+  output logic        is_marked,
+  output logic        in_history,
+  output logic [15:0] difference,
   output logic [4:0]  delta,
-  output logic [15:0] recovery_base
+  output logic        jump
 );
 
   logic [15:0] ahead;
-  logic [15:0] behind;
+  logic [3:0]  behind;
   logic        forward;
-  logic        in_history;
-  logic        marked;
-  logic        next_in_order;
 
-  assign ahead = sequence_number - recovery;
-  assign behind = recovery - sequence_number;
+  // the recovery sequence is R+step (step from -16 to 15), so that a caller need not add
+  // first; R-15 to R-1 is ahead = -15 to -1, so behind needs only the low bits
+  assign ahead = sequence_number - recovery - {{11{step[4]}}, step};
+  assign behind = 4'd0 - ahead[3:0];
   assign forward = (ahead != 16'd0) && !ahead[15];
-  assign in_history = (behind != 16'd0) && (behind < 16'd16);
-  assign marked = in_history && history[behind[3:0] - 4'd1];
-  assign next_in_order = valid && (ahead == 16'd1);
+  assign in_history = (ahead[15:4] == 12'hFFF) && (ahead[3:0] != 4'd0);
+  assign is_recovery = ahead == 16'd0;
+  assign difference = ahead;
 
-  // classification before the hold of the copy's leg
-  logic fresh;
-  assign fresh = !valid || forward || (in_history && !marked);
+  // history bit k-1 marks R-k
+  always_comb begin
+    logic [15:0] padded;
+    padded = {history, 1'b0};
+    is_marked = in_history && padded[behind];
+  end
 
-  assign is_new = fresh && (!held || next_in_order);
-  assign is_unmarked = fresh && held && !next_in_order;
-  assign is_duplicate = valid && ((behind == 16'd0) || marked);
-  assign is_rogue = valid && !forward && (behind != 16'd0) && !in_history;
+  // classification before the hold of the copy's leg, which the caller applies
+  assign is_fresh = !valid || forward || (in_history && !is_marked);
+  assign is_next = valid && (ahead == 16'd1);
+  assign is_duplicate = valid && (is_recovery || is_marked);
+  assign is_rogue = valid && !forward && !is_recovery && !in_history;
 
   // the open sequence is kept as an offset from the recovery sequence; a jump of
-  // more than 15 moves the recovery sequence at once so that the offset fits
+  // more than 15 moves the recovery sequence so that the offset fits (to S-15, or
+  // to S-1 on an entry that is not valid)
   always_comb begin
-    recovery_base = recovery;
-    delta = 5'd0;
+    jump = 1'b0;
     if (!valid) begin
-      recovery_base = sequence_number - 16'd1;
+      jump = 1'b1;
       delta = 5'd1;
     end else if (forward) begin
-      if (ahead > 16'd15) begin
-        recovery_base = sequence_number - 16'd15;
+      if (ahead[14:4] != 11'd0) begin
+        jump = 1'b1;
         delta = 5'd15;
       end else begin
         delta = {1'b0, ahead[3:0]};
       end
     end else begin
-      delta = {1'b1, behind[3:0]};
+      delta = {1'b1, behind};
     end
   end
 
