@@ -230,8 +230,11 @@ module ure_engine_recovery #(
   logic        clear_pending;
   logic        clear_pending_pair;
   logic [7:0]  clear_pending_index;
-  logic [CUTS-1:0]       cut_waiting;
-  logic [CUTS-1:0][9:0]  cut_waiting_stream;
+  logic [CUTS-1:0][9:0]  cut_stream_queue;
+  logic [1:0]            cut_read;
+  logic [1:0]            cut_write;
+  logic [2:0]            cut_count;
+  logic [9:0]            cut_head;
 
   // stage 1: the word from the partition, or a scrub, clear or cut token in a free cycle
   logic   word_in;
@@ -321,13 +324,13 @@ module ure_engine_recovery #(
     token_issue = 1'b0;
     token_pair = 1'b0;
     if (!sweeping && !word_in && !token_busy) begin
-      if (cut_waiting[0] && !drain[cut_waiting_stream[0][9]]) begin
+      if ((cut_count != 3'd0) && !drain[cut_head[9]]) begin
         token_new.kind = TOKEN_CLEAR;
         token_new.cut = 1'b1;
-        token_new.port = cut_waiting_stream[0][9:8];
-        token_new.index = cut_waiting_stream[0][7:0];
+        token_new.port = cut_head[9:8];
+        token_new.index = cut_head[7:0];
         token_issue = 1'b1;
-        token_pair = cut_waiting_stream[0][9];
+        token_pair = cut_head[9];
       end else if (clear_pending && !drain[clear_pending_pair]) begin
         token_new.kind = TOKEN_CLEAR;
         token_new.port = {clear_pending_pair, 1'b0};
@@ -744,6 +747,12 @@ module ure_engine_recovery #(
   logic       stage3_partner_match;
   logic       stage3_partner_ready;
   logic       stage3_close;
+  logic [1:0][LINES-1:0] stage3_target;
+  logic       stage3_type_c;
+  logic       stage3_filtered;
+  logic       stage3_untagged_leg;
+  logic       stage3_pass_close;
+  logic       stage3_pass_leg;
   logic [31:0] stage3_target_seen;
   logic [31:0] stage3_target_after;
 
@@ -757,6 +766,7 @@ module ure_engine_recovery #(
       stage3_follows <= 1'b0;
       stage3_partner_latched <= 1'b0;
       stage3_close <= 1'b0;
+      stage3_target <= '0;
     end else begin
       stage3 <= stage2;
       // a token that finds no free line is dropped and issued again later
@@ -770,6 +780,9 @@ module ure_engine_recovery #(
       stage3_follows <= lookup_follows;
       stage3_partner_latched <= partner_latch && stage2_partner[46];
       stage3_close <= close_here;
+      for (int pair = 0; pair < 2; pair++) begin
+        stage3_target[pair] <= (lookup_pair == pair[0]) ? lookup_select : '0;
+      end
     end
   end
 
@@ -797,6 +810,11 @@ module ure_engine_recovery #(
     stage3_covers_after <= covers_after;
     stage3_partner_match <= partner_match;
     stage3_partner_ready <= partner_ready && partner_match;
+    stage3_type_c <= cfg_type_c[lookup_pair];
+    stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
+    stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
+    stage3_pass_close <= pass_close[lookup_pair];
+    stage3_pass_leg <= pass_close_leg[lookup_pair];
     stage3_target_seen <= target_seen;
     stage3_target_after <= target_after;
   end
@@ -815,9 +833,11 @@ module ure_engine_recovery #(
   assign other_port = {stage3.port[1], !stage3.port[0]};
   always_comb begin
     current = '0;
-    for (int line = 0; line < LINES; line++) begin
-      if (stage3_select[line]) begin
-        current = current | line_entry[work_pair][line];
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int line = 0; line < LINES; line++) begin
+        if (stage3_target[pair][line]) begin
+          current = current | line_entry[pair][line];
+        end
       end
     end
   end
@@ -886,10 +906,10 @@ module ure_engine_recovery #(
         close_output = 1'b1;
       end else if ((current.delta != 5'd0) && (current.source == work_leg)) begin
         close_output = 1'b1;
-        closed = release_entry(closed, cfg_type_c[work_pair]);
+        closed = release_entry(closed, stage3_type_c);
       end
       closed.copy[work_leg] = COPY_NONE;
-      if (cfg_type_c[work_pair]) begin
+      if (stage3_type_c) begin
         closed.held[work_leg] = 1'b1;
         closed.held[!work_leg] = 1'b0;
       end
@@ -903,7 +923,7 @@ module ure_engine_recovery #(
   logic seq_unmarked;
   logic is_open;
 
-  assign held_here = resolved.held[work_leg] && cfg_type_c[work_pair];
+  assign held_here = resolved.held[work_leg] && stage3_type_c;
   assign seq_new = seq_fresh && (!held_here || seq_next);
   assign seq_unmarked = seq_fresh && held_here && !seq_next;
   assign is_open = resolved.delta != 5'd0;
@@ -1042,9 +1062,8 @@ module ure_engine_recovery #(
     ended_bad = resolved;
     oversize = 1'b0;
     close_copy = 1'b0;
-    word_filtered = !cfg_type_c[work_pair] && (work_leg != cfg_active_leg[work_pair]);
-    untagged_allowed = cfg_untagged_pass[work_pair] && (cfg_untagged_leg[work_pair] == work_leg)
-                       && !(is_open && (resolved.opener == work_leg));
+    word_filtered = stage3_filtered;
+    untagged_allowed = stage3_untagged_leg && !(is_open && (resolved.opener == work_leg));
     may_take_over = !(other_in_flight && (resolved.source != work_leg))
                     || (resolved.copy[resolved.source] != COPY_MEMBER);
 
@@ -1080,7 +1099,7 @@ module ure_engine_recovery #(
             out_abort = 1'b1;
             out_end = 1'b1;
             updated.copy[work_leg] = COPY_DROP;
-            updated.held[work_leg] = cfg_type_c[work_pair];
+            updated.held[work_leg] = stage3_type_c;
           end else begin
             updated.copy[work_leg] = COPY_NONE;
             slot_deciding_next = 1'b1;
@@ -1123,7 +1142,7 @@ module ure_engine_recovery #(
               out_drop = 1'b1;
               count_duplicate = seq_duplicate;
               count_rogue = seq_rogue;
-              if ((seq_new || seq_unmarked) && cfg_type_c[work_pair]) begin
+              if ((seq_new || seq_unmarked) && stage3_type_c) begin
                 updated.held[work_leg] = 1'b1;
               end
               updated.copy[work_leg] = COPY_DROP;
@@ -1159,7 +1178,7 @@ module ure_engine_recovery #(
               updated.age = '0;
             end else begin
               out_drop = 1'b1;
-              updated.held[work_leg] = cfg_type_c[work_pair];
+              updated.held[work_leg] = stage3_type_c;
               updated.copy[work_leg] = COPY_DROP;
             end
           end else begin
@@ -1198,7 +1217,7 @@ module ure_engine_recovery #(
               out_abort = 1'b1;
               count_duplicate = seq_duplicate;
               count_rogue = seq_rogue;
-              if ((seq_new || seq_unmarked) && cfg_type_c[work_pair]) begin
+              if ((seq_new || seq_unmarked) && stage3_type_c) begin
                 updated.held[work_leg] = 1'b1;
               end
               updated.copy[work_leg] = COPY_DROP;
@@ -1240,7 +1259,7 @@ module ure_engine_recovery #(
               out_end = 1'b1;
               frame_closed = 1'b1;
               updated.copy[work_leg] = COPY_NONE;
-              ended_bad = release_entry(updated, cfg_type_c[work_pair]);
+              ended_bad = release_entry(updated, stage3_type_c);
               updated = commit_entry(updated);
               for (int leg = 0; leg < 2; leg++) begin
                 if (updated.copy[leg] == COPY_MEMBER) begin
@@ -1252,7 +1271,7 @@ module ure_engine_recovery #(
               out_abort = 1'b1;
               count_oversize = 1'b1;
               frame_closed = 1'b1;
-              updated = release_entry(updated, cfg_type_c[work_pair]);
+              updated = release_entry(updated, stage3_type_c);
               updated.copy[work_leg] = COPY_DROP;
             end
           end else if (stage3.error) begin
@@ -1283,14 +1302,14 @@ module ure_engine_recovery #(
             out_abort = 1'b1;
             out_leg = resolved.opener;
             frame_closed = 1'b1;
-            updated = release_entry(updated, cfg_type_c[work_pair]);
+            updated = release_entry(updated, stage3_type_c);
           end
         end else if (resolved.copy[work_leg] == COPY_UNDECIDED) begin
           out_end = 1'b1;
           out_abort = 1'b1;
         end
         if (stage3.fault) begin
-          updated.held[work_leg] = cfg_type_c[work_pair];
+          updated.held[work_leg] = stage3_type_c;
         end
         updated.copy[work_leg] = COPY_NONE;
       end
@@ -1306,7 +1325,7 @@ module ure_engine_recovery #(
         cut_finished = 1'b1;
         if (is_open && (resolved.opener == stage3.port[0])) begin
           frame_closed = 1'b1;
-          updated = release_entry(updated, cfg_type_c[work_pair]);
+          updated = release_entry(updated, stage3_type_c);
         end else if (resolved.copy[stage3.port[0]] == COPY_UNDECIDED) begin
           updated.copy[stage3.port[0]] = COPY_DROP;
         end
@@ -1324,26 +1343,26 @@ module ure_engine_recovery #(
       out_leg = resolved.opener;
       updated.pass = pass_parity;
       // closing pass after a fault, unless a copy of the leg has closed the entry already
-      if (pass_close[work_pair] && (resolved.pass != pass_parity)) begin
-        if (resolved.copy[pass_close_leg[work_pair]] == COPY_UNDECIDED) begin
+      if (stage3_pass_close && (resolved.pass != pass_parity)) begin
+        if (resolved.copy[stage3_pass_leg] == COPY_UNDECIDED) begin
           out_valid = 1'b1;
-          out_port = {work_pair, pass_close_leg[work_pair]};
-          out_leg = pass_close_leg[work_pair];
+          out_port = {work_pair, stage3_pass_leg};
+          out_leg = stage3_pass_leg;
           out_end = 1'b1;
           out_abort = 1'b1;
           out_flush = 1'b1;
-        end else if (is_open && (resolved.source == pass_close_leg[work_pair])) begin
+        end else if (is_open && (resolved.source == stage3_pass_leg)) begin
           out_valid = 1'b1;
           out_end = 1'b1;
           out_abort = 1'b1;
           out_flush = 1'b1;
           frame_closed = 1'b1;
-          updated = release_entry(updated, cfg_type_c[work_pair]);
+          updated = release_entry(updated, stage3_type_c);
         end
-        updated.copy[pass_close_leg[work_pair]] = COPY_NONE;
-        if (cfg_type_c[work_pair]) begin
-          updated.held[pass_close_leg[work_pair]] = 1'b1;
-          updated.held[!pass_close_leg[work_pair]] = 1'b0;
+        updated.copy[stage3_pass_leg] = COPY_NONE;
+        if (stage3_type_c) begin
+          updated.held[stage3_pass_leg] = 1'b1;
+          updated.held[!stage3_pass_leg] = 1'b0;
         end
       end
       // ageing: frame age while open, recovery timeout while idle
@@ -1362,7 +1381,7 @@ module ure_engine_recovery #(
               out_leg = updated.opener;
               count_age = 1'b1;
               frame_closed = 1'b1;
-              updated = release_entry(updated, cfg_type_c[work_pair]);
+              updated = release_entry(updated, stage3_type_c);
               updated.age = '0;
             end else if (updated.copy[0] == COPY_UNDECIDED) begin
               out_valid = 1'b1;
@@ -1448,10 +1467,12 @@ module ure_engine_recovery #(
         line_entry[lookup_pair][lookup_line] <= entry_t'(read_data[lookup_pair]);
       end
 
-      for (int line = 0; line < LINES; line++) begin
-        if (write_entry && stage3_select[line]) begin
-          line_entry[work_pair][line] <= updated_line;
-          line_dirty[work_pair][line] <= 1'b1;
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int line = 0; line < LINES; line++) begin
+          if (write_entry && stage3_target[pair][line]) begin
+            line_entry[pair][line] <= updated_line;
+            line_dirty[pair][line] <= 1'b1;
+          end
         end
       end
 
@@ -1594,38 +1615,29 @@ module ure_engine_recovery #(
 
   assign cut_arrives = cut_valid && (cut_stream[11:10] == PARTITION[1:0]);
 
+  assign cut_head = cut_stream_queue[cut_read];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cut_waiting <= '0;
-      cut_waiting_stream <= '0;
+      cut_stream_queue <= '0;
+      cut_read <= '0;
+      cut_write <= '0;
+      cut_count <= '0;
     end else begin
-      logic [CUTS-1:0]      waiting;
-      logic [CUTS-1:0][9:0] streams;
-      waiting = cut_waiting;
-      streams = cut_waiting_stream;
+      if (cut_arrives && (cut_count != 3'(CUTS))) begin
+        cut_stream_queue[cut_write] <= cut_stream[9:0];
+        cut_write <= cut_write + 2'd1;
+      end
       if (cut_finished) begin
-        for (int position = 0; position < CUTS - 1; position++) begin
-          waiting[position] = waiting[position + 1];
-          streams[position] = streams[position + 1];
-        end
-        waiting[CUTS-1] = 1'b0;
+        cut_read <= cut_read + 2'd1;
       end
-      if (cut_arrives) begin
-        for (int position = CUTS - 1; position >= 0; position--) begin
-          if (!waiting[position] && ((position == 0) || waiting[position - 1])) begin
-            waiting[position] = 1'b1;
-            streams[position] = cut_stream[9:0];
-          end
-        end
-      end
-      cut_waiting <= waiting;
-      cut_waiting_stream <= streams;
+      cut_count <= cut_count + 3'(cut_arrives && (cut_count != 3'(CUTS))) - 3'(cut_finished);
     end
   end
 
   // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (rst_n && cut_arrives && (&cut_waiting) && !cut_finished) begin
+    if (rst_n && cut_arrives && (cut_count == 3'(CUTS))) begin
       $error("cut lost: the cut queue is full");
     end
   end
