@@ -22,6 +22,31 @@ $(TOP_TARGETS): abstract-partition
 views-partition: abstract-partition
 views-top: final-top
 
+# scan shift tests of the final netlists, and the case that must fail
+.PHONY: scan-shift-partition scan-shift-top scan-shift-cases
+scan-shift-partition:
+	$(LEVEL_MAKE) LEVEL=ure_partition scan-shift
+scan-shift-top: abstract-partition
+	$(LEVEL_MAKE) LEVEL=ure_top scan-shift
+scan-shift-cases:
+	$(LEVEL_MAKE) LEVEL=ure_partition scan-shift-cases
+
+# pictures of both final layouts for the documents (doc/images)
+.PHONY: pictures
+pictures: abstract-partition
+	$(LEVEL_MAKE) LEVEL=ure_partition picture
+	$(LEVEL_MAKE) LEVEL=ure_top picture
+
+# both levels at full size through routing, ECO, fill and GDS, judged by
+# their router markers, unrouted nets and slack against signoff/pending
+.PHONY: ci-layout
+ci-layout: scan-shift-cases abstract-partition
+	$(LEVEL_MAKE) LEVEL=ure_partition layout-gate-cases
+	$(LEVEL_MAKE) LEVEL=ure_partition layout-gate
+	$(LEVEL_MAKE) LEVEL=ure_partition scan-shift
+	$(LEVEL_MAKE) LEVEL=ure_top layout-gate
+	$(LEVEL_MAKE) LEVEL=ure_top scan-shift
+
 # floorplan and scan targets of the placed levels
 .PHONY: check-floorplan-partition check-floorplan-top check-floorplan-cases
 check-floorplan-partition:

@@ -1,14 +1,14 @@
-# Clock arrival at each sink, per corner: the mean of the early and late
-# rising arrival, as the port budgets count it. Flops are the registers that
-# are not macros; SRAM and partition clock pins are reported apart.
+# Clock arrival at each sink, per corner and clock: the mean of the early and
+# late rising arrival, as the port budgets count it. Flops are the registers
+# that are not macros; SRAM and partition clock pins are reported apart.
 proc rise_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 5 $pin}
   foreach line [split $text \n] {
     if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-      return [expr {($early + $late) / 2.0}]
+      return [list $clock [expr {($early + $late) / 2.0}]]
     }
   }
-  return ""
+  return {}
 }
 
 proc block_instance {inst} {
@@ -49,7 +49,7 @@ proc clock_sinks {} {
   list $flops $macros
 }
 
-# {scene {mean min max macros {pin arrival ...}}}
+# {scene {clock {mean min max {macro_pin arrival ...}}}}
 proc clock_arrivals {} {
   lassign [clock_sinks] flops macros
   set result {}
@@ -57,32 +57,37 @@ proc clock_arrivals {} {
     set name [$scene name]
     set times {}
     foreach pin $flops {
-      set time [rise_arrival $pin $name]
-      if {$time ne ""} {
-        lappend times $time
+      set arrival [rise_arrival $pin $name]
+      if {[llength $arrival]} {
+        dict lappend times {*}$arrival
       }
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set macro_times {}
     foreach pin $macros {
-      set time [rise_arrival $pin $name]
-      if {$time ne ""} {
-        lappend macro_times [get_full_name $pin] $time
+      set arrival [rise_arrival $pin $name]
+      if {[llength $arrival]} {
+        dict lappend macro_times [lindex $arrival 0] [get_full_name $pin] [lindex $arrival 1]
       }
     }
-    dict set result $name [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $macro_times]
+    dict for {clock values} $times {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set clock_macros [expr {[dict exists $macro_times $clock] ? [dict get $macro_times $clock] : {}}]
+      dict set result $name $clock [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $clock_macros]
+    }
   }
   return $result
 }
 
 proc report_clock_arrivals {{file ""}} {
   set lines {}
-  dict for {scene values} [clock_arrivals] {
-    lassign $values mean low high macros
-    lappend lines [format "%s flops: mean %.3f, earliest %.3f (%+.3f), latest %.3f (%+.3f)" \
-      $scene $mean $low [expr {$low - $mean}] $high [expr {$high - $mean}]]
-    foreach {pin time} $macros {
-      lappend lines [format "%s macro %s: %.3f (%+.3f)" $scene $pin $time [expr {$time - $mean}]]
+  dict for {scene clocks} [clock_arrivals] {
+    dict for {clock values} $clocks {
+      lassign $values mean low high macros
+      lappend lines [format "%s %s flops: mean %.3f, earliest %.3f (%+.3f), latest %.3f (%+.3f)" \
+        $scene $clock $mean $low [expr {$low - $mean}] $high [expr {$high - $mean}]]
+      foreach {pin time} $macros {
+        lappend lines [format "%s %s macro %s: %.3f (%+.3f)" $scene $clock $pin $time [expr {$time - $mean}]]
+      }
     }
   }
   if {$file ne ""} {

@@ -58,11 +58,32 @@ proc write_stage {name} {
   write_def $::env(STAGE_DIR)/$name.def
 }
 
-# figures of a stage, for the run table: setup and hold over both corners
+# worst slack of one corner over all path groups, from the timer's summary
+proc corner_slack {scene delay} {
+  with_output_to_variable text {report_checks -scenes $scene -path_delay $delay -format slack_only}
+  set slacks {}
+  foreach line [split $text \n] {
+    if {[regexp {^\S+\s+(-?[0-9.]+)\s*$} $line -> slack]} {
+      lappend slacks $slack
+    }
+  }
+  if {![llength $slacks]} {
+    error "no slack in the timer's summary of $scene $delay"
+  }
+  tcl::mathfunc::min {*}$slacks
+}
+
+# figures of a stage, for the run table: setup and hold over both corners,
+# and each corner's worst slack
 proc write_metrics {{extra {}}} {
   set metrics [open $::env(STAGE_DIR)/metrics.tcl w]
   dict for {name value} $extra {
     puts $metrics [list set $name $value]
+  }
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts $metrics "set setup_wns_$corner [corner_slack $corner max]"
+    puts $metrics "set hold_wns_$corner [corner_slack $corner min]"
   }
   puts $metrics "set setup_wns [sta::format_time [sta::worst_slack_cmd max] 4]"
   puts $metrics "set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 4]"

@@ -4,7 +4,9 @@ include flow/$(LEVEL).mk
 
 THREADS ?= 8
 BUILD := build/$(LEVEL)
-STAGE := python3 flow/stage.py
+# settings given on make's command line are hashed into every stage too
+COMMAND_LINE_VARS := $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+STAGE := python3 flow/stage.py --vars $(COMMAND_LINE_VARS)
 
 # kit views: the platform's technology, cell and SRAM views, which sign-off
 # reads too, and the kit's own for an SRAM that the platform lacks
@@ -151,6 +153,31 @@ scan-shift-cases:
 	grep -q "scan shift: chain 1 cycle" build/scan_case.txt
 	! grep -q "scan shift: chain 0 cycle" build/scan_case.txt
 	grep -q "scan shift: FAIL" build/scan_case.txt
+
+# the routed level's figures against signoff/pending, and the gate's own
+# cases: a layout with markers, an unrouted net and negative slack, and a
+# figure file that can't be read
+.PHONY: layout-gate layout-gate-cases
+layout-gate: final
+	python3 flow/layout_gate.py --level $(LEVEL) --metrics $(BUILD)/final/metrics.tcl --pending signoff/pending
+
+layout-gate-cases:
+	mkdir -p build
+	python3 flow/layout_gate.py --level ure_partition --metrics tests/cases/layout_gate/bad_metrics.tcl \
+	  --pending tests/cases/layout_gate/pending > build/layout_gate_bad.txt; test $$? -eq 1
+	grep -q "FAIL ure_partition:routing:rules" build/layout_gate_bad.txt
+	grep -q "FAIL ure_partition:routing:opens" build/layout_gate_bad.txt
+	grep -q "FAIL ure_partition:slack:setup/func/slow" build/layout_gate_bad.txt
+	grep -q "pending ure_partition:slack:hold/func/fast" build/layout_gate_bad.txt
+	python3 flow/layout_gate.py --level ure_partition --metrics tests/cases/layout_gate/truncated_metrics.tcl \
+	  > build/layout_gate_truncated.txt; test $$? -eq 2
+
+# a small picture of the final layout, drawn by OpenROAD without a display
+.PHONY: picture
+picture: final
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/final.def PICTURE=doc/images/$(DESIGN).png \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -exit -no_init flow/picture.tcl
 
 .PHONY: check-floorplan
 check-floorplan:

@@ -77,8 +77,9 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $inst
 }
 
-# Synchronizer first stages travel with the flop that they feed, so that no
-# chain ends on a first stage and its Q reaches only its own second stage.
+# Synchronizer first stages (SCAN_SYNC_FIRST holds regular expressions of
+# their names) travel with the flop that they feed, so that no chain ends on
+# a first stage and its Q reaches only its own second stage.
 set first_patterns $::env(SCAN_SYNC_FIRST)
 set followers {}
 set followed {}
@@ -87,7 +88,7 @@ foreach {port flops} $domains {
     set name [$inst getName]
     set first 0
     foreach pattern $first_patterns {
-      if {[string match $pattern $name]} {
+      if {[regexp -- $pattern $name]} {
         set first 1
       }
     }
@@ -198,7 +199,7 @@ dict for {port indices} $chains_by_clock {
     }
     set last [lindex $order end]
     foreach pattern $first_patterns {
-      if {[string match $pattern [$last getName]]} {
+      if {[regexp -- $pattern [$last getName]]} {
         error "scan stitch: chain $index ends on synchronizer stage [$last getName]"
       }
     }

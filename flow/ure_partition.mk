@@ -33,7 +33,7 @@ export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4-Metal5 0.1
 # placement, with four scan chains stitched after global placement
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = clk_line:0 clk_line:1 clk_line:2 clk_line:3
-export SCAN_SYNC_FIRST = *first_stage*
+export SCAN_SYNC_FIRST = first_stage
 SCAN_CLOCKS = clk_line
 export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.0
@@ -49,3 +49,6 @@ export BLOCK_ANTENNAS =
 export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_SETUP_MISS = 0.1
 export ECO_ROUNDS = 3
+
+# picture of the final layout, in um a pixel
+PICTURE_RESOLUTION = 3.0

@@ -29,8 +29,34 @@ export PIN_LAYER_VERTICAL = Metal4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PDN_SCRIPT = flow/pdn_top.tcl
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4-TopMetal1 0.1
 
-# placement; a stitch script for the scan chains goes in after global placement
-export POST_GLOBAL_PLACE_TCL =
+# placement, with the top's eight scan chains stitched after global
+# placement: seven on the line clock and one on the fabric clock; chains 0
+# to 15 pass through the partitions' own ports
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_CHAINS = clk_line:16 clk_line:17 clk_line:18 clk_line:19 clk_line:20 clk_line:21 clk_line:22 clk_fabric:23
+export SCAN_SYNC_FIRST = first_stage _reset[.]stages[^0-9]*0[^0-9]
+SCAN_CLOCKS = clk_line clk_fabric
+SCAN_NETLISTS = build/ure_partition/final/final.v
+SCAN_CHAIN_FILES = $(foreach offset,0 4 8 12,build/ure_partition/place/scan_chains.txt:$(offset))
 export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.0
+
+# clock tree: SRAM clock pins lead the mean flop arrival by about 0.35 ns
+# (asked 0.36, which the tree here builds to within 0.01 ns);
+# the partitions' clock pins are balanced by the latency of their views
+export SRAM_CLOCK_LEAD = 0.36
+export CTS_MAX_SKEW = 0.15
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing: diodes by the partitions' pins before global routing; detailed
+# routing waits for routes without overflow and a setup miss under 0.1 ns
+export BLOCK_ANTENNAS = flow/block_antennas.tcl
+export BLOCK_ANTENNA_MASTERS = ure_partition
+export ANTENNA_RATIO_MARGIN = 10
+export ROUTE_SETUP_MISS = 0.1
+export ECO_ROUNDS = 3
+
+# picture of the final layout, in um a pixel
+PICTURE_RESOLUTION = 4.0

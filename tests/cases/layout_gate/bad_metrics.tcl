@@ -1,0 +1,11 @@
+set drc_count 3
+set wiring_faults 0
+set unrouted_nets 1
+set setup_wns -0.0420
+set setup_tns -0.3100
+set hold_wns 0.0200
+set hold_tns 0.0000
+set setup_wns_slow -0.042
+set hold_wns_slow 0.15
+set setup_wns_fast 1.2
+set hold_wns_fast -0.010
