@@ -38,20 +38,22 @@ module ure_top_output (
   output logic                event_fifo_full_abort
 );
 
-  localparam int DEPTH = 256;
+  // the FIFO uses rows 0 to 127 of its SRAMs; it only absorbs pbm_ready stalls,
+  // since the arbiter and not the FIFO limits the rate of offset legs
+  localparam int DEPTH = 128;
   localparam int RESERVE = 16;
 
   // side entry: {stream[11:0], start, end, abort, full}
   localparam int SIDE_WIDTH = 16;
 
-  logic [8:0] fifo_count;
-  logic [7:0] write_pointer;
-  logic [7:0] read_pointer;
+  logic [7:0] fifo_count;
+  logic [6:0] write_pointer;
+  logic [6:0] read_pointer;
   logic       fifo_empty;
   logic       normal_room;
 
-  assign fifo_empty = (fifo_count == 9'd0);
-  assign normal_room = (fifo_count < 9'(DEPTH - RESERVE));
+  assign fifo_empty = (fifo_count == 8'd0);
+  assign normal_room = (fifo_count < 8'(DEPTH - RESERVE));
 
   // read pipeline: macro output, read register, east register
   logic         macro_valid;
@@ -88,7 +90,7 @@ module ure_top_output (
   always_comb begin
     for (int p = 0; p < 16; p++) begin
       eligible[p] = request[p] && !purging[p] && !grant_onehot[p]
-                    && (word_start[p] || (fifo_count < 9'(DEPTH - 1)));
+                    && (word_start[p] || (fifo_count < 8'(DEPTH - 1)));
     end
   end
 
@@ -205,10 +207,10 @@ module ure_top_output (
       .clk           (clk),
       .scan_en       (scan_en),
       .write_enable  (write_word),
-      .write_address (write_pointer),
+      .write_address ({1'b0, write_pointer}),
       .write_data    (row_data[32*i +: 32]),
       .read_enable   (read_issue),
-      .read_address  (read_pointer),
+      .read_address  ({1'b0, read_pointer}),
       .read_data     (macro_data[32*i +: 32])
     );
   end
@@ -230,12 +232,12 @@ module ure_top_output (
 
   // pointers and fill; the sums are ready before the late read and write
   // decisions, which only select among them
-  logic [8:0] count_up;
-  logic [8:0] count_down;
-  logic [8:0] count_next;
+  logic [7:0] count_up;
+  logic [7:0] count_down;
+  logic [7:0] count_next;
 
-  assign count_up = fifo_count + 9'd1;
-  assign count_down = fifo_count - 9'd1;
+  assign count_up = fifo_count + 8'd1;
+  assign count_down = fifo_count - 8'd1;
 
   always_comb begin
     case ({write_word, read_issue})
@@ -247,18 +249,18 @@ module ure_top_output (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_count <= 9'd0;
-      write_pointer <= 8'd0;
-      read_pointer <= 8'd0;
+      fifo_count <= 8'd0;
+      write_pointer <= 7'd0;
+      read_pointer <= 7'd0;
       macro_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       fifo_count <= count_next;
       if (write_word) begin
-        write_pointer <= write_pointer + 8'd1;
+        write_pointer <= write_pointer + 7'd1;
       end
       if (read_issue) begin
-        read_pointer <= read_pointer + 8'd1;
+        read_pointer <= read_pointer + 7'd1;
       end
       macro_valid <= read_issue || (macro_valid && !macro_to_read);
       read_valid <= macro_to_read || (read_valid && !read_to_east);

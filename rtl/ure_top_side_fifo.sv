@@ -1,6 +1,6 @@
 module ure_top_side_fifo #(
   parameter int WIDTH = 16,
-  parameter int DEPTH = 256
+  parameter int DEPTH = 128
 ) (
   input  logic                     clk,
   input  logic                     test_mode,
