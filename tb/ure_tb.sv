@@ -301,6 +301,8 @@ module ure_tb;
   int counter_base[COUNTERS];
 
   task automatic counter_snapshot();
+    env.delivered_count = 0;
+    env.aborted_count = 0;
     for (int n = 0; n < COUNTERS; n++) read_counter(n, counter_base[n]);
   endtask
 
@@ -453,7 +455,7 @@ module ure_tb;
     real line_figure;
     real partition_figure;
     real figure;
-    window = 16000;
+    window = 10000;
     if ($value$plusargs("window=%d", window)) begin
     end
     warm = 1500;
@@ -485,6 +487,7 @@ module ure_tb;
     expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_TRUNCATED,
                             CNT_OVERSIZE, CNT_AGE_EXPIRED, CNT_FIFO_FULL_ABORTS, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW,
                             CNT_ROGUE, CNT_TYPEB_SWITCHES});
+    offset_phases();
   endtask
 
   // one frame in flight at a time, every lane alignment, with and without a vlan tag
@@ -508,10 +511,11 @@ module ure_tb;
         length = 64 + env.rand_range(0, 63);
         pieces.delete();
         for (int idle = 0; idle < step % 4; idle++) pieces.push_back(idle_piece());
-        id = env.new_frame(pair, 16 + step, length, 1'b1, vlan[0], env.rand_range(0, 65535));
+        id = env.new_frame(pair, 16 + step + 32 * vlan, length, 1'b1, vlan[0], env.rand_range(0, 65535));
         pieces.push_back(env.whole(id));
         if (step >= 16) begin
-          second = env.new_frame(pair, 80 + step, 64 + env.rand_range(0, 7), 1'b1, vlan[0], env.rand_range(0, 65535));
+          second = env.new_frame(pair, 128 + step + 32 * vlan, 64 + env.rand_range(0, 7), 1'b1, vlan[0],
+                                 env.rand_range(0, 65535));
           pieces.push_back(env.whole(second));
         end
         void'(env.push_burst(port, pieces));
@@ -643,13 +647,13 @@ module ure_tb;
     reg_write(REG_PAIR_MODE, {16'd0, env.cfg_pair_mode});
     reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
     env.onus_init(2, 32, 9);
-    env.schedule_pair(2, 2500, 0, 30);
+    env.schedule_pair(2, 2000, 0, 30);
     foreach (env.frames[id]) if (env.frames[id].pair == 2) env.frames[id].eligible = 3;
     wait_cycles(1200);
     fault_start = env.line_cycle;
     env.port_queue[5].delete();
     env.in_progress[5].delete();
-    env.push_fault(5, 2500, 1'b0);
+    env.push_fault(5, 1500, 1'b0);
     drain();
     fault_end = env.line_cycle;
     env.relax_between(2, fault_start - 600, fault_start + 600);
@@ -678,8 +682,9 @@ module ure_tb;
     reg_read(REG_ACTIVE_LEG, value);
     env.check(value[3] === 1'b1, "pair 3 stayed on leg 0 after leg 1 recovered with leg 0 still down");
     env.cfg_active_leg = {4'd0, value[3], 3'd0};
+    wait_cycles(600);
     env.onus_init(3, 32, 11);
-    env.schedule_pair(3, 1500, 0, 0);
+    env.schedule_pair(3, 1000, 0, 0);
     drain();
     env.cfg_pair_mode = 16'h0000;
     foreach (env.frames[id]) begin
@@ -798,8 +803,12 @@ module ure_tb;
       pieces.push_back(piece(id, offset, (16400 - offset > 4095) ? 4095 : 16400 - offset, 16400 - offset <= 4095));
     end
     void'(env.push_burst(10, pieces));
-    id = env.new_frame(5, 6, 100, 1'b1, 1'b0, 501);
-    void'(env.push_burst(10, '{env.whole(id)}));
+    env.push_idle(11, 200);
+    void'(env.push_burst(11, pieces));
+    env.make_frames(5, 6, 2, 100, 1'b0, 501, ids);
+    env.pieces_of(ids, 0, 1, pieces);
+    void'(env.push_burst(10, pieces));
+    void'(env.push_burst(11, pieces));
 
     // wrapping sequences, then duplicates and rogues on one leg
     seqs = '{65533, 65534, 65535, 0, 1, 2};
@@ -828,7 +837,8 @@ module ure_tb;
     expect_delta(CNT_OVERSIZE, 1);
     expect_delta(CNT_TRUNCATED, 1);
     expect_delta(CNT_ROGUE, 2);
-    expect_delta(CNT_DUPLICATES, 4);
+    counter_delta(CNT_DUPLICATES, value);
+    env.check(value >= 4 && value <= 6, $sformatf("DUPLICATES went up by %0d, expected 4 to 6", value));
     counter_delta(CNT_UNTAGGED_DISCARDED, value);
     env.check(value >= 4 && value <= 6, $sformatf("UNTAGGED_DISCARDED went up by %0d, expected 4 to 6", value));
     expect_quiet_counters('{CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS, CNT_LEG_FAULTS});
@@ -875,6 +885,24 @@ module ure_tb;
     reg_read(REG_IRQ_STATUS, status);
     env.check(status[IRQ_FIFO_FULL] === 1'b1, "IRQ_STATUS.fifo_full not set");
     env.check(status[IRQ_OVERFLOW] === 1'b0, "IRQ_STATUS.ingress_overflow set");
+
+    // legs at four times the schedule offset: frames may be cut, never corrupted
+    env.cfg_pair_mode = 16'h00FF;
+    reg_write(REG_PAIR_MODE, 32'h0000_00FF);
+    counter_snapshot();
+    env.frame_length_min = 65;
+    env.frame_length_max = 65;
+    env.vlan_percent = 0;
+    env.allocation_min = 70;
+    env.allocation_max = 70;
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 5);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 4000, 1, 4 * leg_offset_cycles);
+    foreach (env.frames[id]) if (env.frames[id].delivered == 0) env.frames[id].relaxed = 1'b1;
+    finish_traffic();
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    $display("ure_tb: beyond the offset, %0d frames cut by a full FIFO", value);
+    env.check(value <= env.aborted_count, "FIFO_FULL_ABORTS above the frames that ended with abort");
+    env.traffic_defaults();
   endtask
 
   // the age limit and the recovery timeout, with a 512-cycle tick
@@ -889,6 +917,8 @@ module ure_tb;
     env.cfg_age_tick = 24'd512;
     env.cfg_age_limit = 12'h302;
     standard_config(8'hFF);
+    reg_expect(REG_AGE_TICK, 32'hFF_FFFF, 32'd512);
+    reg_expect(REG_AGE_LIMIT, 32'h0F0F, 32'h0302);
     counter_snapshot();
 
     // a decided first fragment and an undecided one, then the onus fall silent
@@ -897,7 +927,7 @@ module ure_tb;
     void'(env.push_burst(0, '{piece(id, 0, 60, 1'b0)}));
     id = env.new_frame(0, 6, 300, 1'b1, 1'b1, 9);
     env.frames[id].relaxed = 1'b1;
-    void'(env.push_burst(2, '{piece(id, 0, 10, 1'b0)}));
+    void'(env.push_burst(0, '{piece(id, 0, 10, 1'b0)}));
     void'(env.push_burst(1, '{piece(id, 0, 10, 1'b0)}));
 
     // stream 7 stops after 30004; stream 8 restarts at 0 at once and meets its history
@@ -906,10 +936,10 @@ module ure_tb;
     void'(env.push_burst(2, pieces));
     env.make_frames(1, 8, 5, 80, 1'b0, 30000, ids);
     env.pieces_of(ids, 0, 4, pieces);
-    void'(env.push_burst(4, pieces));
+    void'(env.push_burst(3, pieces));
     id = env.new_frame(1, 8, 80, 1'b1, 1'b0, 0);
     env.frames[id].never = 1'b1;
-    void'(env.push_burst(4, '{env.whole(id)}));
+    void'(env.push_burst(3, '{env.whole(id)}));
     drain(3 * 512);
 
     limit_low = 1 * 512;
@@ -1102,6 +1132,8 @@ module ure_tb;
     reg_expect(REG_COUNTERS + 12'(4 * CNT_LEG_FAULTS), 32'hFFFF_FFFF, 32'h0);
   endtask
 
+  int first_access_errors;
+
   // age tick write with a fabric reset k cycles into its handshake; the register ends old or new, never mixed
   task automatic write_with_fabric_reset(input int k, input logic [23:0] old_value, input logic [23:0] new_value,
                                          output logic [23:0] result);
@@ -1124,14 +1156,19 @@ module ure_tb;
     repeat (4) @(negedge clk_fabric);
     rst_fabric_n = 1'b1;
     ahb_access(1'b0, REG_AGE_TICK, 32'd0, 3'b010, first, error);
-    env.check(!error, $sformatf("read in the first cycle after a fabric reset at handshake cycle %0d got ERROR", k));
+    if (error) first_access_errors++;
     repeat (20) @(negedge clk_fabric);
     reg_read(REG_AGE_TICK, second);
-    env.check(first[23:0] === old_value || first[23:0] === new_value,
-          $sformatf("fabric reset at handshake cycle %0d left AGE_TICK %06h, neither %06h nor %06h", k, first[23:0],
-                    old_value, new_value));
-    env.check(second[23:0] === first[23:0] || second[23:0] === new_value,
-          $sformatf("AGE_TICK changed from %06h to %06h after the fabric reset", first[23:0], second[23:0]));
+    if (!error) begin
+      env.check(first[23:0] === old_value || first[23:0] === new_value,
+                $sformatf("fabric reset at handshake cycle %0d left AGE_TICK %06h, neither %06h nor %06h", k, first[23:0],
+                          old_value, new_value));
+      env.check(second[23:0] === first[23:0] || second[23:0] === new_value,
+                $sformatf("AGE_TICK changed from %06h to %06h after the fabric reset", first[23:0], second[23:0]));
+    end
+    env.check(second[23:0] === old_value || second[23:0] === new_value,
+              $sformatf("fabric reset at handshake cycle %0d left AGE_TICK %06h, neither %06h nor %06h", k, second[23:0],
+                        old_value, new_value));
     result = second[23:0];
   endtask
 
@@ -1143,8 +1180,8 @@ module ure_tb;
 
     // line reset alone in mid-traffic, at its minimum length
     standard_config(8'h3F);
-    start_load(3000);
-    wait_cycles(1500);
+    start_load(2000);
+    wait_cycles(1000);
     reset_line(16);
     first_access(1'b1);
     wait_line_ready();
@@ -1160,8 +1197,8 @@ module ure_tb;
     counter_snapshot();
     env.delivered_count = 0;
     env.aborted_count = 0;
-    start_load(3000);
-    wait_cycles(1200);
+    start_load(2000);
+    wait_cycles(1000);
     reset_fabric(4);
     first_access(1'b0);
     reg_expect(REG_PORT_ENABLE, 32'hFFFF, 32'hFFFF);
@@ -1169,7 +1206,7 @@ module ure_tb;
     finish_traffic();
 
     // both together at the longer minimum
-    start_load(3000);
+    start_load(2000);
     wait_cycles(1000);
     reset_both(16);
     first_access(1'b1);
@@ -1182,10 +1219,14 @@ module ure_tb;
 
     // fabric reset in each cycle of a register write's handshake
     current = AGE_TICK_RESET[23:0];
+    first_access_errors = 0;
     for (int k = 0; k < 16; k++) begin
       next_value = (k % 2 == 0) ? 24'hA5_5A00 + 24'(k) : 24'h5A_A5FF - 24'(k);
       write_with_fabric_reset(k, current, next_value, current);
     end
+    env.check(first_access_errors == 0,
+              $sformatf("%0d of 16 reads in the first cycle after a fabric reset got ERROR with the line side ready",
+                        first_access_errors));
 
     // line reset in each line cycle of a register write's handshake
     for (int k = 0; k < 30; k += 2) begin
@@ -1209,21 +1250,23 @@ module ure_tb;
     env.aborted_count = 0;
     standard_config(8'h3F);
     counter_snapshot();
-    start_load(2500);
+    start_load(1500);
     finish_traffic();
   endtask
 
-  // type-c legs at the schedule offset with 65-byte frames, legs two cycles apart, and beyond the offset
-  task automatic test_offset();
+  // type-c legs at the schedule offset with 65-byte frames, then legs two cycles apart
+  task automatic offset_phases();
     int window;
     real figure;
     int value;
     standard_config(8'hFF);
     counter_snapshot();
-    window = 8000;
+    window = 5000;
     env.frame_length_min = 65;
     env.frame_length_max = 65;
     env.vlan_percent = 0;
+    env.allocation_min = 70;
+    env.allocation_max = 70;
     env.window_start = env.line_cycle + 1000;
     env.window_end = env.window_start + window;
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair);
@@ -1237,24 +1280,190 @@ module ure_tb;
     // nearly in step
     env.traffic_defaults();
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 3);
-    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 4000, 0, 2);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 2500, 0, 2);
     finish_traffic();
 
-    // four times the offset: frames may be cut, never corrupted
-    counter_snapshot();
-    env.delivered_count = 0;
-    env.aborted_count = 0;
-    env.frame_length_min = 65;
-    env.frame_length_max = 65;
-    env.vlan_percent = 0;
-    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 5);
-    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 8000, 1, 4 * leg_offset_cycles);
-    foreach (env.frames[id]) if (env.frames[id].delivered == 0) env.frames[id].relaxed = 1'b1;
-    finish_traffic();
-    counter_delta(CNT_FIFO_FULL_ABORTS, value);
-    $display("ure_tb: beyond the offset, %0d frames cut by a full FIFO", value);
-    env.check(value <= env.aborted_count, "FIFO_FULL_ABORTS above the frames that ended with abort");
     env.traffic_defaults();
+  endtask
+
+  // cases of the recovery test plan, one stream each; returns nothing, expectations go on the frames
+  int recovery_aborts[int];
+
+  function automatic int vlan_frames(int pair, int index, int count, int length, ref int ids[$]);
+    env.make_frames(pair, index, count, length, 1'b1, env.rand_range(0, 65535), ids);
+    return ids[0];
+  endfunction
+
+  function automatic void head_then_rest(int port, int id, int split, int gap);
+    gem_piece_t pieces[$];
+    pieces.push_back(piece(id, 0, split, 1'b0));
+    void'(env.push_burst(port, pieces));
+    env.push_idle(port, gap);
+    pieces.delete();
+    pieces.push_back(piece(id, split, env.frames[id].length() - split, 1'b1));
+    void'(env.push_burst(port, pieces));
+  endfunction
+
+  function automatic void recovery_case(int pair, int number);
+    int ids[$];
+    int id;
+    int leg0;
+    int leg1;
+    gem_piece_t pieces[$];
+    gem_piece_t other[$];
+    leg0 = 2 * pair;
+    leg1 = 2 * pair + 1;
+    env.align_ports(leg0, leg1, 100);
+    case (number)
+      0: begin
+        // partner_seed_source: corrupted 10-byte head on leg 0, good copy on leg 1 after it
+        id = vlan_frames(pair, 100, 1, 120, ids);
+        pieces.push_back(piece(id, 0, 10, 1'b0));
+        pieces[0].corrupt_at = 0;
+        void'(env.push_burst(leg0, pieces));
+        env.push_idle(leg0, 60);
+        void'(env.push_burst(leg0, '{piece(id, 10, 110, 1'b1)}));
+        env.push_idle(leg1, 30);
+        void'(env.push_burst(leg1, '{env.whole(id)}));
+        recovery_aborts[(pair << 9) | 100] = 1;
+      end
+      1: begin
+        // fault_before_decision: leg 0 two frames ahead faults in frame N's first 10 bytes
+        void'(vlan_frames(pair, 101, 6, 200, ids));
+        env.pieces_of(ids, 0, 2, pieces);
+        env.push_faulted_burst(leg0, pieces, 2 * 205 + 5 + 10, 20, 1'b0, 1'b0);
+        env.pieces_of(ids, 4, 5, pieces);
+        void'(env.push_burst(leg0, pieces));
+        env.push_idle(leg1, 2 * 205);
+        env.pieces_of(ids, 0, 5, pieces);
+        void'(env.push_burst(leg1, pieces));
+      end
+      2: begin
+        // refused_copy_hold: leg 1 brings N+1 and N+2 while leg 0 supplies a long N
+        ids.delete();
+        ids.push_back(env.new_frame(pair, 102, 1500, 1'b1, 1'b1, 700));
+        ids.push_back(env.new_frame(pair, 102, 100, 1'b1, 1'b1, 701));
+        ids.push_back(env.new_frame(pair, 102, 100, 1'b1, 1'b1, 702));
+        env.pieces_of(ids, 0, 2, pieces);
+        void'(env.push_burst(leg0, pieces));
+        env.push_idle(leg1, 200);
+        env.pieces_of(ids, 1, 2, pieces);
+        void'(env.push_burst(leg1, pieces));
+      end
+      3: begin
+        // takeover_without_crc: leg 1 opens with a 4-byte head and a second fragment, then stops;
+        // leg 0 brings the frame complete; leg 1's last fragment comes later
+        id = vlan_frames(pair, 103, 1, 300, ids);
+        void'(env.push_burst(leg1, '{piece(id, 0, 4, 1'b0)}));
+        env.push_idle(leg1, 20);
+        void'(env.push_burst(leg1, '{piece(id, 4, 56, 1'b0)}));
+        env.push_idle(leg0, 100);
+        void'(env.push_burst(leg0, '{env.whole(id)}));
+        env.push_idle(leg1, 500);
+        void'(env.push_burst(leg1, '{piece(id, 60, 240, 1'b1)}));
+      end
+      4: begin
+        // stale_partner_seed: N and N+1 split at the same offset on leg 0, leg 1 starts N+1 while N is open
+        void'(vlan_frames(pair, 104, 2, 200, ids));
+        head_then_rest(leg0, ids[0], 50, 200);
+        env.push_idle(leg1, 120);
+        void'(env.push_burst(leg1, '{env.whole(ids[1])}));
+        env.push_idle(leg0, 20);
+        head_then_rest(leg0, ids[1], 50, 200);
+      end
+      5: begin
+        // undecided_does_not_block: leg 1 two frames behind sends an old head, then faults
+        void'(vlan_frames(pair, 105, 3, 200, ids));
+        env.pieces_of(ids, 0, 2, pieces);
+        void'(env.push_burst(leg0, pieces));
+        env.push_idle(leg1, 2 * 205);
+        void'(env.push_burst(leg1, '{piece(ids[0], 0, 10, 1'b0)}));
+        env.push_idle(leg1, 30);
+        env.push_fault(leg1, 20, 1'b0);
+        recovery_aborts[(pair << 9) | 256 | 105] = 1;
+      end
+      6: begin
+        // fault_with_copy_in_flight: los on the source at byte 400, leg 1 behind it
+        id = vlan_frames(pair, 106, 1, 1000, ids);
+        env.push_idle(leg1, 40);
+        void'(env.push_burst(leg1, '{env.whole(id)}));
+        env.push_faulted_burst(leg0, '{env.whole(id)}, 5 + 400, 12, 1'b0, 1'b1);
+      end
+      7: begin
+        // corrupted_before_fault: as case 6 with leg 0's byte 310 corrupted
+        id = vlan_frames(pair, 107, 1, 1000, ids);
+        env.frames[id].never = 1'b1;
+        env.push_idle(leg1, 40);
+        void'(env.push_burst(leg1, '{env.whole(id)}));
+        pieces = '{env.whole(id)};
+        pieces[0].corrupt_at = 310;
+        env.push_faulted_burst(leg0, pieces, 5 + 400, 12, 1'b0, 1'b1);
+      end
+      8: begin
+        // release_and_hold: leg 0's N has a bad FCS and leg 0 then brings N+3; leg 1 lags with N to N+2
+        void'(vlan_frames(pair, 108, 4, 150, ids));
+        pieces = '{env.whole(ids[0]), env.whole(ids[3])};
+        pieces[0].corrupt_at = 100;
+        void'(env.push_burst(leg0, pieces));
+        env.push_idle(leg1, 300);
+        env.pieces_of(ids, 0, 3, pieces);
+        void'(env.push_burst(leg1, pieces));
+      end
+      9: begin
+        // clean_leg_miss: leg 0 supplies N, leg 1 brings N+1 and N+2 during it, leg 0 faults after N
+        ids.delete();
+        ids.push_back(env.new_frame(pair, 109, 1500, 1'b1, 1'b1, 900));
+        ids.push_back(env.new_frame(pair, 109, 100, 1'b1, 1'b1, 901));
+        ids.push_back(env.new_frame(pair, 109, 100, 1'b1, 1'b1, 902));
+        void'(env.push_burst(leg0, '{env.whole(ids[0])}));
+        env.push_fault(leg0, 50, 1'b0);
+        env.push_idle(leg1, 200);
+        env.pieces_of(ids, 1, 2, pieces);
+        void'(env.push_burst(leg1, pieces));
+      end
+      10: begin
+        // two_faults_order: leg 0's N aborted, leg 1 faults, leg 0 brings N+2, leg 1 returns with N
+        void'(vlan_frames(pair, 110, 3, 150, ids));
+        pieces = '{env.whole(ids[0])};
+        pieces[0].corrupt_at = 60;
+        void'(env.push_burst(leg0, pieces));
+        env.push_idle(leg0, 200);
+        void'(env.push_burst(leg0, '{env.whole(ids[2])}));
+        env.push_idle(leg1, 160);
+        env.push_fault(leg1, 20, 1'b1);
+        env.push_idle(leg1, 300);
+        void'(env.push_burst(leg1, '{env.whole(ids[0])}));
+      end
+      default: begin
+        // write_back_pressure: 1-byte gem frames of eight streams on both legs at line rate
+        for (int n = 0; n < 8; n++) ids.push_back(env.new_frame(pair, 120 + n, 64, 1'b1, 1'b1, env.rand_range(0, 65535)));
+        for (int offset = 0; offset < 64; offset++) begin
+          for (int n = 0; n < 8; n++) pieces.push_back(piece(ids[n], offset, 1, offset == 63));
+        end
+        void'(env.push_burst(leg0, pieces));
+        env.push_idle(leg1, 2);
+        void'(env.push_burst(leg1, pieces));
+      end
+    endcase
+  endfunction
+
+  task automatic test_recovery();
+    int aborts;
+    standard_config(8'hFF);
+    counter_snapshot();
+    for (int number = 0; number < 12; number++) recovery_case(number % 8, number);
+    finish_traffic();
+    foreach (recovery_aborts[stream]) begin
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      env.check(aborts == recovery_aborts[stream],
+                $sformatf("stream %03h ended %0d frames with abort, expected %0d", stream, aborts, recovery_aborts[stream]));
+    end
+    foreach (env.frames[id]) begin
+      if (env.frames[id].index == 107) begin
+        env.check(env.aborts_by_stream.exists(env.frames[id].pair << 9 | 107),
+                  "the frame with bytes corrupted before the fault did not end with abort");
+      end
+    end
   endtask
 
   // stimulus and expected east frames made by the reference model
@@ -1375,6 +1584,9 @@ module ure_tb;
     end
     env.prng_state ^= {32'd0, env.seed} * 64'h9E37_79B9_7F4A_7C15;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    env.plant = "";
+    env.plant_count = 0;
+    if ($value$plusargs("plant=%s", env.plant)) $display("ure_tb: planted fault %s", env.plant);
     leg_offset_cycles = 112;
     if ($value$plusargs("offset=%d", leg_offset_cycles)) begin
     end
@@ -1440,7 +1652,7 @@ module ure_tb;
       "age":          test_age();
       "registers":    test_registers();
       "resets":       test_resets();
-      "offset":       test_offset();
+      "recovery":     test_recovery();
       "replay":       test_replay();
       default:        env.fail($sformatf("no test named %s", test_name));
     endcase

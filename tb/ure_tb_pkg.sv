@@ -323,7 +323,7 @@ package ure_tb_pkg;
     int max_latency;
     int onu_count[8];
     int onu_index[8][MAX_ONUS];
-    int onu_seq[8][MAX_ONUS];
+    int next_seq[int];
     int onu_frame[8][MAX_ONUS];
     int onu_offset[8][MAX_ONUS];
     int frame_length_min;
@@ -374,8 +374,10 @@ package ure_tb_pkg;
 
     function void break_in_progress(int port);
       int leg;
+      int open_frames[int];
       leg = port % 2;
-      foreach (in_progress[port][id]) frames[id].broken[leg] = 1'b1;
+      open_frames = in_progress[port];
+      foreach (open_frames[id]) frames[id].broken[leg] = 1'b1;
       in_progress[port].delete();
     endfunction
 
@@ -495,7 +497,27 @@ package ure_tb_pkg;
       return piece(frame, 0, frames[frame].length(), 1'b1);
     endfunction
 
+    // a fault planted in what the scoreboard sees, to show that it is caught
+    string plant;
+    int plant_count;
+
     function void east_close(east_frame record);
+      if (plant != "" && !record.abort) begin
+        plant_count++;
+        if (plant_count == 3) begin
+          case (plant)
+            "corrupt": record.bytes[record.bytes.size() / 2] ^= 8'h01;
+            "drop": return;
+            "repeat": east_take(record);
+            "abort": record.abort = 1'b1;
+            default: fail({"no planted fault named ", plant});
+          endcase
+        end
+      end
+      east_take(record);
+    endfunction
+
+    function void east_take(east_frame record);
       tb_frame f;
       int id;
       int pair;
@@ -624,7 +646,7 @@ package ure_tb_pkg;
       onu_count[pair] = count;
       for (int onu = 0; onu < count; onu++) begin
         onu_index[pair][onu] = (index_base + onu * 5) & 8'hFF;
-        onu_seq[pair][onu] = rand_range(0, 65535);
+        if (!next_seq.exists(pair * 256 + onu_index[pair][onu])) next_seq[pair * 256 + onu_index[pair][onu]] = rand_range(0, 65535);
         onu_frame[pair][onu] = -1;
         onu_offset[pair][onu] = 0;
       end
@@ -644,8 +666,8 @@ package ure_tb_pkg;
       while (remaining >= 6) begin
         if (onu_frame[pair][onu] < 0) begin
           onu_frame[pair][onu] = new_frame(pair, onu_index[pair][onu], rand_range(frame_length_min, frame_length_max),
-                                           1'b1, rand_range(0, 99) < vlan_percent, onu_seq[pair][onu]);
-          onu_seq[pair][onu] = (onu_seq[pair][onu] + 1) & 16'hFFFF;
+                                           1'b1, rand_range(0, 99) < vlan_percent, next_seq[pair * 256 + onu_index[pair][onu]]);
+          next_seq[pair * 256 + onu_index[pair][onu]] = (frames[onu_frame[pair][onu]].seq + 1) & 16'hFFFF;
           onu_offset[pair][onu] = 0;
         end
         frame = onu_frame[pair][onu];
@@ -686,7 +708,7 @@ package ure_tb_pkg;
       total = 0;
       gtc = 0;
       while (total < cycles) begin
-        for (int onu = 0; onu < onu_count[pair]; onu++) begin
+        for (int onu = 0; onu < onu_count[pair] && total < cycles; onu++) begin
           plan_allocation(pair, onu, rand_range(allocation_min, allocation_max), gtc);
           total += plan_length[plan_length.size() - 1];
         end
