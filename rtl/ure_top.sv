@@ -520,6 +520,7 @@ module ure_top (
   logic [7:0]        notify_queue_valid;
   logic [8:0]        notify_queue_stream [8];
   logic [7:0]        event_queue_cut;
+  logic [3:0]        hold_grants;
 
   for (genvar k = 0; k < 8; k++) begin : g_pair
     localparam int ENGINE = k / 2;
@@ -573,7 +574,8 @@ module ure_top (
       .cut_in_stream ({notify_queue_stream[2*e+1], notify_queue_stream[2*e],
                        notify_fifo_stream[2*e+1], notify_fifo_stream[2*e]}),
       .cut_valid     (cut_valid[e]),
-      .cut_stream    (cut_stream[e])
+      .cut_stream    (cut_stream[e]),
+      .hold_grants   (hold_grants[e])
     );
   end
 
@@ -590,6 +592,7 @@ module ure_top (
     .request               (request),
     .urgent                (urgent),
     .critical              (critical),
+    .hold_grants           (hold_grants),
     .word_data             (word_data),
     .word_count            (word_count),
     .word_stream           (word_stream),

@@ -1,53 +1,72 @@
 module ure_top_cut_queue #(
-  parameter int ENGINE = 0
+  parameter int ENGINE = 0,
+  parameter int DEPTH = 8,
+  parameter int HOLD_LEVEL = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [3:0]  cut_in_valid,
   input  logic [35:0] cut_in_stream,
   output logic        cut_valid,
-  output logic [11:0] cut_stream
+  output logic [11:0] cut_stream,
+  output logic        hold_grants
 );
 
-  // at most two cuts per cycle are expected for one engine: one from the
-  // output FIFO and one from a packer; a third in the same cycle is lost
-  logic        pending_valid;
-  logic [11:0] pending_stream;
+  // inputs: bits 0 and 1 are FIFO cuts of the engine's two pairs, of which
+  // at most one is set, since the arbiter grants one word per cycle; bits 2
+  // and 3 are packer cuts, of which at most one is set, since the engine
+  // sends one word per cycle
+  logic       fifo_cut;
+  logic       queue_cut;
+  logic [9:0] fifo_cut_stream;
+  logic [9:0] queue_cut_stream;
 
-  // inputs registered first: the cuts come late in the cycle
-  logic [3:0]  in_valid;
-  logic [35:0] in_stream;
-
+  // registered first: the cuts come late in the cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_valid <= 4'd0;
-      in_stream <= 36'd0;
+      fifo_cut <= 1'b0;
+      queue_cut <= 1'b0;
+      fifo_cut_stream <= 10'd0;
+      queue_cut_stream <= 10'd0;
     end else begin
-      in_valid <= cut_in_valid;
-      in_stream <= cut_in_stream;
+      fifo_cut <= |cut_in_valid[1:0];
+      queue_cut <= |cut_in_valid[3:2];
+      fifo_cut_stream <= cut_in_valid[1] ? {1'b1, cut_in_stream[17:9]} : {1'b0, cut_in_stream[8:0]};
+      queue_cut_stream <= cut_in_valid[3] ? {1'b1, cut_in_stream[35:27]} : {1'b0, cut_in_stream[26:18]};
     end
   end
 
-  logic        first_found;
-  logic        second_found;
-  logic [11:0] first_stream;
-  logic [11:0] second_stream;
+  // ring of streams to report, one a cycle
+  localparam int POINTER = $clog2(DEPTH);
 
-  always_comb begin
-    first_found = pending_valid;
-    first_stream = pending_stream;
-    second_found = 1'b0;
-    second_stream = 12'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (in_valid[i]) begin
-        if (!first_found) begin
-          first_found = 1'b1;
-          first_stream = {3'(2 * ENGINE + i % 2), in_stream[9*i +: 9]};
-        end else if (!second_found) begin
-          second_found = 1'b1;
-          second_stream = {3'(2 * ENGINE + i % 2), in_stream[9*i +: 9]};
-        end
+  logic [9:0]         ring [DEPTH];
+  logic [POINTER-1:0] head;
+  logic [POINTER-1:0] tail;
+  logic [POINTER:0]   count;
+  logic               pop;
+
+  assign pop = (count != '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        ring[i] <= 10'd0;
       end
+    end else begin
+      if (fifo_cut) begin
+        ring[tail] <= fifo_cut_stream;
+      end
+      if (queue_cut) begin
+        ring[fifo_cut ? tail + POINTER'(1) : tail] <= queue_cut_stream;
+      end
+      tail <= tail + POINTER'(fifo_cut) + POINTER'(queue_cut);
+      if (pop) begin
+        head <= head + POINTER'(1);
+      end
+      count <= count + (POINTER+1)'(fifo_cut) + (POINTER+1)'(queue_cut) - (POINTER+1)'(pop);
     end
   end
 
@@ -55,14 +74,24 @@ module ure_top_cut_queue #(
     if (!rst_n) begin
       cut_valid <= 1'b0;
       cut_stream <= 12'd0;
-      pending_valid <= 1'b0;
-      pending_stream <= 12'd0;
     end else begin
-      cut_valid <= first_found;
-      cut_stream <= first_stream;
-      pending_valid <= second_found;
-      pending_stream <= second_stream;
+      cut_valid <= pop;
+      cut_stream <= {3'(2 * ENGINE) + {2'd0, ring[head][9]}, ring[head][8:0]};
     end
   end
+
+  // packer cuts come at most one a cycle and leave one a cycle, so only FIFO
+  // cuts can fill the ring; the arbiter grants no word of this engine's
+  // pairs while it holds HOLD_LEVEL or more, which leaves room for the FIFO
+  // cuts already in flight between the grant and the ring
+  assign hold_grants = (count >= (POINTER+1)'(HOLD_LEVEL));
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (rst_n && ((count + (POINTER+1)'(fifo_cut) + (POINTER+1)'(queue_cut)) > (POINTER+1)'(DEPTH))) begin
+      $error("cut report lost: the ring of engine %0d is full", ENGINE);
+    end
+  end
+  // synthesis translate_on
 
 endmodule

@@ -8,6 +8,7 @@ module ure_top_output (
   input  logic [15:0]         request,
   input  logic [15:0]         urgent,
   input  logic [15:0]         critical,
+  input  logic [3:0]          hold_grants,
   input  logic [16*128-1:0]   word_data,
   input  logic [16*5-1:0]     word_count,
   input  logic [16*9-1:0]     word_stream,
@@ -89,7 +90,7 @@ module ure_top_output (
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      eligible[p] = request[p] && !purging[p] && !grant_onehot[p]
+      eligible[p] = request[p] && !purging[p] && !grant_onehot[p] && !hold_grants[p / 4]
                     && (word_start[p] || (fifo_count < 8'(DEPTH - 1)));
     end
   end
