@@ -312,3 +312,19 @@ Second review
      - age, a sequence restart delivered again after the timeout. The
        registers run covers ``HISTORY_CLEAR``.
      - planned
+   * - R7
+     - The top's first synthesis came to 0.905 mm² of cells outside the
+       engines (11,679 flops before scan: packers 5,176, side FIFO 4,096),
+       while the top region holds about 0.62 mm² and the engines will take 0.2
+       to 0.35 mm² of it.
+     - serious
+     - A change of the plan. The output FIFO uses 128 rows of its SRAMs and the
+       side FIFO 128 rows of flops, because the arbiter and not the FIFO limits
+       offset legs (R5), so the FIFO's depth serves only ``pbm_ready`` stalls.
+       The packers are to hold a frame's head in the port's filling word plus
+       an extension for 25 bytes and to share the words that wait for the
+       arbiter per engine. Each engine's cut reports wait in a ring that the
+       arbiter keeps from filling, so no report is lost.
+     - Synthesis of the top with the engines as black boxes. workload, no loss
+       at D = 112 cycles. backpressure, stalls of 300 and 3,000 cycles.
+     - side FIFO and cut rings in the RTL, packers planned

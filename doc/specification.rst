@@ -148,11 +148,26 @@ a frame's source moves to the other leg, the old source's packer flushes its
 partial word first, and the arbiter writes that word before any word of the new
 source's packer, so that the frame's bytes stay in order.
 
-The output FIFO is 256 words deep and built from four two-port 256x32 SRAMs, one
-128-bit word per row. The stream, byte count and flags of each word sit in a side
-FIFO of clock-gated flops of the same depth. The FIFO keeps one word free for
-each port, so that a frame cut by a full FIFO always gets its abort word in
-stream order.
+The output FIFO is 128 words deep. It is built from four two-port 256x32 SRAMs,
+one 128-bit word per row, of which rows 0 to 127 are used. The stream, the start,
+end and abort flags and a full-word flag of each word sit in a 16-bit row of a
+side FIFO of 128 clock-gated flop rows, and a short word keeps its byte count in
+lane 15 of its SRAM row. The arbiter writes at most one word per cycle and the
+east register reads one while ``pbm_ready`` is high, so the FIFO fills only
+during ``pbm_ready`` stalls, and offset legs fill the packers instead (see
+`Type-C schedule offset`_). The FIFO keeps a shared reserve of 16 rows, at least
+one for each port, so that a frame cut by a full FIFO always gets its abort word
+in stream order. A frame whose first word finds only the reserve is dropped
+whole.
+
+A frame cut by the FIFO or by a full packer is reported to its engine, one
+report per cycle. Each engine's reports wait in a ring of 8 entries, which takes
+a FIFO cut and a packer cut in the same cycle. Packer cuts come at most one per
+cycle and leave one per cycle, so only FIFO cuts can fill the ring. The arbiter
+grants no word of an engine's pairs while that engine's ring holds 2 or more
+reports. A FIFO cut reaches the ring 3 cycles after its grant, so the ring then
+holds at most 5 reports and none is lost. Every cut frame is counted once in
+``FIFO_FULL_ABORTS``.
 
 The AHB-Lite slave and one side of a request and acknowledge handshake are the
 only logic on ``clk_fabric``. The registers and counters are in the line domain.
@@ -346,7 +361,7 @@ frame ends with ``pbm_abort`` and is counted.
 
 A GTC frame lasts 125 us, which is 19,440 cycles, and a swap of half a frame is an
 offset of 9,720 cycles. Even if the whole FIFO, less the 16 words kept for aborts,
-stood ahead of the bottleneck, D would be 240 / 0.143 = 1,680 cycles. The planned
+stood ahead of the bottleneck, D would be 112 / 0.143 = 784 cycles. The planned
 design does not absorb the offset of a GTC frame, and this is an open point (see
 `Open points`_). The sustained workload runs at D = 112 cycles with 65-byte
 frames and all pairs swapping.
@@ -752,6 +767,52 @@ estimate the top must find about 0.30 mm², first in the side FIFO's storage and
 in the packers' head holding. The outline is derived from the first full pass and
 a trial macro placement, and is fixed at RTL freeze.
 
+The top's region holds about 0.62 mm² of synthesized cells at 62%, and the
+engines will take 0.2 to 0.35 mm² of it, so the rest of the top must come to at
+most 0.50 mm². The figures below come from the project's synthesis script on the
+top's RTL, with the partitions and the engines as black boxes. Area is that of
+the standard cells, without the four output FIFO SRAMs, and flops are counted
+before scan replacement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top outside the engines
+     - Cells
+     - Flops
+     - Area (mm²)
+   * - Two-word packers, 256-row side FIFO
+     - 46,665
+     - 11,680
+     - 0.907
+   * - 128-row output and side FIFO
+     - 42,222
+     - 9,629
+     - 0.780
+   * - Cut report rings of 8 entries
+     - 43,553
+     - 9,865
+     - 0.800
+
+In the first of these runs the packers held 5,176 flops, the side FIFO 4,096,
+the registers and counters 1,021, the partition boundary 674, the output path
+372, the cut queues 264 and the AHB slave 76. The side FIFO is now 2,048 flops.
+
+The packers are planned to hold a frame's head in the port's filling word plus
+an 8-byte extension and to share the words that wait for the arbiter per engine,
+which sends them at most one word per cycle. The worst lane alignment brings 25
+bytes (21 held and 4 with the deciding word), so the filling word must leave in
+the cycle of the decision or the extension must hold 9 bytes. The extension also
+serves as spare storage ahead of the arbiter. With 9 spare bytes per port and 2
+shared words per engine the packers keep about 17 spare words, which holds D at
+112 cycles. This plan keeps 3,200 flops in the ports and 1,200 in the shared
+words, against 4,096 data flops in the two-word packers, so it saves little
+storage. Its gain is in the byte steering, which can be shared per engine
+because only one port of an engine takes a word in a cycle. The flops that
+remain after it, about 7,800 or 0.38 mm², leave about 0.12 mm² for all logic,
+so the 0.50 mm² is not reached by these changes alone. The plan is not yet in
+the RTL.
+
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
 
@@ -911,14 +972,23 @@ Open points
        offset legs. The design as planned permits D = 112 cycles with all pairs
        swapping and 65-byte frames, against up to 9,720 cycles for a swap of
        half a GTC frame. Larger offsets need a wider east interface or more
-       storage ahead of the arbiter. The interface has no counter for a frame
-       cut at a full packer. Counting it in ``FIFO_FULL_ABORTS`` is proposed.
+       storage ahead of the arbiter. A frame cut at a full packer is counted
+       in ``FIFO_FULL_ABORTS``.
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
        outline of 3135 x 2230 um fits, but with the core margins the top holds
        0.584 mm² of synthesized cells, against a budget of 0.64 mm² and a first
        estimate of 0.88 mm². The partitions hold 0.348 mm² each, against 0.36
-       mm².
+       mm². The top outside the engines synthesizes to 0.800 mm², against 0.50
+       mm² (see `Utilization and area`_).
+   * - Cut frames
+     - Each pair's filter drops the engine's words of two cut frames at most,
+       and a packer keeps one abort that waits for room. A third cut frame of a
+       pair whose words are still in the engine's pipeline passes the filter,
+       and a second waiting abort in one packer is not sent, which leaves the
+       frame open east. No assertion checks for either yet. The engine's own
+       queue of four cut reports was seen to overflow in the workload run
+       beyond the offset and in the backpressure run.
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
