@@ -818,6 +818,13 @@ package ure_tb_pkg;
       for (int pair = 0; pair < 8; pair++) relax_between(pair, from_cycle, to_cycle);
     endfunction
 
+    // a new measuring window counts only the bytes presented inside it
+    function void open_window(longint start, longint length);
+      window_start = start;
+      window_end = start + length;
+      foreach (frames[id]) frames[id].window_bytes = 0;
+    endfunction
+
     function int frames_in_window(int first_pair, int last_pair);
       longint total;
       total = 0;
