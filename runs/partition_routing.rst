@@ -139,6 +139,10 @@ Sign-off's slow corner takes the extraction rules' capacitance times 1.12,
 which the flow does not, so about 0.3 ns of setup slack is lost between the
 two; the flow's ECO margin should allow for it once paths get tight.
 
+The picture ``doc/images/ure_partition.png`` is drawn from this final
+layout by ``make pictures`` (OpenROAD's ``save_image``, 3 um a pixel); the
+top's picture waits for a top that routes.
+
 Open points
 -----------
 
