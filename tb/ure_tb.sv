@@ -459,6 +459,7 @@ module ure_tb;
     if ($value$plusargs("window=%d", window)) begin
     end
     warm = 1500;
+    env.cfg_untagged = 16'h0010;
     standard_config(8'h3F);
     env.cfg_active_leg = 8'h80;
     reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
@@ -466,7 +467,9 @@ module ure_tb;
     env.open_window(env.line_cycle + warm, window);
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32 + pair, 3 * pair);
     for (int pair = 0; pair < 4; pair++) env.schedule_pair(pair, warm + window + 600, 1, leg_offset_cycles);
+    env.untagged_percent = 10;
     env.schedule_pair(4, warm + window + 600, 0, 37);
+    env.untagged_percent = 0;
     env.schedule_pair(5, warm + window + 600, 0, 2);
     env.schedule_pair(6, warm + window + 600, 0, 11);
     env.schedule_pair(7, warm + window + 600, 0, 5);
@@ -569,16 +572,21 @@ module ure_tb;
       void'(env.push_burst(port, pieces));
     end
 
-    // short los on the leading leg, legs 30 cycles apart
-    env.make_frames(2, 30, 12, 200, 1'b0, env.rand_range(0, 65535), ids);
-    env.push_idle(5, 30);
-    env.pieces_of(ids, 0, 5, pieces);
-    env.push_faulted_burst(4, pieces, 3 * 205 + 120, 5, 1'b0, 1'b1);
-    void'(env.push_burst(5, pieces));
-    env.pieces_of(ids, 6, 11, pieces);
-    void'(env.push_burst(4, pieces));
-    void'(env.push_burst(5, pieces));
-    truncated++;
+    // short los on the leading leg, the other leg 30 cycles, one frame and two frames behind
+    for (int n = 0; n < 3; n++) begin
+      int lag;
+      lag = (n == 0) ? 30 : (n == 1) ? 205 : 410;
+      env.align_ports(4, 5, 60);
+      env.make_frames(2, 30 + n, 12, 200, 1'b0, env.rand_range(0, 65535), ids);
+      env.push_idle(5, lag);
+      env.pieces_of(ids, 0, 5, pieces);
+      env.push_faulted_burst(4, pieces, 3 * 205 + 120, 5 + 5 * n, 1'b0, 1'b1);
+      void'(env.push_burst(5, pieces));
+      env.pieces_of(ids, 6, 11, pieces);
+      void'(env.push_burst(4, pieces));
+      void'(env.push_burst(5, pieces));
+      truncated++;
+    end
 
     // leg 0 delivers a first part with a corrupted byte, its copy is closed between fragments,
     // then leg 1 brings the frame: it must not come out whole with the bad byte
@@ -772,6 +780,19 @@ module ure_tb;
     other[0].corrupt_at = 140;
     env.late_copy(1, pieces, other);
 
+    // bad fcs on leg 0 with leg 1 in step, one frame and two frames behind; in step, the good copy is
+    // joined and in flight when the bad one ends it, which the specification lists as a loss
+    for (int n = 0; n < 3; n++) begin
+      id = env.new_frame(1, 20 + n, 150, 1'b1, 1'b0, env.rand_range(0, 65535));
+      if (n == 0) env.frames[id].relaxed = 1'b1;
+      env.align_ports(2, 3, 40);
+      pieces = '{env.whole(id)};
+      pieces[0].corrupt_at = 120;
+      void'(env.push_burst(2, pieces));
+      env.push_idle(3, 155 * n);
+      void'(env.push_burst(3, '{env.whole(id)}));
+    end
+
     // port-id windows: below and above on leg 0, then outside on both legs
     env.make_frames(2, 3, 3, 100, 1'b0, env.rand_range(0, 65535), ids);
     pieces = '{env.whole(ids[0])};
@@ -831,7 +852,7 @@ module ure_tb;
 
     expect_delta(CNT_HEC_CORRECTED, 3);
     expect_delta(CNT_HEC_UNCORRECTABLE, 1);
-    expect_delta(CNT_FCS_ERRORS, 3);
+    expect_delta(CNT_FCS_ERRORS, 6);
     expect_delta(CNT_WINDOW_MISS, 4);
     expect_delta(CNT_OVERSIZE, 1);
     expect_delta(CNT_TRUNCATED, 1);
@@ -884,24 +905,6 @@ module ure_tb;
     reg_read(REG_IRQ_STATUS, status);
     env.check(status[IRQ_FIFO_FULL] === 1'b1, "IRQ_STATUS.fifo_full not set");
     env.check(status[IRQ_OVERFLOW] === 1'b0, "IRQ_STATUS.ingress_overflow set");
-
-    // legs at four times the schedule offset: frames may be cut, never corrupted
-    env.cfg_pair_mode = 16'h00FF;
-    reg_write(REG_PAIR_MODE, 32'h0000_00FF);
-    counter_snapshot();
-    env.frame_length_min = 65;
-    env.frame_length_max = 65;
-    env.vlan_percent = 0;
-    env.allocation_min = 70;
-    env.allocation_max = 70;
-    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 5);
-    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 4000, 1, 4 * leg_offset_cycles);
-    foreach (env.frames[id]) if (env.frames[id].delivered == 0) env.frames[id].relaxed = 1'b1;
-    finish_traffic();
-    counter_delta(CNT_FIFO_FULL_ABORTS, value);
-    $display("ure_tb: beyond the offset, %0d frames cut by a full FIFO", value);
-    env.check(value <= env.aborted_count, "FIFO_FULL_ABORTS above the frames that ended with abort");
-    env.traffic_defaults();
   endtask
 
   // the age limit and the recovery timeout, with a 512-cycle tick
@@ -1258,6 +1261,7 @@ module ure_tb;
     int window;
     real figure;
     int value;
+    int first;
     standard_config(8'hFF);
     counter_snapshot();
     window = 5000;
@@ -1275,11 +1279,38 @@ module ure_tb;
     env.check(figure >= 15.999, $sformatf("65-byte frames at the schedule offset gave %0.3f bytes per cycle", figure));
     expect_quiet_counters('{CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
 
-    // nearly in step
+    // legs 0 to 7 cycles apart: a frame takes no more east words than one copy of it would,
+    // a short word at each fragment end at most
     env.traffic_defaults();
+    first = env.frames.size();
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 3);
-    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 2500, 0, 2);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 2500, 0, pair);
     finish_traffic();
+    for (int id = first; id < env.frames.size(); id++) begin
+      tb_frame f;
+      f = env.frames[id];
+      if (f.delivered > 0) begin
+        env.check(f.east_words <= (f.length() + 15) / 16 + f.pieces[f.delivered_leg] - 1,
+                  $sformatf("frame %0d of %0d bytes in %0d fragments took %0d east words with legs %0d cycles apart",
+                            id, f.length(), f.pieces[f.delivered_leg], f.east_words, f.pair));
+      end
+    end
+
+    // twice the offset: frames may be cut and are counted, never corrupted
+    counter_snapshot();
+    env.frame_length_min = 65;
+    env.frame_length_max = 65;
+    env.vlan_percent = 0;
+    env.allocation_min = 70;
+    env.allocation_max = 70;
+    first = env.frames.size();
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 5);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 4000, 1, 2 * leg_offset_cycles);
+    for (int id = first; id < env.frames.size(); id++) env.frames[id].relaxed = 1'b1;
+    finish_traffic();
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    $display("ure_tb: at twice the offset, %0d frames cut at a full packer or FIFO", value);
+    env.check(value <= env.aborted_count, "FIFO_FULL_ABORTS above the frames that ended with abort");
 
     env.traffic_defaults();
   endtask

@@ -161,6 +161,8 @@ package ure_tb_pkg;
     int delivered_leg;
     longint delivered_cycle;
     int window_bytes;
+    int pieces[2];
+    int east_words;
     longint arrival[];
 
     function new(int id_value, int pair_value, int index_value, int length, bit rtag_value,
@@ -181,6 +183,9 @@ package ure_tb_pkg;
       delivered_leg = -1;
       delivered_cycle = 0;
       window_bytes = 0;
+      east_words = 0;
+      pieces[0] = 0;
+      pieces[1] = 0;
       order = 0;
       for (int leg = 0; leg < 2; leg++) begin
         leg_bytes[leg] = 0;
@@ -275,6 +280,7 @@ package ure_tb_pkg;
     logic [7:0] bytes[$];
     longint present[$];
     longint start_cycle;
+    int words;
     longint end_cycle;
     bit abort;
   endclass
@@ -329,6 +335,7 @@ package ure_tb_pkg;
     int frame_length_min;
     int frame_length_max;
     int vlan_percent;
+    int untagged_percent;
     int allocation_min;
     int allocation_max;
     gem_piece_t plan_pieces[$];
@@ -450,6 +457,7 @@ package ure_tb_pkg;
           port_id = (int'(cfg_window_base[port]) + index + gem.port_id_shift) & 12'hFFF;
           header = gem_header_line(gem.length, port_id, gem.last ? 1 : 0);
           if (gem.port_id_shift != 0) frames[gem.frame].broken[leg] = 1'b1;
+          frames[gem.frame].pieces[leg]++;
           if (dropped) frames[gem.frame].broken[leg] = 1'b1;
         end
         header ^= gem.header_flip;
@@ -577,6 +585,7 @@ package ure_tb_pkg;
       f.delivered++;
       f.delivered_leg = leg;
       f.delivered_cycle = line_cycle;
+      f.east_words = record.words;
       for (int i = 0; i < record.present.size() && i < f.length(); i++) begin
         if (f.arrival[i] >= 0 && int'(record.present[i] - f.arrival[i]) > max_latency) begin
           max_latency = int'(record.present[i] - f.arrival[i]);
@@ -603,6 +612,7 @@ package ure_tb_pkg;
         record.stream = stream;
         record.start_cycle = line_cycle;
         record.abort = 1'b0;
+        record.words = 0;
         east_open[stream] = record;
       end else if (!east_open.exists(stream)) begin
         fail($sformatf("stream %03h sent a word with no open frame", stream));
@@ -610,9 +620,11 @@ package ure_tb_pkg;
         record.stream = stream;
         record.start_cycle = line_cycle;
         record.abort = 1'b0;
+        record.words = 0;
         east_open[stream] = record;
       end
       record = east_open[stream];
+      record.words++;
       for (int lane = 0; lane < lanes; lane++) begin
         record.bytes.push_back(pbm_data[8*lane +: 8]);
         record.present.push_back(word_present_cycle);
@@ -666,8 +678,11 @@ package ure_tb_pkg;
       while (remaining >= 6) begin
         if (onu_frame[pair][onu] < 0) begin
           onu_frame[pair][onu] = new_frame(pair, onu_index[pair][onu], rand_range(frame_length_min, frame_length_max),
-                                           1'b1, rand_range(0, 99) < vlan_percent, next_seq[pair * 256 + onu_index[pair][onu]]);
-          next_seq[pair * 256 + onu_index[pair][onu]] = (frames[onu_frame[pair][onu]].seq + 1) & 16'hFFFF;
+                                           rand_range(0, 99) >= untagged_percent, rand_range(0, 99) < vlan_percent,
+                                           next_seq[pair * 256 + onu_index[pair][onu]]);
+          if (frames[onu_frame[pair][onu]].has_rtag) begin
+            next_seq[pair * 256 + onu_index[pair][onu]] = (frames[onu_frame[pair][onu]].seq + 1) & 16'hFFFF;
+          end
           onu_offset[pair][onu] = 0;
         end
         frame = onu_frame[pair][onu];
@@ -780,6 +795,7 @@ package ure_tb_pkg;
       frame_length_min = 64;
       frame_length_max = 700;
       vlan_percent = 50;
+      untagged_percent = 0;
       allocation_min = 40;
       allocation_max = 320;
     endfunction
