@@ -101,27 +101,12 @@ module ure_tb;
     forever #(fabric_period_ns / 2.0) clk_fabric = ~clk_fabric;
   end
 
-
-
-  // errors
-
-
-
-  // configuration as the bench believes it to be
-
-
-  // frames and port programs
-
-  // east side state
-
+  // east ready
   bit ready_random;
   int ready_percent;
   bit ready_hold_low;
 
-  // ------------------------------------------------------------------
   // framer side
-
-
   always @(negedge clk_line) begin
     line_item_t item;
     longint sample_cycle;
@@ -180,16 +165,7 @@ module ure_tb;
     end
   end
 
-
-
-
-
-
-  // ------------------------------------------------------------------
   // east side
-
-
-
   always @(posedge clk_line) begin
     env.line_cycle++;
     if (env.monitor_on) begin
@@ -223,16 +199,14 @@ module ure_tb;
     end
   end
 
-  // east ready, random or held low by a test
+  // ready random or held low by a test
   always @(negedge clk_line) begin
     if (ready_hold_low) pbm_ready <= 1'b0;
     else if (ready_random) pbm_ready <= (env.rand32() % 100) < ready_percent;
     else pbm_ready <= 1'b1;
   end
 
-  // ------------------------------------------------------------------
   // ahb master
-
   localparam int AHB_TIMEOUT = 2000;
 
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
@@ -324,9 +298,7 @@ module ure_tb;
     env.check(delta >= expected, $sformatf("%s went up by %0d, expected at least %0d", counter_name(number), delta, expected));
   endtask
 
-  // ------------------------------------------------------------------
   // resets and configuration
-
   task automatic wait_line_ready();
     logic [31:0] value;
     bit error;
@@ -342,7 +314,6 @@ module ure_tb;
       end
     end
   endtask
-
 
   task automatic reset_both(input int line_cycles);
     @(negedge clk_line);
@@ -395,7 +366,6 @@ module ure_tb;
     repeat (cycles) @(posedge clk_line);
   endtask
 
-
   // wait until every port has sent its program and the east side has gone quiet
   task automatic drain(input int quiet_cycles = 400, input int limit = 400000);
     longint deadline;
@@ -406,21 +376,7 @@ module ure_tb;
     if (env.line_cycle >= deadline) env.fail("traffic did not drain");
   endtask
 
-  // ------------------------------------------------------------------
-  // onu traffic: each pair serves its onus in allocations, fragmenting at their ends
-
-
-
-
-
-
-
-
-  // ------------------------------------------------------------------
   // end-of-run checks
-
-
-
   task automatic check_counters_match();
     int value;
     read_counter(CNT_FRAMES_DELIVERED, value);
@@ -431,12 +387,7 @@ module ure_tb;
           $sformatf("FRAMES_ABORTED counted %0d, the east side took %0d", value - counter_base[CNT_FRAMES_ABORTED], env.aborted_count));
   endtask
 
-
-
-  // ------------------------------------------------------------------
   // tests
-
-
   task automatic finish_traffic();
     drain();
     env.check_all_delivered();
@@ -532,11 +483,6 @@ module ure_tb;
     env.check(env.max_latency > 0, "no latency measured");
   endtask
 
-
-
-
-
-
   task automatic test_faults();
     int ids[$];
     int truncated;
@@ -622,7 +568,6 @@ module ure_tb;
     env.check(value[IRQ_LEG_FAULT] === 1'b1, "IRQ_STATUS.leg_fault not set after faults");
   endtask
 
-
   task automatic test_typeb();
     logic [31:0] value;
     longint fault_start;
@@ -707,10 +652,6 @@ module ure_tb;
   endtask
 
   // first fragment of split bytes, another onu's frame, then the rest in the next allocation
-
-
-
-
   task automatic test_heads();
     int scenario;
     int aborts;
@@ -740,7 +681,6 @@ module ure_tb;
     expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_TRUNCATED,
                             CNT_ROGUE, CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
   endtask
-
 
   task automatic test_errors();
     int ids[$];
@@ -1315,7 +1255,7 @@ module ure_tb;
     env.traffic_defaults();
   endtask
 
-  // cases of the recovery test plan, one stream each; returns nothing, expectations go on the frames
+  // recovery test plan, one stream per case
   int recovery_aborts[int];
 
   function automatic int vlan_frames(int pair, int index, int count, int length, ref int ids[$]);
@@ -1598,9 +1538,7 @@ module ure_tb;
     $display("ure_tb: replay of %s compared %0d expected frames", case_name, expected_frames);
   endtask
 
-  // ------------------------------------------------------------------
   // run
-
   longint watchdog_cycles;
 
   initial begin
