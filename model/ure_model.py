@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
-"""Reference model of the upstream reassembly subsystem, written from the specification.
+"""Reference model of the upstream reassembly subsystem, from the specification.
 
-It reads a case (configuration, frames and each port's framer program, as JSON),
-turns it into framer cycles, and gives the east frames that the design must send
-(stream, bytes, abort) and the counters it must show. The model works at the
-level of copies and fragments, not cycles: cases should keep the two copies of a
-frame apart in time, because joins of copies in flight and byte sourcing between
-legs are not modelled.
+It works on copies and fragments rather than cycles, so a case must keep the two
+copies of a frame apart in time: joins of copies in flight and byte sourcing
+between legs are not modelled.
 """
 
 import argparse
