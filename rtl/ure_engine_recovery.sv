@@ -710,7 +710,8 @@ module ure_engine_recovery #(
   assign lookup_other_in_flight = slot_active[{lookup_pair, !lookup_leg}]
                                   && (slot_line[{lookup_pair, !lookup_leg}] == lookup_line);
   assign partner_ready = stage2_partner[46] && (lookup_entry.delta != 5'd0) && (lookup_entry.source != lookup_leg)
-                         && (lookup_entry.copy[!lookup_leg] == COPY_MEMBER) && !lookup_other_in_flight;
+                         && (lookup_entry.copy[!lookup_leg] == COPY_MEMBER) && !lookup_other_in_flight
+                         && (lookup_entry.copy[lookup_leg] == COPY_MEMBER) && !stage2.frame_start;
 
   // a leg under a closing pass closes an entry that the pass has not reached before its own
   // new copy uses it

@@ -279,6 +279,16 @@ begin
   check_orphan();
 end;
 
+-- the partner context seeds the delivered-byte CRC when its count is the delivered count
+
+procedure seed_from_partner(l: leg_t);
+begin
+  if !stream.crc_valid & slots[l].partner_valid & slots[l].partner_count = stream.count then
+    stream.crc_valid := true;
+    stream.crc_good := slots[l].partner_good;
+  end;
+end;
+
 -- sequence of a copy from leg l, with the hold of a leg that must not overtake
 
 function classify_leg(l: leg_t; s: seq_t): class_t;
@@ -324,6 +334,11 @@ begin
       & stream.source = 1 - l & stream.copy[1 - l] = C_MEMBER & !slots[1 - l].active;
     slots[l].partner_count := legs[1 - l].context_count;
     slots[l].partner_good := legs[1 - l].context_good & legs[1 - l].frame = w.frame;
+    -- a member copy that starts another fragment takes the seed at once; a new copy
+    -- keeps it for its join, which proves that both copies are of the same frame
+    if !w.frame_start & stream.copy[l] = C_MEMBER then
+      seed_from_partner(l);
+    end;
   end;
 
   if w.frame_start then
@@ -341,6 +356,7 @@ begin
       c := classify_leg(l, w.frame);
       if stream.state = F_OPEN & w.frame = stream.open_seq then
         stream.copy[l] := C_MEMBER;
+        seed_from_partner(l);
       elsif stream.state = F_IDLE & c = K_NEW & !(stream.copy[l] = C_UNDECIDED) then
         open_frame(l, w.frame, w.offset + 1);
         east_open(l, w.frame, false);
@@ -396,10 +412,6 @@ begin
       if stream.source = l then
         passing := true;
       elsif !slots[stream.source].active | stream.copy[stream.source] != C_MEMBER then
-        if !stream.crc_valid & slots[l].partner_valid & slots[l].partner_count = stream.count then
-          stream.crc_valid := true;
-          stream.crc_good := slots[l].partner_good;
-        end;
         -- without a delivered-byte CRC the source does not change, and the frame waits for it
         if stream.crc_valid then
           passing := true;
