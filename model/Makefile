@@ -4,15 +4,24 @@
 BUILD ?= ../build/model
 RUMUR ?= rumur
 CC ?= gcc
-MODELS := recovery_messages engine_pipeline
+MODELS := recovery_messages engine_pipeline engine_pipeline_scrub
 
 .PHONY: model clean
 .PRECIOUS: $(BUILD)/%.c $(BUILD)/%.run
 model: $(MODELS:%=$(BUILD)/%.result)
 
+# the pipeline model with scrubs, on two indexes
+$(BUILD)/engine_pipeline_scrub.m: murphi/engine_pipeline.m
+	@mkdir -p $(BUILD)
+	sed -e 's/^  INDEXES: 3;/  INDEXES: 2;/' -e 's/^  SCRUB: false;/  SCRUB: true;/' $< > $@
+	grep -q '^  SCRUB: true;' $@
+
 $(BUILD)/%.c: murphi/%.m
 	@mkdir -p $(BUILD)
-	$(RUMUR) --threads 4 --deadlock-detection stuck --output $@ $<
+	$(RUMUR) --threads 4 --symmetry-reduction heuristic --deadlock-detection stuck --output $@ $<
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads 4 --symmetry-reduction heuristic --deadlock-detection stuck --output $@ $<
 
 $(BUILD)/%.run: $(BUILD)/%.c
 	$(CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread

@@ -1,18 +1,20 @@
--- history read-modify-write of one pair, cycle by cycle: SRAM read latency,
--- per-leg in-flight slots, write-back buffer, bypass and the background scrub
+-- history read-modify-write of one pair, cycle by cycle: the SRAM read at the input,
+-- the lookup stage with its line allocation, the update stage on the line, the shared
+-- entry lines with their write-back, and the background scrub; make model also runs it
+-- with scrubs on two indexes, since three indexes with scrubs take too long
 
 const
-  INDEXES: 2;
-  BUFFER: 2;
-  VERSIONS: 4;
+  INDEXES: 3;
+  LINES: 3;
+  VERSIONS: 3;
   -- a port's fragment starts are at least this many cycles apart
-  START_SPACING: 3;
-  -- a scrub token is issued only every so many idle cycles, to keep the model small
-  SCRUB: true;
+  START_SPACING: 2;
+  SCRUB: false;
 
 type
   leg_t: 0..1;
-  index_t: 0..INDEXES-1;
+  index_t: scalarset(INDEXES);
+  line_t: 0..LINES-1;
   version_t: 0..VERSIONS-1;
   spacing_t: 0..START_SPACING;
   kind_t: enum { K_NONE, K_WORD, K_SCRUB };
@@ -23,34 +25,42 @@ type
     index: index_t;
     start: boolean;
     last: boolean;
+    -- SRAM data of a fragment start or a scrub
     data: version_t;
+    -- lines compared and the slot read a cycle ahead of the lookup
+    hits: array [line_t] of boolean;
+    slot_active: boolean;
+    slot_line: line_t;
+    -- lookup results: the line and whether the update stage is on it in the same cycle
+    allocated: boolean;
+    has_line: boolean;
+    line: line_t;
+    follows: boolean;
+  end;
+
+  line_rec_t: record
+    valid: boolean;
+    dirty: boolean;
+    index: index_t;
+    value: version_t;
   end;
 
   slot_t: record
     active: boolean;
-    index: index_t;
-    value: version_t;
-  end;
-
-  entry_t: record
-    valid: boolean;
-    index: index_t;
-    value: version_t;
+    line: line_t;
   end;
 
 var
   sram: array [index_t] of version_t;
   golden: array [index_t] of version_t;
-  stage0: token_t;
   stage1: token_t;
   stage2: token_t;
+  stage3: token_t;
+  lines: array [line_t] of line_rec_t;
   slots: array [leg_t] of slot_t;
-  buffer: array [0..BUFFER-1] of entry_t;
-  last_write: entry_t;
   leg_in_fragment: array [leg_t] of boolean;
   leg_index: array [leg_t] of index_t;
   since_start: array [leg_t] of spacing_t;
-  scrub_index: index_t;
 
 procedure clear_token(var t: token_t);
 begin
@@ -58,143 +68,228 @@ begin
   t.kind := K_NONE;
 end;
 
--- newest copy of an entry, as the decision stage sees it
-
-function resolve(i: index_t; from_sram: version_t): version_t;
-var v: version_t;
+function referenced(n: line_t): boolean;
 begin
-  v := from_sram;
-  if last_write.valid & last_write.index = i then
-    v := last_write.value;
-  end;
-  for b: 0..BUFFER-1 do
-    if buffer[b].valid & buffer[b].index = i then
-      v := buffer[b].value;
-    end;
-  end;
-  for l: leg_t do
-    if slots[l].active & slots[l].index = i then
-      v := slots[l].value;
-    end;
-  end;
-  return v;
+  return (slots[0].active & slots[0].line = n) | (slots[1].active & slots[1].line = n);
 end;
 
-function busy(i: index_t): boolean;
-begin
-  return (slots[0].active & slots[0].index = i) | (slots[1].active & slots[1].index = i)
-    | (stage0.kind = K_WORD & stage0.index = i) | (stage1.kind = K_WORD & stage1.index = i);
-end;
+-- one clock cycle with an optional new word; every stage reads the registers as they
+-- were at the start of the cycle
 
-procedure push_write(i: index_t; v: version_t);
-var placed: boolean;
+procedure cycle(arrive: boolean; l: leg_t; i: index_t; start: boolean; last: boolean; scrub: boolean;
+                scrub_index: index_t);
+var start_lines: array [line_t] of line_rec_t;
+    start_slots: array [leg_t] of slot_t;
+    update: boolean;
+    update_line: line_t;
+    update_value: version_t;
+    release: boolean;
+    drain: boolean;
+    drain_line: line_t;
+    hit: boolean;
+    free: boolean;
+    chosen: line_t;
+    allocate: boolean;
+    next3: token_t;
+    seen: version_t;
+    token_busy: boolean;
+    word_read: boolean;
 begin
-  placed := false;
-  -- coalesce with a pending write of the same entry
-  for b: 0..BUFFER-1 do
-    if buffer[b].valid & buffer[b].index = i then
-      buffer[b].value := v;
-      placed := true;
+  start_lines := lines;
+  start_slots := slots;
+
+  -- update stage: the line holds the newest entry; the lookup's view is stale by exactly
+  -- the update of the previous cycle when it says so
+  update := false;
+  release := false;
+  undefine update_line;
+  undefine update_value;
+  if stage3.kind != K_NONE & stage3.has_line then
+    assert start_lines[stage3.line].valid & start_lines[stage3.line].index = stage3.index
+      "update stage on a line of another stream";
+    assert start_lines[stage3.line].value = golden[stage3.index] "update stage saw a stale entry";
+    update := true;
+    update_line := stage3.line;
+    update_value := (golden[stage3.index] + 1) % VERSIONS;
+    golden[stage3.index] := update_value;
+    if stage3.kind = K_WORD & stage3.last then
+      release := true;
     end;
   end;
-  if !placed then
-    for b: 0..BUFFER-1 do
-      if !placed & !buffer[b].valid then
-        buffer[b].valid := true;
-        buffer[b].index := i;
-        buffer[b].value := v;
-        placed := true;
+
+  -- memory port: a fragment start's read first, then a write-back of a line that no
+  -- fragment refers to, then a scrub read
+  word_read := arrive & start;
+  drain := false;
+  undefine drain_line;
+  if !word_read then
+    for n: line_t do
+      if !drain & start_lines[n].valid & start_lines[n].dirty
+         & !((start_slots[0].active & start_slots[0].line = n) | (start_slots[1].active & start_slots[1].line = n)) then
+        drain := true;
+        drain_line := n;
       end;
     end;
   end;
-  assert placed "write-back buffer overflow";
-end;
+  if drain then
+    sram[start_lines[drain_line].index] := start_lines[drain_line].value;
+    lines[drain_line].dirty := false;
+  end;
 
--- one clock cycle with an optional new word
-
-procedure cycle(arrive: boolean; l: leg_t; i: index_t; start: boolean; last: boolean);
-var v: version_t;
-    write_done: entry_t;
-    sram_busy: boolean;
-begin
-  -- stage 2: decision and table update
-  undefine write_done;
-  write_done.valid := false;
-  if stage2.kind = K_WORD then
-    if stage2.start then
-      v := resolve(stage2.index, stage2.data);
+  -- lookup stage: a continuation uses its slot's line, a start or scrub finds the stream's
+  -- line or loads a free one from the SRAM data
+  next3 := stage2;
+  next3.has_line := false;
+  next3.follows := false;
+  undefine next3.line;
+  undefine seen;
+  next3.allocated := false;
+  if stage2.kind = K_WORD & !stage2.start then
+    if stage2.slot_active then
+      next3.has_line := true;
+      next3.line := stage2.slot_line;
+      seen := start_lines[next3.line].value;
+    end;
+  elsif stage2.kind != K_NONE then
+    -- only the previous lookup's allocation changed a line since the compare
+    hit := false;
+    undefine chosen;
+    for n: line_t do
+      if stage3.kind != K_NONE & stage3.allocated & stage3.line = n then
+        if stage3.index = stage2.index then
+          hit := true;
+          chosen := n;
+        end;
+      elsif stage2.hits[n] then
+        hit := true;
+        chosen := n;
+      end;
+    end;
+    assert hit = exists n: line_t do start_lines[n].valid & start_lines[n].index = stage2.index endexists
+      "early compare disagrees with the lines";
+    allocate := false;
+    if !hit then
+      free := false;
+      for n: line_t do
+        if !free & (!start_lines[n].valid
+            | (!start_lines[n].dirty
+               & !((start_slots[0].active & start_slots[0].line = n) | (start_slots[1].active & start_slots[1].line = n))
+               & !(stage3.kind != K_NONE & stage3.has_line & stage3.line = n))) then
+          free := true;
+          chosen := n;
+        end;
+      end;
+      assert stage2.kind = K_SCRUB | free "no free line for a fragment start";
+      allocate := free;
+    end;
+    if hit | allocate then
+      next3.has_line := true;
+      next3.line := chosen;
+      if hit then
+        seen := start_lines[chosen].value;
+      else
+        seen := stage2.data;
+      end;
+    elsif stage2.kind = K_SCRUB then
+      -- a scrub that finds no free line is dropped and issued again
+      clear_token(next3);
+    end;
+    next3.allocated := allocate;
+    if allocate then
+      lines[chosen].valid := true;
+      lines[chosen].dirty := false;
+      lines[chosen].index := stage2.index;
+      lines[chosen].value := stage2.data;
+    end;
+  end;
+  if next3.kind != K_NONE & next3.has_line & stage3.kind != K_NONE & stage3.has_line
+     & stage3.line = next3.line then
+    next3.follows := true;
+  end;
+  -- the lookup sees the newest entry but for the update stage's write in the same cycle,
+  -- and says so, so that the update stage can take the view of that write
+  if next3.kind != K_NONE & next3.has_line then
+    if next3.follows then
+      assert update & (seen + 1) % VERSIONS = golden[next3.index] "lookup missed an update other than the previous one";
     else
-      assert slots[stage2.leg].active & slots[stage2.leg].index = stage2.index "continuation without its slot";
-      v := slots[stage2.leg].value;
+      assert seen = golden[next3.index] "lookup missed an update";
     end;
-    assert v = golden[stage2.index] "decision saw a stale entry";
-    v := (v + 1) % VERSIONS;
-    golden[stage2.index] := v;
-    -- the other leg's copy of the same stream sees the update in the next cycle
-    for m: leg_t do
-      if slots[m].active & slots[m].index = stage2.index then
-        slots[m].value := v;
+  end;
+
+  -- register updates: the update stage writes its line, the lookup takes its slot after the
+  -- update stage's release
+  if update then
+    lines[update_line].value := update_value;
+    lines[update_line].dirty := true;
+  end;
+  if release then
+    slots[stage3.leg].active := false;
+    undefine slots[stage3.leg].line;
+  end;
+  if next3.kind = K_WORD & next3.start then
+    slots[next3.leg].active := next3.has_line;
+    if next3.has_line then
+      slots[next3.leg].line := next3.line;
+    else
+      undefine slots[next3.leg].line;
+    end;
+  end;
+
+  -- input: a word reads the SRAM at once; a scrub is issued in a free cycle, one at a time
+  token_busy := stage1.kind = K_SCRUB | stage2.kind = K_SCRUB | stage3.kind = K_SCRUB;
+  if stage1.kind != K_NONE then
+    for n: line_t do
+      stage1.hits[n] := start_lines[n].valid & start_lines[n].index = stage1.index;
+    end;
+    if stage1.kind = K_WORD & !stage1.start then
+      if next3.kind = K_WORD & next3.start & next3.leg = stage1.leg then
+        stage1.slot_active := next3.has_line;
+        if next3.has_line then
+          stage1.slot_line := next3.line;
+        else
+          undefine stage1.slot_line;
+        end;
+      else
+        stage1.slot_active := start_slots[stage1.leg].active;
+        if start_slots[stage1.leg].active then
+          stage1.slot_line := start_slots[stage1.leg].line;
+        else
+          undefine stage1.slot_line;
+        end;
       end;
     end;
-    slots[stage2.leg].active := true;
-    slots[stage2.leg].index := stage2.index;
-    slots[stage2.leg].value := v;
-    if stage2.last then
-      push_write(stage2.index, v);
-      slots[stage2.leg].active := false;
-      undefine slots[stage2.leg].index;
-      undefine slots[stage2.leg].value;
-    end;
-  elsif stage2.kind = K_SCRUB then
-    -- a scrub of an entry in flight is abandoned and tried again
-    if !busy(stage2.index) then
-      v := resolve(stage2.index, stage2.data);
-      assert v = golden[stage2.index] "scrub saw a stale entry";
-      v := (v + 1) % VERSIONS;
-      golden[stage2.index] := v;
-      push_write(stage2.index, v);
-      scrub_index := (scrub_index + 1) % INDEXES;
-    end;
   end;
-
-  -- memory port: a word's read first, then the oldest write, then a scrub read
-  sram_busy := false;
-  if stage0.kind = K_WORD & stage0.start then
-    stage0.data := sram[stage0.index];
-    sram_busy := true;
-  end;
-  if !sram_busy & buffer[0].valid then
-    sram[buffer[0].index] := buffer[0].value;
-    write_done := buffer[0];
-    for b: 0..BUFFER-2 do
-      buffer[b] := buffer[b + 1];
-    end;
-    undefine buffer[BUFFER-1];
-    buffer[BUFFER-1].valid := false;
-    sram_busy := true;
-  end;
-  if !sram_busy & stage0.kind = K_NONE & SCRUB then
-    stage0.kind := K_SCRUB;
-    stage0.index := scrub_index;
-    stage0.start := true;
-    stage0.last := true;
-    stage0.data := sram[scrub_index];
-  end;
-
-  -- pipeline advance
+  stage3 := next3;
   stage2 := stage1;
-  stage1 := stage0;
   if arrive then
-    stage0.kind := K_WORD;
-    stage0.leg := l;
-    stage0.index := i;
-    stage0.start := start;
-    stage0.last := last;
-    undefine stage0.data;
+    stage1.kind := K_WORD;
+    stage1.leg := l;
+    stage1.index := i;
+    stage1.start := start;
+    stage1.last := last;
+    if start then
+      stage1.data := sram[i];
+    else
+      undefine stage1.data;
+    end;
+    undefine stage1.hits;
+    undefine stage1.slot_active;
+    undefine stage1.slot_line;
+    undefine stage1.allocated;
+    undefine stage1.has_line;
+    undefine stage1.line;
+    undefine stage1.follows;
+  elsif scrub & !drain & !token_busy then
+    clear_token(stage1);
+    stage1.kind := K_SCRUB;
+    stage1.index := scrub_index;
+    stage1.leg := 0;
+    stage1.start := true;
+    stage1.last := true;
+    stage1.data := sram[scrub_index];
   else
-    clear_token(stage0);
+    clear_token(stage1);
   end;
-  last_write := write_done;
 end;
 
 ruleset l: leg_t; i: index_t; last: boolean do
@@ -215,23 +310,29 @@ ruleset l: leg_t; i: index_t; last: boolean do
         since_start[m] := since_start[m] + 1;
       end;
     end;
-    cycle(true, l, i, start, last);
+    if !start & since_start[l] < START_SPACING then
+      since_start[l] := since_start[l] + 1;
+    end;
+    cycle(true, l, i, start, last, false, i);
     if !leg_in_fragment[l] then
       undefine leg_index[l];
     end;
   end;
 end;
 
-rule "idle cycle"
-  true
-==>
-begin
-  for m: leg_t do
-    if since_start[m] < START_SPACING then
-      since_start[m] := since_start[m] + 1;
+-- an idle cycle may issue a scrub of any entry, which covers every order of a pass
+ruleset i: index_t; scrub: boolean do
+  rule "idle cycle"
+    SCRUB | !scrub
+  ==>
+  begin
+    for m: leg_t do
+      if since_start[m] < START_SPACING then
+        since_start[m] := since_start[m] + 1;
+      end;
     end;
+    cycle(false, 0, i, false, false, scrub, i);
   end;
-  cycle(false, 0, 0, false, false);
 end;
 
 startstate
@@ -240,9 +341,13 @@ begin
     sram[i] := 0;
     golden[i] := 0;
   end;
-  clear_token(stage0);
   clear_token(stage1);
   clear_token(stage2);
+  clear_token(stage3);
+  for n: line_t do
+    undefine lines[n];
+    lines[n].valid := false;
+  end;
   for l: leg_t do
     undefine slots[l];
     slots[l].active := false;
@@ -250,17 +355,17 @@ begin
     undefine leg_index[l];
     since_start[l] := START_SPACING;
   end;
-  for b: 0..BUFFER-1 do
-    undefine buffer[b];
-    buffer[b].valid := false;
-  end;
-  undefine last_write;
-  last_write.valid := false;
-  scrub_index := 0;
 end;
 
 invariant "one slot per leg holds a stream while its fragment passes"
   forall l: leg_t do
-    leg_in_fragment[l] -> (slots[l].active | (stage0.kind = K_WORD & stage0.leg = l)
-      | (stage1.kind = K_WORD & stage1.leg = l) | (stage2.kind = K_WORD & stage2.leg = l))
+    leg_in_fragment[l] -> (slots[l].active | (stage1.kind = K_WORD & stage1.leg = l)
+      | (stage2.kind = K_WORD & stage2.leg = l) | (stage3.kind = K_WORD & stage3.leg = l))
+  end;
+
+invariant "one line per stream"
+  forall m: line_t do
+    forall n: line_t do
+      (m != n & lines[m].valid & lines[n].valid) -> lines[m].index != lines[n].index
+    end
   end;
