@@ -45,9 +45,9 @@ leaves the history as it was, which releases its sequence with no restore step.
    * - history
      - 31:17
      - Bit k-1 marks R-k as delivered, for k = 1 to 15.
-   * - spare
+   * - pass
      - 32
-     - Written 0.
+     - Parity of the last scrub pass that visited the entry (`Faults and Type-B`_). Written 0 by the reset sweep.
    * - delta
      - 37:33
      - 0 when no frame is open. 1 to 15: the open sequence is R+delta. 17 to 31: the open sequence is R-(delta-16).
@@ -169,12 +169,15 @@ the other copy is in flight. When no copy is in flight, the entry is written bac
 without it.
 
 A copy that starts a fragment while the frame is open, the source is idle and a
-member, and the copy is not the source, latches the descriptor's partner fields
-(the source's saved context). If it later takes over and no CRC is in flight, the
-CRC is seeded from ``partner_crc`` when ``partner_valid`` is set and
-``partner_count`` equals the delivered count. Without a valid CRC the source does
-not change. The frame then waits for its source, and ends with ``pack_abort`` if
-the source faults. A latched partner context is discarded when its frame closes.
+member, and the copy is not the source, may take the descriptor's partner fields
+(the source's saved context) as its CRC when no CRC is in flight and
+``partner_count`` equals the delivered count. A member copy takes them at once. A
+new copy, whose head is still undecided, keeps them until its join, which shows
+that both copies belong to the same frame, and takes them then if the count still
+matches. The partner context is kept per pair for one copy at a time, and is
+discarded when its copy's fragment ends, when the count moves or when its frame
+closes. Without a valid CRC the source does not change. The frame then waits for
+its source, and ends with ``pack_abort`` if the source faults.
 
 The verdict of a frame is the residue of the delivered-byte CRC when one is in
 flight at the frame end, and the ending copy's ``fcs_good`` otherwise.
@@ -214,6 +217,13 @@ history hole (for example 103, 100, 101, 102). The holds keep sequence order whi
 at most one hold is lifted by a fault. After a lift, a hole may still be filled
 out of order, as IEEE 802.1CB vector recovery does.
 
+These rules are settled as follows. The history rule stays as the interface
+specification gives it: an unmarked sequence from R-15 to R is new, as in IEEE
+802.1CB, so a hole is filled when a copy of it arrives. Frames of one stream leave
+in sequence order, except after a hold has been lifted by the other leg's fault or
+by the recovery timeout. The lift rule stays as above, and holds apply to Type-C
+pairs only.
+
 Faults and Type-B
 -----------------
 
@@ -223,8 +233,13 @@ if that copy was the source, the frame continues from the other copy when it is
 in flight with a CRC, and otherwise ends with ``pack_abort`` and is released. The
 closing pass ends each undecided copy of the leg with ``pack_abort``, ends and
 releases each frame whose source is that leg, sets the leg's copies to none,
-holds the leg and lifts the other leg's hold. It runs in idle SRAM cycles, one leg
-per pass.
+holds the leg and lifts the other leg's hold. It runs in idle cycles, one leg per
+pass. Each pass flips a parity bit, and every entry that the pass visits takes it in
+its ``pass`` field. A new copy of the faulted leg that starts a fragment on an entry
+that the pass has not reached yet closes that entry for its leg first and marks it,
+so that the pass leaves it alone later. If that close has to end a frame or an
+undecided copy, the abort goes out in place of the new copy's word, and the new
+copy is dropped.
 
 In a Type-B pair the inactive leg's words are discarded. With automatic switching
 on, the engine writes ``ACTIVE_LEG`` (``active_leg_write``) whenever the active
@@ -234,21 +249,23 @@ leg's frames end through its closing pass, and the new leg is taken from its nex
 
 A cut from the output path (``cut_valid``) releases the frame of ``cut_stream``
 like an abort, without a packer word, because the output path has already ended
-it east.
+it east. Cuts wait in a queue of four and are applied in order, each in a free
+cycle, ahead of clears and scrubs.
 
 Scrub
 -----
 
-Every age tick requests a pass over both SRAMs, one entry per idle SRAM cycle,
-with one scrub, clear or cut read in flight at a time. An entry with a frame open
+Every age tick requests a pass over both SRAMs, one entry per idle cycle, with one
+scrub, clear or cut in flight at a time. An entry with a frame open
 or an undecided copy counts its age against ``AGE_LIMIT`` and is ended with
 ``pack_abort`` (and released) when it reaches it, counting ``AGE_EXPIRED``. An
 entry with no frame open counts its age as the IEEE 802.1CB recovery timeout, and
 the scrub clears its valid bit and holds when it reaches the timeout. The age is
-cleared at each accepted sequence and at each frame end. An entry that is in
-flight when the scrub reaches it is tried again. Age therefore counts passes
-started by ticks, and a pass may take longer than a tick under a heavy load of
-short fragments, so the limits are lower bounds.
+cleared at each accepted sequence and at each frame end. A scrub, clear or cut
+acts on an entry in flight in its line, as a word would. A scrub that finds no
+free line is issued again. Age counts passes started by ticks, and a pass may take
+longer than a tick under a heavy load of short fragments, so the limits are lower
+bounds.
 
 ``HISTORY_CLEAR`` is applied the same way, in an idle SRAM cycle after any
 decision already in the pipeline, and clears valid and holds but not the open
@@ -264,31 +281,65 @@ Pipeline
    * - Stage
      - Work
    * - input
-     - Registers the word and descriptor. A ``frag_start`` word reads its pair's SRAM in this cycle. A free cycle drains a write-back or issues a scrub, clear or cut read.
+     - A ``frag_start`` word reads its pair's SRAM straight from ``frag_*``. A cycle without a word writes back a line or issues a scrub, clear or cut read. The word or token is registered.
    * - read
-     - The SRAM's read data is registered beside the macro at the end of this cycle. The partner fields of a ``frag_start`` word are latched into its leg's slot.
-   * - decide
-     - Resolves the entry (newest first: a slot of the pair with the same index, the write-back buffer, the write of the previous cycle, the SRAM data), decides, updates every slot of the pair that holds the stream, and appends the entry to the write-back buffer at a fragment end.
-   * - output
-     - Registers the packer word and the event strobes.
+     - The SRAM's read data is registered beside the macro at the end of this cycle, with nothing after it. The token's index is compared with the pair's lines, and a continuation's slot is read, for the next stage.
+   * - lookup
+     - Finds the stream's line, or loads a free line from the read data. A fragment start takes its slot. Classifies the sequence three times: against the entry as seen, against the entry after a commit of its open frame, and against a jump to the previous word's sequence. Works out the lanes beyond the count, as seen and as the previous word leaves it, the CRC value that a frame-end word needs on entry (run back from the residue over its lanes), the partner seed and the inline close.
+   * - update
+     - Reads the entry from its line, which holds every earlier update. If the previous update was on the same line, takes the classification and lanes that match it. Decides, writes the line and the slots, and registers the packer word and the event strobes.
 
-A word reaches ``pack_*`` four cycles after ``frag_*``. Each pair has a
-two-entry write-back buffer that coalesces writes of one entry. Reads take the
-SRAM port first, so writes wait for a cycle without a ``frag_start`` of that pair.
+A word reaches ``pack_*`` four cycles after ``frag_*``. The lookup stage cannot see
+the update of the same cycle, so it records whether that update is on its line,
+and the update stage, which knows what that update did (a commit, an opening, a
+jump of R, an invalidation or a count change), picks the matching view. The other
+leg's copy in the next cycle therefore sees the decision without a second
+classification in the update stage.
 
-A synthesis of one engine alone at the slow corner (1.08 V, 125 °C, no layout)
-gave 10,915 cells of 0.172 mm², with 1,666 registers, besides the two SRAMs. The
-four engines therefore exceed the top's cell budget by themselves, and the
-decide stage misses the 6.43 ns clock by an estimated 2.65 ns (from the stage
-register through the entry resolution and classification to the slot update).
-The slots' full entry copies, the write-back buffers and the decide stage are the
-work that remains (`Limits`_).
+Each pair has three entry lines in flops, shared by both legs and the write-back.
+A fragment start finds its stream's line or takes a free one, and both legs of a
+stream use the same line. A line is written back when no slot refers to it, in a
+cycle without a read of that pair, and then stays as a clean copy until it is
+taken again, which covers a read issued before the write. A line is free when it
+is clean, no slot refers to it and the update stage is not on it. The per-leg
+slots keep only the line number, the head state and the running CRC.
+
+The frame-end verdict compares the CRC input with the value from the lookup
+stage, so the update does not wait for the CRC. Both outcomes of a frame end are
+built, and the verdict picks one as the last step before the line register.
+
+Synthesis of one engine alone (slow corner, 1.08 V, 125 °C, 0.19 ns setup
+uncertainty, 5% derate, technology LEF, without the two SRAMs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Cells
+     - Registers
+     - Area (mm²)
+     - Slack at 6.43 ns
+   * - Slots with entry copies, write-back buffers
+     - 10,934
+     - 1,671
+     - 0.173
+     - -3.29 ns
+   * - Entry lines, split decide
+     - 9,105
+     - 1,473
+     - 0.148
+     - met; also met at a 5.93 ns period (0.153 mm²)
+
+Synthesis aims at the clock it is given, so the margin was found by synthesizing
+at 5.93 ns. The area is above the budget of 0.085 mm² (`Limits`_).
 
 Model checking
 --------------
 
 The protocol was checked in two Murphi models before the engine's logic was
-written. ``make -C model model`` runs both; they take about half a minute.
+written, and both were brought up to the engine as built. ``make -C model model``
+runs three checks, about two and a half minutes on four threads; the figures below
+are from that run.
 
 .. list-table::
    :header-rows: 1
@@ -299,18 +350,31 @@ written. ``make -C model model`` runs both; they take about half a minute.
      - Result
    * - ``recovery_messages``
      - One stream, two legs, four frames of four bytes with the sequence in byte 2, history of 3, any split into fragments, one fault, one corrupted byte, any interleaving of the legs.
-     - No error, 793,693 states, 4 s (with two faults: 1,870,073 states, 30 s).
+     - No error, 797,259 states, 4 s (with two faults: 1,879,227 states, 8 s).
    * - ``engine_pipeline``
-     - One pair, two streams, SRAM read latency, leg slots, two-entry write-back buffer with the previous-cycle bypass, scrub read-modify-write, fragment starts of a port at least 3 cycles apart.
-     - No error, 1,884,929 states, 8 s (starts 2 cycles apart: 1,504,769 states, 33 s).
+     - One pair, three streams, three lines, the SRAM read at the input, the read-ahead line compare and slot, the lookup with allocation, the update on the line, write-back of unreferenced lines, fragment starts of a port at least 2 cycles apart, no scrub.
+     - No error, 7,003,884 states, 112 s.
+   * - ``engine_pipeline_scrub``
+     - As above on two streams, with a scrub of any entry in any free cycle, made from the same file.
+     - No error, 776,485 states, 11 s.
 
 The message model checks ownership (an open frame's source is a member copy; an
 east stream is open exactly while its frame is), data (every delivered byte is the
 sent frame's byte at its offset, and a frame ending without abort is whole and
 uncorrupted), no duplicate, sequence order while no hold has been lifted by a
 fault, no good frame lost when no leg faults and no byte is corrupted, and that
-no state is stuck. The pipeline model checks that every decision and scrub sees
-the newest entry and that the write-back buffer never overflows.
+no state is stuck. The pipeline model checks that the update stage always finds
+the newest entry in its line, that the lookup sees the newest entry except for the
+update of the same cycle and flags exactly that case, that the read-ahead compare
+agrees with the lines, that a stream never has two lines, and that a fragment
+start always finds a line.
+
+With three streams every stream fits a line, so the line count is not tested by
+the runs above. Runs made by hand on four streams without scrubs: with two lines,
+or with three lines and starts of a port 2 or 3 cycles apart, a fragment start
+finds no free line (counterexamples, in about 1 s); with three lines and starts 4
+cycles apart no error was found before the 280 s time-out, which is not a proof.
+The line count therefore rests on the rate of fragment starts (`Limits`_).
 
 The models leave out sequence wrap, the recovery timeout and age limit, Type-B,
 untagged frames, cuts and oversize frames, and more than one stream in the
@@ -340,21 +404,40 @@ Decisions that the models forced
      - Undecided heads are per leg and do not block the stream.
    * - A source leg's fault with the other copy in flight and a CRC left the frame with a faulted source.
      - The source moves to the other copy at the fault.
+   * - A copy of an older frame started a fragment while the newer frame's source was idle, took the source's context as the frame's CRC because the counts matched by chance, and a good frame was aborted.
+     - A copy takes the partner seed at a fragment start only as a member of the open frame; a new copy takes it at its join.
 
 Limits
 ------
 
-These are known weaknesses of the protocol as built.
+These are known weaknesses of the protocol and of the engine as built.
 
 - The source's fault while the other copy is open but between fragments ends the frame with ``pack_abort``. No CRC survives, because the partition invalidates the faulted port's context, so a good copy is lost.
 - A frame that changed source and then had no copy in flight is seeded from the new partner's own context at the next change of source. Corruption in bytes delivered from the other copy before that time is not caught.
+- The partner seed is taken when a member copy starts a fragment or a new copy joins. A copy whose counts only match later, after the source has come back, cannot take over without a CRC.
 - When the lagging leg is the source of an open frame, the leading leg's newer copies are refused meanwhile, and a fault of the lagging leg then loses them (clean-leg counterexample below).
 - Two faults in a short time can lift a hold and let a history hole be filled out of order.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
-- A fault closing pass must reach an entry before the faulted leg returns with a copy of that stream. The pass runs in idle SRAM cycles.
-- One cut waits at a time. A second cut before the first is applied is lost, and the simulation flags it.
-- A scrub or cut of an entry in flight is retried until the entry is idle, so a cut frame's later words may still reach the packer, which drops them.
-- The engine misses the line clock and the area budget as synthesized (`Pipeline`_). Only a directed smoke test has been simulated (five frames on two legs, one after the other and word by word in step, all delivered once); the cases below have not been run.
+- The closing pass, the age pass, clears and cuts run only in cycles without a word. Under a long run of words with no gap they wait. Only the faulted leg's own new copies close an entry ahead of its pass; the other leg's words see the entry as the fault left it until the pass arrives.
+- Four cuts can wait. A fifth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.
+- Three lines per pair hold when fragment starts of a port are at least 4 cycles apart over a run, which the partition's GEM headers give on average, but the models do not prove it for bursts (`Model checking`_). A fragment start that finds no free line is dropped as an orphan, and the simulation flags it.
+- One engine synthesizes to 0.148 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_). The 1,473 registers are about half of it: three lines per pair (444), the three stage registers and the packer word (322), the partner fields and contexts (190), the SRAM read registers (128), the slots' CRCs (128), the frame-end CRC values (64) and the cut queue (47).
+
+Bench runs
+~~~~~~~~~~
+
+A unit bench of one engine, kept outside the repository, drove the previous
+engine and this one with the same random traffic: two pairs, three streams each,
+frames of 64 to 140 bytes on both legs in random fragments, with copies dropped
+and bytes corrupted at random, and the partner fields that the partition would
+give. Without tokens the packer words were equal cycle by cycle on seven of eight
+seeds. Where they differed, this engine delivered the same or more frames: the
+previous one lost a write that was coalesced into its write-back buffer in a
+draining cycle, and it seeded the CRC only at a take-over. A scoreboard rebuilt
+the east frames from the packer words and found on every run no frame with a bad
+FCS, none twice and none out of sequence order, also with age ticks, with faults
+and cuts at random, and with both legs in lockstep. The cases of the test plan
+below have not been run as directed tests.
 
 Test plan
 ---------
@@ -410,4 +493,4 @@ Frames are tagged with one VLAN tag unless stated, legs of one Type-C pair.
      - The frame ends with ``pbm_abort`` after ``AGE_LIMIT`` ticks; then any sequence is taken as new.
    * - write_back_pressure
      - 1-byte GEM frames on both ports of a pair at line rate, each on a different index.
-     - No simulation error for the write-back buffer, and every frame delivered.
+     - No simulation error for a missing history line, and every frame delivered.
