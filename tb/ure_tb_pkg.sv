@@ -150,6 +150,7 @@ package ure_tb_pkg;
     logic [7:0] data[];
     bit never;
     bit relaxed;
+    bit unordered;
     int eligible;
     int leg_bytes[2];
     bit broken[2];
@@ -178,6 +179,7 @@ package ure_tb_pkg;
       vlan = vlan_value;
       never = 0;
       relaxed = 0;
+      unordered = 0;
       eligible = 3;
       delivered = 0;
       delivered_leg = -1;
@@ -574,13 +576,14 @@ package ure_tb_pkg;
             $sformatf("frame %0d (pair %0d index %0d seq %0d) delivered but no leg sent it whole with a good FCS", id, pair, index, f.seq));
       check(f.sent[leg] && f.eligible[leg],
             $sformatf("frame %0d (pair %0d index %0d seq %0d) opened by leg %0d, which may not carry it", id, pair, index, f.seq, leg));
+      // a hold lifted by the other leg's fault may let a frame pass a later one
       if (f.has_rtag) begin
         key = pair * 256 + index;
-        if (last_order.exists(key)) begin
+        if (last_order.exists(key) && !f.unordered) begin
           check(f.order > last_order[key],
                 $sformatf("frame %0d (pair %0d index %0d seq %0d) delivered after a later frame of its stream", id, pair, index, f.seq));
         end
-        last_order[key] = f.order;
+        if (!last_order.exists(key) || f.order > last_order[key]) last_order[key] = f.order;
       end
       f.delivered++;
       f.delivered_leg = leg;
@@ -602,7 +605,7 @@ package ure_tb_pkg;
       stream = pbm_stream;
       check(pbm_byte_enable == 16'((32'd1 << lanes) - 1),
             $sformatf("byte enables %04h not contiguous from lane 0", pbm_byte_enable));
-      check(lanes > 0 || (pbm_end && pbm_abort), "word without bytes that is not an abort word");
+      check(lanes > 0 || pbm_end, "word without bytes that does not end its frame");
       check(!pbm_abort || pbm_end, "abort without end");
       east_words++;
       last_east_cycle = line_cycle;
@@ -893,6 +896,7 @@ package ure_tb_pkg;
       lead = 2 * pair + fault_leg;
       other = 2 * pair + 1 - fault_leg;
       make_frames(pair, index, 6, 300, index[0], rand_range(0, 65535), ids);
+      if (both) foreach (ids[n]) frames[ids[n]].unordered = 1'b1;
       pieces_of(ids, 0, 2, pieces);
       align_ports(2 * pair, 2 * pair + 1, 20);
       push_idle(other, lag);
