@@ -16,6 +16,20 @@ $(PARTITION_TARGETS):
 $(TOP_TARGETS): abstract-partition
 	$(LEVEL_MAKE) LEVEL=ure_top $(@:-top=)
 
+# the partition's width, for equal utilization of both levels from their
+# synthesized areas; writes flow/die_split.mk, which the partition reads
+# (DIE_SPLIT_OPTIONS = --top-planned MM2 FLOPS plans the top without its report)
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+.PHONY: die-split
+die-split: abstract-partition
+	$(LEVEL_MAKE) LEVEL=ure_top synth
+	python3 flow/die_split.py --partition-report build/ure_partition/synth/synth_cells.rpt \
+	  --top-report build/ure_top/synth/synth_cells.rpt --lef $(SRAM_LEFS) \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out flow/die_split.mk $(DIE_SPLIT_OPTIONS)
+
 # hand-off views: the partition's GDS, LEF and a Liberty view per corner,
 # and each level's netlist, SPEF and SDC (build/LEVEL/final, build/ure_partition/abstract)
 .PHONY: views-partition views-top

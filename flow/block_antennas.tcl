@@ -1,10 +1,8 @@
 # The partitions' abstracts carry no antenna values, so a net that crosses a
 # partition's edge can break the antenna rule in the merged GDS while the
 # check on the top passes. A diode goes beside each partition input pin and
-# beside each top cell input that a partition output drives. Nets that run
-# straight from a port to a partition pin (the framer inputs, a few microns
-# of wire) get none: the partition column has no rows, so the diode would
-# be legalized a column away and drag the net with it.
+# beside each top cell input that a partition output drives. The framer
+# pins' diodes land in the strip of rows west of the partitions.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set placed 0

@@ -33,15 +33,25 @@ def read_text(path):
 
 
 def read_settings(path):
+    """Settings of a level's make file, with its includes and $(NAME) references."""
     settings = {}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
-        match = re.fullmatch(r"export\s+(\w+)\s*[:?]?=\s*(.*)", line)
+        include = re.fullmatch(r"include\s+(\S+)", line)
+        if include:
+            settings.update(read_settings(include.group(1)))
+            continue
+        match = re.fullmatch(r"(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
         if not match:
             raise Unreadable(f"{path}:{number}: not a setting: {line}")
-        settings[match.group(1)] = match.group(2).strip()
+        value = match.group(2).strip()
+        # make's functions stay as written; no check reads those settings
+        for name in re.findall(r"\$\((\w+)\)", value):
+            if name in settings:
+                value = value.replace(f"$({name})", settings[name])
+        settings[match.group(1)] = value
     return settings
 
 
@@ -197,12 +207,12 @@ def check(args):
             continue
         orient = ORIENTS.get(item["orient"], item["orient"])
         report.result(orient in ("R0", "MX"), f"macro {name} orientation", orient)
-        edges = ["west", "east"] if item["master"] == "ure_partition" else [sram_pin_edge(item["orient"])]
+        edges = ["east"] if item["master"] == "ure_partition" else [sram_pin_edge(item["orient"])]
         box = expanded_halo(item, sizes[item["master"]], edges, halo_pin, halo_other)
         keepouts[name] = box
         covered = any(blockage[0] <= box[0] + 0.01 and blockage[1] <= box[1] + 0.01 and
                       blockage[2] >= box[2] - 0.01 and blockage[3] >= box[3] - 0.01 for blockage in layout["blockages"])
-        report.result(covered, f"macro {name} halo blockage", f"{edges[0] if len(edges) == 1 else 'west and east'} "
+        report.result(covered, f"macro {name} halo blockage", f"{edges[0]} "
                       f"{halo_pin} um, others {halo_other} um")
 
     # an SRAM's pin edge must face room for logic: no die edge or macro within two halos
@@ -242,17 +252,18 @@ def check(args):
 
     if not layout["rows"]:
         raise Unreadable("the DEF has no rows")
-    core = [min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
-            max(row[2] for row in layout["rows"]), max(row[1] for row in layout["rows"]) + 3.78]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    reserved = sum(max(0.0, min(box[2], core[2]) - max(box[0], core[0])) * max(0.0, min(box[3], core[3]) - max(box[1], core[1]))
-                   for box in keepouts.values())
-    free = core_area - reserved
+    # free rows: the rows less the parts of them inside a macro's halo
+    free = 0.0
+    for row in layout["rows"]:
+        box = [row[0], row[1], row[2], row[1] + 3.78]
+        free += (box[2] - box[0]) * (box[3] - box[1])
+        free -= sum(max(0.0, min(box[2], keepout[2]) - max(box[0], keepout[0])) *
+                    max(0.0, min(box[3], keepout[3]) - max(box[1], keepout[1])) for keepout in keepouts.values())
     utilization = 100.0 * cell_area / free
     target = float(settings["UTILIZATION_TARGET"])
     # the target holds at synthesis; the clock tree and repair may add 15 %
     report.result(utilization <= target * 1.15, "utilization", f"{utilization:.1f} % of {free / 1e6:.3f} mm2 "
-                  f"free core (target {target:.0f} %, at most {target * 1.15:.1f} % once placed)")
+                  f"of free rows (target {target:.0f} %, at most {target * 1.15:.1f} % once placed)")
 
     # pins: sides and layers
     patterns = {side: settings.get(f"PINS_{side.upper()}", "").split() for side in ("west", "east", "north", "south")}

@@ -64,15 +64,40 @@ def framer_group(port):
     return names
 
 
-def core_box(width, height):
+def core_box(width, height, margin_x=None, margin_y=None):
     # rows and sites count from the die's origin
-    margin_x = setting("CORE_MARGIN_X")
-    margin_y = setting("CORE_MARGIN_Y")
+    margin_x = setting("CORE_MARGIN_X") if margin_x is None else margin_x
+    margin_y = setting("CORE_MARGIN_Y") if margin_y is None else margin_y
     left = round(math.ceil(margin_x / SITE_WIDTH - 1e-6) * SITE_WIDTH, 3)
     bottom = round(math.ceil(margin_y / ROW_HEIGHT - 1e-6) * ROW_HEIGHT, 3)
     right = snap(width - margin_x, SITE_WIDTH)
     top = snap(height - margin_y, ROW_HEIGHT)
     return (left, bottom, right, top)
+
+
+def context_srams(core, master, size, halo_other, west_share):
+    """The partition's four context SRAMs as a 2 x 2 block.
+
+    The datapath runs west to east along the middle of the partition, and
+    the SRAMs' pin edges face that middle band: the north pair unflipped
+    (pins on the south edge) and the south pair mirrored. West_share is the
+    part of the row width left beside the block that goes west of it.
+    """
+    sram_width, sram_height = size
+    block_width = 2 * (sram_width + halo_other) + 2 * halo_other + SITE_WIDTH
+    beside = core[2] - core[0] - block_width
+    if beside < 0:
+        sys.exit(f"floorplan: the context SRAMs need {block_width:.1f} um, the core is {core[2] - core[0]:.1f} um wide")
+    west_x = snap(core[0] + halo_other + west_share * beside, SITE_WIDTH, core[0])
+    east_x = snap(west_x + sram_width + 2 * halo_other + SITE_WIDTH, SITE_WIDTH, core[0])
+    north_y = snap(core[3] - sram_height, ROW_HEIGHT, core[1])
+    south_y = core[1]
+    return [
+        {"master": master, "role": "context port 0", "x": west_x, "y": north_y, "orient": "R0", "pin_edge": "south"},
+        {"master": master, "role": "context port 1", "x": east_x, "y": north_y, "orient": "R0", "pin_edge": "south"},
+        {"master": master, "role": "context port 2", "x": west_x, "y": south_y, "orient": "MX", "pin_edge": "north"},
+        {"master": master, "role": "context port 3", "x": east_x, "y": south_y, "orient": "MX", "pin_edge": "north"},
+    ]
 
 
 def partition_plan(ports, sizes):
@@ -82,22 +107,7 @@ def partition_plan(ports, sizes):
     halo_pin = setting("MACRO_HALO_PIN")
     halo_other = setting("MACRO_HALO_OTHER")
     master = os.environ["MACRO_MASTERS"].split()[0]
-    sram_width, sram_height = sizes[master]
-
-    # The datapath runs west to east along the middle of the partition. The
-    # four context SRAMs form a 2 x 2 block with their pin edges facing that
-    # middle band: the north pair unflipped (pins on the south edge) and the
-    # south pair mirrored.
-    west_x = snap(core[0] + setting("SRAM_BLOCK_WEST"), SITE_WIDTH, core[0])
-    east_x = snap(west_x + sram_width + 2 * halo_other + SITE_WIDTH, SITE_WIDTH, core[0])
-    north_y = snap(core[3] - sram_height, ROW_HEIGHT, core[1])
-    south_y = core[1]
-    slots = [
-        {"master": master, "role": "context port 0", "x": west_x, "y": north_y, "orient": "R0", "pin_edge": "south"},
-        {"master": master, "role": "context port 1", "x": east_x, "y": north_y, "orient": "R0", "pin_edge": "south"},
-        {"master": master, "role": "context port 2", "x": west_x, "y": south_y, "orient": "MX", "pin_edge": "north"},
-        {"master": master, "role": "context port 3", "x": east_x, "y": south_y, "orient": "MX", "pin_edge": "north"},
-    ]
+    slots = context_srams(core, master, sizes[master], halo_other, setting("SRAM_BLOCK_WEST_SHARE"))
 
     # framer ports on the west edge, port 0 at the north; everything else on
     # the east edge, with the clock in the middle of it
@@ -126,35 +136,26 @@ def partition_plan(ports, sizes):
             "row_keepouts": []}
 
 
-def top_plan(ports, sizes):
-    width = setting("DIE_WIDTH")
-    height = setting("DIE_HEIGHT")
-    core = core_box(width, height)
-    halo_pin = setting("MACRO_HALO_PIN")
-    halo_other = setting("MACRO_HALO_OTHER")
-    channel = setting("PARTITION_CHANNEL")
-    history, fifo, partition = os.environ["MACRO_MASTERS"].split()
-    part_width, part_height = sizes[partition]
-
-    # partitions: a column on the west edge, partition 0 at the north
+def partition_column(core, part_width, part_height, channel, strip, halo_other):
+    """Slots of the four partitions, partition 0 at the north, west of them a strip of rows."""
+    x = round(core[0] + strip + halo_other, 3)
     slots = []
-    spans = []
     for index in range(4):
         y = round(core[3] - (index + 1) * part_height - index * channel, 3)
         y = math.floor(y / GRID) * GRID
-        slots.append({"master": partition, "role": f"partition {index}", "x": core[0], "y": round(y, 3),
-                      "orient": "R0", "pin_edge": "west east"})
-        spans.append((y, y + part_height))
-    if spans[-1][0] < core[1] - 1e-6:
+        slots.append({"master": "ure_partition", "role": f"partition {index}", "x": x, "y": round(y, 3),
+                      "orient": "R0", "pin_edge": "east"})
+    if slots[-1]["y"] < core[1] - 1e-6:
         sys.exit("floorplan: the partition column is taller than the core")
+    return slots
 
-    # SRAM column west of the top logic. Each history pair and each pair of
-    # FIFO SRAMs faces its pins across a logic channel (north one unflipped,
-    # south one mirrored); pairs meet back to back at their plain edges.
-    column_x = snap(core[0] + part_width + 40.0, SITE_WIDTH, core[0])
-    order = [(history, f"history pair {pair}") for pair in range(4)]
-    order += [(fifo, f"output FIFO {index}") for index in range(4)]
-    order += [(history, f"history pair {pair}") for pair in range(4, 8)]
+
+def sram_column(order, sizes, core, halo_pin, halo_other):
+    """Slots of the top's SRAMs in one column against the core's east edge.
+
+    Each pair faces its pins across a logic channel (the north one unflipped,
+    the south one mirrored) and pairs meet back to back at their plain edges.
+    """
     heights = sum(sizes[master][1] for master, _ in order)
     pairs = len(order) // 2
     gap = 2 * halo_other
@@ -162,21 +163,56 @@ def top_plan(ports, sizes):
     logic_channel = (core[3] - core[1] - heights - (pairs - 1) * gap - len(order) * ROW_HEIGHT) / pairs
     if logic_channel < 2 * halo_pin + 20:
         sys.exit(f"floorplan: SRAM channels of {logic_channel:.1f} um are too narrow")
+    slots = []
     y_top = core[3]
     for index in range(0, len(order), 2):
         (upper_master, upper_role), (lower_master, lower_role) = order[index], order[index + 1]
-        upper_height = sizes[upper_master][1]
-        lower_height = sizes[lower_master][1]
+        upper_width, upper_height = sizes[upper_master]
+        lower_width, lower_height = sizes[lower_master]
         upper_y = snap(y_top - upper_height, ROW_HEIGHT, core[1])
         lower_y = snap(upper_y - logic_channel - lower_height, ROW_HEIGHT, core[1])
-        slots.append({"master": upper_master, "role": upper_role, "x": column_x, "y": upper_y,
-                      "orient": "R0", "pin_edge": "south"})
-        slots.append({"master": lower_master, "role": lower_role, "x": column_x, "y": lower_y,
-                      "orient": "MX", "pin_edge": "north"})
+        slots.append({"master": upper_master, "role": upper_role, "y": upper_y, "orient": "R0", "pin_edge": "south",
+                      "x": snap(core[2] - halo_other - upper_width, SITE_WIDTH, core[0])})
+        slots.append({"master": lower_master, "role": lower_role, "y": lower_y, "orient": "MX", "pin_edge": "north",
+                      "x": snap(core[2] - halo_other - lower_width, SITE_WIDTH, core[0])})
         y_top = lower_y - gap
     for slot in slots:
         if slot["y"] < core[1] - 1e-6:
             sys.exit(f"floorplan: {slot['role']} falls below the core")
+    return slots
+
+
+def sram_order(history, fifo):
+    # north to south: history pairs 0 to 3, the output FIFO, history pairs 4 to 7
+    order = [(history, f"history pair {pair}") for pair in range(4)]
+    order += [(fifo, f"output FIFO {index}") for index in range(4)]
+    order += [(history, f"history pair {pair}") for pair in range(4, 8)]
+    return order
+
+
+def top_plan(ports, sizes):
+    width = setting("DIE_WIDTH")
+    height = setting("DIE_HEIGHT")
+    core = core_box(width, height)
+    halo_pin = setting("MACRO_HALO_PIN")
+    halo_other = setting("MACRO_HALO_OTHER")
+    channel = setting("PARTITION_CHANNEL")
+    strip = setting("PORT_STRIP")
+    history, fifo, partition = os.environ["MACRO_MASTERS"].split()
+    part_width, part_height = sizes[partition]
+
+    # Partitions in a column on the west edge. The strip of rows west of
+    # them holds the framer ports' buffers, so that a port net never leaves
+    # the edge; the partitions' east edges carry their other pins.
+    slots = partition_column(core, part_width, part_height, channel, strip, halo_other)
+    spans = [(slot["y"], slot["y"] + part_height) for slot in slots]
+    region_west = round(slots[0]["x"] + part_width + halo_pin, 3)
+
+    # SRAMs in a column against the east edge, so that the partitions' east
+    # pins face the top's logic with no SRAM between them
+    srams = sram_column(sram_order(history, fifo), sizes, core, halo_pin, halo_other)
+    slots += srams
+    column_west = min(slot["x"] for slot in srams) - halo_other
 
     # framers on the west edge level with their partition's own framer pins
     groups = []
@@ -187,35 +223,43 @@ def top_plan(ports, sizes):
         groups.append({"side": "left", "begin": round(top - quarter + 2, 2), "end": round(top - 2, 2),
                        "pins": framer_group(port)})
 
-    # packet buffer manager on the east edge at mid-height, by the output FIFO
-    middle = (core[1] + core[3]) / 2
+    # packet buffer manager on the east edge in the two output FIFO channels,
+    # half of the pins in each
     east = []
     for name in ports:
         if name.startswith("pbm_"):
             east.extend(scalar_or_bits(ports, name))
-    groups.append({"side": "right", "begin": round(middle - 400, 2), "end": round(middle + 400, 2), "pins": east})
+    fifo_slots = [slot for slot in srams if slot["master"] == fifo]
+    half = (len(east) + 1) // 2
+    for pair, pins in ((0, east[:half]), (1, east[half:])):
+        upper, lower = fifo_slots[2 * pair], fifo_slots[2 * pair + 1]
+        low = lower["y"] + sizes[fifo][1] + halo_pin
+        high = upper["y"] - halo_pin
+        groups.append({"side": "right", "begin": round(low + 2, 2), "end": round(high - 2, 2), "pins": pins})
 
-    # registers, clocks and resets on the north edge over the top region, scan on the south edge
-    region_west = column_x
+    # registers, clocks and resets on the north edge over the top's logic,
+    # scan on the south edge
     north = []
     for name in ports:
         if name.startswith("ahb_") or name in ("irq", "clk_fabric", "rst_fabric_n", "rst_line_n"):
             north.extend(scalar_or_bits(ports, name))
-    groups.append({"side": "top", "begin": round(region_west + 400, 2), "end": round(core[2] - 20, 2), "pins": north})
+    groups.append({"side": "top", "begin": round(region_west + 100, 2), "end": round(column_west - 20, 2),
+                   "pins": north})
     south = []
     for name in ports:
         if name.startswith("scan_") or name == "test_mode":
             south.extend(scalar_or_bits(ports, name))
-    groups.append({"side": "bottom", "begin": round(region_west + 200, 2), "end": round(core[2] - 20, 2), "pins": south})
+    groups.append({"side": "bottom", "begin": round(region_west + 20, 2), "end": round(column_west - 20, 2),
+                   "pins": south})
 
     clock = os.environ["PIN_CLOCK"]
-    clock_pin = {"name": clock, "side": "top", "x": snap(region_west + 300, 0.48), "y": height}
+    clock_pin = {"name": clock, "side": "top", "x": snap((region_west + column_west) / 2, 0.48), "y": height}
     listed = {pin for group in groups for pin in group["pins"]} | {clock}
     missing = [pin for name in ports for pin in scalar_or_bits(ports, name) if pin not in listed]
     if missing:
         sys.exit(f"floorplan: no side for ports {' '.join(missing[:8])}")
     # no rows over the partition column, its channels included
-    keepouts = [[core[0], core[1], round(core[0] + part_width + halo_pin, 3), core[3]]]
+    keepouts = [[round(core[0] + strip, 3), core[1], region_west, core[3]]]
     return {"die": [0.0, 0.0, width, height], "core": list(core), "slots": slots,
             "halo": {"pin": halo_pin, "other": halo_other}, "pin_groups": groups, "clock_pin": clock_pin,
             "row_keepouts": keepouts}

@@ -14,6 +14,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 80.0 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 15.0
+# The strip of rows west of the partitions gets a pair of narrow TopMetal1
+# straps of its own, since the pitch of the others leaves it without any.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 1000.0 -offset 0.5 -number_of_straps 1 \
+  -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -25,8 +29,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # Partitions: their TopMetal1 supply pins are joined to the TopMetal2 straps
 # only. The grid's halo spans half a channel, so that no core strap is left
-# in the channels between partitions, which have no rows.
+# in the channels between partitions, which have no rows, and stops short
+# of the port strip's straps on the west.
 set channel_half [expr {$::env(PARTITION_CHANNEL) / 2}]
 define_pdn_grid -name partitions -macro -cells ure_partition \
-  -halo [list $channel_half $channel_half $::env(MACRO_HALO_PIN) $channel_half]
+  -halo [list $::env(MACRO_HALO_OTHER) $channel_half $::env(MACRO_HALO_PIN) $channel_half]
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}

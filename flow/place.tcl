@@ -15,27 +15,6 @@ if {$::env(POST_GLOBAL_PLACE_TCL) ne ""} {
   global_connect
 }
 
-# Ports wired only to partition pins (the framer inputs at the top) keep no
-# buffer of their own: the partition buffers them, and the top has no rows
-# beside them, so a buffer would be legalized east of the partition column
-# and drag every such net through the channels twice.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
-  set blocks_only 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set blocks_only 0
-    }
-  }
-  if {$blocks_only} {
-    $net setDoNotTouch 1
-  }
-}
-
 # electrical and setup repair at the slow corner, ideal clocks
 estimate_parasitics -placement
 buffer_ports

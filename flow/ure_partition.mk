@@ -4,8 +4,10 @@ export SYNTH_SDC = constraints/ure_partition.func.sdc
 export MACRO_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist
 export BLACKBOXES =
 
-# floorplan: a 2040 x 535 um outline with 139 rows
-export DIE_WIDTH = 2040.0
+# floorplan: a 535 um tall outline with 139 rows, whose width shares the die
+# with the top (make die-split)
+include flow/die_split.mk
+export DIE_WIDTH = $(PARTITION_WIDTH)
 export DIE_HEIGHT = 535.0
 export CORE_MARGIN_X = 4.8
 export CORE_MARGIN_Y = 3.78
@@ -13,8 +15,9 @@ export MACRO_HALO_PIN = 10.0
 export MACRO_HALO_OTHER = 5.0
 export UTILIZATION_TARGET = 62
 
-# context SRAMs sit as a 2 x 2 block east of the ingress FIFOs
-export SRAM_BLOCK_WEST = 320.0
+# context SRAMs sit as a 2 x 2 block in the middle of the rows (a share of
+# 0.7 west of it left 1 track of overflow east of the block)
+export SRAM_BLOCK_WEST_SHARE = 0.5
 
 # pins
 export PINS_WEST = framer_*

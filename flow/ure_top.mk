@@ -5,7 +5,8 @@ export MACRO_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_b
 export BLACKBOXES = ure_partition
 
 # floorplan: a 3135 x 2230 um die (6.99 mm2) with the partitions in a column
-# on its west edge and the top region east of them
+# on its west edge, a strip of rows west of them for the framer ports'
+# buffers, and the top region east of them
 export DIE_WIDTH = 3135.0
 export DIE_HEIGHT = 2230.0
 export CORE_MARGIN_X = 10.08
@@ -14,6 +15,7 @@ export MACRO_HALO_PIN = 10.0
 export MACRO_HALO_OTHER = 5.0
 export UTILIZATION_TARGET = 62
 export PARTITION_CHANNEL = 25.0
+export PORT_STRIP = 7.68
 
 # pins
 export PINS_WEST = framer_*
