@@ -145,11 +145,11 @@ def check_level(level, layout, masters, site_height, settings, targets, report):
     halo_pin = float(settings["MACRO_HALO_PIN"])
     halo_other = float(settings["MACRO_HALO_OTHER"])
 
-    # core: the extent of the rows, which in the top is its own region
-    rows = layout["rows"]
-    core = [min(row[0] for row in rows), min(row[1] for row in rows),
-            max(row[2] for row in rows), max(row[1] for row in rows) + site_height]
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    # Free area: the rows less the parts of them inside an SRAM's halo, so
+    # that a strip of rows beside the partition column counts, and the
+    # column itself does not.
+    rows = [(row[0], row[1], row[2], row[1] + site_height) for row in layout["rows"]]
+    row_area = sum((row[2] - row[0]) * (row[3] - row[1]) for row in rows)
 
     # SRAM footprints with their halos, pin edge wider
     reserved = 0.0
@@ -167,7 +167,7 @@ def check_level(level, layout, masters, site_height, settings, targets, report):
                 raise Unreadable(f"SRAM {name} stands in {item['orient']}, with its pins on a side edge")
             halo = {"west": halo_other, "east": halo_other, "south": halo_other, "north": halo_other, edge: halo_pin}
             box = [box[0] - halo["west"], box[1] - halo["south"], box[2] + halo["east"], box[3] + halo["north"]]
-            reserved += overlap_area(box, core)
+            reserved += sum(overlap_area(box, row) for row in rows)
         elif master["class"].startswith("CORE") and "SPACER" not in master["class"]:
             area = master["width"] * master["height"]
             cell_area += area
@@ -175,7 +175,7 @@ def check_level(level, layout, masters, site_height, settings, targets, report):
             if re.fullmatch(r"hold\d+", name) or item["master"].startswith("sg13g2_dlygate"):
                 hold_area += area
                 hold_count += 1
-    free = core_area - reserved
+    free = row_area - reserved
     if free <= 0 or cell_area <= 0:
         raise Unreadable(f"no free core ({free:.0f} um2) or no cells ({cell_area:.0f} um2)")
 
@@ -183,7 +183,7 @@ def check_level(level, layout, masters, site_height, settings, targets, report):
     tolerance = targets["utilization_tolerance_pct"]
     utilization = 100.0 * cell_area / free
     report.result(abs(utilization - target) <= tolerance, "utilization",
-                  f"{utilization:.1f}% ({cell_area / 1e6:.3f} mm2 of cells over {free / 1e6:.3f} mm2 of core "
+                  f"{utilization:.1f}% ({cell_area / 1e6:.3f} mm2 of cells over {free / 1e6:.3f} mm2 of rows "
                   f"less SRAMs and halos), target {target:.0f}% within {tolerance:.0f} points")
     share = 100.0 * hold_area / cell_area
     report.result(share < targets["hold_buffer_pct"], "hold buffer area",
