@@ -44,15 +44,25 @@ module ure_top (
 
   import ure_pkg::*;
 
-  // reset synchronizers
-  logic line_rst_n;
-  logic fabric_rst_n;
+  // line reset tree and fabric reset synchronizer
+  logic [3:0] partition_rst_n;
+  logic [3:0] engine_rst_n;
+  logic [7:0] pair_rst_n;
+  logic [3:0] boundary_rst_n;
+  logic       output_rst_n;
+  logic       regs_rst_n;
+  logic       fabric_rst_n;
 
-  ure_reset_sync u_line_reset (
-    .clk       (clk_line),
-    .rst_in_n  (rst_line_n),
-    .test_mode (test_mode),
-    .rst_out_n (line_rst_n)
+  ure_top_reset u_line_reset (
+    .clk             (clk_line),
+    .rst_in_n        (rst_line_n),
+    .test_mode       (test_mode),
+    .partition_rst_n (partition_rst_n),
+    .engine_rst_n    (engine_rst_n),
+    .pair_rst_n      (pair_rst_n),
+    .boundary_rst_n  (boundary_rst_n),
+    .output_rst_n    (output_rst_n),
+    .regs_rst_n      (regs_rst_n)
   );
 
   ure_reset_sync u_fabric_reset (
@@ -74,19 +84,9 @@ module ure_top (
   logic [191:0] cfg_window_base;
   logic         age_tick;
 
-  // port faults
+  // port faults, registered with the partition boundary below
   logic [15:0] port_fault;
   logic [15:0] fault_rise;
-
-  always_ff @(posedge clk_line or negedge line_rst_n) begin
-    if (!line_rst_n) begin
-      port_fault <= 16'd0;
-      fault_rise <= 16'd0;
-    end else begin
-      port_fault <= framer_los | framer_lof;
-      fault_rise <= (framer_los | framer_lof) & ~port_fault;
-    end
-  end
 
   // partitions, with a register on the top side of every signal
   logic [3:0]   part_frag_valid;
@@ -115,7 +115,7 @@ module ure_top (
 
   ure_partition u_partition_0 (
     .clk_line                (clk_line),
-    .rst_line_n              (line_rst_n),
+    .rst_line_n              (partition_rst_n[0]),
     .framer_data             (framer_data[31:0]),
     .framer_valid            (framer_valid[3:0]),
     .framer_burst_start      (framer_burst_start[3:0]),
@@ -143,7 +143,7 @@ module ure_top (
 
   ure_partition u_partition_1 (
     .clk_line                (clk_line),
-    .rst_line_n              (line_rst_n),
+    .rst_line_n              (partition_rst_n[1]),
     .framer_data             (framer_data[63:32]),
     .framer_valid            (framer_valid[7:4]),
     .framer_burst_start      (framer_burst_start[7:4]),
@@ -171,7 +171,7 @@ module ure_top (
 
   ure_partition u_partition_2 (
     .clk_line                (clk_line),
-    .rst_line_n              (line_rst_n),
+    .rst_line_n              (partition_rst_n[2]),
     .framer_data             (framer_data[95:64]),
     .framer_valid            (framer_valid[11:8]),
     .framer_burst_start      (framer_burst_start[11:8]),
@@ -199,7 +199,7 @@ module ure_top (
 
   ure_partition u_partition_3 (
     .clk_line                (clk_line),
-    .rst_line_n              (line_rst_n),
+    .rst_line_n              (partition_rst_n[3]),
     .framer_data             (framer_data[127:96]),
     .framer_valid            (framer_valid[15:12]),
     .framer_burst_start      (framer_burst_start[15:12]),
@@ -228,18 +228,62 @@ module ure_top (
   // top side of the partition boundary; a word counts as taken when the
   // partition saw ready
   for (genvar p = 0; p < 4; p++) begin : g_boundary
-    always_ff @(posedge clk_line or negedge line_rst_n) begin
-      if (!line_rst_n) begin
-        frag_valid[p] <= 1'b0;
-        part_frag_ready[p] <= 1'b0;
-        sweep_busy[p] <= 1'b1;
+    logic       valid;
+    logic       ready;
+    logic       busy;
+    logic [3:0] fault;
+    logic [3:0] rise;
+    logic [3:0] hec_corrected;
+    logic [3:0] hec_uncorrectable;
+    logic [3:0] window_miss;
+    logic [3:0] fcs_error;
+    logic [3:0] truncated;
+    logic [3:0] overflow;
+    logic [3:0] fault_now;
+
+    assign fault_now = framer_los[4*p +: 4] | framer_lof[4*p +: 4];
+
+    always_ff @(posedge clk_line or negedge boundary_rst_n[p]) begin
+      if (!boundary_rst_n[p]) begin
+        valid <= 1'b0;
+        ready <= 1'b0;
+        busy <= 1'b1;
+        fault <= 4'd0;
+        rise <= 4'd0;
+        hec_corrected <= 4'd0;
+        hec_uncorrectable <= 4'd0;
+        window_miss <= 4'd0;
+        fcs_error <= 4'd0;
+        truncated <= 4'd0;
+        overflow <= 4'd0;
       end else begin
-        frag_valid[p] <= part_frag_valid[p] && part_frag_ready[p];
-        part_frag_ready[p] <= engine_ready[p];
-        sweep_busy[p] <= part_sweep_busy[p];
+        valid <= part_frag_valid[p] && ready;
+        ready <= engine_ready[p];
+        busy <= part_sweep_busy[p];
+        fault <= fault_now;
+        rise <= fault_now & ~fault;
+        hec_corrected <= part_hec_corrected[4*p +: 4];
+        hec_uncorrectable <= part_hec_uncorrectable[4*p +: 4];
+        window_miss <= part_window_miss[4*p +: 4];
+        fcs_error <= part_fcs_error[4*p +: 4];
+        truncated <= part_truncated[4*p +: 4];
+        overflow <= part_overflow[4*p +: 4];
       end
     end
 
+    assign frag_valid[p] = valid;
+    assign part_frag_ready[p] = ready;
+    assign sweep_busy[p] = busy;
+    assign port_fault[4*p +: 4] = fault;
+    assign fault_rise[4*p +: 4] = rise;
+    assign event_hec_corrected[4*p +: 4] = hec_corrected;
+    assign event_hec_uncorrectable[4*p +: 4] = hec_uncorrectable;
+    assign event_window_miss[4*p +: 4] = window_miss;
+    assign event_fcs_error[4*p +: 4] = fcs_error;
+    assign event_truncated[4*p +: 4] = truncated;
+    assign event_overflow[4*p +: 4] = overflow;
+
+    // data, qualified by frag_valid
     always_ff @(posedge clk_line) begin
       frag_data[p] <= part_frag_data[p];
       frag_desc[p] <= part_frag_desc[p];
@@ -247,24 +291,6 @@ module ure_top (
   end
 
   assign scan_out[23:16] = 8'd0;
-
-  always_ff @(posedge clk_line or negedge line_rst_n) begin
-    if (!line_rst_n) begin
-      event_hec_corrected <= 16'd0;
-      event_hec_uncorrectable <= 16'd0;
-      event_window_miss <= 16'd0;
-      event_fcs_error <= 16'd0;
-      event_truncated <= 16'd0;
-      event_overflow <= 16'd0;
-    end else begin
-      event_hec_corrected <= part_hec_corrected;
-      event_hec_uncorrectable <= part_hec_uncorrectable;
-      event_window_miss <= part_window_miss;
-      event_fcs_error <= part_fcs_error;
-      event_truncated <= part_truncated;
-      event_overflow <= part_overflow;
-    end
-  end
 
   // recovery engines
   logic [3:0]   engine_sweep_busy;
@@ -302,7 +328,7 @@ module ure_top (
     .PARTITION (0)
   ) u_engine_0 (
     .clk                      (clk_line),
-    .rst_n                    (line_rst_n),
+    .rst_n                    (engine_rst_n[0]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .frag_valid               (frag_valid[0]),
@@ -352,7 +378,7 @@ module ure_top (
     .PARTITION (1)
   ) u_engine_1 (
     .clk                      (clk_line),
-    .rst_n                    (line_rst_n),
+    .rst_n                    (engine_rst_n[1]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .frag_valid               (frag_valid[1]),
@@ -402,7 +428,7 @@ module ure_top (
     .PARTITION (2)
   ) u_engine_2 (
     .clk                      (clk_line),
-    .rst_n                    (line_rst_n),
+    .rst_n                    (engine_rst_n[2]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .frag_valid               (frag_valid[2]),
@@ -452,7 +478,7 @@ module ure_top (
     .PARTITION (3)
   ) u_engine_3 (
     .clk                      (clk_line),
-    .rst_n                    (line_rst_n),
+    .rst_n                    (engine_rst_n[3]),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .frag_valid               (frag_valid[3]),
@@ -527,7 +553,7 @@ module ure_top (
 
     ure_top_pair u_pair (
       .clk                 (clk_line),
-      .rst_n               (line_rst_n),
+      .rst_n               (pair_rst_n[k]),
       .test_mode           (test_mode),
       .word_valid          (pack_valid[ENGINE] && (pack_port[ENGINE][1] == 1'(k % 2))),
       .word_leg            (pack_port[ENGINE][0]),
@@ -568,7 +594,7 @@ module ure_top (
       .ENGINE (e)
     ) u_cut_queue (
       .clk           (clk_line),
-      .rst_n         (line_rst_n),
+      .rst_n         (boundary_rst_n[e]),
       .cut_in_valid  ({notify_queue_valid[2*e+1], notify_queue_valid[2*e],
                        notify_fifo_valid[2*e+1], notify_fifo_valid[2*e]}),
       .cut_in_stream ({notify_queue_stream[2*e+1], notify_queue_stream[2*e],
@@ -586,7 +612,7 @@ module ure_top (
 
   ure_top_output u_output (
     .clk                   (clk_line),
-    .rst_n                 (line_rst_n),
+    .rst_n                 (output_rst_n),
     .scan_en               (scan_en),
     .test_mode             (test_mode),
     .request               (request),
@@ -661,7 +687,7 @@ module ure_top (
 
   ure_top_regs u_regs (
     .clk                      (clk_line),
-    .rst_n                    (line_rst_n),
+    .rst_n                    (regs_rst_n),
     .request                  (request_level),
     .request_address          (request_address),
     .request_write            (request_write),

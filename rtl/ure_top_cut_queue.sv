@@ -26,14 +26,15 @@ module ure_top_cut_queue #(
     if (!rst_n) begin
       fifo_cut <= 1'b0;
       queue_cut <= 1'b0;
-      fifo_cut_stream <= 10'd0;
-      queue_cut_stream <= 10'd0;
     end else begin
       fifo_cut <= |cut_in_valid[1:0];
       queue_cut <= |cut_in_valid[3:2];
-      fifo_cut_stream <= cut_in_valid[1] ? {1'b1, cut_in_stream[17:9]} : {1'b0, cut_in_stream[8:0]};
-      queue_cut_stream <= cut_in_valid[3] ? {1'b1, cut_in_stream[35:27]} : {1'b0, cut_in_stream[26:18]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fifo_cut_stream <= cut_in_valid[1] ? {1'b1, cut_in_stream[17:9]} : {1'b0, cut_in_stream[8:0]};
+    queue_cut_stream <= cut_in_valid[3] ? {1'b1, cut_in_stream[35:27]} : {1'b0, cut_in_stream[26:18]};
   end
 
   // ring of streams to report, one a cycle
@@ -52,16 +53,7 @@ module ure_top_cut_queue #(
       head <= '0;
       tail <= '0;
       count <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        ring[i] <= 10'd0;
-      end
     end else begin
-      if (fifo_cut) begin
-        ring[tail] <= fifo_cut_stream;
-      end
-      if (queue_cut) begin
-        ring[fifo_cut ? tail + POINTER'(1) : tail] <= queue_cut_stream;
-      end
       tail <= tail + POINTER'(fifo_cut) + POINTER'(queue_cut);
       if (pop) begin
         head <= head + POINTER'(1);
@@ -70,14 +62,26 @@ module ure_top_cut_queue #(
     end
   end
 
+  // entries hold data only; count says which are valid
+  always_ff @(posedge clk) begin
+    if (fifo_cut) begin
+      ring[tail] <= fifo_cut_stream;
+    end
+    if (queue_cut) begin
+      ring[fifo_cut ? tail + POINTER'(1) : tail] <= queue_cut_stream;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut_valid <= 1'b0;
-      cut_stream <= 12'd0;
     end else begin
       cut_valid <= pop;
-      cut_stream <= {3'(2 * ENGINE) + {2'd0, ring[head][9]}, ring[head][8:0]};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cut_stream <= {3'(2 * ENGINE) + {2'd0, ring[head][9]}, ring[head][8:0]};
   end
 
   // packer cuts come at most one a cycle and leave one a cycle, so only FIFO

@@ -127,17 +127,19 @@ module ure_top_output (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
-      grant_port <= 4'd0;
       grant_onehot <= 16'd0;
       last_grant <= 4'd15;
     end else begin
       grant_valid <= select_valid;
-      grant_port <= select_port;
       grant_onehot <= select_valid ? (16'd1 << select_port) : 16'd0;
       if (select_valid) begin
         last_grant <= select_port;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    grant_port <= select_port;
   end
 
   // granted word
@@ -272,17 +274,12 @@ module ure_top_output (
   logic [SIDE_WIDTH-1:0] macro_side;
   logic [SIDE_WIDTH-1:0] read_side;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      macro_side <= '0;
-      read_side <= '0;
-    end else begin
-      if (read_issue) begin
-        macro_side <= side_read;
-      end
-      if (macro_to_read) begin
-        read_side <= macro_side;
-      end
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      macro_side <= side_read;
+    end
+    if (macro_to_read) begin
+      read_side <= macro_side;
     end
   end
 

@@ -456,7 +456,6 @@ module ure_top_packer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_count <= 5'd0;
-      acc_stream <= 9'd0;
       acc_start <= 1'b0;
       acc_head <= 1'b0;
       acc_closed <= 1'b0;
@@ -464,18 +463,11 @@ module ure_top_packer (
       acc_abort <= 1'b0;
       out_valid <= 1'b0;
       out_held <= 1'b0;
-      out_count <= 5'd0;
-      out_stream <= 9'd0;
-      out_start <= 1'b0;
-      out_end <= 1'b0;
-      out_abort <= 1'b0;
       out_wait <= 2'd0;
       acc_wait <= 2'd0;
       pending_valid <= 1'b0;
-      pending_stream <= 9'd0;
     end else begin
       acc_count <= acc_count_next;
-      acc_stream <= acc_stream_next;
       acc_start <= acc_start_next;
       acc_head <= acc_head_next;
       acc_closed <= acc_closed_next;
@@ -483,17 +475,23 @@ module ure_top_packer (
       acc_abort <= acc_abort_next;
       out_valid <= out_valid_next;
       out_held <= out_held_next;
-      out_count <= out_count_next;
-      out_stream <= out_stream_next;
-      out_start <= out_start_next;
-      out_end <= out_end_next;
-      out_abort <= out_abort_next;
       out_wait <= out_wait_next;
       acc_wait <= acc_wait_next;
       pending_valid <= (pending_live && !pending_clear) || pending_set;
-      if (pending_set) begin
-        pending_stream <= word_stream;
-      end
+    end
+  end
+
+  // streams and the output word's count and flags, qualified by the
+  // accumulator's count and closed flag, out_valid and pending_valid
+  always_ff @(posedge clk) begin
+    acc_stream <= acc_stream_next;
+    out_count <= out_count_next;
+    out_stream <= out_stream_next;
+    out_start <= out_start_next;
+    out_end <= out_end_next;
+    out_abort <= out_abort_next;
+    if (pending_set) begin
+      pending_stream <= word_stream;
     end
   end
 

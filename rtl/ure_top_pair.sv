@@ -49,11 +49,13 @@ module ure_top_pair (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       purge_valid <= 1'b0;
-      purge_stream <= 9'd0;
     end else begin
       purge_valid <= fifo_cut_valid;
-      purge_stream <= fifo_cut_stream;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    purge_stream <= fifo_cut_stream;
   end
 
   logic [1:0] found_start;
@@ -186,14 +188,15 @@ module ure_top_pair (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_valid <= 2'b00;
-      filter_stream[0] <= 9'd0;
-      filter_stream[1] <= 9'd0;
       filter_next <= 1'b0;
     end else begin
       filter_valid <= filter_valid_next;
-      filter_stream <= filter_stream_next;
       filter_next <= filter_slot;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    filter_stream <= filter_stream_next;
   end
 
   assign notify_fifo_valid = purge_open;

@@ -100,12 +100,9 @@ module ure_top_regs (
 
   assign capture = request_sync && !acknowledge && !holding;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      address <= 10'd0;
-      access_write <= 1'b0;
-      write_data <= 32'd0;
-    end else if (capture) begin
+  // the copies are read only while holding or in the write that follows
+  always_ff @(posedge clk) begin
+    if (capture) begin
       address <= request_address;
       access_write <= request_write;
       write_data <= request_data;
@@ -162,7 +159,6 @@ module ure_top_regs (
     if (!rst_n) begin
       holding <= 1'b0;
       acknowledge <= 1'b0;
-      response_data <= 32'd0;
       response_error <= 1'b0;
     end else begin
       if (capture) begin
@@ -173,11 +169,17 @@ module ure_top_regs (
       end else if (complete) begin
         holding <= 1'b0;
         acknowledge <= 1'b1;
-        response_data <= (access_write || !line_ready) ? 32'd0 : read_value;
         response_error <= !line_ready;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // the fabric side takes the response only with the acknowledge
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      response_data <= (access_write || !line_ready) ? 32'd0 : read_value;
     end
   end
 
@@ -250,21 +252,35 @@ module ure_top_regs (
   end
 
   // history clear requests, held until the engine applies them
+  logic [3:0] clear_write;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      clear_write[e] = write_strobe && (address == ADDRESS_HISTORY_CLEAR) && (write_data[10:9] == 2'(e));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_valid <= 4'd0;
-      clear_pair <= 4'd0;
-      clear_index <= 32'd0;
     end else begin
       for (int e = 0; e < 4; e++) begin
         if (clear_done[e]) begin
           clear_valid[e] <= 1'b0;
         end
-        if (write_strobe && (address == ADDRESS_HISTORY_CLEAR) && (write_data[10:9] == 2'(e))) begin
+        if (clear_write[e]) begin
           clear_valid[e] <= 1'b1;
-          clear_pair[e] <= write_data[8];
-          clear_index[8*e +: 8] <= write_data[7:0];
         end
+      end
+    end
+  end
+
+  // the stream of a clear, read by the engine only with clear_valid
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (clear_write[e]) begin
+        clear_pair[e] <= write_data[8];
+        clear_index[8*e +: 8] <= write_data[7:0];
       end
     end
   end
