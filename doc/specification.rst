@@ -547,12 +547,91 @@ difference.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-two-stage reset synchronizer (``ure_reset_sync``) in their own domain. Assertion
-clears all flops of the domain at once, including the pipelines and the
-synchronizers, and needs no clock. The partitions take the line reset already
-synchronized by the top. In test mode the synchronizers are bypassed and the
-reset ports drive the flops directly.
+Both resets are active low, asserted asynchronously and released synchronously in
+their own domain. Assertion clears all flops of the domain at once, including the
+pipelines and the synchronizers, and needs no clock. In test mode the
+synchronizers are bypassed and the reset ports drive the flops directly.
+
+The fabric reset is released through a two-stage reset synchronizer
+(``ure_reset_sync``) that drives the AHB slave's few flops. The line reset
+reaches several thousand flops spread over the whole top region, so the top
+distributes it through a reset tree of registered copies (``ure_top_reset``). A
+two-stage synchronizer feeds five region flops, one for each quadrant (a
+partition with its engine and its two pairs) and one for the centre, and each
+region flop feeds one leaf flop per consumer in its region. Every flop of the
+tree is cleared by ``rst_line_n`` itself and takes its parent's value one cycle
+later. Assertion therefore still reaches every flop at once, while the release
+moves down one level per cycle and reaches all leaves in the same cycle. Each
+leaf has a multiplexer that passes ``rst_line_n`` straight through in test mode.
+The partitions take their leaf as ``rst_line_n``, already synchronized, and
+distribute it further on their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Leaf
+     - Flops that it resets
+     - Reset pins
+   * - ``partition_rst_n[p]``
+     - Partition p, through its ``rst_line_n`` pin
+     - 1
+   * - ``engine_rst_n[p]``
+     - Recovery engine p
+     - 1,137
+   * - ``pair_rst_n[k]``
+     - The cut filter of pair k and the control state of its two packers
+     - 38
+   * - ``boundary_rst_n[p]``
+     - The top's boundary flops of partition p, its ports' fault and event
+       flops and engine p's cut report ring
+     - 48
+   * - ``output_rst_n``
+     - Arbiter, FIFO pointers and fill, read pipeline and east register
+     - 77
+   * - ``regs_rst_n``
+     - Registers, counters, age tick and the line side of the handshake
+     - 919
+
+The reset pin counts come from the project's synthesis script on the top's RTL
+of commit 31b4c0c, with the engines in and the partitions as boxes. Before that
+commit, one net of the synchronizer reached 7,403 reset pins across the region.
+Each leaf net is meant to be buffered beside its load and has a full line cycle
+for its recovery checks. No layout of the top with the tree has been run yet.
+
+Flops that hold only data are not reset, because a reset control flop says
+whether they are valid. These are the packers' byte lanes and output word, their
+streams, counts and word flags, the side FIFO rows, the FIFO's read pipeline
+side bits, the partition boundary's data and descriptor, the cut filters' and
+cut rings' streams, the granted port, and the register file's request copies,
+response data and history clear stream. The kit has no flop without a reset
+pin, so these flops are the same cells with the pin tied high. They take 1,363
+reset pins off the line reset of the top's own logic, which leaves 1,492 there.
+The project's reset check (:doc:`signoff`) simulates the RTL and the
+synthesized netlists in four states and finds no control output unknown after
+the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Line reset release
+     - ``clk_line`` edge after ``rst_line_n`` rises
+   * - First synchronizer stage takes 1
+     - 1st
+   * - Second synchronizer stage takes 1
+     - 2nd
+   * - Region flops take 1
+     - 3rd
+   * - Leaves take 1, every region leaves reset
+     - 4th
+   * - First edge at which the regions' flops change state
+     - 5th
+
+An edge that comes within the recovery time of the rise may still see the
+reset, which moves every step one edge later. The line domain therefore leaves
+reset 4 or 5 edges after ``rst_line_n`` rises, two edges later than through the
+synchronizer alone.
 
 .. list-table::
    :header-rows: 1
@@ -617,10 +696,14 @@ chain takes 14 cycles.
      - 4
 
 When both resets are asserted together the longer one applies, which is 16
-``clk_line`` cycles (103 ns). The reset synchronizers hold their domain for two
-more cycles after the port is released, which is margin. The 256-cycle sweep is
-not part of the minimum length, because it runs after the release and keeps
-``STATUS.line_ready`` low by itself.
+``clk_line`` cycles (103 ns). The minimum lengths count only from the assertion,
+which the tree passes at once, so the tree does not change them. After the port
+is released the fabric synchronizer holds its domain for two more cycles and the
+line reset tree for four, which is margin. The 256-cycle sweep is not part of
+the minimum length, because it runs after the release and keeps
+``STATUS.line_ready`` low by itself. Since every leaf releases in the same cycle,
+the partitions' context sweeps and the engines' history sweeps start together,
+4 or 5 edges after ``rst_line_n`` rises, and end 256 cycles later.
 
 Scan and test
 -------------
@@ -652,10 +735,10 @@ chains follow the placement. No chain mixes clocks.
 Chains of one level and domain are balanced to within one flop. The fabric chain
 holds only the AHB slave and its side of the handshake, and is shorter. In shift
 mode both clock ports run at 25 MHz (40 ns). ``test_mode`` opens all clock gates
-through the gate's scan enable and bypasses the reset synchronizers. The SRAMs
-are disabled while ``scan_en`` is high, so that shifting does not write them. In
-capture the SRAM outputs are not controlled by the scan data. ``scan_en`` is
-distributed by a separate buffer tree in each level.
+through the gate's scan enable and bypasses the reset synchronizers and the line
+reset tree. The SRAMs are disabled while ``scan_en`` is high, so that shifting
+does not write them. In capture the SRAM outputs are not controlled by the scan
+data. ``scan_en`` is distributed by a separate buffer tree in each level.
 
 Floorplan
 ---------
@@ -793,6 +876,16 @@ before scan replacement.
      - 43,553
      - 9,865
      - 0.800
+   * - Line reset tree, data flops without reset
+     - 42,682
+     - 9,892
+     - 0.789
+
+The last row adds the 27 flops of the line reset tree. Its area is smaller
+because synthesis no longer sizes gates up for the path from ``rst_line_n`` to a
+partition's reset pin, which these runs time against a default budget, as the
+boxes have no timing views. With the partition's timing view that path has 0.3 ns
+of slack or more before and after the tree.
 
 In the first of these runs the packers held 5,176 flops, the side FIFO 4,096,
 the registers and counters 1,021, the partition boundary 674, the output path
@@ -979,7 +1072,7 @@ Open points
        outline of 3135 x 2230 um fits, but with the core margins the top holds
        0.584 mm² of synthesized cells, against a budget of 0.64 mm² and a first
        estimate of 0.88 mm². The partitions hold 0.348 mm² each, against 0.36
-       mm². The top outside the engines synthesizes to 0.800 mm², against 0.50
+       mm². The top outside the engines synthesizes to 0.789 mm², against 0.50
        mm² (see `Utilization and area`_).
    * - Cut frames
      - Each pair's filter drops the engine's words of two cut frames at most,
