@@ -424,6 +424,12 @@ module ure_tb;
     env.schedule_pair(5, warm + window + 600, 0, 2);
     env.schedule_pair(6, warm + window + 600, 0, 11);
     env.schedule_pair(7, warm + window + 600, 0, 5);
+    for (int port = 0; port < 16; port++) begin
+      for (int residue = 0; residue < 4; residue++) begin
+        env.check(env.burst_residues[port][residue] > 0,
+                  $sformatf("port %0d got no burst of length %0d modulo 4", port, residue));
+      end
+    end
     finish_traffic();
 
     line_figure = real'(env.frames_in_window(0, 7)) / real'(window);
@@ -1574,6 +1580,7 @@ module ure_tb;
     ready_percent = 100;
     ready_hold_low = 1'b0;
     foreach (env.port_fault[p]) env.port_fault[p] = 1'b0;
+    foreach (env.burst_residues[p, r]) env.burst_residues[p][r] = 0;
     foreach (counter_base[n]) counter_base[n] = 0;
     env.config_defaults();
     env.traffic_defaults();

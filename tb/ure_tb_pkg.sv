@@ -338,6 +338,7 @@ package ure_tb_pkg;
     int frame_length_max;
     int vlan_percent;
     int untagged_percent;
+    int burst_residues[16][4];
     int allocation_min;
     int allocation_max;
     gem_piece_t plan_pieces[$];
@@ -499,6 +500,7 @@ package ure_tb_pkg;
         if (cut_at < 0 || cut_at >= items.size() || cut_mark) items[kept - 1].burst_end = 1'b1;
       end
       for (int i = 0; i < kept; i++) port_queue[port].push_back(items[i]);
+      if (kept > 0) burst_residues[port][kept % 4]++;
       return kept;
     endfunction
 
