@@ -1,9 +1,10 @@
 source flow/common.tcl
 
 # Detailed routing starts only from global routes without overflow and with
-# setup nearly met, since it takes most of the run and mends neither.
+# setup nearly met, since it takes most of the run and mends neither. A
+# trial may allow some overflow (ROUTE_OVERFLOW tracks).
 source [file join [file dirname $::env(GRT_DB)] metrics.tcl]
-if {$overflow > 0} {
+if {$overflow > $::env(ROUTE_OVERFLOW)} {
   error "the global routes overflow by $overflow tracks: detailed routing is not started"
 }
 if {$setup_wns < -$::env(ROUTE_SETUP_MISS)} {

@@ -2,13 +2,15 @@
 # layouts of the cells and SRAMs and a partition's own GDS put in for every
 # LEF macro. Run as: klayout -zz -r flow/gds_merge.py -rd def=... -rd out=...
 # -rd lefs="..." -rd layouts="..." -rd map=...
+import os
 import sys
 
 import pya
 
+# the reader takes relative LEF and layout paths from the DEF's folder
 def_path = globals()["def"]
-lef_files = lefs.split()
-layout_files = layouts.split()
+lef_files = [os.path.abspath(path) for path in lefs.split()]
+layout_files = [os.path.abspath(path) for path in layouts.split()]
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config

@@ -6,8 +6,23 @@ read_parasitic_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# global placement, kept out of the strip of rows that holds the ports'
+# buffers (PORT_STRIP wide, on the core's west edge)
+set block [ord::get_db_block]
+set strip_blockage ""
+if {[info exists ::env(PORT_STRIP)]} {
+  set core [$block getCoreArea]
+  set strip_right [expr {[$core xMin] + round($::env(PORT_STRIP) * [$block getDbUnitsPerMicron])}]
+  set strip_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $strip_right [$core yMax]]
+}
+set placement_options [list -timing_driven -density $::env(PLACE_DENSITY)]
+if {[info exists ::env(GPL_ROUTABILITY_DRIVEN)] && $::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options
+if {$strip_blockage ne ""} {
+  odb::dbBlockage_destroy $strip_blockage
+}
 
 # scan chains, stitched by location
 if {$::env(POST_GLOBAL_PLACE_TCL) ne ""} {
