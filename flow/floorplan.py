@@ -163,19 +163,35 @@ def sram_column(order, sizes, core, halo_pin, halo_other):
     logic_channel = (core[3] - core[1] - heights - (pairs - 1) * gap - len(order) * ROW_HEIGHT) / pairs
     if logic_channel < 2 * halo_pin + 20:
         sys.exit(f"floorplan: SRAM channels of {logic_channel:.1f} um are too narrow")
-    slots = []
-    y_top = core[3]
-    for index in range(0, len(order), 2):
-        (upper_master, upper_role), (lower_master, lower_role) = order[index], order[index + 1]
-        upper_width, upper_height = sizes[upper_master]
-        lower_width, lower_height = sizes[lower_master]
-        upper_y = snap(y_top - upper_height, ROW_HEIGHT, core[1])
-        lower_y = snap(upper_y - logic_channel - lower_height, ROW_HEIGHT, core[1])
-        slots.append({"master": upper_master, "role": upper_role, "y": upper_y, "orient": "R0", "pin_edge": "south",
-                      "x": snap(core[2] - halo_other - upper_width, SITE_WIDTH, core[0])})
-        slots.append({"master": lower_master, "role": lower_role, "y": lower_y, "orient": "MX", "pin_edge": "north",
-                      "x": snap(core[2] - halo_other - lower_width, SITE_WIDTH, core[0])})
-        y_top = lower_y - gap
+
+    def stack(channels):
+        slots = []
+        y_top = core[3]
+        for index in range(0, len(order), 2):
+            channel = channels[index // 2]
+            (upper_master, upper_role), (lower_master, lower_role) = order[index], order[index + 1]
+            upper_width, upper_height = sizes[upper_master]
+            lower_width, lower_height = sizes[lower_master]
+            upper_y = snap(y_top - upper_height, ROW_HEIGHT, core[1])
+            lower_y = snap(upper_y - channel - lower_height, ROW_HEIGHT, core[1])
+            slots.append({"master": upper_master, "role": upper_role, "y": upper_y, "orient": "R0",
+                          "pin_edge": "south", "x": snap(core[2] - halo_other - upper_width, SITE_WIDTH, core[0])})
+            slots.append({"master": lower_master, "role": lower_role, "y": lower_y, "orient": "MX",
+                          "pin_edge": "north", "x": snap(core[2] - halo_other - lower_width, SITE_WIDTH, core[0])})
+            y_top = lower_y - gap
+        return slots
+
+    # The snapping leaves rows under the last SRAM, where cells would be cut
+    # off from the logic: the channels take them a row at a time, those of
+    # the output FIFO (the middle pairs) first.
+    channels = [logic_channel] * pairs
+    slots = stack(channels)
+    middle_first = sorted(range(pairs), key=lambda pair: abs(pair - (pairs - 1) / 2))
+    for pair in middle_first * 4:
+        if slots[-1]["y"] - core[1] < ROW_HEIGHT - 1e-6:
+            break
+        channels[pair] += ROW_HEIGHT
+        slots = stack(channels)
     for slot in slots:
         if slot["y"] < core[1] - 1e-6:
             sys.exit(f"floorplan: {slot['role']} falls below the core")
