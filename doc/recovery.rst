@@ -418,7 +418,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - When the lagging leg is the source of an open frame, the leading leg's newer copies are refused meanwhile, and a fault of the lagging leg then loses them (clean-leg counterexample below).
 - Two faults in a short time can lift a hold and let a history hole be filled out of order.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
-- The closing pass, the age pass, clears and cuts run only in cycles without a word. Under a long run of words with no gap they wait. Only the faulted leg's own new copies close an entry ahead of its pass; the other leg's words see the entry as the fault left it until the pass arrives.
+- The closing pass, the age pass, clears and cuts run only in cycles without a word. Under a long run of words with no gap, as at full line rate on all four ports, they wait, so cuts overflow their queue, frames do not age and faulted legs are not closed. A token lane beside the words in the update stage, with its own line write, would remove this. Only the faulted leg's own new copies close an entry ahead of its pass; the other leg's words see the entry as the fault left it until the pass arrives.
 - Four cuts can wait. A fifth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.
 - Three lines per pair hold when fragment starts of a port are at least 4 cycles apart over a run, which the partition's GEM headers give on average, but the models do not prove it for bursts (`Model checking`_). A fragment start that finds no free line is dropped as an orphan, and the simulation flags it.
 - One engine synthesizes to 0.148 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_). The 1,473 registers are about half of it: three lines per pair (444), the three stage registers and the packer word (322), the partner fields and contexts (190), the SRAM read registers (128), the slots' CRCs (128), the frame-end CRC values (64) and the cut queue (47).
@@ -434,10 +434,21 @@ give. Without tokens the packer words were equal cycle by cycle on seven of eigh
 seeds. Where they differed, this engine delivered the same or more frames: the
 previous one lost a write that was coalesced into its write-back buffer in a
 draining cycle, and it seeded the CRC only at a take-over. A scoreboard rebuilt
-the east frames from the packer words and found on every run no frame with a bad
-FCS, none twice and none out of sequence order, also with age ticks, with faults
-and cuts at random, and with both legs in lockstep. The cases of the test plan
-below have not been run as directed tests.
+the east frames from the packer words and checked that no frame is delivered
+twice, none out of sequence order and none with a bad FCS, also with age ticks,
+with faults and cuts at random, and with both legs in lockstep. Over 80 runs
+(20 seeds in each of four modes) no frame was delivered twice or out of order. Two
+runs delivered one frame with a bad FCS each: one without faults, in which the
+previous engine delivered the same frame word for word, and one with faults and
+cuts. Both are open; they look like the second limit above but have not been
+traced. A frame left open on one leg was ended with ``pack_abort`` and counted in
+``AGE_EXPIRED`` after three ticks. The cases of the test plan below have not been
+run as directed tests.
+
+The top-level bench, run on this engine, stops in its workload and backpressure
+runs at the assertion for a lost cut, and its age run sees no ageing: at full line
+rate the partition leaves the engine no cycle without a word, so cuts, scrubs and
+clears wait (`Limits`_).
 
 Test plan
 ---------
