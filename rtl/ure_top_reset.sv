@@ -15,9 +15,7 @@ module ure_top_reset (
   output logic       regs_rst_n
 );
 
-  // the tree's flops clear with the port and release one level per cycle,
-  // so that assertion needs no clock and every leaf leaves reset in the same
-  // cycle, two cycles after the synchronizer
+  // synchronizer
   logic [1:0] stages;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -28,11 +26,18 @@ module ure_top_reset (
     end
   end
 
+  // The tree's flops are cleared by the synchronizer's output, so that the
+  // port reaches only the synchronizer and assertion still needs no clock.
+  // The release moves down one level per cycle and reaches every leaf in the
+  // same cycle. In test mode the port clears them, as it does every flop.
+  logic tree_rst_n;
+  assign tree_rst_n = test_mode ? rst_in_n : stages[1];
+
   // first level: four quadrants and the centre
   logic [4:0] region;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  always_ff @(posedge clk or negedge tree_rst_n) begin
+    if (!tree_rst_n) begin
       region <= 5'd0;
     end else begin
       region <= {5{stages[1]}};
@@ -47,8 +52,8 @@ module ure_top_reset (
   logic       output_leaf;
   logic       regs_leaf;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  always_ff @(posedge clk or negedge tree_rst_n) begin
+    if (!tree_rst_n) begin
       partition_leaf <= 4'd0;
       engine_leaf <= 4'd0;
       pair_leaf <= 8'd0;
