@@ -45,10 +45,26 @@
       "tb/ure_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/replay.config.hex",
+      "tests/cases/replay.stimulus.hex",
+      "tests/cases/replay.expect.hex",
+      "tests/cases/replay.counters.hex"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=faults",
+      "+test=typeb",
+      "+test=heads",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=age",
+      "+test=registers",
+      "+test=resets",
+      "+test=recovery",
+      "+test=replay"
     ]
   },
   "spec": "doc/specification.rst",
