@@ -558,12 +558,15 @@ reaches several thousand flops spread over the whole top region, so the top
 distributes it through a reset tree of registered copies (``ure_top_reset``). A
 two-stage synchronizer feeds five region flops, one for each quadrant (a
 partition with its engine and its two pairs) and one for the centre, and each
-region flop feeds one leaf flop per consumer in its region. Every flop of the
-tree is cleared by ``rst_line_n`` itself and takes its parent's value one cycle
-later. Assertion therefore still reaches every flop at once, while the release
-moves down one level per cycle and reaches all leaves in the same cycle. Each
-leaf has a multiplexer that passes ``rst_line_n`` straight through in test mode.
-The partitions take their leaf as ``rst_line_n``, already synchronized, and
+region flop feeds one leaf flop per consumer in its region. The synchronizer's
+two flops are cleared by ``rst_line_n``, and the region and leaf flops by the
+synchronizer's output, so that in functional mode the port reaches nothing but
+the synchronizer. Each region and leaf flop takes its parent's value one cycle
+later. Assertion therefore still reaches every flop at once without a clock,
+while the release moves down one level per cycle and reaches all leaves in the
+same cycle. In test mode ``rst_line_n`` clears the tree's flops directly, and
+each leaf has a multiplexer that passes the port straight through. The
+partitions take their leaf as ``rst_line_n``, already synchronized, and
 distribute it further on their own.
 
 .. list-table::
@@ -594,7 +597,7 @@ distribute it further on their own.
      - 919
 
 The reset pin counts come from the project's synthesis script on the top's RTL
-of commit 31b4c0c, with the engines in and the partitions as boxes. Before that
+of commit 0b22f39, with the engines in and the partitions as boxes. Before that
 commit, one net of the synchronizer reached 7,403 reset pins across the region.
 Each leaf net is meant to be buffered beside its load and has a full line cycle
 for its recovery checks. No layout of the top with the tree has been run yet.
@@ -877,15 +880,19 @@ before scan replacement.
      - 9,865
      - 0.800
    * - Line reset tree, data flops without reset
-     - 42,682
+     - 42,194
      - 9,892
-     - 0.789
+     - 0.785
 
 The last row adds the 27 flops of the line reset tree. Its area is smaller
-because synthesis no longer sizes gates up for the path from ``rst_line_n`` to a
-partition's reset pin, which these runs time against a default budget, as the
-boxes have no timing views. With the partition's timing view that path has 0.3 ns
-of slack or more before and after the tree.
+only because synthesis no longer sizes gates up for the path from
+``rst_line_n`` to a partition's reset pin, which these runs time against a
+default budget, as the boxes have no timing views. With the partition's timing
+view that path met before the tree too, with 0.08 to 0.26 ns of slack, and has
+0.5 ns or more after it. Where the
+partition has its view and each engine output switches like a register's, the
+same two RTL versions give 41,648 and 41,883 cells, 0.777 and 0.782 mm², so the
+tree and the unreset flops cost about 0.005 mm².
 
 In the first of these runs the packers held 5,176 flops, the side FIFO 4,096,
 the registers and counters 1,021, the partition boundary 674, the output path
@@ -1072,7 +1079,7 @@ Open points
        outline of 3135 x 2230 um fits, but with the core margins the top holds
        0.584 mm² of synthesized cells, against a budget of 0.64 mm² and a first
        estimate of 0.88 mm². The partitions hold 0.348 mm² each, against 0.36
-       mm². The top outside the engines synthesizes to 0.789 mm², against 0.50
+       mm². The top outside the engines synthesizes to 0.785 mm², against 0.50
        mm² (see `Utilization and area`_).
    * - Cut frames
      - Each pair's filter drops the engine's words of two cut frames at most,
