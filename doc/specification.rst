@@ -884,15 +884,14 @@ before scan replacement.
      - 9,892
      - 0.785
 
-The last row adds the 27 flops of the line reset tree. Its area is smaller
-only because synthesis no longer sizes gates up for the path from
-``rst_line_n`` to a partition's reset pin, which these runs time against a
-default budget, as the boxes have no timing views. With the partition's timing
-view that path met before the tree too, with 0.08 to 0.26 ns of slack, and has
-0.5 ns or more after it. Where the
-partition has its view and each engine output switches like a register's, the
-same two RTL versions give 41,648 and 41,883 cells, 0.777 and 0.782 mm², so the
-tree and the unreset flops cost about 0.005 mm².
+The last row adds the 27 flops of the line reset tree. Its area is smaller only
+because synthesis no longer sizes gates up for the path from ``rst_line_n`` to a
+partition's reset pin, which these runs time against a default budget, as the
+boxes have no timing views. With the partition's timing view that path met
+before the tree too, with 0.08 to 0.26 ns of slack, and has 0.5 ns or more after
+it. Where the partition has its view and each engine output switches like a
+register's, the same two RTL versions give 41,648 and 41,883 cells, 0.777 and
+0.782 mm², so the tree and the unreset flops cost about 0.005 mm².
 
 In the first of these runs the packers held 5,176 flops, the side FIFO 4,096,
 the registers and counters 1,021, the partition boundary 674, the output path
