@@ -748,24 +748,41 @@ Floorplan
 
 The die is a landscape rectangle near 1.4:1 within 7 mm². The first outline of
 about 3160 x 2236 um came to 7.07 mm², so the outline is now 3135 x 2230 um
-(6.99 mm², 1.41:1). The four partitions, 2040 x 535 um each, form a column on the
-west edge, partition 0 at the north, with channels of 25 um between them. The top
-region runs down the east side. It was about 1100 um wide in the first outline
-and is 1065 um wide inside the present core.
+(6.99 mm², 1.41:1). The four partitions, 535 um tall, form a column on the west
+edge, partition 0 at the north, with channels of 25 um between them. Their width
+shares the die with the top and is derived in `Die split`_. The top region runs
+from the partitions' east halo to the core's east edge.
+
+A strip of rows 7.68 um wide runs down the west edge of the core, west of the
+partitions' 5 um halos. It holds the buffers of the framer ports and the antenna
+diodes of the partitions' framer pins, so that every framer net stays within a
+few microns of the die edge. Global placement is kept out of the strip. It has
+its own pair of 2 um TopMetal1 straps, because the pitch of the core's straps
+leaves it without any.
 
 Each partition takes its four framer streams on its west edge, port 0 at the
 north, and has all its other pins on its east edge, with the clock pin in the
 middle. Its four context SRAMs form a 2 x 2 block whose pin edges face a middle
 band in which the datapath runs west to east. The north pair is placed in R0
-with its pins on the south edge, and the south pair in MX.
+with its pins on the south edge, and the south pair in MX. The block stands in
+the middle of the rows, with equal room west and east of it. With 70% of that
+room on the west, global routing left one track of overflow east of the block.
 
-The twelve top SRAMs are 700 to 785 um wide, so they stack in one column on the
-west side of the top region, in R0 or MX. They stand in six pairs whose pin edges
-face each other across a logic channel. From north to south the column holds the
-history SRAMs of pairs 0 to 3, the four output FIFO SRAMs, and the history SRAMs
-of pairs 4 to 7, so that each engine is near its partition and the FIFO is near
-the east pins at mid-height. The AHB slave and the register file sit at the
-north of the top region.
+The twelve top SRAMs are 700 to 785 um wide, so they stack in one column against
+the east edge of the core, in R0 or MX. The partitions' east pins then face the
+top's logic with no SRAM between them. With the column on the west side of the
+region every net between a partition and the top had to pass the column through
+its channels, and global routing overflowed there. The SRAMs stand in six pairs
+whose pin edges face each other across a logic channel. From north to south the
+column holds the history SRAMs of pairs 0 to 3, the four output FIFO SRAMs, and
+the history SRAMs of pairs 4 to 7, so that each engine is near its partition and
+the FIFO is near the east pins at mid-height. The rows that snapping leaves below
+the column go to the channels one row at a time, the output FIFO's first, so the
+column ends on the core's south edge. Cells placed in the 30 um of rows that had
+been left there were cut off from the logic, and they made most of the overflow
+of the top's first layout (7,114 tracks, against 107 without them). The history
+channels are 108 um and the FIFO channels 112.5 um high. The AHB slave and the
+register file sit at the north of the top region.
 
 .. list-table::
    :header-rows: 1
@@ -775,17 +792,17 @@ north of the top region.
    * - ``framer_*``
      - West, level with the framer pins of each partition
    * - ``pbm_*``
-     - East, at mid-height
+     - East, in the channels of the two output FIFO pairs, half in each
    * - ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``, ``rst_line_n``, ``clk_line``
-     - North, over the top region
+     - North, between the partition column and the SRAM column
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - South
+     - South, between the partition column and the SRAM column
 
 Utilization and area
 ~~~~~~~~~~~~~~~~~~~~
 
-Utilization is standard-cell area over the core area less the SRAM footprints
-with their halos. It must be 62% in each partition and in the top. A scan flop
+Utilization is standard-cell area over the rows less the SRAM footprints with
+their halos. It must be 62% in each partition and in the top. A scan flop
 (``sg13g2_sdfrbpq_1``) is 64 um², so the flops decide the area.
 
 .. list-table::
@@ -829,24 +846,8 @@ The budgets come from the first outline counted to its edges. A partition of
 2040 x 535 um less its four SRAMs leaves 0.666 mm² of rows, which holds 0.36 mm²
 of synthesized cells. A top region of 1100 x 2236 um less its twelve SRAMs leaves
 1.176 mm² of rows, which holds 0.63 mm², and the top's 0.64 mm² is the die total
-less the four partitions. The outline of 3135 x 2230 um with its core margins
-holds less, as the next table shows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Core (um)
-     - Rows less SRAMs (mm²)
-     - Synthesized cells at 62% less 15% (mm²)
-   * - Partition, each
-     - 2030.4 x 527.4
-     - 0.646
-     - 0.348
-   * - Top
-     - 1064.8 x 2222.4
-     - 1.083
-     - 0.584
+less the four partitions. The outline of 3135 x 2230 um holds less, and the
+levels as synthesized need far more, so the die is shared as below.
 
 The first synthesis must report area as well as cells. Against its first
 estimate the top must find about 0.30 mm², first in the side FIFO's storage and
@@ -911,6 +912,66 @@ because only one port of an engine takes a word in a cycle. The flops that
 remain after it, about 7,800 or 0.38 mm², leave about 0.12 mm² for all logic,
 so the 0.50 mm² is not reached by these changes alone. The plan is not yet in
 the RTL.
+
+Die split
+~~~~~~~~~
+
+Both levels cannot reach 62% inside 7 mm², so the partition's width is chosen
+so that both end at the same utilization, as low as the die allows. Each level's
+cell area once laid out is its synthesized area, plus the scan twin of each flop
+(14.52 um² more for ``sg13g2_sdfrbpq_1`` than for ``sg13g2_dfrbpq_1``), plus
+15.2% of the synthesized area for the clock tree, buffers and repair. That share
+was measured on the partition run ``partition_final`` (0.316 mm² synthesized
+with 4,353 flops, 0.427 mm² on the final layout). A partition's free rows are
+its core rows, (W − 9.6) x 525.42 um² for a width W, less its four SRAMs with
+their halos. The top's free rows are the port strip and the region east of the
+partition column, less its twelve SRAMs with their halos. ``make die-split``
+runs ``flow/die_split.py`` on both synthesis reports, prints the figures and
+writes the width to ``flow/die_split.mk``, which the partition's flow reads. The
+partition is then rebuilt, since the top places it by its views.
+
+The table gives the split of the RTL of commit 8544413, run ``die_split_8544413``
+in ``runs/runs.csv``, and the measured utilization of the layouts built on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, each
+     - Top
+   * - Synthesized cell area (mm²)
+     - 0.316
+     - 1.360
+   * - Flops
+     - 4,353
+     - 15,752
+   * - Scan twins (mm²)
+     - 0.063
+     - 0.230
+   * - Clock tree, buffers and repair (mm²)
+     - 0.048
+     - 0.207
+   * - Planned cell area (mm²)
+     - 0.427
+     - 1.797
+   * - Free rows (mm²)
+     - 0.455
+     - 1.912
+   * - Planned utilization
+     - 93.9%
+     - 94.0%
+   * - Measured utilization, final layout
+     - 93.7% (``partition_split_8544413``)
+     - 92.6% (``top_head_8544413``)
+
+The partitions are 1660.32 um wide, and the top region runs from x = 1693.08 um
+to the core's east edge at 3124.80 um. The context SRAM block with its halos
+takes 1589.44 um of a partition's core, so a partition can be no narrower than
+1599.36 um. With the recovery engines cut to half their present area the top
+would be planned at 1.079 mm² with 12,795 flops, which gives a width of
+1758.72 um and 84.3% at both levels (``partition_split_planned``). Over the whole
+die the cells would take 3.14 mm² of 3.72 mm² of free rows, against 3.51 mm² at
+commit 8544413, so no split reaches 62%.
 
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
@@ -1075,11 +1136,11 @@ Open points
        in ``FIFO_FULL_ABORTS``.
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
-       outline of 3135 x 2230 um fits, but with the core margins the top holds
-       0.584 mm² of synthesized cells, against a budget of 0.64 mm² and a first
-       estimate of 0.88 mm². The partitions hold 0.348 mm² each, against 0.36
-       mm². The top outside the engines synthesizes to 0.785 mm², against 0.50
-       mm² (see `Utilization and area`_).
+       outline of 3135 x 2230 um fits, but the cells of both levels need 94% of
+       its free rows at commit 8544413, against 62%, and would still need 84%
+       with the engines cut to half (see `Die split`_). The top outside the
+       engines synthesizes to 0.785 mm², against 0.50 mm² (see `Utilization
+       and area`_).
    * - Cut frames
      - Each pair's filter drops the engine's words of two cut frames at most,
        and a packer keeps one abort that waits for room. A third cut frame of a
