@@ -8,3 +8,9 @@ partition_route_notes_adjust,ure_partition,a0208bc,grt (notes' layer adjustments
 partition_final,ure_partition,a0208bc,final (routed; ECO; fill; GDS),0.543,0.00,0.137,0,0,426760,65.3,partition_routing.rst
 top_design_place,ure_top,ed1b19f,place (failed GPL-0301 at 172.2%),not run,not run,not run,not run,not run,1810124,172.2,top_first_layout.rst
 top_standin_trial,ure_top,ed1b19f with stand-in engines and a 3600 um die (build only),grt (overflow stops routing),-1.06,-3.76,0.095,1703,not run,1207821,51.4,top_first_layout.rst
+partition_split_planned,ure_partition,a0208bc at 1758.72 um (top planned at 1.079 mm2 and 12795 flops),final (routed; ECO; fill; GDS),0.557,0.00,0.139,0,0,425682,84.1,top_die_split.rst
+die_split_8544413,both,8544413 (synthesis reports),split (partitions 1660.32 um; 93.9% and 94.0% planned),not run,not run,not run,not run,not run,not run,94.0,top_die_split.rst
+partition_split_8544413,ure_partition,a0208bc at 1660.32 um,final (trial route over 157 tracks of overflow; ECO; fill; GDS),0.178,0.00,0.110,157,0,425638,93.7,top_die_split.rst
+top_standin_split,ure_top,8544413 with stand-in engines at 1758.72 um partitions (build only),final (trial route over 28 tracks of overflow; ECO; fill; GDS),0.241,0.00,0.137,28,0,1099519,65.7,top_die_split.rst
+top_head_8544413_sliver,ure_top,8544413 with rows under the last SRAM,grt (overflow stops routing),-4.84,-140.11,-0.043,7114,not run,1750684,89.4,top_die_split.rst
+top_head_8544413,ure_top,8544413,final (trial route over 107 tracks and -1.23 ns; ECO; fill; GDS),-0.609,-26.94,0.101,107,0,1758391,92.6,top_die_split.rst
