@@ -175,6 +175,11 @@ The stand-in top reached GDS the same way (28 tracks of overflow, then no
 marker, setup +0.24 ns, hold +0.14 ns, 65.7% utilization), but its ECO stage
 raised the hold buffers to 1.93% of the cell area, near the 2% limit.
 
+The scan shift test passed all 24 chains on the top's final netlist, the
+partitions' 16 included (22,156 bits, longest chain 2,240 flops). The pictures
+``doc/images/ure_top.png`` and ``doc/images/ure_partition.png`` are drawn by
+``make pictures`` from these final layouts, the partition's at 1660.32 um.
+
 Not done
 --------
 
@@ -184,7 +189,6 @@ Not done
   their routing, ECO, fill and GDS are trials.
 * The engines have not been cut yet; the split, the partition and the top must
   be redone when they are.
-* The scan shift test was not run on the top's final netlist.
 * The shift mode's reset bound and the fabric reset's port path miss in
   sign-off; both need a constraint or RTL decision as well as layout.
 * Of sign-off, only slack, electrical and clocks were run on the top.
