@@ -1585,7 +1585,12 @@ module ure_tb;
     env.config_defaults();
     env.traffic_defaults();
 
-    // inputs at rest, both resets from time zero
+    // inputs at rest, both resets from time zero; the resets are driven high
+    // first so that their falling edge clears a random start state before the
+    // first clock edge
+    rst_line_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    #0.5;
     rst_line_n = 1'b0;
     rst_fabric_n = 1'b0;
     framer_data = '0;
