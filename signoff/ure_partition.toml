@@ -40,3 +40,10 @@ output_ns = [0.0, 3.7]
 name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
+
+# scan chains are stitched in the layout; the RTL has the ports only
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -58,3 +58,10 @@ name = ["ahb_*", "irq"]
 modes = ["shift"]
 input_ns = [0.1, 5.0]
 output_ns = [0.0, 5.0]
+
+# scan chains are stitched in the layout; the RTL has the ports only
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
