@@ -713,13 +713,11 @@ module ure_engine_recovery #(
                          && (lookup_entry.copy[!lookup_leg] == COPY_MEMBER) && !lookup_other_in_flight
                          && (lookup_entry.copy[lookup_leg] == COPY_MEMBER) && !stage2.frame_start;
 
-  // a leg under a closing pass closes an entry that the pass has not reached before its own
-  // new copy uses it
+  // a fragment start on an entry that the closing pass has not reached yet closes it first
   logic close_here;
 
   assign close_here = lookup_word && stage2.frag_start && lookup_has_line && pass_active
-                      && pass_close[lookup_pair] && (pass_close_leg[lookup_pair] == lookup_leg)
-                      && (lookup_entry.pass != pass_parity);
+                      && pass_close[lookup_pair] && (lookup_entry.pass != pass_parity);
 
   // stage 3 registers beside the token
   logic       stage3_follows;
@@ -898,21 +896,29 @@ module ure_engine_recovery #(
   entry_t closed;
   logic   close_output;
 
+  logic   close_leg;
+  logic   close_needs_output;
+
+  assign close_leg = stage3_pass_leg;
+  assign close_needs_output = (current.copy[close_leg] == COPY_UNDECIDED)
+                              || ((current.delta != 5'd0) && (current.source == close_leg));
+
+  // the other leg's copy closes the entry only where no abort is due, which the pass sends
   always_comb begin
-    close_inline = stage3_close && !(stage3_follows && last_pass);
+    close_inline = stage3_close && !(stage3_follows && last_pass) && ((close_leg == work_leg) || !close_needs_output);
     closed = current;
     close_output = 1'b0;
     if (close_inline) begin
-      if (current.copy[work_leg] == COPY_UNDECIDED) begin
+      if (current.copy[close_leg] == COPY_UNDECIDED) begin
         close_output = 1'b1;
-      end else if ((current.delta != 5'd0) && (current.source == work_leg)) begin
+      end else if ((current.delta != 5'd0) && (current.source == close_leg)) begin
         close_output = 1'b1;
         closed = release_entry(closed, stage3_type_c);
       end
-      closed.copy[work_leg] = COPY_NONE;
+      closed.copy[close_leg] = COPY_NONE;
       if (stage3_type_c) begin
-        closed.held[work_leg] = 1'b1;
-        closed.held[!work_leg] = 1'b0;
+        closed.held[close_leg] = current.valid || (current.copy[close_leg] != COPY_NONE);
+        closed.held[!close_leg] = 1'b0;
       end
       closed.pass = pass_parity;
     end
@@ -941,6 +947,7 @@ module ure_engine_recovery #(
   // seeds the slot's CRC when the copy starts a fragment or joins, while the source is idle
   // and the count matches, so that only a fragment start's own seed reaches the unit
   logic        other_in_flight;
+  logic        other_member;
   logic        crc_base_valid;
   logic [31:0] crc_base;
   logic        partner_now;
@@ -952,6 +959,7 @@ module ure_engine_recovery #(
   logic [31:0] crc_out;
 
   assign other_in_flight = slot_active[other_port] && (slot_line[other_port] == stage3_line);
+  assign other_member = other_in_flight && (resolved.delta != 5'd0) && (resolved.copy[!work_leg] == COPY_MEMBER);
   assign use_head = stage3.frame_start || (!stage3.frag_start && slot_deciding[work_port]);
 
   always_comb begin
@@ -959,7 +967,7 @@ module ure_engine_recovery #(
     crc_base = slot_crc[work_port];
     partner_now = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg);
     if (stage3.frag_start) begin
-      crc_base_valid = other_in_flight && slot_crc_valid[other_port];
+      crc_base_valid = other_member && slot_crc_valid[other_port];
       crc_base = slot_crc[other_port];
       partner_now = stage3_partner_latched && is_open && (resolved.source != work_leg)
                     && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
@@ -1117,7 +1125,7 @@ module ure_engine_recovery #(
             if (is_open && seq_open_match) begin
               updated.copy[work_leg] = COPY_MEMBER;
               out_drop = 1'b1;
-              if (other_in_flight) begin
+              if (other_member) begin
                 crc_valid_next = slot_crc_valid[other_port];
                 crc_next = slot_crc[other_port];
               end else begin
@@ -1199,6 +1207,13 @@ module ure_engine_recovery #(
               out_end = 1'b1;
               out_abort = 1'b1;
               updated.copy[work_leg] = COPY_MEMBER;
+              if (other_member) begin
+                crc_valid_next = slot_crc_valid[other_port];
+                crc_next = slot_crc[other_port];
+              end else begin
+                crc_valid_next = join_seed;
+                crc_next = partner_crc[work_pair];
+              end
             end else if (!is_open && seq_new) begin
               opened = 1'b1;
               updated.delta = seq_delta;
@@ -1227,16 +1242,19 @@ module ure_engine_recovery #(
               updated.copy[work_leg] = COPY_NONE;
             end
           end else if (stage3.frame_end || stage3.error) begin
+            // an undecided copy reaches its end without a sequence only as an untagged frame
             out_end = 1'b1;
-            out_abort = !(stage3.untagged && untagged_allowed && stage3.fcs_good && !stage3.error);
+            out_abort = stage3.error || !stage3.fcs_good || (stage3.untagged && !untagged_allowed);
             count_untagged = stage3.untagged && !untagged_allowed;
+            count_oversize = stage3.error && word_end[14];
             updated.copy[work_leg] = COPY_NONE;
           end
 
         end else if ((resolved.copy[work_leg] == COPY_MEMBER) && is_open) begin
           out_valid = stage3.frag_end;
           out_flush = stage3.frag_end;
-          if (covers_count && !stage3.error) begin
+          // the partition cuts a copy at byte 16,383 with error, and that word still passes
+          if (covers_count && (!stage3.error || word_end[14])) begin
             if (resolved.source == work_leg) begin
               passing = 1'b1;
             end else if (may_take_over) begin
@@ -1253,8 +1271,8 @@ module ure_engine_recovery #(
             updated.count = word_end[13:0];
             crc_next = crc_out;
             verdict_crc = crc_valid_next;
-            oversize = word_end[14] && !stage3.frame_end;
-            if (stage3.frame_end) begin
+            oversize = word_end[14] && (stage3.error || !stage3.frame_end);
+            if (stage3.frame_end && !oversize) begin
               // both outcomes are built here and the verdict picks one at the end of the cycle
               ending = 1'b1;
               out_end = 1'b1;
@@ -1273,7 +1291,7 @@ module ure_engine_recovery #(
               count_oversize = 1'b1;
               frame_closed = 1'b1;
               updated = release_entry(updated, stage3_type_c);
-              updated.copy[work_leg] = COPY_DROP;
+              updated.copy[work_leg] = stage3.error ? COPY_NONE : COPY_DROP;
             end
           end else if (stage3.error) begin
             close_copy = 1'b1;
@@ -1308,6 +1326,9 @@ module ure_engine_recovery #(
         end else if (resolved.copy[work_leg] == COPY_UNDECIDED) begin
           out_end = 1'b1;
           out_abort = 1'b1;
+        end else if (slot_deciding[work_port]) begin
+          // the head held in the packer goes with it
+          out_drop = 1'b1;
         end
         if (stage3.fault) begin
           updated.held[work_leg] = stage3_type_c;
@@ -1362,7 +1383,7 @@ module ure_engine_recovery #(
         end
         updated.copy[stage3_pass_leg] = COPY_NONE;
         if (stage3_type_c) begin
-          updated.held[stage3_pass_leg] = 1'b1;
+          updated.held[stage3_pass_leg] = resolved.valid || (resolved.copy[stage3_pass_leg] != COPY_NONE);
           updated.held[!stage3_pass_leg] = 1'b0;
         end
       end
@@ -1421,6 +1442,14 @@ module ure_engine_recovery #(
       end
     end
   end
+
+  // both member copies of the open frame carry the delivered-byte CRC; a refused or dropped
+  // copy keeps its own
+  logic crc_shared;
+
+  assign crc_shared = other_in_flight && !slot_deciding_next && !slot_deciding[other_port] && is_open
+                      && (resolved.copy[work_leg] == COPY_MEMBER || updated.copy[work_leg] == COPY_MEMBER)
+                      && (resolved.copy[!work_leg] == COPY_MEMBER);
 
   // the frame-end verdict, last before the registers
   assign verdict_good = verdict_crc ? (crc_in == ((stage3_follows && last_count) ? stage3_target_after : stage3_target_seen))
@@ -1486,7 +1515,7 @@ module ure_engine_recovery #(
 
       if (stream_word) begin
         // the other leg's copy of the same stream carries the same delivered-byte CRC
-        if (other_in_flight && !slot_deciding_next && !slot_deciding[other_port]) begin
+        if (crc_shared) begin
           slot_crc_valid[other_port] <= crc_valid_next && !frame_closed;
           slot_crc[other_port] <= crc_next;
         end
