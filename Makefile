@@ -100,3 +100,8 @@ ci-floorplan: check-floorplan-cases check-floorplan-partition check-floorplan-to
 
 # the project's own sign-off checks, their bad inputs, and make signoff
 include checks/checks.mk
+
+# Murphi models of the recovery protocol, outside CI (needs the rumur package)
+.PHONY: model
+model:
+	$(MAKE) -C model model
