@@ -44,8 +44,10 @@ proc flow_wiring_faults {} {
   check_wiring
 }
 
-# rounds of repair on extracted wires, each routed again incrementally
-proc flow_timing_eco {rounds setup_margin hold_margin rules} {
+# rounds of repair on extracted wires, each routed again incrementally;
+# slew and capacitance are repaired with the margins given in percent
+proc flow_timing_eco {rounds setup_margin hold_margin rules {slew_margin 0} {cap_margin 0}} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
