@@ -28,7 +28,7 @@ estimate_parasitics -placement
 report_clock_arrivals $::env(STAGE_DIR)/clock_arrivals.rpt
 
 # setup, then hold with a margin, at both corners
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement

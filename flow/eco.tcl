@@ -10,7 +10,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Rounds of setup, hold and limit repair on extracted wires, each routed
 # again where cells changed. Rounds that leave timing worse are taken back.
-flow_timing_eco $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(RCX_RULES)
+flow_timing_eco $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(RCX_RULES) \
+  $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 check_placement -verbose
 source flow/route_figures.tcl
 set faults [route_faults]

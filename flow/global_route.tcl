@@ -18,7 +18,7 @@ set_layer_adjustments
 global_route -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement

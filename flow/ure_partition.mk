@@ -15,9 +15,11 @@ export MACRO_HALO_PIN = 10.0
 export MACRO_HALO_OTHER = 5.0
 export UTILIZATION_TARGET = 62
 
-# context SRAMs sit as a 2 x 2 block in the middle of the rows (a share of
-# 0.7 west of it left 1 track of overflow east of the block)
-export SRAM_BLOCK_WEST_SHARE = 0.5
+# context SRAMs sit as a 2 x 2 block near the east edge, with nearly all the
+# rows beside it on the west for the ingress FIFOs; at 1660 um, shares of 0.3
+# to 0.8 left 15 to 1,356 tracks of global-route overflow and 0.9 to 1.0 at
+# most 3
+export SRAM_BLOCK_WEST_SHARE = 0.95
 
 # pins
 export PINS_WEST = framer_*
@@ -41,8 +43,9 @@ SCAN_CLOCKS = clk_line
 export PLACE_DENSITY = 0.70
 export SETUP_SLACK_MARGIN = 0.0
 
-# clock tree: SRAM clock pins lead the mean flop arrival by about 0.35 ns
-export SRAM_CLOCK_LEAD = 0.33
+# clock tree: SRAM clock pins lead the mean flop arrival by 0.3 to 0.4 ns
+# (asked 0.33 at 1660 um, the leads spread from 0.26 to 0.33 ns)
+export SRAM_CLOCK_LEAD = 0.38
 export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -43,12 +43,17 @@ SCAN_CLOCKS = clk_line clk_fabric
 SCAN_NETLISTS = build/ure_partition/final/final.v
 SCAN_CHAIN_FILES = $(foreach offset,0 4 8 12,build/ure_partition/place/scan_chains.txt:$(offset))
 export PLACE_DENSITY = 0.70
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's slow corner takes 1.12 times the extracted capacitance, which
+# cost the first full top 0.19 ns of setup and broke the slew limit on two
+# SRAM data pins, so the repairs keep that much in hand.
+export SETUP_SLACK_MARGIN = 0.2
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
-# clock tree: SRAM clock pins lead the mean flop arrival by about 0.35 ns
-# (asked 0.36, which the tree here builds to within 0.01 ns);
+# clock tree: SRAM clock pins lead the mean flop arrival by 0.3 to 0.4 ns
+# (asked 0.38, the leads of a full top spread from 0.28 to 0.35 ns);
 # the partitions' clock pins are balanced by the latency of their views
-export SRAM_CLOCK_LEAD = 0.36
+export SRAM_CLOCK_LEAD = 0.42
 export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 
