@@ -1,0 +1,113 @@
+Project checks on the first final layouts
+=========================================
+
+The project's own checks (``doc/signoff.rst``) were run one by one on the
+final layouts of both levels at commit cbc45fc, the die split of the partition
+at 1660.32 um and the top of 3135 x 2230 um. ``make signoff`` as a whole was
+not run, since the sign-off command's run of the top was still going. The flat
+timing took the top's netlist and parasitics from that sign-off run and the
+partition's final netlist with the parasitics of the flow's own final
+extraction at nominal RC, read for both corners. The partition's figures in
+flat timing are therefore estimates until sign-off extracts the partition at
+each corner.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Figure
+     - Result
+   * - Flat setup, func/slow
+     - -0.215 ns worst, -0.546 ns total
+     - Miss
+   * - Flat setup, shift/slow
+     - -0.475 ns worst, -16.801 ns total
+     - Miss
+   * - Flat setup, fast corner
+     - 1.137 ns (func), 0.829 ns (shift)
+     - Pass
+   * - Flat hold, all paths
+     - 0.129 ns slow, 0.058 ns fast
+     - Pass
+   * - Hold, partition to top
+     - 632 endpoints, worst 0.394 ns slow, 0.147 ns fast
+     - Pass
+   * - Insertion delay, ``clk_line``
+     - 2.161 ns slow, 0.923 ns fast, over 33,116 clock pins
+     - Pass (5.1 ns)
+   * - Skew, ``clk_line``
+     - 0.644 ns slow (1.517 to 2.161 ns), 0.231 ns fast
+     - Pass (0.7 ns)
+   * - Insertion delay and skew, ``clk_fabric``
+     - 0.507 ns and 0.009 ns slow, over 80 clock pins
+     - Pass
+   * - Clock-path slew
+     - 0.144 ns worst slow, at ``u_output.u_east_gate.u_cell/CLK``
+     - Not judged, no limit in the constraints
+   * - Utilization, partition
+     - 93.7%
+     - Miss (62% within 3 points)
+   * - Utilization, top
+     - 92.8%
+     - Miss
+   * - Hold-buffer area
+     - 0.80% partition, 0.25% top
+     - Pass (2%)
+   * - Die, aspect, channels
+     - 6.991 mm², 1.406:1, three channels of 25.00 um
+     - Pass
+   * - TopMetal2 spacing
+     - 74 shapes, all wider than 5 um, no place under 5 um
+     - Pass
+   * - Reset simulation, RTL and synthesized netlists
+     - 400 line and 257 fabric samples, none unknown
+     - Pass
+   * - Equivalence, partition
+     - No answer after 2,708 s (exit 2)
+     - Fail
+   * - Equivalence, top
+     - Not finished when this record was written
+     - Not run to an end
+
+The worst functional paths at the slow corner run within the output FIFO,
+from its read pointer to the side flops of the row being read::
+
+   -0.21 u_output.read_pointer[6]$_DFFE_PP0P_ to u_output.macro_side[10]$_DFFE_PP_
+   -0.13 u_output.read_pointer[4]$_DFFE_PP0P_ to u_output.macro_side[4]$_DFFE_PP_
+
+In shift mode ``test_mode`` bypasses the reset synchronizers, so the
+``rst_line_n`` port drives the flops' resets directly, and its recovery
+checks into the engines miss by up to 0.48 ns::
+
+   -0.48 rst_line_n (input port) to u_engine_3.slot_line[4]$_DFFE_PP0P_
+   -0.47 rst_line_n (input port) to u_engine_3.line_dirty[2]$_DFFE_PP0P_
+
+The read-pointer paths need the side flops' multiplexer shortened or a
+stage ahead of it. The reset paths need a bound for shift mode with its
+written reason, or a deeper buffer tree from the port. Utilization follows
+from the die split, which sized the partitions and the top region to their
+cells at about 93%, so it stays a listed miss against the specification's
+62%.
+
+Earlier runs
+------------
+
+The partition's first routed layout (2040 um wide, commit a0208bc) gave 65.2%
+utilization and 1.03% of hold buffers. On the same partition the equivalence
+proof of its final netlist, with the synthesis stages as hints, ran out of its
+search budget at 2,708 s with no relation found between the registers. A
+netlist reset simulation on a top synthesized from an earlier recovery engine
+found ``pbm_valid`` and the other east outputs unknown in 393 of 400 samples:
+an engine register without a reset turned every engine output unknown one
+cycle after the release, which the RTL simulation did not show. That register
+is gone from the present RTL, and the netlist run above passes.
+
+Not run
+-------
+
+``make signoff`` end to end, the flat timing with sign-off's extraction of the
+partition at each corner, and the top's equivalence to its end.
