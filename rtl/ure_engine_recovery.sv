@@ -90,16 +90,25 @@ module ure_engine_recovery #(
 
   // entry lines per pair: the streams in flight on both legs and those waiting to be written back
   localparam int LINES = 3;
-  localparam int CUTS = 4;
+  localparam int CUTS = 8;
 
-  localparam logic [1:0] TOKEN_NONE  = 2'd0;
   localparam logic [1:0] TOKEN_WORD  = 2'd1;
-  localparam logic [1:0] TOKEN_SCRUB = 2'd2;
-  localparam logic [1:0] TOKEN_CLEAR = 2'd3;
+
+  // tasks that run beside the words: cuts, history clears and scrub visits
+  localparam logic [1:0] TASK_NONE  = 2'd0;
+  localparam logic [1:0] TASK_CUT   = 2'd1;
+  localparam logic [1:0] TASK_CLEAR = 2'd2;
+  localparam logic [1:0] TASK_SCRUB = 2'd3;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       pair;
+    logic       leg;
+    logic [7:0] index;
+  } task_t;
 
   typedef struct packed {
     logic [1:0]  kind;
-    logic        cut;
     logic [1:0]  port;
     logic [7:0]  index;
     logic [3:0]  lanes;
@@ -163,6 +172,18 @@ module ure_engine_recovery #(
     return result;
   endfunction
 
+  // a frame cut by the output path ends like an abort; an undecided copy of the leg is dropped
+  function automatic entry_t cut_entry(input entry_t entry, input logic leg, input logic type_c);
+    entry_t result;
+    result = entry;
+    if ((entry.delta != 5'd0) && (entry.opener == leg)) begin
+      result = release_entry(entry, type_c);
+    end else if (entry.copy[leg] == COPY_UNDECIDED) begin
+      result.copy[leg] = COPY_DROP;
+    end
+    return result;
+  endfunction
+
   // reset sweep of both history SRAMs
   logic [8:0] sweep_count;
   logic       sweeping;
@@ -189,6 +210,7 @@ module ure_engine_recovery #(
   logic [3:0]       slot_active;
   logic [3:0][1:0]  slot_line;
   logic [3:0]       slot_deciding;
+  logic [3:0]       slot_cut;
   logic [3:0]       slot_crc_valid;
   logic [3:0][31:0] slot_crc;
 
@@ -217,26 +239,48 @@ module ure_engine_recovery #(
   logic [46:0] stage1_partner;
   logic [46:0] stage2_partner;
 
-  // scrub, clear and cut requests
-  logic [7:0]  scrub_index;
-  logic        scrub_pair;
+  // task lane state
+  task_t       task1;
+  task_t       task2;
+  task_t       task3;
+  task_t       task_new;
+  logic        task_issue;
+  logic        task_cancel;
+  logic        task_commit;
+  logic [8:0]  scrub_issue;
+  logic [8:0]  scrub_done;
+  logic        scrub_issued_all;
   logic        pass_active;
   logic        pass_age;
-  logic        pass_parity;
+  logic [1:0]  pass_parity;
   logic [1:0]  pass_close_leg;
   logic [1:0]  pass_close;
   logic        age_request;
   logic [1:0][1:0] close_request;
-  logic        clear_pending;
-  logic        clear_pending_pair;
-  logic [7:0]  clear_pending_index;
-  logic [CUTS-1:0][9:0]  cut_stream_queue;
-  logic [1:0]            cut_read;
-  logic [1:0]            cut_write;
-  logic [2:0]            cut_count;
-  logic [9:0]            cut_head;
+  logic        clear_issued;
+  logic [9:0]  cut_stream_queue [CUTS];
+  logic [3:0]  cut_write;
+  logic [3:0]  cut_issue;
+  logic [3:0]  cut_done;
+  logic [3:0]  cut_count;
+  logic [9:0]  cut_head;
 
-  // stage 1: the word from the partition, or a scrub, clear or cut token in a free cycle
+  // lines held by a task in its lookup or update, and what a task did to the line that the
+  // word lookup read in the same cycle
+  logic [1:0][LINES-1:0] task_pinned;
+  logic        task3_hit;
+  logic [1:0]  task3_line;
+  entry_t      task3_entry;
+  logic        follow_invalid;
+  logic        follow_release;
+
+  // write buffer of the task lane, one entry for both SRAMs
+  logic        buffer_pending;
+  logic        buffer_pair;
+  logic [7:0]  buffer_index;
+  entry_t      buffer_entry;
+
+  // stage 1: the word from the partition
   logic   word_in;
   token_t word_token;
 
@@ -290,23 +334,39 @@ module ure_engine_recovery #(
     .read_data  (sram_read_data[1])
   );
 
-  // read data arrives late in the cycle and is registered beside the macro
+  // read data arrives late in the cycle and is registered beside the macro. A read issued
+  // before the task lane's pending write of the same entry takes the buffer instead
+  logic [1:0][7:0] read_index;
+  logic [1:0]      read_forward;
+
   always_ff @(posedge clk) begin
-    read_data <= sram_read_data;
+    read_index <= sram_address;
   end
 
-  // memory port per pair: a word's read first, then a write-back, then a token read
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      read_forward[pair] = buffer_pending && (buffer_pair == pair[0]) && (buffer_index == read_index[pair]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      read_data[pair] <= read_forward[pair] ? 64'(buffer_entry) : sram_read_data[pair];
+    end
+  end
+
+  // memory port per pair: a word's read first, then the task lane's write, a write-back
+  // and a task read
   logic [1:0]            word_read;
+  logic [1:0]            buffer_write;
   logic [1:0]            drain;
   logic [1:0][1:0]       drain_line;
-  logic                  token_busy;
-  logic                  token_issue;
-  token_t                token_new;
-  logic                  token_pair;
+  logic                  task_free;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       word_read[pair] = word_in && word_token.frag_start && (word_token.port[1] == pair[0]);
+      buffer_write[pair] = buffer_pending && (buffer_pair == pair[0]) && !word_read[pair] && !sweeping;
       drain[pair] = 1'b0;
       drain_line[pair] = '0;
       for (int line = LINES - 1; line >= 0; line--) begin
@@ -315,36 +375,27 @@ module ure_engine_recovery #(
           drain_line[pair] = 2'(line);
         end
       end
-      drain[pair] = drain[pair] && !word_read[pair] && !sweeping;
+      drain[pair] = drain[pair] && !word_read[pair] && !buffer_write[pair] && !sweeping;
     end
 
-    // one token in flight at a time
-    token_busy = stage1.kind[1] || stage2.kind[1] || stage3.kind[1];
-    token_new = '0;
-    token_issue = 1'b0;
-    token_pair = 1'b0;
-    if (!sweeping && !word_in && !token_busy) begin
-      if ((cut_count != 3'd0) && !drain[cut_head[9]]) begin
-        token_new.kind = TOKEN_CLEAR;
-        token_new.cut = 1'b1;
-        token_new.port = cut_head[9:8];
-        token_new.index = cut_head[7:0];
-        token_issue = 1'b1;
-        token_pair = cut_head[9];
-      end else if (clear_pending && !drain[clear_pending_pair]) begin
-        token_new.kind = TOKEN_CLEAR;
-        token_new.port = {clear_pending_pair, 1'b0};
-        token_new.index = clear_pending_index;
-        token_issue = 1'b1;
-        token_pair = clear_pending_pair;
-      end else if (pass_active && !drain[scrub_pair]) begin
-        token_new.kind = TOKEN_SCRUB;
-        token_new.port = {scrub_pair, 1'b0};
-        token_new.index = scrub_index;
-        token_issue = 1'b1;
-        token_pair = scrub_pair;
-      end
+    // cuts first, then a clear, then the scrub; a task read that a cancel kills is harmless
+    task_new = '0;
+    if (cut_issue != cut_write) begin
+      task_new.kind = TASK_CUT;
+      task_new.pair = cut_head[9];
+      task_new.leg = cut_head[8];
+      task_new.index = cut_head[7:0];
+    end else if (clear_valid && !clear_issued) begin
+      task_new.kind = TASK_CLEAR;
+      task_new.pair = clear_pair;
+      task_new.index = clear_index;
+    end else if (pass_active && !scrub_issued_all) begin
+      task_new.kind = TASK_SCRUB;
+      task_new.pair = scrub_issue[0];
+      task_new.index = scrub_issue[8:1];
     end
+    task_free = !word_read[task_new.pair] && !buffer_write[task_new.pair] && !drain[task_new.pair];
+    task_issue = (task_new.kind != TASK_NONE) && task_free && !sweeping;
 
     for (int pair = 0; pair < 2; pair++) begin
       sram_enable[pair] = 1'b0;
@@ -358,13 +409,18 @@ module ure_engine_recovery #(
         sram_write_data[pair] = '0;
       end else if (word_read[pair]) begin
         sram_enable[pair] = 1'b1;
+      end else if (buffer_write[pair]) begin
+        sram_enable[pair] = 1'b1;
+        sram_write[pair] = 1'b1;
+        sram_address[pair] = buffer_index;
+        sram_write_data[pair] = buffer_entry;
       end else if (drain[pair]) begin
         sram_enable[pair] = 1'b1;
         sram_write[pair] = 1'b1;
         sram_address[pair] = line_index[pair][drain_line[pair]];
-      end else if (token_issue && (token_pair == pair[0])) begin
+      end else if (task_issue && (task_new.pair == pair[0])) begin
         sram_enable[pair] = 1'b1;
-        sram_address[pair] = token_new.index;
+        sram_address[pair] = task_new.index;
       end
     end
   end
@@ -374,7 +430,7 @@ module ure_engine_recovery #(
       stage1 <= '0;
       stage2 <= '0;
     end else begin
-      stage1 <= word_in ? word_token : (token_issue ? token_new : '0);
+      stage1 <= word_in ? word_token : '0;
       stage2 <= stage1;
     end
   end
@@ -443,8 +499,8 @@ module ure_engine_recovery #(
   assign lookup_continuation = lookup_word && !stage2.frag_start;
 
   always_comb begin
-    lookup_search = stage2.kind[1] || (lookup_word && stage2.frag_start && !stage2.fault
-                    && (cfg_type_c[lookup_pair] || (lookup_leg == cfg_active_leg[lookup_pair])));
+    lookup_search = lookup_word && stage2.frag_start && !stage2.fault
+                    && (cfg_type_c[lookup_pair] || (lookup_leg == cfg_active_leg[lookup_pair]));
     lookup_hit = 1'b0;
     lookup_hit_line = '0;
     lookup_free_found = 1'b0;
@@ -457,7 +513,8 @@ module ure_engine_recovery #(
       // a line is free when nothing refers to it, its write-back is done and the update stage is not on it
       lookup_free[line] = !line_valid[lookup_pair][line]
                           || (!line_dirty[lookup_pair][line] && !line_referenced[lookup_pair][line]
-                              && !(stage3_has_line && (stage3.port[1] == lookup_pair) && (stage3_line == 2'(line))));
+                              && !(stage3_has_line && (stage3.port[1] == lookup_pair) && (stage3_line == 2'(line)))
+                              && !task_pinned[lookup_pair][line]);
       if (lookup_hits[line]) begin
         lookup_hit = 1'b1;
         lookup_hit_line = 2'(line);
@@ -717,7 +774,7 @@ module ure_engine_recovery #(
   logic close_here;
 
   assign close_here = lookup_word && stage2.frag_start && lookup_has_line && pass_active
-                      && pass_close[lookup_pair] && (lookup_entry.pass != pass_parity);
+                      && pass_close[lookup_pair] && (lookup_entry.pass != pass_parity[lookup_pair]);
 
   // stage 3 registers beside the token
   logic       stage3_follows;
@@ -750,7 +807,6 @@ module ure_engine_recovery #(
   logic       stage3_type_c;
   logic       stage3_filtered;
   logic       stage3_untagged_leg;
-  logic       stage3_pass_close;
   logic       stage3_pass_leg;
   logic [31:0] stage3_target_seen;
   logic [31:0] stage3_target_after;
@@ -768,10 +824,6 @@ module ure_engine_recovery #(
       stage3_target <= '0;
     end else begin
       stage3 <= stage2;
-      // a token that finds no free line is dropped and issued again later
-      if (stage2.kind[1] && !lookup_has_line) begin
-        stage3.kind <= TOKEN_NONE;
-      end
       stage3_has_line <= lookup_has_line;
       stage3_line <= lookup_line;
       stage3_select <= lookup_select;
@@ -812,7 +864,6 @@ module ure_engine_recovery #(
     stage3_type_c <= cfg_type_c[lookup_pair];
     stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
     stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
-    stage3_pass_close <= pass_close[lookup_pair];
     stage3_pass_leg <= pass_close_leg[lookup_pair];
     stage3_target_seen <= target_seen;
     stage3_target_after <= target_after;
@@ -843,11 +894,9 @@ module ure_engine_recovery #(
 
   // what the previous update did to the same line
   logic last_commit;
-  logic last_invalidate;
   logic last_open;
   logic last_jump;
   logic last_count;
-  logic last_pass;
 
   logic       seq_fresh;
   logic       seq_next;
@@ -866,20 +915,21 @@ module ure_engine_recovery #(
     seq_rogue = stage3_view_rogue;
     seq_delta = stage3_view_delta;
     seq_jump = stage3_view_jump;
-    if (stage3_follows && last_commit) begin
-      seq_fresh = stage3_committed_fresh;
-      seq_next = stage3_committed_next;
-      seq_duplicate = stage3_committed_duplicate;
-      seq_rogue = stage3_committed_rogue;
-      seq_delta = stage3_committed_delta;
-      seq_jump = stage3_committed_jump;
-    end else if (stage3_follows && last_invalidate) begin
+    if (follow_invalid) begin
+      // a clear or the recovery timeout came last
       seq_fresh = 1'b1;
       seq_next = 1'b0;
       seq_duplicate = 1'b0;
       seq_rogue = 1'b0;
       seq_delta = 5'd1;
       seq_jump = 1'b1;
+    end else if (stage3_follows && last_commit) begin
+      seq_fresh = stage3_committed_fresh;
+      seq_next = stage3_committed_next;
+      seq_duplicate = stage3_committed_duplicate;
+      seq_rogue = stage3_committed_rogue;
+      seq_delta = stage3_committed_delta;
+      seq_jump = stage3_committed_jump;
     end else if (stage3_follows && last_jump) begin
       // the frame is open, so only the outcome of a refused copy matters
       seq_fresh = stage3_jumped_fresh;
@@ -891,7 +941,7 @@ module ure_engine_recovery #(
     covers_count = (stage3_follows && last_count) ? stage3_covers_after : stage3_covers_seen;
   end
 
-  // inline close, unless the previous update on the line has done it
+  // inline close, unless an earlier update on the line has done it
   logic   close_inline;
   entry_t closed;
   logic   close_output;
@@ -905,7 +955,8 @@ module ure_engine_recovery #(
 
   // the other leg's copy closes the entry only where no abort is due, which the pass sends
   always_comb begin
-    close_inline = stage3_close && !(stage3_follows && last_pass) && ((close_leg == work_leg) || !close_needs_output);
+    close_inline = stage3_close && (current.pass != pass_parity[work_pair])
+                   && ((close_leg == work_leg) || !close_needs_output);
     closed = current;
     close_output = 1'b0;
     if (close_inline) begin
@@ -920,7 +971,7 @@ module ure_engine_recovery #(
         closed.held[close_leg] = current.valid || (current.copy[close_leg] != COPY_NONE);
         closed.held[!close_leg] = 1'b0;
       end
-      closed.pass = pass_parity;
+      closed.pass = pass_parity[work_pair];
     end
     resolved = closed;
   end
@@ -972,7 +1023,7 @@ module ure_engine_recovery #(
       partner_now = stage3_partner_latched && is_open && (resolved.source != work_leg)
                     && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
     end
-    start_seed = stage3.frag_start && stage3_partner_ready && !stage3_follows;
+    start_seed = stage3.frag_start && stage3_partner_ready && !stage3_follows && !follow_release;
     join_seed = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && stage3_partner_match
                 && !(stage3_follows && last_count) && (resolved.source != work_leg)
                 && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
@@ -997,7 +1048,6 @@ module ure_engine_recovery #(
   logic [31:0] crc_next;
   logic       partner_keep;
   logic       frame_closed;
-  logic       invalidated;
   logic       opened;
   logic       out_valid;
   logic [1:0] out_port;
@@ -1013,11 +1063,7 @@ module ure_engine_recovery #(
   logic       count_duplicate;
   logic       count_rogue;
   logic       count_oversize;
-  logic       count_age;
   logic       count_untagged;
-  logic       scrub_advance;
-  logic       clear_finished;
-  logic       cut_finished;
   logic       word_filtered;
   logic       untagged_allowed;
   logic       may_take_over;
@@ -1032,6 +1078,13 @@ module ure_engine_recovery #(
   logic       close_copy;
   logic       stream_word;
 
+  // a cut of a head still held in the packer, now or earlier in the fragment
+  logic head_cut;
+
+  assign head_cut = (slot_cut[work_port] && !stage3.frag_start)
+                    || ((task3.kind == TASK_CUT) && task3_hit && (task3.pair == work_pair) && (task3.leg == work_leg)
+                        && (task3_line == stage3_line));
+
   assign stream_word = (stage3.kind == TOKEN_WORD) && stage3_has_line
                        && (!stage3.fault || (stage3.frag_end && stage3.error));
 
@@ -1044,7 +1097,6 @@ module ure_engine_recovery #(
     crc_next = start_seed ? partner_crc[work_pair] : crc_base;
     partner_keep = 1'b1;
     frame_closed = 1'b0;
-    invalidated = 1'b0;
     opened = 1'b0;
     out_valid = 1'b0;
     out_port = work_port;
@@ -1060,11 +1112,7 @@ module ure_engine_recovery #(
     count_duplicate = 1'b0;
     count_rogue = 1'b0;
     count_oversize = 1'b0;
-    count_age = 1'b0;
     count_untagged = 1'b0;
-    scrub_advance = 1'b0;
-    clear_finished = 1'b0;
-    cut_finished = 1'b0;
     passing = 1'b0;
     verdict_crc = 1'b0;
     ending = 1'b0;
@@ -1118,7 +1166,14 @@ module ure_engine_recovery #(
         if (slot_deciding_next) begin
           crc_next = crc_out;
           crc_valid_next = 1'b1;
-          if (stage3.seq_valid) begin
+          if (head_cut) begin
+            // the output path cut this head before its decision
+            slot_deciding_next = 1'b0;
+            out_valid = 1'b1;
+            out_drop = 1'b1;
+            out_flush = stage3.frag_end;
+            updated.copy[work_leg] = stage3.frame_end ? COPY_NONE : COPY_DROP;
+          end else if (stage3.seq_valid) begin
             slot_deciding_next = 1'b0;
             out_valid = 1'b1;
             out_flush = stage3.frag_end;
@@ -1330,8 +1385,10 @@ module ure_engine_recovery #(
           // the head held in the packer goes with it
           out_drop = 1'b1;
         end
-        if (stage3.fault) begin
-          updated.held[work_leg] = stage3_type_c;
+        // the fault holds its own leg and lifts the other leg's hold, as its closing pass does
+        if (stage3.fault && stage3_type_c) begin
+          updated.held[work_leg] = 1'b1;
+          updated.held[!work_leg] = 1'b0;
         end
         updated.copy[work_leg] = COPY_NONE;
       end
@@ -1341,105 +1398,6 @@ module ure_engine_recovery #(
       end
       write_entry = stream_word;
 
-    end else if (stage3.kind == TOKEN_CLEAR) begin
-      write_entry = 1'b1;
-      if (stage3.cut) begin
-        cut_finished = 1'b1;
-        if (is_open && (resolved.opener == stage3.port[0])) begin
-          frame_closed = 1'b1;
-          updated = release_entry(updated, stage3_type_c);
-        end else if (resolved.copy[stage3.port[0]] == COPY_UNDECIDED) begin
-          updated.copy[stage3.port[0]] = COPY_DROP;
-        end
-      end else begin
-        clear_finished = 1'b1;
-        invalidated = 1'b1;
-        updated.valid = 1'b0;
-        updated.held = '0;
-      end
-
-    end else if (stage3.kind == TOKEN_SCRUB) begin
-      write_entry = 1'b1;
-      scrub_advance = 1'b1;
-      out_port = {work_pair, resolved.source};
-      out_leg = resolved.opener;
-      updated.pass = pass_parity;
-      // closing pass after a fault, unless a copy of the leg has closed the entry already
-      if (stage3_pass_close && (resolved.pass != pass_parity)) begin
-        if (resolved.copy[stage3_pass_leg] == COPY_UNDECIDED) begin
-          out_valid = 1'b1;
-          out_port = {work_pair, stage3_pass_leg};
-          out_leg = stage3_pass_leg;
-          out_end = 1'b1;
-          out_abort = 1'b1;
-          out_flush = 1'b1;
-        end else if (is_open && (resolved.source == stage3_pass_leg)) begin
-          out_valid = 1'b1;
-          out_end = 1'b1;
-          out_abort = 1'b1;
-          out_flush = 1'b1;
-          frame_closed = 1'b1;
-          updated = release_entry(updated, stage3_type_c);
-        end
-        updated.copy[stage3_pass_leg] = COPY_NONE;
-        if (stage3_type_c) begin
-          updated.held[stage3_pass_leg] = resolved.valid || (resolved.copy[stage3_pass_leg] != COPY_NONE);
-          updated.held[!stage3_pass_leg] = 1'b0;
-        end
-      end
-      // ageing: frame age while open, recovery timeout while idle
-      if (pass_age && !out_valid) begin
-        if ((updated.delta != 5'd0) || (updated.copy != '0)) begin
-          if (updated.age != 4'hF) begin
-            updated.age = updated.age + 4'd1;
-          end
-          if (updated.age >= cfg_age_limit) begin
-            if (updated.delta != 5'd0) begin
-              out_valid = 1'b1;
-              out_end = 1'b1;
-              out_abort = 1'b1;
-              out_flush = 1'b1;
-              out_port = {work_pair, updated.source};
-              out_leg = updated.opener;
-              count_age = 1'b1;
-              frame_closed = 1'b1;
-              updated = release_entry(updated, stage3_type_c);
-              updated.age = '0;
-            end else if (updated.copy[0] == COPY_UNDECIDED) begin
-              out_valid = 1'b1;
-              out_end = 1'b1;
-              out_abort = 1'b1;
-              out_flush = 1'b1;
-              out_port = {work_pair, 1'b0};
-              out_leg = 1'b0;
-              count_age = 1'b1;
-              updated.copy[0] = COPY_DROP;
-            end else if (updated.copy[1] == COPY_UNDECIDED) begin
-              out_valid = 1'b1;
-              out_end = 1'b1;
-              out_abort = 1'b1;
-              out_flush = 1'b1;
-              out_port = {work_pair, 1'b1};
-              out_leg = 1'b1;
-              count_age = 1'b1;
-              updated.copy[1] = COPY_DROP;
-            end else begin
-              updated.copy = '0;
-              updated.age = '0;
-            end
-          end
-        end else if (updated.valid || (updated.held != '0)) begin
-          if (updated.age != 4'hF) begin
-            updated.age = updated.age + 4'd1;
-          end
-          if (updated.age >= cfg_recovery_timeout) begin
-            invalidated = updated.valid;
-            updated.valid = 1'b0;
-            updated.held = '0;
-            updated.age = '0;
-          end
-        end
-      end
     end
   end
 
@@ -1455,7 +1413,42 @@ module ure_engine_recovery #(
   assign verdict_good = verdict_crc ? (crc_in == ((stage3_follows && last_count) ? stage3_target_after : stage3_target_seen))
                                     : stage3.fcs_good;
   assign verdict_bad = ending && !verdict_good;
-  assign updated_line = verdict_bad ? ended_bad : updated;
+
+  // a cut or clear on the line of this update is applied after it; a cut does not touch a
+  // frame that this update opened or ended
+  logic   task_merge;
+  entry_t updated_after;
+  entry_t ended_after;
+
+  always_comb begin
+    updated_after = updated;
+    ended_after = ended_bad;
+    if (task_merge && (task3.kind == TASK_CUT) && !opened && !frame_closed && !ending) begin
+      updated_after = cut_entry(updated, task3.leg, stage3_type_c);
+    end
+    // a scrub visit patches the fields it owns; an age the update has set stays
+    if (task_merge && (task3.kind == TASK_SCRUB)) begin
+      if (task_closed) begin
+        updated_after.copy[task_close_leg] = COPY_NONE;
+        updated_after.held = task_updated.held;
+        updated_after.pass = task_updated.pass;
+        ended_after.copy[task_close_leg] = COPY_NONE;
+        ended_after.held = task_updated.held;
+        ended_after.pass = task_updated.pass;
+      end
+      if (updated.age == task_current.age) begin
+        updated_after.age = task_updated.age;
+      end
+    end
+    if (task_merge && (task3.kind == TASK_CLEAR)) begin
+      updated_after.valid = 1'b0;
+      updated_after.held = '0;
+      ended_after.valid = 1'b0;
+      ended_after.held = '0;
+    end
+  end
+
+  assign updated_line = verdict_bad ? ended_after : updated_after;
 
   // line, slot and partner updates; a fragment start in the lookup stage takes its slot
   // and line ahead of the update stage's release
@@ -1472,6 +1465,7 @@ module ure_engine_recovery #(
       slot_active <= '0;
       slot_line <= '0;
       slot_deciding <= '0;
+      slot_cut <= '0;
       slot_crc_valid <= '0;
       slot_crc <= '0;
       partner_valid <= '0;
@@ -1479,11 +1473,9 @@ module ure_engine_recovery #(
       partner_crc <= '0;
       partner_count <= '0;
       last_commit <= 1'b0;
-      last_invalidate <= 1'b0;
       last_open <= 1'b0;
       last_jump <= 1'b0;
       last_count <= 1'b0;
-      last_pass <= 1'b0;
     end else begin
       for (int pair = 0; pair < 2; pair++) begin
         if (drain[pair]) begin
@@ -1506,12 +1498,16 @@ module ure_engine_recovery #(
         end
       end
 
+      // a task's own write, on a line that the update stage does not write
+      if (task_line_write) begin
+        line_entry[task3.pair][task3_line] <= task_updated;
+        line_dirty[task3.pair][task3_line] <= 1'b1;
+      end
+
       last_commit <= ending && verdict_good;
-      last_invalidate <= invalidated;
       last_open <= opened;
       last_jump <= opened && seq_jump && resolved.valid;
       last_count <= opened || passing;
-      last_pass <= close_inline || (stage3.kind == TOKEN_SCRUB);
 
       if (stream_word) begin
         // the other leg's copy of the same stream carries the same delivered-byte CRC
@@ -1529,6 +1525,13 @@ module ure_engine_recovery #(
       if ((stage3.kind == TOKEN_WORD) && slot_release) begin
         slot_active[work_port] <= 1'b0;
       end
+      if ((stage3.kind == TOKEN_WORD) && (stage3.frag_start || !slot_deciding_next)) begin
+        slot_cut[work_port] <= 1'b0;
+      end
+      if (task_commit && (task3.kind == TASK_CUT) && task3_hit && slot_active[{task3.pair, task3.leg}]
+          && slot_deciding[{task3.pair, task3.leg}] && (slot_line[{task3.pair, task3.leg}] == task3_line)) begin
+        slot_cut[{task3.pair, task3.leg}] <= 1'b1;
+      end
 
       // a partner context lives until its copy's fragment ends, it fails its qualification,
       // or its frame closes
@@ -1540,6 +1543,11 @@ module ure_engine_recovery #(
           && slot_active[{work_pair, partner_leg[work_pair]}]
           && (slot_line[{work_pair, partner_leg[work_pair]}] == stage3_line)) begin
         partner_valid[work_pair] <= 1'b0;
+      end
+      if (task_commit && task3_hit && task_released && partner_valid[task3.pair]
+          && slot_active[{task3.pair, partner_leg[task3.pair]}]
+          && (slot_line[{task3.pair, partner_leg[task3.pair]}] == task3_line)) begin
+        partner_valid[task3.pair] <= 1'b0;
       end
 
       if (lookup_takes_slot) begin
@@ -1563,12 +1571,235 @@ module ure_engine_recovery #(
   end
   // synthesis translate_on
 
+  // task lane: issue with a read of the pair's SRAM in a cycle that no word, write or write-back
+  // takes, look the entry up in the lines, then update the line or write the entry back
+  // through the buffer. A task that cannot finish cancels itself and every later task, and
+  // the lane issues again from the first unfinished one
+  logic [LINES-1:0] task2_hits;
+  logic             task2_hit;
+  logic [1:0]       task2_line;
+  logic             task2_cancel;
+
+  always_comb begin
+    task2_hit = 1'b0;
+    task2_line = '0;
+    for (int line = LINES - 1; line >= 0; line--) begin
+      task2_hits[line] = line_valid[task2.pair][line] && (line_index[task2.pair][line] == task2.index);
+      if (task2_hits[line]) begin
+        task2_hit = 1'b1;
+        task2_line = 2'(line);
+      end
+    end
+    // a later task on the entry of the task in the update would read it stale
+    task2_cancel = (task2.kind != TASK_NONE) && (task3.kind != TASK_NONE) && (task2.pair == task3.pair)
+                   && (task2.index == task3.index);
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int line = 0; line < LINES; line++) begin
+        task_pinned[pair][line] = ((task2.kind != TASK_NONE) && task2_hit && (task2.pair == pair[0]) && (task2_line == 2'(line)))
+                                  || ((task3.kind != TASK_NONE) && task3_hit && (task3.pair == pair[0]) && (task3_line == 2'(line)));
+      end
+    end
+  end
+
+  // the update of a task
+  entry_t     task_current;
+  entry_t     task_updated;
+  logic       task_output;
+  logic       task_out_port_leg;
+  logic       task_out_leg;
+  logic       task_released;
+  logic       task_invalidated;
+  logic       task_aged;
+  logic       task_closed;
+  logic       task_reset;
+  logic       task_patchable;
+  logic       task_changed;
+  logic       task_type_c;
+  logic       task_close_leg;
+
+  assign task_type_c = cfg_type_c[task3.pair];
+  assign task_close_leg = pass_close_leg[task3.pair];
+
+  always_comb begin
+    task_current = task3_hit ? line_entry[task3.pair][task3_line] : task3_entry;
+    task_updated = task_current;
+    task_output = 1'b0;
+    task_out_port_leg = task_current.source;
+    task_out_leg = task_current.opener;
+    task_released = 1'b0;
+    task_invalidated = 1'b0;
+    task_aged = 1'b0;
+    task_closed = 1'b0;
+    task_reset = 1'b0;
+    case (task3.kind)
+      TASK_CUT: begin
+        task_released = (task_current.delta != 5'd0) && (task_current.opener == task3.leg);
+        task_updated = cut_entry(task_current, task3.leg, task_type_c);
+      end
+      TASK_CLEAR: begin
+        task_invalidated = 1'b1;
+        task_updated.valid = 1'b0;
+        task_updated.held = '0;
+      end
+      TASK_SCRUB: begin
+        // closing pass after a fault, unless a copy has closed the entry already
+        if (pass_close[task3.pair] && (task_current.pass != pass_parity[task3.pair])) begin
+          task_closed = 1'b1;
+          if (task_current.copy[task_close_leg] == COPY_UNDECIDED) begin
+            task_output = 1'b1;
+            task_out_port_leg = task_close_leg;
+            task_out_leg = task_close_leg;
+          end else if ((task_current.delta != 5'd0) && (task_current.source == task_close_leg)) begin
+            task_output = 1'b1;
+            task_released = 1'b1;
+            task_updated = release_entry(task_updated, task_type_c);
+          end
+          task_updated.copy[task_close_leg] = COPY_NONE;
+          if (task_type_c) begin
+            task_updated.held[task_close_leg] = task_current.valid || (task_current.copy[task_close_leg] != COPY_NONE);
+            task_updated.held[!task_close_leg] = 1'b0;
+          end
+          task_updated.pass = pass_parity[task3.pair];
+        end
+        // ageing: frame age while open, recovery timeout while idle
+        if (pass_age && !task_output) begin
+          if ((task_updated.delta != 5'd0) || (task_updated.copy != '0)) begin
+            if (task_updated.age != 4'hF) begin
+              task_updated.age = task_updated.age + 4'd1;
+            end
+            if (task_updated.age >= cfg_age_limit) begin
+              if (task_updated.delta != 5'd0) begin
+                task_output = 1'b1;
+                task_aged = 1'b1;
+                task_released = 1'b1;
+                task_out_port_leg = task_updated.source;
+                task_out_leg = task_updated.opener;
+                task_updated = release_entry(task_updated, task_type_c);
+                task_updated.age = '0;
+              end else if (task_updated.copy[0] == COPY_UNDECIDED) begin
+                task_output = 1'b1;
+                task_aged = 1'b1;
+                task_out_port_leg = 1'b0;
+                task_out_leg = 1'b0;
+                task_updated.copy[0] = COPY_DROP;
+              end else if (task_updated.copy[1] == COPY_UNDECIDED) begin
+                task_output = 1'b1;
+                task_aged = 1'b1;
+                task_out_port_leg = 1'b1;
+                task_out_leg = 1'b1;
+                task_updated.copy[1] = COPY_DROP;
+              end else begin
+                task_reset = 1'b1;
+                task_updated.copy = '0;
+                task_updated.age = '0;
+              end
+            end
+          end else if (task_updated.valid || (task_updated.held != '0)) begin
+            if (task_updated.age != 4'hF) begin
+              task_updated.age = task_updated.age + 4'd1;
+            end
+            if (task_updated.age >= cfg_recovery_timeout) begin
+              task_invalidated = task_updated.valid;
+              task_updated.valid = 1'b0;
+              task_updated.held = '0;
+              task_updated.age = '0;
+            end
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+    task_changed = task_updated != task_current;
+    task_patchable = !task_output && !task_invalidated && !task_released && !task_reset;
+  end
+
+  // a cut or clear on the line that the update stage writes is merged into that write; a
+  // scrub waits for another cycle. A task on an entry outside the lines gives way to a word
+  // that is reading the same entry, and an abort of a task needs a cycle without a word
+  logic word_writes_task_line;
+  logic task_cancel_update;
+  logic task_line_write;
+  logic task_buffer_load;
+
+  assign word_writes_task_line = write_entry && task3_hit && stage3_target[task3.pair][task3_line];
+
+  always_comb begin
+    task_cancel_update = 1'b0;
+    if (task3.kind != TASK_NONE) begin
+      if (task_output && out_valid) begin
+        task_cancel_update = 1'b1;
+      end
+      if (word_writes_task_line && (task3.kind == TASK_SCRUB) && !task_patchable) begin
+        task_cancel_update = 1'b1;
+      end
+      if (!task3_hit && lookup_allocate && (lookup_pair == task3.pair) && (stage2.index == task3.index)) begin
+        task_cancel_update = 1'b1;
+      end
+      if (!task3_hit && (stage1.kind == TOKEN_WORD) && stage1.frag_start && (stage1.port[1] == task3.pair)
+          && (stage1.index == task3.index)) begin
+        task_cancel_update = 1'b1;
+      end
+      if (!task3_hit && task_changed && buffer_pending && (buffer_write == 2'b00)) begin
+        task_cancel_update = 1'b1;
+      end
+    end
+    task_cancel = task_cancel_update || task2_cancel;
+    task_commit = (task3.kind != TASK_NONE) && !task_cancel_update;
+    task_merge = task_commit && word_writes_task_line;
+    task_line_write = task_commit && task3_hit && !word_writes_task_line && task_changed;
+    task_buffer_load = task_commit && !task3_hit && task_changed;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      task1 <= '0;
+      task2 <= '0;
+      task3 <= '0;
+      task3_hit <= 1'b0;
+      task3_line <= '0;
+      buffer_pending <= 1'b0;
+      follow_invalid <= 1'b0;
+      follow_release <= 1'b0;
+    end else begin
+      task1 <= (task_issue && !task_cancel) ? task_new : '0;
+      task2 <= task_cancel ? '0 : task1;
+      task3 <= task_cancel ? '0 : task2;
+      task3_hit <= task2_hit;
+      task3_line <= task2_line;
+      if (buffer_write != 2'b00) begin
+        buffer_pending <= 1'b0;
+      end
+      if (task_buffer_load) begin
+        buffer_pending <= 1'b1;
+      end
+      // the word in the lookup read the line before this task's update
+      follow_invalid <= task_commit && task3_hit && lookup_has_line && (lookup_pair == task3.pair)
+                        && (lookup_line == task3_line) && task_invalidated;
+      follow_release <= task_commit && task3_hit && lookup_has_line && (lookup_pair == task3.pair)
+                        && (lookup_line == task3_line) && task_released;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    task3_entry <= entry_t'(read_data[task2.pair]);
+    if (task_buffer_load) begin
+      buffer_pair <= task3.pair;
+      buffer_index <= task3.index;
+      buffer_entry <= task_updated;
+    end
+  end
+
   // scrub passes: ageing on every tick, closing a leg after its fault
   logic [3:0] fault_previous;
   logic [3:0] fault_rising;
   logic [3:0] fault_events_pending;
+  logic       scrub_finished;
+  logic [8:0] scrub_done_next;
 
   assign fault_rising = port_fault & ~fault_previous;
+  assign scrub_finished = task_commit && (task3.kind == TASK_SCRUB);
+  assign scrub_done_next = scrub_done + 9'(scrub_finished);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1578,14 +1809,13 @@ module ure_engine_recovery #(
       close_request <= '0;
       pass_active <= 1'b0;
       pass_age <= 1'b0;
-      pass_parity <= 1'b0;
+      pass_parity <= '0;
       pass_close <= '0;
       pass_close_leg <= '0;
-      scrub_index <= '0;
-      scrub_pair <= 1'b0;
-      clear_pending <= 1'b0;
-      clear_pending_pair <= 1'b0;
-      clear_pending_index <= '0;
+      scrub_issue <= '0;
+      scrub_done <= '0;
+      scrub_issued_all <= 1'b0;
+      clear_issued <= 1'b0;
     end else begin
       fault_previous <= port_fault;
       fault_events_pending <= (fault_events_pending | fault_rising) & ~(fault_events_pending & -fault_events_pending);
@@ -1599,17 +1829,21 @@ module ure_engine_recovery #(
         end
       end
 
+      // each pair's parity flips only with a closing pass of its own
       if (!pass_active) begin
         if (age_request || (close_request != '0)) begin
           pass_active <= 1'b1;
           pass_age <= age_request;
-          pass_parity <= !pass_parity;
-          age_request <= 1'b0;
-          scrub_index <= '0;
-          scrub_pair <= 1'b0;
+          age_request <= age_tick;
+          scrub_issue <= '0;
+          scrub_done <= '0;
+          scrub_issued_all <= 1'b0;
           for (int pair = 0; pair < 2; pair++) begin
             pass_close[pair] <= close_request[pair] != '0;
             pass_close_leg[pair] <= !close_request[pair][0];
+            if (close_request[pair] != '0) begin
+              pass_parity[pair] <= !pass_parity[pair];
+            end
             if (close_request[pair][0]) begin
               close_request[pair][0] <= 1'b0;
             end else begin
@@ -1617,57 +1851,70 @@ module ure_engine_recovery #(
             end
           end
         end
-      end else if (scrub_advance) begin
-        scrub_pair <= !scrub_pair;
-        if (scrub_pair) begin
-          scrub_index <= scrub_index + 8'd1;
-          if (scrub_index == 8'hFF) begin
-            pass_active <= 1'b0;
-            pass_close <= '0;
-          end
+      end else begin
+        scrub_done <= scrub_done_next;
+        if (task_cancel) begin
+          scrub_issue <= scrub_done_next;
+          scrub_issued_all <= 1'b0;
+        end else if (task_issue && (task_new.kind == TASK_SCRUB)) begin
+          scrub_issue <= scrub_issue + 9'd1;
+          scrub_issued_all <= scrub_issue == 9'h1FF;
+        end
+        if (scrub_finished && (scrub_done == 9'h1FF)) begin
+          pass_active <= 1'b0;
+          pass_close <= '0;
         end
       end
 
-      if (clear_valid && !clear_pending) begin
-        clear_pending <= 1'b1;
-        clear_pending_pair <= clear_pair;
-        clear_pending_index <= clear_index;
-      end else if (clear_finished) begin
-        clear_pending <= 1'b0;
+      if (task_cancel || clear_done) begin
+        clear_issued <= 1'b0;
+      end else if (task_issue && (task_new.kind == TASK_CLEAR)) begin
+        clear_issued <= 1'b1;
       end
     end
   end
 
-  assign clear_done = clear_finished;
+  assign clear_done = task_commit && (task3.kind == TASK_CLEAR);
 
-  // cuts wait in a short queue and are applied in order
-  logic cut_arrives;
+  // cuts wait in a queue and are applied in order; the top sends at most one a cycle
+  logic       cut_arrives;
+  logic       cut_finished;
+  logic [3:0] cut_done_next;
 
   assign cut_arrives = cut_valid && (cut_stream[11:10] == PARTITION[1:0]);
-
-  assign cut_head = cut_stream_queue[cut_read];
+  assign cut_head = cut_stream_queue[cut_issue[2:0]];
+  assign cut_finished = task_commit && (task3.kind == TASK_CUT);
+  assign cut_done_next = cut_done + 4'(cut_finished);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cut_stream_queue <= '0;
-      cut_read <= '0;
       cut_write <= '0;
-      cut_count <= '0;
+      cut_issue <= '0;
+      cut_done <= '0;
     end else begin
-      if (cut_arrives && (cut_count != 3'(CUTS))) begin
-        cut_stream_queue[cut_write] <= cut_stream[9:0];
-        cut_write <= cut_write + 2'd1;
+      if (cut_arrives && (cut_count != 4'(CUTS))) begin
+        cut_write <= cut_write + 4'd1;
       end
-      if (cut_finished) begin
-        cut_read <= cut_read + 2'd1;
+      cut_done <= cut_done_next;
+      if (task_cancel) begin
+        cut_issue <= cut_done_next;
+      end else if (task_issue && (task_new.kind == TASK_CUT)) begin
+        cut_issue <= cut_issue + 4'd1;
       end
-      cut_count <= cut_count + 3'(cut_arrives && (cut_count != 3'(CUTS))) - 3'(cut_finished);
+    end
+  end
+
+  assign cut_count = cut_write - cut_done;
+
+  always_ff @(posedge clk) begin
+    if (cut_arrives && (cut_count != 4'(CUTS))) begin
+      cut_stream_queue[cut_write[2:0]] <= cut_stream[9:0];
     end
   end
 
   // synthesis translate_off
   always_ff @(posedge clk) begin
-    if (rst_n && cut_arrives && (cut_count == 3'(CUTS))) begin
+    if (rst_n && cut_arrives && (cut_count == 4'(CUTS))) begin
       $error("cut lost: the cut queue is full");
     end
   end
@@ -1697,6 +1944,37 @@ module ure_engine_recovery #(
     end
   end
 
+  // a flush without bytes goes under the stream whose bytes the port's packer holds, and is
+  // left out when it holds none, because under another stream the packer takes it as a cut
+  logic [3:0] port_open;
+  logic [3:0] port_leg;
+  logic       bare_flush;
+  logic       send_word;
+  logic       send_leg;
+  logic       send_closes;
+
+  assign bare_flush = out_valid && (out_lanes == 4'd0) && out_flush && !out_end && !out_abort && !out_head
+                      && !out_commit && !out_drop && !out_start;
+  assign send_word = out_valid && !(bare_flush && !port_open[out_port]);
+  assign send_leg = bare_flush ? port_leg[out_port] : out_leg;
+  assign send_closes = out_flush || out_end || out_abort || out_drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_open <= '0;
+      port_leg <= '0;
+    end else if (task_commit && task_output) begin
+      port_open[{task3.pair, task_out_port_leg}] <= 1'b0;
+    end else if (send_word) begin
+      if (send_closes) begin
+        port_open[out_port] <= 1'b0;
+      end else if (out_lanes != 4'd0) begin
+        port_open[out_port] <= 1'b1;
+        port_leg[out_port] <= out_leg;
+      end
+    end
+  end
+
   // output register to the packers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1720,22 +1998,37 @@ module ure_engine_recovery #(
       event_switch <= 1'b0;
       event_leg_fault <= 1'b0;
     end else begin
-      pack_valid <= out_valid;
-      pack_port <= out_port;
+      if (task_commit && task_output) begin
+        // a task's abort, in a cycle without a word
+        pack_valid <= 1'b1;
+        pack_port <= {task3.pair, task_out_port_leg};
+        pack_lanes <= 4'd0;
+        pack_stream <= {PARTITION[1:0], task3.pair, task_out_leg, task3.index};
+        pack_start <= 1'b0;
+        pack_end <= 1'b1;
+        pack_abort <= 1'b1;
+        pack_flush <= 1'b1;
+        pack_head <= 1'b0;
+        pack_commit <= 1'b0;
+        pack_drop <= 1'b0;
+      end else begin
+        pack_valid <= send_word;
+        pack_port <= out_port;
+        pack_lanes <= send_word ? out_lanes : 4'd0;
+        pack_stream <= {PARTITION[1:0], work_pair, send_leg, stage3.index};
+        pack_start <= send_word && out_start;
+        pack_end <= send_word && out_end;
+        pack_abort <= send_word && (out_abort || verdict_bad);
+        pack_flush <= send_word && out_flush;
+        pack_head <= send_word && out_head;
+        pack_commit <= send_word && out_commit;
+        pack_drop <= send_word && out_drop;
+      end
       pack_data <= stage3.data;
-      pack_lanes <= out_valid ? out_lanes : 4'd0;
-      pack_stream <= {PARTITION[1:0], work_pair, out_leg, stage3.index};
-      pack_start <= out_valid && out_start;
-      pack_end <= out_valid && out_end;
-      pack_abort <= out_valid && (out_abort || verdict_bad);
-      pack_flush <= out_valid && out_flush;
-      pack_head <= out_valid && out_head;
-      pack_commit <= out_valid && out_commit;
-      pack_drop <= out_valid && out_drop;
       event_duplicate <= count_duplicate;
       event_rogue <= count_rogue;
       event_oversize <= count_oversize;
-      event_age_expired <= count_age;
+      event_age_expired <= task_commit && task_aged;
       event_untagged_discarded <= count_untagged;
       event_switch <= active_leg_write != '0;
       event_leg_fault <= fault_events_pending != '0;
