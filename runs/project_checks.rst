@@ -70,7 +70,7 @@ Results
      - No answer after 2,708 s (exit 2)
      - Fail
    * - Equivalence, top
-     - Not finished when this record was written
+     - Stopped by hand after 1,500 s of its 3,600 s budget, with no answer
      - Not run to an end
 
 The worst functional paths at the slow corner run within the output FIFO,
