@@ -764,9 +764,11 @@ Each partition takes its four framer streams on its west edge, port 0 at the
 north, and has all its other pins on its east edge, with the clock pin in the
 middle. Its four context SRAMs form a 2 x 2 block whose pin edges face a middle
 band in which the datapath runs west to east. The north pair is placed in R0
-with its pins on the south edge, and the south pair in MX. The block stands in
-the middle of the rows, with equal room west and east of it. With 70% of that
-room on the west, global routing left one track of overflow east of the block.
+with its pins on the south edge, and the south pair in MX. The block stands
+near the east edge of the rows, with 95% of the room beside it on the west,
+where the ingress FIFOs are. At a width of 1660 um, global routing left 15 to
+1,356 tracks of overflow with 30% to 80% of that room on the west, and at most
+3 tracks with 90% to 100%.
 
 The twelve top SRAMs are 700 to 785 um wide, so they stack in one column against
 the east edge of the core, in R0 or MX. The partitions' east pins then face the
@@ -930,7 +932,7 @@ runs ``flow/die_split.py`` on both synthesis reports, prints the figures and
 writes the width to ``flow/die_split.mk``, which the partition's flow reads. The
 partition is then rebuilt, since the top places it by its views.
 
-The table gives the split of the RTL of commit 8544413, run ``die_split_8544413``
+The table gives the split of the RTL of commit 28e3138, run ``die_split_28e3138``
 in ``runs/runs.csv``, and the measured utilization of the layouts built on it.
 
 .. list-table::
@@ -941,37 +943,39 @@ in ``runs/runs.csv``, and the measured utilization of the layouts built on it.
      - Top
    * - Synthesized cell area (mm²)
      - 0.316
-     - 1.360
+     - 1.375
    * - Flops
      - 4,353
      - 15,752
    * - Scan twins (mm²)
      - 0.063
-     - 0.230
+     - 0.229
    * - Clock tree, buffers and repair (mm²)
      - 0.048
-     - 0.207
+     - 0.209
    * - Planned cell area (mm²)
      - 0.427
-     - 1.797
+     - 1.814
    * - Free rows (mm²)
-     - 0.455
-     - 1.912
+     - 0.453
+     - 1.924
    * - Planned utilization
-     - 93.9%
-     - 94.0%
+     - 94.3%
+     - 94.3%
    * - Measured utilization, final layout
-     - 93.7% (``partition_split_8544413``)
-     - 92.6% (``top_head_8544413``)
+     - 94.8% (``partition_split_28e3138``)
+     - 93.3% (``top_28e3138``)
 
-The partitions are 1660.32 um wide, and the top region runs from x = 1693.08 um
-to the core's east edge at 3124.80 um. The context SRAM block with its halos
+The partitions are 1656.96 um wide, and the top region runs from x = 1689.72 um
+to the core's east edge at 3124.80 um. The top's final layout has 1.913 mm² of
+free rows, 0.011 mm² fewer than planned, and the difference has not been
+traced. The context SRAM block with its halos
 takes 1589.44 um of a partition's core, so a partition can be no narrower than
 1599.36 um. With the recovery engines cut to half their present area the top
 would be planned at 1.079 mm² with 12,795 flops, which gives a width of
 1758.72 um and 84.3% at both levels (``partition_split_planned``). Over the whole
-die the cells would take 3.14 mm² of 3.72 mm² of free rows, against 3.51 mm² at
-commit 8544413, so no split reaches 62%.
+die the cells would take 3.14 mm² of 3.72 mm² of free rows, against 3.52 mm² at
+commit 28e3138, so no split reaches 62%.
 
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
@@ -1137,7 +1141,7 @@ Open points
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
        outline of 3135 x 2230 um fits, but the cells of both levels need 94% of
-       its free rows at commit 8544413, against 62%, and would still need 84%
+       its free rows at commit 28e3138, against 62%, and would still need 84%
        with the engines cut to half (see `Die split`_). The top outside the
        engines synthesizes to 0.785 mm², against 0.50 mm² (see `Utilization
        and area`_).

@@ -47,8 +47,8 @@ export PLACE_DENSITY = 0.70
 # cost the first full top 0.19 ns of setup and broke the slew limit on two
 # SRAM data pins, so the repairs keep that much in hand.
 export SETUP_SLACK_MARGIN = 0.2
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock tree: SRAM clock pins lead the mean flop arrival by 0.3 to 0.4 ns
 # (asked 0.38, the leads of a full top spread from 0.28 to 0.35 ns);

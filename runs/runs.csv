@@ -14,3 +14,10 @@ partition_split_8544413,ure_partition,a0208bc at 1660.32 um,final (trial route o
 top_standin_split,ure_top,8544413 with stand-in engines at 1758.72 um partitions (build only),final (trial route over 28 tracks of overflow; ECO; fill; GDS),0.241,0.00,0.137,28,0,1099519,65.7,top_die_split.rst
 top_head_8544413_sliver,ure_top,8544413 with rows under the last SRAM,grt (overflow stops routing),-4.84,-140.11,-0.043,7114,not run,1750684,89.4,top_die_split.rst
 top_head_8544413,ure_top,8544413,final (trial route over 107 tracks and -1.23 ns; ECO; fill; GDS),-0.609,-26.94,0.101,107,0,1758391,92.6,top_die_split.rst
+partition_split_84021de,ure_partition,a0208bc at 1660.32 um with the SRAM block at share 0.95,final (routed; ECO; fill; GDS),0.430,0.00,0.104,0,0,424243,not run,top_signoff_margins.rst
+top_84021de,ure_top,84021de,final (trial route over 240 tracks; ECO; fill; GDS),0.045,0.00,0.095,240,0,1762940,92.8,top_signoff_margins.rst
+top_84021de_margins,ure_top,84021de with setup margin 0.2 ns and limit margins 10%,final (trial route over 74 tracks and -1.88 ns; ECO; fill; GDS),-0.820,-1.76,0.101,74,0,1767090,not run,top_signoff_margins.rst
+die_split_28e3138,both,28e3138 (synthesis reports),split (partitions 1656.96 um; 94.3% planned at both),not run,not run,not run,not run,not run,not run,94.3,top_signoff_margins.rst
+partition_split_28e3138,ure_partition,a0208bc at 1656.96 um,final (trial route over 3 tracks; ECO; fill; GDS),0.395,0.00,0.105,3,0,428287,94.8,top_signoff_margins.rst
+top_28e3138_m10,ure_top,28e3138 with limit margins 10%,final (trial route over 76 tracks and -1.45 ns; ECO rounds taken back; fill; GDS),-0.652,-6.40,0.021,76,0,1774619,93.1,top_signoff_margins.rst
+top_28e3138,ure_top,28e3138 with limit margins 20%,final (trial route over 58 tracks and -1.69 ns; ECO; fill; GDS),-0.803,-25.72,0.093,58,0,1778954,93.3,top_signoff_margins.rst

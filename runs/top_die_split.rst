@@ -177,8 +177,8 @@ raised the hold buffers to 1.93% of the cell area, near the 2% limit.
 
 The scan shift test passed all 24 chains on the top's final netlist, the
 partitions' 16 included (22,156 bits, longest chain 2,240 flops). The pictures
-``doc/images/ure_top.png`` and ``doc/images/ure_partition.png`` are drawn by
-``make pictures`` from these final layouts, the partition's at 1660.32 um.
+in ``doc/images`` were first drawn from these final layouts and now show those
+of ``runs/top_signoff_margins.rst``.
 
 Not done
 --------
