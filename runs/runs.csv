@@ -21,3 +21,6 @@ die_split_28e3138,both,28e3138 (synthesis reports),split (partitions 1656.96 um;
 partition_split_28e3138,ure_partition,a0208bc at 1656.96 um,final (trial route over 3 tracks; ECO; fill; GDS),0.395,0.00,0.105,3,0,428287,94.8,top_signoff_margins.rst
 top_28e3138_m10,ure_top,28e3138 with limit margins 10%,final (trial route over 76 tracks and -1.45 ns; ECO rounds taken back; fill; GDS),-0.652,-6.40,0.021,76,0,1774619,93.1,top_signoff_margins.rst
 top_28e3138,ure_top,28e3138 with limit margins 20%,final (trial route over 58 tracks and -1.69 ns; ECO; fill; GDS),-0.803,-25.72,0.093,58,0,1778954,93.3,top_signoff_margins.rst
+die_split_e0e9133,both,e0e9133 (synthesis reports),split (partitions 1614.72 um; 99.1% and 99.2% planned; not adopted),not run,not run,not run,not run,not run,not run,99.2,top_signoff_margins.rst
+partition_split_e0e9133,ure_partition,a0208bc at 1614.72 um,route (trial; 5315 router markers and 11 wiring faults; extraction refused),-2.68,-83.94,0.059,2236,5315,418774,not run,top_signoff_margins.rst
+top_e0e9133,ure_top,e0e9133 at 1656.96 um partitions,place (failed DPL-0038),not run,not run,not run,not run,not run,1741871,96.1,top_signoff_margins.rst

@@ -200,6 +200,26 @@ them within 0.3 to 0.4 ns in every run.
 ``make pictures`` from the final layouts of ``top_28e3138`` and
 ``partition_split_28e3138``.
 
+Commit e0e9133
+--------------
+
+The engine's task lane (commit a266e5a) grew the top to 1.525 mm² and 16,744
+flops at synthesis (91,726 cells). The split from those reports is::
+
+   level             synthesized   flops     scan   repairs    final     rows    util
+   partition               0.316    4353    0.063     0.048    0.427    0.431   99.1%
+   top                     1.525   16744    0.244     0.232    2.001    2.018   99.2%
+   die, all levels                                             3.709    3.740   99.2%
+   die split: partitions 1614.72 x 535.00 um, top region from x = 1647.48 um to 3124.80 um (1477.32 um wide), die 3135 x 2230 um
+
+A partition of 1614.72 um overflowed by 2,236 tracks at global route with
+setup at -2.68 ns, and a trial route of it ended with 5,315 router markers and
+11 wiring faults, from which no parasitics could be extracted. At the split of
+commit 28e3138 the new top does not legalize (``DPL-0038``, 96.1% of the rows
+before repair). Neither level can be laid out on this RTL, so
+``flow/die_split.mk`` keeps the split of commit 28e3138, whose partition and
+top reach GDS on trial routes, until the engines are cut.
+
 Not done
 --------
 
@@ -210,5 +230,5 @@ Not done
   the slew limit, and ``rst_fabric_n`` to ``ahb_hreadyout`` misses its shift
   mode budget by 0.12 ns.
 * Some of the top's SRAM clock leads exceed 0.4 ns.
-* The engines have not been cut; the split and both layouts must follow
-  when they are.
+* The engines have not been cut, and the RTL of commit e0e9133 fits neither
+  level; the split and both layouts must follow when the engines are cut.
