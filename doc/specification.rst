@@ -975,7 +975,10 @@ takes 1589.44 um of a partition's core, so a partition can be no narrower than
 would be planned at 1.079 mm² with 12,795 flops, which gives a width of
 1758.72 um and 84.3% at both levels (``partition_split_planned``). Over the whole
 die the cells would take 3.14 mm² of 3.72 mm² of free rows, against 3.52 mm² at
-commit 28e3138, so no split reaches 62%.
+commit 28e3138, so no split reaches 62%. The engines of commit e0e9133 take the
+top to 1.525 mm² at synthesis, and its split plans both levels at 99%, at which
+neither routes (``die_split_e0e9133``), so the die keeps the split of commit
+28e3138 until the engines are cut.
 
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
@@ -1141,7 +1144,7 @@ Open points
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
        outline of 3135 x 2230 um fits, but the cells of both levels need 94% of
-       its free rows at commit 28e3138, against 62%, and would still need 84%
+       its free rows at commit 28e3138 and 99% at commit e0e9133, against 62%, and would still need 84%
        with the engines cut to half (see `Die split`_). The top outside the
        engines synthesizes to 0.785 mm², against 0.50 mm² (see `Utilization
        and area`_).
