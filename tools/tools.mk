@@ -19,3 +19,9 @@ export SIM_RUN := tools/simulate.sh
 .PHONY: tool-versions
 tool-versions:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool --version | head -1; done
+
+# why a layout stage stopped, one line from its log, and log excerpts with
+# and without a legalizer shortfall for the placement gate's cases
+STAGE_FIGURE := python3 tools/stage_figure.py
+STAGE_FIGURE_CASE := tools/cases/place_shortfall.log
+STAGE_FIGURE_CLEAN_CASE := tools/cases/place_no_error.log
