@@ -52,7 +52,7 @@ pictures: abstract-partition
 	$(LEVEL_MAKE) LEVEL=ure_top picture
 
 # both levels at full size through routing, ECO, fill and GDS, judged by
-# their router markers, unrouted nets and slack against signoff/pending
+# their router markers, unrouted nets and slack against tb/pending
 .PHONY: ci-layout
 ci-layout: scan-shift-cases abstract-partition
 	$(LEVEL_MAKE) LEVEL=ure_partition layout-gate-cases
@@ -77,14 +77,19 @@ early-partition:
 early-top:
 	signoff run signoff/ure_top.toml --early build/ure_top/place/placed.def --out build/ure_top/early -j 8
 
-# the top's constraints on its netlist, while its floorplan cannot yet be built
-.PHONY: early-top-netlist
+# a level's constraints on its netlist, while it cannot yet be placed
+.PHONY: early-partition-netlist early-top-netlist
+early-partition-netlist:
+	signoff run signoff/ure_partition.toml --early build/ure_partition/synth/synth.v --out build/ure_partition/early_synth -j 8
 early-top-netlist:
 	signoff run signoff/ure_top.toml --early build/ure_top/synth/synth.v --out build/ure_top/early_synth -j 8
 
 # continuous integration, the README's test command: the bench on the RTL,
-# both levels through placement at full size, the early constraint checks
-# and the floorplan and scan targets
+# both levels through placement at full size (the partition on to its
+# abstract, which the top places, and its layout gate), the early constraint
+# checks and the floorplan and scan targets. A level that does not place
+# passes only where tb/pending lists it, and is then judged on its netlist
+# and floorplan.
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
 ci: ci-function ci-place ci-early ci-floorplan check-cases
 
@@ -92,9 +97,23 @@ ci-function:
 	signoff run signoff/ure_top.toml --only lock,design,bench --out build/ci/top_function -j 8
 	signoff run signoff/ure_partition.toml --only lock,design,bench --out build/ci/partition_function -j 8
 
-ci-place: place-partition place-top
+ci-place:
+	$(LEVEL_MAKE) LEVEL=ure_partition place-gate-cases
+	$(LEVEL_MAKE) LEVEL=ure_partition layout-gate-cases
+	$(LEVEL_MAKE) LEVEL=ure_partition place-gate
+	$(MAKE) --no-print-directory abstract-partition
+	$(LEVEL_MAKE) LEVEL=ure_partition layout-gate
+	$(LEVEL_MAKE) LEVEL=ure_top place-gate
 
-ci-early: early-partition early-top
+# the placed DEF, or the netlist of a level whose placement is pending
+early_checks = state=$$(cat build/ci/$(1).place) || exit 2; \
+  if [ "$$state" = place ]; then $(MAKE) --no-print-directory early-$(2); \
+  else echo "$(1): placement pending (stage reached: $$state), early checks on the synthesized netlist"; \
+    $(MAKE) --no-print-directory early-$(2)-netlist; fi
+
+ci-early:
+	$(call early_checks,ure_partition,partition)
+	$(call early_checks,ure_top,top)
 
 ci-floorplan: check-floorplan-cases check-floorplan-partition check-floorplan-top
 

@@ -29,9 +29,20 @@ signoff: final-partition abstract-partition final-top
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
 	exit $$status
 
+# every check runs, and its result is judged against tb/pending under its
+# key: a listed miss is pending, an unlisted one fails, and a listed key
+# whose check passes fails
+PROJECT_CHECKS := flat_timing:check-flat-timing layout_targets:check-layout topmetal2_spacing:check-topmetal2 \
+  reset_x:check-reset-x reset_x_netlist:check-reset-x-netlist \
+  equivalence_partition:check-equiv-partition equivalence_top:check-equiv-top
 .PHONY: project-checks
-project-checks: check-flat-timing check-layout check-topmetal2 check-reset-x check-reset-x-netlist \
-  check-equiv-partition check-equiv-top
+project-checks:
+	mkdir -p $(CHECKS)/logs
+	: > $(CHECKS)/results.txt
+	for check in $(PROJECT_CHECKS); do key=$${check%%:*}; \
+	  $(MAKE) --no-print-directory $${check#*:} > $(CHECKS)/logs/$$key.log 2>&1; status=$$?; \
+	  tail -5 $(CHECKS)/logs/$$key.log; echo "$$key $$status $(CHECKS)/logs/$$key.log" >> $(CHECKS)/results.txt; done
+	python3 flow/pending.py --pending tb/pending --results $(CHECKS)/results.txt
 
 # flat timing of both levels from sign-off's netlists and parasitics
 .PHONY: check-flat-timing
@@ -137,4 +148,10 @@ check-cases:
 	  --rtl tests/cases/equiv/equiv_counter.sv --libs $(firstword $(CHECK_SLOW_LIBS)) \
 	  --clocks clk_line --resets rst_line_n=0 --constants scan_en=0 --remove-ports scan_out \
 	  --work $(CHECKS)/cases/equiv --threads 2 --wall 300; test $$? -eq 1
+	@echo "pending list: a listed miss, an unlisted miss and a row under which nothing fails"
+	python3 flow/pending.py --pending tests/cases/pending/pending --results tests/cases/pending/results.txt \
+	  > $(CHECKS)/cases/pending.txt; status=$$?; cat $(CHECKS)/cases/pending.txt; test $$status -eq 1
+	grep -q "pending flat_timing" $(CHECKS)/cases/pending.txt
+	grep -q "FAIL equivalence_top" $(CHECKS)/cases/pending.txt
+	grep -q "FAIL stale row layout_targets" $(CHECKS)/cases/pending.txt
 	@echo "check-cases: every check refused its bad inputs"

@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
 """Hold a placed level and its flow settings to the floorplan and scan targets.
 
-Exits 1 when a target is missed and 2 when an input can't be read; every
-line it prints is a result, and a check that finds nothing to judge fails.
+Each item has the key floorplan_ITEM_LEVEL. With --pending, a missed item
+whose key the list has is printed as pending, and a listed key under which
+nothing fails fails. With --before-placement the floorplan's DEF is judged
+for what it holds, and the items that need placed cells are left unjudged
+under the level's pending placement row. Exits 1 when a target is missed
+and 2 when an input can't be read; every line it prints is a result, and a
+check that finds nothing to judge fails.
 """
 
 import argparse
@@ -10,6 +15,8 @@ import fnmatch
 import re
 import sys
 import tomllib
+
+import pending
 
 ORIENTS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -132,12 +139,15 @@ def read_def(path):
 
 
 class Report:
-    def __init__(self):
-        self.failures = 0
+    def __init__(self, level, pending_path):
+        self.level = level
+        self.gate = pending.Gate(pending_path)
 
-    def result(self, ok, what, detail=""):
-        self.failures += 0 if ok else 1
-        print(f"{'PASS' if ok else 'FAIL'} {what}{': ' + detail if detail else ''}")
+    def result(self, ok, key, what, detail=""):
+        self.gate.add(f"floorplan_{key}_{self.level}", ok, detail, label=what)
+
+    def unjudged(self, key, what, reason):
+        self.gate.add(f"floorplan_{key}_{self.level}", None, reason, cover=f"{self.level}_place", label=what)
 
 
 def expanded_halo(component, size, pin_edges, halo_pin, halo_other):
@@ -165,7 +175,7 @@ def pin_side(place, die):
 
 
 def check(args):
-    report = Report()
+    report = Report(args.level, args.pending)
     settings = read_settings(args.settings)
     limits = tomllib.loads(read_text(args.limits))
     layout = read_def(args.def_file)
@@ -183,10 +193,10 @@ def check(args):
     # outline
     width, height = die[2] - die[0], die[3] - die[1]
     report.result(abs(width - float(settings["DIE_WIDTH"])) < 0.01 and abs(height - float(settings["DIE_HEIGHT"])) < 0.01,
-                  "outline", f"{width:.2f} x {height:.2f} um")
+                  "outline", "outline", f"{width:.2f} x {height:.2f} um")
     if args.level == "ure_top":
-        report.result(width * height <= 7.0e6, "die area within 7 mm2", f"{width * height / 1e6:.3f} mm2")
-        report.result(1.3 <= width / height <= 1.5, "landscape near 1.4:1", f"{width / height:.3f}")
+        report.result(width * height <= 7.0e6, "die_area", "die area within 7 mm2", f"{width * height / 1e6:.3f} mm2")
+        report.result(1.3 <= width / height <= 1.5, "aspect", "landscape near 1.4:1", f"{width / height:.3f}")
 
     # macros: count, orientation, halos, pin edges
     macros = {name: item for name, item in components.items() if item["master"] in settings["MACRO_MASTERS"].split()}
@@ -195,7 +205,7 @@ def check(args):
                             "ure_partition": 4}}[args.level]
     for master, count in expected.items():
         found = sum(1 for item in macros.values() if item["master"] == master)
-        report.result(found == count, f"macro count {master}", f"{found} of {count}")
+        report.result(found == count, "macro_count", f"macro count {master}", f"{found} of {count}")
     for master in {item["master"] for item in macros.values()}:
         if master not in sizes:
             raise Unreadable(f"no LEF given for {master}")
@@ -203,16 +213,16 @@ def check(args):
     keepouts = {}
     for name, item in sorted(macros.items()):
         if item["status"] not in ("FIXED", "FIRM"):
-            report.result(False, f"macro {name} fixed", item["status"])
+            report.result(False, "macro_fixed", f"macro {name} fixed", item["status"])
             continue
         orient = ORIENTS.get(item["orient"], item["orient"])
-        report.result(orient in ("R0", "MX"), f"macro {name} orientation", orient)
+        report.result(orient in ("R0", "MX"), "macro_orientation", f"macro {name} orientation", orient)
         edges = ["east"] if item["master"] == "ure_partition" else [sram_pin_edge(item["orient"])]
         box = expanded_halo(item, sizes[item["master"]], edges, halo_pin, halo_other)
         keepouts[name] = box
         covered = any(blockage[0] <= box[0] + 0.01 and blockage[1] <= box[1] + 0.01 and
                       blockage[2] >= box[2] - 0.01 and blockage[3] >= box[3] - 0.01 for blockage in layout["blockages"])
-        report.result(covered, f"macro {name} halo blockage", f"{edges[0]} "
+        report.result(covered, "macro_halo", f"macro {name} halo blockage", f"{edges[0]} "
                       f"{halo_pin} um, others {halo_other} um")
 
     # an SRAM's pin edge must face room for logic: no die edge or macro within two halos
@@ -224,11 +234,11 @@ def check(args):
         reach = {"south": [box[0], box[1] - 2 * halo_pin, box[2], box[1]],
                  "north": [box[0], box[3], box[2], box[3] + 2 * halo_pin]}.get(edge)
         if reach is None:
-            report.result(False, f"macro {name} pins face logic", "pins on a side edge")
+            report.result(False, "macro_pins", f"macro {name} pins face logic", "pins on a side edge")
             continue
         inside = reach[1] >= die[1] and reach[3] <= die[3]
         clear = not any(overlaps(reach, keepouts[other]) for other in keepouts if other != name)
-        report.result(inside and clear, f"macro {name} pins face logic", edge)
+        report.result(inside and clear, "macro_pins", f"macro {name} pins face logic", edge)
 
     # standard cells outside every halo, and utilization
     cells = {name: item for name, item in components.items() if name not in macros}
@@ -238,17 +248,20 @@ def check(args):
     inside_halo = []
     cell_area = 0.0
     for name, item in cells.items():
-        if item["status"] == "UNPLACED":
-            inside_halo.append(name + " (unplaced)")
-            continue
         cell_width, cell_height = sizes[item["master"]]
         if not item["master"].startswith(NOT_LOGIC):
             cell_area += cell_width * cell_height
+        if item["status"] == "UNPLACED":
+            inside_halo.append(name + " (unplaced)")
+            continue
         cell_box = [item["x"], item["y"], item["x"] + cell_width, item["y"] + cell_height]
         if any(overlaps(cell_box, box) for box in keepouts.values()):
             inside_halo.append(name)
-    report.result(not inside_halo, "cells outside macro halos", f"{len(inside_halo)} inside" +
-                  (f", such as {inside_halo[0]}" if inside_halo else ""))
+    if args.before_placement:
+        report.unjudged("cell_halos", "cells outside macro halos", "the cells are not placed")
+    else:
+        report.result(not inside_halo, "cell_halos", "cells outside macro halos", f"{len(inside_halo)} inside" +
+                      (f", such as {inside_halo[0]}" if inside_halo else ""))
 
     if not layout["rows"]:
         raise Unreadable("the DEF has no rows")
@@ -262,8 +275,12 @@ def check(args):
     utilization = 100.0 * cell_area / free
     target = float(settings["UTILIZATION_TARGET"])
     # the target holds at synthesis; the clock tree and repair may add 15 %
-    report.result(utilization <= target * 1.15, "utilization", f"{utilization:.1f} % of {free / 1e6:.3f} mm2 "
-                  f"of free rows (target {target:.0f} %, at most {target * 1.15:.1f} % once placed)")
+    if args.before_placement:
+        report.result(utilization <= target, "utilization", "utilization", f"{utilization:.1f} % of {free / 1e6:.3f} mm2 "
+                      f"of free rows before placement, every cell counted (target {target:.0f} %)")
+    else:
+        report.result(utilization <= target * 1.15, "utilization", "utilization", f"{utilization:.1f} % of {free / 1e6:.3f} mm2 "
+                      f"of free rows (target {target:.0f} %, at most {target * 1.15:.1f} % once placed)")
 
     # pins: sides and layers
     patterns = {side: settings.get(f"PINS_{side.upper()}", "").split() for side in ("west", "east", "north", "south")}
@@ -288,31 +305,31 @@ def check(args):
             wrong.append(f"{name} has no side in the settings")
         elif side != wanted:
             wrong.append(f"{name} on the {side} edge, not {wanted}")
-    report.result(bool(signal_pins) and not wrong, "pin sides", f"{len(signal_pins)} pins" +
+    report.result(bool(signal_pins) and not wrong, "pin_sides", "pin sides", f"{len(signal_pins)} pins" +
                   (f", {len(wrong)} misplaced, such as {wrong[0]}" if wrong else ""))
 
     top_layer = limits.get("routing", {}).get("top_layer")
     supply_layer = limits.get("routing", {}).get("top_supply_layer")
     if not top_layer or not supply_layer:
         raise Unreadable(f"{args.limits} has no [routing] layers")
-    report.result(settings["MAX_ROUTING_LAYER"] == top_layer, "signal routing layers",
+    report.result(settings["MAX_ROUTING_LAYER"] == top_layer, "routing_layers", "signal routing layers",
                   f"{settings.get('MIN_ROUTING_LAYER', '?')} to {settings['MAX_ROUTING_LAYER']}, limit {top_layer}")
     high = [name for name, pin in signal_pins.items()
             if any(LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer) for layer in pin["layers"])]
-    report.result(not high, "signal pins within the top routing layer", f"{len(high)} above {top_layer}")
+    report.result(not high, "pin_layers", "signal pins within the top routing layer", f"{len(high)} above {top_layer}")
     supply_pins = {name: pin for name, pin in layout["pins"].items() if pin["special"]}
     pin_layers = {layer for pin in supply_pins.values() for layer in pin["layers"]}
-    report.result(pin_layers == {supply_layer}, "supply pins", f"{' '.join(sorted(supply_pins))} on "
+    report.result(pin_layers == {supply_layer}, "supply_pins", "supply pins", f"{' '.join(sorted(supply_pins))} on "
                   f"{' '.join(sorted(pin_layers)) or 'no layer'}, limit {supply_layer}")
     above = [layer for layer in layout["special_layers"] if layer in LAYER_ORDER and
              LAYER_ORDER.index(layer) > LAYER_ORDER.index(supply_layer)]
-    report.result(bool(layout["special_layers"]) and not above, "grid layers",
+    report.result(bool(layout["special_layers"]) and not above, "grid_layers", "grid layers",
                   f"{' '.join(sorted(layout['special_layers'] & set(LAYER_ORDER)))}")
 
     # scan: every flop a scan flop, each enable reaching scan_en through buffers only
     plain = [name for name, item in cells.items() if item["master"].startswith(PLAIN_FLOPS)]
     scan = [name for name, item in cells.items() if item["master"].startswith(SCAN_FLOPS)]
-    report.result(not plain and (scan or args.level == "ure_top"), "scan flops",
+    report.result(not plain and (scan or args.level == "ure_top"), "scan_flops", "scan flops",
                   f"{len(scan)} scan flops, {len(plain)} plain")
     driver_of = {}
     net_of = {}
@@ -342,10 +359,14 @@ def check(args):
             net = net_of.get((drivers[0][0], "A"))
         if inverted or net is None or ("PIN", "scan_en") not in layout["nets"].get(net, []):
             unreached.append(name)
-    report.result(not unreached, "scan enables from scan_en", f"{len(unreached)} of {len(scan)} not reached" +
+    report.result(not unreached, "scan_enables", "scan enables from scan_en", f"{len(unreached)} of {len(scan)} not reached" +
                   (f", such as {unreached[0]}" if unreached else ""))
+    failures = report.gate.judge()
     print("NOTE chain order and length are not judged: the chains are stitched in a later pass")
-    return report.failures
+    if args.before_placement:
+        print("NOTE before placement the scan enables have no buffer tree yet, and tie cells and repair buffers "
+              "are not counted in utilization")
+    return failures
 
 
 def main():
@@ -355,13 +376,16 @@ def main():
     parser.add_argument("--settings", help="flow settings; default flow/LEVEL.mk")
     parser.add_argument("--limits", help="locked limits; default signoff/LEVEL.limits.toml")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells, SRAMs and partition")
+    parser.add_argument("--pending", help="pending list whose floorplan_ITEM_LEVEL rows cover a miss")
+    parser.add_argument("--before-placement", action="store_true",
+                        help="judge a floorplan's DEF, whose cells are not placed yet")
     args = parser.parse_args()
     args.def_file = args.def_file or f"build/{args.level}/place/placed.def"
     args.settings = args.settings or f"flow/{args.level}.mk"
     args.limits = args.limits or f"signoff/{args.level}.limits.toml"
     try:
         failures = check(args)
-    except Unreadable as error:
+    except (Unreadable, pending.Unreadable) as error:
         print(f"FAIL input: {error}")
         return 2
     print(f"{args.level}: {'floorplan check failed, ' + str(failures) + ' misses' if failures else 'floorplan check passed'}")

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Judge a routed level by its stage figures: router markers, unrouted nets
 and wiring faults, and setup and hold slack at each corner. A fault passes
-only where signoff/pending lists its sign-off item. Exit 0 when nothing
-unlisted fails, 1 when something does, 2 when a figure can't be read.
+only where tb/pending lists its sign-off item, and a row of this level's
+routing or slack under which nothing fails fails too. Exit 0 when nothing
+unlisted fails, 1 when something does, 2 when a figure or the list can't be
+read.
 """
 
 import argparse
-import fnmatch
-import os
 import re
 import sys
+
+import pending
 
 CORNERS = ("slow", "fast")
 
@@ -31,36 +33,11 @@ def read_metrics(path):
     return figures
 
 
-def read_pending(path):
-    rows = []
-    if not os.path.exists(path):
-        return rows
-    with open(path) as handle:
-        for line in handle:
-            line = line.strip()
-            if line and not line.startswith("#"):
-                rows.append(line.split()[0])
-    return rows
-
-
-def listed(item, rows):
-    level, rest = item.split(":", 1)
-    check, _, name = rest.partition(":")
-    for row in rows:
-        parts = row.split(":")
-        if len(parts) == 2 and fnmatch.fnmatchcase(level, parts[0]) and parts[1] == check:
-            return True
-        if len(parts) == 3 and fnmatch.fnmatchcase(level, parts[0]) and parts[1] == check \
-                and fnmatch.fnmatchcase(name, parts[2]):
-            return True
-    return False
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--metrics", required=True, help="metrics.tcl of the last routed stage")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default=pending.DEFAULT)
     args = parser.parse_args()
 
     figures = read_metrics(args.metrics)
@@ -71,26 +48,20 @@ def main():
         print(f"layout gate: {args.metrics} lacks {' '.join(missing)}")
         return 2
 
-    faults = []
-    if figures["drc_count"] > 0:
-        faults.append((f"{args.level}:routing:rules", f"{figures['drc_count']:.0f} router markers"))
-    if figures["unrouted_nets"] > 0 or figures["wiring_faults"] > 0:
-        faults.append((f"{args.level}:routing:opens",
-                       f"{figures['unrouted_nets']:.0f} unrouted nets, {figures['wiring_faults']:.0f} wiring faults"))
+    try:
+        gate = pending.Gate(args.pending, prefix="layout gate: ")
+    except pending.Unreadable as error:
+        print(f"layout gate: {error}")
+        return 2
+    level = args.level
+    gate.add(f"{level}:routing:rules", figures["drc_count"] == 0, f"{figures['drc_count']:.0f} router markers")
+    gate.add(f"{level}:routing:opens", figures["unrouted_nets"] == 0 and figures["wiring_faults"] == 0,
+             f"{figures['unrouted_nets']:.0f} unrouted nets, {figures['wiring_faults']:.0f} wiring faults")
     for kind in ("setup", "hold"):
         for corner in CORNERS:
             slack = figures[f"{kind}_wns_{corner}"]
-            if slack < 0:
-                faults.append((f"{args.level}:slack:{kind}/func/{corner}", f"{kind} slack {slack:.3f} ns"))
-
-    rows = read_pending(args.pending)
-    failed = 0
-    for item, text in faults:
-        if listed(item, rows):
-            print(f"layout gate: pending {item}: {text}")
-        else:
-            print(f"layout gate: FAIL {item}: {text}")
-            failed += 1
+            gate.add(f"{level}:slack:{kind}/func/{corner}", slack >= 0, f"{kind} slack {slack:.3f} ns")
+    failed = gate.judge()
     print(f"layout gate: {args.level} {'FAIL' if failed else 'PASS'}, "
           f"markers {figures['drc_count']:.0f}, unrouted {figures['unrouted_nets']:.0f}, "
           f"setup {min(figures['setup_wns_' + c] for c in CORNERS):.3f} ns, "

@@ -159,12 +159,12 @@ scan-shift-cases:
 	! grep -q "scan shift: chain 0 cycle" build/scan_case.txt
 	grep -q "scan shift: FAIL" build/scan_case.txt
 
-# the routed level's figures against signoff/pending, and the gate's own
-# cases: a layout with markers, an unrouted net and negative slack, and a
-# figure file that can't be read
+# the routed level's figures against tb/pending, and the gate's own
+# cases: a layout with markers, an unrouted net and negative slack, a row
+# under which nothing fails, and a figure file that can't be read
 .PHONY: layout-gate layout-gate-cases
 layout-gate: final
-	python3 flow/layout_gate.py --level $(LEVEL) --metrics $(BUILD)/final/metrics.tcl --pending signoff/pending
+	python3 flow/layout_gate.py --level $(LEVEL) --metrics $(BUILD)/final/metrics.tcl --pending tb/pending
 
 layout-gate-cases:
 	mkdir -p build
@@ -174,6 +174,10 @@ layout-gate-cases:
 	grep -q "FAIL ure_partition:routing:opens" build/layout_gate_bad.txt
 	grep -q "FAIL ure_partition:slack:setup/func/slow" build/layout_gate_bad.txt
 	grep -q "pending ure_partition:slack:hold/func/fast" build/layout_gate_bad.txt
+	python3 flow/layout_gate.py --level ure_partition --metrics tests/cases/layout_gate/bad_metrics.tcl \
+	  --pending tests/cases/layout_gate/stale_pending > build/layout_gate_stale.txt; test $$? -eq 1
+	grep -q "FAIL stale row ure_partition:slack:hold/func/slow" build/layout_gate_stale.txt
+	! grep -q "FAIL ure_partition:" build/layout_gate_stale.txt
 	python3 flow/layout_gate.py --level ure_partition --metrics tests/cases/layout_gate/truncated_metrics.tcl \
 	  > build/layout_gate_truncated.txt; test $$? -eq 2
 
@@ -184,11 +188,51 @@ picture: final
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/final.def PICTURE=doc/images/$(DESIGN).png \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -exit -no_init flow/picture.tcl
 
+# the level's run through placement against tb/pending; the stage reached
+# goes to build/ci/LEVEL.place for the early and floorplan checks
+.PHONY: place-gate place-gate-cases
+place-gate:
+	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(LEVEL) place; \
+	  python3 flow/place_gate.py --level $(LEVEL) --status $$? --figure-command "$(STAGE_FIGURE)" \
+	  --pending tb/pending --state build/ci/$(LEVEL).place
+
+# the gate must fail on a placement that does not legalize and is not
+# listed, on a listed placement that succeeds or misses setup, and on a
+# failed placement whose log gives no figure
+PLACE_CASE := build/place_gate_case
+place-gate-cases:
+	rm -rf $(PLACE_CASE) && mkdir -p $(PLACE_CASE)/synth $(PLACE_CASE)/floorplan $(PLACE_CASE)/place
+	touch $(PLACE_CASE)/synth/synth.stamp $(PLACE_CASE)/floorplan/floorplan.stamp
+	cp $(STAGE_FIGURE_CASE) $(PLACE_CASE)/place/place.log
+	python3 flow/place_gate.py --level ure_top --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
+	  --pending tests/cases/place_gate/none --state $(PLACE_CASE)/state > $(PLACE_CASE)/unlisted.txt; test $$? -eq 1
+	grep -q "FAIL ure_top_place: cells take 101.9% of the rows" $(PLACE_CASE)/unlisted.txt
+	grep -qx floorplan $(PLACE_CASE)/state
+	python3 flow/place_gate.py --level ure_top --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
+	  --pending tests/cases/place_gate/pending --state $(PLACE_CASE)/state > $(PLACE_CASE)/listed.txt
+	grep -q "pending ure_top_place: cells take 101.9% of the rows" $(PLACE_CASE)/listed.txt
+	cp $(STAGE_FIGURE_CLEAN_CASE) $(PLACE_CASE)/place/place.log
+	python3 flow/place_gate.py --level ure_top --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
+	  --pending tests/cases/place_gate/pending --state $(PLACE_CASE)/state > $(PLACE_CASE)/no_figure.txt; test $$? -eq 2
+	touch $(PLACE_CASE)/place/place.stamp
+	cp tests/cases/place_gate/metrics.tcl $(PLACE_CASE)/place/metrics.tcl
+	python3 flow/place_gate.py --level ure_top --status 0 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
+	  --pending tests/cases/place_gate/pending --state $(PLACE_CASE)/state > $(PLACE_CASE)/placed.txt; test $$? -eq 1
+	grep -q "FAIL stale row ure_top_place" $(PLACE_CASE)/placed.txt
+	grep -q "FAIL ure_top_place_setup: setup slack -0.120 ns" $(PLACE_CASE)/placed.txt
+	grep -qx place $(PLACE_CASE)/state
+
+# the placed level against the floorplan and scan targets; a level whose
+# placement is pending is judged on its floorplan for what that holds
+PLACE_STATE := $(shell cat build/ci/$(LEVEL).place 2>/dev/null)
+CHECK_DEF := $(if $(filter-out place,$(PLACE_STATE)),$(BUILD)/floorplan/floorplan.def --before-placement,$(BUILD)/place/placed.def)
 .PHONY: check-floorplan
 check-floorplan:
-	python3 flow/check_floorplan.py $(LEVEL) --def $(BUILD)/place/placed.def --lef $(SC_LEF) $(MACRO_LEFS)
+	python3 flow/check_floorplan.py $(LEVEL) --def $(CHECK_DEF) --lef $(SC_LEF) $(MACRO_LEFS) --pending tb/pending
 
-# the checker must refuse a layout that breaks the targets, and one that it can't read
+# the checker must refuse a layout that breaks the targets, a stale pending
+# row, an item left unjudged without a pending placement, and a layout that
+# it can't read
 .PHONY: check-floorplan-cases
 check-floorplan-cases:
 	mkdir -p $(BUILD)
@@ -198,5 +242,15 @@ check-floorplan-cases:
 	grep -q "FAIL macro ram_1 orientation: R90" $(BUILD)/bad_partition.txt
 	grep -q "FAIL pin sides" $(BUILD)/bad_partition.txt
 	grep -q "FAIL scan flops" $(BUILD)/bad_partition.txt
+	python3 flow/check_floorplan.py ure_partition --def tests/cases/floorplan/bad_partition.def \
+	  --settings tests/cases/floorplan/bad_partition.mk --lef $(SC_LEF) $(MACRO_LEFS) \
+	  --pending tests/cases/floorplan/pending > $(BUILD)/bad_partition_pending.txt; test $$? -eq 1
+	grep -q "pending scan flops: 1 scan flops, 1 plain" $(BUILD)/bad_partition_pending.txt
+	grep -q "FAIL stale row floorplan_utilization_ure_partition" $(BUILD)/bad_partition_pending.txt
+	grep -q "FAIL macro ram_1 orientation: R90" $(BUILD)/bad_partition_pending.txt
+	python3 flow/check_floorplan.py ure_partition --def tests/cases/floorplan/bad_partition.def --before-placement \
+	  --settings tests/cases/floorplan/bad_partition.mk --lef $(SC_LEF) $(MACRO_LEFS) \
+	  --pending tests/cases/floorplan/pending > $(BUILD)/bad_partition_unplaced.txt; test $$? -eq 1
+	grep -q "FAIL not judged cells outside macro halos" $(BUILD)/bad_partition_unplaced.txt
 	python3 flow/check_floorplan.py ure_partition --def tests/cases/floorplan/truncated_partition.def \
 	  --lef $(SC_LEF) $(MACRO_LEFS) > $(BUILD)/truncated_partition.txt; test $$? -eq 2
