@@ -70,6 +70,17 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_supplies(paths):
+    """Supply pins of each macro: name to POWER or GROUND."""
+    supplies = {}
+    for path in paths:
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", read_text(path), re.S | re.M):
+            pins = re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M)
+            supplies[name] = {pin: use for pin, pin_body in pins
+                              for use in re.findall(r"USE\s+(POWER|GROUND)", pin_body)}
+    return supplies
+
+
 def section(text, name):
     match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
     if not match:
@@ -126,8 +137,17 @@ def read_def(path):
             layout["blockages"].append([int(value) / scale for value in box])
 
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    layout["supply_nets"] = {}
     if special:
         layout["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", special.group(1)))
+        for entry in special.group(1).split(";\n"):
+            match = re.match(r"\s*- (\S+)(.*)", entry, re.S)
+            if match:
+                use = re.search(r"\+ USE (\S+)", match.group(2))
+                layout["supply_nets"][match.group(1)] = {
+                    "use": use.group(1) if use else None,
+                    "connections": re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0]),
+                    "routed": "+ ROUTED" in match.group(2)}
 
     for entry in section(text, "NETS").split(";\n"):
         entry = entry.strip()
@@ -326,6 +346,23 @@ def check(args):
     report.result(bool(layout["special_layers"]) and not above, "grid_layers", "grid layers",
                   f"{' '.join(sorted(layout['special_layers'] & set(LAYER_ORDER)))}")
 
+    # supplies: every supply pin of every master on a routed net of its kind
+    supplies = read_lef_supplies(args.lef)
+    joined = {}
+    for net, item in layout["supply_nets"].items():
+        for instance, pin in item["connections"]:
+            joined.setdefault((instance, pin), set()).add(net)
+    loose = []
+    for master in sorted({item["master"] for item in components.values()}):
+        for pin, use in sorted(supplies.get(master, {}).items()):
+            nets = joined.get(("*", pin), set())
+            if not any(layout["supply_nets"][net]["use"] == use and layout["supply_nets"][net]["routed"] for net in nets):
+                loose.append(f"{master} {pin}")
+    report.result(bool(layout["supply_nets"]) and not loose, "supply_nets", "supply nets",
+                  f"{' '.join(sorted(layout['supply_nets'])) or 'none'}" +
+                  (f", {len(loose)} supply pins on no routed net of their kind, such as {loose[0]}" if loose else
+                   ", every cell's and macro's supply pins joined"))
+
     # scan: every flop a scan flop, each enable reaching scan_en through buffers only
     plain = [name for name, item in cells.items() if item["master"].startswith(PLAIN_FLOPS)]
     scan = [name for name, item in cells.items() if item["master"].startswith(SCAN_FLOPS)]
@@ -362,6 +399,7 @@ def check(args):
     report.result(not unreached, "scan_enables", "scan enables from scan_en", f"{len(unreached)} of {len(scan)} not reached" +
                   (f", such as {unreached[0]}" if unreached else ""))
     failures = report.gate.judge()
+    args.open = report.gate.open
     print("NOTE chain order and length are not judged: the chains are stitched in a later pass")
     if args.before_placement:
         print("NOTE before placement the scan enables have no buffer tree yet, and tie cells and repair buffers "
@@ -388,7 +426,10 @@ def main():
     except (Unreadable, pending.Unreadable) as error:
         print(f"FAIL input: {error}")
         return 2
-    print(f"{args.level}: {'floorplan check failed, ' + str(failures) + ' misses' if failures else 'floorplan check passed'}")
+    if failures:
+        print(f"{args.level}: floorplan check failed, {failures} misses")
+    else:
+        print(f"{args.level}: floorplan check passed" + (f" with {args.open} pending" if args.open else ""))
     return 1 if failures else 0
 
 

@@ -242,6 +242,7 @@ check-floorplan-cases:
 	grep -q "FAIL macro ram_1 orientation: R90" $(BUILD)/bad_partition.txt
 	grep -q "FAIL pin sides" $(BUILD)/bad_partition.txt
 	grep -q "FAIL scan flops" $(BUILD)/bad_partition.txt
+	grep -q "FAIL supply nets: VDD VSS, 3 supply pins on no routed net" $(BUILD)/bad_partition.txt
 	python3 flow/check_floorplan.py ure_partition --def tests/cases/floorplan/bad_partition.def \
 	  --settings tests/cases/floorplan/bad_partition.mk --lef $(SC_LEF) $(MACRO_LEFS) \
 	  --pending tests/cases/floorplan/pending > $(BUILD)/bad_partition_pending.txt; test $$? -eq 1

@@ -69,16 +69,19 @@ class Gate:
     def judge(self):
         """Print each result and each stale row; return the number of failures."""
         failures = 0
+        self.open = 0
         for key, ok, text, cover, label in self.results:
             if ok:
                 word = "PASS"
             elif ok is None and cover and self.listed(cover):
                 word = f"not judged, as {cover} is pending,"
+                self.open += 1
             elif ok is None:
                 word = "FAIL not judged"
                 failures += 1
             elif self.listed(key):
                 word = "pending"
+                self.open += 1
             else:
                 word = "FAIL"
                 failures += 1
