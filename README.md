@@ -17,7 +17,7 @@ column east) is from the run `top_head_8544413` in `runs/runs.csv`.
 
 **The design is not signed off.** No run has given SIGNOFF PASS at either
 level. What is closed and what is open is listed below and in
-`signoff/pending` and `tb/pending`.
+`tb/pending`, the project's one pending list.
 
 ## Targets and results
 
@@ -40,9 +40,15 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs `signoff run --only lock,design,bench` on both levels, takes both
-levels through placement at full size, runs `signoff run --early` on each placed
-level, holds both placed levels to the floorplan and scan targets, and shows
-that each of the project's own checks fails on its bad input.
+levels through placement at full size (the partition on through routing to the
+abstract that the top places), runs `signoff run --early` on each placed
+level, holds both levels to the floorplan and scan targets, and shows that
+each of the project's own checks fails on its bad input. Every miss is judged
+against `tb/pending`: a listed miss is printed as pending with its figure, any
+other fails CI, and so does a row under which nothing fails. A level whose
+placement does not legalize passes only when its row (`ure_top_place`) is
+listed; its early checks then read its synthesized netlist, and its floorplan
+check reads the floorplan's DEF and names the items it could not judge.
 
 Other targets:
 
@@ -50,7 +56,7 @@ Other targets:
 |---|---|
 | `make final-partition`, `make final-top` | one level from synthesis to GDS (stages `synth floorplan place cts grt route eco final`) |
 | `make views-partition`, `make views-top` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make ci-layout` | both levels through detailed routing, judged against `signoff/pending` |
+| `make ci-layout` | both levels through detailed routing, judged against `tb/pending` |
 | `make signoff` | every level rebuilt to GDS, the sign-off command on both, then the project's own checks |
 | `make model` | the Murphi models of the recovery protocol (outside CI) |
 | `make pictures` | the layout pictures in `doc/images/` |
