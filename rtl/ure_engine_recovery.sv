@@ -242,16 +242,18 @@ module ure_engine_recovery #(
   // task lane state
   task_t       task1;
   task_t       task2;
-  task_t       task3;
   task_t       task_new;
   logic        task_issue;
   logic        task_cancel;
   logic        task_commit;
   logic [8:0]  scrub_issue;
   logic [8:0]  scrub_done;
-  logic        scrub_issued_all;
+  logic [9:0]  pass_left;
+  logic [9:0]  age_left;
+  logic [8:0]  scrub_in_flight;
   logic        pass_active;
   logic        pass_age;
+  logic [1:0][1:0] close_join;
   logic [1:0]  pass_parity;
   logic [1:0]  pass_close_leg;
   logic [1:0]  pass_close;
@@ -267,18 +269,17 @@ module ure_engine_recovery #(
 
   // lines held by a task in its lookup or update, and what a task did to the line that the
   // word lookup read in the same cycle
-  logic [1:0][LINES-1:0] task_pinned;
-  logic        task3_hit;
-  logic [1:0]  task3_line;
-  entry_t      task3_entry;
   logic        follow_invalid;
   logic        follow_release;
+  logic        follow_pass;
 
-  // write buffer of the task lane, one entry for both SRAMs
-  logic        buffer_pending;
-  logic        buffer_pair;
-  logic [7:0]  buffer_index;
-  entry_t      buffer_entry;
+  // a task's line allocation, which the word lookup of the next cycle must see
+  logic        task_allocate;
+  logic [1:0]  task_free_line;
+  logic        task_allocated;
+  logic        task_allocated_pair;
+  logic [1:0]  task_allocated_line;
+  logic        stage2_task_same;
 
   // stage 1: the word from the partition
   logic   word_in;
@@ -334,39 +335,20 @@ module ure_engine_recovery #(
     .read_data  (sram_read_data[1])
   );
 
-  // read data arrives late in the cycle and is registered beside the macro. A read issued
-  // before the task lane's pending write of the same entry takes the buffer instead
-  logic [1:0][7:0] read_index;
-  logic [1:0]      read_forward;
-
+  // read data arrives late in the cycle and is registered beside the macro
   always_ff @(posedge clk) begin
-    read_index <= sram_address;
+    read_data <= sram_read_data;
   end
 
-  always_comb begin
-    for (int pair = 0; pair < 2; pair++) begin
-      read_forward[pair] = buffer_pending && (buffer_pair == pair[0]) && (buffer_index == read_index[pair]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 2; pair++) begin
-      read_data[pair] <= read_forward[pair] ? 64'(buffer_entry) : sram_read_data[pair];
-    end
-  end
-
-  // memory port per pair: a word's read first, then the task lane's write, a write-back
-  // and a task read
+  // memory port per pair: a word's read first, then a write-back, then a task read
   logic [1:0]            word_read;
-  logic [1:0]            buffer_write;
   logic [1:0]            drain;
   logic [1:0][1:0]       drain_line;
-  logic                  task_free;
+  logic                  task_ready;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       word_read[pair] = word_in && word_token.frag_start && (word_token.port[1] == pair[0]);
-      buffer_write[pair] = buffer_pending && (buffer_pair == pair[0]) && !word_read[pair] && !sweeping;
       drain[pair] = 1'b0;
       drain_line[pair] = '0;
       for (int line = LINES - 1; line >= 0; line--) begin
@@ -375,7 +357,7 @@ module ure_engine_recovery #(
           drain_line[pair] = 2'(line);
         end
       end
-      drain[pair] = drain[pair] && !word_read[pair] && !buffer_write[pair] && !sweeping;
+      drain[pair] = drain[pair] && !word_read[pair] && !sweeping;
     end
 
     // cuts first, then a clear, then the scrub; a task read that a cancel kills is harmless
@@ -389,13 +371,13 @@ module ure_engine_recovery #(
       task_new.kind = TASK_CLEAR;
       task_new.pair = clear_pair;
       task_new.index = clear_index;
-    end else if (pass_active && !scrub_issued_all) begin
+    end else if (pass_active && (pass_left > {1'b0, scrub_in_flight})) begin
       task_new.kind = TASK_SCRUB;
       task_new.pair = scrub_issue[0];
       task_new.index = scrub_issue[8:1];
     end
-    task_free = !word_read[task_new.pair] && !buffer_write[task_new.pair] && !drain[task_new.pair];
-    task_issue = (task_new.kind != TASK_NONE) && task_free && !sweeping;
+    task_ready = !word_read[task_new.pair] && !drain[task_new.pair];
+    task_issue = (task_new.kind != TASK_NONE) && task_ready && !sweeping;
 
     for (int pair = 0; pair < 2; pair++) begin
       sram_enable[pair] = 1'b0;
@@ -409,11 +391,6 @@ module ure_engine_recovery #(
         sram_write_data[pair] = '0;
       end else if (word_read[pair]) begin
         sram_enable[pair] = 1'b1;
-      end else if (buffer_write[pair]) begin
-        sram_enable[pair] = 1'b1;
-        sram_write[pair] = 1'b1;
-        sram_address[pair] = buffer_index;
-        sram_write_data[pair] = buffer_entry;
       end else if (drain[pair]) begin
         sram_enable[pair] = 1'b1;
         sram_write[pair] = 1'b1;
@@ -475,6 +452,7 @@ module ure_engine_recovery #(
     if (!rst_n) begin
       stage2_hits <= '0;
       stage2_same <= 1'b0;
+      stage2_task_same <= 1'b0;
       stage2_slot_active <= 1'b0;
       stage2_slot_line <= '0;
     end else begin
@@ -487,6 +465,7 @@ module ure_engine_recovery #(
         stage2_slot_line <= slot_line[stage1.port];
       end
       stage2_same <= (stage1.port[1] == stage2.port[1]) && (stage1.index == stage2.index);
+      stage2_task_same <= (stage1.port[1] == task2.pair) && (stage1.index == task2.index);
       for (int line = 0; line < LINES; line++) begin
         stage2_hits[line] <= line_valid[stage1.port[1]][line] && (line_index[stage1.port[1]][line] == stage1.index);
       end
@@ -510,11 +489,13 @@ module ure_engine_recovery #(
       if (stage3_allocated && (stage3.port[1] == lookup_pair) && stage3_select[line]) begin
         lookup_hits[line] = stage2_same;
       end
+      if (task_allocated && (task_allocated_pair == lookup_pair) && (task_allocated_line == 2'(line))) begin
+        lookup_hits[line] = stage2_task_same;
+      end
       // a line is free when nothing refers to it, its write-back is done and the update stage is not on it
       lookup_free[line] = !line_valid[lookup_pair][line]
                           || (!line_dirty[lookup_pair][line] && !line_referenced[lookup_pair][line]
-                              && !(stage3_has_line && (stage3.port[1] == lookup_pair) && (stage3_line == 2'(line)))
-                              && !task_pinned[lookup_pair][line]);
+                              && !(stage3_has_line && (stage3.port[1] == lookup_pair) && (stage3_line == 2'(line))));
       if (lookup_hits[line]) begin
         lookup_hit = 1'b1;
         lookup_hit_line = 2'(line);
@@ -770,11 +751,15 @@ module ure_engine_recovery #(
                          && (lookup_entry.copy[!lookup_leg] == COPY_MEMBER) && !lookup_other_in_flight
                          && (lookup_entry.copy[lookup_leg] == COPY_MEMBER) && !stage2.frame_start;
 
-  // a fragment start on an entry that the closing pass has not reached yet closes it first
+  // a fragment start on an entry that the closing pass has not reached yet closes it first; the
+  // other leg's copy does so only where no abort is due, which the pass then sends
   logic close_here;
 
   assign close_here = lookup_word && stage2.frag_start && lookup_has_line && pass_active
-                      && pass_close[lookup_pair] && (lookup_entry.pass != pass_parity[lookup_pair]);
+                      && pass_close[lookup_pair] && (lookup_entry.pass != pass_parity[lookup_pair])
+                      && ((pass_close_leg[lookup_pair] == lookup_leg)
+                          || ((lookup_entry.copy[!lookup_leg] != COPY_UNDECIDED)
+                              && !((lookup_entry.delta != 5'd0) && (lookup_entry.source != lookup_leg))));
 
   // stage 3 registers beside the token
   logic       stage3_follows;
@@ -897,6 +882,7 @@ module ure_engine_recovery #(
   logic last_open;
   logic last_jump;
   logic last_count;
+  logic last_pass;
 
   logic       seq_fresh;
   logic       seq_next;
@@ -947,16 +933,11 @@ module ure_engine_recovery #(
   logic   close_output;
 
   logic   close_leg;
-  logic   close_needs_output;
 
   assign close_leg = stage3_pass_leg;
-  assign close_needs_output = (current.copy[close_leg] == COPY_UNDECIDED)
-                              || ((current.delta != 5'd0) && (current.source == close_leg));
-
-  // the other leg's copy closes the entry only where no abort is due, which the pass sends
   always_comb begin
-    close_inline = stage3_close && (current.pass != pass_parity[work_pair])
-                   && ((close_leg == work_leg) || !close_needs_output);
+    close_inline = stage3_close && !(stage3_follows && last_pass) && !follow_pass
+                   && ((close_leg == work_leg) || !stage3_follows);
     closed = current;
     close_output = 1'b0;
     if (close_inline) begin
@@ -1082,8 +1063,8 @@ module ure_engine_recovery #(
   logic head_cut;
 
   assign head_cut = (slot_cut[work_port] && !stage3.frag_start)
-                    || ((task3.kind == TASK_CUT) && task3_hit && (task3.pair == work_pair) && (task3.leg == work_leg)
-                        && (task3_line == stage3_line));
+                    || ((task2.kind == TASK_CUT) && task_hit && (task2.pair == work_pair) && (task2.leg == work_leg)
+                        && (task_line == stage3_line));
 
   assign stream_word = (stage3.kind == TOKEN_WORD) && stage3_has_line
                        && (!stage3.fault || (stage3.frag_end && stage3.error));
@@ -1423,11 +1404,11 @@ module ure_engine_recovery #(
   always_comb begin
     updated_after = updated;
     ended_after = ended_bad;
-    if (task_merge && (task3.kind == TASK_CUT) && !opened && !frame_closed && !ending) begin
-      updated_after = cut_entry(updated, task3.leg, stage3_type_c);
+    if (task_merge && (task2.kind == TASK_CUT) && !opened && !frame_closed && !ending) begin
+      updated_after = cut_entry(updated, task2.leg, stage3_type_c);
     end
     // a scrub visit patches the fields it owns; an age the update has set stays
-    if (task_merge && (task3.kind == TASK_SCRUB)) begin
+    if (task_merge && (task2.kind == TASK_SCRUB)) begin
       if (task_closed) begin
         updated_after.copy[task_close_leg] = COPY_NONE;
         updated_after.held = task_updated.held;
@@ -1440,7 +1421,7 @@ module ure_engine_recovery #(
         updated_after.age = task_updated.age;
       end
     end
-    if (task_merge && (task3.kind == TASK_CLEAR)) begin
+    if (task_merge && (task2.kind == TASK_CLEAR)) begin
       updated_after.valid = 1'b0;
       updated_after.held = '0;
       ended_after.valid = 1'b0;
@@ -1453,6 +1434,16 @@ module ure_engine_recovery #(
   // line, slot and partner updates; a fragment start in the lookup stage takes its slot
   // and line ahead of the update stage's release
   logic lookup_takes_slot;
+  logic [1:0] task_write_line;
+  entry_t [1:0] fill_entry;
+
+  assign task_write_line = task_hit ? task_line : task_free_line;
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      fill_entry[pair] = (task_line_write && (task2.pair == pair[0])) ? task_updated : entry_t'(read_data[pair]);
+    end
+  end
 
   assign lookup_takes_slot = lookup_word && stage2.frag_start;
 
@@ -1476,6 +1467,7 @@ module ure_engine_recovery #(
       last_open <= 1'b0;
       last_jump <= 1'b0;
       last_count <= 1'b0;
+      last_pass <= 1'b0;
     end else begin
       for (int pair = 0; pair < 2; pair++) begin
         if (drain[pair]) begin
@@ -1483,10 +1475,19 @@ module ure_engine_recovery #(
         end
       end
 
+      // a word's allocation and a task's write share one port per pair, since they never
+      // meet on one pair in a cycle
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int line = 0; line < LINES; line++) begin
+          if ((lookup_allocate && (lookup_pair == pair[0]) && (lookup_line == 2'(line)))
+              || (task_line_write && (task2.pair == pair[0]) && (task_write_line == 2'(line)))) begin
+            line_entry[pair][line] <= fill_entry[pair];
+          end
+        end
+      end
       if (lookup_allocate) begin
         line_valid[lookup_pair][lookup_line] <= 1'b1;
         line_index[lookup_pair][lookup_line] <= stage2.index;
-        line_entry[lookup_pair][lookup_line] <= entry_t'(read_data[lookup_pair]);
       end
 
       for (int pair = 0; pair < 2; pair++) begin
@@ -1500,14 +1501,18 @@ module ure_engine_recovery #(
 
       // a task's own write, on a line that the update stage does not write
       if (task_line_write) begin
-        line_entry[task3.pair][task3_line] <= task_updated;
-        line_dirty[task3.pair][task3_line] <= 1'b1;
+        line_dirty[task2.pair][task_write_line] <= 1'b1;
+      end
+      if (task_allocate) begin
+        line_valid[task2.pair][task_free_line] <= 1'b1;
+        line_index[task2.pair][task_free_line] <= task2.index;
       end
 
       last_commit <= ending && verdict_good;
       last_open <= opened;
       last_jump <= opened && seq_jump && resolved.valid;
       last_count <= opened || passing;
+      last_pass <= close_inline;
 
       if (stream_word) begin
         // the other leg's copy of the same stream carries the same delivered-byte CRC
@@ -1528,9 +1533,9 @@ module ure_engine_recovery #(
       if ((stage3.kind == TOKEN_WORD) && (stage3.frag_start || !slot_deciding_next)) begin
         slot_cut[work_port] <= 1'b0;
       end
-      if (task_commit && (task3.kind == TASK_CUT) && task3_hit && slot_active[{task3.pair, task3.leg}]
-          && slot_deciding[{task3.pair, task3.leg}] && (slot_line[{task3.pair, task3.leg}] == task3_line)) begin
-        slot_cut[{task3.pair, task3.leg}] <= 1'b1;
+      if (task_commit && (task2.kind == TASK_CUT) && task_hit && slot_active[{task2.pair, task2.leg}]
+          && slot_deciding[{task2.pair, task2.leg}] && (slot_line[{task2.pair, task2.leg}] == task_line)) begin
+        slot_cut[{task2.pair, task2.leg}] <= 1'b1;
       end
 
       // a partner context lives until its copy's fragment ends, it fails its qualification,
@@ -1544,10 +1549,10 @@ module ure_engine_recovery #(
           && (slot_line[{work_pair, partner_leg[work_pair]}] == stage3_line)) begin
         partner_valid[work_pair] <= 1'b0;
       end
-      if (task_commit && task3_hit && task_released && partner_valid[task3.pair]
-          && slot_active[{task3.pair, partner_leg[task3.pair]}]
-          && (slot_line[{task3.pair, partner_leg[task3.pair]}] == task3_line)) begin
-        partner_valid[task3.pair] <= 1'b0;
+      if (task_commit && task_hit && task_released && partner_valid[task2.pair]
+          && slot_active[{task2.pair, partner_leg[task2.pair]}]
+          && (slot_line[{task2.pair, partner_leg[task2.pair]}] == task_line)) begin
+        partner_valid[task2.pair] <= 1'b0;
       end
 
       if (lookup_takes_slot) begin
@@ -1571,33 +1576,47 @@ module ure_engine_recovery #(
   end
   // synthesis translate_on
 
-  // task lane: issue with a read of the pair's SRAM in a cycle that no word, write or write-back
-  // takes, look the entry up in the lines, then update the line or write the entry back
-  // through the buffer. A task that cannot finish cancels itself and every later task, and
-  // the lane issues again from the first unfinished one
+  // task lane: a task reads its pair's SRAM in a cycle that no word or write-back takes, and two
+  // cycles later updates its entry in the line that holds it, or in a free line that it loads
+  // from the read data and leaves to the write-back. A task takes a line only while another one
+  // stays free for a fragment start. A task that cannot finish cancels itself and the task
+  // behind it, and the lane issues again from the first unfinished one
+  logic [LINES-1:0] task_hits;
   logic [LINES-1:0] task2_hits;
-  logic             task2_hit;
-  logic [1:0]       task2_line;
-  logic             task2_cancel;
+  logic             task2_same_word;
+  logic             task2_same_task;
+  logic             task_hit;
+  logic [1:0]       task_line;
+  logic [LINES-1:0] task_free;
+  logic [1:0]       task_free_count;
 
   always_comb begin
-    task2_hit = 1'b0;
-    task2_line = '0;
+    task_hit = 1'b0;
+    task_line = '0;
+    task_free_line = '0;
+    task_free_count = '0;
     for (int line = LINES - 1; line >= 0; line--) begin
-      task2_hits[line] = line_valid[task2.pair][line] && (line_index[task2.pair][line] == task2.index);
-      if (task2_hits[line]) begin
-        task2_hit = 1'b1;
-        task2_line = 2'(line);
+      // compared a cycle ahead; only the allocation of that cycle changes a line's index since
+      task_hits[line] = task2_hits[line];
+      if (stage3_allocated && (stage3.port[1] == task2.pair) && stage3_select[line]) begin
+        task_hits[line] = task2_same_word;
       end
-    end
-    // a later task on the entry of the task in the update would read it stale
-    task2_cancel = (task2.kind != TASK_NONE) && (task3.kind != TASK_NONE) && (task2.pair == task3.pair)
-                   && (task2.index == task3.index);
-    for (int pair = 0; pair < 2; pair++) begin
-      for (int line = 0; line < LINES; line++) begin
-        task_pinned[pair][line] = ((task2.kind != TASK_NONE) && task2_hit && (task2.pair == pair[0]) && (task2_line == 2'(line)))
-                                  || ((task3.kind != TASK_NONE) && task3_hit && (task3.pair == pair[0]) && (task3_line == 2'(line)));
+      if (task_allocated && (task_allocated_pair == task2.pair) && (task_allocated_line == 2'(line))) begin
+        task_hits[line] = task2_same_task;
       end
+      if (task_hits[line]) begin
+        task_hit = 1'b1;
+        task_line = 2'(line);
+      end
+      // no word allocates on this pair in this cycle, since the task read the SRAM
+      task_free[line] = !line_valid[task2.pair][line]
+                        || (!line_dirty[task2.pair][line] && !line_referenced[task2.pair][line]
+                            && !(stage3_has_line && (stage3.port[1] == task2.pair) && (stage3_line == 2'(line)))
+                            && !(lookup_has_line && (lookup_pair == task2.pair) && (lookup_line == 2'(line))));
+      if (task_free[line]) begin
+        task_free_line = 2'(line);
+      end
+      task_free_count = task_free_count + 2'(task_free[line]);
     end
   end
 
@@ -1617,11 +1636,11 @@ module ure_engine_recovery #(
   logic       task_type_c;
   logic       task_close_leg;
 
-  assign task_type_c = cfg_type_c[task3.pair];
-  assign task_close_leg = pass_close_leg[task3.pair];
+  assign task_type_c = cfg_type_c[task2.pair];
+  assign task_close_leg = pass_close_leg[task2.pair];
 
   always_comb begin
-    task_current = task3_hit ? line_entry[task3.pair][task3_line] : task3_entry;
+    task_current = task_hit ? line_entry[task2.pair][task_line] : entry_t'(read_data[task2.pair]);
     task_updated = task_current;
     task_output = 1'b0;
     task_out_port_leg = task_current.source;
@@ -1631,10 +1650,10 @@ module ure_engine_recovery #(
     task_aged = 1'b0;
     task_closed = 1'b0;
     task_reset = 1'b0;
-    case (task3.kind)
+    case (task2.kind)
       TASK_CUT: begin
-        task_released = (task_current.delta != 5'd0) && (task_current.opener == task3.leg);
-        task_updated = cut_entry(task_current, task3.leg, task_type_c);
+        task_released = (task_current.delta != 5'd0) && (task_current.opener == task2.leg);
+        task_updated = cut_entry(task_current, task2.leg, task_type_c);
       end
       TASK_CLEAR: begin
         task_invalidated = 1'b1;
@@ -1643,7 +1662,7 @@ module ure_engine_recovery #(
       end
       TASK_SCRUB: begin
         // closing pass after a fault, unless a copy has closed the entry already
-        if (pass_close[task3.pair] && (task_current.pass != pass_parity[task3.pair])) begin
+        if (pass_close[task2.pair] && (task_current.pass != pass_parity[task2.pair])) begin
           task_closed = 1'b1;
           if (task_current.copy[task_close_leg] == COPY_UNDECIDED) begin
             task_output = 1'b1;
@@ -1659,7 +1678,7 @@ module ure_engine_recovery #(
             task_updated.held[task_close_leg] = task_current.valid || (task_current.copy[task_close_leg] != COPY_NONE);
             task_updated.held[!task_close_leg] = 1'b0;
           end
-          task_updated.pass = pass_parity[task3.pair];
+          task_updated.pass = pass_parity[task2.pair];
         end
         // ageing: frame age while open, recovery timeout while idle
         if (pass_age && !task_output) begin
@@ -1710,96 +1729,109 @@ module ure_engine_recovery #(
       default: begin
       end
     endcase
-    task_changed = task_updated != task_current;
+    // a scrub rewrites only entries that it closes or ages
+    task_changed = (task2.kind != TASK_SCRUB) || task_closed
+                   || (pass_age && ((task_current.delta != 5'd0) || (task_current.copy != '0) || task_current.valid
+                                    || (task_current.held != '0)));
     task_patchable = !task_output && !task_invalidated && !task_released && !task_reset;
   end
 
-  // a cut or clear on the line that the update stage writes is merged into that write; a
-  // scrub waits for another cycle. A task on an entry outside the lines gives way to a word
-  // that is reading the same entry, and an abort of a task needs a cycle without a word
+  // a cut or clear on the line that the update stage writes is merged into that write, and a
+  // scrub visit patched into it where it can be; an abort of a task needs a cycle without a word
   logic word_writes_task_line;
   logic task_cancel_update;
   logic task_line_write;
-  logic task_buffer_load;
 
-  assign word_writes_task_line = write_entry && task3_hit && stage3_target[task3.pair][task3_line];
+  assign word_writes_task_line = write_entry && task_hit && stage3_target[task2.pair][task_line];
 
   always_comb begin
     task_cancel_update = 1'b0;
-    if (task3.kind != TASK_NONE) begin
+    if (task2.kind != TASK_NONE) begin
       if (task_output && out_valid) begin
         task_cancel_update = 1'b1;
       end
-      if (word_writes_task_line && (task3.kind == TASK_SCRUB) && !task_patchable) begin
+      if (word_writes_task_line && (task2.kind == TASK_SCRUB) && !task_patchable) begin
         task_cancel_update = 1'b1;
       end
-      if (!task3_hit && lookup_allocate && (lookup_pair == task3.pair) && (stage2.index == task3.index)) begin
-        task_cancel_update = 1'b1;
-      end
-      if (!task3_hit && (stage1.kind == TOKEN_WORD) && stage1.frag_start && (stage1.port[1] == task3.pair)
-          && (stage1.index == task3.index)) begin
-        task_cancel_update = 1'b1;
-      end
-      if (!task3_hit && task_changed && buffer_pending && (buffer_write == 2'b00)) begin
+      if (!task_hit && task_changed && (task_free_count < 2'd2)) begin
         task_cancel_update = 1'b1;
       end
     end
-    task_cancel = task_cancel_update || task2_cancel;
-    task_commit = (task3.kind != TASK_NONE) && !task_cancel_update;
+    task_cancel = task_cancel_update;
+    task_commit = (task2.kind != TASK_NONE) && !task_cancel_update;
     task_merge = task_commit && word_writes_task_line;
-    task_line_write = task_commit && task3_hit && !word_writes_task_line && task_changed;
-    task_buffer_load = task_commit && !task3_hit && task_changed;
+    task_allocate = task_commit && !task_hit && task_changed;
+    task_line_write = task_commit && !word_writes_task_line && task_changed;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       task1 <= '0;
       task2 <= '0;
-      task3 <= '0;
-      task3_hit <= 1'b0;
-      task3_line <= '0;
-      buffer_pending <= 1'b0;
+      task_allocated <= 1'b0;
+      task2_hits <= '0;
+      task2_same_word <= 1'b0;
+      task2_same_task <= 1'b0;
       follow_invalid <= 1'b0;
       follow_release <= 1'b0;
+      follow_pass <= 1'b0;
     end else begin
       task1 <= (task_issue && !task_cancel) ? task_new : '0;
       task2 <= task_cancel ? '0 : task1;
-      task3 <= task_cancel ? '0 : task2;
-      task3_hit <= task2_hit;
-      task3_line <= task2_line;
-      if (buffer_write != 2'b00) begin
-        buffer_pending <= 1'b0;
+      task_allocated <= task_allocate;
+      for (int line = 0; line < LINES; line++) begin
+        task2_hits[line] <= line_valid[task1.pair][line] && (line_index[task1.pair][line] == task1.index);
       end
-      if (task_buffer_load) begin
-        buffer_pending <= 1'b1;
-      end
+      task2_same_word <= (stage2.port[1] == task1.pair) && (stage2.index == task1.index);
+      task2_same_task <= (task2.pair == task1.pair) && (task2.index == task1.index);
       // the word in the lookup read the line before this task's update
-      follow_invalid <= task_commit && task3_hit && lookup_has_line && (lookup_pair == task3.pair)
-                        && (lookup_line == task3_line) && task_invalidated;
-      follow_release <= task_commit && task3_hit && lookup_has_line && (lookup_pair == task3.pair)
-                        && (lookup_line == task3_line) && task_released;
+      follow_invalid <= task_commit && task_hit && lookup_has_line && (lookup_pair == task2.pair)
+                        && (lookup_line == task_line) && task_invalidated;
+      follow_release <= task_commit && task_hit && lookup_has_line && (lookup_pair == task2.pair)
+                        && (lookup_line == task_line) && task_released;
+      follow_pass <= task_commit && task_hit && lookup_has_line && (lookup_pair == task2.pair)
+                     && (lookup_line == task_line) && task_closed;
     end
   end
 
   always_ff @(posedge clk) begin
-    task3_entry <= entry_t'(read_data[task2.pair]);
-    if (task_buffer_load) begin
-      buffer_pair <= task3.pair;
-      buffer_index <= task3.index;
-      buffer_entry <= task_updated;
-    end
+    task_allocated_pair <= task2.pair;
+    task_allocated_line <= task_free_line;
   end
 
-  // scrub passes: ageing on every tick, closing a leg after its fault
+  // scrub passes: ageing on every tick, closing a leg after its fault. A pass visits 512
+  // entries from wherever the pointer stands. A fault joins the running pass at once, which then
+  // goes on for a whole round from there, ageing only the entries of its first round
   logic [3:0] fault_previous;
   logic [3:0] fault_rising;
   logic [3:0] fault_events_pending;
   logic       scrub_finished;
   logic [8:0] scrub_done_next;
+  logic [9:0] pass_left_next;
 
   assign fault_rising = port_fault & ~fault_previous;
-  assign scrub_finished = task_commit && (task3.kind == TASK_SCRUB);
+  assign scrub_finished = task_commit && (task2.kind == TASK_SCRUB);
   assign scrub_done_next = scrub_done + 9'(scrub_finished);
+  assign scrub_in_flight = scrub_issue - scrub_done;
+  assign pass_age = age_left != 10'd0;
+  assign pass_left_next = pass_left - 10'(scrub_finished);
+
+  // a request joins a pass that is not closing the pair's other leg; one for the leg that the
+  // pass is closing already is absorbed, since the fault word and the rising fault level of one
+  // fault both ask, and a second flip of the parity would leave the entries ahead unclosed
+  logic [1:0][1:0] close_absorb;
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      close_join[pair][0] = close_request[pair][0] && (!pass_active || !pass_close[pair] || !pass_close_leg[pair]);
+      close_join[pair][1] = close_request[pair][1] && !close_join[pair][0]
+                            && (!pass_active || !pass_close[pair] || pass_close_leg[pair]);
+      for (int leg = 0; leg < 2; leg++) begin
+        close_absorb[pair][leg] = close_join[pair][leg] && pass_active && pass_close[pair]
+                                  && (pass_close_leg[pair] == leg[0]);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1808,61 +1840,59 @@ module ure_engine_recovery #(
       age_request <= 1'b0;
       close_request <= '0;
       pass_active <= 1'b0;
-      pass_age <= 1'b0;
+      pass_left <= '0;
+      age_left <= '0;
       pass_parity <= '0;
       pass_close <= '0;
       pass_close_leg <= '0;
       scrub_issue <= '0;
       scrub_done <= '0;
-      scrub_issued_all <= 1'b0;
       clear_issued <= 1'b0;
     end else begin
       fault_previous <= port_fault;
       fault_events_pending <= (fault_events_pending | fault_rising) & ~(fault_events_pending & -fault_events_pending);
 
+      scrub_done <= scrub_done_next;
+      if (task_cancel) begin
+        scrub_issue <= scrub_done_next;
+      end else if (task_issue && (task_new.kind == TASK_SCRUB)) begin
+        scrub_issue <= scrub_issue + 9'd1;
+      end
+      if (scrub_finished && pass_age) begin
+        age_left <= age_left - 10'd1;
+      end
+      pass_left <= pass_left_next;
+      if (pass_active && (pass_left_next == 10'd0)) begin
+        pass_active <= 1'b0;
+        pass_close <= '0;
+      end
+
+      if (!pass_active && age_request) begin
+        pass_active <= 1'b1;
+        pass_left <= 10'd512;
+        age_left <= 10'd512;
+        age_request <= 1'b0;
+      end
       if (age_tick) begin
         age_request <= 1'b1;
+      end
+
+      // each pair's parity flips only with a closing pass of its own
+      for (int pair = 0; pair < 2; pair++) begin
+        if (close_absorb[pair] != 2'b00) begin
+          close_request[pair] <= close_request[pair] & ~close_absorb[pair];
+        end else if (close_join[pair] != 2'b00) begin
+          pass_active <= 1'b1;
+          pass_left <= 10'd512;
+          pass_close[pair] <= 1'b1;
+          pass_close_leg[pair] <= close_join[pair][1];
+          pass_parity[pair] <= !pass_parity[pair];
+          close_request[pair] <= close_request[pair] & ~close_join[pair];
+        end
       end
       for (int port = 0; port < 4; port++) begin
         if (fault_rising[port] || ((stage3.kind == TOKEN_WORD) && stage3.fault && (stage3.port == port[1:0]))) begin
           close_request[port / 2][port % 2] <= 1'b1;
-        end
-      end
-
-      // each pair's parity flips only with a closing pass of its own
-      if (!pass_active) begin
-        if (age_request || (close_request != '0)) begin
-          pass_active <= 1'b1;
-          pass_age <= age_request;
-          age_request <= age_tick;
-          scrub_issue <= '0;
-          scrub_done <= '0;
-          scrub_issued_all <= 1'b0;
-          for (int pair = 0; pair < 2; pair++) begin
-            pass_close[pair] <= close_request[pair] != '0;
-            pass_close_leg[pair] <= !close_request[pair][0];
-            if (close_request[pair] != '0) begin
-              pass_parity[pair] <= !pass_parity[pair];
-            end
-            if (close_request[pair][0]) begin
-              close_request[pair][0] <= 1'b0;
-            end else begin
-              close_request[pair][1] <= 1'b0;
-            end
-          end
-        end
-      end else begin
-        scrub_done <= scrub_done_next;
-        if (task_cancel) begin
-          scrub_issue <= scrub_done_next;
-          scrub_issued_all <= 1'b0;
-        end else if (task_issue && (task_new.kind == TASK_SCRUB)) begin
-          scrub_issue <= scrub_issue + 9'd1;
-          scrub_issued_all <= scrub_issue == 9'h1FF;
-        end
-        if (scrub_finished && (scrub_done == 9'h1FF)) begin
-          pass_active <= 1'b0;
-          pass_close <= '0;
         end
       end
 
@@ -1874,7 +1904,7 @@ module ure_engine_recovery #(
     end
   end
 
-  assign clear_done = task_commit && (task3.kind == TASK_CLEAR);
+  assign clear_done = task_commit && (task2.kind == TASK_CLEAR);
 
   // cuts wait in a queue and are applied in order; the top sends at most one a cycle
   logic       cut_arrives;
@@ -1883,7 +1913,7 @@ module ure_engine_recovery #(
 
   assign cut_arrives = cut_valid && (cut_stream[11:10] == PARTITION[1:0]);
   assign cut_head = cut_stream_queue[cut_issue[2:0]];
-  assign cut_finished = task_commit && (task3.kind == TASK_CUT);
+  assign cut_finished = task_commit && (task2.kind == TASK_CUT);
   assign cut_done_next = cut_done + 4'(cut_finished);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1964,7 +1994,7 @@ module ure_engine_recovery #(
       port_open <= '0;
       port_leg <= '0;
     end else if (task_commit && task_output) begin
-      port_open[{task3.pair, task_out_port_leg}] <= 1'b0;
+      port_open[{task2.pair, task_out_port_leg}] <= 1'b0;
     end else if (send_word) begin
       if (send_closes) begin
         port_open[out_port] <= 1'b0;
@@ -2001,9 +2031,9 @@ module ure_engine_recovery #(
       if (task_commit && task_output) begin
         // a task's abort, in a cycle without a word
         pack_valid <= 1'b1;
-        pack_port <= {task3.pair, task_out_port_leg};
+        pack_port <= {task2.pair, task_out_port_leg};
         pack_lanes <= 4'd0;
-        pack_stream <= {PARTITION[1:0], task3.pair, task_out_leg, task3.index};
+        pack_stream <= {PARTITION[1:0], task2.pair, task_out_leg, task2.index};
         pack_start <= 1'b0;
         pack_end <= 1'b1;
         pack_abort <= 1'b1;
