@@ -11,6 +11,8 @@ import sys
 SHORTFALL = re.compile(r"\[INFO LPN-0112\] The cells, with padding, take ([\d.]+) um\^2, "
                        r"and the rows have ([\d.]+) um\^2 .*?: (\d+) sites are lacking")
 ERROR = re.compile(r"\[ERROR (\w+-\d+)\] (.*)")
+# an error raised by one of the flow's own scripts
+SCRIPT_ERROR = re.compile(r"^Error: (\S+), (\d+) (.*)$", re.M)
 
 
 def main():
@@ -32,6 +34,10 @@ def main():
         return 0
     if error:
         print(f"stopped on {error.group(1)}: {error.group(2).strip()}")
+        return 0
+    script_error = SCRIPT_ERROR.search(text)
+    if script_error:
+        print(f"stopped in {script_error.group(1)} line {script_error.group(2)}: {script_error.group(3).strip()}")
         return 0
     print(f"no figure: {sys.argv[1]} holds no error")
     return 2

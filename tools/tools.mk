@@ -25,3 +25,4 @@ tool-versions:
 STAGE_FIGURE := python3 tools/stage_figure.py
 STAGE_FIGURE_CASE := tools/cases/place_shortfall.log
 STAGE_FIGURE_CLEAN_CASE := tools/cases/place_no_error.log
+STAGE_FIGURE_ROUTE_CASE := tools/cases/route_overflow.log
