@@ -97,12 +97,21 @@ ci-function:
 	signoff run signoff/ure_top.toml --only lock,design,bench --out build/ci/top_function -j 8
 	signoff run signoff/ure_partition.toml --only lock,design,bench --out build/ci/partition_function -j 8
 
+# The top places the partition by its abstract. Where the partition's own
+# run to its abstract stops on a pending row (global routes that overflow),
+# the abstract comes from a trial that lets detailed routing start from up
+# to PARTITION_TRIAL_OVERFLOW tracks of overflow, and the partition's layout
+# gate then judges that trial.
+PARTITION_TRIAL_OVERFLOW := 10
 ci-place:
 	$(LEVEL_MAKE) LEVEL=ure_partition place-gate-cases
 	$(LEVEL_MAKE) LEVEL=ure_partition layout-gate-cases
 	$(LEVEL_MAKE) LEVEL=ure_partition place-gate
-	$(MAKE) --no-print-directory abstract-partition
-	$(LEVEL_MAKE) LEVEL=ure_partition layout-gate
+	$(LEVEL_MAKE) LEVEL=ure_partition abstract-gate
+	if [ "$$(cat build/ci/ure_partition.abstract)" = abstract ]; then \
+	  $(LEVEL_MAKE) LEVEL=ure_partition layout-gate; else \
+	  echo "ure_partition: the abstract for the top comes from a trial route (ROUTE_OVERFLOW=$(PARTITION_TRIAL_OVERFLOW))"; \
+	  $(LEVEL_MAKE) LEVEL=ure_partition ROUTE_OVERFLOW=$(PARTITION_TRIAL_OVERFLOW) abstract layout-gate; fi
 	$(LEVEL_MAKE) LEVEL=ure_top place-gate
 
 # the placed DEF, or the netlist of a level whose placement is pending

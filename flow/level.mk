@@ -190,37 +190,52 @@ picture: final
 
 # the level's run through placement against tb/pending; the stage reached
 # goes to build/ci/LEVEL.place for the early and floorplan checks
-.PHONY: place-gate place-gate-cases
+.PHONY: place-gate abstract-gate place-gate-cases
 place-gate:
 	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(LEVEL) place; \
-	  python3 flow/place_gate.py --level $(LEVEL) --status $$? --figure-command "$(STAGE_FIGURE)" \
-	  --pending tb/pending --state build/ci/$(LEVEL).place
+	  python3 flow/stage_gate.py --level $(LEVEL) --stages synth floorplan place --status $$? \
+	  --figure-command "$(STAGE_FIGURE)" --pending tb/pending --state build/ci/$(LEVEL).place
+
+# the placed level on to its abstract, likewise, with the stage reached in
+# build/ci/LEVEL.abstract
+abstract-gate:
+	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(LEVEL) abstract; \
+	  python3 flow/stage_gate.py --level $(LEVEL) --stages cts grt route eco final abstract --status $$? \
+	  --figure-command "$(STAGE_FIGURE)" --pending tb/pending --state build/ci/$(LEVEL).abstract
 
 # the gate must fail on a placement that does not legalize and is not
-# listed, on a listed placement that succeeds or misses setup, and on a
-# failed placement whose log gives no figure
+# listed, on a listed placement that succeeds or misses setup, on a failed
+# placement whose log gives no figure, and on an unlisted route that stops
 PLACE_CASE := build/place_gate_case
 place-gate-cases:
 	rm -rf $(PLACE_CASE) && mkdir -p $(PLACE_CASE)/synth $(PLACE_CASE)/floorplan $(PLACE_CASE)/place
 	touch $(PLACE_CASE)/synth/synth.stamp $(PLACE_CASE)/floorplan/floorplan.stamp
 	cp $(STAGE_FIGURE_CASE) $(PLACE_CASE)/place/place.log
-	python3 flow/place_gate.py --level ure_top --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
+	python3 flow/stage_gate.py --level ure_top --stages synth floorplan place --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
 	  --pending tests/cases/place_gate/none --state $(PLACE_CASE)/state > $(PLACE_CASE)/unlisted.txt; test $$? -eq 1
 	grep -q "FAIL ure_top_place: cells take 101.9% of the rows" $(PLACE_CASE)/unlisted.txt
 	grep -qx floorplan $(PLACE_CASE)/state
-	python3 flow/place_gate.py --level ure_top --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
+	python3 flow/stage_gate.py --level ure_top --stages synth floorplan place --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
 	  --pending tests/cases/place_gate/pending --state $(PLACE_CASE)/state > $(PLACE_CASE)/listed.txt
 	grep -q "pending ure_top_place: cells take 101.9% of the rows" $(PLACE_CASE)/listed.txt
 	cp $(STAGE_FIGURE_CLEAN_CASE) $(PLACE_CASE)/place/place.log
-	python3 flow/place_gate.py --level ure_top --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
+	python3 flow/stage_gate.py --level ure_top --stages synth floorplan place --status 2 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
 	  --pending tests/cases/place_gate/pending --state $(PLACE_CASE)/state > $(PLACE_CASE)/no_figure.txt; test $$? -eq 2
 	touch $(PLACE_CASE)/place/place.stamp
 	cp tests/cases/place_gate/metrics.tcl $(PLACE_CASE)/place/metrics.tcl
-	python3 flow/place_gate.py --level ure_top --status 0 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
+	python3 flow/stage_gate.py --level ure_top --stages synth floorplan place --status 0 --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" \
 	  --pending tests/cases/place_gate/pending --state $(PLACE_CASE)/state > $(PLACE_CASE)/placed.txt; test $$? -eq 1
 	grep -q "FAIL stale row ure_top_place" $(PLACE_CASE)/placed.txt
 	grep -q "FAIL ure_top_place_setup: setup slack -0.120 ns" $(PLACE_CASE)/placed.txt
 	grep -qx place $(PLACE_CASE)/state
+	mkdir -p $(PLACE_CASE)/cts $(PLACE_CASE)/grt $(PLACE_CASE)/route
+	touch $(PLACE_CASE)/cts/cts.stamp $(PLACE_CASE)/grt/grt.stamp
+	cp $(STAGE_FIGURE_ROUTE_CASE) $(PLACE_CASE)/route/route.log
+	python3 flow/stage_gate.py --level ure_partition --stages cts grt route eco final abstract --status 2 \
+	  --build $(PLACE_CASE) --figure-command "$(STAGE_FIGURE)" --pending tests/cases/place_gate/pending \
+	  > $(PLACE_CASE)/route.txt; test $$? -eq 1
+	grep -q "FAIL ure_partition_route: stopped in detail_route.tcl line 9: the global routes overflow by 3 tracks" \
+	  $(PLACE_CASE)/route.txt
 
 # the placed level against the floorplan and scan targets; a level whose
 # placement is pending is judged on its floorplan for what that holds
