@@ -91,7 +91,23 @@ early-top-netlist:
 # passes only where tb/pending lists it, and is then judged on its netlist
 # and floorplan.
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
-ci: ci-function ci-place ci-early ci-floorplan check-cases
+ci: pending-keys ci-function ci-place ci-early ci-floorplan check-cases
+
+# every row of tb/pending must name a key that some check judges: sign-off's
+# items, a level's stages, its floorplan items and the project's checks
+FLOORPLAN_ITEMS := outline die_area aspect macro_count macro_fixed macro_orientation macro_halo macro_pins \
+  cell_halos utilization pin_sides routing_layers pin_layers supply_pins grid_layers supply_nets scan_flops scan_enables
+LEVEL_KEYS = $(foreach stage,synth floorplan place place_setup cts grt route eco final abstract,$(1)_$(stage)) \
+  $(foreach item,$(FLOORPLAN_ITEMS),floorplan_$(item)_$(1))
+PENDING_KEYS = ure_partition:* ure_top:* ure_*:* early/ure_*:* $(call LEVEL_KEYS,ure_partition) $(call LEVEL_KEYS,ure_top) \
+  $(foreach check,$(PROJECT_CHECKS),$(firstword $(subst :, ,$(check))))
+.PHONY: pending-keys
+pending-keys:
+	python3 flow/pending.py --pending tb/pending --known $(foreach key,$(PENDING_KEYS),'$(key)')
+	mkdir -p build/ci
+	printf 'ure_top_placement  a key that no check judges\n' > build/ci/pending_case
+	python3 flow/pending.py --pending build/ci/pending_case --known $(foreach key,$(PENDING_KEYS),'$(key)'); \
+	  test $$? -eq 1
 
 ci-function:
 	signoff run signoff/ure_top.toml --only lock,design,bench --out build/ci/top_function -j 8

@@ -98,20 +98,36 @@ class Gate:
 
 
 def main():
-    """Judge the project's checks from a file of KEY EXIT LOG lines."""
+    """Judge the project's checks from a file of KEY EXIT LOG lines, or hold
+    every row's key to the keys that some check judges."""
     import argparse
     import sys
 
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default=DEFAULT)
-    parser.add_argument("--results", required=True)
+    parser.add_argument("--results")
+    parser.add_argument("--known", nargs="+", help="patterns of every key that a check judges")
     args = parser.parse_args()
     try:
-        gate = Gate(args.pending, prefix="project checks: ")
+        rows = read_rows(args.pending)
+    except Unreadable as error:
+        print(f"pending list: FAIL {error}")
+        return 2
+
+    if args.known:
+        unknown = [row for row, _ in rows if not any(fnmatch.fnmatchcase(row, known) or
+                                                    fnmatch.fnmatchcase(known, row) for known in args.known)]
+        for row in unknown:
+            print(f"pending list: FAIL row {row} in {args.pending}: no check judges this key")
+        print(f"pending list: {len(rows)} rows, {len(unknown)} with a key that no check judges")
+        return 1 if unknown or not rows else 0
+
+    gate = Gate(args.pending, prefix="project checks: ")
+    try:
         with open(args.results) as handle:
             lines = handle.read().splitlines()
-    except (Unreadable, OSError) as error:
-        print(f"project checks: FAIL {error}")
+    except (OSError, TypeError) as error:
+        print(f"project checks: FAIL cannot read the results {args.results}: {error}")
         return 2
     for line in lines:
         key, status, log = line.split()
