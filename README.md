@@ -48,7 +48,9 @@ against `tb/pending`: a listed miss is printed as pending with its figure, any
 other fails CI, and so does a row under which nothing fails. A level whose
 placement does not legalize passes only when its row (`ure_top_place`) is
 listed; its early checks then read its synthesized netlist, and its floorplan
-check reads the floorplan's DEF and names the items it could not judge.
+check reads the floorplan's DEF and names the items it could not judge. Where
+the partition's own route is pending, the abstract that the top places comes
+from a trial route, and the partition's layout gate judges that trial.
 
 Other targets:
 
