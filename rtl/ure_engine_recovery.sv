@@ -949,7 +949,7 @@ module ure_engine_recovery #(
       end
       closed.copy[close_leg] = COPY_NONE;
       if (stage3_type_c) begin
-        closed.held[close_leg] = current.valid || (current.copy[close_leg] != COPY_NONE);
+        closed.held[close_leg] = current.held[close_leg] || current.valid || (current.copy[close_leg] != COPY_NONE);
         closed.held[!close_leg] = 1'b0;
       end
       closed.pass = pass_parity[work_pair];
@@ -1675,7 +1675,8 @@ module ure_engine_recovery #(
           end
           task_updated.copy[task_close_leg] = COPY_NONE;
           if (task_type_c) begin
-            task_updated.held[task_close_leg] = task_current.valid || (task_current.copy[task_close_leg] != COPY_NONE);
+            task_updated.held[task_close_leg] = task_current.held[task_close_leg] || task_current.valid
+                                                || (task_current.copy[task_close_leg] != COPY_NONE);
             task_updated.held[!task_close_leg] = 1'b0;
           end
           task_updated.pass = pass_parity[task2.pair];
