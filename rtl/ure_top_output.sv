@@ -63,17 +63,21 @@ module ure_top_output (
   logic         read_to_east;
   logic         read_free;
   logic         macro_to_read;
-  logic         macro_free;
+  logic         read_issue_held;
   logic         read_issue;
+  logic         pipeline_empty;
   logic         bypass_open;
 
+  // pbm_ready comes late, so each decision is also prepared for a held east
+  // word and pbm_ready only chooses
   assign east_free = !pbm_valid || pbm_ready;
   assign read_to_east = read_valid && east_free;
-  assign read_free = !read_valid || read_to_east;
+  assign read_free = !read_valid || east_free;
   assign macro_to_read = macro_valid && read_free;
-  assign macro_free = !macro_valid || macro_to_read;
-  assign read_issue = !fifo_empty && macro_free;
-  assign bypass_open = fifo_empty && !macro_valid && !read_valid && east_free;
+  assign read_issue_held = !fifo_empty && (!macro_valid || !read_valid);
+  assign read_issue = east_free ? !fifo_empty : read_issue_held;
+  assign pipeline_empty = fifo_empty && !macro_valid && !read_valid;
+  assign bypass_open = pipeline_empty && east_free;
 
   // the arbiter grants one cycle ahead, so that the take that packers see
   // comes from a register; a granted word is written in the next cycle, when
@@ -169,6 +173,8 @@ module ure_top_output (
 
   // what becomes of it
   logic        reserve_mode;
+  logic        row_write;
+  logic        store_word;
   logic        write_word;
   logic        bypass_word;
   logic        sent_end;
@@ -176,8 +182,15 @@ module ure_top_output (
   logic [4:0]  sent_count;
 
   assign reserve_mode = !normal_room;
+  // Every granted word is written at the write pointer, so that the rows'
+  // and macros' write enables come from registers. Only the pointer follows
+  // the purge, reserve and bypass decisions, and a row that is not kept is
+  // written again by the next word. That row is free unless the FIFO is
+  // full. The bypass needs an empty FIFO, so it never meets the reserve.
+  assign row_write = grant_valid && (fifo_count != 8'(DEPTH));
+  assign store_word = granted && (!reserve_mode || !grant_start);
   assign bypass_word = granted && bypass_open;
-  assign write_word = granted && !bypass_open && (!reserve_mode || !grant_start);
+  assign write_word = store_word && !bypass_open;
   assign sent_end = grant_end || reserve_mode;
   assign sent_abort = grant_abort || (reserve_mode && !grant_end);
   assign sent_count = (reserve_mode && !grant_end) ? 5'd0 : grant_count;
@@ -187,8 +200,8 @@ module ure_top_output (
   assign cut_port = grant_port;
   assign cut_stream = grant_stream;
 
-  assign event_delivered = (write_word || bypass_word) && sent_end && !sent_abort;
-  assign event_aborted = (write_word || bypass_word) && sent_end && sent_abort;
+  assign event_delivered = store_word && sent_end && !sent_abort;
+  assign event_aborted = store_word && sent_end && sent_abort;
   assign event_fifo_full_abort = granted && reserve_mode && !(grant_end && !grant_start);
 
   logic [11:0] grant_full_stream;
@@ -209,7 +222,7 @@ module ure_top_output (
     ure_sram_tp_256x32 u_sram (
       .clk           (clk),
       .scan_en       (scan_en),
-      .write_enable  (write_word),
+      .write_enable  (row_write),
       .write_address ({1'b0, write_pointer}),
       .write_data    (row_data[32*i +: 32]),
       .read_enable   (read_issue),
@@ -220,34 +233,47 @@ module ure_top_output (
 
   logic [SIDE_WIDTH-1:0] side_read;
 
+  // side bits arrive with the macro's read data
   ure_top_side_fifo #(
-    .WIDTH (SIDE_WIDTH),
-    .DEPTH (DEPTH)
+    .WIDTH  (SIDE_WIDTH),
+    .DEPTH  (DEPTH),
+    .GROUPS (4)
   ) u_side (
     .clk           (clk),
     .test_mode     (test_mode),
-    .write_enable  (write_word),
+    .write_enable  (row_write),
     .write_address (write_pointer),
     .write_data    (row_side),
+    .read_enable   (read_issue),
     .read_address  (read_pointer),
     .read_data     (side_read)
   );
 
-  // pointers and fill; the sums are ready before the late read and write
-  // decisions, which only select among them
+  // pointers and fill; the sums and the fill for a held east word are ready
+  // before pbm_ready, which only selects
   logic [7:0] count_up;
   logic [7:0] count_down;
+  logic [7:0] count_held;
+  logic [7:0] count_free;
+  logic [7:0] count_not_ready;
   logic [7:0] count_next;
 
   assign count_up = fifo_count + 8'd1;
   assign count_down = fifo_count - 8'd1;
 
   always_comb begin
-    case ({write_word, read_issue})
-      2'b10:   count_next = count_up;
-      2'b01:   count_next = count_down;
-      default: count_next = fifo_count;
+    case ({store_word, read_issue_held})
+      2'b10:   count_held = count_up;
+      2'b01:   count_held = count_down;
+      default: count_held = fifo_count;
     endcase
+    case ({store_word && !pipeline_empty, !fifo_empty})
+      2'b10:   count_free = count_up;
+      2'b01:   count_free = count_down;
+      default: count_free = fifo_count;
+    endcase
+    count_not_ready = pbm_valid ? count_held : count_free;
+    count_next = pbm_ready ? count_free : count_not_ready;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -270,22 +296,10 @@ module ure_top_output (
     end
   end
 
-  // side bits follow the read into the macro output stage
-  logic [SIDE_WIDTH-1:0] macro_side;
-  logic [SIDE_WIDTH-1:0] read_side;
-
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      macro_side <= side_read;
-    end
-    if (macro_to_read) begin
-      read_side <= macro_side;
-    end
-  end
-
   // the macro's read data arrives late, so it goes straight into a register
-  logic         read_clk;
-  logic [127:0] read_data;
+  logic                  read_clk;
+  logic [127:0]          read_data;
+  logic [SIDE_WIDTH-1:0] read_side;
 
   ure_clock_gate u_read_gate (
     .clk       (clk),
@@ -296,51 +310,27 @@ module ure_top_output (
 
   always_ff @(posedge read_clk) begin
     read_data <= macro_data;
+    read_side <= side_read;
   end
 
   // east register
-  logic        east_load;
-  logic [4:0]  read_count;
-  logic [4:0]  east_count;
-  logic [15:0] east_enable_next;
+  logic       east_load;
+  logic [4:0] read_count;
+  logic [4:0] east_count;
+  logic [4:0] pbm_count;
 
   // the source is known from registers, and the east handshake only loads
   assign east_load = read_to_east || bypass_word;
   assign read_count = read_side[0] ? 5'd16 : {1'b0, read_data[123:120]};
   assign east_count = read_valid ? read_count : sent_count;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      east_enable_next[i] = (5'(i) < east_count);
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pbm_valid <= 1'b0;
-      pbm_byte_enable <= 16'd0;
-      pbm_stream <= 12'd0;
-      pbm_start <= 1'b0;
-      pbm_end <= 1'b0;
-      pbm_abort <= 1'b0;
-    end else begin
-      if (east_load) begin
-        pbm_valid <= 1'b1;
-        pbm_byte_enable <= east_enable_next;
-        if (read_valid) begin
-          pbm_stream <= read_side[15:4];
-          pbm_start <= read_side[3];
-          pbm_end <= read_side[2];
-          pbm_abort <= read_side[1];
-        end else begin
-          pbm_stream <= grant_full_stream;
-          pbm_start <= grant_start;
-          pbm_end <= sent_end;
-          pbm_abort <= sent_abort;
-        end
-      end else if (pbm_ready) begin
-        pbm_valid <= 1'b0;
-      end
+    end else if (east_load) begin
+      pbm_valid <= 1'b1;
+    end else if (pbm_ready) begin
+      pbm_valid <= 1'b0;
     end
   end
 
@@ -353,8 +343,48 @@ module ure_top_output (
     .gated_clk (east_clk)
   );
 
+  always_ff @(posedge east_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pbm_count <= 5'd0;
+      pbm_stream <= 12'd0;
+      pbm_start <= 1'b0;
+      pbm_end <= 1'b0;
+      pbm_abort <= 1'b0;
+    end else if (read_valid) begin
+      pbm_count <= east_count;
+      pbm_stream <= read_side[15:4];
+      pbm_start <= read_side[3];
+      pbm_end <= read_side[2];
+      pbm_abort <= read_side[1];
+    end else begin
+      pbm_count <= east_count;
+      pbm_stream <= grant_full_stream;
+      pbm_start <= grant_start;
+      pbm_end <= sent_end;
+      pbm_abort <= sent_abort;
+    end
+  end
+
   always_ff @(posedge east_clk) begin
     pbm_data <= read_valid ? read_data : grant_data;
   end
+
+  // byte enables decoded from the registered count
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      pbm_byte_enable[i] = (5'(i) < pbm_count);
+    end
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (rst_n && write_word && !row_write) begin
+      $error("output FIFO: a kept word found no free row");
+    end
+    if (rst_n && east_load && pbm_valid && !pbm_ready) begin
+      $error("output FIFO: the east word changed while pbm_ready was low");
+    end
+  end
+  // synthesis translate_on
 
 endmodule
