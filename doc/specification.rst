@@ -160,6 +160,18 @@ one for each port, so that a frame cut by a full FIFO always gets its abort word
 in stream order. A frame whose first word finds only the reserve is dropped
 whole.
 
+Every granted word is written into the SRAMs and the side row at the write
+pointer, whether it is kept, bypassed, purged or refused at the reserve, so
+that the write enables come from registers. Only the write pointer and the fill
+follow those decisions, and a row that is not kept is written again by the next
+word. The side rows are read in four groups of 32. Each group registers its row
+in the cycle of the SRAM read, and the group is chosen in the next cycle on the
+way into the read register beside the SRAM data, so that no path crosses all
+128 rows. ``pbm_ready`` reaches only the east register's load, the read
+register's load, the SRAM read enable and the pointer and fill registers, whose
+next values are prepared for both of its values. The byte enables are decoded
+from a registered 5-bit byte count.
+
 A frame cut by the FIFO or by a full packer is reported to its engine, one
 report per cycle. Each engine's reports wait in a ring of 8 entries, which takes
 a FIFO cut and a packer cut in the same cycle. Packer cuts come at most one per
@@ -742,6 +754,43 @@ through the gate's scan enable and bypasses the reset synchronizers and the line
 reset tree. The SRAMs are disabled while ``scan_en`` is high, so that shifting
 does not write them. In capture the SRAM outputs are not controlled by the scan
 data. ``scan_en`` is distributed by a separate buffer tree in each level.
+
+In test mode the reset ports reach the flops through the bypasses, with no
+synchronizer in the path, so a reset is an event of the tester and not of the
+line. The tester holds ``rst_line_n`` and ``rst_fabric_n`` inactive while
+``scan_en`` is high and changes them only between shifts, on its own cycle like
+every other input. A reset pulse is therefore a capture event, and its release
+has one shift period until the next clock edge. The shift-mode constraints time
+both resets as inputs of their domains at the 40 ns period, with the input
+delays of the line ports (3.2 ns) and of the AHB ports (5.0 ns), and keep their
+recovery and removal checks. The one-period bound of functional mode applies only
+where the synchronizers are in the path. This also bounds ``rst_fabric_n`` to
+``ahb_hreadyout``, which in shift mode passes the bypass and the flops' clear,
+by the AHB output budget in the shift period. The functional-mode reset tree
+and its constraints are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Shift mode, slow corner unless noted
+     - One line period from the port
+     - Shift period, as inputs
+   * - ``rst_fabric_n`` to ``ahb_hreadyout``
+     - -0.12 ns
+     - +28.26 ns
+   * - Recovery of the reset pins, worst
+     - +0.71 ns
+     - +30.65 ns
+   * - Removal of the reset pins, worst
+     - not checked
+     - +0.41 ns (+0.19 ns at the fast corner)
+
+The figures come from the static timer on the top's final layout of commit
+28e3138 with 20% limit margins and sign-off's extraction, the partitions by their
+timing views. The flat check of both levels, which found the recovery of
+``rst_line_n`` into the engines 0.48 ns short against one line period, has not
+been run again.
 
 Floorplan
 ---------
