@@ -4,17 +4,18 @@
 BUILD ?= ../build/model
 RUMUR ?= rumur
 CC ?= gcc
-MODELS := recovery_messages engine_pipeline engine_pipeline_scrub
+MODELS := recovery_messages engine_pipeline engine_pipeline_tasks
 
 .PHONY: model clean
 .PRECIOUS: $(BUILD)/%.c $(BUILD)/%.run
 model: $(MODELS:%=$(BUILD)/%.result)
 
-# the pipeline model with scrubs, on two indexes
-$(BUILD)/engine_pipeline_scrub.m: murphi/engine_pipeline.m
+# the pipeline model with the task lane, on two indexes and two lines
+$(BUILD)/engine_pipeline_tasks.m: murphi/engine_pipeline.m
 	@mkdir -p $(BUILD)
-	sed -e 's/^  INDEXES: 3;/  INDEXES: 2;/' -e 's/^  SCRUB: false;/  SCRUB: true;/' $< > $@
-	grep -q '^  SCRUB: true;' $@
+	sed -e 's/^  INDEXES: 3;/  INDEXES: 2;/' -e 's/^  LINES: 3;/  LINES: 2;/' -e 's/^  TASKS: false;/  TASKS: true;/' $< > $@
+	grep -q '^  TASKS: true;' $@
+	grep -q '^  LINES: 2;' $@
 
 $(BUILD)/%.c: murphi/%.m
 	@mkdir -p $(BUILD)
@@ -28,7 +29,7 @@ $(BUILD)/%.run: $(BUILD)/%.c
 
 # the verifier exits non-zero on an error, and a time-out also fails
 $(BUILD)/%.result: $(BUILD)/%.run
-	timeout 300 $< > $(BUILD)/$*.log 2>&1
+	timeout 900 $< > $(BUILD)/$*.log 2>&1
 	grep -q "No error found" $(BUILD)/$*.log
 	grep "states," $(BUILD)/$*.log | tee $@
 

@@ -1,7 +1,8 @@
 -- history read-modify-write of one pair, cycle by cycle: the SRAM read at the input,
 -- the lookup stage with its line allocation, the update stage on the line, the shared
--- entry lines with their write-back, and the background scrub; make model also runs it
--- with scrubs on two indexes, since three indexes with scrubs take too long
+-- entry lines with their write-back, and the task lane beside the words (cuts, clears and
+-- scrub visits); make model also runs it with tasks on two indexes and two lines, since
+-- three indexes and lines with tasks take too long
 
 const
   INDEXES: 3;
@@ -9,7 +10,7 @@ const
   VERSIONS: 3;
   -- a port's fragment starts are at least this many cycles apart
   START_SPACING: 2;
-  SCRUB: false;
+  TASKS: false;
 
 type
   leg_t: 0..1;
@@ -17,7 +18,7 @@ type
   line_t: 0..LINES-1;
   version_t: 0..VERSIONS-1;
   spacing_t: 0..START_SPACING;
-  kind_t: enum { K_NONE, K_WORD, K_SCRUB };
+  kind_t: enum { K_NONE, K_WORD };
 
   token_t: record
     kind: kind_t;
@@ -25,7 +26,7 @@ type
     index: index_t;
     start: boolean;
     last: boolean;
-    -- SRAM data of a fragment start or a scrub
+    -- SRAM data of a fragment start
     data: version_t;
     -- lines compared and the slot read a cycle ahead of the lookup
     hits: array [line_t] of boolean;
@@ -36,6 +37,22 @@ type
     has_line: boolean;
     line: line_t;
     follows: boolean;
+    -- the index of the task in its update, compared at the input, and whether that task's
+    -- update in the lookup's cycle was on the lookup's line
+    same_task: boolean;
+    task_follows: boolean;
+  end;
+
+  -- a task reads the SRAM at its issue and updates its entry two cycles later
+  task_t: record
+    valid: boolean;
+    index: index_t;
+    data: version_t;
+    -- lines compared a cycle ahead of the update, and the indexes of the allocations of that
+    -- cycle (the word lookup's and the previous task's)
+    hits: array [line_t] of boolean;
+    same_word: boolean;
+    same_task: boolean;
   end;
 
   line_rec_t: record
@@ -58,6 +75,10 @@ var
   stage3: token_t;
   lines: array [line_t] of line_rec_t;
   slots: array [leg_t] of slot_t;
+  task1: task_t;
+  task2: task_t;
+  task_allocated: boolean;
+  task_allocated_line: line_t;
   leg_in_fragment: array [leg_t] of boolean;
   leg_index: array [leg_t] of index_t;
   since_start: array [leg_t] of spacing_t;
@@ -68,6 +89,12 @@ begin
   t.kind := K_NONE;
 end;
 
+procedure clear_task(var t: task_t);
+begin
+  undefine t;
+  t.valid := false;
+end;
+
 function referenced(n: line_t): boolean;
 begin
   return (slots[0].active & slots[0].line = n) | (slots[1].active & slots[1].line = n);
@@ -76,8 +103,8 @@ end;
 -- one clock cycle with an optional new word; every stage reads the registers as they
 -- were at the start of the cycle
 
-procedure cycle(arrive: boolean; l: leg_t; i: index_t; start: boolean; last: boolean; scrub: boolean;
-                scrub_index: index_t);
+procedure cycle(arrive: boolean; l: leg_t; i: index_t; start: boolean; last: boolean; issue: boolean;
+                task_index: index_t);
 var start_lines: array [line_t] of line_rec_t;
     start_slots: array [leg_t] of slot_t;
     update: boolean;
@@ -92,11 +119,20 @@ var start_lines: array [line_t] of line_rec_t;
     allocate: boolean;
     next3: token_t;
     seen: version_t;
-    token_busy: boolean;
     word_read: boolean;
+    task_hit: boolean;
+    task_line: line_t;
+    task_update: boolean;
+    task_value: version_t;
+    task_alloc: boolean;
+    task_cancel: boolean;
+    free_count: 0..LINES;
+    next_task2: task_t;
+    start_task2: task_t;
 begin
   start_lines := lines;
   start_slots := slots;
+  start_task2 := task2;
 
   -- update stage: the line holds the newest entry; the lookup's view is stale by exactly
   -- the update of the previous cycle when it says so
@@ -112,13 +148,13 @@ begin
     update_line := stage3.line;
     update_value := (golden[stage3.index] + 1) % VERSIONS;
     golden[stage3.index] := update_value;
-    if stage3.kind = K_WORD & stage3.last then
+    if stage3.last then
       release := true;
     end;
   end;
 
   -- memory port: a fragment start's read first, then a write-back of a line that no
-  -- fragment refers to, then a scrub read
+  -- fragment refers to, then a task read
   word_read := arrive & start;
   drain := false;
   undefine drain_line;
@@ -136,11 +172,12 @@ begin
     lines[drain_line].dirty := false;
   end;
 
-  -- lookup stage: a continuation uses its slot's line, a start or scrub finds the stream's
+  -- lookup stage: a continuation uses its slot's line, a start finds the stream's
   -- line or loads a free one from the SRAM data
   next3 := stage2;
   next3.has_line := false;
   next3.follows := false;
+  next3.task_follows := false;
   undefine next3.line;
   undefine seen;
   next3.allocated := false;
@@ -151,12 +188,17 @@ begin
       seen := start_lines[next3.line].value;
     end;
   elsif stage2.kind != K_NONE then
-    -- only the previous lookup's allocation changed a line since the compare
+    -- only the previous cycle's allocations changed a line since the compare
     hit := false;
     undefine chosen;
     for n: line_t do
       if stage3.kind != K_NONE & stage3.allocated & stage3.line = n then
         if stage3.index = stage2.index then
+          hit := true;
+          chosen := n;
+        end;
+      elsif task_allocated & task_allocated_line = n then
+        if stage2.same_task then
           hit := true;
           chosen := n;
         end;
@@ -179,7 +221,7 @@ begin
           chosen := n;
         end;
       end;
-      assert stage2.kind = K_SCRUB | free "no free line for a fragment start";
+      assert free "no free line for a fragment start";
       allocate := free;
     end;
     if hit | allocate then
@@ -190,9 +232,6 @@ begin
       else
         seen := stage2.data;
       end;
-    elsif stage2.kind = K_SCRUB then
-      -- a scrub that finds no free line is dropped and issued again
-      clear_token(next3);
     end;
     next3.allocated := allocate;
     if allocate then
@@ -206,13 +245,78 @@ begin
      & stage3.line = next3.line then
     next3.follows := true;
   end;
-  -- the lookup sees the newest entry but for the update stage's write in the same cycle,
-  -- and says so, so that the update stage can take the view of that write
-  if next3.kind != K_NONE & next3.has_line then
-    if next3.follows then
-      assert update & (seen + 1) % VERSIONS = golden[next3.index] "lookup missed an update other than the previous one";
+  -- task update: in its line, merged after the update stage's write of the same line, or in a
+  -- free line loaded from its read while another line stays free for a fragment start;
+  -- otherwise the task and the one behind it are cancelled
+  task_update := false;
+  task_alloc := false;
+  task_cancel := false;
+  undefine task_line;
+  undefine task_value;
+  if task2.valid then
+    task_hit := false;
+    for n: line_t do
+      if stage3.kind != K_NONE & stage3.allocated & stage3.line = n then
+        if task2.same_word then
+          task_hit := true;
+          task_line := n;
+        end;
+      elsif task_allocated & task_allocated_line = n then
+        if task2.same_task then
+          task_hit := true;
+          task_line := n;
+        end;
+      elsif task2.hits[n] then
+        task_hit := true;
+        task_line := n;
+      end;
+    end;
+    assert task_hit = exists n: line_t do start_lines[n].valid & start_lines[n].index = task2.index endexists
+      "task compare disagrees with the lines";
+    if task_hit then
+      if update & update_line = task_line then
+        assert (start_lines[task_line].value + 1) % VERSIONS = golden[task2.index] "task merged with a stale entry";
+      else
+        assert start_lines[task_line].value = golden[task2.index] "task saw a stale line";
+      end;
+      task_update := true;
     else
-      assert seen = golden[next3.index] "lookup missed an update";
+      assert task2.data = golden[task2.index] "task read a stale entry";
+      assert !next3.allocated "a task and a word allocated in one cycle";
+      free_count := 0;
+      for n: line_t do
+        if !start_lines[n].valid
+           | (!start_lines[n].dirty
+              & !((start_slots[0].active & start_slots[0].line = n) | (start_slots[1].active & start_slots[1].line = n))
+              & !(stage3.kind != K_NONE & stage3.has_line & stage3.line = n)
+              & !(next3.kind != K_NONE & next3.has_line & next3.line = n)) then
+          free_count := free_count + 1;
+          task_line := n;
+        end;
+      end;
+      if free_count >= 2 then
+        task_update := true;
+        task_alloc := true;
+      else
+        task_cancel := true;
+      end;
+    end;
+    if task_update then
+      task_value := (golden[task2.index] + 1) % VERSIONS;
+      golden[task2.index] := task_value;
+      if next3.kind != K_NONE & next3.has_line & next3.line = task_line then
+        next3.task_follows := true;
+      end;
+    end;
+  end;
+
+  -- the lookup sees the newest entry but for the writes of the update stage and of the task
+  -- in the same cycle, and says which of them were on its line
+  if next3.kind != K_NONE & next3.has_line then
+    seen := (seen + (next3.follows ? 1 : 0) + (next3.task_follows ? 1 : 0)) % VERSIONS;
+    assert seen = golden[next3.index] "lookup missed an update";
+    if next3.follows then
+      assert update "lookup follows no update";
     end;
   end;
 
@@ -221,6 +325,14 @@ begin
   if update then
     lines[update_line].value := update_value;
     lines[update_line].dirty := true;
+  end;
+  if task_update then
+    if task_alloc then
+      lines[task_line].valid := true;
+      lines[task_line].index := task2.index;
+    end;
+    lines[task_line].value := task_value;
+    lines[task_line].dirty := true;
   end;
   if release then
     slots[stage3.leg].active := false;
@@ -235,9 +347,38 @@ begin
     end;
   end;
 
-  -- input: a word reads the SRAM at once; a scrub is issued in a free cycle, one at a time
-  token_busy := stage1.kind = K_SCRUB | stage2.kind = K_SCRUB | stage3.kind = K_SCRUB;
+  -- task lane: the next update compares its lines now; a task is issued with a read in any
+  -- cycle that no fragment start or write-back takes
+  next_task2 := task1;
+  if task1.valid then
+    for n: line_t do
+      next_task2.hits[n] := start_lines[n].valid & start_lines[n].index = task1.index;
+    end;
+    next_task2.same_word := stage2.kind != K_NONE & stage2.index = task1.index;
+    next_task2.same_task := task2.valid & task2.index = task1.index;
+  end;
+  task_allocated := task_alloc;
+  if task_alloc then
+    task_allocated_line := task_line;
+  else
+    undefine task_allocated_line;
+  end;
+  if task_cancel then
+    clear_task(task2);
+    clear_task(task1);
+  else
+    task2 := next_task2;
+    clear_task(task1);
+    if issue & !word_read & !drain then
+      task1.valid := true;
+      task1.index := task_index;
+      task1.data := sram[task_index];
+    end;
+  end;
+
+  -- input: a word reads the SRAM at once
   if stage1.kind != K_NONE then
+    stage1.same_task := start_task2.valid & stage1.index = start_task2.index;
     for n: line_t do
       stage1.hits[n] := start_lines[n].valid & start_lines[n].index = stage1.index;
     end;
@@ -279,23 +420,18 @@ begin
     undefine stage1.has_line;
     undefine stage1.line;
     undefine stage1.follows;
-  elsif scrub & !drain & !token_busy then
-    clear_token(stage1);
-    stage1.kind := K_SCRUB;
-    stage1.index := scrub_index;
-    stage1.leg := 0;
-    stage1.start := true;
-    stage1.last := true;
-    stage1.data := sram[scrub_index];
+    undefine stage1.same_task;
+    undefine stage1.task_follows;
   else
     clear_token(stage1);
   end;
 end;
 
-ruleset l: leg_t; i: index_t; last: boolean do
+ruleset l: leg_t; i: index_t; last: boolean; t: index_t; issue: boolean do
   rule "word"
     (leg_in_fragment[l] -> leg_index[l] = i)
     & (leg_in_fragment[l] | since_start[l] = START_SPACING)
+    & (TASKS | !issue)
   ==>
   var start: boolean;
   begin
@@ -313,17 +449,18 @@ ruleset l: leg_t; i: index_t; last: boolean do
     if !start & since_start[l] < START_SPACING then
       since_start[l] := since_start[l] + 1;
     end;
-    cycle(true, l, i, start, last, false, i);
+    cycle(true, l, i, start, last, issue, t);
     if !leg_in_fragment[l] then
       undefine leg_index[l];
     end;
   end;
 end;
 
--- an idle cycle may issue a scrub of any entry, which covers every order of a pass
-ruleset i: index_t; scrub: boolean do
+-- a task of any entry may be issued in any cycle, which covers every order of a pass and
+-- every cut and clear
+ruleset i: index_t; issue: boolean do
   rule "idle cycle"
-    SCRUB | !scrub
+    TASKS | !issue
   ==>
   begin
     for m: leg_t do
@@ -331,7 +468,7 @@ ruleset i: index_t; scrub: boolean do
         since_start[m] := since_start[m] + 1;
       end;
     end;
-    cycle(false, 0, i, false, false, scrub, i);
+    cycle(false, 0, i, false, false, issue, i);
   end;
 end;
 
@@ -344,6 +481,10 @@ begin
   clear_token(stage1);
   clear_token(stage2);
   clear_token(stage3);
+  clear_task(task1);
+  clear_task(task2);
+  task_allocated := false;
+  undefine task_allocated_line;
   for n: line_t do
     undefine lines[n];
     lines[n].valid := false;

@@ -496,6 +496,7 @@ ruleset l: leg_t do
   rule "leg faults"
     !legs[l].faulted & faults < FAULTS & legs[l].frame < SEQS
   ==>
+  var hold: boolean;
   begin
     faults := faults + 1;
     leg_faults[l] := leg_faults[l] + 1;
@@ -504,8 +505,15 @@ ruleset l: leg_t do
     legs[l].context_valid := false;
     legs[l].context_count := 0;
     legs[l].context_good := true;
+    -- the leg is held where the stream is valid or where the fault closed a copy of it, and a
+    -- hold that it had stays
+    hold := stream.held[l] | stream.valid | stream.copy[l] != C_NONE | slots[l].active;
     close_leg(l);
-    stream.held[l] := true;
+    stream.held[l] := hold;
+    -- a fault that holds nothing, on a stream that is not valid, gives up order in the same way
+    if !hold then
+      hold_lifted := true;
+    end;
     for m: leg_t do
       if m != l then
         if stream.held[m] then
