@@ -47,7 +47,7 @@ leaves the history as it was, which releases its sequence with no restore step.
      - Bit k-1 marks R-k as delivered, for k = 1 to 15.
    * - pass
      - 32
-     - Parity of the last scrub pass that visited the entry (`Faults and Type-B`_). Written 0 by the reset sweep.
+     - Parity of the last closing pass of the pair that visited the entry (`Faults and Type-B`_). Written 0 by the reset sweep.
    * - delta
      - 37:33
      - 0 when no frame is open. 1 to 15: the open sequence is R+delta. 17 to 31: the open sequence is R-(delta-16).
@@ -113,6 +113,8 @@ as in the interface specification (Streams and sequence recovery), and then:
      - The copy is dropped and counted.
    * - A frame with another sequence is open, or S is new but the leg is held and S is not R+1
      - The copy is dropped unmarked, and its leg is held.
+   * - The output path cut the head in the packer before the decision
+     - The copy is dropped, unmarked and not held (``pack_drop``).
 
 A decision word never passes bytes as a join, even when some of its bytes lie
 beyond the delivered count. The joined copy supplies the frame only from a later
@@ -138,7 +140,9 @@ Untagged frames
 An untagged copy passes only from the leg that ``UNTAGGED`` selects for the pair,
 and only while no open frame of the stream was opened by that leg. It is then an
 undecided copy that never decides, and it ends with ``pack_end``, or with
-``pack_abort`` if its FCS is bad. Otherwise it is dropped and counted in
+``pack_abort`` if its FCS is bad. An undecided copy that reaches its
+``frame_end`` without a sequence can only be such a frame, so its end word is
+judged by ``fcs_good`` alone. Otherwise the copy is dropped and counted in
 ``UNTAGGED_DISCARDED``. Untagged frames do not touch the history.
 
 Source and delivered count
@@ -165,7 +169,12 @@ Delivered-byte CRC
 The engine keeps a CRC-32 of the delivered bytes while a copy of the stream is in
 flight, in the leg slots of the in-flight table. It is seeded with all ones at the
 opening copy's ``frame_start`` word and carried across a change of source while
-the other copy is in flight. When no copy is in flight, the entry is written back
+the other copy is in flight. Only member copies of the open frame share it: a
+refused or dropped copy of the same stream in flight on the other leg keeps its
+own head CRC in its slot and never overwrites the source's. A copy that joins,
+whether at its decision or as an undecided copy that turns out to carry the open
+sequence, takes the CRC from the source's slot when the source is in flight, and
+the partner seed otherwise. When no copy is in flight, the entry is written back
 without it.
 
 A copy that starts a fragment while the frame is open, the source is idle and a
@@ -194,7 +203,10 @@ source leg is held. The other leg's copy of the released sequence, if it has not
 started, is then delivered whole when it arrives.
 
 A word whose bytes reach offset 16,384 ends the frame with ``pack_abort``, counts
-``OVERSIZE``, releases the frame and drops the rest of that copy.
+``OVERSIZE``, releases the frame and drops the rest of that copy. The partition
+cuts such a copy on the word that holds byte 16,383 (``frag_end`` with ``error``),
+and that word still passes its bytes up to the count before the abort, so the
+cut is counted as oversize and not taken as a fault of the source.
 
 Ordering and holds
 ~~~~~~~~~~~~~~~~~~
@@ -204,12 +216,17 @@ hold. Other new copies of a held leg are dropped unmarked. A leg becomes held in
 Type-C pair when:
 
 - a frame it supplied is released;
-- it faults (every valid entry of the pair, in the closing pass);
+- it faults: on the entry of the fragment that the fault word cuts, and in the
+  closing pass on every entry that is valid or where the leg had a copy;
 - one of its new copies is dropped unmarked, or one of its undecided heads is dropped.
 
-A hold is lifted when the other leg faults (in the closing pass) or when the
-recovery timeout invalidates the entry. Type-B pairs have no holds, because the
-other leg is never taken.
+A hold is lifted when the other leg faults (by that leg's fault word on its own
+entry, and by its closing pass everywhere) or when the recovery timeout
+invalidates the entry. A fault therefore does not hold its leg on an entry that
+is not valid and where it had no copy: such a stream has no sequence to keep
+order against, and a hold there would refuse the leg's first frames of the
+stream until the recovery timeout. Type-B pairs have no holds, because the other
+leg is never taken.
 
 Without holds, a leg that lost or was refused a frame could deliver a later one
 first, and the other leg's copy of the missing frame would then be taken as a
@@ -227,19 +244,28 @@ pairs only.
 Faults and Type-B
 -----------------
 
-A fault word (or a rising ``port_fault``) starts a closing pass of its leg over
+A fault word (or a rising ``port_fault``) asks for a closing pass of its leg over
 every entry of the pair. The fault word itself closes the fragment that it cut:
 if that copy was the source, the frame continues from the other copy when it is
-in flight with a CRC, and otherwise ends with ``pack_abort`` and is released. The
-closing pass ends each undecided copy of the leg with ``pack_abort``, ends and
-releases each frame whose source is that leg, sets the leg's copies to none,
-holds the leg and lifts the other leg's hold. It runs in idle cycles, one leg per
-pass. Each pass flips a parity bit, and every entry that the pass visits takes it in
-its ``pass`` field. A new copy of the faulted leg that starts a fragment on an entry
-that the pass has not reached yet closes that entry for its leg first and marks it,
-so that the pass leaves it alone later. If that close has to end a frame or an
-undecided copy, the abort goes out in place of the new copy's word, and the new
-copy is dropped.
+in flight with a CRC, and otherwise ends with ``pack_abort`` and is released. A
+head still held in the packer is dropped with ``pack_drop``. The closing pass
+ends each undecided copy of the leg with ``pack_abort``, ends and releases each
+frame whose source is that leg, sets the leg's copies to none, holds the leg as
+above and lifts the other leg's hold. It closes one leg of a pair at a time.
+
+A closing request joins the scrub pass at once, whether a pass is running or
+not. The pair's parity bit flips, every entry that the pass then visits takes it
+in its ``pass`` field, and the pass goes on for a whole round of 512 visits from
+where it joined. A second request for the leg that the pass is closing already is
+taken into the running pass, because the rising fault level and the fault word
+of one fault both ask. A request for the pair's other leg waits for the next pass.
+
+A fragment start on an entry that the pass has not reached yet closes that entry
+first and marks it, so that the pass leaves it alone later. A copy of the faulted
+leg always does so, and if that close has to end a frame or an undecided copy, the
+abort goes out in place of the new copy's word and the new copy is dropped. A copy
+of the other leg does so only where no abort is due, which lifts its own hold
+before its decision. The pass sends the aborts that remain.
 
 In a Type-B pair the inactive leg's words are discarded. With automatic switching
 on, the engine writes ``ACTIVE_LEG`` (``active_leg_write``) whenever the active
@@ -249,27 +275,29 @@ leg's frames end through its closing pass, and the new leg is taken from its nex
 
 A cut from the output path (``cut_valid``) releases the frame of ``cut_stream``
 like an abort, without a packer word, because the output path has already ended
-it east. Cuts wait in a queue of four and are applied in order, each in a free
-cycle, ahead of clears and scrubs.
+it east. An undecided copy of the cut leg is dropped. A cut that finds the leg's
+copy still deciding its head marks the slot, and the head is dropped at its
+decision, because the packer has dropped the held head with the cut. Cuts wait
+in a queue of eight and run in order in the task lane (`Pipeline`_), ahead of
+clears and scrubs. The most that the bench's workload and backpressure runs put
+in the queue at once is three, counting the cuts in the lane.
 
 Scrub
 -----
 
-Every age tick requests a pass over both SRAMs, one entry per idle cycle, with one
-scrub, clear or cut in flight at a time. An entry with a frame open
-or an undecided copy counts its age against ``AGE_LIMIT`` and is ended with
-``pack_abort`` (and released) when it reaches it, counting ``AGE_EXPIRED``. An
-entry with no frame open counts its age as the IEEE 802.1CB recovery timeout, and
-the scrub clears its valid bit and holds when it reaches the timeout. The age is
-cleared at each accepted sequence and at each frame end. A scrub, clear or cut
-acts on an entry in flight in its line, as a word would. A scrub that finds no
-free line is issued again. Age counts passes started by ticks, and a pass may take
-longer than a tick under a heavy load of short fragments, so the limits are lower
-bounds.
+Every age tick requests a pass over both SRAMs, which visits the 512 entries one
+per task slot, the pairs in turn. An entry with a frame open or an undecided copy
+counts its age against ``AGE_LIMIT`` and is ended with ``pack_abort`` (and
+released) when it reaches it, counting ``AGE_EXPIRED``. An entry with no frame
+open counts its age as the IEEE 802.1CB recovery timeout, and the scrub clears its
+valid bit and holds when it reaches the timeout. The age is cleared at each
+accepted sequence and at each frame end. Only the first round of a pass ages: a
+round added by a closing request does not. Age counts passes started by ticks,
+and a pass may take longer than a tick under a heavy load of fragment starts, so
+the limits are lower bounds.
 
-``HISTORY_CLEAR`` is applied the same way, in an idle SRAM cycle after any
-decision already in the pipeline, and clears valid and holds but not the open
-frame.
+``HISTORY_CLEAR`` runs in the task lane too. It clears valid and holds but not
+the open frame, and a decision on the stream in the same cycle is applied first.
 
 Pipeline
 --------
@@ -281,24 +309,45 @@ Pipeline
    * - Stage
      - Work
    * - input
-     - A ``frag_start`` word reads its pair's SRAM straight from ``frag_*``. A cycle without a word writes back a line or issues a scrub, clear or cut read. The word or token is registered.
+     - A ``frag_start`` word reads its pair's SRAM straight from ``frag_*``. Otherwise the pair's SRAM writes back a line, or a task reads its entry. The word and the task are registered.
    * - read
-     - The SRAM's read data is registered beside the macro at the end of this cycle, with nothing after it. The token's index is compared with the pair's lines, and a continuation's slot is read, for the next stage.
+     - The SRAM's read data is registered beside the macro at the end of this cycle, with nothing after it. The word's and the task's indexes are compared with the pair's lines, and a continuation's slot is read, for the next stage.
    * - lookup
      - Finds the stream's line, or loads a free line from the read data. A fragment start takes its slot. Classifies the sequence three times: against the entry as seen, against the entry after a commit of its open frame, and against a jump to the previous word's sequence. Works out the lanes beyond the count, as seen and as the previous word leaves it, the CRC value that a frame-end word needs on entry (run back from the residue over its lanes), the partner seed and the inline close.
    * - update
-     - Reads the entry from its line, which holds every earlier update. If the previous update was on the same line, takes the classification and lanes that match it. Decides, writes the line and the slots, and registers the packer word and the event strobes.
+     - Reads the entry from its line, which holds every earlier update. If the previous update or a task in the previous cycle was on the same line, takes the classification and lanes that match it. Decides, writes the line and the slots, and registers the packer word and the event strobes.
 
 A word reaches ``pack_*`` four cycles after ``frag_*``. The lookup stage cannot see
 the update of the same cycle, so it records whether that update is on its line,
 and the update stage, which knows what that update did (a commit, an opening, a
-jump of R, an invalidation or a count change), picks the matching view. The other
-leg's copy in the next cycle therefore sees the decision without a second
-classification in the update stage.
+jump of R or a count change), picks the matching view. The other leg's copy in
+the next cycle therefore sees the decision without a second classification in
+the update stage.
 
-Each pair has three entry lines in flops, shared by both legs and the write-back.
-A fragment start finds its stream's line or takes a free one, and both legs of a
-stream use the same line. A line is written back when no slot refers to it, in a
+Cuts, history clears and scrub visits are tasks, which run in a lane of their own
+beside the words, so that none of them waits for a cycle without a word. A task
+reads its pair's SRAM in any cycle that no fragment start or write-back of that
+pair takes, and two cycles later updates its entry. If the entry is in a line,
+the task updates the line. A cut or clear on the line that the word update writes
+in the same cycle is applied after that update, in the same write; a cut leaves
+a frame alone that this update opened or ended. A scrub visit that only ages,
+closes without an abort or marks the entry is patched into that write the same
+way, and keeps an age that the update has just cleared. If the entry is not in a
+line, a task that changes it loads a free line from the read data, leaves the
+write to the write-back, and does so only while another line stays free for a
+fragment start. A task cancels itself, and the task behind it, when it needs an
+abort word in a cycle in which the word update sends one, when a scrub visit on
+the word's line cannot be patched, or when no second free line is left. The lane
+then issues again from the first task that has not finished, one cycle later.
+The word lookup in the cycle of a task's update records whether the task was on
+its line and whether it invalidated or released the entry or closed it for a
+fault, and the update stage then takes the view of an entry that is not valid,
+seeds no partner CRC, or leaves the inline close out.
+
+Each pair has three entry lines in flops, shared by both legs, the tasks and the
+write-back. A fragment start finds its stream's line or takes a free one, and
+both legs of a stream use the same line. A task and a word never load a line of
+the same pair in one cycle, since each needs the SRAM read two cycles before. A line is written back when no slot refers to it, in a
 cycle without a read of that pair, and then stays as a clean copy until it is
 taken again, which covers a read issued before the write. A line is free when it
 is clean, no slot refers to it and the update stage is not on it. The per-leg
@@ -329,17 +378,26 @@ uncertainty, 5% derate, technology LEF, without the two SRAMs):
      - 1,473
      - 0.148
      - met; also met at a 5.93 ns period (0.153 mm²)
+   * - Task lane beside the words, cut queue of eight
+     - 11,327
+     - 1,582
+     - 0.173
+     - met; at a 5.93 ns period missed by 0.001 ns (0.177 mm²)
 
 Synthesis aims at the clock it is given, so the margin was found by synthesizing
-at 5.93 ns. The area is above the budget of 0.085 mm² (`Limits`_).
+at 5.93 ns. The cell counts include the two SRAMs and the areas do not. The task
+lane costs 0.025 mm²: the lane's registers and the cut queue (109 registers), the
+task update with its line port, and the merge of cuts, clears and scrub visits
+into the word update, which sits on the update stage's critical path and makes
+synthesis size it up. The area is above the budget of 0.085 mm² (`Limits`_).
 
 Model checking
 --------------
 
 The protocol was checked in two Murphi models before the engine's logic was
-written, and both were brought up to the engine as built. ``make -C model model``
-runs three checks, about two and a half minutes on four threads; the figures below
-are from that run.
+written, and both were brought up to the engine as built, the task lane included.
+``make -C model model`` runs three checks, about eight and a half minutes on four threads;
+the figures below are from that run.
 
 .. list-table::
    :header-rows: 1
@@ -350,27 +408,31 @@ are from that run.
      - Result
    * - ``recovery_messages``
      - One stream, two legs, four frames of four bytes with the sequence in byte 2, history of 3, any split into fragments, one fault, one corrupted byte, any interleaving of the legs.
-     - No error, 797,259 states, 4 s (with two faults: 1,879,227 states, 8 s).
+     - No error, 1,184,329 states, 5 s.
    * - ``engine_pipeline``
-     - One pair, three streams, three lines, the SRAM read at the input, the read-ahead line compare and slot, the lookup with allocation, the update on the line, write-back of unreferenced lines, fragment starts of a port at least 2 cycles apart, no scrub.
-     - No error, 7,003,884 states, 112 s.
-   * - ``engine_pipeline_scrub``
-     - As above on two streams, with a scrub of any entry in any free cycle, made from the same file.
-     - No error, 776,485 states, 11 s.
+     - One pair, three streams, three lines, the SRAM read at the input, the read-ahead line compare and slot, the lookup with allocation, the update on the line, write-back of unreferenced lines, fragment starts of a port at least 2 cycles apart, no task.
+     - No error, 7,003,884 states, 274 s.
+   * - ``engine_pipeline_tasks``
+     - As above on two streams and two lines, with a task of any entry issued in any cycle that no fragment start or write-back takes, its compare a cycle ahead, its update in its line merged after the word update of the same line, or in a free line while another stays free, and its cancel; made from the same file.
+     - No error, 5,028,021 states, 215 s.
 
 The message model checks ownership (an open frame's source is a member copy; an
 east stream is open exactly while its frame is), data (every delivered byte is the
 sent frame's byte at its offset, and a frame ending without abort is whole and
 uncorrupted), no duplicate, sequence order while no hold has been lifted by a
 fault, no good frame lost when no leg faults and no byte is corrupted, and that
-no state is stuck. The pipeline model checks that the update stage always finds
-the newest entry in its line, that the lookup sees the newest entry except for the
-update of the same cycle and flags exactly that case, that the read-ahead compare
-agrees with the lines, that a stream never has two lines, and that a fragment
-start always finds a line.
+no state is stuck. A fault counts as giving up order where it lifts a hold, and
+where it holds nothing on a stream that is not valid (`Ordering and holds`_). The
+pipeline model checks that the update stage and every task always find the newest
+entry, that the lookup sees the newest entry except for the writes of the update
+stage and of a task in the same cycle and flags exactly those, that the
+read-ahead compares of words and tasks agree with the lines, that a task and a
+word never load a line in one cycle, that a stream never has two lines, and that
+a fragment start always finds a line.
 
 With three streams every stream fits a line, so the line count is not tested by
-the runs above. Runs made by hand on four streams without scrubs: with two lines,
+the runs above, and with two streams and two lines neither is it, since a task
+takes a line only while two are free. Runs made by hand on four streams without scrubs: with two lines,
 or with three lines and starts of a port 2 or 3 cycles apart, a fragment start
 finds no free line (counterexamples, in about 1 s); with three lines and starts 4
 cycles apart no error was found before the 280 s time-out, which is not a proof.
@@ -378,7 +440,8 @@ The line count therefore rests on the rate of fragment starts (`Limits`_).
 
 The models leave out sequence wrap, the recovery timeout and age limit, Type-B,
 untagged frames, cuts and oversize frames, and more than one stream in the
-message model. The Murphi clean-leg property (``CHECK_CLEAN_LEG``) is off, because
+message model. The pipeline model checks where a task's update lands, not what
+it does to the entry, and its tasks cancel only for want of a free line. The Murphi clean-leg property (``CHECK_CLEAN_LEG``) is off, because
 it fails (`Limits`_).
 
 Decisions that the models forced
@@ -406,6 +469,8 @@ Decisions that the models forced
      - The source moves to the other copy at the fault.
    * - A copy of an older frame started a fragment while the newer frame's source was idle, took the source's context as the frame's CRC because the counts matched by chance, and a good frame was aborted.
      - A copy takes the partner seed at a fragment start only as a member of the open frame; a new copy takes it at its join.
+   * - A first frame on a stream that was not valid was released, which held its leg, and the leg's fault then cleared that hold, so that its later frame went ahead of the other leg's copy of the first.
+     - A fault adds its hold to one that the leg has already.
 
 Limits
 ------
@@ -417,20 +482,23 @@ These are known weaknesses of the protocol and of the engine as built.
 - The partner seed is taken when a member copy starts a fragment or a new copy joins. A copy whose counts only match later, after the source has come back, cannot take over without a CRC.
 - When the lagging leg is the source of an open frame, the leading leg's newer copies are refused meanwhile, and a fault of the lagging leg then loses them (clean-leg counterexample below).
 - Two faults in a short time can lift a hold and let a history hole be filled out of order.
+- A fault holds its leg only on entries that are valid or where it had a copy. On a stream that is not valid and that the faulted leg had not started, the leg may therefore deliver a later frame ahead of an older one that the other leg brings afterwards, which fills the hole out of order. The message model counts this as giving up order, as a lifted hold does.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
-- The closing pass, the age pass, clears and cuts run only in cycles without a word. Under a long run of words with no gap, as at full line rate on all four ports, they wait, so cuts overflow their queue, frames do not age and faulted legs are not closed. A token lane beside the words in the update stage, with its own line write, would remove this. Only the faulted leg's own new copies close an entry ahead of its pass; the other leg's words see the entry as the fault left it until the pass arrives.
-- Four cuts can wait. A fifth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.
-- Three lines per pair hold when fragment starts of a port are at least 4 cycles apart over a run, which the partition's GEM headers give on average, but the models do not prove it for bursts (`Model checking`_). A fragment start that finds no free line is dropped as an orphan, and the simulation flags it.
-- One engine synthesizes to 0.148 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_). The 1,473 registers are about half of it: three lines per pair (444), the three stage registers and the packer word (322), the partner fields and contexts (190), the SRAM read registers (128), the slots' CRCs (128), the frame-end CRC values (64) and the cut queue (47).
+- A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
+- A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that changes an entry outside the lines needs a second free line, and a task's abort needs a cycle in which the word update sends nothing. A cancelled task costs three cycles. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
+- Eight cuts can wait, counting the ones in the task lane. The bench's workload and backpressure runs put at most three there. A ninth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.
+- A cut report names only the stream. A report that arrives after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
+- Three lines per pair hold when fragment starts of a port are at least 4 cycles apart over a run, which the partition's GEM headers give on average, but the models do not prove it for bursts (`Model checking`_). A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. No bench run has flagged it.
+- One engine synthesizes to 0.173 mm² of cells without its SRAMs, against a budget of 0.085 mm² and the 0.148 mm² of the engine before the task lane (`Pipeline`_). The 1,582 registers are about half of it. Of the 1,473 of the engine before the task lane, three lines per pair take 444, the three stage registers and the packer word 322, the partner fields and contexts 190, the SRAM read registers 128, the slots' CRCs 128 and the frame-end CRC values 64; the task lane, its pass counters and the longer cut queue add 109.
 
 Bench runs
 ~~~~~~~~~~
 
-A unit bench of one engine, kept outside the repository, drove the previous
-engine and this one with the same random traffic: two pairs, three streams each,
+Before the task lane, a unit bench of one engine, kept outside the repository,
+drove the previous engine and this one with the same random traffic: two pairs, three streams each,
 frames of 64 to 140 bytes on both legs in random fragments, with copies dropped
 and bytes corrupted at random, and the partner fields that the partition would
-give. Without tokens the packer words were equal cycle by cycle on seven of eight
+give. Without cuts, clears and scrubs the packer words were equal cycle by cycle on seven of eight
 seeds. Where they differed, this engine delivered the same or more frames: the
 previous one lost a write that was coalesced into its write-back buffer in a
 draining cycle, and it seeded the CRC only at a take-over. A scoreboard rebuilt
@@ -445,10 +513,34 @@ traced. A frame left open on one leg was ended with ``pack_abort`` and counted i
 ``AGE_EXPIRED`` after three ticks. The cases of the test plan below have not been
 run as directed tests.
 
-The top-level bench, run on this engine, stops in its workload and backpressure
-runs at the assertion for a lost cut, and its age run sees no ageing: at full line
-rate the partition leaves the engine no cycle without a word, so cuts, scrubs and
-clears wait (`Limits`_).
+The top-level bench (``tb/run.sh``, the simulator that sign-off uses) gives the
+results below on this engine, against four passing runs before the task lane and
+the fixes of this chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Run
+     - Result
+     - Cause of a failure
+   * - workload
+     - fail
+     - ``line_bytes_per_cycle`` 16.000 and ``offset_line_bytes_per_cycle`` 16.000 with no frame lost, but ``FIFO_FULL_ABORTS`` counts 564 packer cuts in the phase at D. They fall on head words that find both words of their packer taken, the older word still waiting for the arbiter, and every frame is then delivered by the other leg's copy. The engine's words are as the interface gives them.
+   * - latency, heads, errors, registers, resets, replay, faults, typeb
+     - pass
+     -
+   * - backpressure
+     - fail
+     - 55 frames left open and 4 started twice. A packer that cuts a frame with no word of it left waits to send its abort, but keeps one such abort at a time; a second cut on that packer meanwhile gets no abort word east, although the engine is told and releases the frame.
+   * - age
+     - fail
+     - The age tick's prescaler keeps counting from its reset value of 155,520 cycles after ``AGE_TICK`` is written, so the run sees no tick. With a prescaler that reloads when ``AGE_TICK`` drops below its count, the run passes.
+   * - recovery
+     - fail
+     - Frames 901 and 902 of the clean-leg case arrive only on the leading leg while 900 is open; the specification lists their loss as a limit, and the run does not mark them. In the two-fault case leg 1's copy of N arrives while leg 0's copy of N+2 is open, and one open frame per stream drops it.
+
+The typeb run passes in the project's four-state simulator too.
 
 Test plan
 ---------
