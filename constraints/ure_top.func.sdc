@@ -14,3 +14,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] ure_top.ports.sdc]
+
+# resets
+# Both resets are asserted asynchronously and released through a reset
+# synchronizer, so the release only needs a bound of one line period and no
+# hold check.
+set_max_delay 6.43 -ignore_clock_latency -from [get_ports {rst_line_n rst_fabric_n}]
+# hold is left to the reset synchronizers, see above
+set_false_path -hold -from [get_ports {rst_line_n rst_fabric_n}]

@@ -51,14 +51,6 @@ set_input_delay {*}$fabric -min 0.1 [get_ports {scan_in[23]}]
 set_output_delay {*}$fabric -max 5.0 [get_ports {scan_out[23]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[23]}]
 
-# resets
-# Both resets are asserted asynchronously and released through a reset
-# synchronizer, so the release only needs a bound of one line period and no
-# hold check.
-set_max_delay 6.43 -ignore_clock_latency -from [get_ports {rst_line_n rst_fabric_n}]
-# hold is left to the reset synchronizers, see above
-set_false_path -hold -from [get_ports {rst_line_n rst_fabric_n}]
-
 # clock domain crossings
 # Every path between the two clocks ends in a two-stage synchronizer or in a
 # request and acknowledge handshake, so it is bounded by one line period and

@@ -14,3 +14,15 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] ure_top.ports.sdc]
+
+# resets
+# In test mode the reset ports pass the synchronizers and the line reset tree
+# and clear the flops directly. The tester holds them inactive while scan_en
+# is high and changes them only between shifts, on its own clock like every
+# other input, so they are timed here as inputs of their domains at the shift
+# period. Their recovery and removal checks stay, and the one-period bound of
+# functional mode does not apply, since no synchronizer is in the path.
+set_input_delay {*}$line -max 3.2 [get_ports rst_line_n]
+set_input_delay {*}$line -min 0.1 [get_ports rst_line_n]
+set_input_delay {*}$fabric -max 5.0 [get_ports rst_fabric_n]
+set_input_delay {*}$fabric -min 0.1 [get_ports rst_fabric_n]

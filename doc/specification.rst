@@ -755,6 +755,43 @@ reset tree. The SRAMs are disabled while ``scan_en`` is high, so that shifting
 does not write them. In capture the SRAM outputs are not controlled by the scan
 data. ``scan_en`` is distributed by a separate buffer tree in each level.
 
+In test mode the reset ports reach the flops through the bypasses, with no
+synchronizer in the path, so a reset is an event of the tester and not of the
+line. The tester holds ``rst_line_n`` and ``rst_fabric_n`` inactive while
+``scan_en`` is high and changes them only between shifts, on its own cycle like
+every other input. A reset pulse is therefore a capture event, and its release
+has one shift period until the next clock edge. The shift-mode constraints time
+both resets as inputs of their domains at the 40 ns period, with the input
+delays of the line ports (3.2 ns) and of the AHB ports (5.0 ns), and keep their
+recovery and removal checks. The one-period bound of functional mode applies only
+where the synchronizers are in the path. This also bounds ``rst_fabric_n`` to
+``ahb_hreadyout``, which in shift mode passes the bypass and the flops' clear,
+by the AHB output budget in the shift period. The functional-mode reset tree
+and its constraints are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Shift mode, slow corner unless noted
+     - One line period from the port
+     - Shift period, as inputs
+   * - ``rst_fabric_n`` to ``ahb_hreadyout``
+     - -0.12 ns
+     - +28.26 ns
+   * - Recovery of the reset pins, worst
+     - +0.71 ns
+     - +30.65 ns
+   * - Removal of the reset pins, worst
+     - not checked
+     - +0.41 ns (+0.19 ns at the fast corner)
+
+The figures come from the static timer on the top's final layout of commit
+28e3138 with 20% limit margins and sign-off's extraction, the partitions by their
+timing views. The flat check of both levels, which found the recovery of
+``rst_line_n`` into the engines 0.48 ns short against one line period, has not
+been run again.
+
 Floorplan
 ---------
 
@@ -1160,20 +1197,6 @@ Open points
        with the engines cut to half (see `Die split`_). The top outside the
        engines synthesizes to 0.785 mm², against 0.50 mm² (see `Utilization
        and area`_).
-   * - Resets in shift mode
-     - In test mode the reset ports clear the flops through the bypasses, with
-       no synchronizer in the path, yet the shift-mode constraints still bound
-       them by one line period from the port. The line reset's recovery into
-       the engines misses that bound by up to 0.48 ns in the flat check, and
-       ``rst_fabric_n`` to ``ahb_hreadyout`` misses it by 0.10 to 0.14 ns in
-       sign-off. The tester holds both resets inactive while ``scan_en`` is
-       high and changes them only between shifts, so a reset pulse is a capture
-       event that has one 40 ns shift period. Timing both ports in shift mode
-       as inputs of their domains (3.2 ns and 5.0 ns input delays) gave +30.65
-       ns of recovery, +0.41 ns of removal (+0.19 ns fast) and +28.26 ns to
-       ``ahb_hreadyout`` on the final layout of commit 28e3138 with 20% limit
-       margins. Sign-off then needs a shift-mode input budget for the two ports,
-       which its configuration does not give yet.
    * - Cut frames
      - Each pair's filter drops the engine's words of two cut frames at most,
        and a packer keeps one abort that waits for room. A third cut frame of a

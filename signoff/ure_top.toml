@@ -65,3 +65,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# In shift mode the tester holds both resets still while it shifts and moves
+# them only between shifts, so they are timed as inputs of their clocks at the
+# 40 ns shift period, with the budgets of the ports beside them.
+[[timing.port]]
+name = ["rst_line_n"]
+modes = ["shift"]
+input_ns = [0.1, 3.2]
+
+[[timing.port]]
+name = ["rst_fabric_n"]
+modes = ["shift"]
+input_ns = [0.1, 5.0]
