@@ -1,34 +1,35 @@
 #!/usr/bin/env python3
-"""Prove a level's netlist equal to its RTL with eqcheck.
-
-The reference comes from gatesyn ref, the job file is written here, and both
-run in the work folder's real path with their inputs one folder below it,
-since eqcheck refuses symbolic links and inputs in its own folder. Only
-eqcheck's exit 0 passes; every other exit, a time-out included, fails.
-"""
+"""Prove a level's netlist equal to its RTL with eqcheck, directly or
+through a synthesis of the same RTL. Only eqcheck's exit 0 passes."""
 
 import argparse
+import json
 import os
 import re
 import shutil
 import subprocess
 import sys
+import time
+
+
+class Refused(Exception):
+    pass
 
 
 def remove_ports(text, top, ports):
     header = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
     if not header:
-        raise ValueError(f"the netlist has no module {top}")
+        raise Refused(f"the netlist has no module {top}")
     names = [name.strip() for name in header.group(1).split(",")]
     for port in ports:
         if port not in names:
-            raise ValueError(f"the netlist's {top} has no port {port}")
+            raise Refused(f"the netlist's {top} has no port {port}")
         declaration = re.compile(rf"^(\s*)output(\s+\[\d+:\d+\])?\s+{re.escape(port)}\s*;", re.M)
         body_start = header.end()
         body_end = text.index("endmodule", body_start)
         body, count = declaration.subn(r"\1wire\2 " + port + ";", text[body_start:body_end], count=1)
         if count != 1:
-            raise ValueError(f"the netlist does not declare {port} as an output")
+            raise Refused(f"the netlist does not declare {port} as an output")
         text = text[:body_start] + body + text[body_end:]
     kept = [name for name in names if name not in ports]
     return text[:header.start()] + f"module {top} (" + ",\n    ".join(kept) + ");" + text[header.end():]
@@ -36,6 +37,97 @@ def remove_ports(text, top, ports):
 
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def pairs(items):
+    return "{" + ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in items)) + "}"
+
+
+def copy_netlist(source, target, top, ports):
+    with open(source) as handle:
+        text = handle.read()
+    with open(target, "w") as handle:
+        handle.write(remove_ports(text, top, ports))
+
+
+def write_reference(args, inputs, log_path):
+    reference = os.path.join(inputs, "ref.v")
+    findings = os.path.join(inputs, "findings.txt")
+    command = ["gatesyn", "ref", "--top", args.top, "-o", reference, "--findings", findings]
+    for lib in args.libs:
+        command += ["--lib", os.path.realpath(lib)]
+    for box in args.blackboxes:
+        command += ["--blackbox", box]
+    for port in args.remove_ports:
+        command += ["--remove-port", port]
+    command += [os.path.realpath(path) for path in args.rtl]
+    with open(log_path, "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            raise Refused(f"the reference was not written, see {log_path}")
+    with open(findings) as handle:
+        kinds = {line.split()[0] for line in handle if line.strip()}
+    if "stop" in kinds:
+        raise Refused(f"the reference was refused, see {findings}")
+    # an x of the text (a read past an array's end) lets the netlist take any value there
+    return bool(kinds & {"x", "undriven", "full_case", "parallel_case"})
+
+
+def copy_stages(stages, target, boxes):
+    # The stages instantiate the black boxes without defining them, and a
+    # stage that names an undefined module is left out of the hints, so each
+    # copy gets the boxes' ports appended.
+    shutil.copytree(os.path.realpath(stages), target)
+    with open(boxes) as handle:
+        definitions = handle.read()
+    for name in os.listdir(target):
+        if name.endswith(".v"):
+            with open(os.path.join(target, name), "a") as handle:
+                handle.write("\n" + definitions)
+
+
+def common_lines(args, budget):
+    return [
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.libs)}",
+        f"clock: {quoted(args.clocks)}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+        f"budget_wall_s: {budget}",
+        f"threads: {args.threads}",
+    ]
+
+
+def run_job(name, work, lines, args, budget):
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"equivalence {args.top}, {name}: eqcheck in {work}, up to {budget} s")
+    log_path = os.path.join(work, "run.log")
+    start = time.time()
+    with open(log_path, "w") as log:
+        # eqcheck's own threads setting leaves its helpers free, so the run
+        # is held to as many cores as it is given
+        cores = sorted(os.sched_getaffinity(0))[-args.threads:]
+        try:
+            status = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=budget + 300,
+                                    preexec_fn=lambda: os.sched_setaffinity(0, cores)).returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+    elapsed = time.time() - start
+    with open(log_path) as log:
+        verdict = [line.strip() for line in log if "Verdict" in line]
+    for line in verdict[-1:]:
+        print(f"  {line}")
+    try:
+        with open(os.path.join(work, "report.json")) as handle:
+            report = json.load(handle)
+        stores = report["counted"]["stores"]
+        print(f"  registers and stores {stores[0]} and {stores[1]}, hints: {report.get('hints', '')}")
+    except (OSError, KeyError, ValueError):
+        print("  no readable report")
+    print(f"  {elapsed:.0f} s, eqcheck exit {status}")
+    return status
 
 
 def main():
@@ -51,114 +143,95 @@ def main():
     parser.add_argument("--constants", nargs="*", default=[], help="NAME=VALUE, inputs held in both designs")
     parser.add_argument("--remove-ports", nargs="*", default=[], help="outputs taken off both designs")
     parser.add_argument("--blackboxes", nargs="*", default=[])
-    parser.add_argument("--stages", help="the synthesis run's inner stages, as hints")
-    parser.add_argument("--wall", type=int, default=3600, help="seconds")
+    parser.add_argument("--synthesis", help="folder of a synthesis of the same RTL: synth.v and stages/")
+    parser.add_argument("--wall", type=int, default=600, help="seconds for each job")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
-    for path in [args.netlist] + args.rtl + args.libs:
+    needed = [args.netlist] + args.rtl + args.libs
+    if args.synthesis:
+        needed.append(os.path.join(args.synthesis, "synth.v"))
+        needed.append(os.path.join(args.synthesis, "stages", "ladder.txt"))
+    for path in needed:
         if not os.path.isfile(path):
             print(f"FAIL equivalence {args.top}: missing {path}")
             return 2
 
     work = os.path.realpath(args.work)
-    inputs = os.path.join(work, "in")
     shutil.rmtree(work, ignore_errors=True)
-    os.makedirs(inputs)
+    rtl_work = os.path.join(work, "rtl")
+    rtl_inputs = os.path.join(rtl_work, "in")
+    os.makedirs(rtl_inputs)
 
-    # netlist less the outputs that the reference leaves out
-    with open(args.netlist) as handle:
-        text = handle.read()
+    candidate = args.synthesis and os.path.join(args.synthesis, "synth.v") or args.netlist
     try:
-        text = remove_ports(text, args.top, args.remove_ports)
-    except ValueError as error:
+        unknown = write_reference(args, rtl_inputs, os.path.join(rtl_work, "reference.log"))
+        copy_netlist(candidate, os.path.join(rtl_inputs, "net.v"), args.top, args.remove_ports)
+    except Refused as error:
         print(f"FAIL equivalence {args.top}: {error}")
         return 2
-    with open(os.path.join(inputs, "net.v"), "w") as handle:
-        handle.write(text)
+    boxes = os.path.join(rtl_inputs, "ref.v.boxes")
 
-    # reference from the RTL
-    reference = os.path.join(inputs, "ref.v")
-    findings = os.path.join(inputs, "findings.txt")
-    command = ["gatesyn", "ref", "--top", args.top, "-o", reference, "--findings", findings]
-    for lib in args.libs:
-        command += ["--lib", os.path.realpath(lib)]
-    for box in args.blackboxes:
-        command += ["--blackbox", box]
-    for port in args.remove_ports:
-        command += ["--remove-port", port]
-    command += [os.path.realpath(path) for path in args.rtl]
-    with open(os.path.join(work, "reference.log"), "w") as log:
-        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            print(f"FAIL equivalence {args.top}: the reference was not written, see {work}/reference.log")
-            return 2
-    with open(findings) as handle:
-        kinds = {line.split()[0] for line in handle if line.strip()}
-    if "stop" in kinds:
-        print(f"FAIL equivalence {args.top}: the reference was refused, see {findings}")
-        return 2
-    # an x of the text (a read past an array's end) lets the netlist take any value there
-    unknown = kinds & {"x", "undriven", "full_case", "parallel_case"}
-
-    hints = []
-    if not args.stages:
-        print(f"NOTE equivalence {args.top}: no synthesis stages, so eqcheck searches without hints")
-    else:
-        if not os.path.isdir(args.stages):
-            print(f"FAIL equivalence {args.top}: no synthesis stages in {args.stages}")
-            return 2
-        hints = [os.path.join(inputs, "stages")]
-        shutil.copytree(os.path.realpath(args.stages), hints[0])
-
-    def pairs(items):
-        return "{" + ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in items)) + "}"
-
-    job = [
+    # the RTL against the synthesis, or against the netlist alone
+    lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
-        f"verilog_design1_top: '{args.top}'",
-        f"verilog_design2_top: '{args.top}'",
-        f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.libs)}",
         "mode: replace",
         f"golden_x: {'dont_care' if unknown else 'free'}",
         "coarse_cells: true",
-        f"clock: {quoted(args.clocks)}",
-        "report_json: 'report.json'",
-        "log_file: 'eqcheck.log'",
-        f"budget_wall_s: {args.wall}",
-        f"threads: {args.threads}",
-    ]
+    ] + common_lines(args, args.wall)
+    # Ticks under reset count only where one clock drives every register.
+    # With several clocks the reset is applied with no tick, and glitches and
+    # crossings between the clocks are left unchecked.
     if args.resets:
-        job.append(f"reset: {pairs(args.resets)}")
-        job.append(f"reset_cycles: {args.reset_cycles}")
+        lines.append(f"reset: {pairs(args.resets)}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if args.constants:
-        job.append(f"constants: {pairs(args.constants)}")
+        lines.append(f"constants: {pairs(args.constants)}")
     if len(args.clocks) > 1:
-        # glitches and crossings between the clocks are then left unchecked
-        job.append("control_rule: off")
-    if hints:
-        job.append(f"hints: {quoted(os.path.relpath(path, work) for path in hints)}")
-    with open(os.path.join(work, "job.yaml"), "w") as handle:
-        handle.write("\n".join(job) + "\n")
-
-    print(f"equivalence {args.top}: eqcheck in {work}, up to {args.wall} s")
-    with open(os.path.join(work, "run.log"), "w") as log:
-        # eqcheck's own threads setting leaves its helpers free, so the run
-        # is held to as many cores as it is given
-        cores = sorted(os.sched_getaffinity(0))[-args.threads:]
-        status = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work,
-                                stdout=log, stderr=subprocess.STDOUT,
-                                preexec_fn=lambda: os.sched_setaffinity(0, cores)).returncode
-    with open(os.path.join(work, "run.log")) as log:
-        verdict = [line.strip() for line in log if "Verdict" in line or "not equivalent" in line.lower()]
-    for line in verdict[-3:]:
-        print(f"  {line}")
-    if status == 0:
+        lines.append("control_rule: off")
+    if args.synthesis:
+        copy_stages(os.path.join(args.synthesis, "stages"), os.path.join(rtl_inputs, "stages"), boxes)
+        lines.append("hints: ['in/stages']")
+    status = run_job("RTL to synthesis" if args.synthesis else "RTL to netlist", rtl_work, lines, args, args.wall)
+    if status != 0:
+        print(f"FAIL equivalence {args.top}: eqcheck exit {status}, see {rtl_work}/run.log")
+        return 1
+    if not args.synthesis:
         print(f"PASS equivalence {args.top}")
         return 0
-    print(f"FAIL equivalence {args.top}: eqcheck exit {status}, see {work}/run.log")
-    return 1
+
+    # the synthesis against the netlist, register by register
+    layout_work = os.path.join(work, "layout")
+    layout_inputs = os.path.join(layout_work, "in")
+    os.makedirs(layout_inputs)
+    shutil.copy(os.path.join(rtl_inputs, "net.v"), os.path.join(layout_inputs, "synth.v"))
+    shutil.copy(boxes, os.path.join(layout_inputs, "boxes.v"))
+    try:
+        copy_netlist(args.netlist, os.path.join(layout_inputs, "net.v"), args.top, args.remove_ports)
+    except Refused as error:
+        print(f"FAIL equivalence {args.top}: {error}")
+        return 2
+    lines = [
+        "input_paths:",
+        "  - ['in/synth.v', 'in/boxes.v']",
+        "  - ['in/net.v', 'in/boxes.v']",
+        "registers: paired",
+    ] + common_lines(args, args.wall)
+    if args.constants:
+        lines.append(f"constants: {pairs(args.constants)}")
+    # The scan chains join flops of the line clock to flops behind clock
+    # gates, a crossing that the synthesis lacks even though scan_en holds it
+    # shut, so the control rule is off here. Clock and reset trees are then
+    # compared for their logic only.
+    lines.append("control_rule: off")
+    status = run_job("synthesis to netlist", layout_work, lines, args, args.wall)
+    if status != 0:
+        print(f"FAIL equivalence {args.top}: eqcheck exit {status}, see {layout_work}/run.log")
+        return 1
+    print(f"PASS equivalence {args.top}")
+    return 0
 
 
 if __name__ == "__main__":
