@@ -74,10 +74,14 @@ check-reset-x-netlist:
 	  tail -3 $(CHECKS)/reset_x/netlist.log; exit $$status
 
 # Equivalence of each level's last netlist with its RTL: the final stage's
-# netlist, or else one written from the last stage that has a database.
-EQUIV_STAGES := final eco route grt cts place
+# netlist, or else one written from the last stage that has a database. The
+# RTL is synthesized again into the check's own folder, the proof runs from
+# the RTL to that synthesis and from there to the netlist, whose registers
+# keep their names through layout. RTL_FILES_<level> proves other RTL.
+EQUIV_STAGES := final eco route grt cts place floorplan
 last_database = $(firstword $(foreach stage,$(EQUIV_STAGES),$(wildcard build/$(1)/$(stage)/*.odb)))
 last_netlist = $(or $(wildcard build/$(1)/final/final.v),$(CHECKS)/equiv/$(1).v)
+equiv_rtl = $(or $(RTL_FILES_$(1)),$(shell python3 flow/design_files.py designs/$(1).json))
 
 .PHONY: check-equiv-partition check-equiv-top
 check-equiv-partition: level = ure_partition
@@ -95,11 +99,21 @@ check-equiv-partition check-equiv-top:
 	  SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef MACRO_LEFS="$(level_lefs)" \
 	  DATABASE=$(call last_database,$(level)) NETLIST=$(CHECKS)/equiv/$(level).v \
 	  $(PNR_CMD) checks/write_netlist.tcl > $(CHECKS)/equiv/$(level).write.log
+	$(LEVEL_MAKE) LEVEL=$(level) BUILD=$(CHECKS)/equiv/$(level)_synth THREADS=$(CHECK_THREADS) \
+	  RTL_FILES_$(level)="$(call equiv_rtl,$(level))" synth
 	$(EQUIV_CMD) --top $(level) --netlist $(call last_netlist,$(level)) \
-	  --rtl $$(python3 flow/design_files.py designs/$(level).json) $(level_options) \
-	  --constants scan_en=0 --remove-ports scan_out \
-	  $(addprefix --stages ,$(wildcard build/$(level)/synth/stages)) \
-	  --work $(CHECKS)/equiv/$(level) --threads $(CHECK_THREADS) --wall 3600
+	  --rtl $(call equiv_rtl,$(level)) $(level_options) \
+	  --constants scan_en=0 --remove-ports scan_out --synthesis $(CHECKS)/equiv/$(level)_synth/synth \
+	  --work $(CHECKS)/equiv/$(level) --threads $(CHECK_THREADS) --wall 600
+
+# the last netlists of the CI flow, a level placed or on to its final
+# stage; both levels run, and either failing fails the target
+.PHONY: ci-equiv
+ci-equiv:
+	status=0; \
+	$(MAKE) --no-print-directory check-equiv-partition || status=1; \
+	$(MAKE) --no-print-directory check-equiv-top || status=1; \
+	exit $$status
 
 # each check must refuse a bad input, and one that it can't read
 .PHONY: check-cases
@@ -148,6 +162,20 @@ check-cases:
 	  --rtl tests/cases/equiv/equiv_counter.sv --libs $(firstword $(CHECK_SLOW_LIBS)) \
 	  --clocks clk_line --resets rst_line_n=0 --constants scan_en=0 --remove-ports scan_out \
 	  --work $(CHECKS)/cases/equiv --threads 2 --wall 300; test $$? -eq 1
+	@echo "equivalence: the same counter against a synthesis of its RTL, then the synthesis itself"
+	mkdir -p $(CHECKS)/cases/equiv_synth
+	$(call EQUIV_SYNTH,equiv_counter,$(firstword $(CHECK_SLOW_LIBS)),$(CHECKS)/cases/equiv_synth,tests/cases/equiv/equiv_counter.sv) \
+	  > $(CHECKS)/cases/equiv_synth.log 2>&1
+	$(EQUIV_CMD) --top equiv_counter --netlist tests/cases/equiv/equiv_counter_bad.v \
+	  --rtl tests/cases/equiv/equiv_counter.sv --libs $(firstword $(CHECK_SLOW_LIBS)) \
+	  --clocks clk_line --resets rst_line_n=0 --constants scan_en=0 --remove-ports scan_out \
+	  --synthesis $(CHECKS)/cases/equiv_synth --work $(CHECKS)/cases/equiv_chain --threads 2 --wall 300 \
+	  > $(CHECKS)/cases/equiv_chain.txt; status=$$?; cat $(CHECKS)/cases/equiv_chain.txt; test $$status -eq 1
+	grep -q "FAIL equivalence equiv_counter: eqcheck exit 1, see .*/layout/run.log" $(CHECKS)/cases/equiv_chain.txt
+	$(EQUIV_CMD) --top equiv_counter --netlist $(CHECKS)/cases/equiv_synth/synth.v \
+	  --rtl tests/cases/equiv/equiv_counter.sv --libs $(firstword $(CHECK_SLOW_LIBS)) \
+	  --clocks clk_line --resets rst_line_n=0 --constants scan_en=0 --remove-ports scan_out \
+	  --synthesis $(CHECKS)/cases/equiv_synth --work $(CHECKS)/cases/equiv_good --threads 2 --wall 300
 	@echo "pending list: a listed miss, an unlisted miss and a row under which nothing fails"
 	python3 flow/pending.py --pending tests/cases/pending/pending --results tests/cases/pending/results.txt \
 	  > $(CHECKS)/cases/pending.txt; status=$$?; cat $(CHECKS)/cases/pending.txt; test $$status -eq 1

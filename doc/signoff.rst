@@ -44,7 +44,8 @@ be read, so a check that can't run never passes.
        synthesized netlists
    * - ``check-equiv-partition``, ``check-equiv-top``
      - ``tools/equiv.py``
-     - The last netlist of the flow equal to the RTL
+     - The last netlist of the flow equal to the RTL, through a synthesis of
+       the same RTL
 
 Flat timing
 -----------
@@ -108,12 +109,47 @@ with the kit's cell and SRAM models, timing blocks left out.
 Equivalence
 -----------
 
-Each level's last netlist is the final stage's netlist, or else one written from
-the last stage that has a database. The proof starts from the level's resets,
-holds ``scan_en`` at 0 and takes the scan outputs off both designs. The top's
-partitions are black boxes, compared at their pins. With two clocks at the top,
-glitches and crossings between them are not judged by the proof. Only a proof
-passes. No answer within the time budget fails.
+Each level's last netlist is the final stage's netlist, or else one written
+from the last stage that has a database, down to the floorplan. The check
+synthesizes the level's RTL again into its own folder with the flow's
+synthesis script and proves the netlist in two steps that share that
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Claim
+   * - RTL to synthesis
+     - After the level's resets, the synthesized netlist behaves as the RTL
+       at every output and every black-box pin, whatever state the registers
+       without a reset power up in. The inner stages of the same synthesis
+       guide the search.
+   * - Synthesis to netlist
+     - Every register of the layout's netlist has the next state of its
+       namesake in the synthesized netlist, from any state, and every output
+       and black-box pin agrees.
+
+The second step can pair registers by name because synthesis keeps every
+register of the text with its polarity, and layout keeps instance names
+through scan replacement and stitching. Both steps hold ``scan_en`` at 0 and
+take the scan outputs off. SRAMs and, at the top, the partitions are black
+boxes compared at their pins.
+
+Some hazards are not judged. With two clocks at the top, glitches and
+crossings between them are not judged in the first step, and both resets are
+applied at once without clock edges. In the second step clock and reset
+trees are judged for their logic only, because the stitched chains join
+flops of the line clock to flops behind clock gates, a crossing that the
+synthesized netlist lacks even though ``scan_en`` holds it shut. Where the
+RTL gives x, as in a read past the end of an array in the partition's header
+parser and skid FIFO, the netlist may give any value.
+
+Only a proof passes. No answer within the time budget of 600 s for each step
+fails. ``RTL_FILES_<level>`` on make's command line proves the netlist against
+other RTL, such as that of the commit a layout was built from.
+``make ci-equiv`` runs both levels on the last netlists of the CI flow.
 
 Bad inputs
 ----------
@@ -152,3 +188,8 @@ must refuse, and fails if a check passes any of them. CI runs it.
    * - Equivalence
      - A counter netlist with an xor for the xnor of its top bit
      - Not equivalent, exit 1
+   * - Equivalence
+     - The same counter netlist through a synthesis of its RTL, then that
+       synthesis itself
+     - RTL to synthesis proven, synthesis to netlist not equivalent, exit 1;
+       the synthesis itself passes
