@@ -761,7 +761,7 @@ module ure_engine_recovery #(
                           || ((lookup_entry.copy[!lookup_leg] != COPY_UNDECIDED)
                               && !((lookup_entry.delta != 5'd0) && (lookup_entry.source != lookup_leg))));
 
-  // stage 3 registers beside the token
+  // stage 3 registers beside the word
   logic       stage3_follows;
   logic       stage3_view_fresh;
   logic       stage3_view_next;
