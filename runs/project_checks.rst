@@ -67,11 +67,12 @@ Results
      - 400 line and 257 fabric samples, none unknown
      - Pass
    * - Equivalence, partition
-     - No answer after 2,708 s (exit 2)
-     - Fail
+     - Proven in 12 s (see Equivalence below)
+     - Pass
    * - Equivalence, top
-     - Stopped by hand after 1,500 s of its 3,600 s budget, with no answer
-     - Not run to an end
+     - Proven against the RTL of commit cbc45fc in 55 s; against the RTL of
+       commit 1c86da4 its registers do not pair
+     - Pass for cbc45fc, listed miss for the present RTL
 
 The worst functional paths at the slow corner run within the output FIFO,
 from its read pointer to the side flops of the row being read::
@@ -93,6 +94,84 @@ from the die split, which sized the partitions and the top region to their
 cells at about 93%, so it stays a listed miss against the specification's
 62%.
 
+Equivalence
+-----------
+
+The first equivalence runs proved each final netlist against its RTL in one
+step, guided by the inner stages of synthesis. Those stages lead from the RTL
+to the synthesized netlist, not to the layout's netlist with its scan flops,
+stitched chains, clock and reset trees and tie cells. The guidance stopped
+short on 1,548 compare points, the first of them flops behind the clock gates
+of the partition's FIFO entries, and the search that followed found no relation
+between the registers, although every register name of the synthesized
+netlist is present in the final one. At the top the stages were not read at
+all, because each stage instantiates the partition without defining it.
+
+The check now synthesizes the RTL again and proves the layout's netlist in
+two steps (``doc/signoff.rst``). The RTL is proven against the synthesized
+netlist with the stages as guidance, which now carry the partitions' ports,
+and the synthesized netlist is proven against the layout's netlist with
+registers paired by name. The runs below used the check of commit 3109b40,
+four threads, and the final netlists of the last layouts of both levels (the
+partition's of 20,505 cells with 4,353 flops, from RTL unchanged since commit
+a0208bc, and the top's of 100,626 cells with 15,752 flops, 12 SRAMs and 4
+partitions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Synthesis
+     - RTL to synthesis
+     - Synthesis to netlist
+   * - Partition, one step before the change
+     - none
+     - no answer after 2,708 s
+     - none
+   * - Partition, RTL of commit 3109b40
+     - 4 s
+     - proven, 6 s
+     - proven, 1 s, 4,413 registers and latches paired
+   * - Top, one step before the change
+     - none
+     - stopped after 1,500 s, no answer
+     - none
+   * - Top, RTL of commit cbc45fc
+     - 29 s
+     - proven, 22 s
+     - proven, 3 s, 16,154 registers and latches paired
+   * - Top, RTL of commit 1c86da4
+     - 33 s
+     - proven, 22 s
+     - no answer after 270 s (exit 2), 16,630 registers against 16,154
+   * - Partition with one NAND2 made an AND2
+     - 4 s
+     - proven, 4 s
+     - not equivalent, 1 s, at ``u_context.access_displaced``
+
+The whole check took 12 s for the partition and 55 s for the top. The top's
+final layout was built from the RTL of commit cbc45fc. Against the RTL of
+commit 1c86da4, 822 flops of the synthesized netlist (``acc_count`` of the
+packers among them) have no namesake in the layout's netlist, and 347 of the
+layout's flops none in the synthesis, so the second step ends without an
+answer and the check fails until the top is laid out again. That miss is
+listed in ``tb/pending``.
+
+A netlist written from the partition's placement and one written from its
+floorplan, whose scan flops are not yet stitched, were also proven against
+the same synthesis. ``make ci-equiv``, with the top's RTL of commit cbc45fc,
+passed both levels in 60 s. It was not run from a clean checkout, where the
+top's netlist comes from its placement.
+
+Some things are not judged by these proofs. At the top, glitches and
+crossings between the two clocks are not judged, and both resets are applied
+with no clock edge. The second step judges clock and reset trees for their
+logic only, since the stitched chains join flops of the line clock to flops
+behind clock gates. Both steps hold ``scan_en`` at 0, so scan shifting is
+left to the scan shift test. SRAMs and partitions are compared at their
+pins.
+
 Earlier runs
 ------------
 
@@ -109,5 +188,5 @@ is gone from the present RTL, and the netlist run above passes.
 Not run
 -------
 
-``make signoff`` end to end, the flat timing with sign-off's extraction of the
-partition at each corner, and the top's equivalence to its end.
+``make signoff`` end to end, and the flat timing with sign-off's extraction of
+the partition at each corner.
