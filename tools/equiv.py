@@ -12,6 +12,10 @@ import sys
 import time
 
 
+# scan data pin of the kit's scan flops, with its net
+SCAN_DATA = re.compile(r"\.SCD\((?:[^()]|\([^()]*\))*\)")
+
+
 class Refused(Exception):
     pass
 
@@ -223,16 +227,36 @@ def main():
         lines.append(f"constants: {pairs(args.constants)}")
     # The scan chains join flops of the line clock to flops behind clock
     # gates, a crossing that the synthesis lacks even though scan_en holds it
-    # shut, so the control rule is off here. Clock and reset trees are then
-    # compared for their logic only.
+    # shut, so the control rule is off here and judged in the next job.
     lines.append("control_rule: off")
     status = run_job("synthesis to netlist", layout_work, lines, args, args.wall)
     if status != 0:
         print(f"FAIL equivalence {args.top}: eqcheck exit {status}, see {layout_work}/run.log")
         return 1
+
+    # the control rule on a copy of the netlist whose scan data pins are
+    # tied low, which leaves clock and reset trees and clock gates to judge
+    control_work = os.path.join(work, "controls")
+    control_inputs = os.path.join(control_work, "in")
+    os.makedirs(control_inputs)
+    for name in ("synth.v", "boxes.v"):
+        shutil.copy(os.path.join(layout_inputs, name), os.path.join(control_inputs, name))
+    with open(os.path.join(layout_inputs, "net.v")) as handle:
+        text = handle.read()
+    pins = text.count(".SCD(")
+    text, tied = SCAN_DATA.subn(".SCD(1'b0)", text)
+    if tied != pins:
+        print(f"FAIL equivalence {args.top}: the scan data pins could not all be tied low")
+        return 2
+    with open(os.path.join(control_inputs, "net.v"), "w") as handle:
+        handle.write(text)
+    print(f"equivalence {args.top}: {tied} scan data pins tied low for the control rule")
+    status = run_job("clock and reset controls", control_work, lines[:-1], args, args.wall)
+    if status != 0:
+        print(f"FAIL equivalence {args.top}: eqcheck exit {status}, see {control_work}/run.log")
+        return 1
     print(f"PASS equivalence {args.top}")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
