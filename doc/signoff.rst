@@ -112,7 +112,7 @@ Equivalence
 Each level's last netlist is the final stage's netlist, or else one written
 from the last stage that has a database, down to the floorplan. The check
 synthesizes the level's RTL again into its own folder with the flow's
-synthesis script and proves the netlist in two steps that share that
+synthesis script and proves the netlist in three steps that share that
 synthesized netlist:
 
 .. list-table::
@@ -130,21 +130,25 @@ synthesized netlist:
      - Every register of the layout's netlist has the next state of its
        namesake in the synthesized netlist, from any state, and every output
        and black-box pin agrees.
+   * - Clock and reset controls
+     - The same, on a copy of the layout's netlist with the scan data inputs
+       tied low, and no clock, clear or preset of the layout's netlist can
+       pulse where the synthesized netlist's cannot.
 
 The second step can pair registers by name because synthesis keeps every
-register of the text with its polarity, and layout keeps instance names
-through scan replacement and stitching. Both steps hold ``scan_en`` at 0 and
-take the scan outputs off. SRAMs and, at the top, the partitions are black
-boxes compared at their pins.
+register of the text with its polarity, and layout keeps instance names through
+scan replacement and stitching. Every step holds ``scan_en`` at 0 and takes the
+scan outputs off. SRAMs and, at the top, the partitions are black boxes
+compared at their pins.
 
-Some hazards are not judged. With two clocks at the top, glitches and
-crossings between them are not judged in the first step, and both resets are
-applied at once without clock edges. In the second step clock and reset
-trees are judged for their logic only, because the stitched chains join
-flops of the line clock to flops behind clock gates, a crossing that the
-synthesized netlist lacks even though ``scan_en`` holds it shut. Where the
-RTL gives x, as in a read past the end of an array in the partition's header
-parser and skid FIFO, the netlist may give any value.
+Some hazards are not judged. With two clocks at the top, glitches and crossings
+between them are not judged in the first step, and both resets are applied at
+once without clock edges. The stitched chains join flops of the line clock to
+flops behind clock gates, a crossing that the synthesized netlist lacks even
+though ``scan_en`` holds it shut, so the second step judges clock and reset
+trees for their logic only and the third judges them with the scan data inputs
+tied low. Where the RTL gives x, as in a read past the end of an array in the
+partition's header parser and skid FIFO, the netlist may give any value.
 
 Only a proof passes. No answer within the time budget of 600 s for each step
 fails. ``RTL_FILES_<level>`` on make's command line proves the netlist against
@@ -193,3 +197,7 @@ must refuse, and fails if a check passes any of them. CI runs it.
        synthesis itself
      - RTL to synthesis proven, synthesis to netlist not equivalent, exit 1;
        the synthesis itself passes
+   * - Equivalence
+     - A counter netlist whose clock passes two xors with ``enable`` that
+       cancel
+     - Equal in function, refused by the clock and reset controls, exit 1

@@ -108,11 +108,13 @@ netlist is present in the final one. At the top the stages were not read at
 all, because each stage instantiates the partition without defining it.
 
 The check now synthesizes the RTL again and proves the layout's netlist in
-two steps (``doc/signoff.rst``). The RTL is proven against the synthesized
-netlist with the stages as guidance, which now carry the partitions' ports,
-and the synthesized netlist is proven against the layout's netlist with
-registers paired by name. The runs below used the check of commit 3109b40,
-four threads, and the final netlists of the last layouts of both levels (the
+steps (``doc/signoff.rst``). The RTL is proven against the synthesized netlist
+with the stages as guidance, which now carry the partitions' ports, and the
+synthesized netlist is proven against the layout's netlist with registers
+paired by name. A third step, added after the runs of the table below, judges
+clock and reset controls on a copy of the layout's netlist with its scan data
+inputs tied low. The runs in the table used the check of commit 3109b40, four
+threads, and the final netlists of the last layouts of both levels (the
 partition's of 20,505 cells with 4,353 flops, from RTL unchanged since commit
 a0208bc, and the top's of 100,626 cells with 15,752 flops, 12 SRAMs and 4
 partitions).
@@ -150,27 +152,28 @@ partitions).
      - proven, 4 s
      - not equivalent, 1 s, at ``u_context.access_displaced``
 
-The whole check took 12 s for the partition and 55 s for the top. The top's
-final layout was built from the RTL of commit cbc45fc. Against the RTL of
-commit 1c86da4, 822 flops of the synthesized netlist (``acc_count`` of the
-packers among them) have no namesake in the layout's netlist, and 347 of the
-layout's flops none in the synthesis, so the second step ends without an
-answer and the check fails until the top is laid out again. That miss is
-listed in ``tb/pending``.
+The whole check took 12 s for the partition and 55 s for the top. With the
+third step (commit 000ce00), ``make ci-equiv`` with the top's RTL of commit
+cbc45fc proved both levels in 63 s, the controls step taking 1 s for the
+partition and 3 s for the top. The top's final layout was built from the RTL of
+commit cbc45fc. Against the RTL of commit 1c86da4, 822 flops of the synthesized
+netlist (``acc_count`` of the packers among them) have no namesake in the
+layout's netlist, and 347 of the layout's flops none in the synthesis, so the
+second step ends without an answer and the check fails until the top is laid
+out again. That miss is listed in ``tb/pending``.
 
 A netlist written from the partition's placement and one written from its
-floorplan, whose scan flops are not yet stitched, were also proven against
-the same synthesis. ``make ci-equiv``, with the top's RTL of commit cbc45fc,
-passed both levels in 60 s. It was not run from a clean checkout, where the
+floorplan, whose scan flops are not yet stitched, were also proven against the
+same synthesis. ``make ci-equiv`` was not run from a clean checkout, where the
 top's netlist comes from its placement.
 
-Some things are not judged by these proofs. At the top, glitches and
-crossings between the two clocks are not judged, and both resets are applied
-with no clock edge. The second step judges clock and reset trees for their
-logic only, since the stitched chains join flops of the line clock to flops
-behind clock gates. Both steps hold ``scan_en`` at 0, so scan shifting is
-left to the scan shift test. SRAMs and partitions are compared at their
-pins.
+Some things are not judged by these proofs. At the top, glitches and crossings
+between the two clocks are not judged, and both resets are applied with no
+clock edge. The second step judges clock and reset trees for their logic only,
+since the stitched chains join flops of the line clock to flops behind clock
+gates, and the third step judges them with the scan data inputs tied low, not
+as built. Every step holds ``scan_en`` at 0, so scan shifting is left to the
+scan shift test. SRAMs and partitions are compared at their pins.
 
 Earlier runs
 ------------
