@@ -16,6 +16,10 @@ import time
 SCAN_DATA = re.compile(r"\.SCD\((?:[^()]|\([^()]*\))*\)")
 
 
+# instances that synthesis named after a register of the text
+REGISTER = re.compile(r"^\s*\w+\s+\\?(\S*\$_D\S*)\s*\(", re.M)
+
+
 class Refused(Exception):
     pass
 
@@ -217,6 +221,17 @@ def main():
     except Refused as error:
         print(f"FAIL equivalence {args.top}: {error}")
         return 2
+    # a layout of other RTL shows here at once, and in eqcheck only after minutes
+    with open(os.path.join(layout_inputs, "synth.v")) as handle:
+        synthesized = set(REGISTER.findall(handle.read()))
+    with open(os.path.join(layout_inputs, "net.v")) as handle:
+        laid_out = set(REGISTER.findall(handle.read()))
+    for missing, side, other in ((synthesized - laid_out, "synthesis", "netlist"),
+                                 (laid_out - synthesized, "netlist", "synthesis")):
+        if missing:
+            print(f"NOTE equivalence {args.top}: {len(missing)} registers of the {side} have no namesake "
+                  f"in the {other}, such as {', '.join(sorted(missing)[:3])}")
+
     lines = [
         "input_paths:",
         "  - ['in/synth.v', 'in/boxes.v']",
