@@ -165,9 +165,9 @@ out again. That miss is listed in ``tb/pending``.
 A netlist written from the partition's placement and one written from its
 floorplan, whose scan flops are not yet stitched, were also proven against the
 same synthesis, and the top's netlist written from its floorplan paired
-register by register with the synthesis that it was built from. ``make ci-
-equiv`` was not run from a clean checkout, where the top's netlist comes from
-its placement.
+register by register with the synthesis that it was built from. ``make
+ci-equiv`` was not run from a clean checkout, where the top's netlist comes
+from its placement.
 
 Some things are not judged by these proofs. At the top, glitches and crossings
 between the two clocks are not judged, and both resets are applied with no
