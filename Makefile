@@ -91,7 +91,7 @@ early-top-netlist:
 # passes only where tb/pending lists it, and is then judged on its netlist
 # and floorplan.
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
-ci: pending-keys ci-function ci-place ci-early ci-floorplan check-cases
+ci: pending-keys ci-function ci-place ci-early ci-floorplan check-cases ci-equiv
 
 # every row of tb/pending must name a key that some check judges: sign-off's
 # items, a level's stages, its floorplan items and the project's checks
