@@ -1,10 +1,11 @@
 #!/bin/sh
 # builds the bench as sign-off does (Verilator, --binary --timing) and runs the named tests
 # usage: tb/run.sh [TEST ...]   (default: every run of designs/ure_top.json)
+# BENCH_RTL=DIR takes the design files from DIR, such as a commit exported with git archive
 set -e
 cd "$(dirname "$0")/.."
 out=build/bench
-python3 tb/make_models.py > /dev/null
+python3 tb/make_models.py ${BENCH_RTL:+--rtl-root "$BENCH_RTL"} > /dev/null
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -f $out/bench.f --top-module ure_tb -j 4 -Mdir $out/obj -o ure_tb > $out/build.log 2>&1 \
   || { tail -20 $out/build.log; exit 1; }

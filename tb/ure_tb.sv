@@ -157,6 +157,7 @@ module ure_tb;
             if (f.first_cycle[leg] < 0) f.first_cycle[leg] = sample_cycle;
             f.last_cycle[leg] = sample_cycle;
             if (f.arrival[item.offset] < 0) f.arrival[item.offset] = sample_cycle;
+            if (item.offset == f.seq_offset()) f.seq_cycle[leg] = sample_cycle;
             if (f.leg_bytes[leg] >= f.length()) env.in_progress[port].delete(item.frame);
             else env.in_progress[port][item.frame] = 1;
           end

@@ -158,6 +158,7 @@ package ure_tb_pkg;
     bit sent[2];
     longint first_cycle[2];
     longint last_cycle[2];
+    longint seq_cycle[2];
     int delivered;
     int delivered_leg;
     longint delivered_cycle;
@@ -196,6 +197,7 @@ package ure_tb_pkg;
         sent[leg] = 0;
         first_cycle[leg] = -1;
         last_cycle[leg] = -1;
+        seq_cycle[leg] = -1;
       end
       if (length < 24) length = 24;
       data = new[length];
@@ -257,6 +259,12 @@ package ure_tb_pkg;
 
     function int length();
       return data.size();
+    endfunction
+
+    // offset of the byte that completes the r-tag sequence
+    function int seq_offset();
+      if (!has_rtag) return -1;
+      return vlan ? 21 : 17;
     endfunction
 
     function bit good_copy(int leg);
@@ -522,6 +530,7 @@ package ure_tb_pkg;
             "drop": return;
             "repeat": east_take(record);
             "abort": record.abort = 1'b1;
+            "late": ;
             default: fail({"no planted fault named ", plant});
           endcase
         end
@@ -805,6 +814,75 @@ package ure_tb_pkg;
       allocation_max = 320;
     endfunction
 
+    // Specification, Limits: one open frame per stream, and a copy of a newer sequence that arrives
+    // while its stream has an open frame is discarded unmarked and relies on the other leg. A frame may
+    // be lost under that rule only if every good copy on a leg that may carry it completed its sequence
+    // inside the open span of an older delivered frame of the stream, taken from its opener's sequence
+    // byte to the first arrival of its last byte, less OPEN_FRAME_GUARD cycles at each end for the skew
+    // between the two ports of a pair. An aborted frame gives no span, since its close is not seen here.
+    localparam int OPEN_FRAME_GUARD = 8;
+    bit open_frame_lost[int];
+
+    function bit inside_open_frame(tb_frame f, longint cycle);
+      foreach (frames[id]) begin
+        tb_frame older;
+        int opener;
+        int ahead;
+        longint open_from;
+        longint open_to;
+        older = frames[id];
+        if (older == f || older.pair != f.pair || older.index != f.index) continue;
+        if (!older.has_rtag || older.delivered == 0) continue;
+        ahead = (f.seq - older.seq) & 16'hFFFF;
+        if (ahead < 1 || ahead > 32767) continue;
+        opener = older.delivered_leg;
+        open_from = older.seq_cycle[opener];
+        open_to = older.arrival[older.length() - 1];
+        if (open_from < 0 || open_to < 0) continue;
+        if (cycle >= open_from + OPEN_FRAME_GUARD && cycle + OPEN_FRAME_GUARD <= open_to) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit refused_while_open(tb_frame f);
+      bit any;
+      longint cycle;
+      any = 1'b0;
+      if (!f.has_rtag) return 1'b0;
+      for (int leg = 0; leg < 2; leg++) begin
+        if (!f.eligible[leg] || !f.good_copy(leg)) continue;
+        if (f.seq_cycle[leg] < 0) return 1'b0;
+        cycle = f.seq_cycle[leg];
+        if (plant == "late") cycle += 2000;
+        if (!inside_open_frame(f, cycle)) return 1'b0;
+        any = 1'b1;
+      end
+      return any;
+    endfunction
+
+    // what a lost frame's copies met, for the message
+    function string open_note(tb_frame f);
+      string note;
+      note = "";
+      for (int leg = 0; leg < 2; leg++) begin
+        if (f.seq_cycle[leg] < 0) continue;
+        note = {note, $sformatf(", leg %0d's sequence at cycle %0d", leg, f.seq_cycle[leg])};
+        foreach (frames[id]) begin
+          tb_frame other;
+          longint open_from;
+          longint open_to;
+          other = frames[id];
+          if (other == f || other.pair != f.pair || other.index != f.index || other.delivered == 0) continue;
+          open_from = other.seq_cycle[other.delivered_leg];
+          open_to = other.arrival[other.length() - 1];
+          if (open_from >= 0 && f.seq_cycle[leg] >= open_from && f.seq_cycle[leg] <= open_to) begin
+            note = {note, $sformatf(" while seq %0d was open (cycles %0d to %0d)", other.seq, open_from, open_to)};
+          end
+        end
+      end
+      return note;
+    endfunction
+
     function void check_all_delivered();
       int lost;
       lost = 0;
@@ -812,12 +890,22 @@ package ure_tb_pkg;
         tb_frame f;
         f = frames[id];
         if (f.must_deliver() && f.delivered == 0) begin
+          if (refused_while_open(f)) begin
+            if (open_frame_lost.exists(id)) continue;
+            open_frame_lost[id] = 1'b1;
+            $display("ure_tb: frame %0d (pair %0d index %0d seq %0d) lost under the limit of one open frame per stream: every good copy came while an older frame was open",
+                     id, f.pair, f.index, f.seq);
+            continue;
+          end
           lost++;
-          if (lost <= 20) fail($sformatf("frame %0d (pair %0d index %0d seq %0d, %0d bytes) lost: leg bytes %0d/%0d",
-                                         id, f.pair, f.index, f.seq, f.length(), f.leg_bytes[0], f.leg_bytes[1]));
+          if (lost <= 20) fail($sformatf("frame %0d (pair %0d index %0d seq %0d, %0d bytes) lost: leg bytes %0d/%0d%s",
+                                         id, f.pair, f.index, f.seq, f.length(), f.leg_bytes[0], f.leg_bytes[1], open_note(f)));
         end
       end
       if (lost > 20) fail($sformatf("%0d frames lost in all", lost));
+      if (open_frame_lost.size() > 0) begin
+        $display("ure_tb: %0d frames lost under the limit of one open frame per stream", open_frame_lost.size());
+      end
     endfunction
 
     function void check_closed();
