@@ -1,9 +1,9 @@
 #!/bin/sh
 # the bench in the project's four-state simulator: tools/bench_sim.sh [TEST ...]
-# file list and the clock gate model come from tb/make_models.py
+# file list and the clock gate model come from tb/make_models.py, BENCH_RTL=DIR as in tb/run.sh
 set -e
 cd "$(dirname "$0")/.."
-python3 tb/make_models.py > /dev/null
+python3 tb/make_models.py ${BENCH_RTL:+--rtl-root "$BENCH_RTL"} > /dev/null
 mkdir -p build/bench/sim
 status=0
 for test in ${*:-workload latency faults typeb heads errors backpressure age registers resets recovery replay}; do
