@@ -474,8 +474,8 @@ module ure_tb;
         id = env.new_frame(pair, 16 + step + 32 * vlan, length, 1'b1, vlan[0], env.rand_range(0, 65535));
         pieces.push_back(env.whole(id));
         if (step >= 16) begin
-          second = env.new_frame(pair, 128 + step + 32 * vlan, 64 + env.rand_range(0, 7), 1'b1, vlan[0],
-                                 env.rand_range(0, 65535));
+          length = 64 + env.rand_range(0, 7);
+          second = env.new_frame(pair, 128 + step + 32 * vlan, length, 1'b1, vlan[0], env.rand_range(0, 65535));
           pieces.push_back(env.whole(second));
         end
         void'(env.push_burst(port, pieces));

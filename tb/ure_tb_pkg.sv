@@ -686,13 +686,19 @@ package ure_tb_pkg;
       int rest;
       int first;
       int used;
+      int length;
+      bit has_rtag;
+      bit vlan;
       first = plan_pieces.size();
       remaining = size;
       used = 0;
       while (remaining >= 6) begin
         if (onu_frame[pair][onu] < 0) begin
-          onu_frame[pair][onu] = new_frame(pair, onu_index[pair][onu], rand_range(frame_length_min, frame_length_max),
-                                           rand_range(0, 99) >= untagged_percent, rand_range(0, 99) < vlan_percent,
+          // draw one at a time, since simulators evaluate call arguments in different orders
+          length = rand_range(frame_length_min, frame_length_max);
+          has_rtag = rand_range(0, 99) >= untagged_percent;
+          vlan = rand_range(0, 99) < vlan_percent;
+          onu_frame[pair][onu] = new_frame(pair, onu_index[pair][onu], length, has_rtag, vlan,
                                            next_seq[pair * 256 + onu_index[pair][onu]]);
           if (frames[onu_frame[pair][onu]].has_rtag) begin
             next_seq[pair * 256 + onu_index[pair][onu]] = (frames[onu_frame[pair][onu]].seq + 1) & 16'hFFFF;
