@@ -410,9 +410,9 @@ released and the rest of that copy is dropped. A background scrub of the history
 SRAM ends any frame open for longer than ``AGE_LIMIT[3:0]`` ticks with
 ``pbm_abort``, and makes a stream's history not valid when it has taken no new
 sequence for ``AGE_LIMIT[11:8]`` ticks. The age tick comes every ``AGE_TICK``
-line cycles. A write of ``AGE_TICK`` restarts the tick's prescaler, so the first
-tick after the write comes ``AGE_TICK`` cycles after it takes effect, and a
-shorter value never waits out the count of the old one. Untagged frames are
+line cycles. A write of ``AGE_TICK`` restarts the tick's prescaler in the cycle
+after the new value is held, so the first tick comes ``AGE_TICK`` + 1 cycles
+after that, and a shorter value never waits out the count of the old one. Untagged frames are
 passed from one selected leg of a pair, or discarded, as ``UNTAGGED`` selects.
 
 Clocks

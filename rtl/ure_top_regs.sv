@@ -286,24 +286,21 @@ module ure_top_regs (
   end
 
   // age tick prescaler, counting down so that the reload test is a zero test;
-  // a write of AGE_TICK restarts it, so that a shorter tick need not wait out
-  // the count of the old one
+  // a write of AGE_TICK restarts it in the next cycle through the same reload,
+  // so that a shorter tick need not wait out the count of the old one
   logic [23:0] tick_count;
-  logic        tick_write;
-
-  assign tick_write = write_strobe && (address == ADDRESS_AGE_TICK);
+  logic        tick_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tick_restart <= 1'b0;
       tick_count <= AGE_TICK_RESET;
       age_tick <= 1'b0;
     end else begin
-      if (tick_write) begin
-        tick_count <= write_data[23:0];
-        age_tick <= 1'b0;
-      end else if (tick_count[23:1] == 23'd0) begin
+      tick_restart <= write_strobe && (address == ADDRESS_AGE_TICK);
+      if (tick_restart || (tick_count[23:1] == 23'd0)) begin
         tick_count <= age_tick_cycles;
-        age_tick <= 1'b1;
+        age_tick <= !tick_restart;
       end else begin
         tick_count <= tick_count - 24'd1;
         age_tick <= 1'b0;
