@@ -204,6 +204,7 @@ module ure_top_packer (
   logic         notify;
   logic         pending_set;
   logic         pending_clear;
+  logic         abort_lost;
   logic         pending_live;
 
   // a purge of the frame also drops its waiting abort
@@ -241,6 +242,7 @@ module ure_top_packer (
     cut = 1'b0;
     notify = 1'b0;
     pending_set = 1'b0;
+    abort_lost = 1'b0;
 
     is_head = word_head && !word_commit && !word_flush;
     closing = word_end || word_abort || word_flush;
@@ -355,6 +357,8 @@ module ure_top_packer (
           end else if (!pending_live) begin
             // no word of the frame is left here: its abort waits for room
             pending_set = 1'b1;
+          end else if (pending_stream != word_stream) begin
+            abort_lost = 1'b1;
           end
         end
       end else if (full_word) begin
@@ -451,6 +455,14 @@ module ure_top_packer (
 
   assign cut_valid = cut;
   assign cut_notify = notify;
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (rst_n && abort_lost) begin
+      $error("packer: the abort of cut stream %03x is lost, stream %03x already waits", word_stream, pending_stream);
+    end
+  end
+  // synthesis translate_on
 
   // control state
   always_ff @(posedge clk or negedge rst_n) begin
