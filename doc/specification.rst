@@ -1192,7 +1192,17 @@ Open points
        swapping and 65-byte frames, against up to 9,720 cycles for a swap of
        half a GTC frame. Larger offsets need a wider east interface or more
        storage ahead of the arbiter. A frame cut at a full packer is counted
-       in ``FIFO_FULL_ABORTS``.
+       in ``FIFO_FULL_ABORTS``. The two-word packer does not reach D where
+       frames end on many ports together. At a frame end it holds the frame's
+       last whole word and its short last word, and the next frame's head
+       arrives one partition word later. With 65-byte frames in 70-cycle
+       allocations, eight or more packers end within three cycles and the arbiter
+       grants one of them per cycle, so the later ones cut the new head. The
+       workload run's 65-byte phase counts 188 such cuts at offsets of 0, 28
+       and 56 cycles and 564 at D, every frame then being delivered from the
+       other leg. The derivation of D counts the short last word as the word
+       being filled, which it no longer is once closed, so a packer needs a
+       third word at each frame end.
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
        outline of 3135 x 2230 um fits, but the cells of both levels need 94% of
@@ -1205,9 +1215,17 @@ Open points
        and a packer keeps one abort that waits for room. A third cut frame of a
        pair whose words are still in the engine's pipeline passes the filter,
        and a second waiting abort in one packer is not sent, which leaves the
-       frame open east. No assertion checks for either yet. The engine's own
-       queue of four cut reports was seen to overflow in the workload run
-       beyond the offset and in the backpressure run.
+       frame open east. The simulation stops with an error at such a lost
+       abort, which the backpressure run meets during its 3,000-cycle stall.
+       No assertion checks the filter yet. A trial packer with 64 waiting
+       entries held up to 17 aborts in one packer in that run, because every
+       frame open east whose port goes on during the stall needs one, so no
+       fixed depth makes the loss impossible while the FIFO stays full. A
+       bound needs the owed abort kept per stream, such as in the engine's
+       history entry, from which the engine would send it as a word without
+       bytes once the port's packer has room. The engine's own queue of four
+       cut reports was seen to overflow in the workload run beyond the offset
+       and in the backpressure run.
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
