@@ -24,3 +24,4 @@ top_28e3138,ure_top,28e3138 with limit margins 20%,final (trial route over 58 tr
 die_split_e0e9133,both,e0e9133 (synthesis reports),split (partitions 1614.72 um; 99.1% and 99.2% planned; not adopted),not run,not run,not run,not run,not run,not run,99.2,top_signoff_margins.rst
 partition_split_e0e9133,ure_partition,a0208bc at 1614.72 um,route (trial; 5315 router markers and 11 wiring faults; extraction refused),-2.68,-83.94,0.059,2236,5315,418774,not run,top_signoff_margins.rst
 top_e0e9133,ure_top,e0e9133 at 1656.96 um partitions,place (failed DPL-0038),not run,not run,not run,not run,not run,1741871,96.1,top_signoff_margins.rst
+signoff_1c86da4,both,1c86da4,partition final; top grt (overflow 403524 tracks stops routing),0.353,0.00,0.095,partition 0 (trial route); top 403524,0,428290,92.5,signoff_1c86da4.rst
