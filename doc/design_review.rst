@@ -242,7 +242,7 @@ Second review
        before any word of the new source.
      - workload, legs 0 to 8 cycles apart, east words per frame as for one
        unprotected copy
-     - planned
+     - workload run exists; it fails on the offset phase (R5), commit 1c86da4
    * - R2
      - Leg 0 delivers the first fragment of a frame with corrupted bytes, both
        first fragments end, and leg 1's second fragment arrives first and
@@ -257,7 +257,7 @@ Second review
        source's next fragment, which is listed as a limit.
      - errors, corrupted bytes in a first fragment and a change of source at
        the next fragment
-     - planned
+     - errors and faults runs pass, commit 1c86da4
    * - R3
      - Leg 0 leads leg 1 by two frames. A 10-cycle LOS on leg 0 aborts frame n,
        which has no open copy on leg 1, and releases its sequence. Leg 0
@@ -271,7 +271,7 @@ Second review
        the other leg has a fault.
      - faults, short LOS on the leading leg with the other leg one and two
        frames behind
-     - planned
+     - faults run passes, commit 1c86da4
    * - R4
      - Leg 0's copy of frame n has a bad FCS and leg 1's good copy arrives 100
        cycles later. Leg 0's copy was decided new and marked, and ends with
@@ -283,7 +283,7 @@ Second review
        already joined and in flight cannot be, and that case is listed as a
        limit.
      - errors, a bad FCS on one leg with the other leg 0 to 2 frames behind
-     - planned
+     - errors run passes, commit 1c86da4
    * - R5
      - Every Type-C pair swaps its legs' schedules with 65-byte frames. All 16
        ports bring new frames, 1.14 words per cycle, while the arbiter and the
@@ -298,7 +298,7 @@ Second review
        end with ``pbm_abort`` and are counted.
      - workload at 112 cycles with no loss, and at 224 cycles with counted
        aborts. The backpressure run covers the FIFO's own role.
-     - planned
+     - workload run fails: 564 packer cuts at D, listed as pending
    * - R6
      - An ONU is registered again and restarts its R-TAG sequence at 0 while
        its stream's recovery sequence is 20,000. Sequences up to 19,984 fall
@@ -311,7 +311,7 @@ Second review
        ``HISTORY_CLEAR``.
      - age, a sequence restart delivered again after the timeout. The
        registers run covers ``HISTORY_CLEAR``.
-     - planned
+     - age run passes, commit 2bd1afa
    * - R7
      - The top's first synthesis came to 0.905 mm² of cells outside the
        engines (11,679 flops before scan: packers 5,176, side FIFO 4,096),
