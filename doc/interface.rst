@@ -190,8 +190,9 @@ arrived:
 
 A new sequence opens the stream's frame, and the opening copy is its source. The
 other leg's copy of the same sequence, arriving while that frame is open, joins
-it, and each byte is taken from the copy that brings it first. A copy of a newer
-sequence that arrives while the stream has an open frame is discarded unmarked.
+it, and each byte is taken from the copy that brings it first. A copy of any
+other sequence, newer or older, that arrives while the stream has an open frame
+is discarded unmarked.
 A frame whose head ends before its sequence is known is sent east under its own
 leg's stream at its fragment end, and is then continued if the sequence is new
 or ended with ``pbm_abort`` if not.

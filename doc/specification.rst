@@ -1156,9 +1156,12 @@ The design does not do the following.
   frame with the R-TAG deeper is handled as untagged.
 * It keeps a history of 16 sequences per stream. A copy 16 or more sequences
   behind the recovery sequence is discarded as rogue.
-* It keeps one open frame per stream. A copy of a newer sequence that arrives
-  while its stream has an open frame is discarded unmarked and relies on the
-  other leg.
+* It keeps one open frame per stream. A copy of any other sequence that
+  arrives while its stream has an open frame is discarded unmarked. A newer one
+  relies on the other leg. An older one that is not yet marked is lost when its
+  other copy has already ended, as when a fault on one leg aborted that copy and
+  the other leg, delayed by a fault of its own, brings it only after the next
+  frame has opened.
 * It does not absorb a Type-C schedule offset larger than the D derived above.
   Frames beyond it end with ``pbm_abort``.
 * A frame whose good copy on the other leg is already joined and in flight when
