@@ -2,12 +2,14 @@
 # builds the bench as sign-off does (Verilator, --binary --timing) and runs the named tests
 # usage: tb/run.sh [TEST ...]   (default: every run of designs/ure_top.json)
 # BENCH_RTL=DIR takes the design files from DIR, such as a commit exported with git archive
+# BENCH_OUT=DIR builds and logs in DIR instead of build/bench, BENCH_ARGS adds plusargs to every run
 set -e
 cd "$(dirname "$0")/.."
-out=build/bench
-python3 tb/make_models.py ${BENCH_RTL:+--rtl-root "$BENCH_RTL"} > /dev/null
+out=${BENCH_OUT:-build/bench}
+list=$(python3 tb/make_models.py ${BENCH_RTL:+--rtl-root "$BENCH_RTL"} --list "$(basename "$out").f")
+mkdir -p $out
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  -f $out/bench.f --top-module ure_tb -j 4 -Mdir $out/obj -o ure_tb > $out/build.log 2>&1 \
+  -f "$list" --top-module ure_tb -j 4 -Mdir $out/obj -o ure_tb > $out/build.log 2>&1 \
   || { tail -20 $out/build.log; exit 1; }
 
 tests="$*"
@@ -17,9 +19,11 @@ fi
 mkdir -p $out/logs
 status=0
 for test in $tests; do
-  $out/obj/ure_tb +test=$test +period_ns=6.43 > $out/logs/$test.log 2>&1 || true
+  start=$(date +%s.%N)
+  $out/obj/ure_tb +test=$test +period_ns=6.43 $BENCH_ARGS > $out/logs/$test.log 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' $out/logs/$test.log | tail -1)
-  echo "$test: $last"
+  printf '%s: %s (%.1f s)\n' "$test" "$last" "$seconds"
   [ "$last" = "BENCH PASS" ] || status=1
 done
 exit $status

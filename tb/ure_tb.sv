@@ -1408,6 +1408,26 @@ module ure_tb;
         env.push_idle(leg1, 300);
         void'(env.push_burst(leg1, '{env.whole(ids[0])}));
       end
+      12, 13: begin
+        // two_faults_order with leg 1's n well inside a longer n+2 (12), or after it has ended (13).
+        // Leg 1 faults 95 cycles after leg 0's n has ended, so that its closing pass lifts the hold
+        // of that release. A pass still running from an earlier fault of leg 1 would not, and n+2
+        // would then be dropped from the held leg.
+        ids.delete();
+        ids.push_back(env.new_frame(pair, number == 12 ? 112 : 113, 150, 1'b1, 1'b1, 1200));
+        ids.push_back(env.new_frame(pair, number == 12 ? 112 : 113, 150, 1'b1, 1'b1, 1201));
+        ids.push_back(env.new_frame(pair, number == 12 ? 112 : 113, 400, 1'b1, 1'b1, 1202));
+        foreach (ids[n]) env.frames[ids[n]].unordered = 1'b1;
+        pieces = '{env.whole(ids[0])};
+        pieces[0].corrupt_at = 60;
+        void'(env.push_burst(leg0, pieces));
+        env.push_idle(leg0, 200);
+        void'(env.push_burst(leg0, '{env.whole(ids[2])}));
+        env.push_idle(leg1, 250);
+        env.push_fault(leg1, 20, 1'b1);
+        env.push_idle(leg1, number == 12 ? 250 : 600);
+        void'(env.push_burst(leg1, '{env.whole(ids[0])}));
+      end
       default: begin
         // write_back_pressure: 1-byte gem frames of eight streams on both legs at line rate
         for (int n = 0; n < 8; n++) ids.push_back(env.new_frame(pair, 120 + n, 64, 1'b1, 1'b1, env.rand_range(0, 65535)));
@@ -1426,6 +1446,10 @@ module ure_tb;
     standard_config(8'hFF);
     counter_snapshot();
     for (int number = 0; number < 12; number++) recovery_case(number % 8, number);
+
+    // pairs whose earlier cases have no fault, so that no closing pass is still running
+    recovery_case(4, 12);
+    recovery_case(0, 13);
     finish_traffic();
     foreach (recovery_aborts[stream]) begin
       aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;

@@ -530,7 +530,7 @@ package ure_tb_pkg;
             "drop": return;
             "repeat": east_take(record);
             "abort": record.abort = 1'b1;
-            "late": ;
+            "late", "unended": ;
             default: fail({"no planted fault named ", plant});
           endcase
         end
@@ -820,34 +820,50 @@ package ure_tb_pkg;
       allocation_max = 320;
     endfunction
 
-    // Specification, Limits: one open frame per stream, and a copy of a newer sequence that arrives
-    // while its stream has an open frame is discarded unmarked and relies on the other leg. A frame may
-    // be lost under that rule only if every good copy on a leg that may carry it completed its sequence
-    // inside the open span of an older delivered frame of the stream, taken from its opener's sequence
-    // byte to the first arrival of its last byte, less OPEN_FRAME_GUARD cycles at each end for the skew
-    // between the two ports of a pair. An aborted frame gives no span, since its close is not seen here.
+    // Specification, Limits: one open frame per stream. A copy of any other sequence, newer or older, that
+    // arrives while its stream has an open frame is discarded unmarked. A newer one relies on the other leg,
+    // and an older one that is not yet marked is lost when its other copy has already ended. A frame may be
+    // lost under that rule only if every good copy on a leg that may carry it completed its sequence inside
+    // the open span of another delivered frame of the stream, and, where that frame is newer, every other
+    // copy that reached the block had ended before. The span runs from its opener's sequence byte to the
+    // first arrival of its last byte, less OPEN_FRAME_GUARD cycles at each end, and a copy has ended
+    // OPEN_FRAME_GUARD cycles after its last byte. The guard covers the ingress word that completes a byte
+    // (up to 3 cycles) and the partition's round robin (up to 3). An aborted frame gives no span, since its
+    // close is not seen here.
     localparam int OPEN_FRAME_GUARD = 8;
     bit open_frame_lost[int];
 
-    function bit inside_open_frame(tb_frame f, longint cycle);
+    // 1 when the cycle lies inside a newer (newer = 1) or an older delivered frame's open span
+    function bit inside_open_frame(tb_frame f, longint cycle, bit newer);
       foreach (frames[id]) begin
-        tb_frame older;
-        int opener;
+        tb_frame other;
         int ahead;
         longint open_from;
         longint open_to;
-        older = frames[id];
-        if (older == f || older.pair != f.pair || older.index != f.index) continue;
-        if (!older.has_rtag || older.delivered == 0) continue;
-        ahead = (f.seq - older.seq) & 16'hFFFF;
+        other = frames[id];
+        if (other == f || other.pair != f.pair || other.index != f.index) continue;
+        if (!other.has_rtag || other.delivered == 0) continue;
+        ahead = newer ? (other.seq - f.seq) & 16'hFFFF : (f.seq - other.seq) & 16'hFFFF;
         if (ahead < 1 || ahead > 32767) continue;
-        opener = older.delivered_leg;
-        open_from = older.seq_cycle[opener];
-        open_to = older.arrival[older.length() - 1];
+        open_from = other.seq_cycle[other.delivered_leg];
+        open_to = other.arrival[other.length() - 1];
         if (open_from < 0 || open_to < 0) continue;
         if (cycle >= open_from + OPEN_FRAME_GUARD && cycle + OPEN_FRAME_GUARD <= open_to) return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // every copy but the good ones that may carry the frame ended before the cycle
+    function bit others_ended(tb_frame f, longint cycle);
+      for (int leg = 0; leg < 2; leg++) begin
+        longint last;
+        if (f.eligible[leg] && f.good_copy(leg)) continue;
+        if (f.first_cycle[leg] < 0) continue;
+        last = f.last_cycle[leg];
+        if (plant == "unended") last += 2000;
+        if (last + OPEN_FRAME_GUARD > cycle) return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     function bit refused_while_open(tb_frame f);
@@ -860,7 +876,9 @@ package ure_tb_pkg;
         if (f.seq_cycle[leg] < 0) return 1'b0;
         cycle = f.seq_cycle[leg];
         if (plant == "late") cycle += 2000;
-        if (!inside_open_frame(f, cycle)) return 1'b0;
+        if (!inside_open_frame(f, cycle, 1'b0) && !(inside_open_frame(f, cycle, 1'b1) && others_ended(f, cycle))) begin
+          return 1'b0;
+        end
         any = 1'b1;
       end
       return any;
@@ -873,6 +891,7 @@ package ure_tb_pkg;
       for (int leg = 0; leg < 2; leg++) begin
         if (f.seq_cycle[leg] < 0) continue;
         note = {note, $sformatf(", leg %0d's sequence at cycle %0d", leg, f.seq_cycle[leg])};
+        if (!(f.eligible[leg] && f.good_copy(leg))) note = {note, $sformatf(" (not good, last byte at %0d)", f.last_cycle[leg])};
         foreach (frames[id]) begin
           tb_frame other;
           longint open_from;
@@ -899,7 +918,7 @@ package ure_tb_pkg;
           if (refused_while_open(f)) begin
             if (open_frame_lost.exists(id)) continue;
             open_frame_lost[id] = 1'b1;
-            $display("ure_tb: frame %0d (pair %0d index %0d seq %0d) lost under the limit of one open frame per stream: every good copy came while an older frame was open",
+            $display("ure_tb: frame %0d (pair %0d index %0d seq %0d) lost under the limit of one open frame per stream: every good copy came while another frame was open",
                      id, f.pair, f.index, f.seq);
             continue;
           end
