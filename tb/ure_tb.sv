@@ -573,6 +573,61 @@ module ure_tb;
                             CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
     reg_read(REG_IRQ_STATUS, value);
     env.check(value[IRQ_LEG_FAULT] === 1'b1, "IRQ_STATUS.leg_fault not set after faults");
+    fault_pulses();
+    fault_between_fragments();
+  endtask
+
+  // 80 fault pulses on one port, faster than its contexts can be scrubbed, then frames on that port alone
+  task automatic fault_pulses();
+    int ids[$];
+    int fault_edges;
+    gem_piece_t pieces[$];
+    counter_snapshot();
+    fault_edges = env.leg_fault_edges;
+    env.align_ports(2, 3, 40);
+    for (int n = 0; n < 80; n++) begin
+      env.push_fault(2, 2, n[0]);
+      env.push_idle(2, 2);
+    end
+    env.push_idle(2, 20);
+    env.make_frames(1, 50, 6, 120, 1'b1, env.rand_range(0, 65535), ids);
+    env.pieces_of(ids, 0, 5, pieces);
+    void'(env.push_burst(2, pieces));
+    finish_traffic();
+    env.check(env.leg_fault_edges - fault_edges == 80,
+              $sformatf("the bench drove %0d fault edges, meant 80", env.leg_fault_edges - fault_edges));
+    expect_delta(CNT_LEG_FAULTS, 80);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // leg 0 faults between fragments of an open frame (index 51) and of an undecided head (index 52),
+  // and at once starts the stream's next frame; leg 1 brings both frames later
+  task automatic fault_between_fragments();
+    int ids[$];
+    int stream;
+    int aborts;
+    gem_piece_t pieces[$];
+    counter_snapshot();
+    for (int n = 0; n < 2; n++) begin
+      env.align_ports(2, 3, 60);
+      env.make_frames(1, 51 + n, 2, 300, 1'b1, env.rand_range(0, 65535), ids);
+      void'(env.push_burst(2, '{piece(ids[0], 0, n == 0 ? 100 : 10, 1'b0)}));
+      env.push_idle(2, 10);
+      env.push_fault(2, 3, 1'b0);
+      env.push_idle(2, 3);
+      void'(env.push_burst(2, '{env.whole(ids[1])}));
+      env.push_idle(3, 700);
+      env.pieces_of(ids, 0, 1, pieces);
+      void'(env.push_burst(3, pieces));
+    end
+    finish_traffic();
+    for (int n = 0; n < 2; n++) begin
+      stream = (1 << 9) | (51 + n);
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      env.check(aborts == 1, $sformatf("stream %03h ended %0d frames with abort after its leg's fault, expected 1", stream, aborts));
+    end
+    expect_delta(CNT_LEG_FAULTS, 2);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_INGRESS_OVERFLOW});
   endtask
 
   task automatic test_typeb();
@@ -1199,6 +1254,22 @@ module ure_tb;
     counter_snapshot();
     start_load(1500);
     finish_traffic();
+
+    // test mode, in which the reset ports drive the flops directly; the interface gives no traffic
+    // function there, so only the reset and the registers are checked
+    test_mode = 1'b1;
+    reset_both(16);
+    wait_line_ready();
+    expect_reset_values();
+    reg_write(REG_PORT_ENABLE, 32'h0000_A5A5);
+    reg_expect(REG_PORT_ENABLE, 32'hFFFF, 32'hA5A5);
+    reset_both(16);
+    wait_line_ready();
+    expect_reset_values();
+    test_mode = 1'b0;
+    reset_both(16);
+    wait_line_ready();
+    expect_reset_values();
   endtask
 
   // type-c legs at the schedule offset with 65-byte frames, then legs two cycles apart

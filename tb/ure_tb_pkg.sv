@@ -908,6 +908,9 @@ package ure_tb_pkg;
       return note;
     endfunction
 
+    // a lost frame is reported once, though several phases of a run end with this check
+    bit lost_reported[int];
+
     function void check_all_delivered();
       int lost;
       lost = 0;
@@ -922,6 +925,8 @@ package ure_tb_pkg;
                      id, f.pair, f.index, f.seq);
             continue;
           end
+          if (lost_reported.exists(id)) continue;
+          lost_reported[id] = 1'b1;
           lost++;
           if (lost <= 20) fail($sformatf("frame %0d (pair %0d index %0d seq %0d, %0d bytes) lost: leg bytes %0d/%0d%s",
                                          id, f.pair, f.index, f.seq, f.length(), f.leg_bytes[0], f.leg_bytes[1], open_note(f)));
