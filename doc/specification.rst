@@ -102,8 +102,13 @@ known only after the context read.
 The 64-bit context of a port and index holds the frame state, the byte count, the
 running CRC, the R-TAG parse state and a generation number. A fault on a port
 advances the port's generation, so that all of its open contexts read as idle at
-once. A background scrub rewrites stale entries in idle SRAM cycles before the
-generation can wrap. The SRAMs are cleared by a sweep only after the line reset,
+once. A fault on a port that has started no fragment and written no context since
+the generation last advanced leaves the generation as it is, because no entry
+holds the current value, so a burst of fault pulses costs one step. A background
+scrub rewrites stale entries in idle SRAM cycles before the generation can wrap.
+A port whose next step would reach a generation that a stale entry may still
+hold drops its fragments until the scrub's pass ends. That needs 63 faults, each
+after a fragment start, within one pass of 256 entries. The SRAMs are cleared by a sweep only after the line reset,
 while no port takes bytes. The top lowers ``frag_ready`` only in reset and during
 that sweep, so the skid FIFOs absorb only the jitter of the round robin, and the
 throughput does not depend on their depth.

@@ -85,6 +85,7 @@ module ure_part_context (
   logic [5:0] floor_generation [4];
   logic [5:0] pass_generation [4];
   logic [3:0] hold;
+  logic [3:0] generation_used;
 
   // scrub
   localparam logic [1:0] SCRUB_READ = 2'd0;
@@ -288,8 +289,20 @@ module ure_part_context (
   // carries a generation from the one at the pass start onwards, so a fault
   // may advance the generation unless that would reach the oldest such
   // value. The port then holds, and its fragments are dropped, until the next
-  // pass has ended.
+  // pass has ended. A fault on a port that has started no fragment and
+  // written no entry since its last advance leaves the generation as it is,
+  // because no entry can hold the current one, so a burst of faults costs a
+  // single step.
   logic [3:0] scrub_advance;
+  logic [3:0] generation_touch;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      generation_touch[port] = (word_valid & word_frag_first & (word_port == 2'(port)))
+                             | (post_valid & (post_port == 2'(port)));
+    end
+  end
+
   logic [3:0] pass_end;
   logic [3:0] pass_ended;
 
@@ -309,6 +322,7 @@ module ure_part_context (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
+      generation_used <= '0;
       scrub_cancel <= '0;
       scrub_read_issued <= '0;
       scrub_write_issued <= '0;
@@ -357,16 +371,23 @@ module ure_part_context (
         // a fault in the cycle a pass ends is compared with the older
         // floor, which is the safe side, and a held port is released a
         // cycle after the pass
-        if (fault_valid && fault_port == 2'(port)) begin
+        if (fault_valid && fault_port == 2'(port) && !generation_used[port] && !generation_touch[port]) begin
+          generation_used[port] <= 1'b0;
+        end else if (fault_valid && fault_port == 2'(port)) begin
           if (generation[port] + 6'd1 == floor_generation[port]) begin
             hold[port] <= 1'b1;
+            generation_used[port] <= 1'b1;
           end else begin
             generation[port] <= generation[port] + 6'd1;
             hold[port] <= 1'b0;
+            generation_used[port] <= generation_touch[port];
           end
         end else if (pass_ended[port] && hold[port] && generation[port] + 6'd1 != floor_generation[port]) begin
           generation[port] <= generation[port] + 6'd1;
           hold[port] <= 1'b0;
+          generation_used[port] <= generation_touch[port];
+        end else if (generation_touch[port]) begin
+          generation_used[port] <= 1'b1;
         end
       end
     end
