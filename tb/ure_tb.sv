@@ -1730,6 +1730,7 @@ module ure_tb;
       default:        env.fail($sformatf("no test named %s", test_name));
     endcase
 
+    env.report_open_frames();
     $display("ure_tb: %0d line cycles, %0d frames sent, %0d delivered, %0d aborted, %0d east words, %0d checks",
              env.line_cycle, env.frames.size(), env.delivered_count, env.aborted_count, env.east_words, env.check_count);
     if (env.error_count == 0) $display("BENCH PASS");

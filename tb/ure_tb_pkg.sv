@@ -414,6 +414,7 @@ package ure_tb_pkg;
         if (!cfg_untagged[pair]) f.never = 1'b1;
       end
       frames.push_back(f);
+      stream_frames[key].push_back(f.id);
       return f.id;
     endfunction
 
@@ -530,7 +531,7 @@ package ure_tb_pkg;
             "drop": return;
             "repeat": east_take(record);
             "abort": record.abort = 1'b1;
-            "late", "unended": ;
+            "late", "unended", "beyond": ;
             default: fail({"no planted fault named ", plant});
           endcase
         end
@@ -822,86 +823,133 @@ package ure_tb_pkg;
 
     // Specification, Limits: one open frame per stream. A copy of any other sequence, newer or older, that
     // arrives while its stream has an open frame is discarded unmarked. A newer one relies on the other leg,
-    // and an older one that is not yet marked is lost when its other copy has already ended. A frame may be
-    // lost under that rule only if every good copy on a leg that may carry it completed its sequence inside
-    // the open span of another delivered frame of the stream, and, where that frame is newer, every other
-    // copy that reached the block had ended before. The span runs from its opener's sequence byte to the
-    // first arrival of its last byte, less OPEN_FRAME_GUARD cycles at each end, and a copy has ended
-    // OPEN_FRAME_GUARD cycles after its last byte. The guard covers the ingress word that completes a byte
-    // (up to 3 cycles) and the partition's round robin (up to 3). An aborted frame gives no span, since its
-    // close is not seen here.
+    // and an older one that is not yet marked is lost when its other copy has already ended. The open span
+    // of a delivered frame runs from its opener's sequence byte to the first arrival of its last byte. An
+    // aborted frame gives no span, since its close is not seen here.
+    //
+    // The bench sees the ports, not the engine, so two events on the two legs of a pair may reach the engine
+    // in either order when they are less than OPEN_FRAME_GUARD cycles apart: up to 3 cycles for the ingress
+    // word that a byte completes in the worst lane, up to 3 for the partition's round robin under contention,
+    // and 2 of margin, as in the latency budget. Each good copy on a leg that may carry a lost frame is
+    // therefore judged three ways against the spans of the other frames of its stream. Its sequence is well
+    // inside a span (at least the guard from both ends), within the guard of an end, or well outside. For an
+    // older frame under a newer span, every other copy that reached the block must also have ended, and its
+    // last byte is judged the same way against the sequence cycle. A loss is allowed when every good copy is
+    // well inside, tolerated and listed when every good copy is inside or within the guard, and fails when
+    // any good copy is well outside.
     localparam int OPEN_FRAME_GUARD = 8;
-    bit open_frame_lost[int];
 
-    // 1 when the cycle lies inside a newer (newer = 1) or an older delivered frame's open span
-    function bit inside_open_frame(tb_frame f, longint cycle, bit newer);
-      foreach (frames[id]) begin
-        tb_frame other;
-        int ahead;
-        longint open_from;
-        longint open_to;
-        other = frames[id];
-        if (other == f || other.pair != f.pair || other.index != f.index) continue;
-        if (!other.has_rtag || other.delivered == 0) continue;
-        ahead = newer ? (other.seq - f.seq) & 16'hFFFF : (f.seq - other.seq) & 16'hFFFF;
-        if (ahead < 1 || ahead > 32767) continue;
-        open_from = other.seq_cycle[other.delivered_leg];
-        open_to = other.arrival[other.length() - 1];
-        if (open_from < 0 || open_to < 0) continue;
-        if (cycle >= open_from + OPEN_FRAME_GUARD && cycle + OPEN_FRAME_GUARD <= open_to) return 1'b1;
-      end
-      return 1'b0;
+    typedef enum int {LOSS_FAILS = 0, LOSS_IN_GUARD = 1, LOSS_ALLOWED = 2} loss_class_t;
+
+    int stream_frames[int][$];
+    bit open_frame_lost[int];
+    bit guard_lost[int];
+    bit guard_delivered[int];
+
+    function loss_class_t span_class(longint cycle, longint open_from, longint open_to);
+      if (cycle >= open_from + OPEN_FRAME_GUARD && cycle + OPEN_FRAME_GUARD <= open_to) return LOSS_ALLOWED;
+      if (cycle > open_from - OPEN_FRAME_GUARD && cycle < open_to + OPEN_FRAME_GUARD) return LOSS_IN_GUARD;
+      return LOSS_FAILS;
     endfunction
 
     // every copy but the good ones that may carry the frame ended before the cycle
-    function bit others_ended(tb_frame f, longint cycle);
+    function loss_class_t others_ended(tb_frame f, longint cycle);
+      loss_class_t result;
+      result = LOSS_ALLOWED;
       for (int leg = 0; leg < 2; leg++) begin
         longint last;
         if (f.eligible[leg] && f.good_copy(leg)) continue;
         if (f.first_cycle[leg] < 0) continue;
         last = f.last_cycle[leg];
         if (plant == "unended") last += 2000;
-        if (last + OPEN_FRAME_GUARD > cycle) return 1'b0;
+        if (last >= cycle + OPEN_FRAME_GUARD) return LOSS_FAILS;
+        if (last + OPEN_FRAME_GUARD > cycle) result = LOSS_IN_GUARD;
       end
-      return 1'b1;
+      return result;
     endfunction
 
-    function bit refused_while_open(tb_frame f);
+    // the best that any other frame's span gives one copy's sequence cycle
+    function loss_class_t copy_class(tb_frame f, longint cycle);
+      loss_class_t best;
+      int same_stream[$];
+      best = LOSS_FAILS;
+      same_stream = stream_frames[f.pair * 256 + f.index];
+      foreach (same_stream[n]) begin
+        tb_frame other;
+        loss_class_t here;
+        int newer;
+        int older;
+        longint open_from;
+        longint open_to;
+        other = frames[same_stream[n]];
+        if (other == f || !other.has_rtag || other.delivered == 0) continue;
+        open_from = other.seq_cycle[other.delivered_leg];
+        open_to = other.arrival[other.length() - 1];
+        if (open_from < 0 || open_to < 0) continue;
+        older = (f.seq - other.seq) & 16'hFFFF;
+        newer = (other.seq - f.seq) & 16'hFFFF;
+        if (older >= 1 && older <= 32767) begin
+          here = span_class(cycle, open_from, open_to);
+        end else if (newer >= 1 && newer <= 32767) begin
+          here = span_class(cycle, open_from, open_to);
+          if (here != LOSS_FAILS) begin
+            loss_class_t ended;
+            ended = others_ended(f, cycle);
+            if (ended < here) here = ended;
+          end
+        end else begin
+          continue;
+        end
+        if (here > best) best = here;
+      end
+      return best;
+    endfunction
+
+    // the worst class over the good copies on legs that may carry the frame
+    function loss_class_t loss_class(tb_frame f);
+      loss_class_t worst;
       bit any;
       longint cycle;
+      loss_class_t here;
+      worst = LOSS_ALLOWED;
       any = 1'b0;
-      if (!f.has_rtag) return 1'b0;
+      if (!f.has_rtag) return LOSS_FAILS;
       for (int leg = 0; leg < 2; leg++) begin
         if (!f.eligible[leg] || !f.good_copy(leg)) continue;
-        if (f.seq_cycle[leg] < 0) return 1'b0;
+        if (f.seq_cycle[leg] < 0) return LOSS_FAILS;
         cycle = f.seq_cycle[leg];
         if (plant == "late") cycle += 2000;
-        if (!inside_open_frame(f, cycle, 1'b0) && !(inside_open_frame(f, cycle, 1'b1) && others_ended(f, cycle))) begin
-          return 1'b0;
-        end
+        if (plant == "beyond") cycle += 2 * OPEN_FRAME_GUARD;
+        here = copy_class(f, cycle);
+        if (here < worst) worst = here;
         any = 1'b1;
       end
-      return any;
+      return any ? worst : LOSS_FAILS;
     endfunction
 
-    // what a lost frame's copies met, for the message
+    // what a frame's copies met, for the message
     function string open_note(tb_frame f);
       string note;
+      int same_stream[$];
       note = "";
+      same_stream = stream_frames[f.pair * 256 + f.index];
       for (int leg = 0; leg < 2; leg++) begin
         if (f.seq_cycle[leg] < 0) continue;
         note = {note, $sformatf(", leg %0d's sequence at cycle %0d", leg, f.seq_cycle[leg])};
         if (!(f.eligible[leg] && f.good_copy(leg))) note = {note, $sformatf(" (not good, last byte at %0d)", f.last_cycle[leg])};
-        foreach (frames[id]) begin
+        foreach (same_stream[n]) begin
           tb_frame other;
           longint open_from;
           longint open_to;
-          other = frames[id];
-          if (other == f || other.pair != f.pair || other.index != f.index || other.delivered == 0) continue;
+          other = frames[same_stream[n]];
+          if (other == f || other.delivered == 0) continue;
           open_from = other.seq_cycle[other.delivered_leg];
           open_to = other.arrival[other.length() - 1];
-          if (open_from >= 0 && f.seq_cycle[leg] >= open_from && f.seq_cycle[leg] <= open_to) begin
+          if (open_from < 0) continue;
+          if (f.seq_cycle[leg] >= open_from && f.seq_cycle[leg] <= open_to) begin
             note = {note, $sformatf(" while seq %0d was open (cycles %0d to %0d)", other.seq, open_from, open_to)};
+          end else if (f.seq_cycle[leg] > open_from - OPEN_FRAME_GUARD && f.seq_cycle[leg] < open_to + OPEN_FRAME_GUARD) begin
+            note = {note, $sformatf(" beside seq %0d's open span (cycles %0d to %0d)", other.seq, open_from, open_to)};
           end
         end
       end
@@ -916,26 +964,46 @@ package ure_tb_pkg;
       lost = 0;
       foreach (frames[id]) begin
         tb_frame f;
+        loss_class_t judged;
         f = frames[id];
-        if (f.must_deliver() && f.delivered == 0) begin
-          if (refused_while_open(f)) begin
-            if (open_frame_lost.exists(id)) continue;
-            open_frame_lost[id] = 1'b1;
-            $display("ure_tb: frame %0d (pair %0d index %0d seq %0d) lost under the limit of one open frame per stream: every good copy came while another frame was open",
-                     id, f.pair, f.index, f.seq);
-            continue;
-          end
-          if (lost_reported.exists(id)) continue;
-          lost_reported[id] = 1'b1;
-          lost++;
-          if (lost <= 20) fail($sformatf("frame %0d (pair %0d index %0d seq %0d, %0d bytes) lost: leg bytes %0d/%0d%s",
-                                         id, f.pair, f.index, f.seq, f.length(), f.leg_bytes[0], f.leg_bytes[1], open_note(f)));
+        if (!f.must_deliver()) continue;
+        if (open_frame_lost.exists(id) || guard_lost.exists(id) || guard_delivered.exists(id)) continue;
+
+        // a delivered frame is listed only when its copies fall within a guard
+        if (f.delivered > 0) begin
+          if (!f.has_rtag || loss_class(f) != LOSS_IN_GUARD) continue;
+          guard_delivered[id] = 1'b1;
+          $display("ure_tb: frame %0d (pair %0d index %0d seq %0d, %0d bytes) lost or delivered within the guard of an open span: delivered%s",
+                   id, f.pair, f.index, f.seq, f.length(), open_note(f));
+          continue;
         end
+
+        judged = loss_class(f);
+        if (judged == LOSS_ALLOWED) begin
+          open_frame_lost[id] = 1'b1;
+          $display("ure_tb: frame %0d (pair %0d index %0d seq %0d) lost under the limit of one open frame per stream: every good copy came while another frame was open",
+                   id, f.pair, f.index, f.seq);
+          continue;
+        end
+        if (judged == LOSS_IN_GUARD) begin
+          guard_lost[id] = 1'b1;
+          $display("ure_tb: frame %0d (pair %0d index %0d seq %0d, %0d bytes) lost or delivered within the guard of an open span: lost, leg bytes %0d/%0d%s",
+                   id, f.pair, f.index, f.seq, f.length(), f.leg_bytes[0], f.leg_bytes[1], open_note(f));
+          continue;
+        end
+        if (lost_reported.exists(id)) continue;
+        lost_reported[id] = 1'b1;
+        lost++;
+        if (lost <= 20) fail($sformatf("frame %0d (pair %0d index %0d seq %0d, %0d bytes) lost: leg bytes %0d/%0d%s",
+                                       id, f.pair, f.index, f.seq, f.length(), f.leg_bytes[0], f.leg_bytes[1], open_note(f)));
       end
       if (lost > 20) fail($sformatf("%0d frames lost in all", lost));
-      if (open_frame_lost.size() > 0) begin
-        $display("ure_tb: %0d frames lost under the limit of one open frame per stream", open_frame_lost.size());
-      end
+    endfunction
+
+    // printed at the end of every run, so that no tolerated loss passes unseen
+    function void report_open_frames();
+      $display("ure_tb: %0d frames lost under the limit of one open frame per stream, %0d lost or delivered within the guard of an open span (%0d lost, %0d delivered)",
+               open_frame_lost.size(), guard_lost.size() + guard_delivered.size(), guard_lost.size(), guard_delivered.size());
     endfunction
 
     function void check_closed();
