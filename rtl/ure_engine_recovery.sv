@@ -267,6 +267,33 @@ module ure_engine_recovery #(
   logic [3:0]  cut_count;
   logic [9:0]  cut_head;
 
+  // the task's line, its update and its write
+  logic [LINES-1:0] task_hits;
+  logic [LINES-1:0] task2_hits;
+  logic             task2_same_word;
+  logic             task2_same_task;
+  logic             task_hit;
+  logic [1:0]       task_line;
+  logic [LINES-1:0] task_free;
+  logic [1:0]       task_free_count;
+  entry_t           task_current;
+  entry_t           task_updated;
+  logic             task_output;
+  logic             task_out_port_leg;
+  logic             task_out_leg;
+  logic             task_released;
+  logic             task_invalidated;
+  logic             task_aged;
+  logic             task_closed;
+  logic             task_reset;
+  logic             task_patchable;
+  logic             task_changed;
+  logic             task_type_c;
+  logic             task_close_leg;
+  logic             word_writes_task_line;
+  logic             task_cancel_update;
+  logic             task_line_write;
+
   // lines held by a task in its lookup or update, and what a task did to the line that the
   // word lookup read in the same cycle
   logic        follow_invalid;
@@ -1581,14 +1608,6 @@ module ure_engine_recovery #(
   // from the read data and leaves to the write-back. A task takes a line only while another one
   // stays free for a fragment start. A task that cannot finish cancels itself and the task
   // behind it, and the lane issues again from the first unfinished one
-  logic [LINES-1:0] task_hits;
-  logic [LINES-1:0] task2_hits;
-  logic             task2_same_word;
-  logic             task2_same_task;
-  logic             task_hit;
-  logic [1:0]       task_line;
-  logic [LINES-1:0] task_free;
-  logic [1:0]       task_free_count;
 
   always_comb begin
     task_hit = 1'b0;
@@ -1619,22 +1638,6 @@ module ure_engine_recovery #(
       task_free_count = task_free_count + 2'(task_free[line]);
     end
   end
-
-  // the update of a task
-  entry_t     task_current;
-  entry_t     task_updated;
-  logic       task_output;
-  logic       task_out_port_leg;
-  logic       task_out_leg;
-  logic       task_released;
-  logic       task_invalidated;
-  logic       task_aged;
-  logic       task_closed;
-  logic       task_reset;
-  logic       task_patchable;
-  logic       task_changed;
-  logic       task_type_c;
-  logic       task_close_leg;
 
   assign task_type_c = cfg_type_c[task2.pair];
   assign task_close_leg = pass_close_leg[task2.pair];
@@ -1739,9 +1742,6 @@ module ure_engine_recovery #(
 
   // a cut or clear on the line that the update stage writes is merged into that write, and a
   // scrub visit patched into it where it can be; an abort of a task needs a cycle without a word
-  logic word_writes_task_line;
-  logic task_cancel_update;
-  logic task_line_write;
 
   assign word_writes_task_line = write_entry && task_hit && stage3_target[task2.pair][task_line];
 
