@@ -322,7 +322,10 @@ the update of the same cycle, so it records whether that update is on its line,
 and the update stage, which knows what that update did (a commit, an opening, a
 jump of R or a count change), picks the matching view. The other leg's copy in
 the next cycle therefore sees the decision without a second classification in
-the update stage.
+the update stage. The lanes, the coverage of the count, the frame-end CRC value
+and the match with the open sequence depend only on whether that update opened a
+frame or passed bytes, which is known early enough, so they are picked as they
+are registered and only one of each is kept.
 
 Cuts, history clears and scrub visits are tasks, which run in a lane of their own
 beside the words, so that none of them waits for a cycle without a word. A task

@@ -92,8 +92,6 @@ module ure_engine_recovery #(
   localparam int LINES = 3;
   localparam int CUTS = 8;
 
-  localparam logic [1:0] TOKEN_WORD  = 2'd1;
-
   // tasks that run beside the words: cuts, history clears and scrub visits
   localparam logic [1:0] TASK_NONE  = 2'd0;
   localparam logic [1:0] TASK_CUT   = 2'd1;
@@ -108,7 +106,7 @@ module ure_engine_recovery #(
   } task_t;
 
   typedef struct packed {
-    logic [1:0]  kind;
+    logic        valid;
     logic [1:0]  port;
     logic [7:0]  index;
     logic [3:0]  lanes;
@@ -316,7 +314,7 @@ module ure_engine_recovery #(
 
   always_comb begin
     word_token = '0;
-    word_token.kind = TOKEN_WORD;
+    word_token.valid = 1'b1;
     word_token.port = frag_desc[DESC_PORT_LSB +: 2];
     word_token.index = frag_desc[DESC_INDEX_LSB +: 8];
     word_token.lanes = frag_desc[DESC_LANES_LSB +: 4];
@@ -466,6 +464,7 @@ module ure_engine_recovery #(
   logic        stage3_has_line;
   logic [1:0]  stage3_line;
   logic [LINES-1:0] stage3_select;
+  logic [1:0][LINES-1:0] stage3_target;
   logic        stage3_allocated;
 
   // lines are compared a cycle ahead of the lookup; only the lookup's own allocation
@@ -484,7 +483,7 @@ module ure_engine_recovery #(
       stage2_slot_line <= '0;
     end else begin
       // the lookup stage may be taking this port's slot in the same cycle
-      if ((stage2.kind == TOKEN_WORD) && stage2.frag_start && (stage2.port == stage1.port)) begin
+      if (stage2.valid && stage2.frag_start && (stage2.port == stage1.port)) begin
         stage2_slot_active <= lookup_has_line;
         stage2_slot_line <= lookup_line;
       end else begin
@@ -501,7 +500,7 @@ module ure_engine_recovery #(
 
   assign lookup_pair = stage2.port[1];
   assign lookup_leg = stage2.port[0];
-  assign lookup_word = stage2.kind == TOKEN_WORD;
+  assign lookup_word = stage2.valid;
   assign lookup_continuation = lookup_word && !stage2.frag_start;
 
   always_comb begin
@@ -788,7 +787,9 @@ module ure_engine_recovery #(
                           || ((lookup_entry.copy[!lookup_leg] != COPY_UNDECIDED)
                               && !((lookup_entry.delta != 5'd0) && (lookup_entry.source != lookup_leg))));
 
-  // stage 3 registers beside the word
+  // stage 3 registers beside the word; the update of this cycle opens a frame or passes bytes
+  logic       opened;
+  logic       passing;
   logic       stage3_follows;
   logic       stage3_view_fresh;
   logic       stage3_view_next;
@@ -805,47 +806,40 @@ module ure_engine_recovery #(
   logic       stage3_jumped_fresh;
   logic       stage3_jumped_duplicate;
   logic       stage3_jumped_rogue;
-  logic       stage3_equal_open;
-  logic       stage3_equal_previous;
-  logic [3:0] stage3_lanes_seen;
-  logic [3:0] stage3_lanes_after;
-  logic       stage3_covers_seen;
-  logic       stage3_covers_after;
+  logic       stage3_open_match;
+  logic [3:0] stage3_lanes;
+  logic       stage3_covers;
   logic       stage3_partner_latched;
   logic       stage3_partner_match;
   logic       stage3_partner_ready;
   logic       stage3_close;
-  logic [1:0][LINES-1:0] stage3_target;
   logic       stage3_type_c;
   logic       stage3_filtered;
   logic       stage3_untagged_leg;
   logic       stage3_pass_leg;
-  logic [31:0] stage3_target_seen;
-  logic [31:0] stage3_target_after;
+  logic [31:0] stage3_crc_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3 <= '0;
       stage3_has_line <= 1'b0;
       stage3_line <= '0;
-      stage3_select <= '0;
+      stage3_target <= '0;
       stage3_allocated <= 1'b0;
       stage3_follows <= 1'b0;
       stage3_partner_latched <= 1'b0;
       stage3_close <= 1'b0;
-      stage3_target <= '0;
     end else begin
       stage3 <= stage2;
       stage3_has_line <= lookup_has_line;
       stage3_line <= lookup_line;
-      stage3_select <= lookup_select;
+      for (int pair = 0; pair < 2; pair++) begin
+        stage3_target[pair] <= (lookup_pair == pair[0]) ? lookup_select : '0;
+      end
       stage3_allocated <= lookup_allocate;
       stage3_follows <= lookup_follows;
       stage3_partner_latched <= partner_latch && stage2_partner[46];
       stage3_close <= close_here;
-      for (int pair = 0; pair < 2; pair++) begin
-        stage3_target[pair] <= (lookup_pair == pair[0]) ? lookup_select : '0;
-      end
     end
   end
 
@@ -865,23 +859,22 @@ module ure_engine_recovery #(
     stage3_jumped_fresh <= jumped_fresh;
     stage3_jumped_duplicate <= jumped_duplicate;
     stage3_jumped_rogue <= jumped_rogue;
-    stage3_equal_open <= equal_open;
-    stage3_equal_previous <= equal_previous;
-    stage3_lanes_seen <= lanes_seen;
-    stage3_lanes_after <= lanes_after;
-    stage3_covers_seen <= covers_seen;
-    stage3_covers_after <= covers_after;
+    // the view that the update in this cycle leaves, picked as it is decided
+    stage3_open_match <= (lookup_follows && opened) ? equal_previous : equal_open;
+    stage3_lanes <= (lookup_follows && (opened || passing)) ? lanes_after : lanes_seen;
+    stage3_covers <= (lookup_follows && (opened || passing)) ? covers_after : covers_seen;
     stage3_partner_match <= partner_match;
     stage3_partner_ready <= partner_ready && partner_match;
     stage3_type_c <= cfg_type_c[lookup_pair];
     stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
     stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
     stage3_pass_leg <= pass_close_leg[lookup_pair];
-    stage3_target_seen <= target_seen;
-    stage3_target_after <= target_after;
+    stage3_crc_target <= (lookup_follows && (opened || passing)) ? target_after : target_seen;
   end
 
   // stage 3: the update, on the line itself, so the next word of the stream sees it
+  assign stage3_select = stage3_target[0] | stage3_target[1];
+
   logic        work_pair;
   logic        work_leg;
   logic [1:0]  work_port;
@@ -906,7 +899,6 @@ module ure_engine_recovery #(
 
   // what the previous update did to the same line
   logic last_commit;
-  logic last_open;
   logic last_jump;
   logic last_count;
   logic last_pass;
@@ -949,9 +941,9 @@ module ure_engine_recovery #(
       seq_duplicate = stage3_jumped_duplicate;
       seq_rogue = stage3_jumped_rogue;
     end
-    seq_open_match = (stage3_follows && last_open) ? stage3_equal_previous : stage3_equal_open;
-    new_lanes = (stage3_follows && last_count) ? stage3_lanes_after : stage3_lanes_seen;
-    covers_count = (stage3_follows && last_count) ? stage3_covers_after : stage3_covers_seen;
+    seq_open_match = stage3_open_match;
+    new_lanes = stage3_lanes;
+    covers_count = stage3_covers;
   end
 
   // inline close, unless an earlier update on the line has done it
@@ -1056,7 +1048,6 @@ module ure_engine_recovery #(
   logic [31:0] crc_next;
   logic       partner_keep;
   logic       frame_closed;
-  logic       opened;
   logic       out_valid;
   logic [1:0] out_port;
   logic [3:0] out_lanes;
@@ -1075,7 +1066,6 @@ module ure_engine_recovery #(
   logic       word_filtered;
   logic       untagged_allowed;
   logic       may_take_over;
-  logic       passing;
   logic       verdict_good;
   logic       verdict_crc;
   logic       verdict_bad;
@@ -1093,7 +1083,7 @@ module ure_engine_recovery #(
                     || ((task2.kind == TASK_CUT) && task_hit && (task2.pair == work_pair) && (task2.leg == work_leg)
                         && (task_line == stage3_line));
 
-  assign stream_word = (stage3.kind == TOKEN_WORD) && stage3_has_line
+  assign stream_word = stage3.valid && stage3_has_line
                        && (!stage3.fault || (stage3.frag_end && stage3.error));
 
   always_comb begin
@@ -1132,7 +1122,7 @@ module ure_engine_recovery #(
     may_take_over = !(other_in_flight && (resolved.source != work_leg))
                     || (resolved.copy[resolved.source] != COPY_MEMBER);
 
-    if (stage3.kind == TOKEN_WORD) begin
+    if (stage3.valid) begin
       if (stage3.frag_start) begin
         slot_deciding_next = 1'b0;
         // the partner context seeds the CRC only if it is the idle source's copy of the open frame
@@ -1418,7 +1408,7 @@ module ure_engine_recovery #(
                       && (resolved.copy[!work_leg] == COPY_MEMBER);
 
   // the frame-end verdict, last before the registers
-  assign verdict_good = verdict_crc ? (crc_in == ((stage3_follows && last_count) ? stage3_target_after : stage3_target_seen))
+  assign verdict_good = verdict_crc ? (crc_in == stage3_crc_target)
                                     : stage3.fcs_good;
   assign verdict_bad = ending && !verdict_good;
 
@@ -1491,7 +1481,6 @@ module ure_engine_recovery #(
       partner_crc <= '0;
       partner_count <= '0;
       last_commit <= 1'b0;
-      last_open <= 1'b0;
       last_jump <= 1'b0;
       last_count <= 1'b0;
       last_pass <= 1'b0;
@@ -1536,7 +1525,6 @@ module ure_engine_recovery #(
       end
 
       last_commit <= ending && verdict_good;
-      last_open <= opened;
       last_jump <= opened && seq_jump && resolved.valid;
       last_count <= opened || passing;
       last_pass <= close_inline;
@@ -1554,10 +1542,10 @@ module ure_engine_recovery #(
           slot_deciding[work_port] <= 1'b0;
         end
       end
-      if ((stage3.kind == TOKEN_WORD) && slot_release) begin
+      if (stage3.valid && slot_release) begin
         slot_active[work_port] <= 1'b0;
       end
-      if ((stage3.kind == TOKEN_WORD) && (stage3.frag_start || !slot_deciding_next)) begin
+      if (stage3.valid && (stage3.frag_start || !slot_deciding_next)) begin
         slot_cut[work_port] <= 1'b0;
       end
       if (task_commit && (task2.kind == TASK_CUT) && task_hit && slot_active[{task2.pair, task2.leg}]
@@ -1567,7 +1555,7 @@ module ure_engine_recovery #(
 
       // a partner context lives until its copy's fragment ends, it fails its qualification,
       // or its frame closes
-      if (partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && (stage3.kind == TOKEN_WORD)
+      if (partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && stage3.valid
           && (slot_release || !partner_keep)) begin
         partner_valid[work_pair] <= 1'b0;
       end
@@ -1892,7 +1880,7 @@ module ure_engine_recovery #(
         end
       end
       for (int port = 0; port < 4; port++) begin
-        if (fault_rising[port] || ((stage3.kind == TOKEN_WORD) && stage3.fault && (stage3.port == port[1:0]))) begin
+        if (fault_rising[port] || (stage3.valid && stage3.fault && (stage3.port == port[1:0]))) begin
           close_request[port / 2][port % 2] <= 1'b1;
         end
       end
