@@ -1469,7 +1469,6 @@ module ure_engine_recovery #(
       line_valid <= '0;
       line_dirty <= '0;
       line_index <= '0;
-      line_entry <= '0;
       slot_active <= '0;
       slot_line <= '0;
       slot_deciding <= '0;
@@ -1478,8 +1477,6 @@ module ure_engine_recovery #(
       slot_crc <= '0;
       partner_valid <= '0;
       partner_leg <= '0;
-      partner_crc <= '0;
-      partner_count <= '0;
       last_commit <= 1'b0;
       last_jump <= 1'b0;
       last_count <= 1'b0;
@@ -1491,16 +1488,6 @@ module ure_engine_recovery #(
         end
       end
 
-      // a word's allocation and a task's write share one port per pair, since they never
-      // meet on one pair in a cycle
-      for (int pair = 0; pair < 2; pair++) begin
-        for (int line = 0; line < LINES; line++) begin
-          if ((lookup_allocate && (lookup_pair == pair[0]) && (lookup_line == 2'(line)))
-              || (task_line_write && (task2.pair == pair[0]) && (task_write_line == 2'(line)))) begin
-            line_entry[pair][line] <= fill_entry[pair];
-          end
-        end
-      end
       if (lookup_allocate) begin
         line_valid[lookup_pair][lookup_line] <= 1'b1;
         line_index[lookup_pair][lookup_line] <= stage2.index;
@@ -1509,7 +1496,6 @@ module ure_engine_recovery #(
       for (int pair = 0; pair < 2; pair++) begin
         for (int line = 0; line < LINES; line++) begin
           if (write_entry && stage3_target[pair][line]) begin
-            line_entry[pair][line] <= updated_line;
             line_dirty[pair][line] <= 1'b1;
           end
         end
@@ -1577,8 +1563,59 @@ module ure_engine_recovery #(
       if (partner_latch) begin
         partner_valid[lookup_pair] <= stage2_partner[46];
         partner_leg[lookup_pair] <= lookup_leg;
-        partner_crc[lookup_pair] <= stage2_partner[31:0];
-        partner_count[lookup_pair] <= stage2_partner[45:32];
+      end
+    end
+  end
+
+  // entry lines and partner contexts behind clock gates, which take the place of their
+  // load multiplexers; a word's allocation and a task's write share one port per pair,
+  // since they never meet on one pair in a cycle, and the update never writes a line that
+  // is being filled
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    for (genvar line = 0; line < LINES; line++) begin : g_line
+      logic fill;
+      logic update;
+      logic line_clk;
+
+      assign fill = (lookup_allocate && (lookup_pair == pair) && (lookup_line == 2'(line)))
+                    || (task_line_write && (task2.pair == pair) && (task_write_line == 2'(line)));
+      assign update = write_entry && stage3_target[pair][line];
+
+      ure_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (fill || update),
+        .test_mode (test_mode),
+        .gated_clk (line_clk)
+      );
+
+      always_ff @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          line_entry[pair][line] <= '0;
+        end else begin
+          line_entry[pair][line] <= update ? updated_line : fill_entry[pair];
+        end
+      end
+    end
+
+    logic partner_load;
+    logic partner_clk;
+
+    assign partner_load = partner_latch && (lookup_pair == pair);
+
+    ure_clock_gate u_partner_gate (
+      .clk       (clk),
+      .enable    (partner_load),
+      .test_mode (test_mode),
+      .gated_clk (partner_clk)
+    );
+
+    always_ff @(posedge partner_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        partner_crc[pair] <= '0;
+        partner_count[pair] <= '0;
+      end else begin
+        partner_crc[pair] <= stage2_partner[31:0];
+        partner_count[pair] <= stage2_partner[45:32];
       end
     end
   end
@@ -1925,9 +1962,18 @@ module ure_engine_recovery #(
 
   assign cut_count = cut_write - cut_done;
 
-  always_ff @(posedge clk) begin
-    if (cut_arrives && (cut_count != 4'(CUTS))) begin
-      cut_stream_queue[cut_write[2:0]] <= cut_stream[9:0];
+  for (genvar entry = 0; entry < CUTS; entry++) begin : g_cut
+    logic cut_clk;
+
+    ure_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (cut_arrives && (cut_count != 4'(CUTS)) && (cut_write[2:0] == 3'(entry))),
+      .test_mode (test_mode),
+      .gated_clk (cut_clk)
+    );
+
+    always_ff @(posedge cut_clk) begin
+      cut_stream_queue[entry] <= cut_stream[9:0];
     end
   end
 
@@ -2055,7 +2101,7 @@ module ure_engine_recovery #(
   end
 
   logic unused_inputs;
-  assign unused_inputs = test_mode ^ view_in_history ^ forward_recovery ^ forward_marked ^ (^forward_ahead) ^ jumped_next
+  assign unused_inputs = view_in_history ^ forward_recovery ^ forward_marked ^ (^forward_ahead) ^ jumped_next
                          ^ jumped_recovery ^ jumped_marked ^ jumped_in_history ^ (^jumped_ahead)
                          ^ (^jumped_delta) ^ jumped_jump;
 
