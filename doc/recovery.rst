@@ -355,8 +355,8 @@ cycle without a read of that pair, and then stays as a clean copy until it is
 taken again, which covers a read issued before the write. A line is free when it
 is clean, no slot refers to it and the update stage is not on it. The per-leg
 slots keep only the line number, the head state and the running CRC. Each line,
-each pair's partner context and each entry of the cut queue loads through a clock
-gate of its own (``ure_clock_gate``) in place of a load multiplexer, and
+each slot's CRC, each pair's partner context and each entry of the cut queue loads
+through a clock gate of its own (``ure_clock_gate``) in place of a load multiplexer, and
 ``test_mode`` holds the gates open.
 
 The frame-end verdict compares the CRC input with the value from the lookup

@@ -1474,7 +1474,6 @@ module ure_engine_recovery #(
       slot_deciding <= '0;
       slot_cut <= '0;
       slot_crc_valid <= '0;
-      slot_crc <= '0;
       partner_valid <= '0;
       partner_leg <= '0;
       last_commit <= 1'b0;
@@ -1519,11 +1518,9 @@ module ure_engine_recovery #(
         // the other leg's copy of the same stream carries the same delivered-byte CRC
         if (crc_shared) begin
           slot_crc_valid[other_port] <= crc_valid_next && !frame_closed;
-          slot_crc[other_port] <= crc_next;
         end
         slot_deciding[work_port] <= slot_deciding_next;
         slot_crc_valid[work_port] <= crc_valid_next && !frame_closed;
-        slot_crc[work_port] <= crc_next;
         if (slot_release) begin
           slot_deciding[work_port] <= 1'b0;
         end
@@ -1567,7 +1564,7 @@ module ure_engine_recovery #(
     end
   end
 
-  // entry lines and partner contexts behind clock gates, which take the place of their
+  // entry lines, slot CRCs and partner contexts behind clock gates, which take the place of their
   // load multiplexers; a word's allocation and a task's write share one port per pair,
   // since they never meet on one pair in a cycle, and the update never writes a line that
   // is being filled
@@ -1593,6 +1590,28 @@ module ure_engine_recovery #(
           line_entry[pair][line] <= '0;
         end else begin
           line_entry[pair][line] <= update ? updated_line : fill_entry[pair];
+        end
+      end
+    end
+
+    for (genvar leg = 0; leg < 2; leg++) begin : g_slot
+      logic crc_load;
+      logic crc_clk;
+
+      assign crc_load = stream_word && ((work_port == 2'(2 * pair + leg)) || (crc_shared && (other_port == 2'(2 * pair + leg))));
+
+      ure_clock_gate u_crc_gate (
+        .clk       (clk),
+        .enable    (crc_load),
+        .test_mode (test_mode),
+        .gated_clk (crc_clk)
+      );
+
+      always_ff @(posedge crc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_crc[2 * pair + leg] <= '0;
+        end else begin
+          slot_crc[2 * pair + leg] <= crc_next;
         end
       end
     end
