@@ -685,7 +685,10 @@ module ure_engine_recovery #(
   end
 
   // lanes beyond the delivered count, against the count seen here and against the count
-  // that the previous word leaves if it passes on the same line
+  // that the previous word leaves if it passes on the same line; the update of this cycle
+  // tells which of the two holds
+  logic        opened;
+  logic        passing;
   logic [2:0]  lookup_bytes;
   logic [2:0]  previous_bytes;
   logic [13:0] previous_end;
@@ -734,9 +737,10 @@ module ure_engine_recovery #(
   logic [31:0]      residue_before_2;
   logic [31:0]      residue_before_1;
   logic [31:0]      residue_before_0;
-  logic [31:0]      target_seen;
-  logic [31:0]      target_after;
+  logic [3:0]       lanes_picked;
+  logic [31:0]      target;
 
+  assign lanes_picked = (lookup_follows && (opened || passing)) ? lanes_after : lanes_seen;
   assign residue_after_3 = CRC32_RESIDUE;
   assign residue_before_3 = stage2.lanes[3] ? crc_back(residue_after_3, stage2.data[31:24]) : residue_after_3;
   assign residue_before_2 = stage2.lanes[2] ? crc_back(residue_before_3, stage2.data[23:16]) : residue_before_3;
@@ -744,17 +748,12 @@ module ure_engine_recovery #(
   assign residue_before_0 = stage2.lanes[0] ? crc_back(residue_before_1, stage2.data[7:0]) : residue_before_1;
 
   always_comb begin
-    target_seen = '0;
-    target_after = '0;
+    target = '0;
     // the first passing lane picks the value
-    if (lanes_seen[3]) target_seen = residue_before_3;
-    if (lanes_seen[2]) target_seen = residue_before_2;
-    if (lanes_seen[1]) target_seen = residue_before_1;
-    if (lanes_seen[0]) target_seen = residue_before_0;
-    if (lanes_after[3]) target_after = residue_before_3;
-    if (lanes_after[2]) target_after = residue_before_2;
-    if (lanes_after[1]) target_after = residue_before_1;
-    if (lanes_after[0]) target_after = residue_before_0;
+    if (lanes_picked[3]) target = residue_before_3;
+    if (lanes_picked[2]) target = residue_before_2;
+    if (lanes_picked[1]) target = residue_before_1;
+    if (lanes_picked[0]) target = residue_before_0;
   end
 
   // partner context: latched here at a fragment start, qualified or dropped by the update stage
@@ -787,9 +786,7 @@ module ure_engine_recovery #(
                           || ((lookup_entry.copy[!lookup_leg] != COPY_UNDECIDED)
                               && !((lookup_entry.delta != 5'd0) && (lookup_entry.source != lookup_leg))));
 
-  // stage 3 registers beside the word; the update of this cycle opens a frame or passes bytes
-  logic       opened;
-  logic       passing;
+  // stage 3 registers beside the word
   logic       stage3_follows;
   logic       stage3_view_fresh;
   logic       stage3_view_next;
@@ -861,7 +858,7 @@ module ure_engine_recovery #(
     stage3_jumped_rogue <= jumped_rogue;
     // the view that the update in this cycle leaves, picked as it is decided
     stage3_open_match <= (lookup_follows && opened) ? equal_previous : equal_open;
-    stage3_lanes <= (lookup_follows && (opened || passing)) ? lanes_after : lanes_seen;
+    stage3_lanes <= lanes_picked;
     stage3_covers <= (lookup_follows && (opened || passing)) ? covers_after : covers_seen;
     stage3_partner_match <= partner_match;
     stage3_partner_ready <= partner_ready && partner_match;
@@ -869,7 +866,7 @@ module ure_engine_recovery #(
     stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
     stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
     stage3_pass_leg <= pass_close_leg[lookup_pair];
-    stage3_crc_target <= (lookup_follows && (opened || passing)) ? target_after : target_seen;
+    stage3_crc_target <= target;
   end
 
   // stage 3: the update, on the line itself, so the next word of the stream sees it
