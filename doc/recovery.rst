@@ -389,13 +389,137 @@ uncertainty, 5% derate, technology LEF, without the two SRAMs):
      - 1,582
      - 0.173
      - met; at a 5.93 ns period missed by 0.001 ns (0.177 mm²)
+   * - The same RTL (commit 2c4dbe5), run as below
+     - 11,023
+     - 1,582
+     - 0.169
+     - met by 0.02 ns; at 5.93 ns met by 0.00 ns (0.172 mm²)
+   * - Clock gates on the lines, slot CRCs, partner contexts and cut queue, one lookup view where the choice is known (commit a6b6fd6)
+     - 9,484
+     - 1,537
+     - 0.153
+     - met by 0.05 ns; at 5.93 ns met by 0.04 ns (0.155 mm²)
 
 Synthesis aims at the clock it is given, so the margin was found by synthesizing
 at 5.93 ns. The cell counts include the two SRAMs and the areas do not. The task
 lane costs 0.025 mm²: the lane's registers and the cut queue (109 registers), the
 task update with its line port, and the merge of cuts, clears and scrub visits
 into the word update, which sits on the update stage's critical path and makes
-synthesis size it up. The area is above the budget of 0.085 mm² (`Limits`_).
+synthesis size it up.
+
+The last two rows come from ``tools/synth.tcl`` with the engine as its top, the
+slow Liberty of the cells and of the 256x64 SRAM, 4 threads, and a clock of
+6.43 ns on ``clk`` with 1.0 ns of input and output delay on every port and
+``scan_en`` and ``test_mode`` at 0. Their slack is the layout estimate that
+synthesis reports for the clock. Its path report, which times wires from the
+area alone, shows -0.33 ns before, on the scrub pointer, and -0.37 ns after, on
+the CRC into the slots. The top synthesized with each engine (the flow's
+``synth`` stage, 4 threads, with the partition's abstract of the last partition
+layout) gives 1.469 mm² and 1.412 mm² of cells outside its macros, and meets
+6.43 ns by 0.11 ns and 0.09 ns.
+
+The area of commit a6b6fd6 by register group is below, against commit 2c4dbe5.
+A group's area is its registers and clock gates, and the logic whose outputs
+reach only its registers; logic shared by several groups is split evenly among
+them. The forward CRC unit (0.008 mm², found by synthesizing without it) counts
+mostly with the slots, and the CRC run back from the residue (0.002 mm²) with the
+stage registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Before (µm²)
+     - After (µm²)
+   * - Entry lines: entries, indexes, valid and dirty bits
+     - 444
+     - 51,600
+     - 47,200
+   * - Stage registers: words of stages 1 to 3, line compares, lookup views, lanes, frame-end CRC value
+     - 392, now 347
+     - 36,400
+     - 33,100
+   * - Slots and their CRCs
+     - 152
+     - 25,900
+     - 21,100
+   * - Partner fields in stages 1 and 2, partner contexts
+     - 193
+     - 15,200
+     - 13,300
+   * - Packer word and counter events
+     - 73
+     - 8,100
+     - 7,600
+   * - Cut queue
+     - 92
+     - 7,900
+     - 6,500
+   * - SRAM read registers
+     - 128
+     - 6,300
+     - 6,300
+   * - Scrub and closing passes
+     - 58
+     - 5,800
+     - 5,700
+   * - SRAM ports: write-back data and addresses
+     - 0
+     - 5,300
+     - 5,400
+   * - Task lane
+     - 37
+     - 5,400
+     - 5,900
+   * - Reset sweep and Type-B switch
+     - 13
+     - 900
+     - 900
+   * - Total
+     - 1,582, now 1,537
+     - 168,800
+     - 153,100
+
+The gates remove the load multiplexer of 684 register bits. The slots' gates
+alone saved 0.005 mm², because they also let synthesis drop the hold path that
+was folded into the CRC's multiplexers. The other cuts keep one copy where the
+lookup stage held two views and the choice between them is known as they are
+registered. Every change keeps the engine's words equal
+cycle by cycle, so the protocol that the models check is unchanged.
+
+These did not reduce the area:
+
+- The history entry has no spare bit (64 of 64 are used), so no register moved
+  into it.
+- The kit has no flop without a reset. A register without one is the same
+  ``sg13g2_dfrbpq_1`` (49 µm²) with its reset tied off, so the resets stay.
+- Each leg of a pair can carry a frame or head of another stream at once, so the
+  four slot CRCs are all needed. The member copies of one frame already share
+  one value.
+- The word reaches ``pack_*`` four cycles after ``frag_*``, and the SRAM gives its
+  read data 5.2 ns after the clock, so the data needs its four registers (stages
+  1 to 3 and ``pack_data``) and each pair its read register.
+- The comparators are as wide as the values they compare (sequences modulo
+  2^16, 14-bit counts, 8-bit indexes).
+- A CRC unit that folds the register into the data and runs one fixed four-byte
+  map is 0.0004 mm² smaller in the engine but larger on its own, and was not kept.
+
+These would reduce it further but change what the engine does, and were
+measured only:
+
+- Two lines per pair save 0.018 mm², but the workload run then finds no free
+  line for a fragment start, as the pipeline model predicts (`Model checking`_).
+- A cut queue of four saves 0.002 to 0.004 mm², but the top's cut ring can pass
+  five reports in consecutive cycles, so a cut could be lost.
+- One SRAM read register for both pairs saves 0.003 mm², but a task could then
+  read only in a cycle without a fragment start of either pair.
+
+The area stays above the budget (`Limits`_). The entry lines take 0.047 mm², and
+the stage, read and packer registers, which the latency fixes, about as much
+with their logic, so reaching 0.085 mm² needs another organization of the entry
+state, such as fewer lines beside a write-back buffer with fewer ports, with the
+pipeline model run again.
 
 Model checking
 --------------
@@ -495,7 +619,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - Eight cuts can wait, counting the ones in the task lane. The bench's workload and backpressure runs put at most three there. A ninth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.
 - A cut report names only the stream. A report that arrives after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
 - Three lines per pair hold when fragment starts of a port are at least 4 cycles apart over a run, which the partition's GEM headers give on average, but the models do not prove it for bursts (`Model checking`_). A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. No bench run has flagged it.
-- One engine synthesizes to 0.173 mm² of cells without its SRAMs, against a budget of 0.085 mm² and the 0.148 mm² of the engine before the task lane (`Pipeline`_). The 1,582 registers are about half of it. Of the 1,473 of the engine before the task lane, three lines per pair take 444, the three stage registers and the packer word 322, the partner fields and contexts 190, the SRAM read registers 128, the slots' CRCs 128 and the frame-end CRC values 64; the task lane, its pass counters and the longer cut queue add 109.
+- One engine synthesizes to 0.153 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_).
 
 Bench runs
 ~~~~~~~~~~
@@ -520,8 +644,7 @@ traced. A frame left open on one leg was ended with ``pack_abort`` and counted i
 run as directed tests.
 
 The top-level bench (``tb/run.sh``, the simulator that sign-off uses) gives the
-results below on this engine, against four passing runs before the task lane and
-the fixes of this chapter.
+results below on the engine of commit a6b6fd6, as on that of commit 2c4dbe5.
 
 .. list-table::
    :header-rows: 1
@@ -530,23 +653,27 @@ the fixes of this chapter.
    * - Run
      - Result
      - Cause of a failure
-   * - workload
-     - fail
-     - ``line_bytes_per_cycle`` 16.000 and ``offset_line_bytes_per_cycle`` 16.000 with no frame lost, but ``FIFO_FULL_ABORTS`` counts 564 packer cuts in the phase at D. They fall on head words that find both words of their packer taken, the older word still waiting for the arbiter, and every frame is then delivered by the other leg's copy. The engine's words are as the interface gives them.
-   * - latency, heads, errors, registers, resets, replay, faults, typeb
+   * - latency, faults, typeb, heads, errors, age, registers, resets, replay
      - pass
      -
+   * - workload
+     - fail
+     - ``FIFO_FULL_ABORTS`` went up by 564, expected 0: packer cuts on head words that find both words of their packer taken, the older word still waiting for the arbiter. Every frame is then delivered by the other leg's copy, and the engine's words are as the interface gives them.
    * - backpressure
      - fail
-     - 55 frames left open and 4 started twice. A packer that cuts a frame with no word of it left waits to send its abort, but keeps one such abort at a time; a second cut on that packer meanwhile gets no abort word east, although the engine is told and releases the frame.
-   * - age
-     - fail
-     - The age tick's prescaler keeps counting from its reset value of 155,520 cycles after ``AGE_TICK`` is written, so the run sees no tick. With a prescaler that reloads when ``AGE_TICK`` drops below its count, the run passes.
+     - Stops at 49,707 ns on the packer's assertion that the abort of cut stream 02f of pair 6, leg 0, is lost because stream 02a already waits. A packer keeps one waiting abort at a time.
    * - recovery
      - fail
-     - Frames 901 and 902 of the clean-leg case arrive only on the leading leg while 900 is open; the specification lists their loss as a limit, and the run does not mark them. In the two-fault case leg 1's copy of N arrives while leg 0's copy of N+2 is open, and one open frame per stream drops it.
+     - Frame 25 (pair 2, index 110, sequence 37643) is lost: leg 1's copy comes while sequence 37645 is open, and one open frame per stream drops it. Frames 901 and 902 of the clean-leg case are counted as lost under that limit, as the bench allows.
 
-The typeb run passes in the project's four-state simulator too.
+To compare two engines, an extra module bound into ``ure_engine_recovery``,
+kept outside the repository, wrote every cycle's packer word, counter events,
+``clear_done`` and ``active_leg_write`` of each engine in all twelve runs. The
+files of commit a6b6fd6 and of commit 2c4dbe5 are equal, 183,418 lines of words
+and events in all, and so are the runs' last lines. The project's four-state
+simulator (``tools/bench_sim.sh``) gives the same results for both engines, nine
+runs passing and the same three failing, and no longer warns of the task lane's
+signals used ahead of their declarations.
 
 Test plan
 ---------
