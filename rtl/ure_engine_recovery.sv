@@ -92,8 +92,6 @@ module ure_engine_recovery #(
   localparam int LINES = 3;
   localparam int CUTS = 8;
 
-  localparam logic [1:0] TOKEN_WORD  = 2'd1;
-
   // tasks that run beside the words: cuts, history clears and scrub visits
   localparam logic [1:0] TASK_NONE  = 2'd0;
   localparam logic [1:0] TASK_CUT   = 2'd1;
@@ -108,7 +106,7 @@ module ure_engine_recovery #(
   } task_t;
 
   typedef struct packed {
-    logic [1:0]  kind;
+    logic        valid;
     logic [1:0]  port;
     logic [7:0]  index;
     logic [3:0]  lanes;
@@ -267,6 +265,33 @@ module ure_engine_recovery #(
   logic [3:0]  cut_count;
   logic [9:0]  cut_head;
 
+  // the task's line, its update and its write
+  logic [LINES-1:0] task_hits;
+  logic [LINES-1:0] task2_hits;
+  logic             task2_same_word;
+  logic             task2_same_task;
+  logic             task_hit;
+  logic [1:0]       task_line;
+  logic [LINES-1:0] task_free;
+  logic [1:0]       task_free_count;
+  entry_t           task_current;
+  entry_t           task_updated;
+  logic             task_output;
+  logic             task_out_port_leg;
+  logic             task_out_leg;
+  logic             task_released;
+  logic             task_invalidated;
+  logic             task_aged;
+  logic             task_closed;
+  logic             task_reset;
+  logic             task_patchable;
+  logic             task_changed;
+  logic             task_type_c;
+  logic             task_close_leg;
+  logic             word_writes_task_line;
+  logic             task_cancel_update;
+  logic             task_line_write;
+
   // lines held by a task in its lookup or update, and what a task did to the line that the
   // word lookup read in the same cycle
   logic        follow_invalid;
@@ -289,7 +314,7 @@ module ure_engine_recovery #(
 
   always_comb begin
     word_token = '0;
-    word_token.kind = TOKEN_WORD;
+    word_token.valid = 1'b1;
     word_token.port = frag_desc[DESC_PORT_LSB +: 2];
     word_token.index = frag_desc[DESC_INDEX_LSB +: 8];
     word_token.lanes = frag_desc[DESC_LANES_LSB +: 4];
@@ -439,6 +464,7 @@ module ure_engine_recovery #(
   logic        stage3_has_line;
   logic [1:0]  stage3_line;
   logic [LINES-1:0] stage3_select;
+  logic [1:0][LINES-1:0] stage3_target;
   logic        stage3_allocated;
 
   // lines are compared a cycle ahead of the lookup; only the lookup's own allocation
@@ -457,7 +483,7 @@ module ure_engine_recovery #(
       stage2_slot_line <= '0;
     end else begin
       // the lookup stage may be taking this port's slot in the same cycle
-      if ((stage2.kind == TOKEN_WORD) && stage2.frag_start && (stage2.port == stage1.port)) begin
+      if (stage2.valid && stage2.frag_start && (stage2.port == stage1.port)) begin
         stage2_slot_active <= lookup_has_line;
         stage2_slot_line <= lookup_line;
       end else begin
@@ -474,7 +500,7 @@ module ure_engine_recovery #(
 
   assign lookup_pair = stage2.port[1];
   assign lookup_leg = stage2.port[0];
-  assign lookup_word = stage2.kind == TOKEN_WORD;
+  assign lookup_word = stage2.valid;
   assign lookup_continuation = lookup_word && !stage2.frag_start;
 
   always_comb begin
@@ -659,7 +685,10 @@ module ure_engine_recovery #(
   end
 
   // lanes beyond the delivered count, against the count seen here and against the count
-  // that the previous word leaves if it passes on the same line
+  // that the previous word leaves if it passes on the same line; the update of this cycle
+  // tells which of the two holds
+  logic        opened;
+  logic        passing;
   logic [2:0]  lookup_bytes;
   logic [2:0]  previous_bytes;
   logic [13:0] previous_end;
@@ -708,9 +737,10 @@ module ure_engine_recovery #(
   logic [31:0]      residue_before_2;
   logic [31:0]      residue_before_1;
   logic [31:0]      residue_before_0;
-  logic [31:0]      target_seen;
-  logic [31:0]      target_after;
+  logic [3:0]       lanes_picked;
+  logic [31:0]      target;
 
+  assign lanes_picked = (lookup_follows && (opened || passing)) ? lanes_after : lanes_seen;
   assign residue_after_3 = CRC32_RESIDUE;
   assign residue_before_3 = stage2.lanes[3] ? crc_back(residue_after_3, stage2.data[31:24]) : residue_after_3;
   assign residue_before_2 = stage2.lanes[2] ? crc_back(residue_before_3, stage2.data[23:16]) : residue_before_3;
@@ -718,17 +748,12 @@ module ure_engine_recovery #(
   assign residue_before_0 = stage2.lanes[0] ? crc_back(residue_before_1, stage2.data[7:0]) : residue_before_1;
 
   always_comb begin
-    target_seen = '0;
-    target_after = '0;
+    target = '0;
     // the first passing lane picks the value
-    if (lanes_seen[3]) target_seen = residue_before_3;
-    if (lanes_seen[2]) target_seen = residue_before_2;
-    if (lanes_seen[1]) target_seen = residue_before_1;
-    if (lanes_seen[0]) target_seen = residue_before_0;
-    if (lanes_after[3]) target_after = residue_before_3;
-    if (lanes_after[2]) target_after = residue_before_2;
-    if (lanes_after[1]) target_after = residue_before_1;
-    if (lanes_after[0]) target_after = residue_before_0;
+    if (lanes_picked[3]) target = residue_before_3;
+    if (lanes_picked[2]) target = residue_before_2;
+    if (lanes_picked[1]) target = residue_before_1;
+    if (lanes_picked[0]) target = residue_before_0;
   end
 
   // partner context: latched here at a fragment start, qualified or dropped by the update stage
@@ -778,47 +803,40 @@ module ure_engine_recovery #(
   logic       stage3_jumped_fresh;
   logic       stage3_jumped_duplicate;
   logic       stage3_jumped_rogue;
-  logic       stage3_equal_open;
-  logic       stage3_equal_previous;
-  logic [3:0] stage3_lanes_seen;
-  logic [3:0] stage3_lanes_after;
-  logic       stage3_covers_seen;
-  logic       stage3_covers_after;
+  logic       stage3_open_match;
+  logic [3:0] stage3_lanes;
+  logic       stage3_covers;
   logic       stage3_partner_latched;
   logic       stage3_partner_match;
   logic       stage3_partner_ready;
   logic       stage3_close;
-  logic [1:0][LINES-1:0] stage3_target;
   logic       stage3_type_c;
   logic       stage3_filtered;
   logic       stage3_untagged_leg;
   logic       stage3_pass_leg;
-  logic [31:0] stage3_target_seen;
-  logic [31:0] stage3_target_after;
+  logic [31:0] stage3_crc_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3 <= '0;
       stage3_has_line <= 1'b0;
       stage3_line <= '0;
-      stage3_select <= '0;
+      stage3_target <= '0;
       stage3_allocated <= 1'b0;
       stage3_follows <= 1'b0;
       stage3_partner_latched <= 1'b0;
       stage3_close <= 1'b0;
-      stage3_target <= '0;
     end else begin
       stage3 <= stage2;
       stage3_has_line <= lookup_has_line;
       stage3_line <= lookup_line;
-      stage3_select <= lookup_select;
+      for (int pair = 0; pair < 2; pair++) begin
+        stage3_target[pair] <= (lookup_pair == pair[0]) ? lookup_select : '0;
+      end
       stage3_allocated <= lookup_allocate;
       stage3_follows <= lookup_follows;
       stage3_partner_latched <= partner_latch && stage2_partner[46];
       stage3_close <= close_here;
-      for (int pair = 0; pair < 2; pair++) begin
-        stage3_target[pair] <= (lookup_pair == pair[0]) ? lookup_select : '0;
-      end
     end
   end
 
@@ -838,23 +856,22 @@ module ure_engine_recovery #(
     stage3_jumped_fresh <= jumped_fresh;
     stage3_jumped_duplicate <= jumped_duplicate;
     stage3_jumped_rogue <= jumped_rogue;
-    stage3_equal_open <= equal_open;
-    stage3_equal_previous <= equal_previous;
-    stage3_lanes_seen <= lanes_seen;
-    stage3_lanes_after <= lanes_after;
-    stage3_covers_seen <= covers_seen;
-    stage3_covers_after <= covers_after;
+    // the view that the update in this cycle leaves, picked as it is decided
+    stage3_open_match <= (lookup_follows && opened) ? equal_previous : equal_open;
+    stage3_lanes <= lanes_picked;
+    stage3_covers <= (lookup_follows && (opened || passing)) ? covers_after : covers_seen;
     stage3_partner_match <= partner_match;
     stage3_partner_ready <= partner_ready && partner_match;
     stage3_type_c <= cfg_type_c[lookup_pair];
     stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
     stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
     stage3_pass_leg <= pass_close_leg[lookup_pair];
-    stage3_target_seen <= target_seen;
-    stage3_target_after <= target_after;
+    stage3_crc_target <= target;
   end
 
   // stage 3: the update, on the line itself, so the next word of the stream sees it
+  assign stage3_select = stage3_target[0] | stage3_target[1];
+
   logic        work_pair;
   logic        work_leg;
   logic [1:0]  work_port;
@@ -879,7 +896,6 @@ module ure_engine_recovery #(
 
   // what the previous update did to the same line
   logic last_commit;
-  logic last_open;
   logic last_jump;
   logic last_count;
   logic last_pass;
@@ -922,9 +938,9 @@ module ure_engine_recovery #(
       seq_duplicate = stage3_jumped_duplicate;
       seq_rogue = stage3_jumped_rogue;
     end
-    seq_open_match = (stage3_follows && last_open) ? stage3_equal_previous : stage3_equal_open;
-    new_lanes = (stage3_follows && last_count) ? stage3_lanes_after : stage3_lanes_seen;
-    covers_count = (stage3_follows && last_count) ? stage3_covers_after : stage3_covers_seen;
+    seq_open_match = stage3_open_match;
+    new_lanes = stage3_lanes;
+    covers_count = stage3_covers;
   end
 
   // inline close, unless an earlier update on the line has done it
@@ -1029,7 +1045,6 @@ module ure_engine_recovery #(
   logic [31:0] crc_next;
   logic       partner_keep;
   logic       frame_closed;
-  logic       opened;
   logic       out_valid;
   logic [1:0] out_port;
   logic [3:0] out_lanes;
@@ -1048,7 +1063,6 @@ module ure_engine_recovery #(
   logic       word_filtered;
   logic       untagged_allowed;
   logic       may_take_over;
-  logic       passing;
   logic       verdict_good;
   logic       verdict_crc;
   logic       verdict_bad;
@@ -1066,7 +1080,7 @@ module ure_engine_recovery #(
                     || ((task2.kind == TASK_CUT) && task_hit && (task2.pair == work_pair) && (task2.leg == work_leg)
                         && (task_line == stage3_line));
 
-  assign stream_word = (stage3.kind == TOKEN_WORD) && stage3_has_line
+  assign stream_word = stage3.valid && stage3_has_line
                        && (!stage3.fault || (stage3.frag_end && stage3.error));
 
   always_comb begin
@@ -1105,7 +1119,7 @@ module ure_engine_recovery #(
     may_take_over = !(other_in_flight && (resolved.source != work_leg))
                     || (resolved.copy[resolved.source] != COPY_MEMBER);
 
-    if (stage3.kind == TOKEN_WORD) begin
+    if (stage3.valid) begin
       if (stage3.frag_start) begin
         slot_deciding_next = 1'b0;
         // the partner context seeds the CRC only if it is the idle source's copy of the open frame
@@ -1391,7 +1405,7 @@ module ure_engine_recovery #(
                       && (resolved.copy[!work_leg] == COPY_MEMBER);
 
   // the frame-end verdict, last before the registers
-  assign verdict_good = verdict_crc ? (crc_in == ((stage3_follows && last_count) ? stage3_target_after : stage3_target_seen))
+  assign verdict_good = verdict_crc ? (crc_in == stage3_crc_target)
                                     : stage3.fcs_good;
   assign verdict_bad = ending && !verdict_good;
 
@@ -1452,19 +1466,14 @@ module ure_engine_recovery #(
       line_valid <= '0;
       line_dirty <= '0;
       line_index <= '0;
-      line_entry <= '0;
       slot_active <= '0;
       slot_line <= '0;
       slot_deciding <= '0;
       slot_cut <= '0;
       slot_crc_valid <= '0;
-      slot_crc <= '0;
       partner_valid <= '0;
       partner_leg <= '0;
-      partner_crc <= '0;
-      partner_count <= '0;
       last_commit <= 1'b0;
-      last_open <= 1'b0;
       last_jump <= 1'b0;
       last_count <= 1'b0;
       last_pass <= 1'b0;
@@ -1475,16 +1484,6 @@ module ure_engine_recovery #(
         end
       end
 
-      // a word's allocation and a task's write share one port per pair, since they never
-      // meet on one pair in a cycle
-      for (int pair = 0; pair < 2; pair++) begin
-        for (int line = 0; line < LINES; line++) begin
-          if ((lookup_allocate && (lookup_pair == pair[0]) && (lookup_line == 2'(line)))
-              || (task_line_write && (task2.pair == pair[0]) && (task_write_line == 2'(line)))) begin
-            line_entry[pair][line] <= fill_entry[pair];
-          end
-        end
-      end
       if (lookup_allocate) begin
         line_valid[lookup_pair][lookup_line] <= 1'b1;
         line_index[lookup_pair][lookup_line] <= stage2.index;
@@ -1493,7 +1492,6 @@ module ure_engine_recovery #(
       for (int pair = 0; pair < 2; pair++) begin
         for (int line = 0; line < LINES; line++) begin
           if (write_entry && stage3_target[pair][line]) begin
-            line_entry[pair][line] <= updated_line;
             line_dirty[pair][line] <= 1'b1;
           end
         end
@@ -1509,7 +1507,6 @@ module ure_engine_recovery #(
       end
 
       last_commit <= ending && verdict_good;
-      last_open <= opened;
       last_jump <= opened && seq_jump && resolved.valid;
       last_count <= opened || passing;
       last_pass <= close_inline;
@@ -1518,19 +1515,17 @@ module ure_engine_recovery #(
         // the other leg's copy of the same stream carries the same delivered-byte CRC
         if (crc_shared) begin
           slot_crc_valid[other_port] <= crc_valid_next && !frame_closed;
-          slot_crc[other_port] <= crc_next;
         end
         slot_deciding[work_port] <= slot_deciding_next;
         slot_crc_valid[work_port] <= crc_valid_next && !frame_closed;
-        slot_crc[work_port] <= crc_next;
         if (slot_release) begin
           slot_deciding[work_port] <= 1'b0;
         end
       end
-      if ((stage3.kind == TOKEN_WORD) && slot_release) begin
+      if (stage3.valid && slot_release) begin
         slot_active[work_port] <= 1'b0;
       end
-      if ((stage3.kind == TOKEN_WORD) && (stage3.frag_start || !slot_deciding_next)) begin
+      if (stage3.valid && (stage3.frag_start || !slot_deciding_next)) begin
         slot_cut[work_port] <= 1'b0;
       end
       if (task_commit && (task2.kind == TASK_CUT) && task_hit && slot_active[{task2.pair, task2.leg}]
@@ -1540,7 +1535,7 @@ module ure_engine_recovery #(
 
       // a partner context lives until its copy's fragment ends, it fails its qualification,
       // or its frame closes
-      if (partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && (stage3.kind == TOKEN_WORD)
+      if (partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && stage3.valid
           && (slot_release || !partner_keep)) begin
         partner_valid[work_pair] <= 1'b0;
       end
@@ -1562,8 +1557,81 @@ module ure_engine_recovery #(
       if (partner_latch) begin
         partner_valid[lookup_pair] <= stage2_partner[46];
         partner_leg[lookup_pair] <= lookup_leg;
-        partner_crc[lookup_pair] <= stage2_partner[31:0];
-        partner_count[lookup_pair] <= stage2_partner[45:32];
+      end
+    end
+  end
+
+  // entry lines, slot CRCs and partner contexts behind clock gates, which take the place of their
+  // load multiplexers; a word's allocation and a task's write share one port per pair,
+  // since they never meet on one pair in a cycle, and the update never writes a line that
+  // is being filled
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    for (genvar line = 0; line < LINES; line++) begin : g_line
+      logic fill;
+      logic update;
+      logic line_clk;
+
+      assign fill = (lookup_allocate && (lookup_pair == pair) && (lookup_line == 2'(line)))
+                    || (task_line_write && (task2.pair == pair) && (task_write_line == 2'(line)));
+      assign update = write_entry && stage3_target[pair][line];
+
+      ure_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (fill || update),
+        .test_mode (test_mode),
+        .gated_clk (line_clk)
+      );
+
+      always_ff @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          line_entry[pair][line] <= '0;
+        end else begin
+          line_entry[pair][line] <= update ? updated_line : fill_entry[pair];
+        end
+      end
+    end
+
+    for (genvar leg = 0; leg < 2; leg++) begin : g_slot
+      logic crc_load;
+      logic crc_clk;
+
+      assign crc_load = stream_word && ((work_port == 2'(2 * pair + leg)) || (crc_shared && (other_port == 2'(2 * pair + leg))));
+
+      ure_clock_gate u_crc_gate (
+        .clk       (clk),
+        .enable    (crc_load),
+        .test_mode (test_mode),
+        .gated_clk (crc_clk)
+      );
+
+      always_ff @(posedge crc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_crc[2 * pair + leg] <= '0;
+        end else begin
+          slot_crc[2 * pair + leg] <= crc_next;
+        end
+      end
+    end
+
+    logic partner_load;
+    logic partner_clk;
+
+    assign partner_load = partner_latch && (lookup_pair == pair);
+
+    ure_clock_gate u_partner_gate (
+      .clk       (clk),
+      .enable    (partner_load),
+      .test_mode (test_mode),
+      .gated_clk (partner_clk)
+    );
+
+    always_ff @(posedge partner_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        partner_crc[pair] <= '0;
+        partner_count[pair] <= '0;
+      end else begin
+        partner_crc[pair] <= stage2_partner[31:0];
+        partner_count[pair] <= stage2_partner[45:32];
       end
     end
   end
@@ -1581,14 +1649,6 @@ module ure_engine_recovery #(
   // from the read data and leaves to the write-back. A task takes a line only while another one
   // stays free for a fragment start. A task that cannot finish cancels itself and the task
   // behind it, and the lane issues again from the first unfinished one
-  logic [LINES-1:0] task_hits;
-  logic [LINES-1:0] task2_hits;
-  logic             task2_same_word;
-  logic             task2_same_task;
-  logic             task_hit;
-  logic [1:0]       task_line;
-  logic [LINES-1:0] task_free;
-  logic [1:0]       task_free_count;
 
   always_comb begin
     task_hit = 1'b0;
@@ -1619,22 +1679,6 @@ module ure_engine_recovery #(
       task_free_count = task_free_count + 2'(task_free[line]);
     end
   end
-
-  // the update of a task
-  entry_t     task_current;
-  entry_t     task_updated;
-  logic       task_output;
-  logic       task_out_port_leg;
-  logic       task_out_leg;
-  logic       task_released;
-  logic       task_invalidated;
-  logic       task_aged;
-  logic       task_closed;
-  logic       task_reset;
-  logic       task_patchable;
-  logic       task_changed;
-  logic       task_type_c;
-  logic       task_close_leg;
 
   assign task_type_c = cfg_type_c[task2.pair];
   assign task_close_leg = pass_close_leg[task2.pair];
@@ -1739,9 +1783,6 @@ module ure_engine_recovery #(
 
   // a cut or clear on the line that the update stage writes is merged into that write, and a
   // scrub visit patched into it where it can be; an abort of a task needs a cycle without a word
-  logic word_writes_task_line;
-  logic task_cancel_update;
-  logic task_line_write;
 
   assign word_writes_task_line = write_entry && task_hit && stage3_target[task2.pair][task_line];
 
@@ -1892,7 +1933,7 @@ module ure_engine_recovery #(
         end
       end
       for (int port = 0; port < 4; port++) begin
-        if (fault_rising[port] || ((stage3.kind == TOKEN_WORD) && stage3.fault && (stage3.port == port[1:0]))) begin
+        if (fault_rising[port] || (stage3.valid && stage3.fault && (stage3.port == port[1:0]))) begin
           close_request[port / 2][port % 2] <= 1'b1;
         end
       end
@@ -1937,9 +1978,18 @@ module ure_engine_recovery #(
 
   assign cut_count = cut_write - cut_done;
 
-  always_ff @(posedge clk) begin
-    if (cut_arrives && (cut_count != 4'(CUTS))) begin
-      cut_stream_queue[cut_write[2:0]] <= cut_stream[9:0];
+  for (genvar entry = 0; entry < CUTS; entry++) begin : g_cut
+    logic cut_clk;
+
+    ure_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (cut_arrives && (cut_count != 4'(CUTS)) && (cut_write[2:0] == 3'(entry))),
+      .test_mode (test_mode),
+      .gated_clk (cut_clk)
+    );
+
+    always_ff @(posedge cut_clk) begin
+      cut_stream_queue[entry] <= cut_stream[9:0];
     end
   end
 
@@ -2067,7 +2117,7 @@ module ure_engine_recovery #(
   end
 
   logic unused_inputs;
-  assign unused_inputs = test_mode ^ view_in_history ^ forward_recovery ^ forward_marked ^ (^forward_ahead) ^ jumped_next
+  assign unused_inputs = view_in_history ^ forward_recovery ^ forward_marked ^ (^forward_ahead) ^ jumped_next
                          ^ jumped_recovery ^ jumped_marked ^ jumped_in_history ^ (^jumped_ahead)
                          ^ (^jumped_delta) ^ jumped_jump;
 
