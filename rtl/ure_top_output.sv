@@ -39,45 +39,93 @@ module ure_top_output (
   output logic                event_fifo_full_abort
 );
 
-  // the FIFO uses rows 0 to 127 of its SRAMs; it only absorbs pbm_ready stalls,
-  // since the arbiter and not the FIFO limits the rate of offset legs
+  // The FIFO uses rows 0 to 127 of its SRAMs for words. Rows 128 to 255 hold
+  // the aborts owed to frames whose next word found the FIFO full, two 16-bit
+  // entries in each macro word, 1,024 in all. A frame counts from its first
+  // word until its end or owed abort has gone east, and no new frame is taken
+  // while 1,024 count, so the owed list cannot overflow.
   localparam int DEPTH = 128;
-  localparam int RESERVE = 16;
+  localparam int START_ROOM = 16;
+  localparam int OPEN_LIMIT = 1024;
 
   // side entry: {stream[11:0], start, end, abort, full}
   localparam int SIDE_WIDTH = 16;
 
-  logic [7:0] fifo_count;
-  logic [6:0] write_pointer;
-  logic [6:0] read_pointer;
-  logic       fifo_empty;
-  logic       normal_room;
+  logic [7:0]  fifo_count;
+  logic [6:0]  write_pointer;
+  logic [6:0]  read_pointer;
+  logic        fifo_empty;
+  logic        fifo_full;
+  logic [10:0] open_count;
 
   assign fifo_empty = (fifo_count == 8'd0);
-  assign normal_room = (fifo_count < 8'(DEPTH - RESERVE));
+  assign fifo_full = (fifo_count == 8'(DEPTH));
+
+  // Owed aborts are kept in order in a ring and sent in batches. A batch
+  // waits until the rows written before its last entry have been read, and
+  // is sent before any row written after it. A first word stored after a
+  // batch closes it, so that the batch goes east ahead of any new frame on
+  // its streams. Two batches are kept, and a first word that would close the
+  // second is refused.
+  logic [10:0] owed_write;
+  logic [10:0] emit_index;
+  logic [11:0] owed_hold;
+  logic        older_valid;
+  logic [10:0] older_end;
+  logic [7:0]  older_ahead;
+  logic        newer_valid;
+  logic [10:0] newer_end;
+  logic [7:0]  newer_ahead;
+  logic        newest_open;
+  logic        owed_pending;
+  logic        owed_block;
+
+  assign owed_pending = (emit_index != owed_write);
+  assign owed_block = older_valid && (older_ahead == 8'd0) && (emit_index != older_end);
 
   // read pipeline: macro output, read register, east register
   logic         macro_valid;
+  logic         macro_owed;
+  logic [10:0]  macro_limit;
   logic         read_valid;
+  logic         read_owed;
+  logic [10:0]  read_limit;
+  logic         owed_row_last;
+  logic         read_last;
   logic         east_free;
   logic         read_to_east;
   logic         read_free;
   logic         macro_to_read;
+  logic         slot_free;
+  logic         slot_held;
+  logic         read_issue_free;
   logic         read_issue_held;
   logic         read_issue;
+  logic         owed_in_flight;
+  logic         owed_issue;
   logic         pipeline_empty;
   logic         bypass_open;
+
+  // an owed row gives up to eight east words, one a cycle, before it frees
+  // the read register
+  assign owed_row_last = (emit_index + 11'd1 == read_limit) || (emit_index[2:0] == 3'd7);
+  assign read_last = !read_owed || owed_row_last;
 
   // pbm_ready comes late, so each decision is also prepared for a held east
   // word and pbm_ready only chooses
   assign east_free = !pbm_valid || pbm_ready;
   assign read_to_east = read_valid && east_free;
-  assign read_free = !read_valid || east_free;
+  assign read_free = !read_valid || (east_free && read_last);
   assign macro_to_read = macro_valid && read_free;
-  assign read_issue_held = !fifo_empty && (!macro_valid || !read_valid);
-  assign read_issue = east_free ? !fifo_empty : read_issue_held;
+  assign slot_free = !macro_valid || !read_valid || read_last;
+  assign slot_held = !macro_valid || !read_valid;
+  assign read_issue_free = !fifo_empty && !owed_block && slot_free;
+  assign read_issue_held = !fifo_empty && !owed_block && slot_held;
+  assign read_issue = east_free ? read_issue_free : read_issue_held;
+  assign owed_in_flight = (macro_valid && macro_owed) || (read_valid && read_owed);
+  assign owed_issue = owed_block && !owed_in_flight && (east_free ? slot_free : slot_held);
   assign pipeline_empty = fifo_empty && !macro_valid && !read_valid;
-  assign bypass_open = pipeline_empty && east_free;
+  assign bypass_open = pipeline_empty && east_free && !owed_pending;
 
   // the arbiter grants one cycle ahead, so that the take that packers see
   // comes from a register; a granted word is written in the next cycle, when
@@ -94,14 +142,13 @@ module ure_top_output (
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      eligible[p] = request[p] && !purging[p] && !grant_onehot[p] && !hold_grants[p / 4]
-                    && (word_start[p] || (fifo_count < 8'(DEPTH - 1)));
+      eligible[p] = request[p] && !purging[p] && !grant_onehot[p] && !hold_grants[p / 4];
     end
   end
 
-  // round robin, first among packers whose accumulator needs the output
-  // word now, then among those close to it, so that a port does not cut its
-  // own frame while it waits
+  // round robin, first among packers whose accumulator needs the queue now,
+  // then among those with a full queue, so that a port does not cut its own
+  // frame while it waits
   logic [15:0] eligible_critical;
   logic [15:0] eligible_urgent;
   logic [15:0] competing;
@@ -171,62 +218,89 @@ module ure_top_output (
     end
   end
 
-  // what becomes of it
-  logic        reserve_mode;
-  logic        row_write;
-  logic        store_word;
-  logic        write_word;
-  logic        bypass_word;
-  logic        sent_end;
-  logic        sent_abort;
-  logic [4:0]  sent_count;
+  logic [11:0] grant_full_stream;
+  assign grant_full_stream = {grant_port[3:1], grant_stream};
 
-  assign reserve_mode = !normal_room;
-  // Every granted word is written at the write pointer, so that the rows'
-  // and macros' write enables come from registers. Only the pointer follows
-  // the purge, reserve and bypass decisions, and a row that is not kept is
-  // written again by the next word. That row is free unless the FIFO is
-  // full. The bypass needs an empty FIFO, so it never meets the reserve.
-  assign row_write = grant_valid && (fifo_count != 8'(DEPTH));
-  assign store_word = granted && (!reserve_mode || !grant_start);
-  assign bypass_word = granted && bypass_open;
-  assign write_word = store_word && !bypass_open;
-  assign sent_end = grant_end || reserve_mode;
-  assign sent_abort = grant_abort || (reserve_mode && !grant_end);
-  assign sent_count = (reserve_mode && !grant_end) ? 5'd0 : grant_count;
+  // What becomes of it. A first word needs more than START_ROOM free rows,
+  // fewer than OPEN_LIMIT counted frames and a batch to spare, or its frame
+  // is dropped whole. A later word that finds the FIFO full ends its frame
+  // with an owed abort.
+  logic start_fits;
+  logic keep_word;
+  logic refuse_word;
+  logic owe_word;
+  logic bypass_word;
+  logic write_word;
+  logic closes_batch;
 
-  // a frame cut here has its later words purged and the engine told
-  assign cut_valid = granted && reserve_mode && !grant_end;
+  assign start_fits = (fifo_count < 8'(DEPTH - START_ROOM)) && (open_count < 11'(OPEN_LIMIT))
+                      && !(older_valid && newer_valid && newest_open);
+  assign keep_word = granted && (grant_start ? start_fits : !fifo_full);
+  assign refuse_word = granted && grant_start && !start_fits;
+  assign owe_word = granted && !grant_start && fifo_full;
+  assign bypass_word = keep_word && bypass_open;
+  assign write_word = keep_word && !bypass_open;
+  assign closes_batch = keep_word && grant_start && newest_open;
+
+  // a frame cut here has its later words purged and the engine told; an end
+  // word that finds no row ends its frame anyway
+  assign cut_valid = (refuse_word || owe_word) && !grant_end;
   assign cut_port = grant_port;
   assign cut_stream = grant_stream;
 
-  assign event_delivered = store_word && sent_end && !sent_abort;
-  assign event_aborted = store_word && sent_end && sent_abort;
-  assign event_fifo_full_abort = granted && reserve_mode && !(grant_end && !grant_start);
+  assign event_delivered = keep_word && grant_end && !grant_abort;
+  assign event_aborted = (keep_word && grant_end && grant_abort) || owe_word;
+  assign event_fifo_full_abort = refuse_word || owe_word;
 
-  logic [11:0] grant_full_stream;
-  assign grant_full_stream = {grant_port[3:1], grant_stream};
+  // frames counted from their first word until their end goes east
+  logic emit_step;
+  logic open_up;
+  logic open_down;
+
+  assign emit_step = read_to_east && read_owed;
+  assign open_up = keep_word && grant_start && !grant_end;
+  assign open_down = (keep_word && grant_end && !grant_start) || emit_step;
 
   // FIFO rows: a short word keeps its byte count in lane 15
   logic                  full_word;
   logic [127:0]          row_data;
   logic [SIDE_WIDTH-1:0] row_side;
 
-  assign full_word = sent_count[4];
-  assign row_data = {full_word ? grant_data[127:120] : {4'd0, sent_count[3:0]}, grant_data[119:0]};
-  assign row_side = {grant_full_stream, grant_start, sent_end, sent_abort, full_word};
+  assign full_word = grant_count[4];
+  assign row_data = {full_word ? grant_data[127:120] : {4'd0, grant_count[3:0]}, grant_data[119:0]};
+  assign row_side = {grant_full_stream, grant_start, grant_end, grant_abort, full_word};
+
+  // Every granted word is written, so that the write enables come from
+  // registers: into the row at the write pointer, or while the FIFO is full
+  // into the next owed entry. Only the pointers follow the keep, bypass and
+  // owe decisions, and an entry that is not kept is written again by the
+  // next word. The first entry of a macro word is written alone and again
+  // with the second.
+  logic        row_write;
+  logic [7:0]  write_address;
+  logic [31:0] owed_word;
+
+  assign row_write = grant_valid && !fifo_full;
+  assign write_address = fifo_full ? {1'b1, owed_write[9:3]} : {1'b0, write_pointer};
+  assign owed_word = {4'd0, grant_full_stream, 4'd0, owed_write[0] ? owed_hold : grant_full_stream};
 
   logic [127:0] macro_data;
+  logic [7:0]   read_address;
+
+  assign read_address = owed_issue ? {1'b1, emit_index[9:3]} : {1'b0, read_pointer};
 
   for (genvar i = 0; i < 4; i++) begin : g_macro
+    logic macro_write;
+    assign macro_write = grant_valid && (!fifo_full || (owed_write[2:1] == 2'(i)));
+
     ure_sram_tp_256x32 u_sram (
       .clk           (clk),
       .scan_en       (scan_en),
-      .write_enable  (row_write),
-      .write_address ({1'b0, write_pointer}),
-      .write_data    (row_data[32*i +: 32]),
-      .read_enable   (read_issue),
-      .read_address  ({1'b0, read_pointer}),
+      .write_enable  (macro_write),
+      .write_address (write_address),
+      .write_data    (fifo_full ? owed_word : row_data[32*i +: 32]),
+      .read_enable   (read_issue || owed_issue),
+      .read_address  (read_address),
       .read_data     (macro_data[32*i +: 32])
     );
   end
@@ -262,18 +336,82 @@ module ure_top_output (
   assign count_down = fifo_count - 8'd1;
 
   always_comb begin
-    case ({store_word, read_issue_held})
+    case ({keep_word, read_issue_held})
       2'b10:   count_held = count_up;
       2'b01:   count_held = count_down;
       default: count_held = fifo_count;
     endcase
-    case ({store_word && !pipeline_empty, !fifo_empty})
+    case ({keep_word && !(pipeline_empty && !owed_pending), read_issue_free})
       2'b10:   count_free = count_up;
       2'b01:   count_free = count_down;
       default: count_free = fifo_count;
     endcase
     count_not_ready = pbm_valid ? count_held : count_free;
     count_next = pbm_ready ? count_free : count_not_ready;
+  end
+
+  // batches: an owed abort joins the open batch or opens one, a first word
+  // closes the open batch, and the older batch retires once sent
+  logic [7:0]  ahead_now;
+  logic        join_batch;
+  logic        older_valid_next;
+  logic [10:0] older_end_next;
+  logic [7:0]  older_ahead_next;
+  logic        newer_valid_next;
+  logic [10:0] newer_end_next;
+  logic [7:0]  newer_ahead_next;
+  logic        newest_open_next;
+  logic        batch_lost;
+
+  assign ahead_now = fifo_count - 8'(read_issue);
+  assign join_batch = owe_word && newest_open;
+
+  always_comb begin
+    older_valid_next = older_valid;
+    older_end_next = older_end;
+    older_ahead_next = older_ahead - 8'((older_ahead != 8'd0) && read_issue);
+    newer_valid_next = newer_valid;
+    newer_end_next = newer_end;
+    newer_ahead_next = newer_ahead - 8'((newer_ahead != 8'd0) && read_issue);
+    newest_open_next = newest_open;
+    batch_lost = 1'b0;
+
+    if (join_batch && newer_valid) begin
+      newer_end_next = owed_write + 11'd1;
+      newer_ahead_next = ahead_now;
+    end else if (join_batch) begin
+      older_end_next = owed_write + 11'd1;
+      older_ahead_next = ahead_now;
+    end
+
+    if (older_valid && emit_step && (emit_index + 11'd1 == older_end_next)) begin
+      older_valid_next = newer_valid_next;
+      older_end_next = newer_end_next;
+      older_ahead_next = newer_ahead_next;
+      newer_valid_next = 1'b0;
+      if (!newer_valid) begin
+        newest_open_next = 1'b0;
+      end
+    end
+
+    if (owe_word && !join_batch) begin
+      if (!older_valid_next) begin
+        older_valid_next = 1'b1;
+        older_end_next = owed_write + 11'd1;
+        older_ahead_next = ahead_now;
+      end else if (!newer_valid_next) begin
+        newer_valid_next = 1'b1;
+        newer_end_next = owed_write + 11'd1;
+        newer_ahead_next = ahead_now;
+      end else begin
+        batch_lost = 1'b1;
+      end
+      newest_open_next = 1'b1;
+    end
+
+    if (closes_batch) begin
+      newest_open_next = 1'b0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,6 +421,12 @@ module ure_top_output (
       read_pointer <= 7'd0;
       macro_valid <= 1'b0;
       read_valid <= 1'b0;
+      open_count <= 11'd0;
+      owed_write <= 11'd0;
+      emit_index <= 11'd0;
+      older_valid <= 1'b0;
+      newer_valid <= 1'b0;
+      newest_open <= 1'b0;
     end else begin
       fifo_count <= count_next;
       if (write_word) begin
@@ -291,8 +435,38 @@ module ure_top_output (
       if (read_issue) begin
         read_pointer <= read_pointer + 7'd1;
       end
-      macro_valid <= read_issue || (macro_valid && !macro_to_read);
-      read_valid <= macro_to_read || (read_valid && !read_to_east);
+      macro_valid <= read_issue || owed_issue || (macro_valid && !macro_to_read);
+      read_valid <= macro_to_read || (read_valid && !(read_to_east && read_last));
+      open_count <= open_count + 11'(open_up) - 11'(open_down);
+      owed_write <= owed_write + 11'(owe_word);
+      emit_index <= emit_index + 11'(emit_step);
+      older_valid <= older_valid_next;
+      newer_valid <= newer_valid_next;
+      newest_open <= newest_open_next;
+    end
+  end
+
+  // batch extents, qualified by their valid flags
+  always_ff @(posedge clk) begin
+    older_end <= older_end_next;
+    older_ahead <= older_ahead_next;
+    newer_end <= newer_end_next;
+    newer_ahead <= newer_ahead_next;
+  end
+
+  // kind and extent of the row in flight, qualified by macro_valid and
+  // read_valid, and the first entry of a macro word for its second write
+  always_ff @(posedge clk) begin
+    if (read_issue || owed_issue) begin
+      macro_owed <= owed_issue;
+      macro_limit <= older_end;
+    end
+    if (macro_to_read) begin
+      read_owed <= macro_owed;
+      read_limit <= macro_limit;
+    end
+    if (owe_word && !owed_write[0]) begin
+      owed_hold <= grant_full_stream;
     end
   end
 
@@ -313,6 +487,10 @@ module ure_top_output (
     read_side <= side_read;
   end
 
+  // owed entry at the emit index
+  logic [11:0] owed_stream;
+  assign owed_stream = read_data[32*emit_index[2:1] + 16*emit_index[0] +: 12];
+
   // east register
   logic       east_load;
   logic [4:0] read_count;
@@ -321,8 +499,8 @@ module ure_top_output (
 
   // the source is known from registers, and the east handshake only loads
   assign east_load = read_to_east || bypass_word;
-  assign read_count = read_side[0] ? 5'd16 : {1'b0, read_data[123:120]};
-  assign east_count = read_valid ? read_count : sent_count;
+  assign read_count = read_owed ? 5'd0 : read_side[0] ? 5'd16 : {1'b0, read_data[123:120]};
+  assign east_count = read_valid ? read_count : grant_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,16 +530,16 @@ module ure_top_output (
       pbm_abort <= 1'b0;
     end else if (read_valid) begin
       pbm_count <= east_count;
-      pbm_stream <= read_side[15:4];
-      pbm_start <= read_side[3];
-      pbm_end <= read_side[2];
-      pbm_abort <= read_side[1];
+      pbm_stream <= read_owed ? owed_stream : read_side[15:4];
+      pbm_start <= !read_owed && read_side[3];
+      pbm_end <= read_owed || read_side[2];
+      pbm_abort <= read_owed || read_side[1];
     end else begin
       pbm_count <= east_count;
       pbm_stream <= grant_full_stream;
       pbm_start <= grant_start;
-      pbm_end <= sent_end;
-      pbm_abort <= sent_abort;
+      pbm_end <= grant_end;
+      pbm_abort <= grant_abort;
     end
   end
 
@@ -377,12 +555,38 @@ module ure_top_output (
   end
 
   // synthesis translate_off
+  // every start on the east side is closed by exactly one end on its stream
+  logic [4095:0] east_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      east_open <= '0;
+    end else if (pbm_valid && pbm_ready) begin
+      if (pbm_start && east_open[pbm_stream]) begin
+        $error("output: stream %03x starts a frame while one is open", pbm_stream);
+      end
+      if (!pbm_start && !east_open[pbm_stream]) begin
+        $error("output: a word of stream %03x with no open frame", pbm_stream);
+      end
+      east_open[pbm_stream] <= (pbm_start || east_open[pbm_stream]) && !pbm_end;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && write_word && !row_write) begin
+    if (rst_n && write_word && fifo_full) begin
       $error("output FIFO: a kept word found no free row");
     end
     if (rst_n && east_load && pbm_valid && !pbm_ready) begin
       $error("output FIFO: the east word changed while pbm_ready was low");
+    end
+    if (rst_n && batch_lost) begin
+      $error("output FIFO: the owed abort of stream %03x found no batch", grant_full_stream);
+    end
+    if (rst_n && owe_word && (owed_write - emit_index == 11'(OPEN_LIMIT))) begin
+      $error("output FIFO: the owed abort of stream %03x is lost, the owed list is full", grant_full_stream);
+    end
+    if (rst_n && open_down && !open_up && (open_count == 11'd0)) begin
+      $error("output FIFO: stream %03x ends a frame that is not counted open", grant_full_stream);
     end
   end
   // synthesis translate_on
