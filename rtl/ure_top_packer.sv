@@ -22,15 +22,21 @@ module ure_top_packer (
   output logic         purge_found_start,
   output logic         purge_found_end,
 
-  // the other packer of the pair
+  // the other packer of the pair, its words in the order they leave
   input  logic         partner_out_valid,
-  input  logic         partner_out_held,
   input  logic [8:0]   partner_out_stream,
+  input  logic         partner_second_valid,
+  input  logic [8:0]   partner_second_stream,
   input  logic         partner_acc_closed,
   input  logic [8:0]   partner_acc_stream,
+  input  logic [1:0]   partner_queue_count,
   input  logic         partner_out_leave,
-  output logic         acc_closed,
+  output logic         order_out_valid,
+  output logic         order_second_valid,
+  output logic [8:0]   order_second_stream,
+  output logic         acc_closed_live,
   output logic [8:0]   acc_stream,
+  output logic [1:0]   queue_count,
   output logic         out_leave,
 
   // output word to the arbiter
@@ -41,7 +47,6 @@ module ure_top_packer (
   output logic         waiting,
   input  logic         take,
   output logic         out_valid,
-  output logic         out_held,
   output logic [127:0] out_data,
   output logic [4:0]   out_count,
   output logic [8:0]   out_stream,
@@ -49,19 +54,35 @@ module ure_top_packer (
   output logic         out_end,
   output logic         out_abort,
 
-  // a word that found both queue words taken
+  // a word that found no room
   output logic         cut_valid,
   output logic         cut_notify
 );
 
+  // accumulator
   logic [127:0] acc_data;
   logic [4:0]   acc_count;
   logic         acc_start;
   logic         acc_head;
+  logic         acc_closed;
   logic         acc_end;
   logic         acc_abort;
-  logic [1:0]   out_wait;
+  logic         acc_dead;
   logic [1:0]   acc_wait;
+
+  // queue of two complete words; queue_head is the older entry
+  logic [1:0]   entry_valid;
+  logic         queue_head;
+  logic [127:0] entry_data [2];
+  logic [4:0]   entry_count [2];
+  logic [8:0]   entry_stream [2];
+  logic [1:0]   entry_start;
+  logic [1:0]   entry_end;
+  logic [1:0]   entry_abort;
+  logic [1:0]   entry_held;
+  logic [1:0]   entry_dead;
+  logic [1:0]   entry_wait [2];
+
   logic         pending_valid;
   logic [8:0]   pending_stream;
 
@@ -83,52 +104,99 @@ module ure_top_packer (
     lane_count = 3'(word_lanes[0]) + 3'(word_lanes[1]) + 3'(word_lanes[2]) + 3'(word_lanes[3]);
   end
 
-  // purge of a cut frame
-  logic out_is_purge_stream;
-  logic acc_has_bytes;
-  logic acc_is_purge_stream;
+  // head and second entry
+  logic head;
+  logic second;
+  logic second_valid;
+
+  assign head = queue_head;
+  assign second = !queue_head;
+  assign second_valid = entry_valid[second];
+  assign out_valid = entry_valid[head];
+  assign out_data = entry_data[head];
+  assign out_count = entry_count[head];
+  assign out_stream = entry_stream[head];
+  assign out_start = entry_start[head];
+  assign out_end = entry_end[head];
+  assign out_abort = entry_abort[head];
+
+  // Purge of a cut frame. Only the head entry leaves at once, since the
+  // arbiter may have granted it; the second entry and the accumulator are
+  // marked dead and dropped later, which keeps the compare off the paths
+  // that place the engine's bytes.
+  logic acc_has;
+  logic head_match;
+  logic second_match;
+  logic acc_match;
   logic purge_out;
+  logic purge_second;
   logic purge_acc;
 
-  assign out_is_purge_stream = purge_valid && out_valid && (out_stream == purge_stream);
-  assign acc_has_bytes = (acc_count != 5'd0) || acc_closed;
-  assign acc_is_purge_stream = purge_valid && acc_has_bytes && (acc_stream == purge_stream);
-  assign purge_out = out_is_purge_stream && !out_start;
-  assign purge_acc = acc_is_purge_stream && !acc_start && !(out_is_purge_stream && out_start);
-  assign purge_found_start = (out_is_purge_stream && out_start) || (acc_is_purge_stream && acc_start);
-  assign purge_found_end = (purge_out && out_end) || (purge_acc && acc_end);
+  assign acc_has = !acc_dead && ((acc_count != 5'd0) || acc_closed);
+  assign head_match = purge_valid && out_valid && (out_stream == purge_stream);
+  assign second_match = purge_valid && second_valid && (entry_stream[second] == purge_stream);
+  assign acc_match = purge_valid && acc_has && (acc_stream == purge_stream);
+  assign purge_out = out_valid && (entry_dead[head] || (head_match && !out_start));
+  assign purge_second = second_match && !entry_start[second] && !(head_match && out_start);
+  assign purge_acc = acc_match && !acc_start && !(head_match && out_start) && !(second_match && entry_start[second]);
+  assign purge_found_start = (head_match && out_start) || (second_match && entry_start[second]) || (acc_match && acc_start);
+  assign purge_found_end = (head_match && !out_start && out_end) || (purge_second && entry_end[second]) || (purge_acc && acc_end);
 
-  assign request = out_valid && !out_held && (out_wait == 2'd0);
+  assign purging = purge_out;
+  assign request = out_valid && !entry_held[head] && !entry_dead[head] && (entry_wait[head] == 2'd0);
+  assign waiting = out_valid && (entry_wait[head] != 2'd0);
 
-  // the accumulator is close to needing the output word
-  assign urgent = acc_closed || (acc_count >= 5'd12);
-  assign critical = acc_closed || (acc_count == 5'd16);
-  assign waiting = out_valid && (out_wait != 2'd0);
+  // a full queue leaves the accumulator no place to go
+  logic queue_full;
+  assign queue_full = (entry_valid == 2'b11);
+  assign urgent = queue_full || pending_valid;
+  assign critical = (queue_full && (acc_closed || (acc_count >= 5'd12))) || pending_valid;
 
-  // room in the queue this cycle
-  logic       out_free;
-  logic       acc_live_closed;
+  // order seen by the partner
+  assign order_out_valid = out_valid && !entry_held[head];
+  assign order_second_valid = second_valid && !entry_held[second];
+  assign order_second_stream = entry_stream[second];
+  assign acc_closed_live = acc_closed && !acc_dead;
+  assign queue_count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
+
+  // queue after this cycle's leave
+  logic       leave;
+  logic [1:0] live_count;
+  logic       live_head;
+  logic       room;
+  logic       newest;
+  logic       push_index;
+
+  assign leave = out_valid && (take || purge_out);
+  assign out_leave = leave;
+  assign live_count = queue_count - 2'(leave);
+  assign live_head = leave ? second : head;
+  assign room = (live_count != 2'd2);
+  assign newest = (live_count == 2'd2) ? second : live_head;
+  assign push_index = live_head ^ (live_count == 2'd1);
+
+  // accumulator as this cycle finds it
+  logic       acc_same;
   logic [4:0] acc_live_count;
   logic       acc_live_start;
   logic       acc_live_head;
+  logic       acc_open_closed;
+  logic       acc_reopen;
+  logic       acc_live_closed;
   logic       acc_move;
   logic       acc_stuck;
 
-  assign out_leave = take || purge_out;
-  assign out_free = !out_valid || out_leave;
-  assign purging = purge_out;
+  assign acc_same = (acc_stream == word_stream);
+  assign acc_live_count = acc_dead ? 5'd0 : acc_count;
+  assign acc_live_start = acc_start && !acc_dead;
+  assign acc_live_head = acc_head && !acc_dead;
+  assign acc_open_closed = acc_closed && !acc_dead;
 
   // more bytes of the same frame reopen a flushed word that is still waiting
-  logic acc_reopen;
-  assign acc_reopen = acc_closed && !purge_acc && !out_free && word_valid && !word_drop
-                      && (acc_stream == word_stream) && !acc_end;
-
-  assign acc_live_closed = acc_closed && !purge_acc && !acc_reopen;
-  assign acc_live_count = purge_acc ? 5'd0 : acc_count;
-  assign acc_live_start = acc_start && !purge_acc;
-  assign acc_live_head = acc_head && !purge_acc;
-  assign acc_move = acc_live_closed && out_free;
-  assign acc_stuck = acc_live_closed && !out_free;
+  assign acc_reopen = acc_open_closed && !room && word_valid && !word_drop && acc_same && !acc_end;
+  assign acc_live_closed = acc_open_closed && !acc_reopen;
+  assign acc_move = acc_live_closed && room;
+  assign acc_stuck = acc_live_closed && !room;
 
   // placement of the word's bytes
   logic         stream_change;
@@ -139,9 +207,8 @@ module ure_top_packer (
   logic [15:0]  in_range;
   logic [127:0] merged;
 
-  assign stream_change = word_valid && !word_drop && !acc_live_closed && (acc_live_count != 5'd0)
-                         && (acc_stream != word_stream);
-  assign acc_to_out = acc_move || (stream_change && out_free);
+  assign stream_change = word_valid && !word_drop && !acc_live_closed && (acc_live_count != 5'd0) && !acc_same;
+  assign acc_to_out = acc_move || (stream_change && room);
   assign base = acc_to_out ? 5'd0 : acc_live_count;
   assign total = base + 5'(lane_count);
 
@@ -157,6 +224,15 @@ module ure_top_packer (
     end
   end
 
+  // the newest queued word can take an end
+  logic newest_takes_end;
+  logic held_match;
+
+  assign newest_takes_end = (live_count != 2'd0) && !entry_held[newest] && !entry_dead[newest]
+                            && (entry_stream[newest] == word_stream) && !entry_end[newest];
+  assign held_match = (entry_valid[0] && entry_held[0] && (entry_stream[0] == word_stream))
+                      || (entry_valid[1] && entry_held[1] && (entry_stream[1] == word_stream));
+
   // partner words of the incoming frame, in the order they leave
   logic [1:0] partner_older;
   logic [8:0] subject_stream;
@@ -165,8 +241,10 @@ module ure_top_packer (
 
   always_comb begin
     if (partner_acc_closed && (partner_acc_stream == subject_stream)) begin
-      partner_older = partner_out_valid ? 2'd2 : 2'd1;
-    end else if (partner_out_valid && !partner_out_held && (partner_out_stream == subject_stream)) begin
+      partner_older = partner_queue_count + 2'd1;
+    end else if (partner_second_valid && (partner_second_stream == subject_stream)) begin
+      partner_older = 2'd2;
+    end else if (partner_out_valid && (partner_out_stream == subject_stream)) begin
       partner_older = 2'd1;
     end else begin
       partner_older = 2'd0;
@@ -183,22 +261,21 @@ module ure_top_packer (
   logic         acc_closed_next;
   logic         acc_end_next;
   logic         acc_abort_next;
-
-  logic         out_load;
-  logic         out_from_acc;
-  logic         out_valid_next;
-  logic         out_held_next;
-  logic [4:0]   out_count_next;
-  logic [8:0]   out_stream_next;
-  logic         out_start_next;
-  logic         out_end_next;
-  logic         out_abort_next;
-  logic [1:0]   out_wait_next;
-  logic [1:0]   acc_wait_next;
-  logic [1:0]   acc_wait_live;
-  logic [1:0]   fresh_live;
-  logic         out_inherit;
   logic         acc_fresh;
+
+  logic         push;
+  logic         push_from_acc;
+  logic         push_inherit;
+  logic [4:0]   push_count;
+  logic [8:0]   push_stream;
+  logic         push_start;
+  logic         push_end;
+  logic         push_abort;
+  logic         push_held;
+  logic         mark_end;
+  logic         mark_abort;
+  logic         release_held;
+  logic         kill_held;
 
   logic         cut;
   logic         notify;
@@ -224,20 +301,23 @@ module ure_top_packer (
     acc_start_next = acc_live_start;
     acc_head_next = acc_live_head;
     acc_closed_next = acc_live_closed;
-    acc_end_next = acc_end && !purge_acc;
-    acc_abort_next = acc_abort && !purge_acc;
-
-    out_load = 1'b0;
-    out_from_acc = 1'b0;
-    out_inherit = 1'b0;
+    acc_end_next = acc_end && !acc_dead;
+    acc_abort_next = acc_abort && !acc_dead;
     acc_fresh = 1'b0;
-    out_valid_next = out_valid && !out_leave;
-    out_held_next = out_held;
-    out_count_next = out_count;
-    out_stream_next = out_stream;
-    out_start_next = out_start;
-    out_end_next = out_end;
-    out_abort_next = out_abort;
+
+    push = 1'b0;
+    push_from_acc = 1'b0;
+    push_inherit = 1'b0;
+    push_count = acc_live_count;
+    push_stream = acc_stream;
+    push_start = acc_live_start;
+    push_end = 1'b0;
+    push_abort = 1'b0;
+    push_held = 1'b0;
+    mark_end = 1'b0;
+    mark_abort = 1'b0;
+    release_held = 1'b0;
+    kill_held = 1'b0;
 
     cut = 1'b0;
     notify = 1'b0;
@@ -250,18 +330,13 @@ module ure_top_packer (
     full_word = (total >= 5'd16);
     rest = total - 5'd16;
 
-    // a closed word waiting in the accumulator goes out first
+    // a closed word waiting in the accumulator goes to the queue first
     if (acc_to_out) begin
-      out_load = 1'b1;
-      out_from_acc = 1'b1;
-      out_inherit = 1'b1;
-      out_valid_next = 1'b1;
-      out_held_next = 1'b0;
-      out_count_next = acc_live_count;
-      out_stream_next = acc_stream;
-      out_start_next = acc_live_start;
-      out_end_next = acc_end && acc_live_closed;
-      out_abort_next = acc_abort && acc_live_closed;
+      push = 1'b1;
+      push_from_acc = 1'b1;
+      push_inherit = 1'b1;
+      push_end = acc_end && acc_live_closed;
+      push_abort = acc_abort && acc_live_closed;
       acc_count_next = 5'd0;
       acc_start_next = 1'b0;
       acc_head_next = 1'b0;
@@ -272,45 +347,38 @@ module ure_top_packer (
 
     if (word_valid && word_drop) begin
       // duplicate, rogue or discarded head: nothing of it goes east
-      if (acc_live_head && (acc_stream == word_stream)) begin
+      if (acc_live_head && acc_same) begin
         acc_count_next = 5'd0;
         acc_start_next = 1'b0;
         acc_head_next = 1'b0;
       end
-      if (out_valid && out_held && (out_stream == word_stream)) begin
-        out_valid_next = 1'b0;
-        out_held_next = 1'b0;
-      end
+      kill_held = 1'b1;
     end else if (word_valid) begin
       // head released by a commit or an undecided send
-      if (releasing && out_valid && out_held && (out_stream == word_stream)) begin
-        out_held_next = 1'b0;
-      end
       if (releasing) begin
+        release_held = 1'b1;
         acc_head_next = 1'b0;
       end
 
       if (total == 5'd0 || (lane_count == 3'd0 && acc_stuck)) begin
         // no bytes to place: an end goes on the newest word of the frame
         if (word_end || word_abort) begin
-          if (acc_to_out && (acc_stream == word_stream) && !acc_end) begin
-            out_end_next = 1'b1;
-            out_abort_next = word_abort;
-          end else if (acc_stuck && (acc_stream == word_stream) && !acc_end) begin
+          if (acc_to_out && acc_same && !acc_end) begin
+            push_end = 1'b1;
+            push_abort = word_abort;
+          end else if (acc_stuck && acc_same && !acc_end) begin
             acc_end_next = 1'b1;
             acc_abort_next = word_abort;
-          end else if (out_valid && !out_leave && !out_held && (out_stream == word_stream) && !out_end) begin
-            out_end_next = 1'b1;
-            out_abort_next = word_abort;
-          end else if (out_free && !acc_to_out) begin
-            out_load = 1'b1;
-            out_valid_next = 1'b1;
-            out_held_next = 1'b0;
-            out_count_next = 5'd0;
-            out_stream_next = word_stream;
-            out_start_next = word_start;
-            out_end_next = 1'b1;
-            out_abort_next = word_abort;
+          end else if (newest_takes_end) begin
+            mark_end = 1'b1;
+            mark_abort = word_abort;
+          end else if (room && !acc_to_out) begin
+            push = 1'b1;
+            push_count = 5'd0;
+            push_stream = word_stream;
+            push_start = word_start;
+            push_end = 1'b1;
+            push_abort = word_abort;
           end else if (!acc_stuck) begin
             acc_write = 1'b1;
             acc_fresh = 1'b1;
@@ -324,16 +392,15 @@ module ure_top_packer (
             cut = 1'b1;
           end
         end
-      end else if (acc_stuck || (stream_change && !out_free) || (full_word && (rest != 5'd0) && !out_free)) begin
-        // both queue words are taken: the frame is cut
+      end else if (acc_stuck || (stream_change && !room) || (full_word && (rest != 5'd0) && !room)) begin
+        // no room for the word: the frame is cut
         cut = 1'b1;
         if (word_start && (word_end || word_abort)) begin
           notify = 1'b0;
-        end else if (word_start || word_head || (acc_live_head && (acc_stream == word_stream))
-                     || (out_valid && out_held && (out_stream == word_stream))) begin
+        end else if (word_start || word_head || (acc_live_head && acc_same) || held_match) begin
           // nothing of this frame went east, so its held head goes too
           notify = 1'b1;
-          if (acc_has_bytes && !purge_acc && (acc_stream == word_stream)) begin
+          if (acc_has && acc_same) begin
             acc_count_next = 5'd0;
             acc_start_next = 1'b0;
             acc_head_next = 1'b0;
@@ -341,19 +408,16 @@ module ure_top_packer (
             acc_end_next = 1'b0;
             acc_abort_next = 1'b0;
           end
-          if (out_valid && out_held && (out_stream == word_stream)) begin
-            out_valid_next = 1'b0;
-            out_held_next = 1'b0;
-          end
+          kill_held = 1'b1;
         end else begin
           notify = !(word_end || word_abort);
-          if (acc_has_bytes && !purge_acc && (acc_stream == word_stream) && !acc_end) begin
+          if (acc_has && acc_same && !acc_end) begin
             acc_closed_next = 1'b1;
             acc_end_next = 1'b1;
             acc_abort_next = 1'b1;
-          end else if (out_valid && !out_leave && !out_held && (out_stream == word_stream) && !out_end) begin
-            out_end_next = 1'b1;
-            out_abort_next = 1'b1;
+          end else if (newest_takes_end) begin
+            mark_end = 1'b1;
+            mark_abort = 1'b1;
           end else if (!pending_live) begin
             // no word of the frame is left here: its abort waits for room
             pending_set = 1'b1;
@@ -362,21 +426,20 @@ module ure_top_packer (
           end
         end
       end else if (full_word) begin
-        // a whole word goes out once a later byte or the frame's end shows
-        // up, so that an end never has to travel in a word of its own
+        // a whole word goes to the queue once a later byte or the frame's end
+        // shows up, so that an end never has to travel in a word of its own
         acc_write = 1'b1;
         acc_byte_write = in_range;
-        if (out_free && (rest != 5'd0 || closing)) begin
-          out_load = 1'b1;
-          out_inherit = (base != 5'd0);
+        if (room && (rest != 5'd0 || closing)) begin
+          push = 1'b1;
+          push_inherit = (base != 5'd0);
+          push_count = 5'd16;
+          push_stream = word_stream;
+          push_start = acc_live_start || word_start;
+          push_end = (word_end || word_abort) && (rest == 5'd0);
+          push_abort = word_abort && (rest == 5'd0);
+          push_held = is_head;
           acc_fresh = 1'b1;
-          out_valid_next = 1'b1;
-          out_held_next = is_head;
-          out_count_next = 5'd16;
-          out_stream_next = word_stream;
-          out_start_next = acc_live_start || word_start;
-          out_end_next = (word_end || word_abort) && (rest == 5'd0);
-          out_abort_next = word_abort && (rest == 5'd0);
           acc_count_next = rest;
           acc_stream_next = word_stream;
           acc_start_next = 1'b0;
@@ -397,16 +460,14 @@ module ure_top_packer (
         // a partial word: accumulate, and close it at a flush or an end
         acc_write = 1'b1;
         acc_byte_write = in_range;
-        if (closing && out_free && !acc_to_out) begin
-          out_load = 1'b1;
-          out_inherit = (base != 5'd0);
-          out_valid_next = 1'b1;
-          out_held_next = 1'b0;
-          out_count_next = total;
-          out_stream_next = word_stream;
-          out_start_next = acc_live_start || word_start;
-          out_end_next = word_end || word_abort;
-          out_abort_next = word_abort;
+        if (closing && room && !acc_to_out) begin
+          push = 1'b1;
+          push_inherit = (base != 5'd0);
+          push_count = total;
+          push_stream = word_stream;
+          push_start = acc_live_start || word_start;
+          push_end = word_end || word_abort;
+          push_abort = word_abort;
           acc_count_next = 5'd0;
           acc_start_next = 1'b0;
           acc_head_next = 1'b0;
@@ -440,21 +501,35 @@ module ure_top_packer (
       acc_end_next = 1'b1;
       acc_abort_next = 1'b1;
     end
-
-    // ages against the partner: a word waits for the partner's words of its
-    // frame that existed when its first byte arrived
-    acc_wait_live = acc_wait - 2'((acc_wait != 2'd0) && partner_out_leave);
-    fresh_live = partner_older - 2'((partner_older != 2'd0) && partner_out_leave);
-    if (out_load) begin
-      out_wait_next = out_inherit ? acc_wait_live : fresh_live;
-    end else begin
-      out_wait_next = out_wait - 2'((out_wait != 2'd0) && partner_out_leave);
-    end
-    acc_wait_next = acc_fresh ? fresh_live : acc_wait_live;
   end
 
   assign cut_valid = cut;
   assign cut_notify = notify;
+
+  // ages against the partner: a word waits for the partner's words of its
+  // frame that existed when its first byte arrived
+  logic [1:0] acc_wait_live;
+  logic [1:0] fresh_live;
+  logic [1:0] acc_wait_next;
+  logic [1:0] push_wait;
+
+  assign acc_wait_live = acc_wait - 2'((acc_wait != 2'd0) && partner_out_leave);
+  assign fresh_live = partner_older - 2'((partner_older != 2'd0) && partner_out_leave);
+  assign acc_wait_next = acc_fresh ? fresh_live : acc_wait_live;
+  assign push_wait = push_inherit ? acc_wait_live : fresh_live;
+
+  // queue entries
+  logic [1:0] entry_valid_next;
+  logic [1:0] entry_load;
+  logic [1:0] entry_data_load;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_load[e] = push && (push_index == 1'(e));
+      entry_data_load[e] = entry_load[e] && (push_from_acc || (push_count != 5'd0));
+      entry_valid_next[e] = entry_load[e] || (entry_valid[e] && !(leave && (head == 1'(e))));
+    end
+  end
 
   // synthesis translate_off
   always_ff @(posedge clk) begin
@@ -473,10 +548,10 @@ module ure_top_packer (
       acc_closed <= 1'b0;
       acc_end <= 1'b0;
       acc_abort <= 1'b0;
-      out_valid <= 1'b0;
-      out_held <= 1'b0;
-      out_wait <= 2'd0;
+      acc_dead <= 1'b0;
       acc_wait <= 2'd0;
+      entry_valid <= 2'b00;
+      queue_head <= 1'b0;
       pending_valid <= 1'b0;
     end else begin
       acc_count <= acc_count_next;
@@ -485,26 +560,80 @@ module ure_top_packer (
       acc_closed <= acc_closed_next;
       acc_end <= acc_end_next;
       acc_abort <= acc_abort_next;
-      out_valid <= out_valid_next;
-      out_held <= out_held_next;
-      out_wait <= out_wait_next;
+      acc_dead <= purge_acc && !acc_to_out && !acc_fresh;
       acc_wait <= acc_wait_next;
+      entry_valid <= entry_valid_next;
+      queue_head <= live_head;
       pending_valid <= (pending_live && !pending_clear) || pending_set;
     end
   end
 
-  // streams and the output word's count and flags, qualified by the
-  // accumulator's count and closed flag, out_valid and pending_valid
+  // accumulator stream and the waiting abort, qualified by the state above
   always_ff @(posedge clk) begin
     acc_stream <= acc_stream_next;
-    out_count <= out_count_next;
-    out_stream <= out_stream_next;
-    out_start <= out_start_next;
-    out_end <= out_end_next;
-    out_abort <= out_abort_next;
     if (pending_set) begin
       pending_stream <= word_stream;
     end
+  end
+
+  // entry flags; a purged or dropped entry is marked dead and leaves from
+  // the head, so that the partner counts every word that leaves
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic live;
+    logic match;
+    assign live = entry_valid[e] && !(leave && (head == 1'(e)));
+    assign match = (entry_stream[e] == word_stream);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_held[e] <= 1'b0;
+        entry_dead[e] <= 1'b0;
+        entry_wait[e] <= 2'd0;
+      end else if (entry_load[e]) begin
+        entry_held[e] <= push_held;
+        entry_dead[e] <= push_from_acc && purge_acc;
+        entry_wait[e] <= push_wait;
+      end else begin
+        if (release_held && match) begin
+          entry_held[e] <= 1'b0;
+        end
+        if ((kill_held && entry_held[e] && match) || (purge_second && (second == 1'(e)))) begin
+          entry_dead[e] <= 1'b1;
+        end
+        entry_wait[e] <= entry_wait[e] - 2'((entry_wait[e] != 2'd0) && partner_out_leave);
+      end
+    end
+
+    // qualified by entry_valid
+    always_ff @(posedge clk) begin
+      if (entry_load[e]) begin
+        entry_count[e] <= push_count;
+        entry_stream[e] <= push_stream;
+        entry_start[e] <= push_start;
+        entry_end[e] <= push_end;
+        entry_abort[e] <= push_abort;
+      end else if (mark_end && live && (newest == 1'(e))) begin
+        entry_end[e] <= 1'b1;
+        entry_abort[e] <= mark_abort;
+      end
+    end
+
+    logic entry_clk;
+
+    ure_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_data_load[e]),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    logic [127:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      data <= merged;
+    end
+
+    assign entry_data[e] = data;
   end
 
   // accumulator bytes, one clock gate per lane
@@ -527,22 +656,6 @@ module ure_top_packer (
     end
 
     assign acc_data[8*j +: 8] = lane_data;
-  end
-
-  // output word
-  logic out_clk;
-  logic out_data_load;
-  assign out_data_load = out_load && (out_from_acc || out_count_next != 5'd0);
-
-  ure_clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (out_data_load),
-    .test_mode (test_mode),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= merged;
   end
 
 endmodule

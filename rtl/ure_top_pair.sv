@@ -89,11 +89,14 @@ module ure_top_pair (
   assign pass = word_valid && (!word_filtered || word_start);
 
   // packers
+  logic [1:0]  order_out_valid;
+  logic [1:0]  order_second_valid;
+  logic [17:0] order_second_stream;
   logic [1:0]  acc_closed;
   logic [17:0] acc_stream;
+  logic [3:0]  queue_count;
   logic [1:0]  out_leave;
   logic [1:0]  out_valid;
-  logic [1:0]  out_held;
   logic [1:0]  cut_valid;
   logic [1:0]  own_urgent;
   logic [1:0]  own_critical;
@@ -120,15 +123,21 @@ module ure_top_pair (
       .purge_stream       (purge_stream),
       .purge_found_start  (found_start[leg]),
       .purge_found_end    (found_end[leg]),
-      .partner_out_valid  (out_valid[1-leg]),
-      .partner_out_held   (out_held[1-leg]),
-      .partner_out_stream (out_stream[9*(1-leg) +: 9]),
-      .partner_acc_closed (acc_closed[1-leg]),
-      .partner_acc_stream (acc_stream[9*(1-leg) +: 9]),
-      .partner_out_leave  (out_leave[1-leg]),
-      .acc_closed         (acc_closed[leg]),
-      .acc_stream         (acc_stream[9*leg +: 9]),
-      .out_leave          (out_leave[leg]),
+      .partner_out_valid     (order_out_valid[1-leg]),
+      .partner_out_stream    (out_stream[9*(1-leg) +: 9]),
+      .partner_second_valid  (order_second_valid[1-leg]),
+      .partner_second_stream (order_second_stream[9*(1-leg) +: 9]),
+      .partner_acc_closed    (acc_closed[1-leg]),
+      .partner_acc_stream    (acc_stream[9*(1-leg) +: 9]),
+      .partner_queue_count   (queue_count[2*(1-leg) +: 2]),
+      .partner_out_leave     (out_leave[1-leg]),
+      .order_out_valid       (order_out_valid[leg]),
+      .order_second_valid    (order_second_valid[leg]),
+      .order_second_stream   (order_second_stream[9*leg +: 9]),
+      .acc_closed_live       (acc_closed[leg]),
+      .acc_stream            (acc_stream[9*leg +: 9]),
+      .queue_count           (queue_count[2*leg +: 2]),
+      .out_leave             (out_leave[leg]),
       .request            (request[leg]),
       .purging            (purging[leg]),
       .urgent             (own_urgent[leg]),
@@ -136,7 +145,6 @@ module ure_top_pair (
       .waiting            (waiting[leg]),
       .take               (take[leg]),
       .out_valid          (out_valid[leg]),
-      .out_held           (out_held[leg]),
       .out_data           (out_data[128*leg +: 128]),
       .out_count          (out_count[5*leg +: 5]),
       .out_stream         (out_stream[9*leg +: 9]),
