@@ -86,10 +86,10 @@ module ure_top_output (
   // read pipeline: macro output, read register, east register
   logic         macro_valid;
   logic         macro_owed;
-  logic [10:0]  macro_limit;
+  logic [3:0]   macro_entries;
   logic         read_valid;
   logic         read_owed;
-  logic [10:0]  read_limit;
+  logic [3:0]   read_entries;
   logic         owed_row_last;
   logic         read_last;
   logic         east_free;
@@ -108,7 +108,7 @@ module ure_top_output (
 
   // an owed row gives up to eight east words, one a cycle, before it frees
   // the read register
-  assign owed_row_last = (emit_index + 11'd1 == read_limit) || (emit_index[2:0] == 3'd7);
+  assign owed_row_last = (read_entries == 4'd1);
   assign read_last = !read_owed || owed_row_last;
 
   // pbm_ready comes late, so each decision is also prepared for a held east
@@ -233,14 +233,21 @@ module ure_top_output (
   logic write_word;
   logic closes_batch;
 
-  assign start_fits = (fifo_count < 8'(DEPTH - START_ROOM)) && (open_count < 11'(OPEN_LIMIT))
-                      && !(older_valid && newer_valid && newest_open);
+  // the owed abort of the previous cycle joins the batches only now, so it
+  // counts here as an open batch
+  logic owe_late;
+  logic open_now;
+  logic two_now;
+
+  assign open_now = newest_open || owe_late;
+  assign two_now = (older_valid && newer_valid) || (owe_late && !newest_open && (older_valid || newer_valid));
+  assign start_fits = (fifo_count < 8'(DEPTH - START_ROOM)) && (open_count < 11'(OPEN_LIMIT)) && !(two_now && open_now);
   assign keep_word = granted && (grant_start ? start_fits : !fifo_full);
   assign refuse_word = granted && grant_start && !start_fits;
   assign owe_word = granted && !grant_start && fifo_full;
   assign bypass_word = keep_word && bypass_open;
   assign write_word = keep_word && !bypass_open;
-  assign closes_batch = keep_word && grant_start && newest_open;
+  assign closes_batch = keep_word && grant_start && open_now;
 
   // a frame cut here has its later words purged and the engine told; an end
   // word that finds no row ends its frame anyway
@@ -252,14 +259,30 @@ module ure_top_output (
   assign event_aborted = (keep_word && grant_end && grant_abort) || owe_word;
   assign event_fifo_full_abort = refuse_word || owe_word;
 
-  // frames counted from their first word until their end goes east
+  // frames counted from their first word until their end goes east; an
+  // owed abort counts off a cycle after it leaves
   logic emit_step;
+  logic emit_late;
   logic open_up;
   logic open_down;
 
+  logic [10:0] open_plus;
+  logic [10:0] open_minus;
+  logic [10:0] open_next;
+
   assign emit_step = read_to_east && read_owed;
   assign open_up = keep_word && grant_start && !grant_end;
-  assign open_down = (keep_word && grant_end && !grant_start) || emit_step;
+  assign open_down = (keep_word && grant_end && !grant_start) || emit_late;
+  assign open_plus = open_count + 11'd1;
+  assign open_minus = open_count - 11'd1;
+
+  always_comb begin
+    case ({open_up, open_down})
+      2'b10:   open_next = open_plus;
+      2'b01:   open_next = open_minus;
+      default: open_next = open_count;
+    endcase
+  end
 
   // FIFO rows: a short word keeps its byte count in lane 15
   logic                  full_word;
@@ -350,10 +373,15 @@ module ure_top_output (
     count_next = pbm_ready ? count_free : count_not_ready;
   end
 
-  // batches: an owed abort joins the open batch or opens one, a first word
-  // closes the open batch, and the older batch retires once sent
+  // Batches, a cycle behind the owed aborts so that only registers feed
+  // them: an owed abort joins the open batch or opens one, a first word
+  // closes the open batch, and the older batch retires once sent.
   logic [7:0]  ahead_now;
+  logic [10:0] owe_late_index;
+  logic [7:0]  owe_late_ahead;
   logic        join_batch;
+  logic        older_sent;
+  logic [7:0]  late_ahead;
   logic        older_valid_next;
   logic [10:0] older_end_next;
   logic [7:0]  older_ahead_next;
@@ -363,28 +391,38 @@ module ure_top_output (
   logic        newest_open_next;
   logic        batch_lost;
 
-  assign ahead_now = fifo_count - 8'(read_issue);
-  assign join_batch = owe_word && newest_open;
+  // the counts one row lower are ready before read_issue, which only selects
+  logic [7:0] older_ahead_less;
+  logic [7:0] newer_ahead_less;
+  logic [7:0] late_ahead_less;
+
+  assign older_ahead_less = (older_ahead != 8'd0) ? older_ahead - 8'd1 : 8'd0;
+  assign newer_ahead_less = (newer_ahead != 8'd0) ? newer_ahead - 8'd1 : 8'd0;
+  assign late_ahead_less = (owe_late_ahead != 8'd0) ? owe_late_ahead - 8'd1 : 8'd0;
+  assign ahead_now = read_issue ? count_down : fifo_count;
+  assign join_batch = owe_late && newest_open;
+  assign older_sent = older_valid && (emit_index == older_end) && !(join_batch && !newer_valid);
+  assign late_ahead = read_issue ? late_ahead_less : owe_late_ahead;
 
   always_comb begin
     older_valid_next = older_valid;
     older_end_next = older_end;
-    older_ahead_next = older_ahead - 8'((older_ahead != 8'd0) && read_issue);
+    older_ahead_next = read_issue ? older_ahead_less : older_ahead;
     newer_valid_next = newer_valid;
     newer_end_next = newer_end;
-    newer_ahead_next = newer_ahead - 8'((newer_ahead != 8'd0) && read_issue);
+    newer_ahead_next = read_issue ? newer_ahead_less : newer_ahead;
     newest_open_next = newest_open;
     batch_lost = 1'b0;
 
     if (join_batch && newer_valid) begin
-      newer_end_next = owed_write + 11'd1;
-      newer_ahead_next = ahead_now;
+      newer_end_next = owe_late_index + 11'd1;
+      newer_ahead_next = late_ahead;
     end else if (join_batch) begin
-      older_end_next = owed_write + 11'd1;
-      older_ahead_next = ahead_now;
+      older_end_next = owe_late_index + 11'd1;
+      older_ahead_next = late_ahead;
     end
 
-    if (older_valid && emit_step && (emit_index + 11'd1 == older_end_next)) begin
+    if (older_sent) begin
       older_valid_next = newer_valid_next;
       older_end_next = newer_end_next;
       older_ahead_next = newer_ahead_next;
@@ -394,15 +432,15 @@ module ure_top_output (
       end
     end
 
-    if (owe_word && !join_batch) begin
+    if (owe_late && !join_batch) begin
       if (!older_valid_next) begin
         older_valid_next = 1'b1;
-        older_end_next = owed_write + 11'd1;
-        older_ahead_next = ahead_now;
+        older_end_next = owe_late_index + 11'd1;
+        older_ahead_next = late_ahead;
       end else if (!newer_valid_next) begin
         newer_valid_next = 1'b1;
-        newer_end_next = owed_write + 11'd1;
-        newer_ahead_next = ahead_now;
+        newer_end_next = owe_late_index + 11'd1;
+        newer_ahead_next = late_ahead;
       end else begin
         batch_lost = 1'b1;
       end
@@ -424,6 +462,8 @@ module ure_top_output (
       open_count <= 11'd0;
       owed_write <= 11'd0;
       emit_index <= 11'd0;
+      owe_late <= 1'b0;
+      emit_late <= 1'b0;
       older_valid <= 1'b0;
       newer_valid <= 1'b0;
       newest_open <= 1'b0;
@@ -437,33 +477,51 @@ module ure_top_output (
       end
       macro_valid <= read_issue || owed_issue || (macro_valid && !macro_to_read);
       read_valid <= macro_to_read || (read_valid && !(read_to_east && read_last));
-      open_count <= open_count + 11'(open_up) - 11'(open_down);
-      owed_write <= owed_write + 11'(owe_word);
-      emit_index <= emit_index + 11'(emit_step);
+      open_count <= open_next;
+      if (owe_word) begin
+        owed_write <= owed_write + 11'd1;
+      end
+      if (emit_step) begin
+        emit_index <= emit_index + 11'd1;
+      end
+      owe_late <= owe_word;
+      emit_late <= emit_step;
       older_valid <= older_valid_next;
       newer_valid <= newer_valid_next;
       newest_open <= newest_open_next;
     end
   end
 
-  // batch extents, qualified by their valid flags
+  // batch extents, qualified by their valid flags, and the owed abort that
+  // joins them a cycle late
   always_ff @(posedge clk) begin
     older_end <= older_end_next;
     older_ahead <= older_ahead_next;
     newer_end <= newer_end_next;
     newer_ahead <= newer_ahead_next;
+    owe_late_index <= owed_write;
+    owe_late_ahead <= ahead_now;
   end
+
+  // entries of the older batch in the owed row read now
+  logic [10:0] batch_left;
+  logic [3:0]  row_entries;
+
+  assign batch_left = older_end - emit_index;
+  assign row_entries = (batch_left < 11'(4'd8 - {1'b0, emit_index[2:0]})) ? batch_left[3:0] : (4'd8 - {1'b0, emit_index[2:0]});
 
   // kind and extent of the row in flight, qualified by macro_valid and
   // read_valid, and the first entry of a macro word for its second write
   always_ff @(posedge clk) begin
     if (read_issue || owed_issue) begin
       macro_owed <= owed_issue;
-      macro_limit <= older_end;
+      macro_entries <= row_entries;
     end
     if (macro_to_read) begin
       read_owed <= macro_owed;
-      read_limit <= macro_limit;
+      read_entries <= macro_entries;
+    end else if (emit_step) begin
+      read_entries <= read_entries - 4'd1;
     end
     if (owe_word && !owed_write[0]) begin
       owed_hold <= grant_full_stream;

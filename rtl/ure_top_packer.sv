@@ -120,15 +120,16 @@ module ure_top_packer (
   assign out_end = entry_end[head];
   assign out_abort = entry_abort[head];
 
-  // Purge of a cut frame. Only the head entry leaves at once, since the
-  // arbiter may have granted it; the second entry and the accumulator are
-  // marked dead and dropped later, which keeps the compare off the paths
-  // that place the engine's bytes.
+  // Purge of a cut frame. The queued words and the accumulator are marked
+  // dead and leave from the next cycle, which keeps the compare off the
+  // paths that place the engine's bytes. The head word is also shown as
+  // purging at once, so that the arbiter does not write it.
   logic acc_has;
   logic head_match;
   logic second_match;
   logic acc_match;
   logic purge_out;
+  logic purge_head;
   logic purge_second;
   logic purge_acc;
 
@@ -136,7 +137,8 @@ module ure_top_packer (
   assign head_match = purge_valid && out_valid && (out_stream == purge_stream);
   assign second_match = purge_valid && second_valid && (entry_stream[second] == purge_stream);
   assign acc_match = purge_valid && acc_has && (acc_stream == purge_stream);
-  assign purge_out = out_valid && (entry_dead[head] || (head_match && !out_start));
+  assign purge_head = head_match && !out_start;
+  assign purge_out = out_valid && (entry_dead[head] || purge_head);
   assign purge_second = second_match && !entry_start[second] && !(head_match && out_start);
   assign purge_acc = acc_match && !acc_start && !(head_match && out_start) && !(second_match && entry_start[second]);
   assign purge_found_start = (head_match && out_start) || (second_match && entry_start[second]) || (acc_match && acc_start);
@@ -167,7 +169,7 @@ module ure_top_packer (
   logic       newest;
   logic       push_index;
 
-  assign leave = out_valid && (take || purge_out);
+  assign leave = out_valid && (take || entry_dead[head]);
   assign out_leave = leave;
   assign live_count = queue_count - 2'(leave);
   assign live_head = leave ? second : head;
@@ -489,7 +491,7 @@ module ure_top_packer (
 
     // a waiting abort goes into an empty accumulator when no word arrives
     pending_clear = 1'b0;
-    if (pending_live && !word_valid && !acc_live_closed && (acc_live_count == 5'd0) && !acc_live_head) begin
+    if (pending_valid && !purge_valid && !word_valid && !acc_live_closed && (acc_live_count == 5'd0) && !acc_live_head) begin
       pending_clear = 1'b1;
       acc_write = 1'b1;
       acc_fresh = 1'b1;
@@ -597,7 +599,7 @@ module ure_top_packer (
         if (release_held && match) begin
           entry_held[e] <= 1'b0;
         end
-        if ((kill_held && entry_held[e] && match) || (purge_second && (second == 1'(e)))) begin
+        if ((kill_held && entry_held[e] && match) || (purge_second && (second == 1'(e))) || (purge_head && (head == 1'(e)))) begin
           entry_dead[e] <= 1'b1;
         end
         entry_wait[e] <= entry_wait[e] - 2'((entry_wait[e] != 2'd0) && partner_out_leave);

@@ -71,6 +71,8 @@ module ure_top_pair (
   logic       filter_next;
   logic       word_filtered;
   logic       word_clears;
+  logic       notify_late;
+  logic [8:0] notify_late_stream;
 
   always_comb begin
     word_filtered = 1'b0;
@@ -80,6 +82,9 @@ module ure_top_pair (
       end
     end
     if (purge_valid && (purge_stream == word_stream) && (found_start == 2'b00)) begin
+      word_filtered = 1'b1;
+    end
+    if (notify_late && (notify_late_stream == word_stream)) begin
       word_filtered = 1'b1;
     end
     word_clears = word_valid && word_start;
@@ -167,6 +172,20 @@ module ure_top_pair (
   assign queue_cut = |cut_valid;
   assign queue_notify = |(cut_valid & cut_notify);
 
+  // A packer cut enters the filter a cycle late, from registers, since it
+  // is decided late in the cycle; the register itself filters meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notify_late <= 1'b0;
+    end else begin
+      notify_late <= queue_notify;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notify_late_stream <= word_stream;
+  end
+
   // filter entries, replaced oldest first
   logic [1:0] filter_valid_next;
   logic [8:0] filter_stream_next [2];
@@ -186,9 +205,9 @@ module ure_top_pair (
       filter_stream_next[filter_slot] = purge_stream;
       filter_slot = !filter_slot;
     end
-    if (queue_notify) begin
+    if (notify_late && !(word_clears && (notify_late_stream == word_stream))) begin
       filter_valid_next[filter_slot] = 1'b1;
-      filter_stream_next[filter_slot] = word_stream;
+      filter_stream_next[filter_slot] = notify_late_stream;
       filter_slot = !filter_slot;
     end
   end
