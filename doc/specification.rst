@@ -139,47 +139,83 @@ equal to the delivered count). Otherwise the source does not move and the frame
 waits for the source's next fragment. The rules for faults, undecided heads,
 aborts and releases are given in :doc:`recovery`.
 
-Sixteen packers, one per port, build the east words. A packer holds two 128-bit
-words, the one being filled and one complete word waiting for the arbiter. It
-holds a frame's head until the sequence is decided. At most 21 bytes arrive
-before the partition word that completes a VLAN-tagged frame's sequence (bytes 20
-and 21), and that word brings up to 4 more, so the head is at most 25 bytes. When
-a frame's source moves to the other leg, the old source's packer flushes its
-partial word first, and the arbiter writes that word before any word of the new
-source's packer, so that the frame's bytes stay in order.
+Sixteen packers, one per port, build the east words. A packer places the
+engine's bytes in an accumulator of one 128-bit word and keeps a queue of two
+complete words that wait for the arbiter. A full word goes to the queue once a
+later byte or the frame's end arrives, so that an end never needs a word of its
+own. The queue takes a frame's last full word and its short last word together,
+while the next frame's head fills the accumulator (see `Type-C schedule
+offset`_). A packer holds a frame's head until the sequence is decided. At most
+21 bytes arrive before the partition word that completes a VLAN-tagged frame's
+sequence (bytes 20 and 21), and that word brings up to 4 more, so the head is at
+most 25 bytes, which the accumulator and one queued word hold. When a frame's
+source moves to the other leg, the old source's packer flushes its partial word
+first. Each word then waits until the other packer of the pair has sent the
+words of its frame that were there before the word's first byte, so that the
+frame's bytes stay in order.
+
+A word that finds the accumulator closed and both queued words taken cuts its
+frame. The abort goes on the frame's newest word in the packer. If no word of
+the frame is left there, the packer keeps the abort and sends it as a word
+without bytes once the accumulator is free. A packer keeps one such abort. The
+arbiter serves first the packers that hold a waiting abort or whose full queue
+is about to stop the accumulator, then those with a full queue, then the rest,
+in round robin.
 
 The output FIFO is 128 words deep. It is built from four two-port 256x32 SRAMs,
-one 128-bit word per row, of which rows 0 to 127 are used. The stream, the start,
-end and abort flags and a full-word flag of each word sit in a 16-bit row of a
-side FIFO of 128 clock-gated flop rows, and a short word keeps its byte count in
-lane 15 of its SRAM row. The arbiter writes at most one word per cycle and the
-east register reads one while ``pbm_ready`` is high, so the FIFO fills only
-during ``pbm_ready`` stalls, and offset legs fill the packers instead (see
-`Type-C schedule offset`_). The FIFO keeps a shared reserve of 16 rows, at least
-one for each port, so that a frame cut by a full FIFO always gets its abort word
-in stream order. A frame whose first word finds only the reserve is dropped
-whole.
+one 128-bit word per row in rows 0 to 127. The stream, the start, end and abort
+flags and a full-word flag of each word sit in a 16-bit row of a side FIFO of
+128 clock-gated flop rows, and a short word keeps its byte count in lane 15 of
+its SRAM row. The arbiter writes at most one word per cycle and the east
+register reads one while ``pbm_ready`` is high, so the FIFO fills only during
+``pbm_ready`` stalls, and offset legs fill the packers instead (see `Type-C
+schedule offset`_).
 
-Every granted word is written into the SRAMs and the side row at the write
-pointer, whether it is kept, bypassed, purged or refused at the reserve, so
-that the write enables come from registers. Only the write pointer and the fill
-follow those decisions, and a row that is not kept is written again by the next
-word. The side rows are read in four groups of 32. Each group registers its row
-in the cycle of the SRAM read, and the group is chosen in the next cycle on the
-way into the read register beside the SRAM data, so that no path crosses all
-128 rows. ``pbm_ready`` reaches only the east register's load, the read
-register's load, the SRAM read enable and the pointer and fill registers, whose
-next values are prepared for both of its values. The byte enables are decoded
-from a registered 5-bit byte count.
+A frame's first word is taken while more than 16 rows are free, so that the
+frames already open east keep the last rows in a stall. A frame whose first
+word is refused is dropped whole. A later word that finds all 128 rows taken
+ends its frame with an owed abort, a word with ``pbm_end`` and ``pbm_abort``
+and no bytes. The owed aborts are kept in rows 128 to 255 of the SRAMs, two
+16-bit entries in each macro word, 1,024 in all, in the order in which they
+arise. They go east in batches. A batch goes after the rows written before its
+last entry and before any row written after it, and a first word stored after a
+batch closes it, so that the batch leaves ahead of any new frame on its
+streams. Two batches are kept, and a first word that would close the second is
+refused. A frame counts from its first word until its end or owed abort has
+gone east, and no first word is taken while 1,024 frames count, so every owed
+abort has an entry and none waits for a row, however long ``pbm_ready`` stays
+low. A fixed reserve of rows cannot give that bound, because up to 292 frames
+were open east at once in the workload run on commit 2c4dbe5, more than the
+FIFO has rows.
+
+Every granted word is written, into the SRAMs and the side row at the write
+pointer, or while the FIFO is full into the next owed entry, whether it is
+kept, bypassed, purged, refused or owed, so that the write enables come from
+registers. Only the pointers and the fill follow those decisions, and an entry
+that is not kept is written again by the next word. The first owed entry of a
+macro word is written alone and again with the second. An owed abort joins its
+batch a cycle after its grant, so that only registers feed the batches. The
+side rows are read in four groups of 32. Each group registers its row in the
+cycle of the SRAM read, and the group is chosen in the next cycle on the way
+into the read register beside the SRAM data, so that no path crosses all 128
+rows. An owed row gives up to eight east words from the read register, one a
+cycle. ``pbm_ready`` reaches only the east register's load, the read register's
+load and its count of owed entries, the SRAM read enable and the pointer, fill
+and owed index registers, whose next values are prepared for both of its
+values. The byte enables are decoded from a registered 5-bit byte count.
 
 A frame cut by the FIFO or by a full packer is reported to its engine, one
-report per cycle. Each engine's reports wait in a ring of 8 entries, which takes
-a FIFO cut and a packer cut in the same cycle. Packer cuts come at most one per
-cycle and leave one per cycle, so only FIFO cuts can fill the ring. The arbiter
-grants no word of an engine's pairs while that engine's ring holds 2 or more
-reports. A FIFO cut reaches the ring 3 cycles after its grant, so the ring then
-holds at most 5 reports and none is lost. Every cut frame is counted once in
-``FIFO_FULL_ABORTS``.
+report per cycle, except a frame whose end word found the FIFO full, which the
+engine has already ended. A cycle after a FIFO cut, the packers of the pair mark
+the frame's queued words and accumulator dead, and dead words leave without a
+grant. The pair drops the engine's later words of the last two frames that its
+packers or the FIFO cut, until a new frame starts on their stream. Each engine's
+reports wait in a ring of 8 entries, which takes a FIFO cut and a packer cut in
+the same cycle. Packer cuts come at most one per cycle and leave one per cycle,
+so only FIFO cuts can fill the ring. The arbiter grants no word of an engine's
+pairs while that engine's ring holds 2 or more reports. A FIFO cut reaches the
+ring 3 cycles after its grant, so the ring then holds at most 5 reports and none
+is lost. Every cut or refused frame is counted once in ``FIFO_FULL_ABORTS``.
 
 The AHB-Lite slave and one side of a request and acknowledge handshake are the
 only logic on ``clk_fabric``. The registers and counters are in the line domain.
@@ -360,23 +396,36 @@ The bottleneck is the output arbiter, not the FIFO. The arbiter writes one word
 per cycle into the FIFO and the east register reads one word per cycle while
 ``pbm_ready`` is high, so the FIFO does not fill. It absorbs only backpressure
 from the packet buffer manager. The partitions and engines cannot stall, so the
-only storage ahead of the arbiter is in the packers. Each packer has one spare
-word beyond the one being filled, and the round robin of the arbiter spreads the
-backlog over the 16 packers. The permitted offset is therefore
+only storage ahead of the arbiter is in the packers.
 
-   D = 16 words / 0.143 words per cycle = 112 cycles
+Frame ends set the limit. A packer that ends a frame has two words to send at
+once, the frame's last full word and its short last word, and the next frame's
+head reaches it about 4 cycles later. When all 16 ports end frames within a few
+cycles, the arbiter needs up to 32 cycles for these words, so both queued words
+of every packer are taken at a frame end while the accumulator takes the head.
+In the body of a frame, 16 ports make one word per cycle, which is what the
+arbiter sends, so the words of a frame end leave during the next frame time
+only if that frame brings fewer words. With new frames on every port, the
+arbiter is still behind by the excess of one frame time when the next frame
+ends, 10 words with 65-byte frames (80 words in 70 cycles), and a packer whose
+queue still holds one of them cuts the next head. The packers therefore absorb
+new frames on both legs of all pairs for one frame time and no longer, which
+with 65-byte frames on all ports and all pairs swapping their schedules gives
 
-with 65-byte frames on all ports and all pairs swapping their schedules. With seven
-pairs swapping, the excess is 0.071 words per cycle and D is 224 cycles. With six
-or fewer, 65-byte frames make no excess. Beyond D a packer overflows, and its
-frame ends with ``pbm_abort`` and is counted.
+   D = 65 + 5 cycles = 70 cycles
+
+A longer frame that makes an excess has a longer frame time and a larger D.
+Beyond D a packer overflows, and its frame ends with ``pbm_abort`` and is
+counted. The workload run on the RTL of commit a3f8958 swaps whole 70-cycle
+allocations. It cut no frame with one allocation swapped, which the bench's
+offsets from 70 to 139 cycles give, and 92 with two (an offset of 140 cycles).
 
 A GTC frame lasts 125 us, which is 19,440 cycles, and a swap of half a frame is an
-offset of 9,720 cycles. Even if the whole FIFO, less the 16 words kept for aborts,
-stood ahead of the bottleneck, D would be 112 / 0.143 = 784 cycles. The planned
-design does not absorb the offset of a GTC frame, and this is an open point (see
-`Open points`_). The sustained workload runs at D = 112 cycles with 65-byte
-frames and all pairs swapping.
+offset of 9,720 cycles. Even if the whole FIFO stood ahead of the bottleneck, its
+128 words would hold the excess of about 13 frame times of 65-byte frames, about
+900 cycles. The design does not absorb the offset of a GTC frame, and this is an
+open point (see `Open points`_). The sustained workload runs at D = 70 cycles
+with 65-byte frames and all pairs swapping.
 
 Special cases
 -------------
@@ -938,6 +987,14 @@ before scan replacement.
      - 42,194
      - 9,892
      - 0.785
+   * - Owed aborts in the FIFO's upper rows, no reserve (commit 8978458)
+     - 43,159
+     - 10,042
+     - 0.800
+   * - Two queued words per packer, paths shortened (commit a3f8958)
+     - 50,702
+     - 12,577
+     - 0.976
 
 The last row adds the 27 flops of the line reset tree. Its area is smaller only
 because synthesis no longer sizes gates up for the path from ``rst_line_n`` to a
@@ -952,20 +1009,27 @@ In the first of these runs the packers held 5,176 flops, the side FIFO 4,096,
 the registers and counters 1,021, the partition boundary 674, the output path
 372, the cut queues 264 and the AHB slave 76. The side FIFO is now 2,048 flops.
 
-The packers are planned to hold a frame's head in the port's filling word plus
-an 8-byte extension and to share the words that wait for the arbiter per engine,
-which sends them at most one word per cycle. The worst lane alignment brings 25
-bytes (21 held and 4 with the deciding word), so the filling word must leave in
-the cycle of the decision or the extension must hold 9 bytes. The extension also
-serves as spare storage ahead of the arbiter. With 9 spare bytes per port and 2
-shared words per engine the packers keep about 17 spare words, which holds D at
-112 cycles. This plan keeps 3,200 flops in the ports and 1,200 in the shared
-words, against 4,096 data flops in the two-word packers, so it saves little
-storage. Its gain is in the byte steering, which can be shared per engine
-because only one port of an engine takes a word in a cycle. The flops that
-remain after it, about 7,800 or 0.38 mm², leave about 0.12 mm² for all logic,
-so the 0.50 mm² is not reached by these changes alone. The plan is not yet in
-the RTL.
+The last two rows come from the same script on the commits named, against 42,040
+cells, 9,932 flops and 0.785 mm² on commit 2c4dbe5 before them. With each module
+kept whole, the packers went from 4,928 to 7,376 flops and from 0.421 to 0.608
+mm², the pairs' filters from 248 to 328 flops (0.028 to 0.035 mm²), and the
+output path without its SRAMs and side FIFO from 342 to 459 flops (0.047 to
+0.061 mm²). The side FIFO (2,114 flops, 0.130 mm²) and the cut report rings (500
+flops, 0.042 mm²) are unchanged.
+
+The third word of each packer is the storage that one frame end on all ports
+needs at once. Without it the packers cut heads even with the legs in step, as
+the workload run did at offsets of 0 to 56 cycles. A pool of waiting words
+shared per engine, with the head held in a 9-byte extension of each port's
+filling word, was planned instead. It does not save storage here, because the
+four ports of an engine end their frames within a few cycles of each other in
+the workload run, so the pool would need four words per engine, and its order
+across ports and shared byte steering would come on top. An extension of a few
+bytes in place of the third word holds the next head only until the arbiter has
+sent one of the two frame-end words, up to about 16 cycles when all ports end
+together, so by this count it would need about 16 bytes. Choosing among the 32
+queued words in the arbiter, instead of choosing each packer's head word in the
+packer, gave 7,957 um² more on the RTL of commit a3f8958.
 
 Die split
 ~~~~~~~~~
@@ -1191,21 +1255,12 @@ Open points
      - Case and consequence
    * - Type-C offset
      - The arbiter writes one word per cycle, so the output FIFO does not absorb
-       offset legs. The design as planned permits D = 112 cycles with all pairs
-       swapping and 65-byte frames, against up to 9,720 cycles for a swap of
-       half a GTC frame. Larger offsets need a wider east interface or more
-       storage ahead of the arbiter. A frame cut at a full packer is counted
-       in ``FIFO_FULL_ABORTS``. The two-word packer does not reach D where
-       frames end on many ports together. At a frame end it holds the frame's
-       last whole word and its short last word, and the next frame's head
-       arrives one partition word later. With 65-byte frames in 70-cycle
-       allocations, eight or more packers end within three cycles and the arbiter
-       grants one of them per cycle, so the later ones cut the new head. The
-       workload run's 65-byte phase counts 188 such cuts at offsets of 0, 28
-       and 56 cycles and 564 at D, every frame then being delivered from the
-       other leg. The derivation of D counts the short last word as the word
-       being filled, which it no longer is once closed, so a packer needs a
-       third word at each frame end.
+       offset legs. The design permits D = 70 cycles, one frame time, with all
+       pairs swapping and 65-byte frames, against up to 9,720 cycles for a swap
+       of half a GTC frame. Each further frame time of new frames on all ports
+       needs about 10 more words ahead of the arbiter, or a wider east
+       interface. A frame cut at a full packer is counted in
+       ``FIFO_FULL_ABORTS``. The workload run cuts 42 frames at 2D.
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
        outline of 3135 x 2230 um fits, but the cells of both levels need 94% of
@@ -1214,21 +1269,20 @@ Open points
        engines synthesizes to 0.785 mm², against 0.50 mm² (see `Utilization
        and area`_).
    * - Cut frames
-     - Each pair's filter drops the engine's words of two cut frames at most,
-       and a packer keeps one abort that waits for room. A third cut frame of a
-       pair whose words are still in the engine's pipeline passes the filter,
-       and a second waiting abort in one packer is not sent, which leaves the
-       frame open east. The simulation stops with an error at such a lost
-       abort, which the backpressure run meets during its 3,000-cycle stall.
-       No assertion checks the filter yet. A trial packer with 64 waiting
-       entries held up to 17 aborts in one packer in that run, because every
-       frame open east whose port goes on during the stall needs one, so no
-       fixed depth makes the loss impossible while the FIFO stays full. A
-       bound needs the owed abort kept per stream, such as in the engine's
-       history entry, from which the engine would send it as a word without
-       bytes once the port's packer has room. The engine's own queue of four
-       cut reports was seen to overflow in the workload run beyond the offset
-       and in the backpressure run.
+     - Each pair's filter drops the engine's later words of the last two cut
+       frames. A third cut frame of a pair whose words are still in the
+       engine's pipeline passes the filter, and the simulation then stops at
+       the east side's framing check. A packer keeps one abort that waits for
+       its accumulator, and a second frame open east whose continuation finds
+       the same packer full before the first abort has left loses its abort,
+       which also stops the simulation. That needs offsets beyond D with
+       fragmented traffic. No run has met either case. The owed aborts of the
+       FIFO are bounded by the count of open frames and cannot be lost. Two
+       frames of one stream cut one after the other release the stream on
+       both legs and hold both, so the stream's next frame is dropped until
+       the recovery timeout, as frame 159 of the backpressure run shows (its
+       previous frame refused in the 3,000-cycle stall, the one before that
+       owed an abort).
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
@@ -1236,5 +1290,5 @@ Open points
        the partition boundaries and the scan paths.
    * - Packer head
      - The packer holds up to 25 head bytes (bytes 0 to 24) at the decision,
-       one more than the 24 of the first area estimate. The two-word packer
-       covers it.
+       one more than the 24 of the first area estimate. The accumulator and one
+       queued word cover it.
