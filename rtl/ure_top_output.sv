@@ -46,7 +46,8 @@ module ure_top_output (
   // while 1,024 count, so the owed list cannot overflow.
   localparam int DEPTH = 128;
   localparam int START_ROOM = 16;
-  localparam int OPEN_LIMIT = 1024;
+  localparam int OWED_DEPTH = 1024;
+  localparam int OPEN_LIMIT = OWED_DEPTH;
 
   // side entry: {stream[11:0], start, end, abort, full}
   localparam int SIDE_WIDTH = 16;
@@ -640,7 +641,7 @@ module ure_top_output (
     if (rst_n && batch_lost) begin
       $error("output FIFO: the owed abort of stream %03x found no batch", grant_full_stream);
     end
-    if (rst_n && owe_word && (owed_write - emit_index == 11'(OPEN_LIMIT))) begin
+    if (rst_n && owe_word && (owed_write - emit_index == 11'(OWED_DEPTH))) begin
       $error("output FIFO: the owed abort of stream %03x is lost, the owed list is full", grant_full_stream);
     end
     if (rst_n && open_down && !open_up && (open_count == 11'd0)) begin
