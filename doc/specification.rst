@@ -1260,7 +1260,8 @@ Open points
        of half a GTC frame. Each further frame time of new frames on all ports
        needs about 10 more words ahead of the arbiter, or a wider east
        interface. A frame cut at a full packer is counted in
-       ``FIFO_FULL_ABORTS``. The workload run cuts 42 frames at 2D.
+       ``FIFO_FULL_ABORTS``. The workload run cuts 42 frames at 2D, an offset
+       of 140 cycles.
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
        outline of 3135 x 2230 um fits, but the cells of both levels need 94% of
