@@ -71,6 +71,8 @@ module ure_top_pair (
   logic       filter_next;
   logic       word_filtered;
   logic       word_clears;
+  logic       notify_late;
+  logic [8:0] notify_late_stream;
 
   always_comb begin
     word_filtered = 1'b0;
@@ -82,6 +84,9 @@ module ure_top_pair (
     if (purge_valid && (purge_stream == word_stream) && (found_start == 2'b00)) begin
       word_filtered = 1'b1;
     end
+    if (notify_late && (notify_late_stream == word_stream)) begin
+      word_filtered = 1'b1;
+    end
     word_clears = word_valid && word_start;
   end
 
@@ -89,11 +94,14 @@ module ure_top_pair (
   assign pass = word_valid && (!word_filtered || word_start);
 
   // packers
+  logic [1:0]  order_out_valid;
+  logic [1:0]  order_second_valid;
+  logic [17:0] order_second_stream;
   logic [1:0]  acc_closed;
   logic [17:0] acc_stream;
+  logic [3:0]  queue_count;
   logic [1:0]  out_leave;
   logic [1:0]  out_valid;
-  logic [1:0]  out_held;
   logic [1:0]  cut_valid;
   logic [1:0]  own_urgent;
   logic [1:0]  own_critical;
@@ -102,49 +110,54 @@ module ure_top_pair (
 
   for (genvar leg = 0; leg < 2; leg++) begin : g_leg
     ure_top_packer u_packer (
-      .clk                (clk),
-      .rst_n              (rst_n),
-      .test_mode          (test_mode),
-      .word_valid         (pass && (word_leg == 1'(leg))),
-      .word_data          (word_data),
-      .word_lanes         (word_lanes),
-      .word_stream        (word_stream),
-      .word_start         (word_start),
-      .word_end           (word_end),
-      .word_abort         (word_abort),
-      .word_flush         (word_flush),
-      .word_head          (word_head),
-      .word_commit        (word_commit),
-      .word_drop          (word_drop),
-      .purge_valid        (purge_valid),
-      .purge_stream       (purge_stream),
-      .purge_found_start  (found_start[leg]),
-      .purge_found_end    (found_end[leg]),
-      .partner_out_valid  (out_valid[1-leg]),
-      .partner_out_held   (out_held[1-leg]),
-      .partner_out_stream (out_stream[9*(1-leg) +: 9]),
-      .partner_acc_closed (acc_closed[1-leg]),
-      .partner_acc_stream (acc_stream[9*(1-leg) +: 9]),
-      .partner_out_leave  (out_leave[1-leg]),
-      .acc_closed         (acc_closed[leg]),
-      .acc_stream         (acc_stream[9*leg +: 9]),
-      .out_leave          (out_leave[leg]),
-      .request            (request[leg]),
-      .purging            (purging[leg]),
-      .urgent             (own_urgent[leg]),
-      .critical           (own_critical[leg]),
-      .waiting            (waiting[leg]),
-      .take               (take[leg]),
-      .out_valid          (out_valid[leg]),
-      .out_held           (out_held[leg]),
-      .out_data           (out_data[128*leg +: 128]),
-      .out_count          (out_count[5*leg +: 5]),
-      .out_stream         (out_stream[9*leg +: 9]),
-      .out_start          (out_start[leg]),
-      .out_end            (out_end[leg]),
-      .out_abort          (out_abort[leg]),
-      .cut_valid          (cut_valid[leg]),
-      .cut_notify         (cut_notify[leg])
+      .clk                   (clk),
+      .rst_n                 (rst_n),
+      .test_mode             (test_mode),
+      .word_valid            (pass && (word_leg == 1'(leg))),
+      .word_data             (word_data),
+      .word_lanes            (word_lanes),
+      .word_stream           (word_stream),
+      .word_start            (word_start),
+      .word_end              (word_end),
+      .word_abort            (word_abort),
+      .word_flush            (word_flush),
+      .word_head             (word_head),
+      .word_commit           (word_commit),
+      .word_drop             (word_drop),
+      .purge_valid           (purge_valid),
+      .purge_stream          (purge_stream),
+      .purge_found_start     (found_start[leg]),
+      .purge_found_end       (found_end[leg]),
+      .partner_out_valid     (order_out_valid[1-leg]),
+      .partner_out_stream    (out_stream[9*(1-leg) +: 9]),
+      .partner_second_valid  (order_second_valid[1-leg]),
+      .partner_second_stream (order_second_stream[9*(1-leg) +: 9]),
+      .partner_acc_closed    (acc_closed[1-leg]),
+      .partner_acc_stream    (acc_stream[9*(1-leg) +: 9]),
+      .partner_queue_count   (queue_count[2*(1-leg) +: 2]),
+      .partner_out_leave     (out_leave[1-leg]),
+      .order_out_valid       (order_out_valid[leg]),
+      .order_second_valid    (order_second_valid[leg]),
+      .order_second_stream   (order_second_stream[9*leg +: 9]),
+      .acc_closed_live       (acc_closed[leg]),
+      .acc_stream            (acc_stream[9*leg +: 9]),
+      .queue_count           (queue_count[2*leg +: 2]),
+      .out_leave             (out_leave[leg]),
+      .request               (request[leg]),
+      .purging               (purging[leg]),
+      .urgent                (own_urgent[leg]),
+      .critical              (own_critical[leg]),
+      .waiting               (waiting[leg]),
+      .take                  (take[leg]),
+      .out_valid             (out_valid[leg]),
+      .out_data              (out_data[128*leg +: 128]),
+      .out_count             (out_count[5*leg +: 5]),
+      .out_stream            (out_stream[9*leg +: 9]),
+      .out_start             (out_start[leg]),
+      .out_end               (out_end[leg]),
+      .out_abort             (out_abort[leg]),
+      .cut_valid             (cut_valid[leg]),
+      .cut_notify            (cut_notify[leg])
     );
   end
 
@@ -158,6 +171,20 @@ module ure_top_pair (
 
   assign queue_cut = |cut_valid;
   assign queue_notify = |(cut_valid & cut_notify);
+
+  // A packer cut enters the filter a cycle late, from registers, since it
+  // is decided late in the cycle; the register itself filters meanwhile.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notify_late <= 1'b0;
+    end else begin
+      notify_late <= queue_notify;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notify_late_stream <= word_stream;
+  end
 
   // filter entries, replaced oldest first
   logic [1:0] filter_valid_next;
@@ -178,9 +205,9 @@ module ure_top_pair (
       filter_stream_next[filter_slot] = purge_stream;
       filter_slot = !filter_slot;
     end
-    if (queue_notify) begin
+    if (notify_late && !(word_clears && (notify_late_stream == word_stream))) begin
       filter_valid_next[filter_slot] = 1'b1;
-      filter_stream_next[filter_slot] = word_stream;
+      filter_stream_next[filter_slot] = notify_late_stream;
       filter_slot = !filter_slot;
     end
   end
