@@ -452,7 +452,7 @@ Counters
      - Untagged frames discarded.
    * - 0x130
      - FIFO_FULL_ABORTS
-     - Frames cut because the output FIFO was at its reserve or a packer's output queue was full.
+     - Frames dropped whole or ended with ``pbm_abort`` because the output FIFO was full or nearly full, or a packer's output queue was full.
    * - 0x134
      - LEG_FAULTS
      - Rising edges of a port's fault.
@@ -485,7 +485,7 @@ Requests that meet
    * - A write-back and a read of one context or history entry in the same cycle
      - The read returns the data written in that cycle.
    * - ``pbm_ready`` low while the output FIFO fills
-     - The FIFO keeps 16 rows in reserve, at least one for each port, so a frame cut by a full FIFO always gets its abort word in stream order. A frame whose first word finds only the reserve is dropped whole and counted in ``FIFO_FULL_ABORTS``.
+     - A frame whose first word finds 16 or fewer of the FIFO's 128 rows free, or finds 1,024 frames open east, or comes while aborts owed from two separate times the FIFO was full are still waiting to go east, is dropped whole. A frame whose later word finds the FIFO full ends with a word that has ``pbm_end`` and ``pbm_abort`` and no bytes, after the frame's earlier words and before any later frame of its stream, however long ``pbm_ready`` stays low. Both are counted in ``FIFO_FULL_ABORTS``.
    * - An automatic Type-B switch and an AHB write to ``ACTIVE_LEG`` in the same cycle
      - The switch wins.
    * - An ``IRQ_STATUS`` event and a write-one-to-clear of the same bit in the same cycle

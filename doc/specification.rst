@@ -1240,6 +1240,7 @@ The design does not do the following.
   waits for the source's next fragment, or for the age limit, even when the
   other leg brings the rest of the frame first.
 * It takes untagged frames from one leg of a pair only.
+* It drops a new frame whole while 1,024 frames are open east or owed an abort.
 * It carries frames of up to 16,383 bytes.
 * It keeps a window of 256 Port-IDs per port. ``PORT_ENABLE`` and
   ``WINDOW_BASE`` must not change while the port carries traffic.
