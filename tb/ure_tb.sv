@@ -901,6 +901,7 @@ module ure_tb;
 
     counter_delta(CNT_FIFO_FULL_ABORTS, value);
     env.check(value >= 1, "a 3000-cycle stall under full load cut no frame");
+    check_cut_count(0, value);
     expect_quiet_counters('{CNT_INGRESS_OVERFLOW, CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_LEG_FAULTS});
     reg_read(REG_IRQ_STATUS, status);
     env.check(status[IRQ_FIFO_FULL] === 1'b1, "IRQ_STATUS.fifo_full not set");
@@ -1272,6 +1273,42 @@ module ure_tb;
     expect_reset_values();
   endtask
 
+  // FIFO_FULL_ABORTS against the east side, on traffic with no other cause of abort or loss.
+  // Every frame that ends with abort east was cut and is counted once. A frame with no
+  // east word at all was dropped whole and is counted too, except behind two lost frames
+  // of its stream, whose cuts hold the stream on both legs (specification, Open points).
+  task automatic check_cut_count(input int first, input int value);
+    int lost;
+    int held;
+    int previous[int];
+    int before_previous[int];
+    // planted counts, to show that each bound is caught
+    if (env.plant == "uncounted") value = env.aborted_count - 1;
+    if (env.plant == "undropped") value = env.aborted_count;
+    lost = 0;
+    held = 0;
+    for (int id = 0; id < env.frames.size(); id++) begin
+      tb_frame f;
+      int key;
+      bit missing;
+      f = env.frames[id];
+      key = f.pair * 256 + f.index;
+      missing = f.delivered == 0 && !f.never;
+      if (id >= first && missing) begin
+        if (previous.exists(key) && before_previous.exists(key) && previous[key] == 1 && before_previous[key] == 1) held++;
+        else lost++;
+      end
+      before_previous[key] = previous.exists(key) ? previous[key] : 0;
+      previous[key] = (id >= first && missing) ? 1 : 0;
+    end
+    $display("ure_tb: FIFO_FULL_ABORTS %0d, %0d frames ended with abort east, %0d not delivered, %0d of them behind two lost frames of their stream",
+             value, env.aborted_count, lost + held, held);
+    env.check(value >= env.aborted_count,
+              $sformatf("FIFO_FULL_ABORTS counted %0d, fewer than the %0d frames that ended with abort east", value, env.aborted_count));
+    env.check(value >= lost,
+              $sformatf("FIFO_FULL_ABORTS counted %0d, fewer than the %0d frames that were not delivered", value, lost));
+  endtask
+
   // type-c legs at the schedule offset with 65-byte frames, then legs two cycles apart
   task automatic offset_phases();
     int window;
@@ -1326,6 +1363,7 @@ module ure_tb;
     finish_traffic();
     counter_delta(CNT_FIFO_FULL_ABORTS, value);
     $display("ure_tb: at twice the offset, %0d frames cut at a full packer or FIFO", value);
+    check_cut_count(first, value);
 
     env.traffic_defaults();
   endtask
@@ -1654,7 +1692,7 @@ module ure_tb;
     env.plant = "";
     env.plant_count = 0;
     if ($value$plusargs("plant=%s", env.plant)) $display("ure_tb: planted fault %s", env.plant);
-    leg_offset_cycles = 112;
+    leg_offset_cycles = 70;
     if ($value$plusargs("offset=%d", leg_offset_cycles)) begin
     end
     env.line_cycle = 0;

@@ -531,7 +531,7 @@ package ure_tb_pkg;
             "drop": return;
             "repeat": east_take(record);
             "abort": record.abort = 1'b1;
-            "late", "unended", "beyond": ;
+            "late", "unended", "beyond", "uncounted", "undropped": ;
             default: fail({"no planted fault named ", plant});
           endcase
         end
