@@ -423,7 +423,8 @@ A longer frame that makes an excess has a longer frame time and a larger D.
 Beyond D a packer overflows, and its frame ends with ``pbm_abort`` and is
 counted. The workload run on the RTL of commit a3f8958 swaps whole 70-cycle
 allocations. It cut no frame with one allocation swapped, which the bench's
-offsets from 70 to 139 cycles give, and 92 with two (an offset of 140 cycles).
+offsets from 70 to 139 cycles give. With its main phase run at an offset of 140
+cycles (``+offset=140``), two allocations swapped, it cut 92 frames of 65 bytes.
 
 A GTC frame lasts 125 us, which is 19,440 cycles, and a swap of half a frame is an
 offset of 9,720 cycles. Even if the whole FIFO stood ahead of the bottleneck, its
@@ -1039,22 +1040,26 @@ packer, gave 7,957 um² more on the RTL of commit a3f8958.
 Die split
 ~~~~~~~~~
 
-Both levels cannot reach 62% inside 7 mm², so the partition's width is chosen
-so that both end at the same utilization, as low as the die allows. Each level's
-cell area once laid out is its synthesized area, plus the scan twin of each flop
-(14.52 um² more for ``sg13g2_sdfrbpq_1`` than for ``sg13g2_dfrbpq_1``), plus
-15.2% of the synthesized area for the clock tree, buffers and repair. That share
-was measured on the partition run ``partition_final`` (0.316 mm² synthesized
-with 4,353 flops, 0.427 mm² on the final layout). A partition's free rows are
-its core rows, (W − 9.6) x 525.42 um² for a width W, less its four SRAMs with
-their halos. The top's free rows are the port strip and the region east of the
-partition column, less its twelve SRAMs with their halos. ``make die-split``
-runs ``flow/die_split.py`` on both synthesis reports, prints the figures and
-writes the width to ``flow/die_split.mk``, which the partition's flow reads. The
-partition is then rebuilt, since the top places it by its views.
+Both levels cannot reach 62% inside 7 mm², and at the RTL of commit c416855 the
+cells of both levels need 103% of the die's free rows, so no split lets both
+levels be laid out. The partition meets its own budget and routes at 83.5%, so
+its width is chosen for that utilization and the top takes the rest of the die.
+Each level's cell area once laid out is its synthesized area, plus the scan twin
+of each flop (14.52 um² more for ``sg13g2_sdfrbpq_1`` than for
+``sg13g2_dfrbpq_1``), plus 15.2% of the synthesized area for the clock tree,
+buffers and repair. That share was measured on the partition run
+``partition_final`` (0.316 mm² synthesized with 4,353 flops, 0.427 mm² on the
+final layout). A partition's free rows are its core rows, (W − 9.6) x 525.42 um²
+for a width W, less its four SRAMs with their halos. The top's free rows are the
+port strip and the region east of the partition column, less its twelve SRAMs
+with their halos. ``make die-split`` runs ``flow/die_split.py`` on both synthesis
+reports, prints the figures and writes the width to ``flow/die_split.mk``, which
+the partition's flow reads. The partition is then rebuilt, since the top places
+it by its views. With ``DIE_SPLIT_OPTIONS`` empty the script shares the die at
+equal utilization instead.
 
-The table gives the split of the RTL of commit 28e3138, run ``die_split_28e3138``
-in ``runs/runs.csv``, and the measured utilization of the layouts built on it.
+The table gives the split of the RTL of commit c416855, run ``die_split_c416855``
+in ``runs/runs.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -1064,42 +1069,36 @@ in ``runs/runs.csv``, and the measured utilization of the layouts built on it.
      - Top
    * - Synthesized cell area (mm²)
      - 0.316
-     - 1.375
+     - 1.610
    * - Flops
-     - 4,353
-     - 15,752
+     - 4,357
+     - 18,693
    * - Scan twins (mm²)
      - 0.063
-     - 0.229
+     - 0.272
    * - Clock tree, buffers and repair (mm²)
      - 0.048
-     - 0.209
+     - 0.245
    * - Planned cell area (mm²)
      - 0.427
-     - 1.814
+     - 2.128
    * - Free rows (mm²)
-     - 0.453
-     - 1.924
+     - 0.512
+     - 1.676
    * - Planned utilization
-     - 94.3%
-     - 94.3%
-   * - Measured utilization, final layout
-     - 94.8% (``partition_split_28e3138``)
-     - 93.3% (``top_28e3138``)
+     - 83.5%
+     - 127.0%
 
-The partitions are 1656.96 um wide, and the top region runs from x = 1689.72 um
-to the core's east edge at 3124.80 um. The top's final layout has 1.913 mm² of
-free rows, 0.011 mm² fewer than planned, and the difference has not been
-traced. The context SRAM block with its halos
+The partitions are 1768.80 um wide, and the top region runs from x = 1801.56 um
+to the core's east edge at 3124.80 um. The context SRAM block with its halos
 takes 1589.44 um of a partition's core, so a partition can be no narrower than
-1599.36 um. With the recovery engines cut to half their present area the top
-would be planned at 1.079 mm² with 12,795 flops, which gives a width of
-1758.72 um and 84.3% at both levels (``partition_split_planned``). Over the whole
-die the cells would take 3.14 mm² of 3.72 mm² of free rows, against 3.52 mm² at
-commit 28e3138, so no split reaches 62%. The engines of commit e0e9133 take the
-top to 1.525 mm² at synthesis, and its split plans both levels at 99%, at which
-neither routes (``die_split_e0e9133``), so the die keeps the split of commit
-28e3138 until the engines are cut.
+1599.36 um. At equal utilization both levels would be planned at 102.5%, and
+global placement of the top stops at 113.6% of its rows before scan and the
+tree. The earlier splits routed neither level cleanly: at 94% to 96% (commits
+28e3138 and the engines of 2c99d8c with the two-word packers) the partition's
+global routes overflowed by 1 to 3 tracks and the top's by 58 to 3,798 tracks.
+The top must lose about 0.4 mm² of its 1.610 mm² at synthesis to be laid out at
+95% beside partitions at 83.5%, and far more to reach 62%.
 
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
@@ -1266,15 +1265,17 @@ Open points
        of half a GTC frame. Each further frame time of new frames on all ports
        needs about 10 more words ahead of the arbiter, or a wider east
        interface. A frame cut at a full packer is counted in
-       ``FIFO_FULL_ABORTS``. The workload run cuts 42 frames at 2D, an offset
-       of 140 cycles.
+       ``FIFO_FULL_ABORTS``. The workload run's own phase at 2D, an offset of
+       140 cycles with its mixed traffic, cuts 42 frames, and every one of
+       them is delivered from the other leg.
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
-       outline of 3135 x 2230 um fits, but the cells of both levels need 94% of
-       its free rows at commit 28e3138 and 99% at commit e0e9133, against 62%, and would still need 84%
-       with the engines cut to half (see `Die split`_). The top outside the
-       engines synthesizes to 0.785 mm², against 0.50 mm² (see `Utilization
-       and area`_).
+       outline of 3135 x 2230 um fits, but at commit c416855 the cells of both
+       levels need 103% of its free rows, against 62%, so the top cannot be
+       placed (see `Die split`_). The top synthesizes to 1.610 mm²: four
+       engines of 0.153 mm² each and 0.976 mm² outside them, of which the
+       packers with two queued words take 0.608 mm², against the top's budget
+       of 0.64 mm² (see `Utilization and area`_).
    * - Cut frames
      - Each pair's filter drops the engine's later words of the last two cut
        frames. A third cut frame of a pair whose words are still in the
