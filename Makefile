@@ -16,9 +16,13 @@ $(PARTITION_TARGETS):
 $(TOP_TARGETS): abstract-partition
 	$(LEVEL_MAKE) LEVEL=ure_top $(@:-top=)
 
-# the partition's width, for equal utilization of both levels from their
-# synthesized areas; writes flow/die_split.mk, which the partition reads
-# (DIE_SPLIT_OPTIONS = --top-planned MM2 FLOPS plans the top without its report)
+# the partition's width from both levels' synthesized areas; writes
+# flow/die_split.mk, which the partition reads. The top does not fit the die
+# at its present area, so the partition is sized for the utilization at which
+# it routes without overflow (83.4% at 1768.80 um) and the top takes the rest;
+# with DIE_SPLIT_OPTIONS empty both levels share the die at equal
+# utilization, and --top-planned MM2 FLOPS plans the top without its report.
+DIE_SPLIT_OPTIONS ?= --partition-utilization 83.5
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
@@ -85,11 +89,11 @@ early-top-netlist:
 	signoff run signoff/ure_top.toml --early build/ure_top/synth/synth.v --out build/ure_top/early_synth -j 8
 
 # continuous integration, the README's test command: the bench on the RTL,
-# both levels through placement at full size (the partition on to its
-# abstract, which the top places, and its layout gate), the early constraint
-# checks and the floorplan and scan targets. A level that does not place
-# passes only where tb/pending lists it, and is then judged on its netlist
-# and floorplan.
+# both levels at full size as far as their runs go (the partition to its
+# abstract, which the top places, the top to its final layout), the early
+# constraint checks and the floorplan and scan targets. A level that stops
+# in a stage passes only where tb/pending lists that stage, and a level that
+# does not place is judged on its netlist and floorplan.
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
 ci: pending-keys ci-function ci-place ci-early ci-floorplan check-cases ci-equiv
 
@@ -129,6 +133,10 @@ ci-place:
 	  echo "ure_partition: the abstract for the top comes from a trial route (ROUTE_OVERFLOW=$(PARTITION_TRIAL_OVERFLOW))"; \
 	  $(LEVEL_MAKE) LEVEL=ure_partition ROUTE_OVERFLOW=$(PARTITION_TRIAL_OVERFLOW) abstract layout-gate; fi
 	$(LEVEL_MAKE) LEVEL=ure_top place-gate
+	if [ "$$(cat build/ci/ure_top.place)" = place ]; then \
+	  $(LEVEL_MAKE) LEVEL=ure_top final-gate; fi
+	if [ "$$(cat build/ci/ure_top.final 2>/dev/null)" = final ]; then \
+	  $(LEVEL_MAKE) LEVEL=ure_top layout-gate; fi
 
 # the placed DEF, or the netlist of a level whose placement is pending
 early_checks = state=$$(cat build/ci/$(1).place) || exit 2; \

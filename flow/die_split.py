@@ -92,6 +92,9 @@ def main():
     parser.add_argument("--out", required=True, help="make include to write")
     parser.add_argument("--top-planned", nargs=2, type=float, metavar=("MM2", "FLOPS"),
                         help="planned synthesized area and flops of the top, in place of its report")
+    parser.add_argument("--partition-utilization", type=float, metavar="PERCENT",
+                        help="size the partition for this utilization and give the top the rest, "
+                             "in place of equal utilization")
     args = parser.parse_args()
 
     part_file, top_file = args.partition_settings, args.top_settings
@@ -162,13 +165,24 @@ def main():
     sram_width = sizes[context][0]
     low = 2 * part_margin_x + 2 * (sram_width + part_halo_other) + 2 * part_halo_other + 2 * floorplan.SITE_WIDTH
     high = core[2] - core[0] - strip - sizes[history][0] - 100
-    feasible = part_final / (4 * partition_free(low)) >= top_final / top_free(low)
-    for _ in range(60 if feasible else 0):
-        middle = (low + high) / 2
-        if part_final / (4 * partition_free(middle)) > top_final / top_free(middle):
-            low = middle
-        else:
-            high = middle
+    if args.partition_utilization:
+        # the partition's utilization falls as it widens
+        target = args.partition_utilization / 100
+        feasible = part_final / (4 * partition_free(low)) >= target >= part_final / (4 * partition_free(high))
+        for _ in range(60 if feasible else 0):
+            middle = (low + high) / 2
+            if part_final / (4 * partition_free(middle)) > target:
+                low = middle
+            else:
+                high = middle
+    else:
+        feasible = part_final / (4 * partition_free(low)) >= top_final / top_free(low)
+        for _ in range(60 if feasible else 0):
+            middle = (low + high) / 2
+            if part_final / (4 * partition_free(middle)) > top_final / top_free(middle):
+                low = middle
+            else:
+                high = middle
     # the partition's core keeps whole sites, so its width moves in steps of a site
     steps = round((low - 2 * part_margin_x) / floorplan.SITE_WIDTH)
     width = round(2 * part_margin_x + steps * floorplan.SITE_WIDTH, 3)
@@ -190,14 +204,21 @@ def main():
     print(f"die split: partitions {width:.2f} x {part_height:.2f} um, top region from x = {column:.2f} um "
           f"to {core[2]:.2f} um ({core[2] - column:.2f} um wide), die {die_width:.0f} x {die_height:.0f} um")
 
+    if not feasible and args.partition_utilization:
+        print(f"die split: FAIL no partition width gives {args.partition_utilization:.1f}%; nothing written")
+        return 1
     if not feasible:
         print(f"die split: FAIL the top is fuller than the partitions even at their narrowest, {width:.2f} um; nothing written")
         return 1
+    if 100 * top_final / rows["top"] > 100:
+        print(f"die split: the top needs {100 * top_final / rows['top']:.1f}% of its rows and does not fit")
     with open(args.out, "w") as handle:
         source = "planned top figures" if args.top_planned else "both levels' synthesis reports"
-        handle.write(f"# written by flow/die_split.py (make die-split) from {source}\n")
+        rule = (f"the partition sized for {args.partition_utilization:.1f}%" if args.partition_utilization
+                else "equal utilization")
+        handle.write(f"# written by flow/die_split.py (make die-split) from {source}, {rule}\n")
         handle.write(f"# partition {levels['partition']['synthesized'] / 1e6:.3f} mm2 and top "
-                     f"{levels['top']['synthesized'] / 1e6:.3f} mm2 synthesized, both at "
+                     f"{levels['top']['synthesized'] / 1e6:.3f} mm2 synthesized, at "
                      f"{100 * part_final / (4 * rows['partition']):.1f}% and "
                      f"{100 * top_final / rows['top']:.1f}% once laid out\n")
         handle.write(f"PARTITION_WIDTH = {width:.2f}\n")

@@ -203,6 +203,14 @@ abstract-gate:
 	  python3 flow/stage_gate.py --level $(LEVEL) --stages cts grt route eco final abstract --status $$? \
 	  --figure-command "$(STAGE_FIGURE)" --pending tb/pending --state build/ci/$(LEVEL).abstract
 
+# the placed level on to its final layout, for a level without an
+# abstract, with the stage reached in build/ci/LEVEL.final
+.PHONY: final-gate
+final-gate:
+	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(LEVEL) final; \
+	  python3 flow/stage_gate.py --level $(LEVEL) --stages cts grt route eco final --status $$? \
+	  --figure-command "$(STAGE_FIGURE)" --pending tb/pending --state build/ci/$(LEVEL).final
+
 # the gate must fail on a placement that does not legalize and is not
 # listed, on a listed placement that succeeds or misses setup, on a failed
 # placement whose log gives no figure, and on an unlisted route that stops
