@@ -25,3 +25,11 @@ die_split_e0e9133,both,e0e9133 (synthesis reports),split (partitions 1614.72 um;
 partition_split_e0e9133,ure_partition,a0208bc at 1614.72 um,route (trial; 5315 router markers and 11 wiring faults; extraction refused),-2.68,-83.94,0.059,2236,5315,418774,not run,top_signoff_margins.rst
 top_e0e9133,ure_top,e0e9133 at 1656.96 um partitions,place (failed DPL-0038),not run,not run,not run,not run,not run,1741871,96.1,top_signoff_margins.rst
 signoff_1c86da4,both,1c86da4,partition final; top grt (overflow 403524 tracks stops routing),0.353,0.00,0.095,partition 0 (trial route); top 403524,0,428290,92.5,signoff_1c86da4.rst
+partition_1731_72d7ad7,ure_partition,72d7ad7 at 1731.84 um,grt (overflow stops routing),0.238,0.00,0.094,2,not run,423886,not run,packers_and_split.rst
+partition_1768_72d7ad7,ure_partition,72d7ad7 at 1768.80 um,route,0.138,0.00,0.073,0,0,422537,not run,packers_and_split.rst
+die_split_2c99d8c,both,2c99d8c with the FIFO of 8978458 (synthesis reports),split (partitions 1644.00 um; 95.8% planned at both),not run,not run,not run,not run,not run,not run,95.8,packers_and_split.rst
+partition_split_2c99d8c,ure_partition,2c99d8c at 1644.00 um,final (trial route over 1 track; ECO; fill; GDS),0.079,0.00,0.102,1,0,424894,not run,packers_and_split.rst
+top_2c99d8c,ure_top,2c99d8c with the FIFO of 8978458,grt (overflow 3798 tracks stops routing),-2.297,-169.21,-0.127,3798,not run,1828814,not run,packers_and_split.rst
+die_split_c416855,both,c416855 (synthesis reports),split (equal utilization refused at 102.5%; partitions sized for 83.5% at 1768.80 um; top 127.0% planned),not run,not run,not run,not run,not run,not run,127.0,packers_and_split.rst
+top_c416855,ure_top,c416855 at 1768.80 um partitions,floorplan (placement stops at 113.6% with GPL-0301),not run,not run,not run,not run,not run,not run,113.6,packers_and_split.rst
+partition_c416855,ure_partition,822412d (partition RTL as at c416855) at 1768.80 um,final (routed; ECO; fill; GDS),0.480,0.00,0.080,0,0,426146,79.8,packers_and_split.rst
