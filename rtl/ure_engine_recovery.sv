@@ -153,12 +153,21 @@ module ure_engine_recovery #(
     return result;
   endfunction
 
-  // frame ends with abort: the sequence is released and the source held
+  // a hold that would leave both legs held lifts both, because each would wait for the other
+  function automatic logic [1:0] hold_leg(input logic [1:0] held, input logic leg);
+    logic [1:0] result;
+    result = held;
+    result[leg] = 1'b1;
+    return (result == 2'b11) ? 2'b00 : result;
+  endfunction
+
+  // frame ends with abort: the sequence is released and the source held, unless the other
+  // leg's copy has joined, since that copy is dropped here and does not come again
   function automatic entry_t release_entry(input entry_t entry, input logic type_c);
     entry_t result;
     result = entry;
-    if (type_c) begin
-      result.held[entry.source] = 1'b1;
+    if (type_c && (entry.copy[!entry.source] != COPY_MEMBER)) begin
+      result.held = hold_leg(entry.held, entry.source);
     end
     for (int leg = 0; leg < 2; leg++) begin
       if (entry.copy[leg] == COPY_MEMBER) begin
@@ -1151,7 +1160,9 @@ module ure_engine_recovery #(
             out_abort = 1'b1;
             out_end = 1'b1;
             updated.copy[work_leg] = COPY_DROP;
-            updated.held[work_leg] = stage3_type_c;
+            if (stage3_type_c) begin
+              updated.held = hold_leg(resolved.held, work_leg);
+            end
           end else begin
             updated.copy[work_leg] = COPY_NONE;
             slot_deciding_next = 1'b1;
@@ -1202,7 +1213,7 @@ module ure_engine_recovery #(
               count_duplicate = seq_duplicate;
               count_rogue = seq_rogue;
               if ((seq_new || seq_unmarked) && stage3_type_c) begin
-                updated.held[work_leg] = 1'b1;
+                updated.held = hold_leg(resolved.held, work_leg);
               end
               updated.copy[work_leg] = COPY_DROP;
             end
@@ -1237,7 +1248,9 @@ module ure_engine_recovery #(
               updated.age = '0;
             end else begin
               out_drop = 1'b1;
-              updated.held[work_leg] = stage3_type_c;
+              if (stage3_type_c) begin
+                updated.held = hold_leg(resolved.held, work_leg);
+              end
               updated.copy[work_leg] = COPY_DROP;
             end
           end else begin
@@ -1284,7 +1297,7 @@ module ure_engine_recovery #(
               count_duplicate = seq_duplicate;
               count_rogue = seq_rogue;
               if ((seq_new || seq_unmarked) && stage3_type_c) begin
-                updated.held[work_leg] = 1'b1;
+                updated.held = hold_leg(resolved.held, work_leg);
               end
               updated.copy[work_leg] = COPY_DROP;
             end

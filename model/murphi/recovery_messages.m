@@ -7,6 +7,7 @@ const
   HIST: 3;
   FAULTS: 1;
   CORRUPTIONS: 1;
+  CUTS: 2;
   -- the lagging source's fault loses the newer copies that the leading leg brought meanwhile
   CHECK_CLEAN_LEG: false;
 
@@ -85,10 +86,12 @@ var
   delivered: array [seq_t] of boolean;
   last_delivered: frame_t;
   faults: 0..FAULTS;
-  -- a hold lifted by the other leg's fault gives up order for progress
+  -- a hold lifted by a fault or by a second hold, or a head cut without hold, gives up order
   hold_lifted: boolean;
   leg_faults: array [leg_t] of 0..FAULTS;
   corruptions: 0..CORRUPTIONS;
+  cuts: 0..CUTS;
+  cut: array [seq_t] of boolean;
 
 -- east side checker
 
@@ -199,11 +202,27 @@ begin
   end;
 end;
 
--- frame close with release
+-- a hold that would leave both legs held lifts both, since each would wait for the other
+
+procedure hold_leg(l: leg_t);
+begin
+  if stream.held[1 - l] then
+    stream.held[1 - l] := false;
+    stream.held[l] := false;
+    hold_lifted := true;
+  else
+    stream.held[l] := true;
+  end;
+end;
+
+-- frame close with release; a joined copy of the other leg is dropped with it and will
+-- not come again, so its leg's copy is awaited only where it has not joined
 
 procedure release_frame();
 begin
-  stream.held[stream.source] := true;
+  if stream.copy[1 - stream.source] != C_MEMBER then
+    hold_leg(stream.source);
+  end;
   for l: leg_t do
     if stream.copy[l] = C_MEMBER then
       stream.copy[l] := C_DROP;
@@ -316,7 +335,7 @@ procedure refuse(l: leg_t; c: class_t);
 begin
   -- a new copy that is not taken holds its leg, so that the leg cannot overtake
   if c = K_NEW | c = K_UNMARKED then
-    stream.held[l] := true;
+    hold_leg(l);
   end;
   stream.copy[l] := C_DROP;
 end;
@@ -381,7 +400,7 @@ begin
           east_open(l, w.frame, true);
           east_bytes(l, w.frame, 0, slots[l].head_bytes, slots[l].head_good);
         else
-          stream.held[l] := true;
+          hold_leg(l);
           stream.copy[l] := C_DROP;
         end;
         undefine slots[l].head_bytes;
@@ -542,6 +561,35 @@ ruleset l: leg_t; skip: 1..2 do
   end;
 end;
 
+-- the output path cuts the east frame or head of a leg's port
+ruleset l: leg_t do
+  rule "output path cuts"
+    cuts < CUTS & ((stream.state = F_OPEN & stream.opener = l) | stream.copy[l] = C_UNDECIDED | slots[l].deciding)
+  ==>
+  begin
+    cuts := cuts + 1;
+    if stream.state = F_OPEN & stream.opener = l then
+      cut[stream.open_seq] := true;
+      east_end(l, true);
+      release_frame();
+    elsif stream.copy[l] = C_UNDECIDED then
+      cut[east[l].frame] := true;
+      east_end(l, true);
+      stream.copy[l] := C_DROP;
+      hold_lifted := true;
+    else
+      -- a head cut before its decision holds nothing
+      cut[slots[l].head_frame] := true;
+      slots[l].deciding := false;
+      undefine slots[l].head_bytes;
+      undefine slots[l].head_good;
+      undefine slots[l].head_frame;
+      stream.copy[l] := C_DROP;
+      hold_lifted := true;
+    end;
+  end;
+end;
+
 rule "all sent"
   legs[0].frame = SEQS & legs[1].frame = SEQS
 ==>
@@ -589,6 +637,8 @@ begin
   hold_lifted := false;
   for l: leg_t do leg_faults[l] := 0; end;
   corruptions := 0;
+  cuts := 0;
+  for s: seq_t do cut[s] := false; end;
 end;
 
 -- ownership: one source per open frame, and only a member copy is the source
@@ -602,8 +652,11 @@ invariant "east stream open exactly while its frame is open"
 
 -- no good frame lost: once both legs are done, every frame that a leg sent whole and good was delivered
 invariant "no good frame lost"
-  (legs[0].frame = SEQS & legs[1].frame = SEQS & faults = 0 & corruptions = 0)
-  -> forall s: seq_t do delivered[s] end;
+  (legs[0].frame = SEQS & legs[1].frame = SEQS & faults = 0 & corruptions = 0 & !hold_lifted)
+  -> forall s: seq_t do delivered[s] | cut[s] end;
+
+invariant "never both legs held"
+  !(stream.held[0] & stream.held[1]);
 
 -- no good frame lost while one leg brings every frame whole and good
 invariant "no frame lost while one leg is clean"
