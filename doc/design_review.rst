@@ -6,7 +6,8 @@ area and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Each finding
 below gives its failing case, its severity, the fix now in
 :doc:`specification` or the reason for none, and the test or run that covers
-it. A second review of the fixed plan found the cases R1 to R6.
+it. The cases R1 to R11 were found later: R1 to R6 in a second review of the fixed
+plan, R7 in the first synthesis and R8 to R11 in failing bench runs.
 
 Bench runs are named by their ``+test=`` argument and described in the
 specification's Verification section. The status column tells whether the
@@ -36,7 +37,7 @@ First review
        as many cycles as the word lacks bytes.
      - workload, back-to-back bursts of every length modulo 4 on all 16 ports,
        no loss
-     - planned
+     - workload run passes, bench on commit 1c2904c
    * - O2
      - A burst ends 10 bytes into a frame, before its R-TAG, and another ONU's
        frames follow on the port. The head can neither wait in the packer for a
@@ -47,7 +48,7 @@ First review
        with it, or ends it with ``pbm_abort`` if the sequence is not new.
      - heads, heads cut at every offset up to 21 on one leg and on both, new
        and duplicate
-     - planned
+     - heads run passes, bench on commit 1c2904c
    * - O3
      - Nine ONUs of one pair each end their allocation in mid-frame. Eight
        open-frame entries per pair cannot hold nine frames for a GTC frame, and
@@ -56,7 +57,7 @@ First review
      - Each stream's open frame is kept in its history SRAM entry. The flop
        table holds only the frames in flight.
      - workload, at least 32 ONUs per pair fragmenting at every allocation end
-     - planned
+     - workload run passes, bench on commit 1c2904c
    * - O4
      - The first frame of a burst with one VLAN tag. With realignment, the word
        that carries the sequence waited for byte 23 and completed with byte 26,
@@ -66,7 +67,7 @@ First review
        the input and packer registers (25 + 9 + 8 + 2 cycles).
      - latency, all four lane alignments with and without a VLAN tag,
        ``FIGURE max_latency_cycles`` at most 44
-     - planned
+     - latency run passes, max_latency_cycles 42, bench on commit 1c2904c
    * - O5
      - One leg of a Type-C pair serves ONU X then Y and the other Y then X. With
        71-byte frames on every pair the east needs 1.05 words per cycle, and a
@@ -77,7 +78,7 @@ First review
        with ``pbm_abort`` and are counted.
      - workload at the derived offset, no loss. Workload beyond it, aborts
        counted and no corrupted frame.
-     - planned
+     - workload run passes at D = 70 cycles and counts 42 cuts at 2D, bench on commit 1c2904c (see R5)
    * - O6
      - A continuation after a 10-byte first fragment starts at frame offset 10,
        which only the context read gives, but the realignment came before that
@@ -85,7 +86,7 @@ First review
      - minor
      - No realignment in the partition (O4).
      - heads, continuations after first fragments of every length modulo 4
-     - planned
+     - heads run passes, bench on commit 1c2904c
    * - E1
      - LOS for 20 cycles, then a burst at line rate from cycle 40. A 256-cycle
        context sweep brings 54 words into a 32-word FIFO, and a ``frag_ready``
@@ -96,7 +97,7 @@ First review
        reset sweeps, while no port takes bytes.
      - faults, LOS and LOF of 1 to 20 cycles followed at once by line-rate
        bursts, no loss on the other ports
-     - planned
+     - faults run passes, bench on commit 1c2904c
    * - E2
      - Leg 0 is the source of a 1,000-byte frame, its bytes 300 to 320 arrive
        corrupted, LOS rises at byte 400, and leg 1 ends the frame with its own
@@ -106,7 +107,7 @@ First review
        in flight, and a frame that changed source takes its verdict from that
        CRC.
      - faults, corrupted bytes before LOS, frame ends with ``pbm_abort``
-     - planned
+     - faults run passes, bench on commit 1c2904c
    * - E3
      - An ONU powers off after a first fragment and its port raises no fault.
        The frame stays open without end.
@@ -114,7 +115,7 @@ First review
      - Open frames are kept per stream (O3), and a background scrub ends frames
        older than the programmed age with ``pbm_abort``.
      - age, a stream silent after a first fragment is aborted at the age limit
-     - planned
+     - age run passes, bench on commit 1c2904c
    * - E4
      - ``pbm_ready`` is low for 300 cycles under load. Stream X's next word
        cannot enter the full FIFO, and its frame is left with neither end nor
@@ -124,7 +125,7 @@ First review
        has room.
      - backpressure, ``pbm_ready`` low for 300 and 3,000 cycles, every cut
        frame closed by an abort word in stream order
-     - planned
+     - backpressure run passes, bench on commit 1c2904c
    * - E5
      - A frame longer than 16,384 bytes wraps the byte count, and the
        16,384th byte is seen only after earlier bytes have left.
@@ -132,7 +133,7 @@ First review
      - The frame ends with ``pbm_abort`` at that byte, its sequence is released
        and the rest of that copy is dropped.
      - errors, a 16,400-byte frame
-     - planned
+     - errors run passes, bench on commit 1c2904c
    * - E6
      - Both legs of a Type-B pair lose signal and leg 1 recovers first.
        Switching only at a fault's edge leaves the pair on leg 0.
@@ -140,7 +141,7 @@ First review
      - With automatic switching on, the pair moves whenever the active leg has
        a fault and the other has none.
      - typeb, that sequence
-     - planned
+     - typeb run passes, bench on commit 1c2904c
    * - E7
      - A fabric reset during a register write can change the address or data
        that the line side is about to use. Not traced in full.
@@ -148,7 +149,7 @@ First review
      - The fabric side's address and data holding registers are not reset, so
        the write takes effect whole or not at all.
      - resets, a fabric reset in each cycle of a write's handshake
-     - planned
+     - resets run passes, bench on commit 1c2904c
    * - B1
      - At ``INGRESS_DEPTH`` 32 the FIFOs alone take 0.32 mm² of the 0.45 mm²
        that the first partition outline held at 62%.
@@ -157,7 +158,7 @@ First review
        ``INGRESS_DEPTH`` chosen at the first synthesis among the depths at
        which the die fits 7 mm².
      - first synthesis report, cells and area of each level
-     - planned
+     - partition synthesis reports, runs/partition_sizing.rst
    * - B2
      - The side FIFO (4,864 flops), a 64-entry open-frame table and the packers
        took 86% of the top's capacity, and bytes 16 to 25 of a tagged frame had
@@ -167,7 +168,7 @@ First review
        head, and the top's budget of 0.64 mm² names the side FIFO's storage as
        the first lever.
      - first synthesis report, area
-     - planned
+     - open: the top synthesizes to 1.610 mm² at commit c416855 and does not place (R7, runs/packers_and_split.rst)
    * - B3
      - No two top SRAMs fit side by side in 1,070 um, and four 540 um
        partitions with 30 um channels exceed a 2,236 um die.
@@ -176,7 +177,7 @@ First review
        channels of at most 25 um, and the outline comes from a trial macro
        placement.
      - trial macro placement, held by the floorplan check
-     - planned
+     - floorplan check in CI; the partitions' channels are 25 um
    * - B4
      - SRAM data inputs need up to 1.05 ns of hold at the slow corner. With a
        flop clock-to-output of 0.33 ns each data pin needed two delay cells,
@@ -186,35 +187,35 @@ First review
        within about 0.15 ns of it, at most one delay cell per address and data
        pin, and the bit mask tied high.
      - flat clock figures and hold-buffer area after the first clock tree
-     - planned
+     - measured on the layouts of commit 28e3138 (runs/project_checks.rst); not measured since, as the top does not place
    * - B5
      - The partition datapath had no spare throughput, so the short words of O1
        and the sweep stalls of E1 overflowed it.
      - serious
      - As O1 and E1.
      - workload, faults
-     - planned
+     - workload and faults runs pass, bench on commit 1c2904c
    * - B6
      - The IR-drop split between the levels summed to 3.0%, and the limit is
        under 3%.
      - minor
      - 1.0% in a partition and 1.9% in the top.
      - signoff ir at both levels
-     - planned
+     - not measured: ir needs the top's layout and the partition's workload activity
    * - B7
      - The fast corners of the cells (−40 °C) and the SRAMs (−55 °C) differ.
      - minor
      - The fast hold corner pairs the cells at −40 °C with the SRAMs' −55 °C
        views, and hold figures involving an SRAM are marked as estimates.
      - corners check
-     - planned
+     - corners check passes in the partition's sign-off
    * - B8
      - Untagged 65-byte frames passed from both legs of all 16 ports need 1.14
        east words per cycle.
      - minor
      - Untagged frames are passed from one selected leg of a pair only.
      - workload, untagged frames on both legs
-     - planned
+     - workload run passes with untagged frames on both legs, bench on commit 1c2904c
 
 Second review
 -------------
@@ -242,7 +243,7 @@ Second review
        before any word of the new source.
      - workload, legs 0 to 8 cycles apart, east words per frame as for one
        unprotected copy
-     - workload run exists; it fails on the offset phase (R5), commit 1c86da4
+     - workload run passes, bench on commit 1c2904c
    * - R2
      - Leg 0 delivers the first fragment of a frame with corrupted bytes, both
        first fragments end, and leg 1's second fragment arrives first and
@@ -257,7 +258,7 @@ Second review
        source's next fragment, which is listed as a limit.
      - errors, corrupted bytes in a first fragment and a change of source at
        the next fragment
-     - errors and faults runs pass, commit 1c86da4
+     - errors and faults runs pass, bench on commit 1c2904c
    * - R3
      - Leg 0 leads leg 1 by two frames. A 10-cycle LOS on leg 0 aborts frame n,
        which has no open copy on leg 1, and releases its sequence. Leg 0
@@ -271,7 +272,7 @@ Second review
        the other leg has a fault.
      - faults, short LOS on the leading leg with the other leg one and two
        frames behind
-     - faults run passes, commit 1c86da4
+     - faults run passes, bench on commit 1c2904c
    * - R4
      - Leg 0's copy of frame n has a bad FCS and leg 1's good copy arrives 100
        cycles later. Leg 0's copy was decided new and marked, and ends with
@@ -283,22 +284,23 @@ Second review
        already joined and in flight cannot be, and that case is listed as a
        limit.
      - errors, a bad FCS on one leg with the other leg 0 to 2 frames behind
-     - errors run passes, commit 1c86da4
+     - errors run passes, bench on commit 1c2904c
    * - R5
      - Every Type-C pair swaps its legs' schedules with 65-byte frames. All 16
        ports bring new frames, 1.14 words per cycle, while the arbiter and the
        east take one. The FIFO is written no faster than it is read and stays
        nearly empty, the excess fills the packers, and frames are cut after
-       about 112 cycles instead of the thousands of cycles that O5 expected
-       the FIFO to absorb.
+       about one frame time instead of the thousands of cycles that O5
+       expected the FIFO to absorb.
      - serious
      - None within the fixed east width and memories. The whole FIFO ahead of
        the arbiter would still give only 1,680 cycles. The specification states
-       the permitted offset, 112 cycles, as an open point, and beyond it frames
-       end with ``pbm_abort`` and are counted.
-     - workload at 112 cycles with no loss, and at 224 cycles with counted
+       the permitted offset, 70 cycles (one frame time, from the packers' two
+       queued words), as an open point, and beyond it frames end with
+       ``pbm_abort`` and are counted.
+     - workload at 70 cycles with no loss, and at 140 cycles with counted
        aborts. The backpressure run covers the FIFO's own role.
-     - workload run fails: 564 packer cuts at D, listed as pending
+     - workload run passes, bench on commit 1c2904c
    * - R6
      - An ONU is registered again and restarts its R-TAG sequence at 0 while
        its stream's recovery sequence is 20,000. Sequences up to 19,984 fall
@@ -326,5 +328,50 @@ Second review
        arbiter per engine. Each engine's cut reports wait in a ring that the
        arbiter keeps from filling, so no report is lost.
      - Synthesis of the top with the engines as black boxes. workload, no loss
-       at D = 112 cycles. backpressure, stalls of 300 and 3,000 cycles.
-     - side FIFO and cut rings in the RTL, packers planned
+       at D = 70 cycles. backpressure, stalls of 300 and 3,000 cycles.
+     - open: the packers were not shared per engine (R8), and the top
+       outside the engines is 0.976 mm² at commit c416855
+   * - R8
+     - 65-byte frames in 70-cycle allocations end on eight or more ports within
+       three cycles. Each two-word packer then holds the frame's last full word
+       and its short last word, the next head arrives about four cycles later,
+       and the arbiter grants one word a cycle, so later packers cut the new
+       heads even with the legs in step (188 cuts at offsets of 0 to 56
+       cycles, 564 at 112).
+     - serious
+     - Each packer queues two complete words ahead of the arbiter beside the
+       word being filled. A pool shared per engine needs the same storage,
+       because the ports end frames together. This costs 0.176 mm², which
+       the die cannot hold (R7).
+     - workload at D with no packer cut
+     - workload run passes, bench on commit 1c2904c
+   * - R9
+     - Under a 3,000-cycle ``pbm_ready`` stall up to 292 frames are open east,
+       more than the FIFO's 128 rows, so a reserve of one row per port cannot
+       give every cut frame its abort, and a packer that keeps one waiting
+       abort loses the second.
+     - serious
+     - A frame whose later word finds the FIFO full is owed its abort, kept
+       in the FIFO SRAMs' spare rows 128 to 255 (1,024 entries) and sent in
+       order after the rows written before it. No new frame is taken while
+       1,024 frames are open east or owed an abort.
+     - backpressure, every cut frame closed by one abort in stream order
+     - backpressure run passes, bench on commit 1c2904c
+   * - R10
+     - Two frames of one stream are cut during a stall. Each release holds its
+       source leg, so both legs are held, no copy of the next sequence is on its
+       way, and the stream drops every frame until the recovery timeout.
+     - serious
+     - A release holds its source leg only while the other leg's copy has not
+       joined the frame, and a hold that would leave both legs held lifts both.
+     - backpressure; the message model checks that both legs are never held
+     - backpressure run passes, bench on commit 1c2904c
+   * - R11
+     - A port sees 80 fault pulses two cycles apart. Each advances its context
+       generation, which wraps onto stale entries faster than the scrub can
+       rewrite them, so the port holds and drops its next six frames.
+     - serious
+     - A fault advances the generation only if the port started a fragment or
+       wrote a context since the last step.
+     - faults, 80 pulses two cycles apart followed by frames on that port
+     - faults run passes, bench on commit 1c2904c
