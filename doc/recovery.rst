@@ -199,8 +199,9 @@ sequence: R moves to S with the history shifted, or S's history bit is marked. A
 bad verdict ends the frame with ``pack_abort``. Every ``pack_abort`` of an open
 frame (bad verdict, age limit, cut, 16,384 bytes, fault) releases the frame: the
 history is left unchanged, every member copy is dropped, and in a Type-C pair the
-source leg is held. The other leg's copy of the released sequence, if it has not
-started, is then delivered whole when it arrives.
+source leg is held unless the other leg's copy has joined (`Ordering and holds`_).
+The other leg's copy of the released sequence, if it has not started, is then
+delivered whole when it arrives.
 
 A word whose bytes reach offset 16,384 ends the frame with ``pack_abort``, counts
 ``OVERSIZE``, releases the frame and drops the rest of that copy. The partition
@@ -212,34 +213,54 @@ Ordering and holds
 ~~~~~~~~~~~~~~~~~~
 
 A held leg's copies are taken only when their sequence is R+1, which lifts the
-hold. Other new copies of a held leg are dropped unmarked. A leg becomes held in a
-Type-C pair when:
+hold. Other new copies of a held leg are dropped unmarked. A hold keeps order only
+while the other leg's copy of the sequence that the held leg gave up can still
+arrive, so a hold is set only where that copy may still come. In a Type-C pair a
+leg becomes held when:
 
-- a frame it supplied is released;
+- a frame it supplied is released, unless the other leg's copy is a member of the
+  frame, because that copy is dropped with the release and will not come again;
 - it faults: on the entry of the fragment that the fault word cuts, and in the
   closing pass on every entry that is valid or where the leg had a copy;
 - one of its new copies is dropped unmarked, or one of its undecided heads is dropped.
 
+A hold that would leave both legs of a stream held lifts both instead. Let leg A
+be held for a sequence a that it gave up, so that its next copies carry
+sequences above a, and leg B for a sequence b. A's hold keeps order only if B's
+copy of a can still come, which needs B to be at or below a, and B has passed b,
+so b < a. B's hold likewise needs a < b. At most one of the two holds therefore
+waits for a copy that can still come, and with both legs held and R+1 gone on
+both, the stream would take nothing until the recovery timeout. The engine does
+not keep a and b, so it cannot tell which hold is the useful one, and it lifts
+both. Order is then given up for that stream as after a lift by a fault (`Limits`_).
+
 A hold is lifted when the other leg faults (by that leg's fault word on its own
-entry, and by its closing pass everywhere) or when the recovery timeout
-invalidates the entry. A fault therefore does not hold its leg on an entry that
-is not valid and where it had no copy: such a stream has no sequence to keep
-order against, and a hold there would refuse the leg's first frames of the
-stream until the recovery timeout. Type-B pairs have no holds, because the other
-leg is never taken.
+entry, and by its closing pass everywhere), when a hold of the other leg would
+leave both held, or when the recovery timeout invalidates the entry. A fault
+therefore does not hold its leg on an entry that is not valid and where it had
+no copy: such a stream has no sequence to keep order against, and a hold there
+would refuse the leg's first frames of the stream until the recovery timeout.
+Type-B pairs have no holds, because the other leg is never taken.
 
 Without holds, a leg that lost or was refused a frame could deliver a later one
 first, and the other leg's copy of the missing frame would then be taken as a
 history hole (for example 103, 100, 101, 102). The holds keep sequence order while
-at most one hold is lifted by a fault. After a lift, a hole may still be filled
-out of order, as IEEE 802.1CB vector recovery does.
+no hold has been lifted by a fault or by the two-hold rule. After a lift, a hole
+may still be filled out of order, as IEEE 802.1CB vector recovery does.
+
+For example, the bench's backpressure run cuts two frames of one stream in the
+output path during a long ``pbm_ready`` stall. Under the earlier rule each cut
+held its source leg, both legs ended up held with R+1 gone on both, and every
+later frame of the stream was dropped until the recovery timeout. Under the rule
+above no stream is left with both legs held, and the stream's next frame is delivered.
+The run does not show which of the two parts of the rule applied.
 
 These rules are settled as follows. The history rule stays as the interface
 specification gives it: an unmarked sequence from R-15 to R is new, as in IEEE
 802.1CB, so a hole is filled when a copy of it arrives. Frames of one stream leave
-in sequence order, except after a hold has been lifted by the other leg's fault or
-by the recovery timeout. The lift rule stays as above, and holds apply to Type-C
-pairs only.
+in sequence order, except after a hold has been lifted by the other leg's fault, by
+the two-hold rule or by the recovery timeout. The lift rule stays as above, and
+holds apply to Type-C pairs only.
 
 Faults and Type-B
 -----------------
@@ -399,6 +420,11 @@ uncertainty, 5% derate, technology LEF, without the two SRAMs):
      - 1,537
      - 0.153
      - met by 0.05 ns; at 5.93 ns met by 0.04 ns (0.155 mm²)
+   * - Holds set only where the other copy can come, two-hold rule (commit f01c62d)
+     - 9,463
+     - 1,537
+     - 0.153 (153,193 µm², 80 µm² more)
+     - met by 0.03 ns
 
 Synthesis aims at the clock it is given, so the margin was found by synthesizing
 at 5.93 ns. The cell counts include the two SRAMs and the areas do not. The task
@@ -407,7 +433,7 @@ task update with its line port, and the merge of cuts, clears and scrub visits
 into the word update, which sits on the update stage's critical path and makes
 synthesis size it up.
 
-The last two rows come from ``tools/synth.tcl`` with the engine as its top, the
+The last three rows come from ``tools/synth.tcl`` with the engine as its top, the
 slow Liberty of the cells and of the 256x64 SRAM, 4 threads, and a clock of
 6.43 ns on ``clk`` with 1.0 ns of input and output delay on every port and
 ``scan_en`` and ``test_mode`` at 0. Their slack is the layout estimate that
@@ -417,6 +443,13 @@ the CRC into the slots. The top synthesized with each engine (the flow's
 ``synth`` stage, 4 threads, with the partition's abstract of the last partition
 layout) gives 1.469 mm² and 1.412 mm² of cells outside its macros, and meets
 6.43 ns by 0.11 ns and 0.09 ns.
+
+The hold rule of commit f01c62d adds 80 µm² and leaves 0.03 ns of the estimate's
+margin, against 0.05 ns for the engine of commit c416855 in the same run. Its path
+report shows -0.47 ns, on the scrub lane's issue register, against -0.37 ns. This
+is within the spread of synthesis itself: two rewrites of the same two-hold
+function gave 153,128 µm² (met by 0.004 ns) and 154,306 µm² (met by 0.06 ns). The
+top was not synthesized again with this engine.
 
 The area of commit a6b6fd6 by register group is below, against commit 2c4dbe5.
 A group's area is its registers and clock gates, and the logic whose outputs
@@ -526,8 +559,8 @@ Model checking
 
 The protocol was checked in two Murphi models before the engine's logic was
 written, and both were brought up to the engine as built, the task lane included.
-``make -C model model`` runs three checks, about eight and a half minutes on four threads;
-the figures below are from that run.
+``make -C model model`` runs three checks, about eleven minutes on four threads;
+the figures below are from its run on commit f01c62d.
 
 .. list-table::
    :header-rows: 1
@@ -537,22 +570,30 @@ the figures below are from that run.
      - Scope
      - Result
    * - ``recovery_messages``
-     - One stream, two legs, four frames of four bytes with the sequence in byte 2, history of 3, any split into fragments, one fault, one corrupted byte, any interleaving of the legs.
-     - No error, 1,184,329 states, 5 s.
+     - One stream, two legs, four frames of four bytes with the sequence in byte 2, history of 3, any split into fragments, one fault, one corrupted byte, two cuts from the output path (of the open frame, an undecided copy or a deciding head), any interleaving of the legs.
+     - No error, 21,195,366 states, 100 s.
    * - ``engine_pipeline``
      - One pair, three streams, three lines, the SRAM read at the input, the read-ahead line compare and slot, the lookup with allocation, the update on the line, write-back of unreferenced lines, fragment starts of a port at least 2 cycles apart, no task.
-     - No error, 7,003,884 states, 274 s.
+     - No error, 7,003,884 states, 286 s.
    * - ``engine_pipeline_tasks``
      - As above on two streams and two lines, with a task of any entry issued in any cycle that no fragment start or write-back takes, its compare a cycle ahead, its update in its line merged after the word update of the same line, or in a free line while another stays free, and its cancel; made from the same file.
-     - No error, 5,028,021 states, 215 s.
+     - No error, 5,028,021 states, 229 s.
 
 The message model checks ownership (an open frame's source is a member copy; an
 east stream is open exactly while its frame is), data (every delivered byte is the
 sent frame's byte at its offset, and a frame ending without abort is whole and
-uncorrupted), no duplicate, sequence order while no hold has been lifted by a
-fault, no good frame lost when no leg faults and no byte is corrupted, and that
-no state is stuck. A fault counts as giving up order where it lifts a hold, and
-where it holds nothing on a stream that is not valid (`Ordering and holds`_). The
+uncorrupted), no duplicate, sequence order while order has not been given up, no good frame
+lost other than a cut one while no leg faults, no byte is corrupted and order has
+not been given up, that both legs of the stream are never held, and that no state
+is stuck. Order counts as given up where a fault lifts a hold or holds nothing on
+a stream that is not valid, where the two-hold rule lifts both holds, and where a
+cut drops a head or an undecided copy (`Ordering and holds`_, `Limits`_). The
+model therefore checks that the release rule for a joined copy keeps order, and
+that the two-hold rule leaves no stream stuck, but not the order after a lift. With the
+two-hold rule taken out, the model fails the never-both-held check after 784
+states, and without that check the no-loss check after 7,513,545 states, on two
+cuts that leave both legs held and drop the later frames, as in the backpressure
+run. The
 pipeline model checks that the update stage and every task always find the newest
 entry, that the lookup sees the newest entry except for the writes of the update
 stage and of a task in the same cycle and flags exactly those, that the
@@ -569,8 +610,9 @@ cycles apart no error was found before the 280 s time-out, which is not a proof.
 The line count therefore rests on the rate of fragment starts (`Limits`_).
 
 The models leave out sequence wrap, the recovery timeout and age limit, Type-B,
-untagged frames, cuts and oversize frames, and more than one stream in the
-message model. The pipeline model checks where a task's update lands, not what
+untagged frames and oversize frames, cuts in the pipeline model, a cut report
+that arrives after its frame has ended, and more than one stream in the message
+model. The pipeline model checks where a task's update lands, not what
 it does to the entry, and its tasks cancel only for want of a free line. The Murphi clean-leg property (``CHECK_CLEAN_LEG``) is off, because
 it fails (`Limits`_).
 
@@ -601,6 +643,10 @@ Decisions that the models forced
      - A copy takes the partner seed at a fragment start only as a member of the open frame; a new copy takes it at its join.
    * - A first frame on a stream that was not valid was released, which held its leg, and the leg's fault then cleared that hold, so that its later frame went ahead of the other leg's copy of the first.
      - A fault adds its hold to one that the leg has already.
+   * - Two cuts released frames of both legs, each holding its source leg, and with R+1 gone on both legs every later frame was lost.
+     - A release does not hold its source when the other leg's copy has joined, and a hold that would leave both legs held lifts both.
+   * - A cut of a leg's undecided head held nothing, and the leg's next frame went ahead of the other leg's copy of the cut one.
+     - Listed in `Limits`_; the model counts such a cut as giving up order.
 
 Limits
 ------
@@ -612,6 +658,9 @@ These are known weaknesses of the protocol and of the engine as built.
 - The partner seed is taken when a member copy starts a fragment or a new copy joins. A copy whose counts only match later, after the source has come back, cannot take over without a CRC.
 - When the lagging leg is the source of an open frame, the leading leg's newer copies are refused meanwhile, and a fault of the lagging leg then loses them (clean-leg counterexample below).
 - Two faults in a short time can lift a hold and let a history hole be filled out of order.
+- A hold that would leave both legs held lifts both. Where one of the two still waited for a copy that can come, that copy may then fill a history hole out of order. The engine keeps no per-leg sequence of a hold, and the entry has no spare bit for one, so it cannot keep the useful hold alone.
+- A member copy that has reached its ``frame_end`` without passing is set to none, so a later release of its frame no longer sees that it joined and holds the source leg. The hold then waits for a copy that will not come. The leg's next copy with sequence R+1, a hold of the other leg or a fault lifts it.
+- A cut of a head before its decision, or of an undecided copy, drops the copy without holding its leg. The leg may then deliver a later frame ahead of the other leg's copy of the cut one, which fills the hole out of order. The message model found this once cuts were added to it, and counts such a cut as giving up order.
 - A fault holds its leg only on entries that are valid or where it had a copy. On a stream that is not valid and that the faulted leg had not started, the leg may therefore deliver a later frame ahead of an older one that the other leg brings afterwards, which fills the hole out of order. The message model counts this as giving up order, as a lifted hold does.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
 - A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
@@ -643,8 +692,9 @@ traced. A frame left open on one leg was ended with ``pack_abort`` and counted i
 ``AGE_EXPIRED`` after three ticks. The cases of the test plan below have not been
 run as directed tests.
 
-The top-level bench (``tb/run.sh``, the simulator that sign-off uses) gives the
-results below on the engine of commit a6b6fd6, as on that of commit 2c4dbe5.
+The top-level bench (``tb/run.sh``, the simulator that sign-off uses) passes all
+twelve runs on the engine of commit f01c62d. On commit c416855, eleven passed and
+backpressure failed, as below.
 
 .. list-table::
    :header-rows: 1
@@ -653,18 +703,18 @@ results below on the engine of commit a6b6fd6, as on that of commit 2c4dbe5.
    * - Run
      - Result
      - Cause of a failure
-   * - latency, faults, typeb, heads, errors, age, registers, resets, replay
+   * - workload, latency, faults, typeb, heads, errors, age, registers, resets, recovery, replay
      - pass
      -
-   * - workload
+   * - backpressure (commit c416855)
      - fail
-     - ``FIFO_FULL_ABORTS`` went up by 564, expected 0: packer cuts on head words that find both words of their packer taken, the older word still waiting for the arbiter. Every frame is then delivered by the other leg's copy, and the engine's words are as the interface gives them.
-   * - backpressure
-     - fail
-     - Stops at 49,707 ns on the packer's assertion that the abort of cut stream 02f of pair 6, leg 0, is lost because stream 02a already waits. A packer keeps one waiting abort at a time.
-   * - recovery
+     - Frame 159 (pair 2, index 49) is lost after the 3,000-cycle ``pbm_ready`` stall. The two frames of its stream before it were cut by the output path, and each cut held its source leg, so both legs were held with R+1 gone on both (`Ordering and holds`_).
+   * - backpressure (commit f01c62d)
      - pass
-     - Frame 25 (pair 2, index 110, sequence 37643) is lost: leg 1's copy comes while sequence 37645 is open, and one open frame per stream drops it. The copy completes its sequence 3 cycles before that frame ends, within the bench's 8-cycle guard, where either outcome keeps to the specification. Frames 901 and 902 of the clean-leg case are counted as lost under that limit, as the bench allows.
+     - 480 frames sent, 311 delivered, 134 aborted, no frame lost.
+
+The comparison below was made on the engines of commits a6b6fd6 and 2c4dbe5,
+before the output path's packer and FIFO changes.
 
 To compare two engines, an extra module bound into ``ure_engine_recovery``,
 kept outside the repository, wrote every cycle's packer word, counter events,
