@@ -440,11 +440,13 @@ A fault (LOS or LOF) closes all copies on its leg. A frame whose copy on the
 other leg is open goes on from that copy and loses nothing. A frame with no open
 copy on the other leg ends with ``pbm_abort`` and its sequence is released, so
 that the other leg's copy is delivered whole when it arrives. The leg whose copy
-was released, or whose fault closed it, is then held. A new copy on a held leg
-is taken only if it carries the sequence that follows the recovery sequence, and
-other new copies are discarded unmarked for the other leg to deliver, so that the
-stream's frames stay in sequence order. The hold ends when the held leg opens a
-frame or the other leg has a fault.
+was released, or whose fault closed it, is then held, unless the other leg's
+copy had already joined the frame. A new copy on a held leg is taken only if it
+carries the sequence that follows the recovery sequence, and other new copies
+are discarded unmarked for the other leg to deliver, so that the stream's frames
+stay in sequence order. The hold ends when the held leg opens a frame, when the
+other leg has a fault, or when a hold of the other leg would leave both legs
+held, which lifts both.
 
 A frame that ends with ``pbm_abort`` on a bad verdict also releases its sequence,
 so that a good copy on the other leg that has not yet started is delivered
