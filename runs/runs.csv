@@ -33,3 +33,4 @@ top_2c99d8c,ure_top,2c99d8c with the FIFO of 8978458,grt (overflow 3798 tracks s
 die_split_c416855,both,c416855 (synthesis reports),split (equal utilization refused at 102.5%; partitions sized for 83.5% at 1768.80 um; top 127.0% planned),not run,not run,not run,not run,not run,not run,127.0,packers_and_split.rst
 top_c416855,ure_top,c416855 at 1768.80 um partitions,floorplan (placement stops at 113.6% with GPL-0301),not run,not run,not run,not run,not run,not run,113.6,packers_and_split.rst
 partition_c416855,ure_partition,822412d (partition RTL as at c416855) at 1768.80 um,final (routed; ECO; fill; GDS),0.480,0.00,0.080,0,0,426146,79.8,packers_and_split.rst
+signoff_c64880a,ure_partition,c64880a (layout of partition_c416855),signoff run (28 checks pass; mutants fail),0.283,0.00,0.058,0,0,426146,not run,signoff_c64880a.rst
