@@ -88,12 +88,13 @@ early-partition-netlist:
 early-top-netlist:
 	signoff run signoff/ure_top.toml --early build/ure_top/synth/synth.v --out build/ure_top/early_synth -j 8
 
-# continuous integration, the README's test command: the bench on the RTL,
-# both levels at full size as far as their runs go (the partition to its
-# abstract, which the top places, the top to its final layout), the early
-# constraint checks and the floorplan and scan targets. A level that stops
-# in a stage passes only where tb/pending lists that stage, and a level that
-# does not place is judged on its netlist and floorplan.
+# continuous integration, the README's test command: the bench and its
+# mutants on the RTL, both levels at full size as far as their runs go (the
+# partition to its abstract, which the top places, the top to its final
+# layout), the early constraint checks and the floorplan and scan targets.
+# A level that stops in a stage passes only where tb/pending lists that
+# stage, and a level that does not place is judged on its netlist and
+# floorplan.
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
 ci: pending-keys ci-function ci-place ci-early ci-floorplan check-cases ci-equiv
 
@@ -113,9 +114,10 @@ pending-keys:
 	python3 flow/pending.py --pending build/ci/pending_case --known $(foreach key,$(PENDING_KEYS),'$(key)'); \
 	  test $$? -eq 1
 
+# mutants run since the bench first passed; coverage joins at RTL freeze
 ci-function:
-	signoff run signoff/ure_top.toml --only lock,design,bench --out build/ci/top_function -j 8
-	signoff run signoff/ure_partition.toml --only lock,design,bench --out build/ci/partition_function -j 8
+	signoff run signoff/ure_top.toml --only lock,design,bench,mutants --out build/ci/top_function -j 8
+	signoff run signoff/ure_partition.toml --only lock,design,bench,mutants --out build/ci/partition_function -j 8
 
 # The top places the partition by its abstract. Where the partition's own
 # run to its abstract stops on a pending row (global routes that overflow),
