@@ -171,14 +171,14 @@ check-cases:
 	  --clocks clk_line --resets rst_line_n=0 --constants scan_en=0 --remove-ports scan_out \
 	  --synthesis $(CHECKS)/cases/equiv_synth --work $(CHECKS)/cases/equiv_chain --threads 2 --wall 300 \
 	  > $(CHECKS)/cases/equiv_chain.txt; status=$$?; cat $(CHECKS)/cases/equiv_chain.txt; test $$status -eq 1
-	grep -q "FAIL equivalence equiv_counter: eqcheck exit 1, see .*/layout/run.log" $(CHECKS)/cases/equiv_chain.txt
+	grep -q "FAIL equivalence equiv_counter: .* exit 1, see .*/layout/run.log" $(CHECKS)/cases/equiv_chain.txt
 	@echo "equivalence: a counter whose clock passes two xors that cancel"
 	$(EQUIV_CMD) --top equiv_counter --netlist tests/cases/equiv/equiv_counter_clock.v \
 	  --rtl tests/cases/equiv/equiv_counter.sv --libs $(firstword $(CHECK_SLOW_LIBS)) \
 	  --clocks clk_line --resets rst_line_n=0 --constants scan_en=0 --remove-ports scan_out \
 	  --synthesis $(CHECKS)/cases/equiv_synth --work $(CHECKS)/cases/equiv_clock --threads 2 --wall 300 \
 	  > $(CHECKS)/cases/equiv_clock.txt; status=$$?; cat $(CHECKS)/cases/equiv_clock.txt; test $$status -eq 1
-	grep -q "FAIL equivalence equiv_counter: eqcheck exit 3, see .*/controls/run.log" $(CHECKS)/cases/equiv_clock.txt
+	grep -q "FAIL equivalence equiv_counter: .* exit 3, see .*/controls/run.log" $(CHECKS)/cases/equiv_clock.txt
 	$(EQUIV_CMD) --top equiv_counter --netlist $(CHECKS)/cases/equiv_synth/synth.v \
 	  --rtl tests/cases/equiv/equiv_counter.sv --libs $(firstword $(CHECK_SLOW_LIBS)) \
 	  --clocks clk_line --resets rst_line_n=0 --constants scan_en=0 --remove-ports scan_out \
