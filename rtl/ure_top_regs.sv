@@ -239,9 +239,14 @@ module ure_top_regs (
             recovery_timeout <= write_data[11:8];
           end
           ADDRESS_IRQ_ENABLE: irq_enable <= write_data[4:0];
+          // one constant slice per port, because a variable slice on the left
+          // becomes a select at a negative offset in the synthesis netlist,
+          // and the simulator reads that select as zero
           default: begin
-            if (address[9:4] == 6'h01) begin
-              window_base[12*address[3:0] +: 12] <= write_data[11:0];
+            for (int p = 0; p < 16; p++) begin
+              if (address == 10'h010 + 10'(p)) begin
+                window_base[12*p +: 12] <= write_data[11:0];
+              end
             end
           end
         endcase
