@@ -470,7 +470,7 @@ module ure_tb;
         port = 2 * pair + leg;
         length = 64 + env.rand_range(0, 63);
         pieces.delete();
-        for (int idle = 0; idle < step % 4; idle++) pieces.push_back(idle_piece());
+        for (int idle = 0; idle < (step + step / 8) % 4; idle++) pieces.push_back(idle_piece());
         id = env.new_frame(pair, 16 + step + 32 * vlan, length, 1'b1, vlan[0], env.rand_range(0, 65535));
         pieces.push_back(env.whole(id));
         if (step >= 16) begin
@@ -575,6 +575,64 @@ module ure_tb;
     env.check(value[IRQ_LEG_FAULT] === 1'b1, "IRQ_STATUS.leg_fault not set after faults");
     fault_pulses();
     fault_between_fragments();
+    generation_wrap();
+    ingress_overflow();
+  endtask
+
+  // fault storms on all four ports of partition 0 at once overflow their skid fifos; an overflow
+  // closes the port's copies as a fault does, and each port must then deliver a frame
+  task automatic ingress_overflow();
+    int id;
+    int value;
+    logic [31:0] status;
+    counter_snapshot();
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    env.align_ports(0, 3, 40);
+    for (int port = 0; port < 4; port++) begin
+      env.fault_storm(port, 20);
+      env.push_idle(port, 100);
+      id = env.new_frame(port / 2, 68 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{env.whole(id)}));
+    end
+    finish_traffic();
+    counter_delta(CNT_INGRESS_OVERFLOW, value);
+    env.check(value > 0, "INGRESS_OVERFLOW did not count the fault storms on four ports");
+    reg_read(REG_IRQ_STATUS, status);
+    env.check(status[IRQ_OVERFLOW] === 1'b1, "IRQ_STATUS.ingress_overflow not set after an overflow");
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_FIFO_FULL_ABORTS});
+  endtask
+
+  // 70 faults, each after a fragment start, on every port of partition 0: within one scrub pass
+  // the ports reach a generation that a stale entry may hold and drop their fragments until the
+  // pass ends. Two passes later each port must deliver a frame again. A step makes three ingress
+  // words, so it takes 10 cycles, above a port's share of the round robin, and ports 1 and 3
+  // start when ports 0 and 2 are done.
+  task automatic generation_wrap();
+    int id;
+    int fault_edges;
+    counter_snapshot();
+    fault_edges = env.leg_fault_edges;
+    env.align_ports(0, 3, 40);
+    env.push_idle(1, 700);
+    env.push_idle(3, 700);
+    for (int step = 0; step < 70; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        id = env.new_frame(port / 2, 60 + port, 100, 1'b1, 1'b0, 0);
+        env.frames[id].never = 1'b1;
+        void'(env.push_burst(port, '{env.whole(id)}, 6, 1'b0));
+        env.push_fault(port, 1, step[0]);
+        env.push_idle(port, 3);
+      end
+    end
+    env.align_ports(0, 3, 2000);
+    for (int port = 0; port < 4; port++) begin
+      id = env.new_frame(port / 2, 64 + port, 150, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{env.whole(id)}));
+    end
+    finish_traffic();
+    expect_delta(CNT_LEG_FAULTS, env.leg_fault_edges - fault_edges);
+    expect_delta(CNT_TRUNCATED, 280);
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_INGRESS_OVERFLOW});
   endtask
 
   // 80 fault pulses on one port, faster than its contexts can be scrubbed, then frames on that port alone
@@ -748,6 +806,8 @@ module ure_tb;
     int ids[$];
     int id;
     int value;
+    int hec_corrected;
+    int hec_uncorrectable;
     gem_piece_t pieces[$];
     gem_piece_t other[$];
     int seqs[$];
@@ -755,6 +815,10 @@ module ure_tb;
     env.cfg_active_leg = 8'h00;
     standard_config(8'h7F);
     counter_snapshot();
+
+    // every header error of one and two bits, and some of three and four, on partition 0's ports
+    env.hec_sweep(0, 4, 24, hec_corrected, hec_uncorrectable);
+    env.align_ports(0, 3, 40);
 
     // header errors on leg 0: one bit, two bits, the parity bit, three bits
     env.make_frames(0, 1, 5, 100, 1'b0, env.rand_range(0, 65535), ids);
@@ -852,8 +916,8 @@ module ure_tb;
     void'(env.push_burst(14, pieces, 105 + 5 + 80, 1'b1));
     finish_traffic();
 
-    expect_delta(CNT_HEC_CORRECTED, 3);
-    expect_delta(CNT_HEC_UNCORRECTABLE, 1);
+    expect_delta(CNT_HEC_CORRECTED, 3 + hec_corrected);
+    expect_delta(CNT_HEC_UNCORRECTABLE, 1 + hec_uncorrectable);
     expect_delta(CNT_FCS_ERRORS, 6);
     expect_delta(CNT_WINDOW_MISS, 4);
     expect_delta(CNT_OVERSIZE, 1);
@@ -864,6 +928,82 @@ module ure_tb;
     counter_delta(CNT_UNTAGGED_DISCARDED, value);
     env.check(value >= 4 && value <= 6, $sformatf("UNTAGGED_DISCARDED went up by %0d, expected 4 to 6", value));
     expect_quiet_counters('{CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS, CNT_LEG_FAULTS});
+    burst_ends();
+  endtask
+
+  // Partition 0's ports: bursts that end inside a gem frame with the end mark in each lane, frames
+  // whose last byte comes with los high or a cycle before it, and a fault storm that backs up a
+  // port's ingress words ahead of a frame. A burst starts in lane 0, since the idle before it
+  // closes the last short word.
+  task automatic burst_ends();
+    int id;
+    int length;
+    int truncated;
+    int fault_edges;
+    int faults;
+    counter_snapshot();
+    fault_edges = env.leg_fault_edges;
+    truncated = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      env.align_ports(0, 3, 40);
+      for (int port = 0; port < 4; port++) begin
+        id = env.new_frame(port / 2, 200 + 4 * lane + port, 100, 1'b1, 1'b0, env.rand_range(0, 65535));
+        void'(env.push_burst(port, '{env.whole(id)}, 5 + 40 + lane, 1'b1));
+        truncated++;
+      end
+
+      // nothing follows on the port, so only the end mark can close the fragment
+      drain(100);
+      expect_delta(CNT_TRUNCATED, truncated);
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int port = 0; port < 4; port++) begin
+        length = 100 + lane;
+        env.align_ports(port, port, 40);
+        id = env.new_frame(port / 2, 216 + 4 * lane + port, length, 1'b1, 1'b0, env.rand_range(0, 65535));
+        env.burst_fault_at(port, '{env.whole(id)}, 5 + length - 1, 8);
+        truncated++;
+        env.push_idle(port, 40);
+        id = env.new_frame(port / 2, 232 + 4 * lane + port, length, 1'b1, 1'b0, env.rand_range(0, 65535));
+        void'(env.push_burst(port, '{env.whole(id)}));
+        env.push_fault(port, 8, 1'b1);
+      end
+    end
+
+    // untagged frames with and without a vlan tag in every lane alignment: pair 0 passes them from
+    // leg 0, pair 1 discards them on both legs
+    env.cfg_untagged = 16'h0001;
+    reg_write(REG_UNTAGGED, {16'd0, env.cfg_untagged});
+    for (int align = 0; align < 4; align++) begin
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        for (int port = 0; port < 4; port++) begin
+          gem_piece_t pieces[$];
+          if (port == 1) continue;
+          env.align_ports(port, port, 20);
+          for (int idle = 0; idle < align; idle++) pieces.push_back(idle_piece());
+          id = env.new_frame(port / 2, 180 + 8 * (port % 2) + 2 * align + vlan, 90 + align, 1'b0, vlan[0], 0);
+          pieces.push_back(env.whole(id));
+          void'(env.push_burst(port, pieces));
+        end
+      end
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      env.align_ports(0, 3, 40);
+      env.fault_storm(port, 6);
+      truncated += 6;
+      id = env.new_frame(port / 2, 248 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{env.whole(id)}));
+    end
+    finish_traffic();
+    faults = env.leg_fault_edges - fault_edges;
+    env.check(faults == 32 + 24, $sformatf("the bench drove %0d fault edges, meant 56", faults));
+    expect_delta(CNT_LEG_FAULTS, faults);
+    expect_delta(CNT_TRUNCATED, truncated);
+    expect_delta(CNT_UNTAGGED_DISCARDED, 16);
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_OVERSIZE,
+                            CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
   endtask
 
   // east stalls under full load
@@ -1537,6 +1677,19 @@ module ure_tb;
         env.push_idle(leg1, number == 12 ? 250 : 600);
         void'(env.push_burst(leg1, '{env.whole(ids[0])}));
       end
+      14: begin
+        // partner_seed_while_busy: leg 1 opens N and ends its first fragment, leg 0 joins behind it;
+        // leg 1 then carries another stream and never brings N's rest, so leg 0's next fragment
+        // must take over from the partner seed that leg 1's context holds for N
+        id = env.new_frame(pair, 114, 300, 1'b1, 1'b0, env.rand_range(0, 65535));
+        void'(env.push_burst(leg1, '{piece(id, 0, 60, 1'b0)}));
+        env.push_idle(leg1, 10);
+        void'(env.push_burst(leg1, '{env.whole(env.new_frame(pair, 115, 300, 1'b1, 1'b0, env.rand_range(0, 65535)))}));
+        env.push_idle(leg0, 8);
+        void'(env.push_burst(leg0, '{piece(id, 0, 60, 1'b0)}));
+        env.push_idle(leg0, 100);
+        void'(env.push_burst(leg0, '{piece(id, 60, 240, 1'b1)}));
+      end
       default: begin
         // write_back_pressure: 1-byte gem frames of eight streams on both legs at line rate
         for (int n = 0; n < 8; n++) ids.push_back(env.new_frame(pair, 120 + n, 64, 1'b1, 1'b1, env.rand_range(0, 65535)));
@@ -1559,6 +1712,8 @@ module ure_tb;
     // pairs whose earlier cases have no fault, so that no closing pass is still running
     recovery_case(4, 12);
     recovery_case(0, 13);
+    recovery_case(0, 14);
+    recovery_case(1, 14);
     finish_traffic();
     foreach (recovery_aborts[stream]) begin
       aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;

@@ -1172,6 +1172,117 @@ package ure_tb_pkg;
       if (leg1.size() > 0) void'(push_burst(2 * pair + 1, leg1));
     endfunction
 
+    // bch syndrome of an error pattern; header bit j (1 to 39) weighs x^(j-1), bit 0 is the parity bit
+    function logic [11:0] hec_syndrome(logic [39:0] flip);
+      logic [11:0] column;
+      logic [11:0] syndrome;
+      column = 12'd1;
+      syndrome = '0;
+      for (int position = 1; position < 40; position++) begin
+        if (flip[position]) syndrome ^= column;
+        column = column[11] ? ({column[10:0], 1'b0} ^ HEC_POLY) : {column[10:0], 1'b0};
+      end
+      return syndrome;
+    endfunction
+
+    function int hec_key(logic [39:0] flip);
+      return {19'd0, ^flip, hec_syndrome(flip)};
+    endfunction
+
+    // Idle headers with every error pattern of one and two bits, which must be corrected, and
+    // patterns of three and four bits that no pattern of two bits or fewer explains, which must
+    // not. Returns the counts that HEC_CORRECTED and HEC_UNCORRECTABLE must rise by.
+    function void hec_sweep(int first_port, int ports, int wrong_count, ref int corrected, ref int uncorrectable);
+      bit explained[int];
+      logic [39:0] flip;
+      gem_piece_t bursts[16][$];
+      gem_piece_t gem;
+      int port;
+      int placed;
+      int first;
+      int second;
+      int third;
+      int fourth;
+      int tries;
+      corrected = 0;
+      uncorrectable = 0;
+      explained[hec_key('0)] = 1'b1;
+      for (int a = 0; a < 40; a++) begin
+        for (int b = a; b < 40; b++) begin
+          flip = '0;
+          flip[a] = 1'b1;
+          flip[b] = 1'b1;
+          explained[hec_key(flip)] = 1'b1;
+          gem = idle_piece();
+          gem.header_flip = flip;
+          port = first_port + corrected % ports;
+          bursts[port].push_back(gem);
+          corrected++;
+        end
+      end
+      for (int p = first_port; p < first_port + ports; p++) begin
+        for (int n = 0; n < bursts[p].size(); n += 40) begin
+          gem_piece_t pieces[$];
+          for (int k = n; k < n + 40 && k < bursts[p].size(); k++) pieces.push_back(bursts[p][k]);
+          void'(push_burst(p, pieces));
+          push_idle(p, 4);
+        end
+      end
+
+      // an uncorrectable header drops the rest of its burst, so each stands alone
+      placed = 0;
+      tries = 0;
+      while (placed < wrong_count && tries < 100000) begin
+        tries++;
+        first = rand_range(0, 39);
+        second = rand_range(0, 39);
+        third = rand_range(0, 39);
+        fourth = (placed % 2 == 0) ? -1 : rand_range(0, 39);
+        if (first == second || first == third || second == third || fourth == first || fourth == second || fourth == third) continue;
+        flip = '0;
+        flip[first] = 1'b1;
+        flip[second] = 1'b1;
+        flip[third] = 1'b1;
+        if (fourth >= 0) flip[fourth] = 1'b1;
+        if (explained.exists(hec_key(flip))) continue;
+        gem = idle_piece();
+        gem.header_flip = flip;
+        port = first_port + placed % ports;
+        void'(push_burst(port, '{gem}));
+        push_idle(port, 4);
+        placed++;
+      end
+      check(placed == wrong_count, $sformatf("found %0d uncorrectable header patterns, meant %0d", placed, wrong_count));
+      uncorrectable = placed;
+    endfunction
+
+    // a burst whose byte at fault_at is presented with los high, then los for fault_cycles in all
+    function void burst_fault_at(int port, gem_piece_t pieces[$], int fault_at, int fault_cycles);
+      line_item_t item;
+      void'(push_burst(port, pieces, fault_at + 1, 1'b0));
+      item = port_queue[port].pop_back();
+      item.los = 1'b1;
+      port_queue[port].push_back(item);
+      push_fault(port, fault_cycles - 1, 1'b0);
+    endfunction
+
+    // one-cycle faults, each after a burst cut at its first byte: two ingress words a pulse
+    function void fault_storm(int port, int pulses);
+      line_item_t item;
+      item.valid = 1'b1;
+      item.burst_start = 1'b1;
+      item.burst_end = 1'b0;
+      item.los = 1'b0;
+      item.lof = 1'b0;
+      item.data = 8'h00;
+      item.frame = -1;
+      item.offset = -1;
+      for (int n = 0; n < pulses; n++) begin
+        port_queue[port].push_back(item);
+        push_fault(port, 1, n[0]);
+      end
+    endfunction
+
   endclass
 
 endpackage
