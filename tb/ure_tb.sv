@@ -816,9 +816,17 @@ module ure_tb;
     standard_config(8'h7F);
     counter_snapshot();
 
-    // every header error of one and two bits, and some of three and four, on partition 0's ports
-    env.hec_sweep(0, 4, 24, hec_corrected, hec_uncorrectable);
-    env.align_ports(0, 3, 40);
+    // every header error of one and two bits, and some of three and four, on each partition's ports
+    hec_corrected = 0;
+    hec_uncorrectable = 0;
+    for (int partition = 0; partition < 4; partition++) begin
+      int corrected;
+      int uncorrectable;
+      env.hec_sweep(4 * partition, 4, 24, corrected, uncorrectable);
+      hec_corrected += corrected;
+      hec_uncorrectable += uncorrectable;
+    end
+    env.align_ports(0, 15, 40);
 
     // header errors on leg 0: one bit, two bits, the parity bit, three bits
     env.make_frames(0, 1, 5, 100, 1'b0, env.rand_range(0, 65535), ids);
