@@ -39,7 +39,7 @@ its figures are kept for reference only.
 | Latency, uncontended | at most 44 cycles | 42 cycles | bench, latency | met |
 | Bench, every run | pass | 12 of 12 runs pass, also on the partition's netlists | signoff c64880a | met |
 | Coverage | 90% of lines and branches | 97.0% and 96.6% (partition's sign-off, all its modules) | signoff c64880a | met at the partition |
-| Mutants | 26 of 30, 14 of 20 | partition 11 of 30 and 11 of 20 | signoff c64880a | missed, listed |
+| Mutants | 26 of 30, 14 of 20 | partition 23 of 30 and 15 of 20; top 19 of 30 and 10 of 20 | mutant check on commits ac5bedc and e8c9e17 | control met at the partition, the rest missed, listed |
 | Insertion delay | at most 5.1 ns | 2.16 ns (flat, layouts of commit 28e3138) | runs/project_checks.rst | not measured on the present RTL |
 | Skew over both levels | at most 0.7 ns | 0.644 ns (flat, layouts of commit 28e3138) | runs/project_checks.rst | not measured on the present RTL |
 | Hold-buffer area | under 2% | partition 0.42% (1,802 of 426,146 um²) | partition_c416855 | partition met, top open |
@@ -80,8 +80,10 @@ Open (each is a row of `tb/pending`, the project's one pending list):
   and equivalence on a final netlist are not measured.
 - Utilization: the partition sits at 79.8% of its rows, sized so that it
   routes, against the specification's 62%.
-- Mutants: the bench catches 11 of 30 and 11 of 20 of the partition's drawn
-  mutants; the survivors get better tests.
+- Mutants: the bench catches 23 of 30 of the partition's drawn mutants (26
+  needed) and 15 of 20 in its control logic (14 needed), and 19 of 30 and 10
+  of 20 of the top's. The partition's survivors change logic that its ports
+  cannot show (`tb/README.rst`); the top's have not all been analysed.
 - RTL freeze is not declared; coverage joins CI at freeze.
 
 ## Using the repository
