@@ -13,23 +13,29 @@ if {$::env(BLOCK_ANTENNAS) ne ""} {
   source $::env(BLOCK_ANTENNAS)
 }
 
-# first routes, then repairs on them
+# First routes, then repairs on them. The repaired design is routed afresh,
+# so that the overflow is read from a full report, and where its detours
+# move the worst paths further rounds of repair follow (GRT_REPAIR_ROUNDS).
+# An overflow stops the next stage, not this one.
 set_layer_adjustments
 global_route -allow_congestion
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
-detailed_placement
-global_route -end_incremental
+for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  detailed_placement
+  global_route -end_incremental
 
-# The repaired design is routed afresh, so that the overflow is read from a
-# full report. An overflow stops the next stage, not this one.
-with_output_to_variable report {
-  global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+  with_output_to_variable report {
+    global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+  }
+  puts $report
+  estimate_parasitics -global_routing
+  puts "global route, round $round"
+  report_worst_slack -max
 }
-puts $report
 set overflow [flow_route_overflow $report]
 
 # antennas, with diodes, on the global routes

@@ -3,11 +3,13 @@ include tools/tools.mk
 include flow/$(LEVEL).mk
 
 THREADS ?= 8
-# global-route overflow that detailed routing still starts from, for trials only
+# global-route overflow, in tracks, that detailed routing still starts from
 export ROUTE_OVERFLOW ?= 0
 # slew and capacitance limits kept in hand after the clock tree, in percent
 export SLEW_MARGIN ?= 0
 export CAP_MARGIN ?= 0
+# rounds of repair on the global routes, each followed by a full route
+export GRT_REPAIR_ROUNDS ?= 1
 BUILD := build/$(LEVEL)
 # settings given on make's command line are hashed into every stage too
 COMMAND_LINE_VARS := $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))

@@ -15,6 +15,21 @@ if {[info exists ::env(PORT_STRIP)]} {
   set strip_right [expr {[$core xMin] + round($::env(PORT_STRIP) * [$block getDbUnitsPerMicron])}]
   set strip_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $strip_right [$core yMax]]
 }
+# The channels between the top's SRAM pairs open only to the west, so every
+# route of their cells leaves that way; rows over the SRAM column are filled
+# at most to SRAM_COLUMN_DENSITY percent.
+set column_blockage ""
+if {[info exists ::env(SRAM_COLUMN_DENSITY)]} {
+  set core [$block getCoreArea]
+  set column_west [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[string match RM_* [[$inst getMaster] getName]]} {
+      set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
+    }
+  }
+  set column_blockage [odb::dbBlockage_create $block $column_west [$core yMin] [$core xMax] [$core yMax]]
+  $column_blockage setMaxDensity $::env(SRAM_COLUMN_DENSITY)
+}
 set placement_options [list -timing_driven -density $::env(PLACE_DENSITY)]
 if {[info exists ::env(GPL_ROUTABILITY_DRIVEN)] && $::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend placement_options -routability_driven
@@ -22,6 +37,9 @@ if {[info exists ::env(GPL_ROUTABILITY_DRIVEN)] && $::env(GPL_ROUTABILITY_DRIVEN
 global_placement {*}$placement_options
 if {$strip_blockage ne ""} {
   odb::dbBlockage_destroy $strip_blockage
+}
+if {$column_blockage ne ""} {
+  odb::dbBlockage_destroy $column_blockage
 }
 
 # scan chains, stitched by location

@@ -4,10 +4,11 @@ export SYNTH_SDC = constraints/ure_top.func.sdc
 export MACRO_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist ure_partition
 export BLACKBOXES = ure_partition
 
-# floorplan: a 3135 x 2230 um die (6.99 mm2) with the partitions in a column
-# on its west edge, a strip of rows west of them for the framer ports'
-# buffers, and the top region east of them
-export DIE_WIDTH = 3135.0
+# floorplan: the partitions in a column on the die's west edge, a strip of
+# rows west of them for the framer ports' buffers, and the top region east
+# of them. The top's logic does not fit the specification's 7 mm2, so the
+# die is 3720 x 2230 um (8.30 mm2) until the top is made smaller.
+export DIE_WIDTH = 3720.0
 export DIE_HEIGHT = 2230.0
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 3.78
@@ -43,6 +44,9 @@ SCAN_CLOCKS = clk_line clk_fabric
 SCAN_NETLISTS = build/ure_partition/final/final.v
 SCAN_CHAIN_FILES = $(foreach offset,0 4 8 12,build/ure_partition/place/scan_chains.txt:$(offset))
 export PLACE_DENSITY = 0.70
+# The channels between SRAM pairs filled to 85% and overflowed at their
+# mouths by 397 tracks; at half density they overflow by 7 to 18.
+export SRAM_COLUMN_DENSITY = 50
 # Sign-off's slow corner takes 1.12 times the extracted capacitance, which
 # cost the first full top 0.19 ns of setup and broke the slew limit on two
 # SRAM data pins, so the repairs keep that much in hand.
@@ -64,6 +68,11 @@ export BLOCK_ANTENNA_MASTERS = ure_partition
 export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_SETUP_MISS = 0.1
 export ECO_ROUNDS = 3
+# A second round of repair on the global routes takes the setup miss from
+# -0.32 to -0.07 ns. Up to 20 tracks of overflow stay at the SRAM pins'
+# edges, and detailed routing starts from them.
+export GRT_REPAIR_ROUNDS = 2
+export ROUTE_OVERFLOW = 20
 
 # picture of the final layout, in um a pixel
 PICTURE_RESOLUTION = 4.0
