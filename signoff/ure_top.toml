@@ -27,10 +27,38 @@ gds = "build/ure_partition/final/final.gds"
 lib = { slow = "build/ure_partition/abstract/ure_partition_slow.lib", typical = "build/ure_partition/abstract/ure_partition_typ.lib", fast = "build/ure_partition/abstract/ure_partition_fast.lib" }
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["rst_fabric_n", "rst_line_n"]
-reason = "outside reset pins, released through two-stage synchronizers in their own domains"
+scheme = "reset"
+from = ["rst_line_n", "rst_fabric_n"]
+reason = "outside reset pins, asserted at once and released through two-stage reset synchronizers in their own domains"
 modes = ["func"]
+
+# register access between the fabric and line clocks: a request and
+# acknowledge handshake, each bit through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_regs.acknowledge", "u_regs.irq_line", "u_regs.line_ready"]
+reason = "handshake, interrupt and ready levels, each held until the other side has seen it"
+modes = ["func"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
+reason = "request words held by the fabric side from before its request rises until the acknowledge returns; the line side takes them once its synchronized request is high"
+modes = ["func"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+reason = "response words set before the acknowledge rises and held while it is high; the fabric side takes them in the cycle that its synchronized acknowledge shows"
+modes = ["func"]
+
+# register words are 32 bits wide at word addresses, and the widest field is
+# 24 bits; ahb_htrans[1] alone tells a transfer from IDLE or BUSY
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave decodes ahb_haddr[11:2] only, no register field uses write data bits 31 to 24, and ahb_htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY (Interface, Register access)"
 
 # Scan ports in both modes, timed like the framer and packet buffer ports, and
 # the functional ports in shift mode with their functional budgets.
