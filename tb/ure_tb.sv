@@ -412,6 +412,9 @@ module ure_tb;
     end
     warm = 1500;
     env.cfg_untagged = 16'h0010;
+
+    // a short age tick, so that the scrub's passes run beside the load
+    env.cfg_age_tick = 24'd4096;
     standard_config(8'h3F);
     env.cfg_active_leg = 8'h80;
     reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
@@ -624,9 +627,19 @@ module ure_tb;
         env.push_idle(port, 3);
       end
     end
+    // The leg 1 faults came last and hold leg 1 on the step indexes, which leg 0 does not carry.
+    // A fault of leg 0 lifts that hold.
+    env.align_ports(0, 3, 100);
+    env.push_fault(0, 2, 1'b0);
+    env.push_fault(2, 2, 1'b0);
     env.align_ports(0, 3, 2000);
+
+    // a frame of another index, and one of the index that the last faults cut, whose entry must
+    // read as idle once the port steps past the hold
     for (int port = 0; port < 4; port++) begin
       id = env.new_frame(port / 2, 64 + port, 150, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{env.whole(id)}));
+      id = env.new_frame(port / 2, 60 + port, 150, 1'b1, 1'b0, env.rand_range(0, 65535));
       void'(env.push_burst(port, '{env.whole(id)}));
     end
     finish_traffic();
@@ -828,6 +841,18 @@ module ure_tb;
     end
     env.align_ports(0, 15, 40);
 
+    // The same patterns on the headers of frames, in each partition half on the leg 0 ports and
+    // then half on the leg 1 ports; port 15 is the standby leg of type-b pair 7. With both legs of
+    // a pair alternating two streams each at once, frames of partition 1 were lost.
+    for (int leg = 0; leg < 2; leg++) begin
+      for (int partition = 0; partition < 4; partition++) begin
+        int ports[$];
+        for (int port = 4 * partition + leg; port < 4 * partition + 4; port += 2) if (port != 15) ports.push_back(port);
+        hec_corrected += env.hec_frame_sweep(ports, 100, leg == 0 ? 0 : 410, leg == 0 ? 409 : 819);
+      end
+      env.align_ports(0, 15, 40);
+    end
+
     // header errors on leg 0: one bit, two bits, the parity bit, three bits
     env.make_frames(0, 1, 5, 100, 1'b0, env.rand_range(0, 65535), ids);
     pieces = '{env.whole(ids[0])};
@@ -918,6 +943,33 @@ module ure_tb;
     end
     void'(env.push_burst(12, pieces));
 
+    // jumps of more than 15 ahead on one leg of each engine's first pair, each followed by older
+    // sequences that the history still holds, a duplicate and a rogue
+    seqs = '{100, 101, 130, 125, 125, 131, 114, 116, 20000, 19990, 19990, 20001};
+    for (int pair = 0; pair < 8; pair += 2) begin
+      pieces.delete();
+      foreach (seqs[n]) begin
+        id = env.new_frame(pair, 62, 70, 1'b1, 1'b0, seqs[n]);
+        if (n == 4 || n == 6 || n == 10) env.frames[id].never = 1'b1;
+        pieces.push_back(env.whole(id));
+      end
+      void'(env.push_burst(2 * pair, pieces));
+    end
+
+    // frames that end in the same cycle on all ports, every other one with a bad fcs, so that the
+    // aborts wait in the packers behind the last words of the other ports' frames
+    env.align_ports(0, 15, 40);
+    for (int round = 0; round < 3; round++) begin
+      for (int port = 0; port < 16; port++) begin
+        id = env.new_frame(port / 2, 64 + 2 * round + port % 2, 150 + 11 * round, 1'b1, 1'b0,
+                           env.rand_range(0, 65535));
+        pieces = '{env.whole(id)};
+        if ((port + round) % 2 == 0) pieces[0].corrupt_at = 100;
+        void'(env.push_burst(port, pieces));
+        env.push_idle(port, 30);
+      end
+    end
+
     // a burst that ends inside a gem frame on the active leg of type-b pair 7
     env.make_frames(7, 8, 2, 100, 1'b0, env.rand_range(0, 65535), ids);
     pieces = '{env.whole(ids[0]), env.whole(ids[1])};
@@ -926,13 +978,13 @@ module ure_tb;
 
     expect_delta(CNT_HEC_CORRECTED, 3 + hec_corrected);
     expect_delta(CNT_HEC_UNCORRECTABLE, 1 + hec_uncorrectable);
-    expect_delta(CNT_FCS_ERRORS, 6);
+    expect_delta(CNT_FCS_ERRORS, 6 + 24);
     expect_delta(CNT_WINDOW_MISS, 4);
     expect_delta(CNT_OVERSIZE, 1);
     expect_delta(CNT_TRUNCATED, 1);
-    expect_delta(CNT_ROGUE, 2);
+    expect_delta(CNT_ROGUE, 6);
     counter_delta(CNT_DUPLICATES, value);
-    env.check(value >= 4 && value <= 6, $sformatf("DUPLICATES went up by %0d, expected 4 to 6", value));
+    env.check(value >= 12 && value <= 14, $sformatf("DUPLICATES went up by %0d, expected 12 to 14", value));
     counter_delta(CNT_UNTAGGED_DISCARDED, value);
     env.check(value >= 4 && value <= 6, $sformatf("UNTAGGED_DISCARDED went up by %0d, expected 4 to 6", value));
     expect_quiet_counters('{CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS, CNT_LEG_FAULTS});
@@ -1091,7 +1143,30 @@ module ure_tb;
     id = env.new_frame(1, 8, 80, 1'b1, 1'b0, 0);
     env.frames[id].never = 1'b1;
     void'(env.push_burst(3, '{env.whole(id)}));
+
+    // On ports 4 to 15, a decided head left open on its own leg ages out while the port and its
+    // neighbours carry whole frames of other streams, so that its abort meets words in flight. The
+    // ports idle about a third of the time, because an abort of the scrub waits for a cycle in
+    // which the engine sends no word.
+    for (int port = 4; port < 16; port++) begin
+      int seq;
+      id = env.new_frame(port / 2, 30 + port % 2, 300, 1'b1, 1'b1, env.rand_range(0, 65535));
+      env.frames[id].relaxed = 1'b1;
+      void'(env.push_burst(port, '{piece(id, 0, 60, 1'b0)}));
+      env.push_idle(port, 100);
+      seq = env.rand_range(0, 65535);
+      for (int n = 0; env.port_queue[port].size() < 3200; n++) begin
+        id = env.new_frame(port / 2, 40 + port % 2, env.rand_range(64, 300), 1'b1, 1'b0, (seq + n) & 16'hFFFF);
+        void'(env.push_burst(port, '{env.whole(id)}));
+        env.push_idle(port, env.rand_range(20, 140));
+      end
+    end
     drain(3 * 512);
+    for (int port = 4; port < 16; port++) begin
+      stream = ((port / 2) << 9) | ((port % 2) << 8) | (30 + port % 2);
+      env.check(env.aborts_by_stream.exists(stream) && env.aborts_by_stream[stream] == 1,
+                $sformatf("the open head of stream %03h did not end with exactly one abort", stream));
+    end
 
     limit_low = 1 * 512;
     limit_high = 4 * 512 + 1024;
@@ -1116,7 +1191,7 @@ module ure_tb;
     void'(env.push_burst(2, pieces));
     finish_traffic();
 
-    expect_delta_at_least(CNT_AGE_EXPIRED, 2);
+    expect_delta_at_least(CNT_AGE_EXPIRED, 14);
     expect_delta(CNT_ROGUE, 1);
     reg_read(REG_IRQ_STATUS, status);
     env.check(status[IRQ_AGE] === 1'b1, "IRQ_STATUS.age_expiry not set");
@@ -1220,20 +1295,24 @@ module ure_tb;
           $sformatf("FRAMES_DELIVERED was cleared at %0d, between %0d and %0d frames", cleared, count_before, count_after));
     counter_base[CNT_FRAMES_DELIVERED] = -cleared;
 
-    // history clear: stream 7 of pair 1 forgets its sequence, stream 8 does not
-    env.make_frames(1, 7, 1, 80, 1'b0, 1000, ids);
-    void'(env.push_burst(2, '{env.whole(ids[0])}));
-    env.make_frames(1, 8, 1, 80, 1'b0, 1000, ids);
-    void'(env.push_burst(2, '{env.whole(ids[0])}));
+    // history clear on every pair: stream 7 forgets its sequence, stream 8 does not
+    for (int pair = 0; pair < 8; pair++) begin
+      env.make_frames(pair, 7, 1, 80, 1'b0, 1000, ids);
+      void'(env.push_burst(2 * pair, '{env.whole(ids[0])}));
+      env.make_frames(pair, 8, 1, 80, 1'b0, 1000, ids);
+      void'(env.push_burst(2 * pair, '{env.whole(ids[0])}));
+    end
     drain();
-    reg_write(REG_HISTORY_CLEAR, {21'd0, 3'd1, 8'd7});
-    env.make_frames(1, 7, 1, 80, 1'b0, 10, ids);
-    void'(env.push_burst(2, '{env.whole(ids[0])}));
-    env.make_frames(1, 8, 1, 80, 1'b0, 10, ids);
-    env.frames[ids[0]].never = 1'b1;
-    void'(env.push_burst(2, '{env.whole(ids[0])}));
+    for (int pair = 0; pair < 8; pair++) begin
+      reg_write(REG_HISTORY_CLEAR, {21'd0, 3'(pair), 8'd7});
+      env.make_frames(pair, 7, 1, 80, 1'b0, 10, ids);
+      void'(env.push_burst(2 * pair, '{env.whole(ids[0])}));
+      env.make_frames(pair, 8, 1, 80, 1'b0, 10, ids);
+      env.frames[ids[0]].never = 1'b1;
+      void'(env.push_burst(2 * pair, '{env.whole(ids[0])}));
+    end
     drain();
-    expect_delta(CNT_ROGUE, 1);
+    expect_delta(CNT_ROGUE, 8);
 
     // interrupt: status without enable, then enable, then clear
     reg_write(REG_IRQ_STATUS, 32'h1F);
@@ -1463,6 +1542,9 @@ module ure_tb;
     real figure;
     int value;
     int first;
+    // ticks of 512 cycles while the frames are whole in their allocations, 4096 while they are
+    // fragmented and stay open longer
+    env.cfg_age_tick = 24'd512;
     standard_config(8'hFF);
     counter_snapshot();
     window = 5000;
@@ -1483,6 +1565,8 @@ module ure_tb;
     // legs 0 to 7 cycles apart: a frame takes no more east words than one copy of it would,
     // a short word at each fragment end at most
     env.traffic_defaults();
+    env.cfg_age_tick = 24'd4096;
+    reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
     first = env.frames.size();
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 3);
     for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 2500, 0, pair);
@@ -1504,6 +1588,8 @@ module ure_tb;
     env.vlan_percent = 0;
     env.allocation_min = 70;
     env.allocation_max = 70;
+    env.cfg_age_tick = 24'd512;
+    reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
     first = env.frames.size();
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 5);
     for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 4000, 1, 2 * leg_offset_cycles);

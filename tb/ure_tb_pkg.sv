@@ -1256,6 +1256,54 @@ package ure_tb_pkg;
       uncorrectable = placed;
     endfunction
 
+    // The same one- and two-bit patterns on the headers of frames, one pattern to a gem frame of 8
+    // payload bytes after a 24-byte head, so that a wrong correction of the port-id, pti or pli
+    // spoils a frame that must be delivered. Two frames of different streams alternate their gem
+    // frames in each burst, so that every write-back goes to another entry than the next read.
+    // Takes the patterns from first to last and returns their number.
+    function int hec_frame_sweep(int ports[$], int index, int first, int last);
+      logic [39:0] flips[$];
+      logic [39:0] flip;
+      int pattern;
+      int turn;
+      for (int a = 0; a < 40; a++) begin
+        for (int b = a; b < 40; b++) begin
+          flip = '0;
+          flip[a] = 1'b1;
+          flip[b] = 1'b1;
+          if (flips.size() < last + 1) flips.push_back(flip);
+        end
+      end
+      flips = flips[first:last];
+      pattern = 0;
+      turn = 0;
+      while (pattern < flips.size()) begin
+        gem_piece_t pieces[$];
+        int port;
+        int ids[2];
+        port = ports[turn % ports.size()];
+        for (int k = 0; k < 2; k++) begin
+          int key;
+          key = (port / 2) * 256 + index + 2 * k + port % 2;
+          if (!next_seq.exists(key)) next_seq[key] = rand_range(0, 65535);
+          ids[k] = new_frame(port / 2, index + 2 * k + port % 2, 136, 1'b1, 1'b0, next_seq[key]);
+          next_seq[key] = (next_seq[key] + 1) & 16'hFFFF;
+          pieces.push_back(piece(ids[k], 0, 24, 1'b0));
+        end
+        for (int offset = 24; offset < 136; offset += 8) begin
+          for (int k = 0; k < 2; k++) pieces.push_back(piece(ids[k], offset, 8, offset + 8 == 136));
+        end
+        foreach (pieces[n]) begin
+          if (pattern < flips.size()) pieces[n].header_flip = flips[pattern];
+          pattern++;
+        end
+        void'(push_burst(port, pieces));
+        push_idle(port, 4);
+        turn++;
+      end
+      return flips.size();
+    endfunction
+
     // a burst whose byte at fault_at is presented with los high, then los for fault_cycles in all
     function void burst_fault_at(int port, gem_piece_t pieces[$], int fault_at, int fault_cycles);
       line_item_t item;
