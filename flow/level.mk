@@ -52,6 +52,20 @@ export FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
   $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),fast_1p32V_m55C)) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
+
+# The platform's Liberty of the 1P SRAM limits its outputs to 6.4e-14 pF
+# (the kit's own has 0.064), so no repair sizes the buffers that they drive.
+# Where ECO_KIT_SRAM_VIEWS is set, the ECO reads the kit's SRAM views, so
+# that it can mend an SRAM read path. The stages before it keep the
+# platform's: with the kit's, the repairs at placement chose otherwise and
+# both levels' global routes overflowed (the top's by 145 tracks, not 18).
+ECO_SRAM_LIB = $(if $(ECO_KIT_SRAM_VIEWS),$(KIT)/sg13g2_sram/lib/$(1)_$(2).lib,$(call SRAM_LIB,$(1),$(2)))
+ECO_SLOW_LIBS := $(call STDCELL_LIB,slow_1p08V_125C) \
+  $(foreach sram,$(SRAMS),$(call ECO_SRAM_LIB,$(sram),slow_1p08V_125C)) \
+  $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_slow.lib)
+ECO_FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
+  $(foreach sram,$(SRAMS),$(call ECO_SRAM_LIB,$(sram),fast_1p32V_m55C)) \
+  $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 export THREADS
 
 # cells that no layout step adds
@@ -120,9 +134,10 @@ route: grt
 
 eco: route
 	$(STAGE) --name eco --dir $(BUILD)/eco \
-	  --inputs $(ROUTED) $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/eco.tcl \
+	  --inputs $(ROUTED) $(LAYOUT_INPUTS) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/eco.tcl \
 	  --outputs $(ECO) $(BUILD)/eco/eco.def -- \
-	  env ROUTED_DB=$(ROUTED) STAGE_DIR=$(BUILD)/eco $(PNR_CMD) flow/eco.tcl
+	  env ROUTED_DB=$(ROUTED) STAGE_DIR=$(BUILD)/eco SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	    $(PNR_CMD) flow/eco.tcl
 
 # fill, the final database and its hand-off files, and the merged GDS
 final: eco

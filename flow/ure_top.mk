@@ -68,6 +68,8 @@ export BLOCK_ANTENNA_MASTERS = ure_partition
 export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_SETUP_MISS = 0.1
 export ECO_ROUNDS = 3
+# the ECO reads the kit's SRAM Liberty (see flow/level.mk)
+ECO_KIT_SRAM_VIEWS = yes
 # A second round of repair on the global routes takes the setup miss from
 # -0.32 to -0.07 ns. Up to 20 tracks of overflow stay at the SRAM pins'
 # edges, and detailed routing starts from them.
