@@ -578,8 +578,40 @@ module ure_tb;
     env.check(value[IRQ_LEG_FAULT] === 1'b1, "IRQ_STATUS.leg_fault not set after faults");
     fault_pulses();
     fault_between_fragments();
+    stale_entry_scrub();
     generation_wrap();
     ingress_overflow();
+  endtask
+
+  // On each port of partition 0, a fault leaves a frame's entry at index 218 + port open in an old
+  // generation, which the scrub must clear. Meanwhile a frame of index 90 + port waits between its
+  // fragments for two scrub passes, with a frame of another index in the middle, so that its next
+  // fragment reads its entry from the memory. It must be delivered whole. The leg 1 ports start 1,200
+  // cycles later: with both legs of a pair faulting in the same cycle, the frames that leg 1 opened
+  // after its fault were lost.
+  task automatic stale_entry_scrub();
+    int stale;
+    int waiting;
+    counter_snapshot();
+    env.align_ports(0, 3, 40);
+    env.push_idle(1, 1200);
+    env.push_idle(3, 1200);
+    for (int port = 0; port < 4; port++) begin
+      stale = env.new_frame(port / 2, 218 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{piece(stale, 0, 40, 1'b0)}));
+      env.push_idle(port, 20);
+      env.push_fault(port, 4, 1'b0);
+      env.push_idle(port, 20);
+      waiting = env.new_frame(port / 2, 90 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{piece(waiting, 0, 40, 1'b0)}));
+      env.push_idle(port, 1000);
+      void'(env.push_burst(port, '{env.whole(env.new_frame(port / 2, 154 + port, 100, 1'b1, 1'b0, env.rand_range(0, 65535)))}));
+      env.push_idle(port, 900);
+      void'(env.push_burst(port, '{piece(waiting, 40, 160, 1'b1)}));
+    end
+    finish_traffic();
+    expect_delta(CNT_LEG_FAULTS, 4);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_INGRESS_OVERFLOW});
   endtask
 
   // fault storms on all four ports of partition 0 at once overflow their skid fifos; an overflow
