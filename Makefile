@@ -114,10 +114,11 @@ pending-keys:
 	python3 flow/pending.py --pending build/ci/pending_case --known $(foreach key,$(PENDING_KEYS),'$(key)'); \
 	  test $$? -eq 1
 
-# mutants run since the bench first passed; coverage joins at RTL freeze
+# mutants run since the bench first passed, and coverage since it met the
+# specification's 90% at both levels
 ci-function:
-	signoff run signoff/ure_top.toml --only lock,design,bench,mutants --out build/ci/top_function -j 8
-	signoff run signoff/ure_partition.toml --only lock,design,bench,mutants --out build/ci/partition_function -j 8
+	signoff run signoff/ure_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j 8
+	signoff run signoff/ure_partition.toml --only lock,design,bench,coverage,mutants --out build/ci/partition_function -j 8
 
 # The top places the partition by its abstract. Where the partition's own
 # run to its abstract stops on a pending row (global routes that overflow),
