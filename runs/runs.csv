@@ -34,3 +34,12 @@ die_split_c416855,both,c416855 (synthesis reports),split (equal utilization refu
 top_c416855,ure_top,c416855 at 1768.80 um partitions,floorplan (placement stops at 113.6% with GPL-0301),not run,not run,not run,not run,not run,not run,113.6,packers_and_split.rst
 partition_c416855,ure_partition,822412d (partition RTL as at c416855) at 1768.80 um,final (routed; ECO; fill; GDS),0.480,0.00,0.080,0,0,426146,79.8,packers_and_split.rst
 signoff_c64880a,ure_partition,c64880a (layout of partition_c416855),signoff run (28 checks pass; mutants fail),0.283,0.00,0.058,0,0,426146,not run,signoff_c64880a.rst
+top_3520_c88b47f,ure_top,c88b47f at 3520 um,grt (overflow 2028 tracks stops routing),not read,not read,not read,2028,not run,not read,90.6,top_first_routed.rst
+top_3720_c88b47f,ure_top,c88b47f at 3720 um,grt (overflow 397 tracks stops routing),-1.96,-7.98,0.06,397,not run,not read,86.2,top_first_routed.rst
+top_3720_column50,ure_top,c88b47f at 3720 um; SRAM column at 50%,grt (overflow 7 tracks and -0.32 ns stop routing),-0.32,-0.39,0.08,7,not run,not read,84.9,top_first_routed.rst
+top_3720_column40,ure_top,c88b47f at 3720 um; SRAM column at 40%,grt (overflow 32 tracks stops routing),-0.69,-14.87,0.09,32,not run,not read,85.7,top_first_routed.rst
+top_3520_column50,ure_top,c88b47f at 3520 um; SRAM column at 50%,grt (overflow 55 tracks stops routing),-0.24,-2.91,0.08,55,not run,not read,90.8,top_first_routed.rst
+top_0b3c2ff,ure_top,c88b47f; flow of 0b3c2ff (3720 um; column 50%; two rounds of repair at global route),final (route from 18 tracks of overflow; ECO; fill; GDS),0.02,0.00,0.14,18,0,2091715,not read,top_first_routed.rst
+top_kit_views,both,c88b47f; the kit's SRAM Liberty in every stage,grt (partition 8 tracks; top 145 tracks and -0.16 ns stop routing),-0.16,not read,not read,145,not run,not read,not read,top_first_routed.rst
+top_04755b8,ure_top,c88b47f; flow of 04755b8 (the ECO reads the kit's SRAM Liberty),final (route from 18 tracks of overflow; ECO; fill; GDS),0.20,0.00,0.14,18,0,2091731,70.8,top_first_routed.rst
+signoff_af92b68,both,c88b47f; layouts of top_04755b8; bench of 2476d60,signoff run (partition 29 checks pass and mutants open; top 26 pass and rtl goals record fail),0.161,0.00,0.080,18,0,2097697,70.8,signoff_af92b68.rst
