@@ -168,7 +168,7 @@ First review
        head, and the top's budget of 0.64 mm² names the side FIFO's storage as
        the first lever.
      - first synthesis report, area
-     - open: the top synthesizes to 1.610 mm² at commit c416855 and does not place (R7, runs/packers_and_split.rst)
+     - open: the top synthesizes to 1.610 mm² at commit c416855 and does not place in 7 mm²; it is laid out on a die of 8.30 mm² (R7, runs/top_first_routed.rst)
    * - B3
      - No two top SRAMs fit side by side in 1,070 um, and four 540 um
        partitions with 30 um channels exceed a 2,236 um die.
@@ -187,7 +187,7 @@ First review
        within about 0.15 ns of it, at most one delay cell per address and data
        pin, and the bit mask tied high.
      - flat clock figures and hold-buffer area after the first clock tree
-     - measured on the layouts of commit 28e3138 (runs/project_checks.rst); not measured since, as the top does not place
+     - measured on the layouts of commit 04755b8 (runs/signoff_af92b68.rst): flat skew 0.647 ns, hold buffers 1.06% of the top's cell area and 0.44% of the partition's; three history SRAMs lead by 0.435 ns
    * - B5
      - The partition datapath had no spare throughput, so the short words of O1
        and the sweep stalls of E1 overflowed it.
