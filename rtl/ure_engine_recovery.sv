@@ -267,7 +267,7 @@ module ure_engine_recovery #(
   logic        age_request;
   logic [1:0][1:0] close_request;
   logic        clear_issued;
-  logic [9:0]  cut_stream_queue [CUTS];
+  logic [CUTS-1:0][9:0] cut_stream_queue;
   logic [3:0]  cut_write;
   logic [3:0]  cut_issue;
   logic [3:0]  cut_done;
@@ -2001,9 +2001,13 @@ module ure_engine_recovery #(
       .gated_clk (cut_clk)
     );
 
+    logic [9:0] stream;
+
     always_ff @(posedge cut_clk) begin
-      cut_stream_queue[entry] <= cut_stream[9:0];
+      stream <= cut_stream[9:0];
     end
+
+    assign cut_stream_queue[entry] = stream;
   end
 
   // synthesis translate_off
