@@ -663,6 +663,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - A cut of a head before its decision, or of an undecided copy, drops the copy without holding its leg. The leg may then deliver a later frame ahead of the other leg's copy of the cut one, which fills the hole out of order. The message model found this once cuts were added to it, and counts such a cut as giving up order.
 - A fault holds its leg only on entries that are valid or where it had a copy. On a stream that is not valid and that the faulted leg had not started, the leg may therefore deliver a later frame ahead of an older one that the other leg brings afterwards, which fills the hole out of order. The message model counts this as giving up order, as a lifted hold does.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
+- A fault of the other leg while a pass closes one leg waits for that pass to end, about 560 cycles. The entry keeps a single pass bit, so the waiting leg's pass cannot tell the copies that the leg opened after its fault from the ones that the fault closed, and it closes both. Frames that the second leg starts in that time are lost. Closing both legs would need the walker position at the second fault and a second, partial round, which the models have not been run on.
 - A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
 - A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that changes an entry outside the lines needs a second free line, and a task's abort needs a cycle in which the word update sends nothing. A cancelled task costs three cycles. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
 - Eight cuts can wait, counting the ones in the task lane. The bench's workload and backpressure runs put at most three there. A ninth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.

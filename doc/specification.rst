@@ -1241,8 +1241,16 @@ The design does not do the following.
   other copy has already ended, as when a fault on one leg aborted that copy and
   the other leg, delayed by a fault of its own, brings it only after the next
   frame has opened.
-* It does not absorb a Type-C schedule offset larger than the D derived above.
-  Frames beyond it end with ``pbm_abort``.
+* It sends at most one east word per cycle, and the packers absorb a larger
+  demand for about one frame time. A Type-C schedule offset larger than the D
+  derived above, or short fragments that alternate streams on most ports at
+  once, overflow the packers, and the frames cut there end with ``pbm_abort``
+  and are counted in ``FIFO_FULL_ABORTS``. With 8-byte GEM frames alternating
+  two streams on 15 ports, the demand is 1.13 words per cycle.
+* When both legs of a pair fault, the second leg's closing pass waits for the
+  first one's, about 560 cycles, and then also closes the copies that the
+  second leg opened after its fault. Frames that the second leg starts in that
+  time end with ``pbm_abort``.
 * A frame whose good copy on the other leg is already joined and in flight when
   the bad copy ends it is lost, because that copy cannot be delivered whole.
 * A frame whose source is between fragments does not move to the other leg
