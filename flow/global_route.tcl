@@ -38,6 +38,23 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
 }
 set overflow [flow_route_overflow $report]
 
+# The full route moves wires that the repairs saw, and a weak gate can be
+# left on a detour around an SRAM. Where GRT_FINAL_REPAIR is set, slew and
+# capacitance are mended once more on incremental routes, whose overflow
+# replaces the full route's if it reports one.
+if {$::env(GRT_FINAL_REPAIR)} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  detailed_placement
+  with_output_to_variable report {
+    global_route -end_incremental
+  }
+  puts $report
+  if {[regexp {GRT-9010} $report]} {
+    set overflow [flow_route_overflow $report]
+  }
+}
+
 # antennas, with diodes, on the global routes
 with_output_to_variable report {
   repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_RATIO_MARGIN)

@@ -10,6 +10,8 @@ export SLEW_MARGIN ?= 0
 export CAP_MARGIN ?= 0
 # rounds of repair on the global routes, each followed by a full route
 export GRT_REPAIR_ROUNDS ?= 1
+# one more repair of slew and capacitance after the last full route
+export GRT_FINAL_REPAIR ?= 0
 BUILD := build/$(LEVEL)
 # settings given on make's command line are hashed into every stage too
 COMMAND_LINE_VARS := $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
@@ -55,16 +57,17 @@ export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
 
 # The platform's Liberty of the 1P SRAM limits its outputs to 6.4e-14 pF
 # (the kit's own has 0.064), so no repair sizes the buffers that they drive.
-# Where ECO_KIT_SRAM_VIEWS is set, the ECO reads the kit's SRAM views, so
-# that it can mend an SRAM read path. The stages before it keep the
-# platform's: with the kit's, the repairs at placement chose otherwise and
-# both levels' global routes overflowed (the top's by 145 tracks, not 18).
-ECO_SRAM_LIB = $(if $(ECO_KIT_SRAM_VIEWS),$(KIT)/sg13g2_sram/lib/$(1)_$(2).lib,$(call SRAM_LIB,$(1),$(2)))
-ECO_SLOW_LIBS := $(call STDCELL_LIB,slow_1p08V_125C) \
-  $(foreach sram,$(SRAMS),$(call ECO_SRAM_LIB,$(sram),slow_1p08V_125C)) \
+# Where KIT_SRAM_VIEWS is set, the repairs on the global routes and the ECO
+# read the kit's SRAM views, so that they can mend an SRAM read path. The
+# stages before them keep the platform's: with the kit's, the repairs at
+# placement chose otherwise and both levels' global routes overflowed (the
+# top's by 145 tracks, not 18).
+REPAIR_SRAM_LIB = $(if $(KIT_SRAM_VIEWS),$(KIT)/sg13g2_sram/lib/$(1)_$(2).lib,$(call SRAM_LIB,$(1),$(2)))
+REPAIR_SLOW_LIBS := $(call STDCELL_LIB,slow_1p08V_125C) \
+  $(foreach sram,$(SRAMS),$(call REPAIR_SRAM_LIB,$(sram),slow_1p08V_125C)) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_slow.lib)
-ECO_FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
-  $(foreach sram,$(SRAMS),$(call ECO_SRAM_LIB,$(sram),fast_1p32V_m55C)) \
+REPAIR_FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
+  $(foreach sram,$(SRAMS),$(call REPAIR_SRAM_LIB,$(sram),fast_1p32V_m55C)) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 export THREADS
 
@@ -122,9 +125,10 @@ cts: place
 
 grt: cts
 	$(STAGE) --name grt --dir $(BUILD)/grt \
-	  --inputs $(CTS) $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/global_route.tcl $(BLOCK_ANTENNAS) \
+	  --inputs $(CTS) $(LAYOUT_INPUTS) $(REPAIR_SLOW_LIBS) $(REPAIR_FAST_LIBS) flow/clock_arrivals.tcl flow/global_route.tcl $(BLOCK_ANTENNAS) \
 	  --outputs $(GRT) $(BUILD)/grt/grt.def -- \
-	  env CTS_DB=$(CTS) STAGE_DIR=$(BUILD)/grt $(PNR_CMD) flow/global_route.tcl
+	  env CTS_DB=$(CTS) STAGE_DIR=$(BUILD)/grt SLOW_LIBS="$(REPAIR_SLOW_LIBS)" FAST_LIBS="$(REPAIR_FAST_LIBS)" \
+	    $(PNR_CMD) flow/global_route.tcl
 
 route: grt
 	$(STAGE) --name route --dir $(BUILD)/route \
@@ -134,9 +138,9 @@ route: grt
 
 eco: route
 	$(STAGE) --name eco --dir $(BUILD)/eco \
-	  --inputs $(ROUTED) $(LAYOUT_INPUTS) $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/eco.tcl \
+	  --inputs $(ROUTED) $(LAYOUT_INPUTS) $(REPAIR_SLOW_LIBS) $(REPAIR_FAST_LIBS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/eco.tcl \
 	  --outputs $(ECO) $(BUILD)/eco/eco.def -- \
-	  env ROUTED_DB=$(ROUTED) STAGE_DIR=$(BUILD)/eco SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" \
+	  env ROUTED_DB=$(ROUTED) STAGE_DIR=$(BUILD)/eco SLOW_LIBS="$(REPAIR_SLOW_LIBS)" FAST_LIBS="$(REPAIR_FAST_LIBS)" \
 	    $(PNR_CMD) flow/eco.tcl
 
 # fill, the final database and its hand-off files, and the merged GDS

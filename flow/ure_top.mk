@@ -62,18 +62,22 @@ export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing: diodes by the partitions' pins before global routing; detailed
-# routing waits for routes without overflow and a setup miss under 0.1 ns
+# routing waits for routes with at most ROUTE_OVERFLOW tracks of overflow and
+# a setup miss under 0.1 ns
 export BLOCK_ANTENNAS = flow/block_antennas.tcl
 export BLOCK_ANTENNA_MASTERS = ure_partition
 export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_SETUP_MISS = 0.1
 export ECO_ROUNDS = 3
-# the ECO reads the kit's SRAM Liberty (see flow/level.mk)
-ECO_KIT_SRAM_VIEWS = yes
-# A second round of repair on the global routes takes the setup miss from
-# -0.32 to -0.07 ns. Up to 20 tracks of overflow stay at the SRAM pins'
-# edges, and detailed routing starts from them.
-export GRT_REPAIR_ROUNDS = 2
+# The repairs on the global routes and the ECO read the kit's SRAM Liberty
+# (see flow/level.mk). One round of repair then leaves +0.20 ns, and the
+# full route after it moved a weak gate onto a detour round an SRAM (slew
+# 2.59 ns); the repair of slew after that route keeps +0.04 ns. Single
+# tracks of overflow stay at the SRAMs' edges, and detailed routing starts
+# from up to 20 of them.
+KIT_SRAM_VIEWS = yes
+export GRT_REPAIR_ROUNDS = 1
+export GRT_FINAL_REPAIR = 1
 export ROUTE_OVERFLOW = 20
 
 # picture of the final layout, in um a pixel
