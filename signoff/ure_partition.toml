@@ -47,3 +47,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# the partition at its own ports. The drain, backpressure and overflow runs stay out
+# while the partition loses framer bytes and words in flight behind a low frag_ready.
+[[extra_bench]]
+top = "ure_partition_tb"
+files = ["tb/ure_partition_tb.sv"]
+plusargs = ["+test=traffic", "+test=traffic +seed=2", "+test=skid"]
