@@ -43,3 +43,8 @@ top_0b3c2ff,ure_top,c88b47f; flow of 0b3c2ff (3720 um; column 50%; two rounds of
 top_kit_views,both,c88b47f; the kit's SRAM Liberty in every stage,grt (partition 8 tracks; top 145 tracks and -0.16 ns stop routing),-0.16,not read,not read,145,not run,not read,not read,top_first_routed.rst
 top_04755b8,ure_top,c88b47f; flow of 04755b8 (the ECO reads the kit's SRAM Liberty),final (route from 18 tracks of overflow; ECO; fill; GDS),0.20,0.00,0.14,18,0,2091731,70.8,top_first_routed.rst
 signoff_af92b68,both,c88b47f; layouts of top_04755b8; bench of 2476d60,signoff run (partition 29 checks pass and mutants open; top 26 pass and rtl goals record fail),0.161,0.00,0.080,18,0,2097697,70.8,signoff_af92b68.rst
+top_units_e96fa07,ure_top,e96fa07 (each unit synthesized alone without timing),synth (area of each unit),not run,not run,not run,not run,not run,1534000,not run,top_area_inventory.rst
+top_67fed3c,ure_top,67fed3c,grt (setup -0.57 ns stops routing),-0.57,-8.93,0.09,6,not run,not read,not run,top_grt_repair.rst
+grt_kit_views,ure_top,67fed3c; kit SRAM views in the repairs at global route,grt (setup -0.29 ns stops routing),-0.29,-0.29,not read,10,not run,not read,not run,top_grt_repair.rst
+grt_final_repair,ure_top,67fed3c; kit SRAM views and a slew repair after the last full route,grt (overflow 25 tracks stops routing),0.06,0.00,not read,25,not run,not read,not run,top_grt_repair.rst
+top_726eabd,ure_top,67fed3c; flow of 726eabd (one round and a slew repair after the last full route),final (route from 6 tracks of overflow; ECO; fill; GDS),0.27,0.00,0.14,6,0,2104245,not run,top_grt_repair.rst
