@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--rtl-root", default=root,
                         help="tree to take the design files from, such as an exported commit")
     parser.add_argument("--list", default="bench.f", help="name of the file list in build/bench")
+    parser.add_argument("--bench-files", nargs="*", help="bench files in place of the top bench's")
     args = parser.parse_args()
     out = os.path.join(root, "build", "bench")
     os.makedirs(os.path.join(out, "models"), exist_ok=True)
@@ -70,7 +71,7 @@ def main():
     sources = []
     for pattern in design["files"]:
         sources.extend(sorted(glob.glob(os.path.join(args.rtl_root, pattern))))
-    bench = [os.path.join(root, path) for path in design["bench"]["files"]]
+    bench = [os.path.join(root, path) for path in (args.bench_files or design["bench"]["files"])]
 
     with open(os.path.join(out, args.list), "w") as handle:
         handle.write("+define+FUNCTIONAL\n")
