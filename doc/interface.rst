@@ -225,7 +225,7 @@ Partition ports
      - The framer signals of the partition's four ports, as at the top.
    * - ``frag_valid``, ``frag_ready``
      - out, in
-     - A word is transferred when both are high. The top lowers ``frag_ready`` only in reset and in its sweep.
+     - A word is transferred when both are high. The top lowers ``frag_ready`` only in reset and in its sweep, and the partition relies on that. While ``frag_ready`` is low the partition takes no framer byte from the next cycle on, and its output holds two words, so a low ``frag_ready`` at any other time loses bytes and words without an event (specification, Limits).
    * - ``frag_data[31:0]``
      - out
      - Payload bytes in their arrival lanes, lane i in bits 8i+7:8i.

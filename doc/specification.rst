@@ -1264,6 +1264,11 @@ The design does not do the following.
   ``WINDOW_BASE`` must not change while the port carries traffic.
 * It has no backpressure to the framers. Bytes presented during a line reset and
   its sweep are lost.
+* A partition's ``frag_ready`` is not a flow control. The datapath does not
+  stall, so while ``frag_ready`` is low the partition takes no framer byte and
+  holds only the two words of its output skid. The top lowers it only in reset
+  and the sweep, when no port takes bytes. A partition that is used elsewhere
+  loses bytes and words, without an event, behind a low ``frag_ready``.
 * It has no memory BIST and no error detection in the SRAMs. The BIST pins are
   tied inactive, so the arrays are tested only by traffic.
 * The AHB slave takes 32-bit transfers only.
