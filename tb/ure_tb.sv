@@ -583,31 +583,37 @@ module ure_tb;
     ingress_overflow();
   endtask
 
-  // On each port of partition 0, a fault leaves a frame's entry at index 218 + port open in an old
-  // generation, which the scrub must clear. Meanwhile a frame of index 90 + port waits between its
-  // fragments for two scrub passes, with a frame of another index in the middle, so that its next
-  // fragment reads its entry from the memory. It must be delivered whole. The leg 1 ports start 1,200
-  // cycles later: with both legs of a pair faulting in the same cycle, the frames that leg 1 opened
-  // after its fault were lost.
+  // On each port of partition 0, a fault leaves the entries of two frames open in an old generation,
+  // at indexes 218 + port and 26 + port, which the scrub must clear. Meanwhile frames of indexes
+  // 90 + port and 154 + port wait between their fragments for two scrub passes, with a frame of
+  // another index in the middle, so that their next fragments read their entries from the memory.
+  // They must be delivered whole. Each waiting entry lies 128 rows from a stale one, so that a scrub
+  // write that lands in the wrong half of the memory wipes it. The leg 1 ports start 1,200 cycles
+  // later: with both legs of a pair faulting in the same cycle, the frames that leg 1 opened after
+  // its fault were lost.
   task automatic stale_entry_scrub();
     int stale;
-    int waiting;
+    int waiting[2];
     counter_snapshot();
     env.align_ports(0, 3, 40);
     env.push_idle(1, 1200);
     env.push_idle(3, 1200);
     for (int port = 0; port < 4; port++) begin
-      stale = env.new_frame(port / 2, 218 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
-      void'(env.push_burst(port, '{piece(stale, 0, 40, 1'b0)}));
+      for (int k = 0; k < 2; k++) begin
+        stale = env.new_frame(port / 2, (k == 0 ? 218 : 26) + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+        void'(env.push_burst(port, '{piece(stale, 0, 40, 1'b0)}));
+      end
       env.push_idle(port, 20);
       env.push_fault(port, 4, 1'b0);
       env.push_idle(port, 20);
-      waiting = env.new_frame(port / 2, 90 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
-      void'(env.push_burst(port, '{piece(waiting, 0, 40, 1'b0)}));
+      for (int k = 0; k < 2; k++) begin
+        waiting[k] = env.new_frame(port / 2, (k == 0 ? 90 : 154) + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+        void'(env.push_burst(port, '{piece(waiting[k], 0, 40, 1'b0)}));
+      end
       env.push_idle(port, 1000);
-      void'(env.push_burst(port, '{env.whole(env.new_frame(port / 2, 154 + port, 100, 1'b1, 1'b0, env.rand_range(0, 65535)))}));
+      void'(env.push_burst(port, '{env.whole(env.new_frame(port / 2, 122 + port, 100, 1'b1, 1'b0, env.rand_range(0, 65535)))}));
       env.push_idle(port, 900);
-      void'(env.push_burst(port, '{piece(waiting, 40, 160, 1'b1)}));
+      for (int k = 0; k < 2; k++) void'(env.push_burst(port, '{piece(waiting[k], 40, 160, 1'b1)}));
     end
     finish_traffic();
     expect_delta(CNT_LEG_FAULTS, 4);
@@ -657,6 +663,14 @@ module ure_tb;
         void'(env.push_burst(port, '{env.whole(id)}, 6, 1'b0));
         env.push_fault(port, 1, step[0]);
         env.push_idle(port, 3);
+
+        // The fault of stale_entry_scrub and these 63 steps bring the port back to the generation
+        // that the stale entry at 26 + port was left in, whose pass has long ended. A frame on that
+        // index is new and must be delivered.
+        if (step == 62) begin
+          id = env.new_frame(port / 2, 26 + port, 64, 1'b1, 1'b0, env.rand_range(0, 65535));
+          void'(env.push_burst(port, '{env.whole(id)}));
+        end
       end
     end
     // The leg 1 faults came last and hold leg 1 on the step indexes, which leg 0 does not carry.
@@ -731,6 +745,44 @@ module ure_tb;
     end
     expect_delta(CNT_LEG_FAULTS, 2);
     expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Partition 0's four ports fault in the same cycle between a frame's fragments, and 20 cycles later
+  // each starts a frame of a stream that the port has not carried, whose rest comes 2,000 cycles later.
+  // The fault closes the open copies only, so each old frame ends with one abort and each new frame
+  // must be delivered.
+  task automatic test_fault_restart();
+    int closed[4];
+    int restarted[4];
+    int stream;
+    int aborts;
+    standard_config(8'hFF);
+    counter_snapshot();
+    env.align_ports(0, 3, 40);
+    for (int port = 0; port < 4; port++) begin
+      closed[port] = env.new_frame(port / 2, 218 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{piece(closed[port], 0, 40, 1'b0)}));
+      env.push_idle(port, 20);
+      env.push_fault(port, 4, 1'b0);
+      env.push_idle(port, 20);
+      restarted[port] = env.new_frame(port / 2, 90 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{piece(restarted[port], 0, 40, 1'b0)}));
+      env.push_idle(port, 2000);
+      void'(env.push_burst(port, '{piece(restarted[port], 40, 160, 1'b1)}));
+    end
+    finish_traffic();
+    for (int port = 0; port < 4; port++) begin
+      stream = ((port / 2) << 9) | ((port % 2) << 8) | (218 + port);
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      env.check(aborts == 1, $sformatf("stream %03h ended %0d frames with abort after the fault, expected 1", stream, aborts));
+      env.check(env.frames[restarted[port]].delivered == 1,
+                $sformatf("port %0d's frame started after the fault was not delivered", port));
+    end
+    expect_delta(CNT_LEG_FAULTS, 4);
+    expect_delta(CNT_FRAMES_ABORTED, 4);
+    expect_delta(CNT_FRAMES_DELIVERED, 4);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_DUPLICATES, CNT_ROGUE, CNT_AGE_EXPIRED,
+                            CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
   endtask
 
   task automatic test_typeb();
@@ -1098,6 +1150,98 @@ module ure_tb;
                             CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
   endtask
 
+  // Each leg alternates two streams in 8-byte gem frames, so that a port makes one east word per 13
+  // cycles. On all 16 ports with streams of their own that is 1.2 words a cycle, above the one word a
+  // cycle that the arbiter sends, so the packers may cut frames as beyond the offset D (specification,
+  // Limits). A cut releases a frame that has no other copy and holds its leg, and the stream's later
+  // frames are then refused until the recovery timeout, which the recovery chapter lists as a limit.
+  // So a stream's frames must be delivered up to its first loss, and every first loss is a cut and
+  // is counted. Twelve ports with streams of their own, and all 16 ports with both legs carrying the
+  // same streams, stay within the arbiter's rate and must deliver every frame.
+  task automatic test_short_frames();
+    gem_piece_t pieces[$];
+    int first;
+    int cut_streams;
+    int lost;
+    int value;
+    bit stream_lost[int];
+    standard_config(8'hFF);
+
+    // streams of their own on all 16 ports
+    counter_snapshot();
+    first = env.frames.size();
+    env.align_ports(0, 15, 40);
+    for (int round = 0; round < 8; round++) begin
+      for (int port = 0; port < 16; port++) begin
+        env.alternate_streams(port, 140, pieces);
+        void'(env.push_burst(port, pieces));
+        env.push_idle(port, 4);
+      end
+    end
+    drain();
+    cut_streams = 0;
+    lost = 0;
+    for (int id = first; id < env.frames.size(); id++) begin
+      int key;
+      key = env.frames[id].pair * 256 + env.frames[id].index;
+      if (env.frames[id].delivered == 0 && !stream_lost.exists(key)) begin
+        stream_lost[key] = 1'b1;
+        cut_streams++;
+      end
+      if (stream_lost.exists(key)) env.frames[id].relaxed = 1'b1;
+      if (env.frames[id].delivered == 0) lost++;
+    end
+    env.check_all_delivered();
+    env.check_closed();
+    check_counters_match();
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    $display("ure_tb: all 16 ports, %0d of %0d frames delivered, %0d streams cut, %0d frames ended with abort east, FIFO_FULL_ABORTS %0d",
+             env.frames.size() - first - lost, env.frames.size() - first, cut_streams, env.aborted_count, value);
+    env.check(value >= cut_streams,
+              $sformatf("FIFO_FULL_ABORTS counted %0d, fewer than the %0d streams whose first lost frame was cut", value, cut_streams));
+    env.check(value >= env.aborted_count,
+              $sformatf("FIFO_FULL_ABORTS counted %0d, fewer than the %0d frames that ended with abort east", value, env.aborted_count));
+    env.check(value <= lost, $sformatf("FIFO_FULL_ABORTS counted %0d, more than the %0d frames lost", value, lost));
+    expect_quiet_counters('{CNT_DUPLICATES, CNT_ROGUE, CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_AGE_EXPIRED, CNT_INGRESS_OVERFLOW});
+
+    // streams of their own on twelve ports, partitions 0 to 2 and then 1 to 3
+    for (int part = 0; part < 2; part++) begin
+      counter_snapshot();
+      first = env.frames.size();
+      env.align_ports(0, 15, 40);
+      for (int round = 0; round < 8; round++) begin
+        for (int port = 4 * part; port < 4 * part + 12; port++) begin
+          env.alternate_streams(port, 150 + 4 * part, pieces);
+          void'(env.push_burst(port, pieces));
+          env.push_idle(port, 4);
+        end
+      end
+      finish_traffic();
+      expect_delta(CNT_FRAMES_DELIVERED, env.frames.size() - first);
+      expect_quiet_counters('{CNT_FRAMES_ABORTED, CNT_DUPLICATES, CNT_ROGUE, CNT_FCS_ERRORS, CNT_TRUNCATED,
+                              CNT_AGE_EXPIRED, CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+    end
+
+    // both legs carry the same two streams, leg 1 seven cycles behind, so that each copy joins
+    counter_snapshot();
+    first = env.frames.size();
+    env.align_ports(0, 15, 40);
+    for (int pair = 0; pair < 8; pair++) env.push_idle(2 * pair + 1, 7);
+    for (int round = 0; round < 8; round++) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        env.alternate_streams(2 * pair, 170, pieces);
+        void'(env.push_burst(2 * pair, pieces));
+        void'(env.push_burst(2 * pair + 1, pieces));
+        env.push_idle(2 * pair, 4);
+        env.push_idle(2 * pair + 1, 4);
+      end
+    end
+    finish_traffic();
+    expect_delta(CNT_FRAMES_DELIVERED, env.frames.size() - first);
+    expect_quiet_counters('{CNT_FRAMES_ABORTED, CNT_DUPLICATES, CNT_ROGUE, CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_AGE_EXPIRED,
+                            CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
   // east stalls under full load
   task automatic test_backpressure();
     longint stall_start;
@@ -1361,6 +1505,7 @@ module ure_tb;
     env.check(irq === 1'b0, "irq still high after IRQ_STATUS was cleared");
     expect_delta(CNT_LEG_FAULTS, 1);
     finish_traffic();
+    clear_meets_start();
 
     // every counter clears on write
     for (int n = 0; n < COUNTERS; n++) reg_write(REG_COUNTERS + 12'(4 * n), 32'h0);
@@ -1368,6 +1513,36 @@ module ure_tb;
     counter_snapshot();
     env.delivered_count = 0;
     env.aborted_count = 0;
+  endtask
+
+  // A history clear that meets a fragment start of its stream. Each stream first takes a frame, then
+  // a 4-byte head of a frame whose sequence lies 1,000 behind, and the stream's clear is written 0 to
+  // 23 cycles after the head, so that the clear reaches the engine in each cycle around the head's
+  // start. The rest of each frame follows once every clear is done. Whatever the order of the clear
+  // and the head, the stream has no valid history at its decision, so the frame is new and must be
+  // delivered.
+  task automatic clear_meets_start();
+    int first[$];
+    int heads[$];
+    counter_snapshot();
+    for (int trial = 0; trial < 24; trial++) begin
+      first.push_back(env.new_frame(6, 100 + trial, 24, 1'b1, 1'b0, env.rand_range(0, 65535)));
+      void'(env.push_burst(12, '{env.whole(first[trial])}));
+    end
+    drain(30);
+    for (int trial = 0; trial < 24; trial++) begin
+      heads.push_back(env.new_frame(6, 100 + trial, 24, 1'b1, 1'b0, (env.frames[first[trial]].seq - 1000) & 16'hFFFF));
+      void'(env.push_burst(12, '{piece(heads[trial], 0, 4, 1'b0)}));
+      wait_cycles(trial);
+      reg_write(REG_HISTORY_CLEAR, {21'd0, 3'd6, 8'(100 + trial)});
+      wait_cycles(10);
+    end
+    foreach (heads[n]) begin
+      void'(env.push_burst(12, '{piece(heads[n], 4, 20, 1'b1)}));
+      env.push_idle(12, 4);
+    end
+    finish_traffic();
+    expect_quiet_counters('{CNT_ROGUE, CNT_DUPLICATES, CNT_FRAMES_ABORTED});
   endtask
 
   task automatic start_load(input int cycles);
@@ -2034,19 +2209,21 @@ module ure_tb;
     wait_line_ready();
 
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "faults":       test_faults();
-      "typeb":        test_typeb();
-      "heads":        test_heads();
-      "errors":       test_errors();
-      "backpressure": test_backpressure();
-      "age":          test_age();
-      "registers":    test_registers();
-      "resets":       test_resets();
-      "recovery":     test_recovery();
-      "replay":       test_replay();
-      default:        env.fail($sformatf("no test named %s", test_name));
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "faults":        test_faults();
+      "typeb":         test_typeb();
+      "heads":         test_heads();
+      "errors":        test_errors();
+      "backpressure":  test_backpressure();
+      "age":           test_age();
+      "registers":     test_registers();
+      "resets":        test_resets();
+      "recovery":      test_recovery();
+      "replay":        test_replay();
+      "fault_restart": test_fault_restart();
+      "short_frames":  test_short_frames();
+      default:         env.fail($sformatf("no test named %s", test_name));
     endcase
 
     env.report_open_frames();

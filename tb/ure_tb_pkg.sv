@@ -1280,19 +1280,8 @@ package ure_tb_pkg;
       while (pattern < flips.size()) begin
         gem_piece_t pieces[$];
         int port;
-        int ids[2];
         port = ports[turn % ports.size()];
-        for (int k = 0; k < 2; k++) begin
-          int key;
-          key = (port / 2) * 256 + index + 2 * k + port % 2;
-          if (!next_seq.exists(key)) next_seq[key] = rand_range(0, 65535);
-          ids[k] = new_frame(port / 2, index + 2 * k + port % 2, 136, 1'b1, 1'b0, next_seq[key]);
-          next_seq[key] = (next_seq[key] + 1) & 16'hFFFF;
-          pieces.push_back(piece(ids[k], 0, 24, 1'b0));
-        end
-        for (int offset = 24; offset < 136; offset += 8) begin
-          for (int k = 0; k < 2; k++) pieces.push_back(piece(ids[k], offset, 8, offset + 8 == 136));
-        end
+        alternate_streams(port, index, pieces);
         foreach (pieces[n]) begin
           if (pattern < flips.size()) pieces[n].header_flip = flips[pattern];
           pattern++;
@@ -1302,6 +1291,24 @@ package ure_tb_pkg;
         turn++;
       end
       return flips.size();
+    endfunction
+
+    // Two 136-byte frames of the port's own streams, index + port % 2 and index + 2 + port % 2, each
+    // in a 24-byte head and then 8-byte gem frames taken in turn, ready for one burst
+    function void alternate_streams(int port, int index, ref gem_piece_t pieces[$]);
+      int ids[2];
+      pieces.delete();
+      for (int k = 0; k < 2; k++) begin
+        int key;
+        key = (port / 2) * 256 + index + 2 * k + port % 2;
+        if (!next_seq.exists(key)) next_seq[key] = rand_range(0, 65535);
+        ids[k] = new_frame(port / 2, index + 2 * k + port % 2, 136, 1'b1, 1'b0, next_seq[key]);
+        next_seq[key] = (next_seq[key] + 1) & 16'hFFFF;
+        pieces.push_back(piece(ids[k], 0, 24, 1'b0));
+      end
+      for (int offset = 24; offset < 136; offset += 8) begin
+        for (int k = 0; k < 2; k++) pieces.push_back(piece(ids[k], offset, 8, offset + 8 == 136));
+      end
     endfunction
 
     // a burst whose byte at fault_at is presented with los high, then los for fault_cycles in all
