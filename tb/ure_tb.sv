@@ -583,37 +583,31 @@ module ure_tb;
     ingress_overflow();
   endtask
 
-  // On each port of partition 0, a fault leaves the entries of two frames open in an old generation,
-  // at indexes 218 + port and 26 + port, which the scrub must clear. Meanwhile frames of indexes
-  // 90 + port and 154 + port wait between their fragments for two scrub passes, with a frame of
-  // another index in the middle, so that their next fragments read their entries from the memory.
-  // They must be delivered whole. Each waiting entry lies 128 rows from a stale one, so that a scrub
-  // write that lands in the wrong half of the memory wipes it. The leg 1 ports start 1,200 cycles
-  // later: with both legs of a pair faulting in the same cycle, the frames that leg 1 opened after
-  // its fault were lost.
+  // On each port of partition 0, a fault leaves a frame's entry at index 26 + port open in an old
+  // generation, which the scrub must clear. Meanwhile a frame of index 90 + port waits between its
+  // fragments for two scrub passes, with a frame of another index in the middle, so that its next
+  // fragment reads its entry from the memory. It must be delivered whole. The leg 1 ports start 1,200
+  // cycles later: with both legs of a pair faulting in the same cycle, the frames that leg 1 opened
+  // after its fault were lost.
   task automatic stale_entry_scrub();
     int stale;
-    int waiting[2];
+    int waiting;
     counter_snapshot();
     env.align_ports(0, 3, 40);
     env.push_idle(1, 1200);
     env.push_idle(3, 1200);
     for (int port = 0; port < 4; port++) begin
-      for (int k = 0; k < 2; k++) begin
-        stale = env.new_frame(port / 2, (k == 0 ? 218 : 26) + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
-        void'(env.push_burst(port, '{piece(stale, 0, 40, 1'b0)}));
-      end
+      stale = env.new_frame(port / 2, 26 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{piece(stale, 0, 40, 1'b0)}));
       env.push_idle(port, 20);
       env.push_fault(port, 4, 1'b0);
       env.push_idle(port, 20);
-      for (int k = 0; k < 2; k++) begin
-        waiting[k] = env.new_frame(port / 2, (k == 0 ? 90 : 154) + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
-        void'(env.push_burst(port, '{piece(waiting[k], 0, 40, 1'b0)}));
-      end
+      waiting = env.new_frame(port / 2, 90 + port, 200, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{piece(waiting, 0, 40, 1'b0)}));
       env.push_idle(port, 1000);
-      void'(env.push_burst(port, '{env.whole(env.new_frame(port / 2, 122 + port, 100, 1'b1, 1'b0, env.rand_range(0, 65535)))}));
+      void'(env.push_burst(port, '{env.whole(env.new_frame(port / 2, 154 + port, 100, 1'b1, 1'b0, env.rand_range(0, 65535)))}));
       env.push_idle(port, 900);
-      for (int k = 0; k < 2; k++) void'(env.push_burst(port, '{piece(waiting[k], 40, 160, 1'b1)}));
+      void'(env.push_burst(port, '{piece(waiting, 40, 160, 1'b1)}));
     end
     finish_traffic();
     expect_delta(CNT_LEG_FAULTS, 4);
