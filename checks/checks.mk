@@ -34,7 +34,7 @@ signoff: final-partition abstract-partition final-top
 # whose check passes fails
 PROJECT_CHECKS := flat_timing:check-flat-timing layout_targets:check-layout topmetal2_spacing:check-topmetal2 \
   reset_x:check-reset-x reset_x_netlist:check-reset-x-netlist \
-  equivalence_partition:check-equiv-partition equivalence_top:check-equiv-top
+  equivalence_partition:check-equiv-partition equivalence_top:check-equiv-top bench_misses:check-bench-misses
 .PHONY: project-checks
 project-checks:
 	mkdir -p $(CHECKS)/logs
@@ -43,6 +43,19 @@ project-checks:
 	  $(MAKE) --no-print-directory $${check#*:} > $(CHECKS)/logs/$$key.log 2>&1; status=$$?; \
 	  tail -5 $(CHECKS)/logs/$$key.log; echo "$$key $$status $(CHECKS)/logs/$$key.log" >> $(CHECKS)/results.txt; done
 	python3 flow/pending.py --pending tb/pending --results $(CHECKS)/results.txt
+
+# Bench runs that fail on the present RTL. They stay out of sign-off's run
+# lists, which every mutant and netlist repeats, and run here, so that they
+# stay listed misses (tb/README.rst gives each).
+PARTITION_BENCH_MISSES := drain backpressure overflow
+TOP_BENCH_MISSES := fault_restart
+.PHONY: check-bench-misses
+check-bench-misses:
+	status=0; \
+	BENCH_OUT=$(CHECKS)/bench_partition BENCH_TOP=ure_partition_tb BENCH_FILES=tb/ure_partition_tb.sv \
+	  tb/run.sh $(PARTITION_BENCH_MISSES) || status=1; \
+	BENCH_OUT=$(CHECKS)/bench_top tb/run.sh $(TOP_BENCH_MISSES) || status=1; \
+	exit $$status
 
 # flat timing of both levels from sign-off's netlists and parasitics
 .PHONY: check-flat-timing
