@@ -859,8 +859,8 @@ Floorplan
 The die is to be a landscape rectangle near 1.4:1 within 7 mm². The first
 outline of about 3160 x 2236 um came to 7.07 mm², and the outline of
 3135 x 2230 um (6.99 mm², 1.41:1) holds the partitions but not the top's logic
-(see `Open points`_). Until the top is made smaller, the die is 3720 x 2230 um
-(8.30 mm², 1.67:1), which the top routes in. The four partitions, 535 um tall,
+(see `Open points`_). The die is therefore 3720 x 2230 um (8.30 mm², 1.67:1),
+which the top routes in. The four partitions, 535 um tall,
 form a column on the west edge, partition 0 at the north, with channels of
 25 um between them. Their width is derived in `Die split`_. The top region runs
 from the partitions' east halo to the core's east edge, with the twelve SRAMs
@@ -917,6 +917,40 @@ register file sit at the north of the top region.
      - North, between the partition column and the SRAM column
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - South, between the partition column and the SRAM column
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 67fed3c. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The outline below is
+fixed with it. It misses the 7 mm² die, the 1.4:1 aspect and the 62%
+utilization above, because the top's logic does not fit (`Open points`_), and
+it is the outline on which both levels route and meet timing. The utilization
+figures come from the layout check on the final layouts of run ``top_726eabd``
+and of the partition on the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Top
+     - Partition
+   * - Die
+     - 3720.00 x 2230.00 um (8.296 mm²)
+     - 1768.80 x 535.00 um
+   * - Core, 587 and 139 rows of 3.78 um
+     - 3699.84 x 2218.86 um, from (10.08, 3.78) um
+     - 1759.20 x 525.42 um, from (4.80, 3.78) um
+   * - Channels
+     - 25 um between the partitions, a 7.68 um row strip west of them
+     - none
+   * - SRAM halos
+     - 10 um on the pin edge, 5 um elsewhere
+     - 10 um on the pin edge, 5 um elsewhere
+   * - Utilization at the final layout
+     - 71.2%
+     - 83.3%
 
 Utilization and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1295,13 +1329,16 @@ Open points
    * - Top area
      - The first outline of 3160 x 2236 um was 7.07 mm², over the die limit. The
        outline of 3135 x 2230 um holds the partitions, but the top synthesizes to
-       1.610 mm² against its budget of 0.64 mm² (see `Utilization and area`_):
-       four engines of 0.153 mm² each and 0.976 mm² outside them, of which the
-       packers with two queued words take 0.608 mm². Its placement there
-       stopped at 113.6% of its rows. The top is laid out on a die of
-       3720 x 2230 um (8.30 mm²), where it routes with 70.8% of its rows
-       filled, so the die area, the aspect and the outline at RTL freeze stay
-       open until the top loses about 0.5 mm² of cells.
+       1.610 mm² against its budget of 0.64 mm² (see `Utilization and area`_),
+       and its placement there stopped at 113.6% of its rows. Unit by unit the
+       packers take 0.594 mm², the four engines 0.593 mm², the output path with
+       its side FIFO 0.188 mm² and the registers 0.087 mm²
+       (``runs/top_area_inventory.rst``). No single store gives the 0.4 mm² that
+       the 7 mm² die needs, and the large ones carry functions that bench runs
+       depend on. Fitting the die needs a change of the architecture, such as
+       shared packer storage or the side bits in the output FIFO's SRAMs, with
+       its own design review. Until then the die is 3720 x 2230 um (8.30 mm²),
+       where the top routes with 71.2% of its rows filled.
    * - Cut frames
      - Each pair's filter drops the engine's later words of the last two cut
        frames. A third cut frame of a pair whose words are still in the
