@@ -48,3 +48,4 @@ top_67fed3c,ure_top,67fed3c,grt (setup -0.57 ns stops routing),-0.57,-8.93,0.09,
 grt_kit_views,ure_top,67fed3c; kit SRAM views in the repairs at global route,grt (setup -0.29 ns stops routing),-0.29,-0.29,not read,10,not run,not read,not run,top_grt_repair.rst
 grt_final_repair,ure_top,67fed3c; kit SRAM views and a slew repair after the last full route,grt (overflow 25 tracks stops routing),0.06,0.00,not read,25,not run,not read,not run,top_grt_repair.rst
 top_726eabd,ure_top,67fed3c; flow of 726eabd (one round and a slew repair after the last full route),final (route from 6 tracks of overflow; ECO; fill; GDS),0.27,0.00,0.14,6,0,2104245,not run,top_grt_repair.rst
+grt_lead_038,ure_top,67fed3c; flow of 726eabd with SRAM_CLOCK_LEAD 0.38,grt (setup -0.31 ns stops routing),-0.31,not read,not read,16,not run,not read,not run,top_grt_repair.rst

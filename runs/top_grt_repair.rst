@@ -98,3 +98,9 @@ the route with less overflow. The last run's settings were adopted (commit
 
 The partition's stages were rerun with the new scripts and gave the same
 figures as before (setup +0.48 ns, hold +0.08 ns, 426,146 um²).
+
+The SRAM clock pins of the final layout lead the mean flop arrival by 0.381
+to 0.453 ns at the slow corner, with four history SRAMs and two output FIFO
+SRAMs over the planned 0.4 ns. A trial with ``SRAM_CLOCK_LEAD = 0.38`` in
+place of 0.42 (``grt_lead_038``) left the global route at -0.31 ns after its
+repairs, with 16 tracks of overflow, and was not routed or adopted.
