@@ -187,7 +187,7 @@ First review
        within about 0.15 ns of it, at most one delay cell per address and data
        pin, and the bit mask tied high.
      - flat clock figures and hold-buffer area after the first clock tree
-     - measured on the layouts of commit 04755b8 (runs/signoff_af92b68.rst): flat skew 0.647 ns, hold buffers 1.06% of the top's cell area and 0.44% of the partition's; three history SRAMs lead by 0.435 ns
+     - measured on the final layouts of run top_726eabd (runs/signoff_acfe765.rst): flat skew 0.624 ns, hold buffers 1.01% of the top's cell area and 0.44% of the partition's; four history SRAMs and two output FIFO SRAMs lead by 0.428 to 0.453 ns
    * - B5
      - The partition datapath had no spare throughput, so the short words of O1
        and the sweep stalls of E1 overflowed it.

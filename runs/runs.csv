@@ -49,3 +49,4 @@ grt_kit_views,ure_top,67fed3c; kit SRAM views in the repairs at global route,grt
 grt_final_repair,ure_top,67fed3c; kit SRAM views and a slew repair after the last full route,grt (overflow 25 tracks stops routing),0.06,0.00,not read,25,not run,not read,not run,top_grt_repair.rst
 top_726eabd,ure_top,67fed3c; flow of 726eabd (one round and a slew repair after the last full route),final (route from 6 tracks of overflow; ECO; fill; GDS),0.27,0.00,0.14,6,0,2104245,not run,top_grt_repair.rst
 grt_lead_038,ure_top,67fed3c; flow of 726eabd with SRAM_CLOCK_LEAD 0.38,grt (setup -0.31 ns stops routing),-0.31,not read,not read,16,not run,not read,not run,top_grt_repair.rst
+signoff_acfe765,both,67fed3c; layouts of top_726eabd; bench of a0f6104,signoff run (partition SIGNOFF PASS with 30 checks; top 28 pass and record fails and mutants goals open),0.205,0.00,0.098,6,0,2110211,71.2,signoff_acfe765.rst
