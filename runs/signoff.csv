@@ -21,12 +21,16 @@ ure_top,bench_line_bytes_per_cycle,16
 ure_top,bench_max_latency_cycles,42
 ure_top,bench_offset_line_bytes_per_cycle,16
 ure_top,bench_partition_bytes_per_cycle,4
-ure_top,cell_area_um2,2.0977e+06
+ure_top,cell_area_um2,2.11021e+06
 ure_top,core_area_um2,8.20943e+06
 ure_top,die_area_um2,8.2956e+06
-ure_top,hold_slack_ns,0.079654
+ure_top,excepted_endpoints,346
+ure_top,exceptions,10
+ure_top,hold_slack_ns,0.098363
+ure_top,max_delays_ns,6.43
 ure_top,period_ns,6.43
-ure_top,power_mw,340.546
-ure_top,setup_slack_ns,0.16078
+ure_top,power_mw,342.337
+ure_top,setup_slack_ns,0.205197
 ure_top,synth_cells,91738
-ure_top,wire_length_um,7.62716e+06
+ure_top,timed_endpoints,90566
+ure_top,wire_length_um,7.74139e+06
