@@ -1348,12 +1348,15 @@ Open points
        the same packer full before the first abort has left loses its abort,
        which also stops the simulation. That needs offsets beyond D with
        fragmented traffic. No run has met either case. The owed aborts of the
-       FIFO are bounded by the count of open frames and cannot be lost. Two
-       frames of one stream cut one after the other release the stream on
-       both legs and hold both, so the stream's next frame is dropped until
-       the recovery timeout, as frame 159 of the backpressure run shows (its
-       previous frame refused in the 3,000-cycle stall, the one before that
-       owed an abort).
+       FIFO are bounded by the count of open frames and cannot be lost. A cut
+       releases its frame and holds the source leg unless the other leg's copy
+       has joined, and a hold that would leave both legs held lifts both
+       (:doc:`recovery`, Ordering and holds). Two frames of one stream cut
+       one after the other therefore leave neither leg held, and the stream's
+       next frame is taken from the leg that brings it first, which may fill a
+       history hole out of order. The backpressure run, with two frames of
+       one stream cut in its 3,000-cycle stall, loses no frame on the RTL of
+       commit f01c62d and later.
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
