@@ -12,7 +12,7 @@ SRAM_2P := RM_IHPSG13_2P_256x32_c2_bm_bist
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PLATFORM_DIR)/lef/$(SRAM_1P).lef $(SRAM_KIT)/lef/$(SRAM_2P).lef
 CHECK_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(PLATFORM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(SRAM_KIT)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+  $(SRAM_KIT)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(SRAM_KIT)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
 
 # the final layouts, as sign-off reads them
 FINAL_DEF = build/$(1)/final/final.def

@@ -27,7 +27,10 @@ export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 STDCELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib
-SRAM_LIB = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib) $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib)
+# Every stage times the SRAMs with the kit's views, which sign-off reads. The
+# platform's copy of the 1P view limits the outputs to 6.4e-14 pF (the kit's
+# has 0.064), so that no repair could size the buffers of a read path.
+SRAM_LIB = $(KIT)/sg13g2_sram/lib/$(1)_$(2).lib
 SRAM_LEF = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(KIT)/sg13g2_sram/lef/$(1).lef)
 SRAMS := $(filter RM_%,$(MACRO_MASTERS))
 
@@ -55,20 +58,6 @@ export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
   $(foreach sram,$(SRAMS),$(call SRAM_LIB,$(sram),fast_1p32V_m55C)) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 
-# The platform's Liberty of the 1P SRAM limits its outputs to 6.4e-14 pF
-# (the kit's own has 0.064), so no repair sizes the buffers that they drive.
-# Where KIT_SRAM_VIEWS is set, the repairs on the global routes and the ECO
-# read the kit's SRAM views, so that they can mend an SRAM read path. The
-# stages before them keep the platform's: with the kit's, the repairs at
-# placement chose otherwise and both levels' global routes overflowed (the
-# top's by 145 tracks, not 18).
-REPAIR_SRAM_LIB = $(if $(KIT_SRAM_VIEWS),$(KIT)/sg13g2_sram/lib/$(1)_$(2).lib,$(call SRAM_LIB,$(1),$(2)))
-REPAIR_SLOW_LIBS := $(call STDCELL_LIB,slow_1p08V_125C) \
-  $(foreach sram,$(SRAMS),$(call REPAIR_SRAM_LIB,$(sram),slow_1p08V_125C)) \
-  $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_slow.lib)
-REPAIR_FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
-  $(foreach sram,$(SRAMS),$(call REPAIR_SRAM_LIB,$(sram),fast_1p32V_m55C)) \
-  $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 export THREADS
 
 # cells that no layout step adds
@@ -90,7 +79,7 @@ GRT := $(BUILD)/grt/grt.odb
 ROUTED := $(BUILD)/route/routed.odb
 ECO := $(BUILD)/eco/eco.odb
 FINAL := $(BUILD)/final/final.odb
-LAYOUT_INPUTS = $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl $(PNR_HOOKS) $(FAST_LIBS) $(RCX_RULES)
+LAYOUT_INPUTS = $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl $(PNR_HOOKS) $(SLOW_LIBS) $(FAST_LIBS) $(RCX_RULES)
 
 .PHONY: synth floorplan place cts grt route eco final abstract
 synth:
@@ -104,7 +93,7 @@ synth:
 
 floorplan: synth
 	$(STAGE) --name floorplan --dir $(BUILD)/floorplan \
-	  --inputs $(NETLIST) $(SDC_FILES) flow/$(LEVEL).mk flow/floorplan.py flow/common.tcl flow/tracks.tcl \
+	  --inputs $(NETLIST) $(SDC_FILES) flow/$(LEVEL).mk flow/die_split.mk flow/floorplan.py flow/common.tcl flow/tracks.tcl \
 	    flow/floorplan.tcl flow/row_keepouts.tcl flow/place_macros.tcl flow/scan_replace.tcl flow/place_pins.tcl $(PDN_SCRIPT) $(MACRO_LEFS) \
 	  --outputs $(FLOORPLAN) $(BUILD)/floorplan/floorplan.def -- \
 	  sh -c 'python3 flow/floorplan.py $(LEVEL) --netlist $(NETLIST) --lef $(MACRO_LEFS) --out $(BUILD)/floorplan && \
@@ -113,7 +102,7 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) --name place --dir $(BUILD)/place \
-	  --inputs $(FLOORPLAN) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(RCX_RULES) \
+	  --inputs $(FLOORPLAN) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(RCX_RULES) \
 	  --outputs $(PLACED) $(BUILD)/place/placed.def -- \
 	  env FLOORPLAN=$(FLOORPLAN) STAGE_DIR=$(BUILD)/place $(PNR_CMD) flow/place.tcl
 
@@ -125,9 +114,9 @@ cts: place
 
 grt: cts
 	$(STAGE) --name grt --dir $(BUILD)/grt \
-	  --inputs $(CTS) $(LAYOUT_INPUTS) $(REPAIR_SLOW_LIBS) $(REPAIR_FAST_LIBS) flow/clock_arrivals.tcl flow/global_route.tcl $(BLOCK_ANTENNAS) \
+	  --inputs $(CTS) $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/global_route.tcl $(BLOCK_ANTENNAS) \
 	  --outputs $(GRT) $(BUILD)/grt/grt.def -- \
-	  env CTS_DB=$(CTS) STAGE_DIR=$(BUILD)/grt SLOW_LIBS="$(REPAIR_SLOW_LIBS)" FAST_LIBS="$(REPAIR_FAST_LIBS)" \
+	  env CTS_DB=$(CTS) STAGE_DIR=$(BUILD)/grt \
 	    $(PNR_CMD) flow/global_route.tcl
 
 route: grt
@@ -138,9 +127,9 @@ route: grt
 
 eco: route
 	$(STAGE) --name eco --dir $(BUILD)/eco \
-	  --inputs $(ROUTED) $(LAYOUT_INPUTS) $(REPAIR_SLOW_LIBS) $(REPAIR_FAST_LIBS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/eco.tcl \
+	  --inputs $(ROUTED) $(LAYOUT_INPUTS) flow/clock_arrivals.tcl flow/route_figures.tcl flow/eco.tcl \
 	  --outputs $(ECO) $(BUILD)/eco/eco.def -- \
-	  env ROUTED_DB=$(ROUTED) STAGE_DIR=$(BUILD)/eco SLOW_LIBS="$(REPAIR_SLOW_LIBS)" FAST_LIBS="$(REPAIR_FAST_LIBS)" \
+	  env ROUTED_DB=$(ROUTED) STAGE_DIR=$(BUILD)/eco \
 	    $(PNR_CMD) flow/eco.tcl
 
 # fill, the final database and its hand-off files, and the merged GDS

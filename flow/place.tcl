@@ -16,8 +16,9 @@ if {[info exists ::env(PORT_STRIP)]} {
   set strip_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $strip_right [$core yMax]]
 }
 # The channels between the top's SRAM pairs open only to the west, so every
-# route of their cells leaves that way; rows over the SRAM column are filled
-# at most to SRAM_COLUMN_DENSITY percent.
+# route of their cells leaves that way; rows over the SRAM column, and a band
+# SRAM_COLUMN_MOUTH wide west of it, are filled at most to
+# SRAM_COLUMN_DENSITY percent.
 set column_blockage ""
 if {[info exists ::env(SRAM_COLUMN_DENSITY)]} {
   set core [$block getCoreArea]
@@ -27,7 +28,11 @@ if {[info exists ::env(SRAM_COLUMN_DENSITY)]} {
       set column_west [expr {min($column_west, [[$inst getBBox] xMin])}]
     }
   }
-  set column_blockage [odb::dbBlockage_create $block $column_west [$core yMin] [$core xMax] [$core yMax]]
+  set mouth 0
+  if {[info exists ::env(SRAM_COLUMN_MOUTH)]} {
+    set mouth [expr {round($::env(SRAM_COLUMN_MOUTH) * [$block getDbUnitsPerMicron])}]
+  }
+  set column_blockage [odb::dbBlockage_create $block [expr {$column_west - $mouth}] [$core yMin] [$core xMax] [$core yMax]]
   $column_blockage setMaxDensity $::env(SRAM_COLUMN_DENSITY)
 }
 set placement_options [list -timing_driven -density $::env(PLACE_DENSITY)]

@@ -6,9 +6,11 @@ export BLACKBOXES = ure_partition
 
 # floorplan: the partitions in a column on the die's west edge, a strip of
 # rows west of them for the framer ports' buffers, and the top region east
-# of them. The top's logic does not fit the specification's 7 mm2, so the
-# die is 3720 x 2230 um (8.30 mm2) until the top is made smaller.
-export DIE_WIDTH = 3720.0
+# of them. The top's logic does not fit the specification's 7 mm2, so its
+# region keeps the width in which it routes, east of partitions sized for
+# 62%, until the top is made smaller (make die-split writes both widths).
+include flow/die_split.mk
+export DIE_WIDTH = $(TOP_DIE_WIDTH)
 export DIE_HEIGHT = 2230.0
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 3.78
@@ -45,8 +47,11 @@ SCAN_NETLISTS = build/ure_partition/final/final.v
 SCAN_CHAIN_FILES = $(foreach offset,0 4 8 12,build/ure_partition/place/scan_chains.txt:$(offset))
 export PLACE_DENSITY = 0.70
 # The channels between SRAM pairs filled to 85% and overflowed at their
-# mouths by 397 tracks; at half density they overflow by 7 to 18.
-export SRAM_COLUMN_DENSITY = 50
+# mouths by 397 tracks, and at half density by 6 to 53 inside them and at
+# the column's west edge, where the read data leaves. Filled to 30%, with a
+# band of 50 um west of the column filled alike, 4 tracks are left.
+export SRAM_COLUMN_MOUTH = 50
+export SRAM_COLUMN_DENSITY = 30
 # Sign-off's slow corner takes 1.12 times the extracted capacitance, which
 # cost the first full top 0.19 ns of setup and broke the slew limit on two
 # SRAM data pins, so the repairs keep that much in hand.
@@ -69,14 +74,9 @@ export BLOCK_ANTENNA_MASTERS = ure_partition
 export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_SETUP_MISS = 0.1
 export ECO_ROUNDS = 3
-# The repairs on the global routes and the ECO read the kit's SRAM Liberty
-# (see flow/level.mk). One round of repair then leaves +0.20 ns, and the
-# full route after it moved a weak gate onto a detour round an SRAM (slew
-# 2.59 ns); the repair of slew after that route keeps +0.04 ns. Single
-# tracks of overflow stay at the SRAMs' edges, and detailed routing starts
-# from up to 20 of them.
-KIT_SRAM_VIEWS = yes
-export GRT_REPAIR_ROUNDS = 1
+# Two rounds of repair on the global routes, then a repair of slew after the
+# last full route, which can move a weak gate onto a detour round an SRAM.
+export GRT_REPAIR_ROUNDS = 2
 export GRT_FINAL_REPAIR = 1
 export ROUTE_OVERFLOW = 20
 
