@@ -1145,6 +1145,54 @@ global routes overflowed by 1 to 3 tracks and the top's by 58 to 3,798 tracks.
 The top must lose about 0.4 mm² of its 1.610 mm² at synthesis to be laid out at
 95% beside partitions at 83.5%, and far more to reach 62%.
 
+Budget for the 7 mm² die
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition column sets the die's height at 2230 um, so a 7 mm² die is 3139 um
+wide (1.41:1). A partition at 62% with its present cells (0.427 mm² once laid
+out) needs 0.689 mm² of rows, which is 2106.24 x 535 um (1.127 mm²). The top
+region then runs from x = 2139.00 um to the core's east edge at 3128.64 um, and
+with the port strip it leaves 0.936 mm² of rows beside and between the twelve
+SRAMs. At 62% that holds 0.581 mm² of cells once laid out. With the growth of
+`Die split`_, the top must synthesize to at most 0.44 mm² with about 5,100
+flops. ``flow/die_split.py`` gives these figures with ``--partition-utilization
+62 --top-region-width 1032.76 --top-planned 0.44 5108`` (62.1% for the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit (``runs/top_area_inventory.rst``)
+     - Flops
+     - Synthesized (mm²)
+   * - 16 packers
+     - 7,376
+     - 0.594
+   * - 4 recovery engines
+     - 6,136
+     - 0.593
+   * - Output arbiter, FIFO control and side FIFO
+     - 2,573
+     - 0.188
+   * - Registers and counters
+     - 1,002
+     - 0.087
+   * - Cut queues and pair logic
+     - 820
+     - 0.072
+   * - Top as synthesized
+     - 18,693
+     - 1.610
+   * - Budget for 7 mm² at 62%
+     - about 5,100
+     - 0.44
+
+The budget is 27% of the present top, so every large unit must shrink, and the
+packers and the side FIFO must leave flops for SRAM rows or shared storage. Such
+a change of the architecture needs its own design review before its RTL. Until
+then the partitions are laid out at 62% on their final outline, and the top's
+region keeps the 1951.20 um in which it routes, which makes the die
+4057.44 x 2230 um.
+
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
 

@@ -95,6 +95,9 @@ def main():
     parser.add_argument("--partition-utilization", type=float, metavar="PERCENT",
                         help="size the partition for this utilization and give the top the rest, "
                              "in place of equal utilization")
+    parser.add_argument("--top-region-width", type=float, metavar="UM",
+                        help="keep the die this much wider than the partition, so that the top's "
+                             "region keeps its width and the die follows the partition")
     args = parser.parse_args()
 
     part_file, top_file = args.partition_settings, args.top_settings
@@ -142,10 +145,16 @@ def main():
 
     # top: the west strip and the region east of the partition column, less
     # its SRAMs with their halos
-    die_width = number(top, "DIE_WIDTH", top_file)
     die_height = number(top, "DIE_HEIGHT", top_file)
-    core = floorplan.core_box(die_width, die_height, number(top, "CORE_MARGIN_X", top_file),
-                              number(top, "CORE_MARGIN_Y", top_file))
+
+    def top_core(die_width):
+        return floorplan.core_box(die_width, die_height, number(top, "CORE_MARGIN_X", top_file),
+                                  number(top, "CORE_MARGIN_Y", top_file))
+
+    # with the top's region held, the partition alone sets the width, so the
+    # search may run over any die up to twice its height
+    die_width = 2 * die_height if args.top_region_width else number(top, "DIE_WIDTH", top_file)
+    core = top_core(die_width)
     halo_pin = number(top, "MACRO_HALO_PIN", top_file)
     halo_other = number(top, "MACRO_HALO_OTHER", top_file)
     strip = number(top, "PORT_STRIP", top_file)
@@ -186,6 +195,9 @@ def main():
     # the partition's core keeps whole sites, so its width moves in steps of a site
     steps = round((low - 2 * part_margin_x) / floorplan.SITE_WIDTH)
     width = round(2 * part_margin_x + steps * floorplan.SITE_WIDTH, 3)
+    if args.top_region_width:
+        die_width = round(width + args.top_region_width, 2)
+        core = top_core(die_width)
     column = core[0] + strip + halo_other + width + halo_pin
 
     print(f"die split: growth from synthesis to layout, from run {REFERENCE_RUN}: "
@@ -222,6 +234,8 @@ def main():
                      f"{100 * part_final / (4 * rows['partition']):.1f}% and "
                      f"{100 * top_final / rows['top']:.1f}% once laid out\n")
         handle.write(f"PARTITION_WIDTH = {width:.2f}\n")
+        if args.top_region_width:
+            handle.write(f"TOP_DIE_WIDTH = {die_width:.2f}\n")
     return 0
 
 
