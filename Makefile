@@ -34,11 +34,18 @@ die-split: abstract-partition
 	  --top-report build/ure_top/synth/synth_cells.rpt --lef $(SRAM_LEFS) \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out flow/die_split.mk $(DIE_SPLIT_OPTIONS)
 
-# hand-off views: the partition's GDS, LEF and a Liberty view per corner,
-# and each level's netlist, SPEF and SDC (build/LEVEL/final, build/ure_partition/abstract)
-.PHONY: views-partition views-top
-views-partition: abstract-partition
-views-top: final-top
+# hand-off views of both levels in build/views, each read back, and their
+# manifest
+VIEW_LEVELS := ure_partition ure_top
+.PHONY: views views-cases
+views: abstract-partition
+	rm -f build/views/manifest.json
+	$(LEVEL_MAKE) LEVEL=ure_partition views-check
+	$(LEVEL_MAKE) LEVEL=ure_top views-check
+	python3 flow/views_manifest.py --views build/views --build build --levels $(VIEW_LEVELS) \
+	  --out build/views/manifest.json
+views-cases:
+	$(LEVEL_MAKE) LEVEL=ure_partition views-cases
 
 # scan shift tests of the final netlists, and the case that must fail
 .PHONY: scan-shift-partition scan-shift-top scan-shift-cases
@@ -96,7 +103,7 @@ early-top-netlist:
 # stage, and a level that does not place is judged on its netlist and
 # floorplan.
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
-ci: pending-keys ci-function ci-place ci-early ci-floorplan check-cases ci-equiv
+ci: pending-keys ci-function ci-place ci-early ci-floorplan check-cases views-cases ci-equiv
 
 # every row of tb/pending must name a key that some check judges: sign-off's
 # items, a level's stages, its floorplan items and the project's checks

@@ -142,14 +142,76 @@ final: eco
 	    klayout -zz -r flow/gds_merge.py -rd def=$(BUILD)/final/final.def -rd out=$(BUILD)/final/final.gds \
 	      -rd map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd layouts="$(GDS_LAYOUTS)"'
 
-# the partition's LEF and a timing view for each corner, from its final layout
+# a level's LEF and a timing view for each corner, from its final layout; the
+# top places the partition by these
 abstract: final
 	$(STAGE) --name abstract --dir $(BUILD)/abstract \
 	  --inputs $(FINAL) $(BUILD)/final/final.spef $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/abstract.tcl $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
+	    $(if $(ABSTRACT_OPEN_LAYERS),flow/lef_open_layers.py) \
 	  --outputs $(BUILD)/abstract/$(DESIGN).lef $(foreach corner,slow typ fast,$(BUILD)/abstract/$(DESIGN)_$(corner).lib) -- \
 	  sh -c 'for corner in slow typ fast; do \
 	    env FINAL_DB=$(FINAL) FINAL_SPEF=$(BUILD)/final/final.spef STAGE_DIR=$(BUILD)/abstract CORNER=$$corner \
-	      $(PNR_CMD) flow/abstract.tcl || exit 1; done'
+	      $(PNR_CMD) flow/abstract.tcl || exit 1; done$(if $(ABSTRACT_OPEN_LAYERS), && \
+	    python3 flow/lef_open_layers.py --lef $(BUILD)/abstract/$(DESIGN).lef --layers $(ABSTRACT_OPEN_LAYERS))'
+
+# hand-off views in build/views/LEVEL: the merged GDS, the abstract's LEF and
+# Liberty, the netlist with and without fill, SPEF at each corner and the SDC
+# of each mode
+VIEWS := build/views/$(LEVEL)
+CORNERS := slow typ fast
+# The platform's extraction rules hold one nominal model. The slow and fast
+# SPEF take its capacitance times the spread that sign-off applies to them.
+SPEF_FACTORS := slow:1.12 typ:1.0 fast:0.88
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_fill.v \
+  $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+  $(foreach mode,func shift,$(VIEWS)/$(DESIGN).$(mode).sdc)
+.PHONY: views
+views: abstract
+	$(STAGE) --name views --dir $(BUILD)/views \
+	  --inputs $(FINAL) $(BUILD)/final/final.gds $(BUILD)/final/final.v $(BUILD)/final/final.spef \
+	    $(BUILD)/abstract/$(DESIGN).lef $(foreach corner,$(CORNERS),$(BUILD)/abstract/$(DESIGN)_$(corner).lib) \
+	    $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/views.tcl flow/spef_corner.py $(MACRO_LEFS) $(SLOW_LIBS) \
+	  --outputs $(VIEW_FILES) -- \
+	  sh -c 'rm -rf $(VIEWS) && mkdir -p $(VIEWS) && \
+	    cp $(BUILD)/final/final.gds $(VIEWS)/$(DESIGN).gds && cp $(BUILD)/final/final.v $(VIEWS)/$(DESIGN).v && \
+	    cp $(BUILD)/abstract/$(DESIGN).lef $(BUILD)/abstract/$(DESIGN)_*.lib $(VIEWS) && \
+	    for corner in $(SPEF_FACTORS); do \
+	      python3 flow/spef_corner.py --spef $(BUILD)/final/final.spef --factor $${corner#*:} \
+	        --out $(VIEWS)/$(DESIGN)_$${corner%%:*}.spef || exit 1; done && \
+	    for mode in func shift; do \
+	      env FINAL_DB=$(FINAL) FINAL_SPEF=$(BUILD)/final/final.spef VIEWS_DIR=$(VIEWS) MODE=$$mode \
+	        $(PNR_CMD) flow/views.tcl || exit 1; done'
+
+# the views read back: LEF pins on the settings' sides, clock insertion in
+# every Liberty, each SPEF against the netlist, the SDC and the GDS
+.PHONY: views-check
+views-check: views
+	python3 flow/check_views.py $(LEVEL) --views $(VIEWS) > $(BUILD)/views/check.txt; \
+	  status=$$?; cat $(BUILD)/views/check.txt; exit $$status
+
+# the view steps must fail on a LEF pin on the wrong side, a missing view, a
+# file that is no SPEF, an open layer without supply pins and a level
+# without views
+VIEWS_CASE := build/views_case
+.PHONY: views-cases
+views-cases:
+	rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)
+	python3 flow/check_views.py ure_partition --views tests/cases/views/bad_partition > $(VIEWS_CASE)/check.txt; \
+	  test $$? -eq 2
+	grep -q "FAIL ure_partition lef pin sides: 2 signal pins, 1 misplaced, such as framer_data\[0\] on the east edge, not west" \
+	  $(VIEWS_CASE)/check.txt
+	grep -q "FAIL ure_partition views: can't be read: Liberty: missing" $(VIEWS_CASE)/check.txt
+	python3 flow/spef_corner.py --spef tests/cases/views/not_spef.spef --factor 1.12 --out $(VIEWS_CASE)/not_spef.spef \
+	  > $(VIEWS_CASE)/spef.txt; test $$? -eq 1
+	grep -q "spef corner: the first line is not \*SPEF" $(VIEWS_CASE)/spef.txt
+	cp tests/cases/views/bad_partition/ure_partition.lef $(VIEWS_CASE)/open.lef
+	python3 flow/lef_open_layers.py --lef $(VIEWS_CASE)/open.lef --layers TopMetal2 > $(VIEWS_CASE)/open.txt; \
+	  test $$? -eq 1
+	grep -q "TopMetal2 carries no supply pin" $(VIEWS_CASE)/open.txt
+	cmp tests/cases/views/bad_partition/ure_partition.lef $(VIEWS_CASE)/open.lef
+	python3 flow/views_manifest.py --views $(VIEWS_CASE)/absent --build build --levels ure_partition \
+	  --out $(VIEWS_CASE)/manifest.json > $(VIEWS_CASE)/manifest.txt; test $$? -eq 1
+	test ! -e $(VIEWS_CASE)/manifest.json
 
 # a pattern shifted through every scan chain of the final netlist, with
 # cells modelled from Liberty and the SRAMs as empty boxes

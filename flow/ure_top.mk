@@ -80,5 +80,9 @@ export GRT_REPAIR_ROUNDS = 2
 export GRT_FINAL_REPAIR = 1
 export ROUTE_OVERFLOW = 20
 
+# abstract: the chip routes over the top on TopMetal2 between the supply
+# straps, which stay in the abstract as its supply pins
+ABSTRACT_OPEN_LAYERS = TopMetal2
+
 # picture of the final layout, in um a pixel
 PICTURE_RESOLUTION = 4.0

@@ -143,7 +143,8 @@ partition to the abstract that the top places, the top to its final layout),
 each with a layout gate on router markers, unrouted nets and slack, runs
 `signoff run --early` on each placed level, holds both levels to the floorplan
 and scan targets, proves the last netlist of each level's run equal to its RTL,
-and shows that each of the project's own checks fails on its bad input. Every
+and shows that each of the project's own checks, and each step of the hand-off
+views, fails on its bad input. Every
 miss is judged against `tb/pending`: a listed miss is printed as pending with
 its figure, any other fails CI, and so does a row under which nothing fails. A
 level whose placement does not legalize passes only when its row
@@ -158,7 +159,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make final-partition`, `make final-top` | one level from synthesis to GDS (stages `synth floorplan place cts grt route eco final`) |
-| `make views-partition`, `make views-top` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views of both levels in `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlist with and without fill, SDC per mode) with a manifest |
 | `make ci-layout` | both levels through detailed routing, judged against `tb/pending` |
 | `make ci-equiv` | the last netlist of each level's CI flow proven equal to its RTL |
 | `make die-split` | the partition's width from both levels' synthesis reports, written to `flow/die_split.mk` |
