@@ -135,30 +135,93 @@ it.
 Hand-off views
 --------------
 
-The Makefile builds all views from a clean checkout. Figures that rest on an
-abstract or on typical-only SRAM views are marked as estimates in the run
-records.
+``make views`` builds the views of both levels from their final layouts into
+``build/views/ure_partition`` and ``build/views/ure_top``. The views are a stage
+of each level's flow, redone only when the content of its inputs changes, and
+the target runs the layout stages before it where needed. Every view is then
+read back, and ``build/views/manifest.json`` lists each file with its size and
+SHA-256, the commit (``git describe --always --dirty``) and the keys of the
+final, abstract and views stages that it came from. Nothing under
+``build/views`` is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 12 30 58
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - ``ure_top`` with the four partitions and the SRAMs merged in.
+     - ``LEVEL.gds``
+     - The final layout with the kit's cells and SRAMs merged in, as the final
+       stage writes it. The top's holds the partition's GDS in each of the four
+       instances.
    * - LEF
-     - Abstract of ``ure_top``: outline, pins, and obstructions on Metal1 to
-       TopMetal1.
+     - ``LEVEL.lef``
+     - Abstract with the outline, the signal pins with their antenna figures,
+       the VDD and VSS pins, and obstructions over every layer in use. The
+       top's leaves TopMetal2 open between its supply straps. Its pins lie on
+       the edges that the pin table of :doc:`specification` gives.
    * - Liberty
-     - Timing views at the slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and
-       fast (1.32 V, −40 °C cells with −55 °C SRAMs) corners, one corner per
-       file.
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - One cell a corner, each written in a session of its own from the
+       functional constraints without the port driving cells. Each clock pin
+       carries min and max clock tree path arcs, which give its insertion
+       delay. The partition's files are those of its abstract stage, which the
+       top's layout reads.
    * - Netlist
-     - The routed Verilog netlist of ``ure_top`` and of ``ure_partition``, with
-       the scan chains.
+     - ``LEVEL.v``, ``LEVEL_fill.v``
+     - The routed netlist with its scan chains, without and with the fill
+       cells. Antenna diodes and tie cells are in both.
    * - SPEF
-     - Extracted parasitics of each level at each corner.
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - The final stage's extraction by the router's ``extract_parasitics``
+       with the platform's rules (``IHP_rcx_patterns.rules``), which hold one
+       nominal model. That extraction is the typical view, and the slow and
+       fast views carry its capacitance times 1.12 and 0.88, the spread that
+       sign-off applies to these rules. Resistance is the same at every corner.
    * - SDC
-     - Constraints of each level for the functional mode (``func``) and the
-       shift mode (``shift``).
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Each mode's constraints from ``constraints/``, read on the final layout
+       and written out with propagated clocks. The reference pins of the port
+       budgets are resolved at the slow corner, so the files need no helper
+       script.
+
+The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast
+(1.32 V, −40 °C cells with −55 °C SRAMs).
+
+The views are read by the checks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Views read
+   * - Read-back of ``make views`` (``flow/check_views.py``)
+     - Every view of both levels. The LEF is read in OpenROAD and each signal
+       pin is held to the side that the level's flow settings give. Each
+       Liberty is read in OpenSTA and must have clock tree path arcs on every
+       clock pin. The netlist is linked at each corner with that corner's SPEF,
+       in which every driver with a load must be annotated, and with the
+       functional SDC. The netlist with fill is linked with the shift SDC. The
+       GDS is opened in KLayout and must hold a layout for every cell that the
+       level and its partitions place. ``make views-cases`` shows each of
+       these steps failing on a bad or missing input.
+   * - Sign-off of the top
+     - The partition's LEF, Liberty at each corner and GDS.
+   * - Sign-off of each level
+     - None. It reads the level's final DEF and GDS and the SDC of
+       ``constraints/``, and extracts its own parasitics.
+   * - Flat timing (``check-flat-timing``)
+     - None. It reads the netlists and parasitics that sign-off writes for both
+       levels.
+
+No sign-off check holds the partition's Liberty against the partition's own
+layout, and the flat timing of both levels stands in for it. The top's LEF and
+Liberty are read by the read-back alone. Note that the Liberty views of both
+levels are timed on the nominal extraction at every corner, so the slow view is
+more optimistic than sign-off's slow corner. The top's views also leave out the
+path exceptions that name ``-through`` or ``-to`` points, which are the bounds
+on its clock domain crossings, so a port arc whose path crosses between the
+two clocks may be tighter than the constraints.
