@@ -253,12 +253,15 @@ layout-gate-cases:
 	python3 flow/layout_gate.py --level ure_partition --metrics tests/cases/layout_gate/truncated_metrics.tcl \
 	  > build/layout_gate_truncated.txt; test $$? -eq 2
 
-# a small picture of the final layout, drawn by OpenROAD without a display
+# small pictures of the final layout, drawn by OpenROAD without a display,
+# and of its placement before fill with the wires hidden
 .PHONY: picture
 picture: final
 	mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/final.def PICTURE=doc/images/$(DESIGN).png \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -exit -no_init flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/eco/eco.def PICTURE=doc/images/$(DESIGN)_placement.png \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_NETS=hidden openroad -exit -no_init flow/picture.tcl
 
 # the level's run through placement against tb/pending; the stage reached
 # goes to build/ci/LEVEL.place for the early and floorplan checks

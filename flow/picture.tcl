@@ -1,8 +1,16 @@
-# a picture of a level's final layout, drawn from its DEF
+# a picture of a level's layout, drawn from its DEF
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
+
+# with PICTURE_NETS set to hidden, only the macros and the cells are drawn
+set options [list -resolution $::env(PICTURE_RESOLUTION)]
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) eq "hidden"} {
+  foreach kind {Signal Power Ground Clock Reset} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+}
+save_image {*}$options $::env(PICTURE)
