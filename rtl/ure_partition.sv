@@ -40,27 +40,24 @@ module ure_partition #(
 
   localparam int ENTRY_WIDTH = 43;
 
-  // configuration and ready, registered at the boundary
+  // configuration, registered at the boundary
   logic [3:0]  port_enable;
   logic [47:0] window_base;
-  logic        ready_registered;
 
   always_ff @(posedge clk_line or negedge rst_line_n) begin
     if (!rst_line_n) begin
       port_enable <= '0;
       window_base <= '0;
-      ready_registered <= 1'b0;
     end else begin
       port_enable <= cfg_port_enable;
       window_base <= cfg_window_base;
-      ready_registered <= frag_ready;
     end
   end
 
   logic ingress_open;
   logic sweeping;
 
-  assign ingress_open = ~sweeping & ready_registered;
+  assign ingress_open = ~sweeping;
 
   // ingress: input registers, packer and skid fifo per port
   logic [3:0]             fifo_nonempty;
@@ -135,6 +132,31 @@ module ure_partition #(
     );
   end
 
+  // The select and header stages run on a clock that stops while the output
+  // buffer lacks room for the words behind them, so their state stands still
+  // as a whole. The header's last word is then handed on only once.
+  logic       advance;
+  logic       select_clk;
+  logic       header_fresh;
+  logic [3:0] select_pop;
+
+  ure_clock_gate u_select_gate (
+    .clk       (clk_line),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge clk_line or negedge rst_line_n) begin
+    if (!rst_line_n) begin
+      header_fresh <= 1'b0;
+    end else begin
+      header_fresh <= advance;
+    end
+  end
+
+  assign fifo_pop = select_pop & {4{advance}};
+
   // select
   logic                   select_valid;
   logic [1:0]             select_port;
@@ -143,17 +165,18 @@ module ure_partition #(
   ure_part_arbiter #(
     .WIDTH (ENTRY_WIDTH)
   ) u_arbiter (
-    .clk        (clk_line),
+    .clk        (select_clk),
     .rst_n      (rst_line_n),
     .nonempty   (fifo_nonempty),
     .fifo_data  (fifo_data),
-    .pop        (fifo_pop),
+    .pop        (select_pop),
     .word_valid (select_valid),
     .word_port  (select_port),
     .word_data  (select_entry)
   );
 
   // header
+  logic        header_out_valid;
   logic        header_valid;
   logic [1:0]  header_port;
   logic [31:0] header_data;
@@ -171,7 +194,7 @@ module ure_partition #(
   logic [3:0]  truncated;
 
   ure_part_header u_header (
-    .clk                     (clk_line),
+    .clk                     (select_clk),
     .rst_n                   (rst_line_n),
     .in_valid                (select_valid),
     .in_port                 (select_port),
@@ -180,7 +203,7 @@ module ure_partition #(
     .in_start                (select_entry[37:34]),
     .in_end                  (select_entry[41:38]),
     .in_fault                (select_entry[42]),
-    .out_valid               (header_valid),
+    .out_valid               (header_out_valid),
     .out_port                (header_port),
     .out_data                (header_data),
     .out_first_lane          (header_first_lane),
@@ -196,6 +219,8 @@ module ure_partition #(
     .event_hec_uncorrectable (hec_uncorrectable),
     .event_truncated         (truncated)
   );
+
+  assign header_valid = header_out_valid & header_fresh;
 
   // context
   logic [7:0]  context_index;
@@ -282,19 +307,19 @@ module ure_partition #(
   );
 
   // output
-  logic output_lost;
-
   ure_part_output u_output (
     .clk        (clk_line),
     .rst_n      (rst_line_n),
+    .test_mode  (test_mode),
+    .issued     (header_valid),
+    .advance    (advance),
     .in_valid   (check_valid),
     .in_data    (check_data),
     .in_desc    (check_desc),
     .frag_valid (frag_valid),
     .frag_ready (frag_ready),
     .frag_data  (frag_data),
-    .frag_desc  (frag_desc),
-    .lost       (output_lost)
+    .frag_desc  (frag_desc)
   );
 
   // status and events, registered at the boundary
@@ -308,14 +333,13 @@ module ure_partition #(
       sweep_busy <= sweeping;
       event_window_miss <= window_miss;
       event_fcs_error <= fcs_error;
-      event_overflow <= overflow
-                      | ({3'd0, output_lost} << check_desc[ure_pkg::DESC_PORT_LSB +: 2]);
+      event_overflow <= overflow;
     end
   end
 
-  assign event_hec_corrected = hec_corrected;
-  assign event_hec_uncorrectable = hec_uncorrectable;
-  assign event_truncated = truncated;
+  assign event_hec_corrected = hec_corrected & {4{header_fresh}};
+  assign event_hec_uncorrectable = hec_uncorrectable & {4{header_fresh}};
+  assign event_truncated = truncated & {4{header_fresh}};
 
   // scan chains are stitched by the flow, which takes scan_in then
   assign scan_out = '0;
