@@ -225,7 +225,7 @@ Partition ports
      - The framer signals of the partition's four ports, as at the top.
    * - ``frag_valid``, ``frag_ready``
      - out, in
-     - A word is transferred when both are high. The top lowers ``frag_ready`` only in reset and in its sweep, and the partition relies on that. While ``frag_ready`` is low the partition takes no framer byte from the next cycle on, and its output holds two words, so a low ``frag_ready`` at any other time loses bytes and words without an event (specification, Limits).
+     - A word is transferred when both are high, and is held unchanged while ``frag_ready`` is low. The framer bytes are taken whatever ``frag_ready`` does, and behind a low ``frag_ready`` they wait in the skid FIFOs. A port whose FIFO is full loses its words, with ``event_overflow`` and a fault word. The top lowers ``frag_ready`` only in reset and in its sweep.
    * - ``frag_data[31:0]``
      - out
      - Payload bytes in their arrival lanes, lane i in bits 8i+7:8i.
@@ -258,7 +258,7 @@ Partition ports
      - A burst ended inside a GEM frame, or a fault cut one.
    * - ``event_overflow[3:0]``
      - out
-     - A skid FIFO was full when a word arrived. Never expected in operation.
+     - A skid FIFO was full when a word arrived, one strobe for each word lost. Never expected in operation.
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - 
      - As at the top.
@@ -328,7 +328,8 @@ The field positions are in ``rtl/ure_pkg.sv``.
      - With frag_start, the partner's entry holds an open frame of the current generation and was read.
 
 The words of one port leave in order. A fault word follows every data word that
-the port completed before the fault.
+the port completed before the fault. After an overflow it follows the words that
+the skid FIFO kept.
 
 Registers
 ---------
@@ -461,7 +462,7 @@ Counters
      - Automatic Type-B switches.
    * - 0x13C
      - INGRESS_OVERFLOW
-     - Partition skid FIFO overflows.
+     - Words lost to a full partition skid FIFO.
 
 Requests that meet
 ------------------

@@ -75,7 +75,9 @@ Partition
      - Input registers, a byte packer per port, and a skid FIFO per port of
        ``INGRESS_DEPTH`` words in clock-gated flops.
    * - Select
-     - Round robin over the non-empty FIFOs, one word per cycle.
+     - Round robin over the non-empty FIFOs, one word per cycle. Holds with the
+       header stage while the output buffer has no room for the words behind
+       it.
    * - Header
      - Delineation per port from the burst marks, GEM header extraction across
        word boundaries, HEC syndrome and correction of up to two bit errors, PLI
@@ -89,7 +91,8 @@ Partition
      - CRC-32 over 1 to 4 bytes per word, FCS residue check at the frame end,
        R-TAG parse at frame offset 12 or 16, frame byte count.
    * - Output
-     - Descriptor assembly and a two-entry skid register to ``frag_*``.
+     - Descriptor assembly, and an output buffer of five words (the register
+       that drives ``frag_*`` and four spare entries).
 
 The ingress packer fills a port's words across burst boundaries and marks burst
 start and end on each lane, so that a burst end does not make a short word. A
@@ -110,8 +113,23 @@ A port whose next step would reach a generation that a stale entry may still
 hold drops its fragments until the scrub's pass ends. That needs 63 faults, each
 after a fragment start, within one pass of 256 entries. The SRAMs are cleared by a sweep only after the line reset,
 while no port takes bytes. The top lowers ``frag_ready`` only in reset and during
-that sweep, so the skid FIFOs absorb only the jitter of the round robin, and the
-throughput does not depend on their depth.
+that sweep, so in operation the skid FIFOs absorb only the jitter of the round
+robin, and the throughput does not depend on their depth.
+
+A word is transferred on ``frag_*`` in each cycle in which ``frag_valid`` and
+``frag_ready`` are both high, and it is held unchanged while ``frag_ready`` is
+low. The ports take their bytes whatever ``frag_ready`` does. The context and
+check stages cannot wait, because the context SRAM's read-modify-write is timed
+to them, so every word that leaves the header stage reaches the output buffer
+three cycles later. The select and header stages therefore run on a gated clock,
+which moves them only while the output buffer has room for every word in the
+check stage, the word leaving the header stage and one more, counting the word
+that ``frag_ready`` takes in that cycle. With ``frag_ready`` high the buffer
+holds one word and four more are on their way to it, so five entries keep the
+datapath at one word per cycle, and the latency is the same as without the
+buffer. While ``frag_ready`` is low the select and header stages stand still
+and the skid FIFOs fill at their ports' rate. A skid FIFO holds
+``INGRESS_DEPTH`` words, 48 cycles of its port at line rate.
 
 Top
 ---
@@ -288,7 +306,7 @@ packer in cycle 25.
      - 44
 
 The stage budgets within the two levels are as follows. All words pass through the
-same number of stages, so that no stage stalls.
+same number of stages, and while ``frag_ready`` is high no stage stalls.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +331,7 @@ same number of stages, so that no stage stalls.
      - CRC, FCS and R-TAG check
      - 2
    * -
-     - Output skid register
+     - Output register
      - 1
    * - Top
      - Boundary register
@@ -461,6 +479,17 @@ A first fragment that ends before its sequence is known is sent east at its
 fragment end under its own leg's stream, and the stream records an undecided open
 frame. The continuation that completes the sequence continues the frame if the
 sequence is new and ends it with ``pbm_abort`` otherwise.
+
+A partition whose ``frag_ready`` stays low long enough fills a skid FIFO. Each
+further word of that port is lost and counted on ``event_overflow``, one strobe
+a word, which the top counts in ``INGRESS_OVERFLOW``. Once the FIFO has room
+again the packer writes a fault word ahead of the port's next word. It acts as a
+fault of the port. It closes the fragment that the loss cut (``frag_end`` and
+``error``), the port's contexts read as idle, and the header stage waits for the
+next burst start. The top closes the port's copies as for LOS or LOF, so a frame
+cut by the loss ends with ``pbm_abort`` unless its copy on the other leg goes
+on. A word that the packer completes in the cycle in which it writes the fault
+word is also lost and counted.
 
 A frame that reaches 16,384 bytes ends with ``pbm_abort``, its sequence is
 released and the rest of that copy is dropped. A background scrub of the history
@@ -1346,11 +1375,12 @@ The design does not do the following.
   ``WINDOW_BASE`` must not change while the port carries traffic.
 * It has no backpressure to the framers. Bytes presented during a line reset and
   its sweep are lost.
-* A partition's ``frag_ready`` is not a flow control. The datapath does not
-  stall, so while ``frag_ready`` is low the partition takes no framer byte and
-  holds only the two words of its output skid. The top lowers it only in reset
-  and the sweep, when no port takes bytes. A partition that is used elsewhere
-  loses bytes and words, without an event, behind a low ``frag_ready``.
+* A partition holds ``INGRESS_DEPTH`` words of each port in its skid FIFO
+  while ``frag_ready`` is low, and a longer low overflows the FIFO. It sends at
+  most one word in each cycle with ``frag_ready`` high, and a port at most one
+  word in three cycles in which the select stage moves, so traffic that needs
+  more than that fills the FIFOs as well. The top lowers ``frag_ready`` only in
+  reset and the sweep, when no port takes bytes.
 * It has no memory BIST and no error detection in the SRAMs. The BIST pins are
   tied inactive, so the arrays are tested only by traffic.
 * The AHB slave takes 32-bit transfers only.
