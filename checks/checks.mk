@@ -47,7 +47,7 @@ project-checks:
 # Bench runs that fail on the present RTL. They stay out of sign-off's run
 # lists, which every mutant and netlist repeats, and run here, so that they
 # stay listed misses (tb/README.rst gives each).
-PARTITION_BENCH_MISSES := drain backpressure overflow
+PARTITION_BENCH_MISSES := backpressure
 TOP_BENCH_MISSES := fault_restart
 .PHONY: check-bench-misses
 check-bench-misses:

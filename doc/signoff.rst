@@ -49,9 +49,8 @@ be read, so a check that can't run never passes.
    * - ``check-bench-misses``
      - ``tb/run.sh``
      - The bench runs that fail on the present RTL and stay out of sign-off's
-       run lists (the partition bench's ``drain``, ``backpressure`` and
-       ``overflow``, the top bench's ``fault_restart``), so that they stay
-       listed misses until they pass
+       run lists (the partition bench's ``backpressure``, the top bench's
+       ``fault_restart``), so that they stay listed misses until they pass
 
 Flat timing
 -----------

@@ -48,9 +48,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# the partition at its own ports. The drain, backpressure and overflow runs stay out
-# while the partition loses framer bytes and words in flight behind a low frag_ready.
+# the partition at its own ports. The backpressure run stays out, because its
+# first phase needs more skid FIFO words than INGRESS_DEPTH gives (Top-level
+# testbench, Partition testbench).
 [[extra_bench]]
 top = "ure_partition_tb"
 files = ["tb/ure_partition_tb.sv"]
-plusargs = ["+test=traffic", "+test=traffic +seed=2", "+test=skid"]
+plusargs = ["+test=traffic", "+test=traffic +seed=2", "+test=skid", "+test=drain", "+test=overflow"]
