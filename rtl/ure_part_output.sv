@@ -1,5 +1,4 @@
 module ure_part_output #(
-  parameter int SPARE = 4,
   parameter int CHECK_STAGES = 3
 ) (
   input  logic        clk,
@@ -20,22 +19,23 @@ module ure_part_output #(
   output logic [ure_pkg::DESC_WIDTH-1:0] frag_desc
 );
 
+  // the words in the check stage and the one leaving the header stage
+  localparam int SPARE = CHECK_STAGES + 1;
   localparam int WIDTH = 32 + ure_pkg::DESC_WIDTH;
   localparam int POINTER_WIDTH = $clog2(SPARE);
   localparam int COUNT_WIDTH = $clog2(SPARE + 1);
   localparam int COMMITTED_WIDTH = $clog2(SPARE + CHECK_STAGES + 3);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(SPARE - 1);
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
   logic [WIDTH-1:0]         storage [SPARE];
-  logic                     pop;
   logic                     head_free;
   logic                     take_spare;
   logic                     take_input;
   logic                     write;
 
-  assign pop = frag_valid & frag_ready;
   assign head_free = ~frag_valid | frag_ready;
   assign take_spare = head_free & (count != '0);
   assign take_input = head_free & (count == '0) & in_valid;
@@ -96,10 +96,10 @@ module ure_part_output #(
         frag_valid <= take_spare | take_input;
       end
       if (write) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
       end
       if (take_spare) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
       end
       if (write && !take_spare) begin
         count <= count + 1'b1;
