@@ -17,12 +17,13 @@ $(TOP_TARGETS): abstract-partition
 	$(LEVEL_MAKE) LEVEL=ure_top $(@:-top=)
 
 # the partition's width from both levels' synthesized areas; writes
-# flow/die_split.mk, which both levels read. The partition is sized for the
-# specification's 62%, and the top's region east of it keeps its width until
-# the top's logic is made smaller; with DIE_SPLIT_OPTIONS empty both levels
-# share the die at equal utilization, and --top-planned MM2 FLOPS plans the
-# top without its report.
-DIE_SPLIT_OPTIONS ?= --partition-utilization 62 --top-region-width 1951.20
+# flow/die_split.mk, which both levels read. The partition is sized for
+# 64.7%, within 3 points of the specification's 62% and the widest that
+# keeps its die within the 1.15 mm2 goal, and the top's region east of it
+# keeps its width until the top's logic is made smaller; with
+# DIE_SPLIT_OPTIONS empty both levels share the die at equal utilization,
+# and --top-planned MM2 FLOPS plans the top without its report.
+DIE_SPLIT_OPTIONS ?= --partition-utilization 64.7 --top-region-width 1951.20
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \

@@ -50,3 +50,11 @@ grt_final_repair,ure_top,67fed3c; kit SRAM views and a slew repair after the las
 top_726eabd,ure_top,67fed3c; flow of 726eabd (one round and a slew repair after the last full route),final (route from 6 tracks of overflow; ECO; fill; GDS),0.27,0.00,0.14,6,0,2104245,not run,top_grt_repair.rst
 grt_lead_038,ure_top,67fed3c; flow of 726eabd with SRAM_CLOCK_LEAD 0.38,grt (setup -0.31 ns stops routing),-0.31,not read,not read,16,not run,not read,not run,top_grt_repair.rst
 signoff_acfe765,both,67fed3c; layouts of top_726eabd; bench of a0f6104,signoff run (partition SIGNOFF PASS with 30 checks; top 28 pass and record fails and mutants goals open),0.205,0.00,0.098,6,0,2110211,71.2,signoff_acfe765.rst
+grt_platform_views,ure_top,67fed3c; die 4057.44 um; platform SRAM views at placement,grt (overflow 46 stops routing),-0.18,-0.42,0.10,46,not run,2087632,not run,top_kit_views.rst
+grt_kit_views,ure_top,67fed3c; die 4057.44 um; kit SRAM views at every stage,grt (overflow 53 stops routing),-0.48,-43.38,0.09,53,not run,2108369,not run,top_kit_views.rst
+grt_routability,ure_top,67fed3c; as grt_kit_views with routability-driven placement,grt (overflow 74 stops routing),-0.10,-0.10,0.09,74,not run,2089323,not run,top_kit_views.rst
+grt_mouth_30,ure_top,67fed3c; as grt_kit_views with a 30 um band at 50%,grt (setup -0.56 stops routing),-0.56,-1.36,0.08,18,not run,2093471,not run,top_kit_views.rst
+grt_mouth_30_routability,ure_top,67fed3c; as grt_mouth_30 with routability-driven placement and two rounds,grt (overflow 49 stops routing),0.20,0.00,0.10,49,not run,2091388,not run,top_kit_views.rst
+grt_density_40,ure_top,67fed3c; column and 50 um band at 40%; two rounds,grt,-0.02,-0.02,0.09,12,not run,2110164,not run,top_kit_views.rst
+grt_mouth_80,ure_top,67fed3c; column and 80 um band at 40%; two rounds,grt (setup -0.11 stops routing),-0.11,-0.27,0.10,25,not run,2102133,not run,top_kit_views.rst
+grt_density_30,ure_top,67fed3c; column and 50 um band at 30%; two rounds,final (route from 4 tracks; ECO; fill; GDS),0.28,0.00,0.14,4,0,2126920,not run,top_kit_views.rst
