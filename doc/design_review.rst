@@ -7,7 +7,8 @@ corners, the clock and power plans, and the design's own hazards. Each finding
 below gives its failing case, its severity, the fix now in
 :doc:`specification` or the reason for none, and the test or run that covers
 it. The cases R1 to R11 were found later: R1 to R6 in a second review of the fixed
-plan, R7 in the first synthesis and R8 to R11 in failing bench runs.
+plan, R7 in the first synthesis and R8 to R11 in failing bench runs. The cases C1
+to C5 come from the review of the first full sign-off pass.
 
 Bench runs are named by their ``+test=`` argument and described in the
 specification's Verification section. The status column tells whether the
@@ -375,3 +376,73 @@ Second review
        wrote a context since the last step.
      - faults, 80 pulses two cycles apart followed by frames on that port
      - faults run passes, bench on commit 1c2904c
+
+Review of the first sign-off pass
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - The top synthesizes to 1.617 mm² and 18,693 flops. At 62% beside
+       partitions at 62%, a 7 mm² die holds 0.44 mm², so the die is 9.14 mm²
+       and the top's utilization 71%.
+     - serious
+     - None yet. The budget by unit is derived in the specification (Budget
+       for the 7 mm² die). Every large store of the top (packers, engines,
+       side FIFO) must shrink, which needs a change of the architecture with
+       its own review. The partitions are laid out on their final outline at
+       64.7%, within their die-area goal of 1.15 mm².
+     - layout check on the final layouts (``layout_targets``)
+     - open, listed
+   * - C2
+     - The partition drops every framer byte presented in the cycle after one
+       with ``frag_ready`` low, and loses the words in flight behind it, so the
+       partition-to-top port is not the valid/ready port that the
+       requirements give.
+     - serious
+     - The ingress takes bytes in every cycle outside the sweep. The select and
+       header stages hold on a gated clock while the output buffer of five
+       words lacks room for the words behind it, and the context and check
+       stages never stall. A skid FIFO that overflows behind a long low
+       ``frag_ready`` counts each lost word in ``INGRESS_OVERFLOW`` and closes
+       the cut fragment with an error.
+     - partition bench: drain, overflow, traffic and skid
+     - drain and overflow pass; the backpressure run's first phase offers more
+       than 12-word skid FIFOs absorb and fails, listed
+   * - C3
+     - A fault of both legs of a pair, then new frames on leg 1 within about
+       560 cycles. Leg 1's closing pass waits for leg 0's and then closes the
+       copies that leg 1 opened after its own fault, so those frames are lost.
+     - serious
+     - The closing passes are mended so that a copy opened after its leg's
+       fault is not closed by that fault's pass.
+     - fault_restart
+     - open, listed
+   * - C4
+     - ``signoff run --release`` counts no extra bench. The partition's own
+       bench is the top's, with which its mutants are 80% and 80%, under the
+       bar of 26 of 30.
+     - moderate
+     - Once every partition bench run passes, the partition bench becomes the
+       partition's own bench and the top's bench its extra bench.
+     - partition sign-off run with each bench
+     - open
+   * - C5
+     - Placement repaired against the platform's copy of the 1P SRAM view,
+       whose output capacitance limit is 6.4e-14 pF, while global route, ECO
+       and sign-off read the kit's. Placement could not size the read paths
+       and missed setup by 0.027 ns, which only later repairs closed.
+     - moderate
+     - Every stage reads the kit's views. The top's SRAM column and a 50 um
+       band west of it are placed to 30% density, which took the top's
+       global-route overflow on the new outline from 53 to 4 tracks.
+     - runs in ``runs/top_kit_views.rst``
+     - top places at +0.27 ns; 4 tracks of overflow left, listed

@@ -58,3 +58,4 @@ grt_mouth_30_routability,ure_top,67fed3c; as grt_mouth_30 with routability-drive
 grt_density_40,ure_top,67fed3c; column and 50 um band at 40%; two rounds,grt,-0.02,-0.02,0.09,12,not run,2110164,not run,top_kit_views.rst
 grt_mouth_80,ure_top,67fed3c; column and 80 um band at 40%; two rounds,grt (setup -0.11 stops routing),-0.11,-0.27,0.10,25,not run,2102133,not run,top_kit_views.rst
 grt_density_30,ure_top,67fed3c; column and 50 um band at 30%; two rounds,final (route from 4 tracks; ECO; fill; GDS),0.28,0.00,0.14,4,0,2126920,not run,top_kit_views.rst
+grt_density_20,ure_top,3e9f394 (partition handshake); column and 50 um band at 20%,grt,-0.03,-0.09,0.10,9,not run,2083143,not run,top_kit_views.rst

@@ -109,5 +109,11 @@ lie west of the column near the north edge (x = 3067 to 3175 um, y = 2030 to
 2102 um), where the register file and the AHB slave sit, and the detailed
 router cleared them.
 
-Not run: sign-off on these layouts, which were replaced by those of the
-partition's handshake change. The overflow is not yet zero.
+With the partition's handshake change (commit 3e9f394) the partition is
+2146.08 um wide and the die 4097.28 um. At 30% the top's global routes then
+overflow by 8 tracks at the column's west edge (y = 1670 to 1728 um), and
+at 20% (run ``grt_density_20``) by 9, which move away from the column to the
+partitions' east edges and the north of the region. The overflow is not yet
+zero, and the density stays at 30%.
+
+Not run: sign-off on the layouts of these trials.
