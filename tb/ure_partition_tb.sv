@@ -2,6 +2,7 @@ package ure_partition_tb_pkg;
 
   localparam int PORTS = 4;
   localparam int INDEXES = 256;
+  localparam int INGRESS_DEPTH = 12;
   localparam logic [11:0] HEC_POLY = 12'h539;
   localparam logic [39:0] HEADER_XOR = 40'hB6AB31E055;
 
@@ -200,6 +201,10 @@ package ure_partition_tb_pkg;
     bit ingress_closed;
     longint lossy_from;
     longint lossy_to;
+    bit lossy_port[PORTS];
+    bit exact_overflow;
+    int optional_taken[PORTS];
+    int optional_skipped[PORTS];
 
     frame_rec frames[$];
     frag_rec frags[$];
@@ -228,6 +233,7 @@ package ure_partition_tb_pkg;
     function new();
       foreach (port_enable[port]) begin
         port_enable[port] = 1'b1;
+        lossy_port[port] = 1'b1;
         window_base[port] = '0;
         for (int index = 0; index < INDEXES; index++) entry_state[port][index] = ENTRY_IDLE;
       end
@@ -572,7 +578,7 @@ package ure_partition_tb_pkg;
     endfunction
 
     // leg a leaves a first fragment of count bytes open, then leg b starts the same index
-    function void partner_case(int port_a, int count);
+    function void partner_case(int port_a, int count, int longest = 80, int extra = 60);
       int port_b;
       int index;
       int frame_a;
@@ -582,12 +588,12 @@ package ure_partition_tb_pkg;
       port_b = port_a ^ 1;
       index = rand_range(0, INDEXES - 1);
       while (index_open(port_a, index) || index_open(port_b, index)) index = rand_range(0, INDEXES - 1);
-      frame_a = new_frame(port_a, index, count + rand_range(20, 60), 1, 1'b1);
+      frame_a = new_frame(port_a, index, count + rand_range(20, extra), 1, 1'b1);
       void'(push_fragment(port_a, frame_a, count, 1'b1, count));
       plan[port_a][plan[port_a].size() - 1].burst_end = 1'b1;
       start = plan[port_a].size() + 48;
       while (plan[port_b].size() < start) push_idle(port_b, 1);
-      length = rand_range(30, 80);
+      length = rand_range(30, longest);
       frame_b = new_frame(port_b, index, length, random_tag(), 1'b1);
       void'(push_fragment(port_b, frame_b, frames[frame_b].length(), 1'b1, frames[frame_b].length()));
       plan[port_b][plan[port_b].size() - 1].burst_end = 1'b1;
@@ -597,7 +603,7 @@ package ure_partition_tb_pkg;
       finish_frames();
       pad_programs(48);
       // leg b again, with leg a's frame ended
-      frame_b = new_frame(port_b, index, rand_range(30, 80), 1, 1'b1);
+      frame_b = new_frame(port_b, index, rand_range(30, longest), 1, 1'b1);
       void'(push_fragment(port_b, frame_b, frames[frame_b].length(), 1'b1, frames[frame_b].length()));
       plan[port_b][plan[port_b].size() - 1].burst_end = 1'b1;
       pad_programs(16);
@@ -687,6 +693,81 @@ package ure_partition_tb_pkg;
       for (int port = 0; port < PORTS; port++) push_idle(port, longest + idle - plan[port].size());
     endfunction
 
+    // Words that the port's skid FIFO may hold in the built phase. The packer's pushes are counted as it closes
+    // words, and the count restarts once the port has pushed nothing for 6 * words + 4 cycles with frag_ready
+    // high, by which the FIFO is empty (tb/README.rst, Partition testbench).
+    function int skid_bound(int port);
+      int fill;
+      int idle;
+      int words;
+      int highs;
+      int most;
+      bit fault;
+      bit fault_last;
+      bit pending;
+      bit valid;
+      bit push;
+      fill = 0;
+      idle = 0;
+      words = 0;
+      highs = 0;
+      most = 0;
+      fault_last = 1'b0;
+      pending = 1'b0;
+      for (int cycle = 0; cycle < plan[port].size(); cycle++) begin
+        fault = (plan[port][cycle].los || plan[port][cycle].lof) && port_enable[port];
+        valid = plan[port][cycle].valid && port_enable[port] && !fault;
+        push = pending;
+        pending = 1'b0;
+        if (fault && !fault_last) begin
+          pending = fill != 0;
+          push = 1'b1;
+          fill = 0;
+          idle = 0;
+        end else if (valid) begin
+          if (fill == 3) push = 1'b1;
+          fill = (fill + 1) % 4;
+          idle = 0;
+        end else if (fill != 0) begin
+          if (idle + fill == 3) begin
+            push = 1'b1;
+            fill = 0;
+            idle = 0;
+          end else begin
+            idle++;
+          end
+        end
+        fault_last = fault;
+
+        if (push) begin
+          words++;
+          highs = 0;
+        end else if (fill == 0 && !pending && words > 0 && (cycle >= ready_plan.size() || ready_plan[cycle])) begin
+          highs++;
+          if (highs >= 6 * words + 4) begin
+            words = 0;
+            highs = 0;
+          end
+        end
+        if (words > most) most = words;
+      end
+      return most;
+    endfunction
+
+    // a phase that claims no loss offers no port more words than its skid FIFO holds
+    function void check_skid_bound(string phase);
+      int words[PORTS];
+      for (int port = 0; port < PORTS; port++) begin
+        words[port] = -1;
+        if (lossy_port[port] && lossy_to > lossy_from) continue;
+        words[port] = skid_bound(port);
+        check(words[port] <= INGRESS_DEPTH, $sformatf("bench: %s offers port %0d up to %0d words between drains, more than the %0d of a skid FIFO",
+                                                      phase, port, words[port], INGRESS_DEPTH));
+      end
+      $display("ure_partition_tb: %s: at most %0d, %0d, %0d and %0d words between drains (-1 for the port beyond)",
+               phase, words[0], words[1], words[2], words[3]);
+    endfunction
+
     // expected words
 
     function void emit_word(int port, line_item_t items[$], int lanes[$], bit optional);
@@ -754,6 +835,8 @@ package ure_partition_tb_pkg;
       bit fault;
       bit was_fault;
       bit overflow_marked;
+      bit lossy;
+      lossy = lossy_to > lossy_from && lossy_port[port];
       lane = 0;
       idle = 0;
       was_fault = 1'b0;
@@ -761,7 +844,7 @@ package ure_partition_tb_pkg;
       for (int cycle = 0; cycle < plan[port].size(); cycle++) begin
         line_item_t item;
         item = plan[port][cycle];
-        if (lossy_to > lossy_from && !overflow_marked && longint'(cycle) >= lossy_to) begin
+        if (lossy && !overflow_marked && longint'(cycle) >= lossy_to) begin
           if (items.size() > 0) begin
             emit_word(port, items, lanes, 1'b1);
             items.delete();
@@ -787,7 +870,7 @@ package ure_partition_tb_pkg;
           lane++;
           idle = 0;
           if (lane == 4) begin
-            emit_word(port, items, lanes, longint'(cycle) >= lossy_from && longint'(cycle) < lossy_to);
+            emit_word(port, items, lanes, lossy && longint'(cycle) >= lossy_from && longint'(cycle) < lossy_to);
             items.delete();
             lanes.delete();
             lane = 0;
@@ -795,7 +878,7 @@ package ure_partition_tb_pkg;
         end else if (items.size() > 0) begin
           idle++;
           if (idle >= 4 - lane) begin
-            emit_word(port, items, lanes, longint'(cycle) >= lossy_from && longint'(cycle) < lossy_to);
+            emit_word(port, items, lanes, lossy && longint'(cycle) >= lossy_from && longint'(cycle) < lossy_to);
             items.delete();
             lanes.delete();
             lane = 0;
@@ -892,7 +975,7 @@ package ure_partition_tb_pkg;
         phase_end = plan[port].size();
         for (int index = 0; index < INDEXES; index++) begin
           entry_at(port, index, phase_end, state, count, crc);
-          if (lossy_to > lossy_from) state = ENTRY_IDLE;
+          if (lossy_to > lossy_from && lossy_port[port]) state = ENTRY_IDLE;
           entry_state[port][index] = state;
           entry_count[port][index] = count;
           entry_crc[port][index] = crc;
@@ -916,6 +999,7 @@ package ure_partition_tb_pkg;
       ready_plan.delete();
       lossy_from = 0;
       lossy_to = 0;
+      foreach (lossy_port[port]) lossy_port[port] = 1'b1;
     endfunction
 
     function bit drive_empty();
@@ -982,18 +1066,24 @@ package ure_partition_tb_pkg;
 
       // fault word: drops what the fault may lose, closes the cut fragment
       if (fault) begin
+        int skipped;
         faults_checked++;
         check(lanes == 0, $sformatf("port %0d fault word with lanes %b", port, lanes));
+        skipped = 0;
         while (expect_queue[port].size() > 0 && !expect_queue[port][0].is_fault) begin
           e = expect_queue[port].pop_front();
           if (!e.optional) fail($sformatf("port %0d fault word ahead of the word %s", port, describe(e)));
+          else skipped++;
         end
+        optional_skipped[port] += skipped;
         if (expect_queue[port].size() == 0) begin
           check(extra_fault_ok[port], $sformatf("port %0d unexpected fault word: %s", port, seen));
           check(!frag_end && !error, $sformatf("port %0d repeated fault word closes a fragment: %s", port, seen));
           return;
         end
         e = expect_queue[port].pop_front();
+        // every word lost behind a full skid FIFO is a payload word here, so each one is a strobe
+        if (e.overflow && exact_overflow) expect_event(EVENT_OVERFLOW, port, skipped);
         if (visible_open[port]) begin
           check(frag_end && error && index == visible_index[port],
                 $sformatf("port %0d fault word does not close the cut fragment of index %0d: %s", port, visible_index[port], seen));
@@ -1037,6 +1127,7 @@ package ure_partition_tb_pkg;
         return;
       end
       void'(expect_queue[port].pop_front());
+      if (e.optional) optional_taken[port]++;
 
       check(index == e.index && lanes == e.lanes && offset == e.offset && frame_start == e.frame_start &&
             frame_end == e.frame_end && frag_start == e.frag_start && seq_valid == e.seq_valid &&
@@ -1395,24 +1486,175 @@ module ure_partition_tb;
     run_phase("line rate again", 3000);
   endtask
 
-  // frag_ready low at random and for long periods, with the load within what the skid FIFOs absorb
+  // idle on every port with frag_ready high, long enough to empty a full skid FIFO
+  localparam int DRAIN_CYCLES = 6 * INGRESS_DEPTH + 12;
+
+  task automatic ready_until_aligned();
+    while (env.ready_plan.size() < env.plan[0].size()) env.ready_plan.push_back(1'b1);
+  endtask
+
+  // frag_ready over the cycles built since start, with a long low somewhere in them
+  task automatic epoch_ready(int start, int low_percent, int max_run, int long_low);
+    int span;
+    int position;
+    span = env.plan[0].size() - start;
+    ready_pattern(span, low_percent, max_run, 0, 0);
+    while (env.ready_plan.size() > env.plan[0].size()) void'(env.ready_plan.pop_back());
+    ready_until_aligned();
+    if (long_low > 0 && span > long_low) begin
+      position = start + env.rand_range(0, span - long_low);
+      for (int cycle = 0; cycle < long_low; cycle++) env.ready_plan[position + cycle] = 1'b0;
+    end
+    env.pad_programs(DRAIN_CYCLES);
+    ready_until_aligned();
+  endtask
+
+  // epochs of one or two bursts per port within a byte budget, each epoch followed by a drain
+  task automatic bounded_epochs(int epochs, int budget, int cut_percent, int fault_percent, int low_percent, int max_run, int long_low);
+    int start;
+    int remaining;
+    int space;
+    int end_mode;
+    bit faulted;
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      env.pad_programs(0);
+      ready_until_aligned();
+      start = env.plan[0].size();
+      for (int port = 0; port < PORTS; port++) begin
+        env.push_idle(port, env.rand_range(0, 24));
+        remaining = budget;
+        faulted = 1'b0;
+        for (int burst = 0; burst < 2 && remaining >= 20; burst++) begin
+          space = env.rand_range(14, remaining - 3 < 40 ? remaining - 3 : 40);
+          end_mode = END_NORMAL;
+          if (env.chance(cut_percent)) begin
+            end_mode = END_CUT;
+          end else if (!faulted && env.chance(fault_percent)) begin
+            end_mode = END_FAULT;
+            faulted = 1'b1;
+          end
+          env.random_burst(port, space, end_mode);
+          remaining -= space + 3;
+          env.push_idle(port, env.rand_range(0, 12));
+        end
+      end
+      env.pad_programs(0);
+      epoch_ready(start, low_percent, max_run, long_low);
+    end
+  endtask
+
+  // the rest of every open frame, at most 30 bytes a port in each epoch
+  task automatic bounded_finish(int low_percent, int max_run);
+    int start;
+    int frame;
+    int pli;
+    bit open;
+    open = 1'b1;
+    while (open) begin
+      open = 1'b0;
+      env.pad_programs(0);
+      ready_until_aligned();
+      start = env.plan[0].size();
+      for (int port = 0; port < PORTS; port++) begin
+        if (env.open_frames[port].size() == 0) continue;
+        frame = env.open_frames[port].pop_front();
+        pli = env.frames[frame].length() - env.frames[frame].sent;
+        if (pli > 30) pli = 30;
+        env.push_idle(port, env.rand_range(0, 16));
+        void'(env.push_fragment(port, frame, pli, 1'b1, pli));
+        env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+        if (env.frames[frame].sent < env.frames[frame].length()) env.open_frames[port].push_back(frame);
+        if (env.open_frames[port].size() > 0) open = 1'b1;
+      end
+      env.pad_programs(0);
+      epoch_ready(start, low_percent, max_run, 0);
+    end
+  endtask
+
+  // one port's frame in a single burst far beyond its skid FIFO, behind a frag_ready held low until the burst
+  // has ended, with short whole frames on the other ports
+  task automatic lossy_burst();
+    int port;
+    int frame;
+    int length;
+    int lossy_length;
+    env.pad_programs(0);
+    port = env.rand_range(0, PORTS - 1);
+    env.push_idle(port, 8);
+    lossy_length = env.rand_range(200, 300);
+    frame = env.new_frame(port, env.free_index(port), lossy_length, env.random_tag(), 1'b1);
+    void'(env.push_fragment(port, frame, lossy_length, 1'b1, lossy_length));
+    env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+    env.expect_event(EVENT_TRUNCATED, port, 1);
+    env.push_idle(port, 8);
+    for (int other = 0; other < PORTS; other++) begin
+      if (other == port) continue;
+      env.push_idle(other, env.rand_range(120, 160));
+      length = env.rand_range(8, 30);
+      frame = env.new_frame(other, env.free_index(other), length, env.random_tag(), !env.chance(10));
+      void'(env.push_fragment(other, frame, length, 1'b1, length));
+      env.plan[other][env.plan[other].size() - 1].burst_end = 1'b1;
+    end
+    env.lossy_from = 0;
+    env.lossy_to = env.plan[port].size();
+    foreach (env.lossy_port[other]) env.lossy_port[other] = other == port;
+    env.pad_programs(8);
+    for (int cycle = 0; cycle < env.lossy_to + 16; cycle++) env.ready_plan.push_back(1'b0);
+    env.pad_programs(DRAIN_CYCLES);
+    ready_until_aligned();
+    $display("ure_partition_tb: port %0d sends %0d bytes in one burst behind frag_ready low for %0d cycles",
+             port, lossy_length, env.lossy_to + 16);
+  endtask
+
+  // frag_ready low at random, within a load that the skid FIFOs provably absorb, then one port beyond it
   task automatic run_backpressure();
-    env.random_traffic(4000, 45, 6, 0);
-    env.finish_frames();
-    ready_pattern(4000, 25, 4, 0, 0);
+    int lossy;
+    bounded_epochs(24, 40, 6, 0, 40, 6, 0);
+    bounded_finish(40, 6);
+    env.check_skid_bound("random frag_ready");
     env.load_phase(96);
     run_phase("random frag_ready", 4000);
 
-    env.random_traffic(4000, 45, 6, 6);
-    env.finish_frames();
-    ready_pattern(4000, 10, 3, 300, 32);
+    bounded_epochs(16, 32, 6, 8, 15, 3, 40);
+    bounded_finish(15, 3);
+    env.check_skid_bound("long frag_ready lows");
     env.load_phase(96);
     run_phase("long frag_ready lows", 4000);
 
-    for (int count = 1; count <= 8; count++) env.partner_case(count % 4, count);
-    for (int cycle = 0; cycle < 2000; cycle++) env.ready_plan.push_back(cycle % 7 < 3 ? 1'b0 : 1'b1);
+    for (int count = 1; count <= 8; count++) begin
+      env.partner_case(count % 4, count, 30, 24);
+      env.pad_programs(DRAIN_CYCLES * 2);
+    end
+    while (env.ready_plan.size() < env.plan[0].size()) env.ready_plan.push_back(env.ready_plan.size() % 7 < 3 ? 1'b0 : 1'b1);
+    env.check_skid_bound("partner fields under frag_ready lows");
     env.load_phase(96);
     run_phase("partner fields under frag_ready lows", 4000);
+
+    // every kept word in order, the loss counted word for word, and a fault word that closes the cut fragment
+    lossy_burst();
+    for (int port = 0; port < PORTS; port++) begin
+      if (env.lossy_port[port]) lossy = port;
+      env.optional_taken[port] = 0;
+      env.optional_skipped[port] = 0;
+    end
+    env.check_skid_bound("beyond the skid FIFO");
+    env.exact_overflow = 1'b1;
+    env.load_phase(96);
+    run_phase("beyond the skid FIFO", 4000);
+    env.exact_overflow = 1'b0;
+    // alone behind the low, the port keeps its skid FIFO's words and the output buffer's five
+    env.check(env.optional_taken[lossy] == INGRESS_DEPTH + 5,
+              $sformatf("beyond the skid FIFO: port %0d kept %0d words of its burst, expected %0d",
+                        lossy, env.optional_taken[lossy], INGRESS_DEPTH + 5));
+    env.check(env.optional_skipped[lossy] > 0, $sformatf("beyond the skid FIFO: port %0d lost no word", lossy));
+    $display("ure_partition_tb: port %0d kept %0d words and lost %0d", lossy, env.optional_taken[lossy],
+             env.optional_skipped[lossy]);
+
+    bounded_epochs(8, 40, 6, 0, 40, 6, 0);
+    bounded_finish(40, 6);
+    env.check_skid_bound("after the loss");
+    env.load_phase(96);
+    run_phase("after the loss", 4000);
 
     env.random_traffic(1500, 100, 8, 0);
     env.finish_frames();
