@@ -47,14 +47,15 @@ project-checks:
 # Bench runs that fail on the present RTL. They stay out of sign-off's run
 # lists, which every mutant and netlist repeats, and run here, so that they
 # stay listed misses (tb/README.rst gives each).
-PARTITION_BENCH_MISSES := backpressure
+# An empty list is skipped, because the bench script given no name runs every run.
+PARTITION_BENCH_MISSES :=
 TOP_BENCH_MISSES := fault_restart
 .PHONY: check-bench-misses
 check-bench-misses:
 	status=0; \
-	BENCH_OUT=$(CHECKS)/bench_partition BENCH_TOP=ure_partition_tb BENCH_FILES=tb/ure_partition_tb.sv \
-	  tb/run.sh $(PARTITION_BENCH_MISSES) || status=1; \
-	BENCH_OUT=$(CHECKS)/bench_top tb/run.sh $(TOP_BENCH_MISSES) || status=1; \
+	$(if $(strip $(PARTITION_BENCH_MISSES)),BENCH_OUT=$(CHECKS)/bench_partition BENCH_TOP=ure_partition_tb \
+	  BENCH_FILES=tb/ure_partition_tb.sv tb/run.sh $(PARTITION_BENCH_MISSES) || status=1;) \
+	$(if $(strip $(TOP_BENCH_MISSES)),BENCH_OUT=$(CHECKS)/bench_top tb/run.sh $(TOP_BENCH_MISSES) || status=1;) \
 	exit $$status
 
 # flat timing of both levels from sign-off's netlists and parasitics

@@ -48,10 +48,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# the partition at its own ports. The backpressure run stays out, because its
-# first phase needs more skid FIFO words than INGRESS_DEPTH gives (Top-level
-# testbench, Partition testbench).
+# the partition at its own ports
 [[extra_bench]]
 top = "ure_partition_tb"
 files = ["tb/ure_partition_tb.sv"]
-plusargs = ["+test=traffic", "+test=traffic +seed=2", "+test=skid", "+test=drain", "+test=overflow"]
+plusargs = ["+test=traffic", "+test=traffic +seed=2", "+test=skid", "+test=drain", "+test=backpressure", "+test=overflow"]
