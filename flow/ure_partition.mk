@@ -41,7 +41,11 @@ export SCAN_CHAINS = clk_line:0 clk_line:1 clk_line:2 clk_line:3
 export SCAN_SYNC_FIRST = first_stage
 SCAN_CLOCKS = clk_line
 export PLACE_DENSITY = 0.70
-export SETUP_SLACK_MARGIN = 0.0
+# Sign-off's slow corner takes 1.12 times the extracted capacitance. With no
+# margin, the handshake's select and header stages left a path into a context
+# SRAM's address at +0.15 ns in the flow and -0.235 ns at sign-off, through
+# weak gates on long wires, so the repairs keep 0.2 ns in hand as the top's do.
+export SETUP_SLACK_MARGIN = 0.2
 
 # clock tree: SRAM clock pins lead the mean flop arrival by 0.3 to 0.4 ns
 # (asked 0.33 at 1660 um, the leads spread from 0.26 to 0.33 ns)
