@@ -47,7 +47,7 @@ leaves the history as it was, which releases its sequence with no restore step.
      - Bit k-1 marks R-k as delivered, for k = 1 to 15.
    * - pass
      - 32
-     - Parity of the last closing pass of the pair that visited the entry (`Faults and Type-B`_). Written 0 by the reset sweep.
+     - Close mark, read against the pair's parity and the walker's position (`Faults and Type-B`_). Written 0 by the reset sweep.
    * - delta
      - 37:33
      - 0 when no frame is open. 1 to 15: the open sequence is R+delta. 17 to 31: the open sequence is R-(delta-16).
@@ -272,21 +272,77 @@ in flight with a CRC, and otherwise ends with ``pack_abort`` and is released. A
 head still held in the packer is dropped with ``pack_drop``. The closing pass
 ends each undecided copy of the leg with ``pack_abort``, ends and releases each
 frame whose source is that leg, sets the leg's copies to none, holds the leg as
-above and lifts the other leg's hold. It closes one leg of a pair at a time.
+above and lifts the other leg's hold.
 
 A closing request joins the scrub pass at once, whether a pass is running or
-not. The pair's parity bit flips, every entry that the pass then visits takes it
-in its ``pass`` field, and the pass goes on for a whole round of 512 visits from
-where it joined. A second request for the leg that the pass is closing already is
-taken into the running pass, because the rising fault level and the fault word
-of one fault both ask. A request for the pair's other leg waits for the next pass.
+not. The pair's parity flips, and the pass goes on for a whole round of 512
+visits from where it joined, which is 256 visits of the pair's own entries. The
+pair counts these visits, so that its round ends on its own count. Each entry
+that the round visits and that does not hold the parity in its ``pass`` field is
+closed for the leg and takes the parity. At the end of the round every entry of
+the pair holds the parity. A second request for the leg that the round is
+closing already is taken into the running round, because the rising fault level
+and the fault word of one fault both ask.
 
-A fragment start on an entry that the pass has not reached yet closes that entry
-first and marks it, so that the pass leaves it alone later. A copy of the faulted
-leg always does so, and if that close has to end a frame or an undecided copy, the
-abort goes out in place of the new copy's word and the new copy is dropped. A copy
-of the other leg does so only where no abort is due, which lifts its own hold
-before its decision. The pass sends the aborts that remain.
+A request for the pair's other leg while the round runs starts that leg's own
+round at once. The parity flips again, the second leg's round counts 256 visits
+from where the walker stands, and the rest of the first leg's round closes both
+legs. In that part, an entry ahead of the walker still holds the parity only if
+nothing has closed it since the first fault, because the two flips give back the
+value that it held then. The walker closes such an entry for both legs, the first
+leg first, and marks it. An entry ahead that holds the other value was closed at
+a fragment start, and the walker only marks it. Behind the walker every entry is
+closed for the first leg, and one that does not hold the parity is closed for the
+second leg alone. Once the first leg's visits are done, the round closes the
+second leg alone up to its end. Each entry is so closed once for each faulted leg
+after that leg's fault, by the walker or at a fragment start, and the pass never
+closes a copy that a leg opened after its own fault, whatever the other leg's
+round is doing. Requests of both legs in the same cycle flip the parity twice and
+start a round that closes both legs on all 256 entries.
+
+A fragment start on an entry that the round has not closed yet closes it first
+and marks it, so that the walker leaves it alone later. The mark is the parity,
+or the other value ahead of the walker while both legs close. The copy always
+closes its own leg where the round closes it, and if that close has to end a
+frame or an undecided copy, the abort goes out in place of the new copy's word
+and the new copy is dropped. It closes the other leg only where that leg needs no
+abort, which lifts its own hold before its decision, and otherwise it leaves the
+entry to the walker. A walker's visit sends at most one abort. Where both legs
+need one, the first leg's copy is ended and the second leg's copy is left for the
+age limit.
+
+Each pair keeps the round's state below. The walker's index for the pair is
+taken from the scrub pointer of the next visit to finish, and an entry is ahead of
+the walker when its index lies less than ``both_left`` entries beyond it, modulo
+256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``pass_parity``
+     - 1
+     - The pair's parity.
+   * - ``pass_close_leg``
+     - 1
+     - The leg that the round closes, the first leg while both legs close.
+   * - ``close_left``
+     - 9
+     - Visits of the pair's entries left in the round, 0 when no leg is closing.
+   * - ``both_left``
+     - 9
+     - Visits left in which the round closes both legs.
+
+For example, the bench's fault_restart run faults all four ports of partition 0
+in one cycle, and 20 cycles later each port starts a frame of a new stream whose
+rest comes 2,000 cycles later. Both legs of each pair request in the same cycle,
+and each new frame's first fragment closes its entry for both legs before it
+opens. Under the earlier rule the second leg's round began about 560 cycles later
+with a new parity, took leg 1's new entries for ones that it had still to close,
+and ended the frames that leg 1 had opened, so two frames were lost.
 
 In a Type-B pair the inactive leg's words are discarded. With automatic switching
 on, the engine writes ``ACTIVE_LEG`` (``active_leg_write``) whenever the active
@@ -559,8 +615,9 @@ Model checking
 
 The protocol was checked in two Murphi models before the engine's logic was
 written, and both were brought up to the engine as built, the task lane included.
-``make -C model model`` runs three checks, about eleven minutes on four threads;
-the figures below are from its run on commit f01c62d.
+``make -C model model`` runs four checks, about twelve minutes on four threads.
+The figures of the first three are from its run on commit f01c62d, and the
+closing-pass model was added with the two-leg round.
 
 .. list-table::
    :header-rows: 1
@@ -578,6 +635,9 @@ the figures below are from its run on commit f01c62d.
    * - ``engine_pipeline_tasks``
      - As above on two streams and two lines, with a task of any entry issued in any cycle that no fragment start or write-back takes, its compare a cycle ahead, its update in its line merged after the word update of the same line, or in a free line while another stays free, and its cancel; made from the same file.
      - No error, 5,028,021 states, 229 s.
+   * - ``closing_pass``
+     - One pair's closing rounds over three entries, at the level of entries: the walker, which also moves with no round running, the marks, a fragment start of either leg on any entry, with a copy that needs an abort or not, the end of any copy, and two faults of either leg at any time.
+     - No error, 6,195,873 states, 59 s. With three faults, run by hand: no error, 67,882,461 states, 654 s.
 
 The message model checks ownership (an open frame's source is a member copy; an
 east stream is open exactly while its frame is), data (every delivered byte is the
@@ -600,6 +660,18 @@ stage and of a task in the same cycle and flags exactly those, that the
 read-ahead compares of words and tasks agree with the lines, that a task and a
 word never load a line in one cycle, that a stream never has two lines, and that
 a fragment start always finds a line.
+
+The closing-pass model checks that the pass never closes a copy that its leg
+opened after its latest fault, that a fragment start never meets a stale copy of
+its own leg, and that at the end of a round no stale copy is left and every entry
+holds the parity. The copies that the limits leave (`Limits`_) are flagged where
+the rule leaves them and are exempt: a stale copy at a second fault of the
+round's own leg or on an entry ahead that was closed before the second fault, the
+second abort of a visit, and a copy opened where the other leg needed an abort.
+With the mark ahead of the walker set to the parity, as a single-leg round marks,
+the model fails after 528 states: leg 1 faults, leg 0 faults, leg 0 opens a copy
+on an entry ahead of the walker, and the walker closes it. The holds, the frames
+and the pipeline are left out, since the other two models cover them.
 
 With three streams every stream fits a line, so the line count is not tested by
 the runs above, and with two streams and two lines neither is it, since a task
@@ -647,6 +719,8 @@ Decisions that the models forced
      - A release does not hold its source when the other leg's copy has joined, and a hold that would leave both legs held lifts both.
    * - A cut of a leg's undecided head held nothing, and the leg's next frame went ahead of the other leg's copy of the cut one.
      - Listed in `Limits`_; the model counts such a cut as giving up order.
+   * - Leg 1 faulted, then leg 0, and leg 0 opened a copy on an entry ahead of the walker that its fragment start had closed and marked with the parity; the walker then closed that copy.
+     - Ahead of the walker, while both legs close, a fragment start marks the entry with the other value.
 
 Limits
 ------
@@ -663,7 +737,9 @@ These are known weaknesses of the protocol and of the engine as built.
 - A cut of a head before its decision, or of an undecided copy, drops the copy without holding its leg. The leg may then deliver a later frame ahead of the other leg's copy of the cut one, which fills the hole out of order. The message model found this once cuts were added to it, and counts such a cut as giving up order.
 - A fault holds its leg only on entries that are valid or where it had a copy. On a stream that is not valid and that the faulted leg had not started, the leg may therefore deliver a later frame ahead of an older one that the other leg brings afterwards, which fills the hole out of order. The message model counts this as giving up order, as a lifted hold does.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
-- A fault of the other leg while a pass closes one leg waits for that pass to end, about 560 cycles. The entry keeps a single pass bit, so the waiting leg's pass cannot tell the copies that the leg opened after its fault from the ones that the fault closed, and it closes both. Frames that the second leg starts in that time are lost. Closing both legs would need the walker position at the second fault and a second, partial round, which the models have not been run on.
+- When the second leg faults while a round closes the first, an entry ahead of the walker that a fragment start closed for the first leg before the second fault holds the value that marks a close of both legs, and the entry has no spare bit to tell the two apart. The second leg is not closed there: a frame that it supplies or an undecided copy of it waits for the age limit, and it is not held. The walker's visit still lifts the first leg's hold there, as the second fault asks.
+- A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
+- A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
 - A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
 - A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that changes an entry outside the lines needs a second free line, and a task's abort needs a cycle in which the word update sends nothing. A cancelled task costs three cycles. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
 - Eight cuts can wait, counting the ones in the task lane. The bench's workload and backpressure runs put at most three there. A ninth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.
@@ -781,3 +857,9 @@ Frames are tagged with one VLAN tag unless stated, legs of one Type-C pair.
    * - write_back_pressure
      - 1-byte GEM frames on both ports of a pair at line rate, each on a different index.
      - No simulation error for a missing history line, and every frame delivered.
+   * - two_leg_close_staggered
+     - Both legs of a pair each send a first fragment of an old frame. Leg 0 faults, leg 1 faults 100 cycles later, and 20 cycles after that each leg starts a frame of a new stream whose rest comes 2,000 cycles later.
+     - Each old frame ends with one ``pbm_abort``; both new frames are delivered.
+   * - two_leg_close_ahead
+     - As above, with the new streams' indexes just ahead of the walker at leg 1's fault, and leg 0's new frame started after leg 1's fault.
+     - Leg 0's new frame is delivered (the closing-pass model's counterexample).

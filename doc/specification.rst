@@ -1358,10 +1358,11 @@ The design does not do the following.
   once, overflow the packers, and the frames cut there end with ``pbm_abort``
   and are counted in ``FIFO_FULL_ABORTS``. With 8-byte GEM frames alternating
   two streams on 15 ports, the demand is 1.13 words per cycle.
-* When both legs of a pair fault, the second leg's closing pass waits for the
-  first one's, about 560 cycles, and then also closes the copies that the
-  second leg opened after its fault. Frames that the second leg starts in that
-  time end with ``pbm_abort``.
+* When both legs of a pair fault at different times, a stream whose fragment
+  start the first fault's close reached before the second fault is not closed
+  for the second leg. A frame of that leg left open there ends with
+  ``pbm_abort`` at the age limit, and may hold the stream's next frames until
+  then.
 * A frame whose good copy on the other leg is already joined and in flight when
   the bad copy ends it is lost, because that copy cannot be delivered whole.
 * A frame whose source is between fragments does not move to the other leg

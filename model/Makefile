@@ -4,7 +4,7 @@
 BUILD ?= ../build/model
 RUMUR ?= rumur
 CC ?= gcc
-MODELS := recovery_messages engine_pipeline engine_pipeline_tasks
+MODELS := recovery_messages engine_pipeline engine_pipeline_tasks closing_pass
 
 .PHONY: model clean
 .PRECIOUS: $(BUILD)/%.c $(BUILD)/%.run
