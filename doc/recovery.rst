@@ -481,6 +481,16 @@ uncertainty, 5% derate, technology LEF, without the two SRAMs):
      - 1,537
      - 0.153 (153,193 µm², 80 µm² more)
      - met by 0.03 ns
+   * - The same RTL (commit ef15e31), run again
+     - 9,342
+     - 1,537
+     - 0.151 (150,865 µm²)
+     - met by 0.005 ns
+   * - Two-leg closing round
+     - 10,041
+     - 1,574
+     - 0.159 (159,154 µm², 8,289 µm² more)
+     - met by 0.02 ns
 
 Synthesis aims at the clock it is given, so the margin was found by synthesizing
 at 5.93 ns. The cell counts include the two SRAMs and the areas do not. The task
@@ -489,7 +499,7 @@ task update with its line port, and the merge of cuts, clears and scrub visits
 into the word update, which sits on the update stage's critical path and makes
 synthesis size it up.
 
-The last three rows come from ``tools/synth.tcl`` with the engine as its top, the
+The last five rows come from ``tools/synth.tcl`` with the engine as its top, the
 slow Liberty of the cells and of the 256x64 SRAM, 4 threads, and a clock of
 6.43 ns on ``clk`` with 1.0 ns of input and output delay on every port and
 ``scan_en`` and ``test_mode`` at 0. Their slack is the layout estimate that
@@ -506,6 +516,14 @@ report shows -0.47 ns, on the scrub lane's issue register, against -0.37 ns. Thi
 is within the spread of synthesis itself: two rewrites of the same two-hold
 function gave 153,128 µm² (met by 0.004 ns) and 154,306 µm² (met by 0.06 ns). The
 top was not synthesized again with this engine.
+
+The two-leg closing round adds 37 registers: the two pairs' counts of the round's
+visits and of its two-leg part (36), less the two closing flags that the counts
+replace, and three more stage registers for the legs that an inline close takes and its
+mark. Most of the logic it adds is the second close of an entry, in the walker's
+update and in the word's inline close, and the compare of a fragment start's index
+with the walker's. Its latest path ends on the two-leg count. The top was not
+synthesized again with this engine.
 
 The area of commit a6b6fd6 by register group is below, against commit 2c4dbe5.
 A group's area is its registers and clock gates, and the logic whose outputs
@@ -745,7 +763,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - Eight cuts can wait, counting the ones in the task lane. The bench's workload and backpressure runs put at most three there. A ninth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.
 - A cut report names only the stream. A report that arrives after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
 - Three lines per pair hold when fragment starts of a port are at least 4 cycles apart over a run, which the partition's GEM headers give on average, but the models do not prove it for bursts (`Model checking`_). A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. No bench run has flagged it.
-- One engine synthesizes to 0.153 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_).
+- One engine synthesizes to 0.159 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_).
 
 Bench runs
 ~~~~~~~~~~
@@ -789,6 +807,22 @@ backpressure failed, as below.
    * - backpressure (commit f01c62d)
      - pass
      - 480 frames sent, 311 delivered, 134 aborted, no frame lost.
+
+With the two-leg closing round, ``tb/run.sh`` passes all twelve runs and
+``fault_restart`` and ``short_frames``, with the bench's default seed and with
+``+seed=2``, except ``workload`` with ``+seed=2``, which fails with the same two
+lines on the engine of commit ef15e31:
+
+.. code-block:: text
+
+   frame 249 (pair 4 index 47 seq 24402) delivered twice
+   frame 249 (pair 4 index 47 seq 24402) opened by leg 1, which may not carry it
+
+That run has no fault, so no closing round runs in it, and its cause has not been
+traced. A first version of the two-leg round, whose marking visits did not lift
+the first leg's hold, failed ``faults``: it lost frames 596 and 600 of the run's
+``generation_wrap`` part, because the entries that leg 1's fragment starts had
+closed ahead of the walker kept leg 1's hold after leg 0's fault.
 
 The comparison below was made on the engines of commits a6b6fd6 and 2c4dbe5,
 before the output path's packer and FIFO changes.

@@ -179,6 +179,27 @@ module ure_engine_recovery #(
     return result;
   endfunction
 
+  // a leg's close after its fault: its frame is released and its copy set to none, it is held
+  // where the stream is valid or where it had a copy, and the other leg's hold is lifted. An
+  // undecided copy or a frame of the leg needs an abort word, which the caller sends
+  function automatic logic abort_due(input entry_t entry, input logic leg);
+    return (entry.copy[leg] == COPY_UNDECIDED) || ((entry.delta != 5'd0) && (entry.source == leg));
+  endfunction
+
+  function automatic entry_t close_entry(input entry_t entry, input logic leg, input logic type_c);
+    entry_t result;
+    result = entry;
+    if ((entry.copy[leg] != COPY_UNDECIDED) && (entry.delta != 5'd0) && (entry.source == leg)) begin
+      result = release_entry(result, type_c);
+    end
+    result.copy[leg] = COPY_NONE;
+    if (type_c) begin
+      result.held[leg] = entry.held[leg] || entry.valid || (entry.copy[leg] != COPY_NONE);
+      result.held[!leg] = 1'b0;
+    end
+    return result;
+  endfunction
+
   // a frame cut by the output path ends like an abort; an undecided copy of the leg is dropped
   function automatic entry_t cut_entry(input entry_t entry, input logic leg, input logic type_c);
     entry_t result;
@@ -260,10 +281,12 @@ module ure_engine_recovery #(
   logic [8:0]  scrub_in_flight;
   logic        pass_active;
   logic        pass_age;
-  logic [1:0][1:0] close_join;
   logic [1:0]  pass_parity;
   logic [1:0]  pass_close_leg;
   logic [1:0]  pass_close;
+  logic [1:0][8:0] close_left;
+  logic [1:0][8:0] both_left;
+  logic [1:0][7:0] walker_index;
   logic        age_request;
   logic [1:0][1:0] close_request;
   logic        clear_issued;
@@ -297,6 +320,8 @@ module ure_engine_recovery #(
   logic             task_changed;
   logic             task_type_c;
   logic             task_close_leg;
+  logic [1:0]       task_close_legs;
+  logic             task_lift;
   logic             word_writes_task_line;
   logic             task_cancel_update;
   logic             task_line_write;
@@ -785,15 +810,36 @@ module ure_engine_recovery #(
                          && (lookup_entry.copy[!lookup_leg] == COPY_MEMBER) && !lookup_other_in_flight
                          && (lookup_entry.copy[lookup_leg] == COPY_MEMBER) && !stage2.frame_start;
 
-  // a fragment start on an entry that the closing pass has not reached yet closes it first; the
-  // other leg's copy does so only where no abort is due, which the pass then sends
-  logic close_here;
+  // a fragment start on an entry that the closing pass has not reached yet closes it first; for
+  // a leg other than its own it does so only where that leg needs no abort, which the pass then
+  // sends. Ahead of the walker in the first leg's round of a two-leg pass, an entry that still
+  // holds the pass's parity is untouched since the first fault, and takes the other parity once
+  // it is closed for both legs, so that the walker only marks it when it gets there
+  logic       lookup_ahead;
+  logic [7:0] lookup_distance;
+  logic       close_needed;
+  logic [1:0] close_legs;
+  logic       close_first;
+  logic       close_mark;
+  logic       close_here;
 
-  assign close_here = lookup_word && stage2.frag_start && lookup_has_line && pass_active
-                      && pass_close[lookup_pair] && (lookup_entry.pass != pass_parity[lookup_pair])
-                      && ((pass_close_leg[lookup_pair] == lookup_leg)
-                          || ((lookup_entry.copy[!lookup_leg] != COPY_UNDECIDED)
-                              && !((lookup_entry.delta != 5'd0) && (lookup_entry.source != lookup_leg))));
+  always_comb begin
+    lookup_distance = stage2.index - walker_index[lookup_pair];
+    lookup_ahead = {1'b0, lookup_distance} < both_left[lookup_pair];
+    close_first = pass_close_leg[lookup_pair];
+    close_legs = 2'b00;
+    if (lookup_ahead) begin
+      close_needed = lookup_entry.pass == pass_parity[lookup_pair];
+      close_legs = 2'b11;
+      close_mark = !pass_parity[lookup_pair];
+    end else begin
+      close_needed = lookup_entry.pass != pass_parity[lookup_pair];
+      close_legs[close_first ^ (both_left[lookup_pair] != 9'd0)] = 1'b1;
+      close_mark = pass_parity[lookup_pair];
+    end
+    close_here = lookup_word && stage2.frag_start && lookup_has_line && pass_active && pass_close[lookup_pair]
+                 && close_needed && !(close_legs[!lookup_leg] && abort_due(lookup_entry, !lookup_leg));
+  end
 
   // stage 3 registers beside the word
   logic       stage3_follows;
@@ -822,7 +868,9 @@ module ure_engine_recovery #(
   logic       stage3_type_c;
   logic       stage3_filtered;
   logic       stage3_untagged_leg;
-  logic       stage3_pass_leg;
+  logic [1:0] stage3_close_legs;
+  logic       stage3_close_first;
+  logic       stage3_close_mark;
   logic [31:0] stage3_crc_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -874,7 +922,9 @@ module ure_engine_recovery #(
     stage3_type_c <= cfg_type_c[lookup_pair];
     stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
     stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
-    stage3_pass_leg <= pass_close_leg[lookup_pair];
+    stage3_close_legs <= close_legs;
+    stage3_close_first <= close_first;
+    stage3_close_mark <= close_mark;
     stage3_crc_target <= target;
   end
 
@@ -957,27 +1007,20 @@ module ure_engine_recovery #(
   entry_t closed;
   logic   close_output;
 
-  logic   close_leg;
-
-  assign close_leg = stage3_pass_leg;
   always_comb begin
     close_inline = stage3_close && !(stage3_follows && last_pass) && !follow_pass
-                   && ((close_leg == work_leg) || !stage3_follows);
+                   && !(stage3_close_legs[!work_leg] && stage3_follows);
     closed = current;
     close_output = 1'b0;
     if (close_inline) begin
-      if (current.copy[close_leg] == COPY_UNDECIDED) begin
-        close_output = 1'b1;
-      end else if ((current.delta != 5'd0) && (current.source == close_leg)) begin
-        close_output = 1'b1;
-        closed = release_entry(closed, stage3_type_c);
+      close_output = stage3_close_legs[work_leg] && abort_due(current, work_leg);
+      if (stage3_close_legs[stage3_close_first]) begin
+        closed = close_entry(closed, stage3_close_first, stage3_type_c);
       end
-      closed.copy[close_leg] = COPY_NONE;
-      if (stage3_type_c) begin
-        closed.held[close_leg] = current.held[close_leg] || current.valid || (current.copy[close_leg] != COPY_NONE);
-        closed.held[!close_leg] = 1'b0;
+      if (stage3_close_legs[!stage3_close_first]) begin
+        closed = close_entry(closed, !stage3_close_first, stage3_type_c);
       end
-      closed.pass = pass_parity[work_pair];
+      closed.pass = stage3_close_mark;
     end
     resolved = closed;
   end
@@ -1436,12 +1479,24 @@ module ure_engine_recovery #(
     end
     // a scrub visit patches the fields it owns; an age the update has set stays
     if (task_merge && (task2.kind == TASK_SCRUB)) begin
+      // where this update has closed the entry itself, the visit only marks it, so that a copy
+      // that the update has just opened stays
       if (task_closed) begin
-        updated_after.copy[task_close_leg] = COPY_NONE;
-        updated_after.held = task_updated.held;
+        if ((task_close_legs != 2'b00) && !close_inline) begin
+          for (int leg = 0; leg < 2; leg++) begin
+            if (task_close_legs[leg]) begin
+              updated_after.copy[leg] = COPY_NONE;
+              ended_after.copy[leg] = COPY_NONE;
+            end
+          end
+          updated_after.held = task_updated.held;
+          ended_after.held = task_updated.held;
+        end
+        if (task_lift) begin
+          updated_after.held[task_close_leg] = 1'b0;
+          ended_after.held[task_close_leg] = 1'b0;
+        end
         updated_after.pass = task_updated.pass;
-        ended_after.copy[task_close_leg] = COPY_NONE;
-        ended_after.held = task_updated.held;
         ended_after.pass = task_updated.pass;
       end
       if (updated.age == task_current.age) begin
@@ -1706,6 +1761,8 @@ module ure_engine_recovery #(
     task_invalidated = 1'b0;
     task_aged = 1'b0;
     task_closed = 1'b0;
+    task_close_legs = 2'b00;
+    task_lift = 1'b0;
     task_reset = 1'b0;
     case (task2.kind)
       TASK_CUT: begin
@@ -1718,25 +1775,49 @@ module ure_engine_recovery #(
         task_updated.held = '0;
       end
       TASK_SCRUB: begin
-        // closing pass after a fault, unless a copy has closed the entry already
-        if (pass_close[task2.pair] && (task_current.pass != pass_parity[task2.pair])) begin
-          task_closed = 1'b1;
-          if (task_current.copy[task_close_leg] == COPY_UNDECIDED) begin
-            task_output = 1'b1;
-            task_out_port_leg = task_close_leg;
-            task_out_leg = task_close_leg;
-          end else if ((task_current.delta != 5'd0) && (task_current.source == task_close_leg)) begin
-            task_output = 1'b1;
-            task_released = 1'b1;
-            task_updated = release_entry(task_updated, task_type_c);
+        // closing pass after a fault, unless a copy has closed the entry already. In the first
+        // leg's round of a two-leg pass, an entry with the pass's parity is closed for both legs
+        // and one that a fragment start has closed is only marked. A visit sends one abort, and a
+        // second leg that also needs one is left as it is, for the age limit
+        if (pass_close[task2.pair]) begin
+          if (both_left[task2.pair] != 9'd0) begin
+            task_closed = 1'b1;
+            if (task_current.pass == pass_parity[task2.pair]) begin
+              task_close_legs = 2'b11;
+              for (int step = 0; step < 2; step++) begin
+                if (abort_due(task_updated, task_close_leg ^ step[0])) begin
+                  if (task_output) begin
+                    task_close_legs[task_close_leg ^ step[0]] = 1'b0;
+                  end else begin
+                    task_output = 1'b1;
+                    task_out_port_leg = task_close_leg ^ step[0];
+                    task_out_leg = (task_updated.copy[task_close_leg ^ step[0]] == COPY_UNDECIDED)
+                                   ? (task_close_leg ^ step[0]) : task_updated.opener;
+                  end
+                end
+                if (task_close_legs[task_close_leg ^ step[0]]) begin
+                  task_updated = close_entry(task_updated, task_close_leg ^ step[0], task_type_c);
+                end
+              end
+            end else if (task_type_c) begin
+              // closed at a fragment start, maybe for the first leg alone before the second fault;
+              // the second fault still lifts the first leg's hold here
+              task_lift = 1'b1;
+              task_updated.held[task_close_leg] = 1'b0;
+            end
+            task_updated.pass = pass_parity[task2.pair];
+          end else if (task_current.pass != pass_parity[task2.pair]) begin
+            task_closed = 1'b1;
+            task_close_legs[task_close_leg] = 1'b1;
+            if (abort_due(task_current, task_close_leg)) begin
+              task_output = 1'b1;
+              task_out_port_leg = task_close_leg;
+              task_out_leg = (task_current.copy[task_close_leg] == COPY_UNDECIDED) ? task_close_leg : task_current.opener;
+            end
+            task_updated = close_entry(task_updated, task_close_leg, task_type_c);
+            task_updated.pass = pass_parity[task2.pair];
           end
-          task_updated.copy[task_close_leg] = COPY_NONE;
-          if (task_type_c) begin
-            task_updated.held[task_close_leg] = task_current.held[task_close_leg] || task_current.valid
-                                                || (task_current.copy[task_close_leg] != COPY_NONE);
-            task_updated.held[!task_close_leg] = 1'b0;
-          end
-          task_updated.pass = pass_parity[task2.pair];
+          task_released = (task_current.delta != 5'd0) && (task_updated.delta == 5'd0);
         end
         // ageing: frame age while open, recovery timeout while idle
         if (pass_age && !task_output) begin
@@ -1856,7 +1937,9 @@ module ure_engine_recovery #(
 
   // scrub passes: ageing on every tick, closing a leg after its fault. A pass visits 512
   // entries from wherever the pointer stands. A fault joins the running pass at once, which then
-  // goes on for a whole round from there, ageing only the entries of its first round
+  // goes on for a whole round from there, ageing only the entries of its first round. Each pair
+  // counts the visits left in its closing round, and in the part of the first leg's round that
+  // also closes the other leg
   logic [3:0] fault_previous;
   logic [3:0] fault_rising;
   logic [3:0] fault_events_pending;
@@ -1871,20 +1954,33 @@ module ure_engine_recovery #(
   assign pass_age = age_left != 10'd0;
   assign pass_left_next = pass_left - 10'(scrub_finished);
 
-  // a request joins a pass that is not closing the pair's other leg; one for the leg that the
-  // pass is closing already is absorbed, since the fault word and the rising fault level of one
-  // fault both ask, and a second flip of the parity would leave the entries ahead unclosed
-  logic [1:0][1:0] close_absorb;
+  // a request for a leg that the pair's round is closing already is absorbed, since the fault
+  // word and the rising fault level of one fault both ask, and a second flip of the parity would
+  // leave the entries ahead unclosed. A request for the other leg flips the parity again and
+  // closes both legs for the rest of the first leg's round, then the second leg alone for a
+  // whole round from there
+  logic [1:0]      pair_visit;
+  logic [1:0][8:0] close_left_next;
+  logic [1:0][8:0] both_left_next;
+  logic [1:0]      close_leg_next;
+  logic [1:0]      close_running;
+  logic [1:0]      close_start;
+  logic [1:0]      close_extend;
+
+  assign walker_index[0] = scrub_done[8:1] + {7'd0, scrub_done[0]};
+  assign walker_index[1] = scrub_done[8:1];
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      close_join[pair][0] = close_request[pair][0] && (!pass_active || !pass_close[pair] || !pass_close_leg[pair]);
-      close_join[pair][1] = close_request[pair][1] && !close_join[pair][0]
-                            && (!pass_active || !pass_close[pair] || pass_close_leg[pair]);
-      for (int leg = 0; leg < 2; leg++) begin
-        close_absorb[pair][leg] = close_join[pair][leg] && pass_active && pass_close[pair]
-                                  && (pass_close_leg[pair] == leg[0]);
-      end
+      pass_close[pair] = close_left[pair] != 9'd0;
+      pair_visit[pair] = scrub_finished && (task2.pair == pair[0]);
+      close_left_next[pair] = close_left[pair] - 9'(pair_visit[pair] && pass_close[pair]);
+      both_left_next[pair] = both_left[pair] - 9'(pair_visit[pair] && (both_left[pair] != 9'd0));
+      close_leg_next[pair] = pass_close_leg[pair] ^ ((both_left[pair] != 9'd0) && (both_left_next[pair] == 9'd0));
+      close_running[pair] = close_left_next[pair] != 9'd0;
+      close_start[pair] = !close_running[pair] && (close_request[pair] != 2'b00);
+      close_extend[pair] = close_running[pair] && (both_left_next[pair] == 9'd0)
+                           && close_request[pair][!close_leg_next[pair]];
     end
   end
 
@@ -1898,7 +1994,8 @@ module ure_engine_recovery #(
       pass_left <= '0;
       age_left <= '0;
       pass_parity <= '0;
-      pass_close <= '0;
+      close_left <= '0;
+      both_left <= '0;
       pass_close_leg <= '0;
       scrub_issue <= '0;
       scrub_done <= '0;
@@ -1919,7 +2016,6 @@ module ure_engine_recovery #(
       pass_left <= pass_left_next;
       if (pass_active && (pass_left_next == 10'd0)) begin
         pass_active <= 1'b0;
-        pass_close <= '0;
       end
 
       if (!pass_active && age_request) begin
@@ -1932,17 +2028,29 @@ module ure_engine_recovery #(
         age_request <= 1'b1;
       end
 
-      // each pair's parity flips only with a closing pass of its own
+      // each pair's parity flips only with a closing request of its own; requests of both legs
+      // in one cycle flip it twice
       for (int pair = 0; pair < 2; pair++) begin
-        if (close_absorb[pair] != 2'b00) begin
-          close_request[pair] <= close_request[pair] & ~close_absorb[pair];
-        end else if (close_join[pair] != 2'b00) begin
+        close_left[pair] <= close_left_next[pair];
+        both_left[pair] <= both_left_next[pair];
+        pass_close_leg[pair] <= close_leg_next[pair];
+        close_request[pair] <= '0;
+        if (close_start[pair]) begin
           pass_active <= 1'b1;
           pass_left <= 10'd512;
-          pass_close[pair] <= 1'b1;
-          pass_close_leg[pair] <= close_join[pair][1];
+          close_left[pair] <= 9'd256;
+          pass_close_leg[pair] <= close_request[pair] == 2'b10;
+          if (close_request[pair] == 2'b11) begin
+            both_left[pair] <= 9'd256;
+          end else begin
+            pass_parity[pair] <= !pass_parity[pair];
+          end
+        end else if (close_extend[pair]) begin
+          pass_active <= 1'b1;
+          pass_left <= 10'd512;
+          close_left[pair] <= 9'd256;
+          both_left[pair] <= close_left_next[pair];
           pass_parity[pair] <= !pass_parity[pair];
-          close_request[pair] <= close_request[pair] & ~close_join[pair];
         end
       end
       for (int port = 0; port < 4; port++) begin
