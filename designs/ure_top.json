@@ -64,7 +64,8 @@
       "+test=registers",
       "+test=resets",
       "+test=recovery",
-      "+test=replay"
+      "+test=replay",
+      "+test=short_frames"
     ]
   },
   "spec": "doc/specification.rst",
