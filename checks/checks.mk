@@ -48,14 +48,17 @@ project-checks:
 # lists, which every mutant and netlist repeats, and run here, so that they
 # stay listed misses (tb/README.rst gives each).
 # An empty list is skipped, because the bench script given no name runs every run.
+# The top bench's workload run with its second seed delivers one frame twice.
 PARTITION_BENCH_MISSES :=
-TOP_BENCH_MISSES := fault_restart
+TOP_BENCH_MISSES := workload
+TOP_BENCH_MISS_ARGS := +seed=2
 .PHONY: check-bench-misses
 check-bench-misses:
 	status=0; \
 	$(if $(strip $(PARTITION_BENCH_MISSES)),BENCH_OUT=$(CHECKS)/bench_partition BENCH_TOP=ure_partition_tb \
 	  BENCH_FILES=tb/ure_partition_tb.sv tb/run.sh $(PARTITION_BENCH_MISSES) || status=1;) \
-	$(if $(strip $(TOP_BENCH_MISSES)),BENCH_OUT=$(CHECKS)/bench_top tb/run.sh $(TOP_BENCH_MISSES) || status=1;) \
+	$(if $(strip $(TOP_BENCH_MISSES)),BENCH_OUT=$(CHECKS)/bench_top BENCH_ARGS="$(TOP_BENCH_MISS_ARGS)" \
+	  tb/run.sh $(TOP_BENCH_MISSES) || status=1;) \
 	exit $$status
 
 # flat timing of both levels from sign-off's netlists and parasitics

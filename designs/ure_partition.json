@@ -54,7 +54,9 @@
       "+test=registers",
       "+test=resets",
       "+test=recovery",
-      "+test=replay"
+      "+test=replay",
+      "+test=short_frames",
+      "+test=fault_restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=recovery",
       "+test=replay",
-      "+test=short_frames"
+      "+test=short_frames",
+      "+test=fault_restart"
     ]
   },
   "spec": "doc/specification.rst",
