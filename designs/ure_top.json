@@ -66,7 +66,9 @@
       "+test=recovery",
       "+test=replay",
       "+test=short_frames",
-      "+test=fault_restart"
+      "+test=fault_restart",
+      "+test=closing_pass",
+      "+test=packer_ends"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1236,6 +1236,110 @@ module ure_tb;
                             CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
   endtask
 
+  // A fault of leg 1 starts a closing pass on every pair while leg 0, which alone carries the stream,
+  // ends a frame with a bad FCS. The release holds leg 0 and the pass lifts that hold, in whichever
+  // order the two reach the entry (recovery chapter, Ordering and holds), so the stream's next frame on
+  // leg 0, sent once the pass is over, must be delivered. The end steps through the cycles around the
+  // pass's visit of the entry: each round takes the next index, whose visit comes 2 cycles later, and
+  // moves the end by 4. Pair 2k + 1 is visited a cycle after pair 2k and ends 2 cycles after it, so
+  // that the two pairs of an engine take the odd and even steps. The frame's length changes in whole
+  // ingress words only, since the end word leaves the partition on a word boundary.
+  task automatic test_closing_pass();
+    int rounds;
+    int first_offset;
+    int opened[$];
+    int ended[$];
+    int next[$];
+    rounds = 20;
+    first_offset = -24;
+    if ($value$plusargs("closing_offset=%d", first_offset)) begin
+    end
+    standard_config(8'hFF);
+    counter_snapshot();
+    for (int round = 0; round < rounds; round++) begin
+      env.align_ports(0, 15, 40);
+      for (int pair = 0; pair < 8; pair++) begin
+        gem_piece_t gem;
+        int index;
+        int seq;
+        int offset;
+        int length;
+        index = 4 + round;
+        seq = env.rand_range(0, 65535);
+        offset = first_offset + 4 * round;
+
+        // leg 0's frame ends offset cycles after leg 1's loss of signal starts, 2 more on odd pairs
+        length = 60 + offset;
+        opened.push_back(env.new_frame(pair, index, 64, 1'b1, 1'b0, seq));
+        ended.push_back(env.new_frame(pair, index, length, 1'b1, 1'b0, (seq + 1) & 16'hFFFF));
+        next.push_back(env.new_frame(pair, index, 64, 1'b1, 1'b0, (seq + 2) & 16'hFFFF));
+        void'(env.push_burst(2 * pair, '{env.whole(opened[$])}));
+        env.push_idle(2 * pair, 100 + 2 * (pair % 2));
+        gem = env.whole(ended[$]);
+        gem.corrupt_at = length - 6;
+        void'(env.push_burst(2 * pair, '{gem}));
+        env.push_idle(2 * pair + 1, 233);
+        env.push_fault(2 * pair + 1, 8, 1'b0);
+      end
+
+      // the pass visits 512 entries, so the next frame waits well beyond it
+      env.align_ports(0, 15, 1200);
+      for (int pair = 0; pair < 8; pair++) begin
+        void'(env.push_burst(2 * pair, '{env.whole(next[8 * round + pair])}));
+      end
+    end
+    finish_traffic();
+    foreach (next[n]) begin
+      env.check(env.frames[next[n]].delivered == 1,
+                $sformatf("frame %0d (pair %0d index %0d), after a bad end %0d cycles from leg 1's fault, not delivered",
+                          next[n], env.frames[next[n]].pair, env.frames[next[n]].index, first_offset + 4 * (n / 8) + 2 * (n % 2)));
+    end
+    expect_delta(CNT_FRAMES_DELIVERED, 16 * rounds);
+    expect_delta(CNT_FRAMES_ABORTED, 8 * rounds);
+    expect_delta(CNT_FCS_ERRORS, 8 * rounds);
+    expect_delta(CNT_LEG_FAULTS, 8 * rounds);
+    expect_quiet_counters('{CNT_DUPLICATES, CNT_ROGUE, CNT_TRUNCATED, CNT_AGE_EXPIRED, CNT_FIFO_FULL_ABORTS,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Each port sends frames of a stream of its own in short gem frames after a 24-byte head, and each
+  // burst is cut by its end mark 1 to 3 bytes into a later gem frame. The cut frame's abort then
+  // follows at once the short word that the stream's previous fragment end left in the packer, while
+  // the 16 ports ask for more east words than the arbiter sends, so that the packers' queues are
+  // mostly full. Any frame may be lost, but every east frame must be closed once, with its words in
+  // order.
+  task automatic test_packer_ends();
+    gem_piece_t pieces[$];
+    int first;
+    int cuts;
+    standard_config(8'hFF);
+    counter_snapshot();
+    first = env.frames.size();
+    cuts = 0;
+    env.align_ports(0, 15, 40);
+    for (int round = 0; round < 12; round++) begin
+      for (int port = 0; port < 16; port++) begin
+        int id;
+        int cut_piece;
+        int cut_at;
+        id = env.new_frame(port / 2, 16 * round + 2 * (port % 2) + port / 2 % 2, 120, 1'b1, 1'b0, env.rand_range(0, 65535));
+        pieces.delete();
+        pieces.push_back(piece(id, 0, 24, 1'b0));
+        for (int offset = 24; offset < 120; offset += 8) pieces.push_back(piece(id, offset, 8, offset == 112));
+        cut_piece = 3 + (round * 7 + port * 3) % 9;
+        cut_at = 5 + 1 + (round + port) % 3;
+        for (int n = 0; n < cut_piece; n++) cut_at += 5 + pieces[n].length;
+        void'(env.push_burst(port, pieces, cut_at, 1'b1));
+        cuts++;
+        env.push_idle(port, 4);
+      end
+    end
+    for (int id = first; id < env.frames.size(); id++) env.frames[id].relaxed = 1'b1;
+    finish_traffic();
+    expect_delta(CNT_TRUNCATED, cuts);
+    expect_quiet_counters('{CNT_DUPLICATES, CNT_ROGUE, CNT_FCS_ERRORS, CNT_AGE_EXPIRED, CNT_INGRESS_OVERFLOW});
+  endtask
+
   // east stalls under full load
   task automatic test_backpressure();
     longint stall_start;
@@ -2217,6 +2321,8 @@ module ure_tb;
       "replay":        test_replay();
       "fault_restart": test_fault_restart();
       "short_frames":  test_short_frames();
+      "closing_pass":  test_closing_pass();
+      "packer_ends":   test_packer_ends();
       default:         env.fail($sformatf("no test named %s", test_name));
     endcase
 
