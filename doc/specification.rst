@@ -888,8 +888,9 @@ Floorplan
 The die is to be a landscape rectangle near 1.4:1 within 7 mm². The first
 outline of about 3160 x 2236 um came to 7.07 mm², and the outline of
 3135 x 2230 um (6.99 mm², 1.41:1) holds the partitions but not the top's logic
-(see `Open points`_). The die is therefore 3720 x 2230 um (8.30 mm², 1.67:1),
-which the top routes in. The four partitions, 535 um tall,
+(see `Open points`_). The die is therefore 4097.28 x 2230 um (9.14 mm²,
+1.84:1): partitions sized for their utilization and the 1951.20 um east of
+them in which the top routes. The four partitions, 535 um tall,
 form a column on the west edge, partition 0 at the north, with channels of
 25 um between them. Their width is derived in `Die split`_. The top region runs
 from the partitions' east halo to the core's east edge, with the twelve SRAMs
@@ -950,13 +951,17 @@ register file sit at the north of the top region.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 67fed3c. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The outline below is
-fixed with it. It misses the 7 mm² die, the 1.4:1 aspect and the 62%
-utilization above, because the top's logic does not fit (`Open points`_), and
-it is the outline on which both levels route and meet timing. The utilization
-figures come from the layout check on the final layouts of run ``top_726eabd``
-and of the partition on the same commit.
+The RTL was frozen at commit 67fed3c. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit. Three have followed:
+the partition's valid/ready handshake (commit 8d9eb42, the partition bench's
+drain and overflow runs), the engine's two-leg closing round (commit 8796660,
+the top bench's ``fault_restart``), and the depth of the partition's output
+buffer (commit 3e9f394). The outline below is the one on which both levels
+route and meet timing on that RTL. The partition is sized within 3 points of
+62% and within its die-area goal. The top misses the 7 mm² die, the 1.4:1
+aspect and the 62% utilization, because its logic does not fit (`Budget for
+the 7 mm² die`_). The utilization figures come from the layout check on the
+final layouts of the flow of commit cdd2e69.
 
 .. list-table::
    :header-rows: 1
@@ -966,11 +971,11 @@ and of the partition on the same commit.
      - Top
      - Partition
    * - Die
-     - 3720.00 x 2230.00 um (8.296 mm²)
-     - 1768.80 x 535.00 um
+     - 4097.28 x 2230.00 um (9.137 mm²)
+     - 2146.08 x 535.00 um (1.148 mm²)
    * - Core, 587 and 139 rows of 3.78 um
-     - 3699.84 x 2218.86 um, from (10.08, 3.78) um
-     - 1759.20 x 525.42 um, from (4.80, 3.78) um
+     - 4077.12 x 2218.86 um, from (10.08, 3.78) um
+     - 2136.48 x 525.42 um, from (4.80, 3.78) um
    * - Channels
      - 25 um between the partitions, a 7.68 um row strip west of them
      - none
@@ -978,8 +983,8 @@ and of the partition on the same commit.
      - 10 um on the pin edge, 5 um elsewhere
      - 10 um on the pin edge, 5 um elsewhere
    * - Utilization at the final layout
-     - 71.2%
-     - 83.3%
+     - 73.9%
+     - 64.7%
 
 Utilization and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1178,19 +1183,24 @@ Budget for the 7 mm² die
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition column sets the die's height at 2230 um, so a 7 mm² die is 3139 um
-wide (1.41:1). A partition at 62% with its present cells (0.427 mm² once laid
-out) needs 0.689 mm² of rows, which is 2106.24 x 535 um (1.127 mm²). The top
-region then runs from x = 2139.00 um to the core's east edge at 3128.64 um, and
-with the port strip it leaves 0.936 mm² of rows beside and between the twelve
-SRAMs. At 62% that holds 0.581 mm² of cells once laid out. With the growth of
-`Die split`_, the top must synthesize to at most 0.44 mm² with about 5,100
-flops. ``flow/die_split.py`` gives these figures with ``--partition-utilization
-62 --top-region-width 1032.76 --top-planned 0.44 5108`` (62.1% for the top).
+wide (1.41:1). The partitions keep their outline of 2146.08 x 535 um, at 64.7%
+of their rows with 0.459 mm² of cells once laid out. The top region then runs
+from x = 2178.84 um to the core's east edge at 3128.64 um, and with the port
+strip it leaves 0.847 mm² of rows beside and between the twelve SRAMs. At 62%
+that holds 0.528 mm² of cells once laid out. With the growth of `Die split`_,
+the top must synthesize to at most 0.40 mm² with about 4,600 flops.
+``flow/die_split.py`` gives these figures with ``--partition-utilization 64.7
+--top-region-width 992.92 --top-planned 0.40 4600`` (62.3% for the top).
+
+The units below were synthesized alone on the RTL of commit e96fa07
+(``runs/top_area_inventory.rst``). The top as a whole synthesizes to 1.658 mm²
+with 18,841 flops on the RTL of commit cdd2e69, after the engine's two-leg
+closing round (about 0.008 mm² an engine).
 
 .. list-table::
    :header-rows: 1
 
-   * - Top unit (``runs/top_area_inventory.rst``)
+   * - Top unit
      - Flops
      - Synthesized (mm²)
    * - 16 packers
@@ -1208,19 +1218,18 @@ flops. ``flow/die_split.py`` gives these figures with ``--partition-utilization
    * - Cut queues and pair logic
      - 820
      - 0.072
-   * - Top as synthesized
-     - 18,693
-     - 1.610
+   * - Top as synthesized, commit cdd2e69
+     - 18,841
+     - 1.658
    * - Budget for 7 mm² at 62%
-     - about 5,100
-     - 0.44
+     - about 4,600
+     - 0.40
 
-The budget is 27% of the present top, so every large unit must shrink, and the
+The budget is 24% of the present top, so every large unit must shrink, and the
 packers and the side FIFO must leave flops for SRAM rows or shared storage. Such
 a change of the architecture needs its own design review before its RTL. Until
-then the partitions are laid out at 62% on their final outline, and the top's
-region keeps the 1951.20 um in which it routes, which makes the die
-4057.44 x 2230 um.
+then the top's region keeps the 1951.20 um in which it routes, which makes the
+die 4097.28 x 2230 um.
 
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
@@ -1416,8 +1425,8 @@ Open points
        the 7 mm² die needs, and the large ones carry functions that bench runs
        depend on. Fitting the die needs a change of the architecture, such as
        shared packer storage or the side bits in the output FIFO's SRAMs, with
-       its own design review. Until then the die is 3720 x 2230 um (8.30 mm²),
-       where the top routes with 71.2% of its rows filled.
+       its own design review. Until then the die is 4097.28 x 2230 um
+       (9.14 mm²), where the top routes with 73.9% of its rows filled.
    * - Cut frames
      - Each pair's filter drops the engine's later words of the last two cut
        frames. A third cut frame of a pair whose words are still in the
