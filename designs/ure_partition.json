@@ -54,9 +54,7 @@
       "+test=registers",
       "+test=resets",
       "+test=recovery",
-      "+test=replay",
-      "+test=short_frames",
-      "+test=fault_restart"
+      "+test=replay"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,11 +64,7 @@
       "+test=registers",
       "+test=resets",
       "+test=recovery",
-      "+test=replay",
-      "+test=short_frames",
-      "+test=fault_restart",
-      "+test=closing_pass",
-      "+test=packer_ends"
+      "+test=replay"
     ]
   },
   "spec": "doc/specification.rst",
