@@ -14,6 +14,7 @@ partitions and a top level.
    specification
    interface
    recovery
+   top_architecture
    integration
    signoff
    design_review
@@ -21,7 +22,8 @@ partitions and a top level.
 The specification gives the function, pipeline, floorplan, clocks, power, scan
 and resets, with the sizes and margins derived. The interface gives what is seen
 at the ports and registers, fully enough to verify from. The recovery chapter
-gives the recovery protocol and its models. The integration chapter lists what
-the block needs from the chip, the sign-off chapter gives the checks that sign
-it off, and the design review keeps the faults found in the plan with their
-fixes and covering tests.
+gives the recovery protocol and its models. The top architecture chapter gives
+an organization of the top around SRAM stores, with its area against the 7 mm²
+die. The integration chapter lists what the block needs from the chip, the
+sign-off chapter gives the checks that sign it off, and the design review keeps
+the faults found in the plan with their fixes and covering tests.
