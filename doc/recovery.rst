@@ -140,10 +140,14 @@ Untagged frames
 An untagged copy passes only from the leg that ``UNTAGGED`` selects for the pair,
 and only while no open frame of the stream was opened by that leg. It is then an
 undecided copy that never decides, and it ends with ``pack_end``, or with
-``pack_abort`` if its FCS is bad. An undecided copy that reaches its
-``frame_end`` without a sequence can only be such a frame, so its end word is
-judged by ``fcs_good`` alone. Otherwise the copy is dropped and counted in
-``UNTAGGED_DISCARDED``. Untagged frames do not touch the history.
+``pack_abort`` if its FCS is bad. On the other leg the copy is dropped and
+counted in ``UNTAGGED_DISCARDED``. A head that ended before its R-TAG position
+was sent east as an undecided copy on either leg, so the word that carries
+``untagged`` ends that copy's east frame with ``pack_abort`` on a leg that may
+not pass it, counts it, and the rest of the copy is dropped. An undecided copy
+that reaches its ``frame_end`` without a sequence is then an untagged frame of
+the selected leg, and its end word is judged by ``fcs_good`` alone. Untagged
+frames do not touch the history.
 
 Source and delivered count
 --------------------------

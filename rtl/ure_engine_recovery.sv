@@ -1347,6 +1347,13 @@ module ure_engine_recovery #(
             if (stage3.frame_end && (updated.copy[work_leg] == COPY_DROP)) begin
               updated.copy[work_leg] = COPY_NONE;
             end
+          end else if (stage3.untagged && !untagged_allowed) begin
+            // a head sent east before its R-TAG position turns out untagged on a leg that may not
+            // pass it: its east frame ends with abort, and the rest of the copy is dropped
+            out_end = 1'b1;
+            out_abort = 1'b1;
+            count_untagged = 1'b1;
+            updated.copy[work_leg] = stage3.frame_end ? COPY_NONE : COPY_DROP;
           end else if (stage3.frame_end || stage3.error) begin
             // an undecided copy reaches its end without a sequence only as an untagged frame
             out_end = 1'b1;
