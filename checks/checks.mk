@@ -34,7 +34,7 @@ signoff: final-partition abstract-partition final-top
 # whose check passes fails
 PROJECT_CHECKS := flat_timing:check-flat-timing layout_targets:check-layout topmetal2_spacing:check-topmetal2 \
   reset_x:check-reset-x reset_x_netlist:check-reset-x-netlist \
-  equivalence_partition:check-equiv-partition equivalence_top:check-equiv-top bench_misses:check-bench-misses
+  equivalence_partition:check-equiv-partition equivalence_top:check-equiv-top bench_runs:check-bench-runs
 .PHONY: project-checks
 project-checks:
 	mkdir -p $(CHECKS)/logs
@@ -44,22 +44,15 @@ project-checks:
 	  tail -5 $(CHECKS)/logs/$$key.log; echo "$$key $$status $(CHECKS)/logs/$$key.log" >> $(CHECKS)/results.txt; done
 	python3 flow/pending.py --pending tb/pending --results $(CHECKS)/results.txt
 
-# Bench runs that fail on the present RTL. They stay out of sign-off's run
-# lists, which every mutant and netlist repeats, and run here, so that they
-# stay listed misses (tb/README.rst gives each).
-# An empty list is skipped, because the bench script given no name runs every run.
-# The top bench's workload run with its second seed delivers one frame twice.
-PARTITION_BENCH_MISSES :=
-TOP_BENCH_MISSES := workload
-TOP_BENCH_MISS_ARGS := +seed=2
-.PHONY: check-bench-misses
-check-bench-misses:
-	status=0; \
-	$(if $(strip $(PARTITION_BENCH_MISSES)),BENCH_OUT=$(CHECKS)/bench_partition BENCH_TOP=ure_partition_tb \
-	  BENCH_FILES=tb/ure_partition_tb.sv tb/run.sh $(PARTITION_BENCH_MISSES) || status=1;) \
-	$(if $(strip $(TOP_BENCH_MISSES)),BENCH_OUT=$(CHECKS)/bench_top BENCH_ARGS="$(TOP_BENCH_MISS_ARGS)" \
-	  tb/run.sh $(TOP_BENCH_MISSES) || status=1;) \
-	exit $$status
+# Bench runs beyond sign-off's list of twelve: runs that its 40 s cannot
+# hold yet, and the workload run with further seeds, which vary the traffic
+# (seeds 2, 6 and 8 once delivered an untagged frame from the leg that may
+# not pass it). Each must pass.
+TOP_BENCH_RUNS := short_frames fault_restart closing_pass packer_ends \
+  $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed))
+.PHONY: check-bench-runs
+check-bench-runs:
+	BENCH_OUT=$(CHECKS)/bench_runs tb/run.sh $(TOP_BENCH_RUNS)
 
 # flat timing of both levels from sign-off's netlists and parasitics
 .PHONY: check-flat-timing

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``ure_top`` is a hard macro of 3135 x 2230 um in IHP SG13G2 that holds the four
+``ure_top`` is a hard macro of 4097.28 x 2230 um in IHP SG13G2 that holds the four
 ``ure_partition`` blocks. It takes the 16 upstream framer streams on its west
 edge, delivers frames to the packet buffer manager on its east edge, and is
 configured over AHB-Lite on its north edge. This chapter lists what the block

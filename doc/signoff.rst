@@ -46,11 +46,12 @@ be read, so a check that can't run never passes.
      - ``tools/equiv.py``
      - The last netlist of the flow equal to the RTL, through a synthesis of
        the same RTL
-   * - ``check-bench-misses``
+   * - ``check-bench-runs``
      - ``tb/run.sh``
-     - The bench runs that fail on the present RTL and stay out of sign-off's
-       run lists (the partition bench's ``backpressure``, the top bench's
-       ``fault_restart``), so that they stay listed misses until they pass
+     - The top bench's runs beyond sign-off's list of twelve (``short_frames``,
+       ``fault_restart``, ``closing_pass``, ``packer_ends``) and the workload
+       run with seeds 2 to 8. On the engine before commit 1a6b530 seeds 2, 6
+       and 8 failed (``runs/workload_untagged_duplicate.rst``)
 
 Flat timing
 -----------

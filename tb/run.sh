@@ -4,6 +4,7 @@
 # BENCH_RTL=DIR takes the design files from DIR, such as a commit exported with git archive
 # BENCH_OUT=DIR builds and logs in DIR instead of build/bench, BENCH_ARGS adds plusargs to every run
 # BENCH_TOP=MODULE with BENCH_FILES="FILE ..." runs another bench, such as the partition's (tests must be named)
+# a test named NAME,ARG=VALUE,... runs +test=NAME with +ARG=VALUE for each, as sign-off names its runs
 set -e
 cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench}
@@ -23,7 +24,8 @@ mkdir -p $out/logs
 status=0
 for test in $tests; do
   start=$(date +%s.%N)
-  $out/obj/$top +test=$test +period_ns=6.43 $BENCH_ARGS > $out/logs/$test.log 2>&1 || true
+  plusargs=$(echo "+test=$test" | sed 's/,/ +/g')
+  $out/obj/$top $plusargs +period_ns=6.43 $BENCH_ARGS > $out/logs/$test.log 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' $out/logs/$test.log | tail -1)
   printf '%s: %s (%.1f s)\n' "$test" "$last" "$seconds"
