@@ -8,7 +8,8 @@ below gives its failing case, its severity, the fix now in
 :doc:`specification` or the reason for none, and the test or run that covers
 it. The cases R1 to R11 were found later: R1 to R6 in a second review of the fixed
 plan, R7 in the first synthesis and R8 to R11 in failing bench runs. The cases C1
-to C5 come from the review of the first full sign-off pass.
+to C5 come from the review of the first full sign-off pass, and A1 to A10 from
+the review of the change in :doc:`top_architecture`.
 
 Bench runs are named by their ``+test=`` argument and described in the
 specification's Verification section. The status column tells whether the
@@ -446,3 +447,105 @@ Review of the first sign-off pass
        global-route overflow on the new outline from 53 to 4 tracks.
      - runs in ``runs/top_kit_views.rst``
      - top places at +0.27 ns; 4 tracks of overflow left, listed
+
+Review of the top architecture for the 7 mm² die
+------------------------------------------------
+
+The change was reviewed from the requirements and the changed specification
+alone. It is not built, so no test covers it yet, and its status is that of the
+plan. The review confirmed the conclusion: the units add up to 1.24 mm² with
+timing, 8.77 mm² of die at 62%, and the engines alone take 0.61 mm², so the
+0.40 mm² budget is not reachable with every function kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - A1
+     - The source of frame F1 moves to leg 1, and F1's tail waits in port 1's
+       ring during a 100-cycle ``pbm_ready`` stall. Leg 0's copy of the next
+       frame F2 on the same east stream is released on port 0 without a mark,
+       and the round robin sends F2's ``pbm_start`` between F1's words.
+     - serious
+     - A port that opens a frame's first segment takes a mark on the partner
+       port while the partner holds an unread segment of the same east
+       stream, and so does a zero-byte abort segment. The present packers
+       order only the words of one frame across the pair, so the same case
+       with up to three queued words is open there too.
+     - a run with a source move and a stall before the next frame (to write)
+     - plan fixed; present RTL not checked
+   * - A2
+     - A ring of 56 rows with 6-bit pointers reads full as empty: a frame whose
+       last 56 rows wrap the write row onto the read row is sent without its
+       last 224 bytes and without abort.
+     - serious
+     - Pointers with a wrap bit.
+     - a run that fills one port's ring in a stall (to write)
+     - plan fixed
+   * - A3
+     - With 1,517-byte frames on all four ports a store writes 1,520 rows in
+       1,522 cycles and reads as many, which leaves two read cycles for the
+       first-word checks of owed aborts after a stall, so a held head fills
+       its ring and is cut with ``pbm_ready`` high.
+     - moderate
+     - Occupancy restated as about 100%; the checks read a small table of
+       owed streams in flops.
+     - workload with long frames after a stall (to write)
+     - plan fixed
+   * - A4
+     - The 16-row reserve is per store while rows belong to per-port rings: a
+       port's ring full and its frame cut, the next frame's first word is
+       taken with no row and later gets an abort without a start.
+     - moderate
+     - A first-word test per port.
+     - backpressure with one long frame (to write)
+     - plan fixed
+   * - A5
+     - An owed-abort bit set by a masked write in the cycle that a held head
+       on the same stream is checked and released, so the new frame starts
+       before the old one's abort.
+     - moderate
+     - The check at release, with the pending bit-set forwarded.
+     - backpressure (to write)
+     - plan fixed
+   * - A6
+     - With one read register and reads issued only when the staging word is
+       free, a word takes 6 to 7 cycles and the east carries about 0.7 words a
+       cycle, so 65-byte frames on all ports are cut after 350 to 420 cycles.
+     - moderate
+     - Reads issued ahead, with a row that cannot land read again.
+     - workload at the offset D (to write)
+     - plan fixed
+   * - A7
+     - A mid-frame byte becomes the worst byte at about 41 cycles.
+     - minor
+     - Latency restated, within 44.
+     - latency
+     - plan fixed
+   * - A8
+     - The listed state per store is 1,070 to 1,110 flops against the
+       prototype's 988, and the open segment needs its mark field.
+     - minor
+     - Area recounted.
+     - unit synthesis
+     - plan fixed
+   * - A9
+     - The absorbed offset is about 1,000 cycles, not 1,120.
+     - minor
+     - Restated.
+     - workload at long offsets (to write)
+     - plan fixed
+   * - A10
+     - Slips in the text and the change list (write-port load of the bit-sets,
+       a full last row, a buffer for a cut word's bit-set, the omitted
+       Memories, latency and counter changes).
+     - minor
+     - Corrected.
+     - none
+     - plan fixed
