@@ -453,9 +453,10 @@ Review of the top architecture for the 7 mm² die
 
 The change was reviewed from the requirements and the changed specification
 alone. It is not built, so no test covers it yet, and its status is that of the
-plan. The review confirmed the conclusion: the units add up to 1.24 mm² with
-timing, 8.77 mm² of die at 62%, and the engines alone take 0.61 mm², so the
-0.40 mm² budget is not reachable with every function kept.
+plan. The review confirmed the conclusion, that the engines alone take
+0.61 mm², so the 0.40 mm² budget is not reachable with every function kept.
+With the fixes below the change comes to about 1.39 mm² with timing, a die of
+about 4074 x 2230 um (9.09 mm²) at 62%, against the present top's 1.658 mm².
 
 .. list-table::
    :header-rows: 1
