@@ -59,6 +59,13 @@ check-bench-runs:
 check-flat-timing:
 	python3 checks/flat_timing.py --router "$(PNR_CMD)" --out $(CHECKS)/flat
 
+# tables of the flat timing check's clock figures, for the run RUN at commit
+# COMMIT whose final layouts it timed
+.PHONY: clock-figures
+clock-figures:
+	$(if $(and $(RUN),$(COMMIT)),,$(error clock-figures: give RUN and COMMIT of the run that $(CHECKS)/flat timed))
+	python3 checks/clock_figures.py --flat $(CHECKS)/flat --run $(RUN) --commit $(COMMIT) --out doc/clock_figures.rst
+
 # utilization, hold buffers, die, aspect and channels
 .PHONY: check-layout
 check-layout:
@@ -199,4 +206,42 @@ check-cases:
 	grep -q "pending flat_timing" $(CHECKS)/cases/pending.txt
 	grep -q "FAIL equivalence_top" $(CHECKS)/cases/pending.txt
 	grep -q "FAIL stale row layout_targets" $(CHECKS)/cases/pending.txt
+	$(MAKE) --no-print-directory check-clock-figures-cases
 	@echo "check-cases: every check refused its bad inputs"
+
+# the clock figures of a good case, by the netlists and by name, then each
+# bad case, which must exit 1 with its message:
+# $(call CLOCK_FIGURES_REFUSES,NAME,OPTIONS,MESSAGE)
+CLOCK_CASES := $(CHECKS)/cases/clock_figures
+CLOCK_FIGURES_CASE = python3 checks/clock_figures.py --run case --commit 0000000 --modes func --corners slow fast \
+  --top-netlist tests/cases/clock_figures/top.v --partition-netlist tests/cases/clock_figures/partition.v
+define CLOCK_FIGURES_REFUSES
+$(CLOCK_FIGURES_CASE) $(2) --out $(CLOCK_CASES)/$(1).rst > $(CLOCK_CASES)/$(1).txt; \
+  status=$$?; cat $(CLOCK_CASES)/$(1).txt; test $$status -eq 1
+grep -q "$(3)" $(CLOCK_CASES)/$(1).txt
+endef
+
+.PHONY: check-clock-figures-cases
+check-clock-figures-cases:
+	@echo "clock figures: SRAM clock pins 0.28 to 0.45 ns ahead of their tree's flops"
+	python3 tests/cases/clock_figures/make_cases.py $(CLOCK_CASES)
+	$(CLOCK_FIGURES_CASE) --flat $(CLOCK_CASES)/good --out $(CLOCK_CASES)/good.rst
+	$(CLOCK_FIGURES_CASE) --flat $(CLOCK_CASES)/good --names --out $(CLOCK_CASES)/names.rst
+	sed -n '/^Insertion delay$$/,$$p' $(CLOCK_CASES)/good.rst > $(CLOCK_CASES)/good.tables
+	sed -n '/^Insertion delay$$/,$$p' $(CLOCK_CASES)/names.rst > $(CLOCK_CASES)/names.tables
+	test -s $(CLOCK_CASES)/good.tables && cmp $(CLOCK_CASES)/good.tables $(CLOCK_CASES)/names.tables
+	grep -q "0.450 (over)" $(CLOCK_CASES)/good.rst
+	grep -q "0.280 (under)" $(CLOCK_CASES)/good.rst
+	test $$(grep -c "(over)\|(under)" $(CLOCK_CASES)/good.rst) -eq 3
+	grep -q "^     - -0.012$$" $(CLOCK_CASES)/good.rst
+	@echo "clock figures: a missing folder, a missing or malformed file, no SRAM pin, no fabric clock"
+	$(call CLOCK_FIGURES_REFUSES,missing_folder,--flat $(CLOCK_CASES)/good --modes func shift,no folder .*/good/shift_slow)
+	$(call CLOCK_FIGURES_REFUSES,missing_tsv,--flat $(CLOCK_CASES)/missing_tsv,cannot read .*/func_fast/clock_arrivals.tsv)
+	$(call CLOCK_FIGURES_REFUSES,malformed,--flat $(CLOCK_CASES)/malformed,func_slow/clock_arrivals.tsv line 4: not four fields)
+	$(call CLOCK_FIGURES_REFUSES,no_sram,--flat $(CLOCK_CASES)/no_sram,func_fast/clock_arrivals.tsv has no SRAM clock pin)
+	$(call CLOCK_FIGURES_REFUSES,no_fabric,--flat $(CLOCK_CASES)/no_fabric,has no clock pin of clk_fabric)
+	@echo "clock figures: results without the partition-to-top hold, another skew, a netlist with one SRAM more"
+	$(call CLOCK_FIGURES_REFUSES,no_hold,--flat $(CLOCK_CASES)/no_hold,no line .hold. partition to top. for func/fast)
+	$(call CLOCK_FIGURES_REFUSES,skew,--flat $(CLOCK_CASES)/skew,skew of clk_line 0.600 ns .* 0.800 ns (1.500 to 2.300 ns) in results.txt)
+	$(call CLOCK_FIGURES_REFUSES,netlist,--flat $(CLOCK_CASES)/good --top-netlist $(CLOCK_CASES)/top_extra.v,1 SRAM clock pins of the netlists have no arrival)
+	@echo "check-clock-figures-cases: the clock figures refused every bad input"

@@ -77,6 +77,17 @@ of either level sets ``set_max_transition -clock_path``, the tightest such limit
 is held at every pin that carries a clock. The present constraints set none, so
 the worst clock-path slew is printed and not judged.
 
+``make clock-figures RUN=... COMMIT=...`` writes ``doc/clock_figures.rst`` from
+the check's folders with ``checks/clock_figures.py``. In each mode and corner it
+gives the least and greatest insertion delay to the flops and to the SRAM clock
+pins of each tree (the top's and each partition's), the skew, the lead of each
+SRAM clock pin on its tree's mean flop arrival against the 0.3 to 0.4 ns of the
+specification (Clocks), and the worst partition-to-top hold slack. SRAM clock
+pins are taken from sign-off's netlists where they are present, and otherwise
+by the instance name ``u_macro`` of the SRAM wrappers. The script exits 1 on a
+missing folder or file, an unparsed line, a mode and corner without an SRAM
+clock pin, or a skew that differs from the check's own.
+
 Layout targets
 --------------
 
@@ -180,6 +191,16 @@ must refuse, and fails if a check passes any of them. CI runs it.
    * - Flat timing
      - No sign-off folders
      - Exit 2
+   * - Clock figures
+     - SRAM clock pins 0.28 to 0.45 ns ahead of their tree's mean flop arrival
+     - The same tables from the netlists and by name, three lead figures marked at
+       the slow corner
+   * - Clock figures
+     - A missing folder or arrivals file, an arrival line cut short, a mode and
+       corner without SRAM pins or without ``clk_fabric``, results without the
+       partition-to-top hold or with another skew, a netlist with an SRAM that
+       has no arrival
+     - Exit 1 with the message of each
    * - Layout targets
      - A die of 4000 x 2000 um with 40 um channels and three of five cells hold buffers
      - Die area, aspect, channels, hold-buffer area and utilization fail
