@@ -23,38 +23,23 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "ure_tb",
+    "top": "ure_partition_tb",
     "files": [
-      "rtl/ure_sram_tp_256x32.sv",
-      "rtl/ure_reset_sync.sv",
-      "rtl/ure_engine_*.sv",
-      "rtl/ure_top_*.sv",
-      "rtl/ure_top.sv",
-      "tb/ure_tb_pkg.sv",
-      "tb/ure_tb.sv"
+      "tb/ure_partition_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/replay.config.hex",
-      "tests/cases/replay.stimulus.hex",
-      "tests/cases/replay.expect.hex",
-      "tests/cases/replay.counters.hex"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=faults",
-      "+test=typeb",
-      "+test=heads",
-      "+test=errors",
+      "+test=traffic",
+      "+test=traffic +seed=2",
+      "+test=skid",
+      "+test=drain",
       "+test=backpressure",
-      "+test=age",
-      "+test=registers",
-      "+test=resets",
-      "+test=recovery",
-      "+test=replay"
+      "+test=backpressure +seed=2",
+      "+test=overflow",
+      "+test=throughput",
+      "+test=hec"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,8 +48,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# the partition at its own ports
-[[extra_bench]]
-top = "ure_partition_tb"
-files = ["tb/ure_partition_tb.sv"]
-plusargs = ["+test=traffic", "+test=traffic +seed=2", "+test=skid", "+test=drain", "+test=backpressure", "+test=overflow"]
+# the top's bench reaches the partition as dut.u_partition_0 and reads replay data, which an extra bench
+# cannot state, so it runs in the top's sign-off only

@@ -3,6 +3,10 @@ package ure_partition_tb_pkg;
   localparam int PORTS = 4;
   localparam int INDEXES = 256;
   localparam int INGRESS_DEPTH = 12;
+  // cycles after a line-rate window by which its last word leaves: three bytes to complete the word that straddles
+  // its end, one to close it and nine to frag_* (specification, Latency), and six of the round robin, which grants
+  // a waiting port at least once in six cycles (tb/README.rst, Skid FIFO bound)
+  localparam int WINDOW_DEADLINE = 19;
   localparam logic [11:0] HEC_POLY = 12'h539;
   localparam logic [39:0] HEADER_XOR = 40'hB6AB31E055;
 
@@ -79,6 +83,7 @@ package ure_partition_tb_pkg;
     int port;
     int index;
     logic [7:0] bytes[];
+    longint arrival[];
     int sent;
     bit cut;
     bit fcs_good;
@@ -206,6 +211,21 @@ package ure_partition_tb_pkg;
     int optional_taken[PORTS];
     int optional_skipped[PORTS];
 
+    // line-rate window: bursts of in-window fragments only, and what left on frag_* of the window's bytes
+    bit payload_only;
+    longint popped;
+    longint window_first_pop = -1;
+    longint window_from = -1;
+    longint window_to = -1;
+    longint window_deadline = -1;
+    int window_length;
+    int throttle;
+    longint window_offered;
+    longint window_payload;
+    longint window_headers;
+    longint window_late;
+    int window_max_latency;
+
     frame_rec frames[$];
     frag_rec frags[$];
     expect_rec expect_queue[PORTS][$];
@@ -309,6 +329,8 @@ package ure_partition_tb_pkg;
       f.port = port;
       f.index = index;
       f.bytes = new[length];
+      f.arrival = new[length];
+      foreach (f.arrival[i]) f.arrival[i] = -1;
       for (int i = 0; i < length; i++) f.bytes[i] = 8'(rand32());
       first_random = 8'(rand32());
       second_random = 8'(rand32());
@@ -427,6 +449,68 @@ package ure_partition_tb_pkg;
       end
     endfunction
 
+    // header error patterns: the syndrome and parity that a pattern leaves
+    function int hec_key(logic [39:0] flip);
+      logic [11:0] column;
+      logic [11:0] syndrome;
+      column = 12'd1;
+      syndrome = '0;
+      for (int position = 1; position < 40; position++) begin
+        if (flip[position]) syndrome ^= column;
+        column = column[11] ? ({column[10:0], 1'b0} ^ HEC_POLY) : {column[10:0], 1'b0};
+      end
+      return {19'd0, ^flip, syndrome};
+    endfunction
+
+    function void push_flipped_header(int port, logic [39:0] flip, bit burst_start, bit burst_end);
+      logic [39:0] header;
+      header = gem_header_line(0, rand_range(0, 4095), 0) ^ flip;
+      for (int i = 0; i < 5; i++) push_item(port, 1'b1, header[39 - 8*i -: 8], burst_start && i == 0, KIND_HEADER, -1, -1);
+      plan[port][plan[port].size() - 1].burst_end = burst_end;
+    endfunction
+
+    // idle headers with every pattern of one and two bit errors, 40 to a burst, which must be corrected, then
+    // patterns of three and four bits that no pattern of two bits or fewer explains, one to a burst, which must not
+    function void hec_sweep(int wrong_count);
+      bit explained[int];
+      logic [39:0] flips[PORTS][$];
+      logic [39:0] flip;
+      int count;
+      int placed;
+      int bits[4];
+      count = 0;
+      explained[hec_key('0)] = 1'b1;
+      for (int a = 0; a < 40; a++) begin
+        for (int b = a; b < 40; b++) begin
+          flip = '0;
+          flip[a] = 1'b1;
+          flip[b] = 1'b1;
+          explained[hec_key(flip)] = 1'b1;
+          flips[count % PORTS].push_back(flip);
+          expect_event(EVENT_CORRECTED, count % PORTS, 1);
+          count++;
+        end
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        foreach (flips[port][n]) push_flipped_header(port, flips[port][n], n % 40 == 0, n % 40 == 39 || n == flips[port].size() - 1);
+        push_idle(port, 4);
+      end
+      placed = 0;
+      for (int tries = 0; placed < wrong_count && tries < 100000; tries++) begin
+        for (int i = 0; i < 4; i++) bits[i] = rand_range(0, 39);
+        if (placed % 2 == 0) bits[3] = bits[0];
+        if (bits[0] == bits[1] || bits[0] == bits[2] || bits[1] == bits[2] || placed % 2 == 1 && (bits[3] == bits[0] || bits[3] == bits[1] || bits[3] == bits[2])) continue;
+        flip = '0;
+        foreach (bits[i]) flip[bits[i]] = 1'b1;
+        if (explained.exists(hec_key(flip))) continue;
+        push_flipped_header(placed % PORTS, flip, 1'b1, 1'b1);
+        push_idle(placed % PORTS, 4);
+        expect_event(EVENT_UNCORRECTABLE, placed % PORTS, 1);
+        placed++;
+      end
+      check(placed == wrong_count, $sformatf("bench: found %0d uncorrectable header patterns, meant %0d", placed, wrong_count));
+    endfunction
+
     // a GEM frame carrying the next pli bytes of a frame, of which only the first sent_count reach the line
     function int push_fragment(int port, int frame, int pli, bit burst_start, int sent_count);
       frame_rec f;
@@ -481,11 +565,11 @@ package ure_partition_tb_pkg;
       last_fragment = -1;
       while (space >= 6) begin
         pick = rand_range(0, 99);
-        if (pick < 6) begin
+        if (pick < 6 && !payload_only) begin
           push_header(port, 0, rand_range(0, 4095), 0, first);
           space -= 5;
           last_fragment = -1;
-        end else if (pick < 10) begin
+        end else if (pick < 10 && !payload_only) begin
           pli = rand_range(1, space - 5 < 30 ? space - 5 : 30);
           push_window_miss(port, pli, first);
           space -= 5 + pli;
@@ -527,7 +611,7 @@ package ure_partition_tb_pkg;
         push_fault(port, cycles, chance(50), last_fragment);
       end else if (!first) begin
         plan[port][plan[port].size() - 1].burst_end = 1'b1;
-        if (chance(end_mode == END_CUT ? 50 : 5)) push_hunt(port, rand_range(1, 3));
+        if (chance(end_mode == END_CUT ? 50 : 5) && !payload_only) push_hunt(port, rand_range(1, 3));
       end
     endfunction
 
@@ -1138,9 +1222,35 @@ package ure_partition_tb_pkg;
             $sformatf("port %0d index %0d offset %0d lanes %b: data %08h, sent %08h", port, e.index, e.offset, e.lanes,
                       data & lane_mask(e.lanes), e.data));
       if (frag_start) partner_check(port, e, partner_valid, partner_count, partner_crc);
+      if (window_to > window_from) account_word(e);
       if (e.error && !frag_end && !error) pending_close[port] = 1'b1;
       visible_open[port] = !frag_end;
       visible_index[port] = index;
+    endfunction
+
+    // the window's line bytes that this word accounts for: its payload, and on a fragment's first word the five
+    // header bytes before it, counted where the word leaves by the deadline
+    function void account_word(expect_rec e);
+      frame_rec f;
+      longint last;
+      longint first;
+      int count;
+      f = frames[frags[e.fragment].frame];
+      count = $countones(e.lanes);
+      first = f.arrival[e.offset];
+      last = f.arrival[e.offset + count - 1];
+      if (first - (e.frag_start ? 5 : 0) >= window_to || last < window_from) return;
+      if (cycle - last > window_max_latency) window_max_latency = int'(cycle - last);
+      if (cycle > window_deadline) begin
+        window_late++;
+        return;
+      end
+      for (int i = 0; i < count; i++) begin
+        if (f.arrival[e.offset + i] >= window_from && f.arrival[e.offset + i] < window_to) window_payload++;
+      end
+      if (e.frag_start) begin
+        for (longint c = first - 5; c < first; c++) if (c >= window_from && c < window_to) window_headers++;
+      end
     endfunction
 
     function logic [31:0] lane_mask(logic [3:0] lanes);
@@ -1256,9 +1366,22 @@ module ure_partition_tb;
   // framers and ready, changed away from the sampling edge
   always @(negedge clk_line) begin
     line_item_t item;
+    longint sample;
+    // the cycle in which the design registers what is driven now
+    sample = env.cycle + 1;
+    if (env.drive[0].size() > 0) begin
+      env.popped++;
+      if (env.popped == env.window_first_pop) begin
+        env.window_from = sample;
+        env.window_to = sample + env.window_length;
+        env.window_deadline = env.window_to + WINDOW_DEADLINE;
+      end
+    end
     for (int port = 0; port < PORTS; port++) begin
       if (env.drive[port].size() > 0) begin
         item = env.drive[port].pop_front();
+        if (item.valid && item.kind == KIND_PAYLOAD) env.frames[env.frags[item.fragment].frame].arrival[item.offset] = sample;
+        if (item.valid && sample >= env.window_from && sample < env.window_to) env.window_offered++;
       end else begin
         item.valid = 1'b0;
         item.burst_start = 1'b0;
@@ -1276,6 +1399,7 @@ module ure_partition_tb;
       framer_data[8*port +: 8] <= item.valid ? item.data : noise[7:0];
     end
     if (env.ready_queue.size() > 0) frag_ready <= env.ready_queue.pop_front();
+    else if (env.throttle > 0 && sample >= env.window_from && sample < env.window_to && (sample - env.window_from) % env.throttle == env.throttle - 1) frag_ready <= 1'b0;
     else frag_ready <= env.ready_default;
   end
 
@@ -1716,6 +1840,52 @@ module ure_partition_tb;
     run_phase("after the overflow", 3000);
   endtask
 
+  // all four ports at one byte per cycle in back-to-back bursts of in-window fragments, frag_ready high; the window's
+  // line bytes that leave on frag_* by the deadline, over the window's cycles
+  task automatic run_throughput();
+    int warm;
+    real figure;
+    warm = 500;
+    env.window_length = 10000;
+    if ($value$plusargs("window=%d", env.window_length)) begin
+    end
+    if ($value$plusargs("throttle=%d", env.throttle)) begin
+    end
+    env.payload_only = 1'b1;
+    for (int port = 0; port < PORTS; port++) begin
+      while (env.plan[port].size() < warm + env.window_length + 200) env.random_burst(port, env.rand_range(40, 600), END_NORMAL);
+    end
+    env.payload_only = 1'b0;
+    env.finish_frames();
+    env.window_first_pop = env.popped + warm + 1;
+    env.load_phase(24);
+    run_phase("line-rate window", 3000);
+
+    figure = real'(env.window_payload + env.window_headers) / real'(env.window_length);
+    $display("ure_partition_tb: window of %0d cycles from cycle %0d: %0d line bytes offered, %0d payload and %0d header bytes accounted on frag_* by cycle %0d, %0d words late, longest latency %0d cycles",
+             env.window_length, env.window_from, env.window_offered, env.window_payload, env.window_headers,
+             env.window_deadline, env.window_late, env.window_max_latency);
+    $display("ure_partition_tb: payload %0.3f bytes per cycle on frag_*", real'(env.window_payload) / real'(env.window_length));
+    $display("FIGURE partition_bytes_per_cycle %0.3f", figure);
+    $display("FIGURE cycles %0d", env.window_length);
+    env.check(env.window_offered == longint'(PORTS) * env.window_length,
+              $sformatf("bench: %0d bytes offered in the window, not one per port and cycle", env.window_offered));
+    env.check(figure >= 4.0, $sformatf("partition throughput %0.3f bytes per cycle, below the specification's 4", figure));
+  endtask
+
+  // every header error pattern of one and two bits, and uncorrectable ones, between line-rate traffic
+  task automatic run_hec();
+    env.random_traffic(600, 100, 8, 0);
+    env.finish_frames();
+    env.pad_programs(8);
+    env.hec_sweep(24);
+    env.pad_programs(8);
+    env.random_traffic(env.plan[0].size() + 1500, 100, 8, 0);
+    env.finish_frames();
+    env.load_phase(24);
+    run_phase("header error patterns", 3000);
+  endtask
+
   initial begin
     rst_line_n = 1'b0;
     frag_ready = 1'b0;
@@ -1747,6 +1917,8 @@ module ure_partition_tb;
       "drain": run_drain();
       "backpressure": run_backpressure();
       "overflow": run_overflow();
+      "throughput": run_throughput();
+      "hec": run_hec();
       default: env.fail($sformatf("no run named %s", test_name));
     endcase
 
