@@ -39,7 +39,8 @@
       "+test=backpressure +seed=2",
       "+test=overflow",
       "+test=throughput",
-      "+test=hec"
+      "+test=hec",
+      "+test=generation"
     ]
   },
   "spec": "doc/specification.rst",

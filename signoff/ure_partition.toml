@@ -17,10 +17,6 @@ sdc = ["constraints/ure_partition.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# the top's output FIFO, which the partition's bench (the top's) instantiates
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 # The partition's own port budgets, as its constraints derive them: the top's
 # framer budget plus its wire to the partition, and an even split of the
 # period less the channel wire where both ends are registered.

@@ -149,6 +149,7 @@ package ure_partition_tb_pkg;
     bit cut;
     bit fault_cut;
     bit dropped;
+    bit may_drop;
     longint header_cycle;
     longint first_cycle;
     longint last_cycle;
@@ -192,6 +193,7 @@ package ure_partition_tb_pkg;
     int faults_checked;
     int closes_seen;
     int held_cycles;
+    bit trace;
 
     // configuration as driven
     logic [11:0] window_base[PORTS];
@@ -228,6 +230,9 @@ package ure_partition_tb_pkg;
 
     frame_rec frames[$];
     frag_rec frags[$];
+    // words expected and words seen of each fragment
+    int frag_words_expected[int];
+    int frag_words_seen[int];
     expect_rec expect_queue[PORTS][$];
 
     // frames between fragments on each port, cut ones among them until their end is sent
@@ -277,7 +282,7 @@ package ure_partition_tb_pkg;
 
     function void fail(string message);
       errors++;
-      if (errors <= 30) $display("ure_partition_tb: cycle %0d: %s", cycle, message);
+      if (errors <= 30 || trace) $display("ure_partition_tb: cycle %0d: %s", cycle, message);
       if (errors == 30) $display("ure_partition_tb: further errors not printed");
     endfunction
 
@@ -871,8 +876,10 @@ package ure_partition_tb_pkg;
       g = frags[fragment];
       f = frames[g.frame];
       e = new();
-      e.optional = optional;
+      e.optional = optional || g.may_drop;
       e.fragment = fragment;
+      if (frag_words_expected.exists(fragment)) frag_words_expected[fragment]++;
+      else frag_words_expected[fragment] = 1;
       e.index = g.index;
       e.lanes = '0;
       e.data = '0;
@@ -1148,6 +1155,7 @@ package ure_partition_tb_pkg;
                        index, offset, lanes, data, frame_start, frame_end, frag_start, frag_end, error, seq_valid,
                        seq, untagged, fcs_good, fault);
 
+      if (trace) $display("- cycle %0d port %0d: %s", cycle, port, seen);
       // fault word: drops what the fault may lose, closes the cut fragment
       if (fault) begin
         int skipped;
@@ -1212,6 +1220,8 @@ package ure_partition_tb_pkg;
       end
       void'(expect_queue[port].pop_front());
       if (e.optional) optional_taken[port]++;
+      if (frag_words_seen.exists(e.fragment)) frag_words_seen[e.fragment]++;
+      else frag_words_seen[e.fragment] = 1;
 
       check(index == e.index && lanes == e.lanes && offset == e.offset && frame_start == e.frame_start &&
             frame_end == e.frame_end && frag_start == e.frag_start && seq_valid == e.seq_valid &&
@@ -1886,6 +1896,114 @@ module ure_partition_tb;
     run_phase("header error patterns", 3000);
   endtask
 
+  // Generation and scrub (specification, Partition). Step counts are from the generation that the last two
+  // scrub passes left as the floor, which a quiet of GENERATION_QUIET cycles (three passes of 256 entries at
+  // three cycles an entry) makes the current one.
+  localparam int GENERATION_QUIET = 2400;
+  localparam int GENERATION_STEPS = 72;
+  localparam int STAGGER_A = 800;
+  localparam int STAGGER_B = 1200;
+
+  // two whole frames on every port, which must be delivered, from index first_index on the ports of low_parity
+  // and 128 above on the others
+  task automatic generation_frames(int first_index, int low_parity);
+    int frame;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int n = 0; n < 2; n++) begin
+        frame = env.new_frame(port, 128 * (port % 2 != low_parity) + first_index + n, env.rand_range(30, 80), env.random_tag(), 1'b1);
+        void'(env.push_fragment(port, frame, env.frames[frame].length(), 1'b1, env.frames[frame].length()));
+        env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+        env.push_idle(port, env.rand_range(2, 6));
+      end
+    end
+  endtask
+
+  // GENERATION_STEPS faults, each after a fragment start, on two ports and then on the other two, which start
+  // stagger cycles later, each step on its own index from 0 on the ports of low_parity and from 128 on the others: a first fragment of 3 bytes of a frame left open (a stale entry after the fault), a
+  // fault of one cycle and an idle cycle, 10 cycles a step. The 64th fault finds the next generation at the floor
+  // and holds the port, whose fragments are then dropped until the scrub's pass ends. The words of each step's
+  // fragment may be dropped, all or none.
+  task automatic generation_round(string phase, int late_parity, int stagger, int low_parity);
+    int steps[PORTS][$];
+    int frame;
+    int step_fragment;
+    int delivered;
+    int dropped;
+    int first_drop;
+    int resumed;
+    bit whole;
+    env.pad_programs(GENERATION_QUIET);
+    for (int port = 0; port < PORTS; port++) if (port % 2 == late_parity) env.push_idle(port, stagger);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int step = 0; step < GENERATION_STEPS; step++) begin
+        frame = env.new_frame(port, 128 * (port % 2 != low_parity) + step, 24, 1, 1'b1);
+        step_fragment = env.push_fragment(port, frame, 3, 1'b1, 3);
+        env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+        env.frags[step_fragment].may_drop = 1'b1;
+        steps[port].push_back(step_fragment);
+        env.push_fault(port, 1, step[0], -1);
+        env.push_idle(port, 1);
+      end
+    end
+    // quiet for passes that end the hold, then frames on indexes that the steps left stale: steps 0 and 1, in
+    // generations that the scrub must have cleared before the port steps past the hold into the first of them,
+    // and steps 62 and 63, whose generations the scrub may leave until the hold ends; and on others
+    env.pad_programs(GENERATION_QUIET);
+    generation_frames(0, low_parity);
+    generation_frames(62, low_parity);
+    generation_frames(100, low_parity);
+    env.load_phase(24);
+    run_phase(phase, 4000);
+
+    // each step's fragment whole or dropped; the first 64 delivered, the 65th dropped, and once delivery
+    // resumes, the rest delivered
+    for (int port = 0; port < PORTS; port++) begin
+      delivered = 0;
+      dropped = 0;
+      first_drop = -1;
+      resumed = -1;
+      foreach (steps[port][step]) begin
+        int expected;
+        int seen;
+        expected = env.frag_words_expected.exists(steps[port][step]) ? env.frag_words_expected[steps[port][step]] : 0;
+        seen = env.frag_words_seen.exists(steps[port][step]) ? env.frag_words_seen[steps[port][step]] : 0;
+        env.check(expected > 0, $sformatf("bench: step %0d of port %0d expects no word", step, port));
+        env.check(seen == 0 || seen == expected,
+                  $sformatf("%s: port %0d step %0d delivered %0d of its fragment's %0d words", phase, port, step, seen, expected));
+        whole = seen == expected;
+        if (whole) delivered++;
+        else dropped++;
+        if (!whole && first_drop < 0) first_drop = step;
+        if (whole && first_drop >= 0 && resumed < 0) resumed = step;
+        if (!whole && resumed >= 0) env.fail($sformatf("%s: port %0d dropped step %0d after delivery resumed at step %0d", phase, port, step, resumed));
+      end
+      env.check(first_drop == 64, $sformatf("%s: port %0d dropped its first step fragment at step %0d, expected 64 (after the 64th fault)", phase, port, first_drop));
+      $display("ure_partition_tb: %s: port %0d delivered %0d step fragments and dropped %0d, from step %0d, delivery resumed at step %0d",
+               phase, port, delivered, dropped, first_drop, resumed);
+    end
+  endtask
+
+  task automatic run_generation();
+    // 80 fault pulses on every port with no fragment between them cost one step, so frames sent at once after
+    // them are delivered
+    env.pad_programs(GENERATION_QUIET);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int pulse = 0; pulse < 80; pulse++) begin
+        env.push_fault(port, 2, pulse[0], -1);
+        env.push_idle(port, 3);
+      end
+      env.push_idle(port, 20);
+    end
+    generation_frames(60, 0);
+    env.load_phase(24);
+    run_phase("fault pulses", 4000);
+
+    // two rounds, with the scrub's passes at other points of the steps and the stale entries at other points of
+    // its pass
+    generation_round("generation hold", 1, STAGGER_A, 0);
+    generation_round("generation hold again", 0, STAGGER_B, 1);
+  endtask
+
   initial begin
     rst_line_n = 1'b0;
     frag_ready = 1'b0;
@@ -1903,6 +2021,7 @@ module ure_partition_tb;
     monitor_on = 1'b0;
     held_valid = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "traffic";
+    env.trace = $test$plusargs("trace");
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) begin
     end
@@ -1919,6 +2038,7 @@ module ure_partition_tb;
       "overflow": run_overflow();
       "throughput": run_throughput();
       "hec": run_hec();
+      "generation": run_generation();
       default: env.fail($sformatf("no run named %s", test_name));
     endcase
 
