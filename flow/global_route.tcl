@@ -41,10 +41,13 @@ set overflow [flow_route_overflow $report]
 # The full route moves wires that the repairs saw, and a weak gate can be
 # left on a detour around an SRAM. Where GRT_FINAL_REPAIR is set, slew and
 # capacitance are mended once more on incremental routes, whose overflow
-# replaces the full route's if it reports one.
+# replaces the full route's if it reports one. The fanout buffers that this
+# repair adds can sit on a critical net (an engine's CRC fell from +0.19 to
+# -0.65 ns behind a chain of sg13g2_buf_1), so setup is repaired after it.
 if {$::env(GRT_FINAL_REPAIR)} {
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   detailed_placement
   with_output_to_variable report {
     global_route -end_incremental

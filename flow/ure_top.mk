@@ -68,11 +68,13 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing: diodes by the partitions' pins before global routing; detailed
 # routing waits for routes with at most ROUTE_OVERFLOW tracks of overflow and
-# a setup miss under 0.1 ns
+# a setup miss under 0.15 ns. The slew repair after the last full route adds
+# fanout buffers on the engines' CRC inputs that resizing alone brings back
+# to about -0.1 ns, and the ECO on the routed database closes that.
 export BLOCK_ANTENNAS = flow/block_antennas.tcl
 export BLOCK_ANTENNA_MASTERS = ure_partition
 export ANTENNA_RATIO_MARGIN = 10
-export ROUTE_SETUP_MISS = 0.1
+export ROUTE_SETUP_MISS = 0.15
 export ECO_ROUNDS = 3
 # Two rounds of repair on the global routes, then a repair of slew after the
 # last full route, which can move a weak gate onto a detour round an SRAM.
