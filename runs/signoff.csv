@@ -11,7 +11,7 @@ ure_partition,excepted_endpoints,0
 ure_partition,exceptions,4
 ure_partition,hold_slack_ns,0.095832
 ure_partition,period_ns,6.43
-ure_partition,power_mw,49.269
+ure_partition,power_mw,48.1115
 ure_partition,setup_slack_ns,0.160279
 ure_partition,synth_cells,15811
 ure_partition,timed_endpoints,24688
