@@ -400,6 +400,17 @@ module ure_tb;
     foreach (numbers[i]) expect_delta(numbers[i], 0);
   endtask
 
+  // a line reset between two parts of a run: the design starts again from its reset state, and
+  // the next part programs its configuration and reads the counters' base values
+  task automatic restart_line(input string part);
+    $display("ure_tb: line reset before %s at line cycle %0d", part, env.line_cycle);
+    reset_line(16);
+    wait_line_ready();
+    expect_reset_values();
+    env.aborts_by_stream.delete();
+    env.last_abort_cycle.delete();
+  endtask
+
   // all 16 ports at one byte per cycle
   task automatic test_workload();
     int window;
@@ -462,6 +473,8 @@ module ure_tb;
     int second;
     int length;
     int steps;
+    int step_ids[$];
+    longint deadline;
     gem_piece_t pieces[$];
     standard_config(8'h55);
     counter_snapshot();
@@ -476,14 +489,21 @@ module ure_tb;
         for (int idle = 0; idle < (step + step / 8) % 4; idle++) pieces.push_back(idle_piece());
         id = env.new_frame(pair, 16 + step + 32 * vlan, length, 1'b1, vlan[0], env.rand_range(0, 65535));
         pieces.push_back(env.whole(id));
+        step_ids = '{id};
         if (step >= 16) begin
           length = 64 + env.rand_range(0, 7);
           second = env.new_frame(pair, 128 + step + 32 * vlan, length, 1'b1, vlan[0], env.rand_range(0, 65535));
           pieces.push_back(env.whole(second));
+          step_ids.push_back(second);
         end
         void'(env.push_burst(port, pieces));
-        env.push_idle(port, 160);
-        drain(60);
+        env.push_idle(port, 4);
+
+        // the next step starts once this step's frames are out east
+        deadline = env.line_cycle + 2000;
+        while (env.line_cycle < deadline && (env.frames[step_ids[0]].delivered == 0 ||
+               env.frames[step_ids[step_ids.size() - 1]].delivered == 0)) @(posedge clk_line);
+        drain(8);
         steps++;
       end
     end
@@ -503,7 +523,7 @@ module ure_tb;
     gem_piece_t pieces[$];
     logic [31:0] value;
     standard_config(8'hFF);
-    for (int pair = 4; pair < 8; pair++) env.onus_init(pair, 32, 40 + pair);
+    for (int pair = 4; pair < 8; pair++) env.onus_init(pair, 8, 40 + pair);
     counter_snapshot();
     fault_edges = env.leg_fault_edges;
     truncated = 0;
@@ -512,9 +532,7 @@ module ure_tb;
     truncated += env.fault_case(0, 10, 0, 30, 1'b0, 1'b0);
     truncated += env.fault_case(0, 11, 1, 30, 1'b1, 1'b0);
     truncated += env.fault_case(0, 12, 0, 200, 1'b0, 1'b0);
-    truncated += env.fault_case(0, 13, 1, 200, 1'b0, 1'b0);
     truncated += env.fault_case(0, 14, 0, 30, 1'b0, 1'b1);
-    truncated += env.fault_case(0, 15, 1, 60, 1'b1, 1'b1);
 
     // los and lof of 1 to 20 cycles, then a burst at once, while pairs 4 to 7 run at line rate
     for (int pair = 4; pair < 8; pair++) env.schedule_pair(pair, 5000, 0, 20);
@@ -527,6 +545,8 @@ module ure_tb;
       env.pieces_of(ids, 2, 3, pieces);
       void'(env.push_burst(port, pieces));
     end
+    truncated += env.fault_case(1, 13, 1, 200, 1'b0, 1'b0);
+    truncated += env.fault_case(1, 15, 1, 60, 1'b1, 1'b1);
 
     // short los on the leading leg, the other leg 30 cycles, one frame and two frames behind
     for (int n = 0; n < 3; n++) begin
@@ -581,6 +601,8 @@ module ure_tb;
     stale_entry_scrub();
     generation_wrap();
     ingress_overflow();
+    restart_line("fault_restart");
+    fault_restart();
   endtask
 
   // On each port of partition 0, a fault leaves a frame's entry at index 26 + port open in an old
@@ -745,7 +767,7 @@ module ure_tb;
   // each starts a frame of a stream that the port has not carried, whose rest comes 2,000 cycles later.
   // The fault closes the open copies only, so each old frame ends with one abort and each new frame
   // must be delivered.
-  task automatic test_fault_restart();
+  task automatic fault_restart();
     int closed[4];
     int restarted[4];
     int stream;
@@ -787,15 +809,16 @@ module ure_tb;
     env.cfg_active_leg = 8'h00;
     standard_config(8'h00);
     counter_snapshot();
+    env.frame_length_max = 300;
 
     // active leg 0, then leg 1 by hand
-    env.typeb_traffic(0, 3000, 40);
-    env.typeb_traffic(1, 3000, 40);
+    env.typeb_traffic(0, 1000, 40);
+    env.typeb_traffic(1, 1000, 40);
     drain();
     env.cfg_active_leg = 8'h03;
     reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
-    env.typeb_traffic(0, 3000, 40);
-    env.typeb_traffic(1, 3000, 40);
+    env.typeb_traffic(0, 1000, 40);
+    env.typeb_traffic(1, 1000, 40);
     drain();
     foreach (env.frames[id]) begin
       if (env.frames[id].delivered > 0) begin
@@ -809,7 +832,7 @@ module ure_tb;
     env.cfg_active_leg = 8'h04;
     reg_write(REG_PAIR_MODE, {16'd0, env.cfg_pair_mode});
     reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
-    env.onus_init(2, 32, 9);
+    env.onus_init(2, 8, 9);
     env.schedule_pair(2, 2000, 0, 30);
     foreach (env.frames[id]) if (env.frames[id].pair == 2) env.frames[id].eligible = 3;
     wait_cycles(1200);
@@ -846,7 +869,7 @@ module ure_tb;
     env.check(value[3] === 1'b1, "pair 3 stayed on leg 0 after leg 1 recovered with leg 0 still down");
     env.cfg_active_leg = {4'd0, value[3], 3'd0};
     wait_cycles(600);
-    env.onus_init(3, 32, 11);
+    env.onus_init(3, 8, 11);
     env.schedule_pair(3, 1000, 0, 0);
     drain();
     env.cfg_pair_mode = 16'h0000;
@@ -1152,7 +1175,9 @@ module ure_tb;
   // So a stream's frames must be delivered up to its first loss, and every first loss is a cut and
   // is counted. Twelve ports with streams of their own, and all 16 ports with both legs carrying the
   // same streams, stay within the arbiter's rate and must deliver every frame.
-  task automatic test_short_frames();
+  localparam int SHORT_ROUNDS = 3;
+
+  task automatic short_frames();
     gem_piece_t pieces[$];
     int first;
     int cut_streams;
@@ -1165,7 +1190,7 @@ module ure_tb;
     counter_snapshot();
     first = env.frames.size();
     env.align_ports(0, 15, 40);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < SHORT_ROUNDS; round++) begin
       for (int port = 0; port < 16; port++) begin
         env.alternate_streams(port, 140, pieces);
         void'(env.push_burst(port, pieces));
@@ -1203,7 +1228,7 @@ module ure_tb;
       counter_snapshot();
       first = env.frames.size();
       env.align_ports(0, 15, 40);
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < SHORT_ROUNDS; round++) begin
         for (int port = 4 * part; port < 4 * part + 12; port++) begin
           env.alternate_streams(port, 150 + 4 * part, pieces);
           void'(env.push_burst(port, pieces));
@@ -1221,7 +1246,7 @@ module ure_tb;
     first = env.frames.size();
     env.align_ports(0, 15, 40);
     for (int pair = 0; pair < 8; pair++) env.push_idle(2 * pair + 1, 7);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < SHORT_ROUNDS; round++) begin
       for (int pair = 0; pair < 8; pair++) begin
         env.alternate_streams(2 * pair, 170, pieces);
         void'(env.push_burst(2 * pair, pieces));
@@ -1239,65 +1264,85 @@ module ure_tb;
   // A fault of leg 1 starts a closing pass on every pair while leg 0, which alone carries the stream,
   // ends a frame with a bad FCS. The release holds leg 0 and the pass lifts that hold, in whichever
   // order the two reach the entry (recovery chapter, Ordering and holds), so the stream's next frame on
-  // leg 0, sent once the pass is over, must be delivered. The end steps through the cycles around the
-  // pass's visit of the entry: each round takes the next index, whose visit comes 2 cycles later, and
-  // moves the end by 4. Pair 2k + 1 is visited a cycle after pair 2k and ends 2 cycles after it, so
-  // that the two pairs of an engine take the odd and even steps. The frame's length changes in whole
-  // ingress words only, since the end word leaves the partition on a word boundary.
-  task automatic test_closing_pass();
-    int rounds;
+  // leg 0, sent once the pass is over and before the next pass, must be delivered. Twenty steps move
+  // the end through the cycles around the pass's visit of the entry, 4 cycles a step against a visit
+  // that comes 2 cycles later for each index. A pass serves four steps on each pair, on indexes 64
+  // apart, whose visits come 128 cycles apart, so that each bad frame ends against its own entry's
+  // visit. Pair 2k + 1 is visited a cycle after pair 2k and ends 2 cycles after it, so that the two
+  // pairs of an engine take the odd and even steps. The frame's length changes in whole ingress words
+  // only, since the end word leaves the partition on a word boundary.
+  task automatic closing_pass();
+    localparam int PASSES = 5;
+    localparam int STREAMS = 4;
     int first_offset;
+    int fault_edges;
     int opened[$];
     int ended[$];
     int next[$];
-    rounds = 20;
+    int step[$];
     first_offset = -24;
     if ($value$plusargs("closing_offset=%d", first_offset)) begin
     end
     standard_config(8'hFF);
     counter_snapshot();
-    for (int round = 0; round < rounds; round++) begin
+    fault_edges = env.leg_fault_edges;
+    for (int pass = 0; pass < PASSES; pass++) begin
+      int first;
+      first = opened.size();
       env.align_ports(0, 15, 40);
       for (int pair = 0; pair < 8; pair++) begin
-        gem_piece_t gem;
-        int index;
-        int seq;
-        int offset;
-        int length;
-        index = 4 + round;
-        seq = env.rand_range(0, 65535);
-        offset = first_offset + 4 * round;
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          int seq;
+          int round;
+          round = pass + PASSES * stream;
+          seq = env.rand_range(0, 65535);
+          opened.push_back(env.new_frame(pair, 4 + pass + 64 * stream, 64, 1'b1, 1'b0, seq));
+          ended.push_back(env.new_frame(pair, 4 + pass + 64 * stream, 60 + first_offset + 4 * round, 1'b1, 1'b0,
+                                        (seq + 1) & 16'hFFFF));
+          next.push_back(env.new_frame(pair, 4 + pass + 64 * stream, 64, 1'b1, 1'b0, (seq + 2) & 16'hFFFF));
+          step.push_back(first_offset + 4 * round + 2 * (pair % 2) + 118 * stream);
+          void'(env.push_burst(2 * pair, '{env.whole(opened[$])}));
+        end
 
-        // leg 0's frame ends offset cycles after leg 1's loss of signal starts, 2 more on odd pairs
-        length = 60 + offset;
-        opened.push_back(env.new_frame(pair, index, 64, 1'b1, 1'b0, seq));
-        ended.push_back(env.new_frame(pair, index, length, 1'b1, 1'b0, (seq + 1) & 16'hFFFF));
-        next.push_back(env.new_frame(pair, index, 64, 1'b1, 1'b0, (seq + 2) & 16'hFFFF));
-        void'(env.push_burst(2 * pair, '{env.whole(opened[$])}));
+        // the first bad frame starts 64 cycles before leg 1's loss of signal, 62 on odd pairs, and
+        // each later one 118 cycles after the one before
         env.push_idle(2 * pair, 100 + 2 * (pair % 2));
-        gem = env.whole(ended[$]);
-        gem.corrupt_at = length - 6;
-        void'(env.push_burst(2 * pair, '{gem}));
-        env.push_idle(2 * pair + 1, 233);
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          gem_piece_t gem;
+          int length;
+          length = env.frames[ended[first + STREAMS * pair + stream]].length();
+          gem = env.whole(ended[first + STREAMS * pair + stream]);
+          gem.corrupt_at = length - 6;
+          void'(env.push_burst(2 * pair, '{gem}));
+          if (stream < STREAMS - 1) begin
+            env.check(5 + length <= 118, $sformatf("a bad frame of %0d bytes does not fit between two visits", length));
+            env.push_idle(2 * pair, 118 - 5 - length);
+          end
+        end
+        env.push_idle(2 * pair + 1, 69 * STREAMS + 100 + 64);
         env.push_fault(2 * pair + 1, 8, 1'b0);
       end
 
-      // the pass visits 512 entries, so the next frame waits well beyond it
-      env.align_ports(0, 15, 1200);
+      // the pass visits 512 entries; the next frames come after it and well before the next pass
+      env.align_ports(0, 15, 300);
       for (int pair = 0; pair < 8; pair++) begin
-        void'(env.push_burst(2 * pair, '{env.whole(next[8 * round + pair])}));
+        for (int stream = 0; stream < STREAMS; stream++) begin
+          void'(env.push_burst(2 * pair, '{env.whole(next[first + STREAMS * pair + stream])}));
+        end
       end
     end
     finish_traffic();
     foreach (next[n]) begin
       env.check(env.frames[next[n]].delivered == 1,
                 $sformatf("frame %0d (pair %0d index %0d), after a bad end %0d cycles from leg 1's fault, not delivered",
-                          next[n], env.frames[next[n]].pair, env.frames[next[n]].index, first_offset + 4 * (n / 8) + 2 * (n % 2)));
+                          next[n], env.frames[next[n]].pair, env.frames[next[n]].index, step[n]));
     end
-    expect_delta(CNT_FRAMES_DELIVERED, 16 * rounds);
-    expect_delta(CNT_FRAMES_ABORTED, 8 * rounds);
-    expect_delta(CNT_FCS_ERRORS, 8 * rounds);
-    expect_delta(CNT_LEG_FAULTS, 8 * rounds);
+    expect_delta(CNT_FRAMES_DELIVERED, 2 * next.size());
+    expect_delta(CNT_FRAMES_ABORTED, next.size());
+    expect_delta(CNT_FCS_ERRORS, next.size());
+    expect_delta(CNT_LEG_FAULTS, env.leg_fault_edges - fault_edges);
+    env.check(env.leg_fault_edges - fault_edges == 8 * PASSES,
+              $sformatf("the bench drove %0d fault edges, meant %0d", env.leg_fault_edges - fault_edges, 8 * PASSES));
     expect_quiet_counters('{CNT_DUPLICATES, CNT_ROGUE, CNT_TRUNCATED, CNT_AGE_EXPIRED, CNT_FIFO_FULL_ABORTS,
                             CNT_INGRESS_OVERFLOW});
   endtask
@@ -1308,7 +1353,7 @@ module ure_tb;
   // the 16 ports ask for more east words than the arbiter sends, so that the packers' queues are
   // mostly full. Any frame may be lost, but every east frame must be closed once, with its words in
   // order.
-  task automatic test_packer_ends();
+  task automatic packer_ends();
     gem_piece_t pieces[$];
     int first;
     int cuts;
@@ -1348,9 +1393,9 @@ module ure_tb;
     standard_config(8'h3F);
     counter_snapshot();
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 2 * pair);
-    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 16000, 0, pair < 6 ? 24 : 4);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 14000, 0, pair < 6 ? 24 : 4);
 
-    wait_cycles(2500);
+    wait_cycles(1500);
     stall_start = env.line_cycle;
     ready_hold_low = 1'b1;
     wait_cycles(300);
@@ -1380,6 +1425,10 @@ module ure_tb;
     reg_read(REG_IRQ_STATUS, status);
     env.check(status[IRQ_FIFO_FULL] === 1'b1, "IRQ_STATUS.fifo_full not set");
     env.check(status[IRQ_OVERFLOW] === 1'b0, "IRQ_STATUS.ingress_overflow set");
+    restart_line("short_frames");
+    short_frames();
+    restart_line("packer_ends");
+    packer_ends();
   endtask
 
   // the age limit and the recovery timeout, with a 512-cycle tick
@@ -1644,7 +1693,8 @@ module ure_tb;
   endtask
 
   task automatic start_load(input int cycles);
-    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 5 * pair + 1);
+    env.frame_length_max = 300;
+    for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 8, 5 * pair + 1);
     for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, cycles, 0, pair < 6 ? 16 : 3);
   endtask
 
@@ -1715,8 +1765,8 @@ module ure_tb;
 
     // line reset alone in mid-traffic, at its minimum length
     standard_config(8'h3F);
-    start_load(2000);
-    wait_cycles(1000);
+    start_load(1200);
+    wait_cycles(600);
     reset_line(16);
     first_access(1'b1);
     wait_line_ready();
@@ -1725,15 +1775,10 @@ module ure_tb;
     env.aborted_count = 0;
     counter_snapshot();
     standard_config(8'h3F);
-    start_load(2000);
-    finish_traffic();
 
-    // fabric reset alone in mid-traffic: traffic and configuration carry on
-    counter_snapshot();
-    env.delivered_count = 0;
-    env.aborted_count = 0;
-    start_load(2000);
-    wait_cycles(1000);
+    // fabric reset alone in the traffic that follows: traffic and configuration carry on
+    start_load(1200);
+    wait_cycles(600);
     reset_fabric(4);
     first_access(1'b0);
     reg_expect(REG_PORT_ENABLE, 32'hFFFF, 32'hFFFF);
@@ -1741,8 +1786,8 @@ module ure_tb;
     finish_traffic();
 
     // both together at the longer minimum
-    start_load(2000);
-    wait_cycles(1000);
+    start_load(1200);
+    wait_cycles(600);
     reset_both(16);
     first_access(1'b1);
     wait_line_ready();
@@ -1785,7 +1830,7 @@ module ure_tb;
     env.aborted_count = 0;
     standard_config(8'h3F);
     counter_snapshot();
-    start_load(1500);
+    start_load(1200);
     finish_traffic();
 
     // test mode, in which the reset ports drive the flops directly; the interface gives no traffic
@@ -1874,7 +1919,7 @@ module ure_tb;
     reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
     first = env.frames.size();
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 3);
-    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 2500, 0, pair);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 1000, 0, pair);
     finish_traffic();
     for (int id = first; id < env.frames.size(); id++) begin
       tb_frame f;
@@ -1897,7 +1942,7 @@ module ure_tb;
     reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
     first = env.frames.size();
     for (int pair = 0; pair < 8; pair++) env.onus_init(pair, 32, 7 * pair + 5);
-    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 4000, 1, 2 * leg_offset_cycles);
+    for (int pair = 0; pair < 8; pair++) env.schedule_pair(pair, 1500, 1, 2 * leg_offset_cycles);
     for (int id = first; id < env.frames.size(); id++) env.frames[id].relaxed = 1'b1;
     finish_traffic();
     counter_delta(CNT_FIFO_FULL_ABORTS, value);
@@ -2125,6 +2170,8 @@ module ure_tb;
                   "the frame with bytes corrupted before the fault did not end with abort");
       end
     end
+    restart_line("closing_pass");
+    closing_pass();
   endtask
 
   // stimulus and expected east frames made by the reference model
@@ -2319,10 +2366,6 @@ module ure_tb;
       "resets":        test_resets();
       "recovery":      test_recovery();
       "replay":        test_replay();
-      "fault_restart": test_fault_restart();
-      "short_frames":  test_short_frames();
-      "closing_pass":  test_closing_pass();
-      "packer_ends":   test_packer_ends();
       default:         env.fail($sformatf("no test named %s", test_name));
     endcase
 

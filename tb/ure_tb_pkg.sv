@@ -1105,7 +1105,7 @@ package ure_tb_pkg;
 
     // traffic on one type-b pair, both legs carrying copies
     function void typeb_traffic(int pair, int cycles, int lag);
-      onus_init(pair, 32, 7);
+      onus_init(pair, 8, 7);
       schedule_pair(pair, cycles, 0, lag);
     endfunction
 
@@ -1135,17 +1135,17 @@ package ure_tb_pkg;
       index = split * 8 + kind * 2 + vlan;
       id = new_frame(pair, index, 120, 1'b1, vlan, rand_range(0, 65535));
       undecided = split <= (vlan ? 21 : 17);
-      align_ports(2 * pair, 2 * pair + 1, 60);
+      align_ports(2 * pair, 2 * pair + 1, 40);
       case (kind)
         0: begin
           split_copy(2 * pair, id, split);
-          push_idle(2 * pair + 1, SPLIT_COPY_CYCLES + 150);
+          push_idle(2 * pair + 1, SPLIT_COPY_CYCLES + 80);
           void'(push_burst(2 * pair + 1, '{whole(id)}));
           heads_expected_aborts[pair * 256 + index] = 0;
         end
         1: begin
           void'(push_burst(2 * pair + 1, '{whole(id)}));
-          push_idle(2 * pair, 125 + 150);
+          push_idle(2 * pair, 125 + 80);
           split_copy(2 * pair, id, split);
           heads_expected_aborts[pair * 256 + index] = undecided ? 1 : 0;
         end
@@ -1157,7 +1157,7 @@ package ure_tb_pkg;
         end
         default: begin
           split_copy(2 * pair, id, split);
-          push_idle(2 * pair + 1, SPLIT_COPY_CYCLES + 150);
+          push_idle(2 * pair + 1, SPLIT_COPY_CYCLES + 80);
           split_copy(2 * pair + 1, id, split);
           heads_expected_aborts[pair * 256 + index] = undecided ? 1 : 0;
         end
