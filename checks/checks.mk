@@ -44,12 +44,13 @@ project-checks:
 	  tail -5 $(CHECKS)/logs/$$key.log; echo "$$key $$status $(CHECKS)/logs/$$key.log" >> $(CHECKS)/results.txt; done
 	python3 flow/pending.py --pending tb/pending --results $(CHECKS)/results.txt
 
-# Bench runs beyond sign-off's list of twelve: runs that its 40 s cannot
-# hold yet, and the workload run with further seeds, which vary the traffic
-# (seeds 2, 6 and 8 once delivered an untagged frame from the leg that may
-# not pass it). Each must pass.
-TOP_BENCH_RUNS := short_frames fault_restart closing_pass packer_ends \
-  $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed))
+# Bench runs beyond sign-off's list of twelve: the workload run with
+# further seeds, which vary the traffic (seeds 2, 6 and 8 once delivered an
+# untagged frame from the leg that may not pass it). Each must pass. The
+# runs that once stood beside the twelve (short_frames, fault_restart,
+# closing_pass, packer_ends) are phases of faults, backpressure and
+# recovery now.
+TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed))
 .PHONY: check-bench-runs
 check-bench-runs:
 	BENCH_OUT=$(CHECKS)/bench_runs tb/run.sh $(TOP_BENCH_RUNS)

@@ -48,10 +48,12 @@ be read, so a check that can't run never passes.
        the same RTL
    * - ``check-bench-runs``
      - ``tb/run.sh``
-     - The top bench's runs beyond sign-off's list of twelve (``short_frames``,
-       ``fault_restart``, ``closing_pass``, ``packer_ends``) and the workload
-       run with seeds 2 to 8. On the engine before commit 1a6b530 seeds 2, 6
-       and 8 failed (``runs/workload_untagged_duplicate.rst``)
+     - The top bench's workload run with seeds 2 to 8, beyond sign-off's list
+       of twelve runs. On the engine before commit 1a6b530 seeds 2, 6 and 8
+       failed (``runs/workload_untagged_duplicate.rst``). The runs that once
+       stood beside the twelve (``short_frames``, ``fault_restart``,
+       ``closing_pass``, ``packer_ends``) are parts of the faults,
+       backpressure and recovery runs (testbench notes, Runs in parts)
 
 Flat timing
 -----------
