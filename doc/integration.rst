@@ -5,9 +5,9 @@ Integration
 ``ure_partition`` blocks. It takes the 16 upstream framer streams on its west
 edge, delivers frames to the packet buffer manager on its east edge, and is
 configured over AHB-Lite on its north edge. This chapter lists what the block
-needs from the chip around it. The ports, registers and their timing as seen at
-the pins are given in :doc:`interface`, and the function in
-:doc:`specification`.
+needs from the chip around it and what its layouts hand over. The ports,
+registers and their timing as seen at the pins are given in :doc:`interface`,
+and the function in :doc:`specification`.
 
 Clocks
 ------
@@ -30,11 +30,44 @@ Clocks
        synchronizes everything that crosses between them.
 
 The insertion delay from the ``clk_line`` port to every flop and SRAM clock pin
-inside the block is at most 5.1 ns, and the framers and the packet buffer manager
-must be built to that latency. The mean arrival at the block's registers is given
-in its timing views and is the reference of the port budgets. ``clk_line`` enters
-at the north edge over the top region and must be driven there by a clock buffer
-of the chip's tree. Both clocks must run while a reset is asserted.
+inside the block is held to the limit in `Clock figures`_, and the framers and
+the packet buffer manager must be built to that latency. The mean arrival at the
+block's registers is given in its timing views and is the reference of the port
+budgets. ``clk_line`` enters at the north edge over the top region and must be
+driven there by a clock buffer of the chip's tree. Both clocks must run while a
+reset is asserted.
+
+Clock figures
+~~~~~~~~~~~~~
+
+The flat timing check times both levels together on their final layouts.
+``make clock-figures RUN=... COMMIT=...`` writes its clock figures for the named
+run and commit into ``doc/clock_figures.rst``, which no run has written yet. The
+figures are held to the limits below. The last column gives the newest flat
+figures on record, on the layouts of run ``top_726eabd``
+(``runs/signoff_acfe765.rst``, commit 3f406f0). None has been recorded on the
+layouts of the flow of commit cdd2e69 or later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Run ``top_726eabd``
+   * - Insertion delay of ``clk_line``, port to every flop and SRAM clock pin
+     - 5.1 ns at most
+     - 2.474 ns slow, 1.092 ns fast
+   * - Skew of ``clk_line`` over the flops and SRAM clock pins of both levels
+     - 0.7 ns at most
+     - 0.624 ns slow, 0.296 ns fast
+   * - Lead of each SRAM clock pin on its tree's mean flop arrival, slow corner
+     - 0.3 to 0.4 ns
+     - 0.381 to 0.453 ns in the top, four history and two output FIFO SRAMs
+       over 0.4 ns (``runs/top_grt_repair.rst``, commit 6344dac)
+   * - Hold slack on the partition-to-top paths
+     - 0 ns at least
+     - +0.475 ns slow, +0.187 ns fast, over 632 endpoints
 
 Resets
 ------
@@ -68,9 +101,7 @@ either is high is discarded. Ports 2k and 2k+1 must carry the working and protec
 legs of the same protected pair k.
 
 The inputs have 2.9 ns of the 6.43 ns period outside the block (0.1 ns at least)
-and are timed from the mean clock arrival at the block's registers. Each port's
-pins lie on the west edge level with the partition that serves it, port 0 at the
-north.
+and are timed from the mean clock arrival at the block's registers.
 
 Packet buffer manager
 ---------------------
@@ -78,7 +109,6 @@ Packet buffer manager
 The east interface is a 128-bit valid and ready handshake with stream, byte
 enables, start, end and abort. The outputs leave 3.2 ns of the period for the
 packet buffer manager, and ``pbm_ready`` arrives with 3.2 ns outside the block.
-The pins lie on the east edge at mid-height.
 
 The packet buffer manager must accept interleaved streams and must drop each
 frame that ends with ``pbm_abort``, whatever bytes it holds. Without contention a
@@ -118,8 +148,7 @@ both clocks run at 25 MHz. ``scan_en`` selects shift, and ``test_mode`` opens
 all clock gates and bypasses the reset synchronizers. Both must be held low in
 functional operation. The SRAMs are disabled while ``scan_en`` is high. Their
 BIST ports are tied inactive, so the chip cannot test the arrays through them.
-The chain lengths are given by the scan report of the build. The scan pins lie on
-the south edge.
+The chain lengths are given by the scan report of the build.
 
 Power
 -----
@@ -128,9 +157,455 @@ The block's supplies are VDD and VSS at 1.2 V on horizontal TopMetal2 straps,
 which are its supply pins. Signals inside the block use Metal1 to TopMetal1, so
 the chip can route over the block only on TopMetal2, between the straps and
 keeping 5 um from any TopMetal2 line wider than 5 um that it runs beside for more
-than 50 um. The block's static IR drop is budgeted at 2.9% of the supply, 1.0%
-in a partition and 1.9% in the top, and the chip's drop at the straps adds to
-it.
+than 50 um. The block's static IR drop is budgeted at 2.9% of the supply, shared
+between the levels as in `Level figures`_, and the chip's drop at the straps adds
+to it.
+
+Outline
+-------
+
+The outlines below are those that ``flow/floorplan.py`` plans from each level's
+flow settings (``flow/ure_top.mk``, ``flow/ure_partition.mk``) and from the widths
+that ``make die-split`` writes into ``flow/die_split.mk``. Rows are 3.78 um high
+on sites of 0.48 um. The die areas agree with the sign-off record in
+``runs/signoff.csv`` of commit 580ec53 (9.13693e+06 and 1.14815e+06 um²).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Item
+     - ``ure_top``
+     - ``ure_partition``
+   * - Die
+     - 4097.28 x 2230.00 um (9.137 mm²)
+     - 2146.08 x 535.00 um (1.148 mm²)
+   * - Core
+     - (10.08, 3.78) to (4087.20, 2222.64) um, 587 rows
+     - (4.80, 3.78) to (2141.28, 529.20) um, 139 rows
+   * - Rows
+     - A strip from x = 10.08 to 17.76 um for the framer port buffers, and
+       the top region east of x = 2178.84 um. The partition column and its
+       channels have no rows.
+     - The whole core
+   * - SRAMs
+     - One column against the core's east edge, with the history SRAMs at
+       x = 3297.60 um and the output FIFO SRAMs at x = 3379.20 um. From north
+       to south it holds the history SRAMs of pairs 0 to 3, the four output
+       FIFO SRAMs and the history SRAMs of pairs 4 to 7. Each two neighbours
+       face their pin edges across a logic channel.
+     - A 2 x 2 block at x = 529.44 and 1324.32 um, the north pair in R0 at
+       y = 408.24 um and the south pair in MX at y = 3.78 um, pin edges facing
+       the middle of the partition
+   * - Halos
+     - 10 um on each SRAM's pin edge and on the partitions' east edge, 5 um
+       elsewhere
+     - 10 um on the pin edge, 5 um elsewhere
+
+The partitions form a column on the west edge of the top, partition 0 at the
+north. Each instance takes the slot of its number and is placed in R0, with its
+west edge at x = 22.76 um and its east edge at x = 2168.84 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Instance
+     - Origin (um)
+     - South to north edge (um)
+     - Ports
+   * - ``u_partition_0``
+     - (22.76, 1687.64)
+     - 1687.64 to 2222.64
+     - 0 to 3
+   * - ``u_partition_1``
+     - (22.76, 1127.64)
+     - 1127.64 to 1662.64
+     - 4 to 7
+   * - ``u_partition_2``
+     - (22.76, 567.64)
+     - 567.64 to 1102.64
+     - 8 to 11
+   * - ``u_partition_3``
+     - (22.76, 7.64)
+     - 7.64 to 542.64
+     - 12 to 15
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Channel
+     - Width (um)
+     - Position (um)
+   * - Between neighbouring partitions (``PARTITION_CHANNEL``)
+     - 25.00
+     - y = 1662.64 to 1687.64, 1102.64 to 1127.64 and 542.64 to 567.64
+   * - Port strip west of the partitions (``PORT_STRIP``)
+     - 7.68
+     - x = 10.08 to 17.76
+   * - Top logic, between the partitions' halo and the SRAM column's
+     - 1113.76
+     - x = 2178.84 to 3292.60
+   * - Between the SRAMs of a history pair
+     - 108.02
+     - four channels, north and south of the output FIFO
+   * - Between the SRAMs of an output FIFO pair
+     - 112.51
+     - y = 1255.85 to 1368.36 and 858.95 to 971.46
+
+Pins
+----
+
+``flow/floorplan.py`` gives each level's pins in groups, each with an edge, a
+region along it and an order, and ``flow/place_pins.tcl`` places each group
+together within its region in that order, with pins at least two routing tracks
+apart. The order is that in which the synthesized netlist declares the ports,
+bit 0 first. The first pin lies at the south end on the west and east edges and
+at the west end on the north and south edges. Where a group lies within its
+region is left to the pin placer, and the LEF of the hand-off views gives the
+final positions. Each level's ``clk_line`` is placed alone at the point given
+below, on a routing track beside it. Pins on the west and east edges are on
+Metal3 and pins on the north and south edges on Metal4 (``PIN_LAYER_HORIZONTAL``
+and ``PIN_LAYER_VERTICAL``). The partition has no pin on its north or south
+edge. The floorplan check and the read-back of the views hold every pin to the
+edge that ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH`` and
+``PIN_CLOCK_SIDE`` give.
+
+.. list-table:: Pins of ``ure_top``
+   :header-rows: 1
+   :widths: 9 31 48 12
+
+   * - Edge
+     - Region (um)
+     - Pins, first to last
+     - Layer
+   * - West
+     - One region a port, a quarter of its partition's height less 2 um at
+       each end, port 0 at the north. Port 0 takes y = 2090.89 to 2220.64 and
+       port 15 y = 9.64 to 139.39.
+     - For port p, ``framer_data[8p]`` to ``framer_data[8p+7]``,
+       ``framer_valid[p]``, ``framer_burst_start[p]``,
+       ``framer_burst_end[p]``, ``framer_los[p]``, ``framer_lof[p]``
+     - Metal3
+   * - East
+     - y = 1267.85 to 1356.36, the channel of output FIFO SRAMs 0 and 1
+     - ``pbm_valid``, ``pbm_ready``, ``pbm_data[0]`` to ``pbm_data[78]``
+     - Metal3
+   * - East
+     - y = 870.95 to 959.46, the channel of output FIFO SRAMs 2 and 3
+     - ``pbm_data[79]`` to ``pbm_data[127]``, ``pbm_byte_enable[0]`` to
+       ``[15]``, ``pbm_stream[0]`` to ``[11]``, ``pbm_start``, ``pbm_end``,
+       ``pbm_abort``
+     - Metal3
+   * - North
+     - x = 2278.84 to 3272.60
+     - ``clk_fabric``, ``rst_line_n``, ``rst_fabric_n``, ``ahb_hsel``,
+       ``ahb_haddr[0]`` to ``[11]``, ``ahb_htrans[0]`` to ``[1]``,
+       ``ahb_hwrite``, ``ahb_hsize[0]`` to ``[2]``, ``ahb_hwdata[0]`` to
+       ``[31]``, ``ahb_hready``, ``ahb_hrdata[0]`` to ``[31]``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+     - Metal4
+   * - North
+     - x = 2735.52, midway between the partitions' halo and the SRAM column's
+     - ``clk_line``
+     - Metal4
+   * - South
+     - x = 2198.84 to 3272.60
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[23]``,
+       ``scan_out[0]`` to ``[23]``
+     - Metal4
+
+.. list-table:: Pins of ``ure_partition``
+   :header-rows: 1
+   :widths: 9 31 48 12
+
+   * - Edge
+     - Region (um)
+     - Pins, first to last
+     - Layer
+   * - West
+     - One region a port, a quarter of the core's height less 2 um at each
+       end, port 0 at the north. Port 0 takes y = 399.85 to 527.20 and port 3
+       y = 5.78 to 133.13.
+     - For local port p, ``framer_data[8p]`` to ``framer_data[8p+7]``,
+       ``framer_valid[p]``, ``framer_burst_start[p]``,
+       ``framer_burst_end[p]``, ``framer_los[p]``, ``framer_lof[p]``
+     - Metal3
+   * - East
+     - y = 271.49 to 527.20, north of the clock
+     - ``rst_line_n``, ``frag_valid``, ``frag_ready``, ``frag_data[0]`` to
+       ``[31]``, ``frag_desc[0]`` to ``[75]``
+     - Metal3
+   * - East
+     - y = 266.28, the middle of the core's height
+     - ``clk_line``
+     - Metal3
+   * - East
+     - y = 5.78 to 261.49, south of the clock
+     - ``frag_desc[76]`` to ``[99]``, ``cfg_port_enable[0]`` to ``[3]``,
+       ``cfg_window_base[0]`` to ``[47]``, ``sweep_busy``, then bits 0 to 3
+       of ``event_hec_corrected``, ``event_hec_uncorrectable``,
+       ``event_window_miss``, ``event_fcs_error``, ``event_truncated`` and
+       ``event_overflow``, then ``scan_en``, ``test_mode``, ``scan_in[0]`` to
+       ``[3]``, ``scan_out[0]`` to ``[3]``
+     - Metal3
+
+Level figures
+-------------
+
+The figures of the newest recorded layouts, those of the flow of commit
+cdd2e69, come from the sign-off record that ``signoff run --record`` wrote into
+``runs/signoff.csv`` at commit 580ec53, and the partition's power from the same
+record rewritten at commit 660d865 with the partition's own bench. That record
+did not run the drop check, so the IR drop of these layouts was not measured,
+and no hold-buffer area was recorded for them. Their utilization is that of the
+layout check on the same layouts (specification, Outline at RTL freeze). The
+earlier layouts of run ``top_726eabd``, with partitions 1768.80 um wide on a die
+of 3720 x 2230 um, went through the full sign-off of ``runs/signoff_acfe765.rst``
+(commit 3f406f0). The drop limits are the ``ir_drop_pct`` of each level's
+sign-off limits and the others those of ``checks/targets.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Figure
+     - Limit
+     - Partition, commit 580ec53
+     - Top, commit 580ec53
+     - Partition, run ``top_726eabd``
+     - Top, run ``top_726eabd``
+   * - Static IR drop, worst supply net
+     - 1.0% in the partition, 1.9% in the top
+     - not measured
+     - not measured
+     - 0.114%
+     - 0.086%
+   * - Power, workload run, typical corner
+     - reported
+     - 48.11 mW (commit 660d865)
+     - 146.12 mW
+     - 49.94 mW
+     - 342.3 mW, each partition counted with its own run's figure
+   * - Utilization
+     - 62%, within 3 points
+     - 64.7%
+     - 73.9%
+     - 83.3%
+     - 71.2%
+   * - Channels between partitions
+     - 30 um at most
+     - does not apply
+     - not measured, 25.00 um in the plan
+     - does not apply
+     - 25 um
+   * - Hold-buffer area, share of cell area
+     - under 2%
+     - not measured
+     - not measured
+     - 0.44%
+     - 1.01%
+
+The record of commit 580ec53 does not show whether the top's 146.12 mW counts
+the four partitions.
+
+Partition port budgets
+----------------------
+
+Every signal between a partition and the top, other than the framer ports, is
+registered on both sides. In the top these are the boundary registers of each
+partition, the register file and the leaves of the line reset tree. A path
+across the boundary therefore has one period of 6.43 ns for the launching
+register, the wire from the partition's east pins to the top's logic, and the
+capturing register. The constraints allow 1.0 ns for that wire and split the
+5.43 ns left evenly, 2.715 ns to each side. The delay outside a partition port
+is the top's share and the wire, 3.715 ns, which is set at 3.7 ns and leaves the
+partition 2.73 ns from its clock to an output pin or from an input pin to its
+register. Each level's own timing takes the 0.19 ns setup uncertainty from its
+share. The framer ports pass the top without a register, so their outside delay
+is the top's 2.9 ns at its own pins and 0.1 ns of top port buffer and wire. The
+least outside delay is a top flop's clock-to-output with no wire, 0.1 ns into
+the partition and 0.0 ns out of it.
+
+The budgets below are those of ``constraints/ure_partition.ports.sdc``, used in
+both modes. They count from the mean clock arrival at the partition's registers,
+with a ``sg13g2_buf_2`` driving every input and 20 fF on every output. The
+specification (Clocks, Partition port budgets) takes the setup uncertainty and a
+clock-to-output off the period before the split, which gives 3.45 ns out and
+3.79 ns in. The constraints, which the layouts and sign-off use, do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 11 11 12 24
+
+   * - Ports
+     - Dir
+     - Outside, max (ns)
+     - Outside, min (ns)
+     - Partition's part (ns)
+     - Outside part
+   * - ``framer_*``
+     - in
+     - 3.0
+     - 0.1
+     - 3.43
+     - Top's 2.9 ns and 0.1 ns of top buffer and wire
+   * - ``rst_line_n``, ``frag_ready``, ``cfg_port_enable``, ``cfg_window_base``
+     - in
+     - 3.7
+     - 0.1
+     - 2.73
+     - Top register's 2.715 ns and 1.0 ns of wire
+   * - ``frag_valid``, ``frag_data``, ``frag_desc``, ``sweep_busy``, ``event_*``
+     - out
+     - 3.7
+     - 0.0
+     - 2.73
+     - 1.0 ns of wire and the top register's 2.715 ns
+   * - ``scan_in[3:0]``
+     - in
+     - 3.7
+     - 0.1
+     - 2.73
+     - As the fragment inputs
+   * - ``scan_out[3:0]``
+     - out
+     - 3.7
+     - 0.0
+     - 2.73
+     - As the fragment outputs
+
+Note that chains 0 to 15 run from the top's south pins to the partitions and
+back without a top register. For them the 3.7 ns is only the partition's share
+of the path, which the top times in full through the partition's timing view
+against its own scan port budgets.
+
+Timing exceptions
+-----------------
+
+The constraints hold the exceptions below, each with the reason written beside
+it. The sign-off record of commit 580ec53 counts 4 in the partition, with no
+endpoint under them, and 10 in the top, with 346 endpoints under them. The
+partition has no exception other than its case analysis. In shift mode the
+reset ports of the top carry no exception. The tester moves them only between
+shifts, and no synchronizer is in their path, so they are timed as inputs of
+their clocks at the 40 ns period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 10 38
+
+   * - Exception
+     - File
+     - Mode
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``ure_partition.func.sdc``, ``ure_top.func.sdc``
+     - func
+     - Scan flops take their functional input.
+   * - ``set_case_analysis 0`` on ``test_mode``
+     - ``ure_partition.func.sdc``, ``ure_top.func.sdc``
+     - func
+     - The test bypasses of the clock gates and reset synchronizers are off.
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - ``ure_partition.shift.sdc``, ``ure_top.shift.sdc``
+     - shift
+     - Every scan flop takes its scan input.
+   * - ``set_case_analysis 1`` on ``test_mode``
+     - ``ure_partition.shift.sdc``, ``ure_top.shift.sdc``
+     - shift
+     - Clock gates are open and the reset synchronizers bypassed.
+   * - ``set_max_delay 6.43 -ignore_clock_latency`` from ``rst_line_n`` and
+       ``rst_fabric_n``
+     - ``ure_top.func.sdc``
+     - func
+     - Both resets are asserted asynchronously and released through a reset
+       synchronizer, so the release needs only a bound of one line period and
+       no hold check.
+   * - ``set_false_path -hold`` from ``rst_line_n`` and ``rst_fabric_n``
+     - ``ure_top.func.sdc``
+     - func
+     - Hold is left to the reset synchronizers.
+   * - ``set_max_delay 6.43 -ignore_clock_latency`` from ``clk_line`` to
+       ``clk_fabric``
+     - ``ure_top.ports.sdc``
+     - func, shift
+     - Every path between the two clocks ends in a two-stage synchronizer or
+       in a request and acknowledge handshake, so it is bounded by one line
+       period and skew is not counted.
+   * - ``set_max_delay 6.43 -ignore_clock_latency`` from ``clk_fabric`` to
+       ``clk_line``
+     - ``ure_top.ports.sdc``
+     - func, shift
+     - The same bound, fabric to line.
+   * - ``set_false_path -hold`` from ``clk_line`` to ``clk_fabric``
+     - ``ure_top.ports.sdc``
+     - func, shift
+     - The synchronizers sample asynchronously, so the crossings have no hold
+       check.
+   * - ``set_false_path -hold`` from ``clk_fabric`` to ``clk_line``
+     - ``ure_top.ports.sdc``
+     - func, shift
+     - The same, fabric to line.
+
+Clock domain crossings
+----------------------
+
+Only the top has two clocks. The crossings between ``clk_line`` and
+``clk_fabric`` carry the register accesses, as a request and acknowledge
+handshake, and the interrupt. Each is listed with its scheme in the top's
+sign-off configuration, whose crossings check holds the final netlist to it, and
+each is bounded as in `Timing exceptions`_. The synchronizer is ``ure_sync``,
+two flops on the receiving clock that the receiving domain's reset clears. The
+reset ports are listed there too, under their own scheme, in functional mode
+only, since test mode bypasses their synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Signals
+     - Direction
+     - Scheme
+     - Synchronization
+   * - ``u_ahb.request``
+     - fabric to line
+     - ``synchroniser``
+     - ``u_regs.u_request_sync``. The request level is held until the
+       acknowledge returns.
+   * - ``u_regs.acknowledge``, ``u_regs.line_ready``
+     - line to fabric
+     - ``synchroniser``
+     - ``u_ahb.u_sync``, two bits. The synchronized ``line_ready`` leaves a
+       fabric reset high, so that an access right after a fabric reset alone
+       is not refused.
+   * - ``u_regs.irq_line``
+     - line to fabric
+     - ``synchroniser``
+     - ``u_irq_sync``, whose output is ``irq``
+   * - ``u_ahb.request_address``, ``u_ahb.request_write``,
+       ``u_ahb.request_data``
+     - fabric to line
+     - ``qualified``
+     - Held by the fabric side from before its request rises until the
+       acknowledge returns. The line side copies them once its synchronized
+       request is high.
+   * - ``u_regs.response_data``, ``u_regs.response_error``
+     - line to fabric
+     - ``qualified``
+     - Set before the acknowledge rises and held while it is high. The fabric
+       side takes them in the cycle in which its synchronized acknowledge
+       shows.
+   * - ``rst_line_n``
+     - port to line
+     - ``reset``
+     - The two-stage synchronizer of ``u_line_reset`` (``ure_top_reset``),
+       then its region and leaf flops
+   * - ``rst_fabric_n``
+     - port to fabric
+     - ``reset``
+     - ``u_fabric_reset`` (``ure_reset_sync``), two stages
 
 Hand-off views
 --------------
@@ -160,8 +635,8 @@ final, abstract and views stages that it came from. Nothing under
      - ``LEVEL.lef``
      - Abstract with the outline, the signal pins with their antenna figures,
        the VDD and VSS pins, and obstructions over every layer in use. The
-       top's leaves TopMetal2 open between its supply straps. Its pins lie on
-       the edges that the pin table of :doc:`specification` gives.
+       top's leaves TopMetal2 open between its supply straps. Its pins are
+       those of `Pins`_.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - One cell a corner, each written in a session of its own from the
