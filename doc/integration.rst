@@ -430,10 +430,8 @@ the partition and 0.0 ns out of it.
 
 The budgets below are those of ``constraints/ure_partition.ports.sdc``, used in
 both modes. They count from the mean clock arrival at the partition's registers,
-with a ``sg13g2_buf_2`` driving every input and 20 fF on every output. The
-specification (Clocks, Partition port budgets) takes the setup uncertainty and a
-clock-to-output off the period before the split, which gives 3.45 ns out and
-3.79 ns in. The constraints, which the layouts and sign-off use, do not.
+with a ``sg13g2_buf_2`` driving every input and 20 fF on every output, as the
+specification derives them (Clocks, Partition port budgets).
 
 .. list-table::
    :header-rows: 1

@@ -602,20 +602,19 @@ that wire. Budgets count from the mean clock arrival at the registers.
      - ns
    * - Period
      - 6.43
-   * - Setup uncertainty
-     - −0.19
-   * - Clock-to-output of the launching flop, slow corner
-     - −0.33
    * - Wire between the levels
      - −1.00
    * - Left for the two sides
-     - 4.91
+     - 5.43
    * - Each side, split evenly
-     - 2.455
+     - 2.715
 
-The launching side has 2.455 ns after its clock-to-output to reach its edge, and
-the capturing side has 2.455 ns from its edge to its register, setup included.
-The partition's constraints follow from this split.
+Each side's share holds its own part of the path, so the launching side's
+clock-to-output and the setup uncertainty are counted inside the share of the
+level whose timing sees them. The delay outside a partition port is the other
+side's 2.715 ns and the wire, 3.715 ns, set at 3.7 ns in both directions. The
+partition's constraints (``constraints/ure_partition.ports.sdc``) follow from
+this split.
 
 .. list-table::
    :header-rows: 1
@@ -626,13 +625,13 @@ The partition's constraints follow from this split.
      - Delay, min
      - Partition's part
    * - ``frag_valid``, ``frag_data``, ``frag_desc``, ``sweep_busy``, ``event_*`` (output)
-     - 3.45 ns
+     - 3.7 ns
      - 0.0 ns
-     - 2.79 ns from clock to pin
+     - 2.73 ns from clock to pin, uncertainty included
    * - ``frag_ready``, ``cfg_port_enable``, ``cfg_window_base``, ``rst_line_n`` (input)
-     - 3.79 ns
+     - 3.7 ns
      - 0.1 ns
-     - 2.45 ns from pin to register
+     - 2.73 ns from pin to register, setup and uncertainty included
    * - ``framer_*`` (input)
      - 3.0 ns
      - 0.1 ns
@@ -898,7 +897,7 @@ in a column against that edge.
 
 The channels between the SRAM pairs are closed on the east by the die's edge,
 so their cells route out to the west only. Global placement fills the rows over
-the SRAM column to half density at most. Filled like the open rows, the
+the SRAM column, and a band 50 um wide west of it, to 30% density at most. Filled like the open rows, the
 channels' mouths overflowed by 397 tracks (run ``top_3720_c88b47f``).
 
 A strip of rows 7.68 um wide runs down the west edge of the core, west of the
