@@ -415,27 +415,31 @@ Review of the first sign-off pass
        stages never stall. A skid FIFO that overflows behind a long low
        ``frag_ready`` counts each lost word in ``INGRESS_OVERFLOW`` and closes
        the cut fragment with an error.
-     - partition bench: drain, overflow, traffic and skid
-     - drain and overflow pass; the backpressure run's first phase offers more
-       than 12-word skid FIFOs absorb and fails, listed
+     - partition bench: traffic, skid, drain, backpressure and overflow, in
+       the partition's own sign-off bench
+     - fixed in commit 8d9eb42; every run passes in the partition's sign-off
+       bench
    * - C3
      - A fault of both legs of a pair, then new frames on leg 1 within about
        560 cycles. Leg 1's closing pass waits for leg 0's and then closes the
        copies that leg 1 opened after its own fault, so those frames are lost.
      - serious
      - The closing passes are mended so that a copy opened after its leg's
-       fault is not closed by that fault's pass.
-     - fault_restart
-     - open, listed
+       fault is not closed by that fault's pass (the two-leg closing round,
+       commit 8796660, and the Murphi model of the closing pass).
+     - fault_restart, now a part of the faults run
+     - fixed; passes in sign-off's bench
    * - C4
      - ``signoff run --release`` counts no extra bench. The partition's own
        bench is the top's, with which its mutants are 80% and 80%, under the
        bar of 26 of 30.
      - moderate
-     - Once every partition bench run passes, the partition bench becomes the
-       partition's own bench and the top's bench its extra bench.
-     - partition sign-off run with each bench
-     - open
+     - The partition bench is the partition's own sign-off bench, and the
+       top's bench runs in the top's sign-off only (commits 4e10215 and
+       e148aea).
+     - partition sign-off run with its own bench: 28 of 30 and 18 of 20
+       mutants caught
+     - fixed
    * - C5
      - Placement repaired against the platform's copy of the 1P SRAM view,
        whose output capacitance limit is 6.4e-14 pF, while global route, ECO

@@ -34,7 +34,11 @@ export PIN_LAYER_VERTICAL = Metal4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PDN_SCRIPT = flow/pdn_top.tcl
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4-TopMetal1 0.1
+# Global routes reach about 30% of each layer's tracks, and with 0.4, 0.2
+# and 0.1 held back the last repairs left 6 edges over by a track each, all
+# with free tracks. Holding back less took that to one edge, beside the
+# engines' gated clock buffers, with clean detailed routes.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4-TopMetal1 0.0
 
 # placement, with the top's eight scan chains stitched after global
 # placement: seven on the line clock and one on the fabric clock; chains 0
@@ -80,7 +84,9 @@ export ECO_ROUNDS = 3
 # last full route, which can move a weak gate onto a detour round an SRAM.
 export GRT_REPAIR_ROUNDS = 2
 export GRT_FINAL_REPAIR = 1
-export ROUTE_OVERFLOW = 20
+# One edge beside engine 3's gated clock buffers stays one track over
+# (runs/top_grt_overflow.rst).
+export ROUTE_OVERFLOW = 1
 
 # abstract: the chip routes over the top on TopMetal2 between the supply
 # straps, which stay in the abstract as its supply pins

@@ -59,3 +59,7 @@ grt_density_40,ure_top,67fed3c; column and 50 um band at 40%; two rounds,grt,-0.
 grt_mouth_80,ure_top,67fed3c; column and 80 um band at 40%; two rounds,grt (setup -0.11 stops routing),-0.11,-0.27,0.10,25,not run,2102133,not run,top_kit_views.rst
 grt_density_30,ure_top,67fed3c; column and 50 um band at 30%; two rounds,final (route from 4 tracks; ECO; fill; GDS),0.28,0.00,0.14,4,0,2126920,not run,top_kit_views.rst
 grt_density_20,ure_top,3e9f394 (partition handshake); column and 50 um band at 20%,grt,-0.03,-0.09,0.10,9,not run,2083143,not run,top_kit_views.rst
+top_3b616d5,ure_top,1a6b530; adjustments 0.4 0.2 0.1,final,0.09,0.00,0.14,6,0,2154077,73.9,top_grt_overflow.rst
+adj_upper_0,ure_top,1a6b530; adjustments 0.4 0.2 0.0,final,0.28,0.00,0.14,4,0,2165548,not run,top_grt_overflow.rst
+adj_m2_03,ure_top,1a6b530; adjustments 0.3 0.2 0.0,final,0.24,0.00,0.14,2,0,2159172,not run,top_grt_overflow.rst
+adj_m2_03_m3_01,ure_top,1a6b530; adjustments 0.3 0.1 0.0,final,0.29,0.00,0.14,1,0,2169828,not run,top_grt_overflow.rst
