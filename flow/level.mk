@@ -254,14 +254,16 @@ layout-gate-cases:
 	  > build/layout_gate_truncated.txt; test $$? -eq 2
 
 # small pictures of the final layout, drawn by OpenROAD without a display,
-# and of its placement before fill with the wires hidden
+# and of its placement before fill with the wires hidden. Cells narrower
+# than a pixel are not drawn, so the placement is drawn at 2 um a pixel.
+PLACEMENT_PICTURE_RESOLUTION = 2.0
 .PHONY: picture
 picture: final
 	mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/final.def PICTURE=doc/images/$(DESIGN).png \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -exit -no_init flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/eco/eco.def PICTURE=doc/images/$(DESIGN)_placement.png \
-	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_NETS=hidden openroad -exit -no_init flow/picture.tcl
+	  PICTURE_RESOLUTION=$(PLACEMENT_PICTURE_RESOLUTION) PICTURE_NETS=hidden openroad -exit -no_init flow/picture.tcl
 
 # the level's run through placement against tb/pending; the stage reached
 # goes to build/ci/LEVEL.place for the early and floorplan checks
