@@ -1,8 +1,5 @@
 name,figure,value
 ure_partition,bench_cycles,10000
-ure_partition,bench_line_bytes_per_cycle,16
-ure_partition,bench_max_latency_cycles,42
-ure_partition,bench_offset_line_bytes_per_cycle,16
 ure_partition,bench_partition_bytes_per_cycle,4
 ure_partition,cell_area_um2,459206
 ure_partition,core_area_um2,1.12255e+06
