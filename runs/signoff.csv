@@ -18,16 +18,16 @@ ure_top,bench_line_bytes_per_cycle,16
 ure_top,bench_max_latency_cycles,42
 ure_top,bench_offset_line_bytes_per_cycle,16
 ure_top,bench_partition_bytes_per_cycle,4
-ure_top,cell_area_um2,2.18978e+06
+ure_top,cell_area_um2,2.17579e+06
 ure_top,core_area_um2,9.04656e+06
 ure_top,die_area_um2,9.13693e+06
 ure_top,excepted_endpoints,346
 ure_top,exceptions,10
-ure_top,hold_slack_ns,0.118973
+ure_top,hold_slack_ns,0.117992
 ure_top,max_delays_ns,6.43
 ure_top,period_ns,6.43
-ure_top,power_mw,146.118
-ure_top,setup_slack_ns,0.167677
-ure_top,synth_cells,96128
+ure_top,power_mw,335.14
+ure_top,setup_slack_ns,0.09367
+ure_top,synth_cells,94669
 ure_top,timed_endpoints,91430
-ure_top,wire_length_um,7.56191e+06
+ure_top,wire_length_um,7.65586e+06
