@@ -34,7 +34,8 @@ signoff: final-partition abstract-partition final-top
 # whose check passes fails
 PROJECT_CHECKS := flat_timing:check-flat-timing layout_targets:check-layout topmetal2_spacing:check-topmetal2 \
   reset_x:check-reset-x reset_x_netlist:check-reset-x-netlist \
-  equivalence_partition:check-equiv-partition equivalence_top:check-equiv-top bench_runs:check-bench-runs
+  equivalence_partition:check-equiv-partition equivalence_top:check-equiv-top bench_runs:check-bench-runs \
+  scan_shift_partition:scan-shift-partition scan_shift_top:scan-shift-top
 .PHONY: project-checks
 project-checks:
 	mkdir -p $(CHECKS)/logs

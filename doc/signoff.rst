@@ -54,6 +54,12 @@ be read, so a check that can't run never passes.
        stood beside the twelve (``short_frames``, ``fault_restart``,
        ``closing_pass``, ``packer_ends``) are parts of the faults,
        backpressure and recovery runs (testbench notes, Runs in parts)
+   * - ``scan-shift-partition``, ``scan-shift-top``
+     - ``flow/scan_shift.py``
+     - A pattern shifted through every scan chain of each level's final
+       netlist, the top's through the partitions' netlists, with no bit lost
+       or changed. ``scan-shift-cases`` shows it failing on a chain broken at
+       one flop
 
 Flat timing
 -----------
