@@ -951,16 +951,18 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen at commit 67fed3c. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Three have followed:
+report, a review or a failing test, named in its commit. Four have followed:
 the partition's valid/ready handshake (commit 8d9eb42, the partition bench's
 drain and overflow runs), the engine's two-leg closing round (commit 8796660,
-the top bench's ``fault_restart``), and the depth of the partition's output
-buffer (commit 3e9f394). The outline below is the one on which both levels
+the top bench's ``fault_restart``), the depth of the partition's output
+buffer (commit 3e9f394), and the end with abort of an untagged continuation
+on the leg that may not pass it (commit 1a6b530, the workload run with seeds
+2, 6 and 8). The outline below is the one on which both levels
 route and meet timing on that RTL. The partition is sized within 3 points of
 62% and within its die-area goal. The top misses the 7 mm² die, the 1.4:1
 aspect and the 62% utilization, because its logic does not fit (`Budget for
 the 7 mm² die`_). The utilization figures come from the layout check on the
-final layouts of the flow of commit cdd2e69.
+final layouts of the flow of commit b5ff158.
 
 .. list-table::
    :header-rows: 1
@@ -982,7 +984,7 @@ final layouts of the flow of commit cdd2e69.
      - 10 um on the pin edge, 5 um elsewhere
      - 10 um on the pin edge, 5 um elsewhere
    * - Utilization at the final layout
-     - 73.9%
+     - 73.4%
      - 64.7%
 
 Utilization and area
@@ -1425,7 +1427,7 @@ Open points
        depend on. Fitting the die needs a change of the architecture, such as
        shared packer storage or the side bits in the output FIFO's SRAMs, with
        its own design review. Until then the die is 4097.28 x 2230 um
-       (9.14 mm²), where the top routes with 73.9% of its rows filled.
+       (9.14 mm²), where the top routes with 73.4% of its rows filled.
    * - Cut frames
      - Each pair's filter drops the engine's later words of the last two cut
        frames. A third cut frame of a pair whose words are still in the
