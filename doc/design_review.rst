@@ -400,9 +400,13 @@ Review of the first sign-off pass
        for the 7 mm² die). Every large store of the top (packers, engines,
        side FIFO) must shrink, which needs a change of the architecture with
        its own review. The partitions are laid out on their final outline at
-       64.7%, within their die-area goal of 1.15 mm².
+       64.7%, within their die-area goal of 1.15 mm². One such change is
+       written and reviewed (`Review of the top architecture for the 7 mm²
+       die`_), and comes to about 1.39 mm², so it also misses the budget. It
+       is not built.
      - layout check on the final layouts (``layout_targets``)
-     - open, listed
+     - open, listed: the top at 73.4% on a die of 9.137 mm² (layouts of
+       commit b5ff158)
    * - C2
      - The partition drops every framer byte presented in the cycle after one
        with ``frag_ready`` low, and loses the words in flight behind it, so the
@@ -448,9 +452,12 @@ Review of the first sign-off pass
      - moderate
      - Every stage reads the kit's views. The top's SRAM column and a 50 um
        band west of it are placed to 30% density, which took the top's
-       global-route overflow on the new outline from 53 to 4 tracks.
-     - runs in ``runs/top_kit_views.rst``
-     - top places at +0.27 ns; 4 tracks of overflow left, listed
+       global-route overflow on the new outline from 53 to 4 tracks. Less
+       routing capacity held back then took it from 6 tracks, after the
+       engine's closing round, to one.
+     - runs in ``runs/top_kit_views.rst`` and ``runs/top_grt_overflow.rst``
+     - fixed for the views; one track of overflow left beside engine 3's
+       gated clock buffers, from which detailed routing starts
 
 Review of the top architecture for the 7 mm² die
 ------------------------------------------------
