@@ -508,9 +508,18 @@ module ure_tb;
       end
     end
     finish_traffic();
+    for (int pair = 0; pair < 8; pair++) $display("ure_tb: pair %0d's worst byte took %0d cycles", pair, env.max_latency_pair[pair]);
     $display("FIGURE max_latency_cycles %0d", env.max_latency);
     env.check(env.max_latency <= 44, $sformatf("a payload byte took %0d cycles, the specification allows 44", env.max_latency));
     env.check(env.max_latency > 0, "no latency measured");
+
+    // every pair's words pass through the same stages without a stall, so every pair's worst byte
+    // takes the same number of cycles
+    for (int pair = 1; pair < 8; pair++) begin
+      env.check(env.max_latency_pair[pair] == env.max_latency_pair[0],
+                $sformatf("pair %0d's worst byte took %0d cycles, pair 0's %0d", pair, env.max_latency_pair[pair],
+                          env.max_latency_pair[0]));
+    end
   endtask
 
   task automatic test_faults();
@@ -2311,6 +2320,7 @@ module ure_tb;
     env.east_words = 0;
     env.last_east_cycle = 0;
     env.max_latency = 0;
+    foreach (env.max_latency_pair[pair]) env.max_latency_pair[pair] = 0;
     ready_random = 1'b0;
     ready_percent = 100;
     ready_hold_low = 1'b0;

@@ -337,6 +337,7 @@ package ure_tb_pkg;
     longint east_words;
     longint last_east_cycle;
     int max_latency;
+    int max_latency_pair[8];
     int onu_count[8];
     int onu_index[8][MAX_ONUS];
     int next_seq[int];
@@ -604,6 +605,9 @@ package ure_tb_pkg;
       for (int i = 0; i < record.present.size() && i < f.length(); i++) begin
         if (f.arrival[i] >= 0 && int'(record.present[i] - f.arrival[i]) > max_latency) begin
           max_latency = int'(record.present[i] - f.arrival[i]);
+        end
+        if (f.arrival[i] >= 0 && int'(record.present[i] - f.arrival[i]) > max_latency_pair[pair]) begin
+          max_latency_pair[pair] = int'(record.present[i] - f.arrival[i]);
         end
       end
     endfunction
