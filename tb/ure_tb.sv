@@ -1279,7 +1279,9 @@ module ure_tb;
   // apart, whose visits come 128 cycles apart, so that each bad frame ends against its own entry's
   // visit. Pair 2k + 1 is visited a cycle after pair 2k and ends 2 cycles after it, so that the two
   // pairs of an engine take the odd and even steps. The frame's length changes in whole ingress words
-  // only, since the end word leaves the partition on a word boundary.
+  // only, since the end word leaves the partition on a word boundary. Each pair also has a frame of
+  // leg 0 open between its fragments over the pass, which leg 1's pass must leave alone (recovery
+  // chapter, Faults and Type-B), so its rest, sent after the pass, must be delivered.
   task automatic closing_pass();
     localparam int PASSES = 5;
     localparam int STREAMS = 4;
@@ -1289,7 +1291,10 @@ module ure_tb;
     int ended[$];
     int next[$];
     int step[$];
-    first_offset = -24;
+    int waiting[$];
+    // the first bad frame ends 4 cycles before leg 1's fault. Ends that start 14 or more cycles before
+    // it met no visit on the present RTL, and from 2 cycles before it the longest frames do not fit
+    first_offset = -4;
     if ($value$plusargs("closing_offset=%d", first_offset)) begin
     end
     standard_config(8'hFF);
@@ -1300,6 +1305,11 @@ module ure_tb;
       first = opened.size();
       env.align_ports(0, 15, 40);
       for (int pair = 0; pair < 8; pair++) begin
+        // leg 0's frame open between its fragments over leg 1's pass
+        waiting.push_back(env.new_frame(pair, 36 + pass, 64, 1'b1, 1'b0, 1000 * pass + pair));
+        void'(env.push_burst(2 * pair, '{piece(waiting[$], 0, 24, 1'b0)}));
+        env.align_ports(2 * pair, 2 * pair + 1, 0);
+
         for (int stream = 0; stream < STREAMS; stream++) begin
           int seq;
           int round;
@@ -1335,6 +1345,7 @@ module ure_tb;
       // the pass visits 512 entries; the next frames come after it and well before the next pass
       env.align_ports(0, 15, 300);
       for (int pair = 0; pair < 8; pair++) begin
+        void'(env.push_burst(2 * pair, '{piece(waiting[8 * pass + pair], 24, 40, 1'b1)}));
         for (int stream = 0; stream < STREAMS; stream++) begin
           void'(env.push_burst(2 * pair, '{env.whole(next[first + STREAMS * pair + stream])}));
         end
@@ -1346,7 +1357,12 @@ module ure_tb;
                 $sformatf("frame %0d (pair %0d index %0d), after a bad end %0d cycles from leg 1's fault, not delivered",
                           next[n], env.frames[next[n]].pair, env.frames[next[n]].index, step[n]));
     end
-    expect_delta(CNT_FRAMES_DELIVERED, 2 * next.size());
+    foreach (waiting[n]) begin
+      env.check(env.frames[waiting[n]].delivered == 1,
+                $sformatf("frame %0d (pair %0d index %0d), open on leg 0 over leg 1's closing pass, not delivered",
+                          waiting[n], env.frames[waiting[n]].pair, env.frames[waiting[n]].index));
+    end
+    expect_delta(CNT_FRAMES_DELIVERED, 2 * next.size() + waiting.size());
     expect_delta(CNT_FRAMES_ABORTED, next.size());
     expect_delta(CNT_FCS_ERRORS, next.size());
     expect_delta(CNT_LEG_FAULTS, env.leg_fault_edges - fault_edges);
