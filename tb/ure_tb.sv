@@ -2199,6 +2199,109 @@ module ure_tb;
     closing_pass();
   endtask
 
+  // Frame f1's source moves to leg 1 for its tail, and leg 0 brings the stream's next frame f2 right
+  // behind it, while pbm_ready stalls. Leg 0 either ends its fragment before the tail or has its burst
+  // cut there. All eight pairs run a case in each round, a few cycles apart, so that the tails meet
+  // in the arbiter.
+  localparam int MOVE_ROUNDS = 24;
+  localparam int MOVE_LAG = 20;
+  localparam int MOVE_STALL_DELAY = 30;
+
+  task automatic test_source_move();
+    int stall_lengths[6];
+    int first[$];
+    int next[$];
+    bit cut_form[$];
+    int after[$];
+    int tail_words[$];
+    int cases[2][3];
+    int on_leg0[2][3];
+    int cuts;
+    stall_lengths = '{100, 1, 100, 4, 100, 24};
+    standard_config(8'hFF);
+    counter_snapshot();
+    cuts = 0;
+    foreach (cases[form, words]) begin
+      cases[form][words] = 0;
+      on_leg0[form][words] = 0;
+    end
+
+    for (int round = 0; round < MOVE_ROUNDS; round++) begin
+      longint base;
+      longint tail_end;
+      bit cut;
+      int words;
+      int stall;
+      cut = round % 2;
+      words = 1 + (round / 2) % 3;
+      stall = stall_lengths[(round + round / 6) % 6];
+      env.align_ports(0, 15, 40);
+      base = env.line_cycle + 1 + env.port_queue[0].size();
+      tail_end = -1;
+      for (int pair = 0; pair < 8; pair++) begin
+        int f1;
+        int f2;
+        int head;
+        int tail;
+        int margin;
+        longint last_byte;
+        head = 64 + (3 * pair + round) % 8;
+        tail = 16 * (words - 1) + 8 + (pair + round) % 5;
+        margin = cut ? (2 * pair + round / 2) % 16 : 8 + (pair + round / 2) % 8;
+        env.push_idle(2 * pair, pair % 4);
+        env.push_idle(2 * pair + 1, pair % 4);
+        env.source_move_case(pair, 16 + round, head, tail, (pair + round / 2) % 2 == 1, cut, margin, MOVE_LAG, f1, f2);
+        first.push_back(f1);
+        next.push_back(f2);
+        cut_form.push_back(cut);
+        after.push_back(cut ? margin : margin + 6 + env.frames[f2].seq_offset());
+        tail_words.push_back(words);
+        last_byte = base + pair % 4 + MOVE_LAG + 4 + head + tail;
+        if (tail_end < 0 || last_byte < tail_end) tail_end = last_byte;
+      end
+      if (cut) cuts += 8;
+
+      // stall while the tails wait to leave
+      while (env.line_cycle < tail_end + MOVE_STALL_DELAY) @(posedge clk_line);
+      ready_hold_low = 1'b1;
+      wait_cycles(stall);
+      ready_hold_low = 1'b0;
+    end
+    finish_traffic();
+
+    // f1 opened by leg 0, and f2 on leg 0's stream once decided after f1's end
+    foreach (first[n]) begin
+      tb_frame f1;
+      tb_frame f2;
+      f1 = env.frames[first[n]];
+      f2 = env.frames[next[n]];
+      cases[cut_form[n]][tail_words[n] - 1]++;
+      if (f1.delivered > 0) begin
+        env.check(f1.delivered_leg == 0, $sformatf("frame %0d (pair %0d index %0d) not delivered on leg 0's stream",
+                                                   f1.id, f1.pair, f1.index));
+      end
+      if (f2.delivered > 0 && f2.delivered_leg == 0) on_leg0[cut_form[n]][tail_words[n] - 1]++;
+      if (f2.delivered > 0 && after[n] >= bench_env::OPEN_FRAME_GUARD) begin
+        env.check(f2.delivered_leg == 0,
+                  $sformatf("frame %0d (pair %0d index %0d), its sequence %0d cycles after leg 1's end of the frame before it, not on leg 0's stream",
+                            f2.id, f2.pair, f2.index, after[n]));
+      end
+    end
+    for (int form = 0; form < 2; form++) begin
+      string name;
+      name = form ? "leg 0 cut" : "leg 0's fragment end";
+      for (int words = 1; words <= 3; words++) begin
+        $display("ure_tb: %s, %0d-word tails: %0d cases, the next frame on leg 0's stream in %0d",
+                 name, words, cases[form][words - 1], on_leg0[form][words - 1]);
+      end
+    end
+    expect_delta(CNT_FRAMES_DELIVERED, 2 * first.size());
+    expect_delta(CNT_TRUNCATED, cuts);
+    expect_quiet_counters('{CNT_FRAMES_ABORTED, CNT_ROGUE, CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE,
+                            CNT_WINDOW_MISS, CNT_OVERSIZE, CNT_AGE_EXPIRED, CNT_FIFO_FULL_ABORTS, CNT_LEG_FAULTS,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
   // stimulus and expected east frames made by the reference model
   localparam int REPLAY_CYCLES = 16384;
   localparam int REPLAY_WORDS = 65536;
@@ -2391,6 +2494,7 @@ module ure_tb;
       "registers":     test_registers();
       "resets":        test_resets();
       "recovery":      test_recovery();
+      "source_move":   test_source_move();
       "replay":        test_replay();
       default:         env.fail($sformatf("no test named %s", test_name));
     endcase

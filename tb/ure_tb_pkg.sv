@@ -1176,6 +1176,42 @@ package ure_tb_pkg;
       if (leg1.size() > 0) void'(push_burst(2 * pair + 1, leg1));
     endfunction
 
+    // Leg 0 opens f1 and leg 1, lag cycles behind, brings its tail, then leg 0 brings the next frame
+    // f2. With cut set, leg 0's burst ends inside f1 after head bytes and f2 comes in leg 0's next
+    // burst, its sequence byte margin cycles after leg 1's last byte of f1. Otherwise leg 0's fragment
+    // ends after head bytes, leg 1 takes over, and leg 0 sends the tail and f2 margin cycles behind it.
+    function void source_move_case(int pair, int index, int head, int tail, bit vlan, bit cut, int margin,
+                                   int lag, ref int f1, ref int f2);
+      int leg0;
+      int leg1;
+      int seq;
+      int gap;
+      leg0 = 2 * pair;
+      leg1 = 2 * pair + 1;
+      seq = rand_range(0, 65535);
+      f1 = new_frame(pair, index, head + tail, 1'b1, vlan, seq);
+      f2 = new_frame(pair, index, 64, 1'b1, vlan, (seq + 1) & 16'hFFFF);
+
+      // leg 0
+      if (cut) begin
+        void'(push_burst(leg0, '{whole(f1)}, 5 + head, 1'b1));
+        gap = margin + lag + tail - 6 - frames[f2].seq_offset();
+        check(gap >= 0, $sformatf("pair %0d index %0d: no room for f2 %0d cycles after the tail", pair, index, margin));
+        push_idle(leg0, gap);
+        void'(push_burst(leg0, '{whole(f2)}));
+      end else begin
+        void'(push_burst(leg0, '{piece(f1, 0, head, 1'b0)}));
+        push_idle(leg0, margin + lag - 5);
+        void'(push_burst(leg0, '{piece(f1, head, tail, 1'b1), whole(f2)}));
+      end
+
+      // leg 1, with f2 well after leg 0's copy
+      push_idle(leg1, lag);
+      void'(push_burst(leg1, '{whole(f1)}));
+      push_idle(leg1, margin + 30);
+      void'(push_burst(leg1, '{whole(f2)}));
+    endfunction
+
     // bch syndrome of an error pattern; header bit j (1 to 39) weighs x^(j-1), bit 0 is the parity bit
     function logic [11:0] hec_syndrome(logic [39:0] flip);
       logic [11:0] column;
