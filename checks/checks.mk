@@ -47,11 +47,12 @@ project-checks:
 
 # Bench runs beyond sign-off's list of twelve: the workload run with
 # further seeds, which vary the traffic (seeds 2, 6 and 8 once delivered an
-# untagged frame from the leg that may not pass it). Each must pass. The
-# runs that once stood beside the twelve (short_frames, fault_restart,
-# closing_pass, packer_ends) are phases of faults, backpressure and
-# recovery now.
-TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed))
+# untagged frame from the leg that may not pass it), and source_move, in
+# which a frame's source moves to leg 1 for its tail while leg 0 brings the
+# stream's next frame. Each must pass. The runs that once stood beside the
+# twelve (short_frames, fault_restart, closing_pass, packer_ends) are
+# phases of faults, backpressure and recovery now.
+TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed)) source_move
 .PHONY: check-bench-runs
 check-bench-runs:
 	BENCH_OUT=$(CHECKS)/bench_runs tb/run.sh $(TOP_BENCH_RUNS)

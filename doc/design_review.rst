@@ -464,8 +464,9 @@ Review of the top architecture for the 7 mm² die
 
 The change was reviewed from the requirements and the changed specification
 alone. It is not built, so no test covers it yet, and its status is that of the
-plan. The review confirmed the conclusion, that the engines alone take
-0.61 mm², so the 0.40 mm² budget is not reachable with every function kept.
+plan. Case A1 also applies to the present top, and its row names the run that
+covers it there. The review confirmed the conclusion, that the engines alone
+take 0.61 mm², so the 0.40 mm² budget is not reachable with every function kept.
 With the fixes below the change comes to about 1.39 mm² with timing, a die of
 about 4074 x 2230 um (9.09 mm²) at 62%, against the present top's 1.658 mm².
 
@@ -490,8 +491,14 @@ about 4074 x 2230 um (9.09 mm²) at 62%, against the present top's 1.658 mm².
        stream, and so does a zero-byte abort segment. The present packers
        order only the words of one frame across the pair, so the same case
        with up to three queued words is open there too.
-     - a run with a source move and a stall before the next frame (to write)
-     - plan fixed; present RTL not checked
+     - source_move, in the bench runs check: a source move at leg 0's
+       fragment end or at a cut of its burst, tails of 1 to 3 words, the
+       next frame on leg 0 right behind, stalls of 1 to 100 cycles
+     - plan fixed. The present RTL fails source_move on commit 28fd383. Port
+       0's packer sets the next frame's wait when its head arrives and counts
+       port 1's queued words, not the tail bytes still in port 1's
+       accumulator, so the next frame started east before the frame's last
+       word (testbench notes, Source moves)
    * - A2
      - A ring of 56 rows with 6-bit pointers reads full as empty: a frame whose
        last 56 rows wrap the write row onto the read row is sent without its

@@ -48,9 +48,14 @@ be read, so a check that can't run never passes.
        the same RTL
    * - ``check-bench-runs``
      - ``tb/run.sh``
-     - The top bench's workload run with seeds 2 to 8, beyond sign-off's list
-       of twelve runs. On the engine before commit 1a6b530 seeds 2, 6 and 8
-       failed (``runs/workload_untagged_duplicate.rst``). The runs that once
+     - The top bench's workload run with seeds 2 to 8 and its source_move
+       run, beyond sign-off's list of twelve runs. On the engine before
+       commit 1a6b530 seeds 2, 6 and 8 failed
+       (``runs/workload_untagged_duplicate.rst``). The source_move run moves
+       a frame's source to leg 1 for its tail while leg 0 brings the stream's
+       next frame (design review, case A1). It fails on commit 28fd383, where
+       the next frame starts east before the frame's last word, and is listed
+       in ``tb/pending`` (testbench notes, Source moves). The runs that once
        stood beside the twelve (``short_frames``, ``fault_restart``,
        ``closing_pass``, ``packer_ends``) are parts of the faults,
        backpressure and recovery runs (testbench notes, Runs in parts)
