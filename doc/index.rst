@@ -16,6 +16,7 @@ partitions and a top level.
    recovery
    top_architecture
    integration
+   clock_figures
    signoff
    design_review
 
@@ -24,6 +25,7 @@ and resets, with the sizes and margins derived. The interface gives what is seen
 at the ports and registers, fully enough to verify from. The recovery chapter
 gives the recovery protocol and its models. The top architecture chapter gives
 an organization of the top around SRAM stores, with its area against the 7 mm²
-die. The integration chapter lists what the block needs from the chip, the
-sign-off chapter gives the checks that sign it off, and the design review keeps
+die. The integration chapter lists what the block needs from the chip, and the
+clock figures give the flat clock arrivals of the release run. The sign-off
+chapter gives the checks that sign the design off, and the design review keeps
 the faults found in the plan with their fixes and covering tests.

@@ -40,13 +40,11 @@ reset is asserted.
 Clock figures
 ~~~~~~~~~~~~~
 
-The flat timing check times both levels together on their final layouts.
-``make clock-figures RUN=... COMMIT=...`` writes its clock figures for the named
-run and commit into ``doc/clock_figures.rst``, which no run has written yet. The
-figures are held to the limits below. The last column gives the newest flat
-figures on record, on the layouts of run ``top_726eabd``
-(``runs/signoff_acfe765.rst``, commit 3f406f0). None has been recorded on the
-layouts of the flow of commit cdd2e69 or later.
+The flat timing check times both levels together on their final layouts, and
+``make clock-figures RUN=... COMMIT=...`` writes its clock figures for each
+mode and corner into ``doc/clock_figures.rst``, split into the top's tree and
+each partition's. The figures there and below are those of the release run on
+commit 2561a6c (``runs/release_1.0.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -54,20 +52,20 @@ layouts of the flow of commit cdd2e69 or later.
 
    * - Figure
      - Limit
-     - Run ``top_726eabd``
+     - Release run
    * - Insertion delay of ``clk_line``, port to every flop and SRAM clock pin
      - 5.1 ns at most
-     - 2.474 ns slow, 1.092 ns fast
+     - 2.584 ns slow, 1.186 ns fast
    * - Skew of ``clk_line`` over the flops and SRAM clock pins of both levels
      - 0.7 ns at most
-     - 0.624 ns slow, 0.296 ns fast
+     - 0.558 ns slow, 0.283 ns fast
    * - Lead of each SRAM clock pin on its tree's mean flop arrival, slow corner
-     - 0.3 to 0.4 ns
-     - 0.381 to 0.453 ns in the top, four history and two output FIFO SRAMs
-       over 0.4 ns (``runs/top_grt_repair.rst``, commit 6344dac)
+     - 0.3 to 0.4 ns (plan)
+     - 0.323 to 0.436 ns in the top, two pins over 0.4 ns; 0.432 to 0.433 ns
+       at every partition SRAM
    * - Hold slack on the partition-to-top paths
      - 0 ns at least
-     - +0.475 ns slow, +0.187 ns fast, over 632 endpoints
+     - +0.622 ns slow, +0.230 ns fast, over 632 endpoints
 
 Resets
 ------
@@ -354,61 +352,43 @@ edge that ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH`` and
 Level figures
 -------------
 
-The figures of the newest recorded layouts, those of the flow of commit
-cdd2e69, come from the sign-off record that ``signoff run --record`` wrote into
-``runs/signoff.csv`` at commit 580ec53, and the partition's power from the same
-record rewritten at commit 660d865 with the partition's own bench. That record
-did not run the drop check, so the IR drop of these layouts was not measured,
-and no hold-buffer area was recorded for them. Their utilization is that of the
-layout check on the same layouts (specification, Outline at RTL freeze). The
-earlier layouts of run ``top_726eabd``, with partitions 1768.80 um wide on a die
-of 3720 x 2230 um, went through the full sign-off of ``runs/signoff_acfe765.rst``
-(commit 3f406f0). The drop limits are the ``ir_drop_pct`` of each level's
-sign-off limits and the others those of ``checks/targets.toml``.
+The figures below come from the release run on commit 2561a6c
+(``runs/release_1.0.rst``), on the layouts of the flow of commit b5ff158: the
+drop and power from each level's sign-off run, the utilization, channels and
+hold-buffer area from the layout check. The drop limits are the
+``ir_drop_pct`` of each level's sign-off limits and the others those of
+``checks/targets.toml``. The drop is static, with ideal supplies on the
+level's supply pins (TopMetal1 in the partition, TopMetal2 in the top), so the
+chip's own drop to those pins adds to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 28 24 24 24
 
    * - Figure
      - Limit
-     - Partition, commit 580ec53
-     - Top, commit 580ec53
-     - Partition, run ``top_726eabd``
-     - Top, run ``top_726eabd``
+     - Partition
+     - Top
    * - Static IR drop, worst supply net
      - 1.0% in the partition, 1.9% in the top
-     - not measured
-     - not measured
-     - 0.114%
-     - 0.086%
+     - 0.057%
+     - 0.116%
    * - Power, workload run, typical corner
      - reported
-     - 48.11 mW (commit 660d865)
-     - 146.12 mW
-     - 49.94 mW
-     - 342.3 mW, each partition counted with its own run's figure
+     - 48.11 mW
+     - 335.14 mW, each partition counted at its own run's 48.11 mW
    * - Utilization
      - 62%, within 3 points
      - 64.7%
-     - 73.9%
-     - 83.3%
-     - 71.2%
+     - 73.4%
    * - Channels between partitions
      - 30 um at most
      - does not apply
-     - not measured, 25.00 um in the plan
-     - does not apply
-     - 25 um
+     - 25.00 um
    * - Hold-buffer area, share of cell area
      - under 2%
-     - not measured
-     - not measured
-     - 0.44%
-     - 1.01%
-
-The record of commit 580ec53 does not show whether the top's 146.12 mW counts
-the four partitions.
+     - 1.28% (739 cells)
+     - 1.30% (3,878 cells)
 
 Partition port budgets
 ----------------------
