@@ -568,3 +568,54 @@ about 4074 x 2230 um (9.09 mm²) at 62%, against the present top's 1.658 mm².
      - Corrected.
      - none
      - plan fixed
+
+State on release 1.0
+--------------------
+
+Release 1.0 is commit 2561a6c. Its run of ``make signoff`` from a clean
+checkout (``runs/release_1.0.rst``) gives each case the state below. Where a
+case is covered by a bench run, the run passed in that run's bench check, on
+the RTL and in the gate-level simulation of the netlists: the top's twelve runs
+and the partition's ten. The runs ``fault_restart``, ``short_frames``,
+``closing_pass`` and ``packer_ends`` that some rows name are parts of the
+faults, backpressure and recovery runs (testbench notes, Runs in parts).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cases
+     - State on commit 2561a6c
+   * - O1 to O6, E1 to E7, B5, B8, R1 to R6, R8 to R11, C2, C3
+     - Their runs pass, with the workload at the offset D and the latency at
+       42 cycles against 44.
+   * - B1, B3, B7
+     - The synthesis reports and the floorplan check stand as before, and the
+       corners check passes at both levels.
+   * - B2, C1, R7
+     - Open and listed: the top synthesizes to 1.658 mm² against the 0.40 mm²
+       that the 7 mm² die holds at 62%. The top is laid out at 73.4% on
+       9.137 mm², and the partition at 64.7%.
+   * - B4
+     - Measured: insertion delay at most 2.584 ns, skew 0.558 ns over both
+       levels, partition-to-top hold +0.230 ns at the fast corner, hold
+       buffers 1.28% and 1.30% of cell area. The SRAM clock leads are
+       0.432 ns in the partitions and up to 0.436 ns in the top, over the
+       plan's 0.4 ns (``doc/clock_figures.rst``).
+   * - B6
+     - Measured: static IR drop 0.057% in the partition and 0.116% in the top.
+   * - C4
+     - Fixed: the partition passes ``signoff run --release`` with its own
+       bench (28 of 30 and 18 of 20 mutants).
+   * - C5
+     - Fixed for the views. The top's global route ends one track over, and
+       detailed routing starts from it.
+   * - A1
+     - Not covered in the release run. The extra bench run ``source_move``,
+       written after the release, fails on the release RTL (the row of A1).
+   * - A2 to A10
+     - The reorganized top is not built, so these cases stay with its plan.
+
+The flat timing check of the release run also missed setup by 0.153 ns on the
+line-rate scan outputs of chains 3 and 7 in functional mode. That miss is
+listed, with its cause, in the release run's record.
