@@ -1446,6 +1446,16 @@ Open points
        history hole out of order. The backpressure run, with two frames of
        one stream cut in its 3,000-cycle stall, loses no frame on the RTL of
        commit f01c62d and later.
+   * - Frame order at a source move
+     - When a cut of leg 0's burst moves a frame's source to leg 1, leg 0's
+       next frame of the same stream can reach its packer while the frame's
+       tail still fills leg 1's accumulator. The packer's wait counts only the
+       partner's queued words and a closed accumulator of the stream, so the
+       next frame can start east before the frame's last word, and the output
+       path's framing assertion stops the simulation. The bench's
+       ``source_move`` run meets it in 4 of 96 such cases (testbench notes,
+       Source moves). The wait must also count the partner's open
+       accumulator of the stream. The RTL is not changed yet.
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
