@@ -12,126 +12,125 @@ partition, eight history memories and a four-memory output FIFO in the top.
 
 ![Top, final layout](doc/images/ure_top.png)
 
-The picture is the top's final layout at 3720 x 2230 um: the four partitions
-in a column on the west edge, drawn by their abstracts, the top's logic east
-of them and its twelve SRAMs against the east edge. It comes from run
-`top_726eabd` in `runs/top_grt_repair.rst`.
+The picture is the top's final layout at 4097.28 x 2230 um: the four partitions
+in a column on the west edge, drawn by their abstracts, the top's logic east of
+them and its twelve SRAMs against the east edge. `doc/images/ure_top_placement.png`
+shows its placement with the wires hidden, and `doc/images/ure_partition*.png`
+the partition. All four come from `make pictures` on the layouts of commit
+b5ff158, which the release run rebuilt unchanged.
 
-**The design is not signed off.** RTL freeze is declared at commit 67fed3c, with
-the outline in the specification (Floorplan, Outline at RTL freeze). The
-partition's sign-off run gives SIGNOFF PASS. The top's run passes 28 checks,
-among them timing, crossings, DRC, LVS, IR drop, equivalence, rtl, gate-level
-simulation, coverage and levels. Its mutants (25 of 30 caught over all modules,
-26 needed) and its die-area goal are open and listed, and its record check
-failed on four figures that had not been recorded, which `signoff run --record`
-has since written (`runs/signoff_acfe765.rst`). The top's logic does not fit the
-specification's 7 mm² die, so both levels are laid out on a die of 3720 x 2230
-um (8.30 mm², 1.67:1), and both levels' utilization is over the specification's
-62%. Fitting the die needs a change of the architecture
-(`runs/top_area_inventory.rst`). What is closed and what is open is listed below
-and in `tb/pending`, the project's one pending list.
+**The design is not signed off.** Release 1.0 is commit 2561a6c. On it,
+`make signoff` from a clean checkout gave SIGNOFF PASS for the partition and
+SIGNOFF OPEN for the top (cell count, die-area goal and mutants open and
+listed), and `signoff run --release` gave SIGNOFF PASS for the partition and
+SIGNOFF FAIL for the top on the same three misses (`runs/release_1.0.rst`).
+The top's logic does not fit the specification's 7 mm² die at 62%, so the top is
+laid out on a die of 4097.28 x 2230 um (9.137 mm², 1.837:1) at 73.4%, with
+91,638 cells against the limit of 90,000. In the release run its mutants were
+24 of 30 caught against 26; the bench of commit f192b01 catches 27. The
+misses that stand are rows of `tb/pending`, the project's one pending list.
+The project's flat timing check failed in that run on a setup miss that is now
+listed. The RTL freeze is declared in the specification (Floorplan, Outline at
+RTL freeze), and each later RTL change names its reason in its commit.
 
 ## Targets and results
 
-Figures name the run in `runs/runs.csv` or the sign-off run that made them.
-Sign-off, flat timing and the project's checks come from commit acfe765, with
-the RTL of commit 67fed3c, the layouts of run `top_726eabd` (the partition's figures
-unchanged since commit c416855) and the bench of commit a0f6104
-(`runs/signoff_acfe765.rst`). Bench figures come from the sign-off runs on
-that commit.
+Figures come from the release run on commit 2561a6c (`runs/release_1.0.rst`):
+the sign-off command's runs inside `make signoff` from a clean checkout, and the
+project's own checks of the same target. The layouts are those of the flow of
+commit b5ff158, rebuilt unchanged.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.283 ns, top +0.205 ns (sign-off); flat +0.204 ns | signoff acfe765 | met |
-| Hold, fast corner | slack >= 0 | partition +0.058 ns, top +0.098 ns (sign-off); flat +0.058 ns | signoff acfe765 | met |
-| Hold, partition to top | slack >= 0 | +0.187 ns over 632 endpoints (flat, fast corner) | signoff acfe765 | met |
-| Line throughput | 16 bytes per cycle | 16.000 bytes per cycle, 4.000 per partition, no frame cut at the offset D of 70 cycles | bench, workload | met |
-| Latency, uncontended | at most 44 cycles | 42 cycles | bench, latency | met |
-| Bench, every run | pass | 12 of 12 runs pass, also on both levels' netlists; four further runs fail and are listed (`bench_misses`) | signoff acfe765 | met, with listed misses |
-| Coverage | 90% of lines and branches | partition 100% and 100% with its own bench (98.6% and 98.5% by the top's), top 95.8% and 94.2% | signoff acfe765 | met |
-| Mutants | 26 of 30, 14 of 20 | partition 28 of 30 and 18 of 20; top 25 of 30 and 15 of 20 | signoff acfe765 | partition met; the top's all-modules bar missed, listed |
-| Insertion delay | at most 5.1 ns | 2.474 ns (flat, slow corner) | signoff acfe765 | met |
-| Skew over both levels | at most 0.7 ns | 0.624 ns (flat, slow corner) | signoff acfe765 | met |
-| Hold-buffer area | under 2% | partition 0.44%, top 1.01% | layout check, top_726eabd | met |
-| Die area and aspect | within 7 mm², near 1.4:1 | 8.296 mm², 1.668:1 | top_726eabd | missed, listed |
-| Channels between partitions | at most 30 um | 25 um | layout check | met |
-| Utilization | 62% per level | partition 83.3%, top 71.2% (cells over rows less SRAMs and halos, final layouts) | layout check, top_726eabd | missed, listed |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | signoff acfe765 | met |
-| DRC, LVS, routing | clean | 0 router markers and 0 open nets at both levels; drc and lvs pass at both | signoff acfe765 | met |
-| Static IR drop | 1.0% partition, 1.9% top | partition 0.114%, top 0.086% | signoff acfe765 | met |
-| Power, workload | reported | partition 49.94 mW, top 342.3 mW (typical corner, as each run reports it) | signoff acfe765 | reported |
-| Equivalence | last netlist equal to RTL | both levels' final netlists proven (sign-off's equiv and rtl, and `make ci-equiv`) | signoff acfe765 | met |
-| Scan shift | every chain | 24 chains of the top's final netlist, 29,279 bits, no mismatch | `make scan-shift-top` | met |
+| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.160 ns, top +0.094 ns (sign-off); flat -0.153 ns on two line-rate scan outputs in functional mode | release run | partition and top met; flat missed, listed |
+| Hold, fast corner | slack >= 0 | partition +0.096 ns, top +0.118 ns (sign-off); flat +0.073 ns | release run | met |
+| Hold, partition to top | slack >= 0 | +0.230 ns over 632 endpoints (flat, fast corner) | release run | met |
+| Line throughput | 16 bytes per cycle | 16 bytes per cycle, 4 per partition, also at the offset D | release run, workload | met |
+| Latency, uncontended | at most 44 cycles | 42 cycles | release run, latency | met |
+| Bench, every run | pass | top 12 of 12, partition 10 of 10, also on the netlists; workload with seeds 2 to 8 passes; `source_move`, written after the release, fails | release run; `source_move` on commit 28fd383 | release met; `source_move` missed, listed |
+| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 96.7% and 93.9% | release run | met |
+| Mutants | 26 of 30, 14 of 20 | partition 28 and 18; top 24 and 14 (27 and 14 with the bench of commit f192b01) | release run | top's all-modules bar missed, listed |
+| Insertion delay | at most 5.1 ns | 2.584 ns (flat, slow corner) | release run | met |
+| Skew over both levels | at most 0.7 ns | 0.558 ns (flat, slow corner) | release run | met |
+| SRAM clock lead | 0.3 to 0.4 ns (plan) | top 0.323 to 0.436 ns, partitions 0.432 ns | release run, `doc/clock_figures.rst` | recorded; 18 of 32 pins over |
+| Hold-buffer area | under 2% | partition 1.28%, top 1.30% | release run, layout check | met |
+| Die area and aspect | within 7 mm², near 1.4:1 | 9.137 mm² (4097.28 x 2230 um), 1.837:1 | release run, layout check | missed, listed |
+| Utilization | 62% per level | partition 64.7%, top 73.4% | release run, layout check | top missed, listed |
+| Top cells | at most 90,000 | 91,638, buffers and ties aside | release run | missed, listed |
+| Channels between partitions | at most 30 um | 25 um | release run, layout check | met |
+| Global-route overflow | none | partition 0, top 1 track | flow of commit b5ff158 | top missed |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | release run | met |
+| DRC, LVS, routing | clean | 0 router violations, drc and lvs pass at both levels | release run | met |
+| Static IR drop | 1.0% partition, 1.9% top | partition 0.057%, top 0.116% | release run | met |
+| Power, workload | reported | partition 48.11 mW, top 335.14 mW with its partitions (typical corner) | release run | reported |
+| Equivalence | last netlist equal to RTL | both levels (sign-off's equiv and rtl, and the project's check) | release run | met |
+| Scan shift | every chain | 4 chains in the partition, 24 in the top, no mismatch | release run | met |
+| Reset | no unknown control output | RTL and netlists | release run | met |
 
 ## Closed and open
 
 Closed:
 
-- The specification, interface, recovery chapter, integration notes, sign-off
-  chapter and design review table in `doc/`.
-- The Murphi models of the recovery protocol (`make model`), which also check
-  that the two legs of a stream are never both held, and the Python reference
-  model with its replay case.
-- The RTL of both levels at full size, with `INGRESS_DEPTH` 12, frozen at
-  commit 67fed3c.
-- The self-checking top-level bench: its 12 sign-off runs pass in both
-  simulators, with the workload at the specification's offset D. A
-  partition-level bench drives `ure_partition` at its own ports as an extra
-  bench of the partition's sign-off. Coverage is over 90% at both levels, and
-  CI runs it.
-- Both levels from synthesis to GDS, with scan, clock trees, routing, ECO,
-  fill and hand-off views. The partition is signed off (SIGNOFF PASS).
-- Flat timing across both levels in both modes at the slow and fast corners,
-  with insertion delay and skew within their limits.
+- The specification, interface, recovery chapter, integration notes with the
+  hand-off tables, sign-off chapter and design review in `doc/`.
+- The Murphi models of the recovery protocol (`make model`), and the Python
+  reference model with its replay case.
+- The RTL of both levels at full size. The partition's `frag_ready` is a
+  valid/ready handshake with words held behind it, and a frame that a leg
+  starts after a fault of both legs is delivered (the engine's two-leg closing
+  round).
+- The self-checking top-level bench of twelve runs within sign-off's 40 s, with
+  the workload at the specification's offset D, and the partition's own bench
+  of ten runs, which is the partition's sign-off bench. The top bench's workload
+  run with seeds 2 to 8 is a project check.
+- Both levels from synthesis to GDS, with scan, clock trees, routing, ECO, fill
+  and hand-off views, every stage timed with the kit's SRAM views. The partition
+  is signed off, also at the release bars.
+- Flat timing across both levels, with insertion delay and skew within their
+  limits, and the clock figures in `doc/clock_figures.rst`.
 - The project's own checks (flat timing, layout targets, TopMetal2 spacing,
-  four-state reset simulation, scan shift, equivalence, the listed bench
-  misses), each seen to fail on a bad input.
-- The top's rtl check, which the sign-off command could not read while each
-  engine's cut queue was an unpacked array written on eight gated clocks. The
-  queue is now eight named registers (commit 67fed3c).
+  four-state reset simulation, equivalence, scan shift, extra bench runs), each
+  seen to fail on a bad input.
 
-Open (the misses of checks are rows of `tb/pending`, the project's one pending
-list):
+Open (misses of checks are rows of `tb/pending`):
 
-- Die area and aspect: the top synthesizes to 1.610 mm² against its budget of
-  0.64 mm² (packers 0.594 mm², engines 0.593 mm², output path 0.188 mm²,
-  registers 0.087 mm²), and did not place in the 3135 x 2230 um die (113.6% of
-  its rows). It is laid out on 3720 x 2230 um. Fitting 7 mm² needs about
-  0.4 mm² less, which no single store gives, so it needs a change of the
-  architecture with its own design review (`runs/top_area_inventory.rst`).
-- Utilization: 83.3% in the partition and 71.2% in the top against 62%, for the
-  same reason. The outline fixed at RTL freeze is the one that routes.
-- Mutants at the top: 25 of 30 over all modules against 26. Of the five
-  survivors three are analysed in `tb/README.rst` (21, 28, 29), and two that
-  are new in this draw (30, 31) are not.
-- Four bench runs fail on the RTL and run in `make signoff` as listed misses
-  (`bench_misses`): the partition bench's `drain`, `backpressure` and
-  `overflow`, in which a low `frag_ready` in operation loses bytes and words,
-  which the partition does not support (the top lowers it only in reset and
-  the sweep), and the top bench's `fault_restart`, in which leg 1's frames that
-  start after a fault of both legs are lost because leg 1's closing pass waits
-  for leg 0's. Both are now limits in the specification.
-- Four history SRAMs and two output FIFO SRAMs lead the mean flop
-  arrival by 0.428 to 0.453 ns, against the planned 0.3 to 0.4 ns. A lead of
-  0.38 ns asked of the tree left the global route at -0.31 ns
-  (`runs/top_grt_repair.rst`).
-- The top's detailed routing starts from 6 tracks of global-route overflow at
-  the SRAMs' edges (up to 20 allowed), and the partition's uses a trial route in
-  CI only where its own run stops.
-- The top's setup at placement, with ideal clocks, is -0.027 ns on two SRAM
-  read paths (`ure_top_place_setup`), because the placement's repairs read the
-  platform's SRAM Liberty. The repairs at global route close it.
-- The bench's `short_frames` run passes but is not in sign-off's run list, and
-  the specification's open point on cut frames still describes the two-cut hold
-  of an earlier rule of the recovery chapter. Neither was settled in this pass.
+- Die area, aspect and the top's utilization: the top synthesizes to 1.658 mm²
+  against the 0.40 mm² that a 7 mm² die holds at 62%. A reorganized top
+  (`doc/top_architecture.rst`), reviewed but not built, comes to about 1.39 mm²,
+  since the four engines alone take 0.61 mm². That is one attempt at the budget.
+  The top is laid out on 4097.28 x 2230 um at 73.4%. The partition meets 62%
+  within 3 points (64.7%) and its die-area goal.
+- The top's cell count: 91,638 against the limit of 90,000.
+- The top's mutants: the release run caught 24 of 30 over all modules against
+  26 (14 of 20 in control logic, which meets its bar). The latency and recovery
+  runs of commit f192b01 catch three more (27 of 30 in sign-off's mutant check
+  on that commit), and the survivors are analysed in `tb/README.rst`. No full
+  sign-off run has been made with that bench.
+- The top's global route ends with one track of overflow, beside engine 3's
+  gated clock buffers, and detailed routing starts from it
+  (`runs/top_grt_overflow.rst`). The partition's ends with none.
+- Flat timing: in functional mode at the slow corner, the line-rate scan
+  outputs of chains 3 and 7 miss setup by 0.153 and 0.05 ns. The top's repairs
+  time the partitions through their Liberty views, which are written from the
+  nominal extraction at every corner, and saw the paths met
+  (`runs/release_1.0.rst`).
+- Frame order on a source move: the extra bench run `source_move` fails. When
+  a cut moves a frame's source to the other leg, the next frame of its east
+  stream can start before the frame's last word, because a packer's wait does
+  not count the partner's open accumulator (`tb/README.rst`). It was found
+  after the release and is listed; the RTL is not changed. Case A1 of the
+  design review names it.
+- The SRAM clock leads are 0.432 ns in the partitions and up to 0.436 ns in the
+  top, against the plan's 0.3 to 0.4 ns.
 
 ## Using the repository
 
 The project needs the installed sign-off command `signoff` (it judges every
 level), the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform
-in `$FLOW_HOME`, KLayout, Python 3, and the synthesis, place-and-route,
-simulation and equivalence tools that `tools/README.rst` lists with their
-versions. Everything that names those tools is in `tools/`.
+in `$FLOW_HOME`, OpenROAD for the pictures, KLayout, Verilator, Python 3, and
+the synthesis, place-and-route, simulation and equivalence tools that
+`tools/README.rst` lists with their versions and steps. Everything that names
+those tools is in `tools/`.
 
 The test command, which `.ci/run` calls, is:
 
@@ -144,26 +143,21 @@ each with a layout gate on router markers, unrouted nets and slack, runs
 `signoff run --early` on each placed level, holds both levels to the floorplan
 and scan targets, proves the last netlist of each level's run equal to its RTL,
 and shows that each of the project's own checks, and each step of the hand-off
-views, fails on its bad input. Every
-miss is judged against `tb/pending`: a listed miss is printed as pending with
-its figure, any other fails CI, and so does a row under which nothing fails. A
-level whose placement does not legalize passes only when its row
-(`ure_top_place`) is listed; its early checks then read its synthesized netlist,
-and its floorplan check reads the floorplan's DEF and names the items it could
-not judge. Where the partition's own route is pending, the abstract that the top
-places comes from a trial route, and the partition's layout gate judges that
-trial.
+views, fails on its bad input. Every miss is judged against `tb/pending`: a
+listed miss is printed as pending with its figure, any other fails CI, and so
+does a row under which nothing fails.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | every level rebuilt to GDS, the sign-off command on both, then the project's own checks |
 | `make final-partition`, `make final-top` | one level from synthesis to GDS (stages `synth floorplan place cts grt route eco final`) |
 | `make views` | hand-off views of both levels in `build/views/` (GDS, LEF, Liberty and SPEF per corner, netlist with and without fill, SDC per mode) with a manifest |
+| `make clock-figures RUN=... COMMIT=...` | the flat timing check's clock figures in `doc/clock_figures.rst` |
 | `make ci-layout` | both levels through detailed routing, judged against `tb/pending` |
 | `make ci-equiv` | the last netlist of each level's CI flow proven equal to its RTL |
 | `make die-split` | the partition's width from both levels' synthesis reports, written to `flow/die_split.mk` |
-| `make signoff` | every level rebuilt to GDS, the sign-off command on both, then the project's own checks |
 | `make model` | the Murphi models of the recovery protocol (outside CI) |
 | `make pictures` | the layout pictures in `doc/images/` |
 
@@ -176,6 +170,7 @@ The specification is in `doc/` (reStructuredText): `doc/specification.rst`
 (function, pipeline, floorplan, clocks, power, scan, resets, budgets),
 `doc/interface.rst` (ports, descriptor, registers and what happens when
 requests meet), `doc/recovery.rst` (the recovery protocol and its models),
-`doc/integration.rst`, `doc/signoff.rst` and `doc/design_review.rst`. The
-testbench is described in `tb/README.rst`, and each deciding run has a record
-in `runs/`.
+`doc/top_architecture.rst` (the reorganized top, not built),
+`doc/integration.rst` (outline, pins, budgets, clock figures, exceptions and
+hand-off views), `doc/signoff.rst` and `doc/design_review.rst`. The testbench is
+described in `tb/README.rst`, and each deciding run has a record in `runs/`.
