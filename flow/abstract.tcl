@@ -1,4 +1,5 @@
-# one corner a session, so that each view keeps its own clock-to-output
+# one corner a session, so that each view keeps its own clock-to-output,
+# with the corner's own capacitance
 source flow/common.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -10,7 +11,7 @@ foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 read_db $::env(FINAL_DB)
-read_spef $::env(FINAL_SPEF)
+read_spef [corner_spef $::env(FINAL_SPEF) $corner $::env(STAGE_DIR)]
 
 # The views come from the functional constraints behind the tree, without
 # the port drivers, which the top gives itself and which would otherwise be

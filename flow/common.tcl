@@ -39,11 +39,68 @@ proc read_parasitic_rules {} {
   flow_extraction_rules $::env(RCX_RULES)
 }
 
-# extracted wires for the timer, through a SPEF file that stays beside the stage
+# The platform's RC script writes its via values, meant in kilo-ohms, into
+# the cut layers as ohms (0.002 for Via1 where the kit has 20), and the
+# extractor reads them from there. Extraction takes the technology LEF's
+# values instead, as sign-off does.
+proc kit_via_resistances {} {
+  set values {}
+  set layer ""
+  set cut 0
+  set lef [open $::env(TECH_LEF)]
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set values $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $lef
+  if {![dict size $values]} {
+    error "no cut layer with a resistance in $::env(TECH_LEF)"
+  }
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $values {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  return $values
+}
+
+# Capacitance of each corner: the nominal extraction times the spread that
+# sign-off applies (SPEF_FACTORS: CORNER:FACTOR ...), one SPEF a corner
+proc corner_spef {spef corner {folder ""}} {
+  if {$folder eq ""} {
+    set folder [file dirname $spef]
+  }
+  foreach entry $::env(SPEF_FACTORS) {
+    lassign [split $entry :] name factor
+    if {$name eq $corner} {
+      set out [file join $folder "[file rootname [file tail $spef]]_$corner.spef"]
+      exec python3 flow/spef_corner.py --spef $spef --factor $factor --out $out
+      return $out
+    }
+  }
+  error "no capacitance factor for corner $corner in SPEF_FACTORS"
+}
+
+# extracted wires for the timer, through a SPEF file that stays beside the
+# stage, and a scaled copy for each corner of the session
 proc extract_for_timing {spef} {
+  kit_via_resistances
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set copy [corner_spef $spef $corner]
+    read_spef -corner $corner $copy
+    file delete $copy
+  }
 }
 
 # routing capacity held back per layer (ROUTING_LAYER_ADJUSTMENTS: LAYER SHARE ...)

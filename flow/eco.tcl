@@ -8,6 +8,8 @@ read_parasitic_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+kit_via_resistances
+
 # Rounds of setup, hold and limit repair on extracted wires, each routed
 # again where cells changed. Rounds that leave timing worse are taken back.
 flow_timing_eco $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(RCX_RULES) \

@@ -12,10 +12,14 @@ export CAP_MARGIN ?= 0
 export GRT_REPAIR_ROUNDS ?= 1
 # one more repair of slew and capacitance after the last full route
 export GRT_FINAL_REPAIR ?= 0
+# The platform's extraction rules hold one nominal model. Timing at the slow
+# and fast corners takes its capacitance times the spread that sign-off
+# applies to them, from routing on and in the views.
+export SPEF_FACTORS := slow:1.12 typ:1.0 fast:0.88
 BUILD := build/$(LEVEL)
 # settings given on make's command line are hashed into every stage too
 COMMAND_LINE_VARS := $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
-STAGE := python3 flow/stage.py --vars $(COMMAND_LINE_VARS)
+STAGE := python3 flow/stage.py --vars $(COMMAND_LINE_VARS) SPEF_FACTORS
 
 # kit views: the platform's technology, cell and SRAM views, which sign-off
 # reads too, and the kit's own for an SRAM that the platform lacks
@@ -79,7 +83,7 @@ GRT := $(BUILD)/grt/grt.odb
 ROUTED := $(BUILD)/route/routed.odb
 ECO := $(BUILD)/eco/eco.odb
 FINAL := $(BUILD)/final/final.odb
-LAYOUT_INPUTS = $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl $(PNR_HOOKS) $(SLOW_LIBS) $(FAST_LIBS) $(RCX_RULES)
+LAYOUT_INPUTS = $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/spef_corner.py $(PNR_HOOKS) $(SLOW_LIBS) $(FAST_LIBS) $(RCX_RULES) $(TECH_LEF)
 
 .PHONY: synth floorplan place cts grt route eco final abstract
 synth:
@@ -146,7 +150,7 @@ final: eco
 # top places the partition by these
 abstract: final
 	$(STAGE) --name abstract --dir $(BUILD)/abstract \
-	  --inputs $(FINAL) $(BUILD)/final/final.spef $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/abstract.tcl $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
+	  --inputs $(FINAL) $(BUILD)/final/final.spef $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/abstract.tcl flow/spef_corner.py $(TECH_LEF) $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS) \
 	    $(if $(ABSTRACT_OPEN_LAYERS),flow/lef_open_layers.py) \
 	  --outputs $(BUILD)/abstract/$(DESIGN).lef $(foreach corner,slow typ fast,$(BUILD)/abstract/$(DESIGN)_$(corner).lib) -- \
 	  sh -c 'for corner in slow typ fast; do \
@@ -159,9 +163,6 @@ abstract: final
 # of each mode
 VIEWS := build/views/$(LEVEL)
 CORNERS := slow typ fast
-# The platform's extraction rules hold one nominal model. The slow and fast
-# SPEF take its capacitance times the spread that sign-off applies to them.
-SPEF_FACTORS := slow:1.12 typ:1.0 fast:0.88
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_fill.v \
   $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
   $(foreach mode,func shift,$(VIEWS)/$(DESIGN).$(mode).sdc)
