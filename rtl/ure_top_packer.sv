@@ -27,14 +27,14 @@ module ure_top_packer (
   input  logic [8:0]   partner_out_stream,
   input  logic         partner_second_valid,
   input  logic [8:0]   partner_second_stream,
-  input  logic         partner_acc_closed,
+  input  logic         partner_acc_counted,
   input  logic [8:0]   partner_acc_stream,
   input  logic [1:0]   partner_queue_count,
   input  logic         partner_out_leave,
   output logic         order_out_valid,
   output logic         order_second_valid,
   output logic [8:0]   order_second_stream,
-  output logic         acc_closed_live,
+  output logic         acc_counted,
   output logic [8:0]   acc_stream,
   output logic [1:0]   queue_count,
   output logic         out_leave,
@@ -158,7 +158,7 @@ module ure_top_packer (
   assign order_out_valid = out_valid && !entry_held[head];
   assign order_second_valid = second_valid && !entry_held[second];
   assign order_second_stream = entry_stream[second];
-  assign acc_closed_live = acc_closed && !acc_dead;
+  assign acc_counted = !acc_dead && (acc_closed || ((acc_count != 5'd0) && !acc_head));
   assign queue_count = 2'(entry_valid[0]) + 2'(entry_valid[1]);
 
   // queue after this cycle's leave
@@ -242,7 +242,7 @@ module ure_top_packer (
   assign subject_stream = word_valid ? word_stream : pending_stream;
 
   always_comb begin
-    if (partner_acc_closed && (partner_acc_stream == subject_stream)) begin
+    if (partner_acc_counted && (partner_acc_stream == subject_stream)) begin
       partner_older = partner_queue_count + 2'd1;
     end else if (partner_second_valid && (partner_second_stream == subject_stream)) begin
       partner_older = 2'd2;
@@ -514,11 +514,18 @@ module ure_top_packer (
   logic [1:0] fresh_live;
   logic [1:0] acc_wait_next;
   logic [1:0] push_wait;
+  logic       head_release;
 
   assign acc_wait_live = acc_wait - 2'((acc_wait != 2'd0) && partner_out_leave);
   assign fresh_live = partner_older - 2'((partner_older != 2'd0) && partner_out_leave);
-  assign acc_wait_next = acc_fresh ? fresh_live : acc_wait_live;
-  assign push_wait = push_inherit ? acc_wait_live : fresh_live;
+
+  // A held head counts the partner again when it is released. The frame
+  // before it on the stream has ended by then, so its tail is all in the
+  // partner's queue or closed accumulator, while at the head's first byte it
+  // may still have been arriving.
+  assign head_release = release_held && acc_live_head && acc_same;
+  assign acc_wait_next = (acc_fresh || head_release) ? fresh_live : acc_wait_live;
+  assign push_wait = (push_inherit && !head_release) ? acc_wait_live : fresh_live;
 
   // queue entries
   logic [1:0] entry_valid_next;
@@ -602,7 +609,11 @@ module ure_top_packer (
         if ((kill_held && entry_held[e] && match) || (purge_second && (second == 1'(e))) || (purge_head && (head == 1'(e)))) begin
           entry_dead[e] <= 1'b1;
         end
-        entry_wait[e] <= entry_wait[e] - 2'((entry_wait[e] != 2'd0) && partner_out_leave);
+        if (release_held && match && entry_held[e]) begin
+          entry_wait[e] <= fresh_live;
+        end else begin
+          entry_wait[e] <= entry_wait[e] - 2'((entry_wait[e] != 2'd0) && partner_out_leave);
+        end
       end
     end
 

@@ -97,7 +97,7 @@ module ure_top_pair (
   logic [1:0]  order_out_valid;
   logic [1:0]  order_second_valid;
   logic [17:0] order_second_stream;
-  logic [1:0]  acc_closed;
+  logic [1:0]  acc_counted;
   logic [17:0] acc_stream;
   logic [3:0]  queue_count;
   logic [1:0]  out_leave;
@@ -132,14 +132,14 @@ module ure_top_pair (
       .partner_out_stream    (out_stream[9*(1-leg) +: 9]),
       .partner_second_valid  (order_second_valid[1-leg]),
       .partner_second_stream (order_second_stream[9*(1-leg) +: 9]),
-      .partner_acc_closed    (acc_closed[1-leg]),
+      .partner_acc_counted   (acc_counted[1-leg]),
       .partner_acc_stream    (acc_stream[9*(1-leg) +: 9]),
       .partner_queue_count   (queue_count[2*(1-leg) +: 2]),
       .partner_out_leave     (out_leave[1-leg]),
       .order_out_valid       (order_out_valid[leg]),
       .order_second_valid    (order_second_valid[leg]),
       .order_second_stream   (order_second_stream[9*leg +: 9]),
-      .acc_closed_live       (acc_closed[leg]),
+      .acc_counted           (acc_counted[leg]),
       .acc_stream            (acc_stream[9*leg +: 9]),
       .queue_count           (queue_count[2*leg +: 2]),
       .out_leave             (out_leave[leg]),
