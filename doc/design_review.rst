@@ -498,7 +498,11 @@ about 4074 x 2230 um (9.09 mm²) at 62%, against the present top's 1.658 mm².
        0's packer sets the next frame's wait when its head arrives and counts
        port 1's queued words, not the tail bytes still in port 1's
        accumulator, so the next frame started east before the frame's last
-       word (testbench notes, Source moves)
+       word (testbench notes, Source moves). The packers of commit 27c9d53
+       follow the fix. A held head counts the partner's words of its stream
+       again when it is released, and the count includes an open accumulator.
+       The source_move run covers the case and passes on commit 27c9d53 with
+       ``tb/run.sh`` in 0.9 s.
    * - A2
      - A ring of 56 rows with 6-bit pointers reads full as empty: a frame whose
        last 56 rows wrap the write row onto the read row is sent without its

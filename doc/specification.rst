@@ -174,8 +174,16 @@ sequence (bytes 20 and 21), and that word brings up to 4 more, so the head is at
 most 25 bytes, which the accumulator and one queued word hold. When a frame's
 source moves to the other leg, the old source's packer flushes its partial word
 first. Each word then waits until the other packer of the pair has sent the
-words of its frame that were there before the word's first byte, so that the
-frame's bytes stay in order.
+words of its stream that were there before the word's first byte, so that the
+frame's bytes stay in order. These are the other packer's queued words and its
+accumulator, closed or still open, but not a head that it holds for a decision.
+A held head counts the other packer's words of its stream again when it is
+released. A new frame is committed only when no frame of its stream is open, so
+by then the frame before it has ended, and what is left of it in the other
+packer is in queued words or a closed accumulator. This keeps the frames of a
+stream in order when a cut of the source's burst brings the next frame's head to
+the old source's packer while the tail of the frame before it still arrives at
+the other packer.
 
 A word that finds the accumulator closed and both queued words taken cuts its
 frame. The abort goes on the frame's newest word in the packer. If no word of
@@ -1447,15 +1455,12 @@ Open points
        one stream cut in its 3,000-cycle stall, loses no frame on the RTL of
        commit f01c62d and later.
    * - Frame order at a source move
-     - When a cut of leg 0's burst moves a frame's source to leg 1, leg 0's
-       next frame of the same stream can reach its packer while the frame's
-       tail still fills leg 1's accumulator. The packer's wait counts only the
-       partner's queued words and a closed accumulator of the stream, so the
-       next frame can start east before the frame's last word, and the output
-       path's framing assertion stops the simulation. The bench's
-       ``source_move`` run meets it in 4 of 96 such cases (testbench notes,
-       Source moves). The wait must also count the partner's open
-       accumulator of the stream. The RTL is not changed yet.
+     - A packer's wait counts the other packer's queued words and accumulator,
+       but not the abort that the other packer keeps for a cut frame of which
+       no word is left there. If a full packer cuts the tail of a frame whose
+       source has moved to its leg, the stream's next frame from the other
+       port can start east ahead of that abort, and the output path's framing
+       assertion would then stop the simulation. No run has met this case.
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
