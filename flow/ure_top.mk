@@ -36,9 +36,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PDN_SCRIPT = flow/pdn_top.tcl
 # Global routes reach about 30% of each layer's tracks, and with 0.4, 0.2
 # and 0.1 held back the last repairs left 6 edges over by a track each, all
-# with free tracks. Holding back less took that to one edge, beside the
-# engines' gated clock buffers, with clean detailed routes.
-export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.3 Metal3 0.1 Metal4-TopMetal1 0.0
+# with free tracks. The edges left over at 0.3 on Metal2 lay under the first
+# TopMetal1 strap east of the partitions, whose via stacks leave 9 vertical
+# tracks to a gcell edge. At 0.2 the global routes end without overflow and
+# the detailed routes are clean.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.2 Metal3 0.1 Metal4-TopMetal1 0.0
 
 # placement, with the top's eight scan chains stitched after global
 # placement: seven on the line clock and one on the fabric clock; chains 0
