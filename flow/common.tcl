@@ -39,10 +39,9 @@ proc read_parasitic_rules {} {
   flow_extraction_rules $::env(RCX_RULES)
 }
 
-# The platform's RC script writes its via values, meant in kilo-ohms, into
-# the cut layers as ohms (0.002 for Via1 where the kit has 20), and the
-# extractor reads them from there. Extraction takes the technology LEF's
-# values instead, as sign-off does.
+# The platform's RC script sets the vias to a tenth of the kit's resistance
+# (2 ohm for Via1 where the technology LEF has 20), in the cut layers that the
+# extractor reads. Extraction takes the LEF's values instead, as sign-off does.
 proc kit_via_resistances {} {
   set values {}
   set layer ""

@@ -16,6 +16,14 @@ if {[llength $sram_clocks]} {
   set_clock_latency -$::env(SRAM_CLOCK_LEAD) $sram_clocks
 }
 
+# Hardened blocks are balanced by the insertion delay of their views. The
+# top's own branches grow more than the short ones to the blocks between this
+# estimate and extraction, so the blocks' clock pins (BLOCK_CLOCK_PINS) are
+# asked that much later (BLOCK_CLOCK_DELAY, ns).
+if {$::env(BLOCK_CLOCK_PINS) ne ""} {
+  set_clock_latency $::env(BLOCK_CLOCK_DELAY) [get_pins $::env(BLOCK_CLOCK_PINS)]
+}
+
 # leaves drive at most 8 pins, the library's fanout limit
 flow_clock_tree 8 $::env(CTS_MAX_SKEW)
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt

@@ -63,6 +63,9 @@ export FAST_LIBS := $(call STDCELL_LIB,fast_1p32V_m40C) \
   $(if $(PARTITION_VIEWS),$(PARTITION_ABSTRACT)/ure_partition_fast.lib)
 
 export THREADS
+# hardened blocks' clock pins, asked later than their views' balance (ns)
+export BLOCK_CLOCK_PINS ?=
+export BLOCK_CLOCK_DELAY ?= 0
 
 # cells that no layout step adds
 export DONT_USE_CELLS := sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1

@@ -69,6 +69,12 @@ export CAP_MARGIN = 20
 # (asked 0.38, the leads of a full top spread from 0.28 to 0.35 ns);
 # the partitions' clock pins are balanced by the latency of their views
 export SRAM_CLOCK_LEAD = 0.42
+# From the tree's estimate to the extracted final layout the top's registers
+# moved 0.40 ns later and the partitions' clock pins 0.17 ns, which left the
+# partitions' registers 0.2 ns early and the flat skew at 0.79 ns (run
+# m2_02_eb60b7b), so their pins are asked 0.2 ns later.
+export BLOCK_CLOCK_PINS = u_partition_*/clk_line
+export BLOCK_CLOCK_DELAY = 0.2
 export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 
