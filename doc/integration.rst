@@ -618,10 +618,10 @@ final, abstract and views stages that it came from. Nothing under
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - One cell a corner, each written in a session of its own from the
-       functional constraints without the port driving cells. Each clock pin
-       carries min and max clock tree path arcs, which give its insertion
-       delay. The partition's files are those of its abstract stage, which the
-       top's layout reads.
+       functional constraints without the port driving cells, on that
+       corner's SPEF (below). Each clock pin carries min and max clock tree
+       path arcs, which give its insertion delay. The partition's files are
+       those of its abstract stage, which the top's layout reads.
    * - Netlist
      - ``LEVEL.v``, ``LEVEL_fill.v``
      - The routed netlist with its scan chains, without and with the fill
@@ -630,9 +630,10 @@ final, abstract and views stages that it came from. Nothing under
      - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - The final stage's extraction by the router's ``extract_parasitics``
        with the platform's rules (``IHP_rcx_patterns.rules``), which hold one
-       nominal model. That extraction is the typical view, and the slow and
-       fast views carry its capacitance times 1.12 and 0.88, the spread that
-       sign-off applies to these rules. Resistance is the same at every corner.
+       nominal model, and the via resistances of the kit's technology LEF.
+       That extraction is the typical view, and the slow and fast views carry
+       its capacitance times 1.12 and 0.88, the spread that sign-off applies
+       to these rules. Resistance is the same at every corner.
    * - SDC
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Each mode's constraints from ``constraints/``, read on the final layout
@@ -672,9 +673,9 @@ The views are read by the checks below.
 
 No sign-off check holds the partition's Liberty against the partition's own
 layout, and the flat timing of both levels stands in for it. The top's LEF and
-Liberty are read by the read-back alone. Note that the Liberty views of both
-levels are timed on the nominal extraction at every corner, so the slow view is
-more optimistic than sign-off's slow corner. The top's views also leave out the
+Liberty are read by the read-back alone. The Liberty views of both levels are
+timed on the SPEF of their own corner, with the via resistances and the
+capacitance spread that sign-off uses. The top's views also leave out the
 path exceptions that name ``-through`` or ``-to`` points, which are the bounds
 on its clock domain crossings, so a port arc whose path crosses between the
 two clocks may be tighter than the constraints.

@@ -63,3 +63,9 @@ top_3b616d5,ure_top,1a6b530; adjustments 0.4 0.2 0.1,final,0.09,0.00,0.14,6,0,21
 adj_upper_0,ure_top,1a6b530; adjustments 0.4 0.2 0.0,final,0.28,0.00,0.14,4,0,2165548,not run,top_grt_overflow.rst
 adj_m2_03,ure_top,1a6b530; adjustments 0.3 0.2 0.0,final,0.24,0.00,0.14,2,0,2159172,not run,top_grt_overflow.rst
 adj_m2_03_m3_01,ure_top,1a6b530; adjustments 0.3 0.1 0.0,final,0.29,0.00,0.14,1,0,2169828,not run,top_grt_overflow.rst
+vias_f45f736,ure_partition,1a6b530; extraction with the kit's via resistances and corner capacitance,final,0.08,0.00,0.11,0,0,459950,64.8,extraction_vias.rst
+vias_f45f736,ure_top,1a6b530; extraction with the kit's via resistances and corner capacitance; ROUTE_OVERFLOW 2,final,0.05,0.00,0.13,2,0,2176384,not run,extraction_vias.rst
+packer_27c9d53,ure_top,27c9d53; adjustments 0.3 0.1 0.0,grt,0.25,0.00,0.10,2,not run,2158857,not run,extraction_vias.rst
+stacks_two_cuts,ure_top,27c9d53; rail stacks two cuts wide; ROUTE_SETUP_MISS 0.5,final,-0.35,-30.37,0.13,1,0,2179933,not run,extraction_vias.rst
+m2_02_eb60b7b,ure_top,27c9d53; adjustments 0.2 0.1 0.0,final,0.07,0.00,0.11,0,0,2194887,74.3,extraction_vias.rst
+block_clock_delay,ure_top,27c9d53 (flow of d526bb8); adjustments 0.2 0.1 0.0; partition clock pins asked 0.2 ns later,final,0.09,0.00,0.14,0,0,2183890,not run,extraction_vias.rst

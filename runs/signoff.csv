@@ -1,33 +1,33 @@
 name,figure,value
 ure_partition,bench_cycles,10000
 ure_partition,bench_partition_bytes_per_cycle,4
-ure_partition,cell_area_um2,459206
+ure_partition,cell_area_um2,459950
 ure_partition,core_area_um2,1.12255e+06
 ure_partition,die_area_um2,1.14815e+06
 ure_partition,excepted_endpoints,0
 ure_partition,exceptions,4
-ure_partition,hold_slack_ns,0.095832
+ure_partition,hold_slack_ns,0.104644
 ure_partition,period_ns,6.43
-ure_partition,power_mw,48.1115
-ure_partition,setup_slack_ns,0.160279
+ure_partition,power_mw,48.1254
+ure_partition,setup_slack_ns,0.145105
 ure_partition,synth_cells,15811
 ure_partition,timed_endpoints,24688
-ure_partition,wire_length_um,1.50783e+06
+ure_partition,wire_length_um,1.50964e+06
 ure_top,bench_cycles,10000
 ure_top,bench_line_bytes_per_cycle,16
 ure_top,bench_max_latency_cycles,42
 ure_top,bench_offset_line_bytes_per_cycle,16
 ure_top,bench_partition_bytes_per_cycle,4
-ure_top,cell_area_um2,2.17579e+06
+ure_top,cell_area_um2,2.18986e+06
 ure_top,core_area_um2,9.04656e+06
 ure_top,die_area_um2,9.13693e+06
 ure_top,excepted_endpoints,346
 ure_top,exceptions,10
-ure_top,hold_slack_ns,0.117992
+ure_top,hold_slack_ns,0.132713
 ure_top,max_delays_ns,6.43
 ure_top,period_ns,6.43
-ure_top,power_mw,335.14
-ure_top,setup_slack_ns,0.09367
-ure_top,synth_cells,94669
+ure_top,power_mw,334.371
+ure_top,setup_slack_ns,0.186559
+ure_top,synth_cells,95050
 ure_top,timed_endpoints,91430
-ure_top,wire_length_um,7.65586e+06
+ure_top,wire_length_um,7.76392e+06

@@ -73,3 +73,65 @@ underlying cause.
 
 The settings of the last run are taken (``flow/ure_top.mk``). The partition's
 adjustments are unchanged, since its global route ends without overflow.
+
+From 2 tracks to none
+---------------------
+
+The packer change of commit 27c9d53 and the extraction of commit f45f736
+(``runs/extraction_vias.rst``) moved the top's placement, and its global
+route ended 2 tracks over on two vertical edges, after the final slew
+repair's incremental route (run ``packer_27c9d53``)::
+
+   violation type: Vertical congestion
+     comment: capacity:9 usage:10 congestion:1
+     bbox = (2217.6000, 1440.0000) - (2224.8000, 1447.2000) on Layer -
+
+Both edges, and the single edge of run ``vias_f45f736`` before the packer
+change (at y = 1123 um), lie under the VDD strap on TopMetal1 at x = 2218 to
+2222 um, the first strap east of the partitions (which end at x = 2168.84 um).
+The stacks from the Metal1 rails to that 4 um strap block the vertical tracks
+of Metal2 and Metal4 under it in every row, which leaves 9 tracks to a gcell
+edge there.
+
+Two fixes were tried, each from synthesis to the final stage at 8 threads:
+
+- Stacks two cuts wide (``add_pdn_connect -max_columns 2`` from Metal1 to
+  TopMetal1, run ``stacks_two_cuts``). The overflow fell to 1 track, but the
+  new grid moved the placement, and an engine's slot CRC path missed setup by
+  0.41 ns at global route and by 0.35 ns after the ECO (with
+  ``ROUTE_SETUP_MISS`` raised to 0.5 on the command line so that detailed
+  routing would start). Not taken.
+- 0.2 of Metal2 held back instead of 0.3, which changes only the global
+  routes (run ``m2_02_eb60b7b``). The global route ends with no overflow, and
+  detailed routing has no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow at the end of global route
+     - Setup at global route / final, slow (ns)
+     - Hold, final (ns)
+     - Router markers
+   * - ``packer_27c9d53``
+     - none (0.3, 0.1, 0.0)
+     - 2
+     - +0.25 / not run
+     - not run
+     - not run
+   * - ``stacks_two_cuts``
+     - rail stacks two cuts wide
+     - 1
+     - -0.41 / -0.35
+     - +0.13
+     - 0
+   * - ``m2_02_eb60b7b`` (taken)
+     - 0.2, 0.1, 0.0
+     - 0
+     - +0.23 / +0.07
+     - +0.11
+     - 0
+
+Setup and hold are the flow's own figures, which now extract as sign-off does.
+Detailed routing of the taken run took 48 s.
