@@ -456,8 +456,29 @@ Review of the first sign-off pass
        routing capacity held back then took it from 6 tracks, after the
        engine's closing round, to one.
      - runs in ``runs/top_kit_views.rst`` and ``runs/top_grt_overflow.rst``
-     - fixed for the views; one track of overflow left beside engine 3's
-       gated clock buffers, from which detailed routing starts
+     - fixed; since the flow of commit eb60b7b the top's global route ends
+       without overflow
+   * - C6
+     - The flat timing check of release 1.0 missed setup by 0.153 ns on two
+       line-rate scan outputs that the top's own sign-off met. The flow
+       extracted with the platform's via resistances, a tenth of the kit's,
+       and wrote the partition's views from the nominal extraction at every
+       corner, so the slow view of such a path was 0.33 ns short.
+     - serious
+     - Extraction restores the technology LEF's via resistances and times
+       each corner on the capacitance spread that sign-off applies, and each
+       view is written from its corner's SPEF (commit f45f736).
+     - flat timing check (``flat_timing``), ``runs/extraction_vias.rst``
+     - fixed; flat setup +0.144 ns on the layouts of commit d526bb8
+   * - C7
+     - With the new extraction the top's registers came out 0.2 ns behind
+       the partitions' registers, whose clock pins the tree balances by their
+       views, and the flat skew was 0.790 ns against 0.70 ns.
+     - moderate
+     - The partitions' clock pins are asked 0.2 ns later than their views'
+       balance (commit d526bb8).
+     - flat timing check, ``runs/extraction_vias.rst``
+     - fixed; flat skew 0.626 ns on the layouts of commit d526bb8
 
 Review of the top architecture for the 7 mm² die
 ------------------------------------------------
