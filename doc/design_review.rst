@@ -644,3 +644,34 @@ faults, backpressure and recovery runs (testbench notes, Runs in parts).
 The flat timing check of the release run also missed setup by 0.153 ns on the
 line-rate scan outputs of chains 3 and 7 in functional mode. That miss is
 listed, with its cause, in the release run's record.
+
+State on commit 5d58832
+-----------------------
+
+The sign-off runs on commit 5d58832 (``runs/signoff_5d58832.rst``), on the
+layouts of the flow of commit d526bb8, change the state of these cases. The
+others stand as on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cases
+     - State on commit 5d58832
+   * - A1
+     - Fixed in commit 27c9d53. The ``source_move`` run passes, with the
+       workload's seeds 2 to 8, in the project's bench runs check.
+   * - B2, C1, R7
+     - Open and listed: the top is laid out at 73.9% on 9.137 mm², and the
+       partition at 64.8%.
+   * - B4
+     - Measured: insertion delay at most 2.638 ns, skew 0.626 ns over both
+       levels, partition-to-top hold +0.295 ns at the fast corner, hold
+       buffers 1.44% and 1.93% of cell area. The SRAM clock leads are
+       0.432 ns in the partitions and 0.338 to 0.441 ns in the top, eight top
+       pins over the plan's 0.4 ns (``doc/clock_figures.rst``).
+   * - C5
+     - Fixed: the top's global route ends without overflow.
+   * - C6, C7
+     - Fixed: flat timing meets setup by 0.144 ns and the skew limit by
+       0.074 ns.

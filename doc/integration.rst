@@ -43,8 +43,9 @@ Clock figures
 The flat timing check times both levels together on their final layouts, and
 ``make clock-figures RUN=... COMMIT=...`` writes its clock figures for each
 mode and corner into ``doc/clock_figures.rst``, split into the top's tree and
-each partition's. The figures there and below are those of the release run on
-commit 2561a6c (``runs/release_1.0.rst``).
+each partition's. The figures there and below are those of the sign-off runs
+on commit 5d58832 (``runs/signoff_5d58832.rst``), on the layouts of the flow
+of commit d526bb8.
 
 .. list-table::
    :header-rows: 1
@@ -52,20 +53,20 @@ commit 2561a6c (``runs/release_1.0.rst``).
 
    * - Figure
      - Limit
-     - Release run
+     - Runs on commit 5d58832
    * - Insertion delay of ``clk_line``, port to every flop and SRAM clock pin
      - 5.1 ns at most
-     - 2.584 ns slow, 1.186 ns fast
+     - 2.638 ns slow, 1.208 ns fast
    * - Skew of ``clk_line`` over the flops and SRAM clock pins of both levels
      - 0.7 ns at most
-     - 0.558 ns slow, 0.283 ns fast
+     - 0.626 ns slow, 0.355 ns fast
    * - Lead of each SRAM clock pin on its tree's mean flop arrival, slow corner
      - 0.3 to 0.4 ns (plan)
-     - 0.323 to 0.436 ns in the top, two pins over 0.4 ns; 0.432 to 0.433 ns
-       at every partition SRAM
+     - 0.338 to 0.441 ns in the top, eight pins over 0.4 ns; 0.432 to
+       0.433 ns at every partition SRAM
    * - Hold slack on the partition-to-top paths
      - 0 ns at least
-     - +0.622 ns slow, +0.230 ns fast, over 632 endpoints
+     - +0.707 ns slow, +0.295 ns fast, over 632 endpoints
 
 Resets
 ------
@@ -352,8 +353,8 @@ edge that ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH`` and
 Level figures
 -------------
 
-The figures below come from the release run on commit 2561a6c
-(``runs/release_1.0.rst``), on the layouts of the flow of commit b5ff158: the
+The figures below come from the sign-off runs on commit 5d58832
+(``runs/signoff_5d58832.rst``), on the layouts of the flow of commit d526bb8: the
 drop and power from each level's sign-off run, the utilization, channels and
 hold-buffer area from the layout check. The drop limits are the
 ``ir_drop_pct`` of each level's sign-off limits and the others those of
@@ -371,24 +372,24 @@ chip's own drop to those pins adds to it.
      - Top
    * - Static IR drop, worst supply net
      - 1.0% in the partition, 1.9% in the top
-     - 0.057%
-     - 0.116%
+     - 0.060%
+     - TOP_IR_PCT
    * - Power, workload run, typical corner
      - reported
-     - 48.11 mW
-     - 335.14 mW, each partition counted at its own run's 48.11 mW
+     - 48.13 mW
+     - 334.37 mW, each partition counted at its own run's 48.13 mW
    * - Utilization
      - 62%, within 3 points
-     - 64.7%
-     - 73.4%
+     - 64.8%
+     - 73.9%
    * - Channels between partitions
      - 30 um at most
      - does not apply
      - 25.00 um
    * - Hold-buffer area, share of cell area
      - under 2%
-     - 1.28% (739 cells)
-     - 1.30% (3,878 cells)
+     - 1.44% (842 cells)
+     - 1.93% (5,342 cells)
 
 Partition port budgets
 ----------------------

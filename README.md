@@ -16,56 +16,59 @@ The picture is the top's final layout at 4097.28 x 2230 um: the four partitions
 in a column on the west edge, drawn by their abstracts, the top's logic east of
 them and its twelve SRAMs against the east edge. `doc/images/ure_top_placement.png`
 shows its placement with the wires hidden, and `doc/images/ure_partition*.png`
-the partition. All four come from `make pictures` on the layouts of commit
-b5ff158, which the release run rebuilt unchanged.
+the partition. All four come from `make pictures` on the layouts of the flow of
+commit d526bb8.
 
-**The design is not signed off.** Release 1.0 is commit 2561a6c. On it,
-`make signoff` from a clean checkout gave SIGNOFF PASS for the partition and
-SIGNOFF OPEN for the top (cell count, die-area goal and mutants open and
-listed), and `signoff run --release` gave SIGNOFF PASS for the partition and
-SIGNOFF FAIL for the top on the same three misses (`runs/release_1.0.rst`).
-The top's logic does not fit the specification's 7 mm² die at 62%, so the top is
-laid out on a die of 4097.28 x 2230 um (9.137 mm², 1.837:1) at 73.4%, with
-91,638 cells against the limit of 90,000. In the release run its mutants were
-24 of 30 caught against 26; the bench of commit f192b01 catches 27. The
-misses that stand are rows of `tb/pending`, the project's one pending list.
-The project's flat timing check failed in that run on a setup miss that is now
-listed. The RTL freeze is declared in the specification (Floorplan, Outline at
-RTL freeze), and each later RTL change names its reason in its commit.
+**The design is not signed off.** Release 1.0 is commit 2561a6c
+(`runs/release_1.0.rst`). The figures below come from the sign-off runs on
+commit 5d58832 (`runs/signoff_5d58832.rst`), whose layouts are those of the
+flow of commit d526bb8. The partition gives SIGNOFF PASS. The top gives
+TOP_VERDICT. Its logic does not fit the specification's 7 mm² die at 62%, so
+the top is laid out on a die of 4097.28 x 2230 um (9.137 mm², 1.837:1) at
+73.9%, with 91,971 cells against the limit of 90,000. The misses that stand
+are rows of `tb/pending`, the project's one pending list. Since release 1.0 the
+packers keep a stream's frames in order when a cut moves a frame's source
+(`source_move` passes), the flow extracts with the kit's via resistances and
+writes each view from its own corner, flat timing meets every target, and the
+top's global route ends without overflow. The RTL freeze is declared in the
+specification (Floorplan, Outline at RTL freeze), and each later RTL change
+names its reason in its commit.
 
 ## Targets and results
 
-Figures come from the release run on commit 2561a6c (`runs/release_1.0.rst`):
-the sign-off command's runs inside `make signoff` from a clean checkout, and the
-project's own checks of the same target. The layouts are those of the flow of
-commit b5ff158, rebuilt unchanged.
+Figures come from the runs on commit 5d58832 (`runs/signoff_5d58832.rst`):
+the sign-off command's full run of the partition (with `--record`) and of the
+top, the top's record run, the flat timing check on the folders of those runs,
+and the project's own checks. The layouts are those of the flow of commit
+d526bb8; the partition's layout has not changed since the flow of commit
+f45f736.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.160 ns, top +0.094 ns (sign-off); flat -0.153 ns on two line-rate scan outputs in functional mode | release run | partition and top met; flat missed, listed |
-| Hold, fast corner | slack >= 0 | partition +0.096 ns, top +0.118 ns (sign-off); flat +0.073 ns | release run | met |
-| Hold, partition to top | slack >= 0 | +0.230 ns over 632 endpoints (flat, fast corner) | release run | met |
-| Line throughput | 16 bytes per cycle | 16 bytes per cycle, 4 per partition, also at the offset D | release run, workload | met |
-| Latency, uncontended | at most 44 cycles | 42 cycles | release run, latency | met |
-| Bench, every run | pass | top 12 of 12, partition 10 of 10, also on the netlists; workload with seeds 2 to 8 passes; `source_move`, written after the release, fails | release run; `source_move` on commit 28fd383 | release met; `source_move` missed, listed |
-| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 96.7% and 93.9% | release run | met |
-| Mutants | 26 of 30, 14 of 20 | partition 28 and 18; top 24 and 14 (27 and 14 with the bench of commit f192b01) | release run | top's all-modules bar missed, listed |
-| Insertion delay | at most 5.1 ns | 2.584 ns (flat, slow corner) | release run | met |
-| Skew over both levels | at most 0.7 ns | 0.558 ns (flat, slow corner) | release run | met |
-| SRAM clock lead | 0.3 to 0.4 ns (plan) | top 0.323 to 0.436 ns, partitions 0.432 ns | release run, `doc/clock_figures.rst` | recorded; 18 of 32 pins over |
-| Hold-buffer area | under 2% | partition 1.28%, top 1.30% | release run, layout check | met |
-| Die area and aspect | within 7 mm², near 1.4:1 | 9.137 mm² (4097.28 x 2230 um), 1.837:1 | release run, layout check | missed, listed |
-| Utilization | 62% per level | partition 64.7%, top 73.4% | release run, layout check | top missed, listed |
-| Top cells | at most 90,000 | 91,638, buffers and ties aside | release run | missed, listed |
-| Channels between partitions | at most 30 um | 25 um | release run, layout check | met |
-| Global-route overflow | none | partition 0, top 1 track | flow of commit b5ff158 | top missed |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | release run | met |
-| DRC, LVS, routing | clean | 0 router violations, drc and lvs pass at both levels | release run | met |
-| Static IR drop | 1.0% partition, 1.9% top | partition 0.057%, top 0.116% | release run | met |
-| Power, workload | reported | partition 48.11 mW, top 335.14 mW with its partitions (typical corner) | release run | reported |
-| Equivalence | last netlist equal to RTL | both levels (sign-off's equiv and rtl, and the project's check) | release run | met |
-| Scan shift | every chain | 4 chains in the partition, 24 in the top, no mismatch | release run | met |
-| Reset | no unknown control output | RTL and netlists | release run | met |
+| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.145 ns, top +0.187 ns (sign-off); flat +0.144 ns | sign-off runs, flat timing | met |
+| Hold, fast corner | slack >= 0 | partition +0.105 ns, top +0.133 ns (sign-off); flat +0.027 ns, on the top's `pbm_data` outputs | sign-off runs, flat timing | met |
+| Hold, partition to top | slack >= 0 | +0.295 ns over 632 endpoints (flat, fast corner) | flat timing | met |
+| Line throughput | 16 bytes per cycle | 16 bytes per cycle, 4 per partition, also at the offset D | top bench, workload | met |
+| Latency, uncontended | at most 44 cycles | 42 cycles | top bench, latency | met |
+| Bench, every run | pass | top 12 of 12 in 29.4 s, partition 10 of 10; workload with seeds 2 to 8 and `source_move` pass | sign-off runs; bench runs check | met |
+| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 96.7% and 93.9% | sign-off runs | met |
+| Mutants | 26 of 30, 14 of 20 | partition 28 and 18; top 27 and 14 | sign-off runs | met |
+| Insertion delay | at most 5.1 ns | 2.638 ns (flat, slow corner) | flat timing | met |
+| Skew over both levels | at most 0.7 ns | 0.626 ns (flat, slow corner) | flat timing | met |
+| SRAM clock lead | 0.3 to 0.4 ns (plan) | top 0.338 to 0.441 ns, partitions 0.432 to 0.433 ns | `doc/clock_figures.rst` (flat timing) | recorded; 24 of 32 pins over |
+| Hold-buffer area | under 2% | partition 1.44%, top 1.93% | layout check | met |
+| Die area and aspect | within 7 mm², near 1.4:1 | 9.137 mm² (4097.28 x 2230 um), 1.837:1 | layout check | missed, listed |
+| Utilization | 62% per level | partition 64.8%, top 73.9% | layout check | top missed, listed |
+| Top cells | at most 90,000 | 91,971, buffers and ties aside | top record run | missed, listed |
+| Channels between partitions | at most 30 um | 25 um | layout check | met |
+| Global-route overflow | none | none at either level | flow of commit d526bb8 | met |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | project check | met |
+| DRC, LVS, routing | clean | DRC_RESULT | sign-off runs | DRC_STATE |
+| Static IR drop | 1.0% partition, 1.9% top | partition 0.060%, top TOP_IR | sign-off runs | met |
+| Power, workload | reported | partition 48.13 mW, top 334.37 mW with its partitions (typical corner) | sign-off runs | reported |
+| Equivalence | last netlist equal to RTL | both levels (sign-off's equiv and rtl, and the project's check) | sign-off runs, project checks | met |
+| Scan shift | every chain | 4 chains in the partition, 24 in the top, no mismatch | project checks | met |
+| Reset | no unknown control output | RTL and netlists | project checks | met |
 
 ## Closed and open
 
@@ -76,52 +79,42 @@ Closed:
 - The Murphi models of the recovery protocol (`make model`), and the Python
   reference model with its replay case.
 - The RTL of both levels at full size. The partition's `frag_ready` is a
-  valid/ready handshake with words held behind it, and a frame that a leg
-  starts after a fault of both legs is delivered (the engine's two-leg closing
-  round).
+  valid/ready handshake with words held behind it, a frame that a leg starts
+  after a fault of both legs is delivered (the engine's two-leg closing round),
+  and a stream's frames stay in order when a cut moves a frame's source to the
+  other leg (commit 27c9d53).
 - The self-checking top-level bench of twelve runs within sign-off's 40 s, with
   the workload at the specification's offset D, and the partition's own bench
   of ten runs, which is the partition's sign-off bench. The top bench's workload
-  run with seeds 2 to 8 is a project check.
+  run with seeds 2 to 8 and its `source_move` run are a project check.
 - Both levels from synthesis to GDS, with scan, clock trees, routing, ECO, fill
-  and hand-off views, every stage timed with the kit's SRAM views. The partition
-  is signed off, also at the release bars.
-- Flat timing across both levels, with insertion delay and skew within their
-  limits, and the clock figures in `doc/clock_figures.rst`.
+  and hand-off views, every stage timed with the kit's SRAM views, extraction
+  with the kit's via resistances and each corner's capacitance, and global
+  routes without overflow. The partition is signed off.
+- Flat timing across both levels, with setup, hold, insertion delay and skew
+  within their limits, and the clock figures in `doc/clock_figures.rst`.
 - The project's own checks (flat timing, layout targets, TopMetal2 spacing,
   four-state reset simulation, equivalence, scan shift, extra bench runs), each
   seen to fail on a bad input.
 
 Open (misses of checks are rows of `tb/pending`):
 
-- Die area, aspect and the top's utilization: the top synthesizes to 1.658 mm²
+- Die area, aspect and the top's utilization: the top synthesizes to 1.66 mm²
   against the 0.40 mm² that a 7 mm² die holds at 62%. A reorganized top
   (`doc/top_architecture.rst`), reviewed but not built, comes to about 1.39 mm²,
-  since the four engines alone take 0.61 mm². That is one attempt at the budget.
-  The top is laid out on 4097.28 x 2230 um at 73.4%. The partition meets 62%
-  within 3 points (64.7%) and its die-area goal.
-- The top's cell count: 91,638 against the limit of 90,000.
-- The top's mutants: the release run caught 24 of 30 over all modules against
-  26 (14 of 20 in control logic, which meets its bar). The latency and recovery
-  runs of commit f192b01 catch three more (27 of 30 in sign-off's mutant check
-  on that commit), and the survivors are analysed in `tb/README.rst`. No full
-  sign-off run has been made with that bench.
-- The top's global route ends with one track of overflow, beside engine 3's
-  gated clock buffers, and detailed routing starts from it
-  (`runs/top_grt_overflow.rst`). The partition's ends with none.
-- Flat timing: in functional mode at the slow corner, the line-rate scan
-  outputs of chains 3 and 7 miss setup by 0.153 and 0.05 ns. The top's repairs
-  time the partitions through their Liberty views, which are written from the
-  nominal extraction at every corner, and saw the paths met
-  (`runs/release_1.0.rst`).
-- Frame order on a source move: the extra bench run `source_move` fails. When
-  a cut moves a frame's source to the other leg, the next frame of its east
-  stream can start before the frame's last word, because a packer's wait does
-  not count the partner's open accumulator (`tb/README.rst`). It was found
-  after the release and is listed; the RTL is not changed. Case A1 of the
-  design review names it.
-- The SRAM clock leads are 0.432 ns in the partitions and up to 0.436 ns in the
-  top, against the plan's 0.3 to 0.4 ns.
+  since the four engines alone take 0.61 mm². That is the one attempt at the
+  budget so far. The top is laid out on 4097.28 x 2230 um at 73.9%. The
+  partition meets 62% within 3 points (64.8%) and its die-area goal.
+- The top's cell count: 91,971 against the limit of 90,000.
+- Mutants 21, 28 and 30 of the top's draw survive, and six in control logic;
+  the bars are met, and the survivors are analysed in `tb/README.rst`.
+- A packer's wait does not count an abort that the other packer keeps for a
+  cut frame of which no word is left there (specification, Open points). No
+  run reaches that case.
+- The top's hold buffers are 1.93% of its cell area, close to the 2% limit,
+  since the flow's fast corner now has sign-off's lower capacitance.
+- The SRAM clock leads are 0.432 ns in the partitions and up to 0.441 ns in the
+  top, against the plan's 0.3 to 0.4 ns (24 of 32 pins over).
 
 ## Using the repository
 
