@@ -35,10 +35,13 @@ order below, and then the project's own checks.
      - ``SIGNOFF PASS ure_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults``
      - about 950 s
    * - ``signoff run signoff/ure_top.toml -j 4``
-     - TOP_FULL
-     - TOP_FULL_TIME
+     - not ended when this was written
+     - not ended
    * - the project's checks, one by one (flat timing after the top's run)
-     - PROJECT_CHECKS
+     - all passed: TopMetal2 spacing, reset X on RTL and netlists,
+       equivalence at both levels, scan shift at both levels, bench runs,
+       and flat timing on the record run's folders; the layout check's misses
+       are listed
      - about 900 s
 
 Both record runs wrote ``runs/signoff.csv`` (commit d675b5b) before the full
@@ -62,7 +65,7 @@ Sign-off figures
      - +0.133 ns, a packer word of pair 4 to one of pair 5
    * - Static IR drop
      - 0.060% (0.722 mV)
-     - TOP_IR_FIG
+     - not yet judged
    * - Power, workload run, typical corner
      - 48.13 mW
      - 334.37 mW, each partition at 48.13 mW
