@@ -373,7 +373,7 @@ chip's own drop to those pins adds to it.
    * - Static IR drop, worst supply net
      - 1.0% in the partition, 1.9% in the top
      - 0.060%
-     - not yet judged
+     - 0.180%
    * - Power, workload run, typical corner
      - reported
      - 48.13 mW

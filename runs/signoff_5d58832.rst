@@ -35,12 +35,13 @@ order below, and then the project's own checks.
      - ``SIGNOFF PASS ure_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults``
      - about 950 s
    * - ``signoff run signoff/ure_top.toml -j 4``
-     - not ended when this was written
-     - not ended
+     - ``SIGNOFF OPEN ure_top (not signed off): 29 passed; open: size, goals; not applicable: frozen, rebuilt, faults``
+     - about 6,990 s
    * - the project's checks, one by one (flat timing after the top's run)
      - all passed: TopMetal2 spacing, reset X on RTL and netlists,
        equivalence at both levels, scan shift at both levels, bench runs,
-       and flat timing on the record run's folders; the layout check's misses
+       and flat timing on the full runs' folders (the same figures as on the
+       record run's); the layout check's misses
        are listed
      - about 900 s
 
@@ -65,7 +66,7 @@ Sign-off figures
      - +0.133 ns, a packer word of pair 4 to one of pair 5
    * - Static IR drop
      - 0.060% (0.722 mV)
-     - not yet judged
+     - 0.180% (2.163 mV)
    * - Power, workload run, typical corner
      - 48.13 mW
      - 334.37 mW, each partition at 48.13 mW
@@ -118,3 +119,10 @@ layouts as the top's full run):
 The least hold slack is on the top's ``pbm_data`` outputs, whose budget
 outside is 0.0 ns. The skew runs from a top history SRAM's clock pin
 (2.012 ns) to a partition's register (2.638 ns).
+
+The top's full run passed every check but two, which are listed: size
+(91,971 cells against 90,000) and the die-area goal (9.137 mm² against 7 mm²).
+Its record check passed (20 of 20 figures), its mutant check caught 27 of 30
+and 14 of 20, and its DRC, LVS and routing checks found nothing. Not run on
+this commit: ``make signoff`` from a clean checkout, and ``signoff run
+--release``, which would fail on the same two items.

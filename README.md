@@ -22,9 +22,9 @@ commit d526bb8.
 **The design is not signed off.** Release 1.0 is commit 2561a6c
 (`runs/release_1.0.rst`). The figures below come from the sign-off runs on
 commit 5d58832 (`runs/signoff_5d58832.rst`), whose layouts are those of the
-flow of commit d526bb8. The partition gives SIGNOFF PASS. The top's full run had not
-ended when this was written; its first try was killed for want of memory
-(`runs/signoff_5d58832.rst`). Its logic does not fit the specification's 7 mm² die at 62%, so
+flow of commit d526bb8. The partition gives SIGNOFF PASS. The top gives
+SIGNOFF OPEN, with its cell count and die-area goal open and listed and
+every other check passed. Its logic does not fit the specification's 7 mm² die at 62%, so
 the top is laid out on a die of 4097.28 x 2230 um (9.137 mm², 1.837:1) at
 73.9%, with 91,971 cells against the limit of 90,000. The misses that stand
 are rows of `tb/pending`, the project's one pending list. Since release 1.0 the
@@ -64,8 +64,8 @@ f45f736.
 | Channels between partitions | at most 30 um | 25 um | layout check | met |
 | Global-route overflow | none | none at either level | flow of commit d526bb8 | met |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | project check | met |
-| DRC, LVS, routing | clean | partition: 0 router violations, drc and lvs pass; top: 0 router violations, lvs passes, drc not yet judged | sign-off runs | partition met; top open |
-| Static IR drop | 1.0% partition, 1.9% top | partition 0.060%, top not yet judged | sign-off runs | met |
+| DRC, LVS, routing | clean | 0 router violations, drc and lvs pass at both levels | sign-off runs | met |
+| Static IR drop | 1.0% partition, 1.9% top | partition 0.060%, top 0.180% | sign-off runs | met |
 | Power, workload | reported | partition 48.13 mW, top 334.37 mW with its partitions (typical corner) | sign-off runs | reported |
 | Equivalence | last netlist equal to RTL | both levels (sign-off's equiv and rtl, and the project's check) | sign-off runs, project checks | met |
 | Scan shift | every chain | 4 chains in the partition, 24 in the top, no mismatch | project checks | met |
