@@ -1,4 +1,6 @@
-# run from the project root: gatesyn tools/synth.tcl, with the SYNTH_* variables below in the environment
+# run from the project root: gatesyn tools/synth.tcl ?EFFORT?, with the SYNTH_*
+# variables below in the environment; EFFORT, where given, is synthesize's
+# -effort (tools.mk, SYNTH_EFFORT_<level>), and the default effort otherwise
 
 set top $::env(SYNTH_TOP)
 set output $::env(SYNTH_OUTPUT)
@@ -36,7 +38,11 @@ link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # the inner stages guide the equivalence check and leave the netlist as it is
-synthesize -stages [file join $report_dir stages]
+set effort_options {}
+if {[llength $argv] > 0} {
+  set effort_options [list -effort [lindex $argv 0]]
+}
+synthesize {*}$effort_options -stages [file join $report_dir stages]
 write_netlist $output
 
 report_cell_usage > [file join $report_dir synth_cells.rpt]

@@ -5,7 +5,15 @@ SIM := poppy
 EQUIV := eqcheck
 
 # synthesis of one level; tools/synth.tcl reads the SYNTH_* variables
-SYNTH_CMD = $(SYNTH) tools/synth.tcl
+SYNTH_CMD = $(SYNTH) tools/synth.tcl $(SYNTH_EFFORT_$(LEVEL))
+
+# The top is synthesized at high effort (synthesize -effort high), which
+# builds at high and at the default effort and keeps the better. On the RTL
+# of commit 27c9d53 it gave 85,750 cells, buffers and ties aside, and
+# 7.025 mm2 with the macros, against 91,971 cells and 7.077 mm2 at the
+# default, in three minutes at four threads: the specification's limit is
+# 90,000 cells. The partition keeps the default effort.
+SYNTH_EFFORT_ure_top := high
 
 # one layout stage: $(PNR_CMD) SCRIPT; the stages' scripts call the procs
 # of PNR_HOOKS for the router's own commands
