@@ -18,16 +18,16 @@ ure_top,bench_line_bytes_per_cycle,16
 ure_top,bench_max_latency_cycles,42
 ure_top,bench_offset_line_bytes_per_cycle,16
 ure_top,bench_partition_bytes_per_cycle,4
-ure_top,cell_area_um2,2.18986e+06
+ure_top,cell_area_um2,2.13134e+06
 ure_top,core_area_um2,9.04656e+06
 ure_top,die_area_um2,9.13693e+06
 ure_top,excepted_endpoints,346
 ure_top,exceptions,10
-ure_top,hold_slack_ns,0.132713
+ure_top,hold_slack_ns,0.125196
 ure_top,max_delays_ns,6.43
 ure_top,period_ns,6.43
-ure_top,power_mw,334.371
-ure_top,setup_slack_ns,0.186559
-ure_top,synth_cells,95050
+ure_top,power_mw,334.551
+ure_top,setup_slack_ns,0.113555
+ure_top,synth_cells,88856
 ure_top,timed_endpoints,91430
-ure_top,wire_length_um,7.76392e+06
+ure_top,wire_length_um,7.64627e+06
