@@ -69,3 +69,4 @@ packer_27c9d53,ure_top,27c9d53; adjustments 0.3 0.1 0.0,grt,0.25,0.00,0.10,2,not
 stacks_two_cuts,ure_top,27c9d53; rail stacks two cuts wide; ROUTE_SETUP_MISS 0.5,final,-0.35,-30.37,0.13,1,0,2179933,not run,extraction_vias.rst
 m2_02_eb60b7b,ure_top,27c9d53; adjustments 0.2 0.1 0.0,final,0.07,0.00,0.11,0,0,2194887,74.3,extraction_vias.rst
 block_clock_delay,ure_top,27c9d53 (flow of d526bb8); adjustments 0.2 0.1 0.0; partition clock pins asked 0.2 ns later,final,0.09,0.00,0.14,0,0,2183890,not run,extraction_vias.rst
+synth_effort_high,ure_top,27c9d53 (flow of 4c16ea0); top synthesized at high effort,final,0.08,0.00,0.13,0,0,2131345,71.9,top_synth_effort.rst
