@@ -15,6 +15,7 @@ partitions and a top level.
    interface
    recovery
    top_architecture
+   top_shared_engine
    integration
    clock_figures
    signoff
