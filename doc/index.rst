@@ -15,6 +15,7 @@ partitions and a top level.
    interface
    recovery
    top_architecture
+   top_engine_state
    top_shared_engine
    integration
    clock_figures
@@ -24,9 +25,10 @@ partitions and a top level.
 The specification gives the function, pipeline, floorplan, clocks, power, scan
 and resets, with the sizes and margins derived. The interface gives what is seen
 at the ports and registers, fully enough to verify from. The recovery chapter
-gives the recovery protocol and its models. The top architecture chapter gives
-an organization of the top around SRAM stores, with its area against the 7 mm²
-die. The integration chapter lists what the block needs from the chip, and the
+gives the recovery protocol and its models. The three top architecture chapters
+give organizations of the top around SRAM stores, with the engine state in
+SRAM, and with shared recovery datapaths, each with its area against the 7 mm²
+die. None of them is built. The integration chapter lists what the block needs from the chip, and the
 clock figures give the flat clock arrivals of the release run. The sign-off
 chapter gives the checks that sign the design off, and the design review keeps
 the faults found in the plan with their fixes and covering tests.
