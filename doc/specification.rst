@@ -959,18 +959,19 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen at commit 67fed3c. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Four have followed:
+report, a review or a failing test, named in its commit. Five have followed:
 the partition's valid/ready handshake (commit 8d9eb42, the partition bench's
 drain and overflow runs), the engine's two-leg closing round (commit 8796660,
 the top bench's ``fault_restart``), the depth of the partition's output
-buffer (commit 3e9f394), and the end with abort of an untagged continuation
+buffer (commit 3e9f394), the end with abort of an untagged continuation
 on the leg that may not pass it (commit 1a6b530, the workload run with seeds
-2, 6 and 8). The outline below is the one on which both levels
+2, 6 and 8), and the packers' wait counts when a cut moves a frame's source
+to the other leg (commit 27c9d53, the top bench's ``source_move``). The outline below is the one on which both levels
 route and meet timing on that RTL. The partition is sized within 3 points of
 62% and within its die-area goal. The top misses the 7 mm² die, the 1.4:1
 aspect and the 62% utilization, because its logic does not fit (`Budget for
 the 7 mm² die`_). The utilization figures come from the layout check on the
-final layouts of the flow of commit b5ff158.
+final layouts of commit 4c16ea0, whose top is synthesized at high effort.
 
 .. list-table::
    :header-rows: 1
@@ -992,8 +993,8 @@ final layouts of the flow of commit b5ff158.
      - 10 um on the pin edge, 5 um elsewhere
      - 10 um on the pin edge, 5 um elsewhere
    * - Utilization at the final layout
-     - 73.4%
-     - 64.7%
+     - 71.9%
+     - 64.8%
 
 Utilization and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1235,10 +1236,34 @@ closing round (about 0.008 mm² an engine).
      - 0.40
 
 The budget is 24% of the present top, so every large unit must shrink, and the
-packers and the side FIFO must leave flops for SRAM rows or shared storage. Such
-a change of the architecture needs its own design review before its RTL. Until
-then the top's region keeps the 1951.20 um in which it routes, which makes the
-die 4097.28 x 2230 um.
+packers and the side FIFO must leave flops for SRAM rows or shared storage.
+Three such organizations were written and estimated unit by unit from
+prototypes synthesized alone, and none was built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Organization
+     - Top, synthesized (mm²)
+     - Die at 62% (um)
+   * - Top architecture for the 7 mm² die (engine stores)
+     - about 1.39
+     - about 4074 x 2230
+   * - Top architecture with the engine state in SRAM
+     - about 1.33
+     - about 4011 x 2230
+   * - Top architecture with shared recovery datapaths
+     - about 1.38
+     - about 4051 x 2230
+
+Each misses the budget by more than three times. Every word of both legs must
+pass an engine's update stage in the cycle in which it arrives, and the four
+engines' lanes alone take 0.56 to 0.58 mm². The stores that absorb the offset D
+and the contention at frame ends take about 0.55 mm² more in each. The best of
+the three would save about 0.2 mm² of the die and is not worth a new RTL on its
+own, so the top keeps its present organization and a region of 1951.20 um, in
+which it routes, and the die is 4097.28 x 2230 um. Synthesized at high effort,
+the present top is 1.594 mm² (commit 4c16ea0).
 
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
@@ -1432,10 +1457,10 @@ Open points
        its side FIFO 0.188 mm² and the registers 0.087 mm²
        (``runs/top_area_inventory.rst``). No single store gives the 0.4 mm² that
        the 7 mm² die needs, and the large ones carry functions that bench runs
-       depend on. Fitting the die needs a change of the architecture, such as
-       shared packer storage or the side bits in the output FIFO's SRAMs, with
-       its own design review. Until then the die is 4097.28 x 2230 um
-       (9.14 mm²), where the top routes with 73.4% of its rows filled.
+       depend on. Three changes of the architecture were estimated, and the
+       best comes to about 1.33 mm² (`Budget for the 7 mm² die`_), since the
+       engines alone take more than the budget. The die is 4097.28 x 2230 um
+       (9.14 mm²), where the top routes with 71.9% of its rows filled.
    * - Cut frames
      - Each pair's filter drops the engine's later words of the last two cut
        frames. A third cut frame of a pair whose words are still in the
