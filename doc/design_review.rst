@@ -8,8 +8,10 @@ below gives its failing case, its severity, the fix now in
 :doc:`specification` or the reason for none, and the test or run that covers
 it. The cases R1 to R11 were found later: R1 to R6 in a second review of the fixed
 plan, R7 in the first synthesis and R8 to R11 in failing bench runs. The cases C1
-to C5 come from the review of the first full sign-off pass, and A1 to A10 from
-the review of the change in :doc:`top_architecture`.
+to C7 come from the review of the first full sign-off pass and the runs after
+it, A1 to A10 from the review of the change in :doc:`top_architecture`, and E1
+to E6 and S1 to S9 from the reviews of :doc:`top_engine_state` and
+:doc:`top_shared_engine`.
 
 Bench runs are named by their ``+test=`` argument and described in the
 specification's Verification section. The status column tells whether the
@@ -593,6 +595,191 @@ about 4074 x 2230 um (9.09 mm²) at 62%, against the present top's 1.658 mm².
      - Corrected.
      - none
      - plan fixed
+
+Review of the top architecture with the engine state in SRAM
+------------------------------------------------------------
+
+The organization with the engine state in SRAM was reviewed from the
+requirements and its specification chapters alone, with small cycle models of
+the stated rules written for the review (not kept). It is not built, so no
+test covers it, and the fixes are stated here and in the chapter's Review
+section but not carried into its figures. The review confirmed the area
+conclusion and its arithmetic. With the fixes of E1 and E2 the top comes to
+about 1.33 to 1.37 mm², so the budget and the 7 mm² die stay missed. Case E5
+also applies to the top architecture for the 7 mm² die, on which this
+organization builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - A scrub visit that misses the lines now needs a free line. With pair 1
+       of engine 0 carrying 1,517-byte single-fragment frames on both legs,
+       pair 0's closing round after an LOS on port 0 gets 3 to 5 visits per
+       1,000 cycles and takes 57,000 to 92,000 cycles instead of about 530.
+       Leg 1's later frames of a stream that the round has not reached are
+       discarded meanwhile and lost.
+     - serious
+     - A visit that changes nothing finishes without a line, visits of a pair
+       that the round neither closes nor ages are skipped without a read, and
+       one task read register is kept per engine (about 0.003 mm²).
+     - faults with the other pair carrying long single-fragment frames (to
+       write)
+     - fix stated, not built
+   * - E2
+     - With the boundary register gone, the path from a partition's register
+       to the history SRAMs runs about 1.03 mm to the macro column, and after
+       the early SRAM clock and launch skew leaves 0.11 to 0.46 ns for the
+       run along the macro, negative if the hold cells stay at the pins.
+     - moderate
+     - A budget from the real distance, checked on a trial placement, and the
+       boundary register kept if it is negative (0.026 mm², one cycle).
+     - trial placement (to run)
+     - fix stated, not built
+   * - E3
+     - Loading the read data into a line pulls the lines to their macros,
+       while the update stage's loop through each line already misses by
+       0.33 to 0.47 ns in the layout estimate, for a saving of 0.0077 mm² an
+       engine.
+     - moderate
+     - Not adopted until one placed engine with its two macros closes both
+       paths; else the read registers stay.
+     - trial placement (to run)
+     - fix stated, not built
+   * - E4
+     - The bench runs of the two engine changes used the present top with its
+       packers, not the stores, the lost frames of the first version were not
+       traced, and the models' hand runs have no scrub visits.
+     - moderate
+     - The losses traced, scrub visits added to the model runs, and the bench
+       run on the new top before its RTL is frozen.
+     - faults, models (to run)
+     - fix stated, not built
+   * - E5
+     - At frame ends a store's write port takes second rows ahead of a
+       port's waiting row (ends on ports 0, 2 and 3 in cycles 183 to 186),
+       and port 1's next row in cycle 187 finds its pending row taken, with
+       no stall possible. About 7% of random phase sets at 65 bytes.
+     - moderate
+     - The oldest pending row is written ahead of the current word's row,
+       which waits in its own port's entry. No overflow in the review's model
+       over 600 phase sets at each length from 65 to 81, 129 and 1,517 bytes.
+     - workload with 65- to 81-byte frames (to write)
+     - fix stated, not built
+   * - E6
+     - The latency table gives the engine 3 cycles, where its pipeline has 4.
+     - minor
+     - Table restated with the lookup stage; the measured 41 against 42
+       cycles stands.
+     - latency
+     - fix stated, not built
+
+Review of the top architecture with shared recovery datapaths
+-------------------------------------------------------------
+
+The organization with shared recovery datapaths was reviewed from the
+requirements and its specification chapters alone, with a cycle model of the
+ring writer written for the review (not kept). It is not built, so no test
+covers it, and the fixes are stated here and in the chapter's Review section
+but not carried into its figures. The review confirmed the area conclusion and
+its arithmetic. The fixes of S1 and S3 add area, and S4 shows that the shared
+engines save nothing, so a corrected version misses the budget by more than
+the chapter states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - New 65-byte frames on all 16 ports keep the two-port SRAMs' write ports
+       97% busy. A closing word whose last byte is not in lane 0 makes two
+       rows, and finds a port's earlier row still waiting (port 0's row for
+       SRAM 2 made in cycle 96 waits through cycles 97 to 99 behind ports 5,
+       7 and 10). The third row cuts a good frame. In the review's model this
+       happened in 50 of 50 runs at 65 bytes and 46 of 50 at 1,518 bytes, and
+       with the legs in step on source ports.
+     - serious
+     - Write buffering sized from a bound, not a sampled model: about six
+       pending rows a port, or write queues of about 18 rows an SRAM, some
+       1,900 to 2,600 flops (0.16 to 0.23 mm²). The offset D and throughput
+       restated afterwards.
+     - a bound or an exhaustive model of the aligned-pointer case (to write)
+     - fix stated, not built
+   * - S2
+     - A frame F1 whose source moved to port 1 ends there with a zero-byte
+       abort segment, every row of F1 already read. F2 on the same east
+       stream, released on port 0, takes port 1's write pointer as its mark,
+       which is already reached, so F2's start can leave before F1's abort.
+     - serious
+     - Marks by segment (a segment serial per port, released when the
+       partner's matching segment retires), or a ring row for a zero-byte
+       abort. The bitmap's row flag set in the cut's own cycle and forwarded
+       into the release compare.
+     - source_move with a cut end word (to write)
+     - fix stated, not built
+   * - S3
+     - First words refused at the rings are reported with no throttle. Ports
+       0 to 7 each bringing a 1-byte first fragment every 6 cycles during a
+       stall fill the 16-entry report queue within 48 cycles, and a lost
+       report commits a head that the ring dropped.
+     - serious
+     - Each lane reads its ports' registered first-word flags and drops a
+       refused head itself, and the cuts left, one a frame, size the queue
+       and the pair filter.
+     - backpressure with short first fragments (to write)
+     - fix stated, not built
+   * - S4
+     - Two shared engines come to 0.613 mm² against 0.609 mm² for four, and
+       add same-cycle paths between lanes about 560 um apart (0.5 ns of wire)
+       on a stage with 0.007 ns of slack. Closing rounds take about 512 cycles
+       more, and the minimum ``AGE_TICK`` rises to 1,024.
+     - moderate
+     - Four engines kept, each with its own task lane, walker, cut queue and
+       sweep, and only the rings taken.
+     - unit synthesis
+     - fix stated, not built
+   * - S5
+     - No outcome is given for a later word or a flush that needs a segment
+       entry while a port's entries are all taken in a stall.
+     - moderate
+     - The word's frame cut (abort on its newest segment, else the bitmap),
+       and a flush with no free entry kept in the open entry.
+     - backpressure (to write)
+     - fix stated, not built
+   * - S6
+     - A bitmap read and a bit write to the same SRAM row in one cycle,
+       whose result the macro's data sheet does not give.
+     - minor
+     - The write held for a cycle.
+     - none
+     - fix stated, not built
+   * - S7
+     - The reader's loop from the write pointer misses the clock by 0.59 ns.
+     - minor
+     - A registered pointer one cycle old, one cycle on mid-frame words
+       (latency 37 to 38 cycles).
+     - unit synthesis
+     - fix stated, not built
+   * - S8, S9
+     - The offset D figures disagree (9 words are 36 rows, not 31), and two
+       flop counts are taken twice.
+     - minor
+     - Restated after S1, and the tables aligned.
+     - none
+     - fix stated, not built
 
 State on release 1.0
 --------------------

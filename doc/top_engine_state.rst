@@ -691,3 +691,22 @@ store figures are those of Top architecture for the 7 mm² die and were not
 synthesized again, and the history-half buffers and the line pool were
 counted, not synthesized. The lost frames of the shared read register were
 not traced.
+
+Review
+------
+
+The design review of this organization (Design review, Review of the top
+architecture with the engine state in SRAM) found six faults, E1 to E6. Their
+fixes are stated there and not yet carried into this chapter:
+
+- Scrub visits that change nothing finish without a line, and one task read
+  register stays in each engine (E1, about 0.003 mm² an engine).
+- The boundary register stays unless a trial placement shows the path from
+  the partition to the history SRAMs met (E2, 0.026 mm² and one cycle).
+- The read data go into the lines only if a placed engine closes both the
+  read path and the update loop (E3).
+- The stores write a port's oldest pending row ahead of the current word's
+  row (E5), and the latency table counts the engine's four stages (E6).
+
+With these the top comes to about 1.33 to 1.37 mm², and the conclusion above
+stands.

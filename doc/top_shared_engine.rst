@@ -981,3 +981,25 @@ Murphi models, synthesis of the whole new top, the die split, floorplan and
 layout. The lane's area is the present engine's less counted groups, and the
 state and control missing from the prototypes are counted, not synthesized. The
 write side's pending rows rest on a cycle model, not on a proof or a bench run.
+
+Review
+------
+
+The design review of this organization (Design review, Review of the top
+architecture with shared recovery datapaths) found nine faults, S1 to S9.
+Their fixes are stated there and not yet carried into this chapter:
+
+- Two pending rows a port do not hold the rows of frame ends at 97% write
+  occupancy, so good frames are cut. About six rows a port, or queues of
+  about 18 rows an SRAM, are needed (S1, 0.16 to 0.23 mm²), and the offset D
+  is restated after that.
+- Marks order segments, not rows, so that a zero-byte abort cannot be
+  overtaken by the next frame of its stream (S2).
+- Refused first words are dropped by their lane without a cut report, and the
+  report queue is sized from one cut a frame (S3).
+- The engines stay four, each with its own task lane, walker, cut queue and
+  sweep, since sharing saves nothing (S4).
+- A word or flush that finds no free segment entry cuts its frame (S5).
+
+With the fix of S1 the top comes to about 1.54 to 1.61 mm², more than the
+other two organizations, and the conclusion above stands.
