@@ -862,3 +862,33 @@ others stand as on release 1.0.
    * - C6, C7
      - Fixed: flat timing meets setup by 0.144 ns and the skew limit by
        0.074 ns.
+
+State on commit 0219191
+-----------------------
+
+``make signoff`` from a clean checkout of commit 0219191
+(``runs/signoff_0219191.rst``), on the layouts of commit 4c16ea0, changes the
+state of these cases. The others stand as on commit 5d58832.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cases
+     - State on commit 0219191
+   * - B2, C1, R7
+     - Open and listed. The top synthesizes to 1.594 mm² at high effort and is
+       laid out at 71.9% on 9.137 mm², and the partition at 64.8%. Three
+       reorganizations of the top were estimated and reviewed (A1 to A10, E1
+       to E6, S1 to S9). The best comes to about 1.33 mm² and a die of about
+       8.94 mm², since the four engines alone take more than the 0.40 mm²
+       budget, so none was built.
+   * - B4
+     - Measured: insertion delay at most 2.484 ns, skew 0.607 ns over both
+       levels, partition-to-top hold +0.326 ns at the fast corner, hold
+       buffers 1.44% and 1.87% of cell area. The SRAM clock leads are
+       0.432 ns in the partitions and 0.302 to 0.416 ns in the top, seven top
+       pins over the plan's 0.4 ns (``doc/clock_figures.rst``).
+   * - C6, C7
+     - Flat timing meets setup by 0.090 ns and the skew limit by 0.093 ns.
+       The least flat hold slack is +0.003 ns, on the ``pbm_data`` outputs.

@@ -43,9 +43,9 @@ Clock figures
 The flat timing check times both levels together on their final layouts, and
 ``make clock-figures RUN=... COMMIT=...`` writes its clock figures for each
 mode and corner into ``doc/clock_figures.rst``, split into the top's tree and
-each partition's. The figures there and below are those of the sign-off runs
-on commit 5d58832 (``runs/signoff_5d58832.rst``), on the layouts of the flow
-of commit d526bb8.
+each partition's. The figures there and below are those of ``make signoff``
+from a clean checkout of commit 0219191 (``runs/signoff_0219191.rst``), on the
+layouts of commit 4c16ea0.
 
 .. list-table::
    :header-rows: 1
@@ -53,20 +53,20 @@ of commit d526bb8.
 
    * - Figure
      - Limit
-     - Runs on commit 5d58832
+     - Run on commit 0219191
    * - Insertion delay of ``clk_line``, port to every flop and SRAM clock pin
      - 5.1 ns at most
-     - 2.638 ns slow, 1.208 ns fast
+     - 2.484 ns slow, 1.146 ns fast
    * - Skew of ``clk_line`` over the flops and SRAM clock pins of both levels
      - 0.7 ns at most
-     - 0.626 ns slow, 0.355 ns fast
+     - 0.607 ns slow, 0.352 ns fast
    * - Lead of each SRAM clock pin on its tree's mean flop arrival, slow corner
      - 0.3 to 0.4 ns (plan)
-     - 0.338 to 0.441 ns in the top, eight pins over 0.4 ns; 0.432 to
+     - 0.302 to 0.416 ns in the top, seven pins over 0.4 ns; 0.432 to
        0.433 ns at every partition SRAM
    * - Hold slack on the partition-to-top paths
      - 0 ns at least
-     - +0.707 ns slow, +0.295 ns fast, over 632 endpoints
+     - +0.741 ns slow, +0.326 ns fast, over 632 endpoints
 
 Resets
 ------
@@ -353,8 +353,8 @@ edge that ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH`` and
 Level figures
 -------------
 
-The figures below come from the sign-off runs on commit 5d58832
-(``runs/signoff_5d58832.rst``), on the layouts of the flow of commit d526bb8: the
+The figures below come from ``make signoff`` from a clean checkout of commit
+0219191 (``runs/signoff_0219191.rst``), on the layouts of commit 4c16ea0: the
 drop and power from each level's sign-off run, the utilization, channels and
 hold-buffer area from the layout check. The drop limits are the
 ``ir_drop_pct`` of each level's sign-off limits and the others those of
@@ -373,15 +373,15 @@ chip's own drop to those pins adds to it.
    * - Static IR drop, worst supply net
      - 1.0% in the partition, 1.9% in the top
      - 0.060%
-     - 0.180%
+     - 0.088%
    * - Power, workload run, typical corner
      - reported
      - 48.13 mW
-     - 334.37 mW, each partition counted at its own run's 48.13 mW
+     - 334.6 mW, each partition counted at its own run's 48.13 mW
    * - Utilization
      - 62%, within 3 points
      - 64.8%
-     - 73.9%
+     - 71.9%
    * - Channels between partitions
      - 30 um at most
      - does not apply
@@ -389,7 +389,7 @@ chip's own drop to those pins adds to it.
    * - Hold-buffer area, share of cell area
      - under 2%
      - 1.44% (842 cells)
-     - 1.93% (5,342 cells)
+     - 1.87% (5,104 cells)
 
 Partition port budgets
 ----------------------
