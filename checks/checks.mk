@@ -150,6 +150,15 @@ check-cases:
 	grep -q "FAIL func/slow skew clk_line" $(CHECKS)/cases/flat.txt
 	grep -q "FAIL func/slow hold, partition to top" $(CHECKS)/cases/flat.txt
 	grep -q "FAIL func/slow clock slew" $(CHECKS)/cases/flat.txt
+	grep -q "FAIL func/slow hold margin, partition to top" $(CHECKS)/cases/flat.txt
+	@echo "flat timing: an output hold margin of 50 ns"
+	python3 checks/flat_timing.py --router "$(PNR_CMD)" --modes func --corners slow \
+	  --top-netlist tests/cases/flat_timing/top.v --partition-netlist tests/cases/flat_timing/partition.v \
+	  --top-spef $(CHECKS)/cases/top.spef --partition-spef tests/cases/flat_timing/partition.spef \
+	  --sdc-dir tests/cases/flat_timing --targets tests/cases/flat_timing/targets_margin.toml \
+	  --out $(CHECKS)/cases/flat_margin > $(CHECKS)/cases/flat_margin.txt; \
+	  status=$$?; cat $(CHECKS)/cases/flat_margin.txt; test $$status -eq 1
+	grep -q "FAIL func/slow hold margin, outputs" $(CHECKS)/cases/flat_margin.txt
 	python3 checks/flat_timing.py --router "$(PNR_CMD)" --modes func --corners slow \
 	  --top build/checks/cases/absent --partition build/checks/cases/absent --out $(CHECKS)/cases/flat_absent; \
 	  test $$? -eq 2

@@ -45,7 +45,8 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram")
     with open(args.targets, "rb") as handle:
-        targets = tomllib.load(handle)["clock"]
+        loaded = tomllib.load(handle)
+    targets, hold = loaded["clock"], loaded["hold"]
     lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
     lefs += [first_file(os.path.join(platform, "lef", f"{sram}.lef"), os.path.join(kit, "lef", f"{sram}.lef"))
              for sram in SRAMS]
@@ -74,7 +75,9 @@ def main():
                                FLAT_SDC=os.path.join(args.sdc_dir, f"ure_top.{mode}.sdc"),
                                FLAT_PARTITION_SDC=os.path.join(args.sdc_dir, f"ure_partition.{mode}.sdc"),
                                FLAT_LEFS=" ".join(lefs), FLAT_LIBS=" ".join(libs),
-                               FLAT_MAX_INSERTION=str(targets["insertion_ns"]), FLAT_MAX_SKEW=str(targets["skew_ns"]))
+                               FLAT_MAX_INSERTION=str(targets["insertion_ns"]), FLAT_MAX_SKEW=str(targets["skew_ns"]),
+                               FLAT_HOLD_OUTPUT_MARGIN=str(hold["output_margin_ns"]),
+                               FLAT_HOLD_BOUNDARY_MARGIN=str(hold["boundary_margin_ns"]))
             log = os.path.join(folder, "timing.log")
             with open(log, "w") as handle:
                 status = subprocess.run(shlex.split(args.router) + ["checks/flat_timing.tcl"], env=environment,

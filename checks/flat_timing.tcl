@@ -174,6 +174,7 @@ if {![llength $partition_sinks] || ![llength $top_sinks]} {
 
 # hold on every path from a partition into the top
 set top_data {}
+set partition_data {}
 foreach pin [all_registers -data_pins] {
   set name [get_full_name $pin]
   set inside 0
@@ -182,7 +183,9 @@ foreach pin [all_registers -data_pins] {
       set inside 1
     }
   }
-  if {!$inside} {
+  if {$inside} {
+    lappend partition_data $pin
+  } else {
     lappend top_data $pin
   }
 }
@@ -206,6 +209,37 @@ if {![llength $crossing]} {
 } else {
   result [expr {$crossing_failing == 0}] "hold, partition to top" \
     [format "%d endpoints, worst slack %.3f ns, %d failing" [llength $crossing] $crossing_worst $crossing_failing]
+}
+
+# least hold slack of each class of path against its planned margin
+proc least_hold {args} {
+  set worst ""
+  set where ""
+  foreach path [find_timing_paths -path_delay min {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set where [get_full_name [get_property $path endpoint]]
+    }
+  }
+  return [list $worst $where]
+}
+
+set classes [list \
+  inputs [least_hold -from [all_inputs -no_clocks]] 0.0 \
+  outputs [least_hold -to [all_outputs]] $::env(FLAT_HOLD_OUTPUT_MARGIN) \
+  "partition to top" [least_hold -from $partition_sinks -to $top_data] $::env(FLAT_HOLD_BOUNDARY_MARGIN) \
+  "top to partition" [least_hold -from $top_sinks -to $partition_data] $::env(FLAT_HOLD_BOUNDARY_MARGIN) \
+  "inside the top" [least_hold -from $top_sinks -to $top_data] 0.0 \
+  "inside a partition" [least_hold -from $partition_sinks -to $partition_data] 0.0]
+foreach {class least margin} $classes {
+  lassign $least worst where
+  if {$worst eq ""} {
+    result 0 "hold margin, $class" "no path found"
+  } else {
+    result [expr {$worst >= $margin}] "hold margin, $class" \
+      [format "least slack %.3f ns at %s, planned margin %.2f ns" $worst $where $margin]
+  }
 }
 
 # insertion delay and skew of each clock over the flops and SRAM clock pins
