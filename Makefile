@@ -19,11 +19,12 @@ $(TOP_TARGETS): abstract-partition
 # the partition's width from both levels' synthesized areas; writes
 # flow/die_split.mk, which both levels read. The partition is sized for
 # 64.7%, within 3 points of the specification's 62% and the widest that
-# keeps its die within the 1.15 mm2 goal, and the top's region east of it
-# keeps its width until the top's logic is made smaller; with
-# DIE_SPLIT_OPTIONS empty both levels share the die at equal utilization,
-# and --top-planned MM2 FLOPS plans the top without its report.
-DIE_SPLIT_OPTIONS ?= --partition-utilization 64.7 --top-region-width 1951.20
+# keeps its die within the 1.15 mm2 goal, the top's region east of it for
+# 62%, and the partition's height gives the die 1.4:1 (specification,
+# Floorplan). With DIE_SPLIT_OPTIONS empty both levels share a die of fixed
+# height at equal utilization, and --top-planned MM2 FLOPS plans the top
+# without its report.
+DIE_SPLIT_OPTIONS ?= --partition-utilization 64.7 --top-utilization 62 --aspect 1.4
 PDK_ROOT ?= /opt/pdk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \

@@ -27,9 +27,23 @@ proc read_corner_views {} {
 
 # The flow leaves scan_en free, so that the shift paths from Q to the next
 # SCD get hold repair too. Sign-off's modes hold it by case analysis.
-proc read_constraints {} {
+proc read_constraints {{hold_aim 0}} {
+  set ::output_hold_aim [expr {$hold_aim ? $::env(OUTPUT_HOLD_AIM) : 0.0}]
   read_sdc $::env(SYNTH_SDC)
   unset_case_analysis [get_ports scan_en]
+}
+
+# Hold repair in two passes. Every path but the scan shift paths keeps
+# HOLD_SLACK_MARGIN, then the shift paths, from Q to the next SCD, keep
+# SCAN_HOLD_SLACK_MARGIN. A chain hop between neighbours on two clock
+# branches takes a buffer for most of a 0.1 ns margin, and at that margin
+# these buffers made three quarters of the top's hold buffer area.
+proc repair_hold {setup_margin} {
+  set scan_inputs [get_pins -hierarchical */SCD]
+  set_false_path -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin
+  unset_path_exceptions -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -setup_margin $setup_margin
 }
 
 # the platform's layer values first, then the extraction rules, which

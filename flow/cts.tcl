@@ -30,7 +30,7 @@ report_cts -out_file $::env(STAGE_DIR)/cts.rpt
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
-read_constraints
+read_constraints 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals $::env(STAGE_DIR)/clock_arrivals.rpt
@@ -38,7 +38,7 @@ report_clock_arrivals $::env(STAGE_DIR)/clock_arrivals.rpt
 # setup, then hold with a margin, at both corners
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_hold $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -8,6 +8,7 @@ figures are printed, and the width is written as a make include.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -27,13 +28,22 @@ SCAN_TWINS = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdf
               "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 
 
-def read_settings(path):
+def read_settings(path, split="flow/die_split.mk"):
+    known = {}
+    if os.path.exists(split):
+        with open(split) as handle:
+            for line in handle:
+                match = re.fullmatch(r"\s*(\w+)\s*=\s*(\S+)\s*", line)
+                if match:
+                    known[match.group(1)] = match.group(2)
     settings = {}
     with open(path) as handle:
         for line in handle:
             match = re.fullmatch(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                value = match.group(2)
+                reference = re.fullmatch(r"\$\((\w+)\)", value)
+                settings[match.group(1)] = known.get(reference.group(1), value) if reference else value
     return settings
 
 
@@ -81,6 +91,115 @@ def reserved_area(slots, sizes, core, halo_pin, halo_other):
     return total
 
 
+def outline(args, part, top, levels, sizes, context, history, fifo):
+    """Both outlines from the levels' utilization and the die's aspect.
+
+    The partition is sized for its utilization at each height, the top's
+    region east of the column for its own, and the die is as tall as the
+    column of four partitions and their channels. The partition's height is
+    taken in whole rows, the one whose die comes nearest the aspect.
+    """
+    part_file, top_file = args.partition_settings, args.top_settings
+    if not args.partition_utilization or not (args.aspect or args.partition_height):
+        sys.exit("die split: --top-utilization needs --partition-utilization and --aspect or --partition-height")
+    part_margin_x = number(part, "CORE_MARGIN_X", part_file)
+    part_margin_y = number(part, "CORE_MARGIN_Y", part_file)
+    part_halo_pin = number(part, "MACRO_HALO_PIN", part_file)
+    part_halo_other = number(part, "MACRO_HALO_OTHER", part_file)
+    share = number(part, "SRAM_BLOCK_WEST_SHARE", part_file)
+    margin_x = number(top, "CORE_MARGIN_X", top_file)
+    margin_y = number(top, "CORE_MARGIN_Y", top_file)
+    halo_pin = number(top, "MACRO_HALO_PIN", top_file)
+    halo_other = number(top, "MACRO_HALO_OTHER", top_file)
+    strip = number(top, "PORT_STRIP", top_file)
+    channel = number(top, "PARTITION_CHANNEL", top_file)
+    part_final = levels["partition"]["final"]
+    top_final = levels["top"]["final"]
+    part_target = args.partition_utilization / 100
+    top_target = args.top_utilization / 100
+    row = floorplan.ROW_HEIGHT
+    site = floorplan.SITE_WIDTH
+
+    def plan(rows):
+        height = round(rows * row, 2)
+
+        def partition_free(width):
+            core = floorplan.core_box(width, height, part_margin_x, part_margin_y)
+            slots = floorplan.context_srams(core, context, sizes[context], part_halo_other, share)
+            return (core[2] - core[0]) * (core[3] - core[1]) - reserved_area(slots, sizes, core, part_halo_pin,
+                                                                            part_halo_other)
+
+        # the partition's utilization falls as it widens
+        low = 2 * part_margin_x + 2 * (sizes[context][0] + part_halo_other) + 2 * part_halo_other + 2 * site
+        high = 4 * low
+        for _ in range(60):
+            middle = (low + high) / 2
+            if part_final / partition_free(middle) > part_target:
+                low = middle
+            else:
+                high = middle
+        width = round(2 * part_margin_x + round((low - 2 * part_margin_x) / site) * site, 3)
+
+        # the die is as tall as the column, in whole rows over both margins
+        column_rows = math.ceil((4 * height + 3 * channel) / row - 1e-6)
+        die_height = round((column_rows + 2 * math.ceil(margin_y / row - 1e-6)) * row, 2)
+        core = floorplan.core_box(10 * die_height, die_height, margin_x, margin_y)
+        srams = floorplan.sram_column(floorplan.sram_order(history, fifo), sizes, core, halo_pin, halo_other)
+        reserved = reserved_area(srams, sizes, core, halo_pin, halo_other)
+        core_height = core[3] - core[1]
+        region_west = core[0] + strip + halo_other + width + halo_pin
+        right = region_west - strip + (top_final / top_target + reserved) / core_height
+        right = math.ceil(right / site - 1e-6) * site
+        die_width = round(right + margin_x, 2)
+        core = floorplan.core_box(die_width, die_height, margin_x, margin_y)
+        free = (strip + core[2] - region_west) * core_height - reserved
+        return {"rows": rows, "height": height, "width": width, "part_free": partition_free(width),
+                "die_width": die_width, "die_height": die_height, "column": region_west, "core": core,
+                "top_free": free}
+
+    if args.partition_height:
+        chosen = plan(round(args.partition_height / row))
+    else:
+        # the die's aspect falls as the partitions grow taller
+        candidates = []
+        for rows in range(100, 260):
+            try:
+                candidates.append(plan(rows))
+            except SystemExit:
+                continue
+        chosen = min(candidates, key=lambda item: abs(item["die_width"] / item["die_height"] - args.aspect))
+
+    part_util = 100 * part_final / chosen["part_free"]
+    top_util = 100 * top_final / chosen["top_free"]
+    print(f"{'level':<16}{'synthesized':>13}{'flops':>8}{'scan':>9}{'repairs':>10}{'final':>9}{'rows':>9}{'util':>8}")
+    for name, free, util in (("partition", chosen["part_free"], part_util), ("top", chosen["top_free"], top_util)):
+        level = levels[name]
+        print(f"{name:<16}{level['synthesized'] / 1e6:>13.3f}{level['flops']:>8}{level['scan'] / 1e6:>9.3f}"
+              f"{level['repair'] / 1e6:>10.3f}{level['final'] / 1e6:>9.3f}{free / 1e6:>9.3f}{util:>7.1f}%")
+    part_area = chosen["width"] * chosen["height"]
+    die_area = chosen["die_width"] * chosen["die_height"]
+    print(f"die split: partitions {chosen['width']:.2f} x {chosen['height']:.2f} um ({part_area / 1e6:.3f} mm2), "
+          f"top region from x = {chosen['column']:.2f} um to {chosen['core'][2]:.2f} um "
+          f"({chosen['core'][2] - chosen['column']:.2f} um wide)")
+    print(f"die split: die {chosen['die_width']:.2f} x {chosen['die_height']:.2f} um ({die_area / 1e6:.3f} mm2), "
+          f"aspect {chosen['die_width'] / chosen['die_height']:.3f}:1")
+    with open(args.out, "w") as handle:
+        handle.write(f"# written by flow/die_split.py (make die-split) from both levels' synthesis reports, "
+                     f"the partition sized for {args.partition_utilization:.1f}% and the top for "
+                     f"{args.top_utilization:.1f}%, "
+                     + (f"aspect {args.aspect:.2f}:1\n" if not args.partition_height else
+                        f"partition {args.partition_height:.2f} um tall\n"))
+        handle.write(f"# partition {levels['partition']['synthesized'] / 1e6:.3f} mm2 and top "
+                     f"{levels['top']['synthesized'] / 1e6:.3f} mm2 synthesized, at {part_util:.1f}% and "
+                     f"{top_util:.1f}% once laid out; die {die_area / 1e6:.3f} mm2 at "
+                     f"{chosen['die_width'] / chosen['die_height']:.3f}:1\n")
+        handle.write(f"PARTITION_WIDTH = {chosen['width']:.2f}\n")
+        handle.write(f"PARTITION_HEIGHT = {chosen['height']:.2f}\n")
+        handle.write(f"TOP_DIE_WIDTH = {chosen['die_width']:.2f}\n")
+        handle.write(f"TOP_DIE_HEIGHT = {chosen['die_height']:.2f}\n")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition-report", required=True)
@@ -95,6 +214,12 @@ def main():
     parser.add_argument("--partition-utilization", type=float, metavar="PERCENT",
                         help="size the partition for this utilization and give the top the rest, "
                              "in place of equal utilization")
+    parser.add_argument("--top-utilization", type=float, metavar="PERCENT",
+                        help="with --partition-utilization: size the top's region for this utilization and "
+                             "choose the partition's height for --aspect, or take --partition-height")
+    parser.add_argument("--aspect", type=float, metavar="RATIO", help="die width over height, with --top-utilization")
+    parser.add_argument("--partition-height", type=float, metavar="UM",
+                        help="the partition's height, in place of --aspect")
     parser.add_argument("--top-region-width", type=float, metavar="UM",
                         help="keep the die this much wider than the partition, so that the top's "
                              "region keeps its width and the die follows the partition")
@@ -128,6 +253,9 @@ def main():
         scan = sum(count * scan_extra[flop] for flop, count in flops.items())
         levels[name] = {"synthesized": area, "flops": sum(flops.values()), "scan": scan,
                         "repair": growth * area, "final": area + scan + growth * area}
+
+    if args.top_utilization:
+        return outline(args, part, top, levels, sizes, context, history, fifo)
 
     # partition: rows of its core less the context SRAMs with their halos
     part_height = number(part, "DIE_HEIGHT", part_file)

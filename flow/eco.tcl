@@ -2,7 +2,7 @@ source flow/common.tcl
 read_corner_views
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
-read_constraints
+read_constraints 1
 set_propagated_clock [all_clocks]
 read_parasitic_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -12,7 +12,13 @@ kit_via_resistances
 
 # Rounds of setup, hold and limit repair on extracted wires, each routed
 # again where cells changed. Rounds that leave timing worse are taken back.
+# The shift paths come last, with their own hold margin, as in repair_hold.
+set scan_inputs [get_pins -hierarchical */SCD]
+set_false_path -hold -to $scan_inputs
 flow_timing_eco $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(RCX_RULES) \
+  $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+unset_path_exceptions -hold -to $scan_inputs
+flow_timing_eco $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN) $::env(RCX_RULES) \
   $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 check_placement -verbose
 source flow/route_figures.tcl

@@ -268,8 +268,15 @@ def top_plan(ports, sizes):
     groups.append({"side": "bottom", "begin": round(region_west + 20, 2), "end": round(column_west - 20, 2),
                    "pins": south})
 
+    # clock at the middle of the north edge of the region, or on the east
+    # edge in the gap between the two output FIFO pairs, which is mid-height
     clock = os.environ["PIN_CLOCK"]
-    clock_pin = {"name": clock, "side": "top", "x": snap((region_west + column_west) / 2, 0.48), "y": height}
+    if os.environ["PIN_CLOCK_SIDE"] == "east":
+        upper, lower = fifo_slots[1], fifo_slots[2]
+        gap_y = (upper["y"] + lower["y"] + sizes[fifo][1]) / 2
+        clock_pin = {"name": clock, "side": "right", "x": width, "y": snap(gap_y, 0.42)}
+    else:
+        clock_pin = {"name": clock, "side": "top", "x": snap((region_west + column_west) / 2, 0.48), "y": height}
     listed = {pin for group in groups for pin in group["pins"]} | {clock}
     missing = [pin for name in ports for pin in scalar_or_bits(ports, name) if pin not in listed]
     if missing:

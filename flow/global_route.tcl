@@ -2,7 +2,7 @@ source flow/common.tcl
 read_corner_views
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
-read_constraints
+read_constraints 1
 set_propagated_clock [all_clocks]
 read_parasitic_rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -24,7 +24,7 @@ for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_hold $::env(SETUP_SLACK_MARGIN)
   detailed_placement
   global_route -end_incremental
 

@@ -8,6 +8,8 @@ export ROUTE_OVERFLOW ?= 0
 # slew and capacitance limits kept in hand after the clock tree, in percent
 export SLEW_MARGIN ?= 0
 export CAP_MARGIN ?= 0
+# hold margin that the repairs add on the top's outputs, in ns
+export OUTPUT_HOLD_AIM ?= 0
 # rounds of repair on the global routes, each followed by a full route
 export GRT_REPAIR_ROUNDS ?= 1
 # one more repair of slew and capacitance after the last full route

@@ -4,11 +4,11 @@ export SYNTH_SDC = constraints/ure_partition.func.sdc
 export MACRO_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist
 export BLACKBOXES =
 
-# floorplan: a 535 um tall outline with 139 rows, whose width shares the die
-# with the top (make die-split)
+# floorplan: the outline comes from make die-split, which sizes it for the
+# partition's utilization and sets its height for the die's aspect
 include flow/die_split.mk
 export DIE_WIDTH = $(PARTITION_WIDTH)
-export DIE_HEIGHT = 535.0
+export DIE_HEIGHT = $(PARTITION_HEIGHT)
 export CORE_MARGIN_X = 4.8
 export CORE_MARGIN_Y = 3.78
 export MACRO_HALO_PIN = 10.0
@@ -47,11 +47,14 @@ export PLACE_DENSITY = 0.70
 # weak gates on long wires, so the repairs keep 0.2 ns in hand as the top's do.
 export SETUP_SLACK_MARGIN = 0.2
 
-# clock tree: SRAM clock pins lead the mean flop arrival by 0.3 to 0.4 ns
-# (asked 0.33 at 1660 um, the leads spread from 0.26 to 0.33 ns)
-export SRAM_CLOCK_LEAD = 0.38
+# clock tree: SRAM clock pins lead the mean flop arrival by 0.25 to 0.45 ns
+# (on the 1809.60 x 631.26 um outline 0.38 asked gave leads of 0.445 to
+# 0.449 ns on the final layout, 0.34 gave 0.35 ns with a tree 0.37 ns
+# longer, and 0.32 gives 0.29 to 0.30 ns)
+export SRAM_CLOCK_LEAD = 0.32
 export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
+export SCAN_HOLD_SLACK_MARGIN = 0.05
 
 # routing: detailed routing waits for global routes without overflow and a
 # setup miss under 0.1 ns; the ECO stage takes the last violations

@@ -6,12 +6,13 @@ export BLACKBOXES = ure_partition
 
 # floorplan: the partitions in a column on the die's west edge, a strip of
 # rows west of them for the framer ports' buffers, and the top region east
-# of them. The top's logic does not fit the specification's 7 mm2, so its
-# region keeps the width in which it routes, east of partitions sized for
-# 62%, until the top is made smaller (make die-split writes both widths).
+# of them. make die-split sizes the top's region for 62% and the partitions
+# for their own utilization, and picks the partitions' height that gives
+# the die its aspect. The top's logic does not fit the specification's
+# 7 mm2, so the die is larger (specification, Floorplan).
 include flow/die_split.mk
 export DIE_WIDTH = $(TOP_DIE_WIDTH)
-export DIE_HEIGHT = 2230.0
+export DIE_HEIGHT = $(TOP_DIE_HEIGHT)
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 3.78
 export MACRO_HALO_PIN = 10.0
@@ -25,8 +26,12 @@ export PINS_WEST = framer_*
 export PINS_EAST = pbm_*
 export PINS_NORTH = ahb_* irq clk_fabric rst_fabric_n rst_line_n
 export PINS_SOUTH = scan_* test_mode
+# clk_line enters on the east edge at mid-height, between the output FIFO
+# pairs. From the middle of the north edge of a 2608 um tall die the tree
+# reached the southern SRAMs only 0.21 ns ahead of the flops, against 0.42
+# asked, and from the east the leads came to 0.35 to 0.45 ns.
 export PIN_CLOCK = clk_line
-export PIN_CLOCK_SIDE = north
+export PIN_CLOCK_SIDE = east
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal4
 
@@ -65,10 +70,11 @@ export SETUP_SLACK_MARGIN = 0.2
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
-# clock tree: SRAM clock pins lead the mean flop arrival by 0.3 to 0.4 ns
-# (asked 0.38, the leads of a full top spread from 0.28 to 0.35 ns);
+# clock tree: SRAM clock pins lead the mean flop arrival by 0.25 to 0.45 ns
+# (with the clock on the east edge, 0.42 asked gave leads of 0.345 to 0.446
+# ns on the final layout, and 0.37 gives 0.30 to 0.42 ns);
 # the partitions' clock pins are balanced by the latency of their views
-export SRAM_CLOCK_LEAD = 0.42
+export SRAM_CLOCK_LEAD = 0.37
 # From the tree's estimate to the extracted final layout the top's registers
 # moved 0.40 ns later and the partitions' clock pins 0.17 ns, which left the
 # partitions' registers 0.2 ns early and the flat skew at 0.79 ns (run
@@ -77,6 +83,11 @@ export BLOCK_CLOCK_PINS = u_partition_*/clk_line
 export BLOCK_CLOCK_DELAY = 0.2
 export CTS_MAX_SKEW = 0.15
 export HOLD_SLACK_MARGIN = 0.1
+export SCAN_HOLD_SLACK_MARGIN = 0.05
+# The outputs are repaired to this much more hold, so that flat timing, whose
+# mean line arrival the partitions' registers move up to 0.16 ns later, keeps
+# the planned 0.1 ns at the chip's inputs (specification, Hold margins).
+export OUTPUT_HOLD_AIM = 0.2
 
 # routing: diodes by the partitions' pins before global routing; detailed
 # routing waits for routes with at most ROUTE_OVERFLOW tracks of overflow and
