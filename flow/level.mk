@@ -271,6 +271,17 @@ picture: final
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/eco/eco.def PICTURE=doc/images/$(DESIGN)_placement.png \
 	  PICTURE_RESOLUTION=$(PLACEMENT_PICTURE_RESOLUTION) PICTURE_NETS=hidden openroad -exit -no_init flow/picture.tcl
 
+# figures of an outline at global route: the length of the nets between the
+# partitions and the top, a placement picture with the wires hidden and the
+# estimated congestion, in build/LEVEL/grt
+.PHONY: outline-figures
+outline-figures: grt
+	env BOUNDARY_DB=$(BUILD)/grt/grt.odb $(PNR_CMD) flow/boundary_wires.tcl | tee $(BUILD)/grt/boundary_wires.txt
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/grt/grt.def PICTURE=$(BUILD)/grt/placement.png \
+	  PICTURE_RESOLUTION=3.0 PICTURE_NETS=hidden openroad -exit -no_init flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/grt/grt.def PICTURE=$(BUILD)/grt/congestion.png \
+	  PICTURE_RESOLUTION=6.0 openroad -exit -no_init flow/congestion_picture.tcl
+
 # the level's run through placement against tb/pending; the stage reached
 # goes to build/ci/LEVEL.place for the early and floorplan checks
 .PHONY: place-gate abstract-gate place-gate-cases

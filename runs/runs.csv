@@ -70,3 +70,9 @@ stacks_two_cuts,ure_top,27c9d53; rail stacks two cuts wide; ROUTE_SETUP_MISS 0.5
 m2_02_eb60b7b,ure_top,27c9d53; adjustments 0.2 0.1 0.0,final,0.07,0.00,0.11,0,0,2194887,74.3,extraction_vias.rst
 block_clock_delay,ure_top,27c9d53 (flow of d526bb8); adjustments 0.2 0.1 0.0; partition clock pins asked 0.2 ns later,final,0.09,0.00,0.14,0,0,2183890,not run,extraction_vias.rst
 synth_effort_high,ure_top,27c9d53 (flow of 4c16ea0); top synthesized at high effort,final,0.08,0.00,0.13,0,0,2131345,71.9,top_synth_effort.rst
+outline_1p4_north,ure_top,27c9d53 (flow of e678bc0 with the 1.4:1 split); clock on the north edge,final,0.06,0.00,0.13,0,0,2143881,63.3,outline_study.rst
+outline_1p3_north,ure_top,27c9d53 (flow of e678bc0 with the 1.3:1 split); clock on the north edge,grt,0.30,0.00,0.10,2,not run,2151169,not run,outline_study.rst
+outline_1p4_east,ure_top,27c9d53; 1.4:1; clock on the east edge; one hold margin of 0.1 ns,final,0.04,0.00,0.13,0,0,2119188,62.6,outline_study.rst
+outline_1p4_shift_margin,ure_top,27c9d53; 1.4:1; clock east; shift paths at 0.05 ns; leads asked 0.32 and 0.37 ns,final,0.15,0.00,0.06,0,0,2103164,62.1,outline_study.rst
+outline_1p4_4705dac,ure_top,27c9d53 (flow of 4705dac),final,0.09,0.00,0.06,0,0,2132762,62.4,outline_study.rst
+outline_1p3_4705dac,ure_top,27c9d53 (flow of 4705dac with the 1.3:1 split),grt,0.10,0.00,0.08,0,not run,2097804,not run,outline_study.rst
