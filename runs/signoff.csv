@@ -1,33 +1,33 @@
 name,figure,value
 ure_partition,bench_cycles,10000
 ure_partition,bench_partition_bytes_per_cycle,4
-ure_partition,cell_area_um2,459950
-ure_partition,core_area_um2,1.12255e+06
-ure_partition,die_area_um2,1.14815e+06
+ure_partition,cell_area_um2,455113
+ure_partition,core_area_um2,1.12266e+06
+ure_partition,die_area_um2,1.14233e+06
 ure_partition,excepted_endpoints,0
 ure_partition,exceptions,4
-ure_partition,hold_slack_ns,0.104644
+ure_partition,hold_slack_ns,0.072104
 ure_partition,period_ns,6.43
-ure_partition,power_mw,48.1254
-ure_partition,setup_slack_ns,0.145105
+ure_partition,power_mw,46.8348
+ure_partition,setup_slack_ns,0.268114
 ure_partition,synth_cells,15811
 ure_partition,timed_endpoints,24688
-ure_partition,wire_length_um,1.50964e+06
+ure_partition,wire_length_um,1.48878e+06
 ure_top,bench_cycles,10000
 ure_top,bench_line_bytes_per_cycle,16
 ure_top,bench_max_latency_cycles,42
 ure_top,bench_offset_line_bytes_per_cycle,16
 ure_top,bench_partition_bytes_per_cycle,4
-ure_top,cell_area_um2,2.13134e+06
-ure_top,core_area_um2,9.04656e+06
-ure_top,die_area_um2,9.13693e+06
+ure_top,cell_area_um2,2.13873e+06
+ure_top,core_area_um2,9.46217e+06
+ure_top,die_area_um2,9.54226e+06
 ure_top,excepted_endpoints,346
 ure_top,exceptions,10
-ure_top,hold_slack_ns,0.125196
+ure_top,hold_slack_ns,0.069998
 ure_top,max_delays_ns,6.43
 ure_top,period_ns,6.43
-ure_top,power_mw,334.551
-ure_top,setup_slack_ns,0.113555
-ure_top,synth_cells,88856
+ure_top,power_mw,327.986
+ure_top,setup_slack_ns,0.159021
+ure_top,synth_cells,91305
 ure_top,timed_endpoints,91430
-ure_top,wire_length_um,7.64627e+06
+ure_top,wire_length_um,8.13438e+06
