@@ -235,15 +235,15 @@ endef
 
 .PHONY: check-clock-figures-cases
 check-clock-figures-cases:
-	@echo "clock figures: SRAM clock pins 0.28 to 0.45 ns ahead of their tree's flops"
+	@echo "clock figures: SRAM clock pins 0.21 to 0.50 ns ahead of their tree's flops"
 	python3 tests/cases/clock_figures/make_cases.py $(CLOCK_CASES)
 	$(CLOCK_FIGURES_CASE) --flat $(CLOCK_CASES)/good --out $(CLOCK_CASES)/good.rst
 	$(CLOCK_FIGURES_CASE) --flat $(CLOCK_CASES)/good --names --out $(CLOCK_CASES)/names.rst
 	sed -n '/^Insertion delay$$/,$$p' $(CLOCK_CASES)/good.rst > $(CLOCK_CASES)/good.tables
 	sed -n '/^Insertion delay$$/,$$p' $(CLOCK_CASES)/names.rst > $(CLOCK_CASES)/names.tables
 	test -s $(CLOCK_CASES)/good.tables && cmp $(CLOCK_CASES)/good.tables $(CLOCK_CASES)/names.tables
-	grep -q "0.450 (over)" $(CLOCK_CASES)/good.rst
-	grep -q "0.280 (under)" $(CLOCK_CASES)/good.rst
+	grep -q "0.500 (over)" $(CLOCK_CASES)/good.rst
+	grep -q "0.210 (under)" $(CLOCK_CASES)/good.rst
 	test $$(grep -c "(over)\|(under)" $(CLOCK_CASES)/good.rst) -eq 3
 	grep -q "^     - -0.012$$" $(CLOCK_CASES)/good.rst
 	@echo "clock figures: a missing folder, a missing or malformed file, no SRAM pin, no fabric clock"

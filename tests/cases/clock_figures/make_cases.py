@@ -11,15 +11,15 @@ TOP = [
     ("u_regs.ctrl[0]$_DFF_PN0_/CLK", "clk_line", 2.200, 1.000),
     ("g_pair[0].state[1]$_DFF_PN0_/CLK", "clk_line", 2.300, 1.050),
     ("u_engine_0.u_history_0.u_macro/A_CLK", "clk_line", 1.850, 0.840),
-    ("u_output.g_macro[0].u_sram.u_macro/A_CLK", "clk_line", 1.750, 0.800),
-    ("u_output.g_macro[0].u_sram.u_macro/B_CLK", "clk_line", 1.760, 0.805),
+    ("u_output.g_macro[0].u_sram.u_macro/A_CLK", "clk_line", 1.700, 0.800),
+    ("u_output.g_macro[0].u_sram.u_macro/B_CLK", "clk_line", 1.720, 0.805),
     ("u_ahb.hready$_DFF_PN1_/CLK", "clk_fabric", 0.476, 0.205),
     ("u_ahb.hresp$_DFF_PN0_/CLK", "clk_fabric", 0.481, 0.211),
 ]
 # two flops and an SRAM in each partition
 PARTITION = [
     ((2.050, 0.930), (2.150, 0.980), (1.750, 0.800)),
-    ((2.060, 0.940), (2.160, 0.990), (1.830, 0.830)),
+    ((2.060, 0.940), (2.160, 0.990), (1.900, 0.830)),
     ((2.000, 0.900), (2.100, 0.950), (1.700, 0.770)),
     ((2.040, 0.920), (2.140, 0.970), (1.720, 0.780)),
 ]
