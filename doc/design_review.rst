@@ -11,7 +11,8 @@ plan, R7 in the first synthesis and R8 to R11 in failing bench runs. The cases C
 to C7 come from the review of the first full sign-off pass and the runs after
 it, A1 to A10 from the review of the change in :doc:`top_architecture`, and E1
 to E6 and S1 to S9 from the reviews of :doc:`top_engine_state` and
-:doc:`top_shared_engine`.
+:doc:`top_shared_engine`, and H1 to H8 from the review of the project as a
+hand-off after commit e678bc0.
 
 Bench runs are named by their ``+test=`` argument and described in the
 specification's Verification section. The status column tells whether the
@@ -892,3 +893,137 @@ state of these cases. The others stand as on commit 5d58832.
    * - C6, C7
      - Flat timing meets setup by 0.090 ns and the skew limit by 0.093 ns.
        The least flat hold slack is +0.003 ns, on the ``pbm_data`` outputs.
+
+State on release 1.1
+--------------------
+
+Release 1.1 (``runs/release_1.1.rst``), ``make signoff`` from a clean
+checkout of commit dc20da6, changes the state of these cases. The others stand
+as on commit 0219191.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cases
+     - State on release 1.1
+   * - B2, C1, R7
+     - Open and listed for the die alone: 9.542 mm² against 7 mm². The outline
+       gives the top 62% at 1.4:1 (H1, H2), and the layout check measures
+       62.4% in the top, 64.1% in the partition and 1.403:1.
+   * - B4
+     - Measured: insertion delay at most 2.446 ns, skew 0.578 ns over both
+       levels, partition-to-top hold +0.274 ns at the fast corner, hold
+       buffers 1.21% and 0.77% of cell area. The SRAM clock leads are 0.301
+       to 0.303 ns in the partitions and 0.289 to 0.436 ns in the top, within
+       the corrected window of 0.25 to 0.45 ns (H4).
+   * - C6, C7
+     - Flat timing meets setup by 0.079 ns and the skew limit by 0.122 ns.
+       The least flat hold slack is +0.065 ns, on a scan shift path, and the
+       outputs hold by at least +0.357 ns (H3).
+
+Review of the hand-off
+----------------------
+
+The project at commit e678bc0 was read as a block owner reads a hand-off: the
+README, ``tb/pending``, the sign-off records, the constraints of both levels,
+the specification's floorplan and budget sections and the layout pictures.
+The cases below were found, and their fixes are in release 1.1
+(``runs/release_1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - H1
+     - The pending row for the aspect gave its cause as the die widened for
+       the top's logic. The cause was the partitions' height: they kept the
+       535 um of the 7 mm² plan, the column of four fixed the die at 2230 um,
+       and every mm² beyond the plan went into the width (1.837:1).
+     - moderate
+     - The die split chooses the partitions' height for 1.4:1 (partitions
+       1809.60 x 631.26 um, die 3658.56 x 2608.20 um), after two outlines were
+       placed and globally routed (``runs/outline_study.rst``).
+     - layout and floorplan checks of release 1.1
+     - fixed: 1.403:1
+   * - H2
+     - The top's outline was widened only as far as the top would route, to
+       71.9%, although the die misses 7 mm² in any case and the requirements
+       ask 62% with the outline fixed at freeze. No rows were left for the
+       changes after a release.
+     - moderate
+     - The die split sizes the top region for 62% and the partition for
+       64.7%, within its die-area goal.
+     - layout check of release 1.1
+     - fixed: top 62.4%, partition 64.1%
+   * - H3
+     - The least flat hold slack was +0.003 ns, on the ``pbm_data`` outputs,
+       whose outside budget is 0.0 ns, so the chip's integrator had no margin
+       at that interface.
+     - serious
+     - A margin of 0.1 ns is planned on the outputs and on the paths between
+       the levels (specification, Hold margins). The repair keeps 0.2 ns more
+       on the outputs, and the flat timing check reports each class of path
+       against its margin.
+     - flat timing of release 1.1
+     - fixed: least flat hold slack at the fast corner +0.357 ns on the outputs, +0.274 ns from partition to top and +0.171 ns from top to partition, against 0.1 ns
+   * - H4
+     - 23 of the 32 SRAM clock pins led the flops by more than the plan's
+       0.4 ns, up to 0.433 ns. The plan's window of 0.1 ns is narrower than
+       the spread that the trees build.
+     - moderate
+     - ``clk_line`` enters on the east edge at mid-height, the requests were
+       set again, and the window was corrected to 0.25 to 0.45 ns from the
+       SRAMs' hold times and the skew limit (specification, Clocks).
+     - clock figures of release 1.1 (``doc/clock_figures.rst``)
+     - fixed: 0.289 to 0.436 ns in the top and 0.301 to 0.303 ns in the partitions, all 32 within the window
+   * - H5
+     - The top's static IR drop halved between the runs on commits 5d58832 and
+       0219191 (0.180% to 0.088%), and no change to the grid was named.
+     - minor
+     - The input that changed is the current map. Activity, the partitions'
+       power (48.125 mW each) and the grid above Metal1 (64,910 resistors) are
+       the same in both runs. The worst node of each run is the west end of a
+       VSS rail that starts at the partitions' east halo and reaches its first
+       via stack about 80 um east, and the drop there comes from the cells on
+       that stretch of rail. The earlier layout had a clock buffer and more
+       cells there (113.7 uA on the worst rail against 34.3 uA). In the earlier
+       run about 1.14 mV of the 2.163 mV was a step across one slice of rail
+       that the analysis models as a resistor 0.01 um wide, so that figure
+       overstates the drop, and the later one (1.051 mV) does not have such a
+       step at its worst node. Both are far under the 1.9% budget, so the grid
+       was not changed.
+     - sign-off's IR analysis of release 1.1
+     - explained: 0.101% in release 1.1 (VDD, 1.21 mV, at a clock buffer in the same strip east of the partitions)
+   * - H6
+     - The specification's ``INGRESS_DEPTH`` table read "pending" in every
+       measured column, although the partition sizing run had the figures,
+       and the depth was judged against the die alone.
+     - minor
+     - The table is filled from the sizing run, and the choice of depth 12 is
+       stated against the cell estimates of the requirements as well.
+     - ``runs/partition_sizing.rst``, sign-off's size check of release 1.1
+     - fixed
+   * - H7
+     - The constraints set no clock transition limit, so no check judged clock
+       slew (0.178 ns at worst, at a history SRAM clock pin at the slow corner).
+     - moderate
+     - ``set_max_transition 0.25 -clock_path`` at both levels and in both
+       modes (specification, Clocks).
+     - sign-off's electrical check and flat timing of release 1.1
+     - fixed: worst clock slew 0.225 ns at the slow corner, at an output FIFO SRAM's clock pin
+   * - H8
+     - On the 1.4:1 outline the top's hold buffers came to 2.23% of its cell
+       area against the 2% limit, three quarters of them on scan inputs.
+     - moderate
+     - The repairs keep 0.05 ns on the shift paths and 0.1 ns on every other
+       path (specification, Hold margins).
+     - layout check of release 1.1
+     - fixed: top 0.77%, partition 1.21%
+

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``ure_top`` is a hard macro of 4097.28 x 2230 um in IHP SG13G2 that holds the four
+``ure_top`` is a hard macro of 3658.56 x 2608.20 um in IHP SG13G2 that holds the four
 ``ure_partition`` blocks. It takes the 16 upstream framer streams on its west
 edge, delivers frames to the packet buffer manager on its east edge, and is
 configured over AHB-Lite on its north edge. This chapter lists what the block
@@ -33,9 +33,10 @@ The insertion delay from the ``clk_line`` port to every flop and SRAM clock pin
 inside the block is held to the limit in `Clock figures`_, and the framers and
 the packet buffer manager must be built to that latency. The mean arrival at the
 block's registers is given in its timing views and is the reference of the port
-budgets. ``clk_line`` enters at the north edge over the top region and must be
-driven there by a clock buffer of the chip's tree. Both clocks must run while a
-reset is asserted.
+budgets. ``clk_line`` enters on the east edge at mid-height, between the
+packet buffer manager's two pin groups, and must be driven there by a clock
+buffer of the chip's tree. ``clk_fabric`` enters on the north edge. Both clocks
+must run while a reset is asserted.
 
 Clock figures
 ~~~~~~~~~~~~~
@@ -43,9 +44,9 @@ Clock figures
 The flat timing check times both levels together on their final layouts, and
 ``make clock-figures RUN=... COMMIT=...`` writes its clock figures for each
 mode and corner into ``doc/clock_figures.rst``, split into the top's tree and
-each partition's. The figures there and below are those of ``make signoff``
-from a clean checkout of commit 0219191 (``runs/signoff_0219191.rst``), on the
-layouts of commit 4c16ea0.
+each partition's. The figures there and below are those of release 1.1
+(``runs/release_1.1.rst``), ``make signoff`` from a clean checkout of commit
+dc20da6.
 
 .. list-table::
    :header-rows: 1
@@ -53,20 +54,34 @@ layouts of commit 4c16ea0.
 
    * - Figure
      - Limit
-     - Run on commit 0219191
+     - Release 1.1
    * - Insertion delay of ``clk_line``, port to every flop and SRAM clock pin
      - 5.1 ns at most
-     - 2.484 ns slow, 1.146 ns fast
+     - 2.446 ns slow, 1.102 ns fast
    * - Skew of ``clk_line`` over the flops and SRAM clock pins of both levels
      - 0.7 ns at most
-     - 0.607 ns slow, 0.352 ns fast
+     - 0.578 ns slow, 0.290 ns fast
    * - Lead of each SRAM clock pin on its tree's mean flop arrival, slow corner
-     - 0.3 to 0.4 ns (plan)
-     - 0.302 to 0.416 ns in the top, seven pins over 0.4 ns; 0.432 to
-       0.433 ns at every partition SRAM
-   * - Hold slack on the partition-to-top paths
-     - 0 ns at least
-     - +0.741 ns slow, +0.326 ns fast, over 632 endpoints
+     - 0.25 to 0.45 ns
+     - 0.289 to 0.436 ns in the top, 0.301 to 0.303 ns at every partition
+       SRAM
+   * - Clock transition on every clock pin
+     - 0.25 ns at most
+     - 0.225 ns slow, 0.122 ns fast
+   * - Hold slack on the top's outputs, fast corner
+     - 0.1 ns planned margin
+     - +0.357 ns functional, +0.326 ns shift
+   * - Hold slack from partition to top, fast corner
+     - 0.1 ns planned margin
+     - +0.274 ns over 632 endpoints, +0.688 ns at the slow corner
+   * - Hold slack from top to partition, fast corner
+     - 0.1 ns planned margin
+     - +0.171 ns
+
+The outputs keep their 0.0 ns hold budget in the constraints. The margin of
+0.1 ns on them is given to the chip's receiving registers, whose skew to this
+block's clock ports the integrator must keep within it (specification, Hold
+margins).
 
 Resets
 ------
@@ -166,8 +181,8 @@ Outline
 The outlines below are those that ``flow/floorplan.py`` plans from each level's
 flow settings (``flow/ure_top.mk``, ``flow/ure_partition.mk``) and from the widths
 that ``make die-split`` writes into ``flow/die_split.mk``. Rows are 3.78 um high
-on sites of 0.48 um. The die areas agree with the sign-off record in
-``runs/signoff.csv`` of commit 580ec53 (9.13693e+06 and 1.14815e+06 um²).
+on sites of 0.48 um. The die areas agree with the die that the layout check
+measures on each level's final layout (9,542,256.192 and 1,142,328.096 um²).
 
 .. list-table::
    :header-rows: 1
@@ -177,24 +192,24 @@ on sites of 0.48 um. The die areas agree with the sign-off record in
      - ``ure_top``
      - ``ure_partition``
    * - Die
-     - 4097.28 x 2230.00 um (9.137 mm²)
-     - 2146.08 x 535.00 um (1.148 mm²)
+     - 3658.56 x 2608.20 um (9.542 mm²)
+     - 1809.60 x 631.26 um (1.142 mm²)
    * - Core
-     - (10.08, 3.78) to (4087.20, 2222.64) um, 587 rows
-     - (4.80, 3.78) to (2141.28, 529.20) um, 139 rows
+     - (10.08, 3.78) to (3648.48, 2604.42) um, 688 rows
+     - (4.80, 3.78) to (1804.80, 627.48) um, 165 rows
    * - Rows
      - A strip from x = 10.08 to 17.76 um for the framer port buffers, and
-       the top region east of x = 2178.84 um. The partition column and its
+       the top region east of x = 1842.36 um. The partition column and its
        channels have no rows.
      - The whole core
    * - SRAMs
      - One column against the core's east edge, with the history SRAMs at
-       x = 3297.60 um and the output FIFO SRAMs at x = 3379.20 um. From north
+       x = 2858.88 um and the output FIFO SRAMs at x = 2940.48 um. From north
        to south it holds the history SRAMs of pairs 0 to 3, the four output
        FIFO SRAMs and the history SRAMs of pairs 4 to 7. Each two neighbours
        face their pin edges across a logic channel.
-     - A 2 x 2 block at x = 529.44 and 1324.32 um, the north pair in R0 at
-       y = 408.24 um and the south pair in MX at y = 3.78 um, pin edges facing
+     - A 2 x 2 block at x = 209.76 and 1004.64 um, the north pair in R0 at
+       y = 506.52 um and the south pair in MX at y = 3.78 um, pin edges facing
        the middle of the partition
    * - Halos
      - 10 um on each SRAM's pin edge and on the partitions' east edge, 5 um
@@ -203,7 +218,7 @@ on sites of 0.48 um. The die areas agree with the sign-off record in
 
 The partitions form a column on the west edge of the top, partition 0 at the
 north. Each instance takes the slot of its number and is placed in R0, with its
-west edge at x = 22.76 um and its east edge at x = 2168.84 um.
+west edge at x = 22.76 um and its east edge at x = 1832.36 um.
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +229,20 @@ west edge at x = 22.76 um and its east edge at x = 2168.84 um.
      - South to north edge (um)
      - Ports
    * - ``u_partition_0``
-     - (22.76, 1687.64)
-     - 1687.64 to 2222.64
+     - (22.76, 1973.16)
+     - 1973.16 to 2604.42
      - 0 to 3
    * - ``u_partition_1``
-     - (22.76, 1127.64)
-     - 1127.64 to 1662.64
+     - (22.76, 1316.90)
+     - 1316.90 to 1948.16
      - 4 to 7
    * - ``u_partition_2``
-     - (22.76, 567.64)
-     - 567.64 to 1102.64
+     - (22.76, 660.64)
+     - 660.64 to 1291.90
      - 8 to 11
    * - ``u_partition_3``
-     - (22.76, 7.64)
-     - 7.64 to 542.64
+     - (22.76, 4.38)
+     - 4.38 to 635.64
      - 12 to 15
 
 .. list-table::
@@ -239,19 +254,23 @@ west edge at x = 22.76 um and its east edge at x = 2168.84 um.
      - Position (um)
    * - Between neighbouring partitions (``PARTITION_CHANNEL``)
      - 25.00
-     - y = 1662.64 to 1687.64, 1102.64 to 1127.64 and 542.64 to 567.64
+     - y = 1948.16 to 1973.16, 1291.90 to 1316.90 and 635.64 to 660.64
    * - Port strip west of the partitions (``PORT_STRIP``)
      - 7.68
      - x = 10.08 to 17.76
    * - Top logic, between the partitions' halo and the SRAM column's
-     - 1113.76
-     - x = 2178.84 to 3292.60
+     - 1011.52
+     - x = 1842.36 to 2853.88
    * - Between the SRAMs of a history pair
-     - 108.02
-     - four channels, north and south of the output FIFO
-   * - Between the SRAMs of an output FIFO pair
-     - 112.51
-     - y = 1255.85 to 1368.36 and 858.95 to 971.46
+     - 172.28
+     - y = 2311.18 to 2483.46 and 1887.82 to 2060.10 north of the output
+       FIFO, and 545.92 to 718.20 and 122.56 to 294.84 south of it
+   * - Between output FIFO SRAMs 0 and 1
+     - 176.77
+     - y = 1444.85 to 1621.62
+   * - Between output FIFO SRAMs 2 and 3
+     - 172.99
+     - y = 987.47 to 1160.46
 
 Pins
 ----
@@ -281,36 +300,36 @@ edge that ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH`` and
      - Layer
    * - West
      - One region a port, a quarter of its partition's height less 2 um at
-       each end, port 0 at the north. Port 0 takes y = 2090.89 to 2220.64 and
-       port 15 y = 9.64 to 139.39.
+       each end, port 0 at the north. Port 0 takes y = 2448.61 to 2602.42 and
+       port 15 y = 6.38 to 160.19.
      - For port p, ``framer_data[8p]`` to ``framer_data[8p+7]``,
        ``framer_valid[p]``, ``framer_burst_start[p]``,
        ``framer_burst_end[p]``, ``framer_los[p]``, ``framer_lof[p]``
      - Metal3
    * - East
-     - y = 1267.85 to 1356.36, the channel of output FIFO SRAMs 0 and 1
+     - y = 1456.85 to 1609.62, the channel of output FIFO SRAMs 0 and 1
      - ``pbm_valid``, ``pbm_ready``, ``pbm_data[0]`` to ``pbm_data[78]``
      - Metal3
    * - East
-     - y = 870.95 to 959.46, the channel of output FIFO SRAMs 2 and 3
+     - y = 1302.42, between the output FIFO pairs
+     - ``clk_line``
+     - Metal3
+   * - East
+     - y = 999.47 to 1148.46, the channel of output FIFO SRAMs 2 and 3
      - ``pbm_data[79]`` to ``pbm_data[127]``, ``pbm_byte_enable[0]`` to
        ``[15]``, ``pbm_stream[0]`` to ``[11]``, ``pbm_start``, ``pbm_end``,
        ``pbm_abort``
      - Metal3
    * - North
-     - x = 2278.84 to 3272.60
+     - x = 1942.36 to 2833.88
      - ``clk_fabric``, ``rst_line_n``, ``rst_fabric_n``, ``ahb_hsel``,
        ``ahb_haddr[0]`` to ``[11]``, ``ahb_htrans[0]`` to ``[1]``,
        ``ahb_hwrite``, ``ahb_hsize[0]`` to ``[2]``, ``ahb_hwdata[0]`` to
        ``[31]``, ``ahb_hready``, ``ahb_hrdata[0]`` to ``[31]``,
        ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
      - Metal4
-   * - North
-     - x = 2735.52, midway between the partitions' halo and the SRAM column's
-     - ``clk_line``
-     - Metal4
    * - South
-     - x = 2198.84 to 3272.60
+     - x = 1862.36 to 2833.88
      - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[23]``,
        ``scan_out[0]`` to ``[23]``
      - Metal4
@@ -325,23 +344,23 @@ edge that ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH`` and
      - Layer
    * - West
      - One region a port, a quarter of the core's height less 2 um at each
-       end, port 0 at the north. Port 0 takes y = 399.85 to 527.20 and port 3
-       y = 5.78 to 133.13.
+       end, port 0 at the north. Port 0 takes y = 473.56 to 625.48 and port 3
+       y = 5.78 to 157.70.
      - For local port p, ``framer_data[8p]`` to ``framer_data[8p+7]``,
        ``framer_valid[p]``, ``framer_burst_start[p]``,
        ``framer_burst_end[p]``, ``framer_los[p]``, ``framer_lof[p]``
      - Metal3
    * - East
-     - y = 271.49 to 527.20, north of the clock
+     - y = 320.63 to 625.48, north of the clock
      - ``rst_line_n``, ``frag_valid``, ``frag_ready``, ``frag_data[0]`` to
        ``[31]``, ``frag_desc[0]`` to ``[75]``
      - Metal3
    * - East
-     - y = 266.28, the middle of the core's height
+     - y = 315.42, the middle of the core's height
      - ``clk_line``
      - Metal3
    * - East
-     - y = 5.78 to 261.49, south of the clock
+     - y = 5.78 to 310.63, south of the clock
      - ``frag_desc[76]`` to ``[99]``, ``cfg_port_enable[0]`` to ``[3]``,
        ``cfg_window_base[0]`` to ``[47]``, ``sweep_busy``, then bits 0 to 3
        of ``event_hec_corrected``, ``event_hec_uncorrectable``,
@@ -353,9 +372,8 @@ edge that ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH`` and
 Level figures
 -------------
 
-The figures below come from ``make signoff`` from a clean checkout of commit
-0219191 (``runs/signoff_0219191.rst``), on the layouts of commit 4c16ea0: the
-drop and power from each level's sign-off run, the utilization, channels and
+The figures below come from release 1.1 (``runs/release_1.1.rst``), ``make
+signoff`` from a clean checkout of commit dc20da6: the drop and power from each level's sign-off run, the utilization, channels and
 hold-buffer area from the layout check. The drop limits are the
 ``ir_drop_pct`` of each level's sign-off limits and the others those of
 ``checks/targets.toml``. The drop is static, with ideal supplies on the
@@ -372,24 +390,24 @@ chip's own drop to those pins adds to it.
      - Top
    * - Static IR drop, worst supply net
      - 1.0% in the partition, 1.9% in the top
-     - 0.060%
-     - 0.088%
+     - 0.109%
+     - 0.101%
    * - Power, workload run, typical corner
      - reported
-     - 48.13 mW
-     - 334.6 mW, each partition counted at its own run's 48.13 mW
+     - 46.83 mW
+     - 328 mW, each partition counted at its own run's 46.83 mW
    * - Utilization
      - 62%, within 3 points
-     - 64.8%
-     - 71.9%
+     - 64.1%
+     - 62.4%
    * - Channels between partitions
      - 30 um at most
      - does not apply
      - 25.00 um
    * - Hold-buffer area, share of cell area
      - under 2%
-     - 1.44% (842 cells)
-     - 1.87% (5,104 cells)
+     - 1.21% (585 cells)
+     - 0.77% (1,913 cells)
 
 Partition port budgets
 ----------------------

@@ -512,9 +512,12 @@ passed from one selected leg of a pair, or discarded, as ``UNTAGGED`` selects.
 Clocks
 ------
 
-``clk_line`` enters at the north edge of the top region. The top builds one tree
-to its own flops and SRAMs and to the clock pin of each partition, which is at the
-middle of the partition's east edge. Each partition has its own tree from that
+``clk_line`` enters on the east edge of the die at mid-height, between the two
+output FIFO pairs of the SRAM column. The top builds one tree to its own flops
+and SRAMs and to the clock pin of each partition, which is at the middle of the
+partition's east edge. From the middle of the north edge, the entry of the
+first outlines, the tree reached the SRAMs at the south end of the 2608 um tall
+column only 0.21 ns ahead of the flops (``runs/outline_study.rst``). Each partition has its own tree from that
 pin. ``clk_fabric`` drives only the AHB slave and the fabric side of the
 handshake, near the north edge.
 
@@ -538,7 +541,7 @@ kept short for the plan below to hold.
    * - Flop arrival
      - M ± 0.15 ns
    * - SRAM clock pin arrival
-     - M − 0.4 ns to M − 0.3 ns
+     - M − 0.45 ns to M − 0.25 ns
    * - Delay cells per SRAM address or data pin
      - 1 at most
    * - Hold buffer area
@@ -546,20 +549,76 @@ kept short for the plan below to hold.
 
 The latest flop arrives at M + 0.15 ns, plus 5% of late derate (0.22 ns at 4.4
 ns), which is 4.77 ns and stays under the 5.1 ns limit. The earliest SRAM pin is
-0.4 ns ahead of the mean and the latest flop 0.15 ns behind it, which makes a
-skew of 0.55 ns and leaves 0.15 ns of the 0.7 ns limit for variation.
+0.45 ns ahead of the mean and the latest flop 0.15 ns behind it, which makes a
+skew of 0.6 ns and leaves 0.1 ns of the 0.7 ns limit for variation.
 
-The cell and SRAM figures below are read from the kit's Liberty tables at a
-clock slew of about 0.1 ns and a light load. A flop that writes an SRAM input has
-a clock-to-output of 0.33 ns at the slow corner. With the SRAM clock 0.3 ns ahead and the flop 0.15 ns early, the data
-changes 0.48 ns after the SRAM clock, against a hold time of 1.05 ns plus 0.05 ns
-of uncertainty. One delay cell (``sg13g2_dlygate4sd3_1``, 0.6 to 0.7 ns at the
-slow corner with an SRAM pin as its load) and the wire cover the remaining 0.62
-ns. At the fast corner the SRAM hold time is at most 0.48 ns and the delay cell
-gives about 0.25 ns, so that corner is nearly as tight. The early clock also
-helps the read. Data that leaves the single-port SRAM 5.15 ns after its early
-clock leaves 0.9 to 1.0 ns for the wire to a register beside the macro, after
-the register's setup time and the setup uncertainty.
+The lead L of an SRAM clock pin is bounded below by the SRAM's hold time at that
+pin. The cell and SRAM figures below are read from the kit's Liberty tables at a
+clock slew of about 0.1 ns and a light load. A flop that writes an SRAM input
+has a clock-to-output of 0.33 ns at the slow corner, so with the flop 0.15 ns
+early the data changes L + 0.18 ns after the SRAM clock, against a hold time of
+1.05 ns plus 0.05 ns of uncertainty. One delay cell (``sg13g2_dlygate4sd3_1``,
+0.6 to 0.7 ns at the slow corner with an SRAM pin as its load) and the wire
+cover about 0.7 ns, so L must be at least 0.22 ns. At the fast corner the SRAM
+hold time is at most 0.48 ns, the flop's clock-to-output about 0.15 ns and the
+delay cell about 0.25 ns, so with about 0.03 ns of wire L must be at least 0.25
+ns. The early clock also helps the read. Data that leaves the single-port SRAM
+5.15 ns after its early clock leaves 0.9 to 1.0 ns for the wire to a register
+beside the macro, after the register's setup time and the setup uncertainty.
+
+The first plan gave the SRAM pins M − 0.4 ns to M − 0.3 ns, a window of 0.1 ns.
+The trees spread the leads of one level over 0.1 to 0.16 ns, since each SRAM
+pin has its own branch, and in the sign-off run of commit 0219191 23 of the 32
+pins led by more than 0.4 ns. The window above is the one that the hold times
+and the skew limit allow. In release 1.1 the leads are 0.289 to 0.436 ns in
+the top and 0.301 to 0.303 ns in the partitions (:doc:`clock_figures`).
+
+Clock transitions are limited to 0.25 ns on every clock path, in both modes and
+at both levels (``set_max_transition -clock_path``). The trees' leaves aim at
+about 0.1 ns, and the branches to the SRAM clock pins, which lead the flops,
+reach about 0.18 ns at the slow corner. The SRAMs' setup and hold tables are
+read above at a clock slew of about 0.1 ns, and their next entries lie at 0.19
+and 0.35 ns, so a longer clock transition would move the SRAM figures that the
+plan rests on.
+
+Hold margins
+~~~~~~~~~~~~
+
+Every hold check is met at the fast corner with 0.05 ns of hold uncertainty.
+Two classes of path keep a margin on top of that, because their other end is
+timed outside the top's own analysis. The flat timing check reports the least
+hold slack of each class against its margin (``make check-flat-timing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Paths
+     - Margin
+     - Reason
+   * - From registers to the top's outputs
+     - 0.1 ns
+     - The chip's receiving registers sit on their own trees, whose skew to
+       this block's clock ports the outside budget of 0.0 ns does not cover.
+   * - Between a partition and the top, both ways
+     - 0.1 ns
+     - The top's layout times the partitions through their views, and flat
+       timing through their netlists and parasitics.
+   * - From the top's inputs, and inside either level
+     - none
+     - The input budgets and the layout of each level cover them.
+
+The layout's hold repair keeps 0.1 ns on every path of each level but the scan
+shift paths (``HOLD_SLACK_MARGIN``), which includes the paths through the
+partitions' views. On the top's outputs it keeps 0.2 ns more (``OUTPUT_HOLD_AIM``), because
+the outputs' budgets count from the mean arrival of the flops, and in flat
+timing the partitions' registers, half of the line flops, move that mean by up
+to 0.16 ns against the top's own. Shift paths from a scan flop's output to the
+next scan input keep 0.05 ns (``SCAN_HOLD_SLACK_MARGIN``). Those hops join
+neighbours on different clock branches, and at 0.1 ns their buffers made three
+quarters of the top's hold buffer area and took it to 2.23% of the cell area
+(``runs/outline_study.rst``). In release 1.1 the hold buffers on the top's
+outputs take 3,986 um², 0.19% of the top's cell area, of its 0.77% in all.
 
 Partition timing views are written for one corner in each session, because a
 session with several corners loaded gives all views the slow clock-to-output.
@@ -895,13 +954,14 @@ Floorplan
 The die is to be a landscape rectangle near 1.4:1 within 7 mm². The first
 outline of about 3160 x 2236 um came to 7.07 mm², and the outline of
 3135 x 2230 um (6.99 mm², 1.41:1) holds the partitions but not the top's logic
-(see `Open points`_). The die is therefore 4097.28 x 2230 um (9.14 mm²,
-1.84:1): partitions sized for their utilization and the 1951.20 um east of
-them in which the top routes. The four partitions, 535 um tall,
-form a column on the west edge, partition 0 at the north, with channels of
-25 um between them. Their width is derived in `Die split`_. The top region runs
-from the partitions' east halo to the core's east edge, with the twelve SRAMs
-in a column against that edge.
+(see `Open points`_). The die is therefore 3658.56 x 2608.20 um (9.542 mm²,
+1.403:1), with the top at 62% and the partitions at 64.7% of their rows. The
+four partitions, 1809.60 x 631.26 um each, form a column on the west edge,
+partition 0 at the north, with channels of 25 um between them. The column sets
+the die's height, so the partitions' height sets the die's aspect, and their
+width follows from their utilization (`Die split`_). The top region runs from
+the partitions' east halo to the core's east edge, with the twelve SRAMs in a
+column against that edge.
 
 The channels between the SRAM pairs are closed on the east by the die's edge,
 so their cells route out to the west only. Global placement fills the rows over
@@ -923,7 +983,9 @@ with its pins on the south edge, and the south pair in MX. The block stands
 near the east edge of the rows, with 95% of the room beside it on the west,
 where the ingress FIFOs are. At a width of 1660 um, global routing left 15 to
 1,356 tracks of overflow with 30% to 80% of that room on the west, and at most
-3 tracks with 90% to 100%.
+3 tracks with 90% to 100%. At 631.26 um the partition is 124 um taller than its
+first outline, so the band between the SRAM pairs is 384 um high and the room
+beside the block 210 um wide.
 
 The twelve top SRAMs are 700 to 785 um wide, so they stack in one column against
 the east edge of the core, in R0 or MX. The partitions' east pins then face the
@@ -938,8 +1000,8 @@ the column go to the channels one row at a time, the output FIFO's first, so the
 column ends on the core's south edge. Cells placed in the 30 um of rows that had
 been left there were cut off from the logic, and they made most of the overflow
 of the top's first layout (7,114 tracks, against 107 without them). The history
-channels are 108 um and the FIFO channels 112.5 um high. The AHB slave and the
-register file sit at the north of the top region.
+channels are 172.3 um and the FIFO channels 176.8 and 173.0 um high. The AHB
+slave and the register file sit at the north of the top region.
 
 .. list-table::
    :header-rows: 1
@@ -950,7 +1012,9 @@ register file sit at the north of the top region.
      - West, level with the framer pins of each partition
    * - ``pbm_*``
      - East, in the channels of the two output FIFO pairs, half in each
-   * - ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``, ``rst_line_n``, ``clk_line``
+   * - ``clk_line``
+     - East, between the two output FIFO pairs
+   * - ``ahb_*``, ``irq``, ``clk_fabric``, ``rst_fabric_n``, ``rst_line_n``
      - North, between the partition column and the SRAM column
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - South, between the partition column and the SRAM column
@@ -967,11 +1031,17 @@ buffer (commit 3e9f394), the end with abort of an untagged continuation
 on the leg that may not pass it (commit 1a6b530, the workload run with seeds
 2, 6 and 8), and the packers' wait counts when a cut moves a frame's source
 to the other leg (commit 27c9d53, the top bench's ``source_move``). The outline below is the one on which both levels
-route and meet timing on that RTL. The partition is sized within 3 points of
-62% and within its die-area goal. The top misses the 7 mm² die, the 1.4:1
-aspect and the 62% utilization, because its logic does not fit (`Budget for
-the 7 mm² die`_). The utilization figures come from the layout check on the
-final layouts of commit 4c16ea0, whose top is synthesized at high effort.
+route and meet timing on that RTL. Since the top's logic does not fit 7 mm²
+(`Budget for the 7 mm² die`_), the outline is the one that 62% gives: the top
+at 62% and the partitions, within their die-area goal, at 64.7%, with the die
+at 1.4:1. It leaves the top's rows free for the changes that follow a release.
+Two outlines, at 1.4:1 and 1.3:1, were placed and globally routed, and the
+1.4:1 outline was chosen for its clean global routes
+(``runs/outline_study.rst``). The earlier outline of 4097.28 x 2230 um kept the
+partitions at the 535 um of the 7 mm² plan, so the column fixed the die's
+height and the top's extra area went into its width (1.837:1), and it widened
+the top only as far as it would route (71.9%). The utilization figures come
+from the layout check of release 1.1 (``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -981,11 +1051,11 @@ final layouts of commit 4c16ea0, whose top is synthesized at high effort.
      - Top
      - Partition
    * - Die
-     - 4097.28 x 2230.00 um (9.137 mm²)
-     - 2146.08 x 535.00 um (1.148 mm²)
-   * - Core, 587 and 139 rows of 3.78 um
-     - 4077.12 x 2218.86 um, from (10.08, 3.78) um
-     - 2136.48 x 525.42 um, from (4.80, 3.78) um
+     - 3658.56 x 2608.20 um (9.542 mm², 1.403:1)
+     - 1809.60 x 631.26 um (1.142 mm²)
+   * - Core, 688 and 165 rows of 3.78 um
+     - 3638.40 x 2600.64 um, from (10.08, 3.78) um
+     - 1800.00 x 623.70 um, from (4.80, 3.78) um
    * - Channels
      - 25 um between the partitions, a 7.68 um row strip west of them
      - none
@@ -993,8 +1063,8 @@ final layouts of commit 4c16ea0, whose top is synthesized at high effort.
      - 10 um on the pin edge, 5 um elsewhere
      - 10 um on the pin edge, 5 um elsewhere
    * - Utilization at the final layout
-     - 71.9%
-     - 64.8%
+     - 62.4%
+     - 64.1%
 
 Utilization and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1138,8 +1208,9 @@ of each flop (14.52 um² more for ``sg13g2_sdfrbpq_1`` than for
 ``sg13g2_dfrbpq_1``), plus 15.2% of the synthesized area for the clock tree,
 buffers and repair. That share was measured on the partition run
 ``partition_final`` (0.316 mm² synthesized with 4,353 flops, 0.427 mm² on the
-final layout). A partition's free rows are its core rows, (W − 9.6) x 525.42 um²
-for a width W, less its four SRAMs with their halos. The top's free rows are the
+final layout). A partition's free rows are its core rows, (W − 9.6) um wide for a
+width W and 525.42 um high in a 535 um outline, less its four SRAMs with their
+halos. The top's free rows are the
 port strip and the region east of the partition column, less its twelve SRAMs
 with their halos. ``make die-split`` runs ``flow/die_split.py`` on both synthesis
 reports, prints the figures and writes the width to ``flow/die_split.mk``, which
@@ -1189,10 +1260,54 @@ global routes overflowed by 1 to 3 tracks and the top's by 58 to 3,798 tracks.
 The top must lose about 0.4 mm² of its 1.610 mm² at synthesis to be laid out at
 95% beside partitions at 83.5%, and far more to reach 62%.
 
+Since release 1.1 the split sizes each level for its own utilization and the
+die for its aspect (``--partition-utilization 64.7 --top-utilization 62
+--aspect 1.4``). For each partition height, in whole rows, it finds the
+partition's width for 64.7% and the top region's width for 62%, and makes the
+die as tall as the column of four partitions and three channels over the core
+margins. It keeps the height whose die comes nearest 1.4:1 and writes both
+outlines to ``flow/die_split.mk``. The top is synthesized against the
+partition's timing views, so its area moves a little with the partition's
+outline: 1.594 mm² beside partitions 535 um tall and 1.613 mm² beside the
+present ones. The split below was run on the synthesis of commit 4705dac, and
+running it again on its own result gives the same outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, each
+     - Top
+   * - Synthesized cell area (mm²)
+     - 0.339
+     - 1.613
+   * - Flops
+     - 4,762
+     - 18,841
+   * - Scan twins (mm²)
+     - 0.069
+     - 0.274
+   * - Clock tree, buffers and repair (mm²)
+     - 0.052
+     - 0.245
+   * - Planned cell area (mm²)
+     - 0.459
+     - 2.132
+   * - Free rows (mm²)
+     - 0.710
+     - 3.440
+   * - Planned utilization
+     - 64.7%
+     - 62.0%
+   * - Outline (um)
+     - 1809.60 x 631.26
+     - die 3658.56 x 2608.20, region from x = 1842.36 to 3648.48
+
 Budget for the 7 mm² die
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition column sets the die's height at 2230 um, so a 7 mm² die is 3139 um
+The budget was set with the partitions at the 535 um of the first plan. Their
+column then sets the die's height at 2230 um, so a 7 mm² die is 3139 um
 wide (1.41:1). The partitions keep their outline of 2146.08 x 535 um, at 64.7%
 of their rows with 0.459 mm² of cells once laid out. The top region then runs
 from x = 2178.84 um to the core's east edge at 3128.64 um, and with the port
@@ -1261,21 +1376,22 @@ pass an engine's update stage in the cycle in which it arrives, and the four
 engines' lanes alone take 0.56 to 0.58 mm². The stores that absorb the offset D
 and the contention at frame ends take about 0.55 mm² more in each. The best of
 the three would save about 0.2 mm² of the die and is not worth a new RTL on its
-own, so the top keeps its present organization and a region of 1951.20 um, in
-which it routes, and the die is 4097.28 x 2230 um. Synthesized at high effort,
-the present top is 1.594 mm² (commit 4c16ea0).
+own, so the top keeps its present organization. Synthesized at high effort,
+the present top is 1.594 mm² (commit 4c16ea0), and since it misses 7 mm² in any
+case its outline is the one that 62% gives (`Outline at RTL freeze`_).
 
 INGRESS_DEPTH
 ~~~~~~~~~~~~~
 
-``INGRESS_DEPTH`` of ``ure_partition`` is planned at 32 and may lie from 12 to
-48. It is set to the depth whose partition cell count is nearest the estimate of
-24,000 cells among the depths at which the die still fits 7 mm². By the first
-estimates each word of depth costs about 0.01 mm² on top of 0.20 mm² of other
-logic. Only depths up to 16 then fit the budget of 0.36 mm², and up to 14 the
-0.348 mm² that the current partition outline holds. The estimated areas below
-come from that rule, and the other columns are filled from the first synthesis
-run.
+``INGRESS_DEPTH`` of ``ure_partition`` was planned at 32 and may lie from 12 to
+48. It is set to 12. The requirements estimate the subsystem at about 126,000
+cells as placed and each partition at about 24,000. The depth was first judged
+by area alone. By the first estimates each word of depth costs about 0.01 mm² on
+top of 0.20 mm² of other logic, so only depths up to 16 fit the partition's
+budget of 0.36 mm², and up to 14 the 0.348 mm² that its first outline holds. The
+partition sizing run (``runs/partition_sizing.rst``) synthesized the RTL of
+commit 73611de with the depth overridden, with the results below. Depth 48 was
+not synthesized, since depth 32 already needs 95.6% of the first outline's rows.
 
 .. list-table::
    :header-rows: 1
@@ -1284,32 +1400,48 @@ run.
      - Estimated area (mm²)
      - Synthesized cells
      - Synthesized area (mm²)
-     - Die within 7 mm²
+     - With scan flops (mm²)
+     - Rows of the 2040 x 535 um outline
    * - 12
      - 0.32
-     - pending
-     - pending
-     - pending
+     - 14,925
+     - 0.307
+     - 0.367
+     - 56.1%
    * - 16
      - 0.36
-     - pending
-     - pending
-     - pending
+     - 16,347
+     - 0.349
+     - 0.419
+     - 64.1%
    * - 24
      - 0.44
-     - pending
-     - pending
-     - pending
+     - 19,247
+     - 0.434
+     - 0.525
+     - 80.3%
    * - 32
      - 0.52
-     - pending
-     - pending
-     - pending
+     - 21,854
+     - 0.514
+     - 0.625
+     - 95.6%
    * - 48
      - 0.68
-     - pending
-     - pending
-     - pending
+     - not synthesized
+     - not synthesized
+     - not synthesized
+     - not synthesized
+
+Against the cell estimates the choice holds as well. The final layouts of
+release 1.1 place 21,400 standard cells in each partition and 119,646 in the
+top, fill and decap cells aside, so 205,246 in the subsystem
+(``runs/release_1.1.rst``). The partition is 11% under its estimate of 24,000
+cells, and the subsystem is 63% over its estimate because of the top (`Budget
+for the 7 mm² die`_). Each word of depth adds about 355 synthesized cells to
+each of the four partitions, so a depth of 16 would bring the partitions
+within about 5% of their estimate and take the subsystem about 5,700 cells
+further from its own.
 
 Power
 -----
@@ -1459,8 +1591,8 @@ Open points
        the 7 mm² die needs, and the large ones carry functions that bench runs
        depend on. Three changes of the architecture were estimated, and the
        best comes to about 1.33 mm² (`Budget for the 7 mm² die`_), since the
-       engines alone take more than the budget. The die is 4097.28 x 2230 um
-       (9.14 mm²), where the top routes with 71.9% of its rows filled.
+       engines alone take more than the budget. The die is 3658.56 x 2608.20 um
+       (9.54 mm²), the outline that gives the top 62% at 1.4:1.
    * - Cut frames
      - Each pair's filter drops the engine's later words of the last two cut
        frames. A third cut frame of a pair whose words are still in the
