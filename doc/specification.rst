@@ -515,11 +515,11 @@ Clocks
 ``clk_line`` enters on the east edge of the die at mid-height, between the two
 output FIFO pairs of the SRAM column. The top builds one tree to its own flops
 and SRAMs and to the clock pin of each partition, which is at the middle of the
-partition's east edge. From the middle of the north edge, the entry of the
-first outlines, the tree reached the SRAMs at the south end of the 2608 um tall
-column only 0.21 ns ahead of the flops (``runs/outline_study.rst``). Each partition has its own tree from that
-pin. ``clk_fabric`` drives only the AHB slave and the fabric side of the
-handshake, near the north edge.
+partition's east edge. From the middle of the north edge, the entry of the first
+outlines, the tree reached the SRAMs at the south end of the 2608 um tall column
+only 0.21 ns ahead of the flops (``runs/outline_study.rst``). Each partition has
+its own tree from that pin. ``clk_fabric`` drives only the AHB slave and the
+fabric side of the handshake, near the north edge.
 
 The framers and the packet buffer manager are built to an insertion delay of at
 most 5.1 ns from the ``clk_line`` port to every flop and SRAM clock pin, and the
@@ -610,15 +610,17 @@ hold slack of each class against its margin (``make check-flat-timing``).
 
 The layout's hold repair keeps 0.1 ns on every path of each level but the scan
 shift paths (``HOLD_SLACK_MARGIN``), which includes the paths through the
-partitions' views. On the top's outputs it keeps 0.2 ns more (``OUTPUT_HOLD_AIM``), because
-the outputs' budgets count from the mean arrival of the flops, and in flat
-timing the partitions' registers, half of the line flops, move that mean by up
-to 0.16 ns against the top's own. Shift paths from a scan flop's output to the
-next scan input keep 0.05 ns (``SCAN_HOLD_SLACK_MARGIN``). Those hops join
-neighbours on different clock branches, and at 0.1 ns their buffers made three
-quarters of the top's hold buffer area and took it to 2.23% of the cell area
-(``runs/outline_study.rst``). In release 1.1 the hold buffers on the top's
-outputs take 3,986 um², 0.19% of the top's cell area, of its 0.77% in all.
+partitions' views. On the top's outputs it keeps 0.2 ns more
+(``OUTPUT_HOLD_AIM``), because the outputs' budgets count from the mean arrival
+of the flops, and in flat timing the partitions' registers, half of the line
+flops, move that mean later than the top's own (by about 0.16 ns on the layouts
+of commit 4c16ea0, and by 0.03 ns at the slow corner in release 1.1). Shift paths from a
+scan flop's output to the next scan input keep 0.05 ns
+(``SCAN_HOLD_SLACK_MARGIN``). Those hops join neighbours on different clock
+branches, and at 0.1 ns their buffers made three quarters of the top's hold
+buffer area and took it to 2.23% of the cell area (``runs/outline_study.rst``).
+In release 1.1 the hold buffers on the top's outputs take 3,986 um², 0.19% of
+the top's cell area, of its 0.77% in all.
 
 Partition timing views are written for one corner in each session, because a
 session with several corners loaded gives all views the slow clock-to-output.
@@ -983,7 +985,7 @@ with its pins on the south edge, and the south pair in MX. The block stands
 near the east edge of the rows, with 95% of the room beside it on the west,
 where the ingress FIFOs are. At a width of 1660 um, global routing left 15 to
 1,356 tracks of overflow with 30% to 80% of that room on the west, and at most
-3 tracks with 90% to 100%. At 631.26 um the partition is 124 um taller than its
+3 tracks with 90% to 100%. At 631.26 um the partition is 96 um taller than its
 first outline, so the band between the SRAM pairs is 384 um high and the room
 beside the block 210 um wide.
 
