@@ -76,3 +76,5 @@ outline_1p4_east,ure_top,27c9d53; 1.4:1; clock on the east edge; one hold margin
 outline_1p4_shift_margin,ure_top,27c9d53; 1.4:1; clock east; shift paths at 0.05 ns; leads asked 0.32 and 0.37 ns,final,0.15,0.00,0.06,0,0,2103164,62.1,outline_study.rst
 outline_1p4_4705dac,ure_top,27c9d53 (flow of 4705dac),final,0.09,0.00,0.06,0,0,2132762,62.4,outline_study.rst
 outline_1p3_4705dac,ure_top,27c9d53 (flow of 4705dac with the 1.3:1 split),grt,0.10,0.00,0.08,0,not run,2097804,not run,outline_study.rst
+release_1.1_partition,ure_partition,27c9d53 (commit dc20da6; make signoff from a clean checkout),final,0.26,0.00,0.07,0,0,455113,64.1,release_1.1.rst
+release_1.1_top,ure_top,27c9d53 (commit dc20da6; make signoff from a clean checkout),final,0.09,0.00,0.06,0,0,2132762,62.4,release_1.1.rst
