@@ -29,13 +29,13 @@ them outside it, and the run passed on commit 943eb3f in 1,703 s.
      - Wall time
    * - ``make signoff``, layouts of both levels
      - both levels to GDS
-     - about 720 s
+     - about 400 s
    * - ``make signoff``, partition
      - ``SIGNOFF PASS ure_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults``
      - about 800 s (its last check ended at 795 s)
    * - ``make signoff``, top
      - ``SIGNOFF OPEN ure_top (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults``
-     - about 5,350 s (its last check ended at 5,330 s)
+     - about 5,330 s (its last check ended at 5,330 s)
    * - ``make signoff``, project checks
      - all passed but the layout check, whose one miss (die area) is pending
      - about 600 s
