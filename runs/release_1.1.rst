@@ -19,7 +19,8 @@ build or sign-off reads. The tag v1.1 marks the commit that adds this record.
 The clean-clone CI run (``.ci/run`` with an empty ``HOME``) failed on commit
 dc20da6 in the test case of the clock figures script, whose SRAM leads lay
 inside the corrected window and were no longer marked. Commit cac736a moved
-them outside it, and the run passed on commit 943eb3f in 1,703 s.
+them outside it, and the run passed on commit 943eb3f in 1,703 s and on
+commit c2918e5, which adds this record, in 1,644 s.
 
 .. list-table::
    :header-rows: 1

@@ -42,7 +42,8 @@ clean checkout of commit dc20da6, that is the sign-off command's full run of
 each level, the flat timing check on the folders of those runs and the
 project's own checks. The commits after dc20da6 change documents, records
 and one test case, and no file that the build or sign-off reads. The
-clean-clone `.ci/run` with an empty `HOME` passed on commit 943eb3f.
+clean-clone `.ci/run` with an empty `HOME` passed on commits 943eb3f and
+c2918e5.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
