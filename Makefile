@@ -162,6 +162,19 @@ ci-early:
 
 ci-floorplan: check-floorplan-cases check-floorplan-partition check-floorplan-top
 
+# Functional ECO of the top's released layout by eco/rtl.patch, into
+# build/ure_top_eco; ECO_PATCH names another patch. eco-logic-compare-top
+# sets the result against the release, eco-logic-cases-top runs the cone
+# comparison on an empty patch and on eco/cases/toy.patch.
+ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco.mk LEVEL=ure_top
+.PHONY: eco-logic-top eco-logic-compare-top eco-logic-cases-top
+eco-logic-top: final-top
+	$(ECO_MAKE) eco-logic
+eco-logic-compare-top:
+	$(ECO_MAKE) eco-logic-compare
+eco-logic-cases-top: abstract-partition
+	$(ECO_MAKE) eco-logic-cases
+
 # the project's own sign-off checks, their bad inputs, and make signoff
 include checks/checks.mk
 

@@ -126,6 +126,19 @@ check-equiv-partition check-equiv-top:
 	  --constants scan_en=0 --remove-ports scan_out --synthesis $(CHECKS)/equiv/$(level)_synth/synth \
 	  --work $(CHECKS)/equiv/$(level) --threads $(CHECK_THREADS) --wall 600
 
+# The top's ECO layout (ECO_TOP) against the patched RTL, through the synthesis of
+# that RTL which the ECO took its cones from.
+ECO_TOP ?= build/ure_top_eco
+.PHONY: check-equiv-eco-logic-top
+check-equiv-eco-logic-top:
+	test -f $(ECO_TOP)/final/final.v || { echo "FAIL equivalence ure_top ECO: no netlist in $(ECO_TOP)/final"; exit 2; }
+	$(EQUIV_CMD) --top ure_top --netlist $(ECO_TOP)/final/final.v \
+	  --rtl $(patsubst rtl/%,$(ECO_TOP)/patch/rtl/%,$(call equiv_rtl,ure_top)) \
+	  --libs $(CHECK_SLOW_LIBS) --blackboxes ure_partition \
+	  --clocks clk_line clk_fabric --resets rst_line_n=0 rst_fabric_n=0 \
+	  --constants scan_en=0 --remove-ports scan_out --synthesis $(ECO_TOP)/synth \
+	  --work $(CHECKS)/equiv/$(notdir $(ECO_TOP)) --threads $(CHECK_THREADS) --wall 600
+
 # the last netlists of the CI flow, a level placed or on to its final
 # stage; both levels run, and either failing fails the target
 .PHONY: ci-equiv

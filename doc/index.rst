@@ -19,6 +19,7 @@ partitions and a top level.
    top_shared_engine
    integration
    clock_figures
+   eco
    signoff
    design_review
 
@@ -29,6 +30,7 @@ gives the recovery protocol and its models. The three top architecture chapters
 give organizations of the top around SRAM stores, with the engine state in
 SRAM, and with shared recovery datapaths, each with its area against the 7 mm²
 die. None of them is built. The integration chapter lists what the block needs from the chip, and the
-clock figures give the flat clock arrivals of the release run. The sign-off
+clock figures give the flat clock arrivals of the release run. The ECO chapter
+gives the way a small RTL fix is brought into the released top. The sign-off
 chapter gives the checks that sign the design off, and the design review keeps
 the faults found in the plan with their fixes and covering tests.

@@ -19,8 +19,10 @@ export GRT_FINAL_REPAIR ?= 0
 # applies to them, from routing on and in the views.
 export SPEF_FACTORS := slow:1.12 typ:1.0 fast:0.88
 BUILD := build/$(LEVEL)
-# settings given on make's command line are hashed into every stage too
-COMMAND_LINE_VARS := $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
+# Settings given on make's command line are hashed into every stage too.
+# The functional ECO's settings (ECO_*) are left out, since they reach the
+# release's stages through make's flags and would otherwise rebuild them.
+COMMAND_LINE_VARS := $(filter-out ECO_%,$(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name))))
 STAGE := python3 flow/stage.py --vars $(COMMAND_LINE_VARS) SPEF_FACTORS
 
 # kit views: the platform's technology, cell and SRAM views, which sign-off

@@ -1,0 +1,162 @@
+Functional ECO of the top
+=========================
+
+A fix of the top's RTL after release can be brought into the released
+layout without a new place and route. The patch is synthesized with the
+release's settings, the endpoints whose logic it changes are found register
+by register, and only those cones are rebuilt in the routed database. The
+partitions, SRAMs, ports, outline, power grid and the clock tree's cells stay
+where the release put them.
+
+Patch and build
+---------------
+
+The fix is a unified diff against ``rtl/`` in ``eco/rtl.patch``, as ``patch
+-p1`` takes it. It is applied to a copy of ``rtl/`` under
+``build/ure_top_eco/patch``, never to ``rtl/`` itself, so that the release
+still builds from the repository as it stands. An absent or empty patch
+leaves the copy unchanged. ``ECO_PATCH`` on make's command line names another
+patch, and ``ECO_BUILD`` another folder (``ECO_TOP`` for the equivalence
+check). Settings named ``ECO_*`` are not hashed into the level's stages, so
+the release's stages find their inputs unchanged whatever patch is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``make eco-logic-top``
+     - the release's top (``make final-top``, which must find its inputs
+       unchanged), then the stages below into ``build/ure_top_eco``
+   * - ``make eco-logic-compare-top``
+     - the ECO layout against the release (``compare.txt``)
+   * - ``make check-equiv-eco-logic-top``
+     - the ECO netlist proved equal to the patched RTL
+   * - ``make eco-logic-cases-top``
+     - the cone comparison on an empty patch and on ``eco/cases/toy.patch``,
+       which must find nothing for the first and, for the second, a new
+       register in each of the 16 packers and changed cones in the packers
+       alone
+
+Each stage is keyed by ``flow/stage.py`` on its command and inputs, as the
+level stages are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Folder
+     - Output
+   * - patch
+     - ``patch/``
+     - the patched copy of ``rtl/``
+   * - synthesis
+     - ``synth/``
+     - the patched top, synthesized by the level's own synthesis stage
+       (same script, effort, SDC and libraries)
+   * - cones
+     - ``cones/``
+     - ``cones.json`` and ``cones.txt``: changed, new and removed endpoints
+       and registers
+   * - plan
+     - ``plan/``
+     - ``plan.tcl``, the edits as lists, and ``plan.json``, their figures
+   * - final
+     - ``final/``
+     - what the final stage writes (``final.odb``, ``final.def``,
+       ``final.v`` without fill, ``final.spef``, ``final.sdc``, the reports,
+       ``metrics.tcl``) and the merged ``final.gds``; ``cells.txt`` lists
+       each cell added, removed, resized or moved
+
+Cone comparison
+---------------
+
+``flow/eco_cones.py`` reads the released and the patched synthesized netlist
+with the Liberty views of the cells, SRAMs and partition. Its endpoints are
+the data, enable and reset pins of registers and clock gates, the input pins
+of SRAMs and partitions, and the output ports. Registers keep their names
+from the RTL through synthesis and layout, so endpoints are matched by the
+register's name without the cell suffix that synthesis adds (``$_DFF_P_``).
+Gate and net names are not used.
+
+Each endpoint's cone is traced back to registers, ports, macro pins and
+constants, and judged in three steps:
+
+#. A structural signature, a hash of each cell's type and the signatures of
+   its inputs. Equal signatures mean the same cone.
+#. Random simulation of 2048 patterns, in which every leaf takes values
+   seeded by its name. Different values mean a changed cone.
+#. The cones left, alike in simulation but built differently, go into one
+   miter with an output for each endpoint. Yosys maps it to an AIG and ABC
+   sweeps it (``ifraig``, then ``fraig`` with 100,000 conflicts). Outputs
+   left constant are proved equal, and the others count as changed.
+
+The synthesis is repeatable: the unpatched copy gave a netlist identical to
+the release's. It is not local, since a small patch moves the result
+elsewhere (the packer case gave 958 more cells in all), so the third step
+carries most of the work. ``runs/top_eco_cases.rst`` records the
+packer case from patch to GDS, and a case that removes registers
+(``eco/cases/remove.patch``).
+
+Edits of the layout
+-------------------
+
+``flow/eco_plan.py`` reads both syntheses, the release's final netlist and
+DEF, and the comparison, and writes the edits:
+
+- Each net of a new cone that a net of the layout already carries is taken
+  from the layout. Candidates are found by simulation and proved in one
+  miter as above, so repair buffers and resized gates of the layout serve
+  as they are. Of a net and the copies that buffers make of it, the copy
+  whose driver lies nearest the endpoint is used. The rest of the cone is
+  copied from the patched netlist, cells named ``eco_`` and the synthesis
+  name, at the sizes that synthesis chose.
+- New cells start at the mean place of what they connect to (the drivers of
+  layout nets, the endpoints they feed and each other), found in 30 rounds.
+- New registers keep their synthesis names. Each takes the leaf clock net of
+  the nearest register of its module instance that the release clocks from
+  the same root, so that the tree's cells stay as they are, and that
+  register's reset net where it carries the same reset. New registers are
+  plain flops and join no scan chain.
+- A register that the patch removes leaves its scan chain closed: the loads
+  of its output move to the net at its scan input.
+- A cell of an old cone goes only if every load of its output goes too, or
+  is an endpoint that is rewired.
+
+``flow/eco_logic.tcl`` then runs on the release's ``final.odb``:
+
+#. Fill out and ``global_route -start_incremental``.
+#. The edits, with every net whose pins change noted.
+#. New cells put where the plan places them, every other cell locked, and
+   ``detailed_placement``.
+#. ``odb::dbWire_destroy`` on every noted net, ``global_route
+   -end_incremental`` and ``detailed_route``.
+#. Setup and hold repair on extracted wires as in the release's ECO stage,
+   with the same margins and the shift paths last. Every cell and net is
+   held (``setDoNotTouch``) but the new cells, the noted nets and their
+   drivers, and the clock nets stay held, so the repairs reach the touched
+   paths alone. Cells stay locked but for those drivers.
+#. Fill, ``global_connect``, the route checks and the final stage's
+   outputs, with ``cells.txt``. The GDS is merged by ``flow/gds_merge.py``.
+
+Each leaf of the line clock's tree drives 8 pins, the library's fanout
+limit. A new register takes a leaf with room where one of its module's
+registers or a sibling leaf of the same branch has one, and otherwise the
+nearest of the fullest leaves, which then breaks the limit by one. The
+stage's ``electrical.rpt`` lists such leaves.
+
+Checks
+------
+
+The equivalence check runs the project's own route (``tools/equiv.py``):
+the patched RTL against its synthesis, then that synthesis against the ECO
+netlist register by register, then the clock and reset controls.
+``flow/eco_compare.py`` reads both final DEFs and fails if the outline,
+rows, ports and pin shapes, SRAMs and partitions, clock tree cells or power
+grid differ. It counts cells added, removed, resized and moved, and nets
+rerouted, fill aside.
+
+The sign-off command's own ``[frozen]`` check serves too, from a
+configuration that names the ECO's files and the release's ``final.def`` as
+its start. Its ``clock_tree`` item counts each new register as a change of
+the tree, so the new registers are listed under ``except``.

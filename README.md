@@ -175,6 +175,9 @@ Other targets:
 | `make -f flow/level.mk LEVEL=ure_top outline-figures` | boundary net lengths, placement and congestion pictures of the top at global route |
 | `make model` | the Murphi models of the recovery protocol (outside CI) |
 | `make pictures` | the layout pictures in `doc/images/` |
+| `make eco-logic-top` | a functional ECO of the released top by `eco/rtl.patch`, into `build/ure_top_eco/` (`doc/eco.rst`) |
+| `make eco-logic-compare-top`, `make check-equiv-eco-logic-top` | the ECO layout against the release, and its netlist proved equal to the patched RTL |
+| `make eco-logic-cases-top` | the ECO's cone comparison on an empty patch and on a packer case |
 
 Build results go to `build/`, which may be a link to a folder elsewhere. A stage
 is redone when the content of its inputs changes.
@@ -188,5 +191,6 @@ requests meet), `doc/recovery.rst` (the recovery protocol and its models),
 `doc/top_architecture.rst`, `doc/top_engine_state.rst` and
 `doc/top_shared_engine.rst` (three reorganized tops, not built),
 `doc/integration.rst` (outline, pins, budgets, clock figures, exceptions and
-hand-off views), `doc/signoff.rst` and `doc/design_review.rst`. The testbench is
+hand-off views), `doc/eco.rst` (functional ECOs of the released top),
+`doc/signoff.rst` and `doc/design_review.rst`. The testbench is
 described in `tb/README.rst`, and each deciding run has a record in `runs/`.
