@@ -27,6 +27,9 @@ signoff: final-partition abstract-partition final-top
 	signoff run signoff/ure_partition.toml -j $(CHECK_THREADS) || status=1; \
 	signoff run signoff/ure_top.toml -j $(CHECK_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
+	$(MAKE) --no-print-directory eco-logic-top || status=1; \
+	signoff run signoff/ure_top_eco.toml -j $(CHECK_THREADS) || status=1; \
+	$(MAKE) --no-print-directory check-equiv-eco-logic-top eco-runs-top || status=1; \
 	exit $$status
 
 # every check runs, and its result is judged against tb/pending under its

@@ -11,8 +11,9 @@ plan, R7 in the first synthesis and R8 to R11 in failing bench runs. The cases C
 to C7 come from the review of the first full sign-off pass and the runs after
 it, A1 to A10 from the review of the change in :doc:`top_architecture`, and E1
 to E6 and S1 to S9 from the reviews of :doc:`top_engine_state` and
-:doc:`top_shared_engine`, and H1 to H8 from the review of the project as a
-hand-off after commit e678bc0.
+:doc:`top_shared_engine`, H1 to H8 from the review of the project as a
+hand-off after commit e678bc0, and X1 to X9 from the review of the functional
+ECO of release 1.1.
 
 Bench runs are named by their ``+test=`` argument and described in the
 specification's Verification section. The status column tells whether the
@@ -1027,3 +1028,119 @@ The cases below were found, and their fixes are in release 1.1
      - layout check of release 1.1
      - fixed: top 0.77%, partition 1.21%
 
+
+Review of the functional ECO
+----------------------------
+
+The ECO patch of release 1.1 (specification, Functional ECO) was reviewed
+from the specification and the patch alone, by working the three framing
+cases and their neighbours through the patched packers cycle by cycle, with a
+pair-level cycle model written for the review (not kept). The model drives
+one pair block from both the release RTL and the patched RTL, with an arbiter
+that grants a cycle ahead and can refuse or owe a word. The cases X1 to X4
+were found on the first version of the patch and are fixed in it, X5 and X6
+come from the runs of the two open cases, and X7 to X9 are observations of
+those runs that were not followed up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - X1
+     - The source of F0 moves to port 1's leg, and F0's last word is still
+       queued in port 1's packer. The stream's next frame F1 opens on port
+       0, waits there for F0's word, and moves to port 1, whose packer is full
+       and cuts it with F1's abort kept. The first patch held every queued
+       word of the kept abort's stream behind the abort, so F0's word waited
+       for the abort, the abort for F1's words and F1's words for F0's word,
+       and both ports of the pair stopped for good. Release 1.1 delivers the
+       case in order.
+     - serious
+     - Only words that reach a packer after its abort was kept wait for it
+       (``acc_after``, ``entry_after``), and the kept abort waits for its
+       packer's older queued words of its stream.
+     - run move_cut_twice, and the review's model
+     - fixed
+   * - X2
+     - Port 1's packer holds F0's words and F1's start, and port 0's packer
+       keeps F1's abort. The FIFO refuses or owes F0's word, and the purge of
+       the stream a cycle later dropped F1's kept abort, since it compared
+       the stream only. F1 then went east and was never closed. Release 1.1
+       fails the same way.
+     - serious
+     - A purge drops the kept abort only where the other packer finds no start
+       of the stream that came before the abort (``purge_start_ahead``).
+     - the review's model; no run from the ports was built, because a
+       ``pbm_ready`` stall does not stop the grants that empty port 1's
+       packer
+     - fixed, run missing
+   * - X3
+     - An end or abort word without bytes from the engine (a closing pass,
+       the age limit) reaches a full packer that holds no word of its frame.
+       Release 1.1 cut it and kept nothing, so the frame stayed open east.
+     - serious
+     - The end is kept like the abort of a cut later word.
+     - the review's model; the run built for it from the ports did not reach
+       the case, because the engine's close of an undecided head carried the
+       next frame's first bytes
+     - fixed, run missing
+   * - X4
+     - A kept abort that waits for the other packer's words did not make that
+       packer urgent, and a packer was served first while its abort could not
+       yet leave.
+     - minor
+     - ``waiting`` includes a kept abort that waits for the other packer, and
+       ``critical`` a kept abort that is offered.
+     - reading of the patch
+     - fixed
+   * - X5
+     - A frame cut at a packer with its abort kept can leave the pair's
+       filter by two later cuts (the third cut case). Its later words then
+       always reach east after the abort, where release 1.1 often let them
+       through inside the frame before its late abort.
+     - minor
+     - Part of the third cut case, which the patch leaves open.
+     - run third_cut
+     - open
+   * - X6
+     - The kept abort now holds its packer's one slot until it has left
+       east, also while it waits for the other packer, where release 1.1
+       freed the slot when the abort entered the accumulator. A second cut in
+       that time loses its abort.
+     - minor
+     - Part of the lost abort case, which the patch leaves open.
+     - run lost_abort
+     - open
+   * - X7
+     - With f1's tail split over two engine words, the first one cut with a
+       report to the engine, f2's copy on leg 0 was not committed although its
+       sequence came 5 to 9 cycles after the tail, and f2's leg 1 copy was then
+       cut at the full packer. The late cut report may meet f2's undecided
+       head on the same stream.
+     - unknown
+     - Not analysed.
+     - an early form of run move_cut on release 1.1
+     - open
+   * - X8
+     - A packer that cuts a word puts the abort on its newest queued word of
+       the same stream. If that word is an earlier frame's and not yet its
+       end, the abort would end the earlier frame.
+     - unknown
+     - Not analysed; inferred from the RTL, no run builds it.
+     - none
+     - open
+   * - X9
+     - When the engine closes an undecided head with a word that also holds
+       the next frame's first bytes and the packer has room, those bytes are
+       placed in the closed frame's last word (aborted frames of 14 and 16
+       bytes). The bench does not judge the bytes of an aborted frame.
+     - unknown
+     - Not analysed.
+     - the run built for X3, not kept
+     - open

@@ -186,12 +186,17 @@ the old source's packer while the tail of the frame before it still arrives at
 the other packer.
 
 A word that finds the accumulator closed and both queued words taken cuts its
-frame. The abort goes on the frame's newest word in the packer. If no word of
-the frame is left there, the packer keeps the abort and sends it as a word
-without bytes once the accumulator is free. A packer keeps one such abort. The
-arbiter serves first the packers that hold a waiting abort or whose full queue
-is about to stop the accumulator, then those with a full queue, then the rest,
-in round robin.
+frame. The abort goes on the frame's newest word in the packer. If the newest
+word is of another frame, the packer keeps the abort and offers it to the
+arbiter as a word without bytes of its own, once the words of its stream that
+were in either packer at the cut have left. Words of its stream that reach
+either packer after the cut wait until it has left. An end word without bytes
+that finds no room is kept in the same way. A packer keeps one such abort. In
+release 1.1 the kept abort waited for a free accumulator and could leave after
+the stream's next frame had started east from the other packer (`Functional
+ECO`_). The arbiter serves first the packers that offer a kept abort or whose
+full queue is about to stop the accumulator, then those with a full queue, then
+the rest, in round robin.
 
 The output FIFO is 128 words deep. It is built from four two-port 256x32 SRAMs,
 one 128-bit word per row in rows 0 to 127. The stream, the start, end and abort
@@ -1563,6 +1568,120 @@ The design does not do the following.
   tied inactive, so the arrays are tested only by traffic.
 * The AHB slave takes 32-bit transfers only.
 
+Functional ECO
+--------------
+
+Release 1.1's top is changed after routing by a functional ECO, which brings
+an RTL patch into its final database without a new place and route
+(:doc:`eco`). The three framing cases of the Open points of release 1.1 were
+each driven from the ports by a directed bench run (testbench notes, Runs).
+On the RTL of release 1.1 every one breaks the east framing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 36 30
+
+   * - Case
+     - Run
+     - Release 1.1
+     - ECO patch
+   * - Frame order at a source move
+     - move_cut
+     - the next frame starts east while the cut frame is open
+       (``output: stream c16 starts a frame while one is open``)
+     - fixed; 6 of 24 cases meet a kept abort with the next frame decided
+       before it leaves, and the run passes
+   * - Third cut frame
+     - third_cut
+     - words of the cut frame after its abort
+       (``output: a word of stream 046 with no open frame``)
+     - open, the same failure
+   * - Lost abort
+     - lost_abort
+     - ``packer: the abort of cut stream 012 is lost``, 11 frames left open
+       east
+     - open, the same failure
+
+Frame order at a source move
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packer that cuts a later word of a frame whose newest word it does not hold
+keeps the frame's abort. In release 1.1 the abort waited for a free
+accumulator and a cycle without a word, and only then joined the packer's
+queue. The other packer counted it in the waits of its own words only from
+then on. When the stream's next frame was decided in the other packer before
+that, its first word left east ahead of the abort. The directed run meets this
+when a full packer cuts a tail of one byte, which is also the frame's end, so
+that the engine decides the next frame at once.
+
+In the patch the kept abort never enters the accumulator. The packer asks the
+arbiter for it on a request of its own (``kept_request``), ahead of its queue,
+and the arbiter takes it on a line of its own (``take_kept``) and writes it as
+a word without bytes. The queue therefore still leaves only on ``take``, and
+the paths that place the engine's bytes are those of release 1.1. The packer
+asks once three things hold: the other packer has sent the words of its stream that it
+held at the cut (a two-bit count, ``pending_wait``), the packer's own queued
+words of the stream that came before the cut have left, and the abort is not
+purged. A word of the stream that reaches either packer while the abort is
+kept is marked behind it (``acc_behind`` and ``entry_behind`` for the other
+packer's abort, ``acc_after`` and ``entry_after`` for the own one) and does
+not request until the abort has left. A FIFO cut of the stream drops the kept
+abort only where no start of the stream ahead of the abort is found in the
+other packer, because such a start belongs to the frame that the abort ends,
+and the purge is then of an older frame. An end word without bytes that finds
+no room is kept in the same way, where release 1.1 dropped it and left its
+frame open east. The arbiter serves a packer first while its abort is
+offered, and a kept abort that waits for the other packer marks that packer
+urgent. These changes come from the review of the patch (design review, ECO
+cases X1 to X4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers, in each of the 16 packers
+     - Change
+   * - ``pending_wait[1:0]``, ``acc_behind``, ``acc_after``,
+       ``entry_behind[1:0]``, ``entry_after[1:0]``
+     - new, 8 registers a packer and 128 in all
+   * - ``pending_valid``, ``acc_*`` control, ``acc_wait``, ``entry_*`` flags
+     - next state changed: the abort no longer enters the accumulator
+   * - ``request``, ``urgent``, ``critical``
+     - next state of the arbiter's grant changed
+   * - ``kept_onehot[15:0]``, ``grant_kept`` in the output path
+     - new, 17 registers: the grant of a kept abort
+   * - the stream and flags of the granted word
+     - next state of the side FIFO rows and of the east register changed,
+       since a kept abort is written as a word of its own
+   * - ``ure_top_pair``, ``ure_top``
+     - wiring of the kept abort, its grant and the purge's start
+
+Cases left open
+~~~~~~~~~~~~~~~
+
+The pair's filter keeps the streams of the last two cut frames, on the
+premise that the engine applies a cut within about 8 cycles. The engine's cut
+lane applies cuts in order, and a cut of a stream that is in none of its
+pair's three history lines needs a line while another stays free for a
+fragment start. With both ports of that pair inside long fragments it cancels
+and retries until one ends, and every cut of the engine waits behind it. In
+the third_cut run one such cut waited about 600 cycles, three frames of
+another pair were cut meanwhile, and the first of them left the filter while
+its words still came. A larger filter only moves the limit. A sound fix lets
+the engine drop every word of a stream whose cut waits in its queue, or
+applies each cut within a fixed time, and holds the cut reports in the ring
+while the engine's queue is full. No such change is in the patch.
+
+A packer keeps one abort. Under overload every port can bring a piece of
+another open frame every few cycles, one-byte GEM frames for instance, while
+the arbiter sends one word a cycle for all 16 ports, so the aborts owed at
+once are bounded only by the frames open east. No store of fixed size in the
+packers or engines is therefore sound, and the output FIFO's owed list, which
+has the right size, takes one entry a cycle through the arbiter. A sound fix
+keeps the owed abort in the stream's history entry and lets the engine send it
+when the packer has room for it, for about 1,800 cells, nearly all the room
+under the top's ceiling. No such change is in the patch.
+
 Open points
 -----------
 
@@ -1598,12 +1717,11 @@ Open points
    * - Cut frames
      - Each pair's filter drops the engine's later words of the last two cut
        frames. A third cut frame of a pair whose words are still in the
-       engine's pipeline passes the filter, and the simulation then stops at
-       the east side's framing check. A packer keeps one abort that waits for
-       its accumulator, and a second frame open east whose continuation finds
-       the same packer full before the first abort has left loses its abort,
-       which also stops the simulation. That needs offsets beyond D with
-       fragmented traffic. No run has met either case. The owed aborts of the
+       engine's pipeline passes the filter, and the east framing breaks (run
+       third_cut). A packer keeps one abort, and a second frame open east
+       whose continuation finds the same packer full before the first abort
+       has left loses its abort (run lost_abort). Both fail on release 1.1
+       and on the ECO patch (`Cases left open`_). The owed aborts of the
        FIFO are bounded by the count of open frames and cannot be lost. A cut
        releases its frame and holds the source leg unless the other leg's copy
        has joined, and a hold that would leave both legs held lifts both
@@ -1614,12 +1732,10 @@ Open points
        one stream cut in its 3,000-cycle stall, loses no frame on the RTL of
        commit f01c62d and later.
    * - Frame order at a source move
-     - A packer's wait counts the other packer's queued words and accumulator,
-       but not the abort that the other packer keeps for a cut frame of which
-       no word is left there. If a full packer cuts the tail of a frame whose
-       source has moved to its leg, the stream's next frame from the other
-       port can start east ahead of that abort, and the output path's framing
-       assertion would then stop the simulation. No run has met this case.
+     - In release 1.1 the next frame of a stream could start east from one
+       packer ahead of the abort that the other packer kept for the frame
+       before it (run move_cut). The ECO patch fixes it (`Frame order at a
+       source move`_).
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's

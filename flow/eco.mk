@@ -81,3 +81,35 @@ eco-logic-cases:
 	  assert all(name.endswith("u_packer.purge_last$$_DFF_PP0_") for name in cones["registers_added"]), "other registers added"' \
 	  $(ECO_CASES)/toy/cones/cones.json
 	@echo "eco-logic-cases: the empty patch changes nothing, the packer case only the packers"
+
+# The bench patch adds the directed runs of the framing cases. It applies to
+# a copy of tb/, which runs against the release's RTL and the patched copy.
+ECO_BENCH_PATCH ?= eco/tb.patch
+ECO_BENCH := $(ECO_BUILD)/bench
+ECO_BENCH_FILES := $(ECO_BENCH)/tb/ure_tb_pkg.sv $(ECO_BENCH)/tb/ure_tb.sv
+.PHONY: eco-bench-patch
+eco-bench-patch:
+	$(STAGE) --name bench --dir $(ECO_BENCH) \
+	  --inputs tb/ure_tb_pkg.sv tb/ure_tb.sv tb/README.rst $(wildcard $(ECO_BENCH_PATCH)) \
+	  --outputs $(ECO_BENCH_FILES) -- \
+	  sh -c 'rm -rf $(ECO_BENCH)/tb && cp -r tb $(ECO_BENCH)/tb && \
+	    if [ -s "$(ECO_BENCH_PATCH)" ]; then patch -p1 --no-backup-if-mismatch -d $(ECO_BENCH) -i $(abspath $(ECO_BENCH_PATCH)); \
+	    else echo "no patch in $(ECO_BENCH_PATCH)"; fi'
+
+# The directed runs of the framing cases on the release's RTL, where each
+# reaches its fault, and every run of the patched bench on the patched RTL:
+# sign-off's twelve, source_move, the framing cases and the workload with
+# further seeds. On the release's RTL the framing runs are a record of the
+# faults, while on the patched RTL each result is judged against tb/pending
+# under the key eco_run_NAME.
+ECO_CASE_RUNS := move_cut move_cut_twice third_cut lost_abort
+ECO_RUNS := workload latency faults typeb heads errors backpressure age registers resets recovery replay \
+  source_move $(ECO_CASE_RUNS) $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed))
+.PHONY: eco-runs-release eco-runs
+eco-runs-release: eco-bench-patch
+	BENCH_OUT=$(ECO_BUILD)/runs_release BENCH_FILES="$(ECO_BENCH_FILES)" tb/run.sh $(ECO_CASE_RUNS) \
+	  > $(ECO_BUILD)/runs_release.txt; cat $(ECO_BUILD)/runs_release.txt
+eco-runs: eco-logic-patch eco-bench-patch
+	BENCH_OUT=$(ECO_BUILD)/runs BENCH_RTL=$(ECO_RTL) BENCH_FILES="$(ECO_BENCH_FILES)" tb/run.sh $(ECO_RUNS) \
+	  > $(ECO_BUILD)/runs.txt; cat $(ECO_BUILD)/runs.txt
+	python3 flow/eco_runs.py --results $(ECO_BUILD)/runs.txt --runs $(ECO_RUNS) --prefix eco_run_ --pending tb/pending
