@@ -234,6 +234,16 @@ check-cases:
 	grep -q "pending flat_timing" $(CHECKS)/cases/pending.txt
 	grep -q "FAIL equivalence_top" $(CHECKS)/cases/pending.txt
 	grep -q "FAIL stale row layout_targets" $(CHECKS)/cases/pending.txt
+	@echo "ECO bench runs: a failing run, a listed miss, a run without a result and an unparsed line"
+	python3 flow/eco_runs.py --results tests/cases/eco_runs/results.txt --runs workload move_cut third_cut lost_abort \
+	  --prefix eco_run_ --pending tests/cases/eco_runs/pending > $(CHECKS)/cases/eco_runs.txt; \
+	  status=$$?; cat $(CHECKS)/cases/eco_runs.txt; test $$status -eq 1
+	grep -q "FAIL eco_run_move_cut" $(CHECKS)/cases/eco_runs.txt
+	grep -q "pending eco_run_third_cut" $(CHECKS)/cases/eco_runs.txt
+	grep -q "FAIL not judged eco_run_lost_abort" $(CHECKS)/cases/eco_runs.txt
+	python3 flow/eco_runs.py --results tests/cases/eco_runs/unparsed.txt --runs workload move_cut \
+	  --prefix eco_run_ --pending tests/cases/eco_runs/pending > $(CHECKS)/cases/eco_runs_unparsed.txt; \
+	  status=$$?; cat $(CHECKS)/cases/eco_runs_unparsed.txt; test $$status -eq 2
 	$(MAKE) --no-print-directory check-clock-figures-cases
 	@echo "check-cases: every check refused its bad inputs"
 

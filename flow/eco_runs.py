@@ -41,7 +41,7 @@ def main():
     for run in args.runs:
         key = args.prefix + re.sub(r"[,=]", "_", run)
         if run not in seen:
-            gate.add(key, False, "no result")
+            gate.add(key, None, "no result")
         else:
             gate.add(key, seen[run] == "BENCH PASS", seen[run])
     return 1 if gate.judge() else 0
