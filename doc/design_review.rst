@@ -1039,8 +1039,9 @@ pair-level cycle model written for the review (not kept). The model drives
 one pair block from both the release RTL and the patched RTL, with an arbiter
 that grants a cycle ahead and can refuse or owe a word. The cases X1 to X4
 were found on the first version of the patch and are fixed in it, X5 and X6
-come from the runs of the two open cases, and X7 to X9 are observations of
-those runs that were not followed up.
+come from the runs of the two open cases, X7 to X9 are observations of those
+runs that were not followed up, and X10 was found by reading the second
+version.
 
 .. list-table::
    :header-rows: 1
@@ -1062,10 +1063,11 @@ those runs that were not followed up.
        and both ports of the pair stopped for good. Release 1.1 delivers the
        case in order.
      - serious
-     - Only words that reach a packer after its abort was kept wait for it
-       (``acc_after``, ``entry_after``), and the kept abort waits for its
-       packer's older queued words of its stream.
-     - run move_cut_twice, and the review's model
+     - The words of the stream queued before the abort was kept leave as
+       before. The stream's next frame, whose first word is the only word of
+       the stream that can reach that packer after the cut, is cut there and
+       dropped whole.
+     - run move_cut_twice; the review's model on the second version
      - fixed
    * - X2
      - Port 1's packer holds F0's words and F1's start, and port 0's packer
@@ -1144,3 +1146,13 @@ those runs that were not followed up.
      - Not analysed.
      - the run built for X3, not kept
      - open
+   * - X10
+     - A frame's youngest word in a packer is the older queued word, and the
+       newest is another frame's. A later word of the frame that is cut there
+       kept its abort, which the second version of the patch sent ahead of the
+       queue, so the frame's last word left after its abort.
+     - serious
+     - The end goes on the older queued word, as on the newest, and an abort
+       is kept only where no word of the frame is left in the packer.
+     - reading of the patch; no run builds it
+     - fixed, run missing

@@ -104,6 +104,18 @@ Edits of the layout
 ``flow/eco_plan.py`` reads both syntheses, the release's final netlist and
 DEF, and the comparison, and writes the edits:
 
+- Changed endpoints that the layout feeds from one net through buffers and
+  inverters alone (the repair trees) keep that tree. The tree is taken from
+  the highest net whose buffers and inverters reach changed endpoints and
+  nothing else, where every endpoint takes the same net of the patched
+  netlist, counted through its buffers and inverters, at the same parity.
+  The new cone's output then drives that root in place of its old driver,
+  through an added inverter where the parity is odd, and the endpoints'
+  pins stay as they are. Where the layout already carries the root's new
+  function, the pins of the tree's first level move to that net instead.
+  No net of a kept tree is taken for a net of a new cone, since it carries
+  the new function from then on. Other changed endpoints are rewired pin by
+  pin.
 - Each net of a new cone that a net of the layout already carries is taken
   from the layout. Candidates are found by simulation and proved in one
   miter as above, so repair buffers and resized gates of the layout serve
@@ -121,7 +133,7 @@ DEF, and the comparison, and writes the edits:
 - A register that the patch removes leaves its scan chain closed: the loads
   of its output move to the net at its scan input.
 - A cell of an old cone goes only if every load of its output goes too, or
-  is an endpoint that is rewired.
+  is an endpoint that is rewired, or is on a tree whose root is driven anew.
 
 ``flow/eco_logic.tcl`` then runs on the release's ``final.odb``:
 

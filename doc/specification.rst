@@ -186,12 +186,14 @@ the old source's packer while the tail of the frame before it still arrives at
 the other packer.
 
 A word that finds the accumulator closed and both queued words taken cuts its
-frame. The abort goes on the frame's newest word in the packer. If the newest
-word is of another frame, the packer keeps the abort and offers it to the
-arbiter as a word without bytes of its own, once the words of its stream that
-were in either packer at the cut have left. Words of its stream that reach
-either packer after the cut wait until it has left. An end word without bytes
-that finds no room is kept in the same way. A packer keeps one such abort. In
+frame. The abort goes on the frame's newest word in the packer, queued or in
+the accumulator. If no word of the frame is left there, the packer keeps the
+abort and offers it to the arbiter as a word without bytes of its own, once
+the other packer's words of its stream that were there at the cut have left.
+Words of its stream that reach the other packer after the cut wait until it
+has left, and the stream's next frame is cut at its first word if that comes
+to the same packer. An end word without bytes that finds no room is kept in
+the same way. A packer keeps one such abort. In
 release 1.1 the kept abort waited for a free accumulator and could leave after
 the stream's next frame had started east from the other packer (`Functional
 ECO`_). The arbiter serves first the packers that offer a kept abort or whose
@@ -1614,26 +1616,31 @@ that, its first word left east ahead of the abort. The directed run meets this
 when a full packer cuts a tail of one byte, which is also the frame's end, so
 that the engine decides the next frame at once.
 
-In the patch the kept abort never enters the accumulator. The packer asks the
-arbiter for it on a request of its own (``kept_request``), ahead of its queue,
-and the arbiter takes it on a line of its own (``take_kept``) and writes it as
-a word without bytes. The queue therefore still leaves only on ``take``, and
-the paths that place the engine's bytes are those of release 1.1. The packer
-asks once three things hold: the other packer has sent the words of its stream that it
-held at the cut (a two-bit count, ``pending_wait``), the packer's own queued
-words of the stream that came before the cut have left, and the abort is not
-purged. A word of the stream that reaches either packer while the abort is
-kept is marked behind it (``acc_behind`` and ``entry_behind`` for the other
-packer's abort, ``acc_after`` and ``entry_after`` for the own one) and does
-not request until the abort has left. A FIFO cut of the stream drops the kept
-abort only where no start of the stream ahead of the abort is found in the
+In the patch the kept abort never enters the accumulator. The packer offers
+it to the arbiter on its usual request, ahead of its queue, and marks the
+offer on a line of its own (``kept_request``), so that the arbiter chooses as
+in release 1.1. The output path then takes the abort on a line of its own
+(``take_kept``) and writes it as a word without bytes. The queue still leaves
+only on ``take``, so the paths that place the engine's bytes are those of
+release 1.1, and the offer is hidden in the cycle of its take, so that it is
+granted once. The packer offers the abort once the other packer has sent the
+words of the stream that it held at the cut (a two-bit count,
+``pending_wait``) and while the abort is not purged.
+A word of the stream that reaches the other packer while the abort is kept is
+marked behind it (``acc_behind``, ``entry_behind``) and does not request
+until the abort has left. The stream's next frame, which would come to the
+same packer only after the cut, is cut there at its first word and dropped
+whole, since its words could otherwise leave first. An abort is kept only
+where no word of its frame is left in the packer: where the frame's youngest
+queued word is the older of the two, the end goes on it, as on the newest.
+A FIFO cut of the stream drops the kept abort only where no start of the stream ahead of the abort is found in the
 other packer, because such a start belongs to the frame that the abort ends,
 and the purge is then of an older frame. An end word without bytes that finds
 no room is kept in the same way, where release 1.1 dropped it and left its
 frame open east. The arbiter serves a packer first while its abort is
 offered, and a kept abort that waits for the other packer marks that packer
-urgent. These changes come from the review of the patch (design review, ECO
-cases X1 to X4).
+urgent. These changes come from the review of the patch and the runs after
+it (design review, ECO cases X1 to X4 and X10).
 
 .. list-table::
    :header-rows: 1
@@ -1641,15 +1648,19 @@ cases X1 to X4).
 
    * - Registers, in each of the 16 packers
      - Change
-   * - ``pending_wait[1:0]``, ``acc_behind``, ``acc_after``,
-       ``entry_behind[1:0]``, ``entry_after[1:0]``
-     - new, 8 registers a packer and 128 in all
-   * - ``pending_valid``, ``acc_*`` control, ``acc_wait``, ``entry_*`` flags
-     - next state changed: the abort no longer enters the accumulator
-   * - ``request``, ``urgent``, ``critical``
-     - next state of the arbiter's grant changed
+   * - ``pending_wait[1:0]``, ``acc_behind``, ``entry_behind[1:0]``
+     - new, 5 registers a packer and 80 in all
+   * - ``pending_valid``, ``pending_stream``, ``acc_*`` control,
+       ``acc_wait``, ``entry_*`` flags
+     - next state changed: the abort no longer enters the accumulator, an
+       older queued word can take an end, and the next frame of a kept
+       stream is cut
+   * - ``request``, ``purging``, ``urgent``, ``critical``
+     - the packer's request takes the kept abort; the arbiter's logic is
+       that of release 1.1
    * - ``kept_onehot[15:0]``, ``grant_kept`` in the output path
-     - new, 17 registers: the grant of a kept abort
+     - new, 17 registers: the grant of a kept abort; ``grant_onehot`` no
+       longer takes it
    * - the stream and flags of the granted word
      - next state of the side FIFO rows and of the east register changed,
        since a kept abort is written as a word of its own

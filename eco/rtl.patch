@@ -36,7 +36,7 @@ index 6b39976..7e23c78 100644
      .cut_port              (fifo_cut_port),
      .cut_stream            (fifo_cut_stream),
 diff --git a/rtl/ure_top_output.sv b/rtl/ure_top_output.sv
-index 2a57693..b83ae4a 100644
+index 2a57693..6751e49 100644
 --- a/rtl/ure_top_output.sv
 +++ b/rtl/ure_top_output.sv
 @@ -18,6 +18,12 @@ module ure_top_output (
@@ -52,7 +52,7 @@ index 2a57693..b83ae4a 100644
    // frame cut at a full FIFO
    output logic                cut_valid,
    output logic [3:0]          cut_port,
-@@ -135,15 +141,20 @@ module ure_top_output (
+@@ -135,11 +141,15 @@ module ure_top_output (
    logic        grant_valid;
    logic [3:0]  grant_port;
    logic [15:0] grant_onehot;
@@ -70,19 +70,13 @@ index 2a57693..b83ae4a 100644
  
    always_comb begin
      for (int p = 0; p < 16; p++) begin
--      eligible[p] = request[p] && !purging[p] && !grant_onehot[p] && !hold_grants[p / 4];
-+      eligible[p] = ((request[p] && !purging[p]) || (kept_request[p] && !kept_purging[p]))
-+                    && !grant_onehot[p] && !kept_onehot[p] && !hold_grants[p / 4];
-     end
-   end
- 
-@@ -176,14 +187,20 @@ module ure_top_output (
+@@ -176,14 +186,20 @@ module ure_top_output (
      end
    end
  
 +  // a packer that asks with a kept abort and a word sends the abort first
 +  logic select_kept;
-+  assign select_kept = kept_request[select_port] && !kept_purging[select_port];
++  assign select_kept = kept_request[select_port];
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -98,7 +92,7 @@ index 2a57693..b83ae4a 100644
        if (select_valid) begin
          last_grant <= select_port;
        end
-@@ -192,6 +209,7 @@ module ure_top_output (
+@@ -192,6 +208,7 @@ module ure_top_output (
  
    always_ff @(posedge clk) begin
      grant_port <= select_port;
@@ -106,7 +100,7 @@ index 2a57693..b83ae4a 100644
    end
  
    // granted word
-@@ -212,10 +230,11 @@ module ure_top_output (
+@@ -212,10 +229,11 @@ module ure_top_output (
      for (int p = 0; p < 16; p++) begin
        grant_data = grant_data | ({128{grant_onehot[p]}} & word_data[128*p +: 128]);
        grant_count = grant_count | ({5{grant_onehot[p]}} & word_count[5*p +: 5]);
@@ -122,7 +116,7 @@ index 2a57693..b83ae4a 100644
    end
  
 diff --git a/rtl/ure_top_packer.sv b/rtl/ure_top_packer.sv
-index 82fa4c5..d0555a2 100644
+index 82fa4c5..db6058e 100644
 --- a/rtl/ure_top_packer.sv
 +++ b/rtl/ure_top_packer.sv
 @@ -20,6 +20,8 @@ module ure_top_packer (
@@ -165,21 +159,19 @@ index 82fa4c5..d0555a2 100644
    output logic         out_valid,
    output logic [127:0] out_data,
    output logic [4:0]   out_count,
-@@ -69,6 +81,8 @@ module ure_top_packer (
+@@ -69,6 +81,7 @@ module ure_top_packer (
    logic         acc_abort;
    logic         acc_dead;
    logic [1:0]   acc_wait;
 +  logic         acc_behind;
-+  logic         acc_after;
  
    // queue of two complete words; queue_head is the older entry
    logic [1:0]   entry_valid;
-@@ -82,9 +96,12 @@ module ure_top_packer (
+@@ -82,9 +95,11 @@ module ure_top_packer (
    logic [1:0]   entry_held;
    logic [1:0]   entry_dead;
    logic [1:0]   entry_wait [2];
 +  logic [1:0]   entry_behind;
-+  logic [1:0]   entry_after;
  
    logic         pending_valid;
    logic [8:0]   pending_stream;
@@ -187,7 +179,7 @@ index 82fa4c5..d0555a2 100644
  
    // lane decode
    logic [1:0] first_lane;
-@@ -112,7 +129,11 @@ module ure_top_packer (
+@@ -112,7 +127,11 @@ module ure_top_packer (
    assign head = queue_head;
    assign second = !queue_head;
    assign second_valid = entry_valid[second];
@@ -200,7 +192,7 @@ index 82fa4c5..d0555a2 100644
    assign out_data = entry_data[head];
    assign out_count = entry_count[head];
    assign out_stream = entry_stream[head];
-@@ -134,28 +155,57 @@ module ure_top_packer (
+@@ -134,28 +153,55 @@ module ure_top_packer (
    logic purge_acc;
  
    assign acc_has = !acc_dead && ((acc_count != 5'd0) || acc_closed);
@@ -214,6 +206,10 @@ index 82fa4c5..d0555a2 100644
 -  assign purge_acc = acc_match && !acc_start && !(head_match && out_start) && !(second_match && entry_start[second]);
 -  assign purge_found_start = (head_match && out_start) || (second_match && entry_start[second]) || (acc_match && acc_start);
 -  assign purge_found_end = (head_match && !out_start && out_end) || (purge_second && entry_end[second]) || (purge_acc && acc_end);
+-
+-  assign purging = purge_out;
+-  assign request = out_valid && !entry_held[head] && !entry_dead[head] && (entry_wait[head] == 2'd0);
+-  assign waiting = out_valid && (entry_wait[head] != 2'd0);
 +  assign purge_head = head_match && !entry_start[head];
 +  assign purge_out = head_valid && (entry_dead[head] || purge_head);
 +  assign purge_second = second_match && !entry_start[second] && !(head_match && entry_start[head]);
@@ -231,28 +227,24 @@ index 82fa4c5..d0555a2 100644
 +  // The kept abort asks the arbiter by itself, ahead of the queue, once the
 +  // partner's words of its frame have gone. Placed in the queue it could
 +  // stand behind a word that waits for the partner, while the partner's next
-+  // word of its stream waits for it. A word of its stream that came after it
-+  // waits for it here too.
++  // word of its stream waits for it.
 +  logic head_request;
 +  logic kept_purged;
 +  logic kept_show;
 +
 +  assign head_request = head_valid && !entry_held[head] && !entry_dead[head] && (entry_wait[head] == 2'd0)
-+                        && !entry_behind[head] && !entry_after[head];
++                        && !entry_behind[head];
 +  assign kept_purged = purge_valid && (pending_stream == purge_stream) && !partner_purge_start_ahead;
-+  // the kept abort also follows the words of its stream queued here before it
-+  logic kept_queued;
-+  assign kept_queued = (entry_valid[0] && !entry_after[0] && (entry_stream[0] == pending_stream))
-+                       || (entry_valid[1] && !entry_after[1] && (entry_stream[1] == pending_stream));
-+  assign kept_show = pending_valid && (pending_wait == 2'd0) && !kept_queued;
- 
-   assign purging = purge_out;
--  assign request = out_valid && !entry_held[head] && !entry_dead[head] && (entry_wait[head] == 2'd0);
--  assign waiting = out_valid && (entry_wait[head] != 2'd0);
-+  assign request = head_request;
++  assign kept_show = pending_valid && (pending_wait == 2'd0) && !take_kept;
++
++  // The arbiter sees the kept abort as this packer's request, so that its
++  // choice is that of release 1.1, and the output path takes it on its own
++  // line. It is hidden in the cycle of its take, so that it is granted once.
++  assign purging = kept_show ? kept_purged : purge_out;
++  assign request = kept_show || head_request;
 +  assign kept_request = kept_show;
 +  assign kept_purging = kept_purged;
-+  assign waiting = (head_valid && ((entry_wait[head] != 2'd0) || entry_behind[head] || entry_after[head]))
++  assign waiting = (head_valid && ((entry_wait[head] != 2'd0) || entry_behind[head]))
 +                   || (pending_valid && (pending_wait != 2'd0));
  
    // a full queue leaves the accumulator no place to go
@@ -269,7 +261,41 @@ index 82fa4c5..d0555a2 100644
    assign order_second_valid = second_valid && !entry_held[second];
    assign order_second_stream = entry_stream[second];
    assign acc_counted = !acc_dead && (acc_closed || ((acc_count != 5'd0) && !acc_head));
-@@ -287,7 +337,7 @@ module ure_top_packer (
+@@ -226,15 +272,24 @@ module ure_top_packer (
+     end
+   end
+ 
+-  // the newest queued word can take an end
++  // the newest queued word of the frame can take an end, so that an abort is
++  // kept only where no word of the frame is left here
+   logic newest_takes_end;
++  logic older_takes_end;
+   logic held_match;
+ 
+   assign newest_takes_end = (live_count != 2'd0) && !entry_held[newest] && !entry_dead[newest]
+                             && (entry_stream[newest] == word_stream) && !entry_end[newest];
++  assign older_takes_end = (live_count == 2'd2) && !entry_held[live_head] && !entry_dead[live_head]
++                           && (entry_stream[live_head] == word_stream) && !entry_end[live_head];
+   assign held_match = (entry_valid[0] && entry_held[0] && (entry_stream[0] == word_stream))
+                       || (entry_valid[1] && entry_held[1] && (entry_stream[1] == word_stream));
+ 
++  // The stream's next frame must not leave ahead of the abort kept here, so
++  // it is cut at its first word and dropped whole.
++  logic kept_next_frame;
++  assign kept_next_frame = pending_valid && (pending_stream == word_stream) && (word_start || word_head);
++
+   // partner words of the incoming frame, in the order they leave
+   logic [1:0] partner_older;
+   logic [8:0] subject_stream;
+@@ -275,6 +330,7 @@ module ure_top_packer (
+   logic         push_abort;
+   logic         push_held;
+   logic         mark_end;
++  logic         mark_older;
+   logic         mark_abort;
+   logic         release_held;
+   logic         kill_held;
+@@ -287,7 +343,7 @@ module ure_top_packer (
    logic         pending_live;
  
    // a purge of the frame also drops its waiting abort
@@ -278,7 +304,39 @@ index 82fa4c5..d0555a2 100644
  
    always_comb begin
      logic is_head;
-@@ -391,7 +441,13 @@ module ure_top_packer (
+@@ -317,6 +373,7 @@ module ure_top_packer (
+     push_abort = 1'b0;
+     push_held = 1'b0;
+     mark_end = 1'b0;
++    mark_older = 1'b0;
+     mark_abort = 1'b0;
+     release_held = 1'b0;
+     kill_held = 1'b0;
+@@ -362,7 +419,11 @@ module ure_top_packer (
+         acc_head_next = 1'b0;
+       end
+ 
+-      if (total == 5'd0 || (lane_count == 3'd0 && acc_stuck)) begin
++      if (kept_next_frame) begin
++        cut = 1'b1;
++        notify = !(word_start && (word_end || word_abort));
++        kill_held = 1'b1;
++      end else if (total == 5'd0 || (lane_count == 3'd0 && acc_stuck)) begin
+         // no bytes to place: an end goes on the newest word of the frame
+         if (word_end || word_abort) begin
+           if (acc_to_out && acc_same && !acc_end) begin
+@@ -374,6 +435,10 @@ module ure_top_packer (
+           end else if (newest_takes_end) begin
+             mark_end = 1'b1;
+             mark_abort = word_abort;
++          end else if (older_takes_end && !room) begin
++            mark_end = 1'b1;
++            mark_abort = word_abort;
++            mark_older = 1'b1;
+           end else if (room && !acc_to_out) begin
+             push = 1'b1;
+             push_count = 5'd0;
+@@ -391,7 +456,13 @@ module ure_top_packer (
              acc_end_next = 1'b1;
              acc_abort_next = word_abort;
            end else begin
@@ -292,18 +350,22 @@ index 82fa4c5..d0555a2 100644
            end
          end
        end else if (acc_stuck || (stream_change && !room) || (full_word && (rest != 5'd0) && !room)) begin
-@@ -420,8 +476,8 @@ module ure_top_packer (
+@@ -420,8 +491,12 @@ module ure_top_packer (
            end else if (newest_takes_end) begin
              mark_end = 1'b1;
              mark_abort = 1'b1;
 -          end else if (!pending_live) begin
 -            // no word of the frame is left here: its abort waits for room
++          end else if (older_takes_end) begin
++            mark_end = 1'b1;
++            mark_abort = 1'b1;
++            mark_older = 1'b1;
 +          end else if (!pending_live || pending_clear) begin
 +            // no word of the frame is left here: its abort waits for the arbiter
              pending_set = 1'b1;
            end else if (pending_stream != word_stream) begin
              abort_lost = 1'b1;
-@@ -489,22 +545,11 @@ module ure_top_packer (
+@@ -489,22 +564,11 @@ module ure_top_packer (
        end
      end
  
@@ -329,7 +391,7 @@ index 82fa4c5..d0555a2 100644
    assign cut_valid = cut;
    assign cut_notify = notify;
  
-@@ -519,13 +564,45 @@ module ure_top_packer (
+@@ -519,13 +583,33 @@ module ure_top_packer (
    assign acc_wait_live = acc_wait - 2'((acc_wait != 2'd0) && partner_out_leave);
    assign fresh_live = partner_older - 2'((partner_older != 2'd0) && partner_out_leave);
  
@@ -339,18 +401,8 @@ index 82fa4c5..d0555a2 100644
 +  logic acc_behind_next;
 +  logic push_behind;
 +
-+  assign fresh_behind = partner_kept_valid && !partner_kept_leave && (partner_kept_stream == subject_stream);
++  assign fresh_behind = partner_kept_valid && !partner_kept_leave && (partner_kept_stream == word_stream);
 +  assign acc_behind_live = acc_behind && !partner_kept_leave;
-+
-+  // likewise behind the own kept abort, which older words of its stream here
-+  // do not wait for
-+  logic fresh_after;
-+  logic acc_after_live;
-+  logic acc_after_next;
-+  logic push_after;
-+
-+  assign fresh_after = pending_valid && !kept_leave && (pending_stream == subject_stream);
-+  assign acc_after_live = acc_after && !kept_leave;
 +
 +  // the kept abort follows the partner's words of its frame, all of which
 +  // were there when it was cut
@@ -368,32 +420,28 @@ index 82fa4c5..d0555a2 100644
    assign head_release = release_held && acc_live_head && acc_same;
    assign acc_wait_next = (acc_fresh || head_release) ? fresh_live : acc_wait_live;
 +  assign acc_behind_next = (acc_fresh || head_release) ? fresh_behind : acc_behind_live;
-+  assign acc_after_next = (acc_fresh || head_release) ? fresh_after : acc_after_live;
    assign push_wait = (push_inherit && !head_release) ? acc_wait_live : fresh_live;
 +  assign push_behind = (push_inherit && !head_release) ? acc_behind_live : fresh_behind;
-+  assign push_after = (push_inherit && !head_release) ? acc_after_live : fresh_after;
  
    // queue entries
    logic [1:0] entry_valid_next;
-@@ -559,6 +636,8 @@ module ure_top_packer (
+@@ -559,6 +643,7 @@ module ure_top_packer (
        acc_abort <= 1'b0;
        acc_dead <= 1'b0;
        acc_wait <= 2'd0;
 +      acc_behind <= 1'b0;
-+      acc_after <= 1'b0;
        entry_valid <= 2'b00;
        queue_head <= 1'b0;
        pending_valid <= 1'b0;
-@@ -571,6 +650,8 @@ module ure_top_packer (
+@@ -571,6 +656,7 @@ module ure_top_packer (
        acc_abort <= acc_abort_next;
        acc_dead <= purge_acc && !acc_to_out && !acc_fresh;
        acc_wait <= acc_wait_next;
 +      acc_behind <= acc_behind_next;
-+      acc_after <= acc_after_next;
        entry_valid <= entry_valid_next;
        queue_head <= live_head;
        pending_valid <= (pending_live && !pending_clear) || pending_set;
-@@ -582,6 +663,9 @@ module ure_top_packer (
+@@ -582,6 +668,9 @@ module ure_top_packer (
      acc_stream <= acc_stream_next;
      if (pending_set) begin
        pending_stream <= word_stream;
@@ -403,34 +451,39 @@ index 82fa4c5..d0555a2 100644
      end
    end
  
-@@ -598,10 +682,14 @@ module ure_top_packer (
+@@ -598,10 +687,12 @@ module ure_top_packer (
          entry_held[e] <= 1'b0;
          entry_dead[e] <= 1'b0;
          entry_wait[e] <= 2'd0;
 +        entry_behind[e] <= 1'b0;
-+        entry_after[e] <= 1'b0;
        end else if (entry_load[e]) begin
          entry_held[e] <= push_held;
          entry_dead[e] <= push_from_acc && purge_acc;
          entry_wait[e] <= push_wait;
 +        entry_behind[e] <= push_behind;
-+        entry_after[e] <= push_after;
        end else begin
          if (release_held && match) begin
            entry_held[e] <= 1'b0;
-@@ -611,8 +699,12 @@ module ure_top_packer (
+@@ -611,8 +702,10 @@ module ure_top_packer (
          end
          if (release_held && match && entry_held[e]) begin
            entry_wait[e] <= fresh_live;
 +          entry_behind[e] <= fresh_behind;
-+          entry_after[e] <= fresh_after;
          end else begin
            entry_wait[e] <= entry_wait[e] - 2'((entry_wait[e] != 2'd0) && partner_out_leave);
 +          entry_behind[e] <= entry_behind[e] && !partner_kept_leave;
-+          entry_after[e] <= entry_after[e] && !kept_leave;
          end
        end
      end
+@@ -625,7 +718,7 @@ module ure_top_packer (
+         entry_start[e] <= push_start;
+         entry_end[e] <= push_end;
+         entry_abort[e] <= push_abort;
+-      end else if (mark_end && live && (newest == 1'(e))) begin
++      end else if (mark_end && live && ((mark_older ? live_head : newest) == 1'(e))) begin
+         entry_end[e] <= 1'b1;
+         entry_abort[e] <= mark_abort;
+       end
 diff --git a/rtl/ure_top_pair.sv b/rtl/ure_top_pair.sv
 index e77dc24..4afcbd1 100644
 --- a/rtl/ure_top_pair.sv

@@ -192,6 +192,17 @@ dict for {name candidates} $eco_clock_candidates {
     set clock [nearest_leaf [lsort -unique $siblings] $x $y]
   }
   if {$clock eq ""} {
+    # any leaf of the same tree with room, the nearest first
+    set tree [regsub {^clknet_leaf_[0-9]+_} [[lindex $leaves 0] getName] ""]
+    set others {}
+    foreach net [$block getNets] {
+      if {[string match "clknet_leaf_*_$tree" [$net getName]]} {
+        lappend others $net
+      }
+    }
+    set clock [nearest_leaf $others $x $y]
+  }
+  if {$clock eq ""} {
     set fewest [tcl::mathfunc::min {*}[lmap leaf $leaves {leaf_sinks $leaf}]]
     set limit $leaf_fanout
     set leaf_fanout [expr {$fewest + 1}]

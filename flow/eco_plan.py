@@ -5,7 +5,9 @@ For every changed endpoint the old cone is taken out of the layout as far as
 no unchanged endpoint uses it, and the new cone is copied in from the
 patched netlist under new names. A net of the new cone that a layout net
 is proved to carry already is taken from the layout rather than built
-again. The edits go to a Tcl file of lists that flow/eco_logic.tcl reads.
+again. Changed endpoints that a repair tree of the layout feeds, all with
+one new function, keep the tree, and only its root gets a new driver. The
+edits go to a Tcl file of lists that flow/eco_logic.tcl reads.
 """
 
 import argparse
@@ -20,6 +22,7 @@ from eco_netlist import Evaluator, Netlist, prove, read_liberty, register_key  #
 
 ANTENNA = "sg13g2_antennanp"
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
+REPEATERS = BUFFERS + ("sg13g2_inv_",)
 TIES = {"sg13g2_tiehi": "L_HI", "sg13g2_tielo": "L_LO"}
 
 
@@ -71,7 +74,9 @@ class Plan:
         self.nets = []
         self.connections = []
         self.reused = set()
+        self.kept = set()
         self.ties = 0
+        self.inverters = 0
 
     def layout_pin_net(self, instance, pin):
         return self.layout.instances[instance][1].get(pin)
@@ -102,7 +107,7 @@ class Plan:
                 if not name or not self.layout.instances[name][0].startswith(BUFFERS):
                     continue
                 for out_pin, out_net in self.layout.instances[name][1].items():
-                    if out_pin == "X" and out_net not in found:
+                    if out_pin == "X" and out_net not in found and out_net not in self.kept:
                         found.append(out_net)
                         stack.append(out_net)
         return found
@@ -135,12 +140,31 @@ class Plan:
         self.connections.append((cell, TIES[master], net))
         return net
 
+    def invert(self, net):
+        self.inverters += 1
+        cell = f"eco_inv_{self.inverters}"
+        output = f"eco_inv_net_{self.inverters}"
+        self.cells.append((cell, "sg13g2_inv_1"))
+        self.cell_anchor[cell] = self.anchor
+        self.nets.append(output)
+        self.connections.append((cell, "A", net))
+        self.connections.append((cell, "Y", output))
+        return output
+
+    def rename(self, net, layout_net):
+        """A new net taken over by a layout net, which its new driver then drives"""
+        self.nets.remove(net)
+        self.connections = [(cell, pin, layout_net if name == net else name) for cell, pin, name in self.connections]
+        for key, value in self.resolved.items():
+            if value == net:
+                self.resolved[key] = layout_net
+
     def match(self, targets, work, command):
         """Layout nets that carry the same function as nets of the new cones:
         candidates by random simulation, each proved before it is used"""
         by_value = {}
         for net, driver in self.layout.drivers.items():
-            if not driver[0] or self.layout.kind(driver[0]) != "logic":
+            if not driver[0] or self.layout.kind(driver[0]) != "logic" or net in self.kept:
                 continue
             if self.layout.instances[driver[0]][0] in TIES:
                 continue
@@ -248,6 +272,97 @@ def layout_cone(layout, net):
     return cells
 
 
+def new_source(netlist, net):
+    """A net of the patched netlist traced back through its buffers and
+    inverters, with the parity of the inverters passed"""
+    parity = 0
+    while True:
+        driver = netlist.drivers.get(net)
+        if not driver or not driver[0] or netlist.kind(driver[0]) != "logic":
+            return net, parity
+        master, pins = netlist.instances[driver[0]]
+        if not master.startswith(REPEATERS):
+            return net, parity
+        parity ^= master.startswith("sg13g2_inv_")
+        net = pins["A"]
+
+
+def repeater_tree(layout, net, endpoints):
+    """The endpoints behind a layout net through buffers and inverters alone,
+    each with the parity of its path, and the nets passed; None where the net
+    reaches anything else"""
+    found = []
+    nets = []
+    stack = [(net, 0)]
+    while stack:
+        current, parity = stack.pop()
+        nets.append(current)
+        if current in layout.ports:
+            return None
+        for name, pin in layout.loads.get(current, []):
+            if not name:
+                return None
+            master, pins = layout.instances[name]
+            if (name, pin) in endpoints:
+                found.append((name, pin, parity))
+            elif master == ANTENNA:
+                continue
+            elif layout.kind(name) == "logic" and master.startswith(REPEATERS) and pin == "A":
+                output = pins.get("X", pins.get("Y"))
+                stack.append((output, parity ^ master.startswith("sg13g2_inv_")))
+            else:
+                return None
+    return found, nets
+
+
+def trees(layout, new, targets):
+    """Changed endpoints grouped by the highest layout net whose buffers and
+    inverters reach only endpoints that change to one function: each root
+    with the patched net and parity it must carry, its endpoints and the nets
+    below it"""
+    sources = {}
+    for instance, pin, net in targets:
+        if instance in layout.instances and layout.instances[instance][1].get(pin):
+            sources[(instance, pin)] = new_source(new, net)
+    groups = {}
+    grouped = set()
+
+    def function(net):
+        tree = repeater_tree(layout, net, sources)
+        if tree is None or not tree[0]:
+            return None
+        wanted = {(sources[(name, pin)][0], sources[(name, pin)][1] ^ parity) for name, pin, parity in tree[0]}
+        return (wanted.pop(), tree) if len(wanted) == 1 else None
+
+    def logic_driven(net):
+        driver = layout.drivers.get(net)
+        return bool(driver and driver[0] and layout.kind(driver[0]) == "logic"
+                    and layout.instances[driver[0]][0] not in TIES)
+
+    for (instance, pin) in sources:
+        if (instance, pin) in grouped:
+            continue
+        root = layout.instances[instance][1][pin]
+        if not logic_driven(root):
+            continue
+        found = function(root)
+        if found is None:
+            continue
+        while True:
+            name = layout.drivers[root][0]
+            master, pins = layout.instances[name]
+            if not master.startswith(REPEATERS) or not logic_driven(pins["A"]):
+                break
+            above = function(pins["A"])
+            if above is None:
+                break
+            root, found = pins["A"], above
+        (source, parity), (endpoints, nets) = found
+        groups[root] = (source, parity, [(name, pin) for name, pin, _ in endpoints], nets)
+        grouped |= {(name, pin) for name, pin, _ in endpoints}
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist of the released synthesis")
@@ -294,8 +409,19 @@ def main():
             instance = plan.new_registers[instance_key]
         targets.append((instance, pin, new_pins[key]))
 
+    # Endpoints behind one repeater tree keep it: its root is driven anew.
+    # The tree's nets then carry the new function, so none of them is taken
+    # for an old one.
+    groups = trees(layout, new, targets)
+    in_trees = {endpoint for _, _, endpoints, _ in groups.values() for endpoint in endpoints}
+    for _, _, _, nets in groups.values():
+        plan.kept.update(nets)
+    targets = [target for target in targets if (target[0], target[1]) not in in_trees]
+    print(f"repeater trees driven anew: {len(groups)}, with {len(in_trees)} endpoints")
+
     # new cones, on layout nets of the same function where they exist
-    candidates, proved = plan.match([net for _, _, net in targets], os.path.join(os.path.dirname(args.out), "prove"),
+    candidates, proved = plan.match([net for _, _, net in targets] + [source for source, _, _, _ in groups.values()],
+                                    os.path.join(os.path.dirname(args.out), "prove"),
                                     args.prove)
     print(f"nets of the new cones with a layout net alike by simulation: {candidates}, proved: {proved}")
     rewired = []
@@ -304,6 +430,21 @@ def main():
     for name in layout.instances:
         if layout.kind(name) == "sequential" and name in plan.locations:
             module_centres.setdefault(name.rsplit(".", 1)[0], []).append(plan.locations[name])
+    redriven = []
+    for root in sorted(groups):
+        source, parity, endpoints, _ = groups[root]
+        plan.anchor = plan.locations.get(layout.drivers[root][0])
+        layout_net = plan.resolve(source)
+        if parity:
+            layout_net = plan.invert(layout_net)
+        if layout_net in plan.nets and layout_net.startswith("eco_"):
+            plan.rename(layout_net, root)
+            redriven.append(root)
+        else:
+            # the function is on a layout net already: the tree's first pins move to it
+            for name, pin in layout.loads[root]:
+                if layout.instances[name][0] != ANTENNA:
+                    rewired.append((name, pin, layout_net))
     for instance, pin, net in targets:
         if instance in plan.locations:
             plan.anchor = plan.locations[instance]
@@ -345,6 +486,10 @@ def main():
             continue
         dead_pins.add((instance, pin))
         candidates |= layout_cone(layout, net)
+    # a root driven anew loses its old driver
+    for root in redriven:
+        dead_pins |= set(layout.loads[root])
+        candidates |= layout_cone(layout, root)
     # the scan pins of a register that goes keep their nets, which close its chain
     for name in gone_registers:
         master, pins = layout.instances[name]
@@ -384,7 +529,7 @@ def main():
         master, pins = layout.instances[name]
         cell = layout.cells[master]
         for pin, net in pins.items():
-            if cell.directions.get(pin) == "output" and net not in layout.ports:
+            if cell.directions.get(pin) == "output" and net not in layout.ports and net not in redriven:
                 dead_nets.add(net)
                 dead_antennas |= {load[0] for load in layout.loads.get(net, [])
                                   if load[0] and layout.instances[load[0]][0] == ANTENNA}
@@ -446,6 +591,9 @@ def main():
             members.setdefault(net, []).append(("new", instance))
         elif instance in plan.locations:
             members.setdefault(net, []).append(("fixed", plan.locations[instance]))
+    for root in redriven:
+        members.setdefault(root, []).extend(("fixed", plan.locations[name]) for name, _ in layout.loads[root]
+                                            if name in plan.locations)
     for net in members:
         driver = layout.drivers.get(net)
         if driver and driver[0] in plan.locations:
@@ -518,6 +666,9 @@ def main():
         "nets_added": len(plan.nets),
         "nets_removed": len(dead_nets),
         "pins_rewired": len(rewired),
+        "trees_kept": len(groups),
+        "tree_endpoints": len(in_trees),
+        "roots_driven_anew": len(redriven),
         "old_cone_cells_kept": len(candidates - removable),
     }
     with open(args.summary, "w") as handle:

@@ -35,6 +35,15 @@ recorded in `runs/release_1.0.rst`. The RTL freeze is declared in the
 specification (Floorplan, Outline at RTL freeze), and each later RTL change
 names its reason in its commit. Release 1.1 changes no RTL.
 
+**A functional ECO of release 1.1 is in progress and not signed off.** The
+three framing cases of release 1.1's Open points are each reached from the
+ports by a directed bench run, and each breaks the east framing on release
+1.1's RTL. The ECO patch (`eco/rtl.patch`, with the bench patch
+`eco/tb.patch`) fixes the first, frame order at a source move, and leaves
+the third cut frame and the lost abort open as listed misses (specification,
+Functional ECO; `runs/eco_framing.rst`). The delivered top is release 1.1's
+until the ECO top is signed off.
+
 ## Targets and results
 
 Figures come from release 1.1 (`runs/release_1.1.rst`): `make signoff` from a
@@ -130,9 +139,17 @@ Open (misses of checks are rows of `tb/pending`):
 - Mutants 21, 28 and 30 of the top's draw survive, and six in control logic,
   and the partition's 10, 21, 96 and 104; the bars are met, and the survivors
   are analysed in `tb/README.rst`.
-- A packer's wait does not count an abort that the other packer keeps for a
-  cut frame of which no word is left there (specification, Open points). No
-  run reaches that case.
+- The functional ECO of release 1.1 (specification, Functional ECO;
+  `runs/eco_framing.rst`). Its patch fixes the frame order at a source move,
+  found by the directed run move_cut and passed by it, by move_cut_twice and
+  by the twelve runs, `source_move` and the workload seeds on the patched
+  RTL. The third cut frame (run third_cut) and the lost abort (run
+  lost_abort) fail on release 1.1 and on the ECO, and are rows of
+  `tb/pending`; their sound fixes need the engine to drop the words of its
+  unapplied cuts and to keep owed aborts in the history entries, which the
+  patch does not do. The ECO layout of the top, its sign-off
+  (`signoff/ure_top_eco.toml`), the project's checks on it and the hand-off
+  views from it are not finished (`runs/eco_framing.rst` gives their state).
 - The hold repair builds the SRAM inputs' delay from chains of small buffers,
   up to five in series on a few pins, where the specification's clock plan
   counts one delay cell (runs/release_1.1.rst).
@@ -157,9 +174,11 @@ each with a layout gate on router markers, unrouted nets and slack, runs
 `signoff run --early` on each placed level, holds both levels to the floorplan
 and scan targets, proves the last netlist of each level's run equal to its RTL,
 and shows that each of the project's own checks, and each step of the hand-off
-views, fails on its bad input. Every miss is judged against `tb/pending`: a
-listed miss is printed as pending with its figure, any other fails CI, and so
-does a row under which nothing fails.
+views, fails on its bad input. Last, it holds the functional ECO's cone
+comparison to its cases and runs the patched bench on the ECO's RTL (`make
+ci-eco`). The ECO's layout is not in CI, since it does not close yet. Every
+miss is judged against `tb/pending`: a listed miss is printed as pending with
+its figure, any other fails CI, and so does a row under which nothing fails.
 
 Other targets:
 
@@ -178,6 +197,7 @@ Other targets:
 | `make eco-logic-top` | a functional ECO of the released top by `eco/rtl.patch`, into `build/ure_top_eco/` (`doc/eco.rst`) |
 | `make eco-logic-compare-top`, `make check-equiv-eco-logic-top` | the ECO layout against the release, and its netlist proved equal to the patched RTL |
 | `make eco-logic-cases-top` | the ECO's cone comparison on an empty patch and on a packer case |
+| `make eco-runs-release-top`, `make eco-runs-top` | the patched bench's framing runs on release 1.1's RTL, and all its runs on the ECO's RTL judged against `tb/pending` |
 
 Build results go to `build/`, which may be a link to a folder elsewhere. A stage
 is redone when the content of its inputs changes.
