@@ -1040,8 +1040,10 @@ one pair block from both the release RTL and the patched RTL, with an arbiter
 that grants a cycle ahead and can refuse or owe a word. The cases X1 to X4
 were found on the first version of the patch and are fixed in it, X5 and X6
 come from the runs of the two open cases, X7 to X9 are observations of those
-runs that were not followed up, and X10 was found by reading the second
-version.
+runs that were not followed up, and X10 was found by reading the first
+version while the lost abort was studied. The third to fifth versions (``runs/eco_framing.rst``) were not
+reviewed again. They passed the same bench runs, and the review's model
+was not run on them, since their pair block has other ports.
 
 .. list-table::
    :header-rows: 1
@@ -1149,7 +1151,7 @@ version.
    * - X10
      - A frame's youngest word in a packer is the older queued word, and the
        newest is another frame's. A later word of the frame that is cut there
-       kept its abort, which the second version of the patch sent ahead of the
+       kept its abort, which the first version of the patch sent ahead of the
        queue, so the frame's last word left after its abort.
      - serious
      - The end goes on the older queued word, as on the newest, and an abort

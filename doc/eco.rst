@@ -151,11 +151,17 @@ DEF, and the comparison, and writes the edits:
 #. Fill, ``global_connect``, the route checks and the final stage's
    outputs, with ``cells.txt``. The GDS is merged by ``flow/gds_merge.py``.
 
-Each leaf of the line clock's tree drives 8 pins, the library's fanout
-limit. A new register takes a leaf with room where one of its module's
-registers or a sibling leaf of the same branch has one, and otherwise the
+Each leaf of the line clock's tree drives 8 pins at most, the library's
+fanout limit. A new register takes a leaf with room where one of its
+module's registers or a sibling leaf of the same branch has one, then the
+nearest leaf of the same tree with room, and only where none has room the
 nearest of the fullest leaves, which then breaks the limit by one. The
 stage's ``electrical.rpt`` lists such leaves.
+
+The repair of step 5 does not buffer or size the new cells' own nets before
+it repairs timing, so a new cell at the size that synthesis chose can drive
+a net far longer than synthesis assumed. On the ECO of the framing cases
+this left setup 13.64 ns short (``runs/eco_framing.rst``).
 
 Checks
 ------
@@ -168,7 +174,8 @@ rows, ports and pin shapes, SRAMs and partitions, clock tree cells or power
 grid differ. It counts cells added, removed, resized and moved, and nets
 rerouted, fill aside.
 
-The sign-off command's own ``[frozen]`` check serves too, from a
-configuration that names the ECO's files and the release's ``final.def`` as
-its start. Its ``clock_tree`` item counts each new register as a change of
-the tree, so the new registers are listed under ``except``.
+The sign-off command's own ``[frozen]`` check serves too
+(``signoff/ure_top_eco.toml``), with the release's ``final.def`` as its
+start. Its ``placement`` item counts each removed cell as a change, and its
+``clock_tree`` item each new register, so both must be listed under
+``except``, which that configuration does not do yet.

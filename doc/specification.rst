@@ -1625,17 +1625,17 @@ only on ``take``, so the paths that place the engine's bytes are those of
 release 1.1, and the offer is hidden in the cycle of its take, so that it is
 granted once. The packer offers the abort once the other packer has sent the
 words of the stream that it held at the cut (a two-bit count,
-``pending_wait``) and while the abort is not purged.
-A word of the stream that reaches the other packer while the abort is kept is
-marked behind it (``acc_behind``, ``entry_behind``) and does not request
-until the abort has left. The stream's next frame, which would come to the
-same packer only after the cut, is cut there at its first word and dropped
-whole, since its words could otherwise leave first. An abort is kept only
-where no word of its frame is left in the packer: where the frame's youngest
-queued word is the older of the two, the end goes on it, as on the newest.
-A FIFO cut of the stream drops the kept abort only where no start of the stream ahead of the abort is found in the
-other packer, because such a start belongs to the frame that the abort ends,
-and the purge is then of an older frame. An end word without bytes that finds
+``pending_wait``) and while the abort is not purged. A word of the stream
+that reaches the other packer while the abort is kept is marked behind it
+(``acc_behind``, ``entry_behind``) and does not request until the abort has
+left. The stream's next frame, which would come to the same packer only after
+the cut, is cut there at its first word and dropped whole, since its words
+could otherwise leave first. An abort is kept only where no word of its frame
+is left in the packer: where the frame's youngest queued word is the older of
+the two, the end goes on it, as on the newest. A FIFO cut of the stream drops
+the kept abort only where no start of the stream ahead of the abort is found
+in the other packer, because such a start belongs to the frame that the abort
+ends, and the purge is then of an older frame. An end word without bytes that finds
 no room is kept in the same way, where release 1.1 dropped it and left its
 frame open east. The arbiter serves a packer first while its abort is
 offered, and a kept abort that waits for the other packer marks that packer
@@ -1666,6 +1666,23 @@ it (design review, ECO cases X1 to X4 and X10).
        since a kept abort is written as a word of its own
    * - ``ure_top_pair``, ``ure_top``
      - wiring of the kept abort, its grant and the purge's start
+
+Frozen items and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from release 1.1's final database and keeps its outline and
+rows, its ports with their pin shapes and order, the places of the partitions
+and SRAMs, the power grid and every cell of the clock tree. A new register
+joins an existing leaf of the tree that has room, the nearest to it, and the
+repair trees that fed a changed endpoint in release 1.1 stay and are driven
+from the new logic. The goals come from the plan of the fifth version of the
+patch, which adds 10,734 cells and removes 7,237: at most 11,000 cells added,
+7,500 removed and 12,000 nets rerouted, with setup and hold met at both
+corners and the limits of release 1.1 met elsewhere. The sign-off
+configuration ``signoff/ure_top_eco.toml`` holds the frozen items and these
+goals. The run of that version routes clean within the goals but misses setup
+by 13.64 ns at the slow corner, on paths through new cells at their smallest
+drive (``runs/eco_framing.rst``), so the ECO top is not signed off.
 
 Cases left open
 ~~~~~~~~~~~~~~~

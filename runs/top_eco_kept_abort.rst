@@ -1,7 +1,7 @@
 Functional ECO of the top: kept aborts at the output grant
 ==========================================================
 
-This record is of the second version of the ECO patch
+This record is of the third version of the ECO patch
 (``runs/eco_framing.rst``). That version lets the output FIFO's grant take an abort that a packer
 keeps for a frame with no word left there (``kept_request``,
 ``kept_purging``, ``kept_stream`` and ``take_kept`` on ``u_output``). The

@@ -13,6 +13,20 @@ gds = "build/ure_top_eco/final/final.gds"
 start = "build/ure_top/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
+# the ECO's own goals, from the plan of the patch (specification, Functional
+# ECO, Frozen items and goals)
+[[goal]]
+figure = "cells_added"
+max = 11000
+
+[[goal]]
+figure = "cells_removed"
+max = 7500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ure_top.func.sdc"]

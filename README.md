@@ -147,9 +147,16 @@ Open (misses of checks are rows of `tb/pending`):
   lost_abort) fail on release 1.1 and on the ECO, and are rows of
   `tb/pending`; their sound fixes need the engine to drop the words of its
   unapplied cuts and to keep owed aborts in the history entries, which the
-  patch does not do. The ECO layout of the top, its sign-off
-  (`signoff/ure_top_eco.toml`), the project's checks on it and the hand-off
-  views from it are not finished (`runs/eco_framing.rst` gives their state).
+  patch does not do. The patch synthesizes to 89,788 cells against 90,000.
+  Its ECO of the routed top keeps the outline, pins, macros, power grid and
+  clock tree, routes clean and is equal to the patched RTL, but misses setup
+  by 13.64 ns at the slow corner on paths through its new cells, whose nets
+  the stage's repair does not buffer. The ECO top's sign-off
+  (`signoff/ure_top_eco.toml`) was run to its lock and frozen checks only,
+  and its frozen check fails on the cells that the ECO removes and the
+  sinks that it adds, which the configuration does not yet except. The
+  project's checks on the ECO top, its hand-off views and a release are not
+  done.
 - The hold repair builds the SRAM inputs' delay from chains of small buffers,
   up to five in series on a few pins, where the specification's clock plan
   counts one delay cell (runs/release_1.1.rst).
