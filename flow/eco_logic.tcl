@@ -236,73 +236,6 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# The release's own paths stay as they are: every cell and net is held but
-# the cells that the ECO brings, the nets whose pins changed and the cells
-# that drive them, and the clock tree is held whole.
-set held_before [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    dict set held_before $inst 1
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    dict set held_before $net 1
-  }
-}
-proc hold_all_but_eco {} {
-  foreach inst [$::block getInsts] {
-    $inst setDoNotTouch [expr {[dict exists $::before [$inst getName]] || [dict exists $::held_before $inst]}]
-  }
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      $net setDoNotTouch 1
-    }
-  }
-  dict for {name _} $::touched {
-    set net [$::block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        $driver setDoNotTouch 0
-        set name [$driver getName]
-        if {[$driver getPlacementStatus] eq "LOCKED" && [dict exists $::status $name] && [dict get $::status $name] eq "PLACED"} {
-          $driver setPlacementStatus PLACED
-        }
-      }
-    }
-  }
-  # nets between the ECO's own cells
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || ![$net isDoNotTouch]} {
-      continue
-    }
-    set own 1
-    foreach iterm [$net getITerms] {
-      if {[dict exists $::before [[$iterm getInst] getName]]} {
-        set own 0
-        break
-      }
-    }
-    if {$own} {
-      $net setDoNotTouch 0
-    }
-  }
-}
-hold_all_but_eco
-
-# The new cells come at the sizes that synthesis chose for short wires, so
-# their nets are buffered and sized on placement wires before routing, as
-# the flow does after placement.
-estimate_parasitics -placement
-flow_repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
-detailed_placement
-
 # routes of the touched nets
 dict for {name _} $touched {
   set net [$block findNet $name]
@@ -319,8 +252,44 @@ global_route -end_incremental
 detailed_route -output_drc $::env(STAGE_DIR)/route_drc.rpt -verbose 1
 
 # Setup and hold of the touched paths, with the release's margins; the
-# shift paths come last with their own hold margin, as in the release.
-hold_all_but_eco
+# shift paths come last with their own hold margin, as in the release. The
+# release's own paths below those margins stay as they are: every cell and
+# net is held but the new cells and the nets whose pins changed, with the
+# cells that drive them, and the clock tree is held whole.
+set held_before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set held_before $inst 1
+  }
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set held_before $net 1
+  }
+  if {[$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+  }
+}
+foreach inst $new_cells {
+  $inst setDoNotTouch 0
+}
+dict for {name _} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $driver setDoNotTouch 0
+      if {[$driver getPlacementStatus] eq "LOCKED" && [dict get $status [$driver getName]] eq "PLACED"} {
+        $driver setPlacementStatus PLACED
+      }
+    }
+  }
+}
 set scan_inputs [get_pins -hierarchical */SCD]
 set_false_path -hold -to $scan_inputs
 flow_timing_eco $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(RCX_RULES) \
