@@ -158,6 +158,18 @@ buffering and sizing of their own nets before the timing repair, and the
 plan places each new cell at the mean of what it joins, which crowds the
 arbiter's and the output FIFO's region.
 
+A trial of commit 2908856 buffered and sized the new cells' nets on placement
+wires before routing, with the release's cells held. Its repair of the nets
+added 1,162 buffers and resized 413 cells, and its setup repair on placement
+wires went from -6.38 to -2.93 ns, the worst endpoints in the output path's
+grant of a kept abort (``grant_kept``, ``kept_onehot``, ``owed_hold``), but
+was taken back because it cost hold. Detailed routing then stayed at about
+400 to 600 markers after 160 passes, and the run was stopped. Commit 75d33a8
+takes the stage back to the script of commit 0cb2e62. The grant of a kept
+abort is chosen after the round robin's choice, by a select of the chosen
+port's ``kept_request``, which lengthens the arbiter's path; choosing it by
+the one-hot grant and the request of each port is the next change to try.
+
 Earlier layouts of the patch, all with the same outline:
 
 .. list-table::
