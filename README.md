@@ -41,8 +41,11 @@ ports by a directed bench run, and each breaks the east framing on release
 1.1's RTL. The ECO patch (`eco/rtl.patch`, with the bench patch
 `eco/tb.patch`) fixes the first, frame order at a source move, and leaves
 the third cut frame and the lost abort open as listed misses (specification,
-Functional ECO; `runs/eco_framing.rst`). The delivered top is release 1.1's
-until the ECO top is signed off.
+Functional ECO; `runs/eco_framing.rst`, whose ECO figures come from the files
+of commit 0cb2e62). The delivered top is release 1.1's until the ECO top is
+signed off. The clean-clone `.ci/run` with an empty `HOME` passed on commit
+0cb2e62 in about 46 minutes, with the ECO's cone-comparison cases and bench
+runs.
 
 ## Targets and results
 
