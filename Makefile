@@ -105,7 +105,7 @@ early-top-netlist:
 # stage, and a level that does not place is judged on its netlist and
 # floorplan.
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
-ci: pending-keys ci-function ci-place ci-early ci-floorplan check-cases views-cases ci-equiv ci-eco
+ci: pending-keys ci-function ci-runs ci-place ci-early ci-floorplan check-cases views-cases ci-equiv
 
 # every row of tb/pending must name a key that some check judges: sign-off's
 # items, a level's stages, its floorplan items and the project's checks
@@ -114,7 +114,7 @@ FLOORPLAN_ITEMS := outline die_area aspect macro_count macro_fixed macro_orienta
 LEVEL_KEYS = $(foreach stage,synth floorplan place place_setup cts grt route eco final abstract,$(1)_$(stage)) \
   $(foreach item,$(FLOORPLAN_ITEMS),floorplan_$(item)_$(1))
 PENDING_KEYS = ure_partition:* ure_top:* ure_*:* early/ure_*:* $(call LEVEL_KEYS,ure_partition) $(call LEVEL_KEYS,ure_top) \
-  $(foreach check,$(PROJECT_CHECKS),$(firstword $(subst :, ,$(check)))) eco_run_*
+  $(foreach check,$(PROJECT_CHECKS),$(firstword $(subst :, ,$(check)))) run_*
 .PHONY: pending-keys
 pending-keys:
 	python3 flow/pending.py --pending tb/pending --known $(foreach key,$(PENDING_KEYS),'$(key)')
@@ -162,29 +162,11 @@ ci-early:
 
 ci-floorplan: check-floorplan-cases check-floorplan-partition check-floorplan-top
 
-# Functional ECO of the top's released layout by eco/rtl.patch, into
-# build/ure_top_eco; ECO_PATCH names another patch. eco-logic-compare-top
-# sets the result against the release, eco-logic-cases-top runs the cone
-# comparison on an empty patch and on eco/cases/toy.patch.
-ECO_MAKE = $(MAKE) --no-print-directory -f flow/eco.mk LEVEL=ure_top
-.PHONY: eco-logic-top eco-logic-compare-top eco-logic-cases-top eco-runs-top eco-runs-release-top
-eco-logic-top: final-top
-	$(ECO_MAKE) eco-logic
-eco-runs-top:
-	$(ECO_MAKE) eco-runs
-eco-runs-release-top:
-	$(ECO_MAKE) eco-runs-release
-eco-logic-compare-top:
-	$(ECO_MAKE) eco-logic-compare
-eco-logic-cases-top: abstract-partition
-	$(ECO_MAKE) eco-logic-cases
-
-# CI holds the ECO's cone comparison to its cases and runs the patched bench
-# on the patched RTL. The ECO's layout of the top does not close yet, so its
-# layout gate and equivalence are run by make signoff alone.
-.PHONY: ci-eco
-ci-eco: eco-logic-cases-top
-	$(ECO_MAKE) eco-runs
+# the directed runs of the bench (checks/checks.mk, DIRECTED_RUNS)
+.PHONY: ci-runs
+ci-runs:
+	mkdir -p build/ci
+	$(MAKE) --no-print-directory check-directed-runs
 
 # the project's own sign-off checks, their bad inputs, and make signoff
 include checks/checks.mk

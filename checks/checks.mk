@@ -27,9 +27,6 @@ signoff: final-partition abstract-partition final-top
 	signoff run signoff/ure_partition.toml -j $(CHECK_THREADS) || status=1; \
 	signoff run signoff/ure_top.toml -j $(CHECK_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k project-checks || status=1; \
-	$(MAKE) --no-print-directory eco-logic-top || status=1; \
-	signoff run signoff/ure_top_eco.toml -j $(CHECK_THREADS) || status=1; \
-	$(MAKE) --no-print-directory check-equiv-eco-logic-top eco-runs-top || status=1; \
 	exit $$status
 
 # every check runs, and its result is judged against tb/pending under its
@@ -48,17 +45,32 @@ project-checks:
 	  tail -5 $(CHECKS)/logs/$$key.log; echo "$$key $$status $(CHECKS)/logs/$$key.log" >> $(CHECKS)/results.txt; done
 	python3 flow/pending.py --pending tb/pending --results $(CHECKS)/results.txt
 
-# Bench runs beyond sign-off's list of twelve: the workload run with
-# further seeds, which vary the traffic (seeds 2, 6 and 8 once delivered an
-# untagged frame from the leg that may not pass it), and source_move, in
-# which a frame's source moves to leg 1 for its tail while leg 0 brings the
-# stream's next frame. Each must pass. The runs that once stood beside the
-# twelve (short_frames, fault_restart, closing_pass, packer_ends) are
-# phases of faults, backpressure and recovery now.
-TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed)) source_move
-.PHONY: check-bench-runs
+# Bench runs beyond sign-off's list of twelve, each judged against tb/pending
+# under run_NAME: the workload run with further seeds, which vary the traffic
+# (seeds 2, 6 and 8 once delivered an untagged frame from the leg that may
+# not pass it), source_move, and the directed runs (tb/README.rst, Directed
+# runs), which CI runs as well.
+DIRECTED_RUNS := move_cut move_cut_twice third_cut lost_abort
+TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed)) source_move $(DIRECTED_RUNS)
+.PHONY: check-bench-runs check-directed-runs
 check-bench-runs:
-	BENCH_OUT=$(CHECKS)/bench_runs tb/run.sh $(TOP_BENCH_RUNS)
+	BENCH_OUT=$(CHECKS)/bench_runs BENCH_ARGS=+verilator+error+limit+100000 tb/run.sh $(TOP_BENCH_RUNS) \
+	  > $(CHECKS)/bench_runs.txt || true; cat $(CHECKS)/bench_runs.txt
+	python3 flow/bench_runs.py --results $(CHECKS)/bench_runs.txt --runs $(TOP_BENCH_RUNS) --prefix run_ --pending tb/pending
+check-directed-runs:
+	BENCH_OUT=build/ci/directed_runs BENCH_ARGS=+verilator+error+limit+100000 tb/run.sh $(DIRECTED_RUNS) \
+	  > build/ci/directed_runs.txt || true; cat build/ci/directed_runs.txt
+	python3 flow/bench_runs.py --results build/ci/directed_runs.txt --runs $(DIRECTED_RUNS) --prefix run_ --pending tb/pending
+
+# the directed runs on the RTL of release 1.1 (tag v1.1), a record only:
+# every one of them is expected to fail there
+RELEASE_TAG ?= v1.1
+.PHONY: directed-runs-release
+directed-runs-release:
+	rm -rf build/release_rtl && mkdir -p build/release_rtl
+	git archive $(RELEASE_TAG) rtl | tar -x -C build/release_rtl
+	BENCH_OUT=build/directed_release BENCH_RTL=build/release_rtl BENCH_ARGS=+verilator+error+limit+100000 \
+	  tb/run.sh $(DIRECTED_RUNS) > build/directed_release.txt || true; cat build/directed_release.txt
 
 # flat timing of both levels from sign-off's netlists and parasitics
 .PHONY: check-flat-timing
@@ -128,19 +140,6 @@ check-equiv-partition check-equiv-top:
 	  --rtl $(call equiv_rtl,$(level)) $(level_options) \
 	  --constants scan_en=0 --remove-ports scan_out --synthesis $(CHECKS)/equiv/$(level)_synth/synth \
 	  --work $(CHECKS)/equiv/$(level) --threads $(CHECK_THREADS) --wall 600
-
-# The top's ECO layout (ECO_TOP) against the patched RTL, through the synthesis of
-# that RTL which the ECO took its cones from.
-ECO_TOP ?= build/ure_top_eco
-.PHONY: check-equiv-eco-logic-top
-check-equiv-eco-logic-top:
-	test -f $(ECO_TOP)/final/final.v || { echo "FAIL equivalence ure_top ECO: no netlist in $(ECO_TOP)/final"; exit 2; }
-	$(EQUIV_CMD) --top ure_top --netlist $(ECO_TOP)/final/final.v \
-	  --rtl $(patsubst rtl/%,$(ECO_TOP)/patch/rtl/%,$(call equiv_rtl,ure_top)) \
-	  --libs $(CHECK_SLOW_LIBS) --blackboxes ure_partition \
-	  --clocks clk_line clk_fabric --resets rst_line_n=0 rst_fabric_n=0 \
-	  --constants scan_en=0 --remove-ports scan_out --synthesis $(ECO_TOP)/synth \
-	  --work $(CHECKS)/equiv/$(notdir $(ECO_TOP)) --threads $(CHECK_THREADS) --wall 600
 
 # the last netlists of the CI flow, a level placed or on to its final
 # stage; both levels run, and either failing fails the target
@@ -234,16 +233,16 @@ check-cases:
 	grep -q "pending flat_timing" $(CHECKS)/cases/pending.txt
 	grep -q "FAIL equivalence_top" $(CHECKS)/cases/pending.txt
 	grep -q "FAIL stale row layout_targets" $(CHECKS)/cases/pending.txt
-	@echo "ECO bench runs: a failing run, a listed miss, a run without a result and an unparsed line"
-	python3 flow/eco_runs.py --results tests/cases/eco_runs/results.txt --runs workload move_cut third_cut lost_abort \
-	  --prefix eco_run_ --pending tests/cases/eco_runs/pending > $(CHECKS)/cases/eco_runs.txt; \
-	  status=$$?; cat $(CHECKS)/cases/eco_runs.txt; test $$status -eq 1
-	grep -q "FAIL eco_run_move_cut" $(CHECKS)/cases/eco_runs.txt
-	grep -q "pending eco_run_third_cut" $(CHECKS)/cases/eco_runs.txt
-	grep -q "FAIL not judged eco_run_lost_abort" $(CHECKS)/cases/eco_runs.txt
-	python3 flow/eco_runs.py --results tests/cases/eco_runs/unparsed.txt --runs workload move_cut \
-	  --prefix eco_run_ --pending tests/cases/eco_runs/pending > $(CHECKS)/cases/eco_runs_unparsed.txt; \
-	  status=$$?; cat $(CHECKS)/cases/eco_runs_unparsed.txt; test $$status -eq 2
+	@echo "bench runs: a failing run, a listed miss, a run without a result and an unparsed line"
+	python3 flow/bench_runs.py --results tests/cases/bench_runs/results.txt --runs workload move_cut third_cut lost_abort \
+	  --prefix run_ --pending tests/cases/bench_runs/pending > $(CHECKS)/cases/bench_runs.txt; \
+	  status=$$?; cat $(CHECKS)/cases/bench_runs.txt; test $$status -eq 1
+	grep -q "FAIL run_move_cut" $(CHECKS)/cases/bench_runs.txt
+	grep -q "pending run_third_cut" $(CHECKS)/cases/bench_runs.txt
+	grep -q "FAIL not judged run_lost_abort" $(CHECKS)/cases/bench_runs.txt
+	python3 flow/bench_runs.py --results tests/cases/bench_runs/unparsed.txt --runs workload move_cut \
+	  --prefix run_ --pending tests/cases/bench_runs/pending > $(CHECKS)/cases/bench_runs_unparsed.txt; \
+	  status=$$?; cat $(CHECKS)/cases/bench_runs_unparsed.txt; test $$status -eq 2
 	$(MAKE) --no-print-directory check-clock-figures-cases
 	@echo "check-cases: every check refused its bad inputs"
 

@@ -112,4 +112,4 @@ eco-runs-release: eco-bench-patch
 eco-runs: eco-logic-patch eco-bench-patch
 	BENCH_OUT=$(ECO_BUILD)/runs BENCH_RTL=$(ECO_RTL) BENCH_FILES="$(ECO_BENCH_FILES)" tb/run.sh $(ECO_RUNS) \
 	  > $(ECO_BUILD)/runs.txt; cat $(ECO_BUILD)/runs.txt
-	python3 flow/eco_runs.py --results $(ECO_BUILD)/runs.txt --runs $(ECO_RUNS) --prefix eco_run_ --pending tb/pending
+	python3 flow/bench_runs.py --results $(ECO_BUILD)/runs.txt --runs $(ECO_RUNS) --prefix eco_run_ --pending tb/pending

@@ -530,6 +530,10 @@ module ure_top (
   logic [15:0]       purging;
   logic [15:0]       critical;
   logic [15:0]       take;
+  logic [15:0]       kept_request;
+  logic [15:0]       kept_purging;
+  logic [16*9-1:0]   kept_stream;
+  logic [15:0]       take_kept;
   logic [16*128-1:0] word_data;
   logic [16*5-1:0]   word_count;
   logic [16*9-1:0]   word_stream;
@@ -572,6 +576,10 @@ module ure_top (
       .urgent              (urgent[2*k +: 2]),
       .critical            (critical[2*k +: 2]),
       .take                (take[2*k +: 2]),
+      .kept_request        (kept_request[2*k +: 2]),
+      .kept_purging        (kept_purging[2*k +: 2]),
+      .kept_stream         (kept_stream[18*k +: 18]),
+      .take_kept           (take_kept[2*k +: 2]),
       .out_data            (word_data[256*k +: 256]),
       .out_count           (word_count[10*k +: 10]),
       .out_stream          (word_stream[18*k +: 18]),
@@ -627,6 +635,10 @@ module ure_top (
     .word_abort            (word_abort),
     .purging               (purging),
     .take                  (take),
+    .kept_request          (kept_request),
+    .kept_purging          (kept_purging),
+    .kept_stream           (kept_stream),
+    .take_kept             (take_kept),
     .cut_valid             (fifo_cut_valid),
     .cut_port              (fifo_cut_port),
     .cut_stream            (fifo_cut_stream),

@@ -18,6 +18,12 @@ module ure_top_output (
   input  logic [15:0]         purging,
   output logic [15:0]         take,
 
+  // aborts that packers keep for frames with no word left there
+  input  logic [15:0]         kept_request,
+  input  logic [15:0]         kept_purging,
+  input  logic [16*9-1:0]     kept_stream,
+  output logic [15:0]         take_kept,
+
   // frame cut at a full FIFO
   output logic                cut_valid,
   output logic [3:0]          cut_port,
@@ -135,11 +141,15 @@ module ure_top_output (
   logic        grant_valid;
   logic [3:0]  grant_port;
   logic [15:0] grant_onehot;
+  logic [15:0] kept_onehot;
+  logic        grant_kept;
   logic        granted;
 
-  // a packer purging the granted word drops it on its own
+  // A packer purging the granted word drops it on its own. A kept abort is
+  // taken on its own line, so that a packer's queue leaves only on take.
   assign take = grant_onehot;
-  assign granted = grant_valid && !purging[grant_port];
+  assign take_kept = kept_onehot;
+  assign granted = grant_valid && !(grant_kept ? kept_purging[grant_port] : purging[grant_port]);
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
@@ -176,14 +186,20 @@ module ure_top_output (
     end
   end
 
+  // a packer that asks with a kept abort and a word sends the abort first
+  logic select_kept;
+  assign select_kept = kept_request[select_port];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
       grant_onehot <= 16'd0;
+      kept_onehot <= 16'd0;
       last_grant <= 4'd15;
     end else begin
       grant_valid <= select_valid;
-      grant_onehot <= select_valid ? (16'd1 << select_port) : 16'd0;
+      grant_onehot <= (select_valid && !select_kept) ? (16'd1 << select_port) : 16'd0;
+      kept_onehot <= (select_valid && select_kept) ? (16'd1 << select_port) : 16'd0;
       if (select_valid) begin
         last_grant <= select_port;
       end
@@ -192,6 +208,7 @@ module ure_top_output (
 
   always_ff @(posedge clk) begin
     grant_port <= select_port;
+    grant_kept <= select_kept;
   end
 
   // granted word
@@ -212,10 +229,11 @@ module ure_top_output (
     for (int p = 0; p < 16; p++) begin
       grant_data = grant_data | ({128{grant_onehot[p]}} & word_data[128*p +: 128]);
       grant_count = grant_count | ({5{grant_onehot[p]}} & word_count[5*p +: 5]);
-      grant_stream = grant_stream | ({9{grant_onehot[p]}} & word_stream[9*p +: 9]);
+      grant_stream = grant_stream | ({9{grant_onehot[p]}} & word_stream[9*p +: 9])
+                     | ({9{kept_onehot[p]}} & kept_stream[9*p +: 9]);
       grant_start = grant_start | (grant_onehot[p] & word_start[p]);
-      grant_end = grant_end | (grant_onehot[p] & word_end[p]);
-      grant_abort = grant_abort | (grant_onehot[p] & word_abort[p]);
+      grant_end = grant_end | (grant_onehot[p] & word_end[p]) | kept_onehot[p];
+      grant_abort = grant_abort | (grant_onehot[p] & word_abort[p]) | kept_onehot[p];
     end
   end
 

@@ -20,6 +20,8 @@ module ure_top_packer (
   input  logic         purge_valid,
   input  logic [8:0]   purge_stream,
   output logic         purge_found_start,
+  output logic         purge_start_ahead,
+  input  logic         partner_purge_start_ahead,
   output logic         purge_found_end,
 
   // the other packer of the pair, its words in the order they leave
@@ -31,13 +33,20 @@ module ure_top_packer (
   input  logic [8:0]   partner_acc_stream,
   input  logic [1:0]   partner_queue_count,
   input  logic         partner_out_leave,
+  input  logic         partner_kept_valid,
+  input  logic [8:0]   partner_kept_stream,
+  input  logic         partner_kept_leave,
   output logic         order_out_valid,
+  output logic [8:0]   order_out_stream,
   output logic         order_second_valid,
   output logic [8:0]   order_second_stream,
   output logic         acc_counted,
   output logic [8:0]   acc_stream,
   output logic [1:0]   queue_count,
   output logic         out_leave,
+  output logic         kept_valid,
+  output logic [8:0]   kept_stream,
+  output logic         kept_leave,
 
   // output word to the arbiter
   output logic         request,
@@ -46,6 +55,9 @@ module ure_top_packer (
   output logic         critical,
   output logic         waiting,
   input  logic         take,
+  output logic         kept_request,
+  output logic         kept_purging,
+  input  logic         take_kept,
   output logic         out_valid,
   output logic [127:0] out_data,
   output logic [4:0]   out_count,
@@ -69,6 +81,7 @@ module ure_top_packer (
   logic         acc_abort;
   logic         acc_dead;
   logic [1:0]   acc_wait;
+  logic         acc_behind;
 
   // queue of two complete words; queue_head is the older entry
   logic [1:0]   entry_valid;
@@ -82,9 +95,11 @@ module ure_top_packer (
   logic [1:0]   entry_held;
   logic [1:0]   entry_dead;
   logic [1:0]   entry_wait [2];
+  logic [1:0]   entry_behind;
 
   logic         pending_valid;
   logic [8:0]   pending_stream;
+  logic [1:0]   pending_wait;
 
   // lane decode
   logic [1:0] first_lane;
@@ -112,7 +127,11 @@ module ure_top_packer (
   assign head = queue_head;
   assign second = !queue_head;
   assign second_valid = entry_valid[second];
-  assign out_valid = entry_valid[head];
+
+  logic head_valid;
+
+  assign head_valid = entry_valid[head];
+  assign out_valid = head_valid;
   assign out_data = entry_data[head];
   assign out_count = entry_count[head];
   assign out_stream = entry_stream[head];
@@ -134,28 +153,55 @@ module ure_top_packer (
   logic purge_acc;
 
   assign acc_has = !acc_dead && ((acc_count != 5'd0) || acc_closed);
-  assign head_match = purge_valid && out_valid && (out_stream == purge_stream);
+  assign head_match = purge_valid && head_valid && (entry_stream[head] == purge_stream);
   assign second_match = purge_valid && second_valid && (entry_stream[second] == purge_stream);
   assign acc_match = purge_valid && acc_has && (acc_stream == purge_stream);
-  assign purge_head = head_match && !out_start;
-  assign purge_out = out_valid && (entry_dead[head] || purge_head);
-  assign purge_second = second_match && !entry_start[second] && !(head_match && out_start);
-  assign purge_acc = acc_match && !acc_start && !(head_match && out_start) && !(second_match && entry_start[second]);
-  assign purge_found_start = (head_match && out_start) || (second_match && entry_start[second]) || (acc_match && acc_start);
-  assign purge_found_end = (head_match && !out_start && out_end) || (purge_second && entry_end[second]) || (purge_acc && acc_end);
+  assign purge_head = head_match && !entry_start[head];
+  assign purge_out = head_valid && (entry_dead[head] || purge_head);
+  assign purge_second = second_match && !entry_start[second] && !(head_match && entry_start[head]);
+  assign purge_acc = acc_match && !acc_start && !(head_match && entry_start[head]) && !(second_match && entry_start[second]);
+  assign purge_found_start = (head_match && entry_start[head]) || (second_match && entry_start[second]) || (acc_match && acc_start);
 
-  assign purging = purge_out;
-  assign request = out_valid && !entry_held[head] && !entry_dead[head] && (entry_wait[head] == 2'd0);
-  assign waiting = out_valid && (entry_wait[head] != 2'd0);
+  // A start found here that is not behind the partner's kept abort belongs
+  // to a frame older than that abort's, so the purge is not of its frame.
+  assign purge_start_ahead = (head_match && entry_start[head] && !entry_behind[head])
+                             || (second_match && entry_start[second] && !entry_behind[second])
+                             || (acc_match && acc_start && !acc_behind);
+  assign purge_found_end = (head_match && !entry_start[head] && entry_end[head]) || (purge_second && entry_end[second])
+                           || (purge_acc && acc_end);
+
+  // The kept abort asks the arbiter by itself, ahead of the queue, once the
+  // partner's words of its frame have gone. Placed in the queue it could
+  // stand behind a word that waits for the partner, while the partner's next
+  // word of its stream waits for it.
+  logic head_request;
+  logic kept_purged;
+  logic kept_show;
+
+  assign head_request = head_valid && !entry_held[head] && !entry_dead[head] && (entry_wait[head] == 2'd0)
+                        && !entry_behind[head];
+  assign kept_purged = purge_valid && (pending_stream == purge_stream) && !partner_purge_start_ahead;
+  assign kept_show = pending_valid && (pending_wait == 2'd0) && !take_kept;
+
+  // The arbiter sees the kept abort as this packer's request, so that its
+  // choice is that of release 1.1, and the output path takes it on its own
+  // line. It is hidden in the cycle of its take, so that it is granted once.
+  assign purging = kept_show ? kept_purged : purge_out;
+  assign request = kept_show || head_request;
+  assign kept_request = kept_show;
+  assign kept_purging = kept_purged;
+  assign waiting = (head_valid && ((entry_wait[head] != 2'd0) || entry_behind[head]))
+                   || (pending_valid && (pending_wait != 2'd0));
 
   // a full queue leaves the accumulator no place to go
   logic queue_full;
   assign queue_full = (entry_valid == 2'b11);
   assign urgent = queue_full || pending_valid;
-  assign critical = (queue_full && (acc_closed || (acc_count >= 5'd12))) || pending_valid;
+  assign critical = (queue_full && (acc_closed || (acc_count >= 5'd12))) || kept_show;
 
   // order seen by the partner
-  assign order_out_valid = out_valid && !entry_held[head];
+  assign order_out_valid = head_valid && !entry_held[head];
+  assign order_out_stream = entry_stream[head];
   assign order_second_valid = second_valid && !entry_held[second];
   assign order_second_stream = entry_stream[second];
   assign acc_counted = !acc_dead && (acc_closed || ((acc_count != 5'd0) && !acc_head));
@@ -226,14 +272,23 @@ module ure_top_packer (
     end
   end
 
-  // the newest queued word can take an end
+  // the newest queued word of the frame can take an end, so that an abort is
+  // kept only where no word of the frame is left here
   logic newest_takes_end;
+  logic older_takes_end;
   logic held_match;
 
   assign newest_takes_end = (live_count != 2'd0) && !entry_held[newest] && !entry_dead[newest]
                             && (entry_stream[newest] == word_stream) && !entry_end[newest];
+  assign older_takes_end = (live_count == 2'd2) && !entry_held[live_head] && !entry_dead[live_head]
+                           && (entry_stream[live_head] == word_stream) && !entry_end[live_head];
   assign held_match = (entry_valid[0] && entry_held[0] && (entry_stream[0] == word_stream))
                       || (entry_valid[1] && entry_held[1] && (entry_stream[1] == word_stream));
+
+  // The stream's next frame must not leave ahead of the abort kept here, so
+  // it is cut at its first word and dropped whole.
+  logic kept_next_frame;
+  assign kept_next_frame = pending_valid && (pending_stream == word_stream) && (word_start || word_head);
 
   // partner words of the incoming frame, in the order they leave
   logic [1:0] partner_older;
@@ -275,6 +330,7 @@ module ure_top_packer (
   logic         push_abort;
   logic         push_held;
   logic         mark_end;
+  logic         mark_older;
   logic         mark_abort;
   logic         release_held;
   logic         kill_held;
@@ -287,7 +343,7 @@ module ure_top_packer (
   logic         pending_live;
 
   // a purge of the frame also drops its waiting abort
-  assign pending_live = pending_valid && !(purge_valid && (pending_stream == purge_stream));
+  assign pending_live = pending_valid && !kept_purged;
 
   always_comb begin
     logic is_head;
@@ -317,6 +373,7 @@ module ure_top_packer (
     push_abort = 1'b0;
     push_held = 1'b0;
     mark_end = 1'b0;
+    mark_older = 1'b0;
     mark_abort = 1'b0;
     release_held = 1'b0;
     kill_held = 1'b0;
@@ -362,7 +419,11 @@ module ure_top_packer (
         acc_head_next = 1'b0;
       end
 
-      if (total == 5'd0 || (lane_count == 3'd0 && acc_stuck)) begin
+      if (kept_next_frame) begin
+        cut = 1'b1;
+        notify = !(word_start && (word_end || word_abort));
+        kill_held = 1'b1;
+      end else if (total == 5'd0 || (lane_count == 3'd0 && acc_stuck)) begin
         // no bytes to place: an end goes on the newest word of the frame
         if (word_end || word_abort) begin
           if (acc_to_out && acc_same && !acc_end) begin
@@ -374,6 +435,10 @@ module ure_top_packer (
           end else if (newest_takes_end) begin
             mark_end = 1'b1;
             mark_abort = word_abort;
+          end else if (older_takes_end && !room) begin
+            mark_end = 1'b1;
+            mark_abort = word_abort;
+            mark_older = 1'b1;
           end else if (room && !acc_to_out) begin
             push = 1'b1;
             push_count = 5'd0;
@@ -391,7 +456,13 @@ module ure_top_packer (
             acc_end_next = 1'b1;
             acc_abort_next = word_abort;
           end else begin
+            // the frame's end finds no room, so it ends with a kept abort
             cut = 1'b1;
+            if (!pending_live || pending_clear) begin
+              pending_set = 1'b1;
+            end else if (pending_stream != word_stream) begin
+              abort_lost = 1'b1;
+            end
           end
         end
       end else if (acc_stuck || (stream_change && !room) || (full_word && (rest != 5'd0) && !room)) begin
@@ -420,8 +491,12 @@ module ure_top_packer (
           end else if (newest_takes_end) begin
             mark_end = 1'b1;
             mark_abort = 1'b1;
-          end else if (!pending_live) begin
-            // no word of the frame is left here: its abort waits for room
+          end else if (older_takes_end) begin
+            mark_end = 1'b1;
+            mark_abort = 1'b1;
+            mark_older = 1'b1;
+          end else if (!pending_live || pending_clear) begin
+            // no word of the frame is left here: its abort waits for the arbiter
             pending_set = 1'b1;
           end else if (pending_stream != word_stream) begin
             abort_lost = 1'b1;
@@ -489,21 +564,10 @@ module ure_top_packer (
       end
     end
 
-    // a waiting abort goes into an empty accumulator when no word arrives
-    pending_clear = 1'b0;
-    if (pending_valid && !purge_valid && !word_valid && !acc_live_closed && (acc_live_count == 5'd0) && !acc_live_head) begin
-      pending_clear = 1'b1;
-      acc_write = 1'b1;
-      acc_fresh = 1'b1;
-      acc_count_next = 5'd0;
-      acc_stream_next = pending_stream;
-      acc_start_next = 1'b0;
-      acc_head_next = 1'b0;
-      acc_closed_next = 1'b1;
-      acc_end_next = 1'b1;
-      acc_abort_next = 1'b1;
-    end
   end
+
+  // the kept abort leaves when the arbiter takes it
+  assign pending_clear = take_kept;
 
   assign cut_valid = cut;
   assign cut_notify = notify;
@@ -519,13 +583,33 @@ module ure_top_packer (
   assign acc_wait_live = acc_wait - 2'((acc_wait != 2'd0) && partner_out_leave);
   assign fresh_live = partner_older - 2'((partner_older != 2'd0) && partner_out_leave);
 
+  // a word of the stream whose abort the partner keeps goes after that abort
+  logic fresh_behind;
+  logic acc_behind_live;
+  logic acc_behind_next;
+  logic push_behind;
+
+  assign fresh_behind = partner_kept_valid && !partner_kept_leave && (partner_kept_stream == word_stream);
+  assign acc_behind_live = acc_behind && !partner_kept_leave;
+
+  // the kept abort follows the partner's words of its frame, all of which
+  // were there when it was cut
+  logic [1:0] pending_wait_live;
+  assign pending_wait_live = pending_wait - 2'((pending_wait != 2'd0) && partner_out_leave);
+
+  assign kept_valid = pending_valid;
+  assign kept_stream = pending_stream;
+  assign kept_leave = pending_valid && !(pending_live && !pending_clear);
+
   // A held head counts the partner again when it is released. The frame
   // before it on the stream has ended by then, so its tail is all in the
   // partner's queue or closed accumulator, while at the head's first byte it
   // may still have been arriving.
   assign head_release = release_held && acc_live_head && acc_same;
   assign acc_wait_next = (acc_fresh || head_release) ? fresh_live : acc_wait_live;
+  assign acc_behind_next = (acc_fresh || head_release) ? fresh_behind : acc_behind_live;
   assign push_wait = (push_inherit && !head_release) ? acc_wait_live : fresh_live;
+  assign push_behind = (push_inherit && !head_release) ? acc_behind_live : fresh_behind;
 
   // queue entries
   logic [1:0] entry_valid_next;
@@ -559,6 +643,7 @@ module ure_top_packer (
       acc_abort <= 1'b0;
       acc_dead <= 1'b0;
       acc_wait <= 2'd0;
+      acc_behind <= 1'b0;
       entry_valid <= 2'b00;
       queue_head <= 1'b0;
       pending_valid <= 1'b0;
@@ -571,6 +656,7 @@ module ure_top_packer (
       acc_abort <= acc_abort_next;
       acc_dead <= purge_acc && !acc_to_out && !acc_fresh;
       acc_wait <= acc_wait_next;
+      acc_behind <= acc_behind_next;
       entry_valid <= entry_valid_next;
       queue_head <= live_head;
       pending_valid <= (pending_live && !pending_clear) || pending_set;
@@ -582,6 +668,9 @@ module ure_top_packer (
     acc_stream <= acc_stream_next;
     if (pending_set) begin
       pending_stream <= word_stream;
+      pending_wait <= fresh_live;
+    end else begin
+      pending_wait <= pending_wait_live;
     end
   end
 
@@ -598,10 +687,12 @@ module ure_top_packer (
         entry_held[e] <= 1'b0;
         entry_dead[e] <= 1'b0;
         entry_wait[e] <= 2'd0;
+        entry_behind[e] <= 1'b0;
       end else if (entry_load[e]) begin
         entry_held[e] <= push_held;
         entry_dead[e] <= push_from_acc && purge_acc;
         entry_wait[e] <= push_wait;
+        entry_behind[e] <= push_behind;
       end else begin
         if (release_held && match) begin
           entry_held[e] <= 1'b0;
@@ -611,8 +702,10 @@ module ure_top_packer (
         end
         if (release_held && match && entry_held[e]) begin
           entry_wait[e] <= fresh_live;
+          entry_behind[e] <= fresh_behind;
         end else begin
           entry_wait[e] <= entry_wait[e] - 2'((entry_wait[e] != 2'd0) && partner_out_leave);
+          entry_behind[e] <= entry_behind[e] && !partner_kept_leave;
         end
       end
     end
@@ -625,7 +718,7 @@ module ure_top_packer (
         entry_start[e] <= push_start;
         entry_end[e] <= push_end;
         entry_abort[e] <= push_abort;
-      end else if (mark_end && live && (newest == 1'(e))) begin
+      end else if (mark_end && live && ((mark_older ? live_head : newest) == 1'(e))) begin
         entry_end[e] <= 1'b1;
         entry_abort[e] <= mark_abort;
       end

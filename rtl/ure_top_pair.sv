@@ -23,6 +23,10 @@ module ure_top_pair (
   output logic [1:0]   urgent,
   output logic [1:0]   critical,
   input  logic [1:0]   take,
+  output logic [1:0]   kept_request,
+  output logic [1:0]   kept_purging,
+  output logic [17:0]  kept_stream,
+  input  logic [1:0]   take_kept,
   output logic [255:0] out_data,
   output logic [9:0]   out_count,
   output logic [17:0]  out_stream,
@@ -95,6 +99,10 @@ module ure_top_pair (
 
   // packers
   logic [1:0]  order_out_valid;
+  logic [17:0] order_out_stream;
+  logic [1:0]  kept_valid;
+  logic [1:0]  kept_leave;
+  logic [1:0]  start_ahead;
   logic [1:0]  order_second_valid;
   logic [17:0] order_second_stream;
   logic [1:0]  acc_counted;
@@ -127,28 +135,40 @@ module ure_top_pair (
       .purge_valid           (purge_valid),
       .purge_stream          (purge_stream),
       .purge_found_start     (found_start[leg]),
+      .purge_start_ahead     (start_ahead[leg]),
+      .partner_purge_start_ahead (start_ahead[1-leg]),
       .purge_found_end       (found_end[leg]),
       .partner_out_valid     (order_out_valid[1-leg]),
-      .partner_out_stream    (out_stream[9*(1-leg) +: 9]),
+      .partner_out_stream    (order_out_stream[9*(1-leg) +: 9]),
       .partner_second_valid  (order_second_valid[1-leg]),
       .partner_second_stream (order_second_stream[9*(1-leg) +: 9]),
       .partner_acc_counted   (acc_counted[1-leg]),
       .partner_acc_stream    (acc_stream[9*(1-leg) +: 9]),
       .partner_queue_count   (queue_count[2*(1-leg) +: 2]),
       .partner_out_leave     (out_leave[1-leg]),
+      .partner_kept_valid    (kept_valid[1-leg]),
+      .partner_kept_stream   (kept_stream[9*(1-leg) +: 9]),
+      .partner_kept_leave    (kept_leave[1-leg]),
       .order_out_valid       (order_out_valid[leg]),
+      .order_out_stream      (order_out_stream[9*leg +: 9]),
       .order_second_valid    (order_second_valid[leg]),
       .order_second_stream   (order_second_stream[9*leg +: 9]),
       .acc_counted           (acc_counted[leg]),
       .acc_stream            (acc_stream[9*leg +: 9]),
       .queue_count           (queue_count[2*leg +: 2]),
       .out_leave             (out_leave[leg]),
+      .kept_valid            (kept_valid[leg]),
+      .kept_stream           (kept_stream[9*leg +: 9]),
+      .kept_leave            (kept_leave[leg]),
       .request               (request[leg]),
       .purging               (purging[leg]),
       .urgent                (own_urgent[leg]),
       .critical              (own_critical[leg]),
       .waiting               (waiting[leg]),
       .take                  (take[leg]),
+      .kept_request          (kept_request[leg]),
+      .kept_purging          (kept_purging[leg]),
+      .take_kept             (take_kept[leg]),
       .out_valid             (out_valid[leg]),
       .out_data              (out_data[128*leg +: 128]),
       .out_count             (out_count[5*leg +: 5]),

@@ -2302,6 +2302,569 @@ module ure_tb;
                             CNT_INGRESS_OVERFLOW});
   endtask
 
+  // Frame f1's source moves to leg 1 at a cut of leg 0's burst, and leg 1 sends a frame g of its own
+  // between f1's head and its 1-byte tail, then leg 0 brings f2 1 to 4 cycles after the tail. One pair
+  // runs the case in each round, while the other seven send frames in 4-byte fragments on both legs,
+  // which keeps the arbiter busy with full packers so that port 1's packer can be full at the tail.
+  localparam int MOVE_CUT_ROUNDS = 24;
+  localparam int MOVE_CUT_STORM_DELAY = 60;
+  localparam int MOVE_CUT_STORM_FRAGMENTS = 12;
+
+  int move_first[$];
+  int move_next[$];
+  int move_filler[$];
+  bit move_watch[int];
+  longint move_early[int];
+  longint move_bare_abort[int];
+  longint move_start[int];
+
+  // A start on a case's stream whose frame is still open east, and the abort without bytes that
+  // follows it there. They are named at the falling edge, before the design's own check of the
+  // rising edge can stop the run.
+  task automatic watch_move_starts();
+    forever begin
+      @(negedge clk_line);
+      if (pbm_valid !== 1'b1 || !move_watch.exists(pbm_stream)) continue;
+      if (pbm_end === 1'b1 && pbm_abort === 1'b1 && pbm_byte_enable == 16'd0 && !move_bare_abort.exists(pbm_stream)) begin
+        move_bare_abort[pbm_stream] = env.line_cycle;
+      end
+      if (pbm_start === 1'b1 && move_bare_abort.exists(pbm_stream) && !move_start.exists(pbm_stream)) begin
+        move_start[pbm_stream] = env.line_cycle;
+      end
+      if (pbm_start === 1'b1 && env.east_open.exists(pbm_stream) && !move_early.exists(pbm_stream)) begin
+        east_frame open;
+        int open_id;
+        int next_id;
+        open = env.east_open[pbm_stream];
+        open_id = open.bytes.size() >= 12 ? {open.bytes[8], open.bytes[9], open.bytes[10], open.bytes[11]} : -1;
+        next_id = {pbm_data[71:64], pbm_data[79:72], pbm_data[87:80], pbm_data[95:88]};
+        move_early[pbm_stream] = env.line_cycle;
+        $display("ure_tb: line cycle %0d, stream %03h: frame %0d starts east while frame %0d is open with %0d bytes since cycle %0d",
+                 env.line_cycle, pbm_stream, next_id, open_id, open.bytes.size(), open.start_cycle);
+        foreach (move_first[n]) begin
+          tb_frame f1;
+          tb_frame f2;
+          tb_frame g;
+          f1 = env.frames[move_first[n]];
+          f2 = env.frames[move_next[n]];
+          g = env.frames[move_filler[n]];
+          if (f1.id != open_id) continue;
+          $display("ure_tb: frame %0d (pair %0d index %0d seq %0d, %0d bytes): leg 0's burst cut after byte %0d at cycle %0d, leg 1's tail (byte %0d) at cycle %0d on port %0d, behind frame %0d (index %0d, %0d bytes, cycles %0d to %0d) of leg 1",
+                   f1.id, f1.pair, f1.index, f1.seq, f1.length(), f1.leg_bytes[0] - 1, f1.last_cycle[0], f1.length() - 1,
+                   f1.last_cycle[1], 2 * f1.pair + 1, g.id, g.index, g.length(), g.first_cycle[1], g.last_cycle[1]);
+          $display("ure_tb: frame %0d (seq %0d) completed its sequence on leg 0 (port %0d) at cycle %0d, %0d cycles after the tail",
+                   f2.id, f2.seq, 2 * f2.pair, f2.seq_cycle[0], f2.seq_cycle[0] - f1.last_cycle[1]);
+        end
+      end else if (move_early.exists(pbm_stream) && pbm_end === 1'b1 && pbm_abort === 1'b1 && pbm_byte_enable == 16'd0) begin
+        $display("ure_tb: line cycle %0d, stream %03h: an abort without bytes, %0d cycles after the early start",
+                 env.line_cycle, pbm_stream, env.line_cycle - move_early[pbm_stream]);
+        move_early.delete(pbm_stream);
+      end
+    end
+  endtask
+
+  task automatic test_move_cut();
+    int value;
+    int met;
+    int storm_seq[8][2];
+    standard_config(8'hFF);
+    counter_snapshot();
+    foreach (storm_seq[pair, leg]) storm_seq[pair][leg] = env.rand_range(0, 65535);
+    fork
+      watch_move_starts();
+    join_none
+
+    for (int round = 0; round < MOVE_CUT_ROUNDS; round++) begin
+      int target;
+      int f1;
+      int f2;
+      int g;
+      target = round % 8;
+      env.align_ports(0, 15, 40);
+
+      // fragment storm on the other pairs
+      for (int pair = 0; pair < 8; pair++) begin
+        if (pair == target) continue;
+        for (int leg = 0; leg < 2; leg++) begin
+          int id;
+          id = env.fragmented_frame(2 * pair + leg, 200 + leg, storm_seq[pair][leg], 33, 4, MOVE_CUT_STORM_FRAGMENTS,
+                                    MOVE_CUT_STORM_DELAY + (pair + leg) % 4);
+          env.frames[id].relaxed = 1'b1;
+          storm_seq[pair][leg] = (storm_seq[pair][leg] + 1) & 16'hFFFF;
+        end
+      end
+
+      // the case
+      env.push_idle(2 * target, round % 4);
+      env.push_idle(2 * target + 1, round % 4);
+      env.move_cut_case(target, 16 + round, 56 + round % 8, 1, 33 + (3 * round) % 8, 1 + round % 4, MOVE_LAG, f1, f2, g);
+      env.frames[f1].relaxed = 1'b1;
+      env.frames[f2].relaxed = 1'b1;
+      env.frames[g].relaxed = 1'b1;
+      move_first.push_back(f1);
+      move_next.push_back(f2);
+      move_filler.push_back(g);
+      move_watch[{3'(target), 1'b0, 8'(16 + round)}] = 1'b1;
+    end
+    finish_traffic();
+    disable fork;
+
+    // A case is met where f1's tail was cut at port 1's packer, so that f1 ended with an abort
+    // without bytes, and f2's sequence reached leg 0 before that abort went east, so that f2 could
+    // have been decided ahead of it.
+    met = 0;
+    foreach (move_first[n]) begin
+      tb_frame f1;
+      tb_frame f2;
+      int stream;
+      f1 = env.frames[move_first[n]];
+      f2 = env.frames[move_next[n]];
+      stream = {3'(f1.pair), 1'b0, 8'(f1.index)};
+      if (!move_bare_abort.exists(stream) || f2.seq_cycle[0] < 0 || f2.seq_cycle[0] >= move_bare_abort[stream]) continue;
+      met++;
+      $display("ure_tb: frame %0d (pair %0d index %0d): tail cut, abort without bytes east at cycle %0d; frame %0d's sequence on leg 0 at cycle %0d, its first word east at cycle %s",
+               f1.id, f1.pair, f1.index, move_bare_abort[stream], f2.id, f2.seq_cycle[0],
+               move_start.exists(stream) ? $sformatf("%0d", move_start[stream]) : "none");
+    end
+    $display("ure_tb: %0d of %0d cases met a kept abort with the next frame decided before it left", met, move_first.size());
+    env.check(met > 0, "no case met a kept abort with the next frame decided before it left, so the case was not reached");
+
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    check_cut_count(0, value);
+    expect_delta(CNT_TRUNCATED, MOVE_CUT_ROUNDS);
+    expect_quiet_counters('{CNT_ROGUE, CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS,
+                            CNT_OVERSIZE, CNT_AGE_EXPIRED, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // East words of the streams that a directed case follows, sampled at the falling edge, before the
+  // design's own framing check at the rising edge can stop the run. Cycles are the monitor's.
+  bit case_watch[int];
+  east_word_record case_words[int][$];
+
+  task automatic watch_case_streams();
+    forever begin
+      east_word_record word;
+      @(negedge clk_line);
+      if (pbm_valid !== 1'b1 || pbm_ready !== 1'b1 || !case_watch.exists(pbm_stream)) continue;
+      word = new();
+      word.cycle = env.line_cycle + 1;
+      word.start = pbm_start;
+      word.last = pbm_end;
+      word.abort = pbm_abort;
+      word.was_open = env.east_open.exists(pbm_stream);
+      for (int lane = 0; lane < $countones(pbm_byte_enable); lane++) word.bytes.push_back(pbm_data[8*lane +: 8]);
+      case_words[pbm_stream].push_back(word);
+    end
+  endtask
+
+  // the east frames of a followed stream, one line each
+  function automatic string case_frames(int stream);
+    string text;
+    int bytes;
+    longint first;
+    text = "";
+    bytes = 0;
+    first = -1;
+    if (!case_words.exists(stream)) return "nothing east";
+    foreach (case_words[stream][n]) begin
+      east_word_record word;
+      word = case_words[stream][n];
+      if (word.start || first < 0) begin
+        first = word.cycle;
+        bytes = 0;
+        if (!word.start) text = {text, $sformatf("; a word with no open frame at cycle %0d", word.cycle)};
+      end
+      bytes += word.bytes.size();
+      if (word.last) begin
+        text = {text, $sformatf("; %0d bytes from cycle %0d to %0d%s", bytes, first, word.cycle,
+                                word.abort ? (word.bytes.size() == 0 ? " ending with an abort without bytes" : " ending with abort") : "")};
+        first = -1;
+      end
+    end
+    if (first >= 0) text = {text, $sformatf("; %0d bytes from cycle %0d, left open", bytes, first)};
+    return text.substr(2, text.len() - 1);
+  endfunction
+
+  // cycle of the n-th end word of a followed stream, or -1
+  function automatic longint case_end(int stream, int n);
+    int ends;
+    ends = 0;
+    if (!case_words.exists(stream)) return -1;
+    foreach (case_words[stream][k]) begin
+      if (!case_words[stream][k].last) continue;
+      if (ends == n) return case_words[stream][k].cycle;
+      ends++;
+    end
+    return -1;
+  endfunction
+
+  // Frame f0 moves to leg 1 for its last word, which waits in port 1's packer, and the stream's next
+  // frame f1 opens on leg 0 behind it. f1 then moves to leg 1 as well, where g, a frame of leg 1's own,
+  // has filled the packer, so f1's rest is cut with no word of f1 there. The other seven pairs send
+  // frames in 4-byte fragments on both legs, so that port 1's packer is not served in the meantime.
+  localparam int TWICE_ROUNDS = 16;
+  localparam int TWICE_STORM_FRAGMENTS = 18;
+  localparam int TWICE_HEAD = 24;
+
+  // A word reaches its packer up to 15 cycles after its last byte reached the port, and a word that
+  // is not yet granted then goes east 4 cycles later at the earliest.
+  localparam int TWICE_QUEUED = 19;
+
+  task automatic test_move_cut_twice();
+    int storm_seq[8][2];
+    int first[$];
+    int next[$];
+    int later[$];
+    int met;
+    int value;
+    standard_config(8'hFF);
+    counter_snapshot();
+    foreach (storm_seq[pair, leg]) storm_seq[pair][leg] = env.rand_range(0, 65535);
+    fork
+      watch_case_streams();
+    join_none
+
+    for (int round = 0; round < TWICE_ROUNDS; round++) begin
+      int target;
+      int f0;
+      int f1;
+      int g;
+      target = round % 8;
+      env.align_ports(0, 15, 40);
+
+      // fragment storm on the other pairs
+      for (int pair = 0; pair < 8; pair++) begin
+        if (pair == target) continue;
+        for (int leg = 0; leg < 2; leg++) begin
+          int id;
+          id = env.fragmented_frame(2 * pair + leg, 200 + leg, storm_seq[pair][leg], 33, 4, TWICE_STORM_FRAGMENTS,
+                                    (pair + leg) % 4);
+          env.frames[id].relaxed = 1'b1;
+          storm_seq[pair][leg] = (storm_seq[pair][leg] + 1) & 16'hFFFF;
+        end
+      end
+
+      // the case
+      env.move_twice_case(target, 16 + round, 40 + round % 8, 4 + round % 8, TWICE_HEAD, 24 + (round / 8) % 4,
+                          MOVE_LAG, f0, f1, g);
+      env.frames[f0].relaxed = 1'b1;
+      env.frames[f1].relaxed = 1'b1;
+      env.frames[g].relaxed = 1'b1;
+      first.push_back(f0);
+      next.push_back(f1);
+      case_watch[{3'(target), 1'b0, 8'(16 + round)}] = 1'b1;
+    end
+
+    // later frames of every case's stream, and one of each leg 1 port's own, which must all be delivered
+    env.align_ports(0, 15, 200);
+    foreach (next[n]) begin
+      tb_frame f1;
+      f1 = env.frames[next[n]];
+      void'(env.push_burst(2 * f1.pair, '{env.whole(env.new_frame(f1.pair, f1.index, 64, 1'b1, 1'b0, (f1.seq + 1) & 16'hFFFF))}));
+      env.push_idle(2 * f1.pair, 20);
+    end
+    for (int pair = 0; pair < 8; pair++) begin
+      later.push_back(env.new_frame(pair, 100, 64, 1'b1, 1'b0, env.rand_range(0, 65535)));
+      void'(env.push_burst(2 * pair + 1, '{env.whole(later[pair])}));
+    end
+    finish_traffic();
+    disable fork;
+
+    // A case is met where f1's rest was cut in a packer that held no word of f1, so that f1 ended east
+    // with an abort without bytes after its leg 0 fragment, while f0's last word was still queued
+    // there, so that f0's end went east TWICE_QUEUED cycles or more after f1's rest reached leg 1, or
+    // never did.
+    met = 0;
+    foreach (first[n]) begin
+      tb_frame f0;
+      tb_frame f1;
+      int stream;
+      longint moved;
+      longint f0_end;
+      bit kept;
+      f0 = env.frames[first[n]];
+      f1 = env.frames[next[n]];
+      stream = {3'(f0.pair), 1'b0, 8'(f0.index)};
+      moved = f1.arrival[TWICE_HEAD];
+      f0_end = case_end(stream, 0);
+      kept = env.last_aborted.exists(stream) && env.last_aborted[stream].bytes.size() == TWICE_HEAD &&
+             env.last_aborted[stream].end_lanes == 0;
+      $display("ure_tb: pair %0d stream %03h: frame %0d's last byte on leg 1 at cycle %0d, frame %0d's first byte on leg 0 at cycle %0d and its rest on leg 1 from cycle %0d; east: %s",
+               f0.pair, stream, f0.id, f0.last_cycle[1], f1.id, f1.first_cycle[0], moved, case_frames(stream));
+      if (f1.delivered == 0 && (f0_end < 0 || (kept && f0_end >= moved + TWICE_QUEUED))) met++;
+    end
+    $display("ure_tb: %0d of %0d cases met f1's rest cut while f0's last word waited", met, first.size());
+    env.check(met > 0, "no case met f1's rest cut while f0's last word waited, so the case was not reached");
+
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    check_cut_count(0, value);
+    expect_quiet_counters('{CNT_ROGUE, CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS,
+                            CNT_OVERSIZE, CNT_AGE_EXPIRED, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW, CNT_TRUNCATED});
+  endtask
+
+  // Pair 0 has three frames cut while the engine's cut tasks wait, so that the pair's filter
+  // forgets the first one while its words still come. The wait comes from pair 1: frame q is cut
+  // between its fragments after its history line went to the next fragment, and with both ports
+  // of pair 1 inside long fragments its cut task finds no line and fewer than two free ones, so it
+  // cancels and retries, and every cut of the engine waits behind it. Cycles count from the case's
+  // first byte.
+  localparam int CUT_STALL_START = 150;
+  localparam int CUT_STALL_END = 565;
+  localparam int CUT_FILL_START = 160;
+  localparam int CUT_FILL_LENGTH = 176;
+  localparam int CUT_Q_MIDDLE = 400;
+  localparam int CUT_Y_START = 408;
+  localparam int CUT_A_REST = 430;
+  localparam int CUT_B_START = 450;
+
+  task automatic test_third_cut();
+    int frame_a;
+    int frame_b;
+    int frame_c;
+    int frame_q;
+    int frame_x;
+    int frame_y;
+    int fill[$];
+    int stream_a;
+    longint base;
+    longint abort_cycle;
+    int bytes_before;
+    int words_after;
+    int bytes_after;
+    int first_offset;
+    int first_bytes;
+    longint first_cycle;
+    east_word_record words[$];
+    int value;
+    standard_config(8'hFF);
+    counter_snapshot();
+
+    // pair 0: a opens before the stall, b and c are new frames of leg 1
+    frame_a = env.new_frame(0, 70, 700, 1'b1, 1'b0, env.rand_range(0, 65535));
+    frame_b = env.new_frame(0, 71, 64, 1'b1, 1'b0, env.rand_range(0, 65535));
+    frame_c = env.new_frame(0, 72, 64, 1'b1, 1'b0, env.rand_range(0, 65535));
+
+    // pair 1: q between fragments, x and y the long fragments that hold the lines
+    frame_q = env.new_frame(1, 80, 136, 1'b1, 1'b0, env.rand_range(0, 65535));
+    frame_x = env.new_frame(1, 81, 600, 1'b1, 1'b0, env.rand_range(0, 65535));
+    frame_y = env.new_frame(1, 82, 600, 1'b1, 1'b0, env.rand_range(0, 65535));
+
+    // The FIFO, the east register and the two read registers take 131 words, so eleven frames
+    // of 11 words and one of 10 fill them with nothing cut.
+    for (int port = 4; port < 16; port++) begin
+      fill.push_back(env.new_frame(port / 2, 90 + port % 2, port == 15 ? CUT_FILL_LENGTH - 16 : CUT_FILL_LENGTH,
+                                   1'b1, 1'b0, env.rand_range(0, 65535)));
+    end
+
+    stream_a = 70;
+    env.followed[stream_a] = frame_a;
+    env.followed[256 + 71] = frame_b;
+    env.followed[256 + 72] = frame_c;
+
+    env.align_ports(0, 15, 40);
+    base = env.line_cycle + 1 + env.port_queue[0].size();
+
+    void'(env.push_burst(0, '{piece(frame_a, 0, 64, 1'b0)}));
+    env.push_idle(0, CUT_A_REST - 69);
+    void'(env.push_burst(0, '{piece(frame_a, 64, 636, 1'b1)}));
+
+    env.push_idle(1, CUT_B_START);
+    void'(env.push_burst(1, '{env.whole(frame_b), env.whole(frame_c)}));
+
+    void'(env.push_burst(2, '{piece(frame_q, 0, 64, 1'b0)}));
+    env.push_idle(2, CUT_Q_MIDDLE - 69);
+    void'(env.push_burst(2, '{piece(frame_q, 64, 8, 1'b0), env.whole(frame_x)}));
+    env.push_idle(2, 40);
+    void'(env.push_burst(2, '{piece(frame_q, 72, 64, 1'b1)}));
+
+    env.push_idle(3, CUT_Y_START);
+    void'(env.push_burst(3, '{env.whole(frame_y)}));
+
+    for (int port = 4; port < 16; port++) begin
+      env.push_idle(port, CUT_FILL_START);
+      void'(env.push_burst(port, '{env.whole(fill[port - 4])}));
+    end
+
+    // stall from before the fill until c has been refused
+    while (env.line_cycle < base + CUT_STALL_START) @(posedge clk_line);
+    ready_hold_low = 1'b1;
+    while (env.line_cycle < base + CUT_STALL_END) @(posedge clk_line);
+    ready_hold_low = 1'b0;
+    $display("ure_tb: pbm_ready low from line cycle %0d to %0d", base + CUT_STALL_START, base + CUT_STALL_END);
+    foreach (env.frames[id]) if (env.frames[id].pair < 2) env.frames[id].relaxed = 1'b1;
+    finish_traffic();
+
+    // a's stream: its bytes, its abort, and what came after it
+    abort_cycle = -1;
+    bytes_before = 0;
+    words_after = 0;
+    bytes_after = 0;
+    first_offset = -1;
+    first_bytes = 0;
+    first_cycle = -1;
+    if (env.followed_words.exists(stream_a)) words = env.followed_words[stream_a];
+    foreach (words[n]) begin
+      if (abort_cycle < 0) begin
+        bytes_before += words[n].bytes.size();
+        if (words[n].last && words[n].abort) abort_cycle = words[n].cycle;
+      end else begin
+        if (words_after == 0) begin
+          first_cycle = words[n].cycle;
+          first_offset = env.offset_in(frame_a, words[n].bytes);
+          first_bytes = words[n].bytes.size();
+        end
+        words_after++;
+        bytes_after += words[n].bytes.size();
+      end
+    end
+
+    // the case needs a cut with its abort owed, then b and c dropped whole
+    env.check(abort_cycle >= 0 && bytes_before < env.frames[frame_a].length(),
+              $sformatf("frame %0d did not end with abort, so the case was not reached", frame_a));
+    env.check(!env.followed_words.exists(256 + 71) && !env.followed_words.exists(256 + 72),
+              $sformatf("frames %0d and %0d were not both dropped whole, so the case was not reached", frame_b, frame_c));
+    $display("ure_tb: frame %0d (pair 0 index 70, leg 0) cut: %0d bytes east, then its abort without bytes at line cycle %0d",
+             frame_a, bytes_before, abort_cycle);
+    $display("ure_tb: frames %0d and %0d (pair 0 indexes 71 and 72, leg 1) cut and dropped whole, sequence bytes at line cycles %0d and %0d",
+             frame_b, frame_c, env.frames[frame_b].seq_cycle[1], env.frames[frame_c].seq_cycle[1]);
+    if (words_after > 0) begin
+      $display("ure_tb: stream %03h then carried %0d words, %0d bytes, the first at line cycle %0d with bytes %0d to %0d of frame %0d",
+               stream_a, words_after, bytes_after, first_cycle, first_offset, first_offset + first_bytes - 1, frame_a);
+    end
+    env.check(words_after == 0, $sformatf("stream %03h carried %0d words after the abort of frame %0d", stream_a, words_after, frame_a));
+
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    env.check(value >= 3, $sformatf("FIFO_FULL_ABORTS went up by %0d, fewer than the three frames of pair 0", value));
+    check_cut_count(0, value);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS,
+                            CNT_OVERSIZE, CNT_AGE_EXPIRED, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Every port opens three frames with a 40-byte first fragment, and brings their last bytes back to
+  // back in the middle of a load on all 16 ports. A last byte cut at a full packer leaves its abort
+  // waiting there, since no word of its frame is left, and a second cut before that abort has gone
+  // has no place for its own. Each port meets the arbiter's round robin at another place.
+  localparam int LOST_FRAMES = 3;
+  localparam int LOST_HEAD = 40;
+  localparam int LOST_LOAD = 80;
+  localparam int LOST_LEAD = 30;
+  localparam int LOST_LATENCY = 44;
+
+  task automatic test_lost_abort();
+    int cut[16][LOST_FRAMES];
+    int first;
+    int value;
+    int lost;
+    standard_config(8'hFF);
+    counter_snapshot();
+    first = env.frames.size();
+
+    // first fragments, east before the load
+    env.align_ports(0, 15, 40);
+    for (int port = 0; port < 16; port++) begin
+      for (int k = 0; k < LOST_FRAMES; k++) begin
+        cut[port][k] = env.new_frame(port / 2, 16 + 24 * (port % 2) + k, LOST_HEAD + 1, 1'b1, 1'b0,
+                                     env.rand_range(0, 65535));
+        env.frames[cut[port][k]].relaxed = 1'b1;
+        void'(env.push_burst(port, '{piece(cut[port][k], 0, LOST_HEAD, 1'b0)}));
+        env.push_idle(port, 20);
+      end
+    end
+    env.align_ports(0, 15, 200);
+
+    // load, with the last bytes after load byte LOST_LEAD + 0 to 15
+    for (int port = 0; port < 16; port++) begin
+      gem_piece_t load[$];
+      gem_piece_t pieces[$];
+      int at;
+      env.frames[env.byte_pieces(port, 64 + 16 * (port % 2), LOST_LOAD, load)].relaxed = 1'b1;
+      at = LOST_LEAD + (7 * port) % 16;
+      foreach (load[n]) begin
+        pieces.push_back(load[n]);
+        if (n == at) begin
+          for (int k = 0; k < LOST_FRAMES; k++) pieces.push_back(piece(cut[port][k], LOST_HEAD, 1, 1'b1));
+        end
+      end
+      void'(env.push_burst(port, pieces));
+    end
+    drain();
+
+    // east outcome of each frame
+    for (int port = 0; port < 16; port++) begin
+      for (int k = 0; k < LOST_FRAMES; k++) begin
+        tb_frame f;
+        f = env.frames[cut[port][k]];
+        $display("ure_tb: port %0d frame %0d (stream %03h) last byte at cycle %0d, %s", port, f.id,
+                 port_stream(port, f.index), f.last_cycle[port % 2], east_outcome(f, port_stream(port, f.index)));
+      end
+    end
+
+    // A frame left open east lost its abort. An earlier frame of the port whose abort came without
+    // bytes more than LOST_LATENCY cycles after the open frame's last byte still had that abort in
+    // the packer when the byte was cut.
+    lost = 0;
+    for (int port = 0; port < 16; port++) begin
+      for (int k = 0; k < LOST_FRAMES; k++) begin
+        tb_frame f;
+        string waiting;
+        f = env.frames[cut[port][k]];
+        if (!env.east_open.exists(port_stream(port, f.index))) continue;
+        lost++;
+        env.fail($sformatf("frame %0d (stream %03h) still open east after the load", f.id, port_stream(port, f.index)));
+        waiting = "";
+        for (int j = 0; j < k; j++) begin
+          tb_frame earlier;
+          east_frame record;
+          earlier = env.frames[cut[port][j]];
+          if (!env.last_aborted.exists(port_stream(port, earlier.index))) continue;
+          record = env.last_aborted[port_stream(port, earlier.index)];
+          if (record.end_lanes == 0 && record.bytes.size() == LOST_HEAD &&
+              record.end_cycle > f.last_cycle[port % 2] + LOST_LATENCY) begin
+            waiting = {waiting, $sformatf(", frame %0d's abort east %0d cycles after it", earlier.id,
+                                          record.end_cycle - f.last_cycle[port % 2])};
+          end
+        end
+        $display("ure_tb: port %0d: frame %0d cut and left open east%s", port, f.id, waiting);
+      end
+    end
+    $display("ure_tb: %0d frames left open east", lost);
+
+    // the next frame of every stream
+    env.align_ports(0, 15, 40);
+    for (int port = 0; port < 16; port++) begin
+      for (int k = 0; k < LOST_FRAMES; k++) begin
+        tb_frame f;
+        f = env.frames[cut[port][k]];
+        void'(env.push_burst(port, '{env.whole(env.new_frame(f.pair, f.index, 64, 1'b1, 1'b0, (f.seq + 1) & 16'hFFFF))}));
+        env.push_idle(port, 40);
+      end
+    end
+    finish_traffic();
+
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    check_cut_count(first, value);
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // east stream of a frame opened by the port: pair, leg and index
+  function automatic int port_stream(int port, int index);
+    return 256 * port + index;
+  endfunction
+
+  function automatic string east_outcome(tb_frame f, int stream);
+    if (f.delivered > 0) return "delivered";
+    if (env.east_open.exists(stream)) begin
+      return $sformatf("open east with %0d bytes since cycle %0d", env.east_open[stream].bytes.size(),
+                       env.east_open[stream].start_cycle);
+    end
+    if (env.last_aborted.exists(stream)) begin
+      return $sformatf("ended with abort at cycle %0d after %0d bytes, %0d in its last word",
+                       env.last_aborted[stream].end_cycle, env.last_aborted[stream].bytes.size(),
+                       env.last_aborted[stream].end_lanes);
+    end
+    return "never seen east";
+  endfunction
+
   // stimulus and expected east frames made by the reference model
   localparam int REPLAY_CYCLES = 16384;
   localparam int REPLAY_WORDS = 65536;
@@ -2495,6 +3058,10 @@ module ure_tb;
       "resets":        test_resets();
       "recovery":      test_recovery();
       "source_move":   test_source_move();
+      "move_cut":      test_move_cut();
+      "third_cut":     test_third_cut();
+      "lost_abort":    test_lost_abort();
+      "move_cut_twice": test_move_cut_twice();
       "replay":        test_replay();
       default:         env.fail($sformatf("no test named %s", test_name));
     endcase

@@ -292,7 +292,18 @@ package ure_tb_pkg;
     longint start_cycle;
     int words;
     longint end_cycle;
+    int end_lanes;
     bit abort;
+  endclass
+
+  // one east word of a followed stream
+  class east_word_record;
+    longint cycle;
+    bit start;
+    bit last;
+    bit abort;
+    bit was_open;
+    logic [7:0] bytes[$];
   endclass
 
   class bench_env;
@@ -357,6 +368,9 @@ package ure_tb_pkg;
     int plan_gtc[$];
     int filler_seq[16];
     int heads_expected_aborts[int];
+    int followed[int];
+    east_word_record followed_words[int][$];
+    east_frame last_aborted[int];
 
     // random numbers, independent of the simulator's own generator
     function int unsigned rand32();
@@ -562,6 +576,7 @@ package ure_tb_pkg;
         if (!aborts_by_stream.exists(record.stream)) aborts_by_stream[record.stream] = 0;
         aborts_by_stream[record.stream] = aborts_by_stream[record.stream] + 1;
         last_abort_cycle[record.stream] = line_cycle;
+        last_aborted[record.stream] = record;
         return;
       end
       delivered_count++;
@@ -625,6 +640,7 @@ package ure_tb_pkg;
       check(!pbm_abort || pbm_end, "abort without end");
       east_words++;
       last_east_cycle = line_cycle;
+      if (followed.exists(stream)) follow_word(stream, pbm_data, lanes, pbm_start, pbm_end, pbm_abort);
       if (pbm_start) begin
         if (east_open.exists(stream)) fail($sformatf("stream %03h started a frame while one was open", stream));
         record = new();
@@ -651,8 +667,53 @@ package ure_tb_pkg;
       if (pbm_end) begin
         record.abort = pbm_abort;
         record.end_cycle = line_cycle;
+        record.end_lanes = lanes;
         east_open.delete(stream);
         east_close(record);
+      end
+    endfunction
+
+    // offset of a run of bytes in a sent frame, or -1
+    function int offset_in(int id, logic [7:0] bytes[$]);
+      for (int offset = 0; offset + bytes.size() <= frames[id].length(); offset++) begin
+        bit same;
+        same = 1'b1;
+        foreach (bytes[i]) if (bytes[i] !== frames[id].data[offset + i]) same = 1'b0;
+        if (same) return offset;
+      end
+      return -1;
+    endfunction
+
+    // A followed stream's starts, ends and words without an open frame are printed as they
+    // come, so that a run stopped by the design's assertion still shows them.
+    function void follow_word(int stream, logic [127:0] pbm_data, int lanes, logic pbm_start, logic pbm_end,
+                              logic pbm_abort);
+      east_word_record word;
+      int id;
+      int offset;
+      id = followed[stream];
+      word = new();
+      word.cycle = line_cycle;
+      word.start = pbm_start;
+      word.last = pbm_end;
+      word.abort = pbm_abort;
+      word.was_open = east_open.exists(stream);
+      for (int lane = 0; lane < lanes; lane++) word.bytes.push_back(pbm_data[8*lane +: 8]);
+      followed_words[stream].push_back(word);
+      offset = offset_in(id, word.bytes);
+      if (!pbm_start && !word.was_open) begin
+        if (offset >= 0) begin
+          $display("ure_tb: line cycle %0d: stream %03h, word with no open frame, bytes %0d to %0d of frame %0d",
+                   line_cycle, stream, offset, offset + lanes - 1, id);
+        end else begin
+          $display("ure_tb: line cycle %0d: stream %03h, word with no open frame, %0d bytes not of frame %0d",
+                   line_cycle, stream, lanes, id);
+        end
+      end else if (pbm_start) begin
+        $display("ure_tb: line cycle %0d: stream %03h, start of frame %0d", line_cycle, stream, id);
+      end else if (pbm_end) begin
+        $display("ure_tb: line cycle %0d: stream %03h, %s, %0d bytes", line_cycle, stream,
+                 pbm_abort ? "end with abort" : "end", lanes);
       end
     endfunction
 
@@ -1210,6 +1271,90 @@ package ure_tb_pkg;
       void'(push_burst(leg1, '{whole(f1)}));
       push_idle(leg1, margin + 30);
       void'(push_burst(leg1, '{whole(f2)}));
+    endfunction
+
+    // A frame of 24 + count bytes in a 24-byte gem frame that holds the sequence and then one gem
+    // frame for each further byte. Each byte closes the packer's accumulator, so a port that waits
+    // for the arbiter is among those served first.
+    function int byte_pieces(int port, int index, int count, ref gem_piece_t pieces[$]);
+      int id;
+      id = new_frame(port / 2, index, 24 + count, 1'b1, 1'b0, rand_range(0, 65535));
+      pieces.push_back(piece(id, 0, 24, 1'b0));
+      for (int n = 0; n < count; n++) pieces.push_back(piece(id, 24 + n, 1, n == count - 1));
+      return id;
+    endfunction
+
+    // Leg 0's burst is cut inside f1 after head bytes, and leg 1, lag cycles behind, ends its first
+    // fragment of f1 there, sends a filler frame g of its own, then f1's tail. Leg 0's next burst brings
+    // f2 with its sequence byte margin cycles after the tail's last byte.
+    function void move_cut_case(int pair, int index, int head, int tail, int filler, int margin, int lag,
+                                ref int f1, ref int f2, ref int g);
+      int leg0;
+      int leg1;
+      int seq;
+      int gap;
+      leg0 = 2 * pair;
+      leg1 = 2 * pair + 1;
+      seq = rand_range(0, 65535);
+      f1 = new_frame(pair, index, head + tail, 1'b1, 1'b0, seq);
+      f2 = new_frame(pair, index, 64, 1'b1, 1'b0, (seq + 1) & 16'hFFFF);
+      g = new_frame(pair, index + 128, filler, 1'b1, 1'b1, rand_range(0, 65535));
+
+      // leg 0
+      void'(push_burst(leg0, '{whole(f1)}, 5 + head, 1'b1));
+      gap = lag + filler + tail + margin + 4 - frames[f2].seq_offset();
+      push_idle(leg0, gap);
+      void'(push_burst(leg0, '{whole(f2)}));
+
+      // leg 1, with f2 well after leg 0's copy
+      push_idle(leg1, lag);
+      void'(push_burst(leg1, '{piece(f1, 0, head, 1'b0), whole(g), piece(f1, head, tail, 1'b1)}));
+      push_idle(leg1, margin + 40);
+      void'(push_burst(leg1, '{whole(f2)}));
+    endfunction
+
+    // Frame f0 moves from leg 0 to leg 1 at leg 0's fragment end, and leg 1 brings its last word. Leg 0
+    // then opens f1, the stream's next frame, ends its fragment after head1 bytes and sends f1's rest
+    // only much later, while leg 1 sends its copy of f1's head, a frame g of its own and then f1's rest.
+    // Cycles count from the case's start on both ports.
+    function void move_twice_case(int pair, int index, int head0, int tail0, int head1, int filler, int lag,
+                                  ref int f0, ref int f1, ref int g);
+      int leg0;
+      int leg1;
+      int seq;
+      int move_gap;
+      leg0 = 2 * pair;
+      leg1 = 2 * pair + 1;
+      seq = rand_range(0, 65535);
+      f0 = new_frame(pair, index, head0 + tail0, 1'b1, 1'b0, seq);
+      f1 = new_frame(pair, index, head1 + 40, 1'b1, 1'b0, (seq + 1) & 16'hFFFF);
+      g = new_frame(pair, index + 128, filler, 1'b1, 1'b1, rand_range(0, 65535));
+
+      // leg 0 sends f0's tail after leg 1's copy of it, then f1's head at once
+      move_gap = lag + tail0 + 8;
+      void'(push_burst(leg0, '{piece(f0, 0, head0, 1'b0)}));
+      push_idle(leg0, move_gap);
+      void'(push_burst(leg0, '{piece(f0, head0, tail0, 1'b1), piece(f1, 0, head1, 1'b0)}));
+      push_idle(leg0, lag + filler + 80);
+      void'(push_burst(leg0, '{piece(f1, head1, 40, 1'b1)}));
+
+      // leg 1 lag cycles behind leg 0 on both frames
+      push_idle(leg1, lag);
+      void'(push_burst(leg1, '{whole(f0)}));
+      push_idle(leg1, move_gap + 5);
+      void'(push_burst(leg1, '{piece(f1, 0, head1, 1'b0), whole(g), piece(f1, head1, 40, 1'b1)}));
+    endfunction
+
+    // one frame of a port alone, a first fragment and then count fragments of size bytes, after delay idle cycles
+    function int fragmented_frame(int port, int index, int seq, int first, int size, int count, int delay);
+      gem_piece_t pieces[$];
+      int id;
+      id = new_frame(port / 2, index, first + count * size, 1'b1, 1'b0, seq);
+      pieces.push_back(piece(id, 0, first, count == 0));
+      for (int n = 0; n < count; n++) pieces.push_back(piece(id, first + n * size, size, n == count - 1));
+      push_idle(port, delay);
+      void'(push_burst(port, pieces));
+      return id;
     endfunction
 
     // bch syndrome of an error pattern; header bit j (1 to 39) weighs x^(j-1), bit 0 is the parity bit

@@ -1,4 +1,4 @@
-"""Bench runs of the functional ECO, judged against the pending list.
+"""Bench runs, judged against the pending list.
 
 Reads the lines that tb/run.sh prints (NAME: LAST LINE (SECONDS s)) and
 judges each run under PREFIX + NAME, with the commas and equals signs of a
@@ -20,22 +20,22 @@ def main():
     parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
     try:
-        gate = Gate(args.pending, prefix="eco runs: ")
+        gate = Gate(args.pending, prefix="bench runs: ")
     except Unreadable as error:
-        print(f"eco runs: FAIL {error}")
+        print(f"bench runs: FAIL {error}")
         return 2
     try:
         with open(args.results) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
-        print(f"eco runs: FAIL cannot read {args.results}: {error.strerror}")
+        print(f"bench runs: FAIL cannot read {args.results}: {error.strerror}")
         return 2
 
     seen = {}
     for line in lines:
         match = re.fullmatch(r"(\S+): (.*) \(([0-9.]+) s\)", line.strip())
         if not match:
-            print(f"eco runs: FAIL unparsed line in {args.results}: {line}")
+            print(f"bench runs: FAIL unparsed line in {args.results}: {line}")
             return 2
         seen[match.group(1)] = match.group(2)
     for run in args.runs:
