@@ -62,13 +62,13 @@ check-directed-runs:
 	  > build/ci/directed_runs.txt || true; cat build/ci/directed_runs.txt
 	python3 flow/bench_runs.py --results build/ci/directed_runs.txt --runs $(DIRECTED_RUNS) --prefix run_ --pending tb/pending
 
-# the directed runs on the RTL of release 1.1 (tag v1.1), a record only:
+# the directed runs on the RTL of release 1.1 (commit be34331), a record only:
 # every one of them is expected to fail there
-RELEASE_TAG ?= v1.1
+RELEASE_COMMIT ?= be34331
 .PHONY: directed-runs-release
 directed-runs-release:
 	rm -rf build/release_rtl && mkdir -p build/release_rtl
-	git archive $(RELEASE_TAG) rtl | tar -x -C build/release_rtl
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C build/release_rtl
 	BENCH_OUT=build/directed_release BENCH_RTL=build/release_rtl BENCH_ARGS=+verilator+error+limit+100000 \
 	  tb/run.sh $(DIRECTED_RUNS) > build/directed_release.txt || true; cat build/directed_release.txt
 
