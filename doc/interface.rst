@@ -60,7 +60,7 @@ Top-level ports
    * - ``framer_los[15:0]``, ``framer_lof[15:0]``
      - in
      - line
-     - Loss of signal and loss of frame, levels. Either one high is a fault on that port.
+     - Loss of signal and loss of frame, levels. Either one high is a fault on that port. Each rise makes a fault word, so a level that rises again within a few cycles can overflow the port's skid FIFO (``INGRESS_OVERFLOW``).
    * - ``pbm_valid``
      - out
      - line
@@ -201,7 +201,8 @@ The history, open frames and their release rules after faults, aborts and
 timeouts are given in the specification. The outcomes that the testbench must
 check are: no frame delivered twice, frames of one stream in sequence order
 (except after a leg's hold is lifted by the other leg's fault or the recovery
-timeout, as the recovery chapter gives),
+timeout, and where a leg loses a copy without a fault, as the recovery chapter
+gives),
 every frame delivered without ``pbm_abort`` equal to a copy that the framers
 sent with a good FCS, and no good frame lost while one good copy reaches the
 block within the specification's leg offset, except in the cases that the
@@ -240,7 +241,7 @@ Partition ports
      - Port-ID window base of local port p in bits 12p+11:12p. Static while traffic runs.
    * - ``sweep_busy``
      - out
-     - High from reset until the context sweep ends. No port takes bytes meanwhile.
+     - High from reset until the context sweep ends. No port takes bytes meanwhile. It falls one cycle after the ports start to take bytes.
    * - ``event_hec_corrected[3:0]``
      - out
      - One-cycle strobe per port: a header was corrected.
@@ -255,10 +256,10 @@ Partition ports
      - A frame ended with a bad FCS.
    * - ``event_truncated[3:0]``
      - out
-     - A burst ended inside a GEM frame, or a fault cut one.
+     - A burst ended inside a GEM frame, or a fault cut one. A burst that ends inside a GEM header, or inside a GEM frame that the window check discards, also strobes it.
    * - ``event_overflow[3:0]``
      - out
-     - A skid FIFO was full when a word arrived, one strobe for each word lost. Never expected in operation.
+     - A skid FIFO was full when a word arrived, one strobe for each word lost.
    * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - 
      - As at the top.
@@ -316,7 +317,7 @@ The field positions are in ``rtl/ure_pkg.sv``.
      - The port had LOS or LOF, or its skid FIFO overflowed. Every open copy on the port is closed. No lanes. A fragment cut by the fault is closed on this word (frag_end and error, with its index).
    * - error
      - 52
-     - With frag_end, the fragment was cut (burst end or fault inside a GEM frame, or 16,384 bytes reached, on the word holding byte 16,383). The frame is bad, and the rest of its fragments are dropped in the partition up to the one that ends the user frame.
+     - With frag_end, the fragment was cut (burst end or fault inside a GEM frame, or 16,384 bytes reached, on the word holding byte 16,383). The frame is bad, and the rest of its fragments are dropped in the partition up to the one that ends the user frame. After a fault the port's contexts read as idle, so the rest of a frame cut by a fault arrives as a new frame, whose FCS is bad.
    * - partner_crc
      - 84:53
      - With frag_start, the running CRC register saved in the partner port's context for the same index.
@@ -376,7 +377,7 @@ no effect.
    * - 0x014
      - UNTAGGED
      - RW
-     - [7:0] pass untagged frames of the pair. [15:8] the leg they are taken from. Reset 0 (discard).
+     - [7:0] pass untagged frames of the pair. [15:8] the leg they are taken from. Reset 0 (discard). In a Type-B pair only the active leg's untagged frames pass. The inactive leg's words are discarded and not counted in ``UNTAGGED_DISCARDED``.
    * - 0x018
      - AGE_TICK
      - RW

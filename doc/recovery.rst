@@ -252,6 +252,13 @@ history hole (for example 103, 100, 101, 102). The holds keep sequence order whi
 no hold has been lifted by a fault or by the two-hold rule. After a lift, a hole
 may still be filled out of order, as IEEE 802.1CB vector recovery does.
 
+A copy that a leg loses without a fault, for example in a burst dropped after an
+uncorrectable header, sets no hold, because the engine never sees it. When the
+other leg runs behind, the leading leg's next frame (R+2) is delivered, and the
+lagging leg's copy of the lost frame, which is R-1 and unmarked, is then new and
+delivered after it (for example sequence 1259 after 1260), as IEEE 802.1CB
+vector recovery also takes it.
+
 For example, the bench's backpressure run cuts two frames of one stream in the
 output path during a long ``pbm_ready`` stall. Under the earlier rule each cut
 held its source leg, both legs ended up held with R+1 gone on both, and every

@@ -372,9 +372,16 @@ same number of stages, and while ``frag_ready`` is high no stage stalls.
 
 The history read takes 2 cycles for all words, even though the entry is read at
 the fragment start. A continuation that starts at frame offset 20 completes the
-sequence in its first word, and the decision must then wait for the read. Under
-contention the round robin can add 3 cycles, which the latency figure does not
-count. The latency run of the testbench prints ``FIGURE max_latency_cycles``,
+sequence in its first word, and the decision must then wait for the read.
+
+Contention in the partition's select stage is not counted in the figure. The
+round robin serves the three other ports before a port's next word, and a port
+granted in either of the two previous cycles waits, so a port's words leave at
+most once in three cycles. A word that finds an earlier word of its own port
+waiting behind words of the three other ports (fragment ends and short words on
+all four ports, ``frag_ready`` high) leaves up to 6 cycles later than without
+contention, 16 cycles from its last byte's presentation to ``frag_*`` against
+10. The latency run of the testbench prints ``FIGURE max_latency_cycles``,
 which must be at most 44.
 
 Type-C schedule offset
@@ -830,7 +837,8 @@ synchronizer alone.
      - Clears the AHB slave's control state and the fabric side of the
        handshake. The configuration and counters stay. A write in flight takes
        effect whole or not at all. ``irq`` is low during the reset and follows
-       ``IRQ_STATUS`` again two ``clk_fabric`` cycles after it.
+       ``IRQ_STATUS`` again from the fourth rising edge of ``clk_fabric`` after
+       ``rst_fabric_n`` rises.
 
 The minimum lengths in :doc:`interface` (16 ``clk_line`` cycles and 4
 ``clk_fabric`` cycles, with the clocks running) cover the handshake between the
