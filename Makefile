@@ -114,7 +114,7 @@ FLOORPLAN_ITEMS := outline die_area aspect macro_count macro_fixed macro_orienta
 LEVEL_KEYS = $(foreach stage,synth floorplan place place_setup cts grt route eco final abstract,$(1)_$(stage)) \
   $(foreach item,$(FLOORPLAN_ITEMS),floorplan_$(item)_$(1))
 PENDING_KEYS = ure_partition:* ure_top:* ure_*:* early/ure_*:* $(call LEVEL_KEYS,ure_partition) $(call LEVEL_KEYS,ure_top) \
-  $(foreach check,$(PROJECT_CHECKS),$(firstword $(subst :, ,$(check)))) run_*
+  $(foreach check,$(PROJECT_CHECKS),$(firstword $(subst :, ,$(check)))) run_* layout_*
 .PHONY: pending-keys
 pending-keys:
 	python3 flow/pending.py --pending tb/pending --known $(foreach key,$(PENDING_KEYS),'$(key)')

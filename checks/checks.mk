@@ -87,7 +87,7 @@ clock-figures:
 # utilization, hold buffers, die, aspect and channels
 .PHONY: check-layout
 check-layout:
-	python3 checks/layout_targets.py --lef $(CHECK_LEFS) $(PARTITION_LEF) \
+	python3 checks/layout_targets.py --lef $(CHECK_LEFS) $(PARTITION_LEF) --pending tb/pending \
 	  --level ure_partition $(call FINAL_DEF,ure_partition) flow/ure_partition.mk \
 	  --level ure_top $(call FINAL_DEF,ure_top) flow/ure_top.mk
 
@@ -177,17 +177,21 @@ check-cases:
 	python3 checks/flat_timing.py --router "$(PNR_CMD)" --modes func --corners slow \
 	  --top build/checks/cases/absent --partition build/checks/cases/absent --out $(CHECKS)/cases/flat_absent; \
 	  test $$? -eq 2
-	@echo "layout targets: a die too large, wide channels, hold buffers over the limit"
+	@echo "layout targets: a die too large (listed), wide channels, hold buffers over the limit, an unreadable layout"
 	python3 checks/layout_targets.py --lef $(CHECK_LEFS) tests/cases/layout/ure_partition.lef \
+	  --pending tests/cases/layout/pending_die \
 	  --level ure_top tests/cases/layout/bad_top.def flow/ure_top.mk > $(CHECKS)/cases/layout.txt; \
 	  status=$$?; cat $(CHECKS)/cases/layout.txt; test $$status -eq 1
-	grep -q "FAIL ure_top die area" $(CHECKS)/cases/layout.txt
-	grep -q "FAIL ure_top aspect" $(CHECKS)/cases/layout.txt
-	grep -q "FAIL ure_top channel" $(CHECKS)/cases/layout.txt
-	grep -q "FAIL ure_top hold buffer area" $(CHECKS)/cases/layout.txt
-	grep -q "FAIL ure_top utilization" $(CHECKS)/cases/layout.txt
+	grep -q "pending ure_top die area: .* (layout_die_area_ure_top)" $(CHECKS)/cases/layout.txt
+	grep -q "FAIL ure_top aspect: .* (layout_aspect_ure_top)" $(CHECKS)/cases/layout.txt
+	grep -q "FAIL ure_top channel .* (layout_channel_1_ure_top)" $(CHECKS)/cases/layout.txt
+	grep -q "FAIL ure_top hold buffer area: .* (layout_hold_buffer_area_ure_top)" $(CHECKS)/cases/layout.txt
+	grep -q "FAIL ure_top utilization: .* (layout_utilization_ure_top)" $(CHECKS)/cases/layout.txt
 	python3 checks/layout_targets.py --lef $(CHECK_LEFS) tests/cases/layout/ure_partition.lef \
-	  --level ure_top tests/cases/layout/truncated_top.def flow/ure_top.mk; test $$? -eq 2
+	  --pending tests/cases/layout/pending_input \
+	  --level ure_top tests/cases/layout/truncated_top.def flow/ure_top.mk > $(CHECKS)/cases/layout_input.txt; \
+	  status=$$?; cat $(CHECKS)/cases/layout_input.txt; test $$status -eq 2
+	grep -q "FAIL not judged ure_top input: .* (layout_input_ure_top)" $(CHECKS)/cases/layout_input.txt
 	@echo "TopMetal2: wide lines 3 um apart"
 	$(KLAYOUT_PYTHON) tests/cases/topmetal2/make_cases.py $(CHECKS)/cases/topmetal2
 	$(KLAYOUT_PYTHON) checks/topmetal2_spacing.py $(CHECKS)/cases/topmetal2/clear.gds

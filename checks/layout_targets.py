@@ -1,14 +1,21 @@
 #!/usr/bin/env python3
 """Hold the final layouts to the specification's floorplan and area targets.
 
-Reads each level's final DEF with the LEF views. Exits 1 when a target is
-missed and 2 when an input can't be read.
+Reads each level's final DEF with the LEF views and judges every target
+under its own key against the pending list (layout_ITEM_LEVEL, such as
+layout_die_area_ure_top). Exits 1 when a target is missed and not listed,
+and 2 when an input can't be read, which fails under layout_input_LEVEL
+whatever the list holds.
 """
 
 import argparse
+import os
 import re
 import sys
 import tomllib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from pending import Gate, Unreadable as PendingUnreadable  # noqa: E402
 
 # The kit's SRAMs carry every signal pin on one long edge: south in R0 and
 # MY, north when mirrored about the x axis.
@@ -123,13 +130,13 @@ def overlap_area(a, b):
 
 
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, gate):
         self.level = level
-        self.failures = 0
+        self.gate = gate
 
-    def result(self, ok, what, detail):
-        self.failures += 0 if ok else 1
-        print(f"{'PASS' if ok else 'FAIL'} {self.level} {what}: {detail}")
+    def result(self, ok, what, detail, item=None):
+        key = f"layout_{item or what.replace(' ', '_')}_{self.level}"
+        self.gate.add(key, ok, detail, label=f"{self.level} {what}")
 
 
 def check_level(level, layout, masters, site_height, settings, targets, report):
@@ -208,11 +215,11 @@ def check_level(level, layout, masters, site_height, settings, targets, report):
     if len(boxes) != 4:
         raise Unreadable(f"the top holds {len(boxes)} partitions, not 4")
     boxes.sort(key=lambda entry: entry[0][1])
-    for (lower, lower_name), (upper, upper_name) in zip(boxes, boxes[1:]):
+    for index, ((lower, lower_name), (upper, upper_name)) in enumerate(zip(boxes, boxes[1:]), 1):
         gap = upper[1] - lower[3]
         side_by_side = min(lower[2], upper[2]) - max(lower[0], upper[0])
         report.result(0 < gap <= targets["channel_um"] and side_by_side > 0, f"channel {lower_name} to {upper_name}",
-                      f"{gap:.2f} um, limit {targets['channel_um']:.0f} um")
+                      f"{gap:.2f} um, limit {targets['channel_um']:.0f} um", item=f"channel_{index}")
 
 
 def main():
@@ -221,10 +228,15 @@ def main():
                         help="a level, its final DEF and its flow settings")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, SRAM and partition LEF files")
     parser.add_argument("--targets", default="checks/targets.toml")
+    parser.add_argument("--pending", default="tb/pending")
     args = parser.parse_args()
 
-    failures = 0
     unreadable = 0
+    try:
+        gate = Gate(args.pending)
+    except PendingUnreadable as error:
+        print(f"FAIL input: {error}")
+        return 2
     try:
         targets = tomllib.loads(read_text(args.targets))["floorplan"]
         masters, site_height = read_lef(args.lef)
@@ -232,16 +244,17 @@ def main():
         print(f"FAIL input: {error}")
         return 2
     for level, def_file, settings_file in args.level:
-        report = Report(level)
+        report = Report(level, gate)
         try:
             layout = read_def(def_file)
             settings = read_settings(settings_file)
             check_level(level, layout, masters, site_height, settings, targets, report)
         except (Unreadable, KeyError) as error:
-            print(f"FAIL {level} input: {error}")
+            # never coverable by a row: no cover key is given
+            gate.add(f"layout_input_{level}", None, str(error), label=f"{level} input")
             unreadable += 1
-        failures += report.failures
-    print(f"layout targets: {failures} missed, {unreadable} levels unreadable")
+    failures = gate.judge()
+    print(f"layout targets: {failures} failed, {gate.open} pending, {unreadable} levels unreadable")
     return 2 if unreadable else 1 if failures else 0
 
 

@@ -33,7 +33,12 @@ be read, so a check that can't run never passes.
      - ``checks/layout_targets.py``
      - Utilization of each level, hold-buffer area under 2% of cell area, die
        area at most 7 mm², aspect near 1.4:1, channels between partitions at
-       most 30 um
+       most 30 um. Each target is judged against ``tb/pending`` under its own
+       key (``layout_utilization_LEVEL``, ``layout_hold_buffer_area_LEVEL``,
+       ``layout_die_area_ure_top``, ``layout_aspect_ure_top``,
+       ``layout_channel_N_ure_top``), so a listed miss hides no other. A
+       layout that cannot be read fails under ``layout_input_LEVEL`` even
+       where a row names that key
    * - ``check-topmetal2``
      - ``checks/topmetal2_spacing.py``
      - 5 um between TopMetal2 lines where one is wider than 5 um and they run
@@ -47,18 +52,11 @@ be read, so a check that can't run never passes.
      - The last netlist of the flow equal to the RTL, through a synthesis of
        the same RTL
    * - ``check-bench-runs``
-     - ``tb/run.sh``
-     - The top bench's workload run with seeds 2 to 8 and its source_move
-       run, beyond sign-off's list of twelve runs. On the engine before
-       commit 1a6b530 seeds 2, 6 and 8 failed
-       (``runs/workload_untagged_duplicate.rst``). The source_move run moves
-       a frame's source to leg 1 for its tail while leg 0 brings the stream's
-       next frame (design review, case A1). It fails on commit 28fd383, where
-       the next frame starts east before the frame's last word, and is listed
-       in ``tb/pending`` (testbench notes, Source moves). The runs that once
-       stood beside the twelve (``short_frames``, ``fault_restart``,
-       ``closing_pass``, ``packer_ends``) are parts of the faults,
-       backpressure and recovery runs (testbench notes, Runs in parts)
+     - ``tb/run.sh``, ``flow/bench_runs.py``
+     - The top bench's workload run with seeds 2 to 8, its source_move run
+       and the directed runs (testbench notes, Runs), beyond sign-off's list
+       of twelve runs. Each run is judged against ``tb/pending`` under
+       ``run_NAME``. CI runs the directed runs alone (``make ci-runs``)
    * - ``scan-shift-partition``, ``scan-shift-top``
      - ``flow/scan_shift.py``
      - A pattern shifted through every scan chain of each level's final
