@@ -14,6 +14,7 @@ module ure_part_check (
   input  logic        word_cut,
   input  logic        word_fault,
   input  logic        word_frame_last,
+  input  logic [3:0]  port_enable,
 
   // context of the word in the first cycle
   input  logic [7:0]  context_index,
@@ -423,25 +424,33 @@ module ure_part_check (
   assign fault_valid = second_valid & second_fault;
   assign fault_port = second_port;
 
+  // fragment cut after its header in a frame that the top has not seen
+  logic unseen;
+
+  assign unseen = second_new_frame & (second_bytes == 3'd0);
+
   // descriptor
+  // A disabled port's fault word only ends its contexts. The top sees none and
+  // ends the port's open frames at its age limit.
   always_comb begin
-    out_valid = second_valid & (second_fault | (~suppress & ((second_bytes != 3'd0) | second_cut)));
+    out_valid = second_valid & ((second_fault & port_enable[second_port])
+                                | (~suppress & ~unseen & ((second_bytes != 3'd0) | second_cut)));
     out_data = second_data;
     out_desc = '0;
     out_desc[DESC_PORT_LSB +: 2] = second_port;
     out_desc[DESC_INDEX_LSB +: 8] = second_index;
     out_desc[DESC_LANES_LSB +: 4] = second_lanes;
     out_desc[DESC_OFFSET_LSB +: 14] = offset;
-    out_desc[DESC_FRAME_START] = second_new_frame & second_frag_first;
+    out_desc[DESC_FRAME_START] = second_new_frame & ~unseen;
     out_desc[DESC_FRAME_END] = frame_end;
-    out_desc[DESC_FRAG_START] = second_frag_first;
-    out_desc[DESC_FRAG_END] = ~suppress & (frag_end | oversize);
+    out_desc[DESC_FRAG_START] = second_frag_first & ~second_fault;
+    out_desc[DESC_FRAG_END] = ~suppress & ~unseen & (frag_end | oversize);
     out_desc[DESC_SEQ_LSB +: 16] = sequence_number;
     out_desc[DESC_SEQ_VALID] = sequence_valid;
     out_desc[DESC_UNTAGGED] = untagged;
     out_desc[DESC_FCS_GOOD] = frame_end & fcs_good;
     out_desc[DESC_FAULT] = second_fault;
-    out_desc[DESC_ERROR] = ~suppress & (second_cut | oversize);
+    out_desc[DESC_ERROR] = ~suppress & ~unseen & (second_cut | oversize);
     out_desc[DESC_PARTNER_CRC_LSB +: 32] = second_partner_crc;
     out_desc[DESC_PARTNER_COUNT_LSB +: 14] = second_partner_count;
     out_desc[DESC_PARTNER_VALID] = second_partner_valid;

@@ -7,6 +7,7 @@ module ure_part_context (
   input  logic        word_valid,
   input  logic [1:0]  word_port,
   input  logic        word_frag_first,
+  input  logic        word_fault,
   input  logic [11:0] word_port_id,
   input  logic [47:0] window_base,
 
@@ -296,9 +297,10 @@ module ure_part_context (
   logic [3:0] scrub_advance;
   logic [3:0] generation_touch;
 
+  // a fault word reads the entry of the fragment that it cuts and writes none
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      generation_touch[port] = (word_valid & word_frag_first & (word_port == 2'(port)))
+      generation_touch[port] = (word_valid & word_frag_first & ~word_fault & (word_port == 2'(port)))
                              | (post_valid & (post_port == 2'(port)));
     end
   end

@@ -256,9 +256,13 @@ module ure_part_header (
     hec_corrected = 1'b0;
     hec_uncorrectable = 1'b0;
 
+    // A fragment cut after its header and before its first payload byte is
+    // also marked first, so that the context stage finds its frame by the
+    // Port-ID. A burst mark then sends a word without payload.
     if (second_fault) begin
       truncated = (next_mode == PAYLOAD) | ((next_mode == HEADER) & (next_count != 3'd0));
-      cut = (next_mode == PAYLOAD) & next_started;
+      cut = next_mode == PAYLOAD;
+      frag_first = (next_mode == PAYLOAD) & ~next_started;
       next_mode = HUNT;
       next_count = 3'd0;
       next_started = 1'b0;
@@ -269,7 +273,8 @@ module ure_part_header (
           if (second_start[lane]) begin
             if (next_mode == PAYLOAD) begin
               truncated = 1'b1;
-              cut = cut | next_started;
+              cut = 1'b1;
+              frag_first = frag_first | ~next_started;
             end
             if (next_mode == HEADER && next_count != 3'd0) begin
               truncated = 1'b1;
@@ -320,7 +325,8 @@ module ure_part_header (
           if (second_end[lane]) begin
             if (next_mode == PAYLOAD) begin
               truncated = 1'b1;
-              cut = cut | next_started;
+              cut = 1'b1;
+              frag_first = frag_first | ~next_started;
             end
             if (next_mode == HEADER && next_count != 3'd0) begin
               truncated = 1'b1;

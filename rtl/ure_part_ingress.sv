@@ -44,8 +44,9 @@ module ure_part_ingress (
     end
   end
 
-  // a byte presented during a fault is discarded
-  assign fault = (los_q | lof_q) & port_enable & ingress_open;
+  // A byte presented during a fault is discarded. A disabled port acts as
+  // one, so that its contexts end.
+  assign fault = (los_q | lof_q | ~port_enable) & ingress_open;
   assign byte_valid = valid_q & port_enable & ingress_open & ~(los_q | lof_q);
   assign byte_start = start_q;
   assign byte_end = end_q;
