@@ -60,7 +60,6 @@ module ure_engine_recovery #(
   output logic        event_oversize,
   output logic        event_age_expired,
   output logic        event_untagged_discarded,
-  output logic        event_switch,
   output logic        event_leg_fault
 );
 
@@ -126,8 +125,12 @@ module ure_engine_recovery #(
 
   localparam logic [31:0] CRC_SEED = 32'hFFFFFFFF;
 
-  function automatic logic [15:0] open_of(input logic [15:0] recovery, input logic [4:0] delta);
-    return delta[4] ? (recovery - {12'd0, delta[3:0]}) : (recovery + {12'd0, delta[3:0]});
+  // offset 16 is a jump, whose distance from R stands in the history field until the frame ends
+  function automatic logic [15:0] open_of(input entry_t entry);
+    if (entry.delta == 5'd16) begin
+      return entry.recovery + {1'b0, entry.history};
+    end
+    return entry.delta[4] ? (entry.recovery - {12'd0, entry.delta[3:0]}) : (entry.recovery + {12'd0, entry.delta[3:0]});
   endfunction
 
   // commit of the open sequence into the history
@@ -135,9 +138,9 @@ module ure_engine_recovery #(
     entry_t result;
     logic [14:0] widened;
     result = entry;
-    if (!entry.valid) begin
+    if (!entry.valid || (entry.delta == 5'd16)) begin
       result.valid = 1'b1;
-      result.recovery = open_of(entry.recovery, entry.delta);
+      result.recovery = open_of(entry);
       result.history = '0;
     end else if (entry.delta[4]) begin
       result.history[entry.delta[3:0] - 4'd1] = 1'b1;
@@ -145,7 +148,7 @@ module ure_engine_recovery #(
       // the old R becomes R-delta, and each mark moves by delta
       widened = 15'({entry.history, 1'b1} << (entry.delta[3:0] - 4'd1));
       result.history = widened;
-      result.recovery = open_of(entry.recovery, entry.delta);
+      result.recovery = open_of(entry);
     end
     result.delta = 5'd0;
     result.count = '0;
@@ -208,6 +211,18 @@ module ure_engine_recovery #(
       result = release_entry(entry, type_c);
     end else if (entry.copy[leg] == COPY_UNDECIDED) begin
       result.copy[leg] = COPY_DROP;
+    end
+    return result;
+  endfunction
+
+  // a jump that ends without its commit leaves R as it was. Its distance took the place of
+  // the old marks, so every sequence from R-15 to R-1 is then taken as delivered, which can
+  // refuse a late copy but never passes a duplicate
+  function automatic entry_t restore_entry(input entry_t previous, input entry_t entry);
+    entry_t result;
+    result = entry;
+    if ((previous.delta == 5'd16) && (entry.delta == 5'd0) && (entry.history != '0)) begin
+      result.history = '1;
     end
     return result;
   endfunction
@@ -614,29 +629,23 @@ module ure_engine_recovery #(
   logic        forward_recovery;
   logic        forward_marked;
   logic [15:0] forward_ahead;
-  logic        jumped_fresh;
-  logic        jumped_next;
-  logic        jumped_duplicate;
-  logic        jumped_rogue;
-  logic        jumped_recovery;
-  logic        jumped_marked;
-  logic        jumped_in_history;
-  logic [15:0] jumped_ahead;
-  logic [4:0]  jumped_delta;
-  logic        jumped_jump;
   logic        equal_open;
   logic        equal_previous;
+  logic        lookup_jump;
+  logic [15:0] lookup_offset;
 
-  assign lookup_forward_commit = !lookup_entry.valid || !lookup_entry.delta[4];
+  // while a jump is open, other copies are classified as its abort would leave the entry
+  assign lookup_jump = lookup_entry.delta == 5'd16;
+  assign lookup_offset = lookup_jump ? {1'b0, lookup_entry.history} : {12'd0, lookup_entry.delta[3:0]};
+  assign lookup_forward_commit = !lookup_entry.valid || !lookup_entry.delta[4] || lookup_jump;
   assign equal_previous = stage2.sequence_number == stage3.sequence_number;
-  assign equal_open = view_ahead == (lookup_entry.delta[4] ? (16'd0 - {12'd0, lookup_entry.delta[3:0]})
-                                                          : {12'd0, lookup_entry.delta[3:0]});
+  assign equal_open = view_ahead == ((lookup_entry.delta[4] && !lookup_jump) ? (16'd0 - lookup_offset) : lookup_offset);
 
   ure_engine_sequence u_view (
     .valid           (lookup_entry.valid),
     .recovery        (lookup_entry.recovery),
-    .step            (5'd0),
-    .history         (lookup_entry.history),
+    .step            (16'd0),
+    .history         (lookup_entry.history | {15{lookup_jump}}),
     .sequence_number (stage2.sequence_number),
     .is_fresh        (view_fresh),
     .is_next         (view_next),
@@ -655,7 +664,7 @@ module ure_engine_recovery #(
   ure_engine_sequence u_view_forward (
     .valid           (1'b1),
     .recovery        (lookup_entry.recovery),
-    .step            ({1'b0, lookup_entry.delta[3:0]}),
+    .step            (lookup_offset),
     .history         (15'd0),
     .sequence_number (stage2.sequence_number),
     .is_fresh        (forward_fresh),
@@ -668,24 +677,6 @@ module ure_engine_recovery #(
     .difference      (forward_ahead),
     .delta           (forward_delta),
     .jump            (forward_jump)
-  );
-
-  ure_engine_sequence u_view_jumped (
-    .valid           (1'b1),
-    .recovery        (stage3.sequence_number),
-    .step            (5'b10001),
-    .history         (15'd0),
-    .sequence_number (stage2.sequence_number),
-    .is_fresh        (jumped_fresh),
-    .is_next         (jumped_next),
-    .is_duplicate    (jumped_duplicate),
-    .is_rogue        (jumped_rogue),
-    .is_recovery     (jumped_recovery),
-    .is_marked       (jumped_marked),
-    .in_history      (jumped_in_history),
-    .difference      (jumped_ahead),
-    .delta           (jumped_delta),
-    .jump            (jumped_jump)
   );
 
   logic       committed_fresh;
@@ -855,9 +846,6 @@ module ure_engine_recovery #(
   logic       stage3_committed_rogue;
   logic [4:0] stage3_committed_delta;
   logic       stage3_committed_jump;
-  logic       stage3_jumped_fresh;
-  logic       stage3_jumped_duplicate;
-  logic       stage3_jumped_rogue;
   logic       stage3_open_match;
   logic [3:0] stage3_lanes;
   logic       stage3_covers;
@@ -910,9 +898,6 @@ module ure_engine_recovery #(
     stage3_committed_rogue <= committed_rogue;
     stage3_committed_delta <= committed_delta;
     stage3_committed_jump <= committed_jump;
-    stage3_jumped_fresh <= jumped_fresh;
-    stage3_jumped_duplicate <= jumped_duplicate;
-    stage3_jumped_rogue <= jumped_rogue;
     // the view that the update in this cycle leaves, picked as it is decided
     stage3_open_match <= (lookup_follows && opened) ? equal_previous : equal_open;
     stage3_lanes <= lanes_picked;
@@ -955,7 +940,6 @@ module ure_engine_recovery #(
 
   // what the previous update did to the same line
   logic last_commit;
-  logic last_jump;
   logic last_count;
   logic last_pass;
 
@@ -982,7 +966,7 @@ module ure_engine_recovery #(
       seq_next = 1'b0;
       seq_duplicate = 1'b0;
       seq_rogue = 1'b0;
-      seq_delta = 5'd1;
+      seq_delta = 5'd16;
       seq_jump = 1'b1;
     end else if (stage3_follows && last_commit) begin
       seq_fresh = stage3_committed_fresh;
@@ -991,11 +975,6 @@ module ure_engine_recovery #(
       seq_rogue = stage3_committed_rogue;
       seq_delta = stage3_committed_delta;
       seq_jump = stage3_committed_jump;
-    end else if (stage3_follows && last_jump) begin
-      // the frame is open, so only the outcome of a refused copy matters
-      seq_fresh = stage3_jumped_fresh;
-      seq_duplicate = stage3_jumped_duplicate;
-      seq_rogue = stage3_jumped_rogue;
     end
     seq_open_match = stage3_open_match;
     new_lanes = stage3_lanes;
@@ -1037,11 +1016,14 @@ module ure_engine_recovery #(
 
   logic [2:0]  word_bytes;
   logic [14:0] word_end;
-  logic [15:0] seq_base;
+  logic [15:0] jump_recovery;
+  logic [14:0] jump_distance;
 
   assign word_bytes = 3'(stage3.lanes[0]) + 3'(stage3.lanes[1]) + 3'(stage3.lanes[2]) + 3'(stage3.lanes[3]);
   assign word_end = {1'b0, stage3.offset} + {12'd0, word_bytes};
-  assign seq_base = stage3.sequence_number - (resolved.valid ? 16'd15 : 16'd1);
+  // a jump leaves R in place for an abort to find; an entry that is not valid takes S as R
+  assign jump_recovery = resolved.valid ? resolved.recovery : stage3.sequence_number;
+  assign jump_distance = 15'(stage3.sequence_number - jump_recovery);
 
   // delivered-byte CRC; a head uses the same unit over all its lanes. The partner context
   // seeds the slot's CRC when the copy starts a fragment or joins, while the source is idle
@@ -1226,8 +1208,9 @@ module ure_engine_recovery #(
             slot_deciding_next = 1'b0;
             out_valid = 1'b1;
             out_flush = stage3.frag_end;
+            // a copy cut on this word has nothing more to give, so it neither joins nor opens
             if (is_open && seq_open_match) begin
-              updated.copy[work_leg] = COPY_MEMBER;
+              updated.copy[work_leg] = stage3.error ? COPY_NONE : COPY_MEMBER;
               out_drop = 1'b1;
               if (other_member) begin
                 crc_valid_next = slot_crc_valid[other_port];
@@ -1236,12 +1219,12 @@ module ure_engine_recovery #(
                 crc_valid_next = join_seed;
                 crc_next = partner_crc[work_pair];
               end
-            end else if (!is_open && seq_new) begin
+            end else if (!is_open && seq_new && !stage3.error) begin
               opened = 1'b1;
               updated.delta = seq_delta;
               if (seq_jump) begin
-                updated.recovery = seq_base;
-                updated.history = '0;
+                updated.recovery = jump_recovery;
+                updated.history = jump_distance;
               end
               updated.count = word_end[13:0];
               updated.source = work_leg;
@@ -1267,10 +1250,11 @@ module ure_engine_recovery #(
             if (untagged_allowed) begin
               out_commit = 1'b1;
               out_lanes = stage3.lanes;
+              out_start = stage3.frame_start;
               updated.copy[work_leg] = COPY_UNDECIDED;
-              if (stage3.frame_end) begin
+              if (stage3.frame_end || stage3.error) begin
                 out_end = 1'b1;
-                out_abort = !stage3.fcs_good;
+                out_abort = !stage3.fcs_good || stage3.error;
                 updated.copy[work_leg] = COPY_NONE;
               end
             end else begin
@@ -1312,7 +1296,7 @@ module ure_engine_recovery #(
             if (is_open && seq_open_match) begin
               out_end = 1'b1;
               out_abort = 1'b1;
-              updated.copy[work_leg] = COPY_MEMBER;
+              updated.copy[work_leg] = stage3.error ? COPY_NONE : COPY_MEMBER;
               if (other_member) begin
                 crc_valid_next = slot_crc_valid[other_port];
                 crc_next = slot_crc[other_port];
@@ -1320,12 +1304,12 @@ module ure_engine_recovery #(
                 crc_valid_next = join_seed;
                 crc_next = partner_crc[work_pair];
               end
-            end else if (!is_open && seq_new) begin
+            end else if (!is_open && seq_new && !stage3.error) begin
               opened = 1'b1;
               updated.delta = seq_delta;
               if (seq_jump) begin
-                updated.recovery = seq_base;
-                updated.history = '0;
+                updated.recovery = jump_recovery;
+                updated.history = jump_distance;
               end
               updated.count = word_end[13:0];
               updated.source = work_leg;
@@ -1344,7 +1328,7 @@ module ure_engine_recovery #(
               end
               updated.copy[work_leg] = COPY_DROP;
             end
-            if (stage3.frame_end && (updated.copy[work_leg] == COPY_DROP)) begin
+            if ((stage3.frame_end || stage3.error) && (updated.copy[work_leg] == COPY_DROP)) begin
               updated.copy[work_leg] = COPY_NONE;
             end
           end else if (stage3.untagged && !untagged_allowed) begin
@@ -1518,19 +1502,21 @@ module ure_engine_recovery #(
     end
   end
 
-  assign updated_line = verdict_bad ? ended_after : updated_after;
+  assign updated_line = restore_entry(current, verdict_bad ? ended_after : updated_after);
 
   // line, slot and partner updates; a fragment start in the lookup stage takes its slot
   // and line ahead of the update stage's release
   logic lookup_takes_slot;
   logic [1:0] task_write_line;
   entry_t [1:0] fill_entry;
+  entry_t       task_written;
 
   assign task_write_line = task_hit ? task_line : task_free_line;
+  assign task_written = restore_entry(task_current, task_updated);
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      fill_entry[pair] = (task_line_write && (task2.pair == pair[0])) ? task_updated : entry_t'(read_data[pair]);
+      fill_entry[pair] = (task_line_write && (task2.pair == pair[0])) ? task_written : entry_t'(read_data[pair]);
     end
   end
 
@@ -1549,7 +1535,6 @@ module ure_engine_recovery #(
       partner_valid <= '0;
       partner_leg <= '0;
       last_commit <= 1'b0;
-      last_jump <= 1'b0;
       last_count <= 1'b0;
       last_pass <= 1'b0;
     end else begin
@@ -1582,7 +1567,6 @@ module ure_engine_recovery #(
       end
 
       last_commit <= ending && verdict_good;
-      last_jump <= opened && seq_jump && resolved.valid;
       last_count <= opened || passing;
       last_pass <= close_inline;
 
@@ -2208,7 +2192,6 @@ module ure_engine_recovery #(
       event_oversize <= 1'b0;
       event_age_expired <= 1'b0;
       event_untagged_discarded <= 1'b0;
-      event_switch <= 1'b0;
       event_leg_fault <= 1'b0;
     end else begin
       if (task_commit && task_output) begin
@@ -2243,14 +2226,11 @@ module ure_engine_recovery #(
       event_oversize <= count_oversize;
       event_age_expired <= task_commit && task_aged;
       event_untagged_discarded <= count_untagged;
-      event_switch <= active_leg_write != '0;
       event_leg_fault <= fault_events_pending != '0;
     end
   end
 
   logic unused_inputs;
-  assign unused_inputs = view_in_history ^ forward_recovery ^ forward_marked ^ (^forward_ahead) ^ jumped_next
-                         ^ jumped_recovery ^ jumped_marked ^ jumped_in_history ^ (^jumped_ahead)
-                         ^ (^jumped_delta) ^ jumped_jump;
+  assign unused_inputs = view_in_history ^ forward_recovery ^ forward_marked ^ (^forward_ahead);
 
 endmodule

@@ -321,7 +321,6 @@ module ure_top (
   logic [3:0]   event_oversize;
   logic [3:0]   event_age_expired;
   logic [3:0]   event_untagged_discarded;
-  logic [3:0]   event_switch;
   logic [3:0]   event_engine_leg_fault;
 
   ure_engine_recovery #(
@@ -370,7 +369,6 @@ module ure_top (
     .event_oversize           (event_oversize[0]),
     .event_age_expired        (event_age_expired[0]),
     .event_untagged_discarded (event_untagged_discarded[0]),
-    .event_switch             (event_switch[0]),
     .event_leg_fault          (event_engine_leg_fault[0])
   );
 
@@ -420,7 +418,6 @@ module ure_top (
     .event_oversize           (event_oversize[1]),
     .event_age_expired        (event_age_expired[1]),
     .event_untagged_discarded (event_untagged_discarded[1]),
-    .event_switch             (event_switch[1]),
     .event_leg_fault          (event_engine_leg_fault[1])
   );
 
@@ -470,7 +467,6 @@ module ure_top (
     .event_oversize           (event_oversize[2]),
     .event_age_expired        (event_age_expired[2]),
     .event_untagged_discarded (event_untagged_discarded[2]),
-    .event_switch             (event_switch[2]),
     .event_leg_fault          (event_engine_leg_fault[2])
   );
 
@@ -520,7 +516,6 @@ module ure_top (
     .event_oversize           (event_oversize[3]),
     .event_age_expired        (event_age_expired[3]),
     .event_untagged_discarded (event_untagged_discarded[3]),
-    .event_switch             (event_switch[3]),
     .event_leg_fault          (event_engine_leg_fault[3])
   );
 
@@ -669,7 +664,6 @@ module ure_top (
   ure_top_ahb u_ahb (
     .clk             (clk_fabric),
     .rst_n           (fabric_rst_n),
-    .port_rst_n      (rst_fabric_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -740,7 +734,6 @@ module ure_top (
     .event_untagged_discarded (event_untagged_discarded),
     .event_fifo_full_abort    ({event_queue_cut, event_fifo_full_abort}),
     .event_leg_fault          (fault_rise),
-    .event_switch             (event_switch),
     .event_overflow           (event_overflow)
   );
 

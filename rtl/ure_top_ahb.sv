@@ -1,7 +1,6 @@
 module ure_top_ahb (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
 
   // AHB-Lite slave
   input  logic        ahb_hsel,
@@ -37,7 +36,9 @@ module ure_top_ahb (
   } state_t;
 
   state_t state;
+  state_t state_next;
   logic   error;
+  logic   size_error;
 
   // the line domain's response is stable while its acknowledge is high, so
   // it is taken only in the cycle that the synchronized acknowledge shows
@@ -58,11 +59,53 @@ module ure_top_ahb (
     .sync_out ({acknowledge_sync, line_ready_sync})
   );
 
+  logic transfer;
   logic address_phase;
   logic accepting;
 
+  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign accepting = (state == IDLE) || (state == OKAY) || (state == ERROR_LAST);
-  assign address_phase = accepting && ahb_hsel && ahb_htrans[1] && ahb_hready;
+  assign address_phase = accepting && transfer;
+
+  // A transfer seen while rst_n is low waits two edges, the release time of
+  // the reset synchronizer, and the state machine then carries it out. If
+  // rst_n is still low, the transfer came in the reset itself and ends with
+  // OKAY and no effect.
+  logic [1:0] held;
+
+  always_ff @(posedge clk) begin
+    held <= {held[0], transfer} & {2{!rst_n}};
+  end
+
+  // state machine
+  always_comb begin
+    state_next = state;
+    case (state)
+      DATA: begin
+        if (size_error || !line_ready_sync) begin
+          state_next = ERROR_FIRST;
+        end else if (!acknowledge_sync) begin
+          state_next = WAIT_ACK;
+        end
+      end
+      WAIT_ACK: begin
+        if (acknowledge_sync) begin
+          state_next = RESPOND;
+        end else if (!line_ready_sync) begin
+          state_next = ERROR_FIRST;
+        end
+      end
+      RESPOND: begin
+        state_next = error ? ERROR_FIRST : OKAY;
+      end
+      ERROR_FIRST: begin
+        state_next = ERROR_LAST;
+      end
+      default: begin
+        state_next = (address_phase || (held != 2'b00)) ? DATA : IDLE;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,63 +114,53 @@ module ure_top_ahb (
       ahb_hrdata <= 32'd0;
       error <= 1'b0;
     end else begin
-      case (state)
-        DATA: begin
-          if (!line_ready_sync) begin
-            state <= ERROR_FIRST;
-          end else if (!acknowledge_sync) begin
-            request <= 1'b1;
-            state <= WAIT_ACK;
-          end
-        end
-        WAIT_ACK: begin
-          if (acknowledge_sync) begin
-            request <= 1'b0;
-            ahb_hrdata <= response_data;
-            error <= response_error;
-            state <= RESPOND;
-          end else if (!line_ready_sync) begin
-            request <= 1'b0;
-            state <= ERROR_FIRST;
-          end
-        end
-        RESPOND: begin
-          state <= error ? ERROR_FIRST : OKAY;
-        end
-        ERROR_FIRST: begin
-          state <= ERROR_LAST;
-        end
-        default: begin
-          if (address_phase) begin
-            if ((ahb_hsize != 3'b010) || !line_ready_sync) begin
-              state <= ERROR_FIRST;
-            end else begin
-              state <= DATA;
-            end
-          end else begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      state <= state_next;
+      if (state == DATA && state_next == WAIT_ACK) begin
+        request <= 1'b1;
+      end else if (state == WAIT_ACK && state_next != WAIT_ACK) begin
+        request <= 1'b0;
+      end
+      if (state == WAIT_ACK && acknowledge_sync) begin
+        ahb_hrdata <= response_data;
+        error <= response_error;
+      end
     end
   end
 
-  // holding registers stay through a fabric reset, so a request that the
-  // line domain has already seen keeps its address and data
+  // not reset, so that it can hold a transfer of the reset's last two edges;
+  // it stays high through a reset while the bus is idle
   always_ff @(posedge clk) begin
-    if (address_phase) begin
+    if (rst_n) begin
+      ahb_hreadyout <= (state_next == IDLE) || (state_next == OKAY) || (state_next == ERROR_LAST);
+    end else begin
+      ahb_hreadyout <= !transfer && !held[0];
+    end
+  end
+
+  assign ahb_hresp = (state == ERROR_FIRST) || (state == ERROR_LAST);
+
+  // Holding registers are not reset, so that a request that the line domain
+  // has already seen keeps its address and data. A reset drops the request at
+  // once, but the line side can still copy the word for up to three line
+  // cycles, so it is not reloaded in the first three edges of a reset.
+  logic [2:0] reset_delay;
+  logic       load;
+
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[1:0], rst_n};
+  end
+
+  assign load = rst_n ? address_phase : (transfer && (reset_delay == 3'b000));
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       request_address <= ahb_haddr[11:2];
       request_write <= ahb_hwrite;
+      size_error <= ahb_hsize != 3'b010;
     end
     if (state == DATA && request_write) begin
       request_data <= ahb_hwdata;
     end
   end
-
-  // ready while the reset port is low, as the bus expects, but not in the two
-  // cycles of its synchronized release, so that a first address phase waits
-  assign ahb_hreadyout = ((state == IDLE) || (state == OKAY) || (state == ERROR_LAST))
-                         && !(port_rst_n && !rst_n);
-  assign ahb_hresp = (state == ERROR_FIRST) || (state == ERROR_LAST);
 
 endmodule

@@ -53,7 +53,6 @@ module ure_top_regs (
   input  logic [3:0]   event_untagged_discarded,
   input  logic [8:0]   event_fifo_full_abort,
   input  logic [15:0]  event_leg_fault,
-  input  logic [3:0]   event_switch,
   input  logic [15:0]  event_overflow
 );
 
@@ -345,7 +344,7 @@ module ure_top_regs (
       increment[11] <= ones({12'd0, event_untagged_discarded});
       increment[12] <= ones({7'd0, event_fifo_full_abort});
       increment[13] <= ones(event_leg_fault);
-      increment[14] <= ones({12'd0, event_switch});
+      increment[14] <= ones({8'd0, active_leg_write});
       increment[15] <= ones(event_overflow);
     end
   end
