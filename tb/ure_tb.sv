@@ -73,8 +73,50 @@ module ure_tb;
     .scan_out           (scan_out)
   );
 
-  // single slave, so the bus ready is the slave's own
-  assign ahb_hready = ahb_hreadyout;
+  // The bus ready is the slave's own unless a run sets bus_shared. Then it follows the
+  // subordinate whose data phase runs, and another subordinate's outside this slave's.
+  bit bus_shared;
+  logic other_ready;
+  logic slave_data_phase;
+
+  always @(posedge clk_fabric) if (ahb_hready === 1'b1) slave_data_phase <= ahb_hsel;
+
+  assign ahb_hready = (!bus_shared || slave_data_phase) ? ahb_hreadyout : other_ready;
+
+  // Only the first three misses of a kind are errors, and the rest are counted once, so that a
+  // failing run still reaches its end.
+  int kind_misses[string];
+
+  function automatic void trial_check(bit condition, string kind, string message);
+    env.check_count++;
+    if (condition) return;
+    if (!kind_misses.exists(kind)) kind_misses[kind] = 0;
+    kind_misses[kind] = kind_misses[kind] + 1;
+    if (kind_misses[kind] <= 3) env.fail(message);
+  endfunction
+
+  function automatic void trial_summary();
+    foreach (kind_misses[kind]) begin
+      if (kind_misses[kind] > 3) env.fail($sformatf("%0d misses in all: %s", kind_misses[kind], kind));
+    end
+  endfunction
+
+  // hreadyout edges: with hready_watch set, a change between two clk_fabric edges fails,
+  // unless rst_fabric_n is low, whose assertion is asynchronous
+  bit hready_watch;
+  realtime fabric_edge_time;
+  realtime hready_change_time;
+
+  always @(ahb_hreadyout) if (rst_fabric_n !== 1'b0) hready_change_time = $realtime;
+
+  always @(clk_fabric) begin
+    if (hready_watch) begin
+      trial_check(!(hready_change_time > fabric_edge_time && hready_change_time < $realtime), "ahb_hreadyout changed between clk_fabric edges",
+                  $sformatf("ahb_hreadyout changed at %0.3f ns, between the clk_fabric edges at %0.3f and %0.3f ns",
+                            hready_change_time, fabric_edge_time, $realtime));
+    end
+    fabric_edge_time = $realtime;
+  end
 
   // bench state and every untimed helper, kept out of line
   bench_env env = new();
@@ -2968,8 +3010,678 @@ module ure_tb;
     $display("ure_tb: replay of %s compared %0d expected frames", case_name, expected_frames);
   endtask
 
+  // shared bus master: the address phase is driven at once and held until the bus is ready,
+  // and after it the master leaves the bus idle, selecting this slave when idle_select is set
+  bit idle_select;
+
+  task automatic bus_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output int waits);
+    bit error_first;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    waits = 0;
+    do begin
+      @(posedge clk_fabric);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < AHB_TIMEOUT);
+    #1;
+    ahb_hsel = idle_select;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write_data;
+    waits = 0;
+    error_first = 1'b0;
+    forever begin
+      @(posedge clk_fabric);
+      if (ahb_hready === 1'b1) break;
+      error_first = ahb_hresp === 1'b1;
+      waits++;
+      if (waits > AHB_TIMEOUT) begin
+        env.fail($sformatf("AHB access to %03h never completed", address));
+        break;
+      end
+    end
+    read_data = ahb_hrdata;
+    error = ahb_hresp === 1'b1;
+    if (error) env.check(error_first, $sformatf("ERROR response to %03h not preceded by its first cycle", address));
+    else env.check(ahb_hresp === 1'b0, $sformatf("unknown response to %03h", address));
+    #1;
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    int waits;
+    bus_access(1'b0, address, 32'd0, value, error, waits);
+    env.check(!error, $sformatf("read of %03h got ERROR", address));
+  endtask
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit error;
+    int waits;
+    bus_access(1'b1, address, value, unused, error, waits);
+    env.check(!error, $sformatf("write of %08h to %03h got ERROR", value, address));
+  endtask
+
+  task automatic bus_wait_line_ready();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    for (int polls = 0; polls <= 400; polls++) begin
+      bus_access(1'b0, REG_STATUS, 32'd0, value, error, waits);
+      if (!error && value[0] === 1'b1) return;
+    end
+    env.fail("STATUS.line_ready never came up");
+  endtask
+
+  // rst_fabric_n, and rst_line_n with it when both is set, asserted just after a rising clk_fabric
+  // edge for five edges and released offset ns after the last, away from the clock's edges
+  task automatic reset_off_edge(input bit both, input real offset, input bit check_ready);
+    @(posedge clk_fabric);
+    #1.3;
+    rst_fabric_n = 1'b0;
+    if (both) begin
+      rst_line_n = 1'b0;
+      env.line_reset_begin();
+    end
+    repeat (both ? 12 : 5) begin
+      @(posedge clk_fabric);
+      if (check_ready) trial_check(ahb_hreadyout === 1'b1, "ahb_hreadyout low in the fabric reset",
+                                   "ahb_hreadyout low at a clk_fabric edge during the fabric reset");
+    end
+    #(offset);
+    rst_fabric_n = 1'b1;
+    if (both) begin
+      rst_line_n = 1'b1;
+      env.quiet_until = env.line_cycle + 257;
+    end
+  endtask
+
+  function automatic real release_offset(int trial);
+    return (trial % 2) ? 5.4 + 0.17 * ((trial / 2) % 24) : 0.3 + 0.17 * ((trial / 2) % 24);
+  endfunction
+
+  // accesses and idle cycles just after a fabric reset, on the shared bus
+  task automatic test_fabric_reset_access();
+    logic [31:0] value;
+    logic [31:0] current;
+    logic [31:0] written;
+    logic [31:0] mask;
+    logic [11:0] address;
+    bit error;
+    bit write;
+    int waits;
+    int delay;
+    int idle_edges;
+    int early[3];
+    int early_both[2];
+    real offset;
+    string selection;
+    string access;
+    bus_shared = 1'b1;
+    hready_watch = 1'b1;
+    idle_select = 1'b0;
+    idle_edges = 0;
+    foreach (early[i]) early[i] = 0;
+    foreach (early_both[i]) early_both[i] = 0;
+
+    // no transfer, or idle transfers to this slave, across the release
+    for (int trial = 0; trial < 48; trial++) begin
+      offset = release_offset(trial);
+      @(negedge clk_fabric);
+      ahb_hsel = trial[2];
+      ahb_htrans = 2'b00;
+      selection = trial[2] ? "idle transfers" : "not selected";
+      reset_off_edge(1'b0, offset, 1'b1);
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        @(posedge clk_fabric);
+        trial_check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "not ready or not OKAY in an idle cycle after a fabric reset",
+                    $sformatf("ahb_hreadyout %b, ahb_hresp %b at fabric edge %0d after the fabric reset (released %0.2f ns after an edge, %s)",
+                              ahb_hreadyout, ahb_hresp, edge_count, offset, selection));
+        idle_edges++;
+      end
+      #1;
+      ahb_hsel = 1'b0;
+    end
+
+    // fabric reset alone, the line side ready throughout
+    for (int trial = 0; trial < 96; trial++) begin
+      offset = release_offset(trial / 3);
+      delay = trial % 3;
+      write = (trial / 3) % 2;
+      address = !write ? REG_ID : ((trial / 6) % 2) ? REG_ACTIVE_LEG : REG_IRQ_ENABLE;
+      mask = (address == REG_IRQ_ENABLE) ? 32'h1F : 32'hFF;
+      current = 32'd0;
+      written = 32'd0;
+      if (write) begin
+        bus_read(address, current);
+        written = (current ^ (32'(trial) * 32'h25 + 32'h13)) & mask;
+        if (written == (current & mask)) written = ~current & mask;
+      end
+      reset_off_edge(1'b0, offset, 1'b0);
+      repeat (delay) @(posedge clk_fabric);
+      if (delay > 0) #1;
+      bus_access(write, address, written, value, error, waits);
+      early[delay]++;
+      if (write) begin
+        trial_check(!error, $sformatf("ERROR on a write in fabric cycle %0d after a fabric reset", delay + 1),
+                    $sformatf("write of %02h to %03h in fabric cycle %0d after a fabric reset (released %0.2f ns after an edge) got ERROR",
+                              written, address, delay + 1, offset));
+        repeat (4) @(posedge clk_fabric);
+        #1;
+        bus_read(address, value);
+        trial_check((value & mask) === written, $sformatf("write lost in fabric cycle %0d after a fabric reset", delay + 1),
+                    $sformatf("write of %02h to %03h in fabric cycle %0d after a fabric reset (released %0.2f ns after an edge, %0d wait states) left %02h",
+                              written, address, delay + 1, offset, waits, value & mask));
+      end else begin
+        access = error ? "ERROR" : "OKAY";
+        trial_check(!error && value === ID_VALUE, $sformatf("read of ID wrong in fabric cycle %0d after a fabric reset", delay + 1),
+                    $sformatf("read of ID in fabric cycle %0d after a fabric reset (released %0.2f ns after an edge) returned %08h with %s after %0d wait states",
+                              delay + 1, offset, value, access, waits));
+      end
+      repeat (2) @(posedge clk_fabric);
+      #1;
+    end
+
+    // both resets together: every access ends with ERROR until STATUS.line_ready, and a write has no effect
+    for (int trial = 0; trial < 32; trial++) begin
+      offset = release_offset(trial / 2);
+      delay = trial % 2;
+      write = (trial / 2) % 2;
+      reset_off_edge(1'b1, offset, 1'b0);
+      repeat (delay) @(posedge clk_fabric);
+      if (delay > 0) #1;
+      address = write ? REG_IRQ_ENABLE : REG_STATUS;
+      bus_access(write, address, 32'h1F, value, error, waits);
+      early_both[delay]++;
+      access = write ? "write of 1f to" : "read of";
+      trial_check(error, $sformatf("OKAY before STATUS.line_ready in fabric cycle %0d after both resets", delay + 1),
+                  $sformatf("%s %03h in fabric cycle %0d after both resets (released %0.2f ns after an edge) got OKAY before STATUS.line_ready (read %08h, %0d wait states)",
+                            access, address, delay + 1, offset, value, waits));
+      bus_wait_line_ready();
+      bus_read(REG_IRQ_ENABLE, value);
+      trial_check(value === 32'd0, "a write before STATUS.line_ready took effect",
+                  $sformatf("IRQ_ENABLE reads %08h after both resets and a write before STATUS.line_ready", value));
+    end
+
+    $display("ure_tb: %0d idle fabric edges after a fabric reset, accesses in fabric cycles 1 to 3 after a fabric reset alone %0d, %0d, %0d, after both resets %0d, %0d",
+             idle_edges, early[0], early[1], early[2], early_both[0], early_both[1]);
+    env.check(idle_edges > 0 && early[0] > 0 && early_both[0] > 0, "the run reached no access in the first fabric cycle after a reset");
+    hready_watch = 1'b0;
+    trial_summary();
+  endtask
+
+  // a fabric reset while write A waits and pipelined write B is on the bus; the master is not in
+  // that reset and goes on
+  localparam logic [31:0] WRITE_A = 32'h0000_000A;
+  localparam logic [31:0] WRITE_B = 32'h0000_5500;
+  localparam int TRIALS_RESET_WRITE = 1000;
+  bit write_a_waiting;
+
+  task automatic pipelined_writes(output bit a_error, output bit b_error);
+    int waits;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_IRQ_ENABLE;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+    @(posedge clk_fabric);
+    env.check(ahb_hready === 1'b1, "bus not ready for write A's address phase");
+    #1;
+    write_a_waiting = 1'b1;
+    ahb_hwdata = WRITE_A;
+    ahb_haddr = REG_UNTAGGED;
+    waits = 0;
+    do begin
+      @(posedge clk_fabric);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < AHB_TIMEOUT);
+    write_a_waiting = 1'b0;
+    a_error = ahb_hresp === 1'b1;
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = WRITE_B;
+    waits = 0;
+    do begin
+      @(posedge clk_fabric);
+      waits++;
+    end while (ahb_hready !== 1'b1 && waits < AHB_TIMEOUT);
+    b_error = ahb_hresp === 1'b1;
+    if (waits >= AHB_TIMEOUT) env.fail("write B never completed");
+    #1;
+  endtask
+
+  task automatic test_fabric_reset_write();
+    logic [31:0] old_a;
+    logic [31:0] old_b;
+    logic [31:0] value_a;
+    logic [31:0] value_b;
+    logic [31:0] value;
+    bit a_error;
+    bit b_error;
+    bit in_wait;
+    int met;
+    int a_taken;
+    int b_taken;
+    real reset_at;
+    string phase;
+    bus_shared = 1'b1;
+    idle_select = 1'b0;
+    write_a_waiting = 1'b0;
+    met = 0;
+    a_taken = 0;
+    b_taken = 0;
+    bus_write(REG_PAIR_MODE, 32'h0000_C35A);
+    bus_write(REG_AGE_TICK, 32'h0001_2345);
+    for (int trial = 0; trial < TRIALS_RESET_WRITE; trial++) begin
+      old_a = (trial % 2) ? 32'h15 : 32'h11;
+      old_b = (trial % 2) ? 32'h0033 : 32'h0C00;
+      bus_write(REG_IRQ_ENABLE, old_a);
+      bus_write(REG_UNTAGGED, old_b);
+
+      // a few idle cycles more or less move the line clock's phase against A's request
+      repeat (3 + env.rand_range(0, 9)) @(posedge clk_fabric);
+      #1;
+      reset_at = 8.0 + 0.04 * trial;
+      in_wait = 1'b0;
+      fork
+        pipelined_writes(a_error, b_error);
+        begin
+          @(posedge clk_fabric);
+          #(reset_at);
+          rst_fabric_n = 1'b0;
+          in_wait = write_a_waiting;
+          repeat (5) @(posedge clk_fabric);
+          #2.5;
+          rst_fabric_n = 1'b1;
+        end
+      join
+      if (in_wait) met++;
+      repeat (10) @(posedge clk_fabric);
+      #1;
+      bus_read(REG_IRQ_ENABLE, value_a);
+      bus_read(REG_UNTAGGED, value_b);
+      if ((value_a & 32'h1F) === WRITE_A) a_taken++;
+      if ((value_b & 32'hFFFF) === WRITE_B) b_taken++;
+      phase = in_wait ? "A waiting, B on the bus" : "A done";
+      trial_check((value_a & 32'h1F) === old_a || (value_a & 32'h1F) === WRITE_A, "IRQ_ENABLE neither old nor written",
+                $sformatf("fabric reset %0.2f ns after write A's address phase (%s): IRQ_ENABLE reads %02h, neither the old %02h nor A's %02h",
+                          reset_at, phase, value_a & 32'h1F, old_a, WRITE_A));
+      trial_check((value_b & 32'hFFFF) === old_b || (value_b & 32'hFFFF) === WRITE_B, "UNTAGGED neither old nor written",
+                $sformatf("fabric reset %0.2f ns after write A's address phase (%s): UNTAGGED reads %04h, neither the old %04h nor B's %04h",
+                          reset_at, phase, value_b & 32'hFFFF, old_b, WRITE_B));
+    end
+    bus_read(REG_PAIR_MODE, value);
+    env.check((value & 32'hFFFF) === 32'hC35A, $sformatf("PAIR_MODE reads %04h after the trials, written c35a", value & 32'hFFFF));
+    bus_read(REG_AGE_TICK, value);
+    env.check((value & 32'hFF_FFFF) === 32'h1_2345, $sformatf("AGE_TICK reads %06h after the trials, written 012345", value & 32'hFF_FFFF));
+    $display("ure_tb: %0d fabric resets 8 to 48 ns after write A's address phase, %0d while A waited with write B on the bus; A took effect in %0d trials, B in %0d",
+             TRIALS_RESET_WRITE, met, a_taken, b_taken);
+    env.check(met > 0, "no fabric reset came while write A waited");
+    trial_summary();
+  endtask
+
+  // Untagged frames of 1 to 8 bytes in every lane. No such frame has a good FCS, so a passed one
+  // either ends east with abort or is dropped whole.
+  task automatic test_short_untagged();
+    gem_piece_t pieces[$];
+    int case_pair[$];
+    int case_leg[$];
+    int case_index[$];
+    int case_length[$];
+    int id;
+    int index;
+    int leg;
+    int stream;
+    int aborts;
+    int met;
+    int discarded;
+    met = 0;
+    discarded = 0;
+
+    // each case can fail the framing check more than once, so the run is let reach its end
+    error_limit = 5000;
+    for (int round = 0; round < 2; round++) begin
+      env.cfg_untagged = (round == 0) ? 16'hFFFF : 16'h00FF;
+      if (round == 0) begin
+        standard_config(8'hFF);
+        counter_snapshot();
+      end else begin
+        reg_write(REG_UNTAGGED, {16'd0, env.cfg_untagged});
+      end
+      leg = 1 - round;
+      for (int pair = 4 * round; pair < 4 * round + 4; pair++) begin
+        for (int length = 1; length <= 8; length++) begin
+          for (int align = 0; align < 4; align++) begin
+            index = 16 + 64 * round + 4 * (length - 1) + align;
+            id = env.new_frame(pair, index, 64, 1'b0, 1'b0, 0);
+            pieces.delete();
+            for (int n = 0; n < align; n++) pieces.push_back(idle_piece());
+            pieces.push_back(piece(id, 0, length, 1'b1));
+            void'(env.push_burst(2 * pair + leg, pieces));
+            env.push_idle(2 * pair + leg, 12);
+            void'(env.push_burst(2 * pair + 1 - leg, pieces));
+            env.push_idle(2 * pair + 1 - leg, 12);
+            case_pair.push_back(pair);
+            case_leg.push_back(leg);
+            case_index.push_back(index);
+            case_length.push_back(length);
+          end
+        end
+      end
+      drain();
+    end
+    env.check_closed();
+    check_counters_match();
+
+    foreach (case_pair[n]) begin
+      stream = (case_pair[n] << 9) | (case_leg[n] << 8) | case_index[n];
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      env.check(aborts <= 1, $sformatf("untagged frame of %0d bytes in lane %0d on stream %03h ended %0d frames with abort",
+                                       case_length[n], case_index[n] % 4, stream, aborts));
+      if (aborts == 1 && case_length[n] <= 4) met++;
+      // the other leg's copy may at most leave as a head that ends with abort
+      stream ^= 256;
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      env.check(aborts <= 1, $sformatf("untagged frame of %0d bytes on stream %03h, a leg that UNTAGGED does not select, ended %0d frames east",
+                                       case_length[n], stream, aborts));
+    end
+    counter_delta(CNT_UNTAGGED_DISCARDED, discarded);
+    $display("ure_tb: %0d untagged frames of 1 to 8 bytes passed, %0d of 1 to 4 bytes ended east with one abort, UNTAGGED_DISCARDED %0d",
+             case_pair.size(), met, discarded);
+    env.check(met > 0, "case not reached: no untagged frame of 1 to 4 bytes went east");
+  endtask
+
+  // active legs of several pairs faulted in the same cycle
+  task automatic test_typeb_same_cycle();
+    logic [31:0] value;
+    logic [7:0] active;
+    logic [7:0] chosen;
+    int switches_before;
+    int switches_after;
+    int fault_cycles;
+    int both_pairs;
+    int total;
+    env.cfg_active_leg = 8'h00;
+    standard_config(8'h00);
+    env.cfg_pair_mode = 16'hFF00;
+    reg_write(REG_PAIR_MODE, {16'd0, env.cfg_pair_mode});
+    counter_snapshot();
+    active = 8'h00;
+    both_pairs = 0;
+    total = 0;
+    for (int round = 0; round < 32; round++) begin
+      case (round % 4)
+        0: chosen = 8'hFF;
+        1: begin
+          chosen = 8'h00;
+          while (chosen == 8'h00) begin
+            for (int engine = 0; engine < 4; engine++) if (env.rand32() % 2) chosen |= 8'(3 << (2 * engine));
+          end
+        end
+        default: begin
+          chosen = 8'h00;
+          while (chosen == 8'h00) chosen = 8'(env.rand32());
+        end
+      endcase
+      for (int engine = 0; engine < 4; engine++) if (chosen[2 * engine +: 2] == 2'b11) both_pairs++;
+      read_counter(CNT_TYPEB_SWITCHES, switches_before);
+      env.align_ports(0, 15, 10);
+      fault_cycles = env.rand_range(4, 40);
+      for (int pair = 0; pair < 8; pair++) begin
+        if (chosen[pair]) env.push_fault(2 * pair + active[pair], fault_cycles, round[0]);
+      end
+      while (!env.queues_empty()) @(posedge clk_line);
+      wait_cycles(200);
+      reg_read(REG_ACTIVE_LEG, value);
+      read_counter(CNT_TYPEB_SWITCHES, switches_after);
+      env.check(value[7:0] === (active ^ chosen),
+                $sformatf("round %0d: ACTIVE_LEG %02h after faults of the active legs of pairs %02h, expected %02h",
+                          round, value[7:0], chosen, active ^ chosen));
+      env.check(switches_after - switches_before == $countones(chosen),
+                $sformatf("round %0d: TYPEB_SWITCHES went up by %0d for faults of the active legs of pairs %02h in one cycle (ACTIVE_LEG %02h to %02h)",
+                          round, switches_after - switches_before, chosen, active, value[7:0]));
+      total += $countones(chosen);
+      active = value[7:0];
+      env.cfg_active_leg = active;
+    end
+    expect_delta(CNT_TYPEB_SWITCHES, total);
+    reg_read(REG_IRQ_STATUS, value);
+    env.check(value[IRQ_TYPEB] === 1'b1, "IRQ_STATUS.typeb_switch not set");
+    $display("ure_tb: 32 rounds, %0d switches, %0d times both pairs of an engine in the same cycle", total, both_pairs);
+    env.check(both_pairs > 0, "no round faulted both pairs of an engine");
+  endtask
+
+  // a stream restarted at sequence 0 while both legs keep sending
+  task automatic test_restart_timeout();
+    int ids[$];
+    int restart_first[8];
+    int restart_ids[8][$];
+    gem_piece_t pieces[$];
+    int timeout;
+    int index;
+    int lag;
+    int seq;
+    int id;
+    int judged;
+    int streams;
+    int rogue;
+    longint threshold;
+    env.cfg_age_tick = 24'd1024;
+    standard_config(8'hFF);
+    counter_snapshot();
+    judged = 0;
+    streams = 0;
+    for (int round = 0; round < 3; round++) begin
+      timeout = 2 + round;
+      index = 40 + round;
+      env.cfg_age_limit = {timeout[3:0], 8'h0F};
+      reg_write(REG_AGE_LIMIT, {20'd0, env.cfg_age_limit});
+
+      // the stream up to 20,000
+      for (int pair = 0; pair < 8; pair++) begin
+        lag = env.rand_range(20, 60);
+        env.make_frames(pair, index, 4, 80, 1'b0, 19997, ids);
+        env.pieces_of(ids, 0, 3, pieces);
+        void'(env.push_burst(2 * pair, pieces));
+        env.push_idle(2 * pair + 1, lag);
+        void'(env.push_burst(2 * pair + 1, pieces));
+      end
+      env.align_ports(0, 15, 60);
+
+      // the restart, one frame a burst
+      for (int pair = 0; pair < 8; pair++) begin
+        lag = env.rand_range(20, 60);
+        env.push_idle(2 * pair + 1, lag);
+        restart_ids[pair].delete();
+        seq = 0;
+        while (env.port_queue[2 * pair].size() < 12000 + 200) begin
+          int gap;
+          id = env.new_frame(pair, index, env.rand_range(64, 103), 1'b1, 1'b0, seq);
+          restart_ids[pair].push_back(id);
+          gap = (pair < 4) ? env.rand_range(0, 2) : 30;
+          void'(env.push_burst(2 * pair, '{env.whole(id)}));
+          env.push_idle(2 * pair, gap);
+          void'(env.push_burst(2 * pair + 1, '{env.whole(id)}));
+          env.push_idle(2 * pair + 1, gap);
+          seq++;
+        end
+      end
+      drain();
+
+      // frames before the threshold may be lost
+      for (int pair = 0; pair < 8; pair++) begin
+        int late;
+        threshold = env.frames[restart_ids[pair][0]].first_cycle[0] + (timeout + 2) * 1024 + 1500;
+        late = 0;
+        foreach (restart_ids[pair][n]) begin
+          tb_frame f;
+          f = env.frames[restart_ids[pair][n]];
+          if (f.first_cycle[0] < threshold) f.relaxed = 1'b1;
+          else late++;
+        end
+        judged += late;
+        if (late > 0) streams++;
+      end
+      env.check_all_delivered();
+    end
+    finish_traffic();
+    counter_delta(CNT_ROGUE, rogue);
+    $display("ure_tb: %0d restarted streams, %0d frames sent after the timeout and two ticks, ROGUE went up by %0d",
+             streams, judged, rogue);
+    env.check(judged > 0 && rogue > 0, "no restarted frame was rogue or none came after the timeout");
+  endtask
+
+  // The age limit and the recovery timeout are lower bounds. The decision comes after the
+  // sequence byte reaches the port and the abort leaves east after the scrub ends the frame, so
+  // both measured spans are at least the engine's own.
+  task automatic test_age_bound();
+    int ticks[5] = '{512, 1692, 777, 2047, 1300};
+    int limits[5] = '{2, 3, 4, 5, 3};
+    int open_ids[$];
+    int late_ids[$];
+    int first_ids[$];
+    int copy_ids[$];
+    int tick;
+    int limit;
+    int pair;
+    int leg;
+    int index;
+    int id;
+    int head;
+    int length;
+    int target;
+    int stream;
+    int aborts;
+    int duplicates;
+    longint ended;
+    longint span;
+    longint shortest;
+    real late_low;
+    real late_high;
+    env.cfg_age_tick = 24'd512;
+    standard_config(8'hFF);
+    counter_snapshot();
+    shortest = 1 << 30;
+    late_low = 100.0;
+    late_high = 0.0;
+    for (int round = 0; round < 5; round++) begin
+      int round_open[$];
+      tick = ticks[round];
+      limit = limits[round];
+      env.cfg_age_tick = 24'(tick);
+      env.cfg_age_limit = {limit[3:0], 4'h0, limit[3:0]};
+      reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
+      reg_write(REG_AGE_LIMIT, {20'd0, env.cfg_age_limit});
+
+      // an open frame and a late one on every port
+      env.align_ports(0, 15, 20);
+      for (int port = 0; port < 16; port++) begin
+        pair = port / 2;
+        leg = port % 2;
+        index = 100 + 6 * round + 3 * leg;
+        env.push_idle(port, env.rand_range(0, tick));
+        id = env.new_frame(pair, index, 300, 1'b1, port[0], env.rand_range(0, 65535));
+        env.frames[id].relaxed = 1'b1;
+        void'(env.push_burst(port, '{piece(id, 0, env.rand_range(40, 60), 1'b0)}));
+        open_ids.push_back(id);
+        round_open.push_back(id);
+        env.push_idle(port, env.rand_range(5, 40));
+
+        length = env.rand_range(100, 200);
+        id = env.new_frame(pair, index + 1, length, 1'b1, port[1], env.rand_range(0, 65535));
+        env.frames[id].relaxed = 1'b1;
+        head = env.rand_range(30, 60);
+        target = env.rand_range((limit - 1) * tick + tick / 10, limit * tick - 200);
+        void'(env.push_burst(port, '{piece(id, 0, head, 1'b0)}));
+        env.push_idle(port, target - 4 - length + env.frames[id].seq_offset());
+        void'(env.push_burst(port, '{piece(id, head, length - head, 1'b1)}));
+        late_ids.push_back(id);
+      end
+      while (!env.queues_empty()) @(posedge clk_line);
+      wait_cycles((limit + 2) * tick + 1000);
+      drain();
+      foreach (round_open[n]) begin
+        tb_frame f;
+        f = env.frames[round_open[n]];
+        leg = f.first_cycle[0] >= 0 ? 0 : 1;
+        stream = (f.pair << 9) | (leg << 8) | f.index;
+        aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+        trial_check(aborts == 1, "open frame not ended by exactly one abort",
+                    $sformatf("frame %0d, open on stream %03h since its sequence at cycle %0d, ended %0d frames with abort (tick %0d, limit %0d)",
+                              f.id, stream, f.seq_cycle[leg], aborts, tick, limit));
+        if (aborts == 1) begin
+          ended = env.last_abort_cycle[stream];
+          span = ended - f.seq_cycle[leg];
+          if (span < shortest) shortest = span;
+          trial_check(span >= longint'(limit) * tick, "frame ended by the age limit before AGE_LIMIT ticks",
+                      $sformatf("frame %0d on stream %03h ended with abort at cycle %0d, %0d cycles (%0.2f ticks of %0d) after its sequence, below the limit of %0d ticks",
+                                f.id, stream, ended, span, real'(span) / tick, tick, limit));
+        end
+      end
+
+      // a whole frame, then its duplicate shortly before the recovery timeout
+      env.align_ports(0, 15, 20);
+      for (int port = 0; port < 16; port++) begin
+        int first;
+        pair = port / 2;
+        leg = port % 2;
+        index = 100 + 6 * round + 3 * leg + 2;
+        env.push_idle(port, env.rand_range(0, tick));
+        length = env.rand_range(64, 120);
+        first = env.new_frame(pair, index, length, 1'b1, port[0], env.rand_range(0, 65535));
+        void'(env.push_burst(port, '{env.whole(first)}));
+        id = env.new_frame(pair, index, env.rand_range(64, 120), 1'b1, port[1], env.frames[first].seq);
+        env.frames[id].relaxed = 1'b1;
+        target = env.rand_range((limit - 1) * tick + tick / 10, limit * tick - 200);
+        env.push_idle(port, target - 6 - env.frames[id].seq_offset());
+        void'(env.push_burst(port, '{env.whole(id)}));
+        first_ids.push_back(first);
+        copy_ids.push_back(id);
+      end
+      drain();
+    end
+    finish_traffic();
+
+    // late frames and duplicates
+    foreach (late_ids[n]) begin
+      tb_frame f;
+      real ticks_taken;
+      f = env.frames[late_ids[n]];
+      leg = f.first_cycle[0] >= 0 ? 0 : 1;
+      ticks_taken = real'(f.last_cycle[leg] - f.seq_cycle[leg]) / real'(ticks[n / 16]);
+      if (ticks_taken < late_low) late_low = ticks_taken;
+      if (ticks_taken > late_high) late_high = ticks_taken;
+      trial_check(f.delivered == 1, "frame completed within AGE_LIMIT ticks not delivered",
+                  $sformatf("frame %0d (pair %0d index %0d), its last byte %0.2f ticks of %0d after its sequence with a limit of %0d, was not delivered: %s",
+                            f.id, f.pair, f.index, ticks_taken, ticks[n / 16], limits[n / 16], east_outcome(f, port_stream(2 * f.pair + leg, f.index))));
+    end
+    foreach (copy_ids[n]) begin
+      tb_frame f;
+      tb_frame first;
+      real ticks_taken;
+      f = env.frames[copy_ids[n]];
+      first = env.frames[first_ids[n]];
+      leg = f.first_cycle[0] >= 0 ? 0 : 1;
+      ticks_taken = real'(f.seq_cycle[leg] - first.last_cycle[leg]) / real'(ticks[n / 16]);
+      trial_check(f.delivered == 0, "duplicate taken as new before the recovery timeout",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), a duplicate whose sequence came %0.2f ticks of %0d after its original ended, with a timeout of %0d, was delivered",
+                            f.id, f.pair, f.index, f.seq, ticks_taken, ticks[n / 16], limits[n / 16]));
+    end
+    expect_delta(CNT_AGE_EXPIRED, open_ids.size());
+    expect_delta(CNT_DUPLICATES, copy_ids.size());
+    $display("ure_tb: %0d frames left open, the earliest abort %0d cycles after its sequence; %0d frames completed %0.2f to %0.2f ticks after their sequence, %0d duplicates",
+             open_ids.size(), shortest, late_ids.size(), late_low, late_high, copy_ids.size());
+    env.check(open_ids.size() > 0 && late_ids.size() > 0, "no frame reached the age limit");
+    trial_summary();
+  endtask
+
   // run
   longint watchdog_cycles;
+  int error_limit = 200;
 
   initial begin
     int errors_before;
@@ -2984,6 +3696,9 @@ module ure_tb;
     env.plant = "";
     env.plant_count = 0;
     if ($value$plusargs("plant=%s", env.plant)) $display("ure_tb: planted fault %s", env.plant);
+    env.print_limit = 60;
+    if ($value$plusargs("print_limit=%d", env.print_limit)) begin
+    end
     leg_offset_cycles = 70;
     if ($value$plusargs("offset=%d", leg_offset_cycles)) begin
     end
@@ -3027,6 +3742,10 @@ module ure_tb;
     framer_los = '0;
     framer_lof = '0;
     pbm_ready = 1'b1;
+    bus_shared = 1'b0;
+    other_ready = 1'b1;
+    slave_data_phase = 1'b0;
+    hready_watch = 1'b0;
     ahb_hsel = 1'b0;
     ahb_haddr = '0;
     ahb_htrans = 2'b00;
@@ -3063,6 +3782,12 @@ module ure_tb;
       "lost_abort":    test_lost_abort();
       "move_cut_twice": test_move_cut_twice();
       "replay":        test_replay();
+      "fabric_reset_access": test_fabric_reset_access();
+      "fabric_reset_write":  test_fabric_reset_write();
+      "short_untagged":      test_short_untagged();
+      "typeb_same_cycle":    test_typeb_same_cycle();
+      "restart_timeout":     test_restart_timeout();
+      "age_bound":           test_age_bound();
       default:         env.fail($sformatf("no test named %s", test_name));
     endcase
 
@@ -3081,7 +3806,7 @@ module ure_tb;
     end
     forever begin
       @(posedge clk_line);
-      if (env.line_cycle > watchdog_cycles || env.error_count > 200) begin
+      if (env.line_cycle > watchdog_cycles || env.error_count > error_limit) begin
         $display("ERROR watchdog: stopped at line cycle %0d with %0d errors", env.line_cycle, env.error_count);
         $display("BENCH FAIL: watchdog");
         $finish;

@@ -311,6 +311,7 @@ package ure_tb_pkg;
     int unsigned seed;
     longint unsigned prng_state;
     int error_count;
+    int print_limit = 60;
     int check_count;
     logic [15:0] cfg_port_enable;
     logic [15:0] cfg_pair_mode;
@@ -387,7 +388,7 @@ package ure_tb_pkg;
 
     function void fail(string message);
       error_count++;
-      if (error_count <= 60) $display("ERROR %0t ns line cycle %0d: %s", $time, line_cycle, message);
+      if (error_count <= print_limit) $display("ERROR %0t ns line cycle %0d: %s", $time, line_cycle, message);
     endfunction
 
     function void check(bit condition, string message);
