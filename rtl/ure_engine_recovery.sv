@@ -179,6 +179,7 @@ module ure_engine_recovery #(
     end
     result.delta = 5'd0;
     result.count = '0;
+    result.age = '0;
     return result;
   endfunction
 
@@ -1168,6 +1169,9 @@ module ure_engine_recovery #(
       end else if (word_filtered || !stream_word) begin
         out_valid = stage3.frag_end;
         out_flush = stage3.frag_end;
+        // a copy in flight on a leg that has become inactive is closed as at a fault, so that a
+        // head held in the packer is dropped and not sent east
+        close_copy = stream_word && (slot_deciding[work_port] || (resolved.copy[work_leg] != COPY_NONE));
       end else if (close_output) begin
         // the closing pass's abort goes out in place of this copy, which is dropped
         out_valid = 1'b1;
@@ -1410,8 +1414,10 @@ module ure_engine_recovery #(
       if (close_copy) begin
         out_valid = 1'b1;
         out_flush = 1'b1;
+        slot_deciding_next = 1'b0;
         if (is_open && (resolved.copy[work_leg] == COPY_MEMBER) && (resolved.source == work_leg)) begin
-          if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid[work_port]) begin
+          if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid[work_port]
+              && !word_filtered) begin
             updated.source = !work_leg;
           end else begin
             out_end = 1'b1;
@@ -1810,47 +1816,43 @@ module ure_engine_recovery #(
           end
           task_released = (task_current.delta != 5'd0) && (task_updated.delta == 5'd0);
         end
-        // ageing: frame age while open, recovery timeout while idle
+        // ageing: frame age while open or undecided, recovery timeout otherwise. The first visit
+        // after a clear can come at once, so an entry ends on the visit after its age reaches the
+        // limit. A dropped copy in flight does not hold off the timeout
         if (pass_age && !task_output) begin
-          if ((task_updated.delta != 5'd0) || (task_updated.copy != '0)) begin
-            if (task_updated.age != 4'hF) begin
+          if ((task_updated.delta != 5'd0) || (task_updated.copy[0] == COPY_UNDECIDED)
+              || (task_updated.copy[1] == COPY_UNDECIDED)) begin
+            if (task_updated.age < cfg_age_limit) begin
               task_updated.age = task_updated.age + 4'd1;
+            end else if (task_updated.delta != 5'd0) begin
+              task_output = 1'b1;
+              task_aged = 1'b1;
+              task_released = 1'b1;
+              task_out_port_leg = task_updated.source;
+              task_out_leg = task_updated.opener;
+              task_updated = release_entry(task_updated, task_type_c);
+            end else if (task_updated.copy[0] == COPY_UNDECIDED) begin
+              task_output = 1'b1;
+              task_aged = 1'b1;
+              task_out_port_leg = 1'b0;
+              task_out_leg = 1'b0;
+              task_updated.copy[0] = COPY_DROP;
+            end else begin
+              task_output = 1'b1;
+              task_aged = 1'b1;
+              task_out_port_leg = 1'b1;
+              task_out_leg = 1'b1;
+              task_updated.copy[1] = COPY_DROP;
             end
-            if (task_updated.age >= cfg_age_limit) begin
-              if (task_updated.delta != 5'd0) begin
-                task_output = 1'b1;
-                task_aged = 1'b1;
-                task_released = 1'b1;
-                task_out_port_leg = task_updated.source;
-                task_out_leg = task_updated.opener;
-                task_updated = release_entry(task_updated, task_type_c);
-                task_updated.age = '0;
-              end else if (task_updated.copy[0] == COPY_UNDECIDED) begin
-                task_output = 1'b1;
-                task_aged = 1'b1;
-                task_out_port_leg = 1'b0;
-                task_out_leg = 1'b0;
-                task_updated.copy[0] = COPY_DROP;
-              end else if (task_updated.copy[1] == COPY_UNDECIDED) begin
-                task_output = 1'b1;
-                task_aged = 1'b1;
-                task_out_port_leg = 1'b1;
-                task_out_leg = 1'b1;
-                task_updated.copy[1] = COPY_DROP;
-              end else begin
-                task_reset = 1'b1;
-                task_updated.copy = '0;
-                task_updated.age = '0;
-              end
-            end
-          end else if (task_updated.valid || (task_updated.held != '0)) begin
-            if (task_updated.age != 4'hF) begin
+          end else if (task_updated.valid || (task_updated.held != '0) || (task_updated.copy != '0)) begin
+            if (task_updated.age < cfg_recovery_timeout) begin
               task_updated.age = task_updated.age + 4'd1;
-            end
-            if (task_updated.age >= cfg_recovery_timeout) begin
+            end else begin
               task_invalidated = task_updated.valid;
+              task_reset = 1'b1;
               task_updated.valid = 1'b0;
               task_updated.held = '0;
+              task_updated.copy = '0;
               task_updated.age = '0;
             end
           end
@@ -1939,17 +1941,42 @@ module ure_engine_recovery #(
   logic [9:0] pass_left_next;
 
   assign fault_rising = port_fault & ~fault_previous;
+
+  // a fault closes its leg and switches a Type-B pair only at its fault word, which follows the
+  // words that the port completed before the fault. The fault level reaches the engine about ten
+  // cycles earlier and only marks the next fault word as one of LOS or LOF, not of an overflow
+  logic [3:0] fault_word;
+  logic [3:0] fault_waiting;
+  logic [3:0] fault_taken;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      fault_word[port] = stage3.valid && stage3.fault && (stage3.port == port[1:0]);
+    end
+  end
+
+  assign fault_taken = (fault_word & fault_waiting) | (port_fault & ~fault_waiting & ~fault_rising);
+
+  // a leg that becomes inactive is closed as after a fault
+  logic [3:0] port_taken;
+  logic [3:0] port_taken_now;
+
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      port_taken_now[port] = cfg_type_c[port / 2] || (cfg_active_leg[port / 2] == port[0]);
+    end
+  end
+
   assign scrub_finished = task_commit && (task2.kind == TASK_SCRUB);
   assign scrub_done_next = scrub_done + 9'(scrub_finished);
   assign scrub_in_flight = scrub_issue - scrub_done;
   assign pass_age = age_left != 10'd0;
   assign pass_left_next = pass_left - 10'(scrub_finished);
 
-  // a request for a leg that the pair's round is closing already is absorbed, since the fault
-  // word and the rising fault level of one fault both ask, and a second flip of the parity would
-  // leave the entries ahead unclosed. A request for the other leg flips the parity again and
-  // closes both legs for the rest of the first leg's round, then the second leg alone for a
-  // whole round from there
+  // a request for a leg that the pair's round is closing already is absorbed, since a second
+  // flip of the parity would leave the entries ahead unclosed. A request for the other leg flips
+  // the parity again and closes both legs for the rest of the first leg's round, then the second
+  // leg alone for a whole round from there
   logic [1:0]      pair_visit;
   logic [1:0][8:0] close_left_next;
   logic [1:0][8:0] both_left_next;
@@ -1978,6 +2005,8 @@ module ure_engine_recovery #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault_previous <= '0;
+      fault_waiting <= '0;
+      port_taken <= '0;
       fault_events_pending <= '0;
       age_request <= 1'b0;
       close_request <= '0;
@@ -1993,6 +2022,8 @@ module ure_engine_recovery #(
       clear_issued <= 1'b0;
     end else begin
       fault_previous <= port_fault;
+      fault_waiting <= fault_rising | (fault_waiting & ~fault_word);
+      port_taken <= port_taken_now;
       fault_events_pending <= (fault_events_pending | fault_rising) & ~(fault_events_pending & -fault_events_pending);
 
       scrub_done <= scrub_done_next;
@@ -2045,7 +2076,7 @@ module ure_engine_recovery #(
         end
       end
       for (int port = 0; port < 4; port++) begin
-        if (fault_rising[port] || (stage3.valid && stage3.fault && (stage3.port == port[1:0]))) begin
+        if (fault_word[port] || (port_taken[port] && !port_taken_now[port])) begin
           close_request[port / 2][port % 2] <= 1'b1;
         end
       end
@@ -2123,7 +2154,7 @@ module ure_engine_recovery #(
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      pair_fault_active[pair] = port_fault[{pair[0], cfg_active_leg[pair]}];
+      pair_fault_active[pair] = fault_taken[{pair[0], cfg_active_leg[pair]}];
       pair_fault_other[pair] = port_fault[{pair[0], !cfg_active_leg[pair]}];
     end
   end

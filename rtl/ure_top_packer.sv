@@ -260,6 +260,15 @@ module ure_top_packer (
   assign base = acc_to_out ? 5'd0 : acc_live_count;
   assign total = base + 5'(lane_count);
 
+  // a word of another stream without bytes, such as a closing abort, goes to the queue on its
+  // own and leaves a held head in the accumulator for its decision. The placement above is
+  // left as it was, since such a word has no bytes to place
+  logic head_aside;
+  logic acc_push;
+
+  assign head_aside = stream_change && acc_live_head && (lane_count == 3'd0);
+  assign acc_push = acc_to_out && !head_aside;
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic [3:0] offset;
@@ -390,10 +399,11 @@ module ure_top_packer (
     rest = total - 5'd16;
 
     // a closed word waiting in the accumulator goes to the queue first
-    if (acc_to_out) begin
+    if (acc_push) begin
       push = 1'b1;
       push_from_acc = 1'b1;
       push_inherit = 1'b1;
+      push_held = acc_live_head;
       push_end = acc_end && acc_live_closed;
       push_abort = acc_abort && acc_live_closed;
       acc_count_next = 5'd0;
@@ -416,7 +426,9 @@ module ure_top_packer (
       // head released by a commit or an undecided send
       if (releasing) begin
         release_held = 1'b1;
-        acc_head_next = 1'b0;
+        if (acc_same) begin
+          acc_head_next = 1'b0;
+        end
       end
 
       if (kept_next_frame) begin
@@ -439,7 +451,7 @@ module ure_top_packer (
             mark_end = 1'b1;
             mark_abort = word_abort;
             mark_older = 1'b1;
-          end else if (room && !acc_to_out) begin
+          end else if (room && !acc_push) begin
             push = 1'b1;
             push_count = 5'd0;
             push_stream = word_stream;
@@ -654,7 +666,7 @@ module ure_top_packer (
       acc_closed <= acc_closed_next;
       acc_end <= acc_end_next;
       acc_abort <= acc_abort_next;
-      acc_dead <= purge_acc && !acc_to_out && !acc_fresh;
+      acc_dead <= purge_acc && !acc_push && !acc_fresh;
       acc_wait <= acc_wait_next;
       acc_behind <= acc_behind_next;
       entry_valid <= entry_valid_next;
