@@ -8,6 +8,11 @@ by register, and only those cones are rebuilt in the routed database. The
 partitions, SRAMs, ports, outline, power grid and the clock tree's cells stay
 where the release put them.
 
+The scripts and patches below apply to release 1.1 at commit 1c2e31c, where
+they were run for the frame order at a source move. The RTL now holds that
+change (:doc:`specification`, Top), and the scripts are kept outside the build
+and CI.
+
 Patch and build
 ---------------
 
@@ -16,27 +21,28 @@ The fix is a unified diff against ``rtl/`` in ``eco/rtl.patch``, as ``patch
 ``build/ure_top_eco/patch``, never to ``rtl/`` itself, so that the release
 still builds from the repository as it stands. An absent or empty patch
 leaves the copy unchanged. ``ECO_PATCH`` on make's command line names another
-patch, and ``ECO_BUILD`` another folder (``ECO_TOP`` for the equivalence
-check). Settings named ``ECO_*`` are not hashed into the level's stages, so
-the release's stages find their inputs unchanged whatever patch is named.
+patch, and ``ECO_BUILD`` another folder. Settings named ``ECO_*`` are not
+hashed into the level's stages, so the release's stages find their inputs
+unchanged whatever patch is named.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
+   * - Target of ``make -f flow/eco.mk LEVEL=ure_top``
      - What it does
-   * - ``make eco-logic-top``
-     - the release's top (``make final-top``, which must find its inputs
-       unchanged), then the stages below into ``build/ure_top_eco``
-   * - ``make eco-logic-compare-top``
+   * - ``eco-logic``
+     - the stages below into ``build/ure_top_eco``, on the release's final
+       layout in ``build/ure_top``
+   * - ``eco-logic-compare``
      - the ECO layout against the release (``compare.txt``)
-   * - ``make check-equiv-eco-logic-top``
-     - the ECO netlist proved equal to the patched RTL
-   * - ``make eco-logic-cases-top``
+   * - ``eco-logic-cases``
      - the cone comparison on an empty patch and on ``eco/cases/toy.patch``,
        which must find nothing for the first and, for the second, a new
        register in each of the 16 packers and changed cones in the packers
        alone
+   * - ``eco-runs-release``, ``eco-runs``
+     - the bench patched by ``eco/tb.patch``, on the release's RTL and on the
+       patched RTL
 
 Each stage is keyed by ``flow/stage.py`` on its command and inputs, as the
 level stages are.
@@ -166,9 +172,10 @@ this left setup 13.64 ns short (``runs/eco_framing.rst``).
 Checks
 ------
 
-The equivalence check runs the project's own route (``tools/equiv.py``):
-the patched RTL against its synthesis, then that synthesis against the ECO
-netlist register by register, then the clock and reset controls.
+The ECO netlist was proved equal to the patched RTL by the project's own
+route (``tools/equiv.py``): the patched RTL against its synthesis, then that
+synthesis against the ECO netlist register by register, then the clock and
+reset controls. No make target runs that check now.
 ``flow/eco_compare.py`` reads both final DEFs and fails if the outline,
 rows, ports and pin shapes, SRAMs and partitions, clock tree cells or power
 grid differ. It counts cells added, removed, resized and moved, and nets

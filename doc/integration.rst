@@ -590,7 +590,9 @@ only, since test mode bypasses their synchronizers.
      - ``qualified``
      - Held by the fabric side from before its request rises until the
        acknowledge returns. The line side copies them once its synchronized
-       request is high.
+       request is high. A fabric reset drops the request at once, and they
+       are not reloaded in the first three ``clk_fabric`` edges of the reset,
+       longer than the line side takes to see the request fall.
    * - ``u_regs.response_data``, ``u_regs.response_error``
      - line to fabric
      - ``qualified``

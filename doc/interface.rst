@@ -60,7 +60,7 @@ Top-level ports
    * - ``framer_los[15:0]``, ``framer_lof[15:0]``
      - in
      - line
-     - Loss of signal and loss of frame, levels. Either one high is a fault on that port. Each rise makes a fault word, so a level that rises again within a few cycles can overflow the port's skid FIFO (``INGRESS_OVERFLOW``).
+     - Loss of signal and loss of frame, levels. Either one high is a fault on that port. Each rise on an enabled port makes a fault word, so a level that rises again within a few cycles can overflow the port's skid FIFO (``INGRESS_OVERFLOW``).
    * - ``pbm_valid``
      - out
      - line
@@ -195,7 +195,7 @@ other sequence, newer or older, that arrives while the stream has an open frame
 is discarded unmarked.
 A frame whose head ends before its sequence is known is sent east under its own
 leg's stream at its fragment end, and is then continued if the sequence is new
-or ended with ``pbm_abort`` if not.
+and the word that completes it is not cut, or ended with ``pbm_abort`` if not.
 
 The history, open frames and their release rules after faults, aborts and
 timeouts are given in the specification. The outcomes that the testbench must
@@ -235,7 +235,7 @@ Partition ports
      - Descriptor of the word, in `Descriptor`_.
    * - ``cfg_port_enable[3:0]``
      - in
-     - Bytes of a disabled port are dropped at the input. Static while traffic runs.
+     - Bytes of a disabled port are dropped at the input, and the port's contexts are closed as at a fault, with no fault word on ``frag_*``. Static while traffic runs.
    * - ``cfg_window_base[47:0]``
      - in
      - Port-ID window base of local port p in bits 12p+11:12p. Static while traffic runs.
@@ -250,7 +250,7 @@ Partition ports
      - A header could not be corrected; the rest of the burst is dropped.
    * - ``event_window_miss[3:0]``
      - out
-     - A fragment's Port-ID was outside the port's window.
+     - A fragment's Port-ID was outside the port's window, also where its GEM frame was cut before the first payload byte.
    * - ``event_fcs_error[3:0]``
      - out
      - A frame ended with a bad FCS.
@@ -314,10 +314,10 @@ The field positions are in ``rtl/ure_pkg.sv``.
      - With frame_end, the FCS check passed.
    * - fault
      - 51
-     - The port had LOS or LOF, or its skid FIFO overflowed. Every open copy on the port is closed. No lanes. A fragment cut by the fault is closed on this word (frag_end and error, with its index).
+     - The port had LOS or LOF, or its skid FIFO overflowed. Every open copy on the port is closed. No lanes. A fragment cut by the fault is closed on this word (frag_end and error, with its index), unless its frame has sent no word yet.
    * - error
      - 52
-     - With frag_end, the fragment was cut (burst end or fault inside a GEM frame, or 16,384 bytes reached, on the word holding byte 16,383). The frame is bad, and the rest of its fragments are dropped in the partition up to the one that ends the user frame. After a fault the port's contexts read as idle, so the rest of a frame cut by a fault arrives as a new frame, whose FCS is bad.
+     - With frag_end, the fragment was cut (burst end or fault inside a GEM frame, or 16,384 bytes reached, on the word holding byte 16,383). The frame is bad, and the rest of its fragments are dropped in the partition up to the one that ends the user frame. A fragment cut after its GEM header and before its first payload byte is closed by a word without lanes that also has frag_start, or by the fault word. If its frame has sent no word, no word is sent and the frame is dropped in the partition. After a fault the port's contexts read as idle, so the rest of a frame cut by a fault arrives as a new frame, whose FCS is bad.
    * - partner_crc
      - 84:53
      - With frag_start, the running CRC register saved in the partner port's context for the same index.
@@ -510,7 +510,7 @@ Resets
      - Clears the datapath, the registers and counters, and all open frames. After it ends, the partitions and the top sweep their SRAMs for 256 cycles. No framer byte is taken and no east word is sent until the sweep ends. AHB accesses during the reset and the sweep complete with ERROR.
    * - ``rst_fabric_n`` alone
      - 4 ``clk_fabric`` cycles, with the clock running
-     - Clears the AHB slave's control state. The configuration and counters stay. A write in flight takes effect whole or not at all.
+     - Clears the AHB slave's control state. The configuration and counters stay. A write in flight takes effect whole or not at all. ``ahb_hreadyout`` stays high while the bus is idle. A transfer that starts in the two ``clk_fabric`` cycles after the release waits and is carried out once the slave leaves reset, and one that starts earlier completes with OKAY and no effect.
    * - Both together
      - The longer of the two
      - As the line reset, and the AHB slave is idle afterwards.

@@ -27,7 +27,9 @@ History entry
 Each pair's history SRAM holds one 64-bit entry per stream. The open sequence is
 kept as an offset from the recovery sequence, and the recovery sequence and
 history change only when a frame ends without abort. An aborted frame therefore
-leaves the history as it was, which releases its sequence with no restore step.
+leaves R and the history as they were, which releases its sequence with no
+restore step. The one exception is an aborted jump, which marks R-15 to R-1
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +46,13 @@ leaves the history as it was, which releases its sequence with no restore step.
      - Recovery sequence R, the last sequence delivered. R itself counts as marked.
    * - history
      - 31:17
-     - Bit k-1 marks R-k as delivered, for k = 1 to 15.
+     - Bit k-1 marks R-k as delivered, for k = 1 to 15. While delta is 16, the distance of the open sequence from R.
    * - pass
      - 32
      - Close mark, read against the pair's parity and the walker's position (`Faults and Type-B`_). Written 0 by the reset sweep.
    * - delta
      - 37:33
-     - 0 when no frame is open. 1 to 15: the open sequence is R+delta. 17 to 31: the open sequence is R-(delta-16).
+     - 0 when no frame is open. 1 to 15: the open sequence is R+delta. 16: a jump. The open sequence is R plus the history field. 17 to 31: the open sequence is R-(delta-16).
    * - count
      - 51:38
      - Delivered byte count of the open frame.
@@ -68,11 +70,14 @@ leaves the history as it was, which releases its sequence with no restore step.
      - One bit per leg: the leg's copies are taken only with sequence R+1 (`Ordering and holds`_).
    * - age
      - 63:60
-     - Age ticks, saturating at 15 (`Scrub`_).
+     - Age ticks, counted up to the limit in use (`Scrub`_).
 
-A sequence that is more than 15 ahead of R moves R to 15 below it at the decision
-and clears the history, so that the offset fits. If that frame is then aborted,
-the skipped sequences below the new R count as rogue.
+A sequence that is more than 15 ahead of R, or any sequence on an entry that is
+not valid, opens with delta 16. R stays as it was and the history field holds
+the distance. While the frame is open, other copies are classified against R
+with every mark set. The commit sets R to the sequence with no other sequence
+marked. An abort leaves R as it was and marks R-15 to R-1, because the old
+marks are not kept.
 
 Copy states
 ~~~~~~~~~~~
@@ -105,6 +110,8 @@ as in the interface specification (Streams and sequence recovery), and then:
 
    * - Case
      - Outcome
+   * - The word that completes the sequence also ends the fragment with ``error``
+     - The copy neither opens nor joins. A held head is dropped (``pack_drop``), and a new copy's leg is held as for a dropped new copy.
    * - A frame is open and S is its sequence
      - The copy joins as a member. Its head is dropped (``pack_drop``).
    * - No frame is open and S is new
@@ -126,13 +133,15 @@ Undecided heads
 A head fragment that ends before its sequence is known goes east at once
 (``pack_head`` with ``pack_flush``) under its own leg's stream, and the leg's copy
 becomes undecided. Its continuation words all pass under that stream. The word
-that completes its sequence then decides it: if no frame is open and S is new, the
-undecided copy opens the stream's frame and goes on; if the open frame has the
-same sequence, the copy's east frame ends with ``pack_abort`` and the copy joins
-as a member; otherwise its east frame ends with ``pack_abort`` and the copy is
-dropped. An undecided head does not block the stream, so the other leg can open a
-frame meanwhile. A held leg, or a leg that is the opener of the open frame, sends
-no undecided head: the head is dropped and the leg is held.
+that completes its sequence then decides it. If no frame is open and S is new, the
+undecided copy opens the stream's frame and goes on, unless that word is cut, when
+its east frame ends with ``pack_abort`` and the copy is dropped. If the open frame
+has the same sequence, the copy's east frame ends with ``pack_abort`` and the copy
+joins as a member, or is dropped if the word is cut. Otherwise its east frame ends
+with ``pack_abort`` and the copy is dropped. An undecided head does not block the
+stream, so the other leg can open a frame meanwhile. A held leg, or a leg that is
+the opener of the open frame, sends no undecided head: the head is dropped and the
+leg is held.
 
 Untagged frames
 ~~~~~~~~~~~~~~~
@@ -140,14 +149,14 @@ Untagged frames
 An untagged copy passes only from the leg that ``UNTAGGED`` selects for the pair,
 and only while no open frame of the stream was opened by that leg. It is then an
 undecided copy that never decides, and it ends with ``pack_end``, or with
-``pack_abort`` if its FCS is bad. On the other leg the copy is dropped and
-counted in ``UNTAGGED_DISCARDED``. A head that ended before its R-TAG position
-was sent east as an undecided copy on either leg, so the word that carries
-``untagged`` ends that copy's east frame with ``pack_abort`` on a leg that may
-not pass it, counts it, and the rest of the copy is dropped. An undecided copy
-that reaches its ``frame_end`` without a sequence is then an untagged frame of
-the selected leg, and its end word is judged by ``fcs_good`` alone. Untagged
-frames do not touch the history.
+``pack_abort`` if its FCS is bad or it is cut. On the other leg the copy is
+dropped and counted in ``UNTAGGED_DISCARDED``. A head that ended before its R-TAG
+position was sent east as an undecided copy on either leg, so the word that
+carries ``untagged`` ends that copy's east frame with ``pack_abort`` on a leg that
+may not pass it, counts it, and the rest of the copy is dropped. An undecided copy
+that reaches its ``frame_end`` without a sequence is then an untagged frame of the
+selected leg, and its end word is judged by ``fcs_good`` alone. Untagged frames do
+not touch the history.
 
 Source and delivered count
 --------------------------
@@ -201,11 +210,12 @@ Frame end and release
 A frame ends when a passing word brings ``frame_end``. A good verdict commits the
 sequence: R moves to S with the history shifted, or S's history bit is marked. A
 bad verdict ends the frame with ``pack_abort``. Every ``pack_abort`` of an open
-frame (bad verdict, age limit, cut, 16,384 bytes, fault) releases the frame: the
-history is left unchanged, every member copy is dropped, and in a Type-C pair the
-source leg is held unless the other leg's copy has joined (`Ordering and holds`_).
-The other leg's copy of the released sequence, if it has not started, is then
-delivered whole when it arrives.
+frame (bad verdict, age limit, cut, 16,384 bytes, fault, a leg made inactive)
+releases the frame: R and the history are left unchanged, but for the marks of an
+aborted jump (`History entry`_), every member copy is dropped, and in a Type-C
+pair the source leg is held unless the other leg's copy has joined (`Ordering and
+holds`_). The other leg's copy of the released sequence, if it has not started, is
+then delivered whole when it arrives.
 
 A word whose bytes reach offset 16,384 ends the frame with ``pack_abort``, counts
 ``OVERSIZE``, releases the frame and drops the rest of that copy. The partition
@@ -276,14 +286,15 @@ holds apply to Type-C pairs only.
 Faults and Type-B
 -----------------
 
-A fault word (or a rising ``port_fault``) asks for a closing pass of its leg over
-every entry of the pair. The fault word itself closes the fragment that it cut:
-if that copy was the source, the frame continues from the other copy when it is
-in flight with a CRC, and otherwise ends with ``pack_abort`` and is released. A
-head still held in the packer is dropped with ``pack_drop``. The closing pass
-ends each undecided copy of the leg with ``pack_abort``, ends and releases each
-frame whose source is that leg, sets the leg's copies to none, holds the leg as
-above and lifts the other leg's hold.
+A fault word asks for a closing pass of its leg over every entry of the pair, and
+so does a write of ``PAIR_MODE`` or ``ACTIVE_LEG`` that makes the leg inactive.
+The fault word itself closes the fragment that it cut: if that copy was the
+source, the frame continues from the other copy when it is in flight with a CRC,
+and otherwise ends with ``pack_abort`` and is released. A head still held in the
+packer is dropped with ``pack_drop``. The closing pass ends each undecided copy of
+the leg with ``pack_abort``, ends and releases each frame whose source is that
+leg, sets the leg's copies to none, holds the leg as above and lifts the other
+leg's hold.
 
 A closing request joins the scrub pass at once, whether a pass is running or
 not. The pair's parity flips, and the pass goes on for a whole round of 512
@@ -292,8 +303,8 @@ pair counts these visits, so that its round ends on its own count. Each entry
 that the round visits and that does not hold the parity in its ``pass`` field is
 closed for the leg and takes the parity. At the end of the round every entry of
 the pair holds the parity. A second request for the leg that the round is
-closing already is taken into the running round, because the rising fault level
-and the fault word of one fault both ask.
+closing already is taken into the running round, as when the write of an
+automatic switch follows the fault word that asked first.
 
 A request for the pair's other leg while the round runs starts that leg's own
 round at once. The parity flips again, the second leg's round counts 256 visits
@@ -356,10 +367,13 @@ with a new parity, took leg 1's new entries for ones that it had still to close,
 and ended the frames that leg 1 had opened, so two frames were lost.
 
 In a Type-B pair the inactive leg's words are discarded. With automatic switching
-on, the engine writes ``ACTIVE_LEG`` (``active_leg_write``) whenever the active
-leg has a fault and the other has none, and counts ``TYPEB_SWITCHES``. The old
-leg's frames end through its closing pass, and the new leg is taken from its next
-``frame_start``.
+on, the engine writes ``ACTIVE_LEG`` (``active_leg_write``) when the fault word of
+a LOS or LOF on the active leg arrives, or later while that fault lasts, if the
+other leg has no fault, so the words that the old leg completed before its fault
+are taken first. Each such write of a pair counts one in ``TYPEB_SWITCHES``. The
+old leg's frames end through its closing pass, and the new leg is taken from its
+next ``frame_start``. A copy in flight on a leg that becomes inactive is closed at
+its next word as a cut copy is, without moving its frame to the other leg.
 
 A cut from the output path (``cut_valid``) releases the frame of ``cut_stream``
 like an abort, without a packer word, because the output path has already ended
@@ -374,15 +388,26 @@ Scrub
 -----
 
 Every age tick requests a pass over both SRAMs, which visits the 512 entries one
-per task slot, the pairs in turn. An entry with a frame open or an undecided copy
-counts its age against ``AGE_LIMIT`` and is ended with ``pack_abort`` (and
-released) when it reaches it, counting ``AGE_EXPIRED``. An entry with no frame
-open counts its age as the IEEE 802.1CB recovery timeout, and the scrub clears its
-valid bit and holds when it reaches the timeout. The age is cleared at each
-accepted sequence and at each frame end. Only the first round of a pass ages: a
-round added by a closing request does not. Age counts passes started by ticks,
-and a pass may take longer than a tick under a heavy load of fragment starts, so
-the limits are lower bounds.
+per task slot, the pairs in turn. Only the first round of a pass ages: a round
+added by a closing request does not. An entry with a frame open or an undecided
+copy counts its age against ``AGE_LIMIT[3:0]``. The first visit after the age is
+cleared can come at once, so the entry is ended at the first visit that finds its
+age already at the limit, which is visit ``AGE_LIMIT[3:0]`` + 1. Its frame then
+ends with ``pack_abort`` and is released, or its undecided copy ends with
+``pack_abort``, and ``AGE_EXPIRED`` counts it. An entry with no frame open and no
+undecided copy counts its age as the IEEE 802.1CB recovery timeout, also while a
+dropped copy is in flight, and the scrub clears its valid bit, its holds and its
+copy states at the first visit that finds the age at ``AGE_LIMIT[11:8]``. The age
+is cleared when a sequence opens a frame, when a copy becomes undecided, and at
+each frame end, with or without abort.
+
+Ageing passes start at ticks, so each limit is a lower bound in ticks, with two
+weaknesses. A closing round moves the scrub walker, and a pass can take longer
+than a tick under a heavy load of fragment starts, so one ageing visit of an
+entry can come up to one pass (about 512 visits) early. The bound is then the
+limit's ticks less at most that. An ageing pass also waits while a closing
+round runs, and the pass after it still starts at its own tick, so such a wait
+lowers the bound by as long as it lasts, up to one tick.
 
 ``HISTORY_CLEAR`` runs in the task lane too. It clears valid and holds but not
 the open frame, and a decision on the stream in the same cycle is applied first.
@@ -401,14 +426,14 @@ Pipeline
    * - read
      - The SRAM's read data is registered beside the macro at the end of this cycle, with nothing after it. The word's and the task's indexes are compared with the pair's lines, and a continuation's slot is read, for the next stage.
    * - lookup
-     - Finds the stream's line, or loads a free line from the read data. A fragment start takes its slot. Classifies the sequence three times: against the entry as seen, against the entry after a commit of its open frame, and against a jump to the previous word's sequence. Works out the lanes beyond the count, as seen and as the previous word leaves it, the CRC value that a frame-end word needs on entry (run back from the residue over its lanes), the partner seed and the inline close.
+     - Finds the stream's line, or loads a free line from the read data. A fragment start takes its slot. Classifies the sequence twice: against the entry as seen, with every mark set while a jump is open, and against the entry after a commit of its open frame. Works out the lanes beyond the count, as seen and as the previous word leaves it, the CRC value that a frame-end word needs on entry (run back from the residue over its lanes), the partner seed and the inline close.
    * - update
      - Reads the entry from its line, which holds every earlier update. If the previous update or a task in the previous cycle was on the same line, takes the classification and lanes that match it. Decides, writes the line and the slots, and registers the packer word and the event strobes.
 
 A word reaches ``pack_*`` four cycles after ``frag_*``. The lookup stage cannot see
 the update of the same cycle, so it records whether that update is on its line,
-and the update stage, which knows what that update did (a commit, an opening, a
-jump of R or a count change), picks the matching view. The other leg's copy in
+and the update stage, which knows what that update did (a commit, an opening or a
+count change), picks the matching view. The other leg's copy in
 the next cycle therefore sees the decision without a second classification in
 the update stage. The lanes, the coverage of the count, the frame-end CRC value
 and the match with the open sequence depend only on whether that update opened a
@@ -710,12 +735,13 @@ finds no free line (counterexamples, in about 1 s); with three lines and starts 
 cycles apart no error was found before the 280 s time-out, which is not a proof.
 The line count therefore rests on the rate of fragment starts (`Limits`_).
 
-The models leave out sequence wrap, the recovery timeout and age limit, Type-B,
-untagged frames and oversize frames, cuts in the pipeline model, a cut report
-that arrives after its frame has ended, and more than one stream in the message
-model. The pipeline model checks where a task's update lands, not what
-it does to the entry, and its tasks cancel only for want of a free line. The Murphi clean-leg property (``CHECK_CLEAN_LEG``) is off, because
-it fails (`Limits`_).
+The models leave out sequence wrap, jumps of more than 15, the recovery timeout
+and age limit, Type-B, untagged frames and oversize frames, cuts in the pipeline
+model, a cut report that arrives after its frame has ended, and more than one
+stream in the message model. The pipeline model checks where a task's update
+lands, not what it does to the entry, and its tasks cancel only for want of a free
+line. The Murphi clean-leg property (``CHECK_CLEAN_LEG``) is off, because it fails
+(`Limits`_).
 
 Decisions that the models forced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -771,9 +797,9 @@ These are known weaknesses of the protocol and of the engine as built.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
 - A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
 - A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that changes an entry outside the lines needs a second free line, and a task's abort needs a cycle in which the word update sends nothing. A cancelled task costs three cycles. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
-- Eight cuts can wait, counting the ones in the task lane. The bench's workload and backpressure runs put at most three there. A ninth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event.
+- Eight cuts can wait, counting the ones in the task lane. The bench's workload and backpressure runs put at most three there. A ninth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event. This is open (:doc:`specification`, Cases left open).
 - A cut report names only the stream. A report that arrives after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
-- Three lines per pair hold when fragment starts of a port are at least 4 cycles apart over a run, which the partition's GEM headers give on average, but the models do not prove it for bursts (`Model checking`_). A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. No bench run has flagged it.
+- Three lines per pair do not always hold. The models do not prove them for bursts of fragment starts (`Model checking`_), and under overload copies in flight, tasks and lines waiting for write-back can take all three, also where the fragment starts of each port are 6 or more cycles apart. A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. This is open (:doc:`specification`, Cases left open).
 - One engine synthesizes to 0.159 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_).
 
 Bench runs

@@ -103,9 +103,9 @@ arrived and are not realigned, because the frame offset of a continuation is
 known only after the context read.
 
 The 64-bit context of a port and index holds the frame state, the byte count, the
-running CRC, the R-TAG parse state and a generation number. A fault on a port
-advances the port's generation, so that all of its open contexts read as idle at
-once. A fault on a port that has started no fragment and written no context since
+running CRC, the R-TAG parse state and a generation number. A fault on a port,
+or clearing its ``PORT_ENABLE`` bit, advances the port's generation, so that all
+of its open contexts read as idle at once. A fault on a port that has started no fragment and written no context since
 the generation last advanced leaves the generation as it is, because no entry
 holds the current value, so a burst of fault pulses costs one step. A background
 scrub rewrites stale entries in idle SRAM cycles before the generation can wrap.
@@ -168,7 +168,10 @@ complete words that wait for the arbiter. A full word goes to the queue once a
 later byte or the frame's end arrives, so that an end never needs a word of its
 own. The queue takes a frame's last full word and its short last word together,
 while the next frame's head fills the accumulator (see `Type-C schedule
-offset`_). A packer holds a frame's head until the sequence is decided. At most
+offset`_). A packer holds a frame's head until the sequence is decided. A word
+of another stream with bytes moves a held head from the accumulator into the
+queue, where it stays held, and an end word of another stream without bytes goes
+to the queue on its own and leaves the head in the accumulator. At most
 21 bytes arrive before the partition word that completes a VLAN-tagged frame's
 sequence (bytes 20 and 21), and that word brings up to 4 more, so the head is at
 most 25 bytes, which the accumulator and one queued word hold. When a frame's
@@ -187,18 +190,45 @@ the other packer.
 
 A word that finds the accumulator closed and both queued words taken cuts its
 frame. The abort goes on the frame's newest word in the packer, queued or in
-the accumulator. If no word of the frame is left there, the packer keeps the
-abort and offers it to the arbiter as a word without bytes of its own, once
-the other packer's words of its stream that were there at the cut have left.
-Words of its stream that reach the other packer after the cut wait until it
-has left, and the stream's next frame is cut at its first word if that comes
-to the same packer. An end word without bytes that finds no room is kept in
-the same way. A packer keeps one such abort. In
-release 1.1 the kept abort waited for a free accumulator and could leave after
-the stream's next frame had started east from the other packer (`Functional
-ECO`_). The arbiter serves first the packers that offer a kept abort or whose
-full queue is about to stop the accumulator, then those with a full queue, then
-the rest, in round robin.
+the accumulator, or on the older queued word where that is the frame's
+youngest. If no word of the frame is left there, the packer keeps the abort.
+An end word without bytes that finds no room is kept in the same way. The kept
+abort enters neither the accumulator nor the queue. The packer offers it to the
+arbiter on its usual request, ahead of its queue, and marks the offer on a line
+of its own (``kept_request``). The output path takes it on a grant line of its
+own (``take_kept``) and writes it as a word with ``pbm_end`` and ``pbm_abort``
+and no bytes. The offer is hidden in the cycle of its take, so that it is
+granted once, and the queue leaves only on ``take``.
+
+The kept abort is offered once the other packer has sent the words of its
+stream that it held at the cut. A word of the stream that reaches the other
+packer while the abort is kept is marked behind it and does not request until
+the abort has left. The stream's next frame, if its first word comes to the
+packer that keeps the abort, is cut there and dropped whole, because its words
+could otherwise leave first. A FIFO cut of the stream drops the kept abort only
+where the other packer holds no start of the stream ahead of the abort, since
+the cut is otherwise of an older frame. A packer keeps one such abort (`Cases
+left open`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Kept abort, each packer
+     - Meaning
+   * - ``pending_valid``, ``pending_stream[8:0]``
+     - An abort is kept, and its stream.
+   * - ``pending_wait[1:0]``
+     - Words of the stream in the other packer at the cut that have not left.
+   * - ``acc_behind``, ``entry_behind[1:0]``
+     - The accumulator or queued word waits for the other packer's kept abort.
+   * - ``kept_onehot[15:0]``, ``grant_kept`` (output path)
+     - The grant of a kept abort, apart from ``grant_onehot``.
+
+The arbiter serves first the packers that offer a kept abort or whose full
+queue is about to stop the accumulator, then those with a full queue or a kept
+abort, then the rest, in round robin. A packer whose words hold back such a
+packer of its pair is served in the same class.
 
 The output FIFO is 128 words deep. It is built from four two-port 256x32 SRAMs,
 one 128-bit word per row in rows 0 to 127. The stream, the start, end and abort
@@ -258,7 +288,9 @@ is lost. Every cut or refused frame is counted once in ``FIFO_FULL_ABORTS``.
 The AHB-Lite slave and one side of a request and acknowledge handshake are the
 only logic on ``clk_fabric``. The registers and counters are in the line domain.
 The fabric side's address and data holding registers are not reset, so that a
-transfer in flight at a fabric reset takes effect whole or not at all.
+transfer in flight at a fabric reset takes effect whole or not at all. They are
+not reloaded in the first three ``clk_fabric`` edges of a fabric reset, while
+the line side may still copy the request word.
 
 Memories
 ~~~~~~~~
@@ -493,14 +525,18 @@ so that a good copy on the other leg that has not yet started is delivered
 whole.
 
 In a Type-B pair only the active leg's frames are taken. With automatic switching
-on, the pair moves to the other leg whenever the active leg has a fault and the
-other has none. Frames open on the old leg then end with ``pbm_abort`` and are
-released, and the new leg is taken from its next first fragment.
+on, the pair moves to the other leg when the active leg has a fault and the
+other has none, behind the words that the active leg completed before the fault,
+so those frames are delivered. Frames still open on the old leg then end with
+``pbm_abort`` and are released, and the new leg is taken from its next first
+fragment. A register write that makes a leg inactive ends that leg's open
+frames in the same way.
 
 A first fragment that ends before its sequence is known is sent east at its
 fragment end under its own leg's stream, and the stream records an undecided open
 frame. The continuation that completes the sequence continues the frame if the
-sequence is new and ends it with ``pbm_abort`` otherwise.
+sequence is new and that word is not cut, and ends it with ``pbm_abort``
+otherwise.
 
 A partition whose ``frag_ready`` stays low long enough fills a skid FIFO. Each
 further word of that port is lost and counted on ``event_overflow``, one strobe
@@ -515,10 +551,11 @@ word is also lost and counted.
 
 A frame that reaches 16,384 bytes ends with ``pbm_abort``, its sequence is
 released and the rest of that copy is dropped. A background scrub of the history
-SRAM ends any frame open for longer than ``AGE_LIMIT[3:0]`` ticks with
-``pbm_abort``, and makes a stream's history not valid when it has taken no new
-sequence for ``AGE_LIMIT[11:8]`` ticks. The age tick comes every ``AGE_TICK``
-line cycles. A write of ``AGE_TICK`` restarts the tick's prescaler in the cycle
+SRAM ends a frame that has been open for ``AGE_LIMIT[3:0]`` ticks with
+``pbm_abort``, and makes a stream's history not valid when no frame has been
+open and no copy undecided for ``AGE_LIMIT[11:8]`` ticks (:doc:`recovery`,
+Scrub, gives both bounds). The age tick comes every ``AGE_TICK`` line cycles.
+A write of ``AGE_TICK`` restarts the tick's prescaler in the cycle
 after the new value is held, so the first tick comes ``AGE_TICK`` + 1 cycles
 after that, and a shorter value never waits out the count of the old one. Untagged frames are
 passed from one selected leg of a pair, or discarded, as ``UNTAGGED`` selects.
@@ -836,8 +873,13 @@ synchronizer alone.
    * - ``rst_fabric_n``
      - Clears the AHB slave's control state and the fabric side of the
        handshake. The configuration and counters stay. A write in flight takes
-       effect whole or not at all. ``irq`` is low during the reset and follows
-       ``IRQ_STATUS`` again from the fourth rising edge of ``clk_fabric`` after
+       effect whole or not at all. ``ahb_hreadyout`` is not reset and stays
+       high while the bus is idle. A transfer that starts in the two
+       ``clk_fabric`` cycles after the release is held in wait states and
+       carried out once the slave leaves reset. A transfer that starts earlier
+       in the reset completes with OKAY after two wait states and has no
+       effect. ``irq`` is low during the reset and follows ``IRQ_STATUS``
+       again from the fourth rising edge of ``clk_fabric`` after
        ``rst_fabric_n`` rises.
 
 The minimum lengths in :doc:`interface` (16 ``clk_line`` cycles and 4
@@ -937,9 +979,7 @@ has one shift period until the next clock edge. The shift-mode constraints time
 both resets as inputs of their domains at the 40 ns period, with the input
 delays of the line ports (3.2 ns) and of the AHB ports (5.0 ns), and keep their
 recovery and removal checks. The one-period bound of functional mode applies only
-where the synchronizers are in the path. This also bounds ``rst_fabric_n`` to
-``ahb_hreadyout``, which in shift mode passes the bypass and the flops' clear,
-by the AHB output budget in the shift period. The functional-mode reset tree
+where the synchronizers are in the path. The functional-mode reset tree
 and its constraints are unchanged.
 
 .. list-table::
@@ -949,9 +989,6 @@ and its constraints are unchanged.
    * - Shift mode, slow corner unless noted
      - One line period from the port
      - Shift period, as inputs
-   * - ``rst_fabric_n`` to ``ahb_hreadyout``
-     - -0.12 ns
-     - +28.26 ns
    * - Recovery of the reset pins, worst
      - +0.71 ns
      - +30.65 ns
@@ -1040,25 +1077,27 @@ Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 The RTL was frozen at commit 67fed3c. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Five have followed:
-the partition's valid/ready handshake (commit 8d9eb42, the partition bench's
-drain and overflow runs), the engine's two-leg closing round (commit 8796660,
-the top bench's ``fault_restart``), the depth of the partition's output
-buffer (commit 3e9f394), the end with abort of an untagged continuation
-on the leg that may not pass it (commit 1a6b530, the workload run with seeds
-2, 6 and 8), and the packers' wait counts when a cut moves a frame's source
-to the other leg (commit 27c9d53, the top bench's ``source_move``). The outline below is the one on which both levels
-route and meet timing on that RTL. Since the top's logic does not fit 7 mm²
-(`Budget for the 7 mm² die`_), the outline is the one that 62% gives: the top
-at 62% and the partitions, within their die-area goal, at 64.7%, with the die
-at 1.4:1. It leaves the top's rows free for the changes that follow a release.
-Two outlines, at 1.4:1 and 1.3:1, were placed and globally routed, and the
-1.4:1 outline was chosen for its clean global routes
+report, a review or a failing test, named in its commit. Five followed up to
+release 1.1: the partition's valid/ready handshake (commit 8d9eb42, the partition
+bench's drain and overflow runs), the engine's two-leg closing round (commit
+8796660, the top bench's ``fault_restart``), the depth of the partition's output
+buffer (commit 3e9f394), the end with abort of an untagged continuation on the leg
+that may not pass it (commit 1a6b530, the workload run with seeds 2, 6 and 8), and
+the packers' wait counts when a cut moves a frame's source to the other leg
+(commit 27c9d53, the top bench's ``source_move``). Release 1.2 adds the packers'
+frame order at a source move (commit 05c8cce) and the repairs of the faults that
+verification of release 1.1 found in both levels. The outline below is the one on
+which both levels route and meet timing on the RTL of release 1.1. Since the top's
+logic does not fit 7 mm² (`Budget for the 7 mm² die`_), the outline is the one
+that 62% gives: the top at 62% and the partitions, within their die-area goal, at
+64.7%, with the die at 1.4:1. It leaves the top's rows free for the changes that
+follow a release. Two outlines, at 1.4:1 and 1.3:1, were placed and globally
+routed, and the 1.4:1 outline was chosen for its clean global routes
 (``runs/outline_study.rst``). The earlier outline of 4097.28 x 2230 um kept the
-partitions at the 535 um of the 7 mm² plan, so the column fixed the die's
-height and the top's extra area went into its width (1.837:1), and it widened
-the top only as far as it would route (71.9%). The utilization figures come
-from the layout check of release 1.1 (``runs/release_1.1.rst``).
+partitions at the 535 um of the 7 mm² plan, so the column fixed the die's height
+and the top's extra area went into its width (1.837:1), and it widened the top
+only as far as it would route (71.9%). The utilization figures come from the
+layout check of release 1.1 (``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1549,7 +1588,9 @@ The design does not do the following.
   derived above, or short fragments that alternate streams on most ports at
   once, overflow the packers, and the frames cut there end with ``pbm_abort``
   and are counted in ``FIFO_FULL_ABORTS``. With 8-byte GEM frames alternating
-  two streams on 15 ports, the demand is 1.13 words per cycle.
+  two streams on 15 ports, the demand is 1.13 words per cycle. Under a heavier
+  overload a cut can also break the east framing or lose a fragment start,
+  which is open (`Cases left open`_).
 * When both legs of a pair fault at different times, a stream whose fragment
   start the first fault's close reached before the second fault is not closed
   for the second leg. A frame of that leg left open there ends with
@@ -1557,6 +1598,17 @@ The design does not do the following.
   then.
 * A frame whose good copy on the other leg is already joined and in flight when
   the bad copy ends it is lost, because that copy cannot be delivered whole.
+* The engine takes a port's next fault word after a rise of LOS or LOF as the
+  word of that fault. An overflow fault word queued ahead of the LOS or LOF
+  word therefore switches a Type-B pair at the overflow word. A LOS or LOF that
+  rises while its port is disabled makes no fault word, also once the port is
+  enabled while it lasts, so it neither closes the leg nor switches the pair.
+* An aborted jump of the recovery sequence marks every sequence from R-15 to
+  R-1, so a late copy of one of them that was not delivered is discarded as a
+  duplicate.
+* The decision clears a stream's age when a copy becomes undecided, so a
+  restarted ONU whose first fragments end before the R-TAG keeps restarting the
+  recovery timeout, and its frames are discarded as rogue meanwhile.
 * A frame whose source is between fragments does not move to the other leg
   unless the delivered-byte CRC can be restarted from the partner context. It
   waits for the source's next fragment, or for the age limit, even when the
@@ -1577,146 +1629,6 @@ The design does not do the following.
 * It has no memory BIST and no error detection in the SRAMs. The BIST pins are
   tied inactive, so the arrays are tested only by traffic.
 * The AHB slave takes 32-bit transfers only.
-
-Functional ECO
---------------
-
-Release 1.1's top is changed after routing by a functional ECO, which brings
-an RTL patch into its final database without a new place and route
-(:doc:`eco`). The three framing cases of the Open points of release 1.1 were
-each driven from the ports by a directed bench run (testbench notes, Runs).
-On the RTL of release 1.1 every one breaks the east framing:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 36 30
-
-   * - Case
-     - Run
-     - Release 1.1
-     - ECO patch
-   * - Frame order at a source move
-     - move_cut
-     - the next frame starts east while the cut frame is open
-       (``output: stream c16 starts a frame while one is open``)
-     - fixed; 6 of 24 cases meet a kept abort with the next frame decided
-       before it leaves, and the run passes
-   * - Third cut frame
-     - third_cut
-     - words of the cut frame after its abort
-       (``output: a word of stream 046 with no open frame``)
-     - open, the same failure
-   * - Lost abort
-     - lost_abort
-     - ``packer: the abort of cut stream 012 is lost``, 11 frames left open
-       east
-     - open, the same failure
-
-Frame order at a source move
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A packer that cuts a later word of a frame whose newest word it does not hold
-keeps the frame's abort. In release 1.1 the abort waited for a free
-accumulator and a cycle without a word, and only then joined the packer's
-queue. The other packer counted it in the waits of its own words only from
-then on. When the stream's next frame was decided in the other packer before
-that, its first word left east ahead of the abort. The directed run meets this
-when a full packer cuts a tail of one byte, which is also the frame's end, so
-that the engine decides the next frame at once.
-
-In the patch the kept abort never enters the accumulator. The packer offers
-it to the arbiter on its usual request, ahead of its queue, and marks the
-offer on a line of its own (``kept_request``), so that the arbiter chooses as
-in release 1.1. The output path then takes the abort on a line of its own
-(``take_kept``) and writes it as a word without bytes. The queue still leaves
-only on ``take``, so the paths that place the engine's bytes are those of
-release 1.1, and the offer is hidden in the cycle of its take, so that it is
-granted once. The packer offers the abort once the other packer has sent the
-words of the stream that it held at the cut (a two-bit count,
-``pending_wait``) and while the abort is not purged. A word of the stream
-that reaches the other packer while the abort is kept is marked behind it
-(``acc_behind``, ``entry_behind``) and does not request until the abort has
-left. The stream's next frame, which would come to the same packer only after
-the cut, is cut there at its first word and dropped whole, since its words
-could otherwise leave first. An abort is kept only where no word of its frame
-is left in the packer: where the frame's youngest queued word is the older of
-the two, the end goes on it, as on the newest. A FIFO cut of the stream drops
-the kept abort only where no start of the stream ahead of the abort is found
-in the other packer, because such a start belongs to the frame that the abort
-ends, and the purge is then of an older frame. An end word without bytes that finds
-no room is kept in the same way, where release 1.1 dropped it and left its
-frame open east. The arbiter serves a packer first while its abort is
-offered, and a kept abort that waits for the other packer marks that packer
-urgent. These changes come from the review of the patch and the runs after
-it (design review, ECO cases X1 to X4 and X10).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Registers, in each of the 16 packers
-     - Change
-   * - ``pending_wait[1:0]``, ``acc_behind``, ``entry_behind[1:0]``
-     - new, 5 registers a packer and 80 in all
-   * - ``pending_valid``, ``pending_stream``, ``acc_*`` control,
-       ``acc_wait``, ``entry_*`` flags
-     - next state changed: the abort no longer enters the accumulator, an
-       older queued word can take an end, and the next frame of a kept
-       stream is cut
-   * - ``request``, ``purging``, ``urgent``, ``critical``
-     - the packer's request takes the kept abort; the arbiter's logic is
-       that of release 1.1
-   * - ``kept_onehot[15:0]``, ``grant_kept`` in the output path
-     - new, 17 registers: the grant of a kept abort; ``grant_onehot`` no
-       longer takes it
-   * - the stream and flags of the granted word
-     - next state of the side FIFO rows and of the east register changed,
-       since a kept abort is written as a word of its own
-   * - ``ure_top_pair``, ``ure_top``
-     - wiring of the kept abort, its grant and the purge's start
-
-Frozen items and goals
-~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO starts from release 1.1's final database and keeps its outline and
-rows, its ports with their pin shapes and order, the places of the partitions
-and SRAMs, the power grid and every cell of the clock tree. A new register
-joins an existing leaf of the tree that has room, the nearest to it, and the
-repair trees that fed a changed endpoint in release 1.1 stay and are driven
-from the new logic. The goals come from the plan of the fifth version of the
-patch, which adds 10,734 cells and removes 7,237: at most 11,000 cells added,
-7,500 removed and 12,000 nets rerouted, with setup and hold met at both
-corners and the limits of release 1.1 met elsewhere. The sign-off
-configuration ``signoff/ure_top_eco.toml`` holds the frozen items and these
-goals. The run of that version routes clean within the goals but misses setup
-by 13.64 ns at the slow corner, on paths through new cells at their smallest
-drive (``runs/eco_framing.rst``), so the ECO top is not signed off.
-
-Cases left open
-~~~~~~~~~~~~~~~
-
-The pair's filter keeps the streams of the last two cut frames, on the
-premise that the engine applies a cut within about 8 cycles. The engine's cut
-lane applies cuts in order, and a cut of a stream that is in none of its
-pair's three history lines needs a line while another stays free for a
-fragment start. With both ports of that pair inside long fragments it cancels
-and retries until one ends, and every cut of the engine waits behind it. In
-the third_cut run one such cut waited about 600 cycles, three frames of
-another pair were cut meanwhile, and the first of them left the filter while
-its words still came. A larger filter only moves the limit. A sound fix lets
-the engine drop every word of a stream whose cut waits in its queue, or
-applies each cut within a fixed time, and holds the cut reports in the ring
-while the engine's queue is full. No such change is in the patch.
-
-A packer keeps one abort. Under overload every port can bring a piece of
-another open frame every few cycles, one-byte GEM frames for instance, while
-the arbiter sends one word a cycle for all 16 ports, so the aborts owed at
-once are bounded only by the frames open east. No store of fixed size in the
-packers or engines is therefore sound, and the output FIFO's owed list, which
-has the right size, takes one entry a cycle through the arbiter. A sound fix
-keeps the owed abort in the stream's history entry and lets the engine send it
-when the packer has room for it, for about 1,800 cells, nearly all the room
-under the top's ceiling. No such change is in the patch.
 
 Open points
 -----------
@@ -1756,22 +1668,17 @@ Open points
        engine's pipeline passes the filter, and the east framing breaks (run
        third_cut). A packer keeps one abort, and a second frame open east
        whose continuation finds the same packer full before the first abort
-       has left loses its abort (run lost_abort). Both fail on release 1.1
-       and on the ECO patch (`Cases left open`_). The owed aborts of the
-       FIFO are bounded by the count of open frames and cannot be lost. A cut
-       releases its frame and holds the source leg unless the other leg's copy
-       has joined, and a hold that would leave both legs held lifts both
-       (:doc:`recovery`, Ordering and holds). Two frames of one stream cut
-       one after the other therefore leave neither leg held, and the stream's
-       next frame is taken from the leg that brings it first, which may fill a
-       history hole out of order. The backpressure run, with two frames of
-       one stream cut in its 3,000-cycle stall, loses no frame on the RTL of
-       commit f01c62d and later.
-   * - Frame order at a source move
-     - In release 1.1 the next frame of a stream could start east from one
-       packer ahead of the abort that the other packer kept for the frame
-       before it (run move_cut). The ECO patch fixes it (`Frame order at a
-       source move`_).
+       has left loses its abort (run lost_abort). Both are open (`Cases left
+       open`_). The owed aborts of the FIFO are bounded by the count of open
+       frames and cannot be lost. A cut releases its frame and holds the
+       source leg unless the other leg's copy has joined, and a hold that
+       would leave both legs held lifts both (:doc:`recovery`, Ordering and
+       holds). Two frames of one stream cut one after the other therefore
+       leave neither leg held, and the stream's next frame is taken from the
+       leg that brings it first, which may fill a history hole out of order.
+       The backpressure run, with two frames of one stream cut in its
+       3,000-cycle stall, loses no frame on the RTL of commit f01c62d and
+       later.
    * - Top hold buffers
      - One delay cell on each address, data and enable pin of the twelve top
        SRAMs is 800 cells of 16.3 um², which is 0.013 mm² or 1.8% of the top's
@@ -1781,3 +1688,40 @@ Open points
      - The packer holds up to 25 head bytes (bytes 0 to 24) at the decision,
        one more than the 24 of the first area estimate. The accumulator and one
        queued word cover it.
+
+Cases left open
+~~~~~~~~~~~~~~~
+
+Under overload the cases below break the east framing or lose a fragment
+start. They are open. The bench's directed runs third_cut and lost_abort fail
+on the first two and are listed misses.
+
+The pair's filter keeps the streams of the last two cut frames, on the
+premise that the engine applies a cut within about 8 cycles. The engine's cut
+lane applies cuts in order, and a cut of a stream that is in none of its
+pair's three history lines needs a line while another stays free for a
+fragment start. With both ports of that pair inside long fragments it cancels
+and retries until one ends, and every cut of the engine waits behind it. In
+the third_cut run one such cut waited about 600 cycles, three frames of
+another pair were cut meanwhile, and the first of them left the filter while
+its words still came. The ring passes its reports on meanwhile, so the
+engine's queue of eight cuts can fill as well, and a cut that finds it full is
+lost, which the simulation flags. A larger filter or queue only moves the
+limit. A sound fix lets the engine drop every word of a stream whose cut waits
+in its queue, or applies each cut within a fixed time, and holds the cut
+reports in the ring while the engine's queue is full.
+
+A packer keeps one abort. Under overload every port can bring a piece of
+another open frame every few cycles, one-byte GEM frames for instance, while
+the arbiter sends one word a cycle for all 16 ports, so the aborts owed at
+once are bounded only by the frames open east. No store of fixed size in the
+packers or engines is therefore sound, and the output FIFO's owed list, which
+has the right size, takes one entry a cycle through the arbiter. A sound fix
+keeps the owed abort in the stream's history entry and lets the engine send it
+when the packer has room for it, for about 1,800 cells, nearly all the room
+under the top's ceiling.
+
+The three history lines of a pair can all be taken at once by copies in
+flight, tasks and lines waiting for write-back, also where the fragment starts
+of each port are 6 or more cycles apart. A fragment start that then finds no
+free line is dropped, which the simulation flags (:doc:`recovery`, Limits).

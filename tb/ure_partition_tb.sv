@@ -162,6 +162,8 @@ package ure_partition_tb_pkg;
   // one expected word on frag_*, or the fault word that closes a port's copies
   class expect_rec;
     bit is_fault;
+    bit close_only;
+    bit header_cut;
     bit optional;
     bit overflow;
     int fault_index;
@@ -192,6 +194,7 @@ package ure_partition_tb_pkg;
     int partner_seen_valid;
     int faults_checked;
     int closes_seen;
+    int header_closes;
     int held_cycles;
     bit trace;
 
@@ -233,6 +236,7 @@ package ure_partition_tb_pkg;
     // words expected and words seen of each fragment
     int frag_words_expected[int];
     int frag_words_seen[int];
+    int frag_words_good[int];
     expect_rec expect_queue[PORTS][$];
 
     // frames between fragments on each port, cut ones among them until their end is sent
@@ -914,6 +918,17 @@ package ure_partition_tb_pkg;
       e.is_fault = 1'b1;
       e.overflow = overflow;
       e.fault_index = cut_fragment >= 0 ? frags[cut_fragment].index : -1;
+      e.header_cut = cut_fragment >= 0 && frags[cut_fragment].length == 0;
+      expect_queue[port].push_back(e);
+    endfunction
+
+    // a fragment cut before its first payload byte has no word of its own, so one without lanes closes it
+    function void emit_close(int port, int cut_fragment);
+      expect_rec e;
+      e = new();
+      e.close_only = 1'b1;
+      e.fragment = cut_fragment;
+      e.index = frags[cut_fragment].index;
       expect_queue[port].push_back(e);
     endfunction
 
@@ -955,6 +970,7 @@ package ure_partition_tb_pkg;
         end
         was_fault = fault;
         if (fault) continue;
+        if (item.cut_fragment >= 0 && port_enable[port] && !ingress_closed) emit_close(port, item.cut_fragment);
         if (item.valid && port_enable[port] && !ingress_closed) begin
           items.push_back(item);
           lanes.push_back(lane);
@@ -1105,6 +1121,7 @@ package ure_partition_tb_pkg;
 
     function string describe(expect_rec e);
       if (e.is_fault) return $sformatf("fault word%s", e.overflow ? " after an overflow" : "");
+      if (e.close_only) return $sformatf("closing word without lanes of the fragment of index %0d cut after its header", e.index);
       return $sformatf("index %0d offset %0d lanes %b data %08h frame_start %0d frame_end %0d frag_start %0d frag_end %0d error %0d seq_valid %0d seq %04h untagged %0d fcs_good %0d",
                        e.index, e.offset, e.lanes, e.data, e.frame_start, e.frame_end, e.frag_start, e.frag_end,
                        e.error, e.seq_valid, e.seq, e.untagged, e.frame_end ? e.fcs_good : 1'b0);
@@ -1132,6 +1149,7 @@ package ure_partition_tb_pkg;
       logic [31:0] partner_crc;
       int partner_count;
       string seen;
+      bit described;
       expect_rec e;
       port = int'(desc[1:0]);
       index = int'(desc[9:2]);
@@ -1176,7 +1194,11 @@ package ure_partition_tb_pkg;
         e = expect_queue[port].pop_front();
         // every word lost behind a full skid FIFO is a payload word here, so each one is a strobe
         if (e.overflow && exact_overflow) expect_event(EVENT_OVERFLOW, port, skipped);
-        if (visible_open[port]) begin
+        if (e.header_cut) begin
+          if (frag_end && error && index == e.fault_index) header_closes++;
+          check(frag_end && error && index == e.fault_index,
+                $sformatf("port %0d fault word does not close the fragment of index %0d cut after its header: %s", port, e.fault_index, seen));
+        end else if (visible_open[port]) begin
           check(frag_end && error && index == visible_index[port],
                 $sformatf("port %0d fault word does not close the cut fragment of index %0d: %s", port, visible_index[port], seen));
         end else if (e.overflow) begin
@@ -1195,6 +1217,15 @@ package ure_partition_tb_pkg;
       extra_fault_ok[port] = 1'b0;
 
       // word that only closes a cut fragment
+      if (lanes == 0 && !pending_close[port] && expect_queue[port].size() > 0 && expect_queue[port][0].close_only) begin
+        e = expect_queue[port].pop_front();
+        closes_seen++;
+        if (frag_end && error && index == e.index) header_closes++;
+        check(frag_end && error && index == e.index,
+              $sformatf("port %0d word without bytes does not close the fragment of index %0d cut after its header: %s", port, e.index, seen));
+        visible_open[port] = 1'b0;
+        return;
+      end
       if (lanes == 0) begin
         closes_seen++;
         check(pending_close[port] && frag_end && error && index == visible_index[port] && !frag_start,
@@ -1209,6 +1240,10 @@ package ure_partition_tb_pkg;
         visible_open[port] = 1'b0;
       end
 
+      while (expect_queue[port].size() > 0 && expect_queue[port][0].close_only) begin
+        e = expect_queue[port].pop_front();
+        fail($sformatf("port %0d fragment of index %0d cut after its header left without its closing word, next word %s", port, e.index, seen));
+      end
       if (expect_queue[port].size() == 0) begin
         fail($sformatf("port %0d unexpected word: %s", port, seen));
         return;
@@ -1223,14 +1258,18 @@ package ure_partition_tb_pkg;
       if (frag_words_seen.exists(e.fragment)) frag_words_seen[e.fragment]++;
       else frag_words_seen[e.fragment] = 1;
 
-      check(index == e.index && lanes == e.lanes && offset == e.offset && frame_start == e.frame_start &&
-            frame_end == e.frame_end && frag_start == e.frag_start && seq_valid == e.seq_valid &&
-            (!seq_valid || seq == e.seq) && untagged == e.untagged && (!frame_end || fcs_good == e.fcs_good) &&
-            (frag_end == e.frag_end && error == e.error || e.error && !frag_end && !error),
-            $sformatf("port %0d word\n    seen     %s\n    expected %s", port, seen, describe(e)));
+      described = index == e.index && lanes == e.lanes && offset == e.offset && frame_start == e.frame_start &&
+                  frame_end == e.frame_end && frag_start == e.frag_start && seq_valid == e.seq_valid &&
+                  (!seq_valid || seq == e.seq) && untagged == e.untagged && (!frame_end || fcs_good == e.fcs_good) &&
+                  (frag_end == e.frag_end && error == e.error || e.error && !frag_end && !error);
+      check(described, $sformatf("port %0d word\n    seen     %s\n    expected %s", port, seen, describe(e)));
       check((data & lane_mask(e.lanes)) === e.data,
             $sformatf("port %0d index %0d offset %0d lanes %b: data %08h, sent %08h", port, e.index, e.offset, e.lanes,
                       data & lane_mask(e.lanes), e.data));
+      if (described && (data & lane_mask(e.lanes)) === e.data) begin
+        if (frag_words_good.exists(e.fragment)) frag_words_good[e.fragment]++;
+        else frag_words_good[e.fragment] = 1;
+      end
       if (frag_start) partner_check(port, e, partner_valid, partner_count, partner_crc);
       if (window_to > window_from) account_word(e);
       if (e.error && !frag_end && !error) pending_close[port] = 1'b1;
@@ -2004,6 +2043,120 @@ module ure_partition_tb;
     generation_round("generation hold again", 0, STAGGER_B, 1);
   endtask
 
+  // GEM frames cut after their header and before their first payload byte
+  localparam int CUT_AT_BURST_END = 0;
+  localparam int CUT_AT_BURST_START = 1;
+  localparam int CUT_BY_FAULT = 2;
+  localparam int HEADER_CUT_ROUNDS = 48;
+
+  // On every port, a frame of 100 to 140 bytes in GEM frames of 40, 30 and the rest. The second one's burst
+  // ends on its last header byte, or a new burst starts right after that byte or up to 3 cycles later, or LOS
+  // or LOF comes 1 to 4 cycles after it. The rest of the frame follows in its own burst, except after a fault,
+  // and then a whole frame on the same index, which must start at offset 0 with a good FCS.
+  task automatic run_header_cut();
+    int only_mode;
+    int mode;
+    int frame;
+    int next_frame;
+    int cut;
+    int rest;
+    int first;
+    int idle_headers;
+    int cases[3];
+    int next_whole[3];
+    int next_frames[3];
+    int next_fragment[PORTS][$];
+    int next_mode[PORTS][$];
+    string names[3] = '{"a burst end", "a burst start", "a fault"};
+    only_mode = -1;
+    if ($value$plusargs("cut_mode=%d", only_mode)) begin
+    end
+    foreach (cases[m]) begin
+      cases[m] = 0;
+      next_whole[m] = 0;
+      next_frames[m] = 0;
+    end
+    env.header_closes = 0;
+
+    for (int port = 0; port < PORTS; port++) begin
+      env.push_idle(port, env.rand_range(0, 40));
+      for (int round = 0; round < HEADER_CUT_ROUNDS; round++) begin
+        int index;
+        mode = only_mode >= 0 ? only_mode : (round + port) % 3;
+        index = 64 * port + round % 32;
+        frame = env.new_frame(port, index, env.rand_range(100, 140), env.random_tag(), 1'b1);
+        void'(env.push_fragment(port, frame, 40, 1'b1, 40));
+        env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+        env.push_idle(port, 10);
+
+        // idle headers ahead of the cut one move its last byte through the lanes
+        idle_headers = env.rand_range(0, 3);
+        for (int n = 0; n < idle_headers; n++) env.push_header(port, 0, env.rand_range(0, 4095), 0, n == 0);
+        cut = env.push_fragment(port, frame, 30, idle_headers == 0, 0);
+        env.frags[cut].cut = 1'b1;
+        env.frames[frame].cut = 1'b1;
+        env.expect_event(EVENT_TRUNCATED, port, 1);
+        rest = env.frames[frame].length() - env.frames[frame].sent;
+        case (mode)
+          CUT_AT_BURST_END: begin
+            env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+            env.plan[port][env.plan[port].size() - 1].cut_fragment = cut;
+            env.push_idle(port, env.rand_range(1, 12));
+            void'(env.push_fragment(port, frame, rest, 1'b1, rest));
+            env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+          end
+          CUT_AT_BURST_START: begin
+            env.push_idle(port, env.rand_range(0, 3));
+            first = env.plan[port].size();
+            void'(env.push_fragment(port, frame, rest, 1'b1, rest));
+            env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+            env.plan[port][first].cut_fragment = cut;
+          end
+          default: begin
+            env.push_idle(port, env.rand_range(0, 3));
+            env.push_fault(port, env.rand_range(1, 6), env.chance(50), cut);
+            env.push_idle(port, env.rand_range(2, 5));
+          end
+        endcase
+        cases[mode]++;
+
+        env.push_idle(port, env.rand_range(2, 8));
+        next_frame = env.new_frame(port, index, env.rand_range(40, 100), env.random_tag(), 1'b1);
+        next_fragment[port].push_back(env.push_fragment(port, next_frame, env.frames[next_frame].length(), 1'b1,
+                                                        env.frames[next_frame].length()));
+        env.plan[port][env.plan[port].size() - 1].burst_end = 1'b1;
+        next_mode[port].push_back(mode);
+        env.push_idle(port, env.rand_range(5, 20));
+      end
+    end
+    env.load_phase(24);
+    run_phase("cuts after a GEM header", 3000);
+
+    // each next frame whole, as the word checks have judged it
+    for (int port = 0; port < PORTS; port++) begin
+      foreach (next_fragment[port][n]) begin
+        int expected;
+        int seen;
+        expected = env.frag_words_expected.exists(next_fragment[port][n]) ? env.frag_words_expected[next_fragment[port][n]] : 0;
+        seen = env.frag_words_good.exists(next_fragment[port][n]) ? env.frag_words_good[next_fragment[port][n]] : 0;
+        next_frames[next_mode[port][n]]++;
+        if (expected > 0 && seen == expected) next_whole[next_mode[port][n]]++;
+      end
+    end
+    for (int m = 0; m < 3; m++) begin
+      if (only_mode >= 0 && m != only_mode) continue;
+      $display("ure_partition_tb: %0d cuts after the header by %s, %0d of %0d next frames on the index whole",
+               cases[m], names[m], next_whole[m], next_frames[m]);
+      env.check(cases[m] > 0, $sformatf("no cut after the header by %s was reached", names[m]));
+      env.check(next_whole[m] == next_frames[m],
+                $sformatf("%0d of %0d frames after a cut after the header by %s came whole", next_whole[m], next_frames[m], names[m]));
+    end
+    $display("ure_partition_tb: %0d fault words and words without lanes closed a fragment cut after its header",
+             env.header_closes);
+    env.check(env.header_closes == cases[0] + cases[1] + cases[2],
+              $sformatf("%0d of %0d fragments cut after their header were closed", env.header_closes, cases[0] + cases[1] + cases[2]));
+  endtask
+
   initial begin
     rst_line_n = 1'b0;
     frag_ready = 1'b0;
@@ -2039,6 +2192,7 @@ module ure_partition_tb;
       "throughput": run_throughput();
       "hec": run_hec();
       "generation": run_generation();
+      "header_cut": run_header_cut();
       default: env.fail($sformatf("no run named %s", test_name));
     endcase
 

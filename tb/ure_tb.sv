@@ -181,6 +181,7 @@ module ure_tb;
       fault = item.los || item.lof;
       if (fault && !env.port_fault[port]) begin
         env.leg_fault_edges++;
+        env.fault_rises[port].push_back(sample_cycle);
         env.break_in_progress(port);
       end
       env.port_fault[port] = fault;
@@ -2907,6 +2908,1016 @@ module ure_tb;
     return "never seen east";
   endfunction
 
+  // the first fault rise of a port after a cycle, or -1
+  function automatic longint rise_after(int port, longint cycle);
+    foreach (env.fault_rises[port][n]) if (env.fault_rises[port][n] > cycle) return env.fault_rises[port][n];
+    return -1;
+  endfunction
+
+  // A frame whose last byte came 1 to 9 cycles before a fault on its leg is complete, and must be
+  // delivered: Type-B without switching, Type-C with a short fault late in leg 0's copy while leg 1's
+  // copy is behind, and Type-B with automatic switching, where the pair moves to the idle leg.
+  localparam int LATE_ROUNDS = 40;
+  localparam int LATE_COPY_ROUNDS = 14;
+  localparam int LATE_SWITCH_ROUNDS = 6;
+  localparam int LATE_SPACING = 300;
+
+  task automatic test_late_fault();
+    int cases[$];
+    int case_leg[$];
+    int reached[10];
+    int lags[7];
+    int switches;
+    int faults;
+    int value;
+    logic [31:0] active;
+    lags = '{8, 20, 40, 70, 100, 150, 300};
+
+    // type-b without switching, leg 0 active on pairs 0 to 3 and leg 1 on pairs 4 to 7
+    env.cfg_active_leg = 8'hF0;
+    standard_config(8'h00);
+    counter_snapshot();
+    faults = env.leg_fault_edges;
+    for (int round = 0; round < LATE_ROUNDS; round++) begin
+      env.align_ports(0, 15, LATE_SPACING);
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int leg;
+        int port;
+        int id;
+        k = round * 8 + pair;
+        leg = pair / 4;
+        port = 2 * pair + leg;
+        id = env.new_frame(pair, round, 64 + (7 * k) % 60, 1'b1, k[1], env.rand_range(0, 65535));
+        void'(env.push_burst(port, '{env.whole(id)}));
+        env.push_idle(port, k % 9);
+        env.push_fault(port, 1 + (k / 9) % 4, k[0]);
+        cases.push_back(id);
+        case_leg.push_back(leg);
+      end
+    end
+    finish_traffic();
+    expect_delta(CNT_LEG_FAULTS, env.leg_fault_edges - faults);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_TYPEB_SWITCHES, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED});
+    foreach (reached[gap]) reached[gap] = 0;
+    foreach (cases[n]) begin
+      tb_frame f;
+      longint rise;
+      f = env.frames[cases[n]];
+      rise = rise_after(2 * f.pair + case_leg[n], f.last_cycle[case_leg[n]]);
+      if (f.good_copy(case_leg[n]) && rise > 0 && rise - f.last_cycle[case_leg[n]] <= 9) reached[rise - f.last_cycle[case_leg[n]]]++;
+    end
+    value = 0;
+    for (int gap = 1; gap <= 9; gap++) value += reached[gap];
+    $display("ure_tb: type-b, %0d of %0d whole frames followed by a fault 1 to 9 cycles after the last byte (%0d %0d %0d %0d %0d %0d %0d %0d %0d by gap), %0d aborted east",
+             value, cases.size(), reached[1], reached[2], reached[3], reached[4], reached[5], reached[6], reached[7],
+             reached[8], reached[9], env.aborted_count);
+    env.check(value == cases.size(), "type-b: a frame was not followed by its fault 1 to 9 cycles after its last byte");
+
+    // type-c, a fault late in leg 0's copy with leg 1's copy 8 to 300 cycles behind, from the
+    // reset state as the type-b part
+    restart_line("the type-c part");
+    standard_config(8'hFF);
+    counter_snapshot();
+    faults = env.leg_fault_edges;
+    cases.delete();
+    for (int round = 0; round < LATE_COPY_ROUNDS; round++) begin
+      env.align_ports(0, 15, LATE_SPACING);
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int ids[$];
+        int lag;
+        int variant;
+        gem_piece_t pieces[$];
+        k = round * 8 + pair;
+        lag = lags[k % 7];
+        variant = (k / 7) % 4;
+        env.make_frames(pair, round, 2, 101, 1'b0, env.rand_range(0, 65535), ids);
+        env.burst_fault_at(2 * pair, '{env.whole(ids[0])}, variant == 0 ? 95 : variant == 1 ? 102 : variant == 2 ? 51 : 56,
+                           variant < 2 ? 2 : 40);
+        env.push_idle(2 * pair + 1, lag);
+        void'(env.push_burst(2 * pair + 1, '{env.whole(ids[0])}));
+        env.align_ports(2 * pair, 2 * pair + 1, 40);
+        env.push_idle(2 * pair + 1, lag);
+        void'(env.push_burst(2 * pair, '{env.whole(ids[1])}));
+        void'(env.push_burst(2 * pair + 1, '{env.whole(ids[1])}));
+        cases.push_back(ids[0]);
+      end
+    end
+    finish_traffic();
+    expect_delta(CNT_LEG_FAULTS, env.leg_fault_edges - faults);
+    expect_delta(CNT_TRUNCATED, cases.size());
+    value = 0;
+    foreach (cases[n]) if (env.frames[cases[n]].delivered > 0) value++;
+    $display("ure_tb: type-c, %0d of %0d frames cut by a fault on leg 0 delivered from leg 1, %0d aborted east",
+             value, cases.size(), env.aborted_count);
+
+    // type-b with automatic switching, the other leg healthy and idle; the two pairs of an engine
+    // fault 60 cycles apart, so that their switches never share a cycle
+    env.cfg_pair_mode = 16'hFF00;
+    env.cfg_active_leg = 8'h00;
+    reg_write(REG_PAIR_MODE, {16'd0, env.cfg_pair_mode});
+    reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
+    counter_snapshot();
+    faults = env.leg_fault_edges;
+    cases.delete();
+    case_leg.delete();
+    for (int round = 0; round < LATE_SWITCH_ROUNDS; round++) begin
+      env.align_ports(0, 15, 40);
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int leg;
+        int port;
+        int id;
+        k = round * 8 + pair;
+        leg = env.cfg_active_leg[pair];
+        port = 2 * pair + leg;
+        env.push_idle(port, (pair % 2) * 60);
+        id = env.new_frame(pair, 96 + round, 64 + (11 * k) % 60, 1'b1, k[1], env.rand_range(0, 65535));
+        void'(env.push_burst(port, '{env.whole(id)}));
+        env.push_idle(port, k % 9);
+        env.push_fault(port, 1 + (k / 9) % 4, k[0]);
+        cases.push_back(id);
+        case_leg.push_back(leg);
+      end
+      drain();
+      reg_read(REG_ACTIVE_LEG, active);
+      env.check(active[7:0] === ~env.cfg_active_leg,
+                $sformatf("ACTIVE_LEG reads %02h after a fault on every active leg, expected %02h", active[7:0], ~env.cfg_active_leg));
+      env.cfg_active_leg = ~env.cfg_active_leg;
+    end
+    finish_traffic();
+    counter_delta(CNT_TYPEB_SWITCHES, switches);
+    env.check(switches == cases.size(), $sformatf("TYPEB_SWITCHES went up by %0d, expected %0d", switches, cases.size()));
+    expect_delta(CNT_LEG_FAULTS, env.leg_fault_edges - faults);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED});
+    value = 0;
+    foreach (cases[n]) begin
+      tb_frame f;
+      longint rise;
+      f = env.frames[cases[n]];
+      rise = rise_after(2 * f.pair + case_leg[n], f.last_cycle[case_leg[n]]);
+      if (f.good_copy(case_leg[n]) && rise > 0 && rise - f.last_cycle[case_leg[n]] <= 9) value++;
+    end
+    $display("ure_tb: automatic switching, %0d of %0d whole frames followed by a fault 1 to 9 cycles after the last byte, %0d aborted east",
+             value, cases.size(), env.aborted_count);
+    env.check(value == cases.size(), "automatic switching: a frame was not followed by its fault 1 to 9 cycles after its last byte");
+  endtask
+
+  // Type-C. The leading copy's burst ends inside the word that completes its R-TAG sequence, and the
+  // other leg's whole copy comes 3 to 15 cycles behind, then three more frames of the stream on both
+  // legs. The cut copy must not keep the stream's frame open. Where the whole copy's sequence comes
+  // 8 cycles or more after the cut, the frame itself must be delivered.
+  localparam int CUT_ROUNDS = 6;
+
+  task automatic test_cut_decision();
+    int cut_frames[$];
+    int must;
+    int delivered;
+    standard_config(8'hFF);
+    counter_snapshot();
+    must = 0;
+    for (int round = 0; round < CUT_ROUNDS; round++) begin
+      env.align_ports(0, 15, 40);
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int lead;
+        int other;
+        int lag;
+        int kept;
+        bit vlan;
+        int ids[$];
+        gem_piece_t pieces[$];
+        k = round * 8 + pair;
+        lead = 2 * pair + k % 2;
+        other = 2 * pair + 1 - k % 2;
+        vlan = (k / 2) % 2;
+        lag = 3 + (5 * k) % 13;
+        kept = (vlan ? 22 : 18) + (k / 4) % 3;
+        env.make_frames(pair, 16 + round, 4, 100, vlan, env.rand_range(0, 65535), ids);
+        void'(env.push_burst(lead, '{env.whole(ids[0])}, 5 + kept, 1'b1));
+        env.push_idle(other, lag);
+        void'(env.push_burst(other, '{env.whole(ids[0])}));
+        env.align_ports(2 * pair, 2 * pair + 1, 20);
+        env.push_idle(other, lag);
+        env.pieces_of(ids, 1, 3, pieces);
+        void'(env.push_burst(lead, pieces));
+        void'(env.push_burst(other, pieces));
+
+        // the whole copy's sequence within the guard of the cut may reach the engine first
+        if (lag < bench_env::OPEN_FRAME_GUARD) env.frames[ids[0]].relaxed = 1'b1;
+        else must++;
+        cut_frames.push_back(ids[0]);
+      end
+    end
+    finish_traffic();
+    delivered = 0;
+    foreach (cut_frames[n]) begin
+      tb_frame f;
+      int lead;
+      f = env.frames[cut_frames[n]];
+      lead = f.broken[0] ? 0 : 1;
+      env.check(f.leg_bytes[lead] >= f.seq_offset() + 1 && f.leg_bytes[lead] <= (f.seq_offset() / 4) * 4 + 4,
+                $sformatf("frame %0d: the cut after %0d bytes is not in the word of the sequence", f.id, f.leg_bytes[lead]));
+      if (f.delivered > 0) delivered++;
+    end
+    $display("ure_tb: %0d copies cut in the word that completes the sequence, %0d with the whole copy 8 or more cycles behind; %0d of the cut frames delivered, %0d ended with abort east",
+             cut_frames.size(), must, delivered, env.aborted_count);
+    expect_delta(CNT_TRUNCATED, cut_frames.size());
+    expect_quiet_counters('{CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_ROGUE, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // One bit of the sequence's high byte flipped in leg 0's copy of one frame, a jump of 256 to
+  // 16,384 ahead with a bad FCS. The aborted frame leaves the history as it was, so every later
+  // frame of the stream is new. Then jumps of 16 to 32,767 followed on leg 1 by the oldest and the
+  // newest sequence of the new window, which are new, and the one below it, which is rogue.
+  localparam int JUMP_ROUNDS = 7;
+  localparam int JUMP_FRAMES = 12;
+  localparam int JUMP_HIT = 4;
+
+  int next_jump_seq[8];
+
+  task automatic test_seq_jump();
+    int jumps[8];
+    int hits;
+    int must;
+    int id;
+    jumps = '{16, 17, 20, 31, 100, 1000, 16384, 32767};
+    standard_config(8'hFF);
+    counter_snapshot();
+    hits = 0;
+    must = 0;
+    for (int round = 0; round < JUMP_ROUNDS; round++) begin
+      env.align_ports(0, 15, 40);
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int bit_index;
+        int lag;
+        int seq;
+        int ids[$];
+        gem_piece_t pieces[$];
+        gem_piece_t flipped[$];
+        k = round * 8 + pair;
+        bit_index = k % 7;
+        lag = (11 * k) % 71;
+        seq = env.rand_range(0, 65535) & ~(1 << (8 + bit_index));
+        env.make_frames(pair, 16 + round, JUMP_FRAMES, 64, 1'b0, (seq - JUMP_HIT) & 16'hFFFF, ids);
+        env.pieces_of(ids, 0, JUMP_FRAMES - 1, pieces);
+        flipped = pieces;
+        flipped[JUMP_HIT].corrupt_at = 16;
+        flipped[JUMP_HIT].corrupt_mask = 8'(1 << bit_index);
+        void'(env.push_burst(2 * pair, flipped));
+        env.push_idle(2 * pair + 1, lag);
+        void'(env.push_burst(2 * pair + 1, pieces));
+        hits++;
+
+        // leg 1's copy of the hit frame is lost while the bad copy is open, and may be within the guard of its end
+        if (lag + 17 - 63 < bench_env::OPEN_FRAME_GUARD) env.frames[ids[JUMP_HIT]].relaxed = 1'b1;
+        else must++;
+        for (int n = JUMP_HIT; n < JUMP_FRAMES; n++) env.frames[ids[n]].unordered = 1'b1;
+      end
+    end
+    finish_traffic();
+    $display("ure_tb: %0d copies with a jump of 256 to 16,384, %0d of the hit frames with leg 1's copy after the bad copy's end",
+             hits, must);
+    expect_delta(CNT_FCS_ERRORS, hits);
+    expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED});
+
+    // each frame alone: S and S + jump on leg 0, then S + jump - 15, S + jump - 1 and S + jump - 16 on leg 1
+    counter_snapshot();
+    for (int step = 0; step < 5; step++) begin
+      env.align_ports(0, 15, 200);
+      for (int pair = 0; pair < 8; pair++) begin
+        int key;
+        int seq;
+        key = pair * 256 + 200 + pair;
+        if (step == 0) next_jump_seq[pair] = env.rand_range(0, 65535);
+        seq = next_jump_seq[pair];
+        case (step)
+          0: ;
+          1: seq += jumps[pair];
+          2: seq += jumps[pair] - 15;
+          3: seq += jumps[pair] - 1;
+          default: seq += jumps[pair] - 16;
+        endcase
+        id = env.new_frame(pair, 200 + pair, 80, 1'b1, 1'b0, seq & 16'hFFFF);
+        if (step >= 2) env.frames[id].unordered = 1'b1;
+        if (step == 4) env.frames[id].never = 1'b1;
+        void'(env.push_burst(2 * pair + (step >= 2), '{env.whole(id)}));
+      end
+    end
+    finish_traffic();
+    expect_delta(CNT_FRAMES_DELIVERED, 32);
+    expect_delta(CNT_ROGUE, 8);
+    expect_quiet_counters('{CNT_DUPLICATES, CNT_FRAMES_ABORTED});
+  endtask
+
+
+  // Every pair's leg 1 opens a 200-byte frame of index 7, 10 cycles ahead of leg 0, and a register
+  // write makes leg 1 inactive 10 cycles before to 69 cycles after leg 1's first byte, first
+  // PAIR_MODE (Type-C to Type-B on leg 0) and then ACTIVE_LEG (leg 1 to leg 0). 100 to 460 cycles
+  // later the write is undone and two more frames follow on both legs. The case frames may be lost,
+  // the next frames must be delivered, and every east frame must end.
+  localparam int MODE_ROUNDS = 10;
+  localparam int MODE_WRITE_AT = 100;
+
+  task automatic test_mode_write();
+    int seq[8];
+    int cases[$];
+    longint written[$];
+    int near;
+    int value;
+    foreach (seq[pair]) seq[pair] = env.rand_range(0, 65535);
+    for (int variant = 0; variant < 2; variant++) begin
+      string name;
+      name = variant == 0 ? "PAIR_MODE" : "ACTIVE_LEG";
+      if (variant == 1) restart_line("the ACTIVE_LEG part");
+      env.cfg_active_leg = variant == 0 ? 8'h00 : 8'hFF;
+      standard_config(variant == 0 ? 8'hFF : 8'h00);
+      counter_snapshot();
+      cases.delete();
+      written.delete();
+      for (int round = 0; round < MODE_ROUNDS; round++) begin
+        longint base;
+        env.align_ports(0, 15, 40);
+        base = env.line_cycle + 1 + env.port_queue[0].size();
+        for (int pair = 0; pair < 8; pair++) begin
+          int id;
+          int start;
+          start = MODE_WRITE_AT + 10 - round * 8 - pair;
+          id = env.new_frame(pair, 7, 200, 1'b1, 1'b0, seq[pair]);
+          seq[pair] = (seq[pair] + 1) & 16'hFFFF;
+          env.frames[id].relaxed = 1'b1;
+          env.push_idle(2 * pair + 1, start);
+          void'(env.push_burst(2 * pair + 1, '{env.whole(id)}));
+          env.push_idle(2 * pair, start + 10);
+          void'(env.push_burst(2 * pair, '{env.whole(id)}));
+          cases.push_back(id);
+        end
+
+        // leg 1 inactive, then back
+        while (env.line_cycle < base + MODE_WRITE_AT) @(posedge clk_line);
+        if (variant == 0) reg_write(REG_PAIR_MODE, 32'h0000_0000);
+        else reg_write(REG_ACTIVE_LEG, 32'h0000_0000);
+        for (int pair = 0; pair < 8; pair++) written.push_back(env.line_cycle);
+
+        // Leg 0 is taken from its next first fragment once it is active, so its copy may carry a case
+        // frame whose first byte came after the write. The write takes effect in the line domain before
+        // the access completes, and a byte reaches the engine within the 44 cycles of the latency
+        // budget, so copies that started up to 44 cycles before the completion may be taken too.
+        if (variant == 1) begin
+          for (int n = cases.size() - 8; n < cases.size(); n++) begin
+            if (env.frames[cases[n]].first_cycle[0] < 0 || env.frames[cases[n]].first_cycle[0] >= env.line_cycle - 44)
+              env.frames[cases[n]].eligible[0] = 1'b1;
+          end
+        end
+        wait_cycles(100 + 40 * round);
+        if (variant == 0) reg_write(REG_PAIR_MODE, {16'd0, env.cfg_pair_mode});
+        else reg_write(REG_ACTIVE_LEG, {24'd0, env.cfg_active_leg});
+
+        // the stream's next two frames
+        env.align_ports(0, 15, 20);
+        for (int pair = 0; pair < 8; pair++) begin
+          int ids[$];
+          gem_piece_t pieces[$];
+          env.make_frames(pair, 7, 2, 120, 1'b0, seq[pair], ids);
+          seq[pair] = (seq[pair] + 2) & 16'hFFFF;
+          env.pieces_of(ids, 0, 1, pieces);
+          void'(env.push_burst(2 * pair + 1, pieces));
+          env.push_idle(2 * pair, 10);
+          void'(env.push_burst(2 * pair, pieces));
+        end
+        drain();
+      end
+      finish_traffic();
+
+      // writes that came while leg 1's head waited for its sequence, with 20 cycles for the write to reach the line side
+      near = 0;
+      value = 0;
+      foreach (cases[n]) begin
+        tb_frame f;
+        f = env.frames[cases[n]];
+        if (written[n] >= f.first_cycle[1] && written[n] <= f.seq_cycle[1] + 20) near++;
+        if (f.delivered > 0) value++;
+      end
+      $display("ure_tb: %s written in %0d cases, %0d while leg 1's head was before or just past its sequence; %0d case frames delivered, %0d ended with abort east",
+               name, cases.size(), near, value, env.aborted_count);
+      env.check(near > 0, $sformatf("%s: no write came while leg 1's head waited for its sequence", name));
+      expect_quiet_counters('{CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED,
+                              CNT_TYPEB_SWITCHES});
+    end
+  endtask
+
+  // On every pair, leg L (pair modulo 2) opens 40 frames with first fragments of 24 bytes and then
+  // has a fault of 2 cycles, so that its closing pass sends an abort without bytes for each of them.
+  // Meanwhile both legs bring 24-byte frames of four other streams, leg L 12 cycles behind, so that
+  // leg L's packer holds a head waiting for its decision for about half of the time. Each such head
+  // is dropped at its decision, since the other leg's copy came first, and must never go east.
+  localparam int HELD_OPEN = 40;
+  localparam int HELD_FRAMES = 200;
+  localparam int HELD_MARGIN = 4;
+
+  task automatic test_held_head();
+    int opened[8][$];
+    int others[8][$];
+    int ahead[8];
+    int hits;
+    int aborts;
+    int stream;
+    longint first_abort;
+    longint last_abort;
+    longint last_head;
+    standard_config(8'hFF);
+    counter_snapshot();
+
+    // frames opened by leg L and left open
+    env.align_ports(0, 15, 40);
+    for (int pair = 0; pair < 8; pair++) begin
+      gem_piece_t pieces[$];
+      for (int n = 0; n < HELD_OPEN; n++) begin
+        int id;
+        id = env.new_frame(pair, 64 + n, 64, 1'b1, 1'b0, env.rand_range(0, 65535));
+        env.frames[id].relaxed = 1'b1;
+        opened[pair].push_back(id);
+        pieces.push_back(piece(id, 0, 24, 1'b0));
+      end
+      void'(env.push_burst(2 * pair + pair % 2, pieces));
+    end
+
+    // the fault, and heads of other streams on both legs
+    env.align_ports(0, 15, 20);
+    for (int pair = 0; pair < 8; pair++) begin
+      gem_piece_t pieces[$];
+      int seq[4];
+      int leg;
+      leg = pair % 2;
+      foreach (seq[x]) seq[x] = env.rand_range(0, 65535);
+      for (int n = 0; n < HELD_FRAMES; n++) begin
+        int id;
+        id = env.new_frame(pair, 16 + n % 4, 24, 1'b1, 1'b0, seq[n % 4]);
+        seq[n % 4] = (seq[n % 4] + 1) & 16'hFFFF;
+        others[pair].push_back(id);
+        pieces.push_back(env.whole(id));
+      end
+      env.push_fault(2 * pair + leg, 2, pair[1]);
+      env.push_idle(2 * pair + leg, 10);
+      void'(env.push_burst(2 * pair + leg, pieces));
+      void'(env.push_burst(2 * pair + 1 - leg, pieces));
+    end
+    finish_traffic();
+
+    // Each abort of an opened frame is placed against leg L's heads, shifted by the latency that a
+    // decided head of the other leg took from its sequence byte to its first word east, with a
+    // margin of HELD_MARGIN cycles, so the count is an estimate.
+    hits = 0;
+    first_abort = -1;
+    last_abort = -1;
+    last_head = -1;
+    for (int pair = 0; pair < 8; pair++) begin
+      int leg;
+      longint latency;
+      leg = pair % 2;
+      latency = -1;
+      foreach (others[pair][n]) begin
+        tb_frame f;
+        f = env.frames[others[pair][n]];
+        if (f.delivered > 0 && f.delivered_leg != leg && f.east_start >= 0 &&
+            (latency < 0 || f.east_start - f.seq_cycle[1 - leg] < latency)) latency = f.east_start - f.seq_cycle[1 - leg];
+        if (f.seq_cycle[leg] > last_head) last_head = f.seq_cycle[leg];
+      end
+      foreach (opened[pair][n]) begin
+        tb_frame f;
+        east_frame record;
+        f = env.frames[opened[pair][n]];
+        stream = port_stream(2 * pair + leg, f.index);
+        aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+        env.check(aborts == 1 && f.delivered == 0,
+                  $sformatf("frame %0d (stream %03h), left open by leg %0d's fault, ended %0d times with abort and was delivered %0d times",
+                            f.id, stream, leg, aborts, f.delivered));
+        if (!env.last_aborted.exists(stream)) continue;
+        record = env.last_aborted[stream];
+        if (first_abort < 0 || record.end_cycle < first_abort) first_abort = record.end_cycle;
+        if (record.end_cycle > last_abort) last_abort = record.end_cycle;
+        if (latency < 0) continue;
+        foreach (others[pair][m]) begin
+          tb_frame x;
+          x = env.frames[others[pair][m]];
+          if (record.end_cycle >= x.first_cycle[leg] + 3 + latency - HELD_MARGIN &&
+              record.end_cycle <= x.seq_cycle[leg] + latency + HELD_MARGIN) begin
+            hits++;
+            break;
+          end
+        end
+      end
+    end
+    $display("ure_tb: %0d aborts of the closing passes between line cycles %0d and %0d, the last head at %0d; %0d of them came east while the port held a head for its decision",
+             8 * HELD_OPEN, first_abort, last_abort, last_head, hits);
+    env.check(hits > 0, "no abort of a closing pass met a head held for its decision");
+    env.check(last_abort < last_head, "the closing passes outlasted the heads");
+    expect_delta(CNT_LEG_FAULTS, 8);
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_ROGUE, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // GEM frames cut after their header and before their first payload byte, on every pair in Type-B with the
+  // active leg alone, which has no holds, so that nothing but the cut may hold back the stream's next frame
+  localparam int CUT_AT_BURST_END = 0;
+  localparam int CUT_AT_BURST_START = 1;
+  localparam int CUT_BY_FAULT = 2;
+  localparam int HEADER_CUT_ROUNDS = 12;
+
+  task automatic test_cut_after_header();
+    int only_mode;
+    int port;
+    int key;
+    int stream;
+    int seen;
+    int seq[int];
+    int cut_aborts[int];
+    int next_ids[$];
+    int next_mode[$];
+    int cases[3];
+    int delivered[3];
+    int faults;
+    string names[3] = '{"a burst end", "a burst start", "a fault"};
+    only_mode = -1;
+    if ($value$plusargs("cut_mode=%d", only_mode)) begin
+    end
+    foreach (cases[m]) begin
+      cases[m] = 0;
+      delivered[m] = 0;
+    end
+    faults = 0;
+    env.cfg_active_leg = 8'hAA;
+    standard_config(8'h00);
+    counter_snapshot();
+
+    for (int pair = 0; pair < 8; pair++) begin
+      port = 2 * pair + env.cfg_active_leg[pair];
+      env.push_idle(port, env.rand_range(0, 40));
+      for (int round = 0; round < HEADER_CUT_ROUNDS; round++) begin
+        gem_piece_t pieces[$];
+        int mode;
+        int index;
+        int length;
+        int idle_headers;
+        int cut_id;
+        int next_id;
+        mode = only_mode >= 0 ? only_mode : (round + pair) % 3;
+        index = 40 + round % 4;
+        key = pair * 256 + index;
+        if (!seq.exists(key)) seq[key] = env.rand_range(0, 65535);
+        length = env.rand_range(100, 140);
+        cut_id = env.new_frame(pair, index, length, 1'b1, env.rand_range(0, 1), seq[key]);
+        next_id = env.new_frame(pair, index, env.rand_range(64, 120), 1'b1, env.rand_range(0, 1), (seq[key] + 1) & 16'hFFFF);
+        seq[key] = (seq[key] + 2) & 16'hFFFF;
+        stream = (pair << 9) | (env.cfg_active_leg[pair] << 8) | index;
+        cut_aborts[stream] = cut_aborts.exists(stream) ? cut_aborts[stream] + 1 : 1;
+
+        void'(env.push_burst(port, '{piece(cut_id, 0, 40, 1'b0)}));
+        env.push_idle(port, 10);
+
+        // idle headers ahead of the cut one move its last byte through the lanes
+        idle_headers = env.rand_range(0, 3);
+        for (int n = 0; n < idle_headers; n++) pieces.push_back(idle_piece());
+        pieces.push_back(piece(cut_id, 40, 30, 1'b0));
+        void'(env.push_burst(port, pieces, 5 * idle_headers + 5, mode == CUT_AT_BURST_END));
+        case (mode)
+          CUT_AT_BURST_END: begin
+            env.push_idle(port, env.rand_range(1, 12));
+            void'(env.push_burst(port, '{piece(cut_id, 70, length - 70, 1'b1)}));
+          end
+          CUT_AT_BURST_START: begin
+            env.push_idle(port, env.rand_range(0, 3));
+            void'(env.push_burst(port, '{piece(cut_id, 70, length - 70, 1'b1)}));
+          end
+          default: begin
+            env.push_idle(port, env.rand_range(0, 3));
+            env.push_fault(port, env.rand_range(1, 6), env.rand_range(0, 1));
+            env.push_idle(port, env.rand_range(2, 5));
+            faults++;
+          end
+        endcase
+        cases[mode]++;
+
+        env.push_idle(port, env.rand_range(2, 8));
+        void'(env.push_burst(port, '{env.whole(next_id)}));
+        next_ids.push_back(next_id);
+        next_mode.push_back(mode);
+        env.push_idle(port, env.rand_range(5, 30));
+      end
+    end
+    finish_traffic();
+
+    // the next frame of every cut one delivered, and each cut frame ended with one abort
+    foreach (next_ids[n]) begin
+      tb_frame f;
+      f = env.frames[next_ids[n]];
+      if (f.delivered == 1) delivered[next_mode[n]]++;
+      else env.fail($sformatf("frame %0d (pair %0d index %0d seq %0d) after a cut after the header by %s was not delivered",
+                              f.id, f.pair, f.index, f.seq, names[next_mode[n]]));
+    end
+    foreach (cut_aborts[s]) begin
+      seen = env.aborts_by_stream.exists(s) ? env.aborts_by_stream[s] : 0;
+      env.check(seen == cut_aborts[s], $sformatf("stream %03h ended %0d frames with abort, expected %0d for its cut frames", s, seen, cut_aborts[s]));
+    end
+    for (int m = 0; m < 3; m++) begin
+      if (only_mode >= 0 && m != only_mode) continue;
+      $display("ure_tb: %0d cuts after the header by %s, %0d of %0d next frames delivered", cases[m], names[m], delivered[m], cases[m]);
+      env.check(cases[m] > 0, $sformatf("no cut after the header by %s was reached", names[m]));
+    end
+    expect_delta(CNT_TRUNCATED, cases[0] + cases[1] + cases[2]);
+    expect_delta(CNT_LEG_FAULTS, faults);
+    expect_delta(CNT_FRAMES_DELIVERED, cases[0] + cases[1] + cases[2]);
+    expect_delta(CNT_FRAMES_ABORTED, cases[0] + cases[1] + cases[2]);
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_AGE_EXPIRED, CNT_DUPLICATES, CNT_ROGUE, CNT_FIFO_FULL_ABORTS,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // The window move of the integration notes: with frames left open on the active leg of every Type-B pair,
+  // the port is disabled, its open frames end at the disable or at the age limit, WINDOW_BASE moves and the
+  // port is enabled again. Two whole frames then follow on every index that had an open frame.
+  localparam int WINDOW_MOVES = 3;
+  localparam int WINDOW_FIRST_INDEX = 10;
+  localparam int WINDOW_INDEXES = 6;
+
+  task automatic test_window_move();
+    int port;
+    int key;
+    int id;
+    int stream;
+    int seen;
+    int expired;
+    int expired_before;
+    int fcs_errors;
+    int seq[int];
+    int open_count;
+    int after_ids[$];
+    bit after_first[$];
+    int delivered[2];
+    int sent[2];
+    logic [15:0] active_ports;
+    env.cfg_active_leg = 8'hAA;
+    // five ticks, so that the first open frame of a pair outlives the 1,600 cycles that its pair takes to open the rest
+    env.cfg_age_tick = 24'd512;
+    env.cfg_age_limit = 12'hF05;
+    standard_config(8'h00);
+    counter_snapshot();
+    active_ports = '0;
+    for (int pair = 0; pair < 8; pair++) active_ports[2 * pair + env.cfg_active_leg[pair]] = 1'b1;
+    foreach (delivered[n]) begin
+      delivered[n] = 0;
+      sent[n] = 0;
+    end
+    open_count = 0;
+
+    // a delivered frame first, so that every stream's history is valid
+    for (int pair = 0; pair < 8; pair++) begin
+      port = 2 * pair + env.cfg_active_leg[pair];
+      for (int index = WINDOW_FIRST_INDEX; index < WINDOW_FIRST_INDEX + WINDOW_INDEXES; index++) begin
+        key = pair * 256 + index;
+        seq[key] = env.rand_range(0, 65535);
+        id = env.new_frame(pair, index, 100, 1'b1, env.rand_range(0, 1), seq[key]);
+        seq[key] = (seq[key] + 1) & 16'hFFFF;
+        void'(env.push_burst(port, '{env.whole(id)}));
+        env.push_idle(port, env.rand_range(2, 6));
+      end
+    end
+    drain(100);
+
+    for (int round = 0; round < WINDOW_MOVES; round++) begin
+      // first GEM frames of frames that never end
+      for (int pair = 0; pair < 8; pair++) begin
+        port = 2 * pair + env.cfg_active_leg[pair];
+        for (int index = WINDOW_FIRST_INDEX; index < WINDOW_FIRST_INDEX + WINDOW_INDEXES; index++) begin
+          key = pair * 256 + index;
+          id = env.new_frame(pair, index, 100, 1'b1, env.rand_range(0, 1), seq[key]);
+          seq[key] = (seq[key] + 1) & 16'hFFFF;
+          void'(env.push_burst(port, '{piece(id, 0, env.rand_range(24, 60), 1'b0)}));
+          // spaced so that the packer has sent each head before the next one comes
+          env.push_idle(port, env.rand_range(120, 200));
+        end
+      end
+      while (!env.queues_empty()) @(posedge clk_line);
+      wait_cycles(100);
+
+      // disable with the frames open east, wait out the age limit
+      for (int pair = 0; pair < 8; pair++) begin
+        for (int index = WINDOW_FIRST_INDEX; index < WINDOW_FIRST_INDEX + WINDOW_INDEXES; index++) begin
+          stream = (pair << 9) | (env.cfg_active_leg[pair] << 8) | index;
+          if (env.east_open.exists(stream)) open_count++;
+          else env.fail($sformatf("round %0d: stream %03h has no frame open east before its port is disabled", round, stream));
+        end
+      end
+      counter_delta(CNT_AGE_EXPIRED, expired_before);
+      env.cfg_port_enable = env.cfg_port_enable & ~active_ports;
+      reg_write(REG_PORT_ENABLE, {16'd0, env.cfg_port_enable});
+      wait_cycles(int'(env.cfg_age_tick) * (env.cfg_age_limit[3:0] + 2) + 1024);
+      counter_delta(CNT_AGE_EXPIRED, expired);
+      $display("ure_tb: window move %0d: AGE_EXPIRED went up by %0d with the ports disabled", round, expired - expired_before);
+      for (int pair = 0; pair < 8; pair++) begin
+        for (int index = WINDOW_FIRST_INDEX; index < WINDOW_FIRST_INDEX + WINDOW_INDEXES; index++) begin
+          stream = (pair << 9) | (env.cfg_active_leg[pair] << 8) | index;
+          seen = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+          env.check(seen == round + 1, $sformatf("round %0d: stream %03h ended %0d frames with abort before the window move, expected %0d",
+                                                 round, stream, seen, round + 1));
+        end
+      end
+
+      // move the window, enable again, two whole frames on each index
+      for (int pair = 0; pair < 8; pair++) begin
+        port = 2 * pair + env.cfg_active_leg[pair];
+        env.cfg_window_base[port] = 12'(12'h800 + 256 * round + 16 * port + env.rand_range(0, 15));
+        reg_write(REG_WINDOW_BASE + 12'(4 * port), {20'd0, env.cfg_window_base[port]});
+      end
+      env.cfg_port_enable = env.cfg_port_enable | active_ports;
+      reg_write(REG_PORT_ENABLE, {16'd0, env.cfg_port_enable});
+      for (int pair = 0; pair < 8; pair++) begin
+        port = 2 * pair + env.cfg_active_leg[pair];
+        for (int index = WINDOW_FIRST_INDEX; index < WINDOW_FIRST_INDEX + WINDOW_INDEXES; index++) begin
+          key = pair * 256 + index;
+          for (int n = 0; n < 2; n++) begin
+            id = env.new_frame(pair, index, env.rand_range(64, 160), 1'b1, env.rand_range(0, 1), seq[key]);
+            seq[key] = (seq[key] + 1) & 16'hFFFF;
+            void'(env.push_burst(port, '{env.whole(id)}));
+            env.push_idle(port, env.rand_range(2, 6));
+            after_ids.push_back(id);
+            after_first.push_back(n == 0);
+          end
+        end
+      end
+      drain(200);
+    end
+    finish_traffic();
+
+    foreach (after_ids[n]) begin
+      tb_frame f;
+      string which;
+      f = env.frames[after_ids[n]];
+      which = after_first[n] ? "first" : "second";
+      sent[after_first[n] ? 0 : 1]++;
+      if (f.delivered == 1) delivered[after_first[n] ? 0 : 1]++;
+      else env.fail($sformatf("frame %0d (pair %0d index %0d seq %0d), the %s after the window move on its index, was not delivered",
+                              f.id, f.pair, f.index, f.seq, which));
+    end
+    counter_delta(CNT_FCS_ERRORS, fcs_errors);
+    $display("ure_tb: %0d frames open east when their port was disabled, %0d of %0d first and %0d of %0d second frames after the move delivered, FCS_ERRORS %0d",
+             open_count, delivered[0], sent[0], delivered[1], sent[1], fcs_errors);
+    env.check(open_count > 0, "no frame was open when its port was disabled");
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_DUPLICATES, CNT_ROGUE, CNT_WINDOW_MISS,
+                            CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Overload of the packers and engines. Each run counts how often its case came and fails when it did not.
+  // Frames may be cut under overload, so they are relaxed, and the cuts are bounded by FIFO_FULL_ABORTS.
+  localparam int OPEN_FRAMES_PER_PORT = 70;
+  localparam int OPEN_HEAD = 30;
+  localparam int OPEN_EAST_LIMIT = 1024;
+
+  bit open_east_watch;
+  int open_east_peak;
+  int open_east_at[longint];
+
+  always @(posedge clk_line) begin
+    if (open_east_watch) begin
+      open_east_at[env.line_cycle] = env.east_open.size();
+      if (env.east_open.size() > open_east_peak) open_east_peak = env.east_open.size();
+    end
+  end
+
+  // frames of one leg in gem frames of min_piece to max_piece bytes, each taken from one of up to
+  // width frames in progress at random, and a new frame started when one ends
+  function automatic void interleave(int ids[$], int width, int min_piece, int max_piece, ref gem_piece_t pieces[$]);
+    int active[$];
+    int offset[int];
+    int pending[$];
+    pending = ids;
+    while (active.size() > 0 || pending.size() > 0) begin
+      int pick;
+      int id;
+      int length;
+      while (active.size() < width && pending.size() > 0) begin
+        active.push_back(pending.pop_front());
+        offset[active[$]] = 0;
+      end
+      pick = env.rand_range(0, active.size() - 1);
+      id = active[pick];
+      length = env.rand_range(min_piece, max_piece);
+      if (length > env.frames[id].length() - offset[id]) length = env.frames[id].length() - offset[id];
+      pieces.push_back(piece(id, offset[id], length, offset[id] + length == env.frames[id].length()));
+      offset[id] += length;
+      if (offset[id] == env.frames[id].length()) active.delete(pick);
+    end
+  endfunction
+
+  // frames that were cut or dropped whole so far, as the east side and FIFO_FULL_ABORTS see them
+  task automatic overload_progress(input string name, input int round);
+    int value;
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    $display("ure_tb: %s round %0d at line cycle %0d: %0d frames delivered, %0d ended with abort east, FIFO_FULL_ABORTS %0d",
+             name, round, env.line_cycle, env.delivered_count, env.aborted_count, value);
+  endtask
+
+  // Every port opens 70 frames with a 30-byte first fragment, 1,120 in all, so that the last ones find
+  // 1,024 frames open east and must be dropped whole. Their rest comes once every port has opened its own,
+  // and then one whole frame on each port, which must be delivered. +head_gap=N puts 0 to N idle cycles
+  // between the first fragments, which otherwise follow each other in one burst, and +frame_length=N
+  // sets the frames' length.
+  task automatic test_overload_open_frames();
+    int ids[16][OPEN_FRAMES_PER_PORT];
+    int after[$];
+    int first;
+    int value;
+    int reached;
+    int delivered;
+    int aborted;
+    int dropped;
+    int head_gap;
+    int frame_length;
+    head_gap = 0;
+    frame_length = 64;
+    if ($value$plusargs("head_gap=%d", head_gap)) begin
+    end
+    if ($value$plusargs("frame_length=%d", frame_length)) begin
+    end
+    standard_config(8'hFF);
+    counter_snapshot();
+    first = env.frames.size();
+    open_east_peak = 0;
+    open_east_at.delete();
+
+    // first fragments, leg 0 on indexes 0 to 69 and leg 1 on 128 to 197
+    env.align_ports(0, 15, 40);
+    open_east_watch = 1'b1;
+    for (int port = 0; port < 16; port++) begin
+      gem_piece_t heads[$];
+      heads.delete();
+      for (int k = 0; k < OPEN_FRAMES_PER_PORT; k++) begin
+        ids[port][k] = env.new_frame(port / 2, 128 * (port % 2) + k, frame_length, 1'b1, env.rand_range(0, 1),
+                                     env.rand_range(0, 65535));
+        env.frames[ids[port][k]].relaxed = 1'b1;
+        if (head_gap > 0) begin
+          void'(env.push_burst(port, '{piece(ids[port][k], 0, OPEN_HEAD, 1'b0)}));
+          env.push_idle(port, env.rand_range(0, head_gap));
+        end else begin
+          heads.push_back(piece(ids[port][k], 0, OPEN_HEAD, 1'b0));
+        end
+      end
+      if (head_gap == 0) void'(env.push_burst(port, heads));
+    end
+    env.align_ports(0, 15, 400);
+
+    // the rest of every frame
+    for (int port = 0; port < 16; port++) begin
+      for (int k = 0; k < OPEN_FRAMES_PER_PORT; k++) begin
+        void'(env.push_burst(port, '{piece(ids[port][k], OPEN_HEAD, frame_length - OPEN_HEAD, 1'b1)}));
+        env.push_idle(port, env.rand_range(0, 4));
+      end
+    end
+    drain();
+    open_east_watch = 1'b0;
+
+    // one more frame on each port, with nothing open
+    for (int port = 0; port < 16; port++) begin
+      after.push_back(env.new_frame(port / 2, 128 * (port % 2) + 100, 64, 1'b1, 1'b0, env.rand_range(0, 65535)));
+      void'(env.push_burst(port, '{env.whole(after[$])}));
+    end
+    finish_traffic();
+
+    // outcome of each frame, and the frames whose sequence came while the limit was reached
+    reached = 0;
+    delivered = 0;
+    aborted = 0;
+    dropped = 0;
+    for (int port = 0; port < 16; port++) begin
+      for (int k = 0; k < OPEN_FRAMES_PER_PORT; k++) begin
+        tb_frame f;
+        longint cycle;
+        f = env.frames[ids[port][k]];
+        cycle = f.seq_cycle[port % 2];
+        if (open_east_at.exists(cycle) && open_east_at[cycle] >= OPEN_EAST_LIMIT) reached++;
+        if (f.delivered > 0) delivered++;
+        else if (env.last_aborted.exists(port_stream(port, f.index))) aborted++;
+        else dropped++;
+      end
+    end
+    $display("ure_tb: %0d frames opened, at most %0d open east, %0d sequences came with %0d or more open east",
+             16 * OPEN_FRAMES_PER_PORT, open_east_peak, reached, OPEN_EAST_LIMIT);
+    $display("ure_tb: %0d delivered, %0d ended with abort east, %0d never seen east", delivered, aborted, dropped);
+    env.check(reached > 0, $sformatf("no sequence came with %0d frames open east, so the case was not reached", OPEN_EAST_LIMIT));
+    env.check(open_east_peak <= OPEN_EAST_LIMIT, $sformatf("%0d frames were open east at once, more than %0d",
+                                                           open_east_peak, OPEN_EAST_LIMIT));
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    check_cut_count(first, value);
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW, CNT_AGE_EXPIRED});
+  endtask
+
+  // Rounds of 12 frames of 40 to 99 bytes on random indexes of every pair, on both legs, in short gem frames
+  // taken in turn from width frames of the leg. A run in steps drains after each round. A continuous run
+  // queues every round at once, on indexes that the round before did not use, and stalls pbm_ready in every
+  // other round, from 100 to 600 cycles after its start and at least 100 cycles after the last stall, while
+  // the framers go on. +rounds=N and +continuous=0 or 1 change the run.
+  localparam int OVERLOAD_FRAMES = 12;
+
+  task automatic overload_rounds(input string name, input int rounds, input int width, input int min_piece,
+                                 input int max_piece, input bit continuous);
+    int key;
+    int first;
+    int value;
+    int stalls;
+    int seq[int];
+    bit previous[8][int];
+    longint round_start[$];
+    longint stall_end;
+    if ($value$plusargs("rounds=%d", rounds)) begin
+    end
+    if ($value$plusargs("continuous=%d", continuous)) begin
+    end
+    first = env.frames.size();
+    stalls = 0;
+    env.align_ports(0, 15, 40);
+    for (int round = 0; round < rounds; round++) begin
+      if (!continuous) env.align_ports(0, 15, 40);
+      round_start.push_back(env.line_cycle + 1 + env.port_queue[0].size());
+      for (int pair = 0; pair < 8; pair++) begin
+        gem_piece_t pieces[$];
+        int ids[$];
+        bit taken[int];
+        int lag;
+        pieces.delete();
+        ids.delete();
+        taken.delete();
+        while (ids.size() < OVERLOAD_FRAMES) begin
+          int index;
+          index = env.rand_range(0, 255);
+          if (taken.exists(index) || previous[pair].exists(index)) continue;
+          taken[index] = 1'b1;
+          key = pair * 256 + index;
+          if (!seq.exists(key)) seq[key] = env.rand_range(0, 65535);
+          ids.push_back(env.new_frame(pair, index, env.rand_range(40, 99), 1'b1, env.rand_range(0, 1), seq[key]));
+          seq[key] = (seq[key] + 1) & 16'hFFFF;
+          env.frames[ids[$]].relaxed = 1'b1;
+        end
+        previous[pair] = taken;
+        interleave(ids, width, min_piece, max_piece, pieces);
+        lag = env.rand_range(0, 40);
+        void'(env.push_burst(2 * pair, pieces));
+        env.push_idle(2 * pair + 1, lag);
+        void'(env.push_burst(2 * pair + 1, pieces));
+      end
+      if (continuous) begin
+        for (int port = 0; port < 16; port++) env.push_idle(port, env.rand_range(0, 8));
+      end else begin
+        drain(200);
+        overload_progress(name, round);
+      end
+    end
+
+    // stalls in every other round while the framers go on
+    stall_end = 0;
+    if (continuous) begin
+      for (int round = 0; round < rounds; round += 2) begin
+        int stall_delay;
+        int stall_length;
+        longint stall_start;
+        stall_delay = env.rand_range(100, 600);
+        stall_length = env.rand_range(100, 3100);
+        stall_start = round_start[round] + stall_delay;
+        if (stall_start < stall_end + 100) stall_start = stall_end + 100;
+        while (env.line_cycle < stall_start) @(posedge clk_line);
+        ready_hold_low = 1'b1;
+        wait_cycles(stall_length);
+        ready_hold_low = 1'b0;
+        stall_end = env.line_cycle;
+        stalls++;
+        $display("ure_tb: %s stall %0d: pbm_ready low for %0d cycles from line cycle %0d, %0d port bytes still queued",
+                 name, stalls, stall_length, stall_start, env.port_queue[0].size());
+        overload_progress(name, round);
+      end
+    end
+    finish_traffic();
+
+    counter_delta(CNT_FIFO_FULL_ABORTS, value);
+    $display("ure_tb: %s: %0d rounds, %0d frames, %0d stalls, %0d frames cut or dropped at a full packer or FIFO",
+             name, rounds, env.frames.size() - first, stalls, value);
+    env.check(value > 0, "no frame was cut or dropped under the overload, so the case was not reached");
+    check_cut_count(first, value);
+    expect_quiet_counters('{CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW, CNT_AGE_EXPIRED});
+  endtask
+
+  task automatic test_overload_interleaved();
+    standard_config(8'hFF);
+    counter_snapshot();
+    overload_rounds("overload_interleaved", 6, OVERLOAD_FRAMES, 1, 8, 1'b0);
+  endtask
+
+  task automatic test_overload_stalls();
+    standard_config(8'hFF);
+    counter_snapshot();
+    overload_rounds("overload_stalls", 16, 3, 4, 43, 1'b1);
+  endtask
+
   // stimulus and expected east frames made by the reference model
   localparam int REPLAY_CYCLES = 16384;
   localparam int REPLAY_WORDS = 65536;
@@ -3781,6 +4792,11 @@ module ure_tb;
       "third_cut":     test_third_cut();
       "lost_abort":    test_lost_abort();
       "move_cut_twice": test_move_cut_twice();
+      "late_fault":    test_late_fault();
+      "cut_decision":  test_cut_decision();
+      "seq_jump":      test_seq_jump();
+      "mode_write":    test_mode_write();
+      "held_head":     test_held_head();
       "replay":        test_replay();
       "fabric_reset_access": test_fabric_reset_access();
       "fabric_reset_write":  test_fabric_reset_write();
@@ -3788,6 +4804,11 @@ module ure_tb;
       "typeb_same_cycle":    test_typeb_same_cycle();
       "restart_timeout":     test_restart_timeout();
       "age_bound":           test_age_bound();
+      "cut_after_header": test_cut_after_header();
+      "window_move":   test_window_move();
+      "overload_open_frames": test_overload_open_frames();
+      "overload_interleaved": test_overload_interleaved();
+      "overload_stalls": test_overload_stalls();
       default:         env.fail($sformatf("no test named %s", test_name));
     endcase
 

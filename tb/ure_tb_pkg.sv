@@ -119,6 +119,7 @@ package ure_tb_pkg;
     bit last;
     logic [39:0] header_flip;
     int corrupt_at;
+    logic [7:0] corrupt_mask;
     int port_id_shift;
   } gem_piece_t;
 
@@ -130,6 +131,7 @@ package ure_tb_pkg;
     result.last = last;
     result.header_flip = '0;
     result.corrupt_at = -1;
+    result.corrupt_mask = 8'h5A;
     result.port_id_shift = 0;
     return result;
   endfunction
@@ -162,6 +164,7 @@ package ure_tb_pkg;
     int delivered;
     int delivered_leg;
     longint delivered_cycle;
+    longint east_start;
     int window_bytes;
     int pieces[2];
     int east_words;
@@ -185,6 +188,7 @@ package ure_tb_pkg;
       delivered = 0;
       delivered_leg = -1;
       delivered_cycle = 0;
+      east_start = -1;
       window_bytes = 0;
       east_words = 0;
       pieces[0] = 0;
@@ -330,6 +334,7 @@ package ure_tb_pkg;
     longint window_end;
     bit line_blocked;
     int leg_fault_edges;
+    longint fault_rises[16][$];
     east_frame east_open[int];
     east_frame replay_seen[int][$];
     int aborts_by_stream[int];
@@ -506,7 +511,7 @@ package ure_tb_pkg;
         end
         for (int o = gem.offset; o < gem.offset + gem.length; o++) begin
           item.data = frames[gem.frame].data[o];
-          if (o == gem.corrupt_at) item.data = item.data ^ 8'h5A;
+          if (o == gem.corrupt_at) item.data = item.data ^ gem.corrupt_mask;
           item.offset = (gem.port_id_shift != 0 || dropped) ? -1 : o;
           items.push_back(item);
         end
@@ -617,6 +622,7 @@ package ure_tb_pkg;
       f.delivered++;
       f.delivered_leg = leg;
       f.delivered_cycle = line_cycle;
+      f.east_start = record.start_cycle;
       f.east_words = record.words;
       for (int i = 0; i < record.present.size() && i < f.length(); i++) begin
         if (f.arrival[i] >= 0 && int'(record.present[i] - f.arrival[i]) > max_latency) begin
