@@ -48,19 +48,31 @@ project-checks:
 # Bench runs beyond sign-off's list of twelve, each judged against tb/pending
 # under run_NAME: the workload run with further seeds, which vary the traffic
 # (seeds 2, 6 and 8 once delivered an untagged frame from the leg that may
-# not pass it), source_move, and the directed runs (tb/README.rst, Directed
-# runs), which CI runs as well.
-DIRECTED_RUNS := move_cut move_cut_twice third_cut lost_abort
+# not pass it), source_move, and the directed runs of both benches (testbench
+# notes, Runs), which CI runs as well.
+DIRECTED_RUNS := move_cut move_cut_twice third_cut lost_abort fabric_reset_access fabric_reset_write \
+  short_untagged typeb_same_cycle restart_timeout age_bound seq_jump cut_decision late_fault mode_write \
+  held_head cut_after_header window_move overload_open_frames overload_interleaved overload_stalls
+PARTITION_DIRECTED_RUNS := header_cut
 TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed)) source_move $(DIRECTED_RUNS)
+PARTITION_BENCH = BENCH_TOP=ure_partition_tb BENCH_FILES=tb/ure_partition_tb.sv
 .PHONY: check-bench-runs check-directed-runs
 check-bench-runs:
 	BENCH_OUT=$(CHECKS)/bench_runs BENCH_ARGS=+verilator+error+limit+100000 tb/run.sh $(TOP_BENCH_RUNS) \
-	  > $(CHECKS)/bench_runs.txt || true; cat $(CHECKS)/bench_runs.txt
-	python3 flow/bench_runs.py --results $(CHECKS)/bench_runs.txt --runs $(TOP_BENCH_RUNS) --prefix run_ --pending tb/pending
+	  > $(CHECKS)/bench_runs.txt || true
+	$(PARTITION_BENCH) BENCH_OUT=$(CHECKS)/partition_runs BENCH_ARGS=+verilator+error+limit+100000 \
+	  tb/run.sh $(PARTITION_DIRECTED_RUNS) >> $(CHECKS)/bench_runs.txt || true
+	cat $(CHECKS)/bench_runs.txt
+	python3 flow/bench_runs.py --results $(CHECKS)/bench_runs.txt --runs $(TOP_BENCH_RUNS) $(PARTITION_DIRECTED_RUNS) \
+	  --prefix run_ --pending tb/pending
 check-directed-runs:
 	BENCH_OUT=build/ci/directed_runs BENCH_ARGS=+verilator+error+limit+100000 tb/run.sh $(DIRECTED_RUNS) \
-	  > build/ci/directed_runs.txt || true; cat build/ci/directed_runs.txt
-	python3 flow/bench_runs.py --results build/ci/directed_runs.txt --runs $(DIRECTED_RUNS) --prefix run_ --pending tb/pending
+	  > build/ci/directed_runs.txt || true
+	$(PARTITION_BENCH) BENCH_OUT=build/ci/partition_runs BENCH_ARGS=+verilator+error+limit+100000 \
+	  tb/run.sh $(PARTITION_DIRECTED_RUNS) >> build/ci/directed_runs.txt || true
+	cat build/ci/directed_runs.txt
+	python3 flow/bench_runs.py --results build/ci/directed_runs.txt --runs $(DIRECTED_RUNS) $(PARTITION_DIRECTED_RUNS) \
+	  --prefix run_ --pending tb/pending
 
 # the directed runs on the RTL of release 1.1 (commit be34331), a record only:
 # every one of them is expected to fail there
@@ -70,7 +82,10 @@ directed-runs-release:
 	rm -rf build/release_rtl && mkdir -p build/release_rtl
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C build/release_rtl
 	BENCH_OUT=build/directed_release BENCH_RTL=build/release_rtl BENCH_ARGS=+verilator+error+limit+100000 \
-	  tb/run.sh $(DIRECTED_RUNS) > build/directed_release.txt || true; cat build/directed_release.txt
+	  tb/run.sh $(DIRECTED_RUNS) > build/directed_release.txt || true
+	$(PARTITION_BENCH) BENCH_OUT=build/directed_release_partition BENCH_RTL=build/release_rtl \
+	  BENCH_ARGS=+verilator+error+limit+100000 tb/run.sh $(PARTITION_DIRECTED_RUNS) >> build/directed_release.txt || true
+	cat build/directed_release.txt
 
 # flat timing of both levels from sign-off's netlists and parasitics
 .PHONY: check-flat-timing

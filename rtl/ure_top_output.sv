@@ -219,21 +219,28 @@ module ure_top_output (
   logic         grant_end;
   logic         grant_abort;
 
+  // A kept abort is granted exactly when grant_valid and grant_kept are both
+  // high, so its end and abort come from those two registers and not from an
+  // OR over kept_onehot, which lay on the path to the FIFO's write data.
+  logic grant_kept_valid;
+
+  assign grant_kept_valid = grant_valid & grant_kept;
+
   always_comb begin
     grant_data = '0;
     grant_count = '0;
     grant_stream = '0;
     grant_start = 1'b0;
-    grant_end = 1'b0;
-    grant_abort = 1'b0;
+    grant_end = grant_kept_valid;
+    grant_abort = grant_kept_valid;
     for (int p = 0; p < 16; p++) begin
       grant_data = grant_data | ({128{grant_onehot[p]}} & word_data[128*p +: 128]);
       grant_count = grant_count | ({5{grant_onehot[p]}} & word_count[5*p +: 5]);
       grant_stream = grant_stream | ({9{grant_onehot[p]}} & word_stream[9*p +: 9])
                      | ({9{kept_onehot[p]}} & kept_stream[9*p +: 9]);
       grant_start = grant_start | (grant_onehot[p] & word_start[p]);
-      grant_end = grant_end | (grant_onehot[p] & word_end[p]) | kept_onehot[p];
-      grant_abort = grant_abort | (grant_onehot[p] & word_abort[p]) | kept_onehot[p];
+      grant_end = grant_end | (grant_onehot[p] & word_end[p]);
+      grant_abort = grant_abort | (grant_onehot[p] & word_abort[p]);
     end
   end
 
