@@ -123,6 +123,8 @@ module ure_tb;
 
   // run settings
   string test_name;
+  logic run_started = 1'b0;
+  logic run_finished = 1'b0;
   real line_period_ns;
   real fabric_period_ns;
   int leg_offset_cycles;
@@ -4776,41 +4778,16 @@ module ure_tb;
     wait_line_ready();
 
     case (test_name)
-      "workload":      test_workload();
-      "latency":       test_latency();
-      "faults":        test_faults();
-      "typeb":         test_typeb();
-      "heads":         test_heads();
-      "errors":        test_errors();
-      "backpressure":  test_backpressure();
-      "age":           test_age();
-      "registers":     test_registers();
-      "resets":        test_resets();
-      "recovery":      test_recovery();
-      "source_move":   test_source_move();
-      "move_cut":      test_move_cut();
-      "third_cut":     test_third_cut();
-      "lost_abort":    test_lost_abort();
-      "move_cut_twice": test_move_cut_twice();
-      "late_fault":    test_late_fault();
-      "cut_decision":  test_cut_decision();
-      "seq_jump":      test_seq_jump();
-      "mode_write":    test_mode_write();
-      "held_head":     test_held_head();
-      "replay":        test_replay();
-      "fabric_reset_access": test_fabric_reset_access();
-      "fabric_reset_write":  test_fabric_reset_write();
-      "short_untagged":      test_short_untagged();
-      "typeb_same_cycle":    test_typeb_same_cycle();
-      "restart_timeout":     test_restart_timeout();
-      "age_bound":           test_age_bound();
-      "cut_after_header": test_cut_after_header();
-      "window_move":   test_window_move();
-      "overload_open_frames": test_overload_open_frames();
-      "overload_interleaved": test_overload_interleaved();
-      "overload_stalls": test_overload_stalls();
-      default:         env.fail($sformatf("no test named %s", test_name));
+      "workload", "latency", "faults", "typeb", "heads", "errors", "backpressure", "age",
+      "registers", "resets", "recovery", "source_move", "move_cut", "third_cut", "lost_abort",
+      "move_cut_twice", "late_fault", "cut_decision", "seq_jump", "mode_write", "held_head",
+      "replay", "fabric_reset_access", "fabric_reset_write", "short_untagged", "typeb_same_cycle",
+      "restart_timeout", "age_bound", "cut_after_header", "window_move", "overload_open_frames",
+      "overload_interleaved", "overload_stalls":
+        run_started = 1'b1;
+      default: env.fail($sformatf("no test named %s", test_name));
     endcase
+    if (run_started) wait (run_finished);
 
     env.report_open_frames();
     $display("ure_tb: %0d line cycles, %0d frames sent, %0d delivered, %0d aborted, %0d east words, %0d checks",
@@ -4819,6 +4796,42 @@ module ure_tb;
     else $display("BENCH FAIL: %0d errors", env.error_count);
     $finish;
   end
+
+  // Each run starts in a process of its own. The simulator inlines every task of a module into its
+  // caller, and one process calling all runs became a C++ function that took over 20 minutes to compile.
+  initial begin wait (run_started); if (test_name == "workload") begin test_workload(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "latency") begin test_latency(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "faults") begin test_faults(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typeb") begin test_typeb(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "heads") begin test_heads(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "errors") begin test_errors(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "backpressure") begin test_backpressure(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "age") begin test_age(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "registers") begin test_registers(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "resets") begin test_resets(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "recovery") begin test_recovery(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "source_move") begin test_source_move(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "move_cut") begin test_move_cut(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "third_cut") begin test_third_cut(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "lost_abort") begin test_lost_abort(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "move_cut_twice") begin test_move_cut_twice(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "late_fault") begin test_late_fault(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "cut_decision") begin test_cut_decision(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "seq_jump") begin test_seq_jump(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "mode_write") begin test_mode_write(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "held_head") begin test_held_head(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "replay") begin test_replay(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fabric_reset_access") begin test_fabric_reset_access(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fabric_reset_write") begin test_fabric_reset_write(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "short_untagged") begin test_short_untagged(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typeb_same_cycle") begin test_typeb_same_cycle(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "restart_timeout") begin test_restart_timeout(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "age_bound") begin test_age_bound(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "cut_after_header") begin test_cut_after_header(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "window_move") begin test_window_move(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "overload_open_frames") begin test_overload_open_frames(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "overload_interleaved") begin test_overload_interleaved(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "overload_stalls") begin test_overload_stalls(); run_finished = 1'b1; end end
 
   // watchdog, in line cycles
   initial begin
