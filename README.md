@@ -184,11 +184,10 @@ each with a layout gate on router markers, unrouted nets and slack, runs
 `signoff run --early` on each placed level, holds both levels to the floorplan
 and scan targets, proves the last netlist of each level's run equal to its RTL,
 and shows that each of the project's own checks, and each step of the hand-off
-views, fails on its bad input. Last, it holds the functional ECO's cone
-comparison to its cases and runs the patched bench on the ECO's RTL (`make
-ci-eco`). The ECO's layout is not in CI, since it does not close yet. Every
-miss is judged against `tb/pending`: a listed miss is printed as pending with
-its figure, any other fails CI, and so does a row under which nothing fails.
+views, fails on its bad input. It also runs the directed runs of both benches
+(`make ci-runs`), each judged under its own key. Every miss is judged against
+`tb/pending`: a listed miss is printed as pending with its figure, any other
+fails CI, and so does a row under which nothing fails.
 
 Other targets:
 
@@ -204,10 +203,8 @@ Other targets:
 | `make -f flow/level.mk LEVEL=ure_top outline-figures` | boundary net lengths, placement and congestion pictures of the top at global route |
 | `make model` | the Murphi models of the recovery protocol (outside CI) |
 | `make pictures` | the layout pictures in `doc/images/` |
-| `make eco-logic-top` | a functional ECO of the released top by `eco/rtl.patch`, into `build/ure_top_eco/` (`doc/eco.rst`) |
-| `make eco-logic-compare-top`, `make check-equiv-eco-logic-top` | the ECO layout against the release, and its netlist proved equal to the patched RTL |
-| `make eco-logic-cases-top` | the ECO's cone comparison on an empty patch and on a packer case |
-| `make eco-runs-release-top`, `make eco-runs-top` | the patched bench's framing runs on release 1.1's RTL, and all its runs on the ECO's RTL judged against `tb/pending` |
+| `make ci-runs` | the directed runs of both benches, each judged against `tb/pending` |
+| `make directed-runs-release` | the directed runs on the RTL of release 1.1 (commit be34331), as a record |
 
 Build results go to `build/`, which may be a link to a folder elsewhere. A stage
 is redone when the content of its inputs changes.
@@ -221,6 +218,6 @@ requests meet), `doc/recovery.rst` (the recovery protocol and its models),
 `doc/top_architecture.rst`, `doc/top_engine_state.rst` and
 `doc/top_shared_engine.rst` (three reorganized tops, not built),
 `doc/integration.rst` (outline, pins, budgets, clock figures, exceptions and
-hand-off views), `doc/eco.rst` (functional ECOs of the released top),
+hand-off views), `doc/eco.rst` (the functional ECO scripts of release 1.1),
 `doc/signoff.rst` and `doc/design_review.rst`. The testbench is
 described in `tb/README.rst`, and each deciding run has a record in `runs/`.
