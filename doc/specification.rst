@@ -1603,6 +1603,12 @@ The design does not do the following.
   word therefore switches a Type-B pair at the overflow word. A LOS or LOF that
   rises while its port is disabled makes no fault word, also once the port is
   enabled while it lasts, so it neither closes the leg nor switches the pair.
+* A fault that comes after a GEM header and before its first payload byte,
+  or between two fragments of a frame, leaves the frame open at the top
+  between fragments. The leg's closing pass ends it, and where the stream's
+  next fragment start on that leg comes ahead of the pass's walker, the close
+  ends the frame in place of that word and the new copy is dropped
+  (:doc:`recovery`, Faults and Type-B).
 * An aborted jump of the recovery sequence marks every sequence from R-15 to
   R-1, so a late copy of one of them that was not delivered is discarded as a
   duplicate.
