@@ -1032,7 +1032,7 @@ The cases below were found, and their fixes are in release 1.1
 Review of the functional ECO
 ----------------------------
 
-The ECO patch of release 1.1 (specification, Functional ECO) was reviewed
+The ECO patch of release 1.1 (functional ECO chapter, as of commit 1c2e31c) was reviewed
 from the specification and the patch alone, by working the three framing
 cases and their neighbours through the patched packers cycle by cycle, with a
 pair-level cycle model written for the review (not kept). The model drives

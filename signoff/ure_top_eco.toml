@@ -8,13 +8,14 @@ def = "build/ure_top_eco/final/final.def"
 gds = "build/ure_top_eco/final/final.gds"
 
 # The functional ECO changes only the cones of its patch on the routed top of
-# release 1.1 (specification, Functional ECO).
+# release 1.1. It runs at commit 1c2e31c, whose specification describes it
+# (Functional ECO); the RTL since holds its change.
 [frozen]
 start = "build/ure_top/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# the ECO's own goals, from the plan of the patch (specification, Functional
-# ECO, Frozen items and goals)
+# the ECO's own goals, from the plan of the patch (at commit 1c2e31c,
+# specification, Functional ECO, Frozen items and goals)
 [[goal]]
 figure = "cells_added"
 max = 11000
