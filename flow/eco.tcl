@@ -13,12 +13,16 @@ kit_via_resistances
 # Rounds of setup, hold and limit repair on extracted wires, each routed
 # again where cells changed. Rounds that leave timing worse are taken back.
 # The shift paths come last, with their own hold margin, as in repair_hold.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
+  set setup_margin $::env(ROUTED_SETUP_MARGIN)
+}
 set scan_inputs [get_pins -hierarchical */SCD]
 set_false_path -hold -to $scan_inputs
-flow_timing_eco $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $::env(RCX_RULES) \
+flow_timing_eco $::env(ECO_ROUNDS) $setup_margin $::env(HOLD_SLACK_MARGIN) $::env(RCX_RULES) \
   $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 unset_path_exceptions -hold -to $scan_inputs
-flow_timing_eco $::env(ECO_ROUNDS) $::env(SETUP_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN) $::env(RCX_RULES) \
+flow_timing_eco $::env(ECO_ROUNDS) $setup_margin $::env(SCAN_HOLD_SLACK_MARGIN) $::env(RCX_RULES) \
   $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 check_placement -verbose
 source flow/route_figures.tcl

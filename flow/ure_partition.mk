@@ -63,5 +63,10 @@ export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_SETUP_MISS = 0.1
 export ECO_ROUNDS = 3
 
+# The routed repair's own extraction read the worst path, into a context
+# SRAM's address, at +0.31 ns where the final extraction gives -0.05 ns, so
+# the repair on routed wires keeps 0.45 ns in hand: that gap and 0.1 ns.
+export ROUTED_SETUP_MARGIN = 0.45
+
 # picture of the final layout, in um a pixel
 PICTURE_RESOLUTION = 3.0
