@@ -1097,7 +1097,7 @@ routed, and the 1.4:1 outline was chosen for its clean global routes
 partitions at the 535 um of the 7 mm² plan, so the column fixed the die's height
 and the top's extra area went into its width (1.837:1), and it widened the top
 only as far as it would route (71.9%). The utilization figures come from the
-layout check of release 1.1 (``runs/release_1.1.rst``).
+layout check of release 1.2 (``runs/release_1.2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1119,8 +1119,8 @@ layout check of release 1.1 (``runs/release_1.1.rst``).
      - 10 um on the pin edge, 5 um elsewhere
      - 10 um on the pin edge, 5 um elsewhere
    * - Utilization at the final layout
-     - 62.4%
-     - 64.1%
+     - 64.2%
+     - 64.0%
 
 Utilization and area
 ~~~~~~~~~~~~~~~~~~~~
