@@ -1,18 +1,18 @@
 name,figure,value
 ure_partition,bench_cycles,10000
 ure_partition,bench_partition_bytes_per_cycle,4
-ure_partition,cell_area_um2,455113
+ure_partition,cell_area_um2,454418
 ure_partition,core_area_um2,1.12266e+06
 ure_partition,die_area_um2,1.14233e+06
 ure_partition,excepted_endpoints,0
 ure_partition,exceptions,4
-ure_partition,hold_slack_ns,0.072104
+ure_partition,hold_slack_ns,0.088624
 ure_partition,period_ns,6.43
-ure_partition,power_mw,46.8348
-ure_partition,setup_slack_ns,0.268114
-ure_partition,synth_cells,15811
+ure_partition,power_mw,46.9623
+ure_partition,setup_slack_ns,0.272453
+ure_partition,synth_cells,15830
 ure_partition,timed_endpoints,24688
-ure_partition,wire_length_um,1.48878e+06
+ure_partition,wire_length_um,1.48144e+06
 ure_top,bench_cycles,10000
 ure_top,bench_line_bytes_per_cycle,16
 ure_top,bench_max_latency_cycles,42
