@@ -17,72 +17,80 @@ partitions in a column on the west edge, drawn by their abstracts, the top's
 logic east of them and its twelve SRAMs against the east edge.
 `doc/images/ure_top_placement.png` shows its placement with the wires hidden,
 and `doc/images/ure_partition*.png` the partition. All four come from
-`make pictures` on the layouts of release 1.1.
+`make pictures` on the layouts of release 1.2.
 
-**The partition is signed off and the top is not.** Release 1.1 is recorded in
-`runs/release_1.1.rst`. Its figures come from one `make signoff` from a clean
-checkout of commit dc20da6 and from `signoff run --release` of each level on
-the same layouts. The partition gives SIGNOFF PASS in both runs. The top gives
-SIGNOFF OPEN in the first and SIGNOFF FAIL in the release run, with its
-die-area goal the one open item and its other 30 checks passed. Its logic does
-not fit the specification's 7 mm² die at 62%: it synthesizes to 1.613 mm²
-against the 0.40 mm² that such a die holds, and the best of three
-reorganizations estimated would still need about 8.94 mm² (specification,
-Budget for the 7 mm² die). The die is therefore the outline that gives the top
-62% at 1.4:1, 3658.56 x 2608.20 um (9.542 mm², 1.403:1). The misses that stand
-are rows of `tb/pending`, the project's one pending list. Release 1.0 is
-recorded in `runs/release_1.0.rst`. The RTL freeze is declared in the
-specification (Floorplan, Outline at RTL freeze), and each later RTL change
-names its reason in its commit. Release 1.1 changes no RTL.
+**The partition is signed off and the top is not.** Release 1.2 is recorded in
+`runs/release_1.2.rst`. Its figures come from one `make signoff` on commit
+2c8efdf, in a clone whose build folder held only stages of the same inputs
+(stages are keyed on their inputs' content). The partition gives SIGNOFF PASS.
+The top's run had not ended when these figures were written: 23 of its
+checks had passed (slack, LVS, routing, antennas, IR drop, bench, coverage
+and the rest), its
+size check was open on the listed cell count, and its DRC, rtl, gate-level
+simulation and mutant checks were still running. The CI run of the same
+commit found the top's mutant bar open (25 of 30 against 26). The top is not
+signed off: its die-area goal, cell count and mutant bar are listed misses.
+The top's logic does not fit the specification's 7 mm² die at
+62%: it synthesizes to 1.677 mm² against the 0.40 mm² that such a die
+holds, and the best of three reorganizations estimated would still need about
+8.94 mm² (specification, Budget for the 7 mm² die). The die is therefore the
+outline that gives the top 62% at 1.4:1, 3658.56 x 2608.20 um (9.542 mm²,
+1.403:1). The misses that stand are rows of `tb/pending`, the project's one
+pending list. Releases 1.0 and 1.1 are recorded in `runs/release_1.0.rst` and
+`runs/release_1.1.rst`. The RTL freeze is declared in the specification
+(Floorplan, Outline at RTL freeze), and each later RTL change names its reason
+in its commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit
+2c8efdf in 2,712 s.
 
-**A functional ECO of release 1.1 is in progress and not signed off.** The
-three framing cases of release 1.1's Open points are each reached from the
-ports by a directed bench run, and each breaks the east framing on release
-1.1's RTL. The ECO patch (`eco/rtl.patch`, with the bench patch
-`eco/tb.patch`) fixes the first, frame order at a source move, and leaves
-the third cut frame and the lost abort open as listed misses (specification,
-Functional ECO; `runs/eco_framing.rst`, whose ECO figures come from the files
-of commit 0cb2e62). The delivered top is release 1.1's until the ECO top is
-signed off. The clean-clone `.ci/run` with an empty `HOME` passed on commit
-0cb2e62 in about 46 minutes, with the ECO's cone-comparison cases and bench
-runs.
+Release 1.2 repairs function faults of both levels that verification of
+release 1.1's RTL found: a GEM frame cut after its header, the window move, the
+AHB slave at a fabric reset, a fault just after a frame's end, cut deciding
+words, R-TAG jumps, the recovery timeout and the age limit, legs made inactive
+by a register write, held heads, short untagged frames and the Type-B switch
+count. It also takes in the frame order at a source move, which release 1.1
+had as a functional ECO patch. Each fault has a directed bench run that fails on
+release 1.1's RTL (testbench notes, Results of the directed runs). Cuts and heads
+under overload are not repaired and stay open (specification, Cases left
+open), with their directed runs as listed misses. The ECO scripts of release
+1.1 (`eco/`, `flow/eco.mk`, `signoff/ure_top_eco.toml`) are no longer built or
+run in CI. They run at commit 1c2e31c, where `doc/eco.rst` and
+`runs/eco_framing.rst` describe them.
 
 ## Targets and results
 
-Figures come from release 1.1 (`runs/release_1.1.rst`): `make signoff` from a
-clean checkout of commit dc20da6, that is the sign-off command's full run of
-each level, the flat timing check on the folders of those runs and the
-project's own checks. The commits after dc20da6 change documents, records
-and one test case, and no file that the build or sign-off reads. The
-clean-clone `.ci/run` with an empty `HOME` passed on commits 943eb3f and
-c2918e5.
+Figures come from release 1.2 (`runs/release_1.2.rst`): `make signoff` on
+commit 2c8efdf, that is the sign-off command's full run of each level, and the
+flat timing check and the project's own checks, run on layouts equal to that
+run's and on its sign-off netlists and parasitics. The commits after 2c8efdf
+change documents, records, pictures and the reasons in `tb/pending`, and no
+file that the build or sign-off reads.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.268 ns, top +0.159 ns (sign-off); flat +0.079 ns | sign-off runs, flat timing | met, flat thin |
-| Hold, fast corner | slack >= 0 | partition +0.072 ns, top +0.070 ns (sign-off, shift paths); flat +0.065 ns | sign-off runs, flat timing | met |
-| Hold margin, top outputs | 0.1 ns (plan) | +0.357 ns (flat, fast corner) | flat timing | met |
-| Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.274 ns and +0.171 ns (flat, fast corner) | flat timing | met |
+| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.272 ns, top +0.224 ns (sign-off); flat +0.223 ns | sign-off runs, flat timing | met |
+| Hold, fast corner | slack >= 0 | partition +0.089 ns, top +0.106 ns (sign-off, shift paths); flat +0.089 ns | sign-off runs, flat timing | met |
+| Hold margin, top outputs | 0.1 ns (plan) | +0.341 ns (flat, fast corner) | flat timing | met |
+| Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.278 ns and +0.180 ns (flat, fast corner) | flat timing | met |
 | Line throughput | 16 bytes per cycle | 16 bytes per cycle, 4 per partition, also at the offset D | top bench, workload | met |
 | Latency, uncontended | at most 44 cycles | 42 cycles | top bench, latency | met |
-| Bench, every run | pass | top 12 of 12, partition 10 of 10; workload with seeds 2 to 8 and `source_move` pass | sign-off runs; bench runs check | met |
-| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 96.7% and 93.9% | sign-off runs | met |
-| Mutants | 26 of 30, 14 of 20 | partition 28 and 18; top 27 and 14 | sign-off runs | met |
-| Insertion delay | at most 5.1 ns | 2.446 ns (flat, slow corner) | flat timing | met |
-| Skew over both levels | at most 0.7 ns | 0.578 ns (flat, slow corner) | flat timing | met |
-| Clock transition | at most 0.25 ns (constraints) | 0.225 ns (flat, slow corner) | flat timing, sign-off | met |
-| SRAM clock lead | 0.25 to 0.45 ns (plan) | top 0.289 to 0.436 ns, partitions 0.301 to 0.303 ns | `doc/clock_figures.rst` (flat timing) | met |
-| Hold-buffer area | under 2% | partition 1.21%, top 0.77% | layout check | met |
+| Bench, every run | pass | top 12 of 12, partition 10 of 10; workload with seeds 2 to 8 and `source_move` pass; directed runs: 14 of 20 top runs and the partition's header_cut pass, and third_cut, lost_abort, cut_after_header and the three overload runs fail, listed | sign-off runs; bench runs check | met but the listed directed runs |
+| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 96.8% and 93.4% (CI run) | sign-off runs, CI | met |
+| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 25 and 14 (CI run) | sign-off runs, CI | top missed, listed |
+| Insertion delay | at most 5.1 ns | 2.716 ns (flat, slow corner) | flat timing | met |
+| Skew over both levels | at most 0.7 ns | 0.533 ns (flat, slow corner) | flat timing | met |
+| Clock transition | at most 0.25 ns (constraints) | 0.248 ns (flat, slow corner) | flat timing, sign-off | met, thin |
+| SRAM clock lead | 0.25 to 0.45 ns (plan) | top 0.305 to 0.400 ns, partitions 0.346 to 0.357 ns | `doc/clock_figures.rst` (flat timing) | met |
+| Hold-buffer area | under 2% | partition 1.01%, top 0.99% | layout check | met |
 | Die area | within 7 mm² | 9.542 mm² (3658.56 x 2608.20 um) | layout check, top sign-off | missed, listed |
 | Aspect | near 1.4:1 | 1.403:1 | layout check | met |
-| Utilization | 62% per level | partition 64.1%, top 62.4% | layout check | met |
-| Top cells | at most 90,000 | 88,057, buffers and ties aside | top sign-off run | met |
+| Utilization | 62% per level | partition 64.0%, top 64.2% | layout check | met |
+| Top cells | at most 90,000 | about 94,550, buffers and ties aside (counted from the synthesized netlist; the sign-off run's own count was not in) | synthesis, top sign-off run | missed, listed |
 | Channels between partitions | at most 30 um | 25 um | layout check | met |
-| Global-route overflow | none | none at either level | flow of commit dc20da6 | met |
+| Global-route overflow | none | none at either level | flow of commit 2c8efdf | met |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | project check | met |
-| DRC, LVS, routing | clean | 0 router violations, drc and lvs pass at both levels | sign-off runs | met |
-| Static IR drop | 1.0% partition, 1.9% top | partition 0.109%, top 0.101% | sign-off runs | met |
-| Power, workload | reported | partition 46.83 mW, top 328 mW with its partitions (typical corner) | sign-off runs | reported |
+| DRC, LVS, routing | clean | 0 router violations at both levels; LVS, routing and antennas pass at both levels; DRC passes in the partition and had not ended in the top | sign-off runs | partition met, top DRC not in |
+| Static IR drop | 1.0% partition, 1.9% top | partition 0.084%, top 0.10% | sign-off runs | met |
+| Power, workload | reported | partition 46.96 mW, top not read from its run (typical corner) | sign-off runs | reported |
 | Equivalence | last netlist equal to RTL | both levels (sign-off's equiv and rtl, and the project's check) | sign-off runs, project checks | met |
 | Scan shift | every chain | 4 chains in the partition, 24 in the top, no mismatch | project checks | met |
 | Reset | no unknown control output | RTL and netlists | project checks | met |
@@ -98,18 +106,21 @@ Closed:
 - The RTL of both levels at full size. The partition's `frag_ready` is a
   valid/ready handshake with words held behind it, a frame that a leg starts
   after a fault of both legs is delivered (the engine's two-leg closing round),
-  and a stream's frames stay in order when a cut moves a frame's source to the
-  other leg (commit 27c9d53).
+  a stream's frames stay in order when a cut moves a frame's source to the
+  other leg, and the faults that release 1.2 repairs are mended
+  (`runs/release_1.2.rst`).
 - The self-checking top-level bench of twelve runs within sign-off's 40 s, with
   the workload at the specification's offset D, and the partition's own bench
   of ten runs, which is the partition's sign-off bench. The top bench's workload
-  run with seeds 2 to 8 and its `source_move` run are a project check.
+  run with seeds 2 to 8, its `source_move` run and the directed runs of both
+  benches are a project check, and CI runs the directed runs.
 - Both levels from synthesis to GDS, with scan, clock trees, routing, ECO, fill
   and hand-off views, every stage timed with the kit's SRAM views, extraction
   with the kit's via resistances and each corner's capacitance, and global
   routes without overflow. `make signoff` from a clean checkout reproduces both
   levels' layouts and verdicts.
-- The partition, signed off in the default and the release run.
+- The partition, signed off in `make signoff` of release 1.2 (SIGNOFF PASS).
+  Its release run was not repeated for release 1.2 (below).
 - The outline at 1.4:1 with both levels at 62% within 3 points, chosen from two
   candidates placed and globally routed (`runs/outline_study.rst`), with
   `clk_line` entering on the east edge.
@@ -120,9 +131,10 @@ Closed:
 - Flat timing across both levels, with setup, hold, insertion delay, skew and
   clock slew within their limits, and the clock figures in
   `doc/clock_figures.rst`.
-- The project's own checks (flat timing, layout targets, TopMetal2 spacing,
-  four-state reset simulation, equivalence, scan shift, extra bench runs), each
-  seen to fail on a bad input.
+- The project's own checks (flat timing, layout targets with each target
+  under its own key, TopMetal2 spacing, four-state reset simulation,
+  equivalence, scan shift, extra bench runs), each seen to fail on a bad
+  input.
 
 Open (misses of checks are rows of `tb/pending`):
 
@@ -135,34 +147,35 @@ Open (misses of checks are rows of `tb/pending`):
   `doc/top_shared_engine.rst` (about 1.38 mm², more with its review's fixes).
   In each, the four engines alone take more than the budget, since every word
   of both legs passes an engine's update stage in its cycle.
-- Thin margins: flat setup is met by 0.079 ns, on the path from `pbm_ready`
-  to an output FIFO SRAM, and the least hold slack of each level, about
-  0.07 ns, is on scan shift paths, which the repair holds to 0.05 ns of
-  margin. The top's cell count is 88,057 against 90,000.
-- Mutants 21, 28 and 30 of the top's draw survive, and six in control logic,
-  and the partition's 10, 21, 96 and 104; the bars are met, and the survivors
-  are analysed in `tb/README.rst`.
-- The functional ECO of release 1.1 (specification, Functional ECO;
-  `runs/eco_framing.rst`). Its patch fixes the frame order at a source move,
-  found by the directed run move_cut and passed by it, by move_cut_twice and
-  by the twelve runs, `source_move` and the workload seeds on the patched
-  RTL. The third cut frame (run third_cut) and the lost abort (run
-  lost_abort) fail on release 1.1 and on the ECO, and are rows of
-  `tb/pending`; their sound fixes need the engine to drop the words of its
-  unapplied cuts and to keep owed aborts in the history entries, which the
-  patch does not do. The patch synthesizes to 89,788 cells against 90,000.
-  Its ECO of the routed top keeps the outline, pins, macros, power grid and
-  clock tree, routes clean and is equal to the patched RTL, but misses setup
-  by 13.64 ns at the slow corner on paths through its new cells, whose nets
-  the stage's repair does not buffer. The ECO top's sign-off
-  (`signoff/ure_top_eco.toml`) was run to its lock and frozen checks only,
-  and its frozen check fails on the cells that the ECO removes and the
-  sinks that it adds, which the configuration does not yet except. The
-  project's checks on the ECO top, its hand-off views and a release are not
-  done.
-- The hold repair builds the SRAM inputs' delay from chains of small buffers,
-  up to five in series on a few pins, where the specification's clock plan
-  counts one delay cell (runs/release_1.1.rst).
+- The top's synthesized cell count, about 94,550 against sign-off's 90,000
+  (buffers and ties aside). The repairs add a few hundred gates, and synthesis, timing
+  driven with about 0.01 ns to spare on the engines' update paths, builds the
+  top with some 3,000 to 5,000 more cells than the 89,804 of the RTL before
+  them. Other draws of the same RTL (another seed, the area goal, without the
+  register policy) gave 91,637 to 93,771, all over the limit.
+- The top's mutant bar: 25 of 30 caught against 26. The survivors are in the
+  engine's task lanes, a packer's end word, the partition's first-fragment
+  mark on a fault and an ingress register's reset, and the twelve-run bench
+  catches none of them. No better test was written for them yet.
+- Cuts and heads under overload (specification, Cases left open): the engine's
+  cut queue and the pair filter, one kept abort a packer and the pair's three
+  history lines. Not repaired; the directed runs third_cut, lost_abort,
+  overload_open_frames, overload_interleaved and overload_stalls fail and are
+  listed.
+- After a fault between a GEM header and its first payload byte, the Port-ID's
+  next frame on that leg is dropped where it comes ahead of the closing pass's
+  walker (specification, Limits). The run cut_after_header delivers 32 of 32
+  next frames after a burst end or start and 0 of 32 after a fault, and is
+  listed.
+- Thin margins: the least flat hold slack is +0.089 ns, inside a partition
+  on a shift path, which the repair holds to 0.05 ns of margin, and the worst
+  clock slew is 0.248 ns against the constraints' 0.25 ns.
+- Mutants of the partition (28 and 17 of 30 and 20) meet the bars; its
+  survivors are not analysed for this release.
+- The release bars (`signoff run --release`) were not run on the top, which
+  cannot pass them with open items. The partition's record run passed and
+  wrote `runs/signoff.csv`; its release run had not ended when this was
+  written. `make views` was not run for release 1.2.
 
 ## Using the repository
 
