@@ -215,6 +215,8 @@ Sign-off
      - Verdict
    * - ``make signoff``, partition
      - ``SIGNOFF PASS ure_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+   * - ``signoff run signoff/ure_partition.toml --release``, after its record run
+     - ``SIGNOFF PASS ure_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults``
    * - ``make signoff``, top
      - not ended when this record was written; 23 checks passed, size open on
        the listed cell count, DRC, rtl, gate-level simulation and mutants
@@ -365,6 +367,8 @@ commit 2c8efdf gave ``SIGNOFF PASS ure_partition: 29 passed; not applicable:
 frozen, rebuilt, levels, faults, record`` and wrote its figures to
 ``runs/signoff.csv`` (commit 73e75d3). A partition release run on the layout
 of commit 3311aeb had failed only its record check, which then still held
-release 1.1's figures. The partition's release run on the new record was
-started after it and had not ended when this record was written. ``make
+release 1.1's figures. The partition's release run on the new record, on the
+layouts of commit 2c8efdf in a second clone, gave ``SIGNOFF PASS
+ure_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+in 699 s. ``make
 views`` was not run for release 1.2.

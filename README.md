@@ -22,7 +22,8 @@ and `doc/images/ure_partition*.png` the partition. All four come from
 **The partition is signed off and the top is not.** Release 1.2 is recorded in
 `runs/release_1.2.rst`. Its figures come from one `make signoff` on commit
 2c8efdf, in a clone whose build folder held only stages of the same inputs
-(stages are keyed on their inputs' content). The partition gives SIGNOFF PASS.
+(stages are keyed on their inputs' content). The partition gives SIGNOFF PASS,
+also in its release run.
 The top's run had not ended when these figures were written: 23 of its
 checks had passed (slack, LVS, routing, antennas, IR drop, bench, coverage
 and the rest), its
@@ -119,8 +120,8 @@ Closed:
   with the kit's via resistances and each corner's capacitance, and global
   routes without overflow. `make signoff` from a clean checkout reproduces both
   levels' layouts and verdicts.
-- The partition, signed off in `make signoff` of release 1.2 (SIGNOFF PASS).
-  Its release run was not repeated for release 1.2 (below).
+- The partition, signed off in `make signoff` of release 1.2 and in its
+  release run after a record run (SIGNOFF PASS in both).
 - The outline at 1.4:1 with both levels at 62% within 3 points, chosen from two
   candidates placed and globally routed (`runs/outline_study.rst`), with
   `clk_line` entering on the east edge.
@@ -173,9 +174,8 @@ Open (misses of checks are rows of `tb/pending`):
 - Mutants of the partition (28 and 17 of 30 and 20) meet the bars; its
   survivors are not analysed for this release.
 - The release bars (`signoff run --release`) were not run on the top, which
-  cannot pass them with open items. The partition's record run passed and
-  wrote `runs/signoff.csv`; its release run had not ended when this was
-  written. `make views` was not run for release 1.2.
+  cannot pass them with open items. `make views` was not run for release
+  1.2.
 
 ## Using the repository
 
