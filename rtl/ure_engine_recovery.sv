@@ -49,10 +49,16 @@ module ure_engine_recovery #(
   output logic        pack_head,
   output logic        pack_commit,
   output logic        pack_drop,
+  output logic        pack_owed,
 
-  // a frame cut by the output path, already ended east with an abort
+  // packers with a free kept abort, one a port
+  input  logic [3:0]  abort_room,
+
+  // a frame cut by the output path, already ended east with an abort unless it is owed
   input  logic        cut_valid,
   input  logic [11:0] cut_stream,
+  input  logic        cut_owed,
+  output logic        cut_ready,
 
   // counter events
   output logic        event_duplicate,
@@ -72,7 +78,9 @@ module ure_engine_recovery #(
   localparam logic [1:0] COPY_DROP      = 2'd2;
   localparam logic [1:0] COPY_UNDECIDED = 2'd3;
 
-  // history entry, one per stream in each pair's SRAM
+  // history entry, one per stream in each pair's SRAM. With no frame open, a set count bit 13
+  // marks an abort owed east under the opener, and bit 8 with bits 7:0 link the next entry that
+  // owes one on the same port
   typedef struct packed {
     logic [3:0]       age;
     logic [1:0]       held;
@@ -91,14 +99,16 @@ module ure_engine_recovery #(
   localparam int LINES = 3;
   localparam int CUTS = 8;
 
-  // tasks that run beside the words: cuts, history clears and scrub visits
-  localparam logic [1:0] TASK_NONE  = 2'd0;
-  localparam logic [1:0] TASK_CUT   = 2'd1;
-  localparam logic [1:0] TASK_CLEAR = 2'd2;
-  localparam logic [1:0] TASK_SCRUB = 2'd3;
+  // tasks that run beside the words: cuts, history clears, scrub visits and owed aborts
+  localparam logic [2:0] TASK_NONE  = 3'd0;
+  localparam logic [2:0] TASK_CUT   = 3'd1;
+  localparam logic [2:0] TASK_CLEAR = 3'd2;
+  localparam logic [2:0] TASK_SCRUB = 3'd3;
+  localparam logic [2:0] TASK_OWED  = 3'd4;
 
   typedef struct packed {
-    logic [1:0] kind;
+    logic [2:0] kind;
+    logic       owed;
     logic       pair;
     logic       leg;
     logic [7:0] index;
@@ -306,12 +316,30 @@ module ure_engine_recovery #(
   logic        age_request;
   logic [1:0][1:0] close_request;
   logic        clear_issued;
-  logic [CUTS-1:0][9:0] cut_stream_queue;
+  logic [CUTS-1:0][10:0] cut_stream_queue;
   logic [3:0]  cut_write;
   logic [3:0]  cut_issue;
   logic [3:0]  cut_done;
   logic [3:0]  cut_count;
-  logic [9:0]  cut_head;
+  logic [10:0] cut_head;
+
+  // owed aborts: the first entry of each port's list, and the pops that it waits for
+  logic [3:0]       owed_top_valid;
+  logic [3:0][7:0]  owed_top;
+  logic [3:0]       owed_room_seen;
+  logic [3:0]       owed_ready;
+  logic [1:0]       owed_issue_port;
+  logic             owed_busy;
+  logic [1:0]       owed_task_port;
+  logic             owed_room;
+  logic             task_owed;
+  logic             task_park;
+  logic        cut_skip;
+  logic        cut_move;
+  logic [10:0] cut_move_stream;
+  logic [CUTS-1:0] cut_pending;
+  logic [CUTS-1:0] cut_move_entry;
+  logic [CUTS-1:0] cut_accept_entry;
 
   // the task's line, its update and its write
   logic [LINES-1:0] task_hits;
@@ -340,6 +368,8 @@ module ure_engine_recovery #(
   logic             task_lift;
   logic             word_writes_task_line;
   logic             task_cancel_update;
+  logic             task_takes_line;
+  logic             task_cancel_line;
   logic             task_line_write;
 
   // lines held by a task in its lookup or update, and what a task did to the line that the
@@ -423,7 +453,8 @@ module ure_engine_recovery #(
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      word_read[pair] = word_in && word_token.frag_start && (word_token.port[1] == pair[0]);
+      word_read[pair] = word_in && (word_token.frag_start || (word_token.fault && word_token.frag_end))
+                        && (word_token.port[1] == pair[0]);
       drain[pair] = 1'b0;
       drain_line[pair] = '0;
       for (int line = LINES - 1; line >= 0; line--) begin
@@ -435,13 +466,20 @@ module ure_engine_recovery #(
       drain[pair] = drain[pair] && !word_read[pair] && !sweeping;
     end
 
-    // cuts first, then a clear, then the scrub; a task read that a cancel kills is harmless
+    // cuts first, then an owed abort, a clear and the scrub; a task read that a cancel kills is
+    // harmless
     task_new = '0;
     if (cut_issue != cut_write) begin
       task_new.kind = TASK_CUT;
+      task_new.owed = cut_head[10];
       task_new.pair = cut_head[9];
       task_new.leg = cut_head[8];
       task_new.index = cut_head[7:0];
+    end else if (owed_ready != 4'd0) begin
+      task_new.kind = TASK_OWED;
+      task_new.pair = owed_issue_port[1];
+      task_new.leg = owed_issue_port[0];
+      task_new.index = owed_top[owed_issue_port];
     end else if (clear_valid && !clear_issued) begin
       task_new.kind = TASK_CLEAR;
       task_new.pair = clear_pair;
@@ -477,18 +515,32 @@ module ure_engine_recovery #(
     end
   end
 
+  // a fault word that closes a fragment which sent no word before it finds its stream as a
+  // fragment start does, so that a frame cut after a GEM header ends on the fault word itself
+  logic [3:0] fragment_open;
+  logic       fault_start;
+
+  assign fault_start = word_token.fault && word_token.frag_end && !fragment_open[word_token.port];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= '0;
       stage2 <= '0;
+      fragment_open <= '0;
     end else begin
       stage1 <= word_in ? word_token : '0;
+      stage1.frag_start <= word_in && (word_token.frag_start || fault_start);
       stage2 <= stage1;
+      if (word_in && (word_token.frag_start || word_token.frag_end || word_token.fault)) begin
+        fragment_open[word_token.port] <= !word_token.frag_end && !word_token.fault;
+      end
     end
   end
 
+  // such a fault word takes no partner context
   always_ff @(posedge clk) begin
     stage1_partner <= frag_desc[DESC_PARTNER_CRC_LSB +: 47];
+    stage1_partner[46] <= frag_desc[DESC_PARTNER_VALID] && !word_token.fault;
     stage2_partner <= stage1_partner;
   end
 
@@ -554,7 +606,7 @@ module ure_engine_recovery #(
   assign lookup_continuation = lookup_word && !stage2.frag_start;
 
   always_comb begin
-    lookup_search = lookup_word && stage2.frag_start && !stage2.fault
+    lookup_search = lookup_word && stage2.frag_start
                     && (cfg_type_c[lookup_pair] || (lookup_leg == cfg_active_leg[lookup_pair]));
     lookup_hit = 1'b0;
     lookup_hit_line = '0;
@@ -714,6 +766,7 @@ module ure_engine_recovery #(
   // that the previous word leaves if it passes on the same line; the update of this cycle
   // tells which of the two holds
   logic        opened;
+  logic        head_opened;
   logic        passing;
   logic [2:0]  lookup_bytes;
   logic [2:0]  previous_bytes;
@@ -829,8 +882,10 @@ module ure_engine_recovery #(
       close_legs[close_first ^ (both_left[lookup_pair] != 9'd0)] = 1'b1;
       close_mark = pass_parity[lookup_pair];
     end
-    close_here = lookup_word && stage2.frag_start && lookup_has_line && pass_active && pass_close[lookup_pair]
-                 && close_needed && !(close_legs[!lookup_leg] && abort_due(lookup_entry, !lookup_leg));
+    // a fault word sends its own abort and none of the pass's, so it leaves the entry to the pass
+    close_here = lookup_word && stage2.frag_start && !stage2.fault && lookup_has_line && pass_active
+                 && pass_close[lookup_pair] && close_needed
+                 && !(close_legs[!lookup_leg] && abort_due(lookup_entry, !lookup_leg));
   end
 
   // stage 3 registers beside the word
@@ -1015,6 +1070,13 @@ module ure_engine_recovery #(
   assign seq_unmarked = seq_fresh && held_here && !seq_next;
   assign is_open = resolved.delta != 5'd0;
 
+  // an entry that owes an abort takes no frame until the abort has gone
+  logic entry_busy;
+  logic owed_leg;
+
+  assign entry_busy = is_open || resolved.count[13];
+  assign owed_leg = !is_open && resolved.count[13] && (resolved.opener == work_leg);
+
   logic [2:0]  word_bytes;
   logic [14:0] word_end;
   logic [15:0] jump_recovery;
@@ -1113,7 +1175,8 @@ module ure_engine_recovery #(
 
   assign head_cut = (slot_cut[work_port] && !stage3.frag_start)
                     || ((task2.kind == TASK_CUT) && task_hit && (task2.pair == work_pair) && (task2.leg == work_leg)
-                        && (task_line == stage3_line));
+                        && (task_line == stage3_line))
+                    || (stage3.frame_start && owed_leg);
 
   assign stream_word = stage3.valid && stage3_has_line
                        && (!stage3.fault || (stage3.frag_end && stage3.error));
@@ -1128,6 +1191,7 @@ module ure_engine_recovery #(
     partner_keep = 1'b1;
     frame_closed = 1'b0;
     opened = 1'b0;
+    head_opened = 1'b0;
     out_valid = 1'b0;
     out_port = work_port;
     out_lanes = '0;
@@ -1223,8 +1287,9 @@ module ure_engine_recovery #(
                 crc_valid_next = join_seed;
                 crc_next = partner_crc[work_pair];
               end
-            end else if (!is_open && seq_new && !stage3.error) begin
+            end else if (!entry_busy && seq_new && !stage3.error) begin
               opened = 1'b1;
+              head_opened = 1'b1;
               updated.delta = seq_delta;
               if (seq_jump) begin
                 updated.recovery = jump_recovery;
@@ -1308,7 +1373,7 @@ module ure_engine_recovery #(
                 crc_valid_next = join_seed;
                 crc_next = partner_crc[work_pair];
               end
-            end else if (!is_open && seq_new && !stage3.error) begin
+            end else if (!entry_busy && seq_new && !stage3.error) begin
               opened = 1'b1;
               updated.delta = seq_delta;
               if (seq_jump) begin
@@ -1463,7 +1528,8 @@ module ure_engine_recovery #(
   assign verdict_bad = ending && !verdict_good;
 
   // a cut or clear on the line of this update is applied after it; a cut does not touch a
-  // frame that this update opened or ended
+  // frame that this update ended or that a held head's commit opened. A frame that an
+  // undecided copy opens here went east before the cut, so the cut applies to it
   logic   task_merge;
   entry_t updated_after;
   entry_t ended_after;
@@ -1471,7 +1537,7 @@ module ure_engine_recovery #(
   always_comb begin
     updated_after = updated;
     ended_after = ended_bad;
-    if (task_merge && (task2.kind == TASK_CUT) && !opened && !frame_closed && !ending) begin
+    if (task_merge && (task2.kind == TASK_CUT) && !head_opened && !frame_closed && !ending) begin
       updated_after = cut_entry(updated, task2.leg, stage3_type_c);
     end
     // a scrub visit patches the fields it owns; an age the update has set stays
@@ -1713,7 +1779,8 @@ module ure_engine_recovery #(
   // cycles later updates its entry in the line that holds it, or in a free line that it loads
   // from the read data and leaves to the write-back. A task takes a line only while another one
   // stays free for a fragment start. A task that cannot finish cancels itself and the task
-  // behind it, and the lane issues again from the first unfinished one
+  // behind it, and the lane issues again from the first unfinished one. A cut that finds no
+  // line goes to the back of the queue instead, so that no cut waits behind it
 
   always_comb begin
     task_hit = 1'b0;
@@ -1761,10 +1828,37 @@ module ure_engine_recovery #(
     task_close_legs = 2'b00;
     task_lift = 1'b0;
     task_reset = 1'b0;
+    task_owed = 1'b0;
+    task_park = 1'b0;
     case (task2.kind)
       TASK_CUT: begin
         task_released = (task_current.delta != 5'd0) && (task_current.opener == task2.leg);
         task_updated = cut_entry(task_current, task2.leg, task_type_c);
+        // An abort that no packer could keep goes now if the opener's packer has room, else it
+        // waits in the entry at the top of the port's list. An entry that holds a frame or the
+        // other opener's abort cannot keep it, so it goes anyway and comes back if refused.
+        if (task2.owed && !((task_current.delta == 5'd0) && task_current.count[13]
+                            && (task_current.opener == task2.leg))) begin
+          if (owed_room || (task_updated.delta != 5'd0) || task_updated.count[13]) begin
+            task_output = 1'b1;
+            task_owed = 1'b1;
+            task_out_port_leg = task2.leg;
+            task_out_leg = task2.leg;
+          end else begin
+            task_park = 1'b1;
+            task_updated.opener = task2.leg;
+            task_updated.count = {1'b1, 4'd0, owed_top_valid[owed_task_port], owed_top[owed_task_port]};
+          end
+        end
+      end
+      TASK_OWED: begin
+        if ((task_current.delta == 5'd0) && task_current.count[13]) begin
+          task_output = 1'b1;
+          task_owed = 1'b1;
+          task_out_port_leg = task2.leg;
+          task_out_leg = task2.leg;
+          task_updated.count = '0;
+        end
       end
       TASK_CLEAR: begin
         task_invalidated = 1'b1;
@@ -1882,12 +1976,22 @@ module ure_engine_recovery #(
       if (word_writes_task_line && (task2.kind == TASK_SCRUB) && !task_patchable) begin
         task_cancel_update = 1'b1;
       end
-      if (!task_hit && task_changed && (task_free_count < 2'd2)) begin
+      // an owed abort is not merged into a word's update, and it goes only where it is kept
+      if ((task2.owed || (task2.kind == TASK_OWED)) && word_writes_task_line) begin
+        task_cancel_update = 1'b1;
+      end
+      if ((task2.kind == TASK_OWED) && !owed_room) begin
         task_cancel_update = 1'b1;
       end
     end
-    task_cancel = task_cancel_update;
-    task_commit = (task2.kind != TASK_NONE) && !task_cancel_update;
+    // a write into a free line takes it until its write-back, as a fill does. A free line is
+    // never the update stage's, so the merge does not wait for this check. A cut that cannot
+    // go on now leaves the lane for the back of the queue and holds up no task behind it
+    task_takes_line = task_changed && (!task_hit || task_free[task_line]);
+    task_cancel_line = (task2.kind != TASK_NONE) && task_takes_line && (task_free_count < 2'd2);
+    cut_skip = (task_cancel_update || task_cancel_line) && (task2.kind == TASK_CUT);
+    task_cancel = (task_cancel_update || task_cancel_line) && !cut_skip;
+    task_commit = (task2.kind != TASK_NONE) && !task_cancel_update && !task_cancel_line;
     task_merge = task_commit && word_writes_task_line;
     task_allocate = task_commit && !task_hit && task_changed;
     task_line_write = task_commit && !word_writes_task_line && task_changed;
@@ -2091,26 +2195,30 @@ module ure_engine_recovery #(
 
   assign clear_done = task_commit && (task2.kind == TASK_CLEAR);
 
-  // cuts wait in a queue and are applied in order; the top sends at most one a cycle
+  // cuts wait in a queue, one a cycle from the top. A cut that found no line is written again
+  // at the tail as it leaves the head, so it never drops out of the queue, and the words of
+  // its stream are dropped here however long it waits
   logic       cut_arrives;
+  logic       cut_accept;
   logic       cut_finished;
   logic [3:0] cut_done_next;
 
   assign cut_arrives = cut_valid && (cut_stream[11:10] == PARTITION[1:0]);
+  assign cut_accept = cut_arrives && (cut_count != 4'(CUTS));
   assign cut_head = cut_stream_queue[cut_issue[2:0]];
   assign cut_finished = task_commit && (task2.kind == TASK_CUT);
-  assign cut_done_next = cut_done + 4'(cut_finished);
+  assign cut_done_next = cut_done + 4'(cut_finished) + 4'(cut_move);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cut_write <= '0;
       cut_issue <= '0;
       cut_done <= '0;
+      cut_move <= 1'b0;
     end else begin
-      if (cut_arrives && (cut_count != 4'(CUTS))) begin
-        cut_write <= cut_write + 4'd1;
-      end
+      cut_write <= cut_write + 4'(cut_accept) + 4'(cut_move);
       cut_done <= cut_done_next;
+      cut_move <= cut_skip;
       if (task_cancel) begin
         cut_issue <= cut_done_next;
       end else if (task_issue && (task_new.kind == TASK_CUT)) begin
@@ -2119,26 +2227,132 @@ module ure_engine_recovery #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    cut_move_stream <= {task2.owed, task2.pair, task2.leg, task2.index};
+  end
+
   assign cut_count = cut_write - cut_done;
+
+  // the ring sends the next report only where it still fits after the one on its way
+  assign cut_ready = (cut_count + 4'(cut_arrives)) < 4'(CUTS);
 
   for (genvar entry = 0; entry < CUTS; entry++) begin : g_cut
     logic cut_clk;
+    logic move_here;
+    logic accept_here;
+
+    assign move_here = cut_move && (cut_write[2:0] == 3'(entry));
+    assign accept_here = cut_accept && ((cut_write[2:0] + 3'(cut_move)) == 3'(entry));
 
     ure_clock_gate u_gate (
       .clk       (clk),
-      .enable    (cut_arrives && (cut_count != 4'(CUTS)) && (cut_write[2:0] == 3'(entry))),
+      .enable    (move_here || accept_here),
       .test_mode (test_mode),
       .gated_clk (cut_clk)
     );
 
-    logic [9:0] stream;
+    logic [10:0] stream;
 
     always_ff @(posedge cut_clk) begin
-      stream <= cut_stream[9:0];
+      stream <= move_here ? cut_move_stream : {cut_owed, cut_stream[9:0]};
     end
 
     assign cut_stream_queue[entry] = stream;
+    assign cut_pending[entry] = {1'b0, 3'(3'(entry) - cut_done[2:0])} < cut_count;
+    assign cut_move_entry[entry] = move_here;
+    assign cut_accept_entry[entry] = accept_here;
   end
+
+  // a word is dropped if its stream's cut still waits in the cycle of its update, since a cut
+  // finished earlier is already in the entry and one finished then merges after the word. The
+  // entries are compared a stage ahead, with those written in that cycle
+  logic [CUTS-1:0] lookup_cut_match;
+  logic [CUTS-1:0] stage3_cut_match;
+  logic [1:0]      work_cut_waits;
+  logic [1:0]      task_cut_waits;
+
+  always_comb begin
+    for (int entry = 0; entry < CUTS; entry++) begin
+      lookup_cut_match[entry] = cut_pending[entry] && (cut_stream_queue[entry][9] == stage2.port[1])
+                                && (cut_stream_queue[entry][7:0] == stage2.index);
+    end
+    if ((cut_move_stream[9] == stage2.port[1]) && (cut_move_stream[7:0] == stage2.index)) begin
+      lookup_cut_match = lookup_cut_match | cut_move_entry;
+    end
+    if ((cut_stream[9] == stage2.port[1]) && (cut_stream[7:0] == stage2.index)) begin
+      lookup_cut_match = lookup_cut_match | cut_accept_entry;
+    end
+
+    work_cut_waits = '0;
+    task_cut_waits = '0;
+    for (int entry = 0; entry < CUTS; entry++) begin
+      if (stage3_cut_match[entry] && cut_pending[entry]) begin
+        work_cut_waits[cut_stream_queue[entry][8]] = 1'b1;
+      end
+      if (cut_pending[entry] && (cut_stream_queue[entry][9] == task2.pair)
+          && (cut_stream_queue[entry][7:0] == task2.index)) begin
+        task_cut_waits[cut_stream_queue[entry][8]] = 1'b1;
+      end
+    end
+    if (cut_accept && (cut_stream[9] == work_pair) && (cut_stream[7:0] == stage3.index)) begin
+      work_cut_waits[cut_stream[8]] = 1'b1;
+    end
+    if (cut_accept && (cut_stream[9] == task2.pair) && (cut_stream[7:0] == task2.index)) begin
+      task_cut_waits[cut_stream[8]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_cut_match <= '0;
+    end else begin
+      stage3_cut_match <= lookup_cut_match;
+    end
+  end
+
+  // Owed aborts wait in their entries, in one list a port. A pop of the list's first entry goes
+  // only to a packer with a free kept abort and no word on its way, so that the packer always
+  // takes it, and never beside a cut that may push onto the list.
+  assign owed_task_port = {task2.pair, task2.leg};
+  assign owed_room = abort_room[owed_task_port] && !(pack_valid && (pack_port == owed_task_port));
+  assign owed_busy = (task1.kind == TASK_OWED) || (task2.kind == TASK_OWED)
+                     || ((task1.kind == TASK_CUT) && task1.owed) || ((task2.kind == TASK_CUT) && task2.owed);
+  assign owed_ready = owed_top_valid & owed_room_seen & {4{!owed_busy}};
+
+  always_comb begin
+    owed_issue_port = '0;
+    for (int port = 3; port >= 0; port--) begin
+      if (owed_ready[port]) begin
+        owed_issue_port = 2'(port);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_top_valid <= '0;
+      owed_top <= '0;
+      owed_room_seen <= '0;
+    end else begin
+      owed_room_seen <= abort_room;
+      if (task_commit && task_park) begin
+        owed_top_valid[owed_task_port] <= 1'b1;
+        owed_top[owed_task_port] <= task2.index;
+      end
+      if (task_commit && (task2.kind == TASK_OWED)) begin
+        owed_top_valid[owed_task_port] <= task_owed && task_current.count[8];
+        owed_top[owed_task_port] <= task_current.count[7:0];
+      end
+    end
+  end
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (rst_n && task_commit && (task2.kind == TASK_OWED) && !task_owed) begin
+      $error("owed abort lost: the list of port %0d leads to entry %02x, which owes none", owed_task_port, task2.index);
+    end
+  end
+  // synthesis translate_on
 
   // synthesis translate_off
   always_ff @(posedge clk) begin
@@ -2179,12 +2393,14 @@ module ure_engine_recovery #(
   logic       bare_flush;
   logic       send_word;
   logic       send_leg;
+  logic       send_cut;
   logic       send_closes;
 
   assign bare_flush = out_valid && (out_lanes == 4'd0) && out_flush && !out_end && !out_abort && !out_head
                       && !out_commit && !out_drop && !out_start;
   assign send_word = out_valid && !(bare_flush && !port_open[out_port]);
   assign send_leg = bare_flush ? port_leg[out_port] : out_leg;
+  assign send_cut = work_cut_waits[send_leg];
   assign send_closes = out_flush || out_end || out_abort || out_drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2218,6 +2434,7 @@ module ure_engine_recovery #(
       pack_head <= 1'b0;
       pack_commit <= 1'b0;
       pack_drop <= 1'b0;
+      pack_owed <= 1'b0;
       event_duplicate <= 1'b0;
       event_rogue <= 1'b0;
       event_oversize <= 1'b0;
@@ -2227,7 +2444,7 @@ module ure_engine_recovery #(
     end else begin
       if (task_commit && task_output) begin
         // a task's abort, in a cycle without a word
-        pack_valid <= 1'b1;
+        pack_valid <= task_owed || !task_cut_waits[task_out_leg];
         pack_port <= {task2.pair, task_out_port_leg};
         pack_lanes <= 4'd0;
         pack_stream <= {PARTITION[1:0], task2.pair, task_out_leg, task2.index};
@@ -2238,8 +2455,9 @@ module ure_engine_recovery #(
         pack_head <= 1'b0;
         pack_commit <= 1'b0;
         pack_drop <= 1'b0;
+        pack_owed <= task_owed;
       end else begin
-        pack_valid <= send_word;
+        pack_valid <= send_word && !send_cut;
         pack_port <= out_port;
         pack_lanes <= send_word ? out_lanes : 4'd0;
         pack_stream <= {PARTITION[1:0], work_pair, send_leg, stage3.index};
@@ -2250,6 +2468,7 @@ module ure_engine_recovery #(
         pack_head <= send_word && out_head;
         pack_commit <= send_word && out_commit;
         pack_drop <= send_word && out_drop;
+        pack_owed <= 1'b0;
       end
       pack_data <= stage3.data;
       event_duplicate <= count_duplicate;

@@ -302,6 +302,9 @@ module ure_top (
   logic [3:0]   clear_done;
   logic [3:0]   cut_valid;
   logic [11:0]  cut_stream [4];
+  logic [3:0]   cut_owed;
+  logic [15:0]  kept_free;
+  logic [3:0]   cut_ready;
 
   logic [3:0]   pack_valid;
   logic [1:0]   pack_port [4];
@@ -315,6 +318,7 @@ module ure_top (
   logic [3:0]   pack_head;
   logic [3:0]   pack_commit;
   logic [3:0]   pack_drop;
+  logic [3:0]   pack_owed;
 
   logic [3:0]   event_duplicate;
   logic [3:0]   event_rogue;
@@ -362,8 +366,12 @@ module ure_top (
     .pack_head                (pack_head[0]),
     .pack_commit              (pack_commit[0]),
     .pack_drop                (pack_drop[0]),
+    .pack_owed                (pack_owed[0]),
+    .abort_room               (kept_free[3:0]),
     .cut_valid                (cut_valid[0]),
     .cut_stream               (cut_stream[0]),
+    .cut_owed                 (cut_owed[0]),
+    .cut_ready                (cut_ready[0]),
     .event_duplicate          (event_duplicate[0]),
     .event_rogue              (event_rogue[0]),
     .event_oversize           (event_oversize[0]),
@@ -411,8 +419,12 @@ module ure_top (
     .pack_head                (pack_head[1]),
     .pack_commit              (pack_commit[1]),
     .pack_drop                (pack_drop[1]),
+    .pack_owed                (pack_owed[1]),
+    .abort_room               (kept_free[7:4]),
     .cut_valid                (cut_valid[1]),
     .cut_stream               (cut_stream[1]),
+    .cut_owed                 (cut_owed[1]),
+    .cut_ready                (cut_ready[1]),
     .event_duplicate          (event_duplicate[1]),
     .event_rogue              (event_rogue[1]),
     .event_oversize           (event_oversize[1]),
@@ -460,8 +472,12 @@ module ure_top (
     .pack_head                (pack_head[2]),
     .pack_commit              (pack_commit[2]),
     .pack_drop                (pack_drop[2]),
+    .pack_owed                (pack_owed[2]),
+    .abort_room               (kept_free[11:8]),
     .cut_valid                (cut_valid[2]),
     .cut_stream               (cut_stream[2]),
+    .cut_owed                 (cut_owed[2]),
+    .cut_ready                (cut_ready[2]),
     .event_duplicate          (event_duplicate[2]),
     .event_rogue              (event_rogue[2]),
     .event_oversize           (event_oversize[2]),
@@ -509,8 +525,12 @@ module ure_top (
     .pack_head                (pack_head[3]),
     .pack_commit              (pack_commit[3]),
     .pack_drop                (pack_drop[3]),
+    .pack_owed                (pack_owed[3]),
+    .abort_room               (kept_free[15:12]),
     .cut_valid                (cut_valid[3]),
     .cut_stream               (cut_stream[3]),
+    .cut_owed                 (cut_owed[3]),
+    .cut_ready                (cut_ready[3]),
     .event_duplicate          (event_duplicate[3]),
     .event_rogue              (event_rogue[3]),
     .event_oversize           (event_oversize[3]),
@@ -544,6 +564,7 @@ module ure_top (
   logic [8:0]        notify_fifo_stream [8];
   logic [7:0]        notify_queue_valid;
   logic [8:0]        notify_queue_stream [8];
+  logic [7:0]        notify_queue_owed;
   logic [7:0]        event_queue_cut;
   logic [3:0]        hold_grants;
 
@@ -566,6 +587,7 @@ module ure_top (
       .word_head           (pack_head[ENGINE]),
       .word_commit         (pack_commit[ENGINE]),
       .word_drop           (pack_drop[ENGINE]),
+      .word_owed           (pack_owed[ENGINE]),
       .request             (request[2*k +: 2]),
       .purging             (purging[2*k +: 2]),
       .urgent              (urgent[2*k +: 2]),
@@ -575,6 +597,7 @@ module ure_top (
       .kept_purging        (kept_purging[2*k +: 2]),
       .kept_stream         (kept_stream[18*k +: 18]),
       .take_kept           (take_kept[2*k +: 2]),
+      .kept_free           (kept_free[2*k +: 2]),
       .out_data            (word_data[256*k +: 256]),
       .out_count           (word_count[10*k +: 10]),
       .out_stream          (word_stream[18*k +: 18]),
@@ -587,6 +610,7 @@ module ure_top (
       .notify_fifo_stream  (notify_fifo_stream[k]),
       .notify_queue_valid  (notify_queue_valid[k]),
       .notify_queue_stream (notify_queue_stream[k]),
+      .notify_queue_owed   (notify_queue_owed[k]),
       .event_queue_cut     (event_queue_cut[k])
     );
   end
@@ -602,8 +626,11 @@ module ure_top (
                        notify_fifo_valid[2*e+1], notify_fifo_valid[2*e]}),
       .cut_in_stream ({notify_queue_stream[2*e+1], notify_queue_stream[2*e],
                        notify_fifo_stream[2*e+1], notify_fifo_stream[2*e]}),
+      .cut_in_owed   (notify_queue_owed[2*e +: 2]),
       .cut_valid     (cut_valid[e]),
       .cut_stream    (cut_stream[e]),
+      .cut_owed      (cut_owed[e]),
+      .cut_ready     (cut_ready[e]),
       .hold_grants   (hold_grants[e])
     );
   end

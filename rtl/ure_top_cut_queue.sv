@@ -7,8 +7,11 @@ module ure_top_cut_queue #(
   input  logic        rst_n,
   input  logic [3:0]  cut_in_valid,
   input  logic [35:0] cut_in_stream,
+  input  logic [1:0]  cut_in_owed,
   output logic        cut_valid,
   output logic [11:0] cut_stream,
+  output logic        cut_owed,
+  input  logic        cut_ready,
   output logic        hold_grants
 );
 
@@ -18,8 +21,8 @@ module ure_top_cut_queue #(
   // sends one word per cycle
   logic       fifo_cut;
   logic       queue_cut;
-  logic [9:0] fifo_cut_stream;
-  logic [9:0] queue_cut_stream;
+  logic [10:0] fifo_cut_stream;
+  logic [10:0] queue_cut_stream;
 
   // registered first: the cuts come late in the cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -33,20 +36,22 @@ module ure_top_cut_queue #(
   end
 
   always_ff @(posedge clk) begin
-    fifo_cut_stream <= cut_in_valid[1] ? {1'b1, cut_in_stream[17:9]} : {1'b0, cut_in_stream[8:0]};
-    queue_cut_stream <= cut_in_valid[3] ? {1'b1, cut_in_stream[35:27]} : {1'b0, cut_in_stream[26:18]};
+    fifo_cut_stream <= cut_in_valid[1] ? {2'b01, cut_in_stream[17:9]} : {2'b00, cut_in_stream[8:0]};
+    queue_cut_stream <= cut_in_valid[3] ? {cut_in_owed[1], 1'b1, cut_in_stream[35:27]}
+                                        : {cut_in_owed[0], 1'b0, cut_in_stream[26:18]};
   end
 
   // ring of streams to report, one a cycle
   localparam int POINTER = $clog2(DEPTH);
 
-  logic [9:0]         ring [DEPTH];
+  logic [10:0]        ring [DEPTH];
   logic [POINTER-1:0] head;
   logic [POINTER-1:0] tail;
   logic [POINTER:0]   count;
   logic               pop;
 
-  assign pop = (count != '0);
+  // a report waits here while the engine's queue is full
+  assign pop = (count != '0) && cut_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,12 +87,14 @@ module ure_top_cut_queue #(
 
   always_ff @(posedge clk) begin
     cut_stream <= {3'(2 * ENGINE) + {2'd0, ring[head][9]}, ring[head][8:0]};
+    cut_owed <= ring[head][10];
   end
 
-  // packer cuts come at most one a cycle and leave one a cycle, so only FIFO
-  // cuts can fill the ring; the arbiter grants no word of this engine's
-  // pairs while it holds HOLD_LEVEL or more, which leaves room for the FIFO
-  // cuts already in flight between the grant and the ring
+  // packer cuts come at most one a cycle and leave one a cycle while the
+  // engine takes them, so FIFO cuts and a full engine queue fill the ring;
+  // the arbiter grants no word of this engine's pairs while it holds
+  // HOLD_LEVEL or more, which leaves room for the FIFO cuts already in
+  // flight between the grant and the ring
   assign hold_grants = (count >= (POINTER+1)'(HOLD_LEVEL));
 
   // synthesis translate_off

@@ -68,7 +68,8 @@ module ure_top_packer (
 
   // a word that found no room
   output logic         cut_valid,
-  output logic         cut_notify
+  output logic         cut_notify,
+  output logic         cut_owed
 );
 
   // accumulator
@@ -348,7 +349,7 @@ module ure_top_packer (
   logic         notify;
   logic         pending_set;
   logic         pending_clear;
-  logic         abort_lost;
+  logic         owe;
   logic         pending_live;
 
   // a purge of the frame also drops its waiting abort
@@ -390,7 +391,7 @@ module ure_top_packer (
     cut = 1'b0;
     notify = 1'b0;
     pending_set = 1'b0;
-    abort_lost = 1'b0;
+    owe = 1'b0;
 
     is_head = word_head && !word_commit && !word_flush;
     closing = word_end || word_abort || word_flush;
@@ -468,12 +469,13 @@ module ure_top_packer (
             acc_end_next = 1'b1;
             acc_abort_next = word_abort;
           end else begin
-            // the frame's end finds no room, so it ends with a kept abort
+            // the frame's end finds no room, so it ends with a kept abort, or with one that
+            // the engine keeps in the stream's entry while this packer keeps another
             cut = 1'b1;
             if (!pending_live || pending_clear) begin
               pending_set = 1'b1;
             end else if (pending_stream != word_stream) begin
-              abort_lost = 1'b1;
+              owe = 1'b1;
             end
           end
         end
@@ -511,7 +513,7 @@ module ure_top_packer (
             // no word of the frame is left here: its abort waits for the arbiter
             pending_set = 1'b1;
           end else if (pending_stream != word_stream) begin
-            abort_lost = 1'b1;
+            owe = 1'b1;
           end
         end
       end else if (full_word) begin
@@ -583,6 +585,7 @@ module ure_top_packer (
 
   assign cut_valid = cut;
   assign cut_notify = notify;
+  assign cut_owed = owe;
 
   // ages against the partner: a word waits for the partner's words of its
   // frame that existed when its first byte arrived
@@ -635,14 +638,6 @@ module ure_top_packer (
       entry_valid_next[e] = entry_load[e] || (entry_valid[e] && !(leave && (head == 1'(e))));
     end
   end
-
-  // synthesis translate_off
-  always_ff @(posedge clk) begin
-    if (rst_n && abort_lost) begin
-      $error("packer: the abort of cut stream %03x is lost, stream %03x already waits", word_stream, pending_stream);
-    end
-  end
-  // synthesis translate_on
 
   // control state
   always_ff @(posedge clk or negedge rst_n) begin

@@ -16,6 +16,7 @@ module ure_top_pair (
   input  logic         word_head,
   input  logic         word_commit,
   input  logic         word_drop,
+  input  logic         word_owed,
 
   // output words of leg 0 and leg 1
   output logic [1:0]   request,
@@ -27,6 +28,7 @@ module ure_top_pair (
   output logic [1:0]   kept_purging,
   output logic [17:0]  kept_stream,
   input  logic [1:0]   take_kept,
+  output logic [1:0]   kept_free,
   output logic [255:0] out_data,
   output logic [9:0]   out_count,
   output logic [17:0]  out_stream,
@@ -43,6 +45,7 @@ module ure_top_pair (
   output logic [8:0]   notify_fifo_stream,
   output logic         notify_queue_valid,
   output logic [8:0]   notify_queue_stream,
+  output logic         notify_queue_owed,
   output logic         event_queue_cut
 );
 
@@ -94,8 +97,9 @@ module ure_top_pair (
     word_clears = word_valid && word_start;
   end
 
+  // an abort that the engine kept for a cut frame passes, since the filter holds that frame's stream
   logic pass;
-  assign pass = word_valid && (!word_filtered || word_start);
+  assign pass = word_valid && (!word_filtered || word_start || word_owed);
 
   // packers
   logic [1:0]  order_out_valid;
@@ -115,6 +119,7 @@ module ure_top_pair (
   logic [1:0]  own_critical;
   logic [1:0]  waiting;
   logic [1:0]  cut_notify;
+  logic [1:0]  cut_owed;
 
   for (genvar leg = 0; leg < 2; leg++) begin : g_leg
     ure_top_packer u_packer (
@@ -177,7 +182,8 @@ module ure_top_pair (
       .out_end               (out_end[leg]),
       .out_abort             (out_abort[leg]),
       .cut_valid             (cut_valid[leg]),
-      .cut_notify            (cut_notify[leg])
+      .cut_notify            (cut_notify[leg]),
+      .cut_owed              (cut_owed[leg])
     );
   end
 
@@ -188,9 +194,12 @@ module ure_top_pair (
   // only the packer that took the engine's word can cut it
   logic       queue_cut;
   logic       queue_notify;
+  logic       queue_owed;
 
   assign queue_cut = |cut_valid;
   assign queue_notify = |(cut_valid & cut_notify);
+  assign queue_owed = |(cut_valid & cut_owed);
+  assign kept_free = ~kept_valid;
 
   // A packer cut enters the filter a cycle late, from registers, since it
   // is decided late in the cycle; the register itself filters meanwhile.
@@ -248,8 +257,10 @@ module ure_top_pair (
 
   assign notify_fifo_valid = purge_open;
   assign notify_fifo_stream = purge_stream;
-  assign notify_queue_valid = queue_notify;
+  // an owed abort that a packer refuses again was counted at the cut of its frame
+  assign notify_queue_valid = queue_notify || queue_owed;
   assign notify_queue_stream = word_stream;
-  assign event_queue_cut = queue_cut;
+  assign notify_queue_owed = queue_owed;
+  assign event_queue_cut = queue_cut && !word_owed;
 
 endmodule
