@@ -1219,6 +1219,57 @@ module ure_tb;
     expect_delta(CNT_UNTAGGED_DISCARDED, 16);
     expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_OVERSIZE,
                             CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
+    window_miss_faults();
+  endtask
+
+  // WINDOW_MISS counts fragments, so a fault counts none. On partition 0's ports, a whole frame outside
+  // the window followed by a fault on the idle port counts one miss, and a header outside the window
+  // cut by a fault before its first payload byte counts one miss and one cut. The two cases are
+  // checked apart, because an error in the fault's treatment can move a miss from one to the other.
+  task automatic window_miss_faults();
+    int id;
+    int fault_edges;
+    counter_snapshot();
+    fault_edges = env.leg_fault_edges;
+
+    // fault after a whole fragment outside the window
+    env.align_ports(0, 3, 40);
+    for (int port = 0; port < 4; port++) begin
+      gem_piece_t pieces[$];
+      id = env.new_frame(port / 2, 40 + port, 80, 1'b1, 1'b0, env.rand_range(0, 65535));
+      env.frames[id].never = 1'b1;
+      pieces = '{env.whole(id)};
+      pieces[0].port_id_shift = 256 + 16 * port;
+      void'(env.push_burst(port, pieces));
+      env.push_idle(port, 2 + 3 * port);
+      env.push_fault(port, 4, port[0]);
+    end
+    drain(100);
+    expect_delta(CNT_WINDOW_MISS, 4);
+    expect_delta(CNT_TRUNCATED, 0);
+    expect_delta(CNT_LEG_FAULTS, 4);
+
+    // header outside the window, then a fault
+    counter_snapshot();
+    env.align_ports(0, 3, 40);
+    for (int port = 0; port < 4; port++) begin
+      gem_piece_t pieces[$];
+      id = env.new_frame(port / 2, 44 + port, 80, 1'b1, 1'b0, env.rand_range(0, 65535));
+      env.frames[id].never = 1'b1;
+      pieces = '{env.whole(id)};
+      pieces[0].port_id_shift = -60 - 16 * port;
+      void'(env.push_burst(port, pieces, 5, 1'b0));
+      env.push_idle(port, port);
+      env.push_fault(port, 4, !port[0]);
+    end
+    finish_traffic();
+    expect_delta(CNT_WINDOW_MISS, 4);
+    expect_delta(CNT_TRUNCATED, 4);
+    expect_delta(CNT_LEG_FAULTS, 4);
+    env.check(env.leg_fault_edges - fault_edges == 8,
+              $sformatf("the bench drove %0d fault edges, meant 8", env.leg_fault_edges - fault_edges));
+    expect_quiet_counters('{CNT_FRAMES_DELIVERED, CNT_FRAMES_ABORTED, CNT_FCS_ERRORS, CNT_HEC_CORRECTED,
+                            CNT_HEC_UNCORRECTABLE, CNT_OVERSIZE, CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
   endtask
 
   // Each leg alternates two streams in 8-byte gem frames, so that a port makes one east word per 13
@@ -1418,8 +1469,9 @@ module ure_tb;
   endtask
 
   // Each port sends frames of a stream of its own in short gem frames after a 24-byte head, and each
-  // burst is cut by its end mark 1 to 3 bytes into a later gem frame. The cut frame's abort then
-  // follows at once the short word that the stream's previous fragment end left in the packer, while
+  // burst is cut by its end mark 0 to 3 bytes into a later gem frame. The cut frame's abort then
+  // follows at once the short word that the stream's previous fragment end left in the packer, with
+  // no bytes of its own where the cut comes right after the gem header, while
   // the 16 ports ask for more east words than the arbiter sends, so that the packers' queues are
   // mostly full. Any frame may be lost, but every east frame must be closed once, with its words in
   // order.
@@ -1442,7 +1494,7 @@ module ure_tb;
         pieces.push_back(piece(id, 0, 24, 1'b0));
         for (int offset = 24; offset < 120; offset += 8) pieces.push_back(piece(id, offset, 8, offset == 112));
         cut_piece = 3 + (round * 7 + port * 3) % 9;
-        cut_at = 5 + 1 + (round + port) % 3;
+        cut_at = 5 + (round + port) % 4;
         for (int n = 0; n < cut_piece; n++) cut_at += 5 + pieces[n].length;
         void'(env.push_burst(port, pieces, cut_at, 1'b1));
         cuts++;
@@ -1588,6 +1640,56 @@ module ure_tb;
     expect_delta(CNT_ROGUE, 1);
     reg_read(REG_IRQ_STATUS, status);
     env.check(status[IRQ_AGE] === 1'b1, "IRQ_STATUS.age_expiry not set");
+    long_frames_age();
+  endtask
+
+  // With AGE_TICK 1,024 and a limit of one tick, every pair brings a 3,600-byte frame on both legs,
+  // leg 1 10 cycles behind, the pairs 128 cycles apart. Its words reach the engine while the scrub
+  // visits its entry, and the frame must still end with one abort at the second visit after its
+  // sequence, which comes no later than two ticks after it. The bound allows 256 cycles for the
+  // pass's own time and the abort's way east.
+  localparam int LONG_AGE_TICK = 1024;
+  localparam int LONG_AGE_LIMIT = 1;
+  localparam int LONG_LENGTH = 3600;
+
+  task automatic long_frames_age();
+    int ids[8];
+    int stream;
+    longint span;
+    longint bound;
+    env.cfg_age_tick = 24'(LONG_AGE_TICK);
+    env.cfg_age_limit = 12'h300 | 12'(LONG_AGE_LIMIT);
+    reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
+    reg_write(REG_AGE_LIMIT, {20'd0, env.cfg_age_limit});
+    counter_snapshot();
+
+    env.align_ports(0, 15, 40);
+    for (int pair = 0; pair < 8; pair++) begin
+      ids[pair] = env.new_frame(pair, 50, LONG_LENGTH, 1'b1, 1'b0, env.rand_range(0, 65535));
+      env.frames[ids[pair]].relaxed = 1'b1;
+      env.push_idle(2 * pair, 128 * pair);
+      env.push_idle(2 * pair + 1, 128 * pair + 10);
+      void'(env.push_burst(2 * pair, '{env.whole(ids[pair])}));
+      void'(env.push_burst(2 * pair + 1, '{env.whole(ids[pair])}));
+    end
+    finish_traffic();
+
+    bound = (LONG_AGE_LIMIT + 1) * LONG_AGE_TICK + 256;
+    foreach (ids[pair]) begin
+      tb_frame f;
+      f = env.frames[ids[pair]];
+      stream = (pair << 9) | 50;
+      env.check(env.aborts_by_stream.exists(stream) && env.aborts_by_stream[stream] == 1,
+                $sformatf("the %0d-byte frame of stream %03h did not end with exactly one abort", LONG_LENGTH, stream));
+      if (env.last_abort_cycle.exists(stream)) begin
+        span = env.last_abort_cycle[stream] - f.seq_cycle[0];
+        env.check(span > LONG_AGE_LIMIT * LONG_AGE_TICK - 600 && span <= bound,
+                  $sformatf("the %0d-byte frame of stream %03h ended with abort %0d cycles after its sequence, outside %0d to %0d",
+                            LONG_LENGTH, stream, span, LONG_AGE_LIMIT * LONG_AGE_TICK - 600, bound));
+      end
+    end
+    expect_delta(CNT_AGE_EXPIRED, 8);
+    expect_quiet_counters('{CNT_FRAMES_DELIVERED, CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_OVERSIZE, CNT_LEG_FAULTS});
   endtask
 
   // every register, reset values, counters while counting
@@ -1924,7 +2026,10 @@ module ure_tb;
   // Every frame that ends with abort east was cut and is counted once. A frame with no
   // east word at all was dropped whole and is counted too, except behind two lost frames
   // of its stream, whose cuts hold the stream on both legs (specification, Open points).
-  task automatic check_cut_count(input int first, input int value);
+  // With first fragments that can end before the sequence, an undecided copy of a frame that
+  // the other leg delivers also ends with abort east, uncounted (specification, Special
+  // cases), so only the bound on frames not delivered holds there.
+  task automatic check_cut_count(input int first, input int value, input bit undecided = 1'b0);
     int lost;
     int held;
     int previous[int];
@@ -1950,8 +2055,10 @@ module ure_tb;
     end
     $display("ure_tb: FIFO_FULL_ABORTS %0d, %0d frames ended with abort east, %0d not delivered, %0d of them behind two lost frames of their stream",
              value, env.aborted_count, lost + held, held);
-    env.check(value >= env.aborted_count,
-              $sformatf("FIFO_FULL_ABORTS counted %0d, fewer than the %0d frames that ended with abort east", value, env.aborted_count));
+    if (!undecided) begin
+      env.check(value >= env.aborted_count,
+                $sformatf("FIFO_FULL_ABORTS counted %0d, fewer than the %0d frames that ended with abort east", value, env.aborted_count));
+    end
     env.check(value >= lost,
               $sformatf("FIFO_FULL_ABORTS counted %0d, fewer than the %0d frames that were not delivered", value, lost));
   endtask
@@ -3904,7 +4011,7 @@ module ure_tb;
     $display("ure_tb: %s: %0d rounds, %0d frames, %0d stalls, %0d frames cut or dropped at a full packer or FIFO",
              name, rounds, env.frames.size() - first, stalls, value);
     env.check(value > 0, "no frame was cut or dropped under the overload, so the case was not reached");
-    check_cut_count(first, value);
+    check_cut_count(first, value, 1'b1);
     expect_quiet_counters('{CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW, CNT_AGE_EXPIRED});
   endtask
 

@@ -583,6 +583,19 @@ package ure_tb_pkg;
         aborts_by_stream[record.stream] = aborts_by_stream[record.stream] + 1;
         last_abort_cycle[record.stream] = line_cycle;
         last_aborted[record.stream] = record;
+
+        // an aborted frame that carries the identifier is still on its own pair, index and opening leg
+        if (record.bytes.size() >= 12) begin
+          id = {record.bytes[8], record.bytes[9], record.bytes[10], record.bytes[11]};
+          if (id < 0 || id >= frames.size()) begin
+            fail($sformatf("stream %03h ended with abort a frame that was never sent (id field %08h)", record.stream, id));
+          end else begin
+            f = frames[id];
+            check(f.pair == pair && f.index == index && f.sent[leg],
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d) ended with abort on stream %03h, whose leg took none of its bytes",
+                            id, f.pair, f.index, f.seq, record.stream));
+          end
+        end
         return;
       end
       delivered_count++;
