@@ -645,11 +645,13 @@ module ure_engine_recovery #(
     for (int line = 0; line < LINES; line++) begin
       lookup_select[line] = lookup_line == 2'(line);
     end
+    // a line's entry is read where the line is the slot's or a hit, which
+    // keeps the free-line search off the entry select
     lookup_entry = entry_t'(read_data[lookup_pair]);
-    if (lookup_has_line && !lookup_allocate) begin
+    if (lookup_continuation ? stage2_slot_active : (lookup_search && lookup_hit)) begin
       lookup_entry = '0;
       for (int line = 0; line < LINES; line++) begin
-        if (lookup_select[line]) begin
+        if ((lookup_continuation ? stage2_slot_line : lookup_hit_line) == 2'(line)) begin
           lookup_entry = lookup_entry | line_entry[lookup_pair][line];
         end
       end

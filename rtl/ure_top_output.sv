@@ -173,22 +173,31 @@ module ure_top_output (
                    : (eligible_urgent != 16'd0) ? eligible_urgent
                    : eligible;
 
+  // The choice is made one-hot, first above last_grant and then from port 0,
+  // and the grant vectors are masks of it. An index into kept_request after
+  // the encoder lay at the end of the arbiter's path.
+  logic [15:0] competing_above;
+  logic [15:0] pick;
+  logic [15:0] select_onehot;
+
   always_comb begin
-    select_valid = 1'b0;
+    for (int p = 0; p < 16; p++) begin
+      competing_above[p] = competing[p] && (4'(p) > last_grant);
+    end
+    pick = (competing_above != 16'd0) ? competing_above : competing;
+    for (int p = 0; p < 16; p++) begin
+      select_onehot[p] = pick[p] && ((pick & ((16'd1 << p) - 16'd1)) == 16'd0);
+    end
+    select_valid = competing != 16'd0;
     select_port = 4'd0;
-    for (int k = 16; k >= 1; k--) begin
-      logic [3:0] candidate;
-      candidate = last_grant + 4'(k);
-      if (competing[candidate]) begin
-        select_valid = 1'b1;
-        select_port = candidate;
-      end
+    for (int p = 0; p < 16; p++) begin
+      select_port = select_port | ({4{select_onehot[p]}} & 4'(p));
     end
   end
 
   // a packer that asks with a kept abort and a word sends the abort first
   logic select_kept;
-  assign select_kept = kept_request[select_port];
+  assign select_kept = select_valid ? ((select_onehot & kept_request) != 16'd0) : kept_request[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,8 +207,8 @@ module ure_top_output (
       last_grant <= 4'd15;
     end else begin
       grant_valid <= select_valid;
-      grant_onehot <= (select_valid && !select_kept) ? (16'd1 << select_port) : 16'd0;
-      kept_onehot <= (select_valid && select_kept) ? (16'd1 << select_port) : 16'd0;
+      grant_onehot <= select_onehot & ~kept_request;
+      kept_onehot <= select_onehot & kept_request;
       if (select_valid) begin
         last_grant <= select_port;
       end
