@@ -129,11 +129,13 @@ payload byte reaches ``pbm_data`` at most 44 ``clk_line`` cycles after its
 framer presented it, and cut-through holding can be sized to that. While
 ``pbm_ready`` stays low the output FIFO fills, and once it is full the frames that
 cannot enter are cut and end with ``pbm_abort``. They are counted in
-``FIFO_FULL_ABORTS``. Eight ports of 65-byte frames bring 8 x 5 / 70 = 0.57 east
-words per cycle, and a frame's first word is taken only while more than 16 of
-the FIFO's 128 rows are free. The 112 rows therefore last about 196 cycles of
-``pbm_ready`` low, plus the few words that the packers hold, so frames are cut
-after about 200 cycles.
+``FIFO_FULL_ABORTS``. A later frame of a cut stream that the top drops whole,
+while the cut still waits in the recovery engine or its abort is still owed
+east, is not counted there (:doc:`interface`, Counters). Eight ports of
+65-byte frames bring 8 x 5 / 70 = 0.57 east words per cycle, and a frame's first
+word is taken only while more than 16 of the FIFO's 128 rows are free. The 112
+rows therefore last about 196 cycles of ``pbm_ready`` low, plus the few words
+that the packers hold, so frames are cut after about 200 cycles.
 
 Register interface
 ------------------

@@ -192,7 +192,10 @@ A new sequence opens the stream's frame, and the opening copy is its source. The
 other leg's copy of the same sequence, arriving while that frame is open, joins
 it, and each byte is taken from the copy that brings it first. A copy of any
 other sequence, newer or older, that arrives while the stream has an open frame
-is discarded unmarked.
+is discarded unmarked. After a cut at a full output FIFO or packer, a frame on
+the same ``pbm_stream`` is dropped whole while the cut waits to be applied, and
+a copy of any sequence is discarded unmarked while the cut frame's abort is
+still owed east (`Counters`_).
 A frame whose head ends before its sequence is known is sent east under its own
 leg's stream at its fragment end, and is then continued if the sequence is new
 and the word that completes it is not cut, or ended with ``pbm_abort`` if not.
@@ -454,7 +457,7 @@ Counters
      - Untagged frames discarded.
    * - 0x130
      - FIFO_FULL_ABORTS
-     - Frames dropped whole or ended with ``pbm_abort`` because the output FIFO was full or nearly full, or a packer's output queue was full.
+     - Frames dropped whole or ended with ``pbm_abort`` because the output FIFO was full or nearly full, or a packer's output queue was full. A frame whose abort a packer could not keep counts once, also where a packer refuses that abort again. Not counted are the frames that the top drops whole because an earlier frame of their ``pbm_stream`` was cut: a frame whose first word comes while that cut still waits to be applied in the recovery engine, and a frame whose copies come while the cut frame's abort is still owed east.
    * - 0x134
      - LEG_FAULTS
      - Rising edges of a port's fault.

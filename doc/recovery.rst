@@ -55,7 +55,7 @@ restore step. The one exception is an aborted jump, which marks R-15 to R-1
      - 0 when no frame is open. 1 to 15: the open sequence is R+delta. 16: a jump. The open sequence is R plus the history field. 17 to 31: the open sequence is R-(delta-16).
    * - count
      - 51:38
-     - Delivered byte count of the open frame.
+     - Delivered byte count of the open frame. With no frame open, a set bit 51 (count bit 13) marks an abort owed east under the opener. Bit 46 is then set where a further entry of the pair owes an abort on the same port, and bits 45:38 give that entry's index (`Owed aborts`_).
    * - copy
      - 55:52
      - State of each leg's copy, leg 0 in bits 53:52 (`Copy states`_).
@@ -64,7 +64,7 @@ restore step. The one exception is an aborted jump, which marks R-15 to R-1
      - Leg whose copy supplies the open frame now.
    * - opener
      - 57
-     - Leg whose copy opened the open frame, used in ``pack_stream``.
+     - Leg whose copy opened the open frame, used in ``pack_stream``. With an owed abort, the leg whose stream the abort ends.
    * - held
      - 59:58
      - One bit per leg: the leg's copies are taken only with sequence R+1 (`Ordering and holds`_).
@@ -296,6 +296,23 @@ the leg with ``pack_abort``, ends and releases each frame whose source is that
 leg, sets the leg's copies to none, holds the leg as above and lifts the other
 leg's hold.
 
+A fragment cut after its GEM header and before its first payload byte has sent
+no word, so its fault word (``frag_end`` and ``error``, without ``frag_start``)
+is the first word of the fragment that the engine sees. The engine keeps for
+each port whether a fragment is open (``fragment_open``), and reads the pair's
+SRAM for every fault word with ``frag_end``. A fault word with ``frag_end`` on a
+port with no fragment open is looked up as a fragment start. It finds or takes
+the stream's line, takes the port's slot and releases it, and closes the copy as
+above, so the frame goes on from the other leg's copy or ends with one
+``pack_abort``. It takes no partner context and makes no inline close of the
+closing pass, which reaches the entry later.
+
+A fault that comes between two fragments of a frame closes no fragment on its
+word. The frame stays open between fragments until the closing pass ends it, and
+where the stream's next fragment start on that leg comes ahead of the pass's
+walker, the close ends the frame in place of that word and the new copy is
+dropped (:doc:`specification`, Limits).
+
 A closing request joins the scrub pass at once, whether a pass is running or
 not. The pair's parity flips, and the pass goes on for a whole round of 512
 visits from where it joined, which is 256 visits of the pair's own entries. The
@@ -375,14 +392,77 @@ old leg's frames end through its closing pass, and the new leg is taken from its
 next ``frame_start``. A copy in flight on a leg that becomes inactive is closed at
 its next word as a cut copy is, without moving its frame to the other leg.
 
+Cuts from the output path
+-------------------------
+
 A cut from the output path (``cut_valid``) releases the frame of ``cut_stream``
 like an abort, without a packer word, because the output path has already ended
 it east. An undecided copy of the cut leg is dropped. A cut that finds the leg's
 copy still deciding its head marks the slot, and the head is dropped at its
 decision, because the packer has dropped the held head with the cut. Cuts wait
-in a queue of eight and run in order in the task lane (`Pipeline`_), ahead of
-clears and scrubs. The most that the bench's workload and backpressure runs put
-in the queue at once is three, counting the cuts in the lane.
+in a queue of eight and run in the task lane (`Pipeline`_), ahead of the other
+tasks. The most that the bench's workload and backpressure runs put in the queue
+at once is three, counting the cuts in the lane.
+
+While a stream's cut waits in the queue, the engine drops every word and every
+task abort but an owed one that it would send to the packers on the cut leg's
+east stream. The queue's entries, and the ones written in that cycle, are
+compared with the word in the lookup stage, and the drop is made as the word is
+registered for the packer. A frame whose first word comes while its stream's cut waits is
+therefore dropped whole, and it is not counted in ``FIFO_FULL_ABORTS``.
+
+A cut whose stream is in no line, or that would write into a free line while no
+second line is free, cannot be applied in that cycle. It leaves the lane and is
+written again at the back of the queue one cycle later, so it stays in the
+queue until it is applied, and no task waits behind it. The order of cuts in
+the queue is therefore the order of arrival only until one of them goes to the
+back.
+
+A cut applied in the write of a word update on its line (`Pipeline`_) applies
+to a frame that an undecided copy's decision opens in that update, because that
+copy's words are already east. It leaves alone a frame that the update ended and
+one that a held head's commit opened.
+
+The top's cut ring passes a report on only while the engine's queue has room
+for it after the report already on its way (``cut_ready``, the count of queued
+cuts plus an arriving report below eight), and holds its reports otherwise, so
+no report is lost while the queue is full.
+
+Owed aborts
+~~~~~~~~~~~
+
+A packer keeps one abort of a cut frame that has no word left in it. When a
+frame's end finds the packer full while it keeps another stream's abort, the
+packer cannot keep the second abort, and the report of that cut carries it as
+owed (``cut_owed``, bit 10 of the ring's 11-bit entries). The cut task sends
+the abort at once, as a word without bytes under the cut leg's stream, if that
+port's packer has a free kept abort and no word for the port is in the engine's
+output register. Otherwise it parks the abort in the stream's history entry
+(`History entry`_).
+
+The entries that owe an abort on one port form a list. The engine keeps the
+first entry of each port's list in a register (four 9-bit heads, one a port,
+each a valid bit and an index), and each entry links the next in its count
+field. A parked abort becomes the first entry of its port's list. An owed-abort
+task pops the first entry of a port's list when that port's packer has a free
+kept abort and no word for the port is in the engine's output register, sends
+the abort as a word without bytes (``pack_owed``) and clears the entry's mark.
+The lane issues a pop after the cuts and before clears and scrubs, and not while
+another pop or a cut that carries an owed abort is in the lane, since either may
+change the list's head.
+
+An entry that holds an open frame or an abort owed under the other leg cannot
+park one, so the cut task sends the abort anyway. A packer that refuses an owed
+abort reports it again as an owed cut, which is not counted a second time in
+``FIFO_FULL_ABORTS``. An owed abort passes the pair's filter, which still holds
+its frame's stream. A cut or pop that carries an owed abort is not merged into a
+word update of its line, and cancels in that cycle instead.
+
+An entry that owes an abort takes no new frame until the abort has gone. A new
+copy of the leg under which the abort is owed is dropped at its first word,
+unmarked and without a hold. A new copy of the other leg is dropped as one that
+meets another open frame (`Decision`_). Neither is counted in
+``FIFO_FULL_ABORTS``.
 
 Scrub
 -----
@@ -422,13 +502,13 @@ Pipeline
    * - Stage
      - Work
    * - input
-     - A ``frag_start`` word reads its pair's SRAM straight from ``frag_*``. Otherwise the pair's SRAM writes back a line, or a task reads its entry. The word and the task are registered.
+     - A ``frag_start`` word, or a fault word with ``frag_end``, reads its pair's SRAM straight from ``frag_*``. Otherwise the pair's SRAM writes back a line, or a task reads its entry. The word and the task are registered.
    * - read
      - The SRAM's read data is registered beside the macro at the end of this cycle, with nothing after it. The word's and the task's indexes are compared with the pair's lines, and a continuation's slot is read, for the next stage.
    * - lookup
-     - Finds the stream's line, or loads a free line from the read data. A fragment start takes its slot. Classifies the sequence twice: against the entry as seen, with every mark set while a jump is open, and against the entry after a commit of its open frame. Works out the lanes beyond the count, as seen and as the previous word leaves it, the CRC value that a frame-end word needs on entry (run back from the residue over its lanes), the partner seed and the inline close.
+     - Finds the stream's line, or loads a free line from the read data. A fragment start, or a fault word with ``frag_end`` on a port with no fragment open, takes its slot. Compares the stream with the cuts waiting in the queue. Classifies the sequence twice: against the entry as seen, with every mark set while a jump is open, and against the entry after a commit of its open frame. Works out the lanes beyond the count, as seen and as the previous word leaves it, the CRC value that a frame-end word needs on entry (run back from the residue over its lanes), the partner seed and the inline close.
    * - update
-     - Reads the entry from its line, which holds every earlier update. If the previous update or a task in the previous cycle was on the same line, takes the classification and lanes that match it. Decides, writes the line and the slots, and registers the packer word and the event strobes.
+     - Reads the entry from its line, which holds every earlier update. If the previous update or a task in the previous cycle was on the same line, takes the classification and lanes that match it. Decides, writes the line and the slots, and registers the packer word, dropped while the stream's cut waits, and the event strobes.
 
 A word reaches ``pack_*`` four cycles after ``frag_*``. The lookup stage cannot see
 the update of the same cycle, so it records whether that update is on its line,
@@ -440,21 +520,29 @@ and the match with the open sequence depend only on whether that update opened a
 frame or passed bytes, which is known early enough, so they are picked as they
 are registered and only one of each is kept.
 
-Cuts, history clears and scrub visits are tasks, which run in a lane of their own
-beside the words, so that none of them waits for a cycle without a word. A task
-reads its pair's SRAM in any cycle that no fragment start or write-back of that
-pair takes, and two cycles later updates its entry. If the entry is in a line,
-the task updates the line. A cut or clear on the line that the word update writes
-in the same cycle is applied after that update, in the same write; a cut leaves
-a frame alone that this update opened or ended. A scrub visit that only ages,
-closes without an abort or marks the entry is patched into that write the same
-way, and keeps an age that the update has just cleared. If the entry is not in a
-line, a task that changes it loads a free line from the read data, leaves the
-write to the write-back, and does so only while another line stays free for a
-fragment start. A task cancels itself, and the task behind it, when it needs an
-abort word in a cycle in which the word update sends one, when a scrub visit on
-the word's line cannot be patched, or when no second free line is left. The lane
-then issues again from the first task that has not finished, one cycle later.
+Cuts, owed-abort pops, history clears and scrub visits are tasks, which run in a
+lane of their own beside the words, so that none of them waits for a cycle
+without a word. The lane issues them in that order of priority. A task reads its
+pair's SRAM in any cycle that no fragment start or write-back of that pair
+takes, and two cycles later updates its entry. If the entry is in a line, the
+task updates the line. A cut or clear on the line that the word update writes in
+the same cycle is applied after that update, in the same write, and a cut there
+leaves alone a frame that this update ended or that a held head's commit opened
+(`Cuts from the output path`_). A scrub visit that only ages, closes without an
+abort or marks the entry is patched into that write the same way, and keeps an
+age that the update has just cleared. If the entry is not in a line, a task that
+changes it loads a free line from the read data and leaves the write to the
+write-back. A task that writes into a free line, loaded or hit, takes that line
+as a fill does, so it does so only while another line stays free for a fragment
+start.
+
+A task cancels itself, and the task behind it, when it needs an abort word in a
+cycle in which the word update sends one, when a scrub visit on the word's line
+cannot be patched, when an owed abort meets a word update of its line or a pop
+finds its packer without room, or when no second free line is left. The lane
+then issues again from the first task that has not finished, one cycle later. A
+cut that cannot go on cancels no task behind it, and goes to the back of the
+queue instead (`Cuts from the output path`_).
 The word lookup in the cycle of a task's update records whether the task was on
 its line and whether it invalidated or released the entry or closed it for a
 fault, and the update stage then takes the view of an entry that is not valid,
@@ -654,7 +742,8 @@ measured only:
 - Two lines per pair save 0.018 mm², but the workload run then finds no free
   line for a fragment start, as the pipeline model predicts (`Model checking`_).
 - A cut queue of four saves 0.002 to 0.004 mm², but the top's cut ring can pass
-  five reports in consecutive cycles, so a cut could be lost.
+  five reports in consecutive cycles, so reports would wait in the ring more
+  often, where only the pair's filter covers their frames.
 - One SRAM read register for both pairs saves 0.003 mm², but a task could then
   read only in a cycle without a fragment start of either pair.
 
@@ -670,8 +759,11 @@ Model checking
 The protocol was checked in two Murphi models before the engine's logic was
 written, and both were brought up to the engine as built, the task lane included.
 ``make -C model model`` runs four checks, about twelve minutes on four threads.
-The figures of the first three are from its run on commit f01c62d, and the
-closing-pass model was added with the two-leg round.
+The figures of ``recovery_messages`` are from its run on commit f01c62d, and the
+closing-pass model was added with the two-leg round. The pipeline model now has
+the rule that a task which writes into a free line that it hits takes the line
+as a fill does, and needs a second free line. Its two checks were built by the
+model's make targets and each run on four threads with a limit of 600 s.
 
 .. list-table::
    :header-rows: 1
@@ -685,10 +777,10 @@ closing-pass model was added with the two-leg round.
      - No error, 21,195,366 states, 100 s.
    * - ``engine_pipeline``
      - One pair, three streams, three lines, the SRAM read at the input, the read-ahead line compare and slot, the lookup with allocation, the update on the line, write-back of unreferenced lines, fragment starts of a port at least 2 cycles apart, no task.
-     - No error, 7,003,884 states, 286 s.
+     - No error, 7,003,884 states, 294 s.
    * - ``engine_pipeline_tasks``
-     - As above on two streams and two lines, with a task of any entry issued in any cycle that no fragment start or write-back takes, its compare a cycle ahead, its update in its line merged after the word update of the same line, or in a free line while another stays free, and its cancel; made from the same file.
-     - No error, 5,028,021 states, 229 s.
+     - As above on two streams and two lines, with a task of any entry issued in any cycle that no fragment start or write-back takes, its compare a cycle ahead, its update in its line merged after the word update of the same line, or in a free line, hit or loaded, while another stays free, and its cancel; made from the same file.
+     - No error, 4,875,687 states, 235 s.
    * - ``closing_pass``
      - One pair's closing rounds over three entries, at the level of entries: the walker, which also moves with no round running, the marks, a fragment start of either leg on any entry, with a copy that needs an abort or not, the end of any copy, and two faults of either leg at any time.
      - No error, 6,195,873 states, 59 s. With three faults, run by hand: no error, 67,882,461 states, 654 s.
@@ -727,21 +819,24 @@ the model fails after 528 states: leg 1 faults, leg 0 faults, leg 0 opens a copy
 on an entry ahead of the walker, and the walker closes it. The holds, the frames
 and the pipeline are left out, since the other two models cover them.
 
-With three streams every stream fits a line, so the line count is not tested by
-the runs above, and with two streams and two lines neither is it, since a task
-takes a line only while two are free. Runs made by hand on four streams without scrubs: with two lines,
-or with three lines and starts of a port 2 or 3 cycles apart, a fragment start
-finds no free line (counterexamples, in about 1 s); with three lines and starts 4
-cycles apart no error was found before the 280 s time-out, which is not a proof.
-The line count therefore rests on the rate of fragment starts (`Limits`_).
+With three streams and no task every stream fits a line, so the line count is
+not tested by the ``engine_pipeline`` check, and with two streams and two lines
+neither is it, since a task takes a line only while two are free. Runs outside
+the committed configuration, on four streams without tasks, found a fragment
+start with no free line with two lines, or with three lines and starts of a
+port 2 or 3 cycles apart (counterexamples, in about 1 s). With three lines and
+starts 4 cycles apart no error was found before a 280 s time-out. That run is
+not a proof, and no run of this kind covers tasks together with three lines, so
+the line count rests on the rate of fragment starts (`Limits`_).
 
 The models leave out sequence wrap, jumps of more than 15, the recovery timeout
 and age limit, Type-B, untagged frames and oversize frames, cuts in the pipeline
 model, a cut report that arrives after its frame has ended, and more than one
 stream in the message model. The pipeline model checks where a task's update
 lands, not what it does to the entry, and its tasks cancel only for want of a free
-line. The Murphi clean-leg property (``CHECK_CLEAN_LEG``) is off, because it fails
-(`Limits`_).
+line. A cancelled task issues again in the lane's order, where the engine sends a
+cut to the back of its queue, and owed aborts are not modelled. The Murphi
+clean-leg property (``CHECK_CLEAN_LEG``) is off, because it fails (`Limits`_).
 
 Decisions that the models forced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -796,10 +891,12 @@ These are known weaknesses of the protocol and of the engine as built.
 - A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
 - A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
-- A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that changes an entry outside the lines needs a second free line, and a task's abort needs a cycle in which the word update sends nothing. A cancelled task costs three cycles. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
-- Eight cuts can wait, counting the ones in the task lane. The bench's workload and backpressure runs put at most three there. A ninth that arrives before one is applied is lost, and the simulation flags it. No counter records it, because the engine has no port for such an event. This is open (:doc:`specification`, Cases left open).
-- A cut report names only the stream. A report that arrives after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
-- Three lines per pair do not always hold. The models do not prove them for bursts of fragment starts (`Model checking`_), and under overload copies in flight, tasks and lines waiting for write-back can take all three, also where the fragment starts of each port are 6 or more cycles apart. A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. This is open (:doc:`specification`, Cases left open).
+- A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that writes into a free line needs a second free line, and a task's abort needs a cycle in which the word update sends nothing. A cancelled task costs three cycles, and a cut that cannot go on waits for its turn again at the back of the queue. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
+- Eight cuts can wait, counting the ones in the task lane, and the top's ring holds further reports while the queue is full. If all eight queued cuts find no line, the queue does not move and nothing stops new packer cuts, so the ring can overflow. The simulation flags a report lost there, and no counter records it (:doc:`specification`, Cases left open).
+- A cut report names only the stream and whether its abort is owed. A report that reaches the queue after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
+- An owed abort waits as a report in the ring or the queue until its cut task commits, and a next frame of the stream decided while the report is still in the ring can leave east ahead of the abort. The list of owed aborts does not check, as a packer's kept abort does, that no older words of the frame wait in the partner packer, so a FIFO cut of such words after the owed report makes the engine's abort a second end of the frame (:doc:`specification`, Cases left open).
+- Three lines per pair are not proven. A task that writes into a free line needs a second free one, as a fill does, but on four streams the pipeline model finds a fragment start with no free line when a port's starts are 2 or 3 cycles apart, even without tasks (`Model checking`_), and whether queued GEM frames of 1 to 3 bytes bring starts that close was not checked. A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. In 20 seeds of the bench's overload_stalls run and 10 of overload_interleaved it flagged none.
+- The engine does not clear ``fragment_open`` when a port is disabled in mid-fragment. Until the port's next fragment start, a fault word that closes a fragment cut after its GEM header is then taken as a continuation, and its frame stays open between fragments as after a fault between two fragments (`Faults and Type-B`_).
 - One engine synthesizes to 0.159 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_).
 
 Bench runs
@@ -860,6 +957,11 @@ traced. A first version of the two-leg round, whose marking visits did not lift
 the first leg's hold, failed ``faults``: it lost frames 596 and 600 of the run's
 ``generation_wrap`` part, because the entries that leg 1's fragment starts had
 closed ahead of the walker kept leg 1's hold after leg 0's fault.
+
+On the RTL of commit 8b75425, run with ``+verilator+error+limit+100000``,
+``tb/run.sh`` passes the twelve runs and the bench's directed runs, third_cut,
+lost_abort, cut_after_header and the three overload runs among them. Seeds 2 to
+6 of the overload runs, workload, faults and backpressure pass as well.
 
 The comparison below was made on the engines of commits a6b6fd6 and 2c4dbe5,
 before the output path's packer and FIFO changes.

@@ -207,8 +207,10 @@ the abort has left. The stream's next frame, if its first word comes to the
 packer that keeps the abort, is cut there and dropped whole, because its words
 could otherwise leave first. A FIFO cut of the stream drops the kept abort only
 where the other packer holds no start of the stream ahead of the abort, since
-the cut is otherwise of an older frame. A packer keeps one such abort (`Cases
-left open`_).
+the cut is otherwise of an older frame. A packer keeps one such abort. When a
+frame's end finds the packer full while it keeps another stream's abort, the
+abort is owed, and the engine sends it later or parks it in the stream's history
+entry (:doc:`recovery`, Owed aborts).
 
 .. list-table::
    :header-rows: 1
@@ -274,16 +276,30 @@ values. The byte enables are decoded from a registered 5-bit byte count.
 
 A frame cut by the FIFO or by a full packer is reported to its engine, one
 report per cycle, except a frame whose end word found the FIFO full, which the
-engine has already ended. A cycle after a FIFO cut, the packers of the pair mark
-the frame's queued words and accumulator dead, and dead words leave without a
-grant. The pair drops the engine's later words of the last two frames that its
-packers or the FIFO cut, until a new frame starts on their stream. Each engine's
-reports wait in a ring of 8 entries, which takes a FIFO cut and a packer cut in
-the same cycle. Packer cuts come at most one per cycle and leave one per cycle,
-so only FIFO cuts can fill the ring. The arbiter grants no word of an engine's
-pairs while that engine's ring holds 2 or more reports. A FIFO cut reaches the
-ring 3 cycles after its grant, so the ring then holds at most 5 reports and none
-is lost. Every cut or refused frame is counted once in ``FIFO_FULL_ABORTS``.
+engine has already ended. A report names the stream, and marks the abort as owed
+where the packer could not keep it. A cycle after a FIFO cut, the packers of the
+pair mark the frame's queued words and accumulator dead, and dead words leave
+without a grant. The engine drops the words of a stream whose cut waits in its
+queue (:doc:`recovery`, Cuts from the output path). Before that, the pair drops
+the engine's later words of the last two frames that its packers or the FIFO
+cut, until a new frame starts on their stream. A cut reaches the engine's queue
+3 cycles after a packer cut, or 3 cycles after the purge cycle of a FIFO cut,
+and one cycle later for each report ahead of it in the ring. An owed abort from
+the engine passes the filter.
+
+Each engine's reports wait in a ring of 8 entries, which takes a FIFO cut and a
+packer cut in the same cycle. The ring passes a report on only while the
+engine's queue of eight cuts has room for it (``cut_ready``), so no report is
+lost at a full queue. Packer cuts come at most one per cycle and leave one per
+cycle while the engine takes them, so FIFO cuts and a full engine queue fill the
+ring. The arbiter grants no word of an engine's pairs while that engine's ring
+holds 2 or more reports. A FIFO cut reaches the ring 3 cycles after its grant,
+so while the engine takes reports the ring holds at most 5 and none is lost.
+Packer cuts are not held back, so a ring that a full engine queue holds back
+can overflow (`Cases left open`_). Every cut or refused frame is counted once in
+``FIFO_FULL_ABORTS``, and an owed abort that a packer refuses again is not
+counted a second time. A frame that the engine drops whole because its stream's
+cut waits or its abort is owed is not counted (:doc:`interface`, Counters).
 
 The AHB-Lite slave and one side of a request and acknowledge handshake are the
 only logic on ``clk_fabric``. The registers and counters are in the line domain.
@@ -1589,8 +1605,8 @@ The design does not do the following.
   once, overflow the packers, and the frames cut there end with ``pbm_abort``
   and are counted in ``FIFO_FULL_ABORTS``. With 8-byte GEM frames alternating
   two streams on 15 ports, the demand is 1.13 words per cycle. Under a heavier
-  overload a cut can also break the east framing or lose a fragment start,
-  which is open (`Cases left open`_).
+  overload the east framing and the fragment starts rest on the conditions
+  given in `Cases left open`_.
 * When both legs of a pair fault at different times, a stream whose fragment
   start the first fault's close reached before the second fault is not closed
   for the second leg. A frame of that leg left open there ends with
@@ -1603,12 +1619,14 @@ The design does not do the following.
   word therefore switches a Type-B pair at the overflow word. A LOS or LOF that
   rises while its port is disabled makes no fault word, also once the port is
   enabled while it lasts, so it neither closes the leg nor switches the pair.
-* A fault that comes after a GEM header and before its first payload byte,
-  or between two fragments of a frame, leaves the frame open at the top
-  between fragments. The leg's closing pass ends it, and where the stream's
-  next fragment start on that leg comes ahead of the pass's walker, the close
-  ends the frame in place of that word and the new copy is dropped
-  (:doc:`recovery`, Faults and Type-B).
+* A fault that comes between two fragments of a frame leaves the frame open at
+  the top between fragments. The leg's closing pass ends it, and where the
+  stream's next fragment start on that leg comes ahead of the pass's walker,
+  the close ends the frame in place of that word and the new copy is dropped
+  (:doc:`recovery`, Faults and Type-B). A fault after a GEM header and before
+  its first payload byte closes the copy on the fault word, unless the port
+  was disabled in mid-fragment and has started no fragment since (`Cases left
+  open`_).
 * An aborted jump of the recovery sequence marks every sequence from R-15 to
   R-1, so a late copy of one of them that was not delivered is discarded as a
   duplicate.
@@ -1669,14 +1687,13 @@ Open points
        engines alone take more than the budget. The die is 3658.56 x 2608.20 um
        (9.54 mm²), the outline that gives the top 62% at 1.4:1.
    * - Cut frames
-     - Each pair's filter drops the engine's later words of the last two cut
-       frames. A third cut frame of a pair whose words are still in the
-       engine's pipeline passes the filter, and the east framing breaks (run
-       third_cut). A packer keeps one abort, and a second frame open east
-       whose continuation finds the same packer full before the first abort
-       has left loses its abort (run lost_abort). Both are open (`Cases left
-       open`_). The owed aborts of the FIFO are bounded by the count of open
-       frames and cannot be lost. A cut releases its frame and holds the
+     - The engine drops the words of a stream whose cut waits in its queue,
+       and each pair's filter covers the cycles before the cut reaches that
+       queue. An abort that a full packer cannot keep is owed, and the engine
+       sends it or keeps it in the stream's history entry. The conditions
+       under which these rules are not proven are in `Cases left open`_. The
+       owed aborts of the FIFO are bounded by the count of open frames and
+       cannot be lost. A cut releases its frame and holds the
        source leg unless the other leg's copy has joined, and a hold that
        would leave both legs held lifts both (:doc:`recovery`, Ordering and
        holds). Two frames of one stream cut one after the other therefore
@@ -1698,36 +1715,42 @@ Open points
 Cases left open
 ~~~~~~~~~~~~~~~
 
-Under overload the cases below break the east framing or lose a fragment
-start. They are open. The bench's directed runs third_cut and lost_abort fail
-on the first two and are listed misses.
+The design does not rule out the cases below, each under the condition given.
 
-The pair's filter keeps the streams of the last two cut frames, on the
-premise that the engine applies a cut within about 8 cycles. The engine's cut
-lane applies cuts in order, and a cut of a stream that is in none of its
-pair's three history lines needs a line while another stays free for a
-fragment start. With both ports of that pair inside long fragments it cancels
-and retries until one ends, and every cut of the engine waits behind it. In
-the third_cut run one such cut waited about 600 cycles, three frames of
-another pair were cut meanwhile, and the first of them left the filter while
-its words still came. The ring passes its reports on meanwhile, so the
-engine's queue of eight cuts can fill as well, and a cut that finds it full is
-lost, which the simulation flags. A larger filter or queue only moves the
-limit. A sound fix lets the engine drop every word of a stream whose cut waits
-in its queue, or applies each cut within a fixed time, and holds the cut
-reports in the ring while the engine's queue is full.
+The pair's filter covers a cut frame's words for the cycles before its cut
+reaches the engine's queue, and it keeps two frames. A pair can take a FIFO cut
+and a packer cut in the same cycle, so two more cuts of the pair within that
+window can evict the first frame's entry while its words still come, and those
+words then pass into a packer and break the east framing.
 
-A packer keeps one abort. Under overload every port can bring a piece of
-another open frame every few cycles, one-byte GEM frames for instance, while
-the arbiter sends one word a cycle for all 16 ports, so the aborts owed at
-once are bounded only by the frames open east. No store of fixed size in the
-packers or engines is therefore sound, and the output FIFO's owed list, which
-has the right size, takes one entry a cycle through the arbiter. A sound fix
-keeps the owed abort in the stream's history entry and lets the engine send it
-when the packer has room for it, for about 1,800 cells, nearly all the room
-under the top's ceiling.
+A cut that finds no history line goes to the back of the engine's queue. If
+all eight queued cuts lack a line, the queue does not move and the ring holds
+the reports behind them. Nothing stops new packer cuts meanwhile, so the ring
+can overflow, which the simulation flags, and the frames of the reports held in
+the ring are covered only by the pair's filter. In the bench's
+overload_open_frames run the engine's queue filled to eight cuts on three
+engines and one ring held reports for 61 cycles, and no report was lost.
 
-The three history lines of a pair can all be taken at once by copies in
-flight, tasks and lines waiting for write-back, also where the fragment starts
-of each port are 6 or more cycles apart. A fragment start that then finds no
-free line is dropped, which the simulation flags (:doc:`recovery`, Limits).
+An owed abort waits as a report in the ring or in the engine's queue between
+the packer's cut and the cut task's commit. Once the report is in the queue the
+stream's words are dropped, but a next frame of the stream decided while the
+report is still in the ring can leave east ahead of the abort. A packer's kept
+abort waits for the frame's older words in the partner packer, and a FIFO cut of
+those words drops it. The engine's list of owed aborts has no such guard, so if
+the frame's older words in the partner packer are cut by the FIFO after the
+owed report, the engine's abort is a second end of the frame. This needs the
+frame's source to have moved legs, and no bench run has met it.
+
+Three history lines per pair rest on the rate of fragment starts. A task that
+writes into a free line needs a second free one, as a fill does, so tasks alone
+cannot take the last free line. The pipeline model still finds a fragment start
+with no free line on four streams when a port's starts are 2 or 3 cycles apart,
+and whether queued GEM frames of 1 to 3 bytes bring starts that close was not
+checked. A fragment start that finds no free line is dropped, which the
+simulation flags (:doc:`recovery`, Model checking).
+
+The engine keeps for each port whether a fragment is open, so that the fault
+word of a fragment cut after its GEM header closes the copy. That flag is not
+cleared when the port is disabled in mid-fragment. Until the port's next
+fragment start, such a fault word is then taken as a continuation, and its frame
+stays open between fragments as after a fault between two fragments (`Limits`_).

@@ -33,7 +33,8 @@ Data flow
      - As now. The history SRAMs, the lines, the slots and the task lane are
        unchanged, and the engine still sends at most one word a cycle on
        ``pack_*`` to one of its four ports. Its cut reports come straight
-       from its store through one register.
+       from its store through one register. Its lists of owed aborts stay
+       idle, since the store keeps every owed abort in its bitmap.
    * - Pair cut filter, one a pair
      - Drops the engine's later words of the last two frames that were cut, as
        now.
@@ -389,7 +390,10 @@ Levers judged
    * - Cut ring merged into the engine's queue
      - yes
      - Only the engine's own word can be cut, one a cycle, so the ring's depth
-       has no use. The engine's queue of eight stays as it is.
+       is not needed for the rate. The engine's queue of eight stays as it is.
+       The present ring also holds reports while that queue is full, and the
+       report register must then hold its report and stop the store's next
+       cut, which this estimate does not cover.
    * - Counters with one shared adder
      - no
      - Up to 16 events a cycle over 16 cycles between visits need a pending
@@ -605,7 +609,8 @@ pbm_ready low for 3,000 cycles
    no abort is lost however long the stall is.
 #. Each cut reaches the engine's cut queue of eight through one register. Only
    the engine's own word can be cut, so at most one cut a cycle arrives, as from
-   the cut ring now.
+   the cut ring now. A report that finds the queue full waits in the register
+   (`Levers judged`_).
 #. At cycle 3,000 ``pbm_ready`` rises. The merge takes one waiting word a cycle,
    the readers resume, and each store drains at one row a cycle less its write
    rate. The bitmap scan sends the owed aborts in the read cycles that the

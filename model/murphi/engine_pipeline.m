@@ -126,6 +126,7 @@ var start_lines: array [line_t] of line_rec_t;
     task_value: version_t;
     task_alloc: boolean;
     task_cancel: boolean;
+    hit_free: boolean;
     free_count: 0..LINES;
     next_task2: task_t;
     start_task2: task_t;
@@ -246,7 +247,7 @@ begin
     next3.follows := true;
   end;
   -- task update: in its line, merged after the update stage's write of the same line, or in a
-  -- free line loaded from its read while another line stays free for a fragment start;
+  -- free line, hit or loaded from its read, while another line stays free for a fragment start;
   -- otherwise the task and the one behind it are cancelled
   task_update := false;
   task_alloc := false;
@@ -273,7 +274,29 @@ begin
     end;
     assert task_hit = exists n: line_t do start_lines[n].valid & start_lines[n].index = task2.index endexists
       "task compare disagrees with the lines";
+    -- a free line that the task hits is taken as a fill takes one, and the write-back cannot
+    -- hand it back before a fragment start needs it
     if task_hit then
+      hit_free := !start_lines[task_line].dirty
+              & !((start_slots[0].active & start_slots[0].line = task_line) | (start_slots[1].active & start_slots[1].line = task_line))
+              & !(stage3.kind != K_NONE & stage3.has_line & stage3.line = task_line)
+              & !(next3.kind != K_NONE & next3.has_line & next3.line = task_line);
+      free_count := 0;
+      for n: line_t do
+        if !start_lines[n].valid
+           | (!start_lines[n].dirty
+              & !((start_slots[0].active & start_slots[0].line = n) | (start_slots[1].active & start_slots[1].line = n))
+              & !(stage3.kind != K_NONE & stage3.has_line & stage3.line = n)
+              & !(next3.kind != K_NONE & next3.has_line & next3.line = n)) then
+          free_count := free_count + 1;
+        end;
+      end;
+    else
+      hit_free := false;
+    end;
+    if task_hit & hit_free & free_count < 2 then
+      task_cancel := true;
+    elsif task_hit then
       if update & update_line = task_line then
         assert (start_lines[task_line].value + 1) % VERSIONS = golden[task2.index] "task merged with a stale entry";
       else
