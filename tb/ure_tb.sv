@@ -2754,12 +2754,11 @@ module ure_tb;
                             CNT_OVERSIZE, CNT_AGE_EXPIRED, CNT_LEG_FAULTS, CNT_INGRESS_OVERFLOW, CNT_TRUNCATED});
   endtask
 
-  // Pair 0 has three frames cut while the engine's cut tasks wait, so that the pair's filter
-  // forgets the first one while its words still come. The wait comes from pair 1: frame q is cut
-  // between its fragments after its history line went to the next fragment, and with both ports
-  // of pair 1 inside long fragments its cut task finds no line and fewer than two free ones, so it
-  // cancels and retries, and every cut of the engine waits behind it. Cycles count from the case's
-  // first byte.
+  // Pair 0 has three frames cut while a cut of pair 1 waits for a history line, so that the pair's
+  // filter forgets the first one while its words still come. Frame q of pair 1 is cut between its
+  // fragments after its history line went to the next fragment, and with both ports of pair 1
+  // inside long fragments its cut task finds no line and fewer than two free ones. Cycles count
+  // from the case's first byte.
   localparam int CUT_STALL_START = 150;
   localparam int CUT_STALL_END = 565;
   localparam int CUT_FILL_START = 160;
@@ -2895,7 +2894,8 @@ module ure_tb;
   // Every port opens three frames with a 40-byte first fragment, and brings their last bytes back to
   // back in the middle of a load on all 16 ports. A last byte cut at a full packer leaves its abort
   // waiting there, since no word of its frame is left, and a second cut before that abort has gone
-  // has no place for its own. Each port meets the arbiter's round robin at another place.
+  // finds the packer's kept abort taken, so its abort is owed. Each port meets the arbiter's round
+  // robin at another place.
   localparam int LOST_FRAMES = 3;
   localparam int LOST_HEAD = 40;
   localparam int LOST_LOAD = 80;
