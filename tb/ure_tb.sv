@@ -1551,6 +1551,8 @@ module ure_tb;
     short_frames();
     restart_line("packer_ends");
     packer_ends();
+    restart_line("lost_abort");
+    test_lost_abort();
   endtask
 
   // the age limit and the recovery timeout, with a 512-cycle tick
@@ -1650,7 +1652,7 @@ module ure_tb;
   // pass's own time and the abort's way east.
   localparam int LONG_AGE_TICK = 1024;
   localparam int LONG_AGE_LIMIT = 1;
-  localparam int LONG_LENGTH = 3600;
+  localparam int LONG_LENGTH = 2600;
 
   task automatic long_frames_age();
     int ids[8];
