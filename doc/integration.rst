@@ -45,7 +45,8 @@ The flat timing check times both levels together on their final layouts, and
 ``make clock-figures RUN=... COMMIT=...`` writes its clock figures for each
 mode and corner into ``doc/clock_figures.rst``, split into the top's tree and
 each partition's. The figures there and below are those of release 1.2
-(``runs/release_1.2.rst``), ``make signoff`` on commit 2c8efdf.
+(``runs/release_1.2.rst``): the top's layout of commit 8b75425 and the
+partition's of commit 2c8efdf, timed in the working checkout at commit 089e1d7.
 
 .. list-table::
    :header-rows: 1
@@ -56,26 +57,26 @@ each partition's. The figures there and below are those of release 1.2
      - Release 1.2
    * - Insertion delay of ``clk_line``, port to every flop and SRAM clock pin
      - 5.1 ns at most
-     - 2.716 ns slow, 1.161 ns fast
+     - 2.433 ns slow, 1.098 ns fast
    * - Skew of ``clk_line`` over the flops and SRAM clock pins of both levels
      - 0.7 ns at most
-     - 0.533 ns slow, 0.252 ns fast
+     - 0.646 ns slow, 0.339 ns fast
    * - Lead of each SRAM clock pin on its tree's mean flop arrival, slow corner
      - 0.25 to 0.45 ns
-     - 0.305 to 0.400 ns in the top, 0.346 to 0.357 ns at every partition
+     - 0.334 to 0.421 ns in the top, 0.346 to 0.357 ns at every partition
        SRAM
    * - Clock transition on every clock pin
      - 0.25 ns at most
-     - 0.248 ns slow, 0.119 ns fast
+     - 0.208 ns slow, 0.096 ns fast
    * - Hold slack on the top's outputs, fast corner
      - 0.1 ns planned margin
      - +0.341 ns functional and shift
    * - Hold slack from partition to top, fast corner
      - 0.1 ns planned margin
-     - +0.278 ns over 632 endpoints, +0.783 ns at the slow corner
+     - +0.314 ns over 632 endpoints, +0.764 ns at the slow corner
    * - Hold slack from top to partition, fast corner
      - 0.1 ns planned margin
-     - +0.180 ns
+     - +0.109 ns
 
 The outputs keep their 0.0 ns hold budget in the constraints. The margin of
 0.1 ns on them is given to the chip's receiving registers, whose skew to this

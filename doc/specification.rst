@@ -1135,7 +1135,7 @@ layout check of release 1.2 (``runs/release_1.2.rst``).
      - 10 um on the pin edge, 5 um elsewhere
      - 10 um on the pin edge, 5 um elsewhere
    * - Utilization at the final layout
-     - 64.2%
+     - 65.6%, over the 65% that 62% within 3 points allows
      - 64.0%
 
 Utilization and area

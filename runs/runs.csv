@@ -78,3 +78,9 @@ outline_1p4_4705dac,ure_top,27c9d53 (flow of 4705dac),final,0.09,0.00,0.06,0,0,2
 outline_1p3_4705dac,ure_top,27c9d53 (flow of 4705dac with the 1.3:1 split),grt,0.10,0.00,0.08,0,not run,2097804,not run,outline_study.rst
 release_1.1_partition,ure_partition,27c9d53 (commit dc20da6; make signoff from a clean checkout),final,0.26,0.00,0.07,0,0,455113,64.1,release_1.1.rst
 release_1.1_top,ure_top,27c9d53 (commit dc20da6; make signoff from a clean checkout),final,0.09,0.00,0.06,0,0,2132762,62.4,release_1.1.rst
+release_1.2_partition_2c8efdf,ure_partition,2c8efdf (make signoff in a clone; first layout of release 1.2),final,0.21,0.00,0.09,0,0,454418,64.0,release_1.2.rst
+release_1.2_top_2c8efdf,ure_top,2c8efdf (make signoff in a clone; first layout of release 1.2),final,0.05,0.00,0.10,0,0,2194114,64.2,release_1.2.rst
+top_3d832e2,ure_top,3d832e2 (overload mends),final,0.02,0.00,0.11,0,0,2258242,65.9,release_1.2.rst
+top_8b75425,ure_top,8b75425 (release 1.2),final,0.11,0.00,0.07,0,0,2243388,65.6,release_1.2.rst
+top_8b75425_margin,ure_top,8b75425 with a setup margin of 0.1 ns (build only),final,0.11,0.00,0.10,1,0,2250847,65.8,release_1.2.rst
+top_8b75425_spend,ure_top,8b75425 with a setup margin of 0.1 ns and setup repair giving slack back as area (build only),final,0.12,0.00,0.06,0,0,2236324,65.4,release_1.2.rst
