@@ -427,9 +427,10 @@ round robin serves the three other ports before a port's next word, and a port
 granted in either of the two previous cycles waits, so a port's words leave at
 most once in three cycles. A word that finds an earlier word of its own port
 waiting behind words of the three other ports (fragment ends and short words on
-all four ports, ``frag_ready`` high) leaves up to 6 cycles later than without
-contention, 16 cycles from its last byte's presentation to ``frag_*`` against
-10. The latency run of the testbench prints ``FIGURE max_latency_cycles``,
+all four ports, ``frag_ready`` high) waits for those three words, the earlier
+word and then one word of each other port again. It leaves up to 7 cycles later
+than without contention, 17 cycles from its last byte's presentation to
+``frag_*`` against 10. The latency run of the testbench prints ``FIGURE max_latency_cycles``,
 which must be at most 44.
 
 Type-C schedule offset
@@ -890,7 +891,8 @@ synchronizer alone.
      - Clears the AHB slave's control state and the fabric side of the
        handshake. The configuration and counters stay. A write in flight takes
        effect whole or not at all. ``ahb_hreadyout`` is not reset and stays
-       high while the bus is idle. A transfer that starts in the two
+       high while the bus is idle. After power-up it is high from the second
+       ``clk_fabric`` edge of the reset. A transfer that starts in the two
        ``clk_fabric`` cycles after the release is held in wait states and
        carried out once the slave leaves reset. A transfer that starts earlier
        in the reset completes with OKAY after two wait states and has no
