@@ -52,7 +52,9 @@ project-checks:
 # notes, Runs), which CI runs as well.
 DIRECTED_RUNS := move_cut move_cut_twice third_cut lost_abort fabric_reset_access fabric_reset_write \
   short_untagged typeb_same_cycle restart_timeout age_bound seq_jump cut_decision late_fault mode_write \
-  held_head cut_after_header window_move overload_open_frames overload_interleaved overload_stalls
+  held_head cut_after_header window_move overload_open_frames overload_interleaved overload_stalls \
+  typec_source_fault fault_between_fragments jump_abort_marks \
+  fault_while_disabled restart_fragmented fabric_reset_transfer age_closing_rounds
 PARTITION_DIRECTED_RUNS := header_cut
 TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed)) source_move $(DIRECTED_RUNS)
 PARTITION_BENCH = BENCH_TOP=ure_partition_tb BENCH_FILES=tb/ure_partition_tb.sv
@@ -74,9 +76,11 @@ check-directed-runs:
 	python3 flow/bench_runs.py --results build/ci/directed_runs.txt --runs $(DIRECTED_RUNS) $(PARTITION_DIRECTED_RUNS) \
 	  --prefix run_ --pending tb/pending
 
-# the directed runs on the RTL of release 1.1 (commit be34331), a record only:
-# every one of them is expected to fail there
-RELEASE_COMMIT ?= be34331
+# the directed runs on the RTL of the previous release, a record only: on
+# release 1.2's RTL (commit 8b75425) the runs of the faults that release 1.3
+# mends fail and the others pass. RELEASE_COMMIT=be34331 gives release 1.1's,
+# where every run of release 1.2's faults failed
+RELEASE_COMMIT ?= 8b75425
 .PHONY: directed-runs-release
 directed-runs-release:
 	rm -rf build/release_rtl && mkdir -p build/release_rtl

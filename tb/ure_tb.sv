@@ -3531,6 +3531,286 @@ module ure_tb;
                             CNT_INGRESS_OVERFLOW});
   endtask
 
+  // Type-C. The leading leg opens a 124-byte frame that both legs bring whole, 1 to 7 cycles apart, and a
+  // LOS of 258 cycles cuts the leading copy at frame byte 24 to 116. The frame must go on from the other
+  // copy, and the stream's next frames, whole on both legs 200 to 400 cycles apart, must be delivered.
+  // AGE_LIMIT is 8 ticks of 2,048 cycles. The run waits 10 ticks after the traffic, so that a frame left
+  // open has ended at the age limit before the checks.
+  localparam int SOURCE_FAULT_ROUNDS = 5;
+  localparam int SOURCE_FAULT_NEXT = 3;
+  localparam int SOURCE_FAULT_CYCLES = 258;
+
+  task automatic test_typec_source_fault();
+    int cases[$];
+    int case_port[$];
+    int case_byte[$];
+    int case_lag[$];
+    int next_ids[$];
+    int next_case[$];
+    int delivered;
+    int from_faulted;
+    int next_delivered;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF08;
+    standard_config(8'hFF);
+    counter_snapshot();
+
+    for (int round = 0; round < SOURCE_FAULT_ROUNDS; round++) begin
+      env.align_ports(0, 15, 60);
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int lead;
+        int other;
+        int lag;
+        int fault_byte;
+        int ids[$];
+        k = round * 8 + pair;
+        lead = 2 * pair + (pair + round) % 2;
+        other = 2 * pair + 1 - (pair + round) % 2;
+        lag = 1 + k % 7;
+        fault_byte = 24 + (23 * k) % 93;
+        env.make_frames(pair, 60 + round, 2 + SOURCE_FAULT_NEXT, 124, k[2], env.rand_range(0, 65535), ids);
+
+        // a whole frame first, so that the history is valid
+        void'(env.push_burst(lead, '{env.whole(ids[0])}));
+        env.push_idle(other, lag);
+        void'(env.push_burst(other, '{env.whole(ids[0])}));
+        env.align_ports(2 * pair, 2 * pair + 1, 100);
+
+        // the leading copy cut by the fault
+        env.push_idle(other, lag);
+        env.burst_fault_at(lead, '{env.whole(ids[1])}, 5 + fault_byte, SOURCE_FAULT_CYCLES);
+        void'(env.push_burst(other, '{env.whole(ids[1])}));
+        cases.push_back(ids[1]);
+        case_port.push_back(lead);
+        case_byte.push_back(fault_byte);
+        case_lag.push_back(lag);
+
+        // the stream's next frames
+        for (int n = 2; n < 2 + SOURCE_FAULT_NEXT; n++) begin
+          env.align_ports(2 * pair, 2 * pair + 1, env.rand_range(71, 271));
+          env.push_idle(other, lag);
+          void'(env.push_burst(lead, '{env.whole(ids[n])}));
+          void'(env.push_burst(other, '{env.whole(ids[n])}));
+          next_ids.push_back(ids[n]);
+          next_case.push_back(cases.size() - 1);
+        end
+      end
+    end
+    drain();
+    wait_cycles(10 * int'(env.cfg_age_tick));
+    finish_traffic();
+
+    // the cut frame from the other copy, then the stream's next frames
+    delivered = 0;
+    from_faulted = 0;
+    foreach (cases[n]) begin
+      tb_frame f;
+      f = env.frames[cases[n]];
+      if (f.delivered == 1) begin
+        delivered++;
+        if (2 * f.pair + f.delivered_leg == case_port[n]) from_faulted++;
+      end
+      trial_check(f.delivered == 1, "frame cut on its leading leg not completed from the other copy",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), cut by LOS on port %0d at byte %0d with the other copy %0d cycles behind, was not completed from the other copy: %s",
+                            f.id, f.pair, f.index, f.seq, case_port[n], case_byte[n], case_lag[n],
+                            east_outcome(f, port_stream(case_port[n], f.index))));
+    end
+    next_delivered = 0;
+    foreach (next_ids[n]) begin
+      tb_frame f;
+      f = env.frames[next_ids[n]];
+      if (f.delivered == 1) next_delivered++;
+      trial_check(f.delivered == 1, "next frame after a fault of the leading leg not delivered",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), whole on both legs after the fault on port %0d at byte %0d, was not delivered",
+                            f.id, f.pair, f.index, f.seq, case_port[next_case[n]], case_byte[next_case[n]]));
+    end
+    $display("ure_tb: %0d frames cut on the leading leg, %0d delivered (%0d under the cut leg's stream), %0d of %0d next frames delivered",
+             cases.size(), delivered, from_faulted, next_delivered, next_ids.size());
+    env.check(from_faulted > 0, "case not reached: no cut frame was delivered under the stream of the leg that the fault cut");
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, cases.size() * (2 + SOURCE_FAULT_NEXT));
+    expect_delta(CNT_TRUNCATED, cases.size());
+    expect_delta(CNT_LEG_FAULTS, cases.size());
+    expect_quiet_counters('{CNT_FRAMES_ABORTED, CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_ROGUE, CNT_FIFO_FULL_ABORTS,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Type-B with leg 0 active and no switching. A frame's first GEM frame of 40 bytes ends its burst, and
+  // 5 to 25 cycles later LOS or LOF of 3 to 60 cycles comes before the frame's second GEM frame, which never
+  // comes. 20 to 400 cycles after the fault the stream's next frame comes whole on the same leg, on a
+  // random index. The open frame must end with one abort, and the next frame must be delivered. The cases
+  // of a port are 1,500 cycles apart, so that each fault's closing pass has ended before the next fault.
+  localparam int BETWEEN_CASES = 4;
+  localparam int BETWEEN_SPACING = 1500;
+
+  task automatic test_fault_between_fragments();
+    int cut_ids[$];
+    int next_ids[$];
+    int next_delay[$];
+    bit used[int];
+    int stream;
+    int aborts;
+    int delivered;
+    env.cfg_active_leg = 8'h00;
+    env.cfg_age_tick = 24'd4096;
+    env.cfg_age_limit = 12'hF04;
+    standard_config(8'h00);
+    counter_snapshot();
+
+    for (int pair = 0; pair < 8; pair++) begin
+      int port;
+      port = 2 * pair;
+      env.push_idle(port, env.rand_range(0, 400));
+      for (int n = 0; n < BETWEEN_CASES; n++) begin
+        int index;
+        int seq;
+        int delay;
+        int cut;
+        int next;
+        bit vlan;
+        index = env.rand_range(0, 255);
+        while (used.exists(pair * 256 + index)) index = env.rand_range(0, 255);
+        used[pair * 256 + index] = 1'b1;
+        seq = env.rand_range(0, 65535);
+        vlan = env.rand_range(0, 1);
+        cut = env.new_frame(pair, index, 120, 1'b1, vlan, seq);
+        next = env.new_frame(pair, index, env.rand_range(64, 120), 1'b1, vlan, (seq + 1) & 16'hFFFF);
+        void'(env.push_burst(port, '{piece(cut, 0, 40, 1'b0)}));
+        env.push_idle(port, env.rand_range(5, 25));
+        env.push_fault(port, env.rand_range(3, 60), env.rand_range(0, 1));
+        delay = env.rand_range(20, 400);
+        env.push_idle(port, delay);
+        void'(env.push_burst(port, '{env.whole(next)}));
+        env.push_idle(port, BETWEEN_SPACING - delay);
+        cut_ids.push_back(cut);
+        next_ids.push_back(next);
+        next_delay.push_back(delay);
+      end
+    end
+    finish_traffic();
+
+    // one abort for each open frame, and every next frame delivered
+    delivered = 0;
+    foreach (cut_ids[n]) begin
+      tb_frame f;
+      tb_frame next;
+      f = env.frames[cut_ids[n]];
+      next = env.frames[next_ids[n]];
+      stream = port_stream(2 * f.pair, f.index);
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      trial_check(aborts == 1, "frame open at a fault between its fragments not ended by one abort",
+                  $sformatf("stream %03h ended %0d frames with abort after a fault between the fragments of frame %0d, expected 1",
+                            stream, aborts, f.id));
+      if (next.delivered == 1) delivered++;
+      trial_check(next.delivered == 1, "next frame after a fault between fragments not delivered",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), whole on leg 0 %0d cycles after a fault between the fragments of frame %0d, was not delivered",
+                            next.id, next.pair, next.index, next.seq, next_delay[n], f.id));
+    end
+    $display("ure_tb: %0d faults between fragments, %0d of the next frames delivered", cut_ids.size(), delivered);
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, next_ids.size());
+    expect_delta(CNT_FRAMES_ABORTED, cut_ids.size());
+    expect_delta(CNT_LEG_FAULTS, cut_ids.size());
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_DUPLICATES, CNT_ROGUE,
+                            CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Type-C, twelve 26-byte frames S0 to S11 of one stream back to back on each leg. Leg A never brings S5,
+  // so its S6 leaves S5 unmarked one below R. In A's S7 one bit of the sequence's high byte is flipped, a
+  // jump of 256 to 16,384 with a bad FCS. Leg B brings every frame 55 to 70 cycles behind A's S4, so its S5
+  // is decided after A's S7 has ended with abort, and must be delivered as the hole that it fills. The last
+  // round flips no bit.
+  localparam int MARK_ROUNDS = 3;
+  localparam int MARK_FRAMES = 12;
+  localparam int MARK_HOLE = 5;
+  localparam int MARK_JUMP = 7;
+
+  task automatic test_jump_abort_marks();
+    int holes[$];
+    int hole_leg[$];
+    int hole_jump[$];
+    int flipped;
+    int delivered;
+    int control;
+    int control_delivered;
+    int tolerated;
+    flipped = 0;
+    control = 0;
+    standard_config(8'hFF);
+    counter_snapshot();
+
+    for (int round = 0; round < MARK_ROUNDS; round++) begin
+      env.align_ports(0, 15, 200);
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int leg_a;
+        int lag;
+        int bit_index;
+        int seq;
+        bit flip;
+        int ids[$];
+        gem_piece_t pieces[$];
+        gem_piece_t lossy[$];
+        lossy.delete();
+        k = round * 8 + pair;
+        leg_a = k % 2;
+        lag = 55 + (5 * k) % 16;
+        bit_index = k % 7;
+        flip = round < MARK_ROUNDS - 1;
+        seq = env.rand_range(0, 65535) & ~(1 << (8 + bit_index));
+        env.make_frames(pair, 80 + round, MARK_FRAMES, 26, 1'b0, (seq - MARK_JUMP) & 16'hFFFF, ids);
+        env.pieces_of(ids, 0, MARK_FRAMES - 1, pieces);
+        foreach (pieces[n]) begin
+          if (n == MARK_HOLE) continue;
+          lossy.push_back(pieces[n]);
+          if (n == MARK_JUMP && flip) begin
+            lossy[lossy.size() - 1].corrupt_at = 16;
+            lossy[lossy.size() - 1].corrupt_mask = 8'(1 << bit_index);
+          end
+        end
+        void'(env.push_burst(2 * pair + leg_a, lossy));
+        env.push_idle(2 * pair + 1 - leg_a, lag);
+        void'(env.push_burst(2 * pair + 1 - leg_a, pieces));
+
+        // the hole fills in after S6
+        env.frames[ids[MARK_HOLE]].unordered = 1'b1;
+        holes.push_back(ids[MARK_HOLE]);
+        hole_leg.push_back(1 - leg_a);
+        hole_jump.push_back(flip ? 1 << (8 + bit_index) : 0);
+        if (flip) flipped++;
+        else control++;
+      end
+    end
+    finish_traffic();
+
+    // Without a jump, B's S5 can come while A's S8 is open, and the scoreboard then lists it under
+    // the limit of one open frame per stream. Such a loss is left to the scoreboard in every round.
+    delivered = 0;
+    control_delivered = 0;
+    tolerated = env.open_frame_lost.size() + env.guard_lost.size();
+    foreach (holes[n]) begin
+      tb_frame f;
+      f = env.frames[holes[n]];
+      if (hole_jump[n] == 0) begin
+        if (f.delivered == 1) control_delivered++;
+        continue;
+      end
+      if (f.delivered == 1) delivered++;
+      if (env.open_frame_lost.exists(f.id) || env.guard_lost.exists(f.id)) continue;
+      trial_check(f.delivered == 1, "hole below R lost after an aborted jump",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), leg %0d's copy of a hole one below R decided after the other leg's jump of %0d ended with abort, was not delivered",
+                            f.id, f.pair, f.index, f.seq, hole_leg[n], hole_jump[n]));
+    end
+    $display("ure_tb: %0d holes behind an aborted jump, %0d delivered; %0d of %0d holes without a jump delivered; %0d frames lost under an open frame",
+             flipped, delivered, control_delivered, control, tolerated);
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, holes.size() * MARK_FRAMES - tolerated);
+    expect_delta(CNT_FRAMES_ABORTED, flipped);
+    expect_delta(CNT_FCS_ERRORS, flipped);
+    expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED});
+  endtask
+
   // GEM frames cut after their header and before their first payload byte, on every pair in Type-B with the
   // active leg alone, which has no holds, so that nothing but the cut may hold back the stream's next frame
   localparam int CUT_AT_BURST_END = 0;
@@ -3644,6 +3924,355 @@ module ure_tb;
     expect_delta(CNT_FRAMES_ABORTED, cases[0] + cases[1] + cases[2]);
     expect_quiet_counters('{CNT_FCS_ERRORS, CNT_AGE_EXPIRED, CNT_DUPLICATES, CNT_ROGUE, CNT_FIFO_FULL_ABORTS,
                             CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Type-B pairs with automatic switching whose active leg 0 has a LOS or LOF that rose while its port
+  // was disabled: from power-up, through both resets, and across a disable of the port
+  localparam int DISABLED_FAULT_CYCLES = 40000;
+  localparam int DISABLED_FRAMES = 8;
+
+  // leg 0 of every pair in loss of signal from power-up until the run ends it
+  initial begin
+    string name;
+    #1;
+    if ($value$plusargs("test=%s", name) && name == "fault_while_disabled") begin
+      for (int pair = 0; pair < 8; pair++) env.push_fault(2 * pair, DISABLED_FAULT_CYCLES, 1'b0);
+    end
+  end
+
+  task automatic switch_to_leg1(input string part, input int index_base);
+    logic [31:0] value;
+    int ids[$];
+    int delivered[8];
+    int switches;
+    wait_cycles(2000);
+
+    // frames made from here on may be carried by leg 1 alone
+    env.cfg_active_leg = 8'hFF;
+    for (int pair = 0; pair < 8; pair++) begin
+      for (int n = 0; n < DISABLED_FRAMES; n++) begin
+        int id;
+        id = env.new_frame(pair, index_base + n, env.rand_range(64, 200), 1'b1, n[0], env.rand_range(0, 65535));
+        void'(env.push_burst(2 * pair + 1, '{env.whole(id)}));
+        env.push_idle(2 * pair + 1, env.rand_range(20, 60));
+        ids.push_back(id);
+      end
+    end
+    for (int pair = 0; pair < 8; pair++) while (env.port_queue[2 * pair + 1].size() > 0) @(posedge clk_line);
+    wait_cycles(400);
+
+    reg_read(REG_ACTIVE_LEG, value);
+    env.check(value[7:0] === 8'hFF, $sformatf("%s: ACTIVE_LEG reads %02h with leg 0 of every pair in LOS or LOF and leg 1 clear, expected ff",
+                                              part, value[7:0]));
+    counter_delta(CNT_TYPEB_SWITCHES, switches);
+    env.check(switches == 8, $sformatf("%s: TYPEB_SWITCHES went up by %0d, expected 8", part, switches));
+    foreach (delivered[pair]) delivered[pair] = 0;
+    foreach (ids[n]) if (env.frames[ids[n]].delivered > 0) delivered[env.frames[ids[n]].pair]++;
+    $display("ure_tb: %s: ACTIVE_LEG %02h, %0d switches, leg 1 frames delivered by pair %0d %0d %0d %0d %0d %0d %0d %0d of %0d each",
+             part, value[7:0], switches, delivered[0], delivered[1], delivered[2], delivered[3], delivered[4], delivered[5],
+             delivered[6], delivered[7], DISABLED_FRAMES);
+    env.check_all_delivered();
+
+    // end the faults
+    for (int pair = 0; pair < 8; pair++) env.port_queue[2 * pair].delete();
+    finish_traffic();
+  endtask
+
+  task automatic program_switching();
+    env.cfg_port_enable = 16'hFFFF;
+    env.cfg_pair_mode = 16'hFF00;
+    env.cfg_active_leg = 8'h00;
+    for (int port = 0; port < 16; port++) env.cfg_window_base[port] = 12'(12'h100 + 16 * port);
+    program_config();
+    counter_snapshot();
+  endtask
+
+  task automatic test_fault_while_disabled();
+    program_switching();
+    switch_to_leg1("LOS from power-up", 20);
+
+    // leg 0 ports disabled, the fault rises 50 cycles later and the ports are enabled 50 cycles after that
+    restart_line("the fault across a port disable");
+    program_switching();
+    reg_write(REG_PORT_ENABLE, 32'h0000_AAAA);
+    env.cfg_port_enable = 16'hAAAA;
+    for (int pair = 0; pair < 8; pair++) begin
+      env.push_idle(2 * pair, 50);
+      env.push_fault(2 * pair, DISABLED_FAULT_CYCLES, pair[0]);
+    end
+    wait_cycles(100);
+    reg_write(REG_PORT_ENABLE, 32'h0000_FFFF);
+    env.cfg_port_enable = 16'hFFFF;
+    switch_to_leg1("LOS or LOF across a disable", 40);
+  endtask
+
+  // An ONU restarts its numbering at 0 on both legs, each copy in two GEM frames split at a random byte, so
+  // that about a quarter of the first fragments end before the R-TAG sequence
+  localparam int RESTART_SPLIT_MAX = 60;
+
+  task automatic test_restart_fragmented();
+    int ids[$];
+    int restart_ids[8][$];
+    gem_piece_t pieces[$];
+    int timeout;
+    int index;
+    int lag;
+    int seq;
+    int id;
+    int judged;
+    int delivered;
+    int early_ends;
+    int rogue;
+    longint threshold;
+    env.cfg_age_tick = 24'd1024;
+    standard_config(8'hFF);
+    counter_snapshot();
+    judged = 0;
+    delivered = 0;
+    early_ends = 0;
+    for (int round = 0; round < 3; round++) begin
+      timeout = 2 + round;
+      index = 50 + round;
+      env.cfg_age_limit = {timeout[3:0], 8'h0F};
+      reg_write(REG_AGE_LIMIT, {20'd0, env.cfg_age_limit});
+
+      // the stream up to 20,000
+      for (int pair = 0; pair < 8; pair++) begin
+        lag = env.rand_range(20, 60);
+        env.make_frames(pair, index, 4, 80, 1'b0, 19997, ids);
+        env.pieces_of(ids, 0, 3, pieces);
+        void'(env.push_burst(2 * pair, pieces));
+        env.push_idle(2 * pair + 1, lag);
+        void'(env.push_burst(2 * pair + 1, pieces));
+      end
+      env.align_ports(0, 15, 60);
+
+      // the restart, each copy split on its own
+      for (int pair = 0; pair < 8; pair++) begin
+        lag = env.rand_range(20, 60);
+        env.push_idle(2 * pair + 1, lag);
+        restart_ids[pair].delete();
+        seq = 0;
+        while (env.port_queue[2 * pair].size() < 12000 + 200) begin
+          int length;
+          int gap;
+          length = env.rand_range(64, 103);
+          id = env.new_frame(pair, index, length, 1'b1, 1'b0, seq);
+          restart_ids[pair].push_back(id);
+          gap = env.rand_range(150, 250);
+          for (int leg = 0; leg < 2; leg++) begin
+            int split;
+            split = env.rand_range(4, RESTART_SPLIT_MAX);
+            if (split <= env.frames[id].seq_offset()) early_ends++;
+            void'(env.push_burst(2 * pair + leg, '{piece(id, 0, split, 1'b0), piece(id, split, length - split, 1'b1)}));
+            env.push_idle(2 * pair + leg, gap);
+          end
+          seq++;
+        end
+      end
+      drain();
+
+      // frames before the timeout, two ticks and 1,500 cycles may be lost
+      for (int pair = 0; pair < 8; pair++) begin
+        threshold = env.frames[restart_ids[pair][0]].first_cycle[0] + (timeout + 2) * 1024 + 1500;
+        foreach (restart_ids[pair][n]) begin
+          tb_frame f;
+          f = env.frames[restart_ids[pair][n]];
+          if (f.first_cycle[0] < threshold) begin
+            f.relaxed = 1'b1;
+          end else begin
+            judged++;
+            if (f.delivered > 0) delivered++;
+          end
+        end
+      end
+    end
+    counter_delta(CNT_ROGUE, rogue);
+    $display("ure_tb: %0d first fragments ended before the sequence, %0d of %0d frames after the timeout and two ticks delivered, ROGUE went up by %0d",
+             early_ends, delivered, judged, rogue);
+    env.check(delivered == judged, $sformatf("%0d of %0d restarted frames sent after the timeout and two ticks delivered, expected all",
+                                             delivered, judged));
+    finish_traffic();
+    env.check(judged > 0 && rogue > 0 && early_ends > 0,
+              "no restarted frame was rogue, none came after the timeout or no first fragment ended before the sequence");
+  endtask
+
+  // A fabric reset alone while the line domain runs, with the address phase of a write of IRQ_ENABLE or a
+  // read of ID taken at an edge of the reset by a master on the shared bus. Either the transfer waits and
+  // is carried out after the reset, or it ends with ERROR and no effect.
+  task automatic test_fabric_reset_transfer();
+    logic [31:0] value;
+    logic [31:0] current;
+    logic [31:0] written;
+    bit error;
+    bit write;
+    int waits;
+    int length;
+    int start;
+    int trials;
+    int outcomes[3];
+    real offset;
+    string access;
+    bus_shared = 1'b1;
+    foreach (outcomes[i]) outcomes[i] = 0;
+    bus_write(REG_PAIR_MODE, 32'h0000_A55A);
+
+    // every edge of resets of 4 to 8 edges, a write and a read at each
+    trials = 0;
+    for (int trial = 0; trial < 120; trial++) begin
+      length = 4 + trial / 24;
+      start = (trial % 24) / 2;
+      write = trial % 2;
+      if (start >= length) continue;
+      trials++;
+      offset = release_offset(trial);
+      current = 32'd0;
+      written = 32'd0;
+      if (write) begin
+        bus_read(REG_IRQ_ENABLE, current);
+        written = (current ^ (32'(trial) * 32'h0B + 32'h15)) & 32'h1F;
+        if (written == (current & 32'h1F)) written = ~current & 32'h1F;
+      end
+      repeat (env.rand_range(2, 6)) @(posedge clk_fabric);
+
+      fork
+        begin
+          @(posedge clk_fabric);
+          #1.3;
+          rst_fabric_n = 1'b0;
+          repeat (length) @(posedge clk_fabric);
+          #(offset);
+          rst_fabric_n = 1'b1;
+        end
+        begin
+          @(posedge clk_fabric);
+          #1.5;
+          repeat (start) @(posedge clk_fabric);
+          if (start > 0) #1;
+          bus_access(write, write ? REG_IRQ_ENABLE : REG_ID, written, value, error, waits);
+        end
+      join
+      access = write ? $sformatf("write of %02h to IRQ_ENABLE", written) : "read of ID";
+      repeat (4) @(posedge clk_fabric);
+      #1;
+
+      if (error) begin
+        outcomes[1]++;
+        if (write) begin
+          bus_read(REG_IRQ_ENABLE, value);
+          trial_check((value & 32'h1F) === (current & 32'h1F), "ERROR write took effect",
+                      $sformatf("%s with its address phase at edge %0d of a %0d-edge fabric reset ended with ERROR, but IRQ_ENABLE reads %02h, not the old %02h",
+                                access, start + 1, length, value & 32'h1F, current & 32'h1F));
+        end
+      end else if (write) begin
+        bus_read(REG_IRQ_ENABLE, value);
+        if ((value & 32'h1F) === written) outcomes[0]++;
+        else outcomes[2]++;
+        trial_check((value & 32'h1F) === written, "OKAY write lost",
+                    $sformatf("%s with its address phase at edge %0d of a %0d-edge fabric reset ended with OKAY after %0d wait states, but IRQ_ENABLE reads %02h",
+                              access, start + 1, length, waits, value & 32'h1F));
+      end else begin
+        if (value === ID_VALUE) outcomes[0]++;
+        else outcomes[2]++;
+        trial_check(value === ID_VALUE, "OKAY read of ID wrong",
+                    $sformatf("%s with its address phase at edge %0d of a %0d-edge fabric reset ended with OKAY after %0d wait states and returned %08h, expected %08h",
+                              access, start + 1, length, waits, value, ID_VALUE));
+      end
+    end
+    bus_read(REG_PAIR_MODE, value);
+    env.check((value & 32'hFFFF) === 32'hA55A, $sformatf("PAIR_MODE reads %04h after the fabric resets, written a55a", value & 32'hFFFF));
+    $display("ure_tb: %0d transfers started in a fabric reset: %0d carried out after it, %0d ended with ERROR, %0d ended with OKAY and no effect",
+             trials, outcomes[0], outcomes[1], outcomes[2]);
+    env.check(trials == 60, $sformatf("%0d transfers started in a fabric reset, expected 60", trials));
+    trial_summary();
+  endtask
+
+  // Frames left open on the first pair of every engine, while the engine's other pair has a short LOS or
+  // LOF on leg 0 about once a tick, so that closing rounds hold up the ageing passes
+  localparam int CLOSING_ROUNDS = 10;
+  localparam int CLOSING_OPEN_FRAMES = 12;
+
+  task automatic test_age_closing_rounds();
+    int ticks[CLOSING_ROUNDS] = '{512, 640, 768, 600, 700, 530, 760, 690, 580, 730};
+    int limits[CLOSING_ROUNDS] = '{4, 3, 5, 4, 3, 4, 5, 4, 3, 5};
+    int open_ids[$];
+    int tick;
+    int limit;
+    int faults;
+    int aborts;
+    int stream;
+    int leg;
+    longint ended;
+    longint span;
+    real shortest;
+    env.cfg_age_tick = 24'd512;
+    standard_config(8'hFF);
+    counter_snapshot();
+    faults = env.leg_fault_edges;
+    shortest = 100.0;
+    for (int round = 0; round < CLOSING_ROUNDS; round++) begin
+      int round_open[$];
+      tick = ticks[round];
+      limit = limits[round];
+      env.cfg_age_tick = 24'(tick);
+      env.cfg_age_limit = {4'hF, 4'h0, limit[3:0]};
+      reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
+      reg_write(REG_AGE_LIMIT, {20'd0, env.cfg_age_limit});
+      env.align_ports(0, 15, 20);
+
+      for (int engine = 0; engine < 4; engine++) begin
+        int open_pair;
+        int fault_port;
+        open_pair = 2 * engine;
+        fault_port = 2 * (open_pair + 1);
+
+        // open frames at random phases of the tick, alternating legs
+        for (int n = 0; n < CLOSING_OPEN_FRAMES; n++) begin
+          int port;
+          int id;
+          port = 2 * open_pair + n % 2;
+          env.push_idle(port, env.rand_range(tick / 8, tick / 2));
+          id = env.new_frame(open_pair, CLOSING_OPEN_FRAMES * round + n, 300, 1'b1, n[1], env.rand_range(0, 65535));
+          env.frames[id].relaxed = 1'b1;
+          void'(env.push_burst(port, '{piece(id, 0, env.rand_range(40, 60), 1'b0)}));
+          open_ids.push_back(id);
+          round_open.push_back(id);
+        end
+
+        // faults over the frames' whole age
+        while (env.port_queue[fault_port].size() < (limit + 4) * tick) begin
+          env.push_idle(fault_port, env.rand_range(tick * 3 / 4, tick * 5 / 4));
+          env.push_fault(fault_port, env.rand_range(3, 6), env.rand_range(0, 1));
+        end
+      end
+      while (!env.queues_empty()) @(posedge clk_line);
+      wait_cycles((limit + 2) * tick + 1000);
+      drain();
+
+      foreach (round_open[n]) begin
+        tb_frame f;
+        f = env.frames[round_open[n]];
+        leg = f.first_cycle[0] >= 0 ? 0 : 1;
+        stream = (f.pair << 9) | (leg << 8) | f.index;
+        aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+        trial_check(aborts == 1, "open frame not ended by exactly one abort",
+                    $sformatf("frame %0d, open on stream %03h since its sequence at cycle %0d, ended %0d frames with abort (tick %0d, limit %0d)",
+                              f.id, stream, f.seq_cycle[leg], aborts, tick, limit));
+        if (aborts != 1) continue;
+        ended = env.last_abort_cycle[stream];
+        span = ended - f.seq_cycle[leg];
+        if (real'(span) / tick < shortest) shortest = real'(span) / tick;
+        trial_check(span >= longint'(limit) * tick, "frame ended before AGE_LIMIT ticks beside closing rounds",
+                    $sformatf("frame %0d on stream %03h ended with abort at cycle %0d, %0d cycles (%0.2f ticks of %0d) after its sequence, below the limit of %0d ticks",
+                              f.id, stream, ended, span, real'(span) / tick, tick, limit));
+      end
+    end
+    finish_traffic();
+    expect_delta(CNT_AGE_EXPIRED, open_ids.size());
+    expect_delta(CNT_LEG_FAULTS, env.leg_fault_edges - faults);
+    $display("ure_tb: %0d frames left open beside %0d faults of the other pair, the earliest abort %0.2f ticks after its sequence",
+             open_ids.size(), env.leg_fault_edges - faults, shortest);
+    trial_summary();
   endtask
 
   // The window move of the integration notes: with frames left open on the active leg of every Type-B pair,
@@ -4891,8 +5520,12 @@ module ure_tb;
       "registers", "resets", "recovery", "source_move", "move_cut", "third_cut", "lost_abort",
       "move_cut_twice", "late_fault", "cut_decision", "seq_jump", "mode_write", "held_head",
       "replay", "fabric_reset_access", "fabric_reset_write", "short_untagged", "typeb_same_cycle",
-      "restart_timeout", "age_bound", "cut_after_header", "window_move", "overload_open_frames",
+      "restart_timeout", "age_bound", "cut_after_header",
+      "fault_while_disabled", "restart_fragmented", "fabric_reset_transfer", "age_closing_rounds",
+      "window_move", "overload_open_frames",
       "overload_interleaved", "overload_stalls":
+        run_started = 1'b1;
+      "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
       default: env.fail($sformatf("no test named %s", test_name));
     endcase
@@ -4937,10 +5570,17 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "restart_timeout") begin test_restart_timeout(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "age_bound") begin test_age_bound(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "cut_after_header") begin test_cut_after_header(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fault_while_disabled") begin test_fault_while_disabled(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "restart_fragmented") begin test_restart_fragmented(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fabric_reset_transfer") begin test_fabric_reset_transfer(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "age_closing_rounds") begin test_age_closing_rounds(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "window_move") begin test_window_move(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "overload_open_frames") begin test_overload_open_frames(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "overload_interleaved") begin test_overload_interleaved(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "overload_stalls") begin test_overload_stalls(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typec_source_fault") begin test_typec_source_fault(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fault_between_fragments") begin test_fault_between_fragments(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "jump_abort_marks") begin test_jump_abort_marks(); run_finished = 1'b1; end end
 
   // watchdog, in line cycles
   initial begin
