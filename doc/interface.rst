@@ -513,7 +513,7 @@ Resets
      - Clears the datapath, the registers and counters, and all open frames. After it ends, the partitions and the top sweep their SRAMs for 256 cycles. No framer byte is taken and no east word is sent until the sweep ends. AHB accesses during the reset and the sweep complete with ERROR.
    * - ``rst_fabric_n`` alone
      - 4 ``clk_fabric`` cycles, with the clock running
-     - Clears the AHB slave's control state. The configuration and counters stay. A write in flight takes effect whole or not at all. ``ahb_hreadyout`` stays high while the bus is idle. After power-up it is high from the second ``clk_fabric`` edge of the reset. A transfer that starts in the two ``clk_fabric`` cycles after the release waits and is carried out once the slave leaves reset, and one that starts earlier completes with OKAY and no effect.
+     - Clears the AHB slave's control state. The configuration and counters stay. A write in flight takes effect whole or not at all. ``ahb_hreadyout`` stays high and ``ahb_hresp`` low while the bus is idle. After power-up ``ahb_hreadyout`` is high from the second ``clk_fabric`` edge of the reset, and ``ahb_hresp`` is low from the third. A transfer that starts in the two ``clk_fabric`` cycles after the release waits and is carried out once the slave leaves reset. One that starts earlier completes with an ERROR response and has no effect.
    * - Both together
      - The longer of the two
      - As the line reset, and the AHB slave is idle afterwards.

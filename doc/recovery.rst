@@ -28,8 +28,8 @@ Each pair's history SRAM holds one 64-bit entry per stream. The open sequence is
 kept as an offset from the recovery sequence, and the recovery sequence and
 history change only when a frame ends without abort. An aborted frame therefore
 leaves R and the history as they were, which releases its sequence with no
-restore step. The one exception is an aborted jump, which marks R-15 to R-1
-(below).
+restore step. An aborted jump is the exception, because its distance takes the
+place of the marks while it is open (below).
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ restore step. The one exception is an aborted jump, which marks R-15 to R-1
      - 0 when no frame is open. 1 to 15: the open sequence is R+delta. 16: a jump. The open sequence is R plus the history field. 17 to 31: the open sequence is R-(delta-16).
    * - count
      - 51:38
-     - Delivered byte count of the open frame. With no frame open, a set bit 51 (count bit 13) marks an abort owed east under the opener. Bit 46 is then set where a further entry of the pair owes an abort on the same port, and bits 45:38 give that entry's index (`Owed aborts`_).
+     - Delivered byte count of the open frame. With no frame open, a set bit 51 (count bit 13) marks an abort owed east under the opener. Bit 46 is then set where a further entry of the pair owes an abort on the same port, and bits 45:38 give that entry's index (`Owed aborts`_). Also with no frame open, bits 50:47 hold the age at which a copy last became undecided (`Scrub`_).
    * - copy
      - 55:52
      - State of each leg's copy, leg 0 in bits 53:52 (`Copy states`_).
@@ -74,10 +74,38 @@ restore step. The one exception is an aborted jump, which marks R-15 to R-1
 
 A sequence that is more than 15 ahead of R, or any sequence on an entry that is
 not valid, opens with delta 16. R stays as it was and the history field holds
-the distance. While the frame is open, other copies are classified against R
-with every mark set. The commit sets R to the sequence with no other sequence
-marked. An abort leaves R as it was and marks R-15 to R-1, because the old
-marks are not kept.
+the distance. The commit sets R to the sequence with no other sequence marked.
+An abort leaves R as it was and puts back the marks that the entry held when
+the jump opened.
+
+Each pair keeps those marks for one open jump in the registers below. They are
+taken when a jump opens on a valid entry whose marks have at least one hole and
+the registers are free. A jump on an entry without a hole needs none, since
+every sequence from R-15 to R-1 is then marked and an abort sets all the marks.
+Every write that leaves the entry without its jump frees the registers, which
+covers the commit and every abort (bad verdict, age limit, cut, closing pass,
+16,384 bytes, fault), as well as a ``HISTORY_CLEAR`` of the entry. A jump that
+opens while the pair's registers hold another open jump keeps no marks, and its
+abort marks every sequence from R-15 to R-1 (`Limits`_). While a jump is open,
+other copies are classified against R with the marks that its abort would
+leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``kept_valid``
+     - 1
+     - The registers hold the marks of an open jump.
+   * - ``kept_index``
+     - 8
+     - Index of the jump's stream.
+   * - ``kept_marks``
+     - 15
+     - The entry's history field before the jump opened.
 
 Copy states
 ~~~~~~~~~~~
@@ -163,18 +191,33 @@ Source and delivered count
 
 A word of a member copy passes exactly its bytes beyond the delivered count, and
 only if its first byte is at or below the count (it covers the count). The word
-passes if its copy is the source, or if the source is not in flight on this
-stream and a delivered-byte CRC is available. In the second case its copy becomes
-the source. The old source's packer was flushed at its fragment end or fault
-word, so the frame's bytes stay in order across ports.
+passes if its copy is the source, or if a delivered-byte CRC is available and the
+source is not in flight on this stream or its port has LOS or LOF. In the second
+case its copy becomes the source. The old source's packer was flushed at its
+fragment end, or is flushed at its fault word, and the packers keep a frame's
+bytes in order across ports behind it.
 
 The source is therefore kept for its whole passing fragment, however the two
-copies drift. When both legs run nearly in step (lanes two apart), the joined copy
-leads the source by less than one ingress word, its leading bytes are not passed,
-and the source delivers them a cycle later. When the source stops at its fragment
-end, the joined copy takes over from the delivered count if its next word covers
-the count. If the joined copy is already ahead of the count, it cannot supply the
-frame, and the frame waits for the source's next fragment.
+copies drift, unless its port has a fault. When both legs run nearly in step
+(lanes two apart), the joined copy leads the source by less than one ingress
+word, its leading bytes are not passed, and the source delivers them a cycle
+later. When the source stops at its fragment end, the joined copy takes over
+from the delivered count if its next word covers the count. If the joined copy
+is already ahead of the count, it cannot supply the frame, and the frame waits
+for the source's next fragment.
+
+A fault on the source's port reaches the engine as a level well ahead of its
+fault word, which follows the words that the port completed before the fault.
+While that level is high, the joined copy takes over at its first word that
+covers the count, so a copy that runs nearly in step loses none of the bytes
+beyond the count. The source's words that arrive after that pass nothing.
+
+A word of the source that starts beyond the count, or that brings the copy's
+``frame_end`` without covering the count, shows that the copy can never supply
+the frame, and the copy is closed on that word as a cut copy is (`Faults and
+Type-B`_). With the other copy out of flight, the frame ends with ``pack_abort``
+there and is released. This happens to a copy that became the source when the
+fault word closed the old source, after the copy had already run past the count.
 
 Delivered-byte CRC
 ~~~~~~~~~~~~~~~~~~
@@ -210,9 +253,9 @@ Frame end and release
 A frame ends when a passing word brings ``frame_end``. A good verdict commits the
 sequence: R moves to S with the history shifted, or S's history bit is marked. A
 bad verdict ends the frame with ``pack_abort``. Every ``pack_abort`` of an open
-frame (bad verdict, age limit, cut, 16,384 bytes, fault, a leg made inactive)
-releases the frame: R and the history are left unchanged, but for the marks of an
-aborted jump (`History entry`_), every member copy is dropped, and in a Type-C
+frame (bad verdict, age limit, cut, 16,384 bytes, fault, a source past the
+count, a leg made inactive) releases the frame: R and the history are left as
+they were, except after a jump that kept no marks (`History entry`_), every member copy is dropped, and in a Type-C
 pair the source leg is held unless the other leg's copy has joined (`Ordering and
 holds`_). The other leg's copy of the released sequence, if it has not started, is
 then delivered whole when it arrives.
@@ -288,10 +331,17 @@ Faults and Type-B
 
 A fault word asks for a closing pass of its leg over every entry of the pair, and
 so does a write of ``PAIR_MODE`` or ``ACTIVE_LEG`` that makes the leg inactive.
+A LOS or LOF gets no fault word when its port is disabled as it rises (every
+port is disabled after a line reset), or is disabled before the word leaves the
+partition. The engine keeps a copy of
+``cfg_port_enable`` registered as the partition registers it, and such a fault
+asks for the pass at once and is taken from its level.
 The fault word itself closes the fragment that it cut: if that copy was the
-source, the frame continues from the other copy when it is in flight with a CRC,
-and otherwise ends with ``pack_abort`` and is released. A head still held in the
-packer is dropped with ``pack_drop``. The closing pass ends each undecided copy of
+source, the frame continues from the other copy when it is in flight and both
+copies' slots hold a CRC, and otherwise ends with ``pack_abort`` and is released.
+The other copy then supplies the frame from its next word that covers the count,
+or ends it as in `Source and delivered count`_. A head still held in the packer
+is dropped with ``pack_drop``. The closing pass ends each undecided copy of
 the leg with ``pack_abort``, ends and releases each frame whose source is that
 leg, sets the leg's copies to none, holds the leg as above and lifts the other
 leg's hold.
@@ -307,11 +357,17 @@ above, so the frame goes on from the other leg's copy or ends with one
 ``pack_abort``. It takes no partner context and makes no inline close of the
 closing pass, which reaches the entry later.
 
-A fault that comes between two fragments of a frame closes no fragment on its
-word. The frame stays open between fragments until the closing pass ends it, and
-where the stream's next fragment start on that leg comes ahead of the pass's
-walker, the close ends the frame in place of that word and the new copy is
-dropped (:doc:`specification`, Limits).
+The engine also keeps for each port the index of the stream whose frame the
+port's last fragment left open between fragments (``left_open``). It is set by a
+fragment end without ``frame_end`` or ``error``, and cleared by the port's next
+fragment start or fault word. A fault word between fragments on a port with such
+an index is looked up there as the fault word of a cut fragment, so the frame
+goes on from the other copy or ends with ``pack_abort`` on the fault word. The
+stream's next fragment start on that leg then finds no frame of the leg to end,
+and its copy is taken as usual. A frame that an earlier fragment of the leg left
+open is ended by the closing pass. Where such a stream's next fragment start on
+that leg comes ahead of the pass's walker, the close ends the frame in place of
+that word and the new copy is dropped (`Limits`_).
 
 A closing request joins the scrub pass at once, whether a pass is running or
 not. The pair's parity flips, and the pass goes on for a whole round of 512
@@ -387,7 +443,8 @@ In a Type-B pair the inactive leg's words are discarded. With automatic switchin
 on, the engine writes ``ACTIVE_LEG`` (``active_leg_write``) when the fault word of
 a LOS or LOF on the active leg arrives, or later while that fault lasts, if the
 other leg has no fault, so the words that the old leg completed before its fault
-are taken first. Each such write of a pair counts one in ``TYPEB_SWITCHES``. The
+are taken first. A fault without a fault word switches the pair as soon as it is
+taken. Each such write of a pair counts one in ``TYPEB_SWITCHES``. The
 old leg's frames end through its closing pass, and the new leg is taken from its
 next ``frame_start``. A copy in flight on a leg that becomes inactive is closed at
 its next word as a cut copy is, without moving its frame to the other leg.
@@ -467,27 +524,66 @@ meets another open frame (`Decision`_). Neither is counted in
 Scrub
 -----
 
-Every age tick requests a pass over both SRAMs, which visits the 512 entries one
-per task slot, the pairs in turn. Only the first round of a pass ages: a round
-added by a closing request does not. An entry with a frame open or an undecided
-copy counts its age against ``AGE_LIMIT[3:0]``. The first visit after the age is
-cleared can come at once, so the entry is ended at the first visit that finds its
-age already at the limit, which is visit ``AGE_LIMIT[3:0]`` + 1. Its frame then
-ends with ``pack_abort`` and is released, or its undecided copy ends with
-``pack_abort``, and ``AGE_EXPIRED`` counts it. An entry with no frame open and no
-undecided copy counts its age as the IEEE 802.1CB recovery timeout, also while a
-dropped copy is in flight, and the scrub clears its valid bit, its holds and its
-copy states at the first visit that finds the age at ``AGE_LIMIT[11:8]``. The age
-is cleared when a sequence opens a frame, when a copy becomes undecided, and at
-each frame end, with or without abort.
+The scrub walker visits the 512 entries of both SRAMs one per task slot, the
+pairs in turn, so that visit p of a lap is of pair p mod 2 and index p/2. An age
+tick requests an ageing round of 512 visits. The round begins only with the
+walker at the start of its lap (visit 0), so every ageing round visits the
+entries in the same order, and an idle walker that stands elsewhere first walks
+there without ageing. The round also waits for a guard counter, which is loaded
+with ``AGE_TICK`` at the last visit of the previous ageing round and at a write
+of ``AGE_TICK``, and counts down once a cycle until it is below 512. Ticks that
+come before the round begins merge into one request. A round added by a closing
+request does not age, and an ageing round that a closing request joins ages only
+its own 512 visits.
 
-Ageing passes start at ticks, so each limit is a lower bound in ticks, with two
-weaknesses. A closing round moves the scrub walker, and a pass can take longer
-than a tick under a heavy load of fragment starts, so one ageing visit of an
-entry can come up to one pass (about 512 visits) early. The bound is then the
-limit's ticks less at most that. An ageing pass also waits while a closing
-round runs, and the pass after it still starts at its own tick, so such a wait
-lowers the bound by as long as it lasts, up to one tick.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``age_request``
+     - 1
+     - A tick has come since the last ageing round began.
+   * - ``age_wait``
+     - 24
+     - Guard counter. An ageing round may begin while it is below 512.
+   * - ``age_left``
+     - 10
+     - Ageing visits left in the running round.
+
+The task lane finishes at most one visit a cycle. Visit p of an ageing round
+therefore comes at least 511 - p cycles before that round's last visit, and the
+next round's visit p at least p cycles after its first visit, which comes at
+least ``AGE_TICK`` - 510 cycles after that last visit. Two ageing visits of an
+entry are thus more than ``AGE_TICK`` cycles apart, whatever stalls or closing
+rounds come between them.
+
+An entry with a frame open or an undecided copy counts its age against
+``AGE_LIMIT[3:0]``. The first visit after the age is cleared can come at once,
+so the entry is ended at the first visit that finds its age already at the limit, which is visit ``AGE_LIMIT[3:0]`` + 1. Its frame then
+ends with ``pack_abort`` and is released, or its undecided copy ends with
+``pack_abort``, and ``AGE_EXPIRED`` counts it.
+
+An entry with no frame open counts its age as the IEEE 802.1CB recovery timeout,
+also while a dropped or undecided copy is in flight. The scrub clears its valid
+bit and its holds at the first visit that finds the age at ``AGE_LIMIT[11:8]``,
+and its copy states too where no copy is undecided. The age is cleared when a
+sequence opens a frame and at each frame end, with or without abort, so only a
+frame restarts the timeout. A copy that becomes undecided with no frame open
+keeps the age of that moment in count bits 12:9, and its own age is the
+difference, taken modulo 16, since the age runs on past 15 while the copy
+waits. A second undecided copy restarts that difference for both. With a frame
+open, an undecided copy ages with the frame.
+
+A frame is therefore ended no sooner than ``AGE_LIMIT[3:0]`` ticks after its age
+was cleared, and a history is made not valid no sooner than ``AGE_LIMIT[11:8]``
+ticks after its last frame ended. Both are lower bounds only. Ageing can lag its
+ticks, since a round waits for the walker's return to the start of its lap and
+for the guard, and takes longer than 512 cycles where closing rounds or a load
+of fragment starts and write-backs take task slots. A frame can then stay open
+longer than its limit.
 
 ``HISTORY_CLEAR`` runs in the task lane too. It clears valid and holds but not
 the open frame, and a decision on the stream in the same cycle is applied first.
@@ -502,11 +598,11 @@ Pipeline
    * - Stage
      - Work
    * - input
-     - A ``frag_start`` word, or a fault word with ``frag_end``, reads its pair's SRAM straight from ``frag_*``. Otherwise the pair's SRAM writes back a line, or a task reads its entry. The word and the task are registered.
+     - A ``frag_start`` word, or a fault word with ``frag_end`` or on a port whose last fragment left a frame open, reads its pair's SRAM straight from ``frag_*``. Otherwise the pair's SRAM writes back a line, or a task reads its entry. The word and the task are registered.
    * - read
      - The SRAM's read data is registered beside the macro at the end of this cycle, with nothing after it. The word's and the task's indexes are compared with the pair's lines, and a continuation's slot is read, for the next stage.
    * - lookup
-     - Finds the stream's line, or loads a free line from the read data. A fragment start, or a fault word with ``frag_end`` on a port with no fragment open, takes its slot. Compares the stream with the cuts waiting in the queue. Classifies the sequence twice: against the entry as seen, with every mark set while a jump is open, and against the entry after a commit of its open frame. Works out the lanes beyond the count, as seen and as the previous word leaves it, the CRC value that a frame-end word needs on entry (run back from the residue over its lanes), the partner seed and the inline close.
+     - Finds the stream's line, or loads a free line from the read data. A fragment start, or a fault word on a port with no fragment open that closes a fragment, takes its slot. Compares the stream with the cuts waiting in the queue. Classifies the sequence twice: against the entry as seen, with the marks that an abort would leave while a jump is open, and against the entry after a commit of its open frame. Works out the lanes beyond the count, as seen and as the previous word leaves it, the CRC value that a frame-end word needs on entry (run back from the residue over its lanes), the partner seed and the inline close.
    * - update
      - Reads the entry from its line, which holds every earlier update. If the previous update or a task in the previous cycle was on the same line, takes the classification and lanes that match it. Decides, writes the line and the slots, and registers the packer word, dropped while the stream's cut waits, and the event strobes.
 
@@ -887,6 +983,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - A cut of a head before its decision, or of an undecided copy, drops the copy without holding its leg. The leg may then deliver a later frame ahead of the other leg's copy of the cut one, which fills the hole out of order. The message model found this once cuts were added to it, and counts such a cut as giving up order.
 - A fault holds its leg only on entries that are valid or where it had a copy. On a stream that is not valid and that the faulted leg had not started, the leg may therefore deliver a later frame ahead of an older one that the other leg brings afterwards, which fills the hole out of order. The message model counts this as giving up order, as a lifted hold does.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
+- Each pair keeps the old marks of one open jump. A second jump that opens in the pair while the first is open, on an entry whose marks have a hole, marks every sequence from R-15 to R-1 if it ends with abort, so a late copy of one of those holes is then discarded as a duplicate.
 - When the second leg faults while a round closes the first, an entry ahead of the walker that a fragment start closed for the first leg before the second fault holds the value that marks a close of both legs, and the entry has no spare bit to tell the two apart. The second leg is not closed there: a frame that it supplies or an undecided copy of it waits for the age limit, and it is not held. The walker's visit still lifts the first leg's hold there, as the second fault asks.
 - A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
@@ -896,7 +993,9 @@ These are known weaknesses of the protocol and of the engine as built.
 - A cut report names only the stream and whether its abort is owed. A report that reaches the queue after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
 - An owed abort waits as a report in the ring or the queue until its cut task commits, and a next frame of the stream decided while the report is still in the ring can leave east ahead of the abort. The list of owed aborts does not check, as a packer's kept abort does, that no older words of the frame wait in the partner packer, so a FIFO cut of such words after the owed report makes the engine's abort a second end of the frame (:doc:`specification`, Cases left open).
 - Three lines per pair are not proven. A task that writes into a free line needs a second free one, as a fill does, but on four streams the pipeline model finds a fragment start with no free line when a port's starts are 2 or 3 cycles apart, even without tasks (`Model checking`_), and whether queued GEM frames of 1 to 3 bytes bring starts that close was not checked. A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. In 20 seeds of the bench's overload_stalls run and 10 of overload_interleaved it flagged none.
-- The engine does not clear ``fragment_open`` when a port is disabled in mid-fragment. Until the port's next fragment start, a fault word that closes a fragment cut after its GEM header is then taken as a continuation, and its frame stays open between fragments as after a fault between two fragments (`Faults and Type-B`_).
+- The port's index of the frame that its last fragment left open is kept until the port's next fragment start or fault word, also after the scrub has ended that frame at the age limit. A fault word on an idle port then closes the leg's copy on that stream's entry as if the frame were still open, and can hold the leg there while the entry's history is no longer valid, until the recovery timeout. No bench run reaches this.
+- A fault closes on its word only the frame that the port's last fragment left open. A frame that an earlier fragment of the leg left open between fragments is ended by the closing pass, and where the stream's next fragment start on that leg comes ahead of the walker, the abort goes out in place of that word and the new copy is dropped, because the engine sends one word a cycle (`Faults and Type-B`_).
+- The engine does not clear ``fragment_open`` when a port is disabled in mid-fragment. Until the port's next fragment start, a fault word that closes a fragment cut after its GEM header is then taken as a continuation, and its frame is left to the closing pass as in the limit above.
 - One engine synthesizes to 0.159 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_).
 
 Bench runs

@@ -146,10 +146,13 @@ in the next cycle already sees the result.
 The copy that opens a frame is its source. A copy of the same sequence on the
 other leg joins the frame, and each byte is taken from the copy that brings it
 first. The source moves to the joined copy only when the source is between
-fragments or its copy has been closed by a fault. A copy that merely runs ahead
-of the source passes nothing, which keeps legs that run nearly in step from
-moving the source on each word. A frame ends when either copy brings its last
-byte.
+fragments, when the source's port has LOS or LOF, or when its copy has been
+closed by a fault. A copy that merely runs ahead of the source passes nothing,
+which keeps legs that run nearly in step from moving the source on each word.
+A frame ends when either copy brings its last byte. A copy that has become the
+source and brings a word that starts beyond the delivered bytes, or its last
+byte without reaching them, cannot supply the frame, which then ends with
+``pbm_abort`` on that word.
 
 The top keeps a CRC-32 of the delivered bytes while a copy of the frame is in
 flight, and a frame that changed source takes its verdict from that CRC.
@@ -526,9 +529,11 @@ Special cases
 -------------
 
 A fault (LOS or LOF) closes all copies on its leg. A frame whose copy on the
-other leg is open goes on from that copy and loses nothing. A frame with no open
-copy on the other leg ends with ``pbm_abort`` and its sequence is released, so
-that the other leg's copy is delivered whole when it arrives. The leg whose copy
+other leg is open goes on from that copy and loses nothing, unless that copy has
+already run past the delivered bytes (`Top`_). A frame with no open copy on the
+other leg, or whose open copy cannot go on, ends with ``pbm_abort`` and its
+sequence is released, so that the other leg's copy, if it has not started yet,
+is delivered whole when it arrives. The leg whose copy
 was released, or whose fault closed it, is then held, unless the other leg's
 copy had already joined the frame. A new copy on a held leg is taken only if it
 carries the sequence that follows the recovery sequence, and other new copies
@@ -570,8 +575,8 @@ A frame that reaches 16,384 bytes ends with ``pbm_abort``, its sequence is
 released and the rest of that copy is dropped. A background scrub of the history
 SRAM ends a frame that has been open for ``AGE_LIMIT[3:0]`` ticks with
 ``pbm_abort``, and makes a stream's history not valid when no frame has been
-open and no copy undecided for ``AGE_LIMIT[11:8]`` ticks (:doc:`recovery`,
-Scrub, gives both bounds). The age tick comes every ``AGE_TICK`` line cycles.
+open for ``AGE_LIMIT[11:8]`` ticks (:doc:`recovery`, Scrub, gives both bounds).
+The age tick comes every ``AGE_TICK`` line cycles.
 A write of ``AGE_TICK`` restarts the tick's prescaler in the cycle
 after the new value is held, so the first tick comes ``AGE_TICK`` + 1 cycles
 after that, and a shorter value never waits out the count of the old one. Untagged frames are
@@ -891,11 +896,13 @@ synchronizer alone.
      - Clears the AHB slave's control state and the fabric side of the
        handshake. The configuration and counters stay. A write in flight takes
        effect whole or not at all. ``ahb_hreadyout`` is not reset and stays
-       high while the bus is idle. After power-up it is high from the second
-       ``clk_fabric`` edge of the reset. A transfer that starts in the two
-       ``clk_fabric`` cycles after the release is held in wait states and
-       carried out once the slave leaves reset. A transfer that starts earlier
-       in the reset completes with OKAY after two wait states and has no
+       high while the bus is idle, and ``ahb_hresp`` stays low. After
+       power-up ``ahb_hreadyout`` is high from the second ``clk_fabric`` edge
+       of the reset, and ``ahb_hresp`` is low from the third. A transfer that
+       starts in the two ``clk_fabric`` cycles after the release is held in
+       wait states and carried out once the slave leaves reset. A transfer that
+       starts earlier in the reset completes with an ERROR response after one
+       wait state and has no
        effect. ``irq`` is low during the reset and follows ``IRQ_STATUS``
        again from the fourth rising edge of ``clk_fabric`` after
        ``rst_fabric_n`` rises.
@@ -1618,23 +1625,21 @@ The design does not do the following.
   the bad copy ends it is lost, because that copy cannot be delivered whole.
 * The engine takes a port's next fault word after a rise of LOS or LOF as the
   word of that fault. An overflow fault word queued ahead of the LOS or LOF
-  word therefore switches a Type-B pair at the overflow word. A LOS or LOF that
-  rises while its port is disabled makes no fault word, also once the port is
-  enabled while it lasts, so it neither closes the leg nor switches the pair.
-* A fault that comes between two fragments of a frame leaves the frame open at
-  the top between fragments. The leg's closing pass ends it, and where the
-  stream's next fragment start on that leg comes ahead of the pass's walker,
-  the close ends the frame in place of that word and the new copy is dropped
+  word therefore switches a Type-B pair at the overflow word.
+* A fault closes on its own word the frame that the port's last fragment left
+  open, but not a frame that an earlier fragment of the leg left open between
+  fragments. The leg's closing pass ends such a frame, and where the stream's
+  next fragment start on that leg comes ahead of the pass's walker, the close
+  ends the frame in place of that word and the new copy is dropped
   (:doc:`recovery`, Faults and Type-B). A fault after a GEM header and before
   its first payload byte closes the copy on the fault word, unless the port
   was disabled in mid-fragment and has started no fragment since (`Cases left
   open`_).
-* An aborted jump of the recovery sequence marks every sequence from R-15 to
-  R-1, so a late copy of one of them that was not delivered is discarded as a
+* It keeps the old marks of one open jump of the recovery sequence per pair. A
+  second jump that opens in the pair while the first is open, on a stream with
+  a sequence from R-15 to R-1 not delivered, marks every one of them if it ends
+  with abort, so a late copy of such a sequence is then discarded as a
   duplicate.
-* The decision clears a stream's age when a copy becomes undecided, so a
-  restarted ONU whose first fragments end before the R-TAG keeps restarting the
-  recovery timeout, and its frames are discarded as rogue meanwhile.
 * A frame whose source is between fragments does not move to the other leg
   unless the delivered-byte CRC can be restarted from the partner context. It
   waits for the source's next fragment, or for the age limit, even when the
@@ -1755,4 +1760,5 @@ The engine keeps for each port whether a fragment is open, so that the fault
 word of a fragment cut after its GEM header closes the copy. That flag is not
 cleared when the port is disabled in mid-fragment. Until the port's next
 fragment start, such a fault word is then taken as a continuation, and its frame
-stays open between fragments as after a fault between two fragments (`Limits`_).
+is left to the closing pass, as a frame that an earlier fragment of the leg left
+open (`Limits`_).

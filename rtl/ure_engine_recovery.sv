@@ -19,13 +19,16 @@ module ure_engine_recovery #(
   input  logic [1:0]  cfg_untagged_pass,
   input  logic [1:0]  cfg_untagged_leg,
   input  logic        age_tick,
+  input  logic        age_tick_restart,
+  input  logic [23:0] cfg_age_tick,
   input  logic [3:0]  cfg_age_limit,
   input  logic [3:0]  cfg_recovery_timeout,
   output logic [1:0]  active_leg,
   output logic [1:0]  active_leg_write,
 
-  // fault levels of the four ports, registered
+  // fault levels and enables of the four ports, registered as in the partition
   input  logic [3:0]  port_fault,
+  input  logic [3:0]  port_enable,
 
   // history clear request from the register file
   input  logic        clear_valid,
@@ -79,8 +82,8 @@ module ure_engine_recovery #(
   localparam logic [1:0] COPY_UNDECIDED = 2'd3;
 
   // history entry, one per stream in each pair's SRAM. With no frame open, a set count bit 13
-  // marks an abort owed east under the opener, and bit 8 with bits 7:0 link the next entry that
-  // owes one on the same port
+  // marks an abort owed east under the opener, bit 8 with bits 7:0 link the next entry that
+  // owes one on the same port, and bits 12:9 hold the age at which a copy became undecided
   typedef struct packed {
     logic [3:0]       age;
     logic [1:0]       held;
@@ -227,13 +230,13 @@ module ure_engine_recovery #(
   endfunction
 
   // a jump that ends without its commit leaves R as it was. Its distance took the place of
-  // the old marks, so every sequence from R-15 to R-1 is then taken as delivered, which can
-  // refuse a late copy but never passes a duplicate
-  function automatic entry_t restore_entry(input entry_t previous, input entry_t entry);
+  // the old marks, which come back from the pair's kept marks. A jump that found them in use
+  // gets every mark from R-15 to R-1, which can refuse a late copy but never passes a duplicate
+  function automatic entry_t restore_entry(input entry_t previous, input entry_t entry, input logic [14:0] marks);
     entry_t result;
     result = entry;
     if ((previous.delta == 5'd16) && (entry.delta == 5'd0) && (entry.history != '0)) begin
-      result.history = '1;
+      result.history = marks;
     end
     return result;
   endfunction
@@ -272,6 +275,14 @@ module ure_engine_recovery #(
   logic [1:0]       partner_leg;
   logic [1:0][31:0] partner_crc;
   logic [1:0][13:0] partner_count;
+
+  // old marks of one open jump per pair
+  logic [1:0]       kept_valid;
+  logic [1:0][7:0]  kept_index;
+  logic [1:0][14:0] kept_marks;
+  logic [14:0]      lookup_marks;
+  logic [14:0]      word_marks;
+  logic [14:0]      task_marks;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
@@ -314,6 +325,9 @@ module ure_engine_recovery #(
   logic [1:0][8:0] both_left;
   logic [1:0][7:0] walker_index;
   logic        age_request;
+  logic [23:0] age_wait;
+  logic        age_ready;
+  logic        age_begin;
   logic [1:0][1:0] close_request;
   logic        clear_issued;
   logic [CUTS-1:0][10:0] cut_stream_queue;
@@ -366,6 +380,7 @@ module ure_engine_recovery #(
   logic             task_close_leg;
   logic [1:0]       task_close_legs;
   logic             task_lift;
+  logic [3:0]       task_copy_age;
   logic             word_writes_task_line;
   logic             task_cancel_update;
   logic             task_takes_line;
@@ -392,6 +407,10 @@ module ure_engine_recovery #(
 
   assign word_in = frag_valid && frag_ready;
 
+  // the stream whose frame each port's last fragment left open between fragments
+  logic [3:0]      left_open;
+  logic [3:0][7:0] left_open_index;
+
   always_comb begin
     word_token = '0;
     word_token.valid = 1'b1;
@@ -410,6 +429,13 @@ module ure_engine_recovery #(
     word_token.fault = frag_desc[DESC_FAULT];
     word_token.error = frag_desc[DESC_ERROR];
     word_token.data = frag_data;
+    // a fault between fragments is taken as the fault word of the port's last fragment, so
+    // that its open frame ends here and not at its next fragment start ahead of the pass
+    if (word_token.fault && !word_token.frag_end && left_open[word_token.port]) begin
+      word_token.index = left_open_index[word_token.port];
+      word_token.frag_end = 1'b1;
+      word_token.error = 1'b1;
+    end
   end
 
   // history SRAMs, one per pair
@@ -527,12 +553,16 @@ module ure_engine_recovery #(
       stage1 <= '0;
       stage2 <= '0;
       fragment_open <= '0;
+      left_open <= '0;
+      left_open_index <= '0;
     end else begin
       stage1 <= word_in ? word_token : '0;
       stage1.frag_start <= word_in && (word_token.frag_start || fault_start);
       stage2 <= stage1;
       if (word_in && (word_token.frag_start || word_token.frag_end || word_token.fault)) begin
         fragment_open[word_token.port] <= !word_token.frag_end && !word_token.fault;
+        left_open[word_token.port] <= word_token.frag_end && !word_token.frame_end && !word_token.error;
+        left_open_index[word_token.port] <= word_token.index;
       end
     end
   end
@@ -691,6 +721,7 @@ module ure_engine_recovery #(
 
   // while a jump is open, other copies are classified as its abort would leave the entry
   assign lookup_jump = lookup_entry.delta == 5'd16;
+  assign lookup_marks = (kept_valid[lookup_pair] && (kept_index[lookup_pair] == stage2.index)) ? kept_marks[lookup_pair] : '1;
   assign lookup_offset = lookup_jump ? {1'b0, lookup_entry.history} : {12'd0, lookup_entry.delta[3:0]};
   assign lookup_forward_commit = !lookup_entry.valid || !lookup_entry.delta[4] || lookup_jump;
   assign equal_previous = stage2.sequence_number == stage3.sequence_number;
@@ -700,7 +731,7 @@ module ure_engine_recovery #(
     .valid           (lookup_entry.valid),
     .recovery        (lookup_entry.recovery),
     .step            (16'd0),
-    .history         (lookup_entry.history | {15{lookup_jump}}),
+    .history         (lookup_jump ? lookup_marks : lookup_entry.history),
     .sequence_number (stage2.sequence_number),
     .is_fresh        (view_fresh),
     .is_next         (view_next),
@@ -779,6 +810,8 @@ module ure_engine_recovery #(
   logic [3:0]  lanes_after;
   logic        covers_seen;
   logic        covers_after;
+  logic        beyond_seen;
+  logic        beyond_after;
 
   function automatic logic [3:0] lanes_from(input logic [3:0] lanes, input logic [1:0] skip);
     logic [2:0] rank;
@@ -798,6 +831,8 @@ module ure_engine_recovery #(
     gap_after = {1'b0, previous_end} - {1'b0, stage2.offset};
     covers_seen = (gap_seen[14:2] == 13'd0) && ({1'b0, gap_seen[1:0]} < lookup_bytes);
     covers_after = (gap_after[14:2] == 13'd0) && ({1'b0, gap_after[1:0]} < lookup_bytes);
+    beyond_seen = gap_seen[14];
+    beyond_after = gap_after[14];
     lanes_seen = lanes_from(stage2.lanes, gap_seen[1:0]);
     lanes_after = lanes_from(stage2.lanes, gap_after[1:0]);
   end
@@ -907,6 +942,7 @@ module ure_engine_recovery #(
   logic       stage3_open_match;
   logic [3:0] stage3_lanes;
   logic       stage3_covers;
+  logic       stage3_beyond;
   logic       stage3_partner_latched;
   logic       stage3_partner_match;
   logic       stage3_partner_ready;
@@ -960,6 +996,7 @@ module ure_engine_recovery #(
     stage3_open_match <= (lookup_follows && opened) ? equal_previous : equal_open;
     stage3_lanes <= lanes_picked;
     stage3_covers <= (lookup_follows && (opened || passing)) ? covers_after : covers_seen;
+    stage3_beyond <= (lookup_follows && (opened || passing)) ? beyond_after : beyond_seen;
     stage3_partner_match <= partner_match;
     stage3_partner_ready <= partner_ready && partner_match;
     stage3_type_c <= cfg_type_c[lookup_pair];
@@ -1217,7 +1254,9 @@ module ure_engine_recovery #(
     close_copy = 1'b0;
     word_filtered = stage3_filtered;
     untagged_allowed = stage3_untagged_leg && !(is_open && (resolved.opener == work_leg));
-    may_take_over = !(other_in_flight && (resolved.source != work_leg))
+    // a source whose port has LOS or LOF brings no more bytes, so the other copy takes over
+    // ahead of the fault word, while its words still cover the count
+    may_take_over = !(other_in_flight && (resolved.source != work_leg) && !port_fault[other_port])
                     || (resolved.copy[resolved.source] != COPY_MEMBER);
 
     if (stage3.valid) begin
@@ -1323,6 +1362,9 @@ module ure_engine_recovery #(
               out_lanes = stage3.lanes;
               out_start = stage3.frame_start;
               updated.copy[work_leg] = COPY_UNDECIDED;
+              if (!is_open) begin
+                updated.count[12:9] = resolved.age;
+              end
               if (stage3.frame_end || stage3.error) begin
                 out_end = 1'b1;
                 out_abort = !stage3.fcs_good || stage3.error;
@@ -1343,7 +1385,10 @@ module ure_engine_recovery #(
             if (!held_here && !(is_open && (resolved.opener == work_leg)) && !stage3.error) begin
               out_head = 1'b1;
               updated.copy[work_leg] = COPY_UNDECIDED;
-              updated.age = '0;
+              // the recovery timeout runs on, and the copy's own age is counted from here
+              if (!is_open) begin
+                updated.count[12:9] = resolved.age;
+              end
             end else begin
               out_drop = 1'b1;
               if (stage3_type_c) begin
@@ -1461,7 +1506,9 @@ module ure_engine_recovery #(
               updated = release_entry(updated, stage3_type_c);
               updated.copy[work_leg] = stage3.error ? COPY_NONE : COPY_DROP;
             end
-          end else if (stage3.error) begin
+          end else if (stage3.error || ((resolved.source == work_leg) && (stage3_beyond || stage3.frame_end))) begin
+            // a source that has run past the count, as a copy taken over at a fault can be, never
+            // covers it again and is closed as a cut copy
             close_copy = 1'b1;
           end else if (stage3.frame_end) begin
             updated.copy[work_leg] = COPY_NONE;
@@ -1484,7 +1531,7 @@ module ure_engine_recovery #(
         slot_deciding_next = 1'b0;
         if (is_open && (resolved.copy[work_leg] == COPY_MEMBER) && (resolved.source == work_leg)) begin
           if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid[work_port]
-              && !word_filtered) begin
+              && slot_crc_valid[other_port] && !word_filtered) begin
             updated.source = !work_leg;
           end else begin
             out_end = 1'b1;
@@ -1541,6 +1588,10 @@ module ure_engine_recovery #(
     ended_after = ended_bad;
     if (task_merge && (task2.kind == TASK_CUT) && !head_opened && !frame_closed && !ending) begin
       updated_after = cut_entry(updated, task2.leg, stage3_type_c);
+      // a jump that an undecided copy opens here and the cut ends keeps the marks it found
+      if (opened && seq_jump && (task2.leg == work_leg)) begin
+        updated_after.history = resolved.history;
+      end
     end
     // a scrub visit patches the fields it owns; an age the update has set stays
     if (task_merge && (task2.kind == TASK_SCRUB)) begin
@@ -1576,7 +1627,21 @@ module ure_engine_recovery #(
     end
   end
 
-  assign updated_line = restore_entry(current, verdict_bad ? ended_after : updated_after);
+  assign word_marks = (kept_valid[work_pair] && (kept_index[work_pair] == stage3.index)) ? kept_marks[work_pair] : '1;
+  assign updated_line = restore_entry(current, verdict_bad ? ended_after : updated_after, word_marks);
+
+  // the pair's kept marks are taken where a jump opens on a valid entry with a hole in its marks,
+  // and freed by any write that leaves that entry without its jump
+  logic kept_take;
+  logic kept_word_free;
+  logic kept_task_free;
+
+  assign kept_take = write_entry && (current.delta != 5'd16) && (updated_after.delta == 5'd16) && updated_after.valid
+                     && (current.history != '1) && !kept_valid[work_pair];
+  assign kept_word_free = write_entry && kept_valid[work_pair] && (kept_index[work_pair] == stage3.index)
+                          && ((updated_after.delta != 5'd16) || !updated_after.valid);
+  assign kept_task_free = task_line_write && kept_valid[task2.pair] && (kept_index[task2.pair] == task2.index)
+                          && ((task_updated.delta != 5'd16) || !task_updated.valid);
 
   // line, slot and partner updates; a fragment start in the lookup stage takes its slot
   // and line ahead of the update stage's release
@@ -1586,7 +1651,8 @@ module ure_engine_recovery #(
   entry_t       task_written;
 
   assign task_write_line = task_hit ? task_line : task_free_line;
-  assign task_written = restore_entry(task_current, task_updated);
+  assign task_marks = (kept_valid[task2.pair] && (kept_index[task2.pair] == task2.index)) ? kept_marks[task2.pair] : '1;
+  assign task_written = restore_entry(task_current, task_updated, task_marks);
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
@@ -1608,6 +1674,7 @@ module ure_engine_recovery #(
       slot_crc_valid <= '0;
       partner_valid <= '0;
       partner_leg <= '0;
+      kept_valid <= '0;
       last_commit <= 1'b0;
       last_count <= 1'b0;
       last_pass <= 1'b0;
@@ -1681,6 +1748,16 @@ module ure_engine_recovery #(
           && slot_active[{task2.pair, partner_leg[task2.pair]}]
           && (slot_line[{task2.pair, partner_leg[task2.pair]}] == task_line)) begin
         partner_valid[task2.pair] <= 1'b0;
+      end
+
+      if (kept_task_free) begin
+        kept_valid[task2.pair] <= 1'b0;
+      end
+      if (kept_word_free) begin
+        kept_valid[work_pair] <= 1'b0;
+      end
+      if (kept_take) begin
+        kept_valid[work_pair] <= 1'b1;
       end
 
       if (lookup_takes_slot) begin
@@ -1767,6 +1844,29 @@ module ure_engine_recovery #(
         partner_count[pair] <= stage2_partner[45:32];
       end
     end
+
+    // loaded at every decision word while free, so that the gate does not wait for the decision
+    logic kept_load;
+    logic kept_clk;
+
+    assign kept_load = write_entry && stage3.seq_valid && (work_pair == pair) && !kept_valid[pair];
+
+    ure_clock_gate u_kept_gate (
+      .clk       (clk),
+      .enable    (kept_load),
+      .test_mode (test_mode),
+      .gated_clk (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_index[pair] <= '0;
+        kept_marks[pair] <= '0;
+      end else begin
+        kept_index[pair] <= stage3.index;
+        kept_marks[pair] <= current.history;
+      end
+    end
   end
 
   // synthesis translate_off
@@ -1832,6 +1932,7 @@ module ure_engine_recovery #(
     task_reset = 1'b0;
     task_owed = 1'b0;
     task_park = 1'b0;
+    task_copy_age = '0;
     case (task2.kind)
       TASK_CUT: begin
         task_released = (task_current.delta != 5'd0) && (task_current.opener == task2.leg);
@@ -1849,7 +1950,7 @@ module ure_engine_recovery #(
           end else begin
             task_park = 1'b1;
             task_updated.opener = task2.leg;
-            task_updated.count = {1'b1, 4'd0, owed_top_valid[owed_task_port], owed_top[owed_task_port]};
+            task_updated.count = {1'b1, task_updated.count[12:9], owed_top_valid[owed_task_port], owed_top[owed_task_port]};
           end
         end
       end
@@ -1859,7 +1960,8 @@ module ure_engine_recovery #(
           task_owed = 1'b1;
           task_out_port_leg = task2.leg;
           task_out_leg = task2.leg;
-          task_updated.count = '0;
+          task_updated.count[13] = 1'b0;
+          task_updated.count[8:0] = '0;
         end
       end
       TASK_CLEAR: begin
@@ -1912,13 +2014,22 @@ module ure_engine_recovery #(
           end
           task_released = (task_current.delta != 5'd0) && (task_updated.delta == 5'd0);
         end
-        // ageing: frame age while open or undecided, recovery timeout otherwise. The first visit
-        // after a clear can come at once, so an entry ends on the visit after its age reaches the
-        // limit. A dropped copy in flight does not hold off the timeout
+        // ageing: frame age while open, an undecided copy's age since count bits 12:9 with no frame
+        // open, recovery timeout otherwise. The first visit after a clear can come at once, so an
+        // entry ends on the visit after its age reaches the limit. A dropped copy in flight does
+        // not hold off the timeout
         if (pass_age && !task_output) begin
+          task_copy_age = task_updated.age - ((task_updated.delta != 5'd0) ? 4'd0 : task_updated.count[12:9]);
           if ((task_updated.delta != 5'd0) || (task_updated.copy[0] == COPY_UNDECIDED)
               || (task_updated.copy[1] == COPY_UNDECIDED)) begin
-            if (task_updated.age < cfg_age_limit) begin
+            if (task_copy_age < cfg_age_limit) begin
+              // only a frame restarts the recovery timeout, so it runs on under undecided copies,
+              // which keep their state when it ends
+              if ((task_updated.delta == 5'd0) && task_updated.valid && (task_updated.age >= cfg_recovery_timeout)) begin
+                task_invalidated = 1'b1;
+                task_updated.valid = 1'b0;
+                task_updated.held = '0;
+              end
               task_updated.age = task_updated.age + 4'd1;
             end else if (task_updated.delta != 5'd0) begin
               task_output = 1'b1;
@@ -2034,9 +2145,9 @@ module ure_engine_recovery #(
     task_allocated_line <= task_free_line;
   end
 
-  // scrub passes: ageing on every tick, closing a leg after its fault. A pass visits 512
-  // entries from wherever the pointer stands. A fault joins the running pass at once, which then
-  // goes on for a whole round from there, ageing only the entries of its first round. Each pair
+  // scrub passes: ageing after ticks, closing a leg after its fault. A fault joins the running
+  // pass at once, which then goes on for a whole round of 512 visits from wherever the pointer
+  // stands. An ageing round runs from the origin and ages only its own 512 visits. Each pair
   // counts the visits left in its closing round, and in the part of the first leg's round that
   // also closes the other leg
   logic [3:0] fault_previous;
@@ -2048,12 +2159,14 @@ module ure_engine_recovery #(
 
   assign fault_rising = port_fault & ~fault_previous;
 
-  // a fault closes its leg and switches a Type-B pair only at its fault word, which follows the
+  // a fault closes its leg and switches a Type-B pair at its fault word, which follows the
   // words that the port completed before the fault. The fault level reaches the engine about ten
   // cycles earlier and only marks the next fault word as one of LOS or LOF, not of an overflow
   logic [3:0] fault_word;
   logic [3:0] fault_waiting;
   logic [3:0] fault_taken;
+  logic [3:0] fault_wordless;
+  logic [3:0] enable_previous;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
@@ -2062,6 +2175,11 @@ module ure_engine_recovery #(
   end
 
   assign fault_taken = (fault_word & fault_waiting) | (port_fault & ~fault_waiting & ~fault_rising);
+
+  // A fault that gets no fault word is taken from its level. The partition makes
+  // the word only for a rise while the port was enabled in that cycle and the
+  // one before, and drops it if the port is disabled before the word leaves.
+  assign fault_wordless = (fault_rising & ~(port_enable & enable_previous)) | (fault_waiting & ~port_enable);
 
   // a leg that becomes inactive is closed as after a fault
   logic [3:0] port_taken;
@@ -2076,7 +2194,13 @@ module ure_engine_recovery #(
   assign scrub_finished = task_commit && (task2.kind == TASK_SCRUB);
   assign scrub_done_next = scrub_done + 9'(scrub_finished);
   assign scrub_in_flight = scrub_issue - scrub_done;
-  assign pass_age = age_left != 10'd0;
+  // an ageing round begins at the walker's origin, so that every round visits the entries in the
+  // same order, and only once the guard, loaded with AGE_TICK at the last visit of the round
+  // before, is below 512. With at most one visit a cycle, each entry's ageing visits are then
+  // more than AGE_TICK cycles apart
+  assign age_ready = age_wait[23:9] == 15'd0;
+  assign age_begin = age_request && age_ready && (age_left == 10'd0) && (scrub_done == 9'd0);
+  assign pass_age = (age_left != 10'd0) || age_begin;
   assign pass_left_next = pass_left - 10'(scrub_finished);
 
   // a request for a leg that the pair's round is closing already is absorbed, since a second
@@ -2111,10 +2235,12 @@ module ure_engine_recovery #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fault_previous <= '0;
+      enable_previous <= '0;
       fault_waiting <= '0;
       port_taken <= '0;
       fault_events_pending <= '0;
       age_request <= 1'b0;
+      age_wait <= '0;
       close_request <= '0;
       pass_active <= 1'b0;
       pass_left <= '0;
@@ -2128,7 +2254,8 @@ module ure_engine_recovery #(
       clear_issued <= 1'b0;
     end else begin
       fault_previous <= port_fault;
-      fault_waiting <= fault_rising | (fault_waiting & ~fault_word);
+      enable_previous <= port_enable;
+      fault_waiting <= (fault_rising | (fault_waiting & ~fault_word)) & ~fault_wordless;
       port_taken <= port_taken_now;
       fault_events_pending <= (fault_events_pending | fault_rising) & ~(fault_events_pending & -fault_events_pending);
 
@@ -2146,14 +2273,24 @@ module ure_engine_recovery #(
         pass_active <= 1'b0;
       end
 
-      if (!pass_active && age_request) begin
+      // an idle walker away from its origin walks there without ageing
+      if (!pass_active && age_request && age_ready) begin
         pass_active <= 1'b1;
         pass_left <= 10'd512;
-        age_left <= 10'd512;
+      end
+      if (age_begin) begin
+        pass_active <= 1'b1;
+        pass_left <= 10'd512 - 10'(scrub_finished);
+        age_left <= 10'd512 - 10'(scrub_finished);
         age_request <= 1'b0;
       end
       if (age_tick) begin
         age_request <= 1'b1;
+      end
+      if ((scrub_finished && (age_left == 10'd1)) || age_tick_restart) begin
+        age_wait <= cfg_age_tick;
+      end else if (!age_ready) begin
+        age_wait <= age_wait - 24'd1;
       end
 
       // each pair's parity flips only with a closing request of its own; requests of both legs
@@ -2182,7 +2319,7 @@ module ure_engine_recovery #(
         end
       end
       for (int port = 0; port < 4; port++) begin
-        if (fault_word[port] || (port_taken[port] && !port_taken_now[port])) begin
+        if (fault_word[port] || fault_wordless[port] || (port_taken[port] && !port_taken_now[port])) begin
           close_request[port / 2][port % 2] <= 1'b1;
         end
       end

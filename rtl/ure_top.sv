@@ -82,11 +82,14 @@ module ure_top (
   logic [3:0]   cfg_age_limit;
   logic [3:0]   cfg_recovery_timeout;
   logic [191:0] cfg_window_base;
+  logic [23:0]  cfg_age_tick;
   logic         age_tick;
+  logic         age_tick_restart;
 
-  // port faults, registered with the partition boundary below
+  // port faults and enables, registered with the partition boundary below
   logic [15:0] port_fault;
   logic [15:0] fault_rise;
+  logic [15:0] port_enable;
 
   // partitions, with a register on the top side of every signal
   logic [3:0]   part_frag_valid;
@@ -233,6 +236,7 @@ module ure_top (
     logic       busy;
     logic [3:0] fault;
     logic [3:0] rise;
+    logic [3:0] enable;
     logic [3:0] hec_corrected;
     logic [3:0] hec_uncorrectable;
     logic [3:0] window_miss;
@@ -250,6 +254,7 @@ module ure_top (
         busy <= 1'b1;
         fault <= 4'd0;
         rise <= 4'd0;
+        enable <= 4'd0;
         hec_corrected <= 4'd0;
         hec_uncorrectable <= 4'd0;
         window_miss <= 4'd0;
@@ -262,6 +267,7 @@ module ure_top (
         busy <= part_sweep_busy[p];
         fault <= fault_now;
         rise <= fault_now & ~fault;
+        enable <= cfg_port_enable[4*p +: 4];
         hec_corrected <= part_hec_corrected[4*p +: 4];
         hec_uncorrectable <= part_hec_uncorrectable[4*p +: 4];
         window_miss <= part_window_miss[4*p +: 4];
@@ -276,6 +282,7 @@ module ure_top (
     assign sweep_busy[p] = busy;
     assign port_fault[4*p +: 4] = fault;
     assign fault_rise[4*p +: 4] = rise;
+    assign port_enable[4*p +: 4] = enable;
     assign event_hec_corrected[4*p +: 4] = hec_corrected;
     assign event_hec_uncorrectable[4*p +: 4] = hec_uncorrectable;
     assign event_window_miss[4*p +: 4] = window_miss;
@@ -344,11 +351,14 @@ module ure_top (
     .cfg_untagged_pass        (cfg_untagged_pass[1:0]),
     .cfg_untagged_leg         (cfg_untagged_leg[1:0]),
     .age_tick                 (age_tick),
+    .age_tick_restart         (age_tick_restart),
+    .cfg_age_tick             (cfg_age_tick),
     .cfg_age_limit            (cfg_age_limit),
     .cfg_recovery_timeout     (cfg_recovery_timeout),
     .active_leg               (active_leg_value[1:0]),
     .active_leg_write         (active_leg_write[1:0]),
     .port_fault               (port_fault[3:0]),
+    .port_enable              (port_enable[3:0]),
     .clear_valid              (clear_valid[0]),
     .clear_pair               (clear_pair[0]),
     .clear_index              (clear_index[7:0]),
@@ -397,11 +407,14 @@ module ure_top (
     .cfg_untagged_pass        (cfg_untagged_pass[3:2]),
     .cfg_untagged_leg         (cfg_untagged_leg[3:2]),
     .age_tick                 (age_tick),
+    .age_tick_restart         (age_tick_restart),
+    .cfg_age_tick             (cfg_age_tick),
     .cfg_age_limit            (cfg_age_limit),
     .cfg_recovery_timeout     (cfg_recovery_timeout),
     .active_leg               (active_leg_value[3:2]),
     .active_leg_write         (active_leg_write[3:2]),
     .port_fault               (port_fault[7:4]),
+    .port_enable              (port_enable[7:4]),
     .clear_valid              (clear_valid[1]),
     .clear_pair               (clear_pair[1]),
     .clear_index              (clear_index[15:8]),
@@ -450,11 +463,14 @@ module ure_top (
     .cfg_untagged_pass        (cfg_untagged_pass[5:4]),
     .cfg_untagged_leg         (cfg_untagged_leg[5:4]),
     .age_tick                 (age_tick),
+    .age_tick_restart         (age_tick_restart),
+    .cfg_age_tick             (cfg_age_tick),
     .cfg_age_limit            (cfg_age_limit),
     .cfg_recovery_timeout     (cfg_recovery_timeout),
     .active_leg               (active_leg_value[5:4]),
     .active_leg_write         (active_leg_write[5:4]),
     .port_fault               (port_fault[11:8]),
+    .port_enable              (port_enable[11:8]),
     .clear_valid              (clear_valid[2]),
     .clear_pair               (clear_pair[2]),
     .clear_index              (clear_index[23:16]),
@@ -503,11 +519,14 @@ module ure_top (
     .cfg_untagged_pass        (cfg_untagged_pass[7:6]),
     .cfg_untagged_leg         (cfg_untagged_leg[7:6]),
     .age_tick                 (age_tick),
+    .age_tick_restart         (age_tick_restart),
+    .cfg_age_tick             (cfg_age_tick),
     .cfg_age_limit            (cfg_age_limit),
     .cfg_recovery_timeout     (cfg_recovery_timeout),
     .active_leg               (active_leg_value[7:6]),
     .active_leg_write         (active_leg_write[7:6]),
     .port_fault               (port_fault[15:12]),
+    .port_enable              (port_enable[15:12]),
     .clear_valid              (clear_valid[3]),
     .clear_pair               (clear_pair[3]),
     .clear_index              (clear_index[31:24]),
@@ -740,7 +759,9 @@ module ure_top (
     .age_limit                (cfg_age_limit),
     .recovery_timeout         (cfg_recovery_timeout),
     .window_base              (cfg_window_base),
+    .age_tick_cycles          (cfg_age_tick),
     .age_tick                 (age_tick),
+    .tick_restart             (age_tick_restart),
     .active_leg_write         (active_leg_write),
     .active_leg_value         (active_leg_value),
     .clear_valid              (clear_valid),

@@ -70,11 +70,13 @@ module ure_top_ahb (
   // A transfer seen while rst_n is low waits two edges, the release time of
   // the reset synchronizer, and the state machine then carries it out. If
   // rst_n is still low, the transfer came in the reset itself and ends with
-  // OKAY and no effect.
+  // ERROR and no effect.
   logic [1:0] held;
+  logic       refused;
 
   always_ff @(posedge clk) begin
     held <= {held[0], transfer} & {2{!rst_n}};
+    refused <= held[1] && !rst_n;
   end
 
   // state machine
@@ -137,7 +139,9 @@ module ure_top_ahb (
     end
   end
 
-  assign ahb_hresp = (state == ERROR_FIRST) || (state == ERROR_LAST);
+  // rst_n itself decides the first ERROR cycle, since a release at the edge
+  // that starts it has the transfer carried out instead
+  assign ahb_hresp = (state == ERROR_FIRST) || (state == ERROR_LAST) || (held[1] && !rst_n) || refused;
 
   // Holding registers are not reset, so that a request that the line domain
   // has already seen keeps its address and data. A reset drops the request at

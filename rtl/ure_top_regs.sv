@@ -26,7 +26,9 @@ module ure_top_regs (
   output logic [3:0]   age_limit,
   output logic [3:0]   recovery_timeout,
   output logic [191:0] window_base,
+  output logic [23:0]  age_tick_cycles,
   output logic         age_tick,
+  output logic         tick_restart,
 
   // automatic Type-B switches, per pair
   input  logic [7:0]   active_leg_write,
@@ -74,7 +76,6 @@ module ure_top_regs (
   localparam logic [9:0] ADDRESS_IRQ_STATUS    = 10'h020;
   localparam logic [9:0] ADDRESS_IRQ_ENABLE    = 10'h021;
 
-  logic [23:0] age_tick_cycles;
   logic [4:0]  irq_status;
   logic [4:0]  irq_enable;
 
@@ -293,7 +294,6 @@ module ure_top_regs (
   // a write of AGE_TICK restarts it in the next cycle through the same reload,
   // so that a shorter tick need not wait out the count of the old one
   logic [23:0] tick_count;
-  logic        tick_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

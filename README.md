@@ -161,9 +161,10 @@ Open (misses of checks are rows of `tb/pending`):
   cut ring that fills while all eight waiting cuts lack a history line, a next
   frame decided while an owed abort's report is still in the ring, the three
   history lines of a pair under fragment starts closer than 4 cycles, and a
-  fault after a GEM header on a port disabled in mid-fragment. A fault between
-  two fragments of a frame still drops the stream's next copy where it comes
-  ahead of the closing pass's walker (specification, Limits).
+  fault after a GEM header on a port disabled in mid-fragment. A fault still
+  drops a stream's next copy where a fragment before the port's last one left
+  the stream's frame open and the copy comes ahead of the closing pass's walker
+  (specification, Limits).
 - Thin margins: the skew of `clk_line` over both levels is 0.646 ns against
   0.7 ns, the least hold slack from the top into a partition is +0.109 ns
   against the planned 0.1 ns, and the least flat hold slack is +0.061 ns,
