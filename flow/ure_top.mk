@@ -99,6 +99,11 @@ export BLOCK_ANTENNA_MASTERS = ure_partition
 export ANTENNA_RATIO_MARGIN = 10
 export ROUTE_SETUP_MISS = 0.15
 export ECO_ROUNDS = 3
+# The routed repair's own extraction read the worst path, from a packer's
+# queue head into the east data register, at +0.25 ns where the final
+# extraction gives -0.07 ns (a 440 um wire on a weak gate), so the repair on
+# routed wires keeps 0.45 ns in hand, as in the partition.
+export ROUTED_SETUP_MARGIN = 0.45
 # Two rounds of repair on the global routes, then a repair of slew after the
 # last full route, which can move a weak gate onto a detour round an SRAM.
 export GRT_REPAIR_ROUNDS = 2
