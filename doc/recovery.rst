@@ -931,7 +931,11 @@ model, a cut report that arrives after its frame has ended, and more than one
 stream in the message model. The pipeline model checks where a task's update
 lands, not what it does to the entry, and its tasks cancel only for want of a free
 line. A cancelled task issues again in the lane's order, where the engine sends a
-cut to the back of its queue, and owed aborts are not modelled. The Murphi
+cut to the back of its queue, and owed aborts are not modelled. Nor are the
+take-over from a source whose port has LOS or LOF ahead of its fault word, the
+close of a source that has run past the delivered count, each port's record of
+the frame that its last fragment left open, or a fault taken from its level on
+a disabled port. The Murphi
 clean-leg property (``CHECK_CLEAN_LEG``) is off, because it fails (`Limits`_).
 
 Decisions that the models forced
