@@ -84,3 +84,5 @@ top_3d832e2,ure_top,3d832e2 (overload mends),final,0.02,0.00,0.11,0,0,2258242,65
 top_8b75425,ure_top,8b75425 (release 1.2),final,0.11,0.00,0.07,0,0,2243388,65.6,release_1.2.rst
 top_8b75425_margin,ure_top,8b75425 with a setup margin of 0.1 ns (build only),final,0.11,0.00,0.10,1,0,2250847,65.8,release_1.2.rst
 top_8b75425_spend,ure_top,8b75425 with a setup margin of 0.1 ns and setup repair giving slack back as area (build only),final,0.12,0.00,0.06,0,0,2236324,65.4,release_1.2.rst
+top_6d79d98,ure_top,6d79d98 (release 1.3 RTL; repair on routed wires with 0.2 ns in hand),final,-0.07,-0.07,0.11,0,0,2298217,not run,release_1.3.rst
+top_1e6600a,ure_top,6d79d98 (release 1.3; repair on routed wires with 0.45 ns in hand; flow of commit 0eb8a0f),final,0.19,0.00,0.11,0,0,2299268,67.2,release_1.3.rst

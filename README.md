@@ -17,79 +17,76 @@ partitions in a column on the west edge, drawn by their abstracts, the top's
 logic east of them and its twelve SRAMs against the east edge.
 `doc/images/ure_top_placement.png` shows its placement with the wires hidden,
 and `doc/images/ure_partition*.png` the partition. All four come from
-`make pictures` on the layouts of release 1.2.
+`make pictures` on the layouts of release 1.3.
 
-**The partition is signed off and the top is not.** Release 1.2 is recorded in
-`runs/release_1.2.rst`. Its RTL is that of commit 8b75425. The partition's
-layout is that of commit 2c8efdf, since its RTL and flow have not changed
-since, and the top was laid out on commit 8b75425. The figures come from the
-sign-off command's run of each level and the project's checks in the working
-checkout at commit 089e1d7, whose build held both layouts (stages are keyed on
-their inputs' content). The partition gives SIGNOFF PASS (30 passed). The top gives
-no single verdict: its full run was killed for want of memory after 13 checks, and the rest ran in parts with `--only`. Every check passed but size (96,480 cells, listed), goals (die area, listed) and record (its row holds release 1.1's figures, listed); DRC and LVS are clean. The top is not signed off: its die-area goal, its cell count and its
-record figures are listed misses, and so is its utilization at the final layout
-in the project's layout check.
-The top's logic does not fit the specification's 7 mm² die at
-62%: it synthesizes to about 1.71 mm² of cells against the 0.40 mm² that such a
-die holds, and the best of three reorganizations estimated would still need
-about 8.94 mm² (specification, Budget for the 7 mm² die). The die is therefore
-the outline that gave the top of release 1.1 62% at 1.4:1, 3658.56 x 2608.20 um
-(9.542 mm², 1.403:1). The misses that stand are rows of `tb/pending`, the
-project's one pending list. Releases 1.0 and 1.1 are recorded in
-`runs/release_1.0.rst` and `runs/release_1.1.rst`. The RTL freeze is declared
-in the specification (Floorplan, Outline at RTL freeze), and each later RTL
-change names its reason in its commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit 03d155a in about 47 minutes.
+**The partition is signed off and the top is not.** Release 1.3 is recorded in
+`runs/release_1.3.rst`. Its RTL is that of commit 6d79d98, and both levels
+were laid out from the files of commit 1e6600a (the partition's RTL and flow
+have not changed since release 1.2, and its sign-off figures are the same). Each level had one
+complete run of the sign-off command on that build. The partition gives
+SIGNOFF PASS (30 passed). The top gives SIGNOFF OPEN: 28 checks pass, DRC and
+LVS among them, and size (98,266 cells against 90,000) and goals (die area)
+are open, both listed misses. Its utilization at the final layout (67.2%) is
+a listed miss of the project's layout check. The top's logic does not fit the
+specification's 7 mm² die at 62%: it synthesizes to about 1.75 mm² of cells
+against the 0.40 mm² that such a die holds, and the best of three
+reorganizations estimated would still need about 8.94 mm² (specification,
+Budget for the 7 mm² die). The die is therefore the outline that gave the top
+of release 1.1 62% at 1.4:1, 3658.56 x 2608.20 um (9.542 mm², 1.403:1). The
+misses that stand are rows of `tb/pending`, the project's one pending list.
+Releases 1.0 to 1.2 are recorded in `runs/release_1.0.rst` to
+`runs/release_1.2.rst`. The RTL freeze is declared in the specification
+(Floorplan, Outline at RTL freeze), and each later RTL change names its reason
+in its commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit
+1e6600a in 52 minutes.
 
-Release 1.2 repairs function faults of both levels that verification of
-release 1.1's RTL found: a GEM frame cut after its header, the window move, the
-AHB slave at a fabric reset, a fault just after a frame's end, cut deciding
-words, R-TAG jumps, the recovery timeout and the age limit, legs made inactive
-by a register write, held heads, short untagged frames, cuts and heads under
-overload, and the Type-B switch count. It also takes in the frame order at a
-source move, which release 1.1 had as a functional ECO patch. Each fault has a
-directed bench run that fails on release 1.1's RTL and passes on release 1.2's
-(testbench notes, Results of the directed runs). The ECO scripts of release
-1.1 (`eco/`, `flow/eco.mk`, `signoff/ure_top_eco.toml`) are no longer built or
-run in CI. They run at commit 1c2e31c, where `doc/eco.rst` and
-`runs/eco_framing.rst` describe them.
+Release 1.3 repairs seven function faults of the top that verification of
+release 1.2's RTL found: a source fault beside a joined Type-C copy that runs
+nearly in step, a LOS or LOF that began while its port was disabled, a fault
+between two fragments of a frame, a restarted ONU with fragmented frames, an
+aborted R-TAG jump, an AHB transfer in a fabric reset, and the age limit
+under closing rounds. Each has a directed bench run that fails on release
+1.2's RTL and passes on release 1.3's (testbench notes, Results of the
+directed runs). Release 1.2 repaired the faults found on release 1.1's RTL and
+took in the frame order at a source move, which release 1.1 had as a
+functional ECO patch. The ECO scripts of release 1.1 (`eco/`, `flow/eco.mk`,
+`signoff/ure_top_eco.toml`) are no longer built or run in CI. They run at
+commit 1c2e31c, where `doc/eco.rst` and `runs/eco_framing.rst` describe them.
 
 ## Targets and results
 
-Figures come from release 1.2 (`runs/release_1.2.rst`): the sign-off command's
-runs of each level and the project's own checks in the working checkout at
-commit 089e1d7, on the top's layout of commit 8b75425 and the partition's of
-commit 2c8efdf, with the top's bench, coverage and mutant figures from a run on
-the bench of commit 03d155a. The commits after 089e1d7 change the bench, the
-documents, the records and the pictures, and no file that the layout reads.
+Figures come from release 1.3 (`runs/release_1.3.rst`): the sign-off command's
+run of each level on the build of commit 1e6600a, and the project's own checks
+on the same build at commit ba4baa6, which changed only documents and pictures.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.272 ns, top +0.215 ns (sign-off); flat +0.070 ns | sign-off runs, flat timing | met |
-| Hold, fast corner | slack >= 0 | partition +0.089 ns, top +0.061 ns (shift path) (sign-off); flat +0.061 ns | sign-off runs, flat timing | met |
-| Hold margin, top outputs | 0.1 ns (plan) | +0.341 ns (flat, fast corner) | flat timing | met |
-| Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.314 ns and +0.109 ns (flat, fast corner) | flat timing | met, thin |
+| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.272 ns, top +0.247 ns (sign-off); flat +0.239 ns | sign-off runs, flat timing | met |
+| Hold, fast corner | slack >= 0 | partition +0.089 ns, top +0.106 ns (sign-off); flat +0.089 ns (shift path in a partition) | sign-off runs, flat timing | met |
+| Hold margin, top outputs | 0.1 ns (plan) | +0.300 ns (flat, fast corner) | flat timing | met |
+| Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.300 ns and +0.139 ns (flat, fast corner) | flat timing | met |
 | Line throughput | 16 bytes per cycle | 16 bytes per cycle, 4 per partition, also at the offset D | top bench, workload | met |
 | Latency, uncontended | at most 44 cycles | 42 cycles | top bench, latency | met |
-| Bench, every run | pass | top 12 of 12 (37.1 s), partition 10 of 10; workload with seeds 2 to 8, `source_move` and all 20 directed top runs and the partition's header_cut pass | sign-off runs; bench runs check | met |
-| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 97.1% and 93.9% | sign-off runs | met |
-| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 26 and 15 | sign-off runs | met |
-| Insertion delay | at most 5.1 ns | 2.433 ns (flat, slow corner) | flat timing | met |
-| Skew over both levels | at most 0.7 ns | 0.646 ns (flat, slow corner) | flat timing | met, thin |
-| Clock transition | at most 0.25 ns (constraints) | 0.208 ns (flat, slow corner) | flat timing, sign-off | met |
-| SRAM clock lead | 0.25 to 0.45 ns (plan) | top 0.334 to 0.421 ns, partitions 0.346 to 0.357 ns | `doc/clock_figures.rst` (flat timing) | met |
-| Hold-buffer area | under 2% | partition 1.01%, top 0.52% | layout check | met |
+| Bench, every run | pass | top 12 of 12 (35.9 s), partition 10 of 10; workload with seeds 2 to 8, `source_move` and all 27 directed top runs and the partition's header_cut pass | sign-off runs; bench runs check | met |
+| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 96.6% and 92.8% | sign-off runs | met |
+| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 27 and 15 | sign-off runs | met |
+| Insertion delay | at most 5.1 ns | 2.434 ns (flat, slow corner) | flat timing | met |
+| Skew over both levels | at most 0.7 ns | 0.568 ns (flat, slow corner) | flat timing | met |
+| Clock transition | at most 0.25 ns (constraints) | 0.232 ns (flat, slow corner) | flat timing, sign-off | met, thin |
+| SRAM clock lead | 0.25 to 0.45 ns (plan) | top 0.259 to 0.373 ns, partitions 0.346 to 0.357 ns | `doc/clock_figures.rst` (flat timing) | met |
+| Hold-buffer area | under 2% | partition 1.01%, top 0.95% | layout check | met |
 | Die area | within 7 mm² | 9.542 mm² (3658.56 x 2608.20 um) | layout check, top sign-off | missed, listed |
 | Aspect | near 1.4:1 | 1.403:1 | layout check | met |
-| Utilization | 62% per level | partition 64.0%, top 65.6% at the final layout (62.7% at the floorplan) | layout check, floorplan check | top missed, listed |
-| Top cells | at most 90,000 | 96,480, buffers and ties aside | top sign-off (size) | missed, listed |
+| Utilization | 62% per level | partition 64.0%, top 67.2% at the final layout (64.2% at the floorplan) | layout check, floorplan check | top missed, listed |
+| Top cells | at most 90,000 | 98,266, buffers and ties aside | top sign-off (size) | missed, listed |
 | Channels between partitions | at most 30 um | 25 um | layout check | met |
-| Global-route overflow | none | none at either level | flows of commits 2c8efdf and 8b75425 | met |
+| Global-route overflow | none | none at either level | flows of commit 1e6600a | met |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | project check | met |
 | DRC, LVS, routing | clean | 0 router violations at both levels; DRC, LVS, routing and antennas pass at both levels | sign-off runs | met |
-| Static IR drop | 1.0% partition, 1.9% top | partition 0.084%, top 0.20% | sign-off runs | met |
-| Power, workload | reported | partition 46.96 mW, top 334.1 mW with the four partitions (typical corner) | sign-off runs | reported |
+| Static IR drop | 1.0% partition, 1.9% top | partition 0.084%, top 0.084% | sign-off runs | met |
+| Power, workload | reported | partition 46.96 mW, top 337.0 mW with the four partitions (typical corner) | sign-off runs | reported |
 | Equivalence | last netlist equal to RTL | both levels (sign-off's equiv and rtl, and the project's check) | sign-off runs, project checks | met |
-| Scan shift | every chain | 4 chains in the partition, 24 in the top (longest 2,747 flops), no mismatch | project checks | met |
+| Scan shift | every chain | 4 chains in the partition, 24 in the top (longest 2,814 flops), no mismatch | project checks | met |
 | Reset | no unknown control output | RTL and netlists | project checks | met |
 
 ## Closed and open
@@ -104,8 +101,9 @@ Closed:
   valid/ready handshake with words held behind it, a frame that a leg starts
   after a fault of both legs is delivered (the engine's two-leg closing round),
   a stream's frames stay in order when a cut moves a frame's source to the
-  other leg, and the faults that release 1.2 repairs are mended, the cases
-  under overload among them (`runs/release_1.2.rst`).
+  other leg, and the faults that releases 1.2 and 1.3 repair are mended, the
+  cases under overload among them (`runs/release_1.2.rst`,
+  `runs/release_1.3.rst`), as far as the open items below say.
 - The self-checking top-level bench of twelve runs within sign-off's 40 s, with
   the workload at the specification's offset D, and the partition's own bench
   of ten runs, which is the partition's sign-off bench. The top bench's workload
@@ -116,8 +114,11 @@ Closed:
   with the kit's via resistances and each corner's capacitance, and global
   routes without overflow. `make signoff` from a clean checkout reproduces both
   levels' layouts and verdicts.
-- The partition, signed off in release 1.2 (SIGNOFF PASS, 30 passed), and in its
-  release run after a record run on the same layout (SIGNOFF PASS).
+- The partition, signed off in release 1.3 (SIGNOFF PASS, 30 passed), with
+  the figures of release 1.2, whose record and release runs also gave SIGNOFF
+  PASS.
+- The top's sign-off record (`runs/signoff.csv`), written by its complete
+  release 1.3 run.
 - The outline at 1.4:1, with both levels at 62% within 3 points at the
   floorplan (the top's final layout is open, below), chosen from two
   candidates placed and globally routed (`runs/outline_study.rst`), with
@@ -137,7 +138,7 @@ Closed:
 Open (misses of checks are rows of `tb/pending`):
 
 - Die area, the top's open sign-off goal and a miss of the layout and
-  floorplan checks: 9.542 mm² against 7 mm². The top synthesizes to 1.712 mm²
+  floorplan checks: 9.542 mm² against 7 mm². The top synthesizes to 1.750 mm²
   of cells against the 0.40 mm² that a 7 mm² die holds at 62%.
   Three reorganized tops were written, estimated unit by unit and reviewed,
   and none was built: `doc/top_architecture.rst` (about 1.39 mm²),
@@ -145,40 +146,41 @@ Open (misses of checks are rows of `tb/pending`):
   `doc/top_shared_engine.rst` (about 1.38 mm², more with its review's fixes).
   In each, the four engines alone take more than the budget, since every word
   of both legs passes an engine's update stage in its cycle.
-- The top's synthesized cell count, 96,480 against sign-off's 90,000 (buffers
-  and ties aside). The overload mends add about 350 registers with their
-  compares and lists, and synthesis, timing driven with a few picoseconds to
-  spare on the engines' update paths, maps the top for delay. Two shorter
-  select paths took about 2,950 cells off, and synthesis at a clock of 6.9 or
-  7.4 ns still gave about 94,700 and 94,000.
-- The top's utilization at the final layout, 65.6% against 62% within 3 points
+- The top's synthesized cell count, 98,266 against sign-off's 90,000 (buffers
+  and ties aside). The mends of releases 1.2 and 1.3 add about 820 registers
+  with their compares and lists, and synthesis, timing driven with a few
+  picoseconds to spare on the engines' update paths, maps the top for delay.
+  On release 1.2's RTL, synthesis at a clock of 6.9 or 7.4 ns still gave
+  about 94,700 and 94,000.
+- The top's utilization at the final layout, 67.2% against 62% within 3 points
   (layout check): the outline was fixed at RTL freeze for release 1.1's logic,
-  and the mends of release 1.2 add 0.035 mm² of synthesized cells. Layouts with
-  a smaller setup margin, and with setup repair giving slack back as area, came
-  to 65.8% and 65.4%.
-- What the overload mends leave unproven (specification, Cases left open): two
-  more cuts of a pair in the cycles before a cut reaches the engine's queue, a
-  cut ring that fills while all eight waiting cuts lack a history line, a next
+  the mends of release 1.2 brought it to 65.6%, and release 1.3 adds its
+  registers and keeps 0.45 ns of setup in hand in the repair on routed wires.
+- What the mends leave (specification, Limits and Cases left open): a fault
+  still drops a stream's next copy where a fragment before the port's last
+  one left the stream's frame open and the copy comes ahead of the closing
+  pass's walker; a second R-TAG jump that opens in a pair while the first
+  holds the pair's register marks R-15 to R-1 if it ends with abort; the
+  take-over ahead of a source's fault word needs the LOS or LOF level, so a
+  source cut by an overflow fault or a short level with the other copy less
+  than a word behind ends the frame with an abort; a port's record of its
+  left-open frame outlives a frame that the scrub ended. Unproven: two more
+  cuts of a pair in the cycles before a cut reaches the engine's queue, a cut
+  ring that fills while all eight waiting cuts lack a history line, a next
   frame decided while an owed abort's report is still in the ring, the three
   history lines of a pair under fragment starts closer than 4 cycles, and a
-  fault after a GEM header on a port disabled in mid-fragment. A fault still
-  drops a stream's next copy where a fragment before the port's last one left
-  the stream's frame open and the copy comes ahead of the closing pass's walker
-  (specification, Limits).
-- Thin margins: the skew of `clk_line` over both levels is 0.646 ns against
-  0.7 ns, the least hold slack from the top into a partition is +0.109 ns
-  against the planned 0.1 ns, and the least flat hold slack is +0.061 ns,
-  inside the top on a shift path, which the repair holds to 0.05 ns of
-  margin.
-- Mutants of the partition (28 and 17 of 30 and 20) meet the bars; its
-  survivors are not analysed for this release. Of the top's draw, mutants 0,
-  2 and 21 survive, equivalent at the ports or changing only a task's cycle
-  (testbench notes).
-- The top's sign-off record (`runs/signoff.csv`) still holds release 1.1's
-  figures, and its record check fails on three of them (timed endpoints, wire
-  length, excepted endpoints), listed. A record run and the release bars
-  (`signoff run --release`) were not run on the top, which cannot pass them
-  with open items.
+  fault after a GEM header on a port disabled in mid-fragment. The Murphi
+  models do not include release 1.3's rules for faults and were not run
+  again.
+- Thin margins: the clock transition of `clk_line` is 0.232 ns against 0.25 ns,
+  and the least flat hold slack is +0.089 ns, on a shift path inside a
+  partition.
+- Mutant survivors were not analysed for this release: the partition's (28
+  and 17 of 30 and 20 caught) and the top's 0, 1 and 21 of the full draw and
+  96, 97, 102, 105 and 108 of the control draw (27 and 15 caught). The bars are
+  met.
+- The release bars (`signoff run --release`) were not run on the top, which
+  cannot pass them with open items.
 
 ## Using the repository
 
@@ -220,7 +222,7 @@ Other targets:
 | `make model` | the Murphi models of the recovery protocol (outside CI) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make ci-runs` | the directed runs of both benches, each judged against `tb/pending` |
-| `make directed-runs-release` | the directed runs on the RTL of release 1.1 (commit be34331), as a record |
+| `make directed-runs-release` | the directed runs on the RTL of release 1.2 (commit 8b75425), or of another release with `RELEASE_COMMIT=`, as a record |
 
 Build results go to `build/`, which may be a link to a folder elsewhere. A stage
 is redone when the content of its inputs changes.
