@@ -18,7 +18,8 @@ on the same build at commit ba4baa6, which changed only documents and
 pictures. The layout flow ran at eight threads.
 
 The clean-clone CI run (``.ci/run`` with an empty ``HOME``) passed on commit
-1e6600a in 52 minutes (13:59 to 14:52).
+1e6600a in 52 minutes (13:59 to 14:52), and again on commit 838c7c9, which
+changed only documents, records and pictures, in 44 minutes (16:46 to 17:30).
 
 The faults
 ----------
@@ -119,9 +120,10 @@ partition's header_cut pass. The last column comes from the RTL of commit
 
 The twelve sign-off runs, the twenty directed runs of release 1.2,
 ``source_move`` and the workload with seeds 2 to 8 pass on the RTL of release
-1.3. The mends add about 470 registers to the top: 37 a engine for fault 1 and
-3, 4 a partition boundary and 4 an engine and one in the AHB slave for faults 2
-and 6, and 48 (with two clock gates) and 24 an engine for faults 5 and 7.
+1.3. The mends add about 470 registers to the top: 37 in each engine for
+faults 1 and 3, four in each partition boundary, four in each engine and one in
+the AHB slave for faults 2 and 6, and 48 (with two clock gates) and 24 in each
+engine for faults 5 and 7.
 
 What the mends leave
 --------------------

@@ -38,7 +38,7 @@ Releases 1.0 to 1.2 are recorded in `runs/release_1.0.rst` to
 `runs/release_1.2.rst`. The RTL freeze is declared in the specification
 (Floorplan, Outline at RTL freeze), and each later RTL change names its reason
 in its commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit
-1e6600a in 52 minutes.
+838c7c9 in 44 minutes.
 
 Release 1.3 repairs seven function faults of the top that verification of
 release 1.2's RTL found: a source fault beside a joined Type-C copy that runs
