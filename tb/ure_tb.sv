@@ -3811,6 +3811,328 @@ module ure_tb;
     expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED});
   endtask
 
+  // Type-C. Leg A of a pair carries seven whole frames of stream X and then the first GEM frame of X7 with one
+  // bit of its sequence's high byte flipped, a jump that stays open until the age limit. Stream Y of the pair
+  // then runs the case of jump_abort_marks: A never brings Y5, and Y7 is a jump with a bad FCS, while leg B
+  // brings Y0 to Y11 whole 55 to 70 cycles after A's Y0. B's Y5 must be delivered. The last round sends X
+  // after Y, so that Y's jump is the only one open.
+  localparam int SECOND_JUMP_ROUNDS = 3;
+  localparam int SECOND_JUMP_WHOLE = 7;
+
+  task automatic test_second_jump_abort();
+    int holes[$];
+    int hole_leg[$];
+    int hole_jump[$];
+    bit hole_behind[$];
+    int open_ids[$];
+    int open_ports[$];
+    int behind;
+    int delivered;
+    int control;
+    int control_delivered;
+    int tolerated;
+    int aborts;
+    int stream;
+    behind = 0;
+    control = 0;
+    env.cfg_age_tick = 24'd512;
+    env.cfg_age_limit = 12'hF0F;
+    standard_config(8'hFF);
+    counter_snapshot();
+
+    for (int round = 0; round < SECOND_JUMP_ROUNDS; round++) begin
+      bit x_first;
+      x_first = round < SECOND_JUMP_ROUNDS - 1;
+      env.align_ports(0, 15, 200);
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int leg_a;
+        int port_a;
+        int port_b;
+        int lag;
+        int x_bit;
+        int y_bit;
+        int x_seq;
+        int y_seq;
+        int jump;
+        int x_ids[$];
+        int y_ids[$];
+        gem_piece_t x_pieces[$];
+        gem_piece_t y_pieces[$];
+        gem_piece_t lossy[$];
+        gem_piece_t head;
+        lossy.delete();
+        k = round * 8 + pair;
+        leg_a = (pair + round) % 2;
+        port_a = 2 * pair + leg_a;
+        port_b = 2 * pair + 1 - leg_a;
+        lag = 55 + (5 * k) % 16;
+        x_bit = (k + 3) % 7;
+        y_bit = k % 7;
+
+        // stream X, whole frames and then the open jump
+        x_seq = env.rand_range(0, 65535) & ~(1 << (8 + x_bit));
+        env.make_frames(pair, 100 + round, SECOND_JUMP_WHOLE, 26, 1'b0, (x_seq - SECOND_JUMP_WHOLE) & 16'hFFFF, x_ids);
+        env.pieces_of(x_ids, 0, SECOND_JUMP_WHOLE - 1, x_pieces);
+        jump = env.new_frame(pair, 100 + round, 120, 1'b1, 1'b0, x_seq);
+        head = piece(jump, 0, 40, 1'b0);
+        head.corrupt_at = 16;
+        head.corrupt_mask = 8'(1 << x_bit);
+        x_pieces.push_back(head);
+        open_ids.push_back(jump);
+        open_ports.push_back(port_a);
+
+        // stream Y, with a hole on leg A and a jump with a bad FCS
+        y_seq = env.rand_range(0, 65535) & ~(1 << (8 + y_bit));
+        env.make_frames(pair, 110 + round, MARK_FRAMES, 26, 1'b0, (y_seq - MARK_JUMP) & 16'hFFFF, y_ids);
+        env.pieces_of(y_ids, 0, MARK_FRAMES - 1, y_pieces);
+        foreach (y_pieces[n]) begin
+          if (n == MARK_HOLE) continue;
+          lossy.push_back(y_pieces[n]);
+          if (n == MARK_JUMP) begin
+            lossy[lossy.size() - 1].corrupt_at = 16;
+            lossy[lossy.size() - 1].corrupt_mask = 8'(1 << y_bit);
+          end
+        end
+
+        if (x_first) begin
+          void'(env.push_burst(port_a, x_pieces));
+          env.align_ports(2 * pair, 2 * pair + 1, 100);
+        end
+        void'(env.push_burst(port_a, lossy));
+        env.push_idle(port_b, lag);
+        void'(env.push_burst(port_b, y_pieces));
+        if (!x_first) begin
+          env.align_ports(2 * pair, 2 * pair + 1, 100);
+          void'(env.push_burst(port_a, x_pieces));
+        end
+
+        env.frames[y_ids[MARK_HOLE]].unordered = 1'b1;
+        holes.push_back(y_ids[MARK_HOLE]);
+        hole_leg.push_back(1 - leg_a);
+        hole_jump.push_back(1 << (8 + y_bit));
+        hole_behind.push_back(x_first);
+        if (x_first) behind++;
+        else control++;
+      end
+
+      // every jump of X ends at the age limit before the next round
+      while (!env.queues_empty()) @(posedge clk_line);
+      wait_cycles(18 * int'(env.cfg_age_tick));
+    end
+    finish_traffic();
+
+    // X's jump ends once, with abort
+    foreach (open_ids[n]) begin
+      tb_frame f;
+      f = env.frames[open_ids[n]];
+      stream = port_stream(open_ports[n], f.index);
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      trial_check(aborts == 1, "open jump not ended by exactly one abort",
+                  $sformatf("frame %0d (pair %0d index %0d), a jump left open on stream %03h, ended %0d frames with abort, expected 1",
+                            f.id, f.pair, f.index, stream, aborts));
+    end
+
+    // B's Y5 as in jump_abort_marks, with the same allowance for losses the scoreboard lists
+    delivered = 0;
+    control_delivered = 0;
+    tolerated = env.open_frame_lost.size() + env.guard_lost.size();
+    foreach (holes[n]) begin
+      tb_frame f;
+      f = env.frames[holes[n]];
+      if (f.delivered == 1) begin
+        if (hole_behind[n]) delivered++;
+        else control_delivered++;
+      end
+      if (env.open_frame_lost.exists(f.id) || env.guard_lost.exists(f.id)) continue;
+      trial_check(f.delivered == 1, "hole below R lost after an aborted jump with another jump open in the pair",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), leg %0d's copy of a hole one below R decided after the other leg's jump of %0d ended with abort, was not delivered (%s)",
+                            f.id, f.pair, f.index, f.seq, hole_leg[n], hole_jump[n],
+                            hole_behind[n] ? "another jump open in the pair" : "no other jump open"));
+    end
+    $display("ure_tb: %0d of %0d holes delivered behind an aborted jump with another jump open in the pair; %0d of %0d delivered with no other jump open; %0d frames lost under an open frame",
+             delivered, behind, control_delivered, control, tolerated);
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, holes.size() * (MARK_FRAMES + SECOND_JUMP_WHOLE) - tolerated);
+    expect_delta(CNT_FRAMES_ABORTED, 2 * holes.size());
+    expect_delta(CNT_FCS_ERRORS, holes.size());
+    expect_delta(CNT_AGE_EXPIRED, open_ids.size());
+    expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS});
+  endtask
+
+  // Type-B pairs with leg 0 active and no switching. Leg 0 opens twelve 100-byte frames on consecutive
+  // indexes, each with a first GEM frame of 40 bytes in a burst of its own, and then carries whole frames of
+  // another stream, 4 idle cycles apart. The twelve frames end with abort at the age limit, or in the closing
+  // pass of a LOS sent between the two, while a whole frame flows on the same port.
+  localparam int BURST_OPEN_FRAMES = 12;
+
+  function automatic void abort_burst_traffic(int pair, int index_base, int flow_cycles, int fault_cycles,
+                                              ref int open_ids[$], ref int flow_ids[$]);
+    int port;
+    int start;
+    int seq;
+    port = 2 * pair;
+    for (int n = 0; n < BURST_OPEN_FRAMES; n++) begin
+      int id;
+      id = env.new_frame(pair, index_base + n, 100, 1'b1, 1'b0, env.rand_range(0, 65535));
+      void'(env.push_burst(port, '{piece(id, 0, 40, 1'b0)}));
+      env.push_idle(port, 5);
+      open_ids.push_back(id);
+    end
+    if (fault_cycles > 0) begin
+      env.push_fault(port, fault_cycles, 1'b0);
+      env.push_idle(port, 20);
+    end
+    start = env.port_queue[port].size();
+    seq = env.rand_range(0, 65535);
+    while (env.port_queue[port].size() - start < flow_cycles) begin
+      int id;
+      id = env.new_frame(pair, index_base + BURST_OPEN_FRAMES, env.rand_range(64, 200), 1'b1, 1'b0, seq);
+      seq = (seq + 1) & 16'hFFFF;
+      void'(env.push_burst(port, '{env.whole(id)}));
+      env.push_idle(port, 4);
+      flow_ids.push_back(id);
+    end
+  endfunction
+
+  function automatic string burst_ports(int last_pair);
+    if (last_pair == 0) return "port 0";
+    return "leg 0 of every pair";
+  endfunction
+
+  // one abort for each open frame, and the flowing frames delivered
+  task automatic judge_abort_burst(input string part, input int open_ids[$], input int flow_ids[$],
+                                   input int cut_base, input bit one_port);
+    int aborts;
+    int stream;
+    int lost;
+    int cut;
+    int cut_now;
+    bit flow_seen[int];
+    lost = 0;
+    cut = 0;
+    foreach (open_ids[n]) begin
+      tb_frame f;
+      f = env.frames[open_ids[n]];
+      stream = port_stream(2 * f.pair, f.index);
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      trial_check(aborts == 1, "open frame not ended by exactly one abort",
+                  $sformatf("frame %0d (pair %0d index %0d), left open on stream %03h, ended %0d frames with abort, expected 1 (%s)",
+                            f.id, f.pair, f.index, stream, aborts, part));
+    end
+    foreach (flow_ids[n]) begin
+      tb_frame f;
+      f = env.frames[flow_ids[n]];
+      stream = port_stream(2 * f.pair, f.index);
+      if (!flow_seen.exists(stream)) begin
+        flow_seen[stream] = 1'b1;
+        if (env.aborts_by_stream.exists(stream)) cut += env.aborts_by_stream[stream];
+      end
+      if (f.delivered != 1) lost++;
+    end
+    counter_delta(CNT_FIFO_FULL_ABORTS, cut_now);
+
+    // Eight pairs ask for up to four aborts a cycle, and an abort that a packer cannot keep is counted,
+    // so there the count is bounded by the open frames. One port's aborts and frames stay below one word
+    // a cycle and must count nothing.
+    if (one_port) begin
+      trial_check(cut_now == cut_base, "FIFO_FULL_ABORTS counted with one port's traffic",
+                  $sformatf("FIFO_FULL_ABORTS went up by %0d with traffic on port 0 alone (%s)", cut_now - cut_base, part));
+    end else begin
+      trial_check(cut_now - cut_base <= open_ids.size(), "FIFO_FULL_ABORTS above the open frames",
+                  $sformatf("FIFO_FULL_ABORTS went up by %0d with %0d frames left open (%s)", cut_now - cut_base,
+                            open_ids.size(), part));
+    end
+    $display("ure_tb: %s: %0d frames left open, %0d of %0d good frames lost, %0d ended with abort east, FIFO_FULL_ABORTS up by %0d",
+             part, open_ids.size(), lost, flow_ids.size(), cut, cut_now - cut_base);
+  endtask
+
+  localparam int AGE_BURST_ROUNDS = 6;
+  localparam int AGE_BURST_ONE_PORT = 4;
+
+  task automatic test_age_abort_burst();
+    int ticks[AGE_BURST_ROUNDS] = '{512, 640, 768, 576, 704, 544};
+    int all_open[$];
+    int all_flow[$];
+    int cut_base;
+    env.cfg_active_leg = 8'h00;
+    env.cfg_age_tick = 24'd512;
+    env.cfg_age_limit = 12'hF03;
+    standard_config(8'h00);
+    counter_snapshot();
+
+    for (int round = 0; round < AGE_BURST_ROUNDS; round++) begin
+      int open_ids[$];
+      int flow_ids[$];
+      int last_pair;
+      int tick;
+      tick = ticks[round];
+      env.cfg_age_tick = 24'(tick);
+      reg_write(REG_AGE_TICK, {8'd0, env.cfg_age_tick});
+      counter_delta(CNT_FIFO_FULL_ABORTS, cut_base);
+      env.align_ports(0, 15, env.rand_range(20, tick));
+
+      // pair 0 alone first, then leg 0 of every pair; six ticks of whole frames outlast the age limit
+      last_pair = round < AGE_BURST_ONE_PORT ? 0 : 7;
+      for (int pair = 0; pair <= last_pair; pair++) begin
+        abort_burst_traffic(pair, 16 * round, 6 * tick, 0, open_ids, flow_ids);
+      end
+      drain();
+      judge_abort_burst($sformatf("round %0d, tick %0d, %s", round, tick, burst_ports(last_pair)), open_ids, flow_ids,
+                        cut_base, last_pair == 0);
+      all_open = {all_open, open_ids};
+      all_flow = {all_flow, flow_ids};
+    end
+    finish_traffic();
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, all_flow.size());
+    expect_delta(CNT_FRAMES_ABORTED, all_open.size());
+    expect_delta(CNT_AGE_EXPIRED, all_open.size());
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FCS_ERRORS, CNT_DUPLICATES, CNT_ROGUE,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // The pass visits a pair's entries two cycles apart from where it joins the walker, so the open frames sit
+  // at index 64 and above to be reached after the whole frames have started.
+  localparam int CLOSING_BURST_ROUNDS = 6;
+  localparam int CLOSING_BURST_ONE_PORT = 4;
+
+  task automatic test_closing_abort_burst();
+    int all_open[$];
+    int all_flow[$];
+    int faults;
+    int cut_base;
+    faults = 0;
+    env.cfg_active_leg = 8'h00;
+    standard_config(8'h00);
+    counter_snapshot();
+
+    for (int round = 0; round < CLOSING_BURST_ROUNDS; round++) begin
+      int open_ids[$];
+      int flow_ids[$];
+      int last_pair;
+      counter_delta(CNT_FIFO_FULL_ABORTS, cut_base);
+      env.align_ports(0, 15, 100);
+      last_pair = round < CLOSING_BURST_ONE_PORT ? 0 : 7;
+      for (int pair = 0; pair <= last_pair; pair++) begin
+        abort_burst_traffic(pair, 64 + 16 * round, 1500, 3 + round % 3, open_ids, flow_ids);
+        faults++;
+      end
+      drain();
+      judge_abort_burst($sformatf("round %0d, %s", round, burst_ports(last_pair)), open_ids, flow_ids, cut_base,
+                        last_pair == 0);
+      all_open = {all_open, open_ids};
+      all_flow = {all_flow, flow_ids};
+    end
+    finish_traffic();
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, all_flow.size());
+    expect_delta(CNT_FRAMES_ABORTED, all_open.size());
+    expect_delta(CNT_LEG_FAULTS, faults);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_DUPLICATES, CNT_ROGUE,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
   // GEM frames cut after their header and before their first payload byte, on every pair in Type-B with the
   // active leg alone, which has no holds, so that nothing but the cut may hold back the stream's next frame
   localparam int CUT_AT_BURST_END = 0;
@@ -5530,6 +5852,8 @@ module ure_tb;
         run_started = 1'b1;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
+      "second_jump_abort", "age_abort_burst", "closing_abort_burst":
+        run_started = 1'b1;
       default: env.fail($sformatf("no test named %s", test_name));
     endcase
     if (run_started) wait (run_finished);
@@ -5584,6 +5908,9 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "typec_source_fault") begin test_typec_source_fault(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_between_fragments") begin test_fault_between_fragments(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "jump_abort_marks") begin test_jump_abort_marks(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "second_jump_abort") begin test_second_jump_abort(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "age_abort_burst") begin test_age_abort_burst(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "closing_abort_burst") begin test_closing_abort_burst(); run_finished = 1'b1; end end
 
   // watchdog, in line cycles
   initial begin
