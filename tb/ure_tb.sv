@@ -3531,6 +3531,402 @@ module ure_tb;
                             CNT_INGRESS_OVERFLOW});
   endtask
 
+  // Type-C, one stream per pair. Both legs bring a 124-byte frame whole, the leading leg 1 to 8 cycles
+  // ahead, and LOS or LOF of 1 to 20 cycles on the leading leg starts where it would present payload byte
+  // 8 to 116. Rounds 0 and 6 put the fault at payload byte 18, in the word that completes the leading
+  // copy's sequence. The frame must go on from the other copy, and the stream's next two frames, whole on
+  // both legs 40 cycles apart, must be delivered. The leading copy's part may end once with abort where the
+  // other copy then delivers the frame whole.
+  localparam int SHORT_FAULT_ROUNDS = 12;
+  localparam int SHORT_FAULT_LENGTH = 124;
+  localparam int SHORT_FAULT_SEQ_BYTE = 18;
+
+  // the east frames that carry a frame's identifier, under either leg's stream of its index
+  function automatic string frame_east(tb_frame f, output int aborts);
+    string text;
+    text = "";
+    aborts = 0;
+    for (int leg = 0; leg < 2; leg++) begin
+      int stream;
+      logic [7:0] bytes[$];
+      longint first;
+      stream = port_stream(2 * f.pair + leg, f.index);
+      if (!case_words.exists(stream)) continue;
+      first = -1;
+      foreach (case_words[stream][n]) begin
+        east_word_record word;
+        word = case_words[stream][n];
+        if (word.start) begin
+          bytes.delete();
+          first = word.cycle;
+        end
+        foreach (word.bytes[k]) bytes.push_back(word.bytes[k]);
+        if (!word.last) continue;
+        if (bytes.size() >= 12 && {bytes[8], bytes[9], bytes[10], bytes[11]} == 32'(f.id)) begin
+          text = {text, $sformatf("; %0d bytes under leg %0d's stream from cycle %0d to %0d", bytes.size(), leg, first, word.cycle)};
+          if (word.abort) begin
+            aborts++;
+            text = {text, " ending with abort"};
+          end
+        end
+      end
+    end
+    if (text == "") return "nothing east";
+    return text.substr(2, text.len() - 1);
+  endfunction
+
+  task automatic test_typec_short_fault();
+    int cases[$];
+    int case_port[$];
+    int case_byte[$];
+    int case_lag[$];
+    int case_cycles[$];
+    bit case_lof[$];
+    int next_ids[$];
+    int seq_start[8];
+    int lost_by_lag[9];
+    int lost_by_cycles[21];
+    int completed;
+    int seq_cases;
+    int seq_completed;
+    int next_delivered;
+    int aborted_first;
+    int aborts;
+    int value;
+    string outcome;
+    string lags;
+    string lengths;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF08;
+    standard_config(8'hFF);
+    counter_snapshot();
+    fork
+      watch_case_streams();
+    join_none
+
+    // a whole frame first, so that each history is valid
+    env.align_ports(0, 15, 20);
+    for (int pair = 0; pair < 8; pair++) begin
+      int ids[$];
+      case_watch[port_stream(2 * pair, 100 + pair)] = 1'b1;
+      case_watch[port_stream(2 * pair + 1, 100 + pair)] = 1'b1;
+      seq_start[pair] = env.rand_range(0, 65535);
+      env.make_frames(pair, 100 + pair, 1, SHORT_FAULT_LENGTH, 1'b0, seq_start[pair], ids);
+      void'(env.push_burst(2 * pair, '{env.whole(ids[0])}));
+      env.push_idle(2 * pair + 1, 4);
+      void'(env.push_burst(2 * pair + 1, '{env.whole(ids[0])}));
+    end
+
+    for (int round = 0; round < SHORT_FAULT_ROUNDS; round++) begin
+      env.align_ports(0, 15, 60);
+      for (int pair = 0; pair < 8; pair++) begin
+        int lead;
+        int other;
+        int lag;
+        int cycles;
+        int fault_byte;
+        bit lof;
+        int ids[$];
+        lead = 2 * pair + env.rand_range(0, 1);
+        other = lead ^ 1;
+        lag = 1 + (round + pair) % 8;
+        cycles = round == 0 ? 1 : env.rand_range(1, 20);
+        fault_byte = round % 6 == 0 ? SHORT_FAULT_SEQ_BYTE : env.rand_range(8, 116);
+        lof = env.rand_range(0, 1);
+        env.make_frames(pair, 100 + pair, 3, SHORT_FAULT_LENGTH, 1'b0, (seq_start[pair] + 1 + 3 * round) & 16'hFFFF, ids);
+
+        // the phase of the ingress words moves from pair to pair and round to round
+        env.push_idle(2 * pair, (pair + round) % 4);
+        env.push_idle(2 * pair + 1, (pair + round) % 4);
+
+        // the leading copy cut by the fault
+        env.push_idle(other, lag);
+        env.push_faulted_burst(lead, '{env.whole(ids[0])}, 5 + fault_byte, cycles, lof, 1'b0);
+        void'(env.push_burst(other, '{env.whole(ids[0])}));
+        cases.push_back(ids[0]);
+        case_port.push_back(lead);
+        case_byte.push_back(fault_byte);
+        case_lag.push_back(lag);
+        case_cycles.push_back(cycles);
+        case_lof.push_back(lof);
+
+        // the stream's next frames
+        env.align_ports(2 * pair, 2 * pair + 1, 40);
+        env.push_idle(other, lag);
+        void'(env.push_burst(lead, '{env.whole(ids[1])}));
+        void'(env.push_burst(other, '{env.whole(ids[1])}));
+        env.push_idle(lead, 40);
+        env.push_idle(other, 40);
+        void'(env.push_burst(lead, '{env.whole(ids[2])}));
+        void'(env.push_burst(other, '{env.whole(ids[2])}));
+        next_ids.push_back(ids[1]);
+        next_ids.push_back(ids[2]);
+      end
+    end
+    drain();
+    wait_cycles(10 * int'(env.cfg_age_tick));
+    finish_traffic();
+
+    // every faulted frame completed from the other copy
+    completed = 0;
+    aborted_first = 0;
+    seq_cases = 0;
+    seq_completed = 0;
+    foreach (lost_by_lag[n]) lost_by_lag[n] = 0;
+    foreach (lost_by_cycles[n]) lost_by_cycles[n] = 0;
+    foreach (cases[n]) begin
+      tb_frame f;
+      f = env.frames[cases[n]];
+      outcome = frame_east(f, aborts);
+      if (case_byte[n] == SHORT_FAULT_SEQ_BYTE) seq_cases++;
+      if (f.delivered == 1) begin
+        completed++;
+        if (case_byte[n] == SHORT_FAULT_SEQ_BYTE) seq_completed++;
+        if (aborts > 0) begin
+          aborted_first++;
+          $display("ure_tb: frame %0d, cut at payload byte %0d with the other copy %0d cycles behind, delivered after its leading copy ended with abort: %s",
+                   f.id, case_byte[n], case_lag[n], outcome);
+        end
+      end else begin
+        lost_by_lag[case_lag[n]]++;
+        lost_by_cycles[case_cycles[n]]++;
+      end
+      trial_check(f.delivered == 1, "frame cut by a short fault on its leading leg not completed from the other copy",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), cut by %s of %0d cycles on port %0d at payload byte %0d with the other copy %0d cycles behind, was not completed from the other copy: %s",
+                            f.id, f.pair, f.index, f.seq, case_lof[n] ? "LOF" : "LOS", case_cycles[n], case_port[n],
+                            case_byte[n], case_lag[n], outcome));
+      trial_check(aborts <= 1, "faulted frame ended with abort more than once",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d) ended with abort %0d times: %s",
+                            f.id, f.pair, f.index, f.seq, aborts, outcome));
+    end
+    next_delivered = 0;
+    foreach (next_ids[n]) begin
+      tb_frame f;
+      f = env.frames[next_ids[n]];
+      if (f.delivered == 1) next_delivered++;
+      trial_check(f.delivered == 1, "next frame after a short fault of the leading leg not delivered",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), whole on both legs after a short fault, was not delivered",
+                            f.id, f.pair, f.index, f.seq));
+    end
+    lags = "";
+    for (int lag = 1; lag <= 8; lag++) lags = {lags, $sformatf(" %0d", lost_by_lag[lag])};
+    lengths = "";
+    for (int cycles = 1; cycles <= 20; cycles++) lengths = {lengths, $sformatf(" %0d", lost_by_cycles[cycles])};
+    $display("ure_tb: %0d of %0d faulted frames completed (%0d after the leading copy ended with abort), %0d of %0d with the fault at payload byte %0d; %0d of %0d next frames delivered",
+             completed, cases.size(), aborted_first, seq_completed, seq_cases, SHORT_FAULT_SEQ_BYTE, next_delivered, next_ids.size());
+    $display("ure_tb: faulted frames lost at lags of 1 to 8 cycles:%s", lags);
+    $display("ure_tb: faulted frames lost with faults of 1 to 20 cycles:%s", lengths);
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, 8 + 3 * cases.size());
+    expect_delta(CNT_TRUNCATED, cases.size());
+    expect_delta(CNT_LEG_FAULTS, cases.size());
+    counter_delta(CNT_FRAMES_ABORTED, value);
+    env.check(value <= cases.size(), $sformatf("FRAMES_ABORTED went up by %0d, more than the %0d faulted frames", value, cases.size()));
+    expect_quiet_counters('{CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_ROGUE, CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Type-B with leg 0 active and no switching. On port 2p the first GEM frame (40 bytes) of a 120-byte
+  // frame of stream A ends its burst, 5 to 25 cycles later the same of stream B, and 5 to 25 cycles later
+  // LOS or LOF of 3 to 60 cycles. The rest of neither frame comes. 20 to 400 cycles after the fault the
+  // next frames of A and B come whole in one burst, in random order. Each open frame must end with one
+  // abort, and both next frames must be delivered.
+  localparam int EARLIER_CASES = 4;
+  localparam int EARLIER_SPACING = 1500;
+
+  task automatic test_fault_earlier_fragment();
+    int cut_ids[$];
+    int next_ids[$];
+    int next_delay[$];
+    bit next_first[$];
+    bit used[int];
+    int delivered[2];
+    int a_first;
+    string place;
+    env.cfg_active_leg = 8'h00;
+    env.cfg_age_tick = 24'd4096;
+    env.cfg_age_limit = 12'hF04;
+    standard_config(8'h00);
+    counter_snapshot();
+
+    for (int pair = 0; pair < 8; pair++) begin
+      int port;
+      port = 2 * pair;
+      env.push_idle(port, env.rand_range(0, 400));
+      for (int n = 0; n < EARLIER_CASES; n++) begin
+        int cut[2];
+        int next[2];
+        int delay;
+        bit order;
+
+        // streams A and B
+        for (int k = 0; k < 2; k++) begin
+          int index;
+          int seq;
+          bit vlan;
+          index = env.rand_range(0, 255);
+          while (used.exists(pair * 256 + index)) index = env.rand_range(0, 255);
+          used[pair * 256 + index] = 1'b1;
+          seq = env.rand_range(0, 65535);
+          vlan = env.rand_range(0, 1);
+          cut[k] = env.new_frame(pair, index, 120, 1'b1, vlan, seq);
+          next[k] = env.new_frame(pair, index, env.rand_range(64, 120), 1'b1, vlan, (seq + 1) & 16'hFFFF);
+        end
+
+        void'(env.push_burst(port, '{piece(cut[0], 0, 40, 1'b0)}));
+        env.push_idle(port, env.rand_range(5, 25));
+        void'(env.push_burst(port, '{piece(cut[1], 0, 40, 1'b0)}));
+        env.push_idle(port, env.rand_range(5, 25));
+        env.push_fault(port, env.rand_range(3, 60), env.rand_range(0, 1));
+        delay = env.rand_range(20, 400);
+        env.push_idle(port, delay);
+        order = env.rand_range(0, 1);
+        if (order) void'(env.push_burst(port, '{env.whole(next[1]), env.whole(next[0])}));
+        else void'(env.push_burst(port, '{env.whole(next[0]), env.whole(next[1])}));
+        env.push_idle(port, EARLIER_SPACING - delay);
+        for (int k = 0; k < 2; k++) begin
+          cut_ids.push_back(cut[k]);
+          next_ids.push_back(next[k]);
+          next_delay.push_back(delay);
+          next_first.push_back(order == k[0]);
+        end
+      end
+    end
+    finish_traffic();
+
+    // one abort for each open frame, and both next frames delivered
+    delivered = '{0, 0};
+    a_first = 0;
+    foreach (cut_ids[n]) begin
+      tb_frame f;
+      tb_frame next;
+      int stream;
+      int aborts;
+      string name;
+      f = env.frames[cut_ids[n]];
+      next = env.frames[next_ids[n]];
+      name = n % 2 == 0 ? "A" : "B";
+      if (n % 2 == 0 && next_first[n]) a_first++;
+      stream = port_stream(2 * f.pair, f.index);
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      trial_check(aborts == 1, "frame left open between fragments at a fault not ended by one abort",
+                  $sformatf("stream %s (%03h) ended %0d frames with abort after frame %0d was left open at a fault, expected 1",
+                            name, stream, aborts, f.id));
+      if (next.delivered == 1) delivered[n % 2]++;
+      place = "behind the other stream's";
+      if (next_first[n]) place = "ahead of the other stream's";
+      trial_check(next.delivered == 1, {"next frame of stream ", name, " after a fault between fragments not delivered"},
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d) of stream %s, whole on leg 0 %0d cycles after the fault, %s, was not delivered",
+                            next.id, next.pair, next.index, next.seq, name, next_delay[n], place));
+    end
+    $display("ure_tb: %0d faults after two frames left open, next frame of A delivered in %0d (first in the burst in %0d), of B in %0d",
+             cut_ids.size() / 2, delivered[0], a_first, delivered[1]);
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, next_ids.size());
+    expect_delta(CNT_FRAMES_ABORTED, cut_ids.size());
+    expect_delta(CNT_LEG_FAULTS, cut_ids.size() / 2);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_DUPLICATES, CNT_ROGUE,
+                            CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Type-C, one stream per pair on leg 0 alone. S0 to S4 come whole, then S5's first GEM frame (40 of 100
+  // bytes) ends its burst and its rest never comes, so that the age limit ends S5 with abort. Eight ticks
+  // after that abort the recovery timeout has made the history not valid, and LOS or LOF of 3 to 20 cycles
+  // comes on leg 0's port, with S6 to S9 whole 300 cycles later. S6 to S9 must be delivered.
+  localparam int SCRUB_FRAMES = 10;
+  localparam int SCRUB_OPEN = 5;
+
+  task automatic test_fault_after_scrub();
+    int ids[$];
+    int streams[8];
+    int fault_cycles[8];
+    longint deadline;
+    longint first_abort;
+    longint last_abort;
+    int ended;
+    int delivered;
+    env.cfg_age_tick = 24'd1024;
+    env.cfg_age_limit = 12'h403;
+    standard_config(8'hFF);
+    counter_snapshot();
+
+    for (int pair = 0; pair < 8; pair++) begin
+      int port;
+      int index;
+      int stream_ids[$];
+      port = 2 * pair;
+      index = env.rand_range(0, 255);
+      streams[pair] = port_stream(port, index);
+      env.push_idle(port, env.rand_range(0, 200));
+      env.make_frames(pair, index, SCRUB_FRAMES, 100, pair[0], env.rand_range(0, 65535), stream_ids);
+      foreach (stream_ids[n]) ids.push_back(stream_ids[n]);
+      for (int n = 0; n < SCRUB_OPEN; n++) begin
+        void'(env.push_burst(port, '{env.whole(stream_ids[n])}));
+        env.push_idle(port, 20);
+      end
+      void'(env.push_burst(port, '{piece(stream_ids[SCRUB_OPEN], 0, 40, 1'b0)}));
+    end
+
+    // the age limit ends each S5
+    deadline = env.line_cycle + 12 * int'(env.cfg_age_tick);
+    ended = 0;
+    while (ended < 8 && env.line_cycle < deadline) begin
+      @(posedge clk_line);
+      ended = 0;
+      foreach (streams[pair]) if (env.last_abort_cycle.exists(streams[pair])) ended++;
+    end
+    env.check(ended == 8, $sformatf("case not reached: the age limit ended S5 on %0d of 8 pairs", ended));
+    wait_cycles(8 * int'(env.cfg_age_tick));
+
+    // the fault on the idle port, then the stream's next frames
+    for (int pair = 0; pair < 8; pair++) begin
+      int port;
+      port = 2 * pair;
+      fault_cycles[pair] = env.rand_range(3, 20);
+      env.push_fault(port, fault_cycles[pair], pair[1]);
+      env.push_idle(port, 300);
+      for (int n = SCRUB_OPEN + 1; n < SCRUB_FRAMES; n++) begin
+        void'(env.push_burst(port, '{env.whole(ids[pair * SCRUB_FRAMES + n])}));
+        env.push_idle(port, 20);
+      end
+    end
+    finish_traffic();
+
+    // S5 ended once, before the fault, and every whole frame delivered
+    first_abort = -1;
+    last_abort = -1;
+    delivered = 0;
+    for (int pair = 0; pair < 8; pair++) begin
+      tb_frame scrubbed;
+      int aborts;
+      longint span;
+      scrubbed = env.frames[ids[pair * SCRUB_FRAMES + SCRUB_OPEN]];
+      aborts = env.aborts_by_stream.exists(streams[pair]) ? env.aborts_by_stream[streams[pair]] : 0;
+      env.check(aborts == 1, $sformatf("stream %03h ended %0d frames with abort, expected S5 alone", streams[pair], aborts));
+      if (env.last_abort_cycle.exists(streams[pair])) begin
+        span = env.last_abort_cycle[streams[pair]] - scrubbed.seq_cycle[0];
+        if (first_abort < 0 || span < first_abort) first_abort = span;
+        if (span > last_abort) last_abort = span;
+      end
+      for (int n = SCRUB_OPEN + 1; n < SCRUB_FRAMES; n++) begin
+        tb_frame f;
+        f = env.frames[ids[pair * SCRUB_FRAMES + n]];
+        if (f.delivered == 1) delivered++;
+        trial_check(f.delivered == 1, "frame after a fault on a stream whose frame the scrub ended not delivered",
+                    $sformatf("frame %0d (pair %0d index %0d seq %0d, S%0d), whole on leg 0 after %s of %0d cycles on port %0d, was not delivered",
+                              f.id, f.pair, f.index, f.seq, n, pair[1] ? "LOF" : "LOS", fault_cycles[pair], 2 * pair));
+      end
+    end
+    $display("ure_tb: S5 ended with abort %0d to %0d cycles after its sequence; %0d of %0d frames after the fault delivered",
+             first_abort, last_abort, delivered, 8 * (SCRUB_FRAMES - SCRUB_OPEN - 1));
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, 8 * (SCRUB_FRAMES - 1));
+    expect_delta(CNT_FRAMES_ABORTED, 8);
+    expect_delta(CNT_AGE_EXPIRED, 8);
+    expect_delta(CNT_LEG_FAULTS, 8);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_FCS_ERRORS, CNT_DUPLICATES, CNT_ROGUE, CNT_FIFO_FULL_ABORTS,
+                            CNT_INGRESS_OVERFLOW});
+  endtask
+
   // Type-C. The leading leg opens a 124-byte frame that both legs bring whole, 1 to 7 cycles apart, and a
   // LOS of 258 cycles cuts the leading copy at frame byte 24 to 116. The frame must go on from the other
   // copy, and the stream's next frames, whole on both legs 200 to 400 cycles apart, must be delivered.
@@ -5853,6 +6249,7 @@ module ure_tb;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
       "second_jump_abort", "age_abort_burst", "closing_abort_burst":
+      "typec_short_fault", "fault_earlier_fragment", "fault_after_scrub":
         run_started = 1'b1;
       default: env.fail($sformatf("no test named %s", test_name));
     endcase
@@ -5911,6 +6308,9 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "second_jump_abort") begin test_second_jump_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "age_abort_burst") begin test_age_abort_burst(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "closing_abort_burst") begin test_closing_abort_burst(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typec_short_fault") begin test_typec_short_fault(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fault_earlier_fragment") begin test_fault_earlier_fragment(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fault_after_scrub") begin test_fault_after_scrub(); run_finished = 1'b1; end end
 
   // watchdog, in line cycles
   initial begin
