@@ -79,10 +79,10 @@ check-directed-runs:
 	  --prefix run_ --pending tb/pending
 
 # the directed runs on the RTL of the previous release, a record only: on
-# release 1.2's RTL (commit 8b75425) the runs of the faults that release 1.3
-# mends fail and the others pass. RELEASE_COMMIT=be34331 gives release 1.1's,
-# where every run of release 1.2's faults failed
-RELEASE_COMMIT ?= 8b75425
+# release 1.3's RTL (commit 6d79d98) the runs of the faults that release 1.4
+# mends fail and the others pass. RELEASE_COMMIT=8b75425 gives release 1.2's
+# and RELEASE_COMMIT=be34331 release 1.1's
+RELEASE_COMMIT ?= 6d79d98
 .PHONY: directed-runs-release
 directed-runs-release:
 	rm -rf build/release_rtl && mkdir -p build/release_rtl
