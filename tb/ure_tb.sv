@@ -6248,7 +6248,7 @@ module ure_tb;
         run_started = 1'b1;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
-      "second_jump_abort", "age_abort_burst", "closing_abort_burst":
+      "second_jump_abort", "age_abort_burst", "closing_abort_burst",
       "typec_short_fault", "fault_earlier_fragment", "fault_after_scrub":
         run_started = 1'b1;
       default: env.fail($sformatf("no test named %s", test_name));
