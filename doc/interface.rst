@@ -229,7 +229,7 @@ Partition ports
      - The framer signals of the partition's four ports, as at the top.
    * - ``frag_valid``, ``frag_ready``
      - out, in
-     - A word is transferred when both are high, and is held unchanged while ``frag_ready`` is low. The framer bytes are taken whatever ``frag_ready`` does, and behind a low ``frag_ready`` they wait in the skid FIFOs. A port whose FIFO is full loses its words, with ``event_overflow`` and a fault word. The top lowers ``frag_ready`` only in reset and in its sweep.
+     - A word is transferred when both are high, and is held unchanged while ``frag_ready`` is low. The framer bytes are taken whatever ``frag_ready`` does, and behind a low ``frag_ready`` they wait in the skid FIFOs. A port whose FIFO is full loses its words, with ``event_overflow`` and a fault word. The top lowers ``frag_ready`` in reset and in its sweep, and for single cycles after a closing abort at a fragment start (:doc:`recovery`, Faults and Type-B).
    * - ``frag_data[31:0]``
      - out
      - Payload bytes in their arrival lanes, lane i in bits 8i+7:8i.

@@ -5,9 +5,10 @@ Each partition's words pass through one recovery engine (``ure_engine_recovery``
 instances ``u_engine_0`` to ``u_engine_3``), which serves the partition's two
 pairs. The engine decides each tagged frame's sequence against the stream's
 history, keeps the stream's open frame, chooses which copy supplies each byte,
-and sends the bytes to the port packers. It never stalls ``frag_*`` in
-operation. ``frag_ready`` is low only in reset and in the 256-cycle sweep that
-clears both history SRAMs after it.
+and sends the bytes to the port packers. ``frag_ready`` is low in reset and in
+the 256-cycle sweep that clears both history SRAMs after it. In operation it is
+low only for one cycle after a closing abort that goes out ahead of a fragment
+start's word (`Faults and Type-B`_).
 
 Streams and copies
 ------------------
@@ -78,17 +79,29 @@ the distance. The commit sets R to the sequence with no other sequence marked.
 An abort leaves R as it was and puts back the marks that the entry held when
 the jump opened.
 
-Each pair keeps those marks for one open jump in the registers below. They are
-taken when a jump opens on a valid entry whose marks have at least one hole and
-the registers are free. A jump on an entry without a hole needs none, since
-every sequence from R-15 to R-1 is then marked and an abort sets all the marks.
-Every write that leaves the entry without its jump frees the registers, which
-covers the commit and every abort (bad verdict, age limit, cut, closing pass,
-16,384 bytes, fault), as well as a ``HISTORY_CLEAR`` of the entry. A jump that
-opens while the pair's registers hold another open jump keeps no marks, and its
-abort marks every sequence from R-15 to R-1 (`Limits`_). While a jump is open,
-other copies are classified against R with the marks that its abort would
-leave.
+Each pair keeps those marks for two open jumps, in two sets of the registers
+below. A free set takes them when a jump opens on a valid entry whose marks have
+at least one hole. A jump on an entry without a hole needs none, since every
+sequence from R-15 to R-1 is then marked and an abort sets all the marks. Every
+write that leaves the entry without its jump frees the set that still names its
+stream, which covers the commit and every abort (bad verdict, age limit, cut,
+closing pass, 16,384 bytes, fault), as well as a ``HISTORY_CLEAR`` of the entry.
+While a jump is open, other copies are classified against R with the marks that
+its abort would leave.
+
+The marks are needed only by a late copy of a hole that is decided after the
+jump has ended, since a copy that arrives while the jump is open is discarded
+with it. Such a copy comes from the other leg within the leg offset (D = 70
+cycles) of the time when the jump's leg passed that sequence, which was before
+the jump opened. Both legs pass through the same partition and engine, and the
+partition's select stage delays one leg's word by at most 7 cycles more than the
+other's (:doc:`specification`, Latency), so the copy is decided within 77 cycles
+of that time. A set therefore gives up its marks at the second tick of a
+128-cycle timer after its take, 129 to 256 cycles after the jump opened, and is
+free again. The jump then keeps no marks, and its abort marks every sequence
+from R-15 to R-1. The timer is the low seven bits of the reset sweep's count,
+which runs on after the sweep. A jump that opens while both sets hold marks
+keeps none either (`Limits`_).
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +112,10 @@ leave.
      - Meaning
    * - ``kept_valid``
      - 1
-     - The registers hold the marks of an open jump.
+     - The set holds the marks of an open jump.
+   * - ``kept_aged``
+     - 1
+     - A timer tick has passed since the take, and the next one frees the set.
    * - ``kept_index``
      - 8
      - Index of the jump's stream.
@@ -153,7 +169,13 @@ as in the interface specification (Streams and sequence recovery), and then:
 
 A decision word never passes bytes as a join, even when some of its bytes lie
 beyond the delivered count. The joined copy supplies the frame only from a later
-word that covers the count.
+word that covers the count. Where the source's cut is already on its way
+(`Source and delivered count`_) and the decision word reaches past the count, the
+copy joins as a member but its head stays held (``pack_head``), with the slot
+still deciding. If the source's close comes before the copy's next word, that
+word commits the head (``pack_commit``) and the copy supplies the frame from
+byte 0. Otherwise the next word drops the head and the copy goes on as a joined
+copy.
 
 Undecided heads
 ~~~~~~~~~~~~~~~
@@ -192,10 +214,10 @@ Source and delivered count
 A word of a member copy passes exactly its bytes beyond the delivered count, and
 only if its first byte is at or below the count (it covers the count). The word
 passes if its copy is the source, or if a delivered-byte CRC is available and the
-source is not in flight on this stream or its port has LOS or LOF. In the second
-case its copy becomes the source. The old source's packer was flushed at its
-fragment end, or is flushed at its fault word, and the packers keep a frame's
-bytes in order across ports behind it.
+source is not in flight on this stream or its port has a fault word on its way.
+In the second case its copy becomes the source. The old source's packer was
+flushed at its fragment end, or is flushed at its fault word, and the packers
+keep a frame's bytes in order across ports behind it.
 
 The source is therefore kept for its whole passing fragment, however the two
 copies drift, unless its port has a fault. When both legs run nearly in step
@@ -206,18 +228,27 @@ from the delivered count if its next word covers the count. If the joined copy
 is already ahead of the count, it cannot supply the frame, and the frame waits
 for the source's next fragment.
 
-A fault on the source's port reaches the engine as a level well ahead of its
-fault word, which follows the words that the port completed before the fault.
-While that level is high, the joined copy takes over at its first word that
-covers the count, so a copy that runs nearly in step loses none of the bytes
-beyond the count. The source's words that arrive after that pass nothing.
+A port's fault word follows the words that the port completed before the fault,
+about the partition's latency after the cause reaches the engine. A fault word
+counts as on its way from the rise of LOS or LOF at the boundary, or from the
+port's ``event_overflow`` strobe, until that port's fault word arrives.
+The fault level alone is not enough, since a fault shorter than the partition's
+latency ends before the fault word. In that time the joined copy takes over at
+its first word that covers the count, so a copy that runs nearly in step loses
+none of the bytes beyond the count, whatever the fault's length. The source's
+words that arrive after that pass nothing.
+
+When the source's copy is closed (its fault word, a cut or an inactive leg)
+while the other copy's join is held, the source's east frame ends with
+``pack_abort`` and the entry stays open with the held copy as opener and source,
+so the frame goes on under that leg's stream.
 
 A word of the source that starts beyond the count, or that brings the copy's
 ``frame_end`` without covering the count, shows that the copy can never supply
 the frame, and the copy is closed on that word as a cut copy is (`Faults and
 Type-B`_). With the other copy out of flight, the frame ends with ``pack_abort``
-there and is released. This happens to a copy that became the source when the
-fault word closed the old source, after the copy had already run past the count.
+there and is released. A copy reaches this only where it covered the count
+before the source's cut was known to the engine (:doc:`specification`, Limits).
 
 Delivered-byte CRC
 ~~~~~~~~~~~~~~~~~~
@@ -360,14 +391,16 @@ closing pass, which reaches the entry later.
 The engine also keeps for each port the index of the stream whose frame the
 port's last fragment left open between fragments (``left_open``). It is set by a
 fragment end without ``frame_end`` or ``error``, and cleared by the port's next
-fragment start or fault word. A fault word between fragments on a port with such
-an index is looked up there as the fault word of a cut fragment, so the frame
-goes on from the other copy or ends with ``pack_abort`` on the fault word. The
-stream's next fragment start on that leg then finds no frame of the leg to end,
-and its copy is taken as usual. A frame that an earlier fragment of the leg left
-open is ended by the closing pass. Where such a stream's next fragment start on
-that leg comes ahead of the pass's walker, the close ends the frame in place of
-that word and the new copy is dropped (`Limits`_).
+fragment start or fault word. It is also cleared when that frame or the leg's
+copy ends in another way: by a task (release, age limit, recovery timeout, cut
+of the leg's copy, or the closing pass for the leg) or by a word of the other leg
+that ends the frame or closes the leg there. A fault word between
+fragments on a port with such an index is looked up there as the fault word of a
+cut fragment, so the frame goes on from the other copy or ends with
+``pack_abort`` on the fault word. The stream's next fragment start on that leg
+then finds no frame of the leg to end, and its copy is taken as usual. A frame
+that an earlier fragment of the leg left open is ended by the closing pass, at
+the walker's visit or at the stream's next fragment start on that leg, as below.
 
 A closing request joins the scrub pass at once, whether a pass is running or
 not. The pair's parity flips, and the pass goes on for a whole round of 512
@@ -398,11 +431,19 @@ start a round that closes both legs on all 256 entries.
 A fragment start on an entry that the round has not closed yet closes it first
 and marks it, so that the walker leaves it alone later. The mark is the parity,
 or the other value ahead of the walker while both legs close. The copy always
-closes its own leg where the round closes it, and if that close has to end a
-frame or an undecided copy, the abort goes out in place of the new copy's word
-and the new copy is dropped. It closes the other leg only where that leg needs no
-abort, which lifts its own hold before its decision, and otherwise it leaves the
-entry to the walker. A walker's visit sends at most one abort. Where both legs
+closes its own leg where the round closes it. If that close has to end a frame or
+an undecided copy, the abort goes out first and the new copy's word waits in a
+one-word spill register, from which it leaves in the next cycle in which the
+update stage sends no word. Each later word that the update stage sends passes
+through the spill register behind it, so the order is kept, and a cut of the
+stream drops the held word. To make such a cycle come under load, ``frag_ready``
+is low for the cycle after the abort. The word then offered at the boundary
+register is still taken, and the gap reaches the update stage six cycles after
+the abort. A second such close while the spill register holds a word sends its
+abort in place of that copy's word, and the copy is dropped (`Limits`_). The
+fragment start closes the other leg only where that leg needs no abort, which
+lifts its own hold before its decision, and otherwise it leaves the entry to the
+walker. A walker's visit sends at most one abort. Where both legs
 need one, the first leg's copy is ended and the second leg's copy is left for the
 age limit.
 
@@ -566,6 +607,13 @@ so the entry is ended at the first visit that finds its age already at the limit
 ends with ``pack_abort`` and is released, or its undecided copy ends with
 ``pack_abort``, and ``AGE_EXPIRED`` counts it.
 
+A visit's abort, at the age limit or in a closing round, goes only to a port
+whose packer has an empty queue and no word for it in the engine's output
+register. Otherwise the visit cancels and is issued again. Visits come one a
+cycle, the pairs in turn, and a packer's queue of two leaves at most one word
+every other cycle, so the aborts of nearby entries would otherwise fill it and
+cut a frame in flight on that port.
+
 An entry with no frame open counts its age as the IEEE 802.1CB recovery timeout,
 also while a dropped or undecided copy is in flight. The scrub clears its valid
 bit and its holds at the first visit that finds the age at ``AGE_LIMIT[11:8]``,
@@ -582,8 +630,8 @@ was cleared, and a history is made not valid no sooner than ``AGE_LIMIT[11:8]``
 ticks after its last frame ended. Both are lower bounds only. Ageing can lag its
 ticks, since a round waits for the walker's return to the start of its lap and
 for the guard, and takes longer than 512 cycles where closing rounds or a load
-of fragment starts and write-backs take task slots. A frame can then stay open
-longer than its limit.
+of fragment starts and write-backs take task slots, or where a visit's abort
+waits for its packer. A frame can then stay open longer than its limit.
 
 ``HISTORY_CLEAR`` runs in the task lane too. It clears valid and holds but not
 the open frame, and a decision on the stream in the same cycle is applied first.
@@ -616,6 +664,14 @@ and the match with the open sequence depend only on whether that update opened a
 frame or passed bytes, which is known early enough, so they are picked as they
 are registered and only one of each is kept.
 
+A fragment start whose close sends an abort (`Faults and Type-B`_) needs two
+words in one cycle. The abort goes to ``pack_*`` first, and the start's own word
+is held in the spill register. While that register holds a word, it goes to
+``pack_*`` ahead of the update's word, which takes its place, so words keep
+their order and each waits one cycle more until a cycle in which the update
+sends nothing. A cut that reaches the queue while its stream's word waits there
+drops that word, as it drops the word in the update stage.
+
 Cuts, owed-abort pops, history clears and scrub visits are tasks, which run in a
 lane of their own beside the words, so that none of them waits for a cycle
 without a word. The lane issues them in that order of priority. A task reads its
@@ -633,12 +689,13 @@ as a fill does, so it does so only while another line stays free for a fragment
 start.
 
 A task cancels itself, and the task behind it, when it needs an abort word in a
-cycle in which the word update sends one, when a scrub visit on the word's line
-cannot be patched, when an owed abort meets a word update of its line or a pop
-finds its packer without room, or when no second free line is left. The lane
-then issues again from the first task that has not finished, one cycle later. A
-cut that cannot go on cancels no task behind it, and goes to the back of the
-queue instead (`Cuts from the output path`_).
+cycle in which the word update sends one, sends a closing abort or the spill
+register holds a word, when a scrub visit on the word's line cannot be patched,
+when a scrub visit's abort finds its packer busy (`Scrub`_), when an owed abort
+meets a word update of its line or a pop finds its packer without room, or when
+no second free line is left. The lane then issues again from the first task
+that has not finished, one cycle later. A cut that cannot go on cancels no task
+behind it, and goes to the back of the queue instead (`Cuts from the output path`_).
 The word lookup in the cycle of a task's update records whether the task was on
 its line and whether it invalidated or released the entry or closed it for a
 fault, and the update stage then takes the view of an entry that is not valid,
@@ -932,7 +989,7 @@ stream in the message model. The pipeline model checks where a task's update
 lands, not what it does to the entry, and its tasks cancel only for want of a free
 line. A cancelled task issues again in the lane's order, where the engine sends a
 cut to the back of its queue, and owed aborts are not modelled. Nor are the
-take-over from a source whose port has LOS or LOF ahead of its fault word, the
+take-over from a source whose fault word is on its way, the held join, the
 close of a source that has run past the delivered count, each port's record of
 the frame that its last fragment left open, or a fault taken from its level on
 a disabled port. The Murphi
@@ -987,19 +1044,18 @@ These are known weaknesses of the protocol and of the engine as built.
 - A cut of a head before its decision, or of an undecided copy, drops the copy without holding its leg. The leg may then deliver a later frame ahead of the other leg's copy of the cut one, which fills the hole out of order. The message model found this once cuts were added to it, and counts such a cut as giving up order.
 - A fault holds its leg only on entries that are valid or where it had a copy. On a stream that is not valid and that the faulted leg had not started, the leg may therefore deliver a later frame ahead of an older one that the other leg brings afterwards, which fills the hole out of order. The message model counts this as giving up order, as a lifted hold does.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
-- Each pair keeps the old marks of one open jump. A second jump that opens in the pair while the first is open, on an entry whose marks have a hole, marks every sequence from R-15 to R-1 if it ends with abort, so a late copy of one of those holes is then discarded as a duplicate.
+- Each pair keeps the old marks of two open jumps, each for 129 to 256 cycles. A third jump that opens in the pair within that time of two others that are still open, on an entry whose marks have a hole, marks every sequence from R-15 to R-1 if it ends with abort, so a late copy of one of those holes is then discarded as a duplicate.
 - When the second leg faults while a round closes the first, an entry ahead of the walker that a fragment start closed for the first leg before the second fault holds the value that marks a close of both legs, and the entry has no spare bit to tell the two apart. The second leg is not closed there: a frame that it supplies or an undecided copy of it waits for the age limit, and it is not held. The walker's visit still lifts the first leg's hold there, as the second fault asks.
 - A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
 - A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
-- A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that writes into a free line needs a second free line, and a task's abort needs a cycle in which the word update sends nothing. A cancelled task costs three cycles, and a cut that cannot go on waits for its turn again at the back of the queue. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
+- A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that writes into a free line needs a second free line, a task's abort needs a cycle in which the word update sends nothing and the spill register is empty, and a scrub visit's abort also needs a packer with an empty queue. A cancelled task costs three cycles, and a cut that cannot go on waits for its turn again at the back of the queue. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
 - Eight cuts can wait, counting the ones in the task lane, and the top's ring holds further reports while the queue is full. If all eight queued cuts find no line, the queue does not move and nothing stops new packer cuts, so the ring can overflow. The simulation flags a report lost there, and no counter records it (:doc:`specification`, Cases left open).
 - A cut report names only the stream and whether its abort is owed. A report that reaches the queue after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
 - An owed abort waits as a report in the ring or the queue until its cut task commits, and a next frame of the stream decided while the report is still in the ring can leave east ahead of the abort. The list of owed aborts does not check, as a packer's kept abort does, that no older words of the frame wait in the partner packer, so a FIFO cut of such words after the owed report makes the engine's abort a second end of the frame (:doc:`specification`, Cases left open).
 - Three lines per pair are not proven. A task that writes into a free line needs a second free one, as a fill does, but on four streams the pipeline model finds a fragment start with no free line when a port's starts are 2 or 3 cycles apart, even without tasks (`Model checking`_), and whether queued GEM frames of 1 to 3 bytes bring starts that close was not checked. A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. In 20 seeds of the bench's overload_stalls run and 10 of overload_interleaved it flagged none.
-- The port's index of the frame that its last fragment left open is kept until the port's next fragment start or fault word, also after the scrub has ended that frame at the age limit. A fault word on an idle port then closes the leg's copy on that stream's entry as if the frame were still open, and can hold the leg there while the entry's history is no longer valid, until the recovery timeout. No bench run reaches this.
-- A fault closes on its word only the frame that the port's last fragment left open. A frame that an earlier fragment of the leg left open between fragments is ended by the closing pass, and where the stream's next fragment start on that leg comes ahead of the walker, the abort goes out in place of that word and the new copy is dropped, because the engine sends one word a cycle (`Faults and Type-B`_).
-- The engine does not clear ``fragment_open`` when a port is disabled in mid-fragment. Until the port's next fragment start, a fault word that closes a fragment cut after its GEM header is then taken as a continuation, and its frame is left to the closing pass as in the limit above.
+- The spill register holds one word. A fragment start whose closing abort comes while it still holds the word of an earlier one sends its abort in place of its own word, and its copy is dropped. The register drains by the sixth cycle after its abort at the latest, so this needs two such fragment starts among six consecutive words of the engine (`Faults and Type-B`_).
+- The engine does not clear ``fragment_open`` when a port is disabled in mid-fragment. Until the port's next fragment start, a fault word that closes a fragment cut after its GEM header is then taken as a continuation, and its frame is left to the closing pass.
 - One engine synthesizes to 0.159 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_).
 
 Bench runs

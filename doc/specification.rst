@@ -112,9 +112,11 @@ scrub rewrites stale entries in idle SRAM cycles before the generation can wrap.
 A port whose next step would reach a generation that a stale entry may still
 hold drops its fragments until the scrub's pass ends. That needs 63 faults, each
 after a fragment start, within one pass of 256 entries. The SRAMs are cleared by a sweep only after the line reset,
-while no port takes bytes. The top lowers ``frag_ready`` only in reset and during
-that sweep, so in operation the skid FIFOs absorb only the jitter of the round
-robin, and the throughput does not depend on their depth.
+while no port takes bytes. The top lowers ``frag_ready`` in reset and during
+that sweep. In operation it lowers ``frag_ready`` only for the cycle after a
+closing abort that goes out ahead of a fragment start's word (:doc:`recovery`,
+Faults and Type-B), so the skid FIFOs absorb little more than the jitter of the
+round robin, and the throughput does not depend on their depth.
 
 A word is transferred on ``frag_*`` in each cycle in which ``frag_valid`` and
 ``frag_ready`` are both high, and it is held unchanged while ``frag_ready`` is
@@ -146,13 +148,15 @@ in the next cycle already sees the result.
 The copy that opens a frame is its source. A copy of the same sequence on the
 other leg joins the frame, and each byte is taken from the copy that brings it
 first. The source moves to the joined copy only when the source is between
-fragments, when the source's port has LOS or LOF, or when its copy has been
-closed by a fault. A copy that merely runs ahead of the source passes nothing,
-which keeps legs that run nearly in step from moving the source on each word.
-A frame ends when either copy brings its last byte. A copy that has become the
-source and brings a word that starts beyond the delivered bytes, or its last
-byte without reaching them, cannot supply the frame, which then ends with
-``pbm_abort`` on that word.
+fragments, when the source's port has a fault word on its way (from the rise of
+LOS or LOF, or from an ingress overflow, until that port's fault word reaches
+the top), or when its copy has been closed by a fault. A copy that merely runs
+ahead of the source passes nothing, which keeps legs that run nearly in step
+from moving the source on each word. A joined copy whose decision word already
+reaches past the delivered bytes while the source's fault word is on its way
+keeps its head for one more word, and goes on from byte 0 under its own leg's
+stream if the source is closed meanwhile. A frame ends when either copy brings
+its last byte.
 
 The top keeps a CRC-32 of the delivered bytes while a copy of the frame is in
 flight, and a frame that changed source takes its verdict from that CRC.
@@ -529,10 +533,9 @@ Special cases
 -------------
 
 A fault (LOS or LOF) closes all copies on its leg. A frame whose copy on the
-other leg is open goes on from that copy and loses nothing, unless that copy has
-already run past the delivered bytes (`Top`_). A frame with no open copy on the
-other leg, or whose open copy cannot go on, ends with ``pbm_abort`` and its
-sequence is released, so that the other leg's copy, if it has not started yet,
+other leg is open goes on from that copy and loses nothing (`Top`_). A frame
+with no open copy on the other leg ends with ``pbm_abort`` and its sequence is
+released, so that the other leg's copy, if it has not started yet,
 is delivered whole when it arrives. The leg whose copy
 was released, or whose fault closed it, is then held, unless the other leg's
 copy had already joined the frame. A new copy on a held leg is taken only if it
@@ -1623,23 +1626,30 @@ The design does not do the following.
   then.
 * A frame whose good copy on the other leg is already joined and in flight when
   the bad copy ends it is lost, because that copy cannot be delivered whole.
+* A joined copy goes on from the delivered bytes only where its word that
+  covers them reaches the top once the source's cut is known there. A copy that
+  runs ahead of its source by more than the partition's latency, which happens
+  only after the source has moved to the lagging leg, or a held join whose next
+  word comes before the source's close, has passed the delivered bytes, so a cut
+  of the source then ends the frame with ``pbm_abort``.
 * The engine takes a port's next fault word after a rise of LOS or LOF as the
   word of that fault. An overflow fault word queued ahead of the LOS or LOF
   word therefore switches a Type-B pair at the overflow word.
 * A fault closes on its own word the frame that the port's last fragment left
-  open, but not a frame that an earlier fragment of the leg left open between
-  fragments. The leg's closing pass ends such a frame, and where the stream's
-  next fragment start on that leg comes ahead of the pass's walker, the close
-  ends the frame in place of that word and the new copy is dropped
-  (:doc:`recovery`, Faults and Type-B). A fault after a GEM header and before
-  its first payload byte closes the copy on the fault word, unless the port
-  was disabled in mid-fragment and has started no fragment since (`Cases left
-  open`_).
-* It keeps the old marks of one open jump of the recovery sequence per pair. A
-  second jump that opens in the pair while the first is open, on a stream with
-  a sequence from R-15 to R-1 not delivered, marks every one of them if it ends
-  with abort, so a late copy of such a sequence is then discarded as a
-  duplicate.
+  open. The leg's closing pass ends a frame that an earlier fragment of the leg
+  left open between fragments. Where the stream's next fragment start on that
+  leg comes ahead of the pass's walker, the abort goes out ahead of that word,
+  which is held back for a cycle without an east word. A second such fragment
+  start among the engine's next five words drops its copy (:doc:`recovery`,
+  Faults and Type-B). A fault after a GEM header and before its first payload
+  byte closes the copy on the fault word, unless the port was disabled in
+  mid-fragment and has started no fragment since (`Cases left open`_).
+* It keeps the old marks of two open jumps of the recovery sequence per pair,
+  each for 129 to 256 cycles, which covers a late copy within the leg offset D.
+  A third jump that opens in the pair within that time of two others still open,
+  on a stream with a sequence from R-15 to R-1 not delivered, marks every one of
+  them if it ends with abort, so a late copy of such a sequence is then
+  discarded as a duplicate.
 * A frame whose source is between fragments does not move to the other leg
   unless the delivered-byte CRC can be restarted from the partner context. It
   waits for the source's next fragment, or for the age limit, even when the
@@ -1655,8 +1665,9 @@ The design does not do the following.
   while ``frag_ready`` is low, and a longer low overflows the FIFO. It sends at
   most one word in each cycle with ``frag_ready`` high, and a port at most one
   word in three cycles in which the select stage moves, so traffic that needs
-  more than that fills the FIFOs as well. The top lowers ``frag_ready`` only in
-  reset and the sweep, when no port takes bytes.
+  more than that fills the FIFOs as well. The top lowers ``frag_ready`` in
+  reset and the sweep, when no port takes bytes, and for one cycle after each
+  closing abort that goes out ahead of a fragment start's word.
 * It has no memory BIST and no error detection in the SRAMs. The BIST pins are
   tied inactive, so the arrays are tested only by traffic.
 * The AHB slave takes 32-bit transfers only.
@@ -1760,5 +1771,4 @@ The engine keeps for each port whether a fragment is open, so that the fault
 word of a fragment cut after its GEM header closes the copy. That flag is not
 cleared when the port is disabled in mid-fragment. Until the port's next
 fragment start, such a fault word is then taken as a continuation, and its frame
-is left to the closing pass, as a frame that an earlier fragment of the leg left
-open (`Limits`_).
+is left to the closing pass.

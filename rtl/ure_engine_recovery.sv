@@ -30,6 +30,9 @@ module ure_engine_recovery #(
   input  logic [3:0]  port_fault,
   input  logic [3:0]  port_enable,
 
+  // ingress overflow events of the four ports, registered as the fault levels
+  input  logic [3:0]  port_overflow,
+
   // history clear request from the register file
   input  logic        clear_valid,
   input  logic        clear_pair,
@@ -54,8 +57,9 @@ module ure_engine_recovery #(
   output logic        pack_drop,
   output logic        pack_owed,
 
-  // packers with a free kept abort, one a port
+  // packers with a free kept abort, and packers with an empty queue, one a port
   input  logic [3:0]  abort_room,
+  input  logic [3:0]  queue_empty,
 
   // a frame cut by the output path, already ended east with an abort unless it is owed
   input  logic        cut_valid,
@@ -230,8 +234,9 @@ module ure_engine_recovery #(
   endfunction
 
   // a jump that ends without its commit leaves R as it was. Its distance took the place of
-  // the old marks, which come back from the pair's kept marks. A jump that found them in use
-  // gets every mark from R-15 to R-1, which can refuse a late copy but never passes a duplicate
+  // the old marks, which come back from the pair's kept marks. A jump that found every set of
+  // them in use gets every mark from R-15 to R-1, which can refuse a late copy but never passes
+  // a duplicate
   function automatic entry_t restore_entry(input entry_t previous, input entry_t entry, input logic [14:0] marks);
     entry_t result;
     result = entry;
@@ -241,21 +246,41 @@ module ure_engine_recovery #(
     return result;
   endfunction
 
+  // the marks that a stream's open jump found, or all of them where the pair keeps none for it
+  function automatic logic [14:0] kept_marks_of(input logic [KEPT-1:0] valid, input logic [KEPT-1:0][7:0] index,
+                                                input logic [KEPT-1:0][14:0] marks, input logic [7:0] stream);
+    logic [14:0] result;
+    result = '1;
+    for (int slot = 0; slot < KEPT; slot++) begin
+      if (valid[slot] && (index[slot] == stream)) begin
+        result = marks[slot];
+      end
+    end
+    return result;
+  endfunction
+
   // reset sweep of both history SRAMs
   logic [8:0] sweep_count;
   logic       sweeping;
 
+  // keeps counting after the sweep with bit 8 held, as the timer of the kept marks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count <= 9'd0;
-    end else if (sweeping) begin
-      sweep_count <= sweep_count + 9'd1;
+    end else begin
+      sweep_count <= (sweep_count + 9'd1) | {sweep_count[8], 8'd0};
     end
   end
 
   assign sweeping = !sweep_count[8];
   assign sweep_busy = sweeping;
-  assign frag_ready = !sweeping;
+
+  // one cycle without input after a closing abort ahead of a fragment start's word, so that the
+  // word held in the spill register drains. The boundary register delays the refusal by a
+  // cycle, so the engine still takes every word that it is offered
+  logic spill_bubble;
+
+  assign frag_ready = !sweeping && !spill_bubble;
 
   // storage: entry lines, one slot per port, one partner context per pair
   logic   [1:0][LINES-1:0]       line_valid;
@@ -276,10 +301,14 @@ module ure_engine_recovery #(
   logic [1:0][31:0] partner_crc;
   logic [1:0][13:0] partner_count;
 
-  // old marks of one open jump per pair
-  logic [1:0]       kept_valid;
-  logic [1:0][7:0]  kept_index;
-  logic [1:0][14:0] kept_marks;
+  // old marks of open jumps, KEPT per pair
+  localparam int KEPT = 2;
+
+  logic [1:0][KEPT-1:0]       kept_valid;
+  logic [1:0][KEPT-1:0][7:0]  kept_index;
+  logic [1:0][KEPT-1:0][14:0] kept_marks;
+  logic [1:0][KEPT-1:0]       kept_first;
+  logic [1:0]                 kept_room;
   logic [14:0]      lookup_marks;
   logic [14:0]      word_marks;
   logic [14:0]      task_marks;
@@ -307,6 +336,10 @@ module ure_engine_recovery #(
   // task lane state
   task_t       task1;
   task_t       task2;
+
+  // a second copy of the task's pair for the entry selects, which would otherwise share the pair
+  // bit's buffer tree with the task lane's control
+  logic        task2_entry_pair;
   task_t       task_new;
   logic        task_issue;
   logic        task_cancel;
@@ -405,11 +438,12 @@ module ure_engine_recovery #(
   logic   word_in;
   token_t word_token;
 
-  assign word_in = frag_valid && frag_ready;
+  assign word_in = frag_valid && !sweeping;
 
   // the stream whose frame each port's last fragment left open between fragments
   logic [3:0]      left_open;
   logic [3:0][7:0] left_open_index;
+  logic [3:0]      left_open_ends;
 
   always_comb begin
     word_token = '0;
@@ -559,6 +593,11 @@ module ure_engine_recovery #(
       stage1 <= word_in ? word_token : '0;
       stage1.frag_start <= word_in && (word_token.frag_start || fault_start);
       stage2 <= stage1;
+      for (int port = 0; port < 4; port++) begin
+        if (left_open_ends[port]) begin
+          left_open[port] <= 1'b0;
+        end
+      end
       if (word_in && (word_token.frag_start || word_token.frag_end || word_token.fault)) begin
         fragment_open[word_token.port] <= !word_token.frag_end && !word_token.fault;
         left_open[word_token.port] <= word_token.frag_end && !word_token.frame_end && !word_token.error;
@@ -721,7 +760,7 @@ module ure_engine_recovery #(
 
   // while a jump is open, other copies are classified as its abort would leave the entry
   assign lookup_jump = lookup_entry.delta == 5'd16;
-  assign lookup_marks = (kept_valid[lookup_pair] && (kept_index[lookup_pair] == stage2.index)) ? kept_marks[lookup_pair] : '1;
+  assign lookup_marks = kept_marks_of(kept_valid[lookup_pair], kept_index[lookup_pair], kept_marks[lookup_pair], stage2.index);
   assign lookup_offset = lookup_jump ? {1'b0, lookup_entry.history} : {12'd0, lookup_entry.delta[3:0]};
   assign lookup_forward_commit = !lookup_entry.valid || !lookup_entry.delta[4] || lookup_jump;
   assign equal_previous = stage2.sequence_number == stage3.sequence_number;
@@ -955,9 +994,14 @@ module ure_engine_recovery #(
   logic       stage3_close_mark;
   logic [31:0] stage3_crc_target;
 
+  // a second copy of the word's pair for the CRC selects, since the pair bit fans out to every
+  // per-pair and per-port mux of the update stage and its buffer tree sat on the CRC path
+  logic       stage3_crc_pair;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3 <= '0;
+      stage3_crc_pair <= 1'b0;
       stage3_has_line <= 1'b0;
       stage3_line <= '0;
       stage3_target <= '0;
@@ -967,6 +1011,7 @@ module ure_engine_recovery #(
       stage3_close <= 1'b0;
     end else begin
       stage3 <= stage2;
+      stage3_crc_pair <= stage2.port[1];
       stage3_has_line <= lookup_has_line;
       stage3_line <= lookup_line;
       for (int pair = 0; pair < 2; pair++) begin
@@ -1099,6 +1144,15 @@ module ure_engine_recovery #(
     resolved = closed;
   end
 
+  // an abort of the closing pass for the copy's own leg goes out ahead of the copy's word, which
+  // waits a cycle in the spill register, so the copy is still taken
+  logic        spill_valid;
+  logic        close_keep;
+  logic        close_abort_leg;
+
+  assign close_keep = close_output && !spill_valid;
+  assign close_abort_leg = (current.copy[work_leg] == COPY_UNDECIDED) ? work_leg : current.opener;
+
   logic held_here;
   logic seq_new;
   logic seq_unmarked;
@@ -1148,11 +1202,11 @@ module ure_engine_recovery #(
 
   always_comb begin
     crc_base_valid = slot_crc_valid[work_port];
-    crc_base = slot_crc[work_port];
+    crc_base = slot_crc[{stage3_crc_pair, work_leg}];
     partner_now = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg);
     if (stage3.frag_start) begin
       crc_base_valid = other_member && slot_crc_valid[other_port];
-      crc_base = slot_crc[other_port];
+      crc_base = slot_crc[{stage3_crc_pair, !work_leg}];
       partner_now = stage3_partner_latched && is_open && (resolved.source != work_leg)
                     && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
     end
@@ -1160,8 +1214,8 @@ module ure_engine_recovery #(
     join_seed = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && stage3_partner_match
                 && !(stage3_follows && last_count) && (resolved.source != work_leg)
                 && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
-    crc_in = use_head ? (stage3.frame_start ? CRC_SEED : slot_crc[work_port])
-                      : (start_seed ? partner_crc[work_pair] : crc_base);
+    crc_in = use_head ? (stage3.frame_start ? CRC_SEED : slot_crc[{stage3_crc_pair, work_leg}])
+                      : (start_seed ? partner_crc[stage3_crc_pair] : crc_base);
     crc_lanes = use_head ? stage3.lanes : new_lanes;
   end
 
@@ -1171,6 +1225,14 @@ module ure_engine_recovery #(
     .lanes   (crc_lanes),
     .crc_out (crc_out)
   );
+
+  // fault words on their way to the engine, one bit a port: LOS or LOF from the level's rise, and
+  // an overflow from its event, since the partition closes the port's fragment with a fault word
+  logic [3:0] fault_waiting;
+  logic [3:0] overflow_waiting;
+  logic       other_cut_ahead;
+
+  assign other_cut_ahead = port_fault[other_port] || fault_waiting[other_port] || overflow_waiting[other_port];
 
   // stage 3 decision
   entry_t     updated;
@@ -1220,13 +1282,28 @@ module ure_engine_recovery #(
   assign stream_word = stage3.valid && stage3_has_line
                        && (!stage3.fault || (stage3.frag_end && stage3.error));
 
+  // a join is held back where the source's cut is on its way and the decision word already
+  // reaches past the delivered count, since a joined copy that has run past the count cannot
+  // take over
+  logic join_held;
+
+  assign join_held = other_member && (resolved.source != work_leg) && other_cut_ahead
+                     && (stage3_covers || stage3_beyond) && !stage3.frag_end && !stage3.error;
+
+  // a held join that the source's close handed the frame commits its own head with this word,
+  // and passes as the source from there
+  logic join_commit;
+
+  assign join_commit = slot_deciding[work_port] && !stage3.frag_start && !head_cut && is_open
+                       && (resolved.copy[work_leg] == COPY_MEMBER) && (resolved.source == work_leg);
+
   always_comb begin
     updated = resolved;
     write_entry = 1'b0;
     slot_release = 1'b0;
     slot_deciding_next = slot_deciding[work_port];
     crc_valid_next = crc_base_valid || start_seed;
-    crc_next = start_seed ? partner_crc[work_pair] : crc_base;
+    crc_next = start_seed ? partner_crc[stage3_crc_pair] : crc_base;
     partner_keep = 1'b1;
     frame_closed = 1'b0;
     opened = 1'b0;
@@ -1254,14 +1331,16 @@ module ure_engine_recovery #(
     close_copy = 1'b0;
     word_filtered = stage3_filtered;
     untagged_allowed = stage3_untagged_leg && !(is_open && (resolved.opener == work_leg));
-    // a source whose port has LOS or LOF brings no more bytes, so the other copy takes over
-    // ahead of the fault word, while its words still cover the count
-    may_take_over = !(other_in_flight && (resolved.source != work_leg) && !port_fault[other_port])
+    // a source whose port has a fault word on its way brings no more bytes after it, so the
+    // other copy takes over ahead of that word, while its words still cover the count
+    may_take_over = !(other_in_flight && (resolved.source != work_leg) && !other_cut_ahead)
                     || (resolved.copy[resolved.source] != COPY_MEMBER);
 
     if (stage3.valid) begin
-      if (stage3.frag_start) begin
+      if (stage3.frag_start || join_commit) begin
         slot_deciding_next = 1'b0;
+      end
+      if (stage3.frag_start) begin
         // the partner context seeds the CRC only if it is the idle source's copy of the open frame
         partner_keep = partner_now;
       end
@@ -1277,8 +1356,9 @@ module ure_engine_recovery #(
         // a copy in flight on a leg that has become inactive is closed as at a fault, so that a
         // head held in the packer is dropped and not sent east
         close_copy = stream_word && (slot_deciding[work_port] || (resolved.copy[work_leg] != COPY_NONE));
-      end else if (close_output) begin
-        // the closing pass's abort goes out in place of this copy, which is dropped
+      end else if (close_output && spill_valid) begin
+        // with a word already held back, the closing pass's abort goes out in place of this
+        // copy, which is dropped
         out_valid = 1'b1;
         out_end = 1'b1;
         out_abort = 1'b1;
@@ -1313,20 +1393,46 @@ module ure_engine_recovery #(
             out_drop = 1'b1;
             out_flush = stage3.frag_end;
             updated.copy[work_leg] = stage3.frame_end ? COPY_NONE : COPY_DROP;
+          end else if (!stage3.frame_start && (resolved.copy[work_leg] != COPY_NONE)) begin
+            // a held join whose source goes on joins as usual, and is dropped once its frame is gone
+            slot_deciding_next = 1'b0;
+            out_valid = 1'b1;
+            out_drop = 1'b1;
+            out_flush = stage3.frag_end;
+            if (is_open && (resolved.copy[work_leg] == COPY_MEMBER) && !stage3.error) begin
+              if (stage3.frame_end) begin
+                updated.copy[work_leg] = COPY_NONE;
+              end
+              if (other_member) begin
+                crc_valid_next = slot_crc_valid[other_port];
+                crc_next = slot_crc[{stage3_crc_pair, !work_leg}];
+              end else begin
+                crc_valid_next = join_seed;
+                crc_next = partner_crc[stage3_crc_pair];
+              end
+            end else begin
+              updated.copy[work_leg] = (stage3.frame_end || stage3.error) ? COPY_NONE : COPY_DROP;
+            end
           end else if (stage3.seq_valid) begin
             slot_deciding_next = 1'b0;
             out_valid = 1'b1;
             out_flush = stage3.frag_end;
             // a copy cut on this word has nothing more to give, so it neither joins nor opens
-            if (is_open && seq_open_match) begin
+            if (is_open && seq_open_match && join_held) begin
+              // held join
+              slot_deciding_next = 1'b1;
+              out_head = 1'b1;
+              out_lanes = stage3.lanes;
+              updated.copy[work_leg] = COPY_MEMBER;
+            end else if (is_open && seq_open_match) begin
               updated.copy[work_leg] = stage3.error ? COPY_NONE : COPY_MEMBER;
               out_drop = 1'b1;
               if (other_member) begin
                 crc_valid_next = slot_crc_valid[other_port];
-                crc_next = slot_crc[other_port];
+                crc_next = slot_crc[{stage3_crc_pair, !work_leg}];
               end else begin
                 crc_valid_next = join_seed;
-                crc_next = partner_crc[work_pair];
+                crc_next = partner_crc[stage3_crc_pair];
               end
             end else if (!entry_busy && seq_new && !stage3.error) begin
               opened = 1'b1;
@@ -1415,10 +1521,10 @@ module ure_engine_recovery #(
               updated.copy[work_leg] = stage3.error ? COPY_NONE : COPY_MEMBER;
               if (other_member) begin
                 crc_valid_next = slot_crc_valid[other_port];
-                crc_next = slot_crc[other_port];
+                crc_next = slot_crc[{stage3_crc_pair, !work_leg}];
               end else begin
                 crc_valid_next = join_seed;
-                crc_next = partner_crc[work_pair];
+                crc_next = partner_crc[stage3_crc_pair];
               end
             end else if (!entry_busy && seq_new && !stage3.error) begin
               opened = 1'b1;
@@ -1467,7 +1573,7 @@ module ure_engine_recovery #(
           out_valid = stage3.frag_end;
           out_flush = stage3.frag_end;
           // the partition cuts a copy at byte 16,383 with error, and that word still passes
-          if (covers_count && (!stage3.error || word_end[14])) begin
+          if ((covers_count || join_commit) && (!stage3.error || word_end[14])) begin
             if (resolved.source == work_leg) begin
               passing = 1'b1;
             end else if (may_take_over) begin
@@ -1484,6 +1590,13 @@ module ure_engine_recovery #(
             updated.count = word_end[13:0];
             crc_next = crc_out;
             verdict_crc = crc_valid_next;
+            if (join_commit) begin
+              // every byte of the frame comes from this copy, so its own FCS check gives the verdict
+              out_lanes = stage3.lanes;
+              out_commit = 1'b1;
+              head_opened = 1'b1;
+              verdict_crc = 1'b0;
+            end
             oversize = word_end[14] && (stage3.error || !stage3.frame_end);
             if (stage3.frame_end && !oversize) begin
               // both outcomes are built here and the verdict picks one at the end of the cycle
@@ -1530,9 +1643,23 @@ module ure_engine_recovery #(
         out_flush = 1'b1;
         slot_deciding_next = 1'b0;
         if (is_open && (resolved.copy[work_leg] == COPY_MEMBER) && (resolved.source == work_leg)) begin
-          if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid[work_port]
+          if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_deciding[other_port]
+              && !word_filtered) begin
+            // the other copy's join is held with its whole head, so this copy's east frame ends
+            // with abort and the frame goes on from that head under the other leg's stream
+            out_end = 1'b1;
+            out_abort = 1'b1;
+            out_leg = resolved.opener;
+            updated.source = !work_leg;
+            updated.opener = !work_leg;
+          end else if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid[work_port]
               && slot_crc_valid[other_port] && !word_filtered) begin
             updated.source = !work_leg;
+          end else if (slot_deciding[work_port]) begin
+            // a held join that was handed the frame sent nothing east yet
+            out_drop = 1'b1;
+            frame_closed = 1'b1;
+            updated = release_entry(updated, stage3_type_c);
           end else begin
             out_end = 1'b1;
             out_abort = 1'b1;
@@ -1627,21 +1754,46 @@ module ure_engine_recovery #(
     end
   end
 
-  assign word_marks = (kept_valid[work_pair] && (kept_index[work_pair] == stage3.index)) ? kept_marks[work_pair] : '1;
+  assign word_marks = kept_marks_of(kept_valid[work_pair], kept_index[work_pair], kept_marks[work_pair], stage3.index);
   assign updated_line = restore_entry(current, verdict_bad ? ended_after : updated_after, word_marks);
 
-  // the pair's kept marks are taken where a jump opens on a valid entry with a hole in its marks,
-  // and freed by any write that leaves that entry without its jump
-  logic kept_take;
-  logic kept_word_free;
-  logic kept_task_free;
+  // a free register of the pair takes the marks where a jump opens on a valid entry with a hole in
+  // its marks, and any write that leaves that entry without its jump frees it
+  logic                 kept_take;
+  logic [KEPT-1:0]      kept_word_free;
+  logic [KEPT-1:0]      kept_task_free;
+
+  // a set gives up its marks at the second tick after its take, 129 to 256 cycles later, when no
+  // late copy of a hole within the leg offset can still come
+  logic                 kept_tick;
+  logic [1:0][KEPT-1:0] kept_aged;
+
+  assign kept_tick = sweep_count[6:0] == 7'h7f;
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      kept_room[pair] = 1'b0;
+      kept_first[pair] = '0;
+      for (int slot = 0; slot < KEPT; slot++) begin
+        if (!kept_valid[pair][slot] && !kept_room[pair]) begin
+          kept_room[pair] = 1'b1;
+          kept_first[pair][slot] = 1'b1;
+        end
+      end
+    end
+  end
 
   assign kept_take = write_entry && (current.delta != 5'd16) && (updated_after.delta == 5'd16) && updated_after.valid
-                     && (current.history != '1) && !kept_valid[work_pair];
-  assign kept_word_free = write_entry && kept_valid[work_pair] && (kept_index[work_pair] == stage3.index)
-                          && ((updated_after.delta != 5'd16) || !updated_after.valid);
-  assign kept_task_free = task_line_write && kept_valid[task2.pair] && (kept_index[task2.pair] == task2.index)
-                          && ((task_updated.delta != 5'd16) || !task_updated.valid);
+                     && (current.history != '1) && kept_room[work_pair];
+
+  always_comb begin
+    for (int slot = 0; slot < KEPT; slot++) begin
+      kept_word_free[slot] = write_entry && kept_valid[work_pair][slot] && (kept_index[work_pair][slot] == stage3.index)
+                             && ((updated_after.delta != 5'd16) || !updated_after.valid);
+      kept_task_free[slot] = task_line_write && kept_valid[task2.pair][slot] && (kept_index[task2.pair][slot] == task2.index)
+                             && ((task_updated.delta != 5'd16) || !task_updated.valid);
+    end
+  end
 
   // line, slot and partner updates; a fragment start in the lookup stage takes its slot
   // and line ahead of the update stage's release
@@ -1651,7 +1803,8 @@ module ure_engine_recovery #(
   entry_t       task_written;
 
   assign task_write_line = task_hit ? task_line : task_free_line;
-  assign task_marks = (kept_valid[task2.pair] && (kept_index[task2.pair] == task2.index)) ? kept_marks[task2.pair] : '1;
+  assign task_marks = kept_marks_of(kept_valid[task2_entry_pair], kept_index[task2_entry_pair], kept_marks[task2_entry_pair],
+                                    task2.index);
   assign task_written = restore_entry(task_current, task_updated, task_marks);
 
   always_comb begin
@@ -1675,6 +1828,7 @@ module ure_engine_recovery #(
       partner_valid <= '0;
       partner_leg <= '0;
       kept_valid <= '0;
+      kept_aged <= '0;
       last_commit <= 1'b0;
       last_count <= 1'b0;
       last_pass <= 1'b0;
@@ -1739,7 +1893,7 @@ module ure_engine_recovery #(
           && (slot_release || !partner_keep)) begin
         partner_valid[work_pair] <= 1'b0;
       end
-      if (frame_closed && partner_valid[work_pair]
+      if ((frame_closed || (close_keep && (current.copy[work_leg] != COPY_UNDECIDED))) && partner_valid[work_pair]
           && slot_active[{work_pair, partner_leg[work_pair]}]
           && (slot_line[{work_pair, partner_leg[work_pair]}] == stage3_line)) begin
         partner_valid[work_pair] <= 1'b0;
@@ -1750,14 +1904,27 @@ module ure_engine_recovery #(
         partner_valid[task2.pair] <= 1'b0;
       end
 
-      if (kept_task_free) begin
-        kept_valid[task2.pair] <= 1'b0;
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int slot = 0; slot < KEPT; slot++) begin
+          if (kept_tick && kept_valid[pair][slot]) begin
+            kept_aged[pair][slot] <= 1'b1;
+            if (kept_aged[pair][slot]) begin
+              kept_valid[pair][slot] <= 1'b0;
+            end
+          end
+        end
       end
-      if (kept_word_free) begin
-        kept_valid[work_pair] <= 1'b0;
-      end
-      if (kept_take) begin
-        kept_valid[work_pair] <= 1'b1;
+      for (int slot = 0; slot < KEPT; slot++) begin
+        if (kept_task_free[slot]) begin
+          kept_valid[task2.pair][slot] <= 1'b0;
+        end
+        if (kept_word_free[slot]) begin
+          kept_valid[work_pair][slot] <= 1'b0;
+        end
+        if (kept_take && kept_first[work_pair][slot]) begin
+          kept_valid[work_pair][slot] <= 1'b1;
+          kept_aged[work_pair][slot] <= 1'b0;
+        end
       end
 
       if (lookup_takes_slot) begin
@@ -1845,26 +2012,29 @@ module ure_engine_recovery #(
       end
     end
 
-    // loaded at every decision word while free, so that the gate does not wait for the decision
-    logic kept_load;
-    logic kept_clk;
+    // the first free register loads at every decision word, so that the gate does not wait for
+    // the decision
+    for (genvar slot = 0; slot < KEPT; slot++) begin : g_kept
+      logic kept_load;
+      logic kept_clk;
 
-    assign kept_load = write_entry && stage3.seq_valid && (work_pair == pair) && !kept_valid[pair];
+      assign kept_load = write_entry && stage3.seq_valid && (work_pair == pair) && kept_first[pair][slot];
 
-    ure_clock_gate u_kept_gate (
-      .clk       (clk),
-      .enable    (kept_load),
-      .test_mode (test_mode),
-      .gated_clk (kept_clk)
-    );
+      ure_clock_gate u_kept_gate (
+        .clk       (clk),
+        .enable    (kept_load),
+        .test_mode (test_mode),
+        .gated_clk (kept_clk)
+      );
 
-    always_ff @(posedge kept_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        kept_index[pair] <= '0;
-        kept_marks[pair] <= '0;
-      end else begin
-        kept_index[pair] <= stage3.index;
-        kept_marks[pair] <= current.history;
+      always_ff @(posedge kept_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          kept_index[pair][slot] <= '0;
+          kept_marks[pair][slot] <= '0;
+        end else begin
+          kept_index[pair][slot] <= stage3.index;
+          kept_marks[pair][slot] <= current.history;
+        end
       end
     end
   end
@@ -1918,7 +2088,7 @@ module ure_engine_recovery #(
   assign task_close_leg = pass_close_leg[task2.pair];
 
   always_comb begin
-    task_current = task_hit ? line_entry[task2.pair][task_line] : entry_t'(read_data[task2.pair]);
+    task_current = task_hit ? line_entry[task2_entry_pair][task_line] : entry_t'(read_data[task2_entry_pair]);
     task_updated = task_current;
     task_output = 1'b0;
     task_out_port_leg = task_current.source;
@@ -2080,10 +2250,18 @@ module ure_engine_recovery #(
 
   assign word_writes_task_line = write_entry && task_hit && stage3_target[task2.pair][task_line];
 
+  logic [1:0] scrub_room;
+
+  always_comb begin
+    for (int leg = 0; leg < 2; leg++) begin
+      scrub_room[leg] = queue_empty[{task2.pair, leg[0]}] && !(pack_valid && (pack_port == {task2.pair, leg[0]}));
+    end
+  end
+
   always_comb begin
     task_cancel_update = 1'b0;
     if (task2.kind != TASK_NONE) begin
-      if (task_output && out_valid) begin
+      if (task_output && (out_valid || close_output || spill_valid)) begin
         task_cancel_update = 1'b1;
       end
       if (word_writes_task_line && (task2.kind == TASK_SCRUB) && !task_patchable) begin
@@ -2094,6 +2272,12 @@ module ure_engine_recovery #(
         task_cancel_update = 1'b1;
       end
       if ((task2.kind == TASK_OWED) && !owed_room) begin
+        task_cancel_update = 1'b1;
+      end
+      // A scrub's abort goes only to a packer with an empty queue and no word on its way. Visits
+      // come one a cycle, and their aborts would otherwise fill the queue ahead of the words of a
+      // frame in flight there, which would then be cut.
+      if ((task2.kind == TASK_SCRUB) && task_output && !scrub_room[task_out_port_leg]) begin
         task_cancel_update = 1'b1;
       end
     end
@@ -2110,10 +2294,28 @@ module ure_engine_recovery #(
     task_line_write = task_commit && !word_writes_task_line && task_changed;
   end
 
+  // a port's record of the frame that it left open ends with that frame or copy, whether a task
+  // or the other leg's word ends it
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      left_open_ends[port] = 1'b0;
+      if (task_commit && (task2.pair == port[1]) && (task2.index == left_open_index[port])
+          && (task_released || task_aged || task_reset || (task_closed && task_close_legs[port[0]])
+              || ((task2.kind == TASK_CUT) && (task2.leg == port[0])))) begin
+        left_open_ends[port] = 1'b1;
+      end
+      if (stream_word && (other_port == 2'(port)) && (stage3.index == left_open_index[port])
+          && (frame_closed || close_keep || (close_inline && stage3_close_legs[!work_leg]))) begin
+        left_open_ends[port] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       task1 <= '0;
       task2 <= '0;
+      task2_entry_pair <= 1'b0;
       task_allocated <= 1'b0;
       task2_hits <= '0;
       task2_same_word <= 1'b0;
@@ -2124,6 +2326,7 @@ module ure_engine_recovery #(
     end else begin
       task1 <= (task_issue && !task_cancel) ? task_new : '0;
       task2 <= task_cancel ? '0 : task1;
+      task2_entry_pair <= !task_cancel && task1.pair;
       task_allocated <= task_allocate;
       for (int line = 0; line < LINES; line++) begin
         task2_hits[line] <= line_valid[task1.pair][line] && (line_index[task1.pair][line] == task1.index);
@@ -2163,7 +2366,6 @@ module ure_engine_recovery #(
   // words that the port completed before the fault. The fault level reaches the engine about ten
   // cycles earlier and only marks the next fault word as one of LOS or LOF, not of an overflow
   logic [3:0] fault_word;
-  logic [3:0] fault_waiting;
   logic [3:0] fault_taken;
   logic [3:0] fault_wordless;
   logic [3:0] enable_previous;
@@ -2237,6 +2439,7 @@ module ure_engine_recovery #(
       fault_previous <= '0;
       enable_previous <= '0;
       fault_waiting <= '0;
+      overflow_waiting <= '0;
       port_taken <= '0;
       fault_events_pending <= '0;
       age_request <= 1'b0;
@@ -2256,6 +2459,7 @@ module ure_engine_recovery #(
       fault_previous <= port_fault;
       enable_previous <= port_enable;
       fault_waiting <= (fault_rising | (fault_waiting & ~fault_word)) & ~fault_wordless;
+      overflow_waiting <= (port_overflow | (overflow_waiting & ~fault_word)) & port_enable;
       port_taken <= port_taken_now;
       fault_events_pending <= (fault_events_pending | fault_rising) & ~(fault_events_pending & -fault_events_pending);
 
@@ -2537,7 +2741,7 @@ module ure_engine_recovery #(
 
   assign bare_flush = out_valid && (out_lanes == 4'd0) && out_flush && !out_end && !out_abort && !out_head
                       && !out_commit && !out_drop && !out_start;
-  assign send_word = out_valid && !(bare_flush && !port_open[out_port]);
+  assign send_word = out_valid && !(bare_flush && (!port_open[out_port] || close_keep));
   assign send_leg = bare_flush ? port_leg[out_port] : out_leg;
   assign send_cut = work_cut_waits[send_leg];
   assign send_closes = out_flush || out_end || out_abort || out_drop;
@@ -2548,14 +2752,71 @@ module ure_engine_recovery #(
       port_leg <= '0;
     end else if (task_commit && task_output) begin
       port_open[{task2.pair, task_out_port_leg}] <= 1'b0;
-    end else if (send_word) begin
-      if (send_closes) begin
-        port_open[out_port] <= 1'b0;
-      end else if (out_lanes != 4'd0) begin
-        port_open[out_port] <= 1'b1;
-        port_leg[out_port] <= out_leg;
+    end else begin
+      if (close_keep) begin
+        port_open[work_port] <= 1'b0;
+      end
+      if (send_word) begin
+        if (send_closes) begin
+          port_open[out_port] <= 1'b0;
+        end else if (out_lanes != 4'd0) begin
+          port_open[out_port] <= 1'b1;
+          port_leg[out_port] <= out_leg;
+        end
       end
     end
+  end
+
+  // spill register: one word held back behind an inserted abort, until a cycle without a word.
+  // Words keep their order, and a cut that arrives meanwhile still drops the held word
+  logic        spill_load;
+  logic        spill_cut;
+  logic        spill_leg;
+  logic [31:0] spill_data;
+  logic [3:0]  spill_lanes;
+  logic [9:0]  spill_stream;
+  logic        spill_start;
+  logic        spill_end;
+  logic        spill_abort;
+  logic        spill_flush;
+  logic        spill_head;
+  logic        spill_commit;
+  logic        spill_drop;
+
+  assign spill_load = (spill_valid || close_keep) && send_word && !send_cut;
+  assign spill_cut = cut_accept && (cut_stream[9:0] == spill_stream);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spill_valid <= 1'b0;
+      spill_bubble <= 1'b0;
+    end else begin
+      spill_valid <= spill_load;
+      spill_bubble <= close_keep;
+    end
+  end
+
+  logic spill_clk;
+
+  ure_clock_gate u_spill_gate (
+    .clk       (clk),
+    .enable    (spill_load),
+    .test_mode (test_mode),
+    .gated_clk (spill_clk)
+  );
+
+  always_ff @(posedge spill_clk) begin
+    spill_leg <= work_leg;
+    spill_data <= stage3.data;
+    spill_lanes <= out_lanes;
+    spill_stream <= {work_pair, send_leg, stage3.index};
+    spill_start <= out_start;
+    spill_end <= out_end;
+    spill_abort <= out_abort || verdict_bad;
+    spill_flush <= out_flush;
+    spill_head <= out_head;
+    spill_commit <= out_commit;
+    spill_drop <= out_drop;
   end
 
   // output register to the packers
@@ -2595,6 +2856,32 @@ module ure_engine_recovery #(
         pack_commit <= 1'b0;
         pack_drop <= 1'b0;
         pack_owed <= task_owed;
+      end else if (spill_valid) begin
+        pack_valid <= !spill_cut;
+        pack_port <= {spill_stream[9], spill_leg};
+        pack_lanes <= spill_lanes;
+        pack_stream <= {PARTITION[1:0], spill_stream};
+        pack_start <= spill_start;
+        pack_end <= spill_end;
+        pack_abort <= spill_abort;
+        pack_flush <= spill_flush;
+        pack_head <= spill_head;
+        pack_commit <= spill_commit;
+        pack_drop <= spill_drop;
+        pack_owed <= 1'b0;
+      end else if (close_keep) begin
+        pack_valid <= !work_cut_waits[close_abort_leg];
+        pack_port <= work_port;
+        pack_lanes <= 4'd0;
+        pack_stream <= {PARTITION[1:0], work_pair, close_abort_leg, stage3.index};
+        pack_start <= 1'b0;
+        pack_end <= 1'b1;
+        pack_abort <= 1'b1;
+        pack_flush <= 1'b1;
+        pack_head <= 1'b0;
+        pack_commit <= 1'b0;
+        pack_drop <= 1'b0;
+        pack_owed <= 1'b0;
       end else begin
         pack_valid <= send_word && !send_cut;
         pack_port <= out_port;
@@ -2609,7 +2896,7 @@ module ure_engine_recovery #(
         pack_drop <= send_word && out_drop;
         pack_owed <= 1'b0;
       end
-      pack_data <= stage3.data;
+      pack_data <= spill_valid ? spill_data : stage3.data;
       event_duplicate <= count_duplicate;
       event_rogue <= count_rogue;
       event_oversize <= count_oversize;

@@ -311,6 +311,7 @@ module ure_top (
   logic [11:0]  cut_stream [4];
   logic [3:0]   cut_owed;
   logic [15:0]  kept_free;
+  logic [15:0]  queue_empty;
   logic [3:0]   cut_ready;
 
   logic [3:0]   pack_valid;
@@ -359,6 +360,7 @@ module ure_top (
     .active_leg_write         (active_leg_write[1:0]),
     .port_fault               (port_fault[3:0]),
     .port_enable              (port_enable[3:0]),
+    .port_overflow            (event_overflow[3:0]),
     .clear_valid              (clear_valid[0]),
     .clear_pair               (clear_pair[0]),
     .clear_index              (clear_index[7:0]),
@@ -378,6 +380,7 @@ module ure_top (
     .pack_drop                (pack_drop[0]),
     .pack_owed                (pack_owed[0]),
     .abort_room               (kept_free[3:0]),
+    .queue_empty              (queue_empty[3:0]),
     .cut_valid                (cut_valid[0]),
     .cut_stream               (cut_stream[0]),
     .cut_owed                 (cut_owed[0]),
@@ -415,6 +418,7 @@ module ure_top (
     .active_leg_write         (active_leg_write[3:2]),
     .port_fault               (port_fault[7:4]),
     .port_enable              (port_enable[7:4]),
+    .port_overflow            (event_overflow[7:4]),
     .clear_valid              (clear_valid[1]),
     .clear_pair               (clear_pair[1]),
     .clear_index              (clear_index[15:8]),
@@ -434,6 +438,7 @@ module ure_top (
     .pack_drop                (pack_drop[1]),
     .pack_owed                (pack_owed[1]),
     .abort_room               (kept_free[7:4]),
+    .queue_empty              (queue_empty[7:4]),
     .cut_valid                (cut_valid[1]),
     .cut_stream               (cut_stream[1]),
     .cut_owed                 (cut_owed[1]),
@@ -471,6 +476,7 @@ module ure_top (
     .active_leg_write         (active_leg_write[5:4]),
     .port_fault               (port_fault[11:8]),
     .port_enable              (port_enable[11:8]),
+    .port_overflow            (event_overflow[11:8]),
     .clear_valid              (clear_valid[2]),
     .clear_pair               (clear_pair[2]),
     .clear_index              (clear_index[23:16]),
@@ -490,6 +496,7 @@ module ure_top (
     .pack_drop                (pack_drop[2]),
     .pack_owed                (pack_owed[2]),
     .abort_room               (kept_free[11:8]),
+    .queue_empty              (queue_empty[11:8]),
     .cut_valid                (cut_valid[2]),
     .cut_stream               (cut_stream[2]),
     .cut_owed                 (cut_owed[2]),
@@ -527,6 +534,7 @@ module ure_top (
     .active_leg_write         (active_leg_write[7:6]),
     .port_fault               (port_fault[15:12]),
     .port_enable              (port_enable[15:12]),
+    .port_overflow            (event_overflow[15:12]),
     .clear_valid              (clear_valid[3]),
     .clear_pair               (clear_pair[3]),
     .clear_index              (clear_index[31:24]),
@@ -546,6 +554,7 @@ module ure_top (
     .pack_drop                (pack_drop[3]),
     .pack_owed                (pack_owed[3]),
     .abort_room               (kept_free[15:12]),
+    .queue_empty              (queue_empty[15:12]),
     .cut_valid                (cut_valid[3]),
     .cut_stream               (cut_stream[3]),
     .cut_owed                 (cut_owed[3]),
@@ -617,6 +626,7 @@ module ure_top (
       .kept_stream         (kept_stream[18*k +: 18]),
       .take_kept           (take_kept[2*k +: 2]),
       .kept_free           (kept_free[2*k +: 2]),
+      .queue_empty         (queue_empty[2*k +: 2]),
       .out_data            (word_data[256*k +: 256]),
       .out_count           (word_count[10*k +: 10]),
       .out_stream          (word_stream[18*k +: 18]),

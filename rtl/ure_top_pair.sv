@@ -29,6 +29,7 @@ module ure_top_pair (
   output logic [17:0]  kept_stream,
   input  logic [1:0]   take_kept,
   output logic [1:0]   kept_free,
+  output logic [1:0]   queue_empty,
   output logic [255:0] out_data,
   output logic [9:0]   out_count,
   output logic [17:0]  out_stream,
@@ -200,6 +201,7 @@ module ure_top_pair (
   assign queue_notify = |(cut_valid & cut_notify);
   assign queue_owed = |(cut_valid & cut_owed);
   assign kept_free = ~kept_valid;
+  assign queue_empty = {queue_count[3:2] == 2'd0, queue_count[1:0] == 2'd0};
 
   // A packer cut enters the filter a cycle late, from registers, since it
   // is decided late in the cycle; the register itself filters meanwhile.
