@@ -991,9 +991,10 @@ line. A cancelled task issues again in the lane's order, where the engine sends 
 cut to the back of its queue, and owed aborts are not modelled. Nor are the
 take-over from a source whose fault word is on its way, the held join, the
 close of a source that has run past the delivered count, each port's record of
-the frame that its last fragment left open, or a fault taken from its level on
-a disabled port. The Murphi
-clean-leg property (``CHECK_CLEAN_LEG``) is off, because it fails (`Limits`_).
+the frame that its last fragment left open, the spill register, the scrub's
+wait for an empty packer queue, or a fault taken from its level on a disabled
+port. The Murphi clean-leg property (``CHECK_CLEAN_LEG``) is off, because it
+fails (`Limits`_).
 
 Decisions that the models forced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -86,3 +86,7 @@ top_8b75425_margin,ure_top,8b75425 with a setup margin of 0.1 ns (build only),fi
 top_8b75425_spend,ure_top,8b75425 with a setup margin of 0.1 ns and setup repair giving slack back as area (build only),final,0.12,0.00,0.06,0,0,2236324,65.4,release_1.2.rst
 top_6d79d98,ure_top,6d79d98 (release 1.3 RTL; repair on routed wires with 0.2 ns in hand),final,-0.07,-0.07,0.11,0,0,2298217,not run,release_1.3.rst
 top_1e6600a,ure_top,6d79d98 (release 1.3; repair on routed wires with 0.45 ns in hand; flow of commit 0eb8a0f),final,0.19,0.00,0.11,0,0,2299268,67.2,release_1.3.rst
+top_rel14_no_copies,ure_top,release 1.4 mends without the two pair-bit register copies (build only; detailed routing refused at global route),grt,-0.23,-20.03,0.08,1,not run,2342432,not run,release_1.4.rst
+top_rel14_gate_03,ure_top,as top_rel14_no_copies routed from its global route with the setup gate at 0.3 ns (trial),final,-0.40,-37.11,0.07,1,0,2364731,not run,release_1.4.rst
+top_rel14_adjust,ure_top,as top_rel14_no_copies with global-route adjustments of 0.15 on Metal2 and 0.05 on Metal3 (trial),final,0.16,0.00,0.10,1,0,2388525,not run,release_1.4.rst
+top_19be2d4,ure_top,19be2d4 (release 1.4),final,0.14,0.00,0.11,1,0,2378546,69.5,release_1.4.rst

@@ -17,76 +17,69 @@ partitions in a column on the west edge, drawn by their abstracts, the top's
 logic east of them and its twelve SRAMs against the east edge.
 `doc/images/ure_top_placement.png` shows its placement with the wires hidden,
 and `doc/images/ure_partition*.png` the partition. All four come from
-`make pictures` on the layouts of release 1.3.
+`make pictures` on the layouts of release 1.4.
 
-**The partition is signed off and the top is not.** Release 1.3 is recorded in
-`runs/release_1.3.rst`. Its RTL is that of commit 6d79d98, and both levels
-were laid out from the files of commit 1e6600a (the partition's RTL and flow
-have not changed since release 1.2, and its sign-off figures are the same). Each level had one
+**The partition is signed off and the top is not.** Release 1.4 is recorded in
+`runs/release_1.4.rst`. Its RTL is that of commit 19be2d4, from whose files
+the top was laid out. The partition's RTL and flow have not changed since
+release 1.2, so its layout is the same as before. Each level had one
 complete run of the sign-off command on that build. The partition gives
 SIGNOFF PASS (30 passed). The top gives SIGNOFF OPEN: 28 checks pass, DRC and
-LVS among them, and size (98,266 cells against 90,000) and goals (die area)
-are open, both listed misses. Its utilization at the final layout (67.2%) is
+LVS among them, and size (104,060 cells against 90,000) and goals (die area)
+are open, both listed misses. Its utilization at the final layout (69.5%) is
 a listed miss of the project's layout check. The top's logic does not fit the
-specification's 7 mm² die at 62%: it synthesizes to about 1.75 mm² of cells
+specification's 7 mm² die at 62%: it synthesizes to about 1.82 mm² of cells
 against the 0.40 mm² that such a die holds, and the best of three
 reorganizations estimated would still need about 8.94 mm² (specification,
 Budget for the 7 mm² die). The die is therefore the outline that gave the top
 of release 1.1 62% at 1.4:1, 3658.56 x 2608.20 um (9.542 mm², 1.403:1). The
 misses that stand are rows of `tb/pending`, the project's one pending list.
-Releases 1.0 to 1.2 are recorded in `runs/release_1.0.rst` to
-`runs/release_1.2.rst`. The RTL freeze is declared in the specification
-(Floorplan, Outline at RTL freeze), and each later RTL change names its reason
-in its commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit
-838c7c9 in 44 minutes.
+Releases 1.0 to 1.3 are recorded in `runs/release_1.0.rst` to
+`runs/release_1.3.rst`. The RTL freeze is declared in the specification (Floorplan,
+Outline at RTL freeze), and each later RTL change names its reason in its
+commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit
+464ec70 in 36 minutes.
 
-Release 1.3 repairs seven function faults of the top that verification of
-release 1.2's RTL found: a source fault beside a joined Type-C copy that runs
-nearly in step, a LOS or LOF that began while its port was disabled, a fault
-between two fragments of a frame, a restarted ONU with fragmented frames, an
-aborted R-TAG jump, an AHB transfer in a fabric reset, and the age limit
-under closing rounds. Each has a directed bench run that fails on release
-1.2's RTL and passes on release 1.3's (testbench notes, Results of the
-directed runs). Release 1.2 repaired the faults found on release 1.1's RTL and
-took in the frame order at a source move, which release 1.1 had as a
-functional ECO patch. The ECO scripts of release 1.1 (`eco/`, `flow/eco.mk`,
-`signoff/ure_top_eco.toml`) are no longer built or run in CI. They run at
-commit 1c2e31c, where `doc/eco.rst` and `runs/eco_framing.rst` describe them.
+The ECO scripts of release 1.1 (`eco/`, `flow/eco.mk`,
+`signoff/ure_top_eco.toml`) are not built or run in CI, since the layouts of
+later releases take their change in the RTL. They run at commit 1c2e31c,
+where `doc/eco.rst` and `runs/eco_framing.rst` describe them.
 
 ## Targets and results
 
-Figures come from release 1.3 (`runs/release_1.3.rst`): the sign-off command's
-run of each level on the build of commit 1e6600a, and the project's own checks
-on the same build at commit ba4baa6, which changed only documents and pictures.
+Figures come from release 1.4 (`runs/release_1.4.rst`): the sign-off command's
+run of each level on the build of the files of commit 19be2d4, and the
+project's own checks on the same build at commit 464ec70, which changed only
+the pending list and documents.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.272 ns, top +0.247 ns (sign-off); flat +0.239 ns | sign-off runs, flat timing | met |
+| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.272 ns, top +0.170 ns (sign-off); flat +0.169 ns | sign-off runs, flat timing | met |
 | Hold, fast corner | slack >= 0 | partition +0.089 ns, top +0.106 ns (sign-off); flat +0.089 ns (shift path in a partition) | sign-off runs, flat timing | met |
-| Hold margin, top outputs | 0.1 ns (plan) | +0.300 ns (flat, fast corner) | flat timing | met |
-| Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.300 ns and +0.139 ns (flat, fast corner) | flat timing | met |
+| Hold margin, top outputs | 0.1 ns (plan) | +0.353 ns (flat, fast corner) | flat timing | met |
+| Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.241 ns and +0.185 ns (flat, fast corner) | flat timing | met |
 | Line throughput | 16 bytes per cycle | 16 bytes per cycle, 4 per partition, also at the offset D | top bench, workload | met |
 | Latency, uncontended | at most 44 cycles | 42 cycles | top bench, latency | met |
-| Bench, every run | pass | top 12 of 12 (35.9 s), partition 10 of 10; workload with seeds 2 to 8, `source_move` and all 27 directed top runs and the partition's header_cut pass | sign-off runs; bench runs check | met |
-| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 96.6% and 92.8% | sign-off runs | met |
-| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 27 and 15 | sign-off runs | met |
-| Insertion delay | at most 5.1 ns | 2.434 ns (flat, slow corner) | flat timing | met |
-| Skew over both levels | at most 0.7 ns | 0.568 ns (flat, slow corner) | flat timing | met |
-| Clock transition | at most 0.25 ns (constraints) | 0.232 ns (flat, slow corner) | flat timing, sign-off | met, thin |
-| SRAM clock lead | 0.25 to 0.45 ns (plan) | top 0.259 to 0.373 ns, partitions 0.346 to 0.357 ns | `doc/clock_figures.rst` (flat timing) | met |
-| Hold-buffer area | under 2% | partition 1.01%, top 0.95% | layout check | met |
+| Bench, every run | pass | top 12 of 12 (31.4 s), partition 10 of 10; workload with seeds 2 to 8, `source_move` and all 33 directed top runs and the partition's header_cut pass | sign-off runs; bench runs check | met |
+| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 94.6% and 91.5% | sign-off runs | met |
+| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 26 and 14 | sign-off runs | met, top at the bars |
+| Insertion delay | at most 5.1 ns | 2.893 ns (flat, slow corner) | flat timing | met |
+| Skew over both levels | at most 0.7 ns | 0.556 ns (flat, slow corner) | flat timing | met |
+| Clock transition | at most 0.25 ns (constraints) | 0.219 ns (flat, slow corner) | flat timing, sign-off | met |
+| SRAM clock lead | 0.25 to 0.45 ns (plan) | top 0.301 to 0.372 ns, partitions 0.346 to 0.357 ns | `doc/clock_figures.rst` (flat timing) | met |
+| Hold-buffer area | under 2% | partition 1.01%, top 1.10% | layout check | met |
 | Die area | within 7 mm² | 9.542 mm² (3658.56 x 2608.20 um) | layout check, top sign-off | missed, listed |
 | Aspect | near 1.4:1 | 1.403:1 | layout check | met |
-| Utilization | 62% per level | partition 64.0%, top 67.2% at the final layout (64.2% at the floorplan) | layout check, floorplan check | top missed, listed |
-| Top cells | at most 90,000 | 98,266, buffers and ties aside | top sign-off (size) | missed, listed |
+| Utilization | 62% per level | partition 64.0%, top 69.5% at the final layout (66.3% at the floorplan) | layout check, floorplan check | top missed, listed |
+| Top cells | at most 90,000 | 104,060, buffers and ties aside | top sign-off (size) | missed, listed |
 | Channels between partitions | at most 30 um | 25 um | layout check | met |
-| Global-route overflow | none | none at either level | flows of commit 1e6600a | met |
+| Global-route overflow | none | none in the partition; in the top one gcell edge one track over the capacity kept for detailed routing, with free tracks (the flow allows one) | flows of commit 19be2d4 | top not met by one track |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | project check | met |
 | DRC, LVS, routing | clean | 0 router violations at both levels; DRC, LVS, routing and antennas pass at both levels | sign-off runs | met |
-| Static IR drop | 1.0% partition, 1.9% top | partition 0.084%, top 0.084% | sign-off runs | met |
-| Power, workload | reported | partition 46.96 mW, top 337.0 mW with the four partitions (typical corner) | sign-off runs | reported |
+| Static IR drop | 1.0% partition, 1.9% top | partition 0.084%, top 0.108% | sign-off runs | met |
+| Power, workload | reported | partition 46.96 mW, top 338.6 mW with the four partitions (typical corner) | sign-off runs | reported |
 | Equivalence | last netlist equal to RTL | both levels (sign-off's equiv and rtl, and the project's check) | sign-off runs, project checks | met |
-| Scan shift | every chain | 4 chains in the partition, 24 in the top (longest 2,814 flops), no mismatch | project checks | met |
+| Scan shift | every chain | 4 chains in the partition, 24 in the top (longest 2,879 flops), no mismatch | project checks | met |
 | Reset | no unknown control output | RTL and netlists | project checks | met |
 
 ## Closed and open
@@ -101,9 +94,9 @@ Closed:
   valid/ready handshake with words held behind it, a frame that a leg starts
   after a fault of both legs is delivered (the engine's two-leg closing round),
   a stream's frames stay in order when a cut moves a frame's source to the
-  other leg, and the faults that releases 1.2 and 1.3 repair are mended, the
-  cases under overload among them (`runs/release_1.2.rst`,
-  `runs/release_1.3.rst`), as far as the open items below say.
+  other leg, and every fault found by verification of the earlier releases
+  has a directed run that passes (testbench notes, Results of the directed
+  runs), as far as the open items below say.
 - The self-checking top-level bench of twelve runs within sign-off's 40 s, with
   the workload at the specification's offset D, and the partition's own bench
   of ten runs, which is the partition's sign-off bench. The top bench's workload
@@ -111,14 +104,13 @@ Closed:
   benches are a project check, and CI runs the directed runs.
 - Both levels from synthesis to GDS, with scan, clock trees, routing, ECO, fill
   and hand-off views, every stage timed with the kit's SRAM views, extraction
-  with the kit's via resistances and each corner's capacitance, and global
-  routes without overflow. `make signoff` from a clean checkout reproduces both
-  levels' layouts and verdicts.
-- The partition, signed off in release 1.3 (SIGNOFF PASS, 30 passed), with
+  with the kit's via resistances and each corner's capacitance. `make signoff`
+  from a clean checkout reproduces both levels' layouts and verdicts.
+- The partition, signed off in release 1.4 (SIGNOFF PASS, 30 passed), with
   the figures of release 1.2, whose record and release runs also gave SIGNOFF
   PASS.
 - The top's sign-off record (`runs/signoff.csv`), written by its complete
-  release 1.3 run.
+  release 1.4 run.
 - The outline at 1.4:1, with both levels at 62% within 3 points at the
   floorplan (the top's final layout is open, below), chosen from two
   candidates placed and globally routed (`runs/outline_study.rst`), with
@@ -138,7 +130,7 @@ Closed:
 Open (misses of checks are rows of `tb/pending`):
 
 - Die area, the top's open sign-off goal and a miss of the layout and
-  floorplan checks: 9.542 mm² against 7 mm². The top synthesizes to 1.750 mm²
+  floorplan checks: 9.542 mm² against 7 mm². The top synthesizes to 1.817 mm²
   of cells against the 0.40 mm² that a 7 mm² die holds at 62%.
   Three reorganized tops were written, estimated unit by unit and reviewed,
   and none was built: `doc/top_architecture.rst` (about 1.39 mm²),
@@ -146,39 +138,43 @@ Open (misses of checks are rows of `tb/pending`):
   `doc/top_shared_engine.rst` (about 1.38 mm², more with its review's fixes).
   In each, the four engines alone take more than the budget, since every word
   of both legs passes an engine's update stage in its cycle.
-- The top's synthesized cell count, 98,266 against sign-off's 90,000 (buffers
-  and ties aside). The mends of releases 1.2 and 1.3 add about 820 registers
-  with their compares and lists, and synthesis, timing driven with a few
+- The top's synthesized cell count, 104,060 against sign-off's 90,000 (buffers
+  and ties aside). The mends of releases 1.2 to 1.4 add about 1,270 registers
+  with their compares, lists and selects, and synthesis, timing driven with a few
   picoseconds to spare on the engines' update paths, maps the top for delay.
   On release 1.2's RTL, synthesis at a clock of 6.9 or 7.4 ns still gave
   about 94,700 and 94,000.
-- The top's utilization at the final layout, 67.2% against 62% within 3 points
+- The top's utilization at the final layout, 69.5% against 62% within 3 points
   (layout check): the outline was fixed at RTL freeze for release 1.1's logic,
-  the mends of release 1.2 brought it to 65.6%, and release 1.3 adds its
-  registers and keeps 0.45 ns of setup in hand in the repair on routed wires.
-- What the mends leave (specification, Limits and Cases left open): a fault
-  still drops a stream's next copy where a fragment before the port's last
-  one left the stream's frame open and the copy comes ahead of the closing
-  pass's walker; a second R-TAG jump that opens in a pair while the first
-  holds the pair's register marks R-15 to R-1 if it ends with abort; the
-  take-over ahead of a source's fault word needs the LOS or LOF level, so a
-  source cut by an overflow fault or a short level with the other copy less
-  than a word behind ends the frame with an abort; a port's record of its
-  left-open frame outlives a frame that the scrub ended. Unproven: two more
-  cuts of a pair in the cycles before a cut reaches the engine's queue, a cut
-  ring that fills while all eight waiting cuts lack a history line, a next
-  frame decided while an owed abort's report is still in the ring, the three
-  history lines of a pair under fragment starts closer than 4 cycles, and a
-  fault after a GEM header on a port disabled in mid-fragment. The Murphi
-  models do not include release 1.3's rules for faults and were not run
+  and the mends of releases 1.2 to 1.4 add their registers with their logic.
+- The top's global route ends with one gcell edge one track over the capacity
+  kept for detailed routing, with free tracks left. The flow allows one
+  (`ROUTE_OVERFLOW`), and detailed routing ended with no violation.
+- What the mends leave (specification, Limits and Cases left open): a joined
+  Type-C copy that runs ahead of its source by more than the partition's
+  latency, or a held join whose next word comes before the source's close,
+  cannot take over, so a cut of the source then ends the frame with an abort;
+  a second fragment start that needs a closing abort among the engine's next
+  five words after the first still drops its copy; a third R-TAG jump that
+  opens in a pair on an entry with holes, within 129 to 256 cycles of two
+  other jumps of the pair that are still open, marks R-15 to R-1 if it ends
+  with abort. No run reaches these cases. Unproven: two more cuts of a pair in
+  the cycles before a cut reaches the engine's queue, a cut ring that fills
+  while all eight waiting cuts lack a history line, a next frame decided while
+  an owed abort's report is still in the ring, the three history lines of a
+  pair under fragment starts closer than 4 cycles, and a fault after a GEM
+  header on a port disabled in mid-fragment. The Murphi models do not include
+  the rules of releases 1.3 and 1.4 for faults and jumps and were not run
   again.
-- Thin margins: the clock transition of `clk_line` is 0.232 ns against 0.25 ns,
-  and the least flat hold slack is +0.089 ns, on a shift path inside a
-  partition.
+- Thin margins: the least flat hold slack is +0.089 ns, on a shift path inside
+  a partition, and the clock transition of `clk_line` is 0.219 ns against
+  0.25 ns.
 - Mutant survivors were not analysed for this release: the partition's (28
-  and 17 of 30 and 20 caught) and the top's 0, 1 and 21 of the full draw and
-  96, 97, 102, 105 and 108 of the control draw (27 and 15 caught). The bars are
-  met.
+  and 17 of 30 and 20 caught) and the top's 0, 1, 21 and 30 of the full draw
+  and 93, 97, 98, 103, 106 and 109 of the control draw. The top meets the bars
+  exactly (26 and 14 caught). Survivor 93 lies in the close of a source whose
+  other copy holds its join, which the directed runs reach and the twelve
+  sign-off runs do not.
 - The release bars (`signoff run --release`) were not run on the top, which
   cannot pass them with open items.
 
