@@ -14,7 +14,9 @@ with ``--record``. The layout flow ran at eight threads. ``make
 project-checks THREADS=8`` and ``make views THREADS=8`` ran on the same build
 at commit 464ec70, which changed only the pending list and documents after
 the RTL. The clean-clone CI run (``.ci/run`` with an empty ``HOME``) passed on
-commit 464ec70 in 36 minutes (20:43 to 21:18).
+commit 464ec70 in 36 minutes (20:43 to 21:18), and again on commit 574c629,
+which changed only records, documents and pictures, in 38 minutes (22:16 to
+22:54).
 
 The faults
 ----------

@@ -38,7 +38,8 @@ Releases 1.0 to 1.3 are recorded in `runs/release_1.0.rst` to
 `runs/release_1.3.rst`. The RTL freeze is declared in the specification (Floorplan,
 Outline at RTL freeze), and each later RTL change names its reason in its
 commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit
-464ec70 in 36 minutes.
+464ec70 in 36 minutes, and on commit 574c629, which added the release's
+records, documents and pictures, in 38 minutes.
 
 The ECO scripts of release 1.1 (`eco/`, `flow/eco.mk`,
 `signoff/ure_top_eco.toml`) are not built or run in CI, since the layouts of
