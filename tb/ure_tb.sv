@@ -4529,6 +4529,120 @@ module ure_tb;
                             CNT_INGRESS_OVERFLOW});
   endtask
 
+  // Both leg-0 ports of a partition leave A and B open between fragments and fault in the same cycle, so
+  // that the next frames of A start on two entries of one engine a few cycles apart, each ahead of the
+  // closing pass.
+  localparam int SECOND_CLOSE_CASES = 6;
+  localparam int SECOND_CLOSE_SPACING = 600;
+
+  task automatic test_second_closing_abort();
+    int open_ids[$];
+    int next_ids[$];
+    int next_delay[$];
+    int next_lag[$];
+    bit used[int];
+    int delivered[2];
+    int faults;
+    int stream;
+    int aborts;
+    faults = 0;
+    env.cfg_active_leg = 8'h00;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF04;
+    standard_config(8'h00);
+    counter_snapshot();
+    env.align_ports(0, 15, 20);
+
+    for (int part = 0; part < 4; part++) begin
+      int ports[2];
+      int start;
+      ports = '{4 * part, 4 * part + 2};
+      start = env.port_queue[ports[0]].size() + env.rand_range(0, 300);
+      for (int n = 0; n < SECOND_CLOSE_CASES; n++) begin
+        int gap[2];
+        int fault_at;
+        int delay;
+        int lag;
+        int lead;
+        gap = '{env.rand_range(5, 24), env.rand_range(5, 24)};
+        fault_at = start + n * SECOND_CLOSE_SPACING + (gap[0] > gap[1] ? gap[0] : gap[1]) + 95;
+        delay = env.rand_range(80, 180);
+        lag = env.rand_range(0, 7);
+        lead = env.rand_range(0, 1);
+
+        for (int k = 0; k < 2; k++) begin
+          int port;
+          int pair;
+          int open[2];
+          int next[2];
+          port = ports[k];
+          pair = port / 2;
+
+          // streams A and B
+          for (int s = 0; s < 2; s++) begin
+            int index;
+            int seq;
+            bit vlan;
+            index = env.rand_range(0, 255);
+            while (used.exists(pair * 256 + index)) index = env.rand_range(0, 255);
+            used[pair * 256 + index] = 1'b1;
+            seq = env.rand_range(0, 65535);
+            vlan = env.rand_range(0, 1);
+            open[s] = env.new_frame(pair, index, 120, 1'b1, vlan, seq);
+            next[s] = env.new_frame(pair, index, 80, 1'b1, vlan, (seq + 1) & 16'hFFFF);
+          end
+
+          // two heads, the fault in the same cycle on both ports, then the next frames
+          env.push_idle(port, fault_at - 95 - gap[k] - env.port_queue[port].size());
+          void'(env.push_burst(port, '{piece(open[0], 0, 40, 1'b0)}));
+          env.push_idle(port, gap[k]);
+          void'(env.push_burst(port, '{piece(open[1], 0, 40, 1'b0)}));
+          env.push_idle(port, 5);
+          env.push_fault(port, env.rand_range(3, 60), env.rand_range(0, 1));
+          faults++;
+          env.push_idle(port, fault_at + delay + (k == lead ? 0 : lag) - env.port_queue[port].size());
+          void'(env.push_burst(port, '{env.whole(next[0]), env.whole(next[1])}));
+
+          for (int s = 0; s < 2; s++) begin
+            open_ids.push_back(open[s]);
+            next_ids.push_back(next[s]);
+            next_delay.push_back(delay);
+            next_lag.push_back(k == lead ? 0 : lag);
+          end
+        end
+      end
+    end
+    finish_traffic();
+
+    // one abort for each open frame, and every next frame delivered
+    delivered = '{0, 0};
+    foreach (open_ids[n]) begin
+      tb_frame f;
+      tb_frame next;
+      string name;
+      f = env.frames[open_ids[n]];
+      next = env.frames[next_ids[n]];
+      name = n % 2 == 0 ? "A" : "B";
+      stream = port_stream(2 * f.pair, f.index);
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      trial_check(aborts == 1, "frame left open before a fault on both ports not ended by one abort",
+                  $sformatf("stream %s (%03h) ended %0d frames with abort after frame %0d was left open at a fault, expected 1",
+                            name, stream, aborts, f.id));
+      if (next.delivered == 1) delivered[n % 2]++;
+      trial_check(next.delivered == 1, {"next frame of stream ", name, " after a fault on two ports of a partition not delivered"},
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d) of stream %s, whole on leg 0 %0d cycles after the fault and %0d after the other port's, was not delivered",
+                            next.id, next.pair, next.index, next.seq, name, next_delay[n] + next_lag[n], next_lag[n]));
+    end
+    $display("ure_tb: %0d cases, next frames delivered: A %0d of %0d, B %0d of %0d",
+             open_ids.size() / 4, delivered[0], next_ids.size() / 2, delivered[1], next_ids.size() / 2);
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, next_ids.size());
+    expect_delta(CNT_FRAMES_ABORTED, open_ids.size());
+    expect_delta(CNT_LEG_FAULTS, faults);
+    expect_quiet_counters('{CNT_TRUNCATED, CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_DUPLICATES, CNT_ROGUE,
+                            CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
   // GEM frames cut after their header and before their first payload byte, on every pair in Type-B with the
   // active leg alone, which has no holds, so that nothing but the cut may hold back the stream's next frame
   localparam int CUT_AT_BURST_END = 0;
@@ -6248,6 +6362,8 @@ module ure_tb;
         run_started = 1'b1;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
+      "second_closing_abort":
+        run_started = 1'b1;
       "second_jump_abort", "age_abort_burst", "closing_abort_burst",
       "typec_short_fault", "fault_earlier_fragment", "fault_after_scrub":
         run_started = 1'b1;
@@ -6308,6 +6424,7 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "second_jump_abort") begin test_second_jump_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "age_abort_burst") begin test_age_abort_burst(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "closing_abort_burst") begin test_closing_abort_burst(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "second_closing_abort") begin test_second_closing_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "typec_short_fault") begin test_typec_short_fault(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_earlier_fragment") begin test_fault_earlier_fragment(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_after_scrub") begin test_fault_after_scrub(); run_finished = 1'b1; end end
