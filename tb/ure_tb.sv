@@ -4643,6 +4643,161 @@ module ure_tb;
                             CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
   endtask
 
+  // Type-C, streams X, Z and Y on three indexes of each pair. On even pairs the heads of X7 (leg A) and Z7
+  // (leg B) open jumps shortly before Y7's jump on leg A, so that both sets of kept marks are taken when Y7
+  // opens. Odd pairs send the heads after Y's frames.
+  localparam int THIRD_JUMP_WHOLE = 7;
+  localparam int THIRD_JUMP_HEAD = 24;
+
+  function automatic void idle_until(int port, int cycle);
+    env.push_idle(port, cycle - env.port_queue[port].size());
+  endfunction
+
+  function automatic gem_piece_t jump_head(int id, int bit_index);
+    gem_piece_t head;
+    head = piece(id, 0, THIRD_JUMP_HEAD, 1'b0);
+    head.corrupt_at = 16;
+    head.corrupt_mask = 8'(1 << bit_index);
+    return head;
+  endfunction
+
+  task automatic test_third_jump_abort();
+    int holes[$];
+    int hole_jump[$];
+    int open_ids[$];
+    int open_ports[$];
+    int delivered[2];
+    int tolerated;
+    int stream;
+    int aborts;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF0F;
+    standard_config(8'hFF);
+    counter_snapshot();
+    env.align_ports(0, 15, 200);
+
+    for (int pair = 0; pair < 8; pair++) begin
+      int leg_a;
+      int port_a;
+      int port_b;
+      int base;
+      int lag;
+      int bits[3];
+      int seq[3];
+      int x_ids[$];
+      int z_ids[$];
+      int y_ids[$];
+      int x_jump;
+      int z_jump;
+      bit early;
+      gem_piece_t x_pieces[$];
+      gem_piece_t z_pieces[$];
+      gem_piece_t y_first[$];
+      gem_piece_t y_lossy[$];
+      gem_piece_t y_rest[$];
+      early = pair % 2 == 0;
+      leg_a = (pair / 2) % 2;
+      port_a = 2 * pair + leg_a;
+      port_b = 2 * pair + 1 - leg_a;
+      base = env.port_queue[port_a].size();
+      lag = 55 + (5 * pair) % 16;
+      bits = '{(pair + 3) % 7, (pair + 5) % 7, pair % 7};
+
+      // X on leg A and Z on leg B, seven whole frames and then the head of a jump
+      for (int s = 0; s < 3; s++) seq[s] = env.rand_range(0, 65535) & ~(1 << (8 + bits[s]));
+      env.make_frames(pair, 120, THIRD_JUMP_WHOLE, 26, 1'b0, (seq[0] - THIRD_JUMP_WHOLE) & 16'hFFFF, x_ids);
+      env.make_frames(pair, 121, THIRD_JUMP_WHOLE, 26, 1'b0, (seq[1] - THIRD_JUMP_WHOLE) & 16'hFFFF, z_ids);
+      env.pieces_of(x_ids, 0, THIRD_JUMP_WHOLE - 1, x_pieces);
+      env.pieces_of(z_ids, 0, THIRD_JUMP_WHOLE - 1, z_pieces);
+      x_jump = env.new_frame(pair, 120, 120, 1'b1, 1'b0, seq[0]);
+      z_jump = env.new_frame(pair, 121, 120, 1'b1, 1'b0, seq[1]);
+      open_ids.push_back(x_jump);
+      open_ports.push_back(port_a);
+      open_ids.push_back(z_jump);
+      open_ports.push_back(port_b);
+
+      // Y, with Y5 lost on leg A and Y7 a jump with a bad FCS there
+      env.make_frames(pair, 122, MARK_FRAMES, 26, 1'b0, (seq[2] - MARK_JUMP) & 16'hFFFF, y_ids);
+      env.pieces_of(y_ids, 0, MARK_HOLE - 1, y_first);
+      env.pieces_of(y_ids, MARK_HOLE + 1, MARK_FRAMES - 1, y_lossy);
+      env.pieces_of(y_ids, MARK_HOLE, MARK_FRAMES - 1, y_rest);
+      y_lossy[MARK_JUMP - MARK_HOLE - 1].corrupt_at = 16;
+      y_lossy[MARK_JUMP - MARK_HOLE - 1].corrupt_mask = 8'(1 << bits[2]);
+
+      // leg A: X0-X6, Y0-Y4, X7's head 35 cycles before Y6, then Y6-Y11
+      void'(env.push_burst(port_a, x_pieces));
+      idle_until(port_a, base + 220);
+      void'(env.push_burst(port_a, y_first));
+      if (early) begin
+        idle_until(port_a, base + 405);
+        void'(env.push_burst(port_a, '{jump_head(x_jump, bits[0])}));
+      end
+      idle_until(port_a, base + 440);
+      void'(env.push_burst(port_a, y_lossy));
+
+      // leg B: Z0-Z6, Y0-Y4 and Y5-Y11 lag cycles behind A, Z7's head 60 cycles before Y5
+      void'(env.push_burst(port_b, z_pieces));
+      idle_until(port_b, base + 220 + lag);
+      void'(env.push_burst(port_b, y_first));
+      if (early) begin
+        idle_until(port_b, base + 380 + lag);
+        void'(env.push_burst(port_b, '{jump_head(z_jump, bits[1])}));
+      end
+      idle_until(port_b, base + 440 + lag);
+      void'(env.push_burst(port_b, y_rest));
+
+      if (!early) begin
+        idle_until(port_a, base + 800);
+        void'(env.push_burst(port_a, '{jump_head(x_jump, bits[0])}));
+        idle_until(port_b, base + 800);
+        void'(env.push_burst(port_b, '{jump_head(z_jump, bits[1])}));
+      end
+
+      // B's Y5 fills the hole after Y6
+      env.frames[y_ids[MARK_HOLE]].unordered = 1'b1;
+      holes.push_back(y_ids[MARK_HOLE]);
+      hole_jump.push_back(1 << (8 + bits[2]));
+    end
+
+    // the heads of X7 and Z7 end at the age limit
+    while (!env.queues_empty()) @(posedge clk_line);
+    wait_cycles(18 * int'(env.cfg_age_tick));
+    finish_traffic();
+
+    foreach (open_ids[n]) begin
+      tb_frame f;
+      f = env.frames[open_ids[n]];
+      stream = port_stream(open_ports[n], f.index);
+      aborts = env.aborts_by_stream.exists(stream) ? env.aborts_by_stream[stream] : 0;
+      trial_check(aborts == 1, "open jump not ended by exactly one abort",
+                  $sformatf("frame %0d (pair %0d index %0d), a jump left open on stream %03h, ended %0d frames with abort, expected 1",
+                            f.id, f.pair, f.index, stream, aborts));
+    end
+
+    // B's Y5 on every pair
+    delivered = '{0, 0};
+    tolerated = env.open_frame_lost.size() + env.guard_lost.size();
+    foreach (holes[n]) begin
+      tb_frame f;
+      bit early;
+      f = env.frames[holes[n]];
+      early = f.pair % 2 == 0;
+      if (f.delivered == 1) delivered[early]++;
+      trial_check(f.delivered == 1, "hole below R lost after a third jump of the pair was aborted",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), leg B's copy of a hole one below R decided after leg A's jump of %0d ended with abort, was not delivered (%s)",
+                            f.id, f.pair, f.index, f.seq, hole_jump[n],
+                            early ? "jumps of X and Z open in the pair" : "no other jump open"));
+    end
+    $display("ure_tb: B's Y5 delivered on %0d of %0d pairs with the jumps of X and Z open, on %0d of %0d pairs without; %0d frames lost under an open frame",
+             delivered[1], holes.size() / 2, delivered[0], holes.size() / 2, tolerated);
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, holes.size() * (MARK_FRAMES + 2 * THIRD_JUMP_WHOLE) - tolerated);
+    expect_delta(CNT_FRAMES_ABORTED, 3 * holes.size());
+    expect_delta(CNT_FCS_ERRORS, holes.size());
+    expect_delta(CNT_AGE_EXPIRED, open_ids.size());
+    expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS});
+  endtask
+
   // GEM frames cut after their header and before their first payload byte, on every pair in Type-B with the
   // active leg alone, which has no holds, so that nothing but the cut may hold back the stream's next frame
   localparam int CUT_AT_BURST_END = 0;
@@ -6362,7 +6517,7 @@ module ure_tb;
         run_started = 1'b1;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
-      "second_closing_abort":
+      "second_closing_abort", "third_jump_abort":
         run_started = 1'b1;
       "second_jump_abort", "age_abort_burst", "closing_abort_burst",
       "typec_short_fault", "fault_earlier_fragment", "fault_after_scrub":
@@ -6425,6 +6580,7 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "age_abort_burst") begin test_age_abort_burst(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "closing_abort_burst") begin test_closing_abort_burst(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "second_closing_abort") begin test_second_closing_abort(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "third_jump_abort") begin test_third_jump_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "typec_short_fault") begin test_typec_short_fault(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_earlier_fragment") begin test_fault_earlier_fragment(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_after_scrub") begin test_fault_after_scrub(); run_finished = 1'b1; end end
