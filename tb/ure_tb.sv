@@ -4540,8 +4540,11 @@ module ure_tb;
     int next_ids[$];
     int next_delay[$];
     int next_lag[$];
+    bit next_second[$];
     bit used[int];
     int delivered[2];
+    int lost[8][2];
+    string by_gap;
     int faults;
     int stream;
     int aborts;
@@ -4607,7 +4610,8 @@ module ure_tb;
             open_ids.push_back(open[s]);
             next_ids.push_back(next[s]);
             next_delay.push_back(delay);
-            next_lag.push_back(k == lead ? 0 : lag);
+            next_lag.push_back(lag);
+            next_second.push_back(k != lead);
           end
         end
       end
@@ -4616,10 +4620,12 @@ module ure_tb;
 
     // one abort for each open frame, and every next frame delivered
     delivered = '{0, 0};
+    foreach (lost[gap, k]) lost[gap][k] = 0;
     foreach (open_ids[n]) begin
       tb_frame f;
       tb_frame next;
       string name;
+      string place;
       f = env.frames[open_ids[n]];
       next = env.frames[next_ids[n]];
       name = n % 2 == 0 ? "A" : "B";
@@ -4629,12 +4635,18 @@ module ure_tb;
                   $sformatf("stream %s (%03h) ended %0d frames with abort after frame %0d was left open at a fault, expected 1",
                             name, stream, aborts, f.id));
       if (next.delivered == 1) delivered[n % 2]++;
+      else if (n % 2 == 0) lost[next_lag[n]][next_second[n]]++;
+      place = next_second[n] ? "after" : "before";
       trial_check(next.delivered == 1, {"next frame of stream ", name, " after a fault on two ports of a partition not delivered"},
-                  $sformatf("frame %0d (pair %0d index %0d seq %0d) of stream %s, whole on leg 0 %0d cycles after the fault and %0d after the other port's, was not delivered",
-                            next.id, next.pair, next.index, next.seq, name, next_delay[n] + next_lag[n], next_lag[n]));
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d) of stream %s, whole on leg 0 %0d cycles after the fault and %0d %s the other port's, was not delivered",
+                            next.id, next.pair, next.index, next.seq, name,
+                            next_delay[n] + (next_second[n] ? next_lag[n] : 0), next_lag[n], place));
     end
+    by_gap = "";
+    for (int gap = 0; gap < 8; gap++) by_gap = {by_gap, $sformatf(" %0d:%0d/%0d", gap, lost[gap][0], lost[gap][1])};
     $display("ure_tb: %0d cases, next frames delivered: A %0d of %0d, B %0d of %0d",
              open_ids.size() / 4, delivered[0], next_ids.size() / 2, delivered[1], next_ids.size() / 2);
+    $display("ure_tb: next frames of A lost by the ports' gap in cycles (gap:first port/second port):%s", by_gap);
     trial_summary();
     expect_delta(CNT_FRAMES_DELIVERED, next_ids.size());
     expect_delta(CNT_FRAMES_ABORTED, open_ids.size());
