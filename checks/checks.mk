@@ -54,6 +54,7 @@ DIRECTED_RUNS := move_cut move_cut_twice third_cut lost_abort fabric_reset_acces
   short_untagged typeb_same_cycle restart_timeout age_bound seq_jump cut_decision late_fault mode_write \
   held_head cut_after_header window_move overload_open_frames overload_interleaved overload_stalls \
   typec_source_fault fault_between_fragments jump_abort_marks \
+  typec_both_fault typec_fragment_fault \
   fault_while_disabled restart_fragmented fabric_reset_transfer age_closing_rounds \
   second_jump_abort age_abort_burst closing_abort_burst \
   second_closing_abort third_jump_abort \

@@ -3725,6 +3725,749 @@ module ure_tb;
     expect_quiet_counters('{CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_ROGUE, CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
   endtask
 
+  // LOS or LOF over a port's queued cycles from position at. The framer presents nothing more of a burst
+  // that the fault cuts, so the burst's remaining cycles become idle.
+  function automatic void fault_over(int port, int at, int cycles, bit lof);
+    line_item_t fault;
+    fault.valid = 1'b0;
+    fault.burst_start = 1'b0;
+    fault.burst_end = 1'b0;
+    fault.los = !lof;
+    fault.lof = lof;
+    fault.data = 8'h00;
+    fault.frame = -1;
+    fault.offset = -1;
+    if (env.port_queue[port].size() < at) env.push_idle(port, at - env.port_queue[port].size());
+    for (int i = at; i < at + cycles; i++) begin
+      if (i < env.port_queue[port].size()) env.port_queue[port][i] = fault;
+      else env.port_queue[port].push_back(fault);
+    end
+    for (int i = at + cycles; i < env.port_queue[port].size(); i++) begin
+      line_item_t item;
+      item = env.port_queue[port][i];
+      if (!item.valid || item.burst_start) break;
+      item.valid = 1'b0;
+      item.burst_end = 1'b0;
+      item.data = 8'h00;
+      item.frame = -1;
+      item.offset = -1;
+      env.port_queue[port][i] = item;
+    end
+  endfunction
+
+  // What the case streams of a frame's index carried east: the ends of the frame under either leg's
+  // stream, words that came with no frame open, and the first wrong byte of an end without abort.
+  function automatic string index_east(tb_frame f, output int whole_ends, output int aborts, output int strays,
+                                       output int wrong_at);
+    string text;
+    text = "";
+    whole_ends = 0;
+    aborts = 0;
+    strays = 0;
+    wrong_at = -1;
+    for (int leg = 0; leg < 2; leg++) begin
+      int stream;
+      bit open;
+      logic [7:0] bytes[$];
+      longint first;
+      stream = port_stream(2 * f.pair + leg, f.index);
+      if (!case_words.exists(stream)) continue;
+      open = 1'b0;
+      first = -1;
+      foreach (case_words[stream][n]) begin
+        east_word_record word;
+        word = case_words[stream][n];
+        if (word.start) begin
+          open = 1'b1;
+          bytes.delete();
+          first = word.cycle;
+        end else if (!open) begin
+          strays++;
+          text = {text, $sformatf("; a %0d-byte word of stream %03h with no frame open at cycle %0d", word.bytes.size(),
+                                  stream, word.cycle)};
+          if (word.abort) text = {text, ", with end and abort"};
+          else if (word.last) text = {text, ", with end"};
+          continue;
+        end
+        foreach (word.bytes[k]) bytes.push_back(word.bytes[k]);
+        if (!word.last) continue;
+        open = 1'b0;
+        if (bytes.size() < 12 || {bytes[8], bytes[9], bytes[10], bytes[11]} != 32'(f.id)) continue;
+        if (word.abort) begin
+          aborts++;
+          text = {text, $sformatf("; %0d bytes on stream %03h from cycle %0d to %0d ending with abort",
+                                  bytes.size(), stream, first, word.cycle)};
+        end else begin
+          int wrong;
+          wrong = -1;
+          foreach (bytes[k]) begin
+            if (wrong < 0 && (k >= f.length() || bytes[k] !== f.data[k])) wrong = k;
+          end
+          if (wrong < 0 && bytes.size() != f.length()) wrong = bytes.size();
+          if (wrong < 0) begin
+            whole_ends++;
+            text = {text, $sformatf("; whole on stream %03h from cycle %0d to %0d", stream, first, word.cycle)};
+          end else begin
+            if (wrong_at < 0) wrong_at = wrong;
+            text = {text, $sformatf("; %0d bytes on stream %03h from cycle %0d to %0d, ending without abort, the first wrong byte %0d",
+                                    bytes.size(), stream, first, word.cycle, wrong)};
+          end
+        end
+      end
+    end
+    if (text == "") return "nothing east";
+    return text.substr(2, text.len() - 1);
+  endfunction
+
+  function automatic string cycles_apart(int cycles, string later, string earlier, string same);
+    if (cycles == 0) return same;
+    if (cycles > 0) return $sformatf("%0d cycles %s", cycles, later);
+    return $sformatf("%0d cycles %s", -cycles, earlier);
+  endfunction
+
+  // Type-C, one stream a pair in each round. A 64- to 103-byte frame comes whole on both legs, and 200
+  // cycles later a 150- to 169-byte frame, whole on one leg and on the other as two GEM frames in bursts
+  // of their own. Their second parts are up to 3 cycles apart, so that the copies' partition words cover
+  // different bytes. LOS or LOF of 20 cycles then comes on both ports, in half of the cases each 6 cycles
+  // before to 2 cycles after its copy's last byte, and in the other half in mid-frame within 2 cycles of
+  // each other.
+  // Three frames follow whole on both legs. A frame with a whole copy must be delivered whole, one with
+  // both copies cut must end with abort after all its bytes, and the later frames must be delivered.
+  localparam int BOTH_FAULT_ROUNDS = 6;
+  localparam int BOTH_FAULT_CYCLES = 20;
+  localparam int BOTH_FAULT_NEXT = 3;
+
+  task automatic test_typec_both_fault();
+    int cases[$];
+    int case_whole[$];
+    int case_first[$];
+    int case_gap[$];
+    int case_shift[$];
+    int case_whole_place[$];
+    int case_split_place[$];
+    logic [1:0] case_lof[$];
+    int next_ids[$];
+    int with_copy;
+    int delivered;
+    int wrong_frames;
+    int lost;
+    int both_cut;
+    int aborted;
+    int stray_cases;
+    int stray_words;
+    int next_delivered;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF08;
+    standard_config(8'hFF);
+    counter_snapshot();
+    fork
+      watch_case_streams();
+    join_none
+
+    for (int round = 0; round < BOTH_FAULT_ROUNDS; round++) begin
+      env.align_ports(0, 15, 60);
+      for (int pair = 0; pair < 8; pair++) begin
+        int index;
+        int seq;
+        bit vlan;
+        int ids[$];
+        int whole_port;
+        int split_port;
+        int length;
+        int first;
+        int gap;
+        int shift;
+        int start;
+        int whole_last;
+        int split_last;
+        int whole_at;
+        int split_at;
+        logic [1:0] lof;
+        bit mid;
+        index = 40 + 8 * round + pair;
+        seq = env.rand_range(0, 65535);
+        vlan = env.rand_range(0, 1);
+        case_watch[port_stream(2 * pair, index)] = 1'b1;
+        case_watch[port_stream(2 * pair + 1, index)] = 1'b1;
+        ids.push_back(env.new_frame(pair, index, env.rand_range(64, 103), 1'b1, vlan, seq));
+        length = env.rand_range(150, 169);
+        ids.push_back(env.new_frame(pair, index, length, 1'b1, vlan, (seq + 1) & 16'hFFFF));
+        for (int n = 0; n < BOTH_FAULT_NEXT; n++) begin
+          ids.push_back(env.new_frame(pair, index, env.rand_range(64, 103), 1'b1, vlan, (seq + 2 + n) & 16'hFFFF));
+        end
+
+        // a whole frame, so that the history is valid
+        env.push_idle(2 * pair + env.rand_range(0, 1), env.rand_range(0, 3));
+        void'(env.push_burst(2 * pair, '{env.whole(ids[0])}));
+        void'(env.push_burst(2 * pair + 1, '{env.whole(ids[0])}));
+
+        // the frame whole on one leg and in two GEM frames on the other
+        whole_port = 2 * pair + env.rand_range(0, 1);
+        split_port = whole_port ^ 1;
+        first = env.rand_range(62, 70);
+        gap = env.rand_range(0, 3);
+        shift = env.rand_range(-3, 3);
+        env.align_ports(2 * pair, 2 * pair + 1, 200);
+        start = env.port_queue[whole_port].size() + 11;
+        env.push_idle(whole_port, 11);
+        void'(env.push_burst(whole_port, '{env.whole(ids[1])}));
+        env.push_idle(split_port, 6 - gap + shift);
+        void'(env.push_burst(split_port, '{piece(ids[1], 0, first, 1'b0)}));
+        env.push_idle(split_port, gap);
+        void'(env.push_burst(split_port, '{piece(ids[1], first, length - first, 1'b1)}));
+        whole_last = start + 5 + length - 1;
+        split_last = whole_last + shift;
+
+        // faults on both ports nearly at once
+        mid = (round + pair) % 2 == 0;
+        if (mid) begin
+          whole_at = start + 5 + env.rand_range(first + 2, length - 12);
+          split_at = whole_at + env.rand_range(-2, 2);
+        end else begin
+          whole_at = whole_last + env.rand_range(-6, 2);
+          split_at = split_last + env.rand_range(-6, 2);
+        end
+        lof[0] = env.rand_range(0, 1);
+        lof[1] = env.rand_range(0, 1);
+        fault_over(whole_port, whole_at, BOTH_FAULT_CYCLES, lof[0]);
+        fault_over(split_port, split_at, BOTH_FAULT_CYCLES, lof[1]);
+        cases.push_back(ids[1]);
+        case_whole.push_back(whole_port);
+        case_first.push_back(first);
+        case_gap.push_back(gap);
+        case_shift.push_back(shift);
+        case_whole_place.push_back(whole_at - whole_last);
+        case_split_place.push_back(split_at - split_last);
+        case_lof.push_back(lof);
+
+        // the stream's next frames
+        for (int n = 0; n < BOTH_FAULT_NEXT; n++) begin
+          env.align_ports(2 * pair, 2 * pair + 1, 40);
+          env.push_idle(2 * pair + env.rand_range(0, 1), env.rand_range(0, 3));
+          void'(env.push_burst(2 * pair, '{env.whole(ids[2 + n])}));
+          void'(env.push_burst(2 * pair + 1, '{env.whole(ids[2 + n])}));
+          next_ids.push_back(ids[2 + n]);
+        end
+      end
+    end
+    drain();
+    wait_cycles(10 * int'(env.cfg_age_tick));
+    finish_traffic();
+
+    // a whole copy delivered whole, two cut copies ended with abort, nothing after the end
+    with_copy = 0;
+    delivered = 0;
+    wrong_frames = 0;
+    lost = 0;
+    both_cut = 0;
+    aborted = 0;
+    stray_cases = 0;
+    stray_words = 0;
+    foreach (cases[n]) begin
+      tb_frame f;
+      string outcome;
+      string setting;
+      int whole_ends;
+      int aborts;
+      int strays;
+      int wrong_at;
+      bit any_whole;
+      f = env.frames[cases[n]];
+      outcome = index_east(f, whole_ends, aborts, strays, wrong_at);
+      setting = $sformatf("frame %0d (pair %0d index %0d seq %0d, %0d bytes) whole on port %0d and as %0d + %0d bytes with %0d idle cycles on port %0d, whose second part is %s, %s on port %0d %s and %s on port %0d %s",
+                          f.id, f.pair, f.index, f.seq, f.length(), case_whole[n], case_first[n], f.length() - case_first[n],
+                          case_gap[n], case_whole[n] ^ 1, cycles_apart(case_shift[n], "behind", "ahead", "in step"),
+                          case_lof[n][0] ? "LOF" : "LOS", case_whole[n], cycles_apart(case_whole_place[n], "after its last byte", "before its last byte", "at its last byte"),
+                          case_lof[n][1] ? "LOF" : "LOS", case_whole[n] ^ 1, cycles_apart(case_split_place[n], "after its last byte", "before its last byte", "at its last byte"));
+      any_whole = f.any_good_copy();
+      if (strays > 0) begin
+        stray_cases++;
+        stray_words += strays;
+      end
+      if (wrong_at >= 0) wrong_frames++;
+      if (any_whole) begin
+        with_copy++;
+        if (whole_ends == 1 && wrong_at < 0) delivered++;
+        if (whole_ends == 0 && wrong_at < 0) lost++;
+      end else begin
+        both_cut++;
+        if (aborts > 0 && whole_ends == 0 && wrong_at < 0) aborted++;
+      end
+      trial_check(wrong_at < 0, "frame delivered without abort with its bytes out of order after faults on both legs",
+                  $sformatf("%s: delivered without abort with wrong bytes from byte %0d: %s", setting, wrong_at, outcome));
+      trial_check(strays == 0, "word of a stream after its frame's end at faults on both legs",
+                  $sformatf("%s: %0d words with no frame open: %s", setting, strays, outcome));
+      if (any_whole && wrong_at < 0) begin
+        trial_check(whole_ends == 1, "frame with a whole copy not delivered whole once after faults on both legs",
+                    $sformatf("%s: delivered whole %0d times: %s", setting, whole_ends, outcome));
+      end else if (!any_whole) begin
+        trial_check(aborts > 0 && whole_ends == 0, "frame with both copies cut not ended with abort",
+                    $sformatf("%s: both copies cut, %0d ends with abort: %s", setting, aborts, outcome));
+      end
+    end
+    next_delivered = 0;
+    foreach (next_ids[n]) begin
+      tb_frame f;
+      f = env.frames[next_ids[n]];
+      if (f.delivered == 1) next_delivered++;
+      trial_check(f.delivered == 1, "next frame after faults on both legs not delivered",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), whole on both legs after faults on both legs, was not delivered",
+                            f.id, f.pair, f.index, f.seq));
+    end
+    $display("ure_tb: %0d cases of faults on both legs, %0d with a whole copy (%0d delivered whole, %0d lost), %0d with both copies cut (%0d ended with abort)",
+             cases.size(), with_copy, delivered, lost, both_cut, aborted);
+    $display("ure_tb: %0d frames delivered without abort with wrong bytes, %0d words after the frame's end in %0d cases, %0d of %0d next frames delivered",
+             wrong_frames, stray_words, stray_cases, next_delivered, next_ids.size());
+    expect_delta(CNT_LEG_FAULTS, 2 * cases.size());
+    expect_quiet_counters('{CNT_AGE_EXPIRED, CNT_FCS_ERRORS, CNT_ROGUE, CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+    both_fault_streams();
+    trial_summary();
+  endtask
+
+  // Three streams a pair on both legs, each copy in 1 to 3 GEM frames, the legs up to 30 cycles apart,
+  // and LOS or LOF of 1 to 40 cycles on both ports of a pair 0 to 3 cycles apart. Losses are not judged,
+  // because a frame of a leg left open between two such faults may hold its stream's next frames until
+  // the age limit. The bytes and the framing east are, and a frame delivered whole must have had a whole
+  // copy.
+  localparam int BOTH_STREAM_FRAMES = 60;
+
+  task automatic both_fault_streams();
+    int ids[$];
+    int streams[$];
+    int faults;
+    int with_copy;
+    int delivered;
+    int wrong_frames;
+    int strays;
+    counter_snapshot();
+    env.align_ports(0, 15, 100);
+    faults = 0;
+    for (int pair = 0; pair < 8; pair++) begin
+      int seq[3];
+      bit vlan[3];
+      int from;
+      int at;
+      from = env.port_queue[2 * pair].size();
+      for (int s = 0; s < 3; s++) begin
+        seq[s] = env.rand_range(0, 65535);
+        vlan[s] = env.rand_range(0, 1);
+        for (int leg = 0; leg < 2; leg++) begin
+          case_watch[port_stream(2 * pair + leg, 200 + s)] = 1'b1;
+          streams.push_back(port_stream(2 * pair + leg, 200 + s));
+        end
+      end
+      for (int n = 0; n < BOTH_STREAM_FRAMES; n++) begin
+        int s;
+        int id;
+        int length;
+        int base;
+        int sizes[2][$];
+        int places[2][$];
+        s = env.rand_range(0, 2);
+        length = env.rand_range(64, 200);
+        draw_copies(length, 9, 30, 30, 30, sizes, places);
+        id = env.new_frame(pair, 200 + s, length, 1'b1, vlan[s], seq[s]);
+        seq[s] = (seq[s] + 1) & 16'hFFFF;
+        env.frames[id].unordered = 1'b1;
+        base = env.port_queue[2 * pair].size();
+        if (env.port_queue[2 * pair + 1].size() > base) base = env.port_queue[2 * pair + 1].size();
+        place_copies(pair, id, 0, 0, base + env.rand_range(2, 20), sizes, places);
+        ids.push_back(id);
+      end
+
+      // faults on both ports nearly at once
+      at = from + env.rand_range(50, 300);
+      while (at < env.port_queue[2 * pair].size()) begin
+        int first;
+        int cycles;
+        first = 2 * pair + env.rand_range(0, 1);
+        cycles = env.rand_range(1, 40);
+        place_fault(first, at, cycles, env.rand_range(0, 1));
+        place_fault(first ^ 1, at + env.rand_range(0, 3), env.rand_range(1, 40), env.rand_range(0, 1));
+        faults += 2;
+        at += cycles + env.rand_range(150, 500);
+      end
+    end
+    drain();
+    wait_cycles(10 * int'(env.cfg_age_tick));
+    foreach (ids[n]) env.frames[ids[n]].relaxed = 1'b1;
+    finish_traffic();
+
+    with_copy = 0;
+    delivered = 0;
+    wrong_frames = 0;
+    foreach (ids[n]) begin
+      tb_frame f;
+      int whole_ends;
+      int aborts;
+      int index_strays;
+      int wrong_at;
+      string outcome;
+      f = env.frames[ids[n]];
+      if (f.any_good_copy()) with_copy++;
+      outcome = index_east(f, whole_ends, aborts, index_strays, wrong_at);
+      if (whole_ends > 0) delivered++;
+      if (wrong_at >= 0) wrong_frames++;
+      trial_check(wrong_at < 0, "frame of three streams a pair delivered without abort with wrong bytes at faults on both legs",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d, %0d bytes, leg bytes %0d/%0d) delivered without abort with wrong bytes from byte %0d: %s",
+                            f.id, f.pair, f.index, f.seq, f.length(), f.leg_bytes[0], f.leg_bytes[1], wrong_at, outcome));
+    end
+    strays = 0;
+    foreach (streams[k]) begin
+      bit open;
+      open = 1'b0;
+      if (!case_words.exists(streams[k])) continue;
+      foreach (case_words[streams[k]][n]) begin
+        east_word_record word;
+        word = case_words[streams[k]][n];
+        if (word.start) begin
+          open = 1'b1;
+        end else if (!open) begin
+          strays++;
+          trial_check(1'b0, "word of a stream of three a pair after its frame's end at faults on both legs",
+                      $sformatf("stream %03h sent a %0d-byte word with no frame open at cycle %0d", streams[k],
+                                word.bytes.size(), word.cycle));
+          continue;
+        end
+        if (word.last) open = 1'b0;
+      end
+    end
+    $display("ure_tb: three streams a pair: %0d frames, %0d with a whole copy, %0d delivered, %0d frames ended with abort east, %0d faults; %0d frames with wrong bytes, %0d words after a frame's end",
+             ids.size(), with_copy, delivered, env.aborted_count, faults, wrong_frames, strays);
+    expect_delta(CNT_LEG_FAULTS, faults);
+    expect_quiet_counters('{CNT_ROGUE, CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Type-C copies cut into GEM frames in bursts of their own, one leg clean and LOS or LOF at random times
+  // on the other. The fragments are kept in flat lists, three places a copy, and fragment_at is the queue
+  // position of a fragment's first payload byte.
+  localparam int FRAGMENT_ROUNDS = 8;
+  localparam int FRAGMENT_FRAMES = 30;
+  localparam int FRAGMENT_OFFSET = 70;
+
+  // A GEM frame of a copy that a fault cut comes on an idle context and is taken as a new frame. At 24
+  // bytes or more it is untagged and discarded, where a shorter one would go east as a head.
+  localparam int FRAGMENT_REST = 24;
+
+  int fragment_ids[$];
+  int fragment_faulty[$];
+  int fragment_shape[$];
+  int fragment_size[$];
+  int fragment_at[$];
+  int fault_port[$];
+  int fault_at[$];
+  int fault_cycles[$];
+  bit fault_lof[$];
+
+  // both copies of a frame from the ports' common queue position base
+  function automatic void place_copies(int pair, int id, int faulty_leg, int shape, int base, int sizes[2][$],
+                                       int places[2][$]);
+    fragment_ids.push_back(id);
+    fragment_faulty.push_back(2 * pair + faulty_leg);
+    fragment_shape.push_back(shape);
+    for (int leg = 0; leg < 2; leg++) begin
+      int port;
+      int offset;
+      port = 2 * pair + leg;
+      offset = 0;
+      for (int n = 0; n < 3; n++) begin
+        if (n >= sizes[leg].size()) begin
+          fragment_size.push_back(0);
+          fragment_at.push_back(-1);
+          continue;
+        end
+        env.check(env.port_queue[port].size() <= base + places[leg][n] - 5,
+                  $sformatf("frame %0d: fragment %0d of port %0d overlaps the one before", id, n, port));
+        env.push_idle(port, base + places[leg][n] - 5 - env.port_queue[port].size());
+        void'(env.push_burst(port, '{piece(id, offset, sizes[leg][n], n == sizes[leg].size() - 1)}));
+        fragment_size.push_back(sizes[leg][n]);
+        fragment_at.push_back(base + places[leg][n]);
+        offset += sizes[leg][n];
+      end
+    end
+  endfunction
+
+  function automatic void place_fault(int port, int at, int cycles, bit lof);
+    fault_over(port, at, cycles, lof);
+    fault_port.push_back(port);
+    fault_at.push_back(at);
+    fault_cycles.push_back(cycles);
+    fault_lof.push_back(lof);
+  endfunction
+
+  // Random fragments of both copies. The copies start up to lead_most cycles apart and drift by at most
+  // drift_most more, never more than apart_most apart. The last attempt sends each copy whole.
+  function automatic void draw_copies(int length, int gap_most, int lead_most, int drift_most, int apart_most,
+                                      ref int sizes[2][$], ref int places[2][$]);
+    int late_leg;
+    int lead;
+    late_leg = env.rand_range(0, 1);
+    lead = env.rand_range(0, lead_most);
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      int arrival[2][];
+      bit fits;
+      for (int leg = 0; leg < 2; leg++) begin
+        int pieces;
+        int cuts[$];
+        int at;
+        sizes[leg].delete();
+        places[leg].delete();
+        pieces = attempt == 49 ? 1 : env.rand_range(1, 3);
+        for (int n = 1; n < pieces; n++) begin
+          int cut;
+          bit clear;
+          cut = env.rand_range(4, length - FRAGMENT_REST);
+          clear = 1'b1;
+          foreach (cuts[k]) if (cut > cuts[k] - FRAGMENT_REST && cut < cuts[k] + FRAGMENT_REST) clear = 1'b0;
+          if (clear) cuts.push_back(cut);
+        end
+        cuts.sort();
+        cuts.push_back(length);
+        at = 5 + (leg == late_leg ? lead : 0);
+        arrival[leg] = new[length];
+        foreach (cuts[n]) begin
+          int from;
+          from = n == 0 ? 0 : cuts[n - 1];
+          sizes[leg].push_back(cuts[n] - from);
+          places[leg].push_back(at);
+          for (int k = from; k < cuts[n]; k++) arrival[leg][k] = at + k - from;
+          at += cuts[n] - from + 5 + (attempt == 49 ? 0 : env.rand_range(0, gap_most));
+        end
+      end
+      fits = 1'b1;
+      for (int k = 0; k < length; k++) begin
+        int apart;
+        int drift;
+        apart = arrival[1][k] - arrival[0][k];
+        drift = apart - (arrival[1][0] - arrival[0][0]);
+        if (apart > apart_most || apart < -apart_most || drift > drift_most || drift < -drift_most) fits = 1'b0;
+      end
+      if (fits) break;
+    end
+  endfunction
+
+  // Frames of fixed shape, each with its fault on faulty_leg. In shape 1 the source comes in three GEM
+  // frames and the clean copy's decision word comes while the source waits between its first two. In
+  // shape 2 the source is whole and the clean copy is between its fragments at the cut. In shape 3 the
+  // clean copy's first GEM frame ends just before the source's fault word reaches the top.
+  function automatic void shaped_copies(int shape, output int length, ref int sizes[2][$], ref int places[2][$],
+                                        output int faulty_leg, output int fault_place, output int fault_length);
+    case (shape)
+      1: begin
+        length = 243;
+        sizes[0] = '{22, 47, 174};
+        places[0] = '{5, 39, 106};
+        sizes[1] = '{198, 45};
+        places[1] = '{9, 236};
+        faulty_leg = 0;
+        fault_place = 125;
+        fault_length = 18;
+      end
+      2: begin
+        length = 149;
+        sizes[0] = '{68, 70, 11};
+        places[0] = '{8, 98, 196};
+        sizes[1] = '{149};
+        places[1] = '{5};
+        faulty_leg = 1;
+        fault_place = 84;
+        fault_length = 13;
+      end
+      default: begin
+        length = 102;
+        sizes[0] = '{27, 75};
+        places[0] = '{11, 60};
+        sizes[1] = '{12, 27, 63};
+        places[1] = '{5, 22, 68};
+        faulty_leg = 1;
+        fault_place = 33;
+        fault_length = 8;
+      end
+    endcase
+  endfunction
+
+  // the fragments of a placed frame's copy, and where a fault of that port met it
+  function automatic string copy_text(int number, int leg, longint cycle_offset);
+    string sizes;
+    string cycles;
+    int port;
+    int pieces;
+    int first;
+    int last;
+    string text;
+    port = 2 * env.frames[fragment_ids[number]].pair + leg;
+    sizes = "";
+    cycles = "";
+    pieces = 0;
+    for (int n = 0; n < 3; n++) begin
+      int k;
+      k = (2 * number + leg) * 3 + n;
+      if (fragment_size[k] == 0) continue;
+      if (pieces > 0) begin
+        sizes = {sizes, ", "};
+        cycles = {cycles, ", "};
+      end
+      sizes = {sizes, $sformatf("%0d", fragment_size[k])};
+      cycles = {cycles, $sformatf("%0d", fragment_at[k] + cycle_offset)};
+      if (pieces == 0) first = fragment_at[k];
+      last = fragment_at[k] + fragment_size[k] - 1;
+      pieces++;
+    end
+    text = $sformatf("port %0d as %s bytes from line cycles %s", port, sizes, cycles);
+    foreach (fault_at[f]) begin
+      int place;
+      int offset;
+      if (fault_port[f] != port || fault_at[f] + fault_cycles[f] < first - 5 || fault_at[f] > last) continue;
+      place = -1;
+      offset = 0;
+      for (int n = 0; n < 3; n++) begin
+        int k;
+        k = (2 * number + leg) * 3 + n;
+        if (fault_at[f] >= fragment_at[k] && fault_at[f] < fragment_at[k] + fragment_size[k]) place = offset + fault_at[f] - fragment_at[k];
+        offset += fragment_size[k];
+      end
+      text = {text, $sformatf(", %s at %0d for %0d cycles", fault_lof[f] ? "LOF" : "LOS", fault_at[f] + cycle_offset, fault_cycles[f])};
+      if (place >= 0) text = {text, $sformatf(" at its byte %0d", place)};
+      else text = {text, " outside its fragments"};
+    end
+    return text;
+  endfunction
+
+  // Every pair Type-C, 30 frames of 64 to 300 bytes a round on 1 to 3 streams, each copy in 1 to 3 GEM
+  // frames with 0 to 9 (odd rounds 0 to 25) idle cycles between them. The copies start 0 to 40 cycles apart
+  // and drift by at most 28 more, or in rounds 2, 3, 6 and 7 0 to 8 apart and drift by at most 60, within
+  // D. A frame starts when both copies of the one before have ended. One leg of each pair and round is
+  // clean, and the other has LOS or LOF of 1 to 20 cycles (one in eight up to 300) every 60 to 500
+  // cycles. The first three frames of each pair and round take the fixed shapes, each with its own fault.
+  // Every frame must be delivered.
+  task automatic test_typec_fragment_fault();
+    int frames_by_shape[4];
+    int lost_by_shape[4];
+    int cut;
+    int cut_lost;
+    int delivered;
+    longint cycle_offset;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF08;
+    standard_config(8'hFF);
+    counter_snapshot();
+    fork
+      watch_case_streams();
+    join_none
+
+    for (int round = 0; round < FRAGMENT_ROUNDS; round++) begin
+      int gap_most;
+      int lead_most;
+      int drift_most;
+      gap_most = round % 2 == 0 ? 9 : 25;
+      lead_most = round % 4 < 2 ? 40 : 8;
+      drift_most = round % 4 < 2 ? 28 : 60;
+      env.align_ports(0, 15, 100);
+      for (int pair = 0; pair < 8; pair++) begin
+        int streams;
+        int index[3];
+        int seq[3];
+        bit vlan[3];
+        int faulty_port;
+        int from;
+        int at;
+        streams = env.rand_range(1, 3);
+        faulty_port = 2 * pair + env.rand_range(0, 1);
+        for (int s = 0; s < 3; s++) begin
+          index[s] = 100 + 3 * round + s;
+          seq[s] = env.rand_range(0, 65535);
+          vlan[s] = env.rand_range(0, 1);
+          case_watch[port_stream(2 * pair, index[s])] = 1'b1;
+          case_watch[port_stream(2 * pair + 1, index[s])] = 1'b1;
+        end
+        from = 0;
+        for (int n = 0; n < FRAGMENT_FRAMES; n++) begin
+          int s;
+          int id;
+          int length;
+          int base;
+          int shape;
+          int sizes[2][$];
+          int places[2][$];
+          int faulty_leg;
+          int fault_place;
+          int fault_length;
+          s = env.rand_range(0, streams - 1);
+          shape = n < 3 ? n + 1 : 0;
+          base = env.port_queue[2 * pair].size();
+          if (env.port_queue[2 * pair + 1].size() > base) base = env.port_queue[2 * pair + 1].size();
+          base += shape != 0 ? 20 + (round + pair + n) % 4 : env.rand_range(2, 20);
+          if (shape == 0) begin
+            if (from == 0) from = base;
+            length = env.rand_range(64, 300);
+            draw_copies(length, gap_most, lead_most, drift_most, FRAGMENT_OFFSET, sizes, places);
+            faulty_leg = faulty_port % 2;
+          end else begin
+            shaped_copies(shape, length, sizes, places, faulty_leg, fault_place, fault_length);
+          end
+          id = env.new_frame(pair, index[s], length, 1'b1, vlan[s], seq[s]);
+          seq[s] = (seq[s] + 1) & 16'hFFFF;
+          place_copies(pair, id, faulty_leg, shape, base, sizes, places);
+          if (shape != 0) place_fault(2 * pair + faulty_leg, base + fault_place, fault_length, shape == 1 ? 1'b0 : env.rand_range(0, 1));
+        end
+
+        // faults at random times on one leg
+        at = from + env.rand_range(0, 200);
+        while (at < env.port_queue[faulty_port].size()) begin
+          int cycles;
+          cycles = env.rand_range(0, 7) == 0 ? env.rand_range(21, 300) : env.rand_range(1, 20);
+          place_fault(faulty_port, at, cycles, env.rand_range(0, 1));
+          at += cycles + env.rand_range(60, 500);
+        end
+      end
+    end
+    drain();
+    wait_cycles(10 * int'(env.cfg_age_tick));
+    finish_traffic();
+
+    // every frame that the clean leg carried whole
+    cycle_offset = 0;
+    if (env.fault_rises[fault_port[0]].size() > 0) cycle_offset = env.fault_rises[fault_port[0]][0] - fault_at[0];
+    foreach (frames_by_shape[k]) begin
+      frames_by_shape[k] = 0;
+      lost_by_shape[k] = 0;
+    end
+    cut = 0;
+    cut_lost = 0;
+    delivered = 0;
+    foreach (fragment_ids[n]) begin
+      tb_frame f;
+      int faulty_leg;
+      int whole_ends;
+      int aborts;
+      int strays;
+      int wrong_at;
+      string outcome;
+      f = env.frames[fragment_ids[n]];
+      faulty_leg = fragment_faulty[n] % 2;
+      frames_by_shape[fragment_shape[n]]++;
+      if (!f.good_copy(faulty_leg)) cut++;
+      if (f.delivered == 1) begin
+        delivered++;
+      end else begin
+        lost_by_shape[fragment_shape[n]]++;
+        if (!f.good_copy(faulty_leg)) cut_lost++;
+      end
+      outcome = index_east(f, whole_ends, aborts, strays, wrong_at);
+      trial_check(f.delivered == 1 || !f.good_copy(1 - faulty_leg), "frame whole on the clean leg lost at a fault of the other leg",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d, %0d bytes) on %s and %s was lost: %s",
+                            f.id, f.pair, f.index, f.seq, f.length(), copy_text(n, 0, cycle_offset), copy_text(n, 1, cycle_offset), outcome));
+    end
+    $display("ure_tb: %0d frames, %0d with the copy of the faulty leg cut, %0d delivered, %0d lost (%0d of them with the faulty leg's copy cut), %0d faults",
+             fragment_ids.size(), cut, delivered, fragment_ids.size() - delivered, cut_lost, fault_at.size());
+    $display("ure_tb: lost by shape: %0d of %0d drawn at random, %0d of %0d joined between the source's fragments (shape 1), %0d of %0d between fragments at the cut (shape 2), %0d of %0d with the join held at the cut (shape 3)",
+             lost_by_shape[0], frames_by_shape[0], lost_by_shape[1], frames_by_shape[1], lost_by_shape[2], frames_by_shape[2],
+             lost_by_shape[3], frames_by_shape[3]);
+    trial_summary();
+    expect_delta(CNT_LEG_FAULTS, fault_at.size());
+    expect_quiet_counters('{CNT_ROGUE, CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
   // Type-B with leg 0 active and no switching. On port 2p the first GEM frame (40 bytes) of a 120-byte
   // frame of stream A ends its burst, 5 to 25 cycles later the same of stream B, and 5 to 25 cycles later
   // LOS or LOF of 3 to 60 cycles. The rest of neither frame comes. 20 to 400 cycles after the fault the
@@ -6529,7 +7272,7 @@ module ure_tb;
         run_started = 1'b1;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
-      "second_closing_abort", "third_jump_abort":
+      "second_closing_abort", "third_jump_abort", "typec_both_fault", "typec_fragment_fault":
         run_started = 1'b1;
       "second_jump_abort", "age_abort_burst", "closing_abort_burst",
       "typec_short_fault", "fault_earlier_fragment", "fault_after_scrub":
@@ -6594,6 +7337,8 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "second_closing_abort") begin test_second_closing_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "third_jump_abort") begin test_third_jump_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "typec_short_fault") begin test_typec_short_fault(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typec_both_fault") begin test_typec_both_fault(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typec_fragment_fault") begin test_typec_fragment_fault(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_earlier_fragment") begin test_fault_earlier_fragment(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_after_scrub") begin test_fault_after_scrub(); run_finished = 1'b1; end end
 
