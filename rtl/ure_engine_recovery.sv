@@ -234,9 +234,9 @@ module ure_engine_recovery #(
   endfunction
 
   // a jump that ends without its commit leaves R as it was. Its distance took the place of
-  // the old marks, which come back from the pair's kept marks. A jump that found every set of
-  // them in use gets every mark from R-15 to R-1, which can refuse a late copy but never passes
-  // a duplicate
+  // the old marks, which come back from the pair's kept marks. A jump whose set has been taken
+  // again gets every mark from R-15 to R-1, which can refuse a late copy but never passes a
+  // duplicate
   function automatic entry_t restore_entry(input entry_t previous, input entry_t entry, input logic [14:0] marks);
     entry_t result;
     result = entry;
@@ -263,12 +263,11 @@ module ure_engine_recovery #(
   logic [8:0] sweep_count;
   logic       sweeping;
 
-  // keeps counting after the sweep with bit 8 held, as the timer of the kept marks
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count <= 9'd0;
-    end else begin
-      sweep_count <= (sweep_count + 9'd1) | {sweep_count[8], 8'd0};
+    end else if (sweeping) begin
+      sweep_count <= sweep_count + 9'd1;
     end
   end
 
@@ -301,14 +300,13 @@ module ure_engine_recovery #(
   logic [1:0][31:0] partner_crc;
   logic [1:0][13:0] partner_count;
 
-  // old marks of open jumps, KEPT per pair
-  localparam int KEPT = 2;
+  // old marks of open jumps, taken in turn
+  localparam int KEPT = 9;
 
   logic [1:0][KEPT-1:0]       kept_valid;
   logic [1:0][KEPT-1:0][7:0]  kept_index;
   logic [1:0][KEPT-1:0][14:0] kept_marks;
-  logic [1:0][KEPT-1:0]       kept_first;
-  logic [1:0]                 kept_room;
+  logic [1:0][KEPT-1:0]       kept_next;
   logic [14:0]      lookup_marks;
   logic [14:0]      word_marks;
   logic [14:0]      task_marks;
@@ -1757,34 +1755,15 @@ module ure_engine_recovery #(
   assign word_marks = kept_marks_of(kept_valid[work_pair], kept_index[work_pair], kept_marks[work_pair], stage3.index);
   assign updated_line = restore_entry(current, verdict_bad ? ended_after : updated_after, word_marks);
 
-  // a free register of the pair takes the marks where a jump opens on a valid entry with a hole in
-  // its marks, and any write that leaves that entry without its jump frees it
-  logic                 kept_take;
-  logic [KEPT-1:0]      kept_word_free;
-  logic [KEPT-1:0]      kept_task_free;
-
-  // a set gives up its marks at the second tick after its take, 129 to 256 cycles later, when no
-  // late copy of a hole within the leg offset can still come
-  logic                 kept_tick;
-  logic [1:0][KEPT-1:0] kept_aged;
-
-  assign kept_tick = sweep_count[6:0] == 7'h7f;
-
-  always_comb begin
-    for (int pair = 0; pair < 2; pair++) begin
-      kept_room[pair] = 1'b0;
-      kept_first[pair] = '0;
-      for (int slot = 0; slot < KEPT; slot++) begin
-        if (!kept_valid[pair][slot] && !kept_room[pair]) begin
-          kept_room[pair] = 1'b1;
-          kept_first[pair][slot] = 1'b1;
-        end
-      end
-    end
-  end
+  // the set under kept_next takes the marks where a jump opens on a valid entry with a hole in its
+  // marks, and any write that leaves that entry without its jump frees it. Each take clears the set
+  // after it, which the pair's next decision words reload, so a set lasts through eight more takes
+  logic            kept_take;
+  logic [KEPT-1:0] kept_word_free;
+  logic [KEPT-1:0] kept_task_free;
 
   assign kept_take = write_entry && (current.delta != 5'd16) && (updated_after.delta == 5'd16) && updated_after.valid
-                     && (current.history != '1) && kept_room[work_pair];
+                     && (current.history != '1);
 
   always_comb begin
     for (int slot = 0; slot < KEPT; slot++) begin
@@ -1828,7 +1807,7 @@ module ure_engine_recovery #(
       partner_valid <= '0;
       partner_leg <= '0;
       kept_valid <= '0;
-      kept_aged <= '0;
+      kept_next <= {2{KEPT'(1)}};
       last_commit <= 1'b0;
       last_count <= 1'b0;
       last_pass <= 1'b0;
@@ -1904,16 +1883,6 @@ module ure_engine_recovery #(
         partner_valid[task2.pair] <= 1'b0;
       end
 
-      for (int pair = 0; pair < 2; pair++) begin
-        for (int slot = 0; slot < KEPT; slot++) begin
-          if (kept_tick && kept_valid[pair][slot]) begin
-            kept_aged[pair][slot] <= 1'b1;
-            if (kept_aged[pair][slot]) begin
-              kept_valid[pair][slot] <= 1'b0;
-            end
-          end
-        end
-      end
       for (int slot = 0; slot < KEPT; slot++) begin
         if (kept_task_free[slot]) begin
           kept_valid[task2.pair][slot] <= 1'b0;
@@ -1921,10 +1890,15 @@ module ure_engine_recovery #(
         if (kept_word_free[slot]) begin
           kept_valid[work_pair][slot] <= 1'b0;
         end
-        if (kept_take && kept_first[work_pair][slot]) begin
-          kept_valid[work_pair][slot] <= 1'b1;
-          kept_aged[work_pair][slot] <= 1'b0;
+        if (kept_take && kept_next[work_pair][(slot + KEPT - 1) % KEPT]) begin
+          kept_valid[work_pair][slot] <= 1'b0;
         end
+        if (kept_take && kept_next[work_pair][slot]) begin
+          kept_valid[work_pair][slot] <= 1'b1;
+        end
+      end
+      if (kept_take) begin
+        kept_next[work_pair] <= {kept_next[work_pair][KEPT-2:0], kept_next[work_pair][KEPT-1]};
       end
 
       if (lookup_takes_slot) begin
@@ -2012,13 +1986,13 @@ module ure_engine_recovery #(
       end
     end
 
-    // the first free register loads at every decision word, so that the gate does not wait for
-    // the decision
+    // the set under kept_next loads at every decision word of its pair, so that the gate does not
+    // wait for the decision
     for (genvar slot = 0; slot < KEPT; slot++) begin : g_kept
       logic kept_load;
       logic kept_clk;
 
-      assign kept_load = write_entry && stage3.seq_valid && (work_pair == pair) && kept_first[pair][slot];
+      assign kept_load = write_entry && stage3.seq_valid && (work_pair == pair) && kept_next[pair][slot];
 
       ure_clock_gate u_kept_gate (
         .clk       (clk),
