@@ -246,15 +246,22 @@ module ure_engine_recovery #(
     return result;
   endfunction
 
-  // the marks that a stream's open jump found, or all of them where the pair keeps none for it
-  function automatic logic [14:0] kept_marks_of(input logic [KEPT-1:0] valid, input logic [KEPT-1:0][7:0] index,
-                                                input logic [KEPT-1:0][14:0] marks, input logic [7:0] stream);
-    logic [14:0] result;
-    result = '1;
+  // the set that holds the marks of a stream's open jump. At most one valid set names a stream,
+  // so the marks are ORed rather than chained
+  function automatic logic [KEPT-1:0] kept_match_of(input logic [KEPT-1:0] valid, input logic [KEPT-1:0][7:0] index,
+                                                    input logic [7:0] stream);
+    logic [KEPT-1:0] result;
     for (int slot = 0; slot < KEPT; slot++) begin
-      if (valid[slot] && (index[slot] == stream)) begin
-        result = marks[slot];
-      end
+      result[slot] = valid[slot] && (index[slot] == stream);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [14:0] kept_marks_of(input logic [KEPT-1:0] match, input logic [KEPT-1:0][14:0] marks);
+    logic [14:0] result;
+    result = '0;
+    for (int slot = 0; slot < KEPT; slot++) begin
+      result = result | (marks[slot] & {15{match[slot]}});
     end
     return result;
   endfunction
@@ -307,8 +314,12 @@ module ure_engine_recovery #(
   logic [1:0][KEPT-1:0][7:0]  kept_index;
   logic [1:0][KEPT-1:0][14:0] kept_marks;
   logic [1:0][KEPT-1:0]       kept_next;
+  logic [KEPT-1:0]  lookup_kept_match;
+  logic [14:0]      lookup_kept_marks;
   logic [14:0]      lookup_marks;
+  logic [KEPT-1:0]  word_match;
   logic [14:0]      word_marks;
+  logic [KEPT-1:0]  task_match;
   logic [14:0]      task_marks;
 
   always_comb begin
@@ -758,7 +769,9 @@ module ure_engine_recovery #(
 
   // while a jump is open, other copies are classified as its abort would leave the entry
   assign lookup_jump = lookup_entry.delta == 5'd16;
-  assign lookup_marks = kept_marks_of(kept_valid[lookup_pair], kept_index[lookup_pair], kept_marks[lookup_pair], stage2.index);
+  assign lookup_kept_match = kept_match_of(kept_valid[lookup_pair], kept_index[lookup_pair], stage2.index);
+  assign lookup_kept_marks = kept_marks_of(lookup_kept_match, kept_marks[lookup_pair]);
+  assign lookup_marks = (lookup_kept_match != '0) ? lookup_kept_marks : '1;
   assign lookup_offset = lookup_jump ? {1'b0, lookup_entry.history} : {12'd0, lookup_entry.delta[3:0]};
   assign lookup_forward_commit = !lookup_entry.valid || !lookup_entry.delta[4] || lookup_jump;
   assign equal_previous = stage2.sequence_number == stage3.sequence_number;
@@ -1752,7 +1765,23 @@ module ure_engine_recovery #(
     end
   end
 
-  assign word_marks = kept_marks_of(kept_valid[work_pair], kept_index[work_pair], kept_marks[work_pair], stage3.index);
+  // the update takes the lookup stage's match a cycle later. Where the word before it on the same
+  // stream loaded the pair's next set, that set is the one, and it holds the marks only if a take
+  // made it valid
+  logic            kept_follows;
+  logic [KEPT-1:0] stage3_kept_match;
+  logic [14:0]     stage3_kept_marks;
+
+  assign kept_follows = write_entry && stage3.seq_valid && (current.delta != 5'd16)
+                        && (work_pair == lookup_pair) && (stage3.index == stage2.index);
+
+  always_ff @(posedge clk) begin
+    stage3_kept_match <= kept_follows ? kept_next[work_pair] : lookup_kept_match;
+    stage3_kept_marks <= kept_follows ? current.history : lookup_kept_marks;
+  end
+
+  assign word_match = stage3_kept_match & kept_valid[work_pair];
+  assign word_marks = (word_match != '0) ? stage3_kept_marks : '1;
   assign updated_line = restore_entry(current, verdict_bad ? ended_after : updated_after, word_marks);
 
   // the set under kept_next takes the marks where a jump opens on a valid entry with a hole in its
@@ -1767,9 +1796,9 @@ module ure_engine_recovery #(
 
   always_comb begin
     for (int slot = 0; slot < KEPT; slot++) begin
-      kept_word_free[slot] = write_entry && kept_valid[work_pair][slot] && (kept_index[work_pair][slot] == stage3.index)
+      kept_word_free[slot] = write_entry && word_match[slot]
                              && ((updated_after.delta != 5'd16) || !updated_after.valid);
-      kept_task_free[slot] = task_line_write && kept_valid[task2.pair][slot] && (kept_index[task2.pair][slot] == task2.index)
+      kept_task_free[slot] = task_line_write && task_match[slot]
                              && ((task_updated.delta != 5'd16) || !task_updated.valid);
     end
   end
@@ -1782,8 +1811,8 @@ module ure_engine_recovery #(
   entry_t       task_written;
 
   assign task_write_line = task_hit ? task_line : task_free_line;
-  assign task_marks = kept_marks_of(kept_valid[task2_entry_pair], kept_index[task2_entry_pair], kept_marks[task2_entry_pair],
-                                    task2.index);
+  assign task_match = kept_match_of(kept_valid[task2_entry_pair], kept_index[task2_entry_pair], task2.index);
+  assign task_marks = (task_match != '0) ? kept_marks_of(task_match, kept_marks[task2_entry_pair]) : '1;
   assign task_written = restore_entry(task_current, task_updated, task_marks);
 
   always_comb begin
