@@ -1644,12 +1644,13 @@ The design does not do the following.
   Faults and Type-B). A fault after a GEM header and before its first payload
   byte closes the copy on the fault word, unless the port was disabled in
   mid-fragment and has started no fragment since (`Cases left open`_).
-* It keeps the old marks of two open jumps of the recovery sequence per pair,
-  each for 129 to 256 cycles, which covers a late copy within the leg offset D.
-  A third jump that opens in the pair within that time of two others still open,
-  on a stream with a sequence from R-15 to R-1 not delivered, marks every one of
-  them if it ends with abort, so a late copy of such a sequence is then
-  discarded as a duplicate.
+* It keeps the old marks of the last eight jumps of the recovery sequence in
+  each pair that open on a stream with a sequence from R-15 to R-1 not
+  delivered. That covers a late copy within the leg offset D as long as each
+  jump's sequence comes in its frame's first GEM frame. Heads whose sequence
+  comes in a later GEM frame can open more than eight such jumps while a late
+  copy can still come, and the first of them then marks every sequence from
+  R-15 to R-1 if it ends with abort (:doc:`recovery`, Limits).
 * A frame whose source is between fragments does not move to the other leg
   unless the delivered-byte CRC can be restarted from the partner context. It
   waits for the source's next fragment, or for the age limit, even when the

@@ -156,10 +156,11 @@ Open (misses of checks are rows of `tb/pending`):
   latency, or a held join whose next word comes before the source's close,
   cannot take over, so a cut of the source then ends the frame with an abort;
   a second fragment start that needs a closing abort among the engine's next
-  five words after the first still drops its copy; a third R-TAG jump that
-  opens in a pair on an entry with holes, within 129 to 256 cycles of two
-  other jumps of the pair that are still open, marks R-15 to R-1 if it ends
-  with abort. No run reaches these cases. Unproven: two more cuts of a pair in
+  five words after the first still drops its copy; more than eight R-TAG
+  jumps on entries with holes within 80 cycles in a pair, which needs heads
+  whose sequence comes in a later GEM frame, leave the first without its marks,
+  so it marks R-15 to R-1 if it ends with abort. No run reaches these cases.
+  Unproven: two more cuts of a pair in
   the cycles before a cut reaches the engine's queue, a cut ring that fills
   while all eight waiting cuts lack a history line, a next frame decided while
   an owed abort's report is still in the ring, the three history lines of a
