@@ -281,9 +281,10 @@ module ure_engine_recovery #(
   assign sweeping = !sweep_count[8];
   assign sweep_busy = sweeping;
 
-  // one cycle without input after a closing abort ahead of a fragment start's word, so that the
-  // word held in the spill register drains. The boundary register delays the refusal by a
-  // cycle, so the engine still takes every word that it is offered
+  // one cycle without input after each closing abort ahead of a fragment start's word, so that
+  // the spill queue drains. The boundary register delays the refusal by a cycle, so the engine
+  // still takes every word that it is offered, and the gap reaches the update stage six cycles
+  // after the abort
   logic spill_bubble;
 
   assign frag_ready = !sweeping && !spill_bubble;
@@ -1156,12 +1157,12 @@ module ure_engine_recovery #(
   end
 
   // an abort of the closing pass for the copy's own leg goes out ahead of the copy's word, which
-  // waits a cycle in the spill register, so the copy is still taken
+  // waits in the spill queue, so the copy is always taken
   logic        spill_valid;
   logic        close_keep;
   logic        close_abort_leg;
 
-  assign close_keep = close_output && !spill_valid;
+  assign close_keep = close_output;
   assign close_abort_leg = (current.copy[work_leg] == COPY_UNDECIDED) ? work_leg : current.opener;
 
   logic held_here;
@@ -1367,16 +1368,6 @@ module ure_engine_recovery #(
         // a copy in flight on a leg that has become inactive is closed as at a fault, so that a
         // head held in the packer is dropped and not sent east
         close_copy = stream_word && (slot_deciding[work_port] || (resolved.copy[work_leg] != COPY_NONE));
-      end else if (close_output && spill_valid) begin
-        // with a word already held back, the closing pass's abort goes out in place of this
-        // copy, which is dropped
-        out_valid = 1'b1;
-        out_end = 1'b1;
-        out_abort = 1'b1;
-        out_flush = 1'b1;
-        out_leg = (current.copy[work_leg] == COPY_UNDECIDED) ? work_leg : current.opener;
-        frame_closed = current.copy[work_leg] != COPY_UNDECIDED;
-        updated.copy[work_leg] = stage3.frame_end ? COPY_NONE : COPY_DROP;
       end else begin
         if (stage3.frame_start) begin
           if (resolved.copy[work_leg] == COPY_UNDECIDED) begin
@@ -2770,57 +2761,133 @@ module ure_engine_recovery #(
     end
   end
 
-  // spill register: one word held back behind an inserted abort, until a cycle without a word.
-  // Words keep their order, and a cut that arrives meanwhile still drops the held word
-  logic        spill_load;
-  logic        spill_cut;
-  logic        spill_leg;
-  logic [31:0] spill_data;
-  logic [3:0]  spill_lanes;
-  logic [9:0]  spill_stream;
-  logic        spill_start;
-  logic        spill_end;
-  logic        spill_abort;
-  logic        spill_flush;
-  logic        spill_head;
-  logic        spill_commit;
-  logic        spill_drop;
+  // spill queue: the words held back behind inserted aborts, until cycles without a word. An
+  // entry holds a word and the closing abort that goes out ahead of it, if any. Words keep their
+  // order, and a cut that arrives meanwhile drops the held words and aborts of its stream
+  localparam int SPILLS = 3;
 
-  assign spill_load = (spill_valid || close_keep) && send_word && !send_cut;
-  assign spill_cut = cut_accept && (cut_stream[9:0] == spill_stream);
+  typedef struct packed {
+    logic        leg;
+    logic        close_leg;
+    logic [31:0] data;
+    logic [3:0]  lanes;
+    logic [9:0]  stream;
+    logic        start;
+    logic        last;
+    logic        aborted;
+    logic        flush;
+    logic        head;
+    logic        commit;
+    logic        drop;
+  } spill_t;
+
+  logic              spill_load;
+  logic              spill_pop;
+  logic              spill_load_word;
+  logic              spill_load_close;
+  logic [1:0]        spill_count;
+  logic [1:0]        spill_count_next;
+  logic [1:0]        spill_read;
+  logic [1:0]        spill_write;
+  logic [SPILLS-1:0] spill_word;
+  logic [SPILLS-1:0] spill_close;
+  logic [SPILLS-1:0] spill_word_cut;
+  logic [SPILLS-1:0] spill_close_cut;
+  spill_t            spill_entry [SPILLS];
+  spill_t            spill_out;
+
+  // with the queue empty, a closing abort goes straight out and only its word is held
+  assign spill_load_word = send_word && !send_cut;
+  assign spill_load_close = spill_valid && close_keep && !work_cut_waits[close_abort_leg];
+  assign spill_load = ((spill_valid || close_keep) && spill_load_word) || spill_load_close;
+
+  // the head's abort goes out first and its word in the next cycle
+  assign spill_out = spill_entry[spill_read];
+  assign spill_pop = spill_valid && !(spill_close[spill_read] && spill_word[spill_read]);
+  assign spill_count_next = spill_count + 2'(spill_load) - 2'(spill_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spill_valid <= 1'b0;
       spill_bubble <= 1'b0;
+      spill_count <= '0;
+      spill_read <= '0;
+      spill_write <= '0;
     end else begin
-      spill_valid <= spill_load;
+      spill_valid <= spill_count_next != 2'd0;
       spill_bubble <= close_keep;
+      spill_count <= spill_count_next;
+      if (spill_load) begin
+        spill_write <= (spill_write == 2'(SPILLS - 1)) ? 2'd0 : spill_write + 2'd1;
+      end
+      if (spill_pop) begin
+        spill_read <= (spill_read == 2'(SPILLS - 1)) ? 2'd0 : spill_read + 2'd1;
+      end
     end
   end
 
-  logic spill_clk;
+  for (genvar entry = 0; entry < SPILLS; entry++) begin : g_spill
+    logic   spill_clk;
+    logic   write_here;
+    logic   word;
+    logic   close;
+    spill_t value;
 
-  ure_clock_gate u_spill_gate (
-    .clk       (clk),
-    .enable    (spill_load),
-    .test_mode (test_mode),
-    .gated_clk (spill_clk)
-  );
+    assign write_here = spill_load && (spill_write == 2'(entry));
+    assign spill_word_cut[entry] = cut_accept && (cut_stream[9:0] == value.stream);
+    assign spill_close_cut[entry] = cut_accept && (cut_stream[9:0] == {value.stream[9], value.close_leg, value.stream[7:0]});
 
-  always_ff @(posedge spill_clk) begin
-    spill_leg <= work_leg;
-    spill_data <= stage3.data;
-    spill_lanes <= out_lanes;
-    spill_stream <= {work_pair, send_leg, stage3.index};
-    spill_start <= out_start;
-    spill_end <= out_end;
-    spill_abort <= out_abort || verdict_bad;
-    spill_flush <= out_flush;
-    spill_head <= out_head;
-    spill_commit <= out_commit;
-    spill_drop <= out_drop;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= 1'b0;
+        close <= 1'b0;
+      end else if (write_here) begin
+        word <= spill_load_word;
+        close <= spill_load_close;
+      end else begin
+        if (spill_word_cut[entry]) begin
+          word <= 1'b0;
+        end
+        if (spill_close_cut[entry] || (spill_valid && (spill_read == 2'(entry)))) begin
+          close <= 1'b0;
+        end
+      end
+    end
+
+    ure_clock_gate u_spill_gate (
+      .clk       (clk),
+      .enable    (write_here),
+      .test_mode (test_mode),
+      .gated_clk (spill_clk)
+    );
+
+    always_ff @(posedge spill_clk) begin
+      value.leg <= work_leg;
+      value.close_leg <= close_abort_leg;
+      value.data <= stage3.data;
+      value.lanes <= out_lanes;
+      value.stream <= {work_pair, send_leg, stage3.index};
+      value.start <= out_start;
+      value.last <= out_end;
+      value.aborted <= out_abort || verdict_bad;
+      value.flush <= out_flush;
+      value.head <= out_head;
+      value.commit <= out_commit;
+      value.drop <= out_drop;
+    end
+
+    assign spill_word[entry] = word;
+    assign spill_close[entry] = close;
+    assign spill_entry[entry] = value;
   end
+
+  // synthesis translate_off
+  always_ff @(posedge clk) begin
+    if (rst_n && spill_load && !spill_pop && (spill_count == 2'(SPILLS))) begin
+      $error("spill queue overflow: a held word is lost");
+    end
+  end
+  // synthesis translate_on
 
   // output register to the packers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -2859,18 +2926,31 @@ module ure_engine_recovery #(
         pack_commit <= 1'b0;
         pack_drop <= 1'b0;
         pack_owed <= task_owed;
+      end else if (spill_valid && spill_close[spill_read]) begin
+        pack_valid <= !spill_close_cut[spill_read];
+        pack_port <= {spill_out.stream[9], spill_out.leg};
+        pack_lanes <= 4'd0;
+        pack_stream <= {PARTITION[1:0], spill_out.stream[9], spill_out.close_leg, spill_out.stream[7:0]};
+        pack_start <= 1'b0;
+        pack_end <= 1'b1;
+        pack_abort <= 1'b1;
+        pack_flush <= 1'b1;
+        pack_head <= 1'b0;
+        pack_commit <= 1'b0;
+        pack_drop <= 1'b0;
+        pack_owed <= 1'b0;
       end else if (spill_valid) begin
-        pack_valid <= !spill_cut;
-        pack_port <= {spill_stream[9], spill_leg};
-        pack_lanes <= spill_lanes;
-        pack_stream <= {PARTITION[1:0], spill_stream};
-        pack_start <= spill_start;
-        pack_end <= spill_end;
-        pack_abort <= spill_abort;
-        pack_flush <= spill_flush;
-        pack_head <= spill_head;
-        pack_commit <= spill_commit;
-        pack_drop <= spill_drop;
+        pack_valid <= spill_word[spill_read] && !spill_word_cut[spill_read];
+        pack_port <= {spill_out.stream[9], spill_out.leg};
+        pack_lanes <= spill_out.lanes;
+        pack_stream <= {PARTITION[1:0], spill_out.stream};
+        pack_start <= spill_out.start;
+        pack_end <= spill_out.last;
+        pack_abort <= spill_out.aborted;
+        pack_flush <= spill_out.flush;
+        pack_head <= spill_out.head;
+        pack_commit <= spill_out.commit;
+        pack_drop <= spill_out.drop;
         pack_owed <= 1'b0;
       end else if (close_keep) begin
         pack_valid <= !work_cut_waits[close_abort_leg];
@@ -2899,7 +2979,7 @@ module ure_engine_recovery #(
         pack_drop <= send_word && out_drop;
         pack_owed <= 1'b0;
       end
-      pack_data <= spill_valid ? spill_data : stage3.data;
+      pack_data <= spill_valid ? spill_out.data : stage3.data;
       event_duplicate <= count_duplicate;
       event_rogue <= count_rogue;
       event_oversize <= count_oversize;
