@@ -445,20 +445,16 @@ A fragment start on an entry that the round has not closed yet closes it first
 and marks it, so that the walker leaves it alone later. The mark is the parity,
 or the other value ahead of the walker while both legs close. The copy always
 closes its own leg where the round closes it. If that close has to end a frame or
-an undecided copy, the abort goes out first and the new copy's word waits in a
-one-word spill register, from which it leaves in the next cycle in which the
-update stage sends no word. Each later word that the update stage sends passes
-through the spill register behind it, so the order is kept, and a cut of the
-stream drops the held word. To make such a cycle come under load, ``frag_ready``
-is low for the cycle after the abort. The word then offered at the boundary
-register is still taken, and the gap reaches the update stage six cycles after
-the abort. A second such close while the spill register holds a word sends its
-abort in place of that copy's word, and the copy is dropped (`Limits`_). The
-fragment start closes the other leg only where that leg needs no abort, which
-lifts its own hold before its decision, and otherwise it leaves the entry to the
-walker. A walker's visit sends at most one abort. Where both legs
-need one, the first leg's copy is ended and the second leg's copy is left for the
-age limit.
+an undecided copy, the abort goes out first and the new copy's word waits in the
+spill queue (`Pipeline`_). ``frag_ready`` is low for the cycle after each such
+abort, so that a cycle without a word comes under load. The word then offered at
+the boundary register is still taken, and the gap reaches the update stage six
+cycles after the abort. No such fragment start loses its copy, however closely
+they follow each other on the engine's four ports. The fragment start closes the
+other leg only where that leg needs no abort, which lifts its own hold before its
+decision, and otherwise it leaves the entry to the walker. A walker's visit sends
+at most one abort. Where both legs need one, the first leg's copy is ended and the
+second leg's copy is left for the age limit.
 
 Each pair keeps the round's state below. The walker's index for the pair is
 taken from the scrub pointer of the next visit to finish, and an entry is ahead of
@@ -678,12 +674,23 @@ frame or passed bytes, which is known early enough, so they are picked as they
 are registered and only one of each is kept.
 
 A fragment start whose close sends an abort (`Faults and Type-B`_) needs two
-words in one cycle. The abort goes to ``pack_*`` first, and the start's own word
-is held in the spill register. While that register holds a word, it goes to
-``pack_*`` ahead of the update's word, which takes its place, so words keep
-their order and each waits one cycle more until a cycle in which the update
-sends nothing. A cut that reaches the queue while its stream's word waits there
-drops that word, as it drops the word in the update stage.
+words in one cycle. With the spill queue empty, the abort goes to ``pack_*`` and
+the start's own word is placed in the queue. While the queue holds words, its
+head goes to ``pack_*`` in every cycle, and each word of the update stage joins
+the tail, with the abort of its close ahead of it where it has one. Words keep
+their order, and the queue shrinks in each cycle in which the update sends
+nothing. A cut that reaches the cut queue while words or aborts of its stream
+wait in the spill queue drops them, as it drops the word in the update stage.
+
+The spill queue has three entries, each with a word and a flag for the abort
+that goes out ahead of it. Each closing abort adds one word to the engine's
+output, and the gap that it asks for reaches the update stage six cycles later,
+so the words and aborts waiting at the end of a cycle are no more than the
+closing aborts among the update stage's last six cycles. With n entries waiting,
+the oldest was loaded at least n-1 cycles earlier and the aborts of the entries
+after it still wait, so at least n of those closing aborts fall in the at most
+7-n cycles up to the oldest entry's, which gives n ≤ 3. The simulation flags a
+load into a full queue.
 
 Cuts, owed-abort pops, history clears and scrub visits are tasks, which run in a
 lane of their own beside the words, so that none of them waits for a cycle
@@ -703,7 +710,7 @@ start.
 
 A task cancels itself, and the task behind it, when it needs an abort word in a
 cycle in which the word update sends one, sends a closing abort or the spill
-register holds a word, when a scrub visit on the word's line cannot be patched,
+queue holds a word, when a scrub visit on the word's line cannot be patched,
 when a scrub visit's abort finds its packer busy (`Scrub`_), when an owed abort
 meets a word update of its line or a pop finds its packer without room, or when
 no second free line is left. The lane then issues again from the first task
@@ -1004,7 +1011,7 @@ line. A cancelled task issues again in the lane's order, where the engine sends 
 cut to the back of its queue, and owed aborts are not modelled. Nor are the
 take-over from a source whose fault word is on its way, the held join, the
 close of a source that has run past the delivered count, each port's record of
-the frame that its last fragment left open, the spill register, the scrub's
+the frame that its last fragment left open, the spill queue, the scrub's
 wait for an empty packer queue, or a fault taken from its level on a disabled
 port. The Murphi clean-leg property (``CHECK_CLEAN_LEG``) is off, because it
 fails (`Limits`_).
@@ -1063,12 +1070,11 @@ These are known weaknesses of the protocol and of the engine as built.
 - A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
 - A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
-- A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that writes into a free line needs a second free line, a task's abort needs a cycle in which the word update sends nothing and the spill register is empty, and a scrub visit's abort also needs a packer with an empty queue. A cancelled task costs three cycles, and a cut that cannot go on waits for its turn again at the back of the queue. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
+- A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that writes into a free line needs a second free line, a task's abort needs a cycle in which the word update sends nothing and the spill queue is empty, and a scrub visit's abort also needs a packer with an empty queue. A cancelled task costs three cycles, and a cut that cannot go on waits for its turn again at the back of the queue. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
 - Eight cuts can wait, counting the ones in the task lane, and the top's ring holds further reports while the queue is full. If all eight queued cuts find no line, the queue does not move and nothing stops new packer cuts, so the ring can overflow. The simulation flags a report lost there, and no counter records it (:doc:`specification`, Cases left open).
 - A cut report names only the stream and whether its abort is owed. A report that reaches the queue after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.
 - An owed abort waits as a report in the ring or the queue until its cut task commits, and a next frame of the stream decided while the report is still in the ring can leave east ahead of the abort. The list of owed aborts does not check, as a packer's kept abort does, that no older words of the frame wait in the partner packer, so a FIFO cut of such words after the owed report makes the engine's abort a second end of the frame (:doc:`specification`, Cases left open).
 - Three lines per pair are not proven. A task that writes into a free line needs a second free one, as a fill does, but on four streams the pipeline model finds a fragment start with no free line when a port's starts are 2 or 3 cycles apart, even without tasks (`Model checking`_), and whether queued GEM frames of 1 to 3 bytes bring starts that close was not checked. A fragment start that finds no free line is dropped as an orphan, and the simulation flags it. In 20 seeds of the bench's overload_stalls run and 10 of overload_interleaved it flagged none.
-- The spill register holds one word. A fragment start whose closing abort comes while it still holds the word of an earlier one sends its abort in place of its own word, and its copy is dropped. The register drains by the sixth cycle after its abort at the latest, so this needs two such fragment starts among six consecutive words of the engine (`Faults and Type-B`_).
 - The engine does not clear ``fragment_open`` when a port is disabled in mid-fragment. Until the port's next fragment start, a fault word that closes a fragment cut after its GEM header is then taken as a continuation, and its frame is left to the closing pass.
 - One engine synthesizes to 0.159 mm² of cells without its SRAMs, against a budget of 0.085 mm² (`Pipeline`_).
 

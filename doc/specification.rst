@@ -1639,9 +1639,8 @@ The design does not do the following.
   open. The leg's closing pass ends a frame that an earlier fragment of the leg
   left open between fragments. Where the stream's next fragment start on that
   leg comes ahead of the pass's walker, the abort goes out ahead of that word,
-  which is held back for a cycle without an east word. A second such fragment
-  start among the engine's next five words drops its copy (:doc:`recovery`,
-  Faults and Type-B). A fault after a GEM header and before its first payload
+  which is held back until a cycle without an east word (:doc:`recovery`, Faults
+  and Type-B). A fault after a GEM header and before its first payload
   byte closes the copy on the fault word, unless the port was disabled in
   mid-fragment and has started no fragment since (`Cases left open`_).
 * It keeps the old marks of the last eight jumps of the recovery sequence in

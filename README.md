@@ -155,8 +155,7 @@ Open (misses of checks are rows of `tb/pending`):
   Type-C copy that runs ahead of its source by more than the partition's
   latency, or a held join whose next word comes before the source's close,
   cannot take over, so a cut of the source then ends the frame with an abort;
-  a second fragment start that needs a closing abort among the engine's next
-  five words after the first still drops its copy; more than eight R-TAG
+  more than eight R-TAG
   jumps on entries with holes within 80 cycles in a pair, which needs heads
   whose sequence comes in a later GEM frame, leave the first without its marks,
   so it marks R-15 to R-1 if it ends with abort. No run reaches these cases.
