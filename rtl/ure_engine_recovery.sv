@@ -2787,8 +2787,8 @@ module ure_engine_recovery #(
   logic              spill_load_close;
   logic [1:0]        spill_count;
   logic [1:0]        spill_count_next;
-  logic [1:0]        spill_read;
-  logic [1:0]        spill_write;
+  logic [SPILLS-1:0] spill_read;
+  logic [SPILLS-1:0] spill_write;
   logic [SPILLS-1:0] spill_word;
   logic [SPILLS-1:0] spill_close;
   logic [SPILLS-1:0] spill_word_cut;
@@ -2801,27 +2801,49 @@ module ure_engine_recovery #(
   assign spill_load_close = spill_valid && close_keep && !work_cut_waits[close_abort_leg];
   assign spill_load = ((spill_valid || close_keep) && spill_load_word) || spill_load_close;
 
-  // the head's abort goes out first and its word in the next cycle
-  assign spill_out = spill_entry[spill_read];
-  assign spill_pop = spill_valid && !(spill_close[spill_read] && spill_word[spill_read]);
-  assign spill_count_next = spill_count + 2'(spill_load) - 2'(spill_pop);
+  // the pointers are one-hot. The head's abort goes out first and its word in the next cycle
+  logic spill_head_word;
+  logic spill_head_close;
+  logic spill_head_word_cut;
+  logic spill_head_close_cut;
+
+  always_comb begin
+    spill_out = '0;
+    for (int entry = 0; entry < SPILLS; entry++) begin
+      spill_out = spill_out | (spill_entry[entry] & {$bits(spill_t){spill_read[entry]}});
+    end
+  end
+
+  assign spill_head_word = |(spill_word & spill_read);
+  assign spill_head_close = |(spill_close & spill_read);
+  assign spill_head_word_cut = |(spill_word_cut & spill_read);
+  assign spill_head_close_cut = |(spill_close_cut & spill_read);
+  assign spill_pop = spill_valid && !(spill_head_close && spill_head_word);
+
+  // the load comes late in the cycle, so it only picks between counts made from the pop
+  logic [1:0] spill_count_loaded;
+  logic [1:0] spill_count_kept;
+
+  assign spill_count_loaded = spill_pop ? spill_count : spill_count + 2'd1;
+  assign spill_count_kept = spill_pop ? spill_count - 2'd1 : spill_count;
+  assign spill_count_next = spill_load ? spill_count_loaded : spill_count_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spill_valid <= 1'b0;
       spill_bubble <= 1'b0;
       spill_count <= '0;
-      spill_read <= '0;
-      spill_write <= '0;
+      spill_read <= SPILLS'(1);
+      spill_write <= SPILLS'(1);
     end else begin
-      spill_valid <= spill_count_next != 2'd0;
+      spill_valid <= spill_load || (spill_count_kept != 2'd0);
       spill_bubble <= close_keep;
       spill_count <= spill_count_next;
       if (spill_load) begin
-        spill_write <= (spill_write == 2'(SPILLS - 1)) ? 2'd0 : spill_write + 2'd1;
+        spill_write <= {spill_write[SPILLS-2:0], spill_write[SPILLS-1]};
       end
       if (spill_pop) begin
-        spill_read <= (spill_read == 2'(SPILLS - 1)) ? 2'd0 : spill_read + 2'd1;
+        spill_read <= {spill_read[SPILLS-2:0], spill_read[SPILLS-1]};
       end
     end
   end
@@ -2833,7 +2855,7 @@ module ure_engine_recovery #(
     logic   close;
     spill_t value;
 
-    assign write_here = spill_load && (spill_write == 2'(entry));
+    assign write_here = spill_load && spill_write[entry];
     assign spill_word_cut[entry] = cut_accept && (cut_stream[9:0] == value.stream);
     assign spill_close_cut[entry] = cut_accept && (cut_stream[9:0] == {value.stream[9], value.close_leg, value.stream[7:0]});
 
@@ -2848,7 +2870,7 @@ module ure_engine_recovery #(
         if (spill_word_cut[entry]) begin
           word <= 1'b0;
         end
-        if (spill_close_cut[entry] || (spill_valid && (spill_read == 2'(entry)))) begin
+        if (spill_close_cut[entry] || (spill_valid && spill_read[entry])) begin
           close <= 1'b0;
         end
       end
@@ -2926,8 +2948,8 @@ module ure_engine_recovery #(
         pack_commit <= 1'b0;
         pack_drop <= 1'b0;
         pack_owed <= task_owed;
-      end else if (spill_valid && spill_close[spill_read]) begin
-        pack_valid <= !spill_close_cut[spill_read];
+      end else if (spill_valid && spill_head_close) begin
+        pack_valid <= !spill_head_close_cut;
         pack_port <= {spill_out.stream[9], spill_out.leg};
         pack_lanes <= 4'd0;
         pack_stream <= {PARTITION[1:0], spill_out.stream[9], spill_out.close_leg, spill_out.stream[7:0]};
@@ -2940,7 +2962,7 @@ module ure_engine_recovery #(
         pack_drop <= 1'b0;
         pack_owed <= 1'b0;
       end else if (spill_valid) begin
-        pack_valid <= spill_word[spill_read] && !spill_word_cut[spill_read];
+        pack_valid <= spill_head_word && !spill_head_word_cut;
         pack_port <= {spill_out.stream[9], spill_out.leg};
         pack_lanes <= spill_out.lanes;
         pack_stream <= {PARTITION[1:0], spill_out.stream};
