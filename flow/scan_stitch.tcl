@@ -80,6 +80,11 @@ foreach inst [$block getInsts] {
 # Synchronizer first stages (SCAN_SYNC_FIRST holds regular expressions of
 # their names) travel with the flop that they feed, so that no chain ends on
 # a first stage and its Q reaches only its own second stage.
+proc is_buffer_cell {name} {
+  set cells [get_lib_cells -quiet */$name]
+  return [expr {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]}]
+}
+
 set first_patterns $::env(SCAN_SYNC_FIRST)
 set followers {}
 set followed {}
@@ -95,11 +100,22 @@ foreach {port flops} $domains {
     if {!$first} {
       continue
     }
-    set q_net [[$inst findITerm Q] getNet]
+    # timing-driven placement can put a buffer after the first stage
+    set nets [list [[$inst findITerm Q] getNet]]
     set second ""
-    foreach load [$q_net getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [scan_flop [$load getInst]]} {
-        set second [$load getInst]
+    while {[llength $nets] > 0 && $second eq ""} {
+      set nets [lassign $nets q_net]
+      foreach load [$q_net getITerms] {
+        set load_inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [scan_flop $load_inst]} {
+          set second $load_inst
+        } elseif {[$load isInputSignal] && [is_buffer_cell [[$load_inst getMaster] getName]]} {
+          foreach output [$load_inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
       }
     }
     if {$second eq ""} {
