@@ -16,6 +16,9 @@ module ure_top_packer (
   input  logic         word_commit,
   input  logic         word_drop,
 
+  // the engine's word went to the other packer of the pair
+  input  logic         partner_word_valid,
+
   // words of a cut frame to remove
   input  logic         purge_valid,
   input  logic [8:0]   purge_stream,
@@ -241,8 +244,12 @@ module ure_top_packer (
   assign acc_live_head = acc_head && !acc_dead;
   assign acc_open_closed = acc_closed && !acc_dead;
 
-  // more bytes of the same frame reopen a flushed word that is still waiting
-  assign acc_reopen = acc_open_closed && !room && word_valid && !word_drop && acc_same && !acc_end;
+  // more bytes of the same frame reopen a flushed word that is still waiting, unless the
+  // partner has taken bytes of the frame since
+  logic acc_passed;
+  logic acc_yield;
+
+  assign acc_reopen = acc_open_closed && !room && word_valid && !word_drop && acc_same && !acc_end && !acc_passed;
   assign acc_live_closed = acc_open_closed && !acc_reopen;
   assign acc_move = acc_live_closed && room;
   assign acc_stuck = acc_live_closed && !room;
@@ -288,10 +295,13 @@ module ure_top_packer (
   logic older_takes_end;
   logic held_match;
 
+  logic newest_passed;
+  logic older_passed;
+
   assign newest_takes_end = (live_count != 2'd0) && !entry_held[newest] && !entry_dead[newest]
-                            && (entry_stream[newest] == word_stream) && !entry_end[newest];
+                            && (entry_stream[newest] == word_stream) && !entry_end[newest] && !newest_passed;
   assign older_takes_end = (live_count == 2'd2) && !entry_held[live_head] && !entry_dead[live_head]
-                           && (entry_stream[live_head] == word_stream) && !entry_end[live_head];
+                           && (entry_stream[live_head] == word_stream) && !entry_end[live_head] && !older_passed;
   assign held_match = (entry_valid[0] && entry_held[0] && (entry_stream[0] == word_stream))
                       || (entry_valid[1] && entry_held[1] && (entry_stream[1] == word_stream));
 
@@ -439,10 +449,10 @@ module ure_top_packer (
       end else if (total == 5'd0 || (lane_count == 3'd0 && acc_stuck)) begin
         // no bytes to place: an end goes on the newest word of the frame
         if (word_end || word_abort) begin
-          if (acc_to_out && acc_same && !acc_end) begin
+          if (acc_to_out && acc_same && !acc_end && !acc_passed) begin
             push_end = 1'b1;
             push_abort = word_abort;
-          end else if (acc_stuck && acc_same && !acc_end) begin
+          end else if (acc_stuck && acc_same && !acc_end && !acc_passed) begin
             acc_end_next = 1'b1;
             acc_abort_next = word_abort;
           end else if (newest_takes_end) begin
@@ -498,7 +508,7 @@ module ure_top_packer (
           kill_held = 1'b1;
         end else begin
           notify = !(word_end || word_abort);
-          if (acc_has && acc_same && !acc_end) begin
+          if (acc_has && acc_same && !acc_end && !acc_passed) begin
             acc_closed_next = 1'b1;
             acc_end_next = 1'b1;
             acc_abort_next = 1'b1;
@@ -578,6 +588,9 @@ module ure_top_packer (
       end
     end
 
+    if (acc_yield) begin
+      acc_closed_next = 1'b1;
+    end
   end
 
   // the kept abort leaves when the arbiter takes it
@@ -597,6 +610,21 @@ module ure_top_packer (
 
   assign acc_wait_live = acc_wait - 2'((acc_wait != 2'd0) && partner_out_leave);
   assign fresh_live = partner_older - 2'((partner_older != 2'd0) && partner_out_leave);
+
+  // Bytes of a frame that go to the partner close this packer's open word of the frame, since
+  // later bytes here must wait for them. A word that the partner has passed in this way takes
+  // neither more bytes nor the frame's end, both of which would then leave ahead of the
+  // partner's bytes.
+  logic [1:0] newest_wait_live;
+  logic [1:0] older_wait_live;
+
+  assign acc_yield = partner_word_valid && (word_lanes != 4'd0) && acc_same && !acc_dead && !acc_head
+                     && !acc_closed && (acc_count != 5'd0);
+  assign newest_wait_live = entry_wait[newest] - 2'((entry_wait[newest] != 2'd0) && partner_out_leave);
+  assign older_wait_live = entry_wait[live_head] - 2'((entry_wait[live_head] != 2'd0) && partner_out_leave);
+  assign acc_passed = fresh_live > acc_wait_live;
+  assign newest_passed = fresh_live > newest_wait_live;
+  assign older_passed = fresh_live > older_wait_live;
 
   // a word of the stream whose abort the partner keeps goes after that abort
   logic fresh_behind;

@@ -138,6 +138,7 @@ module ure_top_pair (
       .word_head             (word_head),
       .word_commit           (word_commit),
       .word_drop             (word_drop),
+      .partner_word_valid    (pass && (word_leg == 1'(1 - leg))),
       .purge_valid           (purge_valid),
       .purge_stream          (purge_stream),
       .purge_found_start     (found_start[leg]),
