@@ -637,7 +637,8 @@ module ure_engine_recovery #(
     stage1_partner <= frag_desc[DESC_PARTNER_CRC_LSB +: 47];
     stage1_partner[46] <= frag_desc[DESC_PARTNER_VALID] && !word_token.fault;
     stage2_partner <= stage1_partner;
-    stage1_own <= word_token.frag_start && left_open[word_token.port] && (left_open_index[word_token.port] == word_token.index);
+    stage1_own <= (word_token.frag_start || word_token.fault) && left_open[word_token.port]
+                  && (left_open_index[word_token.port] == word_token.index);
     stage2_own <= stage1_own;
   end
 
@@ -967,7 +968,7 @@ module ure_engine_recovery #(
   // the saved context of the fragment's stream, or the one that the update stage saves now
   logic saved_hit;
 
-  assign saved_hit = lookup_word && stage2.frag_start
+  assign saved_hit = lookup_word && stage2.frag_start && (lookup_entry.copy[lookup_leg] == COPY_MEMBER)
                      && ((partner_saved[lookup_pair] && (partner_leg[lookup_pair] == lookup_leg)
                           && (partner_index[lookup_pair] == stage2.index))
                          || (save_load[lookup_pair] && (stage3.port[0] != lookup_leg) && (stage3.index == stage2.index)));
@@ -1112,7 +1113,9 @@ module ure_engine_recovery #(
     stage3_partner_match <= partner_match;
     stage3_partner_ready <= partner_ready && partner_match;
     stage3_saved_hit <= saved_hit;
-    stage3_own <= stage2_own;
+    stage3_own <= stage2_own && (((lookup_entry.delta != 5'd0) && (lookup_entry.source == lookup_leg))
+                                 || (lookup_entry.copy[lookup_leg] == COPY_UNDECIDED))
+                  && !(lookup_follows && passing && (stage3.port[0] != lookup_leg));
     stage3_type_c <= cfg_type_c[lookup_pair];
     stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
     stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
@@ -1287,8 +1290,9 @@ module ure_engine_recovery #(
     crc_base_valid = slot_crc_valid[work_port];
     crc_base = slot_crc[{stage3_crc_pair, work_leg}];
     partner_now = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg);
-    // the source's next fragment keeps its own CRC where the other copy in flight has none
-    own_keep = stage3.frag_start && stage3_own && !(other_in_flight && slot_crc_valid[other_port]);
+    // the source's or an undecided copy's next fragment of the port's last stream keeps its own
+    // slot's CRC, since only the source moves the count
+    own_keep = stage3.frag_start && stage3_own;
     if ((stage3.frag_start && !own_keep) || (decision_cover && other_in_flight)) begin
       crc_base_valid = other_member && slot_crc_valid[other_port];
       crc_base = slot_crc[{stage3_crc_pair, !work_leg}];
@@ -1405,8 +1409,8 @@ module ure_engine_recovery #(
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      save_load[pair] = stage3.valid && stage3.fault && stage3.frag_end && stage3.error && !stage3.frag_start
-                        && stage3_has_line && (work_pair == pair[0]) && !partner_valid[pair]
+      save_load[pair] = stage3.valid && stage3.fault && stage3.frag_end && stage3.error
+                        && (!stage3.frag_start || stage3_own) && stage3_has_line && (work_pair == pair[0]) && !partner_valid[pair]
                         && slot_crc_valid[work_port];
     end
   end
@@ -1786,8 +1790,9 @@ module ure_engine_recovery #(
             out_leg = resolved.opener;
             updated.source = !work_leg;
             updated.opener = !work_leg;
-          end else if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid[work_port]
-              && slot_crc_valid[other_port] && !word_filtered) begin
+          end else if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && crc_base_valid
+              && !word_filtered) begin
+            // the other copy's slot takes this slot's CRC with the word, whether it held one or not
             updated.source = !work_leg;
           end else if (save_load[work_pair] && !other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER)
               && !slot_deciding[work_port] && !word_filtered) begin
@@ -1833,6 +1838,7 @@ module ure_engine_recovery #(
   logic crc_shared;
 
   assign crc_shared = other_in_flight && !slot_deciding_next && !slot_deciding[other_port] && is_open
+                      && !(own_keep && !crc_base_valid)
                       && (resolved.copy[work_leg] == COPY_MEMBER || updated.copy[work_leg] == COPY_MEMBER)
                       && (resolved.copy[!work_leg] == COPY_MEMBER);
 
