@@ -308,7 +308,7 @@ module ure_engine_recovery #(
   logic [1:0][31:0] partner_crc;
   logic [1:0][13:0] partner_count;
 
-  // a context saved at the source's fault word for the joined copy's next fragment, and its stream
+  // context saved at the source's fault word
   logic [1:0]       partner_saved;
   logic [1:0][7:0]  partner_index;
   logic [1:0]       save_load;
@@ -965,7 +965,7 @@ module ure_engine_recovery #(
                          && (lookup_entry.copy[!lookup_leg] == COPY_MEMBER) && !lookup_other_in_flight
                          && (lookup_entry.copy[lookup_leg] == COPY_MEMBER) && !stage2.frame_start;
 
-  // the saved context of the fragment's stream, or the one that the update stage saves now
+  // saved context hit
   logic saved_hit;
 
   assign saved_hit = lookup_word && stage2.frag_start && (lookup_entry.copy[lookup_leg] == COPY_MEMBER)
@@ -1395,8 +1395,8 @@ module ure_engine_recovery #(
   assign join_held = other_member && (resolved.source != work_leg) && other_cut_ahead
                      && (stage3_covers || stage3_beyond) && !stage3.frag_end && !stage3.error;
 
-  // a held join keeps its head while the source's cut is still on its way, within what the
-  // packer holds (44 bytes of head)
+  // a held join keeps its head while the source's cut is still on its way, up to byte 43, which
+  // the packer's accumulator and queue still hold
   logic join_hold_on;
 
   assign join_hold_on = other_member && (resolved.source != work_leg) && other_cut_ahead
@@ -1540,8 +1540,8 @@ module ure_engine_recovery #(
             out_flush = stage3.frag_end;
             // a copy cut on this word has nothing more to give, so it neither joins nor opens
             if (is_open && seq_open_match && decision_take) begin
-              // a joined copy that covers the count takes over at once: its head goes, and the
-              // bytes beyond the count go under the frame's stream in the same packer word
+              // take-over at the decision word, in one packer word that drops the head and
+              // places the bytes beyond the count under the frame's stream
               passing = 1'b1;
               out_drop = 1'b1;
               out_lanes = new_lanes;
