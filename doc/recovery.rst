@@ -180,14 +180,21 @@ as in the interface specification (Streams and sequence recovery), and then:
    * - The output path cut the head in the packer before the decision
      - The copy is dropped, unmarked and not held (``pack_drop``).
 
-A decision word never passes bytes as a join, even when some of its bytes lie
-beyond the delivered count. The joined copy supplies the frame only from a later
-word that covers the count. Where the source's cut is already on its way
-(`Source and delivered count`_) and the decision word reaches past the count, the
-copy joins as a member but its head stays held (``pack_head``), with the slot
-still deciding. If the source's close comes before the copy's next word, that
-word commits the head (``pack_commit``) and the copy supplies the frame from
-byte 0. Otherwise the next word drops the head and the copy goes on as a joined
+A decision word that covers the delivered count takes over as any later word of
+a joined copy does (`Source and delivered count`_), with the delivered-byte CRC
+of the source's slot, or of the partner context while the source is idle. It
+carries ``pack_drop`` with the lanes beyond the count. The packer drops the head
+that it holds and places those bytes under the frame's stream, so the head and
+the take-over need one packer word. No other ``pack_drop`` carries lanes.
+
+Where the source's cut is already on its way and the decision word reaches past
+the count, or covers it without a CRC, the copy joins as a member but its head
+stays held (``pack_head``), with the slot still deciding. Each later word of the
+copy is held with the head while the cut is still on its way, up to byte 43 and
+not past the copy's fragment end, which keeps the head within the packer's
+accumulator and queue. If the source's close comes first, the copy's next word commits the
+head (``pack_commit``) and the copy supplies the frame from byte 0. Otherwise the
+first word that is not held drops the head and the copy goes on as a joined
 copy.
 
 Undecided heads
@@ -228,9 +235,9 @@ A word of a member copy passes exactly its bytes beyond the delivered count, and
 only if its first byte is at or below the count (it covers the count). The word
 passes if its copy is the source, or if a delivered-byte CRC is available and the
 source is not in flight on this stream or its port has a fault word on its way.
-In the second case its copy becomes the source. The old source's packer was
-flushed at its fragment end, or is flushed at its fault word, and the packers
-keep a frame's bytes in order across ports behind it.
+In the second case its copy becomes the source. The packers close the old
+source's open word of the frame when the new source's bytes arrive, and keep the
+frame's bytes in order across ports (:doc:`specification`, Top).
 
 The source is therefore kept for its whole passing fragment, however the two
 copies drift, unless its port has a fault. When both legs run nearly in step
@@ -256,12 +263,23 @@ while the other copy's join is held, the source's east frame ends with
 ``pack_abort`` and the entry stays open with the held copy as opener and source,
 so the frame goes on under that leg's stream.
 
+When the source's fault word finds the other copy joined and between fragments,
+with a CRC in the source's slot and the pair's partner context free, the other
+copy becomes the source and the frame stays open. The engine saves the slot's
+CRC and the delivered count in the partner context, marked with the stream's
+index (``partner_saved``, ``partner_index``), and the copy's next fragment of
+the stream takes them as its CRC. Its words below the count pass nothing, and
+its word that covers the count passes the bytes from the count on. While the
+context is saved, no other fragment start of the pair takes the partition's
+partner fields.
+
 A word of the source that starts beyond the count, or that brings the copy's
 ``frame_end`` without covering the count, shows that the copy can never supply
 the frame, and the copy is closed on that word as a cut copy is (`Faults and
 Type-B`_). With the other copy out of flight, the frame ends with ``pack_abort``
-there and is released. A copy reaches this only where it covered the count
-before the source's cut was known to the engine (:doc:`specification`, Limits).
+there and is released. A copy reaches this where it had already passed the count
+when it became the source at the other copy's fault word, or at a close that
+found it between fragments.
 
 Delivered-byte CRC
 ~~~~~~~~~~~~~~~~~~
@@ -269,7 +287,10 @@ Delivered-byte CRC
 The engine keeps a CRC-32 of the delivered bytes while a copy of the stream is in
 flight, in the leg slots of the in-flight table. It is seeded with all ones at the
 opening copy's ``frame_start`` word and carried across a change of source while
-the other copy is in flight. Only member copies of the open frame share it: a
+the other copy is in flight. An undecided copy runs it over all its bytes, so
+that a frame that it opens has one from its decision word on. The source's next
+fragment takes the CRC from its own slot where its port's last fragment was of
+the same stream. Only member copies of the open frame share it: a
 refused or dropped copy of the same stream in flight on the other leg keeps its
 own head CRC in its slot and never overwrites the source's. A copy that joins,
 whether at its decision or as an undecided copy that turns out to carry the open
@@ -285,8 +306,11 @@ new copy, whose head is still undecided, keeps them until its join, which shows
 that both copies belong to the same frame, and takes them then if the count still
 matches. The partner context is kept per pair for one copy at a time, and is
 discarded when its copy's fragment ends, when the count moves or when its frame
-closes. Without a valid CRC the source does not change. The frame then waits for
-its source, and ends with ``pack_abort`` if the source faults.
+closes. A context saved at the source's fault word (`Source and delivered
+count`_) lives until the copy's next fragment of its stream starts or the frame
+no longer waits for that copy. Without a valid CRC the source does not change.
+The frame then waits for its source, and ends with ``pack_abort`` if the source
+faults.
 
 The verdict of a frame is the residue of the delivered-byte CRC when one is in
 flight at the frame end, and the ending copy's ``fcs_good`` otherwise.
@@ -381,8 +405,11 @@ partition. The engine keeps a copy of
 ``cfg_port_enable`` registered as the partition registers it, and such a fault
 asks for the pass at once and is taken from its level.
 The fault word itself closes the fragment that it cut: if that copy was the
-source, the frame continues from the other copy when it is in flight and both
-copies' slots hold a CRC, and otherwise ends with ``pack_abort`` and is released.
+source, the frame continues from the other copy when it is in flight and the
+source's slot holds a CRC, which the other copy's slot takes with the fault word,
+or waits for the other copy's next fragment when that
+copy is joined and between fragments (`Source and delivered count`_), and
+otherwise ends with ``pack_abort`` and is released.
 The other copy then supplies the frame from its next word that covers the count,
 or ends it as in `Source and delivered count`_. A head still held in the packer
 is dropped with ``pack_drop``. The closing pass ends each undecided copy of
@@ -1073,7 +1100,7 @@ Limits
 
 These are known weaknesses of the protocol and of the engine as built.
 
-- The source's fault while the other copy is open but between fragments ends the frame with ``pack_abort``. No CRC survives, because the partition invalidates the faulted port's context, so a good copy is lost.
+- The source's fault word keeps the delivered-byte CRC for a joined copy between fragments only where the source's slot holds one and the pair's partner context is free, since the partition invalidates the faulted port's context. Otherwise the frame ends with ``pack_abort``, as does a frame that an earlier fragment of the source left open, which the closing pass ends, so a good copy is lost.
 - A frame that changed source and then had no copy in flight is seeded from the new partner's own context at the next change of source. Corruption in bytes delivered from the other copy before that time is not caught.
 - The partner seed is taken when a member copy starts a fragment or a new copy joins. A copy whose counts only match later, after the source has come back, cannot take over without a CRC.
 - When the lagging leg is the source of an open frame, the leading leg's newer copies are refused meanwhile, and a fault of the lagging leg then loses them (clean-leg counterexample below).

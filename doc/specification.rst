@@ -150,24 +150,32 @@ other leg joins the frame, and each byte is taken from the copy that brings it
 first. The source moves to the joined copy only when the source is between
 fragments, when the source's port has a fault word on its way (from the rise of
 LOS or LOF, or from an ingress overflow, until that port's fault word reaches
-the top), or when its copy has been closed by a fault. A copy that merely runs
-ahead of the source passes nothing, which keeps legs that run nearly in step
-from moving the source on each word. A joined copy whose decision word already
-reaches past the delivered bytes while the source's fault word is on its way
-keeps its head for one more word, and goes on from byte 0 under its own leg's
-stream if the source is closed meanwhile. A frame ends when either copy brings
-its last byte.
+the top), or when its copy has been closed by a fault. In these cases the
+joined copy takes over at its first word that covers the delivered count, which
+may be its decision word. A copy that merely runs ahead of the source passes
+nothing, which keeps legs that run nearly in step from moving the source on each
+word. A joined copy whose decision word already reaches past the delivered bytes
+while the source's fault word is on its way keeps its head until that fault word
+has arrived, within its fragment and its first 43 bytes, and goes on from byte 0
+under its own leg's stream if the source is closed meanwhile. When the source's
+fault word finds the joined copy between fragments, the frame waits for that
+copy's next fragment, which takes over from the delivered count. A frame ends
+when either copy brings its last byte.
 
 The top keeps a CRC-32 of the delivered bytes while a copy of the frame is in
 flight, and a frame that changed source takes its verdict from that CRC.
 Otherwise the verdict is the ending copy's FCS check. When both copies are
-between fragments the top drops that CRC. The joined copy's next fragment may
-then take over only if the top can restart the CRC from the ``partner_crc`` of
-that fragment's first word, which the partition reads from the idle source's
-context and which must cover exactly the delivered bytes (``partner_count``
-equal to the delivered count). Otherwise the source does not move and the frame
-waits for the source's next fragment. The rules for faults, undecided heads,
-aborts and releases are given in :doc:`recovery`.
+between fragments the top drops that CRC, except that the source's next
+fragment takes it up again from its own slot where its port has started no
+other fragment since. The joined copy's next fragment may take over only if the
+top can restart the CRC from the ``partner_crc`` of that fragment's first word,
+which the partition reads from the idle source's context and which must cover
+exactly the delivered bytes (``partner_count`` equal to the delivered count).
+Otherwise the source does not move and the frame waits for the source's next
+fragment. At the source's fault word the top keeps the CRC for the joined copy
+instead, in the pair's partner context with the stream's index, until that
+copy's next fragment of the stream starts or the frame ends. The rules for
+faults, undecided heads, aborts and releases are given in :doc:`recovery`.
 
 Sixteen packers, one per port, build the east words. A packer places the
 engine's bytes in an accumulator of one 128-bit word and keeps a queue of two
@@ -181,12 +189,16 @@ queue, where it stays held, and an end word of another stream without bytes goes
 to the queue on its own and leaves the head in the accumulator. At most
 21 bytes arrive before the partition word that completes a VLAN-tagged frame's
 sequence (bytes 20 and 21), and that word brings up to 4 more, so the head is at
-most 25 bytes, which the accumulator and one queued word hold. When a frame's
-source moves to the other leg, the old source's packer flushes its partial word
-first. Each word then waits until the other packer of the pair has sent the
-words of its stream that were there before the word's first byte, so that the
-frame's bytes stay in order. These are the other packer's queued words and its
-accumulator, closed or still open, but not a head that it holds for a decision.
+most 25 bytes, which the accumulator and one queued word hold. A word with bytes
+that goes to one packer closes the other packer's open word of the same stream
+in that cycle, so every move of a frame's source flushes the old source's
+partial word first. Each word then waits until the other packer of the pair has
+sent the words of its stream that were there before the word's first byte, so
+that the frame's bytes stay in order. These are the other packer's queued words
+and its accumulator, closed or still open, but not a head that it holds for a
+decision. Once the other packer holds a newer word of the stream, a packer's
+word of that stream takes no more bytes and no end of its frame. An end without
+bytes then goes in a word of its own that waits in the same way, or is kept.
 A held head counts the other packer's words of its stream again when it is
 released. A new frame is committed only when no frame of its stream is open, so
 by then the frame before it has ended, and what is left of it in the other
@@ -1626,12 +1638,13 @@ The design does not do the following.
   then.
 * A frame whose good copy on the other leg is already joined and in flight when
   the bad copy ends it is lost, because that copy cannot be delivered whole.
-* A joined copy goes on from the delivered bytes only where its word that
-  covers them reaches the top once the source's cut is known there. A copy that
-  runs ahead of its source by more than the partition's latency, which happens
-  only after the source has moved to the lagging leg, or a held join whose next
-  word comes before the source's close, has passed the delivered bytes, so a cut
-  of the source then ends the frame with ``pbm_abort``.
+* A joined copy carries a frame on after a cut of its source only from a word
+  that covers the delivered count, or from byte 0 with a head that it still
+  holds. The cut ends the frame with ``pbm_abort`` where every word of the
+  joined copy starts beyond the count while the cut is on its way, as when the
+  copy runs ahead of the source by a word or more, or by less than a word with
+  its words starting one to three bytes after the source's. It does so too where
+  a held join's fragment ends before the source's fault word arrives.
 * The engine takes a port's next fault word after a rise of LOS or LOF as the
   word of that fault. An overflow fault word queued ahead of the LOS or LOF
   word therefore switches a Type-B pair at the overflow word.

@@ -151,16 +151,14 @@ Open (misses of checks are rows of `tb/pending`):
 - The top's global route ends with one gcell edge one track over the capacity
   kept for detailed routing, with free tracks left. The flow allows one
   (`ROUTE_OVERFLOW`), and detailed routing ended with no violation.
-- What the mends leave (specification, Limits and Cases left open): a joined
-  Type-C copy that runs ahead of its source by more than the partition's
-  latency, or a held join whose next word comes before the source's close,
-  cannot take over, so a cut of the source then ends the frame with an abort;
-  more than eight R-TAG
+- What the mends leave (specification, Limits and Cases left open): a cut of a
+  Type-C source still ends the frame with an abort where the joined copy's
+  words all start past the delivered count during the cut, or where a held
+  join's fragment ends before the source's fault word; more than eight R-TAG
   jumps on entries with holes within 80 cycles in a pair, which needs heads
   whose sequence comes in a later GEM frame, leave the first without its marks,
-  so it marks R-15 to R-1 if it ends with abort. No run reaches these cases.
-  Unproven: two more cuts of a pair in
-  the cycles before a cut reaches the engine's queue, a cut ring that fills
+  so it marks R-15 to R-1 if it ends with abort. Unproven: two more cuts of a
+  pair in the cycles before a cut reaches the engine's queue, a cut ring that fills
   while all eight waiting cuts lack a history line, a next frame decided while
   an owed abort's report is still in the ring, the three history lines of a
   pair under fragment starts closer than 4 cycles, and a fault after a GEM
