@@ -789,7 +789,6 @@ module ure_engine_recovery #(
 
   // while a jump is open, other copies are classified as its abort would leave the entry
   assign lookup_jump = lookup_entry.delta == 5'd16;
-  assign lookup_kept_match = kept_match_of(kept_valid[lookup_pair], kept_index[lookup_pair], stage2.index);
   assign lookup_kept_marks = kept_marks_of(lookup_kept_match, kept_marks[lookup_pair]);
   assign lookup_marks = (lookup_kept_match != '0) ? lookup_kept_marks : '1;
   assign lookup_offset = lookup_jump ? {1'b0, lookup_entry.history} : {12'd0, lookup_entry.delta[3:0]};
@@ -1897,6 +1896,23 @@ module ure_engine_recovery #(
       ended_after.held = '0;
     end
   end
+
+  // the index compare runs a cycle early on the word in stage 1, so that the lookup stage has only
+  // the valid bits ahead of the sequence view. A set that loads in that cycle is compared against
+  // the index that it takes
+  logic [KEPT-1:0] stage2_kept_equal;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < KEPT; slot++) begin
+      if (write_entry && stage3.seq_valid && (work_pair == stage1.port[1]) && kept_next[work_pair][slot]) begin
+        stage2_kept_equal[slot] <= stage3.index == stage1.index;
+      end else begin
+        stage2_kept_equal[slot] <= kept_index[stage1.port[1]][slot] == stage1.index;
+      end
+    end
+  end
+
+  assign lookup_kept_match = stage2_kept_equal & kept_valid[lookup_pair];
 
   // the update takes the lookup stage's match a cycle later. Where the word before it on the same
   // stream loaded the pair's next set, that set is the one, and it holds the marks only if a take
