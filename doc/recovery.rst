@@ -448,19 +448,9 @@ visits from where it joined, which is 256 visits of the pair's own entries. The
 pair counts these visits, so that its round ends on its own count. Each entry
 that the round visits and that does not hold the parity in its ``pass`` field is
 closed for the leg and takes the parity. At the end of the round every entry of
-the pair holds the parity.
-
-A second request for the leg that the round closes, such as a second fault or
-the write of an automatic switch after the fault word, starts a new round of 256
-visits from where the walker stands, and the parity flips again. Behind the
-walker every entry then holds the other value and is closed again. Ahead of the
-walker, in the visits left from the old round, an entry holds either value, so
-the parity tells nothing there. That part is counted in ``again_left`` and
-closed by a record of one bit per entry (``again_closed``), cleared at the
-request. A fragment start or a visit there closes the leg where the entry's bit
-is clear, and a fragment start's close sets the bit. Every copy that the leg
-opened before its latest request is so closed once, and none that it opened
-after. A third request does the same again from the walker's new position.
+the pair holds the parity. A second request for the leg that the round is
+closing already is taken into the running round, as when the write of an
+automatic switch follows the fault word that asked first.
 
 A request for the pair's other leg while the round runs starts that leg's own
 round at once. The parity flips again, the second leg's round counts 256 visits
@@ -517,12 +507,6 @@ the walker when its index lies less than ``both_left`` entries beyond it, modulo
    * - ``both_left``
      - 9
      - Visits left in which the round closes both legs.
-   * - ``again_left``
-     - 9
-     - Visits left from the round that a second request of the first leg cut short.
-   * - ``again_closed``
-     - 256
-     - Entries closed for the first leg at a fragment start since that request.
 
 For example, the bench's fault_restart run faults all four ports of partition 0
 in one cycle, and 20 cycles later each port starts a frame of a new stream whose
@@ -1030,8 +1014,6 @@ holds the parity. The copies that the limits leave (`Limits`_) are flagged where
 the rule leaves them and are exempt: a stale copy at a second fault of the
 round's own leg or on an entry ahead that was closed before the second fault, the
 second abort of a visit, and a copy opened where the other leg needed an abort.
-The model keeps the earlier rule for a second fault of the round's own leg and
-has no ``again_closed`` record, so that rule is covered by the bench only.
 With the mark ahead of the walker set to the parity, as a single-leg round marks,
 the model fails after 528 states: leg 1 faults, leg 0 faults, leg 0 opens a copy
 on an entry ahead of the walker, and the walker closes it. The holds, the frames
@@ -1114,8 +1096,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - When the second leg faults while a round closes the first, an entry ahead of the walker that a fragment start closed for the first leg before the second fault holds the value that marks a close of both legs, and the entry has no spare bit to tell the two apart. The second leg is not closed there: a frame that it supplies or an undecided copy of it waits for the age limit, and it is not held. The walker's visit still lifts the first leg's hold there, as the second fault asks.
 - A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
-- A request that comes while a round closes both legs is taken into that round, and so is a request for the first leg that comes in the same cycle as the other leg's. Where the round has already closed an entry, a copy that the leg opened there since its previous request waits for the age limit.
-- When the other leg faults while visits are left from a round that a second request cut short, the other leg is closed in that part only where the entry holds the parity, and a copy of it elsewhere there waits for the age limit.
+- A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
 - A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that writes into a free line needs a second free line, a task's abort needs a cycle in which the word update sends nothing and the spill queue is empty, and a scrub visit's abort also needs a packer with an empty queue. A cancelled task costs three cycles, and a cut that cannot go on waits for its turn again at the back of the queue. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
 - Eight cuts can wait, counting the ones in the task lane, and the top's ring holds further reports while the queue is full. If all eight queued cuts find no line, the queue does not move and nothing stops new packer cuts, so the ring can overflow. The simulation flags a report lost there, and no counter records it (:doc:`specification`, Cases left open).
 - A cut report names only the stream and whether its abort is owed. A report that reaches the queue after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.

@@ -377,9 +377,6 @@ module ure_engine_recovery #(
   logic [1:0]  pass_close;
   logic [1:0][8:0] close_left;
   logic [1:0][8:0] both_left;
-  logic [1:0][8:0] again_left;
-  logic [1:0][255:0] again_closed;
-  logic [1:0]      close_again;
   logic [1:0][7:0] walker_index;
   logic        age_request;
   logic [23:0] age_wait;
@@ -436,8 +433,6 @@ module ure_engine_recovery #(
   logic             task_type_c;
   logic             task_close_leg;
   logic [1:0]       task_close_legs;
-  logic             task_again;
-  logic             task_again_done;
   logic             task_lift;
   logic [3:0]       task_copy_age;
   logic             word_writes_task_line;
@@ -978,21 +973,16 @@ module ure_engine_recovery #(
   // holds the pass's parity is untouched since the first fault, and takes the other parity once
   // it is closed for both legs, so that the walker only marks it when it gets there
   logic       lookup_ahead;
-  logic       lookup_again;
-  logic       again_done;
   logic [7:0] lookup_distance;
   logic       close_needed;
   logic [1:0] close_legs;
   logic       close_first;
   logic       close_mark;
-  logic       close_lift;
   logic       close_here;
 
   always_comb begin
     lookup_distance = stage2.index - walker_index[lookup_pair];
     lookup_ahead = {1'b0, lookup_distance} < both_left[lookup_pair];
-    lookup_again = {1'b0, lookup_distance} < again_left[lookup_pair];
-    again_done = again_closed[lookup_pair][stage2.index];
     close_first = pass_close_leg[lookup_pair];
     close_legs = 2'b00;
     if (lookup_ahead) begin
@@ -1003,15 +993,6 @@ module ure_engine_recovery #(
       close_needed = lookup_entry.pass != pass_parity[lookup_pair];
       close_legs[close_first ^ (both_left[lookup_pair] != 9'd0)] = 1'b1;
       close_mark = pass_parity[lookup_pair];
-    end
-    // in the rest of the round that a second fault of the first leg cut short, that leg is
-    // closed once after the fault whatever the parity, and the record says where that is done
-    close_lift = 1'b0;
-    if (lookup_again) begin
-      close_legs[close_first] = !again_done;
-      close_legs[!close_first] = lookup_ahead && close_needed;
-      close_lift = lookup_ahead && !close_needed;
-      close_needed = close_legs != 2'b00;
     end
     // a fault word sends its own abort and none of the pass's, so it leaves the entry to the pass
     close_here = lookup_word && stage2.frag_start && !stage2.fault && lookup_has_line && pass_active
@@ -1048,7 +1029,6 @@ module ure_engine_recovery #(
   logic [1:0] stage3_close_legs;
   logic       stage3_close_first;
   logic       stage3_close_mark;
-  logic       stage3_close_lift;
   logic [31:0] stage3_crc_target;
 
   // a second copy of the word's pair for the CRC selects, since the pair bit fans out to every
@@ -1082,16 +1062,6 @@ module ure_engine_recovery #(
   end
 
   always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 2; pair++) begin
-      if (close_again[pair]) begin
-        again_closed[pair] <= '0;
-      end else if (close_here && lookup_again && close_legs[close_first] && (lookup_pair == pair[0])) begin
-        again_closed[pair][stage2.index] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     stage3_view_fresh <= view_fresh;
     stage3_view_next <= view_next;
     stage3_view_duplicate <= view_duplicate;
@@ -1121,7 +1091,6 @@ module ure_engine_recovery #(
     stage3_close_legs <= close_legs;
     stage3_close_first <= close_first;
     stage3_close_mark <= close_mark;
-    stage3_close_lift <= close_lift;
     stage3_crc_target <= target;
   end
 
@@ -1210,10 +1179,6 @@ module ure_engine_recovery #(
       end
       if (stage3_close_legs[!stage3_close_first]) begin
         closed = close_entry(closed, !stage3_close_first, stage3_type_c);
-      end
-      if (stage3_close_lift && stage3_type_c) begin
-        closed.held = current.held;
-        closed.held[stage3_close_first] = 1'b0;
       end
       closed.pass = stage3_close_mark;
     end
@@ -2272,8 +2237,6 @@ module ure_engine_recovery #(
     task_aged = 1'b0;
     task_closed = 1'b0;
     task_close_legs = 2'b00;
-    task_again = 1'b0;
-    task_again_done = 1'b0;
     task_lift = 1'b0;
     task_reset = 1'b0;
     task_owed = 1'b0;
@@ -2321,15 +2284,12 @@ module ure_engine_recovery #(
         // and one that a fragment start has closed is only marked. A visit sends one abort, and a
         // second leg that also needs one is left as it is, for the age limit
         if (pass_close[task2.pair]) begin
-          task_again = again_left[task2.pair] != 9'd0;
-          task_again_done = again_closed[task2.pair][task2.index];
           if (both_left[task2.pair] != 9'd0) begin
             task_closed = 1'b1;
-            if ((task_current.pass == pass_parity[task2.pair]) || (task_again && !task_again_done)) begin
-              task_close_legs[task_close_leg] = !(task_again && task_again_done);
-              task_close_legs[!task_close_leg] = task_current.pass == pass_parity[task2.pair];
+            if (task_current.pass == pass_parity[task2.pair]) begin
+              task_close_legs = 2'b11;
               for (int step = 0; step < 2; step++) begin
-                if (task_close_legs[task_close_leg ^ step[0]] && abort_due(task_updated, task_close_leg ^ step[0])) begin
+                if (abort_due(task_updated, task_close_leg ^ step[0])) begin
                   if (task_output) begin
                     task_close_legs[task_close_leg ^ step[0]] = 1'b0;
                   end else begin
@@ -2343,12 +2303,6 @@ module ure_engine_recovery #(
                   task_updated = close_entry(task_updated, task_close_leg ^ step[0], task_type_c);
                 end
               end
-              // the second leg closed here since its fault, so its own close set the holds
-              if (task_type_c && (task_current.pass != pass_parity[task2.pair])) begin
-                task_lift = 1'b1;
-                task_updated.held = task_current.held;
-                task_updated.held[task_close_leg] = 1'b0;
-              end
             end else if (task_type_c) begin
               // closed at a fragment start, maybe for the first leg alone before the second fault;
               // the second fault still lifts the first leg's hold here
@@ -2356,7 +2310,7 @@ module ure_engine_recovery #(
               task_updated.held[task_close_leg] = 1'b0;
             end
             task_updated.pass = pass_parity[task2.pair];
-          end else if (task_again ? !task_again_done : (task_current.pass != pass_parity[task2.pair])) begin
+          end else if (task_current.pass != pass_parity[task2.pair]) begin
             task_closed = 1'b1;
             task_close_legs[task_close_leg] = 1'b1;
             if (abort_due(task_current, task_close_leg)) begin
@@ -2590,15 +2544,13 @@ module ure_engine_recovery #(
   assign pass_age = (age_left != 10'd0) || age_begin;
   assign pass_left_next = pass_left - 10'(scrub_finished);
 
-  // a second request for the leg that the round closes starts a whole round from the walker,
-  // with the parity flipped again. The entries ahead of the walker then hold either value, so
-  // for the rest of the old round they are closed by the record in again_closed instead. A
-  // request for the other leg flips the parity again and closes both legs for the rest of the
-  // first leg's round, then the second leg alone for a whole round from there
+  // a request for a leg that the pair's round is closing already is absorbed, since a second
+  // flip of the parity would leave the entries ahead unclosed. A request for the other leg flips
+  // the parity again and closes both legs for the rest of the first leg's round, then the second
+  // leg alone for a whole round from there
   logic [1:0]      pair_visit;
   logic [1:0][8:0] close_left_next;
   logic [1:0][8:0] both_left_next;
-  logic [1:0][8:0] again_left_next;
   logic [1:0]      close_leg_next;
   logic [1:0]      close_running;
   logic [1:0]      close_start;
@@ -2613,14 +2565,11 @@ module ure_engine_recovery #(
       pair_visit[pair] = scrub_finished && (task2.pair == pair[0]);
       close_left_next[pair] = close_left[pair] - 9'(pair_visit[pair] && pass_close[pair]);
       both_left_next[pair] = both_left[pair] - 9'(pair_visit[pair] && (both_left[pair] != 9'd0));
-      again_left_next[pair] = again_left[pair] - 9'(pair_visit[pair] && (again_left[pair] != 9'd0));
       close_leg_next[pair] = pass_close_leg[pair] ^ ((both_left[pair] != 9'd0) && (both_left_next[pair] == 9'd0));
       close_running[pair] = close_left_next[pair] != 9'd0;
       close_start[pair] = !close_running[pair] && (close_request[pair] != 2'b00);
       close_extend[pair] = close_running[pair] && (both_left_next[pair] == 9'd0)
                            && close_request[pair][!close_leg_next[pair]];
-      close_again[pair] = close_running[pair] && (both_left_next[pair] == 9'd0)
-                          && (close_request[pair] == (close_leg_next[pair] ? 2'b10 : 2'b01));
     end
   end
 
@@ -2641,7 +2590,6 @@ module ure_engine_recovery #(
       pass_parity <= '0;
       close_left <= '0;
       both_left <= '0;
-      again_left <= '0;
       pass_close_leg <= '0;
       scrub_issue <= '0;
       scrub_done <= '0;
@@ -2693,14 +2641,12 @@ module ure_engine_recovery #(
       for (int pair = 0; pair < 2; pair++) begin
         close_left[pair] <= close_left_next[pair];
         both_left[pair] <= both_left_next[pair];
-        again_left[pair] <= again_left_next[pair];
         pass_close_leg[pair] <= close_leg_next[pair];
         close_request[pair] <= '0;
         if (close_start[pair]) begin
           pass_active <= 1'b1;
           pass_left <= 10'd512;
           close_left[pair] <= 9'd256;
-          again_left[pair] <= 9'd0;
           pass_close_leg[pair] <= close_request[pair] == 2'b10;
           if (close_request[pair] == 2'b11) begin
             both_left[pair] <= 9'd256;
@@ -2712,12 +2658,6 @@ module ure_engine_recovery #(
           pass_left <= 10'd512;
           close_left[pair] <= 9'd256;
           both_left[pair] <= close_left_next[pair];
-          pass_parity[pair] <= !pass_parity[pair];
-        end else if (close_again[pair]) begin
-          pass_active <= 1'b1;
-          pass_left <= 10'd512;
-          close_left[pair] <= 9'd256;
-          again_left[pair] <= close_left_next[pair];
           pass_parity[pair] <= !pass_parity[pair];
         end
       end
