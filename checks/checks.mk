@@ -57,7 +57,7 @@ DIRECTED_RUNS := move_cut move_cut_twice third_cut lost_abort fabric_reset_acces
   typec_both_fault typec_fragment_fault \
   fault_while_disabled restart_fragmented fabric_reset_transfer age_closing_rounds \
   second_jump_abort age_abort_burst closing_abort_burst \
-  second_closing_abort third_jump_abort \
+  second_closing_abort second_closing_abort_spaced third_jump_abort \
   typec_short_fault fault_earlier_fragment fault_after_scrub
 PARTITION_DIRECTED_RUNS := header_cut
 TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed)) source_move $(DIRECTED_RUNS)
@@ -81,10 +81,10 @@ check-directed-runs:
 	  --prefix run_ --pending tb/pending
 
 # the directed runs on the RTL of the previous release, a record only: on
-# release 1.3's RTL (commit 6d79d98) the runs of the faults that release 1.4
-# mends fail and the others pass. RELEASE_COMMIT=8b75425 gives release 1.2's
-# and RELEASE_COMMIT=be34331 release 1.1's
-RELEASE_COMMIT ?= 6d79d98
+# release 1.4's RTL (commit 19be2d4) the runs of the faults that release 1.5
+# mends fail and the others pass. RELEASE_COMMIT=6d79d98 gives release 1.3's,
+# RELEASE_COMMIT=8b75425 release 1.2's and RELEASE_COMMIT=be34331 release 1.1's
+RELEASE_COMMIT ?= 19be2d4
 .PHONY: directed-runs-release
 directed-runs-release:
 	rm -rf build/release_rtl && mkdir -p build/release_rtl

@@ -5277,8 +5277,10 @@ module ure_tb;
   // closing pass.
   localparam int SECOND_CLOSE_CASES = 6;
   localparam int SECOND_CLOSE_SPACING = 600;
+  // cases far enough apart that each closing round ends before the next case's faults
+  localparam int SECOND_CLOSE_SPACED = 900;
 
-  task automatic test_second_closing_abort();
+  task automatic test_second_closing_abort(input int spacing = SECOND_CLOSE_SPACING);
     int open_ids[$];
     int next_ids[$];
     int next_delay[$];
@@ -5311,7 +5313,7 @@ module ure_tb;
         int lag;
         int lead;
         gap = '{env.rand_range(5, 24), env.rand_range(5, 24)};
-        fault_at = start + n * SECOND_CLOSE_SPACING + (gap[0] > gap[1] ? gap[0] : gap[1]) + 95;
+        fault_at = start + n * spacing + (gap[0] > gap[1] ? gap[0] : gap[1]) + 95;
         delay = env.rand_range(80, 180);
         lag = env.rand_range(0, 7);
         lead = env.rand_range(0, 1);
@@ -7272,7 +7274,8 @@ module ure_tb;
         run_started = 1'b1;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
-      "second_closing_abort", "third_jump_abort", "typec_both_fault", "typec_fragment_fault":
+      "second_closing_abort", "second_closing_abort_spaced", "third_jump_abort", "typec_both_fault",
+      "typec_fragment_fault":
         run_started = 1'b1;
       "second_jump_abort", "age_abort_burst", "closing_abort_burst",
       "typec_short_fault", "fault_earlier_fragment", "fault_after_scrub":
@@ -7335,6 +7338,7 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "age_abort_burst") begin test_age_abort_burst(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "closing_abort_burst") begin test_closing_abort_burst(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "second_closing_abort") begin test_second_closing_abort(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "second_closing_abort_spaced") begin test_second_closing_abort(SECOND_CLOSE_SPACED); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "third_jump_abort") begin test_third_jump_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "typec_short_fault") begin test_typec_short_fault(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "typec_both_fault") begin test_typec_both_fault(); run_finished = 1'b1; end end

@@ -217,7 +217,7 @@ Other targets:
 | `make model` | the Murphi models of the recovery protocol (outside CI) |
 | `make pictures` | the layout pictures in `doc/images/` |
 | `make ci-runs` | the directed runs of both benches, each judged against `tb/pending` |
-| `make directed-runs-release` | the directed runs on the RTL of release 1.3 (commit 6d79d98), or of another release with `RELEASE_COMMIT=`, as a record |
+| `make directed-runs-release` | the directed runs on the RTL of release 1.4 (commit 19be2d4), or of another release with `RELEASE_COMMIT=`, as a record |
 
 Build results go to `build/`, which may be a link to a folder elsewhere. A stage
 is redone when the content of its inputs changes.
