@@ -1005,14 +1005,17 @@ module ure_engine_recovery #(
   logic       stage3_close_mark;
   logic [31:0] stage3_crc_target;
 
-  // a second copy of the word's pair for the CRC selects, since the pair bit fans out to every
-  // per-pair and per-port mux of the update stage and its buffer tree sat on the CRC path
-  logic       stage3_crc_pair;
+  // copies of the word's pair and leg for the CRC selects, one per byte of the CRC, since both
+  // bits fan out to every per-pair and per-port mux of the update stage and their buffer trees
+  // sat on the CRC path
+  logic [3:0] stage3_crc_pair;
+  logic [3:0] stage3_crc_leg;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3 <= '0;
-      stage3_crc_pair <= 1'b0;
+      stage3_crc_pair <= '0;
+      stage3_crc_leg <= '0;
       stage3_has_line <= 1'b0;
       stage3_line <= '0;
       stage3_target <= '0;
@@ -1022,7 +1025,8 @@ module ure_engine_recovery #(
       stage3_close <= 1'b0;
     end else begin
       stage3 <= stage2;
-      stage3_crc_pair <= stage2.port[1];
+      stage3_crc_pair <= {4{stage2.port[1]}};
+      stage3_crc_leg <= {4{stage2.port[0]}};
       stage3_has_line <= lookup_has_line;
       stage3_line <= lookup_line;
       for (int pair = 0; pair < 2; pair++) begin
@@ -1211,13 +1215,26 @@ module ure_engine_recovery #(
   assign other_member = other_in_flight && (resolved.delta != 5'd0) && (resolved.copy[!work_leg] == COPY_MEMBER);
   assign use_head = stage3.frame_start || (!stage3.frag_start && slot_deciding[work_port]);
 
+  // CRC sources, each byte selected by its own copies of the pair and leg
+  logic [31:0] own_slot_crc;
+  logic [31:0] other_slot_crc;
+  logic [31:0] pair_partner_crc;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      own_slot_crc[8*lane +: 8] = slot_crc[{stage3_crc_pair[lane], stage3_crc_leg[lane]}][8*lane +: 8];
+      other_slot_crc[8*lane +: 8] = slot_crc[{stage3_crc_pair[lane], !stage3_crc_leg[lane]}][8*lane +: 8];
+      pair_partner_crc[8*lane +: 8] = partner_crc[stage3_crc_pair[lane]][8*lane +: 8];
+    end
+  end
+
   always_comb begin
     crc_base_valid = slot_crc_valid[work_port];
-    crc_base = slot_crc[{stage3_crc_pair, work_leg}];
+    crc_base = own_slot_crc;
     partner_now = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg);
     if (stage3.frag_start) begin
       crc_base_valid = other_member && slot_crc_valid[other_port];
-      crc_base = slot_crc[{stage3_crc_pair, !work_leg}];
+      crc_base = other_slot_crc;
       partner_now = stage3_partner_latched && is_open && (resolved.source != work_leg)
                     && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
     end
@@ -1225,8 +1242,8 @@ module ure_engine_recovery #(
     join_seed = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && stage3_partner_match
                 && !(stage3_follows && last_count) && (resolved.source != work_leg)
                 && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
-    crc_in = use_head ? (stage3.frame_start ? CRC_SEED : slot_crc[{stage3_crc_pair, work_leg}])
-                      : (start_seed ? partner_crc[stage3_crc_pair] : crc_base);
+    crc_in = use_head ? (stage3.frame_start ? CRC_SEED : own_slot_crc)
+                      : (start_seed ? pair_partner_crc : crc_base);
     crc_lanes = use_head ? stage3.lanes : new_lanes;
   end
 
@@ -1314,7 +1331,7 @@ module ure_engine_recovery #(
     slot_release = 1'b0;
     slot_deciding_next = slot_deciding[work_port];
     crc_valid_next = crc_base_valid || start_seed;
-    crc_next = start_seed ? partner_crc[stage3_crc_pair] : crc_base;
+    crc_next = start_seed ? pair_partner_crc : crc_base;
     partner_keep = 1'b1;
     frame_closed = 1'b0;
     opened = 1'b0;
@@ -1406,10 +1423,10 @@ module ure_engine_recovery #(
               end
               if (other_member) begin
                 crc_valid_next = slot_crc_valid[other_port];
-                crc_next = slot_crc[{stage3_crc_pair, !work_leg}];
+                crc_next = other_slot_crc;
               end else begin
                 crc_valid_next = join_seed;
-                crc_next = partner_crc[stage3_crc_pair];
+                crc_next = pair_partner_crc;
               end
             end else begin
               updated.copy[work_leg] = (stage3.frame_end || stage3.error) ? COPY_NONE : COPY_DROP;
@@ -1430,10 +1447,10 @@ module ure_engine_recovery #(
               out_drop = 1'b1;
               if (other_member) begin
                 crc_valid_next = slot_crc_valid[other_port];
-                crc_next = slot_crc[{stage3_crc_pair, !work_leg}];
+                crc_next = other_slot_crc;
               end else begin
                 crc_valid_next = join_seed;
-                crc_next = partner_crc[stage3_crc_pair];
+                crc_next = pair_partner_crc;
               end
             end else if (!entry_busy && seq_new && !stage3.error) begin
               opened = 1'b1;
@@ -1522,10 +1539,10 @@ module ure_engine_recovery #(
               updated.copy[work_leg] = stage3.error ? COPY_NONE : COPY_MEMBER;
               if (other_member) begin
                 crc_valid_next = slot_crc_valid[other_port];
-                crc_next = slot_crc[{stage3_crc_pair, !work_leg}];
+                crc_next = other_slot_crc;
               end else begin
                 crc_valid_next = join_seed;
-                crc_next = partner_crc[stage3_crc_pair];
+                crc_next = pair_partner_crc;
               end
             end else if (!entry_busy && seq_new && !stage3.error) begin
               opened = 1'b1;
