@@ -182,7 +182,8 @@ as in the interface specification (Streams and sequence recovery), and then:
 
 A decision word that covers the delivered count takes over as any later word of
 a joined copy does (`Source and delivered count`_), with the delivered-byte CRC
-of the source's slot, or of the partner context while the source is idle. It
+of the source's slot, or of the partner context while the source is idle and its
+slot holds no CRC of this frame. It
 carries ``pack_drop`` with the lanes beyond the count. The packer drops the head
 that it holds and places those bytes under the frame's stream, so the head and
 the take-over need one packer word. No other ``pack_drop`` carries lanes.
@@ -295,8 +296,11 @@ refused or dropped copy of the same stream in flight on the other leg keeps its
 own head CRC in its slot and never overwrites the source's. A copy that joins,
 whether at its decision or as an undecided copy that turns out to carry the open
 sequence, takes the CRC from the source's slot when the source is in flight, and
-the partner seed otherwise. When no copy is in flight, the entry is written back
-without it.
+the partner seed otherwise. While the source waits between fragments of the
+stream and its port has started no other fragment since, its slot still holds
+the CRC at the delivered count. A deciding copy, or a member copy without a CRC
+of its own, then takes it from there and can take over at a word that covers the
+count. When no copy is in flight, the entry is written back without it.
 
 A copy that starts a fragment while the frame is open, the source is idle and a
 member, and the copy is not the source, may take the descriptor's partner fields

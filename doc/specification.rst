@@ -167,10 +167,12 @@ flight, and a frame that changed source takes its verdict from that CRC.
 Otherwise the verdict is the ending copy's FCS check. When both copies are
 between fragments the top drops that CRC, except that the source's next
 fragment takes it up again from its own slot where its port has started no
-other fragment since. The joined copy's next fragment may take over only if the
-top can restart the CRC from the ``partner_crc`` of that fragment's first word,
-which the partition reads from the idle source's context and which must cover
-exactly the delivered bytes (``partner_count`` equal to the delivered count).
+other fragment since. A joined copy in flight takes it from that slot as well,
+so it can take over while the source waits between fragments. The joined copy's
+next fragment may take over only if the top can restart the CRC from the
+``partner_crc`` of that fragment's first word, which the partition reads from
+the idle source's context and which must cover exactly the delivered bytes
+(``partner_count`` equal to the delivered count).
 Otherwise the source does not move and the frame waits for the source's next
 fragment. At the source's fault word the top keeps the CRC for the joined copy
 instead, in the pair's partner context with the stream's index, until that

@@ -308,6 +308,11 @@ module ure_engine_recovery #(
   logic [1:0][31:0] partner_crc;
   logic [1:0][13:0] partner_count;
 
+  // context saved at the source's fault word
+  logic [1:0]       partner_saved;
+  logic [1:0][7:0]  partner_index;
+  logic [1:0]       save_load;
+
   // old marks of open jumps, taken in turn
   localparam int KEPT = 9;
 
@@ -342,6 +347,12 @@ module ure_engine_recovery #(
   token_t      stage3;
   logic [46:0] stage1_partner;
   logic [46:0] stage2_partner;
+
+  // a fragment start of the stream that the port's last fragment left open, whose own slot
+  // still holds that frame's CRC
+  logic        stage1_own;
+  logic        stage2_own;
+  logic        stage3_own;
 
   // task lane state
   task_t       task1;
@@ -621,6 +632,9 @@ module ure_engine_recovery #(
     stage1_partner <= frag_desc[DESC_PARTNER_CRC_LSB +: 47];
     stage1_partner[46] <= frag_desc[DESC_PARTNER_VALID] && !word_token.fault;
     stage2_partner <= stage1_partner;
+    stage1_own <= (word_token.frag_start || word_token.fault) && left_open[word_token.port]
+                  && (left_open_index[word_token.port] == word_token.index);
+    stage2_own <= stage1_own;
   end
 
   // stage 2: line lookup, allocation and the classification ahead of the update
@@ -906,7 +920,9 @@ module ure_engine_recovery #(
   logic [3:0]       lanes_picked;
   logic [31:0]      target;
 
-  assign lanes_picked = (lookup_follows && (opened || passing)) ? lanes_after : lanes_seen;
+  // an undecided copy runs its CRC over all its bytes, so that it holds one if it opens the frame
+  assign lanes_picked = (lookup_entry.copy[lookup_leg] == COPY_UNDECIDED) ? stage2.lanes
+                        : ((lookup_follows && (opened || passing)) ? lanes_after : lanes_seen);
   assign residue_after_3 = CRC32_RESIDUE;
   assign residue_before_3 = stage2.lanes[3] ? crc_back(residue_after_3, stage2.data[31:24]) : residue_after_3;
   assign residue_before_2 = stage2.lanes[2] ? crc_back(residue_before_3, stage2.data[23:16]) : residue_before_3;
@@ -927,7 +943,8 @@ module ure_engine_recovery #(
   logic partner_match;
 
   assign partner_latch = lookup_word && stage2.frag_start && lookup_has_line
-                         && (stage2_partner[46] || (partner_leg[lookup_pair] == lookup_leg));
+                         && (stage2_partner[46] || (partner_leg[lookup_pair] == lookup_leg))
+                         && !partner_saved[lookup_pair] && !save_load[lookup_pair];
   assign partner_match = stage2.frag_start ? (stage2_partner[45:32] == lookup_entry.count)
                                            : (partner_count[lookup_pair] == lookup_entry.count);
 
@@ -941,6 +958,14 @@ module ure_engine_recovery #(
   assign partner_ready = stage2_partner[46] && (lookup_entry.delta != 5'd0) && (lookup_entry.source != lookup_leg)
                          && (lookup_entry.copy[!lookup_leg] == COPY_MEMBER) && !lookup_other_in_flight
                          && (lookup_entry.copy[lookup_leg] == COPY_MEMBER) && !stage2.frame_start;
+
+  // saved context hit
+  logic saved_hit;
+
+  assign saved_hit = lookup_word && stage2.frag_start && (lookup_entry.copy[lookup_leg] == COPY_MEMBER)
+                     && ((partner_saved[lookup_pair] && (partner_leg[lookup_pair] == lookup_leg)
+                          && (partner_index[lookup_pair] == stage2.index))
+                         || (save_load[lookup_pair] && (stage3.port[0] != lookup_leg) && (stage3.index == stage2.index)));
 
   // a fragment start on an entry that the closing pass has not reached yet closes it first; for
   // a leg other than its own it does so only where that leg needs no abort, which the pass then
@@ -996,6 +1021,8 @@ module ure_engine_recovery #(
   logic       stage3_partner_latched;
   logic       stage3_partner_match;
   logic       stage3_partner_ready;
+  logic       stage3_saved_hit;
+  logic       stage3_source_open;
   logic       stage3_close;
   logic       stage3_type_c;
   logic       stage3_filtered;
@@ -1059,6 +1086,12 @@ module ure_engine_recovery #(
     stage3_beyond <= (lookup_follows && (opened || passing)) ? beyond_after : beyond_seen;
     stage3_partner_match <= partner_match;
     stage3_partner_ready <= partner_ready && partner_match;
+    stage3_saved_hit <= saved_hit;
+    stage3_source_open <= left_open[{lookup_pair, !lookup_leg}]
+                          && (left_open_index[{lookup_pair, !lookup_leg}] == stage2.index);
+    stage3_own <= stage2_own && (((lookup_entry.delta != 5'd0) && (lookup_entry.source == lookup_leg))
+                                 || (lookup_entry.copy[lookup_leg] == COPY_UNDECIDED))
+                  && !(lookup_follows && passing && (stage3.port[0] != lookup_leg));
     stage3_type_c <= cfg_type_c[lookup_pair];
     stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
     stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
@@ -1205,7 +1238,12 @@ module ure_engine_recovery #(
   logic [31:0] crc_base;
   logic        partner_now;
   logic        start_seed;
+  logic        saved_seed;
+  logic        saved_valid;
   logic        join_seed;
+  logic        partner_pick;
+  logic        own_keep;
+  logic        decision_cover;
   logic        use_head;
   logic [31:0] crc_in;
   logic [3:0]  crc_lanes;
@@ -1213,7 +1251,11 @@ module ure_engine_recovery #(
 
   assign other_in_flight = slot_active[other_port] && (slot_line[other_port] == stage3_line);
   assign other_member = other_in_flight && (resolved.delta != 5'd0) && (resolved.copy[!work_leg] == COPY_MEMBER);
-  assign use_head = stage3.frame_start || (!stage3.frag_start && slot_deciding[work_port]);
+  // a decision word that covers the delivered count runs the delivered-byte CRC in place of the
+  // head's, so that it can take over
+  assign decision_cover = slot_deciding[work_port] && stage3.seq_valid && stage3_covers && !stage3.frag_start
+                          && !stage3.frame_start;
+  assign use_head = stage3.frame_start || (!stage3.frag_start && slot_deciding[work_port] && !decision_cover);
 
   // CRC sources, each byte selected by its own copies of the pair and leg
   logic [31:0] own_slot_crc;
@@ -1228,22 +1270,51 @@ module ure_engine_recovery #(
     end
   end
 
+  // the source waits between its own fragments and its slot still holds the delivered-byte CRC,
+  // which a deciding copy or a member without a CRC of its own takes to carry the frame on
+  logic source_waits;
+
+  assign source_waits = stage3_source_open && !other_in_flight && slot_crc_valid[other_port] && !stage3.frag_start
+                        && (slot_deciding[work_port] || !slot_crc_valid[work_port]) && !partner_saved[work_pair];
+
   always_comb begin
     crc_base_valid = slot_crc_valid[work_port];
     crc_base = own_slot_crc;
     partner_now = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg);
-    if (stage3.frag_start) begin
+    // the source's or an undecided copy's next fragment of the port's last stream keeps its own
+    // slot's CRC, since only the source moves the count
+    own_keep = stage3.frag_start && stage3_own;
+    if ((stage3.frag_start && !own_keep) || (decision_cover && other_in_flight) || source_waits) begin
       crc_base_valid = other_member && slot_crc_valid[other_port];
       crc_base = other_slot_crc;
+    end
+    if (source_waits) begin
+      crc_base_valid = is_open && (resolved.source != work_leg) && (resolved.copy[!work_leg] == COPY_MEMBER)
+                       && ((resolved.copy[work_leg] == COPY_MEMBER) || slot_deciding[work_port]);
+    end
+    if (own_keep) begin
+      crc_base_valid = slot_crc_valid[work_port]
+                       && ((is_open && (resolved.source == work_leg) && (resolved.copy[work_leg] == COPY_MEMBER))
+                           || (resolved.copy[work_leg] == COPY_UNDECIDED));
+    end
+    if (stage3.frag_start) begin
       partner_now = stage3_partner_latched && is_open && (resolved.source != work_leg)
                     && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
     end
     start_seed = stage3.frag_start && stage3_partner_ready && !stage3_follows && !follow_release;
+    saved_seed = stage3.frag_start && stage3_saved_hit && !follow_release;
+    saved_valid = saved_seed && partner_saved[work_pair] && (partner_index[work_pair] == stage3.index)
+                  && is_open && (resolved.source == work_leg)
+                  && (resolved.copy[work_leg] == COPY_MEMBER) && (partner_count[work_pair] == resolved.count);
     join_seed = partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && stage3_partner_match
                 && !(stage3_follows && last_count) && (resolved.source != work_leg)
-                && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight;
+                && (resolved.copy[!work_leg] == COPY_MEMBER) && !other_in_flight && !partner_saved[work_pair];
+    if (decision_cover && !other_in_flight && !source_waits) begin
+      crc_base_valid = join_seed;
+    end
+    partner_pick = start_seed || saved_seed || (decision_cover && !other_in_flight && !source_waits);
     crc_in = use_head ? (stage3.frame_start ? CRC_SEED : own_slot_crc)
-                      : (start_seed ? pair_partner_crc : crc_base);
+                      : (partner_pick ? pair_partner_crc : crc_base);
     crc_lanes = use_head ? stage3.lanes : new_lanes;
   end
 
@@ -1289,6 +1360,7 @@ module ure_engine_recovery #(
   logic       word_filtered;
   logic       untagged_allowed;
   logic       may_take_over;
+  logic       decision_take;
   logic       verdict_good;
   logic       verdict_crc;
   logic       verdict_bad;
@@ -1318,6 +1390,26 @@ module ure_engine_recovery #(
   assign join_held = other_member && (resolved.source != work_leg) && other_cut_ahead
                      && (stage3_covers || stage3_beyond) && !stage3.frag_end && !stage3.error;
 
+  // a held join keeps its head while the source's cut is still on its way, up to byte 43, which
+  // the packer's accumulator and queue still hold
+  logic join_hold_on;
+
+  assign join_hold_on = other_member && (resolved.source != work_leg) && other_cut_ahead
+                        && (resolved.copy[work_leg] == COPY_MEMBER) && !stage3.frag_end && !stage3.error
+                        && !stage3.frame_end && (stage3.offset < 14'd40);
+
+  // the source's fault word with the joined copy between fragments saves the delivered-byte CRC,
+  // and the frame waits for that copy's next fragment
+  logic close_save;
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      save_load[pair] = stage3.valid && stage3.fault && stage3.frag_end && stage3.error
+                        && (!stage3.frag_start || stage3_own) && stage3_has_line && (work_pair == pair[0]) && !partner_valid[pair]
+                        && slot_crc_valid[work_port];
+    end
+  end
+
   // a held join that the source's close handed the frame commits its own head with this word,
   // and passes as the source from there
   logic join_commit;
@@ -1330,8 +1422,8 @@ module ure_engine_recovery #(
     write_entry = 1'b0;
     slot_release = 1'b0;
     slot_deciding_next = slot_deciding[work_port];
-    crc_valid_next = crc_base_valid || start_seed;
-    crc_next = start_seed ? pair_partner_crc : crc_base;
+    crc_valid_next = crc_base_valid || start_seed || saved_valid;
+    crc_next = (start_seed || saved_seed) ? pair_partner_crc : crc_base;
     partner_keep = 1'b1;
     frame_closed = 1'b0;
     opened = 1'b0;
@@ -1363,6 +1455,8 @@ module ure_engine_recovery #(
     // other copy takes over ahead of that word, while its words still cover the count
     may_take_over = !(other_in_flight && (resolved.source != work_leg) && !other_cut_ahead)
                     || (resolved.copy[resolved.source] != COPY_MEMBER);
+    decision_take = decision_cover && may_take_over && crc_base_valid && !stage3.error && !stage3.frame_end;
+    close_save = 1'b0;
 
     if (stage3.valid) begin
       if (stage3.frag_start || join_commit) begin
@@ -1403,7 +1497,7 @@ module ure_engine_recovery #(
 
         if (slot_deciding_next) begin
           crc_next = crc_out;
-          crc_valid_next = 1'b1;
+          crc_valid_next = !decision_cover;
           if (head_cut) begin
             // the output path cut this head before its decision
             slot_deciding_next = 1'b0;
@@ -1411,6 +1505,10 @@ module ure_engine_recovery #(
             out_drop = 1'b1;
             out_flush = stage3.frag_end;
             updated.copy[work_leg] = stage3.frame_end ? COPY_NONE : COPY_DROP;
+          end else if (!stage3.frame_start && is_open && join_hold_on) begin
+            out_valid = 1'b1;
+            out_head = 1'b1;
+            out_lanes = stage3.lanes;
           end else if (!stage3.frame_start && (resolved.copy[work_leg] != COPY_NONE)) begin
             // a held join whose source goes on joins as usual, and is dropped once its frame is gone
             slot_deciding_next = 1'b0;
@@ -1436,7 +1534,19 @@ module ure_engine_recovery #(
             out_valid = 1'b1;
             out_flush = stage3.frag_end;
             // a copy cut on this word has nothing more to give, so it neither joins nor opens
-            if (is_open && seq_open_match && join_held) begin
+            if (is_open && seq_open_match && decision_take) begin
+              // take-over at the decision word, in one packer word that drops the head and
+              // places the bytes beyond the count under the frame's stream
+              passing = 1'b1;
+              out_drop = 1'b1;
+              out_lanes = new_lanes;
+              out_leg = resolved.opener;
+              updated.copy[work_leg] = COPY_MEMBER;
+              updated.source = work_leg;
+              updated.count = word_end[13:0];
+              crc_next = crc_out;
+              crc_valid_next = 1'b1;
+            end else if (is_open && seq_open_match && join_held) begin
               // held join
               slot_deciding_next = 1'b1;
               out_head = 1'b1;
@@ -1514,7 +1624,9 @@ module ure_engine_recovery #(
                 updated.count[12:9] = resolved.age;
               end
             end else begin
+              // a drop carries no bytes, since a drop with bytes is a take-over
               out_drop = 1'b1;
+              out_lanes = 4'd0;
               if (stage3_type_c) begin
                 updated.held = hold_leg(resolved.held, work_leg);
               end
@@ -1532,6 +1644,10 @@ module ure_engine_recovery #(
           out_valid = 1'b1;
           out_lanes = stage3.lanes;
           out_flush = stage3.frag_end;
+          crc_next = crc_out;
+          if (stage3.frag_start && !own_keep) begin
+            crc_valid_next = 1'b0;
+          end
           if (stage3.seq_valid) begin
             if (is_open && seq_open_match) begin
               out_end = 1'b1;
@@ -1557,7 +1673,6 @@ module ure_engine_recovery #(
               updated.copy[work_leg] = COPY_MEMBER;
               updated.held[work_leg] = 1'b0;
               updated.age = '0;
-              crc_valid_next = 1'b0;
             end else begin
               out_end = 1'b1;
               out_abort = 1'b1;
@@ -1670,9 +1785,14 @@ module ure_engine_recovery #(
             out_leg = resolved.opener;
             updated.source = !work_leg;
             updated.opener = !work_leg;
-          end else if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && slot_crc_valid[work_port]
-              && slot_crc_valid[other_port] && !word_filtered) begin
+          end else if (other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER) && crc_base_valid
+              && !word_filtered) begin
+            // the other copy's slot takes this slot's CRC with the word, whether it held one or not
             updated.source = !work_leg;
+          end else if (save_load[work_pair] && !other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER)
+              && !slot_deciding[work_port] && !word_filtered) begin
+            updated.source = !work_leg;
+            close_save = 1'b1;
           end else if (slot_deciding[work_port]) begin
             // a held join that was handed the frame sent nothing east yet
             out_drop = 1'b1;
@@ -1713,6 +1833,7 @@ module ure_engine_recovery #(
   logic crc_shared;
 
   assign crc_shared = other_in_flight && !slot_deciding_next && !slot_deciding[other_port] && is_open
+                      && !(own_keep && !crc_base_valid)
                       && (resolved.copy[work_leg] == COPY_MEMBER || updated.copy[work_leg] == COPY_MEMBER)
                       && (resolved.copy[!work_leg] == COPY_MEMBER);
 
@@ -1859,6 +1980,8 @@ module ure_engine_recovery #(
       slot_crc_valid <= '0;
       partner_valid <= '0;
       partner_leg <= '0;
+      partner_saved <= '0;
+      partner_index <= '0;
       kept_valid <= '0;
       kept_next <= {2{KEPT'(1)}};
       last_commit <= 1'b0;
@@ -1922,8 +2045,10 @@ module ure_engine_recovery #(
       // a partner context lives until its copy's fragment ends, it fails its qualification,
       // or its frame closes
       if (partner_valid[work_pair] && (partner_leg[work_pair] == work_leg) && stage3.valid
-          && (slot_release || !partner_keep)) begin
+          && (slot_release || !partner_keep)
+          && !(partner_saved[work_pair] && (partner_index[work_pair] != stage3.index))) begin
         partner_valid[work_pair] <= 1'b0;
+        partner_saved[work_pair] <= 1'b0;
       end
       if ((frame_closed || (close_keep && (current.copy[work_leg] != COPY_UNDECIDED))) && partner_valid[work_pair]
           && slot_active[{work_pair, partner_leg[work_pair]}]
@@ -1934,6 +2059,24 @@ module ure_engine_recovery #(
           && slot_active[{task2.pair, partner_leg[task2.pair]}]
           && (slot_line[{task2.pair, partner_leg[task2.pair]}] == task_line)) begin
         partner_valid[task2.pair] <= 1'b0;
+      end
+
+      // a saved context goes when its frame no longer waits for that copy
+      if (partner_saved[work_pair] && write_entry && (stage3.index == partner_index[work_pair])
+          && ((updated_line.delta == 5'd0) || (updated_line.source != partner_leg[work_pair]))) begin
+        partner_valid[work_pair] <= 1'b0;
+        partner_saved[work_pair] <= 1'b0;
+      end
+      if (partner_saved[task2.pair] && task_commit && task_changed && (task2.index == partner_index[task2.pair])
+          && ((task_updated.delta == 5'd0) || (task_updated.source != partner_leg[task2.pair]))) begin
+        partner_valid[task2.pair] <= 1'b0;
+        partner_saved[task2.pair] <= 1'b0;
+      end
+      if (close_save) begin
+        partner_valid[work_pair] <= 1'b1;
+        partner_saved[work_pair] <= 1'b1;
+        partner_leg[work_pair] <= !work_leg;
+        partner_index[work_pair] <= stage3.index;
       end
 
       for (int slot = 0; slot < KEPT; slot++) begin
@@ -2020,7 +2163,7 @@ module ure_engine_recovery #(
     logic partner_load;
     logic partner_clk;
 
-    assign partner_load = partner_latch && (lookup_pair == pair);
+    assign partner_load = (partner_latch && (lookup_pair == pair)) || save_load[pair];
 
     ure_clock_gate u_partner_gate (
       .clk       (clk),
@@ -2034,8 +2177,8 @@ module ure_engine_recovery #(
         partner_crc[pair] <= '0;
         partner_count[pair] <= '0;
       end else begin
-        partner_crc[pair] <= stage2_partner[31:0];
-        partner_count[pair] <= stage2_partner[45:32];
+        partner_crc[pair] <= save_load[pair] ? slot_crc[2 * pair + stage3.port[0]] : stage2_partner[31:0];
+        partner_count[pair] <= save_load[pair] ? current.count : stage2_partner[45:32];
       end
     end
 
@@ -2770,8 +2913,13 @@ module ure_engine_recovery #(
                       && !out_commit && !out_drop && !out_start;
   assign send_word = out_valid && !(bare_flush && (!port_open[out_port] || close_keep));
   assign send_leg = bare_flush ? port_leg[out_port] : out_leg;
-  assign send_cut = work_cut_waits[send_leg];
-  assign send_closes = out_flush || out_end || out_abort || out_drop;
+  assign send_closes = out_flush || out_end || out_abort || (out_drop && (out_lanes == 4'd0));
+
+  // a take-over whose frame has a cut waiting still drops the copy's head under its own stream
+  logic send_swap_cut;
+
+  assign send_swap_cut = out_drop && (out_lanes != 4'd0) && work_cut_waits[out_leg];
+  assign send_cut = send_swap_cut ? work_cut_waits[work_leg] : work_cut_waits[send_leg];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -3023,8 +3171,8 @@ module ure_engine_recovery #(
       end else begin
         pack_valid <= send_word && !send_cut;
         pack_port <= out_port;
-        pack_lanes <= send_word ? out_lanes : 4'd0;
-        pack_stream <= {PARTITION[1:0], work_pair, send_leg, stage3.index};
+        pack_lanes <= (send_word && !send_swap_cut) ? out_lanes : 4'd0;
+        pack_stream <= {PARTITION[1:0], work_pair, send_swap_cut ? work_leg : send_leg, stage3.index};
         pack_start <= send_word && out_start;
         pack_end <= send_word && out_end;
         pack_abort <= send_word && (out_abort || verdict_bad);

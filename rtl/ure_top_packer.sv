@@ -239,17 +239,32 @@ module ure_top_packer (
   logic       acc_stuck;
 
   assign acc_same = (acc_stream == word_stream);
-  assign acc_live_count = acc_dead ? 5'd0 : acc_count;
-  assign acc_live_start = acc_start && !acc_dead;
-  assign acc_live_head = acc_head && !acc_dead;
-  assign acc_open_closed = acc_closed && !acc_dead;
+  // A drop with bytes drops the head that this packer holds for the word's index under the
+  // other leg's stream, and places its bytes under its own stream. It is a joined copy that
+  // takes over at its decision word, and its head leaves the accumulator before the bytes go in.
+  logic       word_swap;
+  logic       drop_only;
+  logic [8:0] head_stream;
+  logic       head_gone;
+  logic       acc_void;
+
+  assign word_swap = word_drop && (word_lanes != 4'd0);
+  assign drop_only = word_drop && !word_swap;
+  assign head_stream = word_swap ? {!word_stream[8], word_stream[7:0]} : word_stream;
+  assign head_gone = word_valid && word_swap && acc_head && (acc_stream == head_stream);
+  assign acc_void = acc_dead || head_gone;
+
+  assign acc_live_count = acc_void ? 5'd0 : acc_count;
+  assign acc_live_start = acc_start && !acc_void;
+  assign acc_live_head = acc_head && !acc_void;
+  assign acc_open_closed = acc_closed && !acc_void;
 
   // more bytes of the same frame reopen a flushed word that is still waiting, unless the
   // partner has taken bytes of the frame since
   logic acc_passed;
   logic acc_yield;
 
-  assign acc_reopen = acc_open_closed && !room && word_valid && !word_drop && acc_same && !acc_end && !acc_passed;
+  assign acc_reopen = acc_open_closed && !room && word_valid && !drop_only && acc_same && !acc_end && !acc_passed;
   assign acc_live_closed = acc_open_closed && !acc_reopen;
   assign acc_move = acc_live_closed && room;
   assign acc_stuck = acc_live_closed && !room;
@@ -263,7 +278,7 @@ module ure_top_packer (
   logic [15:0]  in_range;
   logic [127:0] merged;
 
-  assign stream_change = word_valid && !word_drop && !acc_live_closed && (acc_live_count != 5'd0) && !acc_same;
+  assign stream_change = word_valid && !drop_only && !acc_live_closed && (acc_live_count != 5'd0) && !acc_same;
   assign acc_to_out = acc_move || (stream_change && room);
   assign base = acc_to_out ? 5'd0 : acc_live_count;
   assign total = base + 5'(lane_count);
@@ -379,8 +394,8 @@ module ure_top_packer (
     acc_start_next = acc_live_start;
     acc_head_next = acc_live_head;
     acc_closed_next = acc_live_closed;
-    acc_end_next = acc_end && !acc_dead;
-    acc_abort_next = acc_abort && !acc_dead;
+    acc_end_next = acc_end && !acc_void;
+    acc_abort_next = acc_abort && !acc_void;
     acc_fresh = 1'b0;
 
     push = 1'b0;
@@ -425,7 +440,7 @@ module ure_top_packer (
       acc_abort_next = 1'b0;
     end
 
-    if (word_valid && word_drop) begin
+    if (word_valid && drop_only) begin
       // duplicate, rogue or discarded head: nothing of it goes east
       if (acc_live_head && acc_same) begin
         acc_count_next = 5'd0;
@@ -434,6 +449,10 @@ module ure_top_packer (
       end
       kill_held = 1'b1;
     end else if (word_valid) begin
+      if (word_swap) begin
+        kill_held = 1'b1;
+      end
+
       // head released by a commit or an undecided send
       if (releasing) begin
         release_held = 1'b1;
@@ -714,8 +733,10 @@ module ure_top_packer (
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic live;
     logic match;
+    logic head_match;
     assign live = entry_valid[e] && !(leave && (head == 1'(e)));
     assign match = (entry_stream[e] == word_stream);
+    assign head_match = (entry_stream[e] == head_stream);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -732,7 +753,7 @@ module ure_top_packer (
         if (release_held && match) begin
           entry_held[e] <= 1'b0;
         end
-        if ((kill_held && entry_held[e] && match) || (purge_second && (second == 1'(e))) || (purge_head && (head == 1'(e)))) begin
+        if ((kill_held && entry_held[e] && head_match) || (purge_second && (second == 1'(e))) || (purge_head && (head == 1'(e)))) begin
           entry_dead[e] <= 1'b1;
         end
         if (release_held && match && entry_held[e]) begin

@@ -98,9 +98,18 @@ module ure_top_pair (
     word_clears = word_valid && word_start;
   end
 
-  // an abort that the engine kept for a cut frame passes, since the filter holds that frame's stream
-  logic pass;
-  assign pass = word_valid && (!word_filtered || word_start || word_owed);
+  // an abort that the engine kept for a cut frame passes, since the filter holds that frame's stream.
+  // A take-over of a cut frame (a drop with bytes) still drops the joined copy's head, as a drop of
+  // that copy's own stream without the bytes
+  logic       pass;
+  logic       swap_filtered;
+  logic [3:0] packer_lanes;
+  logic [8:0] packer_stream;
+
+  assign swap_filtered = word_filtered && word_drop && (word_lanes != 4'd0);
+  assign pass = word_valid && (!word_filtered || word_start || word_owed || swap_filtered);
+  assign packer_lanes = swap_filtered ? 4'd0 : word_lanes;
+  assign packer_stream = swap_filtered ? {!word_stream[8], word_stream[7:0]} : word_stream;
 
   // packers
   logic [1:0]  order_out_valid;
@@ -129,8 +138,8 @@ module ure_top_pair (
       .test_mode             (test_mode),
       .word_valid            (pass && (word_leg == 1'(leg))),
       .word_data             (word_data),
-      .word_lanes            (word_lanes),
-      .word_stream           (word_stream),
+      .word_lanes            (packer_lanes),
+      .word_stream           (packer_stream),
       .word_start            (word_start),
       .word_end              (word_end),
       .word_abort            (word_abort),
