@@ -57,6 +57,11 @@ SCAN_CLOCKS = clk_line clk_fabric
 SCAN_NETLISTS = build/ure_partition/final/final.v
 SCAN_CHAIN_FILES = $(foreach offset,0 4 8 12,build/ure_partition/place/scan_chains.txt:$(offset))
 export PLACE_DENSITY = 0.70
+# With the mends of release 1.5 the cells take about 75% of the rows, and the
+# global routes overflowed by 6 tracks around engine 1's entry lines and ended
+# 0.39 ns short; routability-driven placement spreads the cells there, and the
+# same RTL then routed globally without overflow at -0.15 ns
+export GPL_ROUTABILITY_DRIVEN = 1
 # The channels between SRAM pairs filled to 85% and overflowed at their
 # mouths by 397 tracks, and at half density by 6 to 53 inside them and at
 # the column's west edge, where the read data leaves. Filled to 30%, with a
