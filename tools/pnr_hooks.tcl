@@ -51,3 +51,10 @@ proc flow_timing_eco {rounds setup_margin hold_margin rules {slew_margin 0} {cap
     -extract_args [list -ext_model_file $rules] \
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+
+# The session's optimization effort (PNR_EFFORT: low, normal, high or top),
+# which the database does not keep, so every stage sets it again; high adds
+# rounds of setup repair and places again after new logic.
+if {[info exists ::env(PNR_EFFORT)] && $::env(PNR_EFFORT) ne ""} {
+  set_effort $::env(PNR_EFFORT)
+}

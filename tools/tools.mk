@@ -16,8 +16,17 @@ SYNTH_CMD = $(SYNTH) tools/synth.tcl $(SYNTH_EFFORT_$(LEVEL))
 SYNTH_EFFORT_ure_top := high
 
 # one layout stage: $(PNR_CMD) SCRIPT; the stages' scripts call the procs
-# of PNR_HOOKS for the router's own commands
-PNR_CMD = $(PNR) -exit
+# of PNR_HOOKS for the router's own commands. A level's effort
+# (PNR_EFFORT_<level>) goes into the command, so that a change of it redoes
+# the level's stages.
+#
+# The top's stages run at high effort. At the default, with the mends of
+# release 1.5, the clock tree stage ended at -0.19 ns and the global routes
+# at -0.69 ns (TNS -342 ns) on the engines' update paths, so detailed
+# routing did not start; at high effort the same netlist reached global
+# routing at -0.08 ns without overflow.
+PNR_EFFORT_ure_top := high
+PNR_CMD = $(if $(PNR_EFFORT_$(LEVEL)),env PNR_EFFORT=$(PNR_EFFORT_$(LEVEL)) )$(PNR) -exit
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # one simulation: $(SIM_RUN) FILES.f TOP, exit 1 on an error
