@@ -105,7 +105,7 @@ synth:
 floorplan: synth
 	$(STAGE) --name floorplan --dir $(BUILD)/floorplan \
 	  --inputs $(NETLIST) $(SDC_FILES) flow/$(LEVEL).mk flow/die_split.mk flow/floorplan.py flow/common.tcl flow/tracks.tcl \
-	    flow/floorplan.tcl flow/row_keepouts.tcl flow/place_macros.tcl flow/scan_replace.tcl flow/place_pins.tcl $(PDN_SCRIPT) $(MACRO_LEFS) \
+	    flow/floorplan.tcl flow/row_keepouts.tcl flow/place_macros.tcl flow/scan_replace.tcl flow/place_pins.tcl $(PDN_SCRIPT) $(PNR_HOOKS) $(MACRO_LEFS) \
 	  --outputs $(FLOORPLAN) $(BUILD)/floorplan/floorplan.def -- \
 	  sh -c 'python3 flow/floorplan.py $(LEVEL) --netlist $(NETLIST) --lef $(MACRO_LEFS) --out $(BUILD)/floorplan && \
 	    env NETLIST=$(NETLIST) PLAN_TCL=$(BUILD)/floorplan/plan.tcl STAGE_DIR=$(BUILD)/floorplan \
@@ -113,7 +113,7 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) --name place --dir $(BUILD)/place \
-	  --inputs $(FLOORPLAN) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(RCX_RULES) \
+	  --inputs $(FLOORPLAN) $(SDC_FILES) flow/$(LEVEL).mk flow/common.tcl $(PNR_HOOKS) flow/place.tcl $(POST_GLOBAL_PLACE_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(RCX_RULES) \
 	  --outputs $(PLACED) $(BUILD)/place/placed.def -- \
 	  env FLOORPLAN=$(FLOORPLAN) STAGE_DIR=$(BUILD)/place $(PNR_CMD) flow/place.tcl
 
