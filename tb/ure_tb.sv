@@ -1555,6 +1555,46 @@ module ure_tb;
     test_lost_abort();
   endtask
 
+  // Frames of one stream back to back on every port, each a 24-byte head and GEM frames of a few
+  // bytes, so that the ports ask for more east words than the arbiter sends and a frame's end word
+  // can wait in a full packer when the stream's next frame arrives.
+  task automatic stream_ends();
+    int first;
+    int piece_length;
+    int count;
+    piece_length = 4;
+    count = 10;
+    void'($value$plusargs("ends_piece=%d", piece_length));
+    void'($value$plusargs("ends_frames=%d", count));
+    standard_config(8'hFF);
+    counter_snapshot();
+    first = env.frames.size();
+    env.align_ports(0, 15, 40);
+    for (int port = 0; port < 16; port++) begin
+      gem_piece_t pieces[$];
+      int seq;
+      seq = env.rand_range(0, 65535);
+      pieces.delete();
+      for (int n = 0; n < count; n++) begin
+        int id;
+        int length;
+        length = 30 + (5 * n + 3 * port) % 23;
+        id = env.new_frame(port / 2, 210 + port % 2, length, 1'b1, 1'b0, (seq + n) & 16'hFFFF);
+        pieces.push_back(piece(id, 0, 24, 1'b0));
+        for (int offset = 24; offset < length; offset += piece_length) begin
+          pieces.push_back(piece(id, offset, offset + piece_length < length ? piece_length : length - offset,
+                                 offset + piece_length >= length));
+        end
+      end
+      void'(env.push_burst(port, pieces));
+    end
+    for (int id = first; id < env.frames.size(); id++) env.frames[id].relaxed = 1'b1;
+    finish_traffic();
+    $display("ure_tb: stream ends, %0d of %0d frames delivered, %0d ended with abort east",
+             env.delivered_count, env.frames.size() - first, env.aborted_count);
+    expect_quiet_counters('{CNT_DUPLICATES, CNT_ROGUE, CNT_FCS_ERRORS, CNT_TRUNCATED, CNT_AGE_EXPIRED, CNT_INGRESS_OVERFLOW});
+  endtask
+
   // the age limit and the recovery timeout, with a 512-cycle tick
   task automatic test_age();
     int id;
@@ -2351,6 +2391,8 @@ module ure_tb;
     end
     restart_line("closing_pass");
     closing_pass();
+    restart_line("kept_sets");
+    kept_sets();
   endtask
 
   // Frame f1's source moves to leg 1 for its tail, and leg 0 brings the stream's next frame f2 right
@@ -4950,6 +4992,82 @@ module ure_tb;
     expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED});
   endtask
 
+  // Each pair's nine sets of kept marks, one jump with a hole a round. Leg A of every pair
+  // carries S0 to S7 of a fresh stream without S5, and its S7 has a bit of its sequence's high
+  // byte flipped, a jump with a bad FCS that takes the set under the pair's pointer. Leg B brings
+  // S0 to S7 whole, 55 to 70 cycles behind in the first round and one frame more in each later
+  // one, so that its S5, a hole one below R, is decided after the jump has ended with abort and
+  // must be delivered (recovery chapter, History entry). Nine rounds after a line reset take every
+  // set of every pair, and the two pairs of an engine use other indexes, so that a set loaded
+  // from the wrong pair names another stream.
+  localparam int KEPT_ROUNDS = 9;
+  localparam int KEPT_FRAMES = 8;
+
+  task automatic kept_sets();
+    int holes[$];
+    int tolerated;
+    int delivered;
+    int first;
+    standard_config(8'hFF);
+    counter_snapshot();
+    first = env.frames.size();
+    env.align_ports(0, 15, 40);
+    for (int pair = 0; pair < 8; pair++) env.push_idle(2 * pair + 1 - pair % 2, 55 + (5 * pair) % 16);
+    for (int round = 0; round < KEPT_ROUNDS; round++) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        int k;
+        int leg_a;
+        int bit_index;
+        int seq;
+        int ids[$];
+        gem_piece_t pieces[$];
+        gem_piece_t lossy[$];
+        lossy.delete();
+        k = round * 8 + pair;
+        leg_a = pair % 2;
+        bit_index = k % 7;
+        seq = env.rand_range(0, 65535) & ~(1 << (8 + bit_index));
+        env.make_frames(pair, 100 + 16 * pair + round, KEPT_FRAMES, 26, 1'b0, (seq - MARK_JUMP) & 16'hFFFF, ids);
+        env.pieces_of(ids, 0, KEPT_FRAMES - 1, pieces);
+        foreach (pieces[n]) begin
+          if (n == MARK_HOLE) continue;
+          lossy.push_back(pieces[n]);
+          if (n == MARK_JUMP) begin
+            lossy[lossy.size() - 1].corrupt_at = 16;
+            lossy[lossy.size() - 1].corrupt_mask = 8'(1 << bit_index);
+          end
+        end
+        void'(env.push_burst(2 * pair + leg_a, lossy));
+        void'(env.push_burst(2 * pair + 1 - leg_a, pieces));
+        env.frames[ids[MARK_HOLE]].unordered = 1'b1;
+        holes.push_back(ids[MARK_HOLE]);
+      end
+    end
+    finish_traffic();
+
+    delivered = 0;
+    tolerated = 0;
+    for (int id = first; id < env.frames.size(); id++) begin
+      if (env.open_frame_lost.exists(id) || env.guard_lost.exists(id)) tolerated++;
+    end
+    foreach (holes[n]) begin
+      tb_frame f;
+      f = env.frames[holes[n]];
+      if (f.delivered == 1) delivered++;
+      if (env.open_frame_lost.exists(f.id) || env.guard_lost.exists(f.id)) continue;
+      trial_check(f.delivered == 1, "hole below R lost after an aborted jump",
+                  $sformatf("frame %0d (pair %0d index %0d seq %0d), round %0d's hole one below R, decided after the other leg's jump ended with abort, was not delivered",
+                            f.id, f.pair, f.index, f.seq, n / 8));
+    end
+    $display("ure_tb: kept sets, %0d of %0d holes behind an aborted jump delivered, %0d frames lost under an open frame",
+             delivered, holes.size(), tolerated);
+    trial_summary();
+    expect_delta(CNT_FRAMES_DELIVERED, env.frames.size() - first - tolerated);
+    expect_delta(CNT_FRAMES_ABORTED, holes.size());
+    expect_delta(CNT_FCS_ERRORS, holes.size());
+    expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED});
+  endtask
+
   // Type-C. Leg A of a pair carries seven whole frames of stream X and then the first GEM frame of X7 with one
   // bit of its sequence's high byte flipped, a jump that stays open until the age limit. Stream Y of the pair
   // then runs the case of jump_abort_marks: A never brings Y5, and Y7 is a jump with a bad FCS, while leg B
@@ -7270,7 +7388,7 @@ module ure_tb;
       "restart_timeout", "age_bound", "cut_after_header",
       "fault_while_disabled", "restart_fragmented", "fabric_reset_transfer", "age_closing_rounds",
       "window_move", "overload_open_frames",
-      "overload_interleaved", "overload_stalls":
+      "overload_interleaved", "overload_stalls", "stream_ends":
         run_started = 1'b1;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
@@ -7306,6 +7424,7 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "resets") begin test_resets(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "recovery") begin test_recovery(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "source_move") begin test_source_move(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "stream_ends") begin stream_ends(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "move_cut") begin test_move_cut(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "third_cut") begin test_third_cut(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "lost_abort") begin test_lost_abort(); run_finished = 1'b1; end end
