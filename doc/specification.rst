@@ -1139,7 +1139,7 @@ routed, and the 1.4:1 outline was chosen for its clean global routes
 partitions at the 535 um of the 7 mm² plan, so the column fixed the die's height
 and the top's extra area went into its width (1.837:1), and it widened the top
 only as far as it would route (71.9%). The utilization figures come from the
-layout check of release 1.4 (``runs/release_1.4.rst``).
+layout check of release 1.5 (``runs/release_1.5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -1161,7 +1161,7 @@ layout check of release 1.4 (``runs/release_1.4.rst``).
      - 10 um on the pin edge, 5 um elsewhere
      - 10 um on the pin edge, 5 um elsewhere
    * - Utilization at the final layout
-     - 69.5%, over the 65% that 62% within 3 points allows
+     - 76.0%, over the 65% that 62% within 3 points allows
      - 64.0%
 
 Utilization and area
