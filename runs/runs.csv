@@ -90,3 +90,8 @@ top_rel14_no_copies,ure_top,release 1.4 mends without the two pair-bit register 
 top_rel14_gate_03,ure_top,as top_rel14_no_copies routed from its global route with the setup gate at 0.3 ns (trial),final,-0.40,-37.11,0.07,1,0,2364731,not run,release_1.4.rst
 top_rel14_adjust,ure_top,as top_rel14_no_copies with global-route adjustments of 0.15 on Metal2 and 0.05 on Metal3 (trial),final,0.16,0.00,0.10,1,0,2388525,not run,release_1.4.rst
 top_19be2d4,ure_top,19be2d4 (release 1.4),final,0.14,0.00,0.11,1,0,2378546,69.5,release_1.4.rst
+top_rel15_default,ure_top,739710a (release 1.5 mends) at the default effort (build only; detailed routing refused at global route),grt,-0.69,-341.76,0.09,1,not run,not recorded,not run,release_1.5.rst
+top_rel15_area10,ure_top,as top_rel15_high with period priced ten times higher against area (trial),grt,-0.73,-126.70,0.06,2,not run,not recorded,not run,release_1.5.rst
+top_rel15_high,ure_top,739710a at high effort (trial; sign-off's slack check -0.063 ns),final,-0.17,-7.36,0.06,0,0,2575475,not run,release_1.5.rst
+top_rel15_skew,ure_top,as top_rel15_high with the slot CRC registers' clock pins asked 0.2 ns later in the tree (trial; detailed routing refused),grt,-0.33,-19.85,0.06,0,not run,2603619,not run,release_1.5.rst
+top_e87a3c8,ure_top,e87a3c8 (release 1.5),final,0.08,0.00,0.07,0,0,2601505,76.0,release_1.5.rst
