@@ -181,8 +181,8 @@ Open (misses of checks are rows of `tb/pending`):
   reaches them, 109 needs the stream_ends fault mended first, and 99 and 107
   are argued equivalent (`tb/README.rst`). The partition's survivors (28 and
   17 of 30 and 20 caught) were not analysed for this release.
-- The twelve sign-off runs of the top take about 46 s together on a loaded
-  machine, over the 40 s that sign-off's bench guidance gives; sign-off notes
+- The twelve sign-off runs of the top take 47.9 s together (CI on commit
+  add5e77), over the 40 s that sign-off's bench guidance gives; sign-off notes
   it and does not fail it.
 - The release bars (`signoff run --release`) were not run on the top, which
   cannot pass them with open items.
