@@ -944,6 +944,7 @@ module ure_tb;
     int scenario;
     int aborts;
     int stream;
+    int duplicates;
     standard_config(8'hFF);
     counter_snapshot();
     foreach (env.filler_seq[port]) env.filler_seq[port] = env.rand_range(0, 65535);
@@ -966,6 +967,9 @@ module ure_tb;
             $sformatf("pair %0d index %0d (split %0d, case %0d) ended %0d frames with abort, expected %0d",
                       key / 256, key % 256, (key % 256) / 8, ((key % 256) / 2) % 4, aborts, env.heads_expected_aborts[key]));
     end
+    duplicates = 0;
+    foreach (env.heads_expected_duplicates[key]) duplicates += env.heads_expected_duplicates[key];
+    expect_delta(CNT_DUPLICATES, duplicates);
     expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_TRUNCATED,
                             CNT_ROGUE, CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
   endtask

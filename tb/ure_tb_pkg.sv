@@ -374,6 +374,7 @@ package ure_tb_pkg;
     int plan_gtc[$];
     int filler_seq[16];
     int heads_expected_aborts[int];
+    int heads_expected_duplicates[int];
     int followed[int];
     east_word_record followed_words[int][$];
     east_frame last_aborted[int];
@@ -1212,7 +1213,8 @@ package ure_tb_pkg;
     endfunction
 
     // kind 0: split copy first, whole copy later on the other leg; 1: whole first, split later;
-    // 2: both split, leg 1 seven cycles behind; 3: both split, leg 1 after leg 0 has finished
+    // 2: both split, leg 1 seven cycles behind; 3: both split, leg 1 after leg 0 has finished.
+    // the later copy of kinds 0, 1 and 3 is decided after its frame has ended and counts as a duplicate
     function void heads_case(int pair, int split, int kind, bit vlan);
       int index;
       int id;
@@ -1227,24 +1229,28 @@ package ure_tb_pkg;
           push_idle(2 * pair + 1, SPLIT_COPY_CYCLES + 80);
           void'(push_burst(2 * pair + 1, '{whole(id)}));
           heads_expected_aborts[pair * 256 + index] = 0;
+          heads_expected_duplicates[pair * 256 + index] = 1;
         end
         1: begin
           void'(push_burst(2 * pair + 1, '{whole(id)}));
           push_idle(2 * pair, 125 + 80);
           split_copy(2 * pair, id, split);
           heads_expected_aborts[pair * 256 + index] = undecided ? 1 : 0;
+          heads_expected_duplicates[pair * 256 + index] = 1;
         end
         2: begin
           split_copy(2 * pair, id, split);
           push_idle(2 * pair + 1, 7);
           split_copy(2 * pair + 1, id, split);
           heads_expected_aborts[pair * 256 + index] = undecided ? 1 : 0;
+          heads_expected_duplicates[pair * 256 + index] = 0;
         end
         default: begin
           split_copy(2 * pair, id, split);
           push_idle(2 * pair + 1, SPLIT_COPY_CYCLES + 80);
           split_copy(2 * pair + 1, id, split);
           heads_expected_aborts[pair * 256 + index] = undecided ? 1 : 0;
+          heads_expected_duplicates[pair * 256 + index] = 1;
         end
       endcase
     endfunction
