@@ -181,6 +181,12 @@ Open (misses of checks are rows of `tb/pending`):
   reaches them, 109 needs the stream_ends fault mended first, and 99 and 107
   are argued equivalent (`tb/README.rst`). The partition's survivors (28 and
   17 of 30 and 20 caught) were not analysed for this release.
+- Counts of undecided heads: the heads run checks `DUPLICATES` exactly,
+  including the 76 duplicates decided after their heads went east undecided,
+  but no run sends a rogue copy whose head ends before its sequence, so the
+  `ROGUE` count of such a copy is not checked. A copy of the RTL of commit
+  795b035 without that count passes every run (testbench notes, Counts of
+  undecided heads).
 - The twelve sign-off runs of the top take 47.9 s together (CI on commit
   add5e77), over the 40 s that sign-off's bench guidance gives; sign-off notes
   it and does not fail it.
