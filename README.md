@@ -35,7 +35,7 @@ The die is therefore the outline that gave the top of release 1.1 62% at
 rows of `tb/pending`, the project's one pending list. Releases 1.0 to 1.4 are
 recorded in `runs/release_1.0.rst` to `runs/release_1.4.rst`. The RTL freeze
 is declared in the specification (Floorplan, Outline at RTL freeze), and each
-later RTL change names its reason in its commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit add5e77, whose later commits change only records, documents and pictures, in 55 minutes.
+later RTL change names its reason in its commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit 11d5c7f, whose later commits change only the README, in 72 minutes.
 
 The ECO scripts of release 1.1 (`eco/`, `flow/eco.mk`,
 `signoff/ure_top_eco.toml`) are not built or run in CI, since the layouts of
@@ -57,9 +57,9 @@ e87a3c8 touch only the bench, the pending list and documents.
 | Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.276 ns and +0.127 ns (flat, fast corner) | flat timing | met |
 | Line throughput | 16 bytes per cycle | 16 bytes per cycle, 4 per partition, also at the offset D | top bench, workload | met |
 | Latency, uncontended | at most 44 cycles | 42 cycles | top bench, latency | met |
-| Bench, every run | pass | top 12 of 12 (47.9 s, sign-off's bench check in CI on commit add5e77), partition 10 of 10; the workload with seeds 2 to 8, `source_move`, 36 of the 39 directed top runs and the partition's header_cut pass | sign-off runs; bench runs check | top directed runs missed, listed |
-| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 93.3% and 90.7% (CI on commit add5e77) | sign-off runs | met |
-| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 27 and 14 (CI on commit add5e77) | sign-off runs, CI | met, top control at the bar |
+| Bench, every run | pass | top 12 of 12 (44 s, sign-off's bench check in CI on commit 11d5c7f), partition 10 of 10; the workload with seeds 2 to 8, `source_move`, 36 of the 39 directed top runs and the partition's header_cut pass | sign-off runs; bench runs check | top directed runs missed, listed |
+| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 93.3% and 90.7% (CI on commit 11d5c7f) | sign-off runs | met |
+| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 27 and 14 (CI on commit 11d5c7f) | sign-off runs, CI | met, top control at the bar |
 | Insertion delay | at most 5.1 ns | 2.592 ns (flat, slow corner) | flat timing | met |
 | Skew over both levels | at most 0.7 ns | 0.631 ns (flat, slow corner) | flat timing | met |
 | Clock transition | at most 0.25 ns (constraints) | 0.232 ns (flat, slow corner) | flat timing, sign-off | met |
@@ -187,8 +187,8 @@ Open (misses of checks are rows of `tb/pending`):
   `ROGUE` count of such a copy is not checked. A copy of the RTL of commit
   795b035 without that count passes every run (testbench notes, Counts of
   undecided heads).
-- The twelve sign-off runs of the top take 47.9 s together (CI on commit
-  add5e77), over the 40 s that sign-off's bench guidance gives; sign-off notes
+- The twelve sign-off runs of the top take 44 s together (CI on commit
+  11d5c7f), over the 40 s that sign-off's bench guidance gives; sign-off notes
   it and does not fail it.
 - The release bars (`signoff run --release`) were not run on the top, which
   cannot pass them with open items.
