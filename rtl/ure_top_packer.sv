@@ -514,9 +514,10 @@ module ure_top_packer (
         if (word_start && (word_end || word_abort)) begin
           notify = 1'b0;
         end else if (word_start || word_head || (acc_live_head && acc_same) || held_match) begin
-          // nothing of this frame went east, so its held head goes too
+          // nothing of this frame went east, so its held head goes too. An
+          // accumulator without this frame's head holds the end of an earlier frame.
           notify = 1'b1;
-          if (acc_has && acc_same) begin
+          if (acc_live_head && acc_same) begin
             acc_count_next = 5'd0;
             acc_start_next = 1'b0;
             acc_head_next = 1'b0;
