@@ -210,7 +210,10 @@ the old source's packer while the tail of the frame before it still arrives at
 the other packer.
 
 A word that finds the accumulator closed and both queued words taken cuts its
-frame. The abort goes on the frame's newest word in the packer, queued or in
+frame. Where that word is the frame's first, or a word of a head that the
+packer still holds, nothing of the frame goes east and the held head is dropped
+with it. A closed word of an earlier frame in the accumulator stays there and
+leaves in its turn. Otherwise the abort goes on the frame's newest word in the packer, queued or in
 the accumulator, or on the older queued word where that is the frame's
 youngest. If no word of the frame is left there, the packer keeps the abort.
 An end word without bytes that finds no room is kept in the same way. The kept
@@ -1630,9 +1633,11 @@ The design does not do the following.
   derived above, or short fragments that alternate streams on most ports at
   once, overflow the packers, and the frames cut there end with ``pbm_abort``
   and are counted in ``FIFO_FULL_ABORTS``. With 8-byte GEM frames alternating
-  two streams on 15 ports, the demand is 1.13 words per cycle. Under a heavier
-  overload the east framing and the fragment starts rest on the conditions
-  given in `Cases left open`_.
+  two streams on 15 ports, the demand is 1.13 words per cycle. A heavier
+  overload cuts more frames. A frame whose first word finds no room is cut
+  there and sends nothing east, and every frame that has started east ends
+  with exactly one ``pbm_end`` before its stream's next start, as far as the
+  conditions given in `Cases left open`_ allow.
 * When both legs of a pair fault at different times, a stream whose fragment
   start the first fault's close reached before the second fault is not closed
   for the second leg. A frame of that leg left open there ends with
