@@ -945,6 +945,7 @@ module ure_tb;
     int aborts;
     int stream;
     int duplicates;
+    int rogue;
     standard_config(8'hFF);
     counter_snapshot();
     foreach (env.filler_seq[port]) env.filler_seq[port] = env.rand_range(0, 65535);
@@ -957,6 +958,12 @@ module ure_tb;
         end
       end
     end
+    for (int split = 1; split <= 16; split++) begin
+      for (int vlan = 0; vlan < 2; vlan++) begin
+        env.rogue_case(scenario % 8, split, vlan[0]);
+        scenario++;
+      end
+    end
     finish_traffic();
     foreach (env.heads_expected_aborts[key]) begin
       stream = ((key / 256) << 9) | (key % 256);
@@ -964,14 +971,17 @@ module ure_tb;
       if (env.aborts_by_stream.exists(stream)) aborts += env.aborts_by_stream[stream];
       if (env.aborts_by_stream.exists(stream | 256)) aborts += env.aborts_by_stream[stream | 256];
       env.check(aborts == env.heads_expected_aborts[key],
-            $sformatf("pair %0d index %0d (split %0d, case %0d) ended %0d frames with abort, expected %0d",
-                      key / 256, key % 256, (key % 256) / 8, ((key % 256) / 2) % 4, aborts, env.heads_expected_aborts[key]));
+            $sformatf("pair %0d index %0d (%s) ended %0d frames with abort, expected %0d",
+                      key / 256, key % 256, env.heads_note(key % 256), aborts, env.heads_expected_aborts[key]));
     end
     duplicates = 0;
     foreach (env.heads_expected_duplicates[key]) duplicates += env.heads_expected_duplicates[key];
     expect_delta(CNT_DUPLICATES, duplicates);
+    rogue = 0;
+    foreach (env.heads_expected_rogue[key]) rogue += env.heads_expected_rogue[key];
+    expect_delta(CNT_ROGUE, rogue);
     expect_quiet_counters('{CNT_FCS_ERRORS, CNT_HEC_CORRECTED, CNT_HEC_UNCORRECTABLE, CNT_WINDOW_MISS, CNT_TRUNCATED,
-                            CNT_ROGUE, CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
+                            CNT_INGRESS_OVERFLOW, CNT_FIFO_FULL_ABORTS});
   endtask
 
   task automatic test_errors();

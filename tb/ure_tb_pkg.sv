@@ -375,6 +375,7 @@ package ure_tb_pkg;
     int filler_seq[16];
     int heads_expected_aborts[int];
     int heads_expected_duplicates[int];
+    int heads_expected_rogue[int];
     int followed[int];
     east_word_record followed_words[int][$];
     east_frame last_aborted[int];
@@ -1253,6 +1254,39 @@ package ure_tb_pkg;
           heads_expected_duplicates[pair * 256 + index] = 1;
         end
       endcase
+    endfunction
+
+    // A frame whole on one leg, and 200 cycles after its end a copy on the other leg whose sequence lies
+    // 1,000 behind. The copy's head ends before its sequence, in a burst of its own, so it goes east
+    // undecided and must end with abort once the rogue sequence arrives.
+    localparam int ROGUE_INDEX = 176;
+
+    function void rogue_case(int pair, int split, bit vlan);
+      int index;
+      int whole_leg;
+      int copy_port;
+      int delivered;
+      int copy;
+      index = ROGUE_INDEX + 2 * (split - 1) + vlan;
+      whole_leg = (split + vlan) % 2;
+      copy_port = 2 * pair + 1 - whole_leg;
+      delivered = new_frame(pair, index, 120, 1'b1, vlan, rand_range(0, 65535));
+      copy = new_frame(pair, index, 120, 1'b1, vlan, (frames[delivered].seq - 1000) & 16'hFFFF);
+      frames[copy].never = 1'b1;
+      align_ports(2 * pair, 2 * pair + 1, 40);
+      void'(push_burst(2 * pair + whole_leg, '{whole(delivered)}));
+      push_idle(copy_port, 125 + 200);
+      void'(push_burst(copy_port, '{piece(copy, 0, split, 1'b0)}));
+      push_idle(copy_port, 40);
+      void'(push_burst(copy_port, '{piece(copy, split, frames[copy].length() - split, 1'b1)}));
+      heads_expected_aborts[pair * 256 + index] = 1;
+      heads_expected_duplicates[pair * 256 + index] = 0;
+      heads_expected_rogue[pair * 256 + index] = 1;
+    endfunction
+
+    function string heads_note(int index);
+      if (index >= ROGUE_INDEX) return $sformatf("rogue copy, head of %0d bytes", (index - ROGUE_INDEX) / 2 + 1);
+      return $sformatf("split %0d, case %0d", index / 8, (index / 2) % 4);
     endfunction
 
     // leg 1 well after leg 0, so that every second copy is decided after the first has ended
