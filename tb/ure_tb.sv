@@ -5687,6 +5687,135 @@ module ure_tb;
     expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS});
   endtask
 
+  // Type-C, stream Y and streams X1 to Xn of each pair, n = 9 on even pairs and 6 on odd ones. Leg A loses Y5
+  // and sends the head of Y7 with a flipped sequence bit, a jump with a hole that ends with abort 500 cycles
+  // later. Meanwhile leg B sends Y5's 12-byte head, which goes east undecided, and a flipped frame of each Xi,
+  // n more jumps with holes. Y5's sequence comes after Y7's abort and must be new.
+  localparam int NINTH_JUMP_LENGTH = 120;
+  localparam int NINTH_HOLE_HEAD = 12;
+
+  task automatic test_ninth_jump_abort();
+    int holes[$];
+    int jumps[$];
+    int ports[$];
+    int delivered[2];
+    int pairs[2];
+    int x_total;
+    int tolerated;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF0F;
+    standard_config(8'hFF);
+    counter_snapshot();
+    env.align_ports(0, 15, 200);
+    x_total = 0;
+
+    for (int pair = 0; pair < 8; pair++) begin
+      int count;
+      int leg_a;
+      int port_a;
+      int port_b;
+      int base;
+      int lag;
+      int y_bit;
+      int y_seq;
+      int y_ids[$];
+      gem_piece_t x_whole[$];
+      gem_piece_t x_jumps[$];
+      gem_piece_t y_first[$];
+      gem_piece_t y_tail[$];
+      gem_piece_t pieces[$];
+      count = pair % 2 == 0 ? 9 : 6;
+      leg_a = (pair / 2) % 2;
+      port_a = 2 * pair + leg_a;
+      port_b = 2 * pair + 1 - leg_a;
+      base = env.port_queue[port_a].size();
+      lag = 55 + (5 * pair) % 16;
+      y_bit = pair % 7;
+
+      // X1 to Xn, two whole frames and a flipped third each
+      for (int x = 0; x < count; x++) begin
+        int bit_index;
+        int seq;
+        int ids[$];
+        bit_index = (pair + x + 1) % 7;
+        seq = env.rand_range(0, 65535) & ~(1 << (8 + bit_index));
+        env.make_frames(pair, 141 + x, 3, 26, 1'b0, (seq - 2) & 16'hFFFF, ids);
+        x_whole.push_back(env.whole(ids[0]));
+        x_whole.push_back(env.whole(ids[1]));
+        x_jumps.push_back(env.whole(ids[2]));
+        x_jumps[x].corrupt_at = 16;
+        x_jumps[x].corrupt_mask = 8'(1 << bit_index);
+      end
+      x_total += count;
+
+      // Y0 to Y11, with Y7 the 120-byte jump
+      y_seq = env.rand_range(0, 65535) & ~(1 << (8 + y_bit));
+      for (int n = 0; n < MARK_FRAMES; n++) begin
+        y_ids.push_back(env.new_frame(pair, 140, n == MARK_JUMP ? NINTH_JUMP_LENGTH : 26, 1'b1, 1'b0,
+                                      (y_seq - MARK_JUMP + n) & 16'hFFFF));
+      end
+      env.pieces_of(y_ids, 0, MARK_HOLE - 1, y_first);
+      env.pieces_of(y_ids, MARK_JUMP + 1, MARK_FRAMES - 1, y_tail);
+
+      // leg B: the whole frames of X first
+      void'(env.push_burst(port_b, x_whole));
+
+      // leg A: Y0-Y4, Y6 and Y7's head, Y7's rest 500 cycles after Y6, then Y8-Y11
+      idle_until(port_a, base + 600);
+      void'(env.push_burst(port_a, y_first));
+      idle_until(port_a, base + 800);
+      void'(env.push_burst(port_a, '{env.whole(y_ids[MARK_HOLE + 1]), jump_head(y_ids[MARK_JUMP], y_bit)}));
+      idle_until(port_a, base + 1300);
+      pieces = '{piece(y_ids[MARK_JUMP], THIRD_JUMP_HEAD, NINTH_JUMP_LENGTH - THIRD_JUMP_HEAD, 1'b1)};
+      foreach (y_tail[n]) pieces.push_back(y_tail[n]);
+      void'(env.push_burst(port_a, pieces));
+
+      // leg B: Y0-Y4 lag cycles behind, Y5's head, the X jumps, then Y5's rest 251 cycles after Y7's rest starts
+      idle_until(port_b, base + 600 + lag);
+      void'(env.push_burst(port_b, y_first));
+      idle_until(port_b, base + 800 + lag);
+      void'(env.push_burst(port_b, '{piece(y_ids[MARK_HOLE], 0, NINTH_HOLE_HEAD, 1'b0)}));
+      env.push_idle(port_b, 20);
+      void'(env.push_burst(port_b, x_jumps));
+      idle_until(port_b, base + 1300 + 251);
+      pieces = '{piece(y_ids[MARK_HOLE], NINTH_HOLE_HEAD, 26 - NINTH_HOLE_HEAD, 1'b1)};
+      for (int n = MARK_HOLE + 1; n < MARK_FRAMES; n++) pieces.push_back(env.whole(y_ids[n]));
+      void'(env.push_burst(port_b, pieces));
+
+      // Y5 and Y7 come from B after A's Y8-Y11
+      env.frames[y_ids[MARK_HOLE]].unordered = 1'b1;
+      env.frames[y_ids[MARK_JUMP]].unordered = 1'b1;
+      holes.push_back(y_ids[MARK_HOLE]);
+      jumps.push_back(count);
+      ports.push_back(port_b);
+    end
+    finish_traffic();
+
+    // B's Y5 on every pair
+    delivered = '{0, 0};
+    pairs = '{0, 0};
+    tolerated = env.open_frame_lost.size() + env.guard_lost.size();
+    foreach (holes[n]) begin
+      tb_frame f;
+      bit nine;
+      f = env.frames[holes[n]];
+      nine = jumps[n] == 9;
+      pairs[nine]++;
+      if (f.delivered == 1) delivered[nine]++;
+      $display("ure_tb: pair %0d, leg B port %0d, %0d X jumps: B's Y5 (frame %0d, seq %0d) %s", f.pair, ports[n], jumps[n],
+               f.id, f.seq, east_outcome(f, port_stream(ports[n], f.index)));
+      env.check(f.delivered == 1,
+                $sformatf("frame %0d (pair %0d index %0d seq %0d), leg B's copy of a hole one below R whose sequence came after leg A's jump ended with abort, was not delivered (%0d more jumps opened in the pair while that jump was open)",
+                          f.id, f.pair, f.index, f.seq, jumps[n]));
+    end
+    $display("ure_tb: B's Y5 delivered on %0d of %0d pairs with nine X jumps, on %0d of %0d pairs with six; %0d frames lost under an open frame",
+             delivered[1], pairs[1], delivered[0], pairs[0], tolerated);
+    expect_delta(CNT_FRAMES_DELIVERED, holes.size() * MARK_FRAMES + 2 * x_total - tolerated);
+    expect_delta(CNT_FRAMES_ABORTED, holes.size() + x_total);
+    expect_delta(CNT_FCS_ERRORS, holes.size() + x_total);
+    expect_quiet_counters('{CNT_ROGUE, CNT_TRUNCATED, CNT_LEG_FAULTS, CNT_FIFO_FULL_ABORTS, CNT_AGE_EXPIRED});
+  endtask
+
   // GEM frames cut after their header and before their first payload byte, on every pair in Type-B with the
   // active leg alone, which has no holds, so that nothing but the cut may hold back the stream's next frame
   localparam int CUT_AT_BURST_END = 0;
@@ -7407,7 +7536,7 @@ module ure_tb;
       "typec_source_fault", "fault_between_fragments", "jump_abort_marks":
         run_started = 1'b1;
       "second_closing_abort", "second_closing_abort_spaced", "third_jump_abort", "typec_both_fault",
-      "typec_fragment_fault":
+      "typec_fragment_fault", "ninth_jump_abort":
         run_started = 1'b1;
       "second_jump_abort", "age_abort_burst", "closing_abort_burst",
       "typec_short_fault", "fault_earlier_fragment", "fault_after_scrub":
@@ -7473,6 +7602,7 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "second_closing_abort") begin test_second_closing_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "second_closing_abort_spaced") begin test_second_closing_abort(SECOND_CLOSE_SPACED); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "third_jump_abort") begin test_third_jump_abort(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "ninth_jump_abort") begin test_ninth_jump_abort(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "typec_short_fault") begin test_typec_short_fault(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "typec_both_fault") begin test_typec_both_fault(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "typec_fragment_fault") begin test_typec_fragment_fault(); run_finished = 1'b1; end end
