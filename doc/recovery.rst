@@ -79,42 +79,26 @@ the distance. The commit sets R to the sequence with no other sequence marked.
 An abort leaves R as it was and puts back the marks that the entry held when
 the jump opened.
 
-Each pair keeps those marks in nine sets of the registers below, which are
-taken in turn. A jump that opens on a valid entry whose marks have at least one
-hole takes the set that ``kept_next`` points to, and the pointer moves on. A jump
-on an entry without a hole needs none, since every sequence from R-15 to R-1 is
-then marked and an abort sets all the marks. Every write that leaves the entry
-without its jump frees the set that still names its stream, which covers the
-commit and every abort (bad verdict, age limit, cut, closing pass, 16,384 bytes,
-fault), as well as a ``HISTORY_CLEAR`` of the entry. While a jump is open, other
-copies are classified against R with the marks that its abort would leave.
+Each pair keeps those marks in nine sets of the registers below. A jump that
+opens on a valid entry whose marks have at least one hole takes the set that
+``kept_next`` points to. A jump on an entry without a hole needs none, since
+every sequence from R-15 to R-1 is then marked and an abort sets all the marks.
+Every write that leaves the entry without its jump frees the set that still names
+its stream, which covers the commit and every abort (bad verdict, age limit, cut,
+closing pass, 16,384 bytes, fault), as well as a ``HISTORY_CLEAR`` of the entry.
+While a jump is open, other copies are classified against R with the marks that
+its abort would leave.
 
 The set under the pointer is loaded at every decision word of the pair, so that
-its clock gate does not wait for the decision. Each take therefore clears the
-set after the one it takes, and a set keeps its marks until the eighth take of
-the pair after its own. A jump whose set has been taken again keeps no marks, and
-its abort marks every sequence from R-15 to R-1.
-
-The marks are needed only by a late copy of a hole that is decided after the
-jump has ended, since a copy that arrives while the jump is open is discarded
-with it. Such a copy comes from the other leg within the leg offset (D = 70
-cycles) of the time when the jump's leg passed that sequence, which was before
-the jump opened. Both legs pass through the same partition and engine. The
-copy's decision word can be completed up to 3 cycles later than the other leg's,
-depending on its lanes, and the partition's select stage delays one leg's word
-by at most 7 cycles more than the other's (:doc:`specification`, Latency). The
-copy is therefore decided within 80 cycles of the jump.
-
-No more than eight takes come in that time. A take needs the word that
-completes a frame's sequence. On one port, the next such word comes at least 23
-cycles later at the framer, because the next frame's GEM header (5 bytes) and
-its bytes 0 to 17 come first, one a cycle. From byte 17's presentation the word
-takes a fixed number of cycles to reach the engine, plus up to 3 to be filled
-and up to 7 in the select stage, so five takes of one port span at least 82
-cycles (4 x 23 - 10). Any nine takes of the pair include five of one port, so
-the eighth take after a set's own comes at least 82 cycles after it, and the
-set still holds the marks when the late copy is decided. This holds however
-many jumps are left open in the pair, except in the case that `Limits`_ gives.
+its clock gate does not wait for the decision. The pointer therefore rests only
+on a free set. After a take it moves to the next free set in turn, and while
+every set holds an open jump it points to none until one is freed. A set keeps
+its marks for as long as its jump is open, however many other jumps open and
+end in the pair meanwhile. This matters because a late copy of a hole can be decided long
+after the jump opened. Its head comes from the other leg within the leg offset,
+but its sequence can come in a later GEM frame, hundreds of cycles later. A jump
+that opens while all nine sets hold open jumps keeps no marks, and its abort
+marks every sequence from R-15 to R-1 (`Limits`_).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +118,7 @@ many jumps are left open in the pair, except in the case that `Limits`_ gives.
      - The entry's history field before the jump opened.
    * - ``kept_next``
      - 9
-     - One per pair, one-hot. The set that the pair's next jump with a hole takes.
+     - One per pair, one-hot, or zero while every set holds an open jump. The free set that the pair's next jump with a hole takes.
 
 Copy states
 ~~~~~~~~~~~
@@ -1096,7 +1080,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - A cut of a head before its decision, or of an undecided copy, drops the copy without holding its leg. The leg may then deliver a later frame ahead of the other leg's copy of the cut one, which fills the hole out of order. The message model found this once cuts were added to it, and counts such a cut as giving up order.
 - A fault holds its leg only on entries that are valid or where it had a copy. On a stream that is not valid and that the faulted leg had not started, the leg may therefore deliver a later frame ahead of an older one that the other leg brings afterwards, which fills the hole out of order. The message model counts this as giving up order, as a lifted hold does.
 - A held leg in a pair whose other leg has stopped carrying the stream is released only by the recovery timeout.
-- The count of jumps that the kept marks cover assumes that a frame's sequence comes in its first GEM frame. A head that ends before its sequence goes east undecided, and the GEM frame that completes the sequence can follow the port's previous GEM frame after 6 cycles (its header and one byte). Heads sent ahead in that way can open more than eight jumps on entries with holes in a pair within 80 cycles. The first of them then keeps no marks, and if it ends with abort a late copy of one of its holes is discarded as a duplicate.
+- A pair keeps the marks of at most nine open jumps on entries with holes. A further such jump that opens while nine are open keeps no marks, and if it ends with abort a late copy of one of its holes is discarded as a duplicate.
 - When the second leg faults while a round closes the first, an entry ahead of the walker that a fragment start closed for the first leg before the second fault holds the value that marks a close of both legs, and the entry has no spare bit to tell the two apart. The second leg is not closed there: a frame that it supplies or an undecided copy of it waits for the age limit, and it is not held. The walker's visit still lifts the first leg's hold there, as the second fault asks.
 - A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.

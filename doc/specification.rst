@@ -1663,12 +1663,10 @@ The design does not do the following.
   and Type-B). A fault after a GEM header and before its first payload
   byte closes the copy on the fault word, unless the port was disabled in
   mid-fragment and has started no fragment since (`Cases left open`_).
-* It keeps the old marks of the last eight jumps of the recovery sequence in
+* It keeps the old marks of up to nine open jumps of the recovery sequence in
   each pair that open on a stream with a sequence from R-15 to R-1 not
-  delivered. That covers a late copy within the leg offset D as long as each
-  jump's sequence comes in its frame's first GEM frame. Heads whose sequence
-  comes in a later GEM frame can open more than eight such jumps while a late
-  copy can still come, and the first of them then marks every sequence from
+  delivered, each for as long as its jump is open. A further such jump that
+  opens while nine are open keeps no marks, and it marks every sequence from
   R-15 to R-1 if it ends with abort (:doc:`recovery`, Limits).
 * A frame whose source is between fragments does not move to the other leg
   unless the delivered-byte CRC can be restarted from the partner context. It

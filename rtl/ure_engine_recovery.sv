@@ -234,9 +234,8 @@ module ure_engine_recovery #(
   endfunction
 
   // a jump that ends without its commit leaves R as it was. Its distance took the place of
-  // the old marks, which come back from the pair's kept marks. A jump whose set has been taken
-  // again gets every mark from R-15 to R-1, which can refuse a late copy but never passes a
-  // duplicate
+  // the old marks, which come back from the pair's kept marks. A jump that found no free set
+  // gets every mark from R-15 to R-1, which can refuse a late copy but never passes a duplicate
   function automatic entry_t restore_entry(input entry_t previous, input entry_t entry, input logic [14:0] marks);
     entry_t result;
     result = entry;
@@ -313,7 +312,7 @@ module ure_engine_recovery #(
   logic [1:0][7:0]  partner_index;
   logic [1:0]       save_load;
 
-  // old marks of open jumps, taken in turn
+  // old marks of open jumps
   localparam int KEPT = 9;
 
   logic [1:0][KEPT-1:0]       kept_valid;
@@ -1930,11 +1929,42 @@ module ure_engine_recovery #(
   assign updated_line = restore_entry(current, verdict_bad ? ended_after : updated_after, word_marks);
 
   // the set under kept_next takes the marks where a jump opens on a valid entry with a hole in its
-  // marks, and any write that leaves that entry without its jump frees it. Each take clears the set
-  // after it, which the pair's next decision words reload, so a set lasts through eight more takes
+  // marks, and any write that leaves that entry without its jump frees it. The pointer rests only
+  // on a free set, because the pair's decision words reload the set under it, and on none while
+  // every set holds an open jump
   logic            kept_take;
   logic [KEPT-1:0] kept_word_free;
   logic [KEPT-1:0] kept_task_free;
+  logic [1:0][KEPT-1:0] kept_free_first;
+  logic [KEPT-1:0]      kept_above;
+  logic [KEPT-1:0]      kept_free_after;
+
+  function automatic logic [KEPT-1:0] first_free(input logic [KEPT-1:0] used);
+    logic [KEPT-1:0] result;
+    logic            found;
+    result = '0;
+    found = 1'b0;
+    for (int slot = 0; slot < KEPT; slot++) begin
+      if (!used[slot] && !found) begin
+        result[slot] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // after a take the pointer moves to the next free set in turn, so that successive takes use
+  // every set; a set freed in the same cycle is seen a cycle later
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      kept_free_first[pair] = first_free(kept_valid[pair]);
+    end
+    kept_above = ~(kept_next[work_pair] | (kept_next[work_pair] - KEPT'(1)));
+    kept_free_after = first_free(kept_valid[work_pair] | ~kept_above);
+    if (kept_free_after == '0) begin
+      kept_free_after = first_free(kept_valid[work_pair] | kept_next[work_pair]);
+    end
+  end
 
   assign kept_take = write_entry && (current.delta != 5'd16) && (updated_after.delta == 5'd16) && updated_after.valid
                      && (current.history != '1);
@@ -2086,15 +2116,16 @@ module ure_engine_recovery #(
         if (kept_word_free[slot]) begin
           kept_valid[work_pair][slot] <= 1'b0;
         end
-        if (kept_take && kept_next[work_pair][(slot + KEPT - 1) % KEPT]) begin
-          kept_valid[work_pair][slot] <= 1'b0;
-        end
         if (kept_take && kept_next[work_pair][slot]) begin
           kept_valid[work_pair][slot] <= 1'b1;
         end
       end
-      if (kept_take) begin
-        kept_next[work_pair] <= {kept_next[work_pair][KEPT-2:0], kept_next[work_pair][KEPT-1]};
+      for (int pair = 0; pair < 2; pair++) begin
+        if (kept_take && (work_pair == pair[0])) begin
+          kept_next[pair] <= kept_free_after;
+        end else if (kept_next[pair] == '0) begin
+          kept_next[pair] <= kept_free_first[pair];
+        end
       end
 
       if (lookup_takes_slot) begin
