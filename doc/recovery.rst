@@ -243,6 +243,13 @@ its first word that covers the count, so a copy that runs nearly in step loses
 none of the bytes beyond the count, whatever the fault's length. The source's
 words that arrive after that pass nothing.
 
+Where fault words are on their way on both legs of the pair, only the copy
+whose cut came last (``cut_last``, one bit per pair) takes over, and the other
+copy takes the frame back only with its ``frame_end`` word. The source
+therefore changes at most twice, and the frame leaves in full packer words.
+Without this rule two copies in step would take the frame from each other on
+nearly every word, and each change closes the other packer's open word.
+
 When the source's copy is closed (its fault word, a cut or an inactive leg)
 while the other copy's join is held, the source's east frame ends with
 ``pack_abort`` and the entry stays open with the held copy as opener and source,

@@ -1652,6 +1652,11 @@ The design does not do the following.
   copy runs ahead of the source by a word or more, or by less than a word with
   its words starting one to three bytes after the source's. It does so too where
   a held join's fragment ends before the source's fault word arrives.
+* While fault words are on their way on both legs of a pair, the copy whose cut
+  came first takes the frame back from the other only with its ``frame_end``
+  word. Where that copy is whole and the other copy's cut comes within its last
+  three bytes, the delivered count can lie in a word of the whole copy before
+  its ``frame_end`` word, and the frame ends with ``pbm_abort``.
 * The engine takes a port's next fault word after a rise of LOS or LOF as the
   word of that fault. An overflow fault word queued ahead of the LOS or LOF
   word therefore switches a Type-B pair at the overflow word.

@@ -1329,8 +1329,11 @@ module ure_engine_recovery #(
   logic [3:0] fault_waiting;
   logic [3:0] overflow_waiting;
   logic       other_cut_ahead;
+  logic       own_cut_ahead;
+  logic [1:0] cut_last;
 
   assign other_cut_ahead = port_fault[other_port] || fault_waiting[other_port] || overflow_waiting[other_port];
+  assign own_cut_ahead = port_fault[work_port] || fault_waiting[work_port] || overflow_waiting[work_port];
 
   // stage 3 decision
   entry_t     updated;
@@ -1398,14 +1401,17 @@ module ure_engine_recovery #(
                         && !stage3.frame_end && (stage3.offset < 14'd40);
 
   // the source's fault word with the joined copy between fragments saves the delivered-byte CRC,
-  // and the frame waits for that copy's next fragment
+  // and the frame waits for that copy's next fragment. The lookup stage takes the save as a hit
+  // for that copy's fragment start, so it is raised only where the close hands the frame over
   logic close_save;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       save_load[pair] = stage3.valid && stage3.fault && stage3.frag_end && stage3.error
                         && (!stage3.frag_start || stage3_own) && stage3_has_line && (work_pair == pair[0]) && !partner_valid[pair]
-                        && slot_crc_valid[work_port];
+                        && slot_crc_valid[work_port] && is_open && (resolved.source == work_leg)
+                        && (resolved.copy[work_leg] == COPY_MEMBER) && (resolved.copy[!work_leg] == COPY_MEMBER)
+                        && !other_in_flight && !slot_deciding[work_port] && !stage3_filtered;
     end
   end
 
@@ -1451,8 +1457,11 @@ module ure_engine_recovery #(
     word_filtered = stage3_filtered;
     untagged_allowed = stage3_untagged_leg && !(is_open && (resolved.opener == work_leg));
     // a source whose port has a fault word on its way brings no more bytes after it, so the
-    // other copy takes over ahead of that word, while its words still cover the count
-    may_take_over = !(other_in_flight && (resolved.source != work_leg) && !other_cut_ahead)
+    // other copy takes over ahead of that word, while its words still cover the count. With cuts
+    // on their way on both legs, only the copy whose cut came last takes over, and the other only
+    // with its frame-end word, since the source would otherwise change on nearly every word
+    may_take_over = !(other_in_flight && (resolved.source != work_leg)
+                      && !(other_cut_ahead && (!own_cut_ahead || (cut_last[work_pair] == work_leg) || stage3.frame_end)))
                     || (resolved.copy[resolved.source] != COPY_MEMBER);
     decision_take = decision_cover && may_take_over && crc_base_valid && !stage3.error && !stage3.frame_end;
     close_save = 1'b0;
@@ -1788,8 +1797,7 @@ module ure_engine_recovery #(
               && !word_filtered) begin
             // the other copy's slot takes this slot's CRC with the word, whether it held one or not
             updated.source = !work_leg;
-          end else if (save_load[work_pair] && !other_in_flight && (resolved.copy[!work_leg] == COPY_MEMBER)
-              && !slot_deciding[work_port] && !word_filtered) begin
+          end else if (save_load[work_pair]) begin
             updated.source = !work_leg;
             close_save = 1'b1;
           end else if (slot_deciding[work_port]) begin
@@ -2562,6 +2570,19 @@ module ure_engine_recovery #(
   logic [9:0] pass_left_next;
 
   assign fault_rising = port_fault & ~fault_previous;
+
+  // the leg of each pair whose cut came last, kept where both legs' cuts come in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_last <= '0;
+    end else begin
+      for (int pair = 0; pair < 2; pair++) begin
+        if ((fault_rising[2 * pair] || port_overflow[2 * pair]) != (fault_rising[2 * pair + 1] || port_overflow[2 * pair + 1])) begin
+          cut_last[pair] <= fault_rising[2 * pair + 1] || port_overflow[2 * pair + 1];
+        end
+      end
+    end
+  end
 
   // a fault closes its leg and switches a Type-B pair at its fault word, which follows the
   // words that the port completed before the fault. The fault level reaches the engine about ten
