@@ -443,9 +443,25 @@ visits from where it joined, which is 256 visits of the pair's own entries. The
 pair counts these visits, so that its round ends on its own count. Each entry
 that the round visits and that does not hold the parity in its ``pass`` field is
 closed for the leg and takes the parity. At the end of the round every entry of
-the pair holds the parity. A second request for the leg that the round is
-closing already is taken into the running round, as when the write of an
-automatic switch follows the fault word that asked first.
+the pair holds the parity.
+
+A second request for the leg that the round is closing, from a second fault or
+from the write of an automatic switch after the fault word, flips the parity again
+and starts a new round of 256 visits from where the walker stands. Behind the
+walker every entry holds the old parity, and the new round closes it again. Ahead
+of the walker, up to the end of the old round (``again_left``), an entry that the
+old round had still to close now holds the new parity, and one that a fragment
+start has closed holds the old one. Both tests read the parity inverted there:
+the walker closes an entry that holds the new parity and marks every entry it
+visits, and a fragment start closes such an entry and marks it with the old
+parity. An entry ahead that a fragment start closed between the two faults
+therefore looks closed, and the walker leaves it. Where the leg still has a frame
+or an undecided copy there from before its second fault, the leg's next frame
+start on that stream closes the leg first and leaves the mark as it is. A legal
+frame start never finds a frame of its own leg open, so this closes nothing that
+the leg opened after the fault. The rule holds until the round ends
+(``close_twice``). A further request for the same leg before ``again_left`` has
+run out is taken into the running round.
 
 A request for the pair's other leg while the round runs starts that leg's own
 round at once. The parity flips again, the second leg's round counts 256 visits
@@ -461,7 +477,10 @@ second leg alone up to its end. Each entry is so closed once for each faulted le
 after that leg's fault, by the walker or at a fragment start, and the pass never
 closes a copy that a leg opened after its own fault, whatever the other leg's
 round is doing. Requests of both legs in the same cycle flip the parity twice and
-start a round that closes both legs on all 256 entries.
+start a round that closes both legs on all 256 entries. Where a round that a
+second fault of the first leg restarted has ``again_left`` visits left, the parity
+is read inverted there as above, for both legs. A request of either leg while
+both legs close is taken into the running round.
 
 A fragment start on an entry that the round has not closed yet closes it first
 and marks it, so that the walker leaves it alone later. The mark is the parity,
@@ -502,6 +521,12 @@ the walker when its index lies less than ``both_left`` entries beyond it, modulo
    * - ``both_left``
      - 9
      - Visits left in which the round closes both legs.
+   * - ``again_left``
+     - 9
+     - Visits left in which the parity is read inverted, after a second request for the round's leg.
+   * - ``close_twice``
+     - 1
+     - The round was restarted by a second request for its leg.
 
 For example, the bench's fault_restart run faults all four ports of partition 0
 in one cycle, and 20 cycles later each port starts a frame of a new stream whose
@@ -1091,7 +1116,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - When the second leg faults while a round closes the first, an entry ahead of the walker that a fragment start closed for the first leg before the second fault holds the value that marks a close of both legs, and the entry has no spare bit to tell the two apart. The second leg is not closed there: a frame that it supplies or an undecided copy of it waits for the age limit, and it is not held. The walker's visit still lifts the first leg's hold there, as the second fault asks.
 - A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
-- A second fault of the leg that the running pass closes is taken into that pass. Entries that the pass visited before the second fault are not closed again, so a copy that the leg opened between its two faults waits for the age limit.
+- After a second fault of the leg that the round closes, an entry ahead of the walker that a fragment start closed between the two faults holds the same mark as one closed after the second fault, and the entry has no spare bit to tell the two apart. The walker does not close the leg there. A frame or undecided copy that the leg opened there before its second fault ends at the leg's next frame start on that stream while the round runs, and otherwise waits for the age limit. The other leg's fragment starts do not close it. A third request for the leg before the end of the first round's part is taken into the running round.
 - A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that writes into a free line needs a second free line, a task's abort needs a cycle in which the word update sends nothing and the spill queue is empty, and a scrub visit's abort also needs a packer with an empty queue. A cancelled task costs three cycles, and a cut that cannot go on waits for its turn again at the back of the queue. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
 - Eight cuts can wait, counting the ones in the task lane, and the top's ring holds further reports while the queue is full. If all eight queued cuts find no line, the queue does not move and nothing stops new packer cuts, so the ring can overflow. The simulation flags a report lost there, and no counter records it (:doc:`specification`, Cases left open).
 - A cut report names only the stream and whether its abort is owed. A report that reaches the queue after its frame has ended and the same leg has opened the stream's next frame releases that next frame, and the frame is then left open east.

@@ -376,6 +376,8 @@ module ure_engine_recovery #(
   logic [1:0]  pass_close;
   logic [1:0][8:0] close_left;
   logic [1:0][8:0] both_left;
+  logic [1:0][8:0] again_left;
+  logic [1:0]      close_twice;
   logic [1:0][7:0] walker_index;
   logic        age_request;
   logic [23:0] age_wait;
@@ -431,6 +433,7 @@ module ure_engine_recovery #(
   logic             task_changed;
   logic             task_type_c;
   logic             task_close_leg;
+  logic             task_parity;
   logic [1:0]       task_close_legs;
   logic             task_lift;
   logic [3:0]       task_copy_age;
@@ -970,33 +973,47 @@ module ure_engine_recovery #(
   // a leg other than its own it does so only where that leg needs no abort, which the pass then
   // sends. Ahead of the walker in the first leg's round of a two-leg pass, an entry that still
   // holds the pass's parity is untouched since the first fault, and takes the other parity once
-  // it is closed for both legs, so that the walker only marks it when it gets there
+  // it is closed for both legs, so that the walker only marks it when it gets there. Ahead of
+  // the walker in the rest of a round that a second fault of its leg cut short, both tests
+  // read the parity inverted
   logic       lookup_ahead;
+  logic       lookup_again;
+  logic       lookup_parity;
   logic [7:0] lookup_distance;
   logic       close_needed;
   logic [1:0] close_legs;
   logic       close_first;
   logic       close_mark;
+  logic       close_stale;
   logic       close_here;
 
   always_comb begin
     lookup_distance = stage2.index - walker_index[lookup_pair];
     lookup_ahead = {1'b0, lookup_distance} < both_left[lookup_pair];
+    lookup_again = {1'b0, lookup_distance} < again_left[lookup_pair];
+    lookup_parity = pass_parity[lookup_pair] ^ lookup_again;
     close_first = pass_close_leg[lookup_pair];
     close_legs = 2'b00;
     if (lookup_ahead) begin
-      close_needed = lookup_entry.pass == pass_parity[lookup_pair];
+      close_needed = lookup_entry.pass == lookup_parity;
       close_legs = 2'b11;
-      close_mark = !pass_parity[lookup_pair];
+      close_mark = !lookup_parity;
     end else begin
-      close_needed = lookup_entry.pass != pass_parity[lookup_pair];
+      close_needed = lookup_entry.pass != lookup_parity;
       close_legs[close_first ^ (both_left[lookup_pair] != 9'd0)] = 1'b1;
-      close_mark = pass_parity[lookup_pair];
+      close_mark = lookup_parity;
     end
+    // in a round that a second fault of its leg restarted, an entry marked as closed may still
+    // hold that leg's frame or undecided copy from before the second fault. The leg's next frame
+    // start there closes its own leg and leaves the mark, since a legal frame start never finds
+    // a frame of its own leg open
+    close_stale = stage2.frame_start && close_twice[lookup_pair] && close_legs[lookup_leg] && !close_needed
+                  && abort_due(lookup_entry, lookup_leg);
     // a fault word sends its own abort and none of the pass's, so it leaves the entry to the pass
     close_here = lookup_word && stage2.frag_start && !stage2.fault && lookup_has_line && pass_active
-                 && pass_close[lookup_pair] && close_needed
-                 && !(close_legs[!lookup_leg] && abort_due(lookup_entry, !lookup_leg));
+                 && pass_close[lookup_pair]
+                 && ((close_needed && !(close_legs[!lookup_leg] && abort_due(lookup_entry, !lookup_leg)))
+                     || close_stale);
   end
 
   // stage 3 registers beside the word
@@ -1094,9 +1111,9 @@ module ure_engine_recovery #(
     stage3_type_c <= cfg_type_c[lookup_pair];
     stage3_filtered <= !cfg_type_c[lookup_pair] && (lookup_leg != cfg_active_leg[lookup_pair]);
     stage3_untagged_leg <= cfg_untagged_pass[lookup_pair] && (cfg_untagged_leg[lookup_pair] == lookup_leg);
-    stage3_close_legs <= close_legs;
+    stage3_close_legs <= close_stale ? (lookup_leg ? 2'b10 : 2'b01) : close_legs;
     stage3_close_first <= close_first;
-    stage3_close_mark <= close_mark;
+    stage3_close_mark <= close_stale ? lookup_entry.pass : close_mark;
     stage3_crc_target <= target;
   end
 
@@ -2295,6 +2312,7 @@ module ure_engine_recovery #(
 
   assign task_type_c = cfg_type_c[task2.pair];
   assign task_close_leg = pass_close_leg[task2.pair];
+  assign task_parity = pass_parity[task2.pair] ^ (again_left[task2.pair] != 9'd0);
 
   always_comb begin
     task_current = task_hit ? line_entry[task2_entry_pair][task_line] : entry_t'(read_data[task2_entry_pair]);
@@ -2352,11 +2370,13 @@ module ure_engine_recovery #(
         // closing pass after a fault, unless a copy has closed the entry already. In the first
         // leg's round of a two-leg pass, an entry with the pass's parity is closed for both legs
         // and one that a fragment start has closed is only marked. A visit sends one abort, and a
-        // second leg that also needs one is left as it is, for the age limit
+        // second leg that also needs one is left as it is, for the age limit. In the rest of a
+        // round that a second fault of its leg cut short the parity is read inverted, and every
+        // visit marks its entry
         if (pass_close[task2.pair]) begin
           if (both_left[task2.pair] != 9'd0) begin
             task_closed = 1'b1;
-            if (task_current.pass == pass_parity[task2.pair]) begin
+            if (task_current.pass == task_parity) begin
               task_close_legs = 2'b11;
               for (int step = 0; step < 2; step++) begin
                 if (abort_due(task_updated, task_close_leg ^ step[0])) begin
@@ -2380,7 +2400,7 @@ module ure_engine_recovery #(
               task_updated.held[task_close_leg] = 1'b0;
             end
             task_updated.pass = pass_parity[task2.pair];
-          end else if (task_current.pass != pass_parity[task2.pair]) begin
+          end else if (task_current.pass != task_parity) begin
             task_closed = 1'b1;
             task_close_legs[task_close_leg] = 1'b1;
             if (abort_due(task_current, task_close_leg)) begin
@@ -2389,6 +2409,9 @@ module ure_engine_recovery #(
               task_out_leg = (task_current.copy[task_close_leg] == COPY_UNDECIDED) ? task_close_leg : task_current.opener;
             end
             task_updated = close_entry(task_updated, task_close_leg, task_type_c);
+            task_updated.pass = pass_parity[task2.pair];
+          end else if (again_left[task2.pair] != 9'd0) begin
+            task_closed = 1'b1;
             task_updated.pass = pass_parity[task2.pair];
           end
           task_released = (task_current.delta != 5'd0) && (task_updated.delta == 5'd0);
@@ -2627,17 +2650,21 @@ module ure_engine_recovery #(
   assign pass_age = (age_left != 10'd0) || age_begin;
   assign pass_left_next = pass_left - 10'(scrub_finished);
 
-  // a request for a leg that the pair's round is closing already is absorbed, since a second
-  // flip of the parity would leave the entries ahead unclosed. A request for the other leg flips
-  // the parity again and closes both legs for the rest of the first leg's round, then the second
-  // leg alone for a whole round from there
+  // a request for the other leg flips the parity again and closes both legs for the rest of the
+  // first leg's round, then the second leg alone for a whole round from there. A second request
+  // for the leg that the round closes flips the parity and starts a whole round from the walker.
+  // Ahead of the walker the entries that the old round has still to close then hold the new
+  // parity, so up to the old round's end the parity is read inverted. A request of either leg
+  // while both legs close, or of the same leg again before the old round's end, is absorbed
   logic [1:0]      pair_visit;
   logic [1:0][8:0] close_left_next;
   logic [1:0][8:0] both_left_next;
+  logic [1:0][8:0] again_left_next;
   logic [1:0]      close_leg_next;
   logic [1:0]      close_running;
   logic [1:0]      close_start;
   logic [1:0]      close_extend;
+  logic [1:0]      close_again;
 
   assign walker_index[0] = scrub_done[8:1] + {7'd0, scrub_done[0]};
   assign walker_index[1] = scrub_done[8:1];
@@ -2648,11 +2675,14 @@ module ure_engine_recovery #(
       pair_visit[pair] = scrub_finished && (task2.pair == pair[0]);
       close_left_next[pair] = close_left[pair] - 9'(pair_visit[pair] && pass_close[pair]);
       both_left_next[pair] = both_left[pair] - 9'(pair_visit[pair] && (both_left[pair] != 9'd0));
+      again_left_next[pair] = again_left[pair] - 9'(pair_visit[pair] && (again_left[pair] != 9'd0));
       close_leg_next[pair] = pass_close_leg[pair] ^ ((both_left[pair] != 9'd0) && (both_left_next[pair] == 9'd0));
       close_running[pair] = close_left_next[pair] != 9'd0;
       close_start[pair] = !close_running[pair] && (close_request[pair] != 2'b00);
       close_extend[pair] = close_running[pair] && (both_left_next[pair] == 9'd0)
                            && close_request[pair][!close_leg_next[pair]];
+      close_again[pair] = close_running[pair] && (both_left_next[pair] == 9'd0) && (again_left_next[pair] == 9'd0)
+                          && (close_request[pair] == (close_leg_next[pair] ? 2'b10 : 2'b01));
     end
   end
 
@@ -2673,6 +2703,8 @@ module ure_engine_recovery #(
       pass_parity <= '0;
       close_left <= '0;
       both_left <= '0;
+      again_left <= '0;
+      close_twice <= '0;
       pass_close_leg <= '0;
       scrub_issue <= '0;
       scrub_done <= '0;
@@ -2724,6 +2756,8 @@ module ure_engine_recovery #(
       for (int pair = 0; pair < 2; pair++) begin
         close_left[pair] <= close_left_next[pair];
         both_left[pair] <= both_left_next[pair];
+        again_left[pair] <= again_left_next[pair];
+        close_twice[pair] <= close_twice[pair] && close_running[pair];
         pass_close_leg[pair] <= close_leg_next[pair];
         close_request[pair] <= '0;
         if (close_start[pair]) begin
@@ -2741,6 +2775,13 @@ module ure_engine_recovery #(
           pass_left <= 10'd512;
           close_left[pair] <= 9'd256;
           both_left[pair] <= close_left_next[pair];
+          pass_parity[pair] <= !pass_parity[pair];
+        end else if (close_again[pair]) begin
+          pass_active <= 1'b1;
+          pass_left <= 10'd512;
+          close_left[pair] <= 9'd256;
+          again_left[pair] <= close_left_next[pair];
+          close_twice[pair] <= 1'b1;
           pass_parity[pair] <= !pass_parity[pair];
         end
       end
