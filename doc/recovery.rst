@@ -1116,6 +1116,7 @@ These are known weaknesses of the protocol and of the engine as built.
 - When the second leg faults while a round closes the first, an entry ahead of the walker that a fragment start closed for the first leg before the second fault holds the value that marks a close of both legs, and the entry has no spare bit to tell the two apart. The second leg is not closed there: a frame that it supplies or an undecided copy of it waits for the age limit, and it is not held. The walker's visit still lifts the first leg's hold there, as the second fault asks.
 - A walker's visit that finds both legs in need of an abort ends the first leg's copy only, and the second leg's copy waits for the age limit.
 - A fragment start of a faulted leg on an entry where the other faulted leg still needs an abort does not close the entry, and the walker's later close of both legs also ends the copy that the fragment start opened.
+- A closing request of either leg while the round closes both legs is taken into the running round. Entries behind the walker are not closed again for that leg, so a copy that the leg opened there before its new fault waits for the age limit, and a hold of the other leg set there stays.
 - After a second fault of the leg that the round closes, an entry ahead of the walker that a fragment start closed between the two faults holds the same mark as one closed after the second fault, and the entry has no spare bit to tell the two apart. The walker does not close the leg there. A frame or undecided copy that the leg opened there before its second fault ends at the leg's next frame start on that stream while the round runs, and otherwise waits for the age limit. The other leg's fragment starts do not close it. A third request for the leg before the end of the first round's part is taken into the running round.
 - A task needs an SRAM cycle of its pair that no fragment start or write-back takes, a task that writes into a free line needs a second free line, a task's abort needs a cycle in which the word update sends nothing and the spill queue is empty, and a scrub visit's abort also needs a packer with an empty queue. A cancelled task costs three cycles, and a cut that cannot go on waits for its turn again at the back of the queue. Under a load that leaves none of these for long, tasks wait, and ageing counts slower.
 - Eight cuts can wait, counting the ones in the task lane, and the top's ring holds further reports while the queue is full. If all eight queued cuts find no line, the queue does not move and nothing stops new packer cuts, so the ring can overflow. The simulation flags a report lost there, and no counter records it (:doc:`specification`, Cases left open).
