@@ -58,7 +58,8 @@ DIRECTED_RUNS := move_cut move_cut_twice third_cut lost_abort fabric_reset_acces
   fault_while_disabled restart_fragmented fabric_reset_transfer age_closing_rounds \
   second_jump_abort age_abort_burst closing_abort_burst \
   second_closing_abort second_closing_abort_spaced third_jump_abort \
-  typec_short_fault fault_earlier_fragment fault_after_scrub stream_ends
+  typec_short_fault fault_earlier_fragment fault_after_scrub stream_ends \
+  typec_pairs_both_fault typec_joined_fault_word typec_joined_ahead
 PARTITION_DIRECTED_RUNS := header_cut
 TOP_BENCH_RUNS := $(foreach seed,2 3 4 5 6 7 8,workload,seed=$(seed)) source_move $(DIRECTED_RUNS)
 PARTITION_BENCH = BENCH_TOP=ure_partition_tb BENCH_FILES=tb/ure_partition_tb.sv

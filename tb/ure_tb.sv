@@ -4514,6 +4514,412 @@ module ure_tb;
     expect_quiet_counters('{CNT_ROGUE, CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
   endtask
 
+  // One error for a frame with a whole copy that is not delivered whole exactly once, with what the
+  // frame's streams carried east. The frame is then left out of the scoreboard's own loss check.
+  function automatic void judge_whole_copy(tb_frame f, string setting);
+    int whole_ends;
+    int aborts;
+    int strays;
+    int wrong_at;
+    string outcome;
+    string verdict;
+    f.relaxed = 1'b1;
+    if (!f.any_good_copy()) return;
+    outcome = index_east(f, whole_ends, aborts, strays, wrong_at);
+    if (whole_ends == 1 && wrong_at < 0) return;
+    if (wrong_at >= 0) verdict = $sformatf("delivered without abort with wrong bytes from byte %0d", wrong_at);
+    else if (whole_ends > 1) verdict = $sformatf("delivered whole %0d times", whole_ends);
+    else if (aborts > 0) verdict = "lost, ended with abort";
+    else verdict = "lost";
+    env.fail($sformatf("pair %0d index %0d: frame %0d (seq %0d, %0d bytes) %s was %s: %s", f.pair, f.index, f.id,
+                       f.seq, f.length(), setting, verdict, outcome));
+  endfunction
+
+  function automatic string whole_legs(tb_frame f);
+    if (f.good_copy(0) && f.good_copy(1)) return "whole on both legs";
+    return $sformatf("whole on port %0d only", 2 * f.pair + (f.good_copy(0) ? 0 : 1));
+  endfunction
+
+  // Type-C, one stream a pair in each round, with the case of typec_both_fault on every pair and the
+  // pairs' faults within about 40 cycles of each other. In even rounds each fault comes 1 or 2 cycles
+  // after its copy's last byte, so both copies are whole, and the pairs start within 4 cycles of each
+  // other in rounds 2, 6, 10 and so on. Odd rounds draw the faults as typec_both_fault does. Round 0
+  // holds pair 2 at fixed cycles. Each round drains before FIFO_FULL_ABORTS is read. The line load stays
+  // far below one east word a cycle, so no frame may be cut at a full packer.
+  localparam int PAIRS_FAULT_ROUNDS = 40;
+  localparam int PAIRS_FAULT_INDEXES = 30;
+
+  task automatic test_typec_pairs_both_fault();
+    int next_seq[int];
+    int fifo_before;
+    int fifo_after;
+    int faults;
+    int with_copy;
+    int delivered;
+    int rises;
+    int rise_rounds;
+    int lost_rounds;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF08;
+    standard_config(8'hFF);
+    counter_snapshot();
+    fork
+      watch_case_streams();
+    join_none
+
+    faults = 0;
+    with_copy = 0;
+    delivered = 0;
+    rises = 0;
+    rise_rounds = 0;
+    lost_rounds = 0;
+    read_counter(CNT_FIFO_FULL_ABORTS, fifo_before);
+    for (int round = 0; round < PAIRS_FAULT_ROUNDS; round++) begin
+      int case_ids[8];
+      int round_ids[$];
+      string settings[8];
+      int round_copies;
+      int round_delivered;
+      int errors_before;
+      int first_port;
+      int first_fault;
+      for (int pair = 0; pair < 8; pair++) begin
+        int index;
+        int seq;
+        bit vlan;
+        int ids[$];
+        int whole_leg;
+        int whole_port;
+        int split_port;
+        int length;
+        int first;
+        int gap;
+        int shift;
+        int start;
+        int spread;
+        int whole_last;
+        int split_last;
+        int whole_at;
+        int split_at;
+        logic [1:0] lof;
+        bit mid;
+        index = 16 + 8 * (round % PAIRS_FAULT_INDEXES) + pair;
+        seq = next_seq.exists(256 * pair + index) ? next_seq[256 * pair + index] : env.rand_range(0, 65535);
+        vlan = env.rand_range(0, 1);
+        case_watch[port_stream(2 * pair, index)] = 1'b1;
+        case_watch[port_stream(2 * pair + 1, index)] = 1'b1;
+
+        // the case frame's draw
+        whole_leg = env.rand_range(0, 1);
+        length = env.rand_range(150, 169);
+        first = env.rand_range(62, 70);
+        gap = env.rand_range(0, 3);
+        shift = env.rand_range(-3, 3);
+        mid = round % 2 == 1 && (round + pair) % 2 == 0;
+        spread = round % 4 == 2 ? 4 : 18;
+        start = (round == 0 ? 923 : 440) + env.rand_range(-spread, spread);
+        if (round == 0 && pair == 2) begin
+          whole_leg = 1;
+          length = 159;
+          first = 70;
+          gap = 1;
+          shift = 1;
+          start = 923;
+        end
+        whole_port = 2 * pair + whole_leg;
+        split_port = whole_port ^ 1;
+        ids.push_back(env.new_frame(pair, index, env.rand_range(64, 103), 1'b1, vlan, seq));
+        ids.push_back(env.new_frame(pair, index, length, 1'b1, vlan, (seq + 1) & 16'hFFFF));
+        for (int n = 0; n < BOTH_FAULT_NEXT; n++) begin
+          ids.push_back(env.new_frame(pair, index, env.rand_range(64, 103), 1'b1, vlan, (seq + 2 + n) & 16'hFFFF));
+        end
+        next_seq[256 * pair + index] = (seq + 2 + BOTH_FAULT_NEXT) & 16'hFFFF;
+
+        // a whole frame 200 cycles ahead, so that the history is valid
+        for (int leg = 0; leg < 2; leg++) begin
+          env.push_idle(2 * pair + leg, start - 211 - 5 - env.frames[ids[0]].length() - env.port_queue[2 * pair + leg].size());
+        end
+        env.push_idle(2 * pair + env.rand_range(0, 1), env.rand_range(0, 3));
+        void'(env.push_burst(2 * pair, '{env.whole(ids[0])}));
+        void'(env.push_burst(2 * pair + 1, '{env.whole(ids[0])}));
+
+        // whole on one leg from cycle start, in two GEM frames on the other
+        env.push_idle(whole_port, start - env.port_queue[whole_port].size());
+        void'(env.push_burst(whole_port, '{env.whole(ids[1])}));
+        env.push_idle(split_port, start - 5 - gap + shift - env.port_queue[split_port].size());
+        void'(env.push_burst(split_port, '{piece(ids[1], 0, first, 1'b0)}));
+        env.push_idle(split_port, gap);
+        void'(env.push_burst(split_port, '{piece(ids[1], first, length - first, 1'b1)}));
+        whole_last = start + 5 + length - 1;
+        split_last = whole_last + shift;
+
+        // faults on both ports nearly at once
+        if (mid) begin
+          whole_at = start + 5 + env.rand_range(first + 2, length - 12);
+          split_at = whole_at + env.rand_range(-2, 2);
+        end else if (round % 2 == 0) begin
+          whole_at = whole_last + env.rand_range(1, 2);
+          split_at = split_last + env.rand_range(1, 2);
+        end else begin
+          whole_at = whole_last + env.rand_range(-6, 2);
+          split_at = split_last + env.rand_range(-6, 2);
+        end
+        if (round == 0 && pair == 2) begin
+          whole_at = 1088;
+          split_at = 1088;
+        end
+        lof[0] = env.rand_range(0, 1);
+        lof[1] = env.rand_range(0, 1);
+        fault_over(whole_port, whole_at, BOTH_FAULT_CYCLES, lof[0]);
+        fault_over(split_port, split_at, BOTH_FAULT_CYCLES, lof[1]);
+        faults += 2;
+        if (pair == 0) begin
+          first_port = whole_port;
+          first_fault = whole_at;
+        end
+        settings[pair] = $sformatf("whole on port %0d with its last byte at %0d and %s from %0d, and as %0d + %0d bytes with %0d idle cycles on port %0d with its last byte at %0d and %s from %0d",
+                                   whole_port, whole_last, lof[0] ? "LOF" : "LOS", whole_at, first, length - first, gap,
+                                   split_port, split_last, lof[1] ? "LOF" : "LOS", split_at);
+        case_ids[pair] = ids[1];
+
+        // the stream's next frames
+        for (int n = 0; n < BOTH_FAULT_NEXT; n++) begin
+          env.align_ports(2 * pair, 2 * pair + 1, 40);
+          env.push_idle(2 * pair + env.rand_range(0, 1), env.rand_range(0, 3));
+          void'(env.push_burst(2 * pair, '{env.whole(ids[2 + n])}));
+          void'(env.push_burst(2 * pair + 1, '{env.whole(ids[2 + n])}));
+        end
+        foreach (ids[n]) round_ids.push_back(ids[n]);
+      end
+      drain();
+
+      // every frame with a whole copy delivered whole, and no cut at a full packer
+      $display("ure_tb: round %0d started at line cycle %0d, and its cycles below count from there", round,
+               env.fault_rises[first_port][env.fault_rises[first_port].size() - 1] - first_fault);
+      errors_before = env.error_count;
+      round_copies = 0;
+      round_delivered = 0;
+      foreach (round_ids[n]) begin
+        tb_frame f;
+        f = env.frames[round_ids[n]];
+        if (!f.any_good_copy()) continue;
+        round_copies++;
+        if (f.delivered == 1) round_delivered++;
+      end
+      for (int pair = 0; pair < 8; pair++) begin
+        tb_frame f;
+        int aborts;
+        f = env.frames[case_ids[pair]];
+        if (f.any_good_copy()) begin
+          judge_whole_copy(f, settings[pair]);
+        end else begin
+          $display("ure_tb: round %0d pair %0d index %0d: frame %0d (%0d bytes) with both copies cut, %s: %s", round, pair,
+                   f.index, f.id, f.length(), settings[pair], frame_east(f, aborts));
+        end
+      end
+      foreach (round_ids[n]) begin
+        if (n % (2 + BOTH_FAULT_NEXT) != 1) judge_whole_copy(env.frames[round_ids[n]], whole_legs(env.frames[round_ids[n]]));
+      end
+      if (env.error_count > errors_before) lost_rounds++;
+      read_counter(CNT_FIFO_FULL_ABORTS, fifo_after);
+      env.check(fifo_after == fifo_before,
+                $sformatf("round %0d: FIFO_FULL_ABORTS rose by %0d, though the line load is far below one east word a cycle",
+                          round, fifo_after - fifo_before));
+      if (fifo_after != fifo_before) rise_rounds++;
+      rises += fifo_after - fifo_before;
+      with_copy += round_copies;
+      delivered += round_delivered;
+      $display("ure_tb: round %0d: %0d of %0d frames with a whole copy delivered, FIFO_FULL_ABORTS up by %0d",
+               round, round_delivered, round_copies, fifo_after - fifo_before);
+      fifo_before = fifo_after;
+    end
+    wait_cycles(10 * int'(env.cfg_age_tick));
+    finish_traffic();
+    $display("ure_tb: %0d rounds, %0d of %0d frames with a whole copy delivered, %0d rounds losing one, FIFO_FULL_ABORTS up by %0d in %0d rounds",
+             PAIRS_FAULT_ROUNDS, delivered, with_copy, lost_rounds, rises, rise_rounds);
+    expect_delta(CNT_LEG_FAULTS, faults);
+    expect_quiet_counters('{CNT_ROGUE, CNT_INGRESS_OVERFLOW});
+  endtask
+
+  // Type-C, one frame a pair and round in GEM frames in bursts of their own, with LOS or LOF on one leg
+  // (shapes 0 and 1) or both (shape 2), and a whole copy on one leg that must be delivered. Round 0, and
+  // round 1 of typec_joined_ahead, keep the shape's cycles on every pair from the same cycle. The other
+  // rounds move the GEM frames and faults by a few cycles, draw the faults' lengths, the legs and the
+  // index, and start the pairs up to 40 cycles apart (12 in shape 2). The stream's previous frame comes
+  // ahead and its next frame after.
+  localparam int JOINED_ROUNDS = 16;
+
+  // Cycles are queue places, the first payload byte of a GEM frame 5 places after its header. Shape 0:
+  // the faulty leg b joins behind the clean leg a and its fault comes while a waits between GEM frames.
+  // Shape 1: a's copy runs ahead of b's after a's gap, and b's fault comes late in b's last GEM frame.
+  // Shape 2: a carries the frame whole and b in two GEM frames, with LOS or LOF on a just after its last
+  // byte and on b a few bytes before its end.
+  function automatic void joined_shape(int shape, bit exact, int pair, int length, int a, ref int sizes[2][$],
+                                       ref int places[2][$], ref int fault_legs[$], ref int fault_places[$],
+                                       ref int fault_lengths[$]);
+    int b;
+    int shift;
+    int fault;
+    b = a ^ 1;
+    sizes[0].delete();
+    sizes[1].delete();
+    places[0].delete();
+    places[1].delete();
+    fault_legs.delete();
+    fault_places.delete();
+    fault_lengths.delete();
+    case (shape)
+      0: begin
+        shift = exact ? 0 : env.rand_range(-3, 3);
+        fault = exact ? 0 : env.rand_range(-3, 3);
+        sizes[a] = '{79, 14, 1};
+        places[a] = '{6, 114 + shift, 137 + shift};
+        sizes[b] = '{12, 8, 74};
+        places[b] = '{5, 43, 65};
+        fault_legs.push_back(b);
+        fault_places.push_back(112 + fault);
+        fault_lengths.push_back(exact ? 41 : env.rand_range(1, 60));
+      end
+      1: begin
+        shift = exact ? 0 : env.rand_range(-3, 3);
+        fault = exact ? 0 : env.rand_range(-10, 10);
+        sizes[a] = '{3, 107, 184};
+        places[a] = '{5, 16, 135 + shift};
+        sizes[b] = '{160, 134};
+        places[b] = '{27, 196 + (exact ? 0 : env.rand_range(-3, 3))};
+        fault_legs.push_back(b);
+        fault_places.push_back(302 + fault);
+        fault_lengths.push_back(exact ? 9 : env.rand_range(1, 20));
+      end
+      default: begin
+        int first;
+        int gap;
+        first = exact ? 68 : env.rand_range(62, 70);
+        gap = exact ? pair % 4 : env.rand_range(0, 3);
+        shift = exact ? 1 : env.rand_range(-3, 3);
+        sizes[a] = '{length};
+        places[a] = '{19};
+        sizes[b] = '{first, length - first};
+        places[b] = '{14 - gap + shift, 19 + shift + first};
+        fault_legs.push_back(a);
+        fault_places.push_back(19 + length - 1 + (exact ? 1 : env.rand_range(1, 2)));
+        fault_lengths.push_back(BOTH_FAULT_CYCLES);
+        fault_legs.push_back(b);
+        fault_places.push_back(19 + shift + length - 1 - (exact ? 1 : env.rand_range(1, 5)));
+        fault_lengths.push_back(BOTH_FAULT_CYCLES);
+      end
+    endcase
+  endfunction
+
+  // typec_joined_fault_word runs shape 0, typec_joined_ahead shapes 2 and 1 by turns
+  task automatic test_typec_joined(input int kind);
+    int case_numbers[$];
+    int case_rounds[$];
+    int other_ids[$];
+    int with_copy;
+    int delivered;
+    longint cycle_offset;
+    env.cfg_age_tick = 24'd2048;
+    env.cfg_age_limit = 12'hF08;
+    standard_config(8'hFF);
+    counter_snapshot();
+    fork
+      watch_case_streams();
+    join_none
+
+    for (int round = 0; round < JOINED_ROUNDS; round++) begin
+      int shape;
+      bit exact;
+      int ids[8][3];
+      int lengths[8];
+      int clean[8];
+      int start;
+      shape = kind == 0 ? 0 : 2 - round % 2;
+      exact = kind == 0 ? round == 0 : round < 2;
+
+      // the stream's previous frame
+      env.align_ports(0, 15, 60);
+      for (int pair = 0; pair < 8; pair++) begin
+        int index;
+        int seq;
+        bit vlan;
+        index = exact ? (shape == 0 ? 2 : (shape == 1 ? 133 : 167)) : 168 + 5 * round + pair;
+        seq = env.rand_range(0, 65535);
+        vlan = exact ? pair % 2 : env.rand_range(0, 1);
+        case_watch[port_stream(2 * pair, index)] = 1'b1;
+        case_watch[port_stream(2 * pair + 1, index)] = 1'b1;
+        ids[pair][0] = env.new_frame(pair, index, env.rand_range(64, 103), 1'b1, vlan, seq);
+        lengths[pair] = shape == 0 ? 94 : (shape == 1 ? 294 : (exact ? 159 : env.rand_range(150, 169)));
+        ids[pair][1] = env.new_frame(pair, index, lengths[pair], 1'b1, vlan, (seq + 1) & 16'hFFFF);
+        ids[pair][2] = env.new_frame(pair, index, env.rand_range(64, 103), 1'b1, vlan, (seq + 2) & 16'hFFFF);
+        clean[pair] = exact ? (shape == 2 ? 0 : 1) : env.rand_range(0, 1);
+
+        // In shape 0 the faulty leg's copy of the previous frame leads by 40 cycles and a LOS cuts it
+        // before the clean copy starts, so that the faulty leg is held when the case begins. Without the
+        // hold no case of the shape lost its frame on the RTL of release 1.5.
+        if (shape == 0) begin
+          int from;
+          from = env.port_queue[2 * pair].size();
+          void'(env.push_burst(2 * pair + (clean[pair] ^ 1), '{env.whole(ids[pair][0])}));
+          place_fault(2 * pair + (clean[pair] ^ 1), from + 35, 10, 1'b0);
+          env.push_idle(2 * pair + clean[pair], 40);
+          void'(env.push_burst(2 * pair + clean[pair], '{env.whole(ids[pair][0])}));
+        end else begin
+          env.push_idle(2 * pair + env.rand_range(0, 1), env.rand_range(0, 3));
+          void'(env.push_burst(2 * pair, '{env.whole(ids[pair][0])}));
+          void'(env.push_burst(2 * pair + 1, '{env.whole(ids[pair][0])}));
+        end
+        other_ids.push_back(ids[pair][0]);
+      end
+
+      // the case frames
+      env.align_ports(0, 15, 30);
+      start = env.port_queue[0].size();
+      for (int pair = 0; pair < 8; pair++) begin
+        int sizes[2][$];
+        int places[2][$];
+        int fault_legs[$];
+        int fault_places[$];
+        int fault_lengths[$];
+        int base;
+        joined_shape(shape, exact, pair, lengths[pair], clean[pair], sizes, places, fault_legs, fault_places, fault_lengths);
+        base = start + (exact ? 0 : env.rand_range(0, shape == 2 ? 12 : 40));
+        place_copies(pair, ids[pair][1], fault_legs[fault_legs.size() - 1], shape, base, sizes, places);
+        foreach (fault_legs[n]) place_fault(2 * pair + fault_legs[n], base + fault_places[n], fault_lengths[n], env.rand_range(0, 1));
+        case_numbers.push_back(fragment_ids.size() - 1);
+        case_rounds.push_back(round);
+
+        // the stream's next frame
+        env.align_ports(2 * pair, 2 * pair + 1, 40);
+        env.push_idle(2 * pair + env.rand_range(0, 1), env.rand_range(0, 3));
+        void'(env.push_burst(2 * pair, '{env.whole(ids[pair][2])}));
+        void'(env.push_burst(2 * pair + 1, '{env.whole(ids[pair][2])}));
+        other_ids.push_back(ids[pair][2]);
+      end
+    end
+    drain();
+    wait_cycles(10 * int'(env.cfg_age_tick));
+
+    // every frame with a whole copy delivered whole
+    cycle_offset = env.fault_rises[fault_port[0]][0] - fault_at[0];
+    with_copy = 0;
+    delivered = 0;
+    foreach (case_numbers[n]) begin
+      tb_frame f;
+      f = env.frames[fragment_ids[case_numbers[n]]];
+      if (f.any_good_copy()) with_copy++;
+      if (f.any_good_copy() && f.delivered == 1) delivered++;
+      judge_whole_copy(f, $sformatf("in round %0d on %s and %s", case_rounds[n], copy_text(case_numbers[n], 0, cycle_offset),
+                                    copy_text(case_numbers[n], 1, cycle_offset)));
+    end
+    foreach (other_ids[n]) judge_whole_copy(env.frames[other_ids[n]], whole_legs(env.frames[other_ids[n]]));
+    finish_traffic();
+    $display("ure_tb: %0d case frames, %0d with a whole copy, %0d of them delivered whole, %0d faults",
+             case_numbers.size(), with_copy, delivered, fault_at.size());
+    expect_delta(CNT_LEG_FAULTS, fault_at.size());
+    expect_quiet_counters('{CNT_ROGUE, CNT_FIFO_FULL_ABORTS, CNT_INGRESS_OVERFLOW});
+  endtask
+
   // Type-B with leg 0 active and no switching. On port 2p the first GEM frame (40 bytes) of a 120-byte
   // frame of stream A ends its burst, 5 to 25 cycles later the same of stream B, and 5 to 25 cycles later
   // LOS or LOF of 3 to 60 cycles. The rest of neither frame comes. 20 to 400 cycles after the fault the
@@ -7402,6 +7808,8 @@ module ure_tb;
       "second_jump_abort", "age_abort_burst", "closing_abort_burst",
       "typec_short_fault", "fault_earlier_fragment", "fault_after_scrub":
         run_started = 1'b1;
+      "typec_pairs_both_fault", "typec_joined_fault_word", "typec_joined_ahead":
+        run_started = 1'b1;
       default: env.fail($sformatf("no test named %s", test_name));
     endcase
     if (run_started) wait (run_finished);
@@ -7468,6 +7876,9 @@ module ure_tb;
   initial begin wait (run_started); if (test_name == "typec_fragment_fault") begin test_typec_fragment_fault(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_earlier_fragment") begin test_fault_earlier_fragment(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "fault_after_scrub") begin test_fault_after_scrub(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typec_pairs_both_fault") begin test_typec_pairs_both_fault(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typec_joined_fault_word") begin test_typec_joined(0); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "typec_joined_ahead") begin test_typec_joined(1); run_finished = 1'b1; end end
 
   // watchdog, in line cycles
   initial begin
