@@ -44,10 +44,12 @@ Clock figures
 The flat timing check times both levels together on their final layouts, and
 ``make clock-figures RUN=... COMMIT=...`` writes its clock figures for each
 mode and corner into ``doc/clock_figures.rst``, split into the top's tree and
-each partition's. The figures there and below are those of release 1.5
-(``runs/release_1.5.rst``): the layouts of both levels built from the files of
-commit e87a3c8, timed in the working checkout at commit 0e453da, whose later
-changes touch only the bench and records.
+each partition's. The figures below are those of release 1.6
+(``runs/release_1.6.rst``): the layouts of both levels built from the files of
+commit 548d45f, timed on the netlists and parasitics of both levels' sign-off
+runs. The SRAM clock lead and the tables in ``doc/clock_figures.rst`` are
+those of release 1.5 (commit e87a3c8), since ``make clock-figures`` was not
+run again.
 
 .. list-table::
    :header-rows: 1
@@ -55,29 +57,29 @@ changes touch only the bench and records.
 
    * - Figure
      - Limit
-     - Release 1.5
+     - Release 1.6
    * - Insertion delay of ``clk_line``, port to every flop and SRAM clock pin
      - 5.1 ns at most
-     - 2.592 ns slow, 1.190 ns fast
+     - 2.503 ns slow, 1.157 ns fast
    * - Skew of ``clk_line`` over the flops and SRAM clock pins of both levels
      - 0.7 ns at most
-     - 0.631 ns slow, 0.310 ns fast
+     - 0.508 ns slow, 0.255 ns fast
    * - Lead of each SRAM clock pin on its tree's mean flop arrival, slow corner
      - 0.25 to 0.45 ns
-     - 0.266 to 0.400 ns in the top, 0.346 to 0.357 ns at every partition
-       SRAM
+     - release 1.5: 0.266 to 0.400 ns in the top, 0.346 to 0.357 ns at
+       every partition SRAM
    * - Clock transition on every clock pin
      - 0.25 ns at most
-     - 0.232 ns slow, 0.096 ns fast
+     - 0.248 ns slow, 0.096 ns fast
    * - Hold slack on the top's outputs, fast corner
      - 0.1 ns planned margin
-     - +0.337 ns functional and shift
+     - +0.221 ns functional and shift
    * - Hold slack from partition to top, fast corner
      - 0.1 ns planned margin
-     - +0.276 ns over 632 endpoints, +0.742 ns at the slow corner
+     - +0.226 ns over 632 endpoints, +0.733 ns at the slow corner
    * - Hold slack from top to partition, fast corner
      - 0.1 ns planned margin
-     - +0.127 ns
+     - +0.187 ns
 
 The outputs keep their 0.0 ns hold budget in the constraints. The margin of
 0.1 ns on them is given to the chip's receiving registers, whose skew to this
@@ -378,8 +380,8 @@ edge that ``PINS_WEST``, ``PINS_EAST``, ``PINS_NORTH``, ``PINS_SOUTH`` and
 Level figures
 -------------
 
-The figures below come from release 1.5 (``runs/release_1.5.rst``), the
-layouts of both levels built from the files of commit e87a3c8: the drop and
+The figures below come from release 1.6 (``runs/release_1.6.rst``), the
+layouts of both levels built from the files of commit 548d45f: the drop and
 power from each level's sign-off run, the utilization, channels and
 hold-buffer area from the layout check. The drop limits are the ``ir_drop_pct`` of each level's sign-off
 limits and the others those of ``checks/targets.toml``. The drop is static,
@@ -397,12 +399,11 @@ TopMetal2 in the top), so the chip's own drop to those pins adds to it.
    * - Static IR drop, worst supply net
      - 1.0% in the partition, 1.9% in the top
      - 0.084%
-     - 0.18%
+     - 0.12%
    * - Power, workload run, typical corner
      - reported
      - 46.96 mW
-     - not written in release 1.5: the top's power check passed, but its run
-       ended before its report (338.6 mW in release 1.4)
+     - 346.46 mW, the partitions counted at their own 46.96 mW
    * - Utilization
      - 62%, within 3 points
      - 64.0%
@@ -414,7 +415,7 @@ TopMetal2 in the top), so the chip's own drop to those pins adds to it.
    * - Hold-buffer area, share of cell area
      - under 2%
      - 1.01% (487 cells)
-     - 1.48% (4,749 cells)
+     - 0.76% (2,401 cells)
 
 Partition port budgets
 ----------------------

@@ -1142,7 +1142,7 @@ routed, and the 1.4:1 outline was chosen for its clean global routes
 partitions at the 535 um of the 7 mm² plan, so the column fixed the die's height
 and the top's extra area went into its width (1.837:1), and it widened the top
 only as far as it would route (71.9%). The utilization figures come from the
-layout check of release 1.5 (``runs/release_1.5.rst``).
+layout check of release 1.6 (``runs/release_1.6.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -95,3 +95,6 @@ top_rel15_area10,ure_top,as top_rel15_high with period priced ten times higher a
 top_rel15_high,ure_top,739710a at high effort (trial; sign-off's slack check -0.063 ns),final,-0.17,-7.36,0.06,0,0,2575475,not run,release_1.5.rst
 top_rel15_skew,ure_top,as top_rel15_high with the slot CRC registers' clock pins asked 0.2 ns later in the tree (trial; detailed routing refused),grt,-0.33,-19.85,0.06,0,not run,2603619,not run,release_1.5.rst
 top_e87a3c8,ure_top,e87a3c8 (release 1.5),final,0.08,0.00,0.07,0,0,2601505,76.0,release_1.5.rst
+top_fe312aa,ure_top,fe312aa (release 1.6 packer mend alone; trial),final,0.20,0.00,0.05,0,0,2624787,not recorded,release_1.6.rst
+top_e002ea7,ure_top,e002ea7 (release 1.6 mends without the closing round; trial to global route),grt,0.24,0.00,0.08,0,not run,2568127,not run,release_1.6.rst
+top_548d45f,ure_top,548d45f (release 1.6),final,0.11,0.00,0.07,0,0,2600616,76.0,release_1.6.rst

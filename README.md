@@ -17,25 +17,20 @@ partitions in a column on the west edge, drawn by their abstracts, the top's
 logic east of them and its twelve SRAMs against the east edge.
 `doc/images/ure_top_placement.png` shows its placement with the wires hidden,
 and `doc/images/ure_partition*.png` the partition. All four come from
-`make pictures` on the layouts of release 1.5.
+`make pictures` on the layouts of release 1.6.
 
-**The partition is signed off; the top's layout is finished, and the top has no complete sign-off run in this release.** Release 1.5 is recorded in `runs/release_1.5.rst`. Its RTL is that
-of commit e87a3c8, from whose files both levels were laid out. The partition's
-RTL and flow have not changed since release 1.2, and its layout built again
-from them is the same as before. The partition had one complete run of the
-sign-off command on that build and gives SIGNOFF PASS (29 passed, its record
-written). The top's complete run, with `--record`, was ended by the kernel's out-of-memory killer 27 minutes in, while a clean-clone CI run went beside it: by then lock, design, placement, grid, antenna, structure, crossings, bench (twelve runs), parasitics, equiv, electrical, slack (setup +0.191 ns, hold +0.067 ns), corners, macros, coverage, exceptions, constrained, clocks, sdc and power had passed, and size was open (115,860 cells against 90,000, listed). A second run of the checks that had not reported, DRC left out (`--only bench,mutants,gatesim,rtl,routing,ir,lvs,levels,goals`, in a folder of its own, with nothing else running), passed bench, gatesim on the synthesized and final netlists, routing, static IR drop (0.18% on VDD against 1.9%) and mutants (27 of 30, 14 of 20); its rtl, LVS, levels and goals checks had not reported when this release was landed, after 46 minutes. DRC, whose runs with the kit's extra rules had gone on for over 100 minutes in the first run, was not run to its end before this release was landed, so the top has no verdict, and `runs/signoff.csv` still holds its release 1.4 figures. Its utilization at the final layout (76.0%)
-and at placement (74.4%) are listed misses of the project's layout and
+**The partition is signed off. The top has one complete sign-off run in this release, and its verdict is SIGNOFF FAIL: the mutant check of its control logic fails (13 of 20 caught against 14), and its cell count and die area are open.** Release 1.6 is recorded in `runs/release_1.6.rst`. Its RTL is that of commit 548d45f, from whose files both levels were laid out, and the top's sign-off run was made on that build at commit 692e88d, whose later changes touch only the directed runs of the bench, the pending list, records and documents. The partition's run was made at commit fe312aa, whose partition files are the same. The partition's RTL and flow have not changed since release 1.2, and its layout built again from them is the same as before. Its run of the sign-off command gives SIGNOFF PASS (29 passed, its record written). The top's complete run (`-j 8`, with `--record`, nothing else running beside its DRC) ended after 2 h 16 min with 27 checks passed, among them DRC, LVS, antenna, routing, equivalence, the slack check (setup +0.167 ns, hold +0.077 ns), gatesim, coverage and static IR drop, mutants failed on the control draw, and size (117,460 cells against 90,000) and goals (die area) open, all listed. The top's utilization at the final layout (76.0%)
+and at placement (74.8%) are listed misses of the project's layout and
 floorplan checks. The top's logic does not fit the specification's 7 mm² die
 at 62%: it synthesizes to about 2.03 mm² of cells against the 0.40 mm² that
 such a die holds, and the best of three reorganizations estimated in release
 1.4 would still need about 8.94 mm² (specification, Budget for the 7 mm² die).
 The die is therefore the outline that gave the top of release 1.1 62% at
 1.4:1, 3658.56 x 2608.20 um (9.542 mm², 1.403:1). The misses that stand are
-rows of `tb/pending`, the project's one pending list. Releases 1.0 to 1.4 are
-recorded in `runs/release_1.0.rst` to `runs/release_1.4.rst`. The RTL freeze
+rows of `tb/pending`, the project's one pending list. Releases 1.0 to 1.5 are
+recorded in `runs/release_1.0.rst` to `runs/release_1.5.rst`. The RTL freeze
 is declared in the specification (Floorplan, Outline at RTL freeze), and each
-later RTL change names its reason in its commit. The clean-clone `.ci/run` with an empty `HOME` passed on commit 11d5c7f, whose later commits change only the README, in 72 minutes.
+later RTL change names its reason in its commit. The last clean-clone `.ci/run` with an empty `HOME` that was run here passed on commit 11d5c7f of release 1.5, in 72 minutes; it was not run again on this release before landing.
 
 The ECO scripts of release 1.1 (`eco/`, `flow/eco.mk`,
 `signoff/ure_top_eco.toml`) are not built or run in CI, since the layouts of
@@ -44,39 +39,38 @@ where `doc/eco.rst` and `runs/eco_framing.rst` describe them.
 
 ## Targets and results
 
-Figures come from release 1.5 (`runs/release_1.5.rst`): the sign-off command's
-run of each level on the build of the files of commit e87a3c8, and the
-project's own checks on the same build at commit add5e77, whose changes since
-e87a3c8 touch only the bench, the pending list and documents.
+Figures come from release 1.6 (`runs/release_1.6.rst`): the sign-off command's
+run of each level on the build of the files of commit 548d45f (made at commit
+692e88d), and the project's own checks on the same build.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.272 ns, top +0.191 ns (sign-off's slack check); flat +0.190 ns | sign-off runs, flat timing | met |
-| Hold, fast corner | slack >= 0 | partition +0.089 ns, top +0.067 ns (sign-off's slack check); flat +0.067 ns (shift path in the top) | sign-off runs, flat timing | met |
-| Hold margin, top outputs | 0.1 ns (plan) | +0.337 ns (flat, fast corner) | flat timing | met |
-| Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.276 ns and +0.127 ns (flat, fast corner) | flat timing | met |
+| Line clock, slow corner, setup | 6.43 ns, slack >= 0 | partition +0.272 ns, top +0.167 ns (sign-off's slack check); flat +0.167 ns | sign-off runs, flat timing | met |
+| Hold, fast corner | slack >= 0 | partition +0.089 ns, top +0.077 ns (sign-off's slack check); flat +0.077 ns (scan input of a packer word in the top) | sign-off runs, flat timing | met |
+| Hold margin, top outputs | 0.1 ns (plan) | +0.221 ns (flat, fast corner) | flat timing | met |
+| Hold margin, partition to top and top to partition | 0.1 ns (plan) | +0.226 ns and +0.187 ns (flat, fast corner) | flat timing | met |
 | Line throughput | 16 bytes per cycle | 16 bytes per cycle, 4 per partition, also at the offset D | top bench, workload | met |
 | Latency, uncontended | at most 44 cycles | 42 cycles | top bench, latency | met |
-| Bench, every run | pass | top 12 of 12 (44 s, sign-off's bench check in CI on commit 11d5c7f), partition 10 of 10; the workload with seeds 2 to 8, `source_move`, 36 of the 39 directed top runs and the partition's header_cut pass | sign-off runs; bench runs check | top directed runs missed, listed |
-| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 93.3% and 90.7% (CI on commit 11d5c7f) | sign-off runs | met |
-| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 27 and 14 (CI on commit 11d5c7f) | sign-off runs, CI | met, top control at the bar |
-| Insertion delay | at most 5.1 ns | 2.592 ns (flat, slow corner) | flat timing | met |
-| Skew over both levels | at most 0.7 ns | 0.631 ns (flat, slow corner) | flat timing | met |
-| Clock transition | at most 0.25 ns (constraints) | 0.232 ns (flat, slow corner) | flat timing, sign-off | met |
-| SRAM clock lead | 0.25 to 0.45 ns (plan) | top 0.266 to 0.400 ns, partitions 0.346 to 0.357 ns | `doc/clock_figures.rst` (flat timing) | met |
-| Hold-buffer area | under 2% | partition 1.01%, top 1.48% | layout check | met |
+| Bench, every run | pass | top 12 of 12 (55 s, sign-off's bench check), partition 10 of 10; the workload with seeds 2 to 8, `source_move`, 41 of the 43 directed top runs and the partition's header_cut pass | sign-off runs; bench runs | top directed runs missed, listed |
+| Coverage | 90% of lines and branches | partition 98.7% and 98.2%, top 93.4% and 90.2% | sign-off runs | met |
+| Mutants | 26 of 30, 14 of 20 | partition 28 and 17; top 26 of 30 and 13 of 20 (control draw missed) | sign-off runs | top control missed, listed |
+| Insertion delay | at most 5.1 ns | 2.503 ns (flat, slow corner) | flat timing | met |
+| Skew over both levels | at most 0.7 ns | 0.508 ns (flat, slow corner) | flat timing | met |
+| Clock transition | at most 0.25 ns (constraints) | 0.248 ns (flat, slow corner) | flat timing, sign-off | met |
+| SRAM clock lead | 0.25 to 0.45 ns (plan) | release 1.5: top 0.266 to 0.400 ns, partitions 0.346 to 0.357 ns; not measured again | `doc/clock_figures.rst` (flat timing of release 1.5) | not measured |
+| Hold-buffer area | under 2% | partition 1.01%, top 0.76% | layout check | met |
 | Die area | within 7 mm² | 9.542 mm² (3658.56 x 2608.20 um) | layout check, top sign-off | missed, listed |
 | Aspect | near 1.4:1 | 1.403:1 | layout check | met |
-| Utilization | 62% per level | partition 64.0%, top 76.0% at the final layout (74.4% at placement) | layout check, floorplan check | top missed, listed |
-| Top cells | at most 90,000 | 115,860, buffers and ties aside | top sign-off (size) | missed, listed |
+| Utilization | 62% per level | partition 64.0%, top 76.0% at the final layout (74.8% at placement) | layout check, floorplan check | top missed, listed |
+| Top cells | at most 90,000 | 117,460, buffers and ties aside | top sign-off (size) | missed, listed |
 | Channels between partitions | at most 30 um | 25 um | layout check | met |
-| Global-route overflow | none | none at either level | flows of commit e87a3c8 | met |
+| Global-route overflow | none | none at either level | flows of commit 548d45f | met |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um | no place under 5 um | project check | met |
-| DRC, LVS, routing | clean | 0 router violations at both levels; the partition passes DRC, LVS, antenna and routing; the top passes antenna and routing, and its DRC and LVS did not report in this release | sign-off runs | top DRC and LVS open |
-| Static IR drop | 1.0% partition, 1.9% top | partition 0.084%, top 0.18% (VDD; 0.08% VSS) | sign-off runs | met |
-| Power, workload | reported | partition 46.96 mW, top not written: its check passed, but the run ended before its report | sign-off runs | reported |
-| Equivalence | last netlist equal to RTL | both levels (sign-off's equiv, and the project's check) | sign-off runs, project checks | met |
-| Scan shift | every chain | 4 chains in the partition, 24 in the top (longest 3,187 flops), no mismatch | project checks | met |
+| DRC, LVS, routing | clean | 0 router violations at both levels; the partition passes DRC, LVS, antenna and routing; the top passes DRC, LVS, antenna and routing | sign-off runs | met |
+| Static IR drop | 1.0% partition, 1.9% top | partition 0.084%, top 0.12% (VDD; 0.09% VSS) | sign-off runs | met |
+| Power, workload | reported | partition 46.96 mW, top 346.46 mW (typical corner, the partitions counted at their own 46.96 mW) | sign-off runs | reported |
+| Equivalence | last netlist equal to RTL | both levels (sign-off's equiv); the project's own check was not run on this release | sign-off runs | met |
+| Scan shift | every chain | 24 chains in the top (longest 3,199 flops), no mismatch; the partition's 4 chains in release 1.5, whose netlist is unchanged | project checks | met |
 | Reset | no unknown control output | RTL and netlists | project checks | met |
 
 ## Closed and open
@@ -93,7 +87,11 @@ Closed:
   a stream's frames stay in order when a cut moves a frame's source to the
   other leg, and every fault found by verification of the earlier releases
   has a directed run that passes (testbench notes, Results of the directed
-  runs), as far as the open items below say.
+  runs), as far as the open items below say. Release 1.6 mends the lost end
+  of a frame at a full packer, the take-overs back and forth under faults on
+  both legs, a joined copy's fault word that seeded the source's CRC, a second
+  fault of a leg within its closing round, and kept marks lost to later jumps
+  (`runs/release_1.6.rst`), and the heads run checks `ROGUE` exactly.
 - The self-checking top-level bench of twelve runs (over sign-off's 40 s, see below), with
   the workload at the specification's offset D, and the partition's own bench
   of ten runs, which is the partition's sign-off bench. The top bench's workload
@@ -103,7 +101,7 @@ Closed:
   and hand-off views, every stage timed with the kit's SRAM views, extraction
   with the kit's via resistances and each corner's capacitance. `make signoff`
   from a clean checkout reproduces both levels' layouts and verdicts.
-- The partition, signed off in release 1.5 (SIGNOFF PASS, 29 passed, its
+- The partition, signed off in release 1.6 (SIGNOFF PASS, 29 passed, its
   record written), with the figures of release 1.2, whose record and release
   runs also gave SIGNOFF PASS.
 - The outline at 1.4:1, with both levels at 62% within 3 points at the
@@ -115,8 +113,8 @@ Closed:
   timing for each class of path (specification, Hold margins).
 - Clock transitions limited to 0.25 ns at both levels and in both modes.
 - Flat timing across both levels, with setup, hold, insertion delay, skew and
-  clock slew within their limits, and the clock figures in
-  `doc/clock_figures.rst`.
+  clock slew within their limits (release 1.6), and the clock figures of
+  release 1.5 in `doc/clock_figures.rst`.
 - The project's own checks (flat timing, layout targets with each target
   under its own key, TopMetal2 spacing, four-state reset simulation,
   equivalence, scan shift, extra bench runs), each seen to fail on a bad
@@ -124,72 +122,65 @@ Closed:
 
 Open (misses of checks are rows of `tb/pending`):
 
-- The top's complete sign-off run, its verdict and its record: the run of
-  this release was ended by the out-of-memory killer, a second run of the
-  checks that had not reported left DRC out and had not finished its rtl,
-  LVS, levels and goals checks at landing, and `runs/signoff.csv` still holds
-  the top's release 1.4 figures. A complete run takes about two hours here,
-  most of it in DRC with the kit's extra rules, and needs the machine's
-  memory to itself.
+- The top's verdict: SIGNOFF FAIL in the complete run of this release (27 passed; failed: mutants; open: size, goals). Its record is in `runs/signoff.csv`.
+- The mutant check of the top's control logic: 13 of 20 caught against 14
+  (65% against 70%), on the draw that the RTL of commit 548d45f gives. The
+  survivors are 92, 94, 100, 101, 105, 107 and 108 (`runs/release_1.6.rst`).
+  94 and 107 are in this release's mends (the restarted round's visit count
+  and the leg whose cut came last), and the twelve sign-off runs have no case
+  of a second fault of a leg within its round or of cuts on both legs of a
+  pair. Better tests for them were not written in this release.
 - Die area, the top's open sign-off goal and a miss of the layout and
-  floorplan checks: 9.542 mm² against 7 mm². The top synthesizes to 2.03 mm²
-  of cells against the 0.40 mm² that a 7 mm² die holds at 62%.
+  floorplan checks: 9.542 mm² against 7 mm². The top synthesizes to about
+  2.03 mm² of cells against the 0.40 mm² that a 7 mm² die holds at 62%.
   Three reorganized tops were written, estimated unit by unit and reviewed,
   and none was built: `doc/top_architecture.rst` (about 1.39 mm²),
   `doc/top_engine_state.rst` (about 1.33 mm², the best) and
   `doc/top_shared_engine.rst` (about 1.38 mm², more with its review's fixes).
   In each, the four engines alone take more than the budget, since every word
   of both legs passes an engine's update stage in its cycle.
-- The top's synthesized cell count, 115,860 against sign-off's 90,000 (buffers
-  and ties aside). The mends of releases 1.2 to 1.5 add registers with their
-  compares, lists and selects, the CRC unit of release 1.5 takes about 1,000
-  cells more for its parallel steps, and synthesis, timing driven with a few
-  hundredths of a nanosecond to spare on the engines' update paths, maps the
-  top for delay. On release 1.2's RTL, synthesis at a clock of 6.9 or 7.4 ns
-  still gave about 94,700 and 94,000.
-- The top's utilization, 76.0% at the final layout (layout check) and 74.4%
+- The top's synthesized cell count, 117,460 against sign-off's 90,000
+  (buffers and ties aside). The mends of releases 1.2 to 1.6 add registers
+  with their compares, lists and selects, the CRC unit of release 1.5 takes
+  about 1,000 cells more for its parallel steps, and synthesis, timing driven
+  with a few hundredths of a nanosecond to spare on the engines' update paths,
+  maps the top for delay. On release 1.2's RTL, synthesis at a clock of 6.9 or
+  7.4 ns still gave about 94,700 and 94,000.
+- The top's utilization, 76.0% at the final layout (layout check) and 74.8%
   at placement (floorplan check, at most 71.3%), against 62% within 3 points:
   the outline was fixed at RTL freeze for release 1.1's logic, and the mends
-  of releases 1.2 to 1.5 add their registers with their logic.
-- Faults of the recovery engine that release 1.5 leaves (`runs/release_1.5.rst`,
-  What is not mended): typec_fragment_fault still loses 6 of 1,920 frames that
-  the clean leg carries whole, whose causes were not analysed; with
-  second_closing_abort's cases 600 cycles apart, 10 of 48 next frames are lost
-  where a second fault of a leg comes while the closing round for that leg
-  still runs; and stream_ends loses frames' ends on 8 of 16 ports when every
-  port sends one stream's frames back to back in 4-byte GEM frames (about 1.8
-  east words a cycle). Each is a failing directed run listed in `tb/pending`.
-- What the mends leave by design (specification, Limits and Cases left open):
-  a cut of a Type-C source still ends the frame with an abort where the joined
-  copy's words all start past the delivered count during the cut, or where a
-  held join's fragment ends before the source's fault word; more than eight
-  R-TAG jumps on entries with holes within 80 cycles in a pair, which needs
-  heads whose sequence comes in a later GEM frame, leave the first without its
-  marks, so it marks R-15 to R-1 if it ends with abort. Unproven: two more cuts
-  of a pair in the cycles before a cut reaches the engine's queue, a cut ring
-  that fills while all eight waiting cuts lack a history line, a next frame
-  decided while an owed abort's report is still in the ring, the three history
-  lines of a pair under fragment starts closer than 4 cycles, and a fault after
-  a GEM header on a port disabled in mid-fragment. The Murphi models do not
-  include the rules of releases 1.3 to 1.5 for faults and jumps and were not
-  run again.
-- Thin margins: the least flat hold slack is +0.067 ns, on a shift path inside
-  the top, the flat skew of `clk_line` is 0.631 ns against 0.7 ns, and its
-  clock transition 0.232 ns against 0.25 ns.
-- Mutant survivors: the top's control draw is caught 14 of 20 times, at the
-  bar; survivors 92, 100 and 104 were not told apart at the ports and no test
-  reaches them, 109 needs the stream_ends fault mended first, and 99 and 107
-  are argued equivalent (`tb/README.rst`). The partition's survivors (28 and
-  17 of 30 and 20 caught) were not analysed for this release.
-- Counts of undecided heads: the heads run checks `DUPLICATES` exactly,
-  including the 76 duplicates decided after their heads went east undecided,
-  but no run sends a rogue copy whose head ends before its sequence, so the
-  `ROGUE` count of such a copy is not checked. A copy of the RTL of commit
-  795b035 without that count passes every run (testbench notes, Counts of
-  undecided heads).
-- The twelve sign-off runs of the top take 44 s together (CI on commit
-  11d5c7f), over the 40 s that sign-off's bench guidance gives; sign-off notes
-  it and does not fail it.
+  of releases 1.2 to 1.6 add their registers with their logic.
+- Faults of the recovery engine that release 1.6 leaves (`runs/release_1.6.rst`,
+  What is not mended), each a failing directed run listed in `tb/pending`:
+  a joined copy that runs ahead of the source when the source is cut
+  (typec_joined_ahead, 30 of 128 lost), and typec_fragment_fault's 6 losses
+  of 1,920, five of which were not analysed and one of which comes from a
+  closing request taken into a round that closes both legs.
+- What the mends leave by design (specification, Limits, recovery chapter,
+  Limits, and Cases left open): a cut of a Type-C source still ends the frame
+  with an abort where the joined copy's words all start past the delivered
+  count during the cut, or where a held join's fragment ends before the
+  source's fault word; with cuts on both legs, a whole copy whose cut came
+  first takes the frame back only with its frame-end word; a pair keeps the
+  marks of at most nine open jumps on entries with holes; a closing request
+  of either leg while both legs close is taken into the running round; after
+  a second fault of a leg, an entry ahead of the walker that a fragment start
+  closed between the faults is closed only at the leg's next frame start.
+  Unproven: two more cuts of a pair in the cycles before a cut reaches the
+  engine's queue, a cut ring that fills while all eight waiting cuts lack a
+  history line, a next frame decided while an owed abort's report is still in
+  the ring, the three history lines of a pair under fragment starts closer
+  than 4 cycles, and a fault after a GEM header on a port disabled in
+  mid-fragment. The Murphi models do not include the rules of releases 1.3
+  to 1.6 for faults and jumps and were not run again.
+- Project checks not run on this release's build: the project's equivalence checks of both levels (sign-off's equivalence check passed on both) and the partition's scan shift, whose netlist has not changed. The SRAM
+  clock figures in `doc/clock_figures.rst` are those of release 1.5. The
+  clean-clone CI run was not repeated before landing.
+- Thin margins: the flat clock transition of `clk_line` is 0.248 ns against
+  0.25 ns, and the least flat hold slack +0.077 ns.
+- The twelve sign-off runs of the top take 55 s together in the sign-off run,
+  over the 40 s that sign-off's bench guidance gives; sign-off notes it and
+  does not fail it.
 - The release bars (`signoff run --release`) were not run on the top, which
   cannot pass them with open items.
 
